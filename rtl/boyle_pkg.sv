@@ -128,6 +128,7 @@ package boyle_pkg;
   localparam logic [2:0] LRES_WB_ACCEPT = 3'd2;
   localparam logic [2:0] LRES_RECALL = 3'd3;
   localparam logic [2:0] LRES_MTS = 3'd4;
+  localparam logic [2:0] LRES_PARITY = 3'd5;
 
   // rts is sent as rts - wts, which fits because both are bank offsets
   typedef struct packed {
