@@ -743,9 +743,11 @@ closes them. Requests already taken are still answered. A LEASE or MTIME write
 reaches the banks a few cycles after its OKAY, and its order against requests
 in flight is free.
 
-A parity error is counted when a lookup or walk step reads a tag entry whose 32
-bits have odd parity. The entry is used as stored, and it is counted again at
-each lookup until it is written.
+PARITY_ERRORS counts the lookups and walk steps that read at least one tag entry
+whose 32 bits have odd parity. The entry is used as stored and keeps its stored
+parity bit until a lookup changes it, so it is counted again at each lookup of
+its set. A report that finds the bank's previous report still waiting for the
+result link is merged into it, so bursts of errors can be undercounted.
 
 Resets
 ------
