@@ -1,0 +1,724 @@
+Specification
+=============
+
+Boyle-DIR keeps, for every line of one L2 slice, the tag, the state, the exclusive
+owner and two logical times, the write time ``wts`` and the lease end ``rts``. It
+follows the timestamp protocol described in "Towards Thousand-Core RISC-V Shared
+Memory Systems" (slides "Tardis" and "Metadata per cache line"). A read extends
+the lease past the requesting core's time, a write takes a time just past the
+current lease, and cores invalidate their own copies once their time passes the
+lease, so only the owner is tracked and nothing is broadcast (slides "Example"
+and "A case for scalability").
+
+The block is built in ASAP7 at 800 MHz as one top level, ``boyle_dir``, that
+holds eight instances ``u_bank0`` to ``u_bank7`` of one hardened partition,
+``dir_bank``. Each partition holds four ``fakeram_256x128`` macros, 32 in all.
+What is seen at the ports and registers is given in Interface. This document
+gives the design behind it.
+
+Protocol
+--------
+
+The directory applies these rules. The time formulas and all outcomes seen at the
+ports are in Interface, section "Request outcomes" and "Times".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event
+     - action
+   * - read of a shared line
+     - ``rts = max(rts, wts + lease, pts + lease)``, grant ``[wts, rts]``, data
+       unless the requester holds version ``wts``
+   * - write to a shared line
+     - owner = requester, state exclusive, grant with the current ``rts``
+   * - request for an exclusive line
+     - park it in the recall buffer, one RECALL to the owner (none when the
+       requester is the owner)
+   * - owner's writeback
+     - take the owner's ``wts`` and ``rts``, state shared, replay the parked
+       requests for the line in arrival order
+   * - miss
+     - choose a victim, fill with ``wts = rts = max(mts, MTIME)``, apply the request
+   * - eviction of a shared line
+     - bank ``mts = max(mts, rts)``, no message
+   * - eviction of an owned line
+     - park the miss under the victim's line, FLUSH to its owner, on the writeback
+       ``mts = max(mts, rts)``, free the way and replay the miss
+   * - buffer full, times that cannot be held, no victim
+     - RETRY, and the request never holds the bank queue
+
+A read of a core's own held version is a renewal. The requester's version is
+``pts - vdiff`` on the full 32 bits, and a version before the bank base never
+matches. The core keeps the rules listed in Interface, section "Rules for the
+cores, crossbar and data array". The message and pipeline models that check these
+rules, and what they leave out, are described in Protocol models.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - level
+     - unit
+     - function
+   * - top
+     - request ingress (2)
+     - two-entry skid register at each request port, with ``xrq*_ready`` from a
+       register
+   * - top
+     - dispatch
+     - opcode check, bank hash, credit check, the order rule for two requests to
+       one bank, and the per-bank hash register that drives each request link
+   * - top
+     - slice time
+     - ``LTIME`` and ``MTIME``, and the update beats that carry them and the lease
+       to the banks
+   * - top
+     - return
+     - per-bank return buffer, the beat decision, the two response output
+       registers and the command register
+   * - top
+     - recall
+     - one recall holding register per bank, round robin onto ``orc_*``, with one
+       recall credit per bank
+   * - top
+     - register port
+     - AHB-Lite slave on ``hclk`` and a request/acknowledge crossing to the
+       core-side registers
+   * - bank
+     - ingress
+     - four-entry request queue, two-entry writeback queue, update beats
+   * - bank
+     - lookup
+     - SRAM read, way compare, time update and SRAM write in one cycle
+   * - bank
+     - victim choice
+     - invalid, then shared and expired, then lowest ``rts``, then owned
+   * - bank
+     - recall buffer
+     - ``RECALL_DEPTH`` entries of parked requests, matched by line
+   * - bank
+     - rebase walk
+     - moves the bank base, and clears the arrays after reset
+   * - bank
+     - result
+     - result register and the order of beats on the result link
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 20
+
+   * - edge
+     - register loaded
+     - place
+   * - 1
+     - ingress register (request accepted)
+     - west spine
+   * - 2
+     - hash register of the target bank
+     - west spine
+   * - 3
+     - bank request queue
+     - partition
+   * - 4
+     - SRAM read of the set, all four arrays
+     - partition
+   * - 5
+     - SRAM write of the updated set, bank result register
+     - partition
+   * - 6
+     - return buffer
+     - west spine
+   * - 7
+     - response output register and command register
+     - west spine
+
+A hit is answered 7 edges after acceptance, against the limit of 8. A miss sends a
+fill beat ahead of its response, so its response reaches the output register at
+edge 8. A bank holds its SRAMs for two cycles a lookup, read and then write, so
+the next lookup of the same set reads the written data and no bypass is needed.
+The recall buffer is searched in the read cycle, so an entry written at edge 5 is
+seen by the next lookup.
+
+Partition link
+--------------
+
+Each bank has one request link from the top and one result link back. The field
+layouts are those of the package (``link_req_t``, ``link_response_t``,
+``link_command_t``, ``link_recall_t``, ``link_mts_t``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - port
+     - width
+     - dir
+     - meaning
+   * - ``core_clk``
+     - 1
+     - in
+     - core clock
+   * - ``rst_n``
+     - 1
+     - in
+     - synchronized core reset from the top
+   * - ``req_valid``
+     - 1
+     - in
+     - one-cycle beat, no ready
+   * - ``req_data``
+     - 91
+     - in
+     - request or update beat
+   * - ``req_credit``
+     - 1
+     - out
+     - pulse for each freed request-queue entry
+   * - ``wb_credit``
+     - 1
+     - out
+     - pulse for each freed writeback-queue entry
+   * - ``res_valid``, ``res_ready``
+     - 1, 1
+     - out, in
+     - result handshake, the bank holds its result register while ``res_ready``
+       is low
+   * - ``res_data``
+     - 87
+     - out
+     - result beat
+   * - ``recall_credit``
+     - 1
+     - in
+     - pulse when the top's recall holding register for this bank empties
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 1, 4, 4
+     - in, in, out
+     - four scan chains
+
+The top keeps four request credits and two writeback credits for each bank. A
+request beat (kind REQUEST) needs a request credit, or a writeback credit for op
+WRITEBACK. Update beats need no credit and the bank takes them at once. Kind
+LTIME and MTIME carry their time in ``pts``. Kind 3, LEASE, carries the lease in
+``pts[15:0]``. It is sent to every bank when LEASE is written.
+
+The bank sends at most one result beat a cycle. A FILL or WB_ACCEPT beat is always
+followed directly by the response beat of the same request. A response beat with
+``read_command`` 1 asks the top for a short READ of its set and way. The ``lease``
+field is ``rts - wts``, which fits because both are bank offsets. A recall beat is
+sent only with a recall credit in hand, and the bank starts with one. An LRES_MTS
+beat reports the bank ``mts``. It is sent when ``mts`` rises and the link is free
+(later rises merge into it), at the start and end of every walk, and at the end of
+the clear. Bit 51 of an LRES_MTS beat is 1 while the bank's walk is running. A
+parity beat uses the command layout with the set, way and stored tag of the
+lowest bad entry.
+
+Result beats leave the bank in this priority: a response (with its FILL or
+WB_ACCEPT beat), then a recall, then a parity report, then an ``mts`` report.
+
+Bank
+----
+
+Ingress
+~~~~~~~
+
+Requests enter a four-entry queue and writebacks a two-entry queue. Each lookup
+slot is given, in this order, to the writeback head, a parked request ready to
+replay, a walk step, and the request head. A walk step that has waited 64 cycles
+takes the next slot ahead of requests. A queue entry is freed, and its credit
+returned, when it enters the lookup, whatever the outcome. A request that must
+park and finds the recall buffer full gets RETRY, so no request holds the queue.
+
+Lookup
+~~~~~~
+
+The lookup reads the set from all four SRAMs at edge 4 and writes it back at edge
+5. Between them lie the tag compare over eight ways, the state and owner decode,
+the recall-buffer match, the time update and victim choice. The path starts at
+the SRAM's registered read data and ends at the SRAM's write data, and it is
+planned inside the 17 um datapath column (`Floorplan`_).
+
+Tag SRAM 0 holds ways 0 to 3 and tag SRAM 1 ways 4 to 7, way ``w`` in bits
+``[32(w mod 4) + 31 : 32(w mod 4)]``. Each entry is tag [31:10], state [9:8],
+owner [7:1] and parity [0], with even parity over all 32 bits. Time SRAMs 0 and 1
+hold the same ways, each entry ``wts`` offset [31:16] and ``rts`` offset [15:0].
+A lookup writes every word that it reads. Entries it does not change are written
+as read, with their stored parity bit.
+
+Times are held as 16-bit offsets from the 32-bit bank base. A time before the base
+is taken as the base. A time more than 0xFFFF after the base cannot be held, and
+the request gets RETRY and starts a walk (`Rebase walk`_). The lookup computes
+``pts - base`` on 33 bits to tell these cases apart. Version match compares
+``pts - vdiff`` with ``base + wts`` on 32 bits, after checking that it is not
+before the base.
+
+The bank keeps its own 32-bit ``mts``, written at edge 5 and used by the next
+lookup. Each line lives in one bank, so this is exact. Fills use the larger of it
+and the bank's copy of ``MTIME``.
+
+Victim choice
+~~~~~~~~~~~~~
+
+A miss takes the first class that has a way: an invalid way, a shared way whose
+``rts`` is before the bank's ``LTIME``, the shared way with the lowest ``rts``, an
+owned way. Ties go to the lowest way number. Ways with a recall pending are
+excluded. An owned victim gets a FLUSH and the miss parks under the victim's line.
+When no way qualifies, the miss gets RETRY.
+
+Recall buffer
+~~~~~~~~~~~~~
+
+The buffer holds ``RECALL_DEPTH`` parked requests (planned 16, accepted from 8 to
+24). Each entry keeps the request, the line it waits on (its own, or the victim's
+for a flush), and flags for recall sent and replay ready. Every lookup compares its
+line with every entry. A request whose line matches an entry, or whose line is
+exclusive, parks. The first entry for an exclusive line sends the RECALL, or the
+FLUSH for a victim, as soon as the bank holds a recall credit and the result link
+is free. A writeback for the line marks its entries ready, and they replay in
+arrival order. An entry leaves the buffer only when its replay completes without
+parking again. The ID register reports the depth.
+
+Rebase walk
+~~~~~~~~~~~
+
+A walk moves the base forward to a new base ``B``. It steps through the 256 sets,
+reads each set, subtracts ``B - base`` from every ``wts`` and ``rts`` offset with
+saturation at zero, and writes it back. Sets below the walk pointer use ``B`` and
+the others the old base. When the last set is done ``B`` becomes the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - trigger
+     - new base ``B``
+   * - a time cannot be held (fill time, resulting ``rts``, writeback times)
+     - that time - 0x8000
+   * - a stored ``rts`` offset passes 0xC000
+     - that time - 0x8000
+   * - base or ``mts`` falls 2^30 behind the bank's ``LTIME``
+     - ``LTIME`` - 0x8000
+
+The new base never comes from the request's ``pts`` or from ``LTIME`` when a
+time has failed. After a core reset the time that fails is the fill time, and a
+base taken from ``pts`` could leave it out of reach for ever. Each walk raises the
+bank ``mts`` to at least ``B`` when it starts. Only one walk runs at a time. A
+trigger during a walk is kept, and another walk follows if its time would still
+not fit under ``B``.
+
+After reset the walk clears all 256 sets to invalid with zero times, base and
+``mts`` are zero, and the bank sends one LRES_MTS beat when it ends. While the bank
+has held no valid line since its clear, an MTIME update beat sets its base and
+``mts`` to that ``MTIME``, so the first fills after reset fit.
+
+Result
+~~~~~~
+
+The result register holds one beat. A lookup that yields two beats (a FILL or
+WB_ACCEPT and its response) keeps the second in a second register and sends it in
+the next cycle. The bank finishes at most one lookup every two cycles, so two
+beats a lookup fit on the link.
+
+Top
+---
+
+Each request port has a two-entry skid register, so ``xrq*_ready`` comes from a
+register and the port takes one request a cycle. Dispatch decodes the opcode
+(reserved values go to the bank as op ILLEGAL, which answers NACK), hashes the
+line to a bank and checks that bank's credit. When both ingress registers target
+one bank, one priority bit for the whole top chooses: channel 0 at the first such
+conflict after reset, then the loser of the previous one. A request whose bank
+has no credit stays in its ingress register.
+
+Each bank's hash register drives its request link. When it holds no request it
+sends any pending update beat: LEASE after a register write, MTIME after a rise
+or when enable is set, and LTIME after a rise.
+
+``LTIME`` is the serial max of the ``pts`` of every accepted READ, WRITE and
+WRITEBACK and of ``MTIME``. ``MTIME`` is the serial max of every bank ``mts``
+report, of software writes, and of ``LTIME - 2^30``, the last so that no bank's
+``mts`` and no fill time fall 2^31 behind.
+
+Each bank has a two-entry return buffer. ``res_ready`` comes from a register and
+is high while the buffer has room. The beat decision runs once a cycle. For each
+response channel it picks, round robin over the banks, a buffer whose head is a
+response for that channel. A response with a short read takes its slot of the
+command beat. A FILL or WB_ACCEPT at the head of a buffer leaves only together
+with its response, in a beat of its own. Responses, their short reads and their
+long commands therefore always leave in one decision, and on each channel the
+order of data-bearing responses equals the order of data-returning commands of
+its slot. The decision waits while the response output register or the command
+register is still full.
+
+A recall beat goes into the bank's recall holding register, which rebuilds the
+bank field of the line (inverse of the hash) and the slice field (``slice_id``).
+The holding registers feed ``orc_*`` round robin, and each returns its bank's
+credit when it empties.
+
+The top counts the eight first LRES_MTS beats after a core reset for
+STATUS.clear_done. STATUS.walk is the OR of the banks' walk bits. When
+CONTROL.enable is set and the clear is done, the top sends the MTIME beat to all
+eight banks and then opens the request ports (STATUS[2]).
+
+The register port holds ID and FABRIC_STATUS on ``hclk``. Core-side registers are
+reached by a four-phase request/acknowledge handshake through two-flop
+synchronizers in each direction, with address, write data and read data held
+stable across it. While the hclk side sees the core domain in reset it answers
+core-side accesses with ERROR and ends an access in flight with ERROR.
+
+Resets
+------
+
+``core_rst_n`` and ``hresetn`` each pass through a reset synchronizer in their own
+domain. These are the only asynchronous-reset flops, and ``test_mode`` holds their
+outputs released. All other logic has a synchronous active-low reset. The core
+synchronizer's output resets the top's core side and, as ``rst_n``, every bank.
+A second synchronizer on ``hclk`` turns ``core_rst_n`` into FABRIC_STATUS[0]. The
+ready and valid outputs of the core-side ports are gated with the synchronizer's
+output, which falls with ``core_rst_n`` without a clock edge.
+
+What each reset alone does at the ports, and what the neighbours must reset with
+the core domain, is in Interface, section "Resets".
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is about 72 x 172 um. The two tag SRAMs stand one above the other on
+the west edge with their pins facing east, and the two time SRAMs stand beside
+them with their pins facing west. The lookup datapath fills the 17 um column
+between the two pin edges, so the one-cycle SRAM-to-SRAM path stays inside it. A
+15 um strip on the east edge holds the queues, the recall buffer, the walk and
+the result register. Every partition port is on the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item
+     - size
+     - area, um2
+   * - box
+     - 72 x 172 um
+     - 12,384
+   * - SRAMs, four of 16.72 x 84.0 um
+     - 2 columns of 2
+     - 5,618
+   * - halos (2 um on the three cell-facing macro sides) and the 4 um strip above
+       the macros
+     - 
+     - 1,166
+   * - placeable
+     - 
+     - 5,600
+   * - cells, 24,000 at 0.12 um2
+     - 
+     - 2,880
+
+The planned cells take 51% of the placeable area. 54% is reached at 3,020 um2,
+about 25,200 cells, so the box leaves 5% for growth. The outline is fixed at RTL
+freeze from the synthesized area so that utilization is 54%. The macros stack to
+168 um of the 172 um height. Across the width, 16.7 um of tag SRAM, the 17 um
+column, 16.7 um of time SRAM, a 6.6 um routing gap and the 15 um strip make 72 um.
+
+The SRAM area is an estimate from the macro's abstract. Its timing view is typical
+only, so its timing figures here are estimates too.
+
+Top
+~~~
+
+The top's box is about 334 x 552 um, an L whose north-east notch of about
+155 x 356 um (30% of the box) is left to the data array. A 12 um spine on the west
+edge holds the ports and the top logic. Every channel is 12 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 20 42
+
+   * - bank
+     - place (x, y of lower left, um)
+     - orientation
+     - ports face
+   * - 0
+     - 12, 12
+     - mirrored
+     - the spine
+   * - 4
+     - 12, 196
+     - mirrored
+     - the spine
+   * - 6
+     - 12, 380
+     - mirrored
+     - the spine
+   * - 1
+     - 96, 12
+     - as drawn
+     - channel x 168 to 180
+   * - 5
+     - 96, 196
+     - as drawn
+     - channel x 168 to 180
+   * - 7
+     - 96, 380
+     - as drawn
+     - channel x 168 to 180
+   * - 2
+     - 180, 12
+     - mirrored
+     - channel x 168 to 180
+   * - 3
+     - 264, 12
+     - mirrored
+     - channel x 252 to 264
+
+Banks 0 to 3 form the south row with bank 3 at its east end. Banks 4 to 7 stand in
+two columns of two above banks 0 and 1. Horizontal channels at y = 0, 184 and
+368 um join the vertical channels to the spine. The notch starts at x = 180 and
+y = 196. The command register stands at the notch corner, and the recall and
+register-port logic at the south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - interface
+     - edge
+     - pins
+   * - ``core_clk``, ``core_rst_n``, ``xrq*``, ``xrs*``
+     - west
+     - 394
+   * - ``dac_*``
+     - notch west and south
+     - 42
+   * - ``orc_*``, AHB-Lite, ``hclk``, ``hresetn``
+     - south
+     - 138
+   * - ``slice_id``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - south
+     - 78
+
+Channels
+~~~~~~~~
+
+A 12 um channel holds about 770 horizontal tracks, 333 on M2 at 36 nm, 250 on M4
+at 48 nm and 187 on M6 at 64 nm. After power straps and via blockage 450 are
+counted as usable. Each bank link takes 184 wires (request 91 and valid,
+result 87, valid and ready, three credits) and 10 more for scan and reset, 194 in
+all. Banks 0, 4 and 6 connect to the spine directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 14 14
+
+   * - channel
+     - carries across the west column
+     - wires
+     - use
+   * - y = 0
+     - banks 2 and 3
+     - 388
+     - 86%
+   * - y = 184
+     - bank 1, data-array command (42)
+     - 236
+     - 52%
+   * - y = 368
+     - banks 5 and 7
+     - 388
+     - 86%
+   * - all three
+     - 
+     - 1,012
+     - 75% of 1,350
+
+The vertical channel at x = 168 to 180 carries at most banks 5 and 7 (388 wires,
+86%) on M3, M5 and M7. M7 is the only top layer over the partitions and also
+carries the clock, so no signal route relies on it.
+
+Power grid
+----------
+
+The partition routes on M1 to M6. M1 and M2 rails run along the rows, M5 straps
+run north-south, and M6 straps run east-west across the whole partition,
+including over the macros, whose supply pins are on M4. The M6 straps are the
+partition's supply pins. The top routes signals on M1 to M7, with M7 the only
+layer over the partitions, and carries power on M7, M8 and M9. M7 straps drop onto
+the partitions' M6, and M9 reaches bumps on a pitch of about 40 um, which gives
+about 80 bump sites over the L.
+
+Static IR drop is shared as 1% of the supply in the partition and 2% at the top,
+3% in all, because the two drops add. At SS (0.63 V) that is 6.3 mV and 12.6 mV.
+The grid is checked with 4 mW for each SRAM (16 mW a partition, 128 mW for the
+block, about 200 mA) and the logic's power from the workload's activity.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - mode
+     - ``core_clk``
+     - ``hclk``
+     - settings
+   * - func
+     - 1.25 ns
+     - 5.0 ns
+     - asynchronous to each other, ``scan_en`` = 0, ``test_mode`` = 0
+   * - shift
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1, no chain mixes clocks
+
+Uncertainty is 40 ps for setup and 10 ps for hold. The only paths between the
+clocks are the register crossing and the reset-state synchronizer, both through
+two-flop synchronizers.
+
+Clock tree
+~~~~~~~~~~
+
+The core tree starts at the west-edge port and runs a trunk up the spine, with
+branches along the horizontal channels to each partition's clock port, all
+matched in length to the one for bank 3, the far bank at the end of the short
+leg. Clock wires run on M5 to M7 with BUFx12 drivers. The spine registers are
+tapped from the matched trunk where the partition branches leave it, so most of
+their path is shared with the banks and their delay scales with the banks'
+between corners. Inside the partition the tree enters at the east-edge clock port.
+
+Insertion is planned as 260 ps in the top tree and 220 ps in the partition, 480 ps
+at SS. With 5% late derate that is 504 ps, and with 25 ps of spread above the mean
+the worst sink stays at about 530 ps, under the 595 ps limit.
+
+The response outputs fix the clock of the output registers. A response leaves
+with a 625 ps output delay, so 1,250 - 625 - 40 = 585 ps remain from the clock
+port to the pin at SS. A register clocked at the 504 ps of a normal sink would
+leave about 80 ps for its clock-to-output delay and the pin drive, which is too
+little. The response, ``xrq*_ready``, command and recall output registers are
+therefore tapped early from the trunk, to about 450 ps derated SS arrival. That
+leaves 135 ps, of which a clock-to-output delay of about 55 ps and 40 ps of pin
+drive use 95 ps.
+
+Skew is the spread of propagated arrival over every flop and SRAM clock pin of
+both levels at each corner. OCV enters the setup and hold checks, not this spread.
+The 100 ps is shared as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - part
+     - planned
+     - before
+   * - between partition clock ports
+     - 15 ps
+     - 20 ps
+   * - inside a partition, flop to flop
+     - 25 ps
+     - 30 ps
+   * - spine registers against partition flops
+     - 10 ps
+     - 15 ps
+   * - SRAM clock pins, tapped early
+     - 35 ps
+     - 35 ps
+   * - early output registers, below the earliest SRAM pin
+     - 15 ps
+     - 
+   * - total
+     - 100 ps
+     - 100 ps
+
+The flops of both levels lie in a 50 ps window. The SRAM clock pins are tapped
+about 35 ps earlier than the flops beside them, which covers the SRAMs' 50 ps hold
+at FF and gives the reads time. The early output registers sit up to 15 ps below
+the earliest SRAM pin. With the latest flop at about 505 ps nominal, they land at
+about 430 ps nominal, 450 ps derated, which is the target above. The paths into
+the output registers, from the return buffers through the beat decision, lose
+the 75 ps of offset in setup and have the cycle to absorb it.
+
+The ``hclk`` tree is local to the south-west corner and is not balanced with the
+core tree.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's paths to and from a partition are register to register: from the hash
+register (edge 2) to the bank queue (edge 3), and from the bank result register
+(edge 5) to the return buffer (edge 6). The longest route, to bank 3, is about
+350 um, which takes about 125 ps buffered on M4 and M6, or 130 ps with derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - partition ports
+     - budget
+     - derivation
+   * - ``req_valid``, ``req_data``, ``res_ready``, ``recall_credit`` in
+     - 450 ps
+     - top share: 55 ps clock to output, 130 ps of wire, 10 ps of skew, the rest
+       margin. The partition keeps 1,250 - 450 - 40 = 760 ps to its queue, ready
+       and credit flops.
+   * - ``res_valid``, ``res_data``, ``req_credit``, ``wb_credit`` out
+     - 360 ps
+     - the partition drives every output from a register and must reach the port
+       360 ps after its clock. The top keeps 1,250 - 360 - 40 = 850 ps for 130 ps
+       of wire and the return buffer's input mux.
+
+The budgets are the input and output delays of the partition's constraints. Both
+sides keep more than 200 ps of margin. Hold at FF relies on the wire between the
+levels and on the 10 ps spine-to-partition skew share.
+
+The lookup path inside the partition has 1,250 - 240 - 55 - 40 = 915 ps from the
+SRAM's registered read data (218 ps plus 10% for a typical-only view) to the
+SRAM's write data (55 ps setup with derate), with the 40 ps uncertainty.
+
+Scan
+----
+
+Every flop is on a scan chain except the first stages of the synchronizers and
+the reset synchronizers. Register groups that load only now and then (queue and
+recall-buffer entries, hash registers, return buffers, holding registers) are
+clocked through ICG cells whose test enable is tied to ``scan_en``. Chains are stitched by placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - level
+     - chains
+     - scan ports
+     - flops (estimate)
+   * - bank
+     - 4
+     - 4 in, 4 out
+     - about 3,000, 750 a chain
+   * - top, ``core_clk``
+     - 3 (chains 0 to 2)
+     - 
+     - about 2,500, 830 a chain
+   * - top, ``hclk``
+     - 1 (chain 3)
+     - 
+     - about 150
+   * - top ports
+     - 36
+     - 4 own, 8 x 4 bank
+     - 
+
+The target is at most about 800 flops a chain. The bank reaches it at the planned
+recall depth of 16, but each further entry adds about 130 flops, so a depth of 24
+gives about 1,000 a chain. The top's three core chains sit at the edge of the
+target because chain 3 must hold the ``hclk`` flops alone.
