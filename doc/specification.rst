@@ -391,8 +391,8 @@ the core domain, is in Interface, section "Resets".
 Floorplan
 ---------
 
-Partition
-~~~~~~~~~
+Partition outline
+~~~~~~~~~~~~~~~~~
 
 The partition is about 72 x 172 um. The two tag SRAMs stand one above the other on
 the west edge with their pins facing east, and the two time SRAMs stand beside
@@ -434,8 +434,8 @@ column, 16.7 um of time SRAM, a 6.6 um routing gap and the 15 um strip make 72 u
 The SRAM area is an estimate from the macro's abstract. Its timing view is typical
 only, so its timing figures here are estimates too.
 
-Top
-~~~
+Top outline
+~~~~~~~~~~~
 
 The top's box is about 334 x 552 um, an L whose north-east notch of about
 155 x 356 um (30% of the box) is left to the data array. A 12 um spine on the west
