@@ -62,9 +62,374 @@ module boyle_dir
   logic                  bank_res_ready [WAYS];
   logic                  bank_recall_credit [WAYS];
   logic                  core_rst_n_sync;
+  logic                  hclk_rst_n_sync;
+  logic                  core_ready_hclk;
+
+  localparam int BANKS = 8;
+  localparam int RECALL_DEPTH = 16;
+
+  // request side
+  logic [1:0]                        ports_accepted;
+  logic [1:0]                        head_valid;
+  logic [1:0][REQ_W-1:0]             head_data;
+  logic [1:0]                        head_taken;
+  logic [1:0]                        pts_valid;
+  logic [1:0][TIME_W-1:0]            head_pts;
+  logic                              updates_idle;
+  logic [BANKS-1:0]                  link_req_valid;
+  logic [BANKS-1:0][LINK_REQ_W-1:0]  link_req_data;
+  logic [BANKS-1:0]                  link_req_credit;
+  logic [BANKS-1:0]                  link_wb_credit;
+
+  // return side
+  logic [BANKS-1:0]                  link_res_valid;
+  logic [BANKS-1:0][LINK_RES_W-1:0]  link_res_data;
+  logic [BANKS-1:0]                  link_res_ready;
+  logic [BANKS-1:0]                  link_recall_credit;
+  logic [BANKS-1:0]                  return_valid;
+  logic [BANKS-1:0][LINK_RES_W-1:0]  return_data;
+  logic [BANKS-1:0][TIME_W-1:0]      return_rts;
+  logic [BANKS-1:0]                  return_pop;
+  logic [1:0]                        response_space;
+  logic [1:0]                        response_push;
+  logic [1:0][REQ_W-1:0]             response_data;
+  logic [1:0]                        response_tag;
+  logic [1:0]                        response_valid;
+  logic [1:0]                        command_skid;
+  logic [1:0]                        command_slots;
+  logic                              command_valid;
+  logic                              recall_valid;
+  logic [1:0]                        retry_sent;
+  logic                              command_space;
+  logic                              command_push;
+  logic [39:0]                       command_data;
+  logic [BANKS-1:0]                  holding_free;
+  logic [BANKS-1:0]                  recall_load;
+  logic                              recall_space;
+  logic                              recall_push;
+  logic [47:0]                       recall_data;
+  logic                              mts_valid;
+  logic [TIME_W-1:0]                 mts;
+  logic [BANKS-1:0]                  mts_bank;
+  logic                              parity_seen;
+
+  // slice time and registers
+  logic [TIME_W-1:0]                 ltime;
+  logic [TIME_W-1:0]                 mtime;
+  logic                              ltime_send;
+  logic                              mtime_send;
+  logic                              lease_send;
+  logic                              mtime_write;
+  logic [TIME_W-1:0]                 mtime_value;
+  logic [OFFSET_W-1:0]               lease;
+  logic                              enable;
+  logic                              clear_done;
+  logic                              broadcast;
+  logic                              ports_open;
+  logic                              register_request;
+  logic [3:0]                        register_index;
+  logic                              register_write;
+  logic [31:0]                       register_wdata;
+  logic                              register_acknowledge;
+  logic [31:0]                       register_rdata;
 
   // top chains 0 to 3 are stitched after placement
   assign scan_out[3:0] = '0;
+
+  // resets
+  reset_sync u_core_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n_sync)
+  );
+
+  reset_sync u_hclk_reset (
+    .clk       (hclk),
+    .rst_n_in  (hresetn),
+    .test_mode (test_mode),
+    .rst_n_out (hclk_rst_n_sync)
+  );
+
+  // the register port sees a core reset at once, however short, and until the core side is out of it
+  reset_sync u_core_reset_hclk (
+    .clk       (hclk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_ready_hclk)
+  );
+
+  // request ingress
+  request_ingress u_ingress0 (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n_sync),
+    .open       (ports_open),
+    .port_valid (xrq0_valid),
+    .port_ready (xrq0_ready),
+    .port_data  (xrq0_data),
+    .accepted   (ports_accepted[0]),
+    .head_valid (head_valid[0]),
+    .head_data  (head_data[0]),
+    .head_taken (head_taken[0])
+  );
+
+  request_ingress u_ingress1 (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n_sync),
+    .open       (ports_open),
+    .port_valid (xrq1_valid),
+    .port_ready (xrq1_ready),
+    .port_data  (xrq1_data),
+    .accepted   (ports_accepted[1]),
+    .head_valid (head_valid[1]),
+    .head_data  (head_data[1]),
+    .head_taken (head_taken[1])
+  );
+
+  // dispatch
+  request_dispatch #(
+    .BANKS (BANKS)
+  ) u_dispatch (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n_sync),
+    .scan_en      (scan_en),
+    .head_valid   (head_valid),
+    .head_data    (head_data),
+    .head_taken   (head_taken),
+    .pts_valid    (pts_valid),
+    .pts          (head_pts),
+    .ltime_send   (ltime_send),
+    .mtime_send   (mtime_send || broadcast),
+    .lease_send   (lease_send || broadcast),
+    .ltime        (ltime),
+    .mtime        (mtime),
+    .lease        (lease),
+    .updates_idle (updates_idle),
+    .req_credit   (link_req_credit),
+    .wb_credit    (link_wb_credit),
+    .link_valid   (link_req_valid),
+    .link_data    (link_req_data)
+  );
+
+  // bank links
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_link
+    assign bank_req_valid[bank] = link_req_valid[bank];
+    assign bank_req_data[bank] = link_req_data[bank];
+    assign link_req_credit[bank] = bank_req_credit[bank];
+    assign link_wb_credit[bank] = bank_wb_credit[bank];
+    assign link_res_valid[bank] = bank_res_valid[bank];
+    assign link_res_data[bank] = bank_res_data[bank];
+    assign bank_res_ready[bank] = link_res_ready[bank];
+    assign bank_recall_credit[bank] = link_recall_credit[bank];
+
+    return_buffer u_return (
+      .clk        (core_clk),
+      .rst_n      (core_rst_n_sync),
+      .scan_en    (scan_en),
+      .link_valid (link_res_valid[bank]),
+      .link_data  (link_res_data[bank]),
+      .link_ready (link_res_ready[bank]),
+      .head_valid (return_valid[bank]),
+      .head_data  (return_data[bank]),
+      .head_rts   (return_rts[bank]),
+      .pop        (return_pop[bank])
+    );
+  end
+
+  // return
+  return_select #(
+    .BANKS (BANKS)
+  ) u_return_select (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n_sync),
+    .head_valid     (return_valid),
+    .head_data      (return_data),
+    .head_rts       (return_rts),
+    .pop            (return_pop),
+    .response_space (response_space),
+    .response_push  (response_push),
+    .response_data  (response_data),
+    .response_tag   (response_tag),
+    .retry_sent     (retry_sent),
+    .command_space  (command_space),
+    .command_push   (command_push),
+    .command_data   (command_data),
+    .command_slots  (command_slots),
+    .holding_free   (holding_free),
+    .recall_load    (recall_load),
+    .mts_valid      (mts_valid),
+    .mts            (mts),
+    .mts_bank       (mts_bank),
+    .parity_seen    (parity_seen)
+  );
+
+  // a data-bearing response waits while its command is still in the command skid register
+  output_queue #(
+    .WIDTH (REQ_W)
+  ) u_response0 (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .push      (response_push[0]),
+    .push_data (response_data[0]),
+    .push_tag  ({1'b0, response_tag[0]}),
+    .hold      (command_skid[0]),
+    .space     (response_space[0]),
+    .skid_tag  (),
+    .out_valid (response_valid[0]),
+    .out_ready (xrs0_ready),
+    .out_data  (xrs0_data)
+  );
+
+  output_queue #(
+    .WIDTH (REQ_W)
+  ) u_response1 (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .push      (response_push[1]),
+    .push_data (response_data[1]),
+    .push_tag  ({1'b0, response_tag[1]}),
+    .hold      (command_skid[1]),
+    .space     (response_space[1]),
+    .skid_tag  (),
+    .out_valid (response_valid[1]),
+    .out_ready (xrs1_ready),
+    .out_data  (xrs1_data)
+  );
+
+  output_queue #(
+    .WIDTH (40)
+  ) u_command (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .push      (command_push),
+    .push_data (command_data),
+    .push_tag  (command_slots),
+    .hold      (1'b0),
+    .space     (command_space),
+    .skid_tag  (command_skid),
+    .out_valid (command_valid),
+    .out_ready (dac_ready),
+    .out_data  (dac_data)
+  );
+
+  // valid outputs drop with the reset itself, before the next edge
+  assign xrs0_valid = response_valid[0] && core_rst_n_sync;
+  assign xrs1_valid = response_valid[1] && core_rst_n_sync;
+  assign dac_valid = command_valid && core_rst_n_sync;
+
+  // owner recall
+  recall_select #(
+    .BANKS (BANKS)
+  ) u_recall (
+    .clk           (core_clk),
+    .rst_n         (core_rst_n_sync),
+    .scan_en       (scan_en),
+    .slice_id      (slice_id),
+    .load          (recall_load),
+    .load_data     (return_data),
+    .holding_free  (holding_free),
+    .recall_credit (link_recall_credit),
+    .queue_space   (recall_space),
+    .queue_push    (recall_push),
+    .queue_data    (recall_data)
+  );
+
+  output_queue #(
+    .WIDTH (48)
+  ) u_recall_out (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .push      (recall_push),
+    .push_data (recall_data),
+    .push_tag  (2'b00),
+    .hold      (1'b0),
+    .space     (recall_space),
+    .skid_tag  (),
+    .out_valid (recall_valid),
+    .out_ready (orc_ready),
+    .out_data  (orc_data)
+  );
+
+  assign orc_valid = recall_valid && core_rst_n_sync;
+
+  // slice time
+  slice_time u_slice_time (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n_sync),
+    .pts_valid   (pts_valid),
+    .pts         (head_pts),
+    .mts_valid   (mts_valid),
+    .mts         (mts),
+    .write_valid (mtime_write),
+    .write_time  (mtime_value),
+    .ltime       (ltime),
+    .mtime       (mtime),
+    .ltime_send  (ltime_send),
+    .mtime_send  (mtime_send)
+  );
+
+  request_gate #(
+    .BANKS (BANKS)
+  ) u_gate (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n_sync),
+    .enable       (enable),
+    .mts_bank     (mts_bank),
+    .updates_idle (updates_idle),
+    .clear_done   (clear_done),
+    .broadcast    (broadcast),
+    .ports_open   (ports_open)
+  );
+
+  // register port
+  register_port #(
+    .RECALL_DEPTH (RECALL_DEPTH)
+  ) u_register_port (
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .rst_n         (hclk_rst_n_sync),
+    .core_in_reset (!core_ready_hclk),
+    .slice_id      (slice_id),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .request       (register_request),
+    .request_index (register_index),
+    .request_write (register_write),
+    .request_wdata (register_wdata),
+    .acknowledge   (register_acknowledge),
+    .response_data (register_rdata)
+  );
+
+  register_file u_register_file (
+    .clk              (core_clk),
+    .rst_n            (core_rst_n_sync),
+    .request          (register_request),
+    .request_index    (register_index),
+    .request_write    (register_write),
+    .request_wdata    (register_wdata),
+    .acknowledge      (register_acknowledge),
+    .response_data    (register_rdata),
+    .ltime            (ltime),
+    .mtime            (mtime),
+    .clear_done       (clear_done),
+    .ports_open       (ports_open),
+    .request_accepted (ports_accepted),
+    .retry_sent       (retry_sent),
+    .parity_seen      (parity_seen),
+    .enable           (enable),
+    .lease            (lease),
+    .lease_send       (lease_send),
+    .mtime_write      (mtime_write),
+    .mtime_value      (mtime_value)
+  );
 
   dir_bank u_bank0 (
     .core_clk      (core_clk),

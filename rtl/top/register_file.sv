@@ -1,0 +1,133 @@
+module register_file
+  import boyle_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+
+  input  logic                request,
+  input  logic [3:0]          request_index,
+  input  logic                request_write,
+  input  logic [31:0]         request_wdata,
+  output logic                acknowledge,
+  output logic [31:0]         response_data,
+
+  input  logic [TIME_W-1:0]   ltime,
+  input  logic [TIME_W-1:0]   mtime,
+  input  logic                clear_done,
+  input  logic                ports_open,
+  input  logic [1:0]          request_accepted,
+  input  logic [1:0]          retry_sent,
+  input  logic                parity_seen,
+
+  output logic                enable,
+  output logic [OFFSET_W-1:0] lease,
+  output logic                lease_send,
+  output logic                mtime_write,
+  output logic [TIME_W-1:0]   mtime_value
+);
+
+  localparam logic [3:0] INDEX_CONTROL = 4'd4;
+  localparam logic [3:0] INDEX_LEASE = 4'd5;
+  localparam logic [3:0] INDEX_LTIME = 4'd6;
+  localparam logic [3:0] INDEX_MTIME = 4'd7;
+  localparam logic [3:0] INDEX_STATUS = 4'd8;
+  localparam logic [3:0] INDEX_REQUEST_COUNT = 4'd9;
+  localparam logic [3:0] INDEX_RETRY_COUNT = 4'd10;
+  localparam logic [3:0] INDEX_PARITY_ERRORS = 4'd11;
+
+  logic        request_sync;
+  logic        armed;
+  logic        access;
+  logic        write;
+  logic [31:0] read_value;
+  logic [31:0] request_count;
+  logic [31:0] retry_count;
+  logic [31:0] parity_errors;
+
+  sync_2ff u_request (
+    .clk (clk),
+    .d   (request),
+    .q   (request_sync)
+  );
+
+  // a request still up from before a core reset is never served
+  assign access = armed && request_sync && !acknowledge;
+  assign write = access && request_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      acknowledge <= 1'b0;
+    end else begin
+      if (!request_sync) begin
+        armed <= 1'b1;
+        acknowledge <= 1'b0;
+      end else if (access) begin
+        acknowledge <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    case (request_index)
+      INDEX_CONTROL:       read_value = {31'd0, enable};
+      INDEX_LEASE:         read_value = {16'd0, lease};
+      INDEX_LTIME:         read_value = ltime;
+      INDEX_MTIME:         read_value = mtime;
+      INDEX_STATUS:        read_value = {29'd0, ports_open, 1'b0, clear_done};
+      INDEX_REQUEST_COUNT: read_value = request_count;
+      INDEX_RETRY_COUNT:   read_value = retry_count;
+      INDEX_PARITY_ERRORS: read_value = parity_errors;
+      default:             read_value = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_data <= '0;
+    end else if (access) begin
+      response_data <= read_value;
+    end
+  end
+
+  // control registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+      lease <= OFFSET_W'(10);
+      lease_send <= 1'b0;
+      mtime_write <= 1'b0;
+      mtime_value <= '0;
+    end else begin
+      lease_send <= write && (request_index == INDEX_LEASE);
+      mtime_write <= write && (request_index == INDEX_MTIME);
+      if (write && (request_index == INDEX_CONTROL)) begin
+        enable <= request_wdata[0];
+      end
+      if (write && (request_index == INDEX_LEASE)) begin
+        lease <= request_wdata[OFFSET_W-1:0];
+      end
+      if (write && (request_index == INDEX_MTIME)) begin
+        mtime_value <= request_wdata;
+      end
+    end
+  end
+
+  // counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_count <= '0;
+      retry_count <= '0;
+      parity_errors <= '0;
+    end else begin
+      request_count <= request_count + 32'(request_accepted[0]) + 32'(request_accepted[1]);
+      retry_count <= retry_count + 32'(retry_sent[0]) + 32'(retry_sent[1]);
+      if (write && (request_index == INDEX_PARITY_ERRORS)) begin
+        parity_errors <= '0;
+      end else begin
+        parity_errors <= parity_errors + 32'(parity_seen);
+      end
+    end
+  end
+
+endmodule

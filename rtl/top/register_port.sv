@@ -1,0 +1,168 @@
+module register_port #(
+  parameter int RECALL_DEPTH = 16
+) (
+  input  logic        hclk,
+  input  logic        hresetn,
+  input  logic        rst_n,
+  input  logic        core_in_reset,
+  input  logic [3:0]  slice_id,
+
+  input  logic        ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic [31:0] ahb_hrdata,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+
+  output logic        request,
+  output logic [3:0]  request_index,
+  output logic        request_write,
+  output logic [31:0] request_wdata,
+  input  logic        acknowledge,
+  input  logic [31:0] response_data
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    START,
+    WAIT,
+    ERROR
+  } state_t;
+
+  localparam logic [9:0] WORD_ID = 10'd0;
+  localparam logic [9:0] WORD_FABRIC_STATUS = 10'd1;
+  localparam logic [9:0] WORD_CORE_FIRST = 10'd4;
+  localparam logic [9:0] WORD_CORE_LAST = 10'd11;
+
+  state_t      state;
+  logic        started;
+  logic        hreadyout;
+  logic        hresp;
+  logic        acknowledge_sync;
+  logic        accept;
+  logic        held;
+  logic        held_accept;
+  logic [11:0] held_addr;
+  logic        held_write;
+  logic [2:0]  held_size;
+  logic        write;
+  logic [11:0] addr;
+  logic [2:0]  size;
+  logic [9:0]  word;
+  logic        word_access;
+  logic        fabric_register;
+  logic        core_register;
+  logic [31:0] fabric_data;
+
+  sync_2ff u_acknowledge (
+    .clk (hclk),
+    .d   (acknowledge),
+    .q   (acknowledge_sync)
+  );
+
+  // outputs follow hresetn at once, and wait states cover the end of the port's own reset
+  assign ahb_hreadyout = !hresetn || (rst_n && hreadyout);
+  assign ahb_hresp = rst_n && hresp;
+
+  // an address phase taken while the port is still in reset is held for its first cycle out of it
+  always_ff @(posedge hclk) begin
+    if (ahb_hready) begin
+      held_accept <= ahb_hsel && ahb_htrans[1];
+      held_addr <= ahb_haddr;
+      held_write <= ahb_hwrite;
+      held_size <= ahb_hsize;
+    end
+  end
+
+  // address phase decode
+  assign held = !started && held_accept;
+  assign accept = held || (ahb_hsel && ahb_htrans[1] && ahb_hready);
+  assign addr = held ? held_addr : ahb_haddr;
+  assign write = held ? held_write : ahb_hwrite;
+  assign size = held ? held_size : ahb_hsize;
+  assign word = addr[11:2];
+  assign word_access = (size == 3'b010) && (addr[1:0] == 2'b00);
+  assign fabric_register = (word == WORD_ID) || (word == WORD_FABRIC_STATUS);
+  assign core_register = (word >= WORD_CORE_FIRST) && (word <= WORD_CORE_LAST);
+
+  always_comb begin
+    fabric_data = '0;
+    if (!write && (word == WORD_ID)) begin
+      fabric_data = {8'd0, 8'(RECALL_DEPTH), 8'd8, 4'd0, slice_id};
+    end else if (!write && (word == WORD_FABRIC_STATUS)) begin
+      fabric_data = {31'd0, core_in_reset};
+    end
+  end
+
+  // the request level stays up, with index and data steady, until the acknowledge arrives
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      started <= 1'b0;
+      hreadyout <= 1'b0;
+      hresp <= 1'b0;
+      ahb_hrdata <= '0;
+      request <= 1'b0;
+      request_index <= '0;
+      request_write <= 1'b0;
+      request_wdata <= '0;
+    end else begin
+      started <= 1'b1;
+      case (state)
+        IDLE: begin
+          hreadyout <= 1'b1;
+          hresp <= 1'b0;
+          if (accept) begin
+            if (!word_access || !(fabric_register || (core_register && !core_in_reset))) begin
+              hreadyout <= 1'b0;
+              hresp <= 1'b1;
+              state <= ERROR;
+            end else if (fabric_register) begin
+              ahb_hrdata <= fabric_data;
+            end else begin
+              hreadyout <= 1'b0;
+              request_index <= word[3:0];
+              request_write <= write;
+              state <= START;
+            end
+          end
+        end
+
+        // write data is valid in the first data-phase cycle
+        START: begin
+          if (core_in_reset) begin
+            hresp <= 1'b1;
+            state <= ERROR;
+          end else if (!acknowledge_sync) begin
+            request_wdata <= ahb_hwdata;
+            request <= 1'b1;
+            state <= WAIT;
+          end
+        end
+
+        WAIT: begin
+          if (acknowledge_sync) begin
+            request <= 1'b0;
+            ahb_hrdata <= response_data;
+            hreadyout <= 1'b1;
+            state <= IDLE;
+          end else if (core_in_reset) begin
+            request <= 1'b0;
+            hresp <= 1'b1;
+            state <= ERROR;
+          end
+        end
+
+        default: begin
+          hreadyout <= 1'b1;
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,58 @@
+module request_ingress
+  import boyle_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             open,
+
+  input  logic             port_valid,
+  output logic             port_ready,
+  input  logic [REQ_W-1:0] port_data,
+  output logic             accepted,
+
+  output logic             head_valid,
+  output logic [REQ_W-1:0] head_data,
+  input  logic             head_taken
+);
+
+  logic             ready;
+  logic             skid_valid;
+  logic [REQ_W-1:0] skid_data;
+  logic             advance;
+  logic             skid_next;
+
+  // ready drops with the reset itself, before the next edge
+  assign port_ready = ready && rst_n;
+  assign accepted = port_valid && port_ready;
+  assign advance = !head_valid || head_taken;
+
+  // ready is granted only while the skid entry is empty, so a held head never loses a request
+  assign skid_next = advance ? 1'b0 : (skid_valid || accepted);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      ready <= 1'b0;
+    end else begin
+      if (advance) begin
+        head_valid <= skid_valid || accepted;
+      end
+      skid_valid <= skid_next;
+      ready <= open && !skid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      head_data <= skid_valid ? skid_data : port_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!advance && accepted) begin
+      skid_data <= port_data;
+    end
+  end
+
+endmodule
