@@ -114,8 +114,8 @@ Every port is on the ``core_clk`` domain except the register port, which is on
      - 1
      - in
      - 
-     - south
-     - fabric clock, 200 MHz
+     - west
+     - fabric clock, 200 MHz, placed at the south end of the edge
    * - ``hresetn``
      - 1
      - in

@@ -495,15 +495,15 @@ register-port logic at the south-west corner.
    * - interface
      - edge
      - pins
-   * - ``core_clk``, ``core_rst_n``, ``xrq*``, ``xrs*``
+   * - ``core_clk``, ``hclk``, ``core_rst_n``, ``xrq*``, ``xrs*``
      - west
-     - 394
+     - 395
    * - ``dac_*``
      - notch west and south
      - 42
-   * - ``orc_*``, AHB-Lite, ``hclk``, ``hresetn``
+   * - ``orc_*``, AHB-Lite, ``hresetn``
      - south
-     - 138
+     - 137
    * - ``slice_id``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - south
      - 78
@@ -648,8 +648,8 @@ about 430 ps nominal, 450 ps derated, which is the target above. The paths into
 the output registers, from the return buffers through the beat decision, lose
 the 75 ps of offset in setup and have the cycle to absorb it.
 
-The ``hclk`` tree is local to the south-west corner and is not balanced with the
-core tree.
+Both clock ports are on the west edge. ``hclk`` enters at its south end, and its
+tree is local to the south-west corner and not balanced with the core tree.
 
 Port budgets
 ~~~~~~~~~~~~
