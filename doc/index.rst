@@ -1,0 +1,11 @@
+Boyle-DIR
+=========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   protocol_models
+   integration
+   design_review
