@@ -1,0 +1,244 @@
+module bank_recall_buffer
+  import boyle_pkg::*;
+#(
+  parameter int DEPTH = 16,
+  localparam int INDEX_W = $clog2(DEPTH)
+) (
+  input  logic                clk,
+  input  logic                reset_n,
+  input  logic                scan_en,
+
+  // search in the read cycle, held for the update cycle
+  input  logic                search,
+  input  logic [TAG_W-1:0]    search_tag,
+  input  logic [SET_W-1:0]    search_set,
+  input  logic                search_replay,
+  input  logic [INDEX_W-1:0]  search_index,
+  output logic                line_parked,
+  output logic                line_ready,
+  output logic                line_flush,
+  output logic [WAYS-1:0]     pending_ways,
+  output logic                full,
+
+  // update at the write edge
+  input  logic                park,
+  input  logic                park_replay,
+  input  logic [INDEX_W-1:0]  park_index,
+  input  logic [TAG_W-1:0]    park_key_tag,
+  input  logic [WAY_W-1:0]    park_way,
+  input  logic [CORE_W-1:0]   park_owner,
+  input  logic                park_flush,
+  input  logic                park_recall,
+  input  logic                park_ready,
+  input  logic [LINK_REQ_W-3:0] park_request,
+  input  logic                release_entry,
+  input  logic [INDEX_W-1:0]  release_index,
+  input  logic                line_accept,
+  input  logic                line_hold,
+
+  // oldest ready entry
+  output logic                replay_valid,
+  output logic [INDEX_W-1:0]  replay_index,
+  output link_req_t           replay_request,
+
+  // recall to send
+  output logic                recall_valid,
+  output link_recall_t        recall,
+  input  logic                recall_sent
+);
+
+  // a parked request without its link kind
+  typedef struct packed {
+    logic               channel;
+    logic [1:0]         op;
+    logic [CORE_W-1:0]  core;
+    logic [TXN_W-1:0]   txn;
+    logic [TAG_W-1:0]   tag;
+    logic [SET_W-1:0]   set;
+    logic [TIME_W-1:0]  pts;
+    logic [VDIFF_W-1:0] vdiff;
+  } parked_t;
+
+  logic [DEPTH-1:0]   entry_valid;
+  logic [DEPTH-1:0]   entry_ready;
+  logic [DEPTH-1:0]   entry_due;
+  logic [DEPTH-1:0]   entry_flush;
+  typedef struct packed {
+    logic [TAG_W-1:0]  key_tag;
+    logic [WAY_W-1:0]  way;
+    logic [CORE_W-1:0] owner;
+    parked_t           request;
+  } contents_t;
+
+  contents_t          entry [DEPTH];
+
+  // older[i][j], i < j, is set when entry i came before entry j
+  logic [DEPTH-1:0]   older [DEPTH];
+
+  logic [DEPTH-1:0]   line_match;
+  logic [INDEX_W-1:0] free_index;
+  logic [DEPTH-1:0]   match_now;
+  logic [DEPTH-1:0]   set_match_now;
+  logic [WAYS-1:0]    pending_now;
+  logic [INDEX_W-1:0] free_now;
+  logic [DEPTH-1:0]   replay_pick;
+  logic [INDEX_W-1:0] recall_index;
+  logic [INDEX_W-1:0] write_index;
+  logic               write_entry;
+
+  // search
+  always_comb begin
+    pending_now = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      set_match_now[i] = entry_valid[i] && entry[i].request.set == search_set;
+      match_now[i] = set_match_now[i] && entry[i].key_tag == search_tag && !(search_replay && search_index == INDEX_W'(i));
+      if (set_match_now[i] && !entry_ready[i]) begin
+        pending_now[entry[i].way] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    free_now = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (!entry_valid[i]) begin
+        free_now = INDEX_W'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (search) begin
+      line_match <= match_now;
+      line_parked <= |match_now;
+      line_ready <= |(match_now & entry_ready);
+      line_flush <= |(match_now & entry_flush & ~entry_ready);
+      pending_ways <= pending_now;
+      full <= &entry_valid;
+      free_index <= free_now;
+    end
+  end
+
+  // entry flags
+  assign write_entry = park || park_replay;
+  assign write_index = park_replay ? park_index : free_index;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      entry_valid <= '0;
+      entry_ready <= '0;
+      entry_due <= '0;
+      entry_flush <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (line_accept && line_match[i]) begin
+          entry_ready[i] <= 1'b1;
+          entry_due[i] <= 1'b0;
+        end else if (line_hold && line_match[i]) begin
+          entry_ready[i] <= 1'b0;
+        end
+        if (recall_sent && recall_index == INDEX_W'(i)) begin
+          entry_due[i] <= 1'b0;
+        end
+        if (write_entry && write_index == INDEX_W'(i)) begin
+          entry_valid[i] <= 1'b1;
+          entry_ready[i] <= park_ready;
+          entry_due[i] <= park_recall;
+          entry_flush[i] <= park_flush;
+        end
+        if (release_entry && release_index == INDEX_W'(i)) begin
+          entry_valid[i] <= 1'b0;
+          entry_ready[i] <= 1'b0;
+          entry_due[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // entry contents, each behind its own clock gate
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_entry && write_index == INDEX_W'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    contents_t stored;
+
+    always_ff @(posedge entry_clk) begin
+      stored.key_tag <= park_key_tag;
+      stored.way <= park_way;
+      stored.owner <= park_owner;
+      stored.request <= park_request;
+    end
+
+    assign entry[i] = stored;
+  end
+
+  // arrival order
+  always_ff @(posedge clk) begin
+    if (park) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        for (int j = i + 1; j < DEPTH; j++) begin
+          if (INDEX_W'(j) == free_index) begin
+            older[i][j] <= 1'b1;
+          end else if (INDEX_W'(i) == free_index) begin
+            older[i][j] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // oldest ready entry
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      replay_pick[i] = entry_valid[i] && entry_ready[i];
+      for (int j = 0; j < DEPTH; j++) begin
+        if (j < i && entry_valid[j] && entry_ready[j] && older[j][i]) begin
+          replay_pick[i] = 1'b0;
+        end
+        if (j > i && entry_valid[j] && entry_ready[j] && !older[i][j]) begin
+          replay_pick[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    replay_index = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (replay_pick[i]) begin
+        replay_index = INDEX_W'(i);
+      end
+    end
+  end
+
+  assign replay_valid = |replay_pick;
+  assign replay_request = {LREQ_REQUEST, entry[replay_index].request};
+
+  // recalls, lowest entry first
+  always_comb begin
+    recall_index = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (entry_due[i]) begin
+        recall_index = INDEX_W'(i);
+      end
+    end
+  end
+
+  assign recall_valid = |entry_due;
+
+  always_comb begin
+    recall = '0;
+    recall.kind = LRES_RECALL;
+    recall.op = entry_flush[recall_index] ? ORC_FLUSH : ORC_RECALL;
+    recall.owner = entry[recall_index].owner;
+    recall.set = entry[recall_index].request.set;
+    recall.tag = entry[recall_index].key_tag;
+  end
+
+endmodule

@@ -1,0 +1,151 @@
+module bank_result
+  import boyle_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset_n,
+
+  // beats of one lookup, taken at the write edge
+  input  logic                  push_first,
+  input  logic [LINK_RES_W-1:0] first_beat,
+  input  logic                  push_second,
+  input  logic [LINK_RES_W-1:0] second_beat,
+  input  logic                  parity_report,
+  input  logic [SET_W-1:0]      parity_set,
+  input  logic [WAY_W-1:0]      parity_way,
+  input  logic [TAG_W-1:0]      parity_tag,
+
+  // beats of their own
+  input  logic                  recall_valid,
+  input  link_recall_t          recall,
+  output logic                  recall_sent,
+  input  logic                  recall_credit,
+  input  logic                  mts_beat_due,
+  input  logic [TIME_W-1:0]     mts,
+  input  logic                  walking,
+  output logic                  mts_beat_sent,
+
+  output logic                  result_room,
+
+  output logic                  res_valid,
+  output logic [LINK_RES_W-1:0] res_data,
+  input  logic                  res_ready
+);
+
+  localparam int DEPTH = 4;
+
+  logic [LINK_RES_W-1:0] entry [DEPTH];
+  logic [LINK_RES_W-1:0] shifted [DEPTH];
+  logic [2:0]            count;
+  logic [2:0]            kept;
+  logic                  pop;
+  logic [1:0]            credits;
+  logic                  report_valid;
+  logic [SET_W-1:0]      report_set;
+  logic [WAY_W-1:0]      report_way;
+  logic [TAG_W-1:0]      report_tag;
+  logic                  side_push;
+  logic                  parity_sent;
+  logic [LINK_RES_W-1:0] side_beat;
+  link_command_t         parity_beat;
+  link_mts_t             mts_beat;
+
+  assign pop = count != '0 && res_ready;
+  assign kept = count - {2'b00, pop};
+
+  // beats of their own go out in cycles with no lookup beat: recall, then parity, then mts
+  always_comb begin
+    parity_beat = '0;
+    parity_beat.kind = LRES_PARITY;
+    parity_beat.set = report_set;
+    parity_beat.way = report_way;
+    parity_beat.tag = report_tag;
+    mts_beat = '0;
+    mts_beat.kind = LRES_MTS;
+    mts_beat.mts = mts;
+    mts_beat.zero[51] = walking;
+  end
+
+  always_comb begin
+    recall_sent = 1'b0;
+    parity_sent = 1'b0;
+    mts_beat_sent = 1'b0;
+    side_beat = mts_beat;
+    if (!push_first && kept != 3'(DEPTH)) begin
+      if (recall_valid && credits != '0) begin
+        recall_sent = 1'b1;
+        side_beat = recall;
+      end else if (report_valid) begin
+        parity_sent = 1'b1;
+        side_beat = parity_beat;
+      end else if (mts_beat_due) begin
+        mts_beat_sent = 1'b1;
+        side_beat = mts_beat;
+      end
+    end
+  end
+
+  assign side_push = recall_sent || parity_sent || mts_beat_sent;
+
+  // a lookup starts only if both its beats will find room
+  assign result_room = ({1'b0, count} + {3'b000, side_push}) <= 4'd2 && !report_valid;
+
+  // output queue, entry 0 drives the link
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      count <= '0;
+    end else begin
+      count <= kept + {2'b00, push_first || side_push} + {2'b00, push_second};
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH - 1; i++) begin
+      shifted[i] = pop ? entry[i + 1] : entry[i];
+    end
+    shifted[DEPTH-1] = entry[DEPTH-1];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if ((push_first || side_push) && kept == 3'(i)) begin
+        entry[i] <= push_first ? first_beat : side_beat;
+      end else if (push_second && kept + 3'd1 == 3'(i)) begin
+        entry[i] <= second_beat;
+      end else begin
+        entry[i] <= shifted[i];
+      end
+    end
+  end
+
+  assign res_valid = count != '0;
+  assign res_data = entry[0];
+
+  // recall credits, one at reset
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credits <= 2'd1;
+    end else begin
+      credits <= credits + {1'b0, recall_credit} - {1'b0, recall_sent};
+    end
+  end
+
+  // parity reports
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      report_valid <= 1'b0;
+    end else if (parity_report) begin
+      report_valid <= 1'b1;
+    end else if (parity_sent) begin
+      report_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (parity_report) begin
+      report_set <= parity_set;
+      report_way <= parity_way;
+      report_tag <= parity_tag;
+    end
+  end
+
+endmodule
