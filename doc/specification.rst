@@ -351,11 +351,12 @@ Each bank has a two-entry return buffer. ``res_ready`` comes from a register and
 is high while the buffer has room. The beat decision runs once a cycle. For each
 response channel it picks, round robin over the banks, a buffer whose head is a
 response for that channel. A response with a short read takes its slot of the
-command beat. A FILL or WB_ACCEPT at the head of a buffer leaves only together
-with its response, in a beat of its own. Responses, their short reads and their
-long commands therefore always leave in one decision, and on each channel the
-order of data-bearing responses equals the order of data-returning commands of
-its slot. The decision waits while the response output register or the command
+command beat, so a response and its short read leave in one decision. A FILL or
+WB_ACCEPT takes a beat of its own, and until its response has left no other
+response of the same kind with data may leave on that channel. On each channel
+the order of data-bearing grants therefore equals the order of FILLs and short
+READs of its slot, and the order of WB_ACKs with data equals the order of its
+WB_ACCEPTs. The decision waits while the response output register or the command
 register is still full.
 
 A recall beat goes into the bank's recall holding register, which rebuilds the
