@@ -1,0 +1,29 @@
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL   ?= laypnr
+SIM_TOOL   ?= poppy
+EQUIV_TOOL ?= eqcheck
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# synthesis reads SYNTH_TOP, SYNTH_RTL (file list), SYNTH_SDC, SYNTH_NETLIST,
+# SYNTH_STAGES, SYNTH_BLACKBOX and KIT_DIR from the environment
+# $(call synthesize,LOG)
+synthesize = $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl > $(1) 2>&1 || { tail -40 $(1); exit 1; }
+
+# $(call pnr,SCRIPT,LOG)
+pnr = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 || { tail -40 $(2); exit 1; }
+
+# reference netlist for the equivalence check
+# $(call equiv_reference,TOP,OUT,FILES,REMOVED_PORTS)
+equiv_reference = $(SYNTH_TOOL) ref --top $(1) --lib $(KIT_DIR)/lib/ss/fakeram_256x128.lib \
+                  $(addprefix --remove-port ,$(4)) -o $(2) --findings $(2).found $(3)
+
+# $(call equiv,FOLDER,LOG): FOLDER holds job.yaml and its inputs one folder below
+equiv = cd $(1) && $(EQUIV_TOOL) --config job.yaml > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+EQUIV_JOB := $(TOOLS_DIR)/equiv.yaml.in
+
+# $(call simulate,FILELIST,TOP,SEED,LOG)
+simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+
+PNR_VERSION   = $(shell $(PNR_TOOL) -version 2>/dev/null | head -1)
+SYNTH_VERSION = $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1)
