@@ -1,0 +1,57 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD := build
+KIT_DIR := $(BUILD)/kit
+export THREADS KIT_DIR
+
+include tools/tools.mk
+
+# kit run-time copies
+KIT := $(KIT_DIR)/kit.sum
+KIT_LIB_NAMES := AO_%_nldm_211120 INVBUF_%_nldm_220122 OA_%_nldm_211120 SIMPLE_%_nldm_211120 SEQ_%_nldm_220123
+
+$(KIT):
+	@mkdir -p $(KIT_DIR)/lef $(KIT_DIR)/lib/ss $(KIT_DIR)/lib/ff $(KIT_DIR)/gds
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/
+	cp $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_DIR)/lef/
+	cp $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(KIT_DIR)/gds/
+	cp $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(KIT_DIR)/
+	for corner in SS FF; do \
+	  dir=$(KIT_DIR)/lib/$${corner,,}; \
+	  for vt in LVT RVT SLVT; do \
+	    for name in $(KIT_LIB_NAMES); do \
+	      base=asap7sc7p5t_$${name/\%/$${vt}_$$corner}; \
+	      if [ -f $(PLATFORM_DIR)/lib/NLDM/$$base.lib.gz ]; then gunzip -c $(PLATFORM_DIR)/lib/NLDM/$$base.lib.gz > $$dir/$$base.lib; \
+	      else cp $(PLATFORM_DIR)/lib/NLDM/$$base.lib $$dir/; fi; \
+	    done; \
+	  done; \
+	  cp $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $$dir/; \
+	done
+	cat $(KIT_DIR)/lef/*.lef $(KIT_DIR)/lib/*/*.lib | sha256sum | cut -d' ' -f1 > $@
+
+kit: $(KIT)
+
+# content stamps: a stage reruns when the hash of its inputs changes, never on dates alone
+$(BUILD)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sum=$$( (echo $(sort $(filter-out FORCE,$^)); cat $(sort $(filter-out FORCE,$^))) | sha256sum | cut -d' ' -f1); \
+	  [ "$$(cat $@ 2>/dev/null)" = "$$sum" ] || echo $$sum > $@
+
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+
+# partition's stages
+include flow/dir_bank/block.mk
+
+# top level's stages
+-include flow/boyle_dir/block.mk
+
+# protocol models
+-include model/model.mk
+
+.PHONY: kit

@@ -1,0 +1,99 @@
+DIR_BANK_BUILD ?= $(BUILD)/dir_bank
+DIR_BANK_RTL ?= rtl/boyle_pkg.sv $(sort $(wildcard rtl/bank/*.sv)) rtl/sram_256x128.sv rtl/clock_gate.sv \
+                rtl/sync_2ff.sv rtl/dir_bank.sv
+DIR_BANK_SDC := constraints/dir_bank.func.sdc
+DIR_BANK_SDC_FILES := $(DIR_BANK_SDC) constraints/dir_bank.ports.tcl
+DIR_BANK_SCRIPTS := flow/dir_bank
+DIR_BANK_LOGS := $(DIR_BANK_BUILD)/logs
+DIR_BANK_SUMS := $(DIR_BANK_BUILD)/sums
+
+dir_bank_env = LEVEL=dir_bank BUILD_DIR=$(DIR_BANK_BUILD) SDC_FILE=$(DIR_BANK_SDC)
+
+# synthesis
+$(DIR_BANK_SUMS)/1_synth.sum: $(DIR_BANK_RTL) $(DIR_BANK_SDC_FILES) $(TOOLS_DIR)/synth.tcl $(KIT)
+
+$(DIR_BANK_BUILD)/1_synth.v: $(DIR_BANK_SUMS)/1_synth.sum
+	@mkdir -p $(DIR_BANK_LOGS)
+	printf '%s\n' $(DIR_BANK_RTL) > $(DIR_BANK_BUILD)/rtl.f
+	rm -rf $(DIR_BANK_BUILD)/1_synth_stages
+	env SYNTH_TOP=dir_bank SYNTH_RTL=$(DIR_BANK_BUILD)/rtl.f SYNTH_SDC=$(DIR_BANK_SDC) SYNTH_NETLIST=$@ \
+	  SYNTH_STAGES=$(DIR_BANK_BUILD)/1_synth_stages $(call synthesize,$(DIR_BANK_LOGS)/1_synth.log)
+
+# floorplan, scan swap, taps and power grid
+$(DIR_BANK_SUMS)/2_floorplan.sum: $(DIR_BANK_BUILD)/1_synth.v $(DIR_BANK_SDC_FILES) $(FLOW_LIB) \
+  $(DIR_BANK_SCRIPTS)/setup.tcl $(DIR_BANK_SCRIPTS)/2_floorplan.tcl $(DIR_BANK_SCRIPTS)/pdn.tcl
+
+$(DIR_BANK_BUILD)/2_floorplan.odb: $(DIR_BANK_SUMS)/2_floorplan.sum
+	@mkdir -p $(DIR_BANK_LOGS)
+	$(dir_bank_env) $(call pnr,$(DIR_BANK_SCRIPTS)/2_floorplan.tcl,$(DIR_BANK_LOGS)/2_floorplan.log)
+
+# placement and scan stitching
+$(DIR_BANK_SUMS)/3_place.sum: $(DIR_BANK_BUILD)/2_floorplan.odb $(DIR_BANK_SDC_FILES) $(FLOW_LIB) \
+  $(DIR_BANK_SCRIPTS)/setup.tcl $(DIR_BANK_SCRIPTS)/3_place.tcl
+
+$(DIR_BANK_BUILD)/3_place.odb: $(DIR_BANK_SUMS)/3_place.sum
+	$(dir_bank_env) $(call pnr,$(DIR_BANK_SCRIPTS)/3_place.tcl,$(DIR_BANK_LOGS)/3_place.log)
+
+# clock tree
+$(DIR_BANK_SUMS)/4_cts.sum: $(DIR_BANK_BUILD)/3_place.odb $(DIR_BANK_SDC_FILES) $(FLOW_LIB) \
+  $(DIR_BANK_SCRIPTS)/setup.tcl $(DIR_BANK_SCRIPTS)/4_cts.tcl
+
+$(DIR_BANK_BUILD)/4_cts.odb: $(DIR_BANK_SUMS)/4_cts.sum
+	$(dir_bank_env) CORNERS="ss ff" $(call pnr,$(DIR_BANK_SCRIPTS)/4_cts.tcl,$(DIR_BANK_LOGS)/4_cts.log)
+
+# routing
+$(DIR_BANK_SUMS)/5_route.sum: $(DIR_BANK_BUILD)/4_cts.odb $(DIR_BANK_SDC_FILES) $(FLOW_LIB) \
+  $(DIR_BANK_SCRIPTS)/setup.tcl $(DIR_BANK_SCRIPTS)/5_route.tcl
+
+$(DIR_BANK_BUILD)/5_route.odb: $(DIR_BANK_SUMS)/5_route.sum
+	$(dir_bank_env) CORNERS="ss ff" $(call pnr,$(DIR_BANK_SCRIPTS)/5_route.tcl,$(DIR_BANK_LOGS)/5_route.log)
+
+# abstract and timing view, one corner a session
+DIR_BANK_VIEW_FROM ?= 3_place
+CORNER ?= ss
+$(DIR_BANK_SUMS)/views_$(CORNER).sum: $(DIR_BANK_BUILD)/$(DIR_BANK_VIEW_FROM).odb constraints/dir_bank.views.sdc \
+  $(DIR_BANK_SDC_FILES) $(FLOW_LIB) $(DIR_BANK_SCRIPTS)/views.tcl
+
+$(DIR_BANK_BUILD)/views/dir_bank_$(CORNER).lib: $(DIR_BANK_SUMS)/views_$(CORNER).sum
+	@mkdir -p $(@D)
+	$(dir_bank_env) SDC_FILE=constraints/dir_bank.views.sdc CORNERS=$(CORNER) VIEW_FROM=$(DIR_BANK_VIEW_FROM) \
+	  $(call pnr,$(DIR_BANK_SCRIPTS)/views.tcl,$(DIR_BANK_LOGS)/views_$(CORNER).log)
+
+# placed picture, drawn from the DEF by OpenROAD
+$(DIR_BANK_BUILD)/dir_bank_placed.png: $(DIR_BANK_BUILD)/3_place.odb flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(DIR_BANK_BUILD)/3_place.def IMAGE=$@ \
+	  openroad -no_init -no_splash -exit -gui flow/lib/picture.tcl > $(DIR_BANK_LOGS)/picture.log 2>&1 || \
+	  QT_QPA_PLATFORM=offscreen DEF_FILE=$(DIR_BANK_BUILD)/3_place.def IMAGE=$@ \
+	  openroad -no_init -no_splash -exit flow/lib/picture.tcl >> $(DIR_BANK_LOGS)/picture.log 2>&1
+
+# placement checks for CI
+dir_bank.check: $(DIR_BANK_BUILD)/3_place.odb
+	$(dir_bank_env) $(call pnr,$(DIR_BANK_SCRIPTS)/check.tcl,$(DIR_BANK_LOGS)/check.log)
+	$(TOOLS_DIR)/check_log.sh $(DIR_BANK_LOGS)/2_floorplan.log $(DIR_BANK_LOGS)/3_place.log $(DIR_BANK_LOGS)/check.log
+
+# equivalence of the placed netlist with the RTL
+DIR_BANK_EQUIV = $(realpath $(DIR_BANK_BUILD))/equiv
+dir_bank.equiv: $(DIR_BANK_BUILD)/3_place.odb $(DIR_BANK_BUILD)/1_synth.v $(EQUIV_JOB)
+	rm -rf $(DIR_BANK_EQUIV) && mkdir -p $(DIR_BANK_EQUIV)/in
+	$(call equiv_reference,dir_bank,$(DIR_BANK_EQUIV)/in/ref.v,$(DIR_BANK_RTL),scan_out)
+	sed -e '/^module dir_bank/,/;/ s/,\s*scan_out\b//' -e 's/^\(\s*\)output\(.*\)\bscan_out;/\1wire\2scan_out;/' \
+	  $(DIR_BANK_BUILD)/3_place.v > $(DIR_BANK_EQUIV)/in/net.v
+	cp -r $(DIR_BANK_BUILD)/1_synth_stages $(DIR_BANK_EQUIV)/in/stages
+	sed -e 's|@KIT@|$(realpath $(KIT_DIR))|g' -e 's|@TOP@|dir_bank|g' -e 's|@CLOCKS@|core_clk|g' \
+	  -e 's|@CONSTANTS@|scan_en: 0|g' $(EQUIV_JOB) > $(DIR_BANK_EQUIV)/job.yaml
+	$(call equiv,$(DIR_BANK_EQUIV),$(DIR_BANK_EQUIV)/equiv.log)
+
+dir_bank.synth: $(DIR_BANK_BUILD)/1_synth.v
+dir_bank.floorplan: $(DIR_BANK_BUILD)/2_floorplan.odb
+dir_bank.place: $(DIR_BANK_BUILD)/3_place.odb
+dir_bank.cts: $(DIR_BANK_BUILD)/4_cts.odb
+dir_bank.route: $(DIR_BANK_BUILD)/5_route.odb
+dir_bank.views: $(DIR_BANK_BUILD)/views/dir_bank_$(CORNER).lib
+dir_bank.picture: $(DIR_BANK_BUILD)/dir_bank_placed.png
+dir_bank.ci: dir_bank.check dir_bank.equiv
+
+clean-dir_bank:
+	rm -rf $(DIR_BANK_BUILD)
+
+.PHONY: dir_bank.synth dir_bank.floorplan dir_bank.place dir_bank.cts dir_bank.route dir_bank.views \
+  dir_bank.picture dir_bank.check dir_bank.equiv dir_bank.ci clean-dir_bank

@@ -1,0 +1,13 @@
+read_lef $::env(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $::env(KIT_DIR)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $::env(KIT_DIR)/lef/fakeram_256x128.lef
+read_def $::env(DEF_FILE)
+
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/M5" visible true
+gui::set_display_controls "Layers/M6" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Misc/Instances/*" visible true
+save_image -resolution 0.1 $::env(IMAGE)

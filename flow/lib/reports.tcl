@@ -1,0 +1,48 @@
+proc report_stage {stage} {
+    set base $::build_dir/reports/$stage
+    set block [ord::get_db_block]
+
+    with_output_to_variable setup {check_setup -verbose}
+    set file [open $base.checks w]
+    puts $file $setup
+    close $file
+    report_checks -unconstrained -path_delay max -format end > $base.unconstrained
+
+    report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $base.setup
+    report_checks -path_delay min -group_path_count 5 -digits 1 > $base.hold
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $base.drv
+    report_design_area > $base.area
+
+    set cell_area 0.0
+    set cells 0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
+            set cell_area [expr {$cell_area + $area}]
+            incr cells
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+    set utilization [expr {$core_area > $macro_area ? 100.0 * $cell_area / ($core_area - $macro_area) : 0.0}]
+
+    set file [open $base.metrics w]
+    puts $file "stage $stage"
+    puts $file "wns_ps [format %.1f [worst_slack -max]]"
+    puts $file "tns_ps [format %.1f [total_negative_slack -max]]"
+    puts $file "hold_ps [format %.1f [worst_slack -min]]"
+    puts $file "cells $cells"
+    puts $file "cell_area_um2 [format %.1f $cell_area]"
+    puts $file "macro_area_um2 [format %.1f $macro_area]"
+    puts $file "core_area_um2 [format %.1f $core_area]"
+    puts $file "utilization_pct [format %.1f $utilization]"
+    close $file
+}
+
+proc report_worst_paths {stage count} {
+    report_checks -path_delay max -group_path_count $count -format end > $::build_dir/reports/$stage.endpoints
+}
