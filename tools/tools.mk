@@ -15,7 +15,7 @@ pnr = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) >
 
 # reference netlist for the equivalence check
 # $(call equiv_reference,TOP,OUT,FILES,REMOVED_PORTS)
-equiv_reference = $(SYNTH_TOOL) ref --top $(1) --lib $(KIT_DIR)/lib/ss/fakeram_256x128.lib \
+equiv_reference = $(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(wildcard $(KIT_DIR)/lib/ss/*.lib)) \
                   $(addprefix --remove-port ,$(4)) -o $(2) --findings $(2).found $(3)
 
 # $(call equiv,FOLDER,LOG): FOLDER holds job.yaml and its inputs one folder below
