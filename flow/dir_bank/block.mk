@@ -76,11 +76,12 @@ DIR_BANK_EQUIV = $(realpath $(DIR_BANK_BUILD))/equiv
 dir_bank.equiv: $(DIR_BANK_BUILD)/3_place.odb $(DIR_BANK_BUILD)/1_synth.v $(EQUIV_JOB)
 	rm -rf $(DIR_BANK_EQUIV) && mkdir -p $(DIR_BANK_EQUIV)/in
 	$(call equiv_reference,dir_bank,$(DIR_BANK_EQUIV)/in/ref.v,$(DIR_BANK_RTL),scan_out)
-	sed -e '/^module dir_bank/,/;/ s/,\s*scan_out\b//' -e 's/^\(\s*\)output\(.*\)\bscan_out;/\1wire\2scan_out;/' \
+	perl -0pe 's/(module dir_bank\s*\([^;]*?),\s*scan_out\b/$$1/s; s/\boutput\s*(\[3:0\])\s*scan_out;/wire $$1 scan_out;/' \
 	  $(DIR_BANK_BUILD)/3_place.v > $(DIR_BANK_EQUIV)/in/net.v
 	cp -r $(DIR_BANK_BUILD)/1_synth_stages $(DIR_BANK_EQUIV)/in/stages
-	sed -e 's|@KIT@|$(realpath $(KIT_DIR))|g' -e 's|@TOP@|dir_bank|g' -e 's|@CLOCKS@|core_clk|g' \
-	  -e 's|@CONSTANTS@|scan_en: 0|g' $(EQUIV_JOB) > $(DIR_BANK_EQUIV)/job.yaml
+	libs=$$(ls $(realpath $(KIT_DIR))/lib/ss/*.lib | sed "s/.*/'&'/" | paste -sd, -); \
+	sed -e "s|@LIBS@|$$libs|" -e 's|@TOP@|dir_bank|g' -e 's|@CLOCKS@|core_clk|g' -e 's|@CONSTANTS@|scan_en: 0|g' \
+	  $(EQUIV_JOB) > $(DIR_BANK_EQUIV)/job.yaml
 	$(call equiv,$(DIR_BANK_EQUIV),$(DIR_BANK_EQUIV)/equiv.log)
 
 dir_bank.synth: $(DIR_BANK_BUILD)/1_synth.v

@@ -4,7 +4,7 @@ proc fail_check {message} {
 }
 
 proc check_constrained {} {
-    with_output_to_variable setup {check_setup -unconstrained_endpoints -unclocked -no_input_delay -no_clock}
+    with_output_to_variable setup {check_setup -verbose}
     foreach line [split $setup \n] {
         if {[regexp {\S} $line]} { fail_check "timing setup: $line" }
     }

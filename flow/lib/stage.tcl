@@ -18,5 +18,5 @@ proc open_stage {stage} {
 proc save_stage {stage} {
     write_db $::build_dir/$stage.odb
     write_def $::build_dir/$stage.def
-    write_verilog $::build_dir/$stage.v
+    write_verilog -remove_cells [concat [tap_master] [fill_masters]] $::build_dir/$stage.v
 }
