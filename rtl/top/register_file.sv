@@ -43,6 +43,9 @@ module register_file
   logic [31:0] request_count;
   logic [31:0] retry_count;
   logic [31:0] parity_errors;
+  logic [1:0]  accepted_seen;
+  logic [1:0]  retry_seen;
+  logic        parity_error_seen;
 
   sync_2ff u_request (
     .clk (clk),
@@ -113,19 +116,25 @@ module register_file
     end
   end
 
-  // counters
+  // counters, one cycle behind their events to keep the adders off the port and return paths
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      accepted_seen <= '0;
+      retry_seen <= '0;
+      parity_error_seen <= 1'b0;
       request_count <= '0;
       retry_count <= '0;
       parity_errors <= '0;
     end else begin
-      request_count <= request_count + 32'(request_accepted[0]) + 32'(request_accepted[1]);
-      retry_count <= retry_count + 32'(retry_sent[0]) + 32'(retry_sent[1]);
+      accepted_seen <= request_accepted;
+      retry_seen <= retry_sent;
+      parity_error_seen <= parity_seen;
+      request_count <= request_count + 32'(accepted_seen[0]) + 32'(accepted_seen[1]);
+      retry_count <= retry_count + 32'(retry_seen[0]) + 32'(retry_seen[1]);
       if (write && (request_index == INDEX_PARITY_ERRORS)) begin
         parity_errors <= '0;
       end else begin
-        parity_errors <= parity_errors + 32'(parity_seen);
+        parity_errors <= parity_errors + 32'(parity_error_seen);
       end
     end
   end

@@ -49,8 +49,9 @@ module request_ingress
     end
   end
 
+  // the skid register samples whenever it is free, to keep valid off the data enables
   always_ff @(posedge clk) begin
-    if (!advance && accepted) begin
+    if (!advance && !skid_valid) begin
       skid_data <= port_data;
     end
   end

@@ -21,18 +21,23 @@ module slice_time
   localparam int INTERVAL_W = 4;
 
   logic                  best_valid;
+  logic                  reported_valid;
+  logic [TIME_W-1:0]     reported_mts;
   logic [TIME_W-1:0]     best_pts;
-  logic [TIME_W-1:0]     ltime_next;
-  logic [TIME_W-1:0]     mtime_next;
+  logic [3:0][TIME_W-1:0] ltime_candidates;
+  logic [3:0][TIME_W-1:0] mtime_candidates;
+  logic [3:0]            ltime_wins;
+  logic [3:0]            mtime_wins;
+  logic                  ltime_moves;
+  logic                  mtime_moves;
   logic [TIME_W-1:0]     floor;
   logic                  ltime_dirty;
   logic [INTERVAL_W-1:0] interval;
 
-  // largest of up to four valid times, all pairs compared at once
-  function automatic logic [TIME_W-1:0] latest(input logic [3:0] valid, input logic [3:0][TIME_W-1:0] value);
+  // the latest of up to four valid times, all pairs compared at once, ties to the lower index
+  function automatic logic [3:0] latest(input logic [3:0] valid, input logic [3:0][TIME_W-1:0] value);
     logic [3:0] wins;
 
-    latest = value[0];
     for (int candidate = 0; candidate < 4; candidate++) begin
       wins[candidate] = valid[candidate];
       for (int other = 0; other < 4; other++) begin
@@ -43,10 +48,13 @@ module slice_time
         end
       end
     end
-    for (int candidate = 3; candidate >= 0; candidate--) begin
-      if (wins[candidate]) begin
-        latest = value[candidate];
-      end
+    latest = wins;
+  endfunction
+
+  function automatic logic [TIME_W-1:0] pick(input logic [3:0] wins, input logic [3:0][TIME_W-1:0] value);
+    pick = '0;
+    for (int candidate = 0; candidate < 4; candidate++) begin
+      pick |= value[candidate] & {TIME_W{wins[candidate]}};
     end
   endfunction
 
@@ -65,11 +73,27 @@ module slice_time
     end
   end
 
+  // bank reports wait a cycle, away from the return arbitration
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reported_valid <= 1'b0;
+      reported_mts <= '0;
+    end else begin
+      reported_valid <= mts_valid;
+      reported_mts <= mts;
+    end
+  end
+
   // MTIME is held within 2^30 of LTIME
   assign floor = {ltime[TIME_W-1:30] - 2'd1, ltime[29:0]};
 
-  assign mtime_next = latest({mts_valid, write_valid, 1'b1, 1'b1}, {mts, write_time, floor, mtime});
-  assign ltime_next = latest({1'b0, best_valid, 1'b1, 1'b1}, {TIME_W'(0), best_pts, mtime, ltime});
+  // the held value is candidate 0, so it changes only when another one is strictly later
+  assign mtime_candidates = {reported_mts, write_time, floor, mtime};
+  assign mtime_wins = latest({reported_valid, write_valid, 1'b1, 1'b1}, mtime_candidates);
+  assign mtime_moves = !mtime_wins[0];
+  assign ltime_candidates = {TIME_W'(0), best_pts, mtime, ltime};
+  assign ltime_wins = latest({1'b0, best_valid, 1'b1, 1'b1}, ltime_candidates);
+  assign ltime_moves = !ltime_wins[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,14 +104,14 @@ module slice_time
       ltime_dirty <= 1'b0;
       interval <= '0;
     end else begin
-      ltime <= ltime_next;
-      mtime <= mtime_next;
-      mtime_send <= mtime_next != mtime;
+      ltime <= pick(ltime_wins, ltime_candidates);
+      mtime <= pick(mtime_wins, mtime_candidates);
+      mtime_send <= mtime_moves;
       interval <= interval + 1'b1;
-      ltime_send <= (interval == '0) && (ltime_dirty || (ltime_next != ltime));
+      ltime_send <= (interval == '0) && (ltime_dirty || ltime_moves);
       if (interval == '0) begin
         ltime_dirty <= 1'b0;
-      end else if (ltime_next != ltime) begin
+      end else if (ltime_moves) begin
         ltime_dirty <= 1'b1;
       end
     end
