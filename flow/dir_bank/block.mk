@@ -62,9 +62,8 @@ $(DIR_BANK_BUILD)/views/dir_bank_$(CORNER).lib: $(DIR_BANK_SUMS)/views_$(CORNER)
 # placed picture, drawn from the DEF by OpenROAD
 $(DIR_BANK_BUILD)/dir_bank_placed.png: $(DIR_BANK_BUILD)/3_place.odb flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(DIR_BANK_BUILD)/3_place.def IMAGE=$@ \
-	  openroad -no_init -no_splash -exit -gui flow/lib/picture.tcl > $(DIR_BANK_LOGS)/picture.log 2>&1 || \
-	  QT_QPA_PLATFORM=offscreen DEF_FILE=$(DIR_BANK_BUILD)/3_place.def IMAGE=$@ \
-	  openroad -no_init -no_splash -exit flow/lib/picture.tcl >> $(DIR_BANK_LOGS)/picture.log 2>&1
+	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(DIR_BANK_LOGS)/picture.log 2>&1
+	test -s $@
 
 # placement checks for CI
 dir_bank.check: $(DIR_BANK_BUILD)/3_place.odb

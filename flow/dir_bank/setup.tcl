@@ -8,8 +8,6 @@ set array_halo_y 2.0
 set column_width 17.0
 set pin_layer M4
 set tap_distance 25
-
-# routing
 set signal_layers M2-M6
 set clock_layers M4-M6
 
@@ -18,6 +16,15 @@ set place_density 0.62
 set scan_chains 4
 set scan_stripe_width 9.0
 set scan_enable_fanout 24
+
+# clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set setup_margin 0
+set hold_margin 5
+
+# routing
+set routing_adjustment 0.25
 
 proc array_instances {kind} {
     set found {}

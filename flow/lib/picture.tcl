@@ -6,8 +6,4 @@ read_lef $::env(KIT_DIR)/lef/fakeram_256x128.lef
 read_def $::env(DEF_FILE)
 
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M6" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 0.1 $::env(IMAGE)
+save_image -width 360 $::env(IMAGE)
