@@ -7,9 +7,15 @@ proc insert_taps {distance halo_x halo_y} {
         -halo_width_x $halo_x -halo_width_y $halo_y
 }
 
+# every threshold flavour needs fillers of its own implant
 proc fill_masters {} {
-    return {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-        DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+    set masters {}
+    foreach vt {R L SL} {
+        foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+            lappend masters ${name}_ASAP7_75t_$vt
+        }
+    }
+    return $masters
 }
 
 proc insert_fill {} {
