@@ -15,6 +15,7 @@ proc report_stage {stage} {
 
     set cell_area 0.0
     set cells 0
+    set slvt 0
     set macro_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -24,6 +25,7 @@ proc report_stage {stage} {
         } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
             set cell_area [expr {$cell_area + $area}]
             incr cells
+            if {[string match *_SL [$master getName]]} { incr slvt }
         }
     }
     set core [$block getCoreArea]
@@ -36,6 +38,7 @@ proc report_stage {stage} {
     puts $file "tns_ps [format %.1f [total_negative_slack -max]]"
     puts $file "hold_ps [format %.1f [worst_slack -min]]"
     puts $file "cells $cells"
+    puts $file "slvt_pct [format %.1f [expr {$cells ? 100.0 * $slvt / $cells : 0}]]"
     puts $file "cell_area_um2 [format %.1f $cell_area]"
     puts $file "macro_area_um2 [format %.1f $macro_area]"
     puts $file "core_area_um2 [format %.1f $core_area]"
