@@ -102,13 +102,14 @@ package boyle_pkg;
   localparam logic [1:0] LREQ_REQUEST = 2'd0;
   localparam logic [1:0] LREQ_LTIME = 2'd1;
   localparam logic [1:0] LREQ_MTIME = 2'd2;
+  localparam logic [1:0] LREQ_LEASE = 2'd3;
 
   localparam logic [1:0] BOP_READ = 2'd0;
   localparam logic [1:0] BOP_WRITE = 2'd1;
   localparam logic [1:0] BOP_WRITEBACK = 2'd2;
   localparam logic [1:0] BOP_ILLEGAL = 2'd3;
 
-  // update beats carry their time in pts
+  // update beats carry their time in pts, the lease in pts[15:0]
   typedef struct packed {
     logic [1:0] kind;
     logic channel;
@@ -167,7 +168,8 @@ package boyle_pkg;
   typedef struct packed {
     logic [2:0] kind;
     logic [TIME_W-1:0] mts;
-    logic [51:0] zero;
+    logic walk_active;
+    logic [50:0] zero;
   } link_mts_t;
 
   // tag array way entry (four to a word)
