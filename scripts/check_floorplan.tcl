@@ -5,6 +5,7 @@ set chain_file $::env(CHECK_CHAINS)
 set kit_dir $::env(KIT_DIR)
 
 file mkdir [file dirname $report_file]
+file delete -force $chain_file
 set report [open $report_file w]
 set failures 0
 set items 0
@@ -585,6 +586,7 @@ if {!$stitched && !$logic_placed} {
     set bad_ends {}
     set synchronizers {}
     set out [open $chain_file w]
+    puts $out "design $design"
     dict for {bit chain} $chains {
         lassign $chain flops inverted through end
         set length [llength $flops]

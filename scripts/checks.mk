@@ -39,3 +39,48 @@ checks.hold_buffers: $(DIR_BANK_CHECK_NETLIST) $(BOYLE_DIR_CHECK_NETLIST) $(KIT)
 checks.ci: checks.floorplan.dir_bank
 
 .PHONY: checks.ci checks.vt_share checks.hold_buffers
+
+include $(TOOLS_DIR)/sim_checks.mk
+
+# $(call sim_report,COMMAND,LOG,REPORT): keeps the verdict lines of a simulation log
+sim_report = $(1); status=$$?; grep -E '^(PASS|FAIL) |^     [^ ]' $(2) > $(3); exit $$status
+
+# four-state run of the RTL from reset
+FOUR_STATE_FILES := rtl/boyle_pkg.sv $(sort $(filter-out rtl/boyle_pkg.sv,$(DIR_BANK_RTL) $(BOYLE_DIR_RTL))) \
+  $(wildcard tb/models/*.sv) $(CHECKS_DIR)/four_state_tb.sv
+FOUR_STATE_BUILD := $(CHECKS_BUILD)/four_state
+
+checks.four_state: $(FOUR_STATE_FILES)
+	@mkdir -p $(FOUR_STATE_BUILD)
+	@printf '%s\n' $(abspath $(FOUR_STATE_FILES)) > $(FOUR_STATE_BUILD)/files.f
+	@$(call check_report,$(call sim_report,$(call simulate,$(FOUR_STATE_BUILD)/files.f,four_state_tb,1,$(FOUR_STATE_BUILD)/sim.log),$(FOUR_STATE_BUILD)/sim.log,$(FOUR_STATE_BUILD)/report.txt),$(FOUR_STATE_BUILD)/report.txt,$(FOUR_STATE_BUILD)/sim.log)
+
+# scan shift through every chain of a stitched netlist
+# The chains traced by the floorplan check on the same database give the expected lengths.
+CELL_MODELS := $(CHECKS_BUILD)/cells/asap7_cells.v
+SCAN_CELL_SOURCE ?= $(PLATFORM_DIR)/verilog/stdcell
+DIR_BANK_SCAN_NETLIST ?= $(DIR_BANK_BUILD)/3_place.v
+BOYLE_DIR_SCAN_NETLIST ?= $(BOYLE_DIR_BUILD)/3_place.v
+
+$(CELL_MODELS): $(CHECKS_DIR)/cell_models.py
+	@mkdir -p $(@D)
+	python3 $< --source $(SCAN_CELL_SOURCE) --output $@
+
+checks.scan.dir_bank: SCAN_NETLISTS = $(DIR_BANK_SCAN_NETLIST)
+checks.scan.dir_bank: SCAN_TRACES = --chains $(CHECKS_BUILD)/dir_bank/chains.txt
+checks.scan.dir_bank: $(DIR_BANK_SCAN_NETLIST)
+checks.scan.boyle_dir: SCAN_NETLISTS = $(BOYLE_DIR_SCAN_NETLIST) $(DIR_BANK_SCAN_NETLIST)
+checks.scan.boyle_dir: SCAN_TRACES = --chains $(CHECKS_BUILD)/boyle_dir/chains.txt --bank $(CHECKS_BUILD)/dir_bank/chains.txt
+checks.scan.boyle_dir: $(BOYLE_DIR_SCAN_NETLIST) $(DIR_BANK_SCAN_NETLIST)
+
+checks.scan.%: $(CELL_MODELS) FORCE
+	@mkdir -p $(CHECKS_BUILD)/scan_$*
+	@rm -f $(CHECKS_BUILD)/scan_$*/report.txt
+	@python3 $(CHECKS_DIR)/scan_lengths.py $(SCAN_TRACES) --netlist $(SCAN_NETLISTS) > $(CHECKS_BUILD)/scan_$*/lengths.f \
+	  || { echo "FAIL scan shift $*: no chains traced on these netlists, run checks.floorplan first"; exit 1; }
+	@printf '%s\n' $(abspath $(CELL_MODELS) tb/models/fakeram_256x128.sv $(SCAN_NETLISTS) \
+	  $(CHECKS_DIR)/scan_shift_driver.sv $(CHECKS_DIR)/scan_shift_$*_tb.sv) \
+	  | cat - $(CHECKS_BUILD)/scan_$*/lengths.f > $(CHECKS_BUILD)/scan_$*/files.f
+	@$(call check_report,$(call sim_report,$(call simulate_netlist,$(CHECKS_BUILD)/scan_$*/files.f,scan_shift_$*_tb,$(CHECKS_BUILD)/scan_$*/sim.log),$(CHECKS_BUILD)/scan_$*/sim.log,$(CHECKS_BUILD)/scan_$*/report.txt),$(CHECKS_BUILD)/scan_$*/report.txt,$(CHECKS_BUILD)/scan_$*/sim.log)
+
+.PHONY: checks.four_state

@@ -1,0 +1,24 @@
+#!/usr/bin/env python3
+import argparse
+import re
+from pathlib import Path
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--source", required=True, help="folder of the kit's RVT cell models")
+parser.add_argument("--output", required=True)
+arguments = parser.parse_args()
+
+files = sorted(Path(arguments.source).glob("asap7sc7p5t_*_RVT_TT_*.v"))
+if len(files) < 5:
+    raise SystemExit(f"{arguments.source}: {len(files)} cell model files, 5 expected")
+
+# Flop outputs get 10 ps, so that with no cell delays every flop behind a deep clock buffer
+# still samples before its neighbour's output moves.
+text = "\n".join(path.read_text() for path in files)
+text = re.sub(r"\bbuf \((QN?), (int_fwire_I?QN?)\);", r"buf #0.01 (\1, \2);", text)
+
+modules = re.findall(r"`timescale[^\n]*\n`celldefine\nmodule .*?endmodule\n`endcelldefine", text, flags=re.S)
+flavours = [text]
+for suffix in ("L", "SL"):
+    flavours.append("\n".join(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", module) for module in modules))
+Path(arguments.output).write_text("\n".join(flavours) + "\n")
