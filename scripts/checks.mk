@@ -84,3 +84,31 @@ checks.scan.%: $(CELL_MODELS) FORCE
 	@$(call check_report,$(call sim_report,$(call simulate_netlist,$(CHECKS_BUILD)/scan_$*/files.f,scan_shift_$*_tb,$(CHECKS_BUILD)/scan_$*/sim.log),$(CHECKS_BUILD)/scan_$*/sim.log,$(CHECKS_BUILD)/scan_$*/report.txt),$(CHECKS_BUILD)/scan_$*/report.txt,$(CHECKS_BUILD)/scan_$*/sim.log)
 
 .PHONY: checks.four_state
+
+# flat timing over both levels, one corner a session, and the clock arrival table
+# A SPEF name holds % in place of the corner.
+FLAT_BUILD := $(CHECKS_BUILD)/flat_timing
+BOYLE_DIR_TIMING_NETLIST ?= $(BOYLE_DIR_BUILD)/5_route.v
+DIR_BANK_TIMING_NETLIST ?= $(DIR_BANK_BUILD)/5_route.v
+BOYLE_DIR_SPEF ?= $(BOYLE_DIR_BUILD)/5_route_%.spef
+DIR_BANK_SPEF ?= $(DIR_BANK_BUILD)/5_route_%.spef
+
+checks.flat_timing: FORCE
+	@mkdir -p $(FLAT_BUILD)
+	@status=0; \
+	for corner in ss ff; do \
+	  ( $(call check_report,TIMING_CORNER=$$corner SDC_FILE=$(BOYLE_DIR_SDC) \
+	    TOP_NETLIST=$(BOYLE_DIR_TIMING_NETLIST) BANK_NETLIST=$(DIR_BANK_TIMING_NETLIST) \
+	    TOP_SPEF=$(subst %,$$corner,$(BOYLE_DIR_SPEF)) BANK_SPEF=$(subst %,$$corner,$(DIR_BANK_SPEF)) \
+	    CHECK_REPORT=$(FLAT_BUILD)/$$corner.txt ARRIVAL_CSV=$(FLAT_BUILD)/arrival_$$corner.csv \
+	    $(call pnr,$(CHECKS_DIR)/flat_timing.tcl,$(FLAT_BUILD)/$$corner.log),$(FLAT_BUILD)/$$corner.txt,$(FLAT_BUILD)/$$corner.log) ) \
+	    || status=1; \
+	done; \
+	python3 $(CHECKS_DIR)/clock_table.py --corners $(FLAT_BUILD)/arrival_ss.csv $(FLAT_BUILD)/arrival_ff.csv \
+	  --csv $(FLAT_BUILD)/clock_arrival.csv --rst $(FLAT_BUILD)/clock_arrival.rst || status=1; \
+	exit $$status
+
+checks: checks.floorplan.dir_bank checks.floorplan.boyle_dir checks.vt_share checks.hold_buffers checks.four_state \
+  checks.scan.dir_bank checks.scan.boyle_dir checks.flat_timing
+
+.PHONY: checks
