@@ -218,7 +218,6 @@ if {[llength $zones] == 0} {
 }
 
 # outline edges, from the die polygon so that the notch edges are known
-set points {}
 set points [[$block getDieAreaPolygon] getPoints]
 set edges {}
 set count [llength $points]

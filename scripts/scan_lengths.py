@@ -13,7 +13,11 @@ arguments = parser.parse_args()
 def read(path):
     chains = {}
     design = None
-    with open(path) as handle:
+    try:
+        handle = open(path)
+    except OSError as error:
+        sys.exit(f"no chain trace: {error}")
+    with handle:
         for line in handle:
             words = line.split()
             if words[:1] == ["design"]:
