@@ -1,0 +1,190 @@
+Project checks
+==============
+
+Boyle-DIR is signed off one level at a time, but several of its targets only show in the
+layout's structure or across both levels together: the floorplan and scan plan, the threshold
+mix, the hold repair, unknown values after reset, the scan chains in shift, and the clock and
+timing of the flat design. The scripts in ``scripts/`` measure these. Each prints one ``PASS``
+or ``FAIL`` line for every item and exits with an error if any item fails. A missing input, a
+tool that stops, a file that cannot be parsed or an empty result is a failure. Outputs go to
+``build/checks``.
+
+Make targets
+------------
+
+===============================  ==============================================  ================================
+Target                           Measures                                        Default input
+===============================  ==============================================  ================================
+``checks.floorplan.dir_bank``    Partition floorplan, scan chains and layers     ``build/dir_bank/3_place.odb``
+``checks.floorplan.boyle_dir``   Top floorplan, channels, scan chains, layers    ``build/boyle_dir/3_place.odb``
+``checks.vt_share``              SLVT share of cells                             ``5_route.v`` of both levels
+``checks.hold_buffers``          Hold-buffer share of cell area                  ``5_route.v`` of both levels
+``checks.four_state``            Unknown controls after reset                    RTL of both levels
+``checks.scan.dir_bank``         Shift through every partition chain             ``build/dir_bank/3_place.v``
+``checks.scan.boyle_dir``        Shift through every chain of the block          ``3_place.v`` of both levels
+``checks.flat_timing``           Flat timing, insertion, skew, arrival table     ``5_route.v`` and SPEF
+``checks.ci``                    The partition's floorplan check                 as above
+``checks``                       All of the above
+===============================  ==============================================  ================================
+
+Inputs are make variables and can be given on the command line, for example
+``DIR_BANK_CHECK_DESIGN`` for the floorplan check, which reads a database or a DEF.
+``DIR_BANK_SPEF`` and ``BOYLE_DIR_SPEF`` name the extracted parasitics with ``%`` in place of
+the corner (``ss``, ``ff``). The scan run of a level needs the chain trace that its floorplan
+check writes on the database of the same stage, so the floorplan check runs first.
+
+Floorplan and scan
+------------------
+
+``check_floorplan.tcl`` runs in the router's shell on a placed database. It reads the flow's
+settings from ``flow/LEVEL/setup.tcl`` as plain assignments, and the top routing layer from the
+level's sign-off limits.
+
+==================  ==========================================================  =================
+Item                Measure                                                     Limit
+==================  ==========================================================  =================
+utilization         Logic cell area over row area, less hard blockages          50 to 58%
+                    (partition)
+keep-out            No placed cell inside a macro grown by the flow's halo      none inside
+                    (``array_halo_x``, ``array_halo_y``) or inside a hard
+                    blockage
+pins                Edge touched by every signal pin                            see below
+orientation         Side faced by each SRAM's pins, from its pin shapes         tag east, time
+                                                                                west
+array columns       Tag arrays against the time arrays                          tag arrays west
+partition           Lower-left corner and side faced by each partition's ports  specification's
+                                                                                table, 0.5 um
+channels            Gap from every partition to its nearest neighbour or        12 um
+                    outline edge, in each direction (top)
+scan chains         Chains from ``scan_in[i]`` through buffers and inverters    one a port,
+                    to ``scan_out[i]``, through partitions at the top           unbroken
+scan length         Flops on the longest chain                                  800
+scan clocks         Clock port that each flop's clock traces back to            one a chain
+scan synchronizers  First stages of synchronizers (``*first_stage*``) on a      none
+                    chain, and the last flop of every chain
+scan coverage       Flops on no chain, besides synchronizer first stages and    none
+                    asynchronous-reset flops
+layers setting      Highest layer of ``signal_layers`` and ``clock_layers``     M6 partition,
+                                                                                M7 top
+layers pins         Highest layer of any signal pin                             as above
+layers wires        Highest layer of any routed signal wire                     as above
+==================  ==========================================================  =================
+
+The specification's target is 54% utilization, and the outline is fixed at RTL freeze so
+that synthesis lands on it. The band of 4 points each way is about 220 um2 of cells, or 1,900
+cells of the partition's mean size. A change of the RTL within it is taken without moving the
+outline, and one beyond it resizes the outline. Row area stands for the specification's
+placeable area, because the rows are cut at the halos and the strip between stacked arrays is
+a hard blockage.
+
+The partition must have every signal pin on its east edge. At the top, pins are judged
+against the edges of the L outline:
+
+======================================================================  ==================
+Ports                                                                   Edge
+======================================================================  ==================
+``core_clk``, ``hclk``, ``core_rst_n``, ``xrq*``, ``xrs*``              west
+``dac_*``                                                               either notch edge
+``orc_*``, ``ahb_*``, ``hresetn``, ``slice_id``, ``scan_en``,           south
+``test_mode``, ``scan_in``, ``scan_out``
+======================================================================  ==================
+
+A port that no row names fails. Chains are required once the logic is placed, because
+stitching follows the first global placement. Before that the scan items print ``SKIP``, and so
+does the wire item before routing. The chain trace (length and inversion of each chain) goes
+to ``build/checks/LEVEL/chains.txt`` for the scan run.
+
+Not covered: the halo values themselves against the specification's area table, pin order
+and spacing within an edge, the power grid, congestion, and the chain order (stitching by
+placement is taken as given).
+
+SLVT share
+----------
+
+``vt_share.py`` counts the logic cells of each level's netlist by threshold flavour, leaving
+out taps, fillers and decaps, and counts the partition once for each of its instances in the
+top. The specification's limit is 32% SLVT of cells. It is applied to each level and to the
+whole block. Cells are counted by number, not by area or leakage.
+
+Hold buffers
+------------
+
+``hold_buffers.py`` takes the buffers that hold repair inserts, which the router names
+``hold`` and a number, and divides their area (from the cell LEFs) by the logic cell area of
+the same netlist. The specification's limit is under 10% of standard-cell area, for each level
+and for the whole block with eight partition copies. Buffers that other steps add on a hold
+path (resizing, clock tree, a renamed ECO buffer) are not counted, and a hold buffer that a
+later step resized or renamed is missed.
+
+Four-state run
+--------------
+
+``four_state_tb.sv`` runs the RTL of both levels in four-state simulation, with the SRAMs'
+memory starting unknown. Both resets are asserted at time zero and released at a falling
+clock edge. Software then writes ``MTIME`` and sets ``CONTROL.enable``, polls ``STATUS`` until
+the request ports open, and 2,000 core cycles of requests with random known fields are offered
+on both channels, with responses, commands and recalls always taken.
+
+From the release of each reset, every control below is sampled at each falling edge of its
+clock and must never be unknown:
+
+========================  =========================================================================
+Clock                     Controls
+========================  =========================================================================
+``core_clk``              ``xrq0_ready``, ``xrq1_ready``, ``xrs0_valid``, ``xrs1_valid``,
+                          ``dac_valid``, ``orc_valid``, and on each partition link ``req_valid``,
+                          ``req_credit``, ``wb_credit``, ``res_valid``, ``res_ready`` and
+                          ``recall_credit``
+``hclk``                  ``ahb_hreadyout``, ``ahb_hresp``
+========================  =========================================================================
+
+The run also fails if the ports never open or no request is taken. Data buses, a reset of one
+domain alone, and responses held back by the crossbar or the data array are not covered. The
+bench covers them.
+
+Scan shift
+----------
+
+``scan_shift_driver.sv`` drives every chain of a stitched netlist in shift mode (``scan_en``
+and ``test_mode`` at 1, both clocks at 10 ns), with the kit's cell models and no cell delays.
+Every flop output is given 10 ps in a run-time copy of the models, to avoid a race between
+flops behind clock buffers of different depth. The chains are first flushed with 2,048 zeros,
+then a random pattern of 2,560 bits is shifted in. A chain passes when its output repeats the
+pattern at a delay and polarity equal to the traced length and inversion (at the top, the
+partition's chain is added to the top's part). The ASAP7 scan flop has only an inverted
+output, so a chain inverts once for every flop.
+
+Capture, the test logic of clock gates in capture mode, and the function of the reset
+synchronizers in test mode are not covered.
+
+Flat timing and clock arrival
+-----------------------------
+
+``flat_timing.tcl`` runs in the router's shell, one corner (SS or FF) a session. It reads the
+top's netlist and the partition's netlist, links the top, reads the top's functional
+constraints with propagated clocks, the top's SPEF and the partition's SPEF once for each
+instance (``read_spef -path u_bankN``).
+
+=============  ================================================================  ====================
+Item           Measure                                                           Limit
+=============  ================================================================  ====================
+parasitics     SPEF read for the top and every partition copy                    both present
+setup, hold    Worst and total negative slack over both levels                   WNS of 0 or more
+insertion      Late rising arrival, with the constraints' 5% derate, at every    595 ps
+               ``core_clk`` flop and SRAM clock pin of both levels
+skew           Spread of rising arrival without derate over the same pins        100 ps
+=============  ================================================================  ====================
+
+The figures are the specification's. Each corner is judged on its own. A partition's clock
+port is timed at the first cell inside the partition on that net, since a hierarchical pin
+has no arrival of its own. Flops are grouped by instance path up to the first ``u_`` scope
+below their level, and ``(own)`` stands for the level's own registers.
+
+``clock_table.py`` joins both corners into ``build/checks/flat_timing/clock_arrival.csv``,
+with one row for every partition clock port, flop group and SRAM, giving the count and the
+minimum, maximum and mean arrival in ps at each corner. ``clock_arrival.rst`` beside it sums
+the rows for each instance.
+
+The shift mode, the ``hclk`` tree's insertion (its flops are in the table but not judged),
+clock slew, and the port budgets of each level are left to sign-off. The SRAM timing view is
+typical only, so figures that pass through an SRAM are estimates.
