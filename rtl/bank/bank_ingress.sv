@@ -25,9 +25,6 @@ module bank_ingress
   input  logic                  writeback_pop
 );
 
-  // update beat carrying the lease in pts[15:0]
-  localparam logic [1:0] LREQ_LEASE = 2'd3;
-
   // the kind field is left out of the queues, since only requests are queued
   localparam int ENTRY_W = LINK_REQ_W - 2;
 

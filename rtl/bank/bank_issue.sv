@@ -32,6 +32,7 @@ module bank_issue
   input  logic                update_done,
 
   // read cycle
+  output logic                lookup_wanted,
   output logic                issue,
   output logic                step_issue,
   output logic                read_tags,
@@ -105,6 +106,8 @@ module bank_issue
     end
   end
 
+  assign lookup_wanted = !clearing && !stage_valid
+                         && (writeback_valid || replay_valid || walking || (request_valid && !hold_requests));
   assign issue = pick_step || pick_writeback || pick_replay || pick_request;
   assign step_issue = pick_step;
   assign writeback_pop = pick_writeback;

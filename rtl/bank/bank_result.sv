@@ -24,6 +24,8 @@ module bank_result
   input  logic                  walking,
   output logic                  mts_beat_sent,
 
+  input  logic                  lookup_busy,
+  input  logic                  lookup_wanted,
   output logic                  result_room,
 
   output logic                  res_valid,
@@ -31,12 +33,13 @@ module bank_result
   input  logic                  res_ready
 );
 
-  localparam int DEPTH = 4;
+  // the result register and the second beat of a lookup behind it
+  localparam int DEPTH = 2;
 
   logic [LINK_RES_W-1:0] entry [DEPTH];
   logic [LINK_RES_W-1:0] shifted [DEPTH];
-  logic [2:0]            count;
-  logic [2:0]            kept;
+  logic [1:0]            count;
+  logic [1:0]            kept;
   logic                  pop;
   logic [1:0]            credits;
   logic                  report_valid;
@@ -50,9 +53,9 @@ module bank_result
   link_mts_t             mts_beat;
 
   assign pop = count != '0 && res_ready;
-  assign kept = count - {2'b00, pop};
+  assign kept = count - {1'b0, pop};
 
-  // beats of their own go out in cycles with no lookup beat: recall, then parity, then mts
+  // beats of their own take cycles with no lookup in flight, and an mts report waits for an idle slot
   always_comb begin
     parity_beat = '0;
     parity_beat.kind = LRES_PARITY;
@@ -62,7 +65,7 @@ module bank_result
     mts_beat = '0;
     mts_beat.kind = LRES_MTS;
     mts_beat.mts = mts;
-    mts_beat.zero[51] = walking;
+    mts_beat.walk_active = walking;
   end
 
   always_comb begin
@@ -70,14 +73,14 @@ module bank_result
     parity_sent = 1'b0;
     mts_beat_sent = 1'b0;
     side_beat = mts_beat;
-    if (!push_first && kept != 3'(DEPTH)) begin
+    if (!lookup_busy && kept != 2'(DEPTH)) begin
       if (recall_valid && credits != '0) begin
         recall_sent = 1'b1;
         side_beat = recall;
       end else if (report_valid) begin
         parity_sent = 1'b1;
         side_beat = parity_beat;
-      end else if (mts_beat_due) begin
+      end else if (mts_beat_due && !lookup_wanted) begin
         mts_beat_sent = 1'b1;
         side_beat = mts_beat;
       end
@@ -86,15 +89,15 @@ module bank_result
 
   assign side_push = recall_sent || parity_sent || mts_beat_sent;
 
-  // a lookup starts only if both its beats will find room
-  assign result_room = ({1'b0, count} + {3'b000, side_push}) <= 4'd2 && !report_valid;
+  // a lookup starts only when the result register empties, so its write cycle never waits
+  assign result_room = kept == '0 && !recall_sent && !parity_sent && !report_valid;
 
   // output queue, entry 0 drives the link
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       count <= '0;
     end else begin
-      count <= kept + {2'b00, push_first || side_push} + {2'b00, push_second};
+      count <= kept + {1'b0, push_first || side_push} + {1'b0, push_second};
     end
   end
 
@@ -107,9 +110,9 @@ module bank_result
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if ((push_first || side_push) && kept == 3'(i)) begin
+      if ((push_first || side_push) && kept == 2'(i)) begin
         entry[i] <= push_first ? first_beat : side_beat;
-      end else if (push_second && kept + 3'd1 == 3'(i)) begin
+      end else if (push_second && kept + 2'd1 == 2'(i)) begin
         entry[i] <= second_beat;
       end else begin
         entry[i] <= shifted[i];
