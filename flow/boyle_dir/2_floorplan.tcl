@@ -1,0 +1,142 @@
+source [file dirname [info script]]/setup.tcl
+
+open_netlist $build_dir/1_synth.v boyle_dir
+
+set block [ord::get_db_block]
+set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+
+proc snap {value step} {
+    return [expr {int(floor(double($value) / $step)) * $step}]
+}
+
+# partition grid
+# Columns and rows step by one partition and one channel, snapped down to the site and the row, so that
+# no channel grows past its 12 um.
+set banks [partitions]
+set master [[lindex $banks 0] getMaster]
+set bank_width [$master getWidth]
+set bank_height [$master getHeight]
+set channel [ord::microns_to_dbu $channel_width]
+set spine [ord::microns_to_dbu $spine_width]
+
+set column_x [list [snap $spine $site_width]]
+for {set column 1} {$column < 4} {incr column} {
+    lappend column_x [snap [expr {[lindex $column_x end] + $bank_width + $channel}] $site_width]
+}
+set row_y [list [snap $channel $row_height]]
+for {set row 1} {$row < 3} {incr row} {
+    lappend row_y [snap [expr {[lindex $row_y end] + $bank_height + $channel}] $row_height]
+}
+
+# outline
+# The data array takes the north-east corner above the south row and east of the second column's channel.
+set die_width [expr {[lindex $column_x 3] + $bank_width}]
+set die_height [expr {[lindex $row_y 2] + $bank_height}]
+set notch_x [lindex $column_x 2]
+set notch_y [lindex $row_y 1]
+proc polygon {low_x low_y high_x high_y corner_x corner_y} {
+    return [lmap value [list $low_x $low_y $high_x $low_y $high_x $corner_y $corner_x $corner_y \
+        $corner_x $high_y $low_x $high_y] { ord::dbu_to_microns $value }]
+}
+
+# The rows stand two rows back from every edge, so that the rails and their vias keep clear of the die
+# edge and of the notch obstruction below.
+set margin [expr {$row_margin * $row_height}]
+set outline [polygon 0 0 $die_width $die_height $notch_x $notch_y]
+set core [polygon $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}] \
+    [expr {$notch_x - $margin}] [expr {$notch_y - $margin}]]
+initialize_floorplan -die_area $outline -core_area $core -site asap7sc7p5t
+source $kit_dir/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# notch keep-out
+# The rows already stop at the notch, but the router and the grid see only the bounding box, so every
+# metal is obstructed there as well. The obstruction stands 0.1 um back from the notch edges, since pins
+# that touch it cannot be reached.
+odb::dbBlockage_create $block $notch_x $notch_y $die_width $die_height
+set clearance [ord::microns_to_dbu 0.1]
+foreach layer [routing_layers] {
+    odb::dbObstruction_create $block $layer [expr {$notch_x + $clearance}] [expr {$notch_y + $clearance}] \
+        $die_width $die_height
+}
+
+# partitions
+# Every partition has its ports on its own east edge, so each is mirrored to face west, the west column
+# towards the spine and the others towards the vertical channel beside them.
+set slots {
+    u_bank0 {0 0} u_bank1 {1 0} u_bank2 {2 0} u_bank3 {3 0}
+    u_bank4 {0 1} u_bank5 {1 1}
+    u_bank6 {0 2} u_bank7 {1 2}
+}
+foreach bank $banks {
+    lassign [dict get $slots [$bank getName]] column row
+    $bank setOrient MY
+    $bank setLocation [lindex $column_x $column] [lindex $row_y $row]
+    $bank setPlacementStatus FIRM
+}
+
+# pins on the notch edges
+# Slot 0 of the command and the handshake leave on the notch's west edge, slot 1 on its south edge,
+# both from the notch corner, where the command register sits. Each pin is put on a track of its layer.
+proc on_track {value offset pitch} {
+    return [expr {$offset + round(double($value - $offset) / $pitch) * $pitch}]
+}
+
+set pin_length [ord::microns_to_dbu 0.4]
+set pin_step [ord::microns_to_dbu 0.96]
+set corner_gap [ord::microns_to_dbu 2.0]
+
+set west_pins {dac_valid dac_ready}
+for {set bit 0} {$bit < 20} {incr bit} { lappend west_pins "dac_data\[$bit\]" }
+set y [expr {$notch_y + $corner_gap}]
+foreach pin $west_pins {
+    set center [on_track $y 12 48]
+    place_pin -pin_name $pin -layer M4 -pin_size {0.4 0.024} \
+        -location [list [ord::dbu_to_microns [expr {$notch_x - $pin_length / 2}]] [ord::dbu_to_microns $center]]
+    incr y $pin_step
+}
+
+set south_pins {}
+for {set bit 20} {$bit < 40} {incr bit} { lappend south_pins "dac_data\[$bit\]" }
+set x [expr {$notch_x + $corner_gap}]
+foreach pin $south_pins {
+    set center [on_track $x 12 48]
+    place_pin -pin_name $pin -layer M5 -pin_size {0.024 0.4} \
+        -location [list [ord::dbu_to_microns $center] [ord::dbu_to_microns [expr {$notch_y - $pin_length / 2}]]]
+    incr x $pin_step
+}
+
+# clock pins
+# core_clk enters level with the middle horizontal channel, where the trunk splits up and down the spine
+# and east towards bank 3. Both clocks come in on M6 to start the tree on a low-resistance layer.
+set middle_channel [expr {[lindex $row_y 1] - $channel / 2}]
+place_pin -pin_name core_clk -layer M6 -pin_size {0.4 0.032} \
+    -location [list 0.2 [ord::dbu_to_microns [on_track $middle_channel 16 64]]]
+place_pin -pin_name hclk -layer M6 -pin_size {0.4 0.032} \
+    -location [list 0.2 [ord::dbu_to_microns [on_track [expr {$channel / 2}] 16 64]]]
+
+# pins by edge
+# Crossbar channels take the west edge above the clock, requests first, so the spine logic sits in the
+# middle of the loads it drives. The south edge holds the recall port at the south-west corner, then the
+# register port and the test pins.
+set middle [ord::dbu_to_microns $middle_channel]
+set_io_pin_constraint -region left:[expr {$middle - 6}]-[expr {$middle + 6}] -pin_names {core_rst_n}
+foreach {channel_ports low high} {xrq0_* 6 100 xrq1_* 6 100 xrs0_* 100 194 xrs1_* 100 194} {
+    set_io_pin_constraint -region left:[expr {$middle + $low}]-[expr {$middle + $high}] -group -order \
+        -pin_names [get_ports $channel_ports]
+}
+set_io_pin_constraint -region bottom:2-40 -pin_names [get_ports {orc_* slice_id*}]
+set_io_pin_constraint -region bottom:40-100 -pin_names [get_ports {ahb_* hresetn}]
+set_io_pin_constraint -region bottom:100-176 -pin_names [get_ports {scan_en test_mode scan_in* scan_out*}]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance $pin_spacing
+
+# taps
+insert_taps $tap_distance $tap_halo $tap_halo
+
+# power grid
+source [file dirname [info script]]/pdn.tcl
+
+save_stage 2_floorplan
+report_stage 2_floorplan

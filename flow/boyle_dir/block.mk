@@ -1,0 +1,53 @@
+BOYLE_DIR_BUILD ?= $(BUILD)/boyle_dir
+BOYLE_DIR_RTL ?= rtl/boyle_pkg.sv $(sort $(wildcard rtl/top/*.sv)) rtl/clock_gate.sv rtl/sync_2ff.sv \
+                 rtl/reset_sync.sv rtl/dir_bank.sv rtl/boyle_dir.sv
+BOYLE_DIR_SDC := constraints/boyle_dir.func.sdc
+BOYLE_DIR_SCRIPTS := flow/boyle_dir
+BOYLE_DIR_LOGS := $(BOYLE_DIR_BUILD)/logs
+BOYLE_DIR_SUMS := $(BOYLE_DIR_BUILD)/sums
+BOYLE_DIR_SETUP := $(BOYLE_DIR_SCRIPTS)/setup.tcl $(FLOW_LIB)
+
+# partition views from its own flow
+BOYLE_DIR_BANK_LEF ?= $(DIR_BANK_BUILD)/views/dir_bank.lef
+BOYLE_DIR_BANK_LIB ?= $(DIR_BANK_BUILD)/views/dir_bank_ss.lib
+BOYLE_DIR_BANK_LIB_FF ?= $(DIR_BANK_BUILD)/views/dir_bank_ff.lib
+
+boyle_dir_env = LEVEL=boyle_dir BUILD_DIR=$(BOYLE_DIR_BUILD) SDC_FILE=$(BOYLE_DIR_SDC) \
+  EXTRA_LEFS=$(BOYLE_DIR_BANK_LEF) EXTRA_LIBS_SS=$(BOYLE_DIR_BANK_LIB) EXTRA_LIBS_FF=$(BOYLE_DIR_BANK_LIB_FF)
+
+# synthesis, partitions as black boxes
+$(BOYLE_DIR_SUMS)/1_synth.sum: $(BOYLE_DIR_RTL) $(BOYLE_DIR_SDC) $(TOOLS_DIR)/synth.tcl $(KIT)
+
+$(BOYLE_DIR_BUILD)/1_synth.v: $(BOYLE_DIR_SUMS)/1_synth.sum
+	@mkdir -p $(BOYLE_DIR_LOGS)
+	printf '%s\n' $(BOYLE_DIR_RTL) > $(BOYLE_DIR_BUILD)/rtl.f
+	rm -rf $(BOYLE_DIR_BUILD)/1_synth_stages
+	env SYNTH_TOP=boyle_dir SYNTH_RTL=$(BOYLE_DIR_BUILD)/rtl.f SYNTH_SDC=$(BOYLE_DIR_SDC) SYNTH_NETLIST=$@ \
+	  SYNTH_BLACKBOX=dir_bank SYNTH_STAGES=$(BOYLE_DIR_BUILD)/1_synth_stages \
+	  $(call synthesize,$(BOYLE_DIR_LOGS)/1_synth.log)
+
+# floorplan, partitions, pins, taps and power grid
+$(BOYLE_DIR_SUMS)/2_floorplan.sum: $(BOYLE_DIR_BUILD)/1_synth.v $(BOYLE_DIR_SDC) $(BOYLE_DIR_SETUP) \
+  $(BOYLE_DIR_BANK_LEF) $(BOYLE_DIR_SCRIPTS)/2_floorplan.tcl $(BOYLE_DIR_SCRIPTS)/pdn.tcl
+
+$(BOYLE_DIR_BUILD)/2_floorplan.odb: $(BOYLE_DIR_SUMS)/2_floorplan.sum
+	@mkdir -p $(BOYLE_DIR_LOGS)
+	$(boyle_dir_env) $(call pnr,$(BOYLE_DIR_SCRIPTS)/2_floorplan.tcl,$(BOYLE_DIR_LOGS)/2_floorplan.log)
+
+# pictures, drawn from the DEF by OpenROAD
+boyle_dir_picture = QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) EXTRA_LEFS=$(BOYLE_DIR_BANK_LEF) \
+  DEF_FILE=$(1) IMAGE=$(2) IMAGE_WIDTH=420 HIDE_LAYERS="$(3)" \
+  openroad -no_init -no_splash -exit $(BOYLE_DIR_SCRIPTS)/picture.tcl > $(BOYLE_DIR_LOGS)/picture.log 2>&1 \
+  || { tail -20 $(BOYLE_DIR_LOGS)/picture.log; exit 1; }
+
+$(BOYLE_DIR_BUILD)/boyle_dir_floorplan.png: $(BOYLE_DIR_BUILD)/2_floorplan.odb $(BOYLE_DIR_SCRIPTS)/picture.tcl
+	$(call boyle_dir_picture,$(BOYLE_DIR_BUILD)/2_floorplan.def,$@,)
+
+boyle_dir.synth: $(BOYLE_DIR_BUILD)/1_synth.v
+boyle_dir.floorplan: $(BOYLE_DIR_BUILD)/2_floorplan.odb
+boyle_dir.pictures: $(BOYLE_DIR_BUILD)/boyle_dir_floorplan.png
+
+clean-boyle_dir:
+	rm -rf $(BOYLE_DIR_BUILD)
+
+.PHONY: boyle_dir.synth boyle_dir.floorplan boyle_dir.pictures clean-boyle_dir
