@@ -34,6 +34,10 @@ $(BOYLE_DIR_BUILD)/2_floorplan.odb: $(BOYLE_DIR_SUMS)/2_floorplan.sum
 	@mkdir -p $(BOYLE_DIR_LOGS)
 	$(boyle_dir_env) $(call pnr,$(BOYLE_DIR_SCRIPTS)/2_floorplan.tcl,$(BOYLE_DIR_LOGS)/2_floorplan.log)
 
+# bump feed points for the sign-off drop analysis, committed with this generator
+$(BOYLE_DIR_SCRIPTS)/bumps.toml: $(BOYLE_DIR_BUILD)/2_floorplan.odb $(BOYLE_DIR_SCRIPTS)/bumps.tcl
+	$(boyle_dir_env) BUMPS_FILE=$@ $(call pnr,$(BOYLE_DIR_SCRIPTS)/bumps.tcl,$(BOYLE_DIR_LOGS)/bumps.log)
+
 # pictures, drawn from the DEF by OpenROAD
 boyle_dir_picture = QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) EXTRA_LEFS=$(BOYLE_DIR_BANK_LEF) \
   DEF_FILE=$(1) IMAGE=$(2) IMAGE_WIDTH=420 HIDE_LAYERS="$(3)" \
@@ -46,8 +50,9 @@ $(BOYLE_DIR_BUILD)/boyle_dir_floorplan.png: $(BOYLE_DIR_BUILD)/2_floorplan.odb $
 boyle_dir.synth: $(BOYLE_DIR_BUILD)/1_synth.v
 boyle_dir.floorplan: $(BOYLE_DIR_BUILD)/2_floorplan.odb
 boyle_dir.pictures: $(BOYLE_DIR_BUILD)/boyle_dir_floorplan.png
+boyle_dir.bumps: $(BOYLE_DIR_SCRIPTS)/bumps.toml
 
 clean-boyle_dir:
 	rm -rf $(BOYLE_DIR_BUILD)
 
-.PHONY: boyle_dir.synth boyle_dir.floorplan boyle_dir.pictures clean-boyle_dir
+.PHONY: boyle_dir.synth boyle_dir.floorplan boyle_dir.pictures boyle_dir.bumps clean-boyle_dir

@@ -1,0 +1,29 @@
+connect_supplies
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and top straps
+# M7 pairs repeat four times a partition column, so one pair lands in the spine and in each vertical
+# channel to feed the rails there, and the rest cross the partitions to reach their M6 supply pins.
+set banks [partitions]
+set column_pitch [microns [expr {[lindex [[lindex $banks 1] getOrigin] 0] - [lindex [[lindex $banks 0] getOrigin] 0]}]]
+set m7_pitch [expr {$column_pitch / 4}]
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.456 -pitch $m7_pitch -offset 3.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+# M8 to M9 vias at the default pitch break the GDS wire check
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# partition supply pins
+# pdngen packs M6 to M7 cuts 34 nm apart where the rules want 45, so the pitch is given.
+define_pdn_grid -name partition -macro -cells $::bank_master -voltage_domains CORE
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
