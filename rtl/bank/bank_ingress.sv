@@ -40,10 +40,24 @@ module bank_ingress
   assign is_request = req_valid && beat_kind == LREQ_REQUEST;
   assign is_writeback = is_request && beat_op == BOP_WRITEBACK;
 
-  assign ltime_load = req_valid && beat_kind == LREQ_LTIME;
-  assign mtime_load = req_valid && beat_kind == LREQ_MTIME;
-  assign lease_load = req_valid && beat_kind == LREQ_LEASE;
-  assign update_time = req_data[VDIFF_W +: TIME_W];
+  // update beats are registered here and applied a cycle later, to keep the late link input short
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ltime_load <= 1'b0;
+      mtime_load <= 1'b0;
+      lease_load <= 1'b0;
+    end else begin
+      ltime_load <= req_valid && beat_kind == LREQ_LTIME;
+      mtime_load <= req_valid && beat_kind == LREQ_MTIME;
+      lease_load <= req_valid && beat_kind == LREQ_LEASE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_valid && beat_kind != LREQ_REQUEST) begin
+      update_time <= req_data[VDIFF_W +: TIME_W];
+    end
+  end
 
   bank_queue #(
     .DEPTH (4),

@@ -82,6 +82,10 @@ module bank_recall_buffer
   logic [WAYS-1:0]    pending_now;
   logic [INDEX_W-1:0] free_now;
   logic [DEPTH-1:0]   replay_pick;
+  logic [INDEX_W-1:0] replay_next;
+  logic               replay_found;
+  logic               changed;
+  logic               changed_q;
   logic [INDEX_W-1:0] recall_index;
   logic [INDEX_W-1:0] write_index;
   logic               write_entry;
@@ -209,16 +213,34 @@ module bank_recall_buffer
   end
 
   always_comb begin
-    replay_index = '0;
+    replay_next = '0;
     for (int i = 0; i < DEPTH; i++) begin
       if (replay_pick[i]) begin
-        replay_index = INDEX_W'(i);
+        replay_next = INDEX_W'(i);
       end
     end
   end
 
-  assign replay_valid = |replay_pick;
-  assign replay_request = {LREQ_REQUEST, entry[replay_index].request};
+  // the choice is registered to keep the age compare off the SRAM address path, and is not
+  // offered in the cycle after a change of the entries, when it may be stale
+  assign changed = write_entry || release_entry || line_accept || line_hold;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      replay_found <= 1'b0;
+      changed_q <= 1'b1;
+    end else begin
+      replay_found <= |replay_pick;
+      changed_q <= changed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    replay_index <= replay_next;
+    replay_request <= {LREQ_REQUEST, entry[replay_next].request};
+  end
+
+  assign replay_valid = replay_found && !changed_q;
 
   // recalls, lowest entry first
   always_comb begin

@@ -33,13 +33,14 @@ module bank_result
   input  logic                  res_ready
 );
 
-  // the result register and the second beat of a lookup behind it
-  localparam int DEPTH = 2;
+  // the result register and two beats behind it
+  localparam int DEPTH = 3;
 
   logic [LINK_RES_W-1:0] entry [DEPTH];
   logic [LINK_RES_W-1:0] shifted [DEPTH];
+  logic [LINK_RES_W-1:0] held [DEPTH];
+  logic [1:0]            added;
   logic [1:0]            count;
-  logic [1:0]            kept;
   logic                  pop;
   logic [1:0]            credits;
   logic                  report_valid;
@@ -53,7 +54,7 @@ module bank_result
   link_mts_t             mts_beat;
 
   assign pop = count != '0 && res_ready;
-  assign kept = count - {1'b0, pop};
+  assign added = {1'b0, push_first || side_push} + {1'b0, push_second};
 
   // beats of their own take cycles with no lookup in flight, and an mts report waits for an idle slot
   always_comb begin
@@ -73,7 +74,7 @@ module bank_result
     parity_sent = 1'b0;
     mts_beat_sent = 1'b0;
     side_beat = mts_beat;
-    if (!lookup_busy && kept != 2'(DEPTH)) begin
+    if (!lookup_busy && count != 2'(DEPTH)) begin
       if (recall_valid && credits != '0) begin
         recall_sent = 1'b1;
         side_beat = recall;
@@ -89,34 +90,43 @@ module bank_result
 
   assign side_push = recall_sent || parity_sent || mts_beat_sent;
 
-  // a lookup starts only when the result register empties, so its write cycle never waits
-  assign result_room = kept == '0 && !recall_sent && !parity_sent && !report_valid;
+  // a lookup starts with at most one beat waiting, so its write cycle never waits; res_ready is
+  // left out because it arrives late in the cycle
+  assign result_room = count <= 2'd1 && !recall_sent && !parity_sent && !report_valid;
 
   // output queue, entry 0 drives the link
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       count <= '0;
     end else begin
-      count <= kept + {1'b0, push_first || side_push} + {1'b0, push_second};
+      count <= pop ? count + added - 2'd1 : count + added;
     end
   end
 
+  // both next states are formed before res_ready, which arrives late, picks one
   always_comb begin
     for (int i = 0; i < DEPTH - 1; i++) begin
-      shifted[i] = pop ? entry[i + 1] : entry[i];
+      shifted[i] = entry[i + 1];
     end
     shifted[DEPTH-1] = entry[DEPTH-1];
+    for (int i = 0; i < DEPTH; i++) begin
+      held[i] = entry[i];
+      if ((push_first || side_push) && count == 2'(i)) begin
+        held[i] = push_first ? first_beat : side_beat;
+      end else if (push_second && count + 2'd1 == 2'(i)) begin
+        held[i] = second_beat;
+      end
+      if ((push_first || side_push) && count == 2'(i + 1)) begin
+        shifted[i] = push_first ? first_beat : side_beat;
+      end else if (push_second && count == 2'(i)) begin
+        shifted[i] = second_beat;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if ((push_first || side_push) && kept == 2'(i)) begin
-        entry[i] <= push_first ? first_beat : side_beat;
-      end else if (push_second && kept + 2'd1 == 2'(i)) begin
-        entry[i] <= second_beat;
-      end else begin
-        entry[i] <= shifted[i];
-      end
+      entry[i] <= pop ? shifted[i] : held[i];
     end
   end
 

@@ -91,6 +91,7 @@ module bank_update
   } outcome_t;
 
   outcome_t            outcome;
+  logic                time_failed;
   logic                is_read;
   logic                is_writeback;
   logic                is_illegal;
@@ -237,6 +238,7 @@ module bank_update
   // outcome
   always_comb begin
     outcome = OUT_NONE;
+    time_failed = 1'b0;
     if (!stage_valid || stage_walk) begin
       outcome = OUT_NONE;
     end else if (is_illegal) begin
@@ -247,6 +249,7 @@ module bank_update
           outcome = OUT_WB_FLUSH;
         end else if (!owner_rts_fits) begin
           outcome = OUT_RETRY;
+          time_failed = 1'b1;
         end else begin
           outcome = OUT_WB_ACCEPT;
         end
@@ -266,6 +269,7 @@ module bank_update
         outcome = OUT_READ_HIT;
       end else begin
         outcome = OUT_RETRY;
+        time_failed = 1'b1;
       end
     end else if (!victim_found) begin
       outcome = OUT_RETRY;
@@ -275,6 +279,7 @@ module bank_update
       outcome = OUT_FILL;
     end else begin
       outcome = OUT_RETRY;
+      time_failed = 1'b1;
     end
   end
 
@@ -285,26 +290,17 @@ module bank_update
     walk_request_offset = '0;
     case (outcome)
       OUT_RETRY: begin
-        if (is_writeback) begin
-          walk_request = !owner_rts_fits;
+        walk_request = time_failed;
+        if (is_writeback || (is_read && !pts_lease_fits)) begin
           walk_request_base = stage_request.pts;
-        end else if (!hit && !victim_found) begin
-          walk_request = 1'b0;
-        end else if (is_read && !pts_lease_fits) begin
-          walk_request = 1'b1;
-          walk_request_base = stage_request.pts;
-          walk_request_offset = {1'b0, lease};
-        end else if (is_read && hit) begin
-          walk_request = hit_wts_lease[OFFSET_W];
+          walk_request_offset = is_writeback ? '0 : {1'b0, lease};
+        end else if (hit) begin
           walk_request_offset = hit_wts_lease;
-        end else if (!hit && !victim_owned) begin
-          walk_request = 1'b1;
-          if (!fill_fits) begin
-            walk_request_base = fill_time;
-            walk_request_offset = is_read ? {1'b0, lease} : '0;
-          end else begin
-            walk_request_offset = fill_lease_sum;
-          end
+        end else if (!fill_fits) begin
+          walk_request_base = fill_time;
+          walk_request_offset = is_read ? {1'b0, lease} : '0;
+        end else begin
+          walk_request_offset = fill_lease_sum;
         end
       end
       OUT_READ_HIT: begin
