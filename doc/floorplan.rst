@@ -1,9 +1,9 @@
 Partition floorplan
 ===================
 
-The ``dir_bank`` partition is 72.0 um wide and 172.0 um tall. The core is inset by one site
+The ``dir_bank`` partition is 69.66 um wide and 172.0 um tall. The core is inset by one site
 (0.216 um) at the sides and one row (0.27 um) at the top and bottom, so it measures
-71.55 x 171.45 um (12,267 um2). The four ``fakeram_256x128`` arrays stand in two columns of two,
+69.228 x 171.45 um (11,869 um2). The four ``fakeram_256x128`` arrays stand in two columns of two,
 and the standard cells fill a datapath column between the arrays and a strip on the east edge.
 
 Arrays
@@ -33,10 +33,26 @@ all four arrays, so it stays inside the 17 um column between the halos.
 Rows and utilization
 --------------------
 
-The rows left after the arrays, halos and the blocked gaps hold 5,999 um2 of sites. East of the
-time arrays the strip is 18.1 um wide, and it holds the queues, the recall buffer, the walk and
-the result register next to the ports. The utilization is the cell area over the core area less
-the array area (12,267 - 5,618 = 6,649 um2). Its target of 54% admits 3,590 um2 of cells.
+The utilization is the cell area over the core area less the array area, and its target is 54%.
+The height is fixed by two stacked arrays and their end halos, so the outline is sized by its
+width, which sets the east strip.
+
+==================================================  ==============
+Step                                                Cell area (um2)
+==================================================  ==============
+First synthesis (17,587 cells)                      2,599
+Scan flops swapped in                               2,969
+Placed and repaired (21,214 cells)                  3,218
+Clock tree and hold repair, about 5% more           3,380
+==================================================  ==============
+
+At 54%, 3,380 um2 of cells need 6,260 um2 of core beside the 5,618 um2 of arrays, so the core
+must hold 11,878 um2. Divided by the core height of 171.45 um, that gives a core 69.3 um wide,
+and the die is 69.66 um (1,290 sites). The placed design then stands at 51.5%.
+
+East of the time arrays the strip is 15.8 um wide, and it holds the queues, the recall buffer,
+the walk and the result register next to the ports. The rows left after the arrays, halos and
+the blocked gaps hold 5,601 um2 of sites.
 
 Ports
 -----

@@ -16,6 +16,7 @@ global_placement -density $place_density -timing_driven -routability_driven
 set_max_fanout $scan_enable_fanout [current_design]
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 connect_supplies
 
 detailed_placement

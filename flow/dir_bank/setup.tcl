@@ -1,5 +1,5 @@
 # floorplan
-set die_width 72.0
+set die_width 69.66
 set die_height 172.0
 set core_margin_x 0.216
 set core_margin_y 0.27

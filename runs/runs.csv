@@ -1,0 +1,4 @@
+run,level,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_pct,slvt_pct
+dir_bank-r1,dir_bank,bf7a383,3_place,-306.3,-129222.2,-8.6,,,3165.2,20771,47.6,13.2
+dir_bank-r2,dir_bank,bf7a383,3_place,-60.2,-6196.3,-4.8,,,3215.7,21337,48.4,21.4
+dir_bank-r3,dir_bank,bf7a383,3_place,-97.4,-12351.6,-8.0,,,3218.3,21214,51.5,19.6
