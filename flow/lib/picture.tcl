@@ -6,4 +6,4 @@ read_lef $::env(KIT_DIR)/lef/fakeram_256x128.lef
 read_def $::env(DEF_FILE)
 
 gui::set_display_controls "Layers/*" visible false
-save_image -width 360 $::env(IMAGE)
+save_image -width 260 $::env(IMAGE)
