@@ -43,7 +43,7 @@ $(BUILD)/%.sum: FORCE
 	@sum=$$( (echo $(sort $(filter-out FORCE,$^)); cat $(sort $(filter-out FORCE,$^))) | sha256sum | cut -d' ' -f1); \
 	  [ "$$(cat $@ 2>/dev/null)" = "$$sum" ] || echo $$sum > $@
 
-FLOW_LIB := $(wildcard flow/lib/*.tcl)
+FLOW_LIB := $(filter-out flow/lib/picture.tcl,$(wildcard flow/lib/*.tcl))
 
 # partition's stages
 include flow/dir_bank/block.mk
