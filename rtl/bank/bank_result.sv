@@ -37,9 +37,11 @@ module bank_result
   localparam int DEPTH = 3;
 
   logic [LINK_RES_W-1:0] entry [DEPTH];
-  logic [LINK_RES_W-1:0] shifted [DEPTH];
-  logic [LINK_RES_W-1:0] held [DEPTH];
   logic [1:0]            added;
+  logic [1:0]            head;
+  logic [1:0]            tail;
+  logic [1:0]            tail_second;
+  logic [1:0]            tail_next;
   logic [1:0]            count;
   logic                  pop;
   logic [1:0]            credits;
@@ -94,7 +96,7 @@ module bank_result
   // left out because it arrives late in the cycle
   assign result_room = count <= 2'd1 && !recall_sent && !parity_sent && !report_valid;
 
-  // output queue, entry 0 drives the link
+  // output queue
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       count <= '0;
@@ -103,35 +105,43 @@ module bank_result
     end
   end
 
-  // both next states are formed before res_ready, which arrives late, picks one
-  always_comb begin
-    for (int i = 0; i < DEPTH - 1; i++) begin
-      shifted[i] = entry[i + 1];
+  // a ring of three beats, so that res_ready, which arrives late, moves only the head
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head <= '0;
+      tail <= '0;
+    end else begin
+      if (pop) begin
+        head <= (head == 2'(DEPTH - 1)) ? '0 : head + 2'd1;
+      end
+      tail <= tail_next;
     end
-    shifted[DEPTH-1] = entry[DEPTH-1];
-    for (int i = 0; i < DEPTH; i++) begin
-      held[i] = entry[i];
-      if ((push_first || side_push) && count == 2'(i)) begin
-        held[i] = push_first ? first_beat : side_beat;
-      end else if (push_second && count + 2'd1 == 2'(i)) begin
-        held[i] = second_beat;
-      end
-      if ((push_first || side_push) && count == 2'(i + 1)) begin
-        shifted[i] = push_first ? first_beat : side_beat;
-      end else if (push_second && count == 2'(i)) begin
-        shifted[i] = second_beat;
-      end
+  end
+
+  assign tail_second = (tail == 2'(DEPTH - 1)) ? '0 : tail + 2'd1;
+
+  always_comb begin
+    tail_next = tail;
+    if (push_first || side_push) begin
+      tail_next = tail_second;
+    end
+    if (push_second) begin
+      tail_next = (tail_second == 2'(DEPTH - 1)) ? '0 : tail_second + 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      entry[i] <= pop ? shifted[i] : held[i];
+      if ((push_first || side_push) && tail == 2'(i)) begin
+        entry[i] <= push_first ? first_beat : side_beat;
+      end else if (push_second && tail_second == 2'(i)) begin
+        entry[i] <= second_beat;
+      end
     end
   end
 
   assign res_valid = count != '0;
-  assign res_data = entry[0];
+  assign res_data = entry[head];
 
   // recall credits, one at reset
   always_ff @(posedge clk) begin

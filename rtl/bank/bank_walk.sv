@@ -60,7 +60,9 @@ module bank_walk
   logic [TIME_W-1:0] raise_base_q;
   logic [OFFSET_W-1:0] raise_offset_q;
 
-  logic [TIME_W-1:0] request_candidate;
+  logic              candidate_valid;
+  logic [TIME_W-1:0] candidate;
+  logic              stale_q;
   logic [TIME_W-1:0] stale_candidate;
   logic [TIME_W-1:0] base_lag;
   logic [TIME_W-1:0] mts_lag;
@@ -91,33 +93,22 @@ module bank_walk
     end
   end
 
-  // walk requests from the lookup and from a stale base
-  assign request_candidate = request_base_q + TIME_W'(request_offset_q) - HALF_RANGE;
-  assign stale_candidate = ltime - HALF_RANGE;
+  // walk requests from the lookup and from a stale base, each registered once before the fold
   assign base_lag = ltime - base;
   assign mts_lag = ltime - mts;
-  assign stale = !clearing && !walking && !starting && !pending_valid
+  assign stale = !clearing && !walking && !starting && !pending_valid && !request_valid_q && !candidate_valid
               && ((!base_lag[TIME_W-1] && base_lag >= STALE_LAG) || (!mts_lag[TIME_W-1] && mts_lag >= STALE_LAG));
-
-  always_comb begin
-    fold_valid = pending_valid && !walk_begin;
-    fold_base = pending_base;
-    if (request_valid_q) begin
-      fold_base = fold_valid ? time_max(fold_base, request_candidate) : request_candidate;
-      fold_valid = 1'b1;
-    end
-    if (stale) begin
-      fold_base = fold_valid ? time_max(fold_base, stale_candidate) : stale_candidate;
-      fold_valid = 1'b1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       request_valid_q <= 1'b0;
+      candidate_valid <= 1'b0;
+      stale_q <= 1'b0;
       pending_valid <= 1'b0;
     end else begin
       request_valid_q <= walk_request;
+      candidate_valid <= request_valid_q;
+      stale_q <= stale;
       pending_valid <= fold_valid;
     end
   end
@@ -127,6 +118,26 @@ module bank_walk
       request_base_q <= walk_request_base;
       request_offset_q <= walk_request_offset;
     end
+    if (request_valid_q) begin
+      candidate <= request_base_q + TIME_W'(request_offset_q) - HALF_RANGE;
+    end
+    stale_candidate <= ltime - HALF_RANGE;
+  end
+
+  // a stale base is folded in only when nothing else is kept, since it is checked again every cycle
+  always_comb begin
+    fold_valid = pending_valid && !walk_begin;
+    fold_base = pending_base;
+    if (candidate_valid) begin
+      fold_base = fold_valid ? time_max(pending_base, candidate) : candidate;
+      fold_valid = 1'b1;
+    end else if (stale_q && !fold_valid) begin
+      fold_base = stale_candidate;
+      fold_valid = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (fold_valid) begin
       pending_base <= fold_base;
     end
