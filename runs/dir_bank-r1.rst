@@ -1,16 +1,15 @@
 dir_bank-r1: first synthesis and placement
 ==========================================
 
-The bank RTL at bf7a383 was synthesized at SS for the 1,250 ps clock and placed on the
-72 x 172 um outline of the plan. Synthesis gave 17,587 cells, 3,511 of them registers, and
-8,217.1 um2 with the four arrays (2,599 um2 of cells). SLVT stood at 11.6% of the cells
-after the scan swap. Placement ran global placement, scan stitching, a second timing-driven
-placement, design repair and detailed placement, with no timing repair.
+The bank RTL at bf7a383 was synthesized at SS for the 1,250 ps clock. This first synthesis
+gave 17,587 cells, 3,511 of them registers, and 8,217.1 um2 with the four arrays (2,599 um2 of
+cells). The placement of this run used a netlist synthesized a few minutes later from the same
+RTL with uncommitted bank edits (17,345 cells, 3,511 registers), marked ``bf7a383+edits`` in the
+table of runs. It was placed on the 72 x 172 um outline of the plan with global placement, scan
+stitching, a second timing-driven placement, design repair and detailed placement, and no
+timing repair.
 
 ::
-
-    Note: [FLOW-040] 17587 cells, 3511 of them registers, area 8217.1; the clock of 1250 ps
-    is met with 6 ps to spare, by an estimate of the layout
 
     u_result.entry[1][22]$_DFFE_PP_/D   1177.20 1508.99 -331.79 (VIOLATED)
     u_walk.fill_time[10]$_DFF_P_/D      1173.64 1485.79 -312.15 (VIOLATED)
