@@ -34,25 +34,58 @@ $(BOYLE_DIR_BUILD)/2_floorplan.odb: $(BOYLE_DIR_SUMS)/2_floorplan.sum
 	@mkdir -p $(BOYLE_DIR_LOGS)
 	$(boyle_dir_env) $(call pnr,$(BOYLE_DIR_SCRIPTS)/2_floorplan.tcl,$(BOYLE_DIR_LOGS)/2_floorplan.log)
 
+# placement and channel congestion
+$(BOYLE_DIR_SUMS)/3_place.sum: $(BOYLE_DIR_BUILD)/2_floorplan.odb $(BOYLE_DIR_SDC) $(BOYLE_DIR_SETUP) \
+  $(BOYLE_DIR_BANK_LIB) $(BOYLE_DIR_SCRIPTS)/3_place.tcl
+
+$(BOYLE_DIR_BUILD)/3_place.odb: $(BOYLE_DIR_SUMS)/3_place.sum
+	$(boyle_dir_env) $(call pnr,$(BOYLE_DIR_SCRIPTS)/3_place.tcl,$(BOYLE_DIR_LOGS)/3_place.log)
+
+# clock tree
+$(BOYLE_DIR_SUMS)/4_cts.sum: $(BOYLE_DIR_BUILD)/3_place.odb $(BOYLE_DIR_SDC) $(BOYLE_DIR_SETUP) \
+  $(BOYLE_DIR_SCRIPTS)/4_cts.tcl
+
+$(BOYLE_DIR_BUILD)/4_cts.odb: $(BOYLE_DIR_SUMS)/4_cts.sum
+	$(boyle_dir_env) CORNERS="ss ff" $(call pnr,$(BOYLE_DIR_SCRIPTS)/4_cts.tcl,$(BOYLE_DIR_LOGS)/4_cts.log)
+
+# routing
+$(BOYLE_DIR_SUMS)/5_route.sum: $(BOYLE_DIR_BUILD)/4_cts.odb $(BOYLE_DIR_SDC) $(BOYLE_DIR_SETUP) \
+  $(BOYLE_DIR_SCRIPTS)/5_route.tcl
+
+$(BOYLE_DIR_BUILD)/5_route.odb: $(BOYLE_DIR_SUMS)/5_route.sum
+	$(boyle_dir_env) CORNERS="ss ff" $(call pnr,$(BOYLE_DIR_SCRIPTS)/5_route.tcl,$(BOYLE_DIR_LOGS)/5_route.log)
+
+# timing repair round on the routed layout, with the parasitics of the last sign-off run
+BOYLE_DIR_ECO_SPEF ?= build/signoff/boyle_dir/parasitics/SS.spef
+$(BOYLE_DIR_BUILD)/6_eco.odb: $(BOYLE_DIR_BUILD)/5_route.odb $(BOYLE_DIR_ECO_SPEF) $(BOYLE_DIR_SCRIPTS)/eco.tcl
+	$(boyle_dir_env) ECO_SPEF=$(BOYLE_DIR_ECO_SPEF) $(call pnr,$(BOYLE_DIR_SCRIPTS)/eco.tcl,$(BOYLE_DIR_LOGS)/6_eco.log)
+
 # bump feed points for the sign-off drop analysis, committed with this generator
 $(BOYLE_DIR_SCRIPTS)/bumps.toml: $(BOYLE_DIR_BUILD)/2_floorplan.odb $(BOYLE_DIR_SCRIPTS)/bumps.tcl
 	$(boyle_dir_env) BUMPS_FILE=$@ $(call pnr,$(BOYLE_DIR_SCRIPTS)/bumps.tcl,$(BOYLE_DIR_LOGS)/bumps.log)
 
 # pictures, drawn from the DEF by OpenROAD
 boyle_dir_picture = QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) EXTRA_LEFS=$(BOYLE_DIR_BANK_LEF) \
-  DEF_FILE=$(1) IMAGE=$(2) IMAGE_WIDTH=420 HIDE_LAYERS="$(3)" \
+  DEF_FILE=$(1) IMAGE=$(2) IMAGE_WIDTH=$(4) HIDE_LAYERS="$(3)" IMAGE_AREA="$(5)" \
   openroad -no_init -no_splash -exit $(BOYLE_DIR_SCRIPTS)/picture.tcl > $(BOYLE_DIR_LOGS)/picture.log 2>&1 \
   || { tail -20 $(BOYLE_DIR_LOGS)/picture.log; exit 1; }
 
 $(BOYLE_DIR_BUILD)/boyle_dir_floorplan.png: $(BOYLE_DIR_BUILD)/2_floorplan.odb $(BOYLE_DIR_SCRIPTS)/picture.tcl
-	$(call boyle_dir_picture,$(BOYLE_DIR_BUILD)/2_floorplan.def,$@,)
+	$(call boyle_dir_picture,$(BOYLE_DIR_BUILD)/2_floorplan.def,$@,,420,)
+
+$(BOYLE_DIR_BUILD)/boyle_dir_placed.png: $(BOYLE_DIR_BUILD)/3_place.odb $(BOYLE_DIR_SCRIPTS)/picture.tcl
+	$(call boyle_dir_picture,$(BOYLE_DIR_BUILD)/3_place.def,$@,M1 M2 M3 M4 M5 M6 M7 V0 V1 V2 V3 V4 V5 V6,700,0 120 130 270)
 
 boyle_dir.synth: $(BOYLE_DIR_BUILD)/1_synth.v
 boyle_dir.floorplan: $(BOYLE_DIR_BUILD)/2_floorplan.odb
-boyle_dir.pictures: $(BOYLE_DIR_BUILD)/boyle_dir_floorplan.png
+boyle_dir.place: $(BOYLE_DIR_BUILD)/3_place.odb
+boyle_dir.cts: $(BOYLE_DIR_BUILD)/4_cts.odb
+boyle_dir.route: $(BOYLE_DIR_BUILD)/5_route.odb
+boyle_dir.eco: $(BOYLE_DIR_BUILD)/6_eco.odb
+boyle_dir.pictures: $(BOYLE_DIR_BUILD)/boyle_dir_floorplan.png $(BOYLE_DIR_BUILD)/boyle_dir_placed.png
 boyle_dir.bumps: $(BOYLE_DIR_SCRIPTS)/bumps.toml
 
 clean-boyle_dir:
 	rm -rf $(BOYLE_DIR_BUILD)
 
-.PHONY: boyle_dir.synth boyle_dir.floorplan boyle_dir.pictures boyle_dir.bumps clean-boyle_dir
+.PHONY: boyle_dir.synth boyle_dir.floorplan boyle_dir.place boyle_dir.cts boyle_dir.route boyle_dir.eco boyle_dir.pictures boyle_dir.bumps clean-boyle_dir

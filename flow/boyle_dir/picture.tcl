@@ -12,4 +12,8 @@ set options {}
 foreach layer [concat M8 M9 V7 V8 $::env(HIDE_LAYERS)] {
     lappend options -display_option [list Layers/$layer false]
 }
+# cells show only once they span a few pixels, so a placed picture is cut to the area around the spine
+if {$::env(IMAGE_AREA) ne ""} {
+    lappend options -area $::env(IMAGE_AREA)
+}
 save_image {*}$options -width $::env(IMAGE_WIDTH) $::env(IMAGE)
