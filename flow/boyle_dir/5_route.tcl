@@ -1,0 +1,26 @@
+source [file dirname [info script]]/setup.tcl
+open_stage 4_cts
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+
+# global route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -congestion_report_file $build_dir/reports/5_route.congestion.rpt
+estimate_parasitics -global_routing
+
+# repair on routed estimates
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# detailed route
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/reports/5_route.drc
+insert_fill
+connect_supplies
+check_placement -verbose
+
+report_stage 5_route
+save_stage 5_route

@@ -1,0 +1,34 @@
+source [file dirname [info script]]/setup.tcl
+open_stage 5_route
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+
+# parasitics of the last sign-off run
+read_spef $::env(ECO_SPEF)
+
+# repair round
+# Only cells that the repair adds or resizes may move, so the rest is locked around the legalizer.
+remove_fillers
+global_route -start_incremental
+set fixed {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend fixed $inst
+    }
+}
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+
+# reroute the touched nets
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/reports/6_eco.drc
+insert_fill
+connect_supplies
+
+report_stage 6_eco
+save_stage 6_eco
