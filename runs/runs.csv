@@ -4,3 +4,6 @@ dir_bank-r2,dir_bank,bf7a383+edits,3_place,-60.2,-6196.3,-4.8,,,3215.7,21337,48.
 dir_bank-r3,dir_bank,bf7a383,3_place,-97.4,-12351.6,-8.0,,,3218.3,21214,51.5,19.6
 dir_bank-r4,dir_bank,bf7a383,4_cts,-125.6,-14813.5,5.0,,,3362.4,22617,53.8,20.5
 dir_bank-r4,dir_bank,bf7a383,5_route,-114.1,-13374.5,7.0,28,0,3380.1,22835,54.1,20.3
+boyle_dir-r1,boyle_dir,26a75cb,3_place,-415.1,-89084.0,-0.8,,,2545.8,19119,3.0,5.9
+boyle_dir-r2,boyle_dir,26a75cb,3_place,-531.7,-10211.7,-0.9,28930,,2552.0,19271,3.0,7.8
+boyle_dir-r3,boyle_dir,26a75cb,4_cts,-12.9,-20.1,5.5,,,2751.5,20922,3.2,7.2
