@@ -7,3 +7,4 @@ dir_bank-r4,dir_bank,bf7a383,5_route,-114.1,-13374.5,7.0,28,0,3380.1,22835,54.1,
 boyle_dir-r1,boyle_dir,26a75cb,3_place,-415.1,-89084.0,-0.8,,,2545.8,19119,3.0,5.9
 boyle_dir-r2,boyle_dir,26a75cb,3_place,-531.7,-10211.7,-0.9,28930,,2552.0,19271,3.0,7.8
 boyle_dir-r3,boyle_dir,26a75cb,4_cts,-12.9,-20.1,5.5,,,2751.5,20922,3.2,7.2
+boyle_dir-r4,boyle_dir,26a75cb,3_place,-712.7,-142984.6,0.1,48904,,3098.1,24786,3.7,6.5
