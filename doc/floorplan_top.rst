@@ -6,7 +6,7 @@ grid of partition-sized slots separated by 12 um channels. A 12 um spine on the 
 ports and the top logic. The data array takes the north-east notch. Every size below follows from the
 partition's abstract, which the floorplan script reads from the library, so the outline moves with the
 partition. The figures are given for the partition at 72.0 x 172.0 um. At the partition's current
-width of 69.66 um the outline is 9.4 um narrower and nothing else changes.
+width of 69.66 um the outline is 9.3 um narrower (326.592 um) and nothing else changes. The pictures are drawn with that abstract.
 
 .. image:: images/boyle_dir_floorplan.png
    :width: 320
