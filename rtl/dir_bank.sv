@@ -69,6 +69,7 @@ module dir_bank
   link_req_t           stage_request;
   logic [SET_W-1:0]    stage_set;
   logic [TIME_W-1:0]   stage_base;
+  logic [TIME_W-OFFSET_W-1:0] stage_base_high_next;
   logic                pts_lease_fits;
   logic [OFFSET_W-1:0] pts_lease_offset;
   logic                version_valid;
@@ -86,6 +87,7 @@ module dir_bank
   logic                line_flush;
   logic [WAYS-1:0]     pending_ways;
   logic                buffer_full;
+  logic                buffer_busy;
   logic                recall_valid;
   link_recall_t        recall;
   logic                recall_sent;
@@ -209,6 +211,7 @@ module dir_bank
     .step_forced        (step_forced),
     .hold_requests      (hold_requests),
     .result_room        (result_room),
+    .buffer_busy        (buffer_busy),
     .base               (base),
     .new_base           (new_base),
     .ltime              (ltime),
@@ -229,6 +232,7 @@ module dir_bank
     .stage_request      (stage_request),
     .stage_set          (stage_set),
     .stage_base         (stage_base),
+    .stage_base_high_next (stage_base_high_next),
     .pts_lease_fits     (pts_lease_fits),
     .pts_lease_offset   (pts_lease_offset),
     .version_valid      (version_valid),
@@ -269,6 +273,7 @@ module dir_bank
     .release_index  (stage_replay_index),
     .line_accept    (line_accept),
     .line_hold      (line_hold),
+    .busy           (buffer_busy),
     .replay_valid   (replay_valid),
     .replay_index   (replay_index),
     .replay_request (replay_request),
@@ -305,6 +310,7 @@ module dir_bank
     .stage_request       (stage_request),
     .stage_set           (stage_set),
     .stage_base          (stage_base),
+    .stage_base_high_next (stage_base_high_next),
     .pts_lease_fits      (pts_lease_fits),
     .pts_lease_offset    (pts_lease_offset),
     .version_valid       (version_valid),

@@ -25,6 +25,7 @@ module bank_issue
   input  logic                step_forced,
   input  logic                hold_requests,
   input  logic                result_room,
+  input  logic                buffer_busy,
   input  logic [TIME_W-1:0]   base,
   input  logic [TIME_W-1:0]   new_base,
   input  logic [TIME_W-1:0]   ltime,
@@ -49,6 +50,7 @@ module bank_issue
   output link_req_t           stage_request,
   output logic [SET_W-1:0]    stage_set,
   output logic [TIME_W-1:0]   stage_base,
+  output logic [TIME_W-OFFSET_W-1:0] stage_base_high_next,
   output logic                pts_lease_fits,
   output logic [OFFSET_W-1:0] pts_lease_offset,
   output logic                version_valid,
@@ -64,7 +66,9 @@ module bank_issue
   logic                pick_replay;
   logic                pick_request;
   link_req_t           picked;
+  logic                use_new_base;
   logic [TIME_W-1:0]   set_base;
+  logic [OFFSET_W:0]   ltime_clamped;
   logic [OFFSET_W:0]   pts_offset;
   logic [OFFSET_W+1:0] pts_lease_sum;
   logic [TIME_W-1:0]   version_time;
@@ -91,7 +95,7 @@ module bank_issue
     pick_writeback = 1'b0;
     pick_replay = 1'b0;
     pick_request = 1'b0;
-    if (!clearing && !stage_valid && result_room) begin
+    if (!clearing && !stage_valid && result_room && !buffer_busy) begin
       if (walking && step_forced) begin
         pick_step = 1'b1;
       end else if (writeback_valid) begin
@@ -129,12 +133,15 @@ module bank_issue
   assign search_tag = picked.tag;
   assign search_replay = pick_replay;
 
-  // offsets from the base of the set
-  assign set_base = (walking && picked.set < pointer) ? new_base : base;
-  assign pts_offset = clamp_offset(picked.pts, set_base);
-  assign pts_lease_sum = {1'b0, pts_offset} + {2'b00, lease};
+  // offsets from both bases at once, then the set's base is chosen by the walk pointer
+  assign use_new_base = walking && picked.set < pointer;
+  assign set_base = use_new_base ? new_base : base;
   assign version_time = picked.pts - TIME_W'(picked.vdiff);
-  assign version_difference = version_time - set_base;
+
+  assign pts_offset = use_new_base ? clamp_offset(picked.pts, new_base) : clamp_offset(picked.pts, base);
+  assign version_difference = use_new_base ? version_time - new_base : version_time - base;
+  assign ltime_clamped = use_new_base ? clamp_offset(ltime, new_base) : clamp_offset(ltime, base);
+  assign pts_lease_sum = {1'b0, pts_offset} + {2'b00, lease};
   assign owner_wts_difference = {1'b0, pts_offset[OFFSET_W-1:0]} - {6'b0, picked.vdiff};
 
   always_ff @(posedge clk) begin
@@ -155,6 +162,7 @@ module bank_issue
       stage_request <= picked;
       stage_set <= read_set;
       stage_base <= set_base;
+      stage_base_high_next <= set_base[TIME_W-1:OFFSET_W] + 1'b1;
       pts_lease_fits <= pts_lease_sum[OFFSET_W+1:OFFSET_W] == 2'b00;
       pts_lease_offset <= pts_lease_sum[OFFSET_W-1:0];
       version_valid <= picked.vdiff != VDIFF_NONE && version_difference[TIME_W-1:OFFSET_W] == '0;
@@ -162,7 +170,7 @@ module bank_issue
       owner_rts_fits <= !pts_offset[OFFSET_W];
       owner_rts_offset <= pts_offset[OFFSET_W-1:0];
       owner_wts_offset <= owner_wts_difference[OFFSET_W] ? '0 : owner_wts_difference[OFFSET_W-1:0];
-      ltime_offset <= clamp_offset(ltime, set_base);
+      ltime_offset <= ltime_clamped;
     end
   end
 

@@ -35,6 +35,7 @@ module bank_recall_buffer
   input  logic [INDEX_W-1:0]  release_index,
   input  logic                line_accept,
   input  logic                line_hold,
+  output logic                busy,
 
   // oldest ready entry
   output logic                replay_valid,
@@ -84,7 +85,17 @@ module bank_recall_buffer
   logic [DEPTH-1:0]   replay_pick;
   logic [INDEX_W-1:0] replay_next;
   logic               replay_found;
-  logic               changed;
+  logic               park_q;
+  logic               park_replay_q;
+  logic               release_q;
+  logic               accept_q;
+  logic               hold_q;
+  logic [TAG_W-1:0]   key_tag_q;
+  logic [WAY_W-1:0]   way_q;
+  logic [CORE_W-1:0]  owner_q;
+  logic               flush_q;
+  logic               recall_q;
+  logic               ready_q;
   logic               changed_q;
   logic [INDEX_W-1:0] recall_index;
   logic [INDEX_W-1:0] write_index;
@@ -123,9 +134,38 @@ module bank_recall_buffer
     end
   end
 
+  // the lookup's update is registered and applied one edge later, since it comes late from the
+  // SRAM read and the buffer is placed away from the lookup; the next lookup waits for it
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      park_q <= 1'b0;
+      park_replay_q <= 1'b0;
+      release_q <= 1'b0;
+      accept_q <= 1'b0;
+      hold_q <= 1'b0;
+    end else begin
+      park_q <= park;
+      park_replay_q <= park_replay;
+      release_q <= release_entry;
+      accept_q <= line_accept;
+      hold_q <= line_hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    key_tag_q <= park_key_tag;
+    way_q <= park_way;
+    owner_q <= park_owner;
+    flush_q <= park_flush;
+    recall_q <= park_recall;
+    ready_q <= park_ready;
+  end
+
+  assign busy = park_q || park_replay_q || release_q || accept_q || hold_q;
+
   // entry flags
-  assign write_entry = park || park_replay;
-  assign write_index = park_replay ? park_index : free_index;
+  assign write_entry = park_q || park_replay_q;
+  assign write_index = park_replay_q ? park_index : free_index;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -135,10 +175,10 @@ module bank_recall_buffer
       entry_flush <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (line_accept && line_match[i]) begin
+        if (accept_q && line_match[i]) begin
           entry_ready[i] <= 1'b1;
           entry_due[i] <= 1'b0;
-        end else if (line_hold && line_match[i]) begin
+        end else if (hold_q && line_match[i]) begin
           entry_ready[i] <= 1'b0;
         end
         if (recall_sent && recall_index == INDEX_W'(i)) begin
@@ -146,11 +186,11 @@ module bank_recall_buffer
         end
         if (write_entry && write_index == INDEX_W'(i)) begin
           entry_valid[i] <= 1'b1;
-          entry_ready[i] <= park_ready;
-          entry_due[i] <= park_recall;
-          entry_flush[i] <= park_flush;
+          entry_ready[i] <= ready_q;
+          entry_due[i] <= recall_q;
+          entry_flush[i] <= flush_q;
         end
-        if (release_entry && release_index == INDEX_W'(i)) begin
+        if (release_q && release_index == INDEX_W'(i)) begin
           entry_valid[i] <= 1'b0;
           entry_ready[i] <= 1'b0;
           entry_due[i] <= 1'b0;
@@ -173,9 +213,9 @@ module bank_recall_buffer
     contents_t stored;
 
     always_ff @(posedge entry_clk) begin
-      stored.key_tag <= park_key_tag;
-      stored.way <= park_way;
-      stored.owner <= park_owner;
+      stored.key_tag <= key_tag_q;
+      stored.way <= way_q;
+      stored.owner <= owner_q;
       stored.request <= park_request;
     end
 
@@ -184,7 +224,7 @@ module bank_recall_buffer
 
   // arrival order
   always_ff @(posedge clk) begin
-    if (park) begin
+    if (park_q) begin
       for (int i = 0; i < DEPTH; i++) begin
         for (int j = i + 1; j < DEPTH; j++) begin
           if (INDEX_W'(j) == free_index) begin
@@ -222,8 +262,7 @@ module bank_recall_buffer
   end
 
   // the choice is registered to keep the age compare off the SRAM address path, and is not
-  // offered in the cycle after a change of the entries, when it may be stale
-  assign changed = write_entry || release_entry || line_accept || line_hold;
+  // offered in the cycle after the entries change, when it may be stale
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -231,7 +270,7 @@ module bank_recall_buffer
       changed_q <= 1'b1;
     end else begin
       replay_found <= |replay_pick;
-      changed_q <= changed;
+      changed_q <= busy;
     end
   end
 

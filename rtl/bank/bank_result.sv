@@ -33,16 +33,14 @@ module bank_result
   input  logic                  res_ready
 );
 
-  // the result register and two beats behind it
-  localparam int DEPTH = 3;
+  localparam int DEPTH = 4;
 
   logic [LINK_RES_W-1:0] entry [DEPTH];
-  logic [1:0]            added;
+  logic [2:0]            added;
   logic [1:0]            head;
   logic [1:0]            tail;
   logic [1:0]            tail_second;
-  logic [1:0]            tail_next;
-  logic [1:0]            count;
+  logic [2:0]            count;
   logic                  pop;
   logic [1:0]            credits;
   logic                  report_valid;
@@ -56,9 +54,9 @@ module bank_result
   link_mts_t             mts_beat;
 
   assign pop = count != '0 && res_ready;
-  assign added = {1'b0, push_first || side_push} + {1'b0, push_second};
+  assign added = {2'b00, push_first || side_push} + {2'b00, push_second};
 
-  // beats of their own take cycles with no lookup in flight, and an mts report waits for an idle slot
+  // beats of their own take cycles without a lookup write, and an mts report waits for an idle slot
   always_comb begin
     parity_beat = '0;
     parity_beat.kind = LRES_PARITY;
@@ -76,7 +74,7 @@ module bank_result
     parity_sent = 1'b0;
     mts_beat_sent = 1'b0;
     side_beat = mts_beat;
-    if (!lookup_busy && count != 2'(DEPTH)) begin
+    if (!lookup_busy && count != 3'(DEPTH)) begin
       if (recall_valid && credits != '0) begin
         recall_sent = 1'b1;
         side_beat = recall;
@@ -92,43 +90,31 @@ module bank_result
 
   assign side_push = recall_sent || parity_sent || mts_beat_sent;
 
-  // a lookup starts with at most one beat waiting, so its write cycle never waits; res_ready is
-  // left out because it arrives late in the cycle
-  assign result_room = count <= 2'd1 && !recall_sent && !parity_sent && !report_valid;
+  // a lookup starts with at most one beat waiting, and a beat of its own may join it in that
+  // cycle, so its write cycle never waits; res_ready is left out because it arrives late
+  assign result_room = count <= 3'd1 && !report_valid;
 
   // output queue
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       count <= '0;
     end else begin
-      count <= pop ? count + added - 2'd1 : count + added;
+      count <= pop ? count + added - 3'd1 : count + added;
     end
   end
 
-  // a ring of three beats, so that res_ready, which arrives late, moves only the head
+  // a ring of four beats, so that res_ready, which arrives late, moves only the head
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head <= '0;
       tail <= '0;
     end else begin
-      if (pop) begin
-        head <= (head == 2'(DEPTH - 1)) ? '0 : head + 2'd1;
-      end
-      tail <= tail_next;
+      head <= head + {1'b0, pop};
+      tail <= tail + added[1:0];
     end
   end
 
-  assign tail_second = (tail == 2'(DEPTH - 1)) ? '0 : tail + 2'd1;
-
-  always_comb begin
-    tail_next = tail;
-    if (push_first || side_push) begin
-      tail_next = tail_second;
-    end
-    if (push_second) begin
-      tail_next = (tail_second == 2'(DEPTH - 1)) ? '0 : tail_second + 2'd1;
-    end
-  end
+  assign tail_second = tail + 2'd1;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin

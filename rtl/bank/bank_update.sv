@@ -8,6 +8,7 @@ module bank_update
   input  link_req_t             stage_request,
   input  logic [SET_W-1:0]      stage_set,
   input  logic [TIME_W-1:0]     stage_base,
+  input  logic [TIME_W-OFFSET_W-1:0] stage_base_high_next,
   input  logic                  pts_lease_fits,
   input  logic [OFFSET_W-1:0]   pts_lease_offset,
   input  logic                  version_valid,
@@ -103,7 +104,6 @@ module bank_update
   logic [WAY_W-1:0]    hit_index;
   logic [1:0]          hit_state;
   logic [CORE_W-1:0]   hit_owner;
-  logic [OFFSET_W-1:0] hit_wts;
   logic [OFFSET_W:0]   hit_wts_lease;
   logic [OFFSET_W-1:0] hit_read_rts;
   logic [OFFSET_W-1:0] hit_read_lease;
@@ -115,6 +115,10 @@ module bank_update
   logic [OFFSET_W-1:0] read_lease [WAYS];
   logic [OFFSET_W-1:0] current_lease [WAYS];
   logic [WAYS-1:0]     version_match;
+  logic [OFFSET_W:0]   wts_low_sum [WAYS];
+  logic [OFFSET_W:0]   hit_wts_low_sum;
+  logic [TIME_W-1:0]   hit_wts_time;
+  logic [TIME_W-1:0]   fill_wts_time;
 
   logic [WAYS-1:0]     victim;
   logic                victim_found;
@@ -173,6 +177,7 @@ module bank_update
         read_lease[i] = pts_lease_offset - times[i].wts;
       end
       version_match[i] = version_valid && times[i].wts == version_offset;
+      wts_low_sum[i] = {1'b0, stage_base[OFFSET_W-1:0]} + {1'b0, times[i].wts};
     end
   end
 
@@ -180,18 +185,18 @@ module bank_update
     hit_index = '0;
     hit_state = '0;
     hit_owner = '0;
-    hit_wts = '0;
     hit_wts_lease = '0;
     hit_read_rts = '0;
     hit_read_lease = '0;
     hit_current_lease = '0;
     hit_version_match = 1'b0;
+    hit_wts_low_sum = '0;
     for (int i = 0; i < WAYS; i++) begin
       if (hit_way[i]) begin
+        hit_wts_low_sum = hit_wts_low_sum | wts_low_sum[i];
         hit_index = hit_index | WAY_W'(i);
         hit_state = hit_state | tags[i].state;
         hit_owner = hit_owner | tags[i].owner;
-        hit_wts = hit_wts | times[i].wts;
         hit_wts_lease = hit_wts_lease | wts_lease[i];
         hit_read_rts = hit_read_rts | read_rts[i];
         hit_read_lease = hit_read_lease | read_lease[i];
@@ -200,6 +205,10 @@ module bank_update
       end
     end
   end
+
+  // base plus the hit way's wts, with the low half added in every way and the carry chosen last
+  assign hit_wts_time = {hit_wts_low_sum[OFFSET_W] ? stage_base_high_next : stage_base[TIME_W-1:OFFSET_W],
+                         hit_wts_low_sum[OFFSET_W-1:0]};
 
   // victim
   bank_victim u_victim (
@@ -234,6 +243,7 @@ module bank_update
   assign fill_read_fits = fill_fits && !fill_lease_sum[OFFSET_W] && pts_lease_fits;
   assign fill_read_rts = (fill_lease_sum[OFFSET_W-1:0] >= pts_lease_offset) ? fill_lease_sum[OFFSET_W-1:0] : pts_lease_offset;
   assign fill_rts = is_read ? fill_read_rts : fill_offset;
+  assign fill_wts_time = fill_difference[TIME_W-1] ? stage_base : fill_time;
 
   // outcome
   always_comb begin
@@ -430,7 +440,7 @@ module bank_update
       end
       OUT_READ_HIT: begin
         response.op = XRS_GRANT_S;
-        response.wts = stage_base + TIME_W'(hit_wts);
+        response.wts = hit_wts_time;
         response.lease = hit_read_lease;
         response.data = !hit_version_match;
         response.read_command = !hit_version_match;
@@ -438,7 +448,7 @@ module bank_update
       end
       OUT_WRITE_HIT: begin
         response.op = XRS_GRANT_E;
-        response.wts = stage_base + TIME_W'(hit_wts);
+        response.wts = hit_wts_time;
         response.lease = hit_current_lease;
         response.data = !hit_version_match;
         response.read_command = !hit_version_match;
@@ -446,7 +456,7 @@ module bank_update
       end
       OUT_FILL: begin
         response.op = is_read ? XRS_GRANT_S : XRS_GRANT_E;
-        response.wts = stage_base + TIME_W'(fill_offset);
+        response.wts = fill_wts_time;
         response.lease = fill_rts - fill_offset;
         response.data = 1'b1;
         response.way = victim_index;
@@ -475,7 +485,7 @@ module bank_update
   // recall buffer
   assign park = !stage_replay && (outcome == OUT_PARK_BEHIND || outcome == OUT_PARK_OWNED || outcome == OUT_PARK_VICTIM);
   assign park_replay = stage_replay && (outcome == OUT_PARK_OWNED || outcome == OUT_PARK_VICTIM);
-  assign release_entry = stage_replay && !park_replay;
+  assign release_entry = stage_valid && stage_replay && !park_replay;
   assign line_accept = outcome == OUT_WB_ACCEPT || outcome == OUT_WB_FLUSH;
   assign line_hold = stage_replay && outcome == OUT_PARK_OWNED;
 
