@@ -71,7 +71,6 @@ module bank_issue
   logic [OFFSET_W:0]   ltime_clamped;
   logic [OFFSET_W:0]   pts_offset;
   logic [OFFSET_W+1:0] pts_lease_sum;
-  logic [TIME_W-1:0]   version_time;
   logic [TIME_W-1:0]   version_difference;
   logic [OFFSET_W:0]   owner_wts_difference;
 
@@ -136,10 +135,10 @@ module bank_issue
   // offsets from both bases at once, then the set's base is chosen by the walk pointer
   assign use_new_base = walking && picked.set < pointer;
   assign set_base = use_new_base ? new_base : base;
-  assign version_time = picked.pts - TIME_W'(picked.vdiff);
 
   assign pts_offset = use_new_base ? clamp_offset(picked.pts, new_base) : clamp_offset(picked.pts, base);
-  assign version_difference = use_new_base ? version_time - new_base : version_time - base;
+  assign version_difference = use_new_base ? picked.pts - TIME_W'(picked.vdiff) - new_base
+                                            : picked.pts - TIME_W'(picked.vdiff) - base;
   assign ltime_clamped = use_new_base ? clamp_offset(ltime, new_base) : clamp_offset(ltime, base);
   assign pts_lease_sum = {1'b0, pts_offset} + {2'b00, lease};
   assign owner_wts_difference = {1'b0, pts_offset[OFFSET_W-1:0]} - {6'b0, picked.vdiff};

@@ -62,6 +62,7 @@ module bank_walk
 
   logic              candidate_valid;
   logic [TIME_W-1:0] candidate;
+  logic [OFFSET_W+1:0] offset_below_half;
   logic              stale_q;
   logic [TIME_W-1:0] stale_candidate;
   logic [TIME_W-1:0] base_lag;
@@ -113,13 +114,16 @@ module bank_walk
     end
   end
 
+  // the offset less half the range, as a signed value, so the candidate takes one wide add
+  assign offset_below_half = {1'b0, request_offset_q} - {2'b00, HALF_RANGE[OFFSET_W-1:0]};
+
   always_ff @(posedge clk) begin
     if (walk_request) begin
       request_base_q <= walk_request_base;
       request_offset_q <= walk_request_offset;
     end
     if (request_valid_q) begin
-      candidate <= request_base_q + TIME_W'(request_offset_q) - HALF_RANGE;
+      candidate <= request_base_q + {{(TIME_W-OFFSET_W-2){offset_below_half[OFFSET_W+1]}}, offset_below_half};
     end
     stale_candidate <= ltime - HALF_RANGE;
   end
