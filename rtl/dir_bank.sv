@@ -282,7 +282,7 @@ module dir_bank
     .recall_sent    (recall_sent)
   );
 
-  // arrays: the clear writes one set a cycle, a lookup reads in its first cycle and writes in its second
+  // the clear writes one set a cycle, and a lookup reads in its first cycle and writes in its second
   always_comb begin
     for (int i = 0; i < WAYS; i++) begin
       tag_write_data[i] = clearing ? '0 : tag_update_data[i];

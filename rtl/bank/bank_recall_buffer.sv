@@ -134,8 +134,8 @@ module bank_recall_buffer
     end
   end
 
-  // the lookup's update is registered and applied one edge later, since it comes late from the
-  // SRAM read and the buffer is placed away from the lookup; the next lookup waits for it
+  // the lookup's update comes late from the SRAM read and the buffer is placed away from the
+  // lookup, so the update is registered and applied one edge later, and the next lookup waits for it
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       park_q <= 1'b0;

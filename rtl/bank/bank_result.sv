@@ -91,7 +91,7 @@ module bank_result
   assign side_push = recall_sent || parity_sent || mts_beat_sent;
 
   // a lookup starts with at most one beat waiting, and a beat of its own may join it in that
-  // cycle, so its write cycle never waits; res_ready is left out because it arrives late
+  // cycle, so its write cycle never waits. res_ready is left out because it arrives late.
   assign result_room = count <= 3'd1 && !report_valid;
 
   // output queue

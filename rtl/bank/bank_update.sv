@@ -331,7 +331,7 @@ module bank_update
     endcase
   end
 
-  // mts: a shared victim's rts, or the rts of a flushed line's writeback
+  // mts takes a shared victim's rts or a flushed line's returned rts
   assign mts_raise = (outcome == OUT_FILL && victim_shared) || outcome == OUT_WB_FLUSH;
   assign mts_raise_base = (outcome == OUT_WB_FLUSH) ? stage_request.pts : stage_base;
   assign mts_raise_offset = (outcome == OUT_WB_FLUSH) ? '0 : victim_rts;

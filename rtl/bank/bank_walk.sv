@@ -230,7 +230,7 @@ module bank_walk
     end
   end
 
-  // mts: raised one edge after the lookup, with the fill time kept beside it
+  // mts is raised one edge after the lookup, with the fill time kept beside it
   assign raise_time = raise_base_q + TIME_W'(raise_offset_q);
   assign mts_raised = raise_valid_q ? time_max(mts, raise_time) : mts;
 
