@@ -54,7 +54,6 @@ module dir_bank
   logic                mts_beat_due;
   logic                mts_beat_sent;
 
-  logic                lookup_wanted;
   logic                issue;
   logic                step_issue;
   logic                read_tags;
@@ -217,7 +216,6 @@ module dir_bank
     .ltime              (ltime),
     .lease              (lease),
     .update_done        (update_done),
-    .lookup_wanted      (lookup_wanted),
     .issue              (issue),
     .step_issue         (step_issue),
     .read_tags          (read_tags),
@@ -382,7 +380,6 @@ module dir_bank
     .walking       (walking),
     .mts_beat_sent (mts_beat_sent),
     .lookup_busy   (stage_valid),
-    .lookup_wanted (lookup_wanted),
     .result_room   (result_room),
     .res_valid     (res_valid),
     .res_data      (res_data),

@@ -33,7 +33,6 @@ module bank_issue
   input  logic                update_done,
 
   // read cycle
-  output logic                lookup_wanted,
   output logic                issue,
   output logic                step_issue,
   output logic                read_tags,
@@ -109,9 +108,6 @@ module bank_issue
     end
   end
 
-  // an mts report may take the slot of an unforced walk step
-  assign lookup_wanted = !clearing && !stage_valid
-                         && (writeback_valid || replay_valid || step_forced || (request_valid && !hold_requests));
   assign issue = pick_step || pick_writeback || pick_replay || pick_request;
   assign step_issue = pick_step;
   assign writeback_pop = pick_writeback;

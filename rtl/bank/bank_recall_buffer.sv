@@ -96,7 +96,11 @@ module bank_recall_buffer
   logic               flush_q;
   logic               recall_q;
   logic               ready_q;
-  logic               changed_q;
+  logic [DEPTH-1:0]   valid_next;
+  logic [DEPTH-1:0]   ready_next;
+  logic [DEPTH-1:0]   due_next;
+  logic [DEPTH-1:0]   flush_next;
+  logic [DEPTH-1:0]   candidate;
   logic [INDEX_W-1:0] recall_index;
   logic [INDEX_W-1:0] write_index;
   logic               write_entry;
@@ -167,6 +171,35 @@ module bank_recall_buffer
   assign write_entry = park_q || park_replay_q;
   assign write_index = park_replay_q ? park_index : free_index;
 
+  always_comb begin
+    valid_next = entry_valid;
+    ready_next = entry_ready;
+    due_next = entry_due;
+    flush_next = entry_flush;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (accept_q && line_match[i]) begin
+        ready_next[i] = 1'b1;
+        due_next[i] = 1'b0;
+      end else if (hold_q && line_match[i]) begin
+        ready_next[i] = 1'b0;
+      end
+      if (recall_sent && recall_index == INDEX_W'(i)) begin
+        due_next[i] = 1'b0;
+      end
+      if (write_entry && write_index == INDEX_W'(i)) begin
+        valid_next[i] = 1'b1;
+        ready_next[i] = ready_q;
+        due_next[i] = recall_q;
+        flush_next[i] = flush_q;
+      end
+      if (release_q && release_index == INDEX_W'(i)) begin
+        valid_next[i] = 1'b0;
+        ready_next[i] = 1'b0;
+        due_next[i] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       entry_valid <= '0;
@@ -174,28 +207,10 @@ module bank_recall_buffer
       entry_due <= '0;
       entry_flush <= '0;
     end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (accept_q && line_match[i]) begin
-          entry_ready[i] <= 1'b1;
-          entry_due[i] <= 1'b0;
-        end else if (hold_q && line_match[i]) begin
-          entry_ready[i] <= 1'b0;
-        end
-        if (recall_sent && recall_index == INDEX_W'(i)) begin
-          entry_due[i] <= 1'b0;
-        end
-        if (write_entry && write_index == INDEX_W'(i)) begin
-          entry_valid[i] <= 1'b1;
-          entry_ready[i] <= ready_q;
-          entry_due[i] <= recall_q;
-          entry_flush[i] <= flush_q;
-        end
-        if (release_q && release_index == INDEX_W'(i)) begin
-          entry_valid[i] <= 1'b0;
-          entry_ready[i] <= 1'b0;
-          entry_due[i] <= 1'b0;
-        end
-      end
+      entry_valid <= valid_next;
+      entry_ready <= ready_next;
+      entry_due <= due_next;
+      entry_flush <= flush_next;
     end
   end
 
@@ -237,15 +252,19 @@ module bank_recall_buffer
     end
   end
 
-  // oldest ready entry
+  // oldest ready entry, chosen from the flags as they will be after this edge; an entry parked at
+  // this edge is left out for a cycle because its arrival order is not yet recorded
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      replay_pick[i] = entry_valid[i] && entry_ready[i];
+      candidate[i] = valid_next[i] && ready_next[i] && !(park_q && free_index == INDEX_W'(i));
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      replay_pick[i] = candidate[i];
       for (int j = 0; j < DEPTH; j++) begin
-        if (j < i && entry_valid[j] && entry_ready[j] && older[j][i]) begin
+        if (j < i && candidate[j] && older[j][i]) begin
           replay_pick[i] = 1'b0;
         end
-        if (j > i && entry_valid[j] && entry_ready[j] && !older[i][j]) begin
+        if (j > i && candidate[j] && !older[i][j]) begin
           replay_pick[i] = 1'b0;
         end
       end
@@ -261,16 +280,12 @@ module bank_recall_buffer
     end
   end
 
-  // the choice is registered to keep the age compare off the SRAM address path, and is not
-  // offered in the cycle after the entries change, when it may be stale
-
+  // the choice is registered to keep the age compare off the SRAM address path
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       replay_found <= 1'b0;
-      changed_q <= 1'b1;
     end else begin
       replay_found <= |replay_pick;
-      changed_q <= busy;
     end
   end
 
@@ -279,7 +294,7 @@ module bank_recall_buffer
     replay_request <= {LREQ_REQUEST, entry[replay_next].request};
   end
 
-  assign replay_valid = replay_found && !changed_q;
+  assign replay_valid = replay_found;
 
   // recalls, lowest entry first
   always_comb begin

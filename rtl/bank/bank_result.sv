@@ -25,7 +25,6 @@ module bank_result
   output logic                  mts_beat_sent,
 
   input  logic                  lookup_busy,
-  input  logic                  lookup_wanted,
   output logic                  result_room,
 
   output logic                  res_valid,
@@ -56,7 +55,7 @@ module bank_result
   assign pop = count != '0 && res_ready;
   assign added = {2'b00, push_first || side_push} + {2'b00, push_second};
 
-  // beats of their own take cycles without a lookup write, and an mts report waits for an idle slot
+  // beats of their own take cycles without a lookup write
   always_comb begin
     parity_beat = '0;
     parity_beat.kind = LRES_PARITY;
@@ -81,7 +80,7 @@ module bank_result
       end else if (report_valid) begin
         parity_sent = 1'b1;
         side_beat = parity_beat;
-      end else if (mts_beat_due && !lookup_wanted) begin
+      end else if (mts_beat_due) begin
         mts_beat_sent = 1'b1;
         side_beat = mts_beat;
       end
