@@ -15,6 +15,13 @@ package boyle_pkg;
   localparam int WAYS = 8;
   localparam int WAY_W = 3;
 
+  // partition sizing, one value for all eight banks
+  localparam int RECALL_DEPTH = 19;
+  localparam int RESULT_CREDITS = 3;
+  localparam int BANK_SCAN_CHAINS = 6;
+  localparam int TOP_SCAN_CHAINS = 8;
+  localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + 8 * BANK_SCAN_CHAINS;
+
   localparam logic [2:0] XOP_READ = 3'd0;
   localparam logic [2:0] XOP_WRITE = 3'd1;
   localparam logic [2:0] XOP_WRITEBACK = 3'd2;
