@@ -54,4 +54,10 @@ include flow/dir_bank/block.mk
 # protocol models
 -include model/model.mk
 
+# project checks
+include scripts/checks.mk
+
+# sign-off runs and the landing gate
+include signoff/signoff.mk
+
 .PHONY: kit
