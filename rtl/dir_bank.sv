@@ -1,27 +1,27 @@
 module dir_bank
   import boyle_pkg::*;
 #(
-  parameter int RECALL_DEPTH = 16
+  parameter int RECALL_DEPTH = boyle_pkg::RECALL_DEPTH
 ) (
-  input  logic                  core_clk,
-  input  logic                  rst_n,
+  input  logic                        core_clk,
+  input  logic                        rst_n,
 
   // request link
-  input  logic                  req_valid,
-  input  logic [LINK_REQ_W-1:0] req_data,
-  output logic                  req_credit,
-  output logic                  wb_credit,
+  input  logic                        req_valid,
+  input  logic [LINK_REQ_W-1:0]       req_data,
+  output logic                        req_credit,
+  output logic                        wb_credit,
 
   // result link
-  output logic                  res_valid,
-  output logic [LINK_RES_W-1:0] res_data,
-  input  logic                  res_ready,
-  input  logic                  recall_credit,
+  output logic                        res_valid,
+  output logic [LINK_RES_W-1:0]       res_data,
+  input  logic                        res_credit,
+  input  logic                        recall_credit,
 
   // test
-  input  logic                  scan_en,
-  input  logic [3:0]            scan_in,
-  output logic [3:0]            scan_out
+  input  logic                        scan_en,
+  input  logic [BANK_SCAN_CHAINS-1:0] scan_in,
+  output logic [BANK_SCAN_CHAINS-1:0] scan_out
 );
 
   localparam int INDEX_W = $clog2(RECALL_DEPTH);
@@ -383,7 +383,7 @@ module dir_bank
     .result_room   (result_room),
     .res_valid     (res_valid),
     .res_data      (res_data),
-    .res_ready     (res_ready)
+    .res_credit    (res_credit)
   );
 
 endmodule

@@ -28,37 +28,42 @@ module bank_ingress
   // the kind field is left out of the queues, since only requests are queued
   localparam int ENTRY_W = LINK_REQ_W - 2;
 
-  logic [1:0]         beat_kind;
-  logic [1:0]         beat_op;
-  logic               is_request;
-  logic               is_writeback;
-  logic [ENTRY_W-1:0] request_entry;
-  logic [ENTRY_W-1:0] writeback_entry;
+  logic                  beat_valid;
+  logic [LINK_REQ_W-1:0] beat;
+  logic [1:0]            beat_kind;
+  logic [1:0]            beat_op;
+  logic                  beat_request;
+  logic                  beat_writeback;
+  logic                  request_queued;
+  logic [ENTRY_W-1:0]    request_entry;
+  logic                  writeback_queued;
+  logic [ENTRY_W-1:0]    writeback_entry;
 
-  assign beat_kind = req_data[LINK_REQ_W-1 -: 2];
-  assign beat_op = req_data[LINK_REQ_W-4 -: 2];
-  assign is_request = req_valid && beat_kind == LREQ_REQUEST;
-  assign is_writeback = is_request && beat_op == BOP_WRITEBACK;
-
-  // update beats are registered here and applied a cycle later, to keep the late link input short
+  // link register
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      ltime_load <= 1'b0;
-      mtime_load <= 1'b0;
-      lease_load <= 1'b0;
+      beat_valid <= 1'b0;
     end else begin
-      ltime_load <= req_valid && beat_kind == LREQ_LTIME;
-      mtime_load <= req_valid && beat_kind == LREQ_MTIME;
-      lease_load <= req_valid && beat_kind == LREQ_LEASE;
+      beat_valid <= req_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (req_valid && beat_kind != LREQ_REQUEST) begin
-      update_time <= req_data[VDIFF_W +: TIME_W];
-    end
+    beat <= req_data;
   end
 
+  assign beat_kind = beat[LINK_REQ_W-1 -: 2];
+  assign beat_op = beat[LINK_REQ_W-4 -: 2];
+  assign beat_request = beat_valid && beat_kind == LREQ_REQUEST && beat_op != BOP_WRITEBACK;
+  assign beat_writeback = beat_valid && beat_kind == LREQ_REQUEST && beat_op == BOP_WRITEBACK;
+
+  // update beats
+  assign ltime_load = beat_valid && beat_kind == LREQ_LTIME;
+  assign mtime_load = beat_valid && beat_kind == LREQ_MTIME;
+  assign lease_load = beat_valid && beat_kind == LREQ_LEASE;
+  assign update_time = beat[VDIFF_W +: TIME_W];
+
+  // a beat goes straight to the lookup when its queue is empty, and is queued only if not taken
   bank_queue #(
     .DEPTH (4),
     .WIDTH (ENTRY_W)
@@ -66,11 +71,11 @@ module bank_ingress
     .clk        (clk),
     .reset_n    (reset_n),
     .scan_en    (scan_en),
-    .push       (is_request && !is_writeback),
-    .push_data  (req_data[ENTRY_W-1:0]),
-    .head_valid (request_valid),
+    .push       (beat_request && (request_queued || !request_pop)),
+    .push_data  (beat[ENTRY_W-1:0]),
+    .head_valid (request_queued),
     .head_data  (request_entry),
-    .pop        (request_pop)
+    .pop        (request_pop && request_queued)
   );
 
   bank_queue #(
@@ -80,15 +85,17 @@ module bank_ingress
     .clk        (clk),
     .reset_n    (reset_n),
     .scan_en    (scan_en),
-    .push       (is_writeback),
-    .push_data  (req_data[ENTRY_W-1:0]),
-    .head_valid (writeback_valid),
+    .push       (beat_writeback && (writeback_queued || !writeback_pop)),
+    .push_data  (beat[ENTRY_W-1:0]),
+    .head_valid (writeback_queued),
     .head_data  (writeback_entry),
-    .pop        (writeback_pop)
+    .pop        (writeback_pop && writeback_queued)
   );
 
-  assign request = {LREQ_REQUEST, request_entry};
-  assign writeback = {LREQ_REQUEST, writeback_entry};
+  assign request_valid = request_queued || beat_request;
+  assign request = {LREQ_REQUEST, request_queued ? request_entry : beat[ENTRY_W-1:0]};
+  assign writeback_valid = writeback_queued || beat_writeback;
+  assign writeback = {LREQ_REQUEST, writeback_queued ? writeback_entry : beat[ENTRY_W-1:0]};
 
   // credits
   always_ff @(posedge clk) begin

@@ -1,7 +1,7 @@
 module bank_issue
   import boyle_pkg::*;
 #(
-  parameter int RECALL_DEPTH = 16,
+  parameter int RECALL_DEPTH = boyle_pkg::RECALL_DEPTH,
   localparam int INDEX_W = $clog2(RECALL_DEPTH)
 ) (
   input  logic                clk,

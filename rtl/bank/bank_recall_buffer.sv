@@ -1,7 +1,7 @@
 module bank_recall_buffer
   import boyle_pkg::*;
 #(
-  parameter int DEPTH = 16,
+  parameter int DEPTH = boyle_pkg::RECALL_DEPTH,
   localparam int INDEX_W = $clog2(DEPTH)
 ) (
   input  logic                clk,

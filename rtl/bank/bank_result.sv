@@ -29,10 +29,11 @@ module bank_result
 
   output logic                  res_valid,
   output logic [LINK_RES_W-1:0] res_data,
-  input  logic                  res_ready
+  input  logic                  res_credit
 );
 
   localparam int DEPTH = 4;
+  localparam int CREDIT_W = $clog2(RESULT_CREDITS + 1);
 
   logic [LINK_RES_W-1:0] entry [DEPTH];
   logic [2:0]            added;
@@ -42,6 +43,14 @@ module bank_result
   logic [2:0]            count;
   logic                  pop;
   logic [1:0]            credits;
+  logic                  recall_credit_q;
+  logic [CREDIT_W-1:0]   result_credits;
+  logic                  result_credit_q;
+  logic                  direct;
+  logic                  lead_push;
+  logic [LINK_RES_W-1:0] lead_beat;
+  logic                  ring_first;
+  logic                  send;
   logic                  report_valid;
   logic [SET_W-1:0]      report_set;
   logic [WAY_W-1:0]      report_way;
@@ -52,8 +61,14 @@ module bank_result
   link_command_t         parity_beat;
   link_mts_t             mts_beat;
 
-  assign pop = count != '0 && res_ready;
-  assign added = {2'b00, push_first || side_push} + {2'b00, push_second};
+  // the first beat of a cycle goes straight to the output register when nothing waits and a credit is in hand
+  assign direct = count == '0 && result_credits != '0;
+  assign lead_push = push_first || side_push;
+  assign lead_beat = push_first ? first_beat : side_beat;
+  assign ring_first = lead_push && !direct;
+  assign pop = count != '0 && result_credits != '0;
+  assign send = pop || (direct && lead_push);
+  assign added = {2'b00, ring_first} + {2'b00, push_second};
 
   // beats of their own take cycles without a lookup write
   always_comb begin
@@ -90,7 +105,7 @@ module bank_result
   assign side_push = recall_sent || parity_sent || mts_beat_sent;
 
   // a lookup starts with at most one beat waiting, and a beat of its own may join it in that
-  // cycle, so its write cycle never waits. res_ready is left out because it arrives late.
+  // cycle, so its write cycle never waits
   assign result_room = count <= 3'd1 && !report_valid;
 
   // output queue
@@ -102,7 +117,7 @@ module bank_result
     end
   end
 
-  // a ring of four beats, so that res_ready, which arrives late, moves only the head
+  // ring of waiting beats
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head <= '0;
@@ -117,23 +132,47 @@ module bank_result
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if ((push_first || side_push) && tail == 2'(i)) begin
-        entry[i] <= push_first ? first_beat : side_beat;
-      end else if (push_second && tail_second == 2'(i)) begin
+      if (ring_first && tail == 2'(i)) begin
+        entry[i] <= lead_beat;
+      end else if (push_second && (direct ? tail : tail_second) == 2'(i)) begin
         entry[i] <= second_beat;
       end
     end
   end
 
-  assign res_valid = count != '0;
-  assign res_data = entry[head];
+  // output register
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      res_valid <= 1'b0;
+    end else begin
+      res_valid <= send;
+    end
+  end
 
-  // recall credits, one at reset
+  always_ff @(posedge clk) begin
+    if (direct || pop) begin
+      res_data <= direct ? lead_beat : entry[head];
+    end
+  end
+
+  // credit pulses are registered at the boundary
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      recall_credit_q <= 1'b0;
+      result_credit_q <= 1'b0;
+    end else begin
+      recall_credit_q <= recall_credit;
+      result_credit_q <= res_credit;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credits <= 2'd1;
+      result_credits <= CREDIT_W'(RESULT_CREDITS);
     end else begin
-      credits <= credits + {1'b0, recall_credit} - {1'b0, recall_sent};
+      credits <= credits + {1'b0, recall_credit_q} - {1'b0, recall_sent};
+      result_credits <= result_credits + CREDIT_W'(result_credit_q) - CREDIT_W'(send);
     end
   end
 
