@@ -1,0 +1,37 @@
+rtl/boyle_pkg.sv
+rtl/sram_256x128.sv
+rtl/clock_gate.sv
+rtl/sync_2ff.sv
+rtl/reset_sync.sv
+rtl/bank/bank_queue.sv
+rtl/bank/bank_ingress.sv
+rtl/bank/bank_arrays.sv
+rtl/bank/bank_victim.sv
+rtl/bank/bank_recall_buffer.sv
+rtl/bank/bank_walk.sv
+rtl/bank/bank_issue.sv
+rtl/bank/bank_update.sv
+rtl/bank/bank_result.sv
+rtl/dir_bank.sv
+rtl/top/round_robin.sv
+rtl/top/request_ingress.sv
+rtl/top/request_gate.sv
+rtl/top/request_dispatch.sv
+rtl/top/slice_time.sv
+rtl/top/return_buffer.sv
+rtl/top/return_select.sv
+rtl/top/output_queue.sv
+rtl/top/recall_select.sv
+rtl/top/register_file.sv
+rtl/top/register_port.sv
+rtl/boyle_dir.sv
+tb/models/fakeram_256x128.sv
+tb/models/ICGx1_ASAP7_75t_R.sv
+tb/bench_pkg.sv
+tb/directory_model.sv
+tb/core_agent.sv
+tb/crossbar_port.sv
+tb/data_array_model.sv
+tb/recall_network.sv
+tb/ahb_master.sv
+tb/boyle_dir_tb.sv
