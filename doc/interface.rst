@@ -153,7 +153,7 @@ Every port is on the ``core_clk`` domain except the register port, which is on
      - south
      - holds both reset synchronizers released during scan
    * - ``scan_in``, ``scan_out``
-     - 36
+     - 56
      - in, out
      - shift
      - south
@@ -672,8 +672,8 @@ read-only register is ignored with OKAY. Unused bits read as zero.
      - ID
      - hclk
      - RO
-     - 0x0010_080\ *s*
-     - [3:0] ``slice_id``, [15:8] bank count 8, [23:16] recall depth (16)
+     - 0x0013_080\ *s*
+     - [3:0] ``slice_id``, [15:8] bank count 8, [23:16] recall depth (19)
    * - 0x004
      - FABRIC_STATUS
      - hclk

@@ -49,8 +49,8 @@ module boyle_dir
   // test
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [35:0]  scan_in,
-  output logic [35:0]  scan_out
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out
 );
 
   logic                  bank_req_valid [WAYS];
@@ -59,14 +59,13 @@ module boyle_dir
   logic                  bank_wb_credit [WAYS];
   logic                  bank_res_valid [WAYS];
   logic [LINK_RES_W-1:0] bank_res_data [WAYS];
-  logic                  bank_res_ready [WAYS];
+  logic                  bank_res_credit [WAYS];
   logic                  bank_recall_credit [WAYS];
   logic                  core_rst_n_sync;
   logic                  hclk_rst_n_sync;
   logic                  core_ready_hclk;
 
   localparam int BANKS = 8;
-  localparam int RECALL_DEPTH = 16;
 
   // request side
   logic [1:0]                        ports_accepted;
@@ -84,7 +83,7 @@ module boyle_dir
   // return side
   logic [BANKS-1:0]                  link_res_valid;
   logic [BANKS-1:0][LINK_RES_W-1:0]  link_res_data;
-  logic [BANKS-1:0]                  link_res_ready;
+  logic [BANKS-1:0]                  link_res_credit;
   logic [BANKS-1:0]                  link_recall_credit;
   logic [BANKS-1:0]                  return_valid;
   logic [BANKS-1:0][LINK_RES_W-1:0]  return_data;
@@ -111,6 +110,7 @@ module boyle_dir
   logic                              mts_valid;
   logic [TIME_W-1:0]                 mts;
   logic [BANKS-1:0]                  mts_bank;
+  logic                              walk_active;
   logic                              parity_seen;
 
   // slice time and registers
@@ -133,8 +133,8 @@ module boyle_dir
   logic                              register_acknowledge;
   logic [31:0]                       register_rdata;
 
-  // top chains 0 to 3 are stitched after placement
-  assign scan_out[3:0] = '0;
+  // the top's own chains are stitched after placement
+  assign scan_out[TOP_SCAN_CHAINS-1:0] = '0;
 
   // resets
   reset_sync u_core_reset (
@@ -219,7 +219,7 @@ module boyle_dir
     assign link_wb_credit[bank] = bank_wb_credit[bank];
     assign link_res_valid[bank] = bank_res_valid[bank];
     assign link_res_data[bank] = bank_res_data[bank];
-    assign bank_res_ready[bank] = link_res_ready[bank];
+    assign bank_res_credit[bank] = link_res_credit[bank];
     assign bank_recall_credit[bank] = link_recall_credit[bank];
 
     return_buffer u_return (
@@ -228,7 +228,7 @@ module boyle_dir
       .scan_en    (scan_en),
       .link_valid (link_res_valid[bank]),
       .link_data  (link_res_data[bank]),
-      .link_ready (link_res_ready[bank]),
+      .link_credit (link_res_credit[bank]),
       .head_valid (return_valid[bank]),
       .head_data  (return_data[bank]),
       .head_rts   (return_rts[bank]),
@@ -260,6 +260,7 @@ module boyle_dir
     .mts_valid      (mts_valid),
     .mts            (mts),
     .mts_bank       (mts_bank),
+    .walk_active    (walk_active),
     .parity_seen    (parity_seen)
   );
 
@@ -420,6 +421,7 @@ module boyle_dir
     .ltime            (ltime),
     .mtime            (mtime),
     .clear_done       (clear_done),
+    .walk_active      (walk_active),
     .ports_open       (ports_open),
     .request_accepted (ports_accepted),
     .retry_sent       (retry_sent),
@@ -440,11 +442,11 @@ module boyle_dir
     .wb_credit     (bank_wb_credit[0]),
     .res_valid     (bank_res_valid[0]),
     .res_data      (bank_res_data[0]),
-    .res_ready     (bank_res_ready[0]),
+    .res_credit    (bank_res_credit[0]),
     .recall_credit (bank_recall_credit[0]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[7:4]),
-    .scan_out      (scan_out[7:4])
+    .scan_in       (scan_in[13:8]),
+    .scan_out      (scan_out[13:8])
   );
 
   dir_bank u_bank1 (
@@ -456,11 +458,11 @@ module boyle_dir
     .wb_credit     (bank_wb_credit[1]),
     .res_valid     (bank_res_valid[1]),
     .res_data      (bank_res_data[1]),
-    .res_ready     (bank_res_ready[1]),
+    .res_credit    (bank_res_credit[1]),
     .recall_credit (bank_recall_credit[1]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[11:8]),
-    .scan_out      (scan_out[11:8])
+    .scan_in       (scan_in[19:14]),
+    .scan_out      (scan_out[19:14])
   );
 
   dir_bank u_bank2 (
@@ -472,11 +474,11 @@ module boyle_dir
     .wb_credit     (bank_wb_credit[2]),
     .res_valid     (bank_res_valid[2]),
     .res_data      (bank_res_data[2]),
-    .res_ready     (bank_res_ready[2]),
+    .res_credit    (bank_res_credit[2]),
     .recall_credit (bank_recall_credit[2]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[15:12]),
-    .scan_out      (scan_out[15:12])
+    .scan_in       (scan_in[25:20]),
+    .scan_out      (scan_out[25:20])
   );
 
   dir_bank u_bank3 (
@@ -488,11 +490,11 @@ module boyle_dir
     .wb_credit     (bank_wb_credit[3]),
     .res_valid     (bank_res_valid[3]),
     .res_data      (bank_res_data[3]),
-    .res_ready     (bank_res_ready[3]),
+    .res_credit    (bank_res_credit[3]),
     .recall_credit (bank_recall_credit[3]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[19:16]),
-    .scan_out      (scan_out[19:16])
+    .scan_in       (scan_in[31:26]),
+    .scan_out      (scan_out[31:26])
   );
 
   dir_bank u_bank4 (
@@ -504,11 +506,11 @@ module boyle_dir
     .wb_credit     (bank_wb_credit[4]),
     .res_valid     (bank_res_valid[4]),
     .res_data      (bank_res_data[4]),
-    .res_ready     (bank_res_ready[4]),
+    .res_credit    (bank_res_credit[4]),
     .recall_credit (bank_recall_credit[4]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[23:20]),
-    .scan_out      (scan_out[23:20])
+    .scan_in       (scan_in[37:32]),
+    .scan_out      (scan_out[37:32])
   );
 
   dir_bank u_bank5 (
@@ -520,11 +522,11 @@ module boyle_dir
     .wb_credit     (bank_wb_credit[5]),
     .res_valid     (bank_res_valid[5]),
     .res_data      (bank_res_data[5]),
-    .res_ready     (bank_res_ready[5]),
+    .res_credit    (bank_res_credit[5]),
     .recall_credit (bank_recall_credit[5]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[27:24]),
-    .scan_out      (scan_out[27:24])
+    .scan_in       (scan_in[43:38]),
+    .scan_out      (scan_out[43:38])
   );
 
   dir_bank u_bank6 (
@@ -536,11 +538,11 @@ module boyle_dir
     .wb_credit     (bank_wb_credit[6]),
     .res_valid     (bank_res_valid[6]),
     .res_data      (bank_res_data[6]),
-    .res_ready     (bank_res_ready[6]),
+    .res_credit    (bank_res_credit[6]),
     .recall_credit (bank_recall_credit[6]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[31:28]),
-    .scan_out      (scan_out[31:28])
+    .scan_in       (scan_in[49:44]),
+    .scan_out      (scan_out[49:44])
   );
 
   dir_bank u_bank7 (
@@ -552,11 +554,11 @@ module boyle_dir
     .wb_credit     (bank_wb_credit[7]),
     .res_valid     (bank_res_valid[7]),
     .res_data      (bank_res_data[7]),
-    .res_ready     (bank_res_ready[7]),
+    .res_credit    (bank_res_credit[7]),
     .recall_credit (bank_recall_credit[7]),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[35:32]),
-    .scan_out      (scan_out[35:32])
+    .scan_in       (scan_in[55:50]),
+    .scan_out      (scan_out[55:50])
   );
 
 endmodule

@@ -14,6 +14,7 @@ module register_file
   input  logic [TIME_W-1:0]   ltime,
   input  logic [TIME_W-1:0]   mtime,
   input  logic                clear_done,
+  input  logic                walk_active,
   input  logic                ports_open,
   input  logic [1:0]          request_accepted,
   input  logic [1:0]          retry_sent,
@@ -77,7 +78,7 @@ module register_file
       INDEX_LEASE:         read_value = {16'd0, lease};
       INDEX_LTIME:         read_value = ltime;
       INDEX_MTIME:         read_value = mtime;
-      INDEX_STATUS:        read_value = {29'd0, ports_open, 1'b0, clear_done};
+      INDEX_STATUS:        read_value = {29'd0, ports_open, walk_active, clear_done};
       INDEX_REQUEST_COUNT: read_value = request_count;
       INDEX_RETRY_COUNT:   read_value = retry_count;
       INDEX_PARITY_ERRORS: read_value = parity_errors;

@@ -1,5 +1,5 @@
 module register_port #(
-  parameter int RECALL_DEPTH = 16
+  parameter int RECALL_DEPTH = boyle_pkg::RECALL_DEPTH
 ) (
   input  logic        hclk,
   input  logic        hresetn,

@@ -51,10 +51,10 @@ module request_dispatch
   logic [BANKS-1:0]  send_lease;
   logic [BANKS-1:0]  send_ltime;
   logic [BANKS-1:0]  load;
+  logic [BANKS-1:0]  req_credit_seen;
+  logic [BANKS-1:0]  wb_credit_seen;
 
   link_req_t         update_beat [BANKS];
-
-  localparam logic [1:0] LREQ_LEASE = 2'd3;
 
   for (genvar channel = 0; channel < 2; channel++) begin : g_channel
     assign request[channel] = head_data[channel];
@@ -135,15 +135,19 @@ module request_dispatch
       end
     end
 
-    // credits
+    // credits come back across the channel, so they are registered before the count
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        req_credit_seen[bank] <= 1'b0;
+        wb_credit_seen[bank] <= 1'b0;
         req_credits[bank] <= 3'd4;
         wb_credits[bank] <= 2'd2;
       end else begin
-        req_credits[bank] <= req_credits[bank] + {2'b00, req_credit[bank]}
+        req_credit_seen[bank] <= req_credit[bank];
+        wb_credit_seen[bank] <= wb_credit[bank];
+        req_credits[bank] <= req_credits[bank] + {2'b00, req_credit_seen[bank]}
                              - {2'b00, (grant_zero[bank] && !is_writeback[0]) || (grant_one[bank] && !is_writeback[1])};
-        wb_credits[bank] <= wb_credits[bank] + {1'b0, wb_credit[bank]}
+        wb_credits[bank] <= wb_credits[bank] + {1'b0, wb_credit_seen[bank]}
                             - {1'b0, (grant_zero[bank] && is_writeback[0]) || (grant_one[bank] && is_writeback[1])};
       end
     end

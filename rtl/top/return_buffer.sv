@@ -7,7 +7,7 @@ module return_buffer
 
   input  logic                  link_valid,
   input  logic [LINK_RES_W-1:0] link_data,
-  output logic                  link_ready,
+  output logic                  link_credit,
 
   output logic                  head_valid,
   output logic [LINK_RES_W-1:0] head_data,
@@ -15,58 +15,68 @@ module return_buffer
   input  logic                  pop
 );
 
-  // two entries so that the registered ready still allows a beat every cycle
-  logic [LINK_RES_W-1:0] entry [2];
-  logic                  write_pointer;
-  logic                  read_pointer;
-  logic [1:0]            count;
-  logic [1:0]            count_next;
-  logic                  write;
+  localparam int DEPTH = RESULT_CREDITS;
+
+  // entry 0 is the head; entries move one place toward it on a pop, so the head needs no read mux
+  logic [DEPTH-1:0]      full;
+  logic [DEPTH:0]        full_above;
+  logic [DEPTH-1:0]      land;
+  logic [DEPTH-1:0]      shift;
+  logic [LINK_RES_W-1:0] entry [DEPTH+1];
   link_response_t        response;
 
-  assign write = link_valid && link_ready;
-  assign count_next = count + {1'b0, write} - {1'b0, pop};
+  assign full_above = {1'b0, full};
+  assign entry[DEPTH] = '0;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
-      count <= '0;
-      link_ready <= 1'b0;
-    end else begin
-      if (write) begin
-        write_pointer <= !write_pointer;
-      end
-      if (pop) begin
-        read_pointer <= !read_pointer;
-      end
-      count <= count_next;
-      link_ready <= count_next != 2'd2;
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic                  gated_clk;
+    logic                  below_full;
+    logic [LINK_RES_W-1:0] stored;
+
+    if (index == 0) begin : g_head
+      assign below_full = 1'b1;
+    end else begin : g_body
+      assign below_full = full[index-1];
     end
-  end
 
-  // the link enters the entries with no logic ahead of the flops
-  for (genvar index = 0; index < 2; index++) begin : g_entry
-    logic gated_clk;
+    // the beat lands at the first free place after this cycle's pop
+    assign land[index] = link_valid && (pop ? (full[index] && !full_above[index+1])
+                                            : (!full[index] && below_full));
+    assign shift[index] = pop && full_above[index+1];
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (write && (write_pointer == 1'(index))),
+      .enable    (land[index] || shift[index]),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
 
-    logic [LINK_RES_W-1:0] stored;
-
     always_ff @(posedge gated_clk) begin
-      stored <= link_data;
+      stored <= shift[index] ? entry[index+1] : link_data;
     end
 
     assign entry[index] = stored;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        full[index] <= 1'b0;
+      end else begin
+        full[index] <= (pop ? full_above[index+1] : full[index]) || land[index];
+      end
+    end
   end
 
-  assign head_valid = count != '0;
-  assign head_data = entry[read_pointer];
+  // each freed entry returns one credit to the bank
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_credit <= 1'b0;
+    end else begin
+      link_credit <= pop;
+    end
+  end
+
+  assign head_valid = full[0];
+  assign head_data = entry[0];
 
   // rts travels as its distance from wts
   assign response = head_data;

@@ -28,6 +28,7 @@ module return_select
   output logic                              mts_valid,
   output logic [TIME_W-1:0]                 mts,
   output logic [BANKS-1:0]                  mts_bank,
+  output logic                              walk_active,
   output logic                              parity_seen
 );
 
@@ -270,6 +271,21 @@ module return_select
   end
 
   assign mts_bank = misc_grant & {BANKS{mts_valid}};
+
+  // each bank's walk bit is kept from its latest mts beat
+  logic [BANKS-1:0] walking;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_walk
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        walking[bank] <= 1'b0;
+      end else if (mts_bank[bank]) begin
+        walking[bank] <= mts_beat[bank].walk_active;
+      end
+    end
+  end
+
+  assign walk_active = |walking;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_pop
     assign pop[bank] = response_grant[0][bank] || response_grant[1][bank] || long_grant[bank] || misc_grant[bank]
