@@ -46,7 +46,7 @@ module dir_bank
   logic                hold_requests;
   logic [TIME_W-1:0]   base;
   logic [TIME_W-1:0]   new_base;
-  logic [OFFSET_W:0]   delta;
+  logic [OFFSET_W:0]   delta_negated;
   logic [TIME_W-1:0]   ltime;
   logic [TIME_W-1:0]   fill_time;
   logic [OFFSET_W-1:0] lease;
@@ -182,7 +182,7 @@ module dir_bank
     .hold_requests       (hold_requests),
     .base                (base),
     .new_base            (new_base),
-    .delta               (delta),
+    .delta_negated       (delta_negated),
     .ltime               (ltime),
     .fill_time           (fill_time),
     .lease               (lease),
@@ -319,7 +319,7 @@ module dir_bank
     .ltime_offset        (ltime_offset),
     .fill_time           (fill_time),
     .lease               (lease),
-    .delta               (delta),
+    .delta_negated       (delta_negated),
     .tags                (tag_read_data),
     .times               (time_read_data),
     .line_parked         (line_parked),

@@ -19,7 +19,7 @@ module bank_update
   input  logic [OFFSET_W:0]     ltime_offset,
   input  logic [TIME_W-1:0]     fill_time,
   input  logic [OFFSET_W-1:0]   lease,
-  input  logic [OFFSET_W:0]     delta,
+  input  logic [OFFSET_W:0]     delta_negated,
 
   // set as read
   input  tag_entry_t            tags [WAYS],
@@ -137,6 +137,8 @@ module bank_update
   logic [OFFSET_W-1:0] fill_rts;
 
   tag_entry_t          new_entry;
+  logic [OFFSET_W:0]   wts_stepped [WAYS];
+  logic [OFFSET_W:0]   rts_stepped [WAYS];
   link_response_t      response;
   link_command_t       command;
 
@@ -355,6 +357,14 @@ module bank_update
     new_entry.parity = ^{new_entry.tag, new_entry.state, new_entry.owner};
   end
 
+  // walk step, one add a time with the borrow as the saturation
+  always_comb begin
+    for (int i = 0; i < WAYS; i++) begin
+      wts_stepped[i] = {1'b0, times[i].wts} + delta_negated;
+      rts_stepped[i] = {1'b0, times[i].rts} + delta_negated;
+    end
+  end
+
   // every word read is written back, changed or not
   assign tag_write = read_done;
   assign time_write = read_done;
@@ -364,8 +374,8 @@ module bank_update
       tag_write_data[i] = tags[i];
       time_write_data[i] = times[i];
       if (stage_walk) begin
-        time_write_data[i].wts = ({1'b0, times[i].wts} > delta) ? times[i].wts - delta[OFFSET_W-1:0] : '0;
-        time_write_data[i].rts = ({1'b0, times[i].rts} > delta) ? times[i].rts - delta[OFFSET_W-1:0] : '0;
+        time_write_data[i].wts = wts_stepped[i][OFFSET_W] ? '0 : wts_stepped[i][OFFSET_W-1:0];
+        time_write_data[i].rts = rts_stepped[i][OFFSET_W] ? '0 : rts_stepped[i][OFFSET_W-1:0];
       end
       case (outcome)
         OUT_READ_HIT: begin

@@ -30,7 +30,7 @@ module bank_walk
   output logic                hold_requests,
   output logic [TIME_W-1:0]   base,
   output logic [TIME_W-1:0]   new_base,
-  output logic [OFFSET_W:0]   delta,
+  output logic [OFFSET_W:0]   delta_negated,
   output logic [TIME_W-1:0]   ltime,
   output logic [TIME_W-1:0]   fill_time,
   output logic [OFFSET_W-1:0] lease,
@@ -185,7 +185,7 @@ module bank_walk
       walk_needed <= time_after(pending_base, base);
     end
     if (starting) begin
-      delta <= (delta_full[TIME_W-1:OFFSET_W] != '0) ? {1'b1, OFFSET_W'(0)} : {1'b0, delta_full[OFFSET_W-1:0]};
+      delta_negated <= (delta_full[TIME_W-1:OFFSET_W] != '0) ? {1'b1, OFFSET_W'(0)} : -{1'b0, delta_full[OFFSET_W-1:0]};
     end
   end
 
