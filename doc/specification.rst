@@ -91,7 +91,8 @@ Units
        core-side registers
    * - bank
      - ingress
-     - four-entry request queue, two-entry writeback queue, update beats
+     - link register, four-entry request queue, two-entry writeback queue, update
+       beats
    * - bank
      - lookup
      - SRAM read, way compare, time update and SRAM write in one cycle
@@ -106,7 +107,8 @@ Units
      - moves the bank base, and clears the arrays after reset
    * - bank
      - result
-     - result register and the order of beats on the result link
+     - four-beat ring, output register, result credits and the order of beats on
+       the result link
 
 Pipeline
 --------
@@ -186,23 +188,30 @@ layouts are those of the package (``link_req_t``, ``link_response_t``,
      - 1
      - out
      - pulse for each freed writeback-queue entry
-   * - ``res_valid``, ``res_ready``
-     - 1, 1
-     - out, in
-     - result handshake, the bank holds its result register while ``res_ready``
-       is low
+   * - ``res_valid``
+     - 1
+     - out
+     - one-cycle result beat, no ready
    * - ``res_data``
      - 87
      - out
      - result beat
+   * - ``res_credit``
+     - 1
+     - in
+     - pulse for each freed entry of the top's return buffer for this bank
    * - ``recall_credit``
      - 1
      - in
      - pulse when the top's recall holding register for this bank empties
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - 1, 4, 4
+     - 1, 6, 6
      - in, in, out
-     - four scan chains
+     - six scan chains (``BANK_SCAN_CHAINS``)
+
+Every input is taken into a flop at the partition edge (``req_valid``,
+``req_data``, ``res_credit``, ``recall_credit`` and ``rst_n``), and every output
+is driven straight from a flop.
 
 The top keeps four request credits and two writeback credits for each bank. A
 request beat (kind REQUEST) needs a request credit, or a writeback credit for op
@@ -210,8 +219,11 @@ WRITEBACK. Update beats need no credit and the bank takes them at once. Kind
 LTIME and MTIME carry their time in ``pts``. Kind 3, LEASE, carries the lease in
 ``pts[15:0]``. It is sent to every bank when LEASE is written.
 
-The bank sends at most one result beat a cycle. A FILL or WB_ACCEPT beat is always
-followed directly by the response beat of the same request. A response beat with
+The bank sends at most one result beat a cycle, and only with a result credit in
+hand. It starts with ``RESULT_CREDITS`` (3) credits after reset, the size of the
+top's return buffer for the bank, and gains one for each ``res_credit`` pulse. A
+FILL or WB_ACCEPT beat is always followed by the response beat of the same
+request, with no other beat between them. A response beat with
 ``read_command`` 1 asks the top for a short READ of its set and way. The ``lease``
 field is ``rts - wts``, which fits because both are bank offsets. A recall beat is
 sent only with a recall credit in hand, and the bank starts with one. An LRES_MTS
@@ -230,12 +242,16 @@ Bank
 Ingress
 ~~~~~~~
 
-Requests enter a four-entry queue and writebacks a two-entry queue. Each lookup
-slot is given, in this order, to the writeback head, a parked request ready to
-replay, a walk step, and the request head. A walk step that has waited 64 cycles
-takes the next slot ahead of requests. A queue entry is freed, and its credit
-returned, when it enters the lookup, whatever the outcome. A request that must
-park and finds the recall buffer full gets RETRY, so no request holds the queue.
+The request link is registered at the partition edge (edge 3). A request or
+writeback in the link register goes to the lookup in the next cycle when its
+queue is empty and it wins the lookup slot. Otherwise it enters its queue, four
+entries for requests and two for writebacks, so a hit keeps the latency of the
+pipeline table. Update beats are applied from the link register. Each lookup slot
+is given, in this order, to the writeback head, a parked request ready to replay,
+a walk step, and the request head. A walk step that has waited 64 cycles takes
+the next slot ahead of requests. The credit of a request or writeback is returned
+when it enters the lookup, whatever the outcome. A request that must park and
+finds the recall buffer full gets RETRY, so no request holds the queue.
 
 Lookup
 ~~~~~~
@@ -244,7 +260,12 @@ The lookup reads the set from all four SRAMs at edge 4 and writes it back at edg
 5. Between them lie the tag compare over eight ways, the state and owner decode,
 the recall-buffer match, the time update and victim choice. The path starts at
 the SRAM's registered read data and ends at the SRAM's write data, and it is
-planned inside the 17 um datapath column (`Floorplan`_).
+planned inside the 17 um datapath column (`Floorplan`_). Everything that does not
+depend on the SRAM data is computed in the read cycle and registered at edge 4:
+the clamped ``pts`` and ``LTIME`` offsets from the set's base, ``pts`` plus the
+lease, the requester's version offset and the writeback's offsets. The time
+update of every way is computed before the hit is known, and the hit select
+comes last.
 
 Tag SRAM 0 holds ways 0 to 3 and tag SRAM 1 ways 4 to 7, way ``w`` in bits
 ``[32(w mod 4) + 31 : 32(w mod 4)]``. Each entry is tag [31:10], state [9:8],
@@ -255,14 +276,15 @@ as read, with their stored parity bit.
 
 Times are held as 16-bit offsets from the 32-bit bank base. A time before the base
 is taken as the base. A time more than 0xFFFF after the base cannot be held, and
-the request gets RETRY and starts a walk (`Rebase walk`_). The lookup computes
-``pts - base`` on 33 bits to tell these cases apart. Version match compares
-``pts - vdiff`` with ``base + wts`` on 32 bits, after checking that it is not
-before the base.
+the request gets RETRY and starts a walk (`Rebase walk`_). The lookup takes
+``pts - base`` on 32 bits and reads its sign as serial-number order, so a ``pts``
+up to 2^31 before the base counts as before it. Version match compares
+``pts - vdiff - base`` with the stored ``wts`` offset, after checking that the
+difference is neither negative nor above 0xFFFF.
 
-The bank keeps its own 32-bit ``mts``, written at edge 5 and used by the next
-lookup. Each line lives in one bank, so this is exact. Fills use the larger of it
-and the bank's copy of ``MTIME``.
+The bank keeps its own 32-bit ``mts``, raised one edge after the lookup that
+raises it and used by later lookups. Each line lives in one bank, so this is
+exact. Fills use the larger of it and the bank's copy of ``MTIME``.
 
 Victim choice
 ~~~~~~~~~~~~~
@@ -276,23 +298,36 @@ When no way qualifies, the miss gets RETRY.
 Recall buffer
 ~~~~~~~~~~~~~
 
-The buffer holds ``RECALL_DEPTH`` parked requests (planned 16, accepted from 8 to
-24). Each entry keeps the request, the line it waits on (its own, or the victim's
-for a flush), and flags for recall sent and replay ready. Every lookup compares its
-line with every entry. A request whose line matches an entry, or whose line is
-exclusive, parks. The first entry for an exclusive line sends the RECALL, or the
-FLUSH for a victim, as soon as the bank holds a recall credit and the result link
-is free. A writeback for the line marks its entries ready, and they replay in
-arrival order. An entry leaves the buffer only when its replay completes without
-parking again. The ID register reports the depth.
+The buffer holds ``RECALL_DEPTH`` parked requests. The parameter of ``dir_bank``
+defaults to the package's ``RECALL_DEPTH`` (19), and values from 8 to 24 are
+accepted. Each entry keeps the request, the line it waits on (its own, or the
+victim's for a flush), and flags for recall due, flush and replay ready. Every
+lookup compares its line with every entry in its read cycle. A request whose line
+matches an entry, or whose line is exclusive, parks. The first entry for an
+exclusive line sends the RECALL, or the FLUSH for a victim, as soon as the bank
+holds a recall credit and no lookup is in its write cycle. A writeback for the
+line marks its entries ready, and they replay in arrival order. An entry leaves
+the buffer only when its replay completes without parking again. A replay that
+parks again keeps its entry and its place in the arrival order. The ID register
+reports the depth.
+
+The buffer takes the update of a lookup into registers at edge 5 and applies it
+at the next edge, because the update comes late from the SRAM data and the
+buffer is placed in the east strip. Every lookup that changes the buffer (park,
+release, writeback accept or re-park) therefore holds the next lookup for one
+cycle, so parked requests replay one every three cycles. The next replay is chosen from the flags as they stand after the edge,
+and registered, so an entry parked at that edge can replay one cycle later than
+an older one.
 
 Rebase walk
 ~~~~~~~~~~~
 
 A walk moves the base forward to a new base ``B``. It steps through the 256 sets,
 reads each set, subtracts ``B - base`` from every ``wts`` and ``rts`` offset with
-saturation at zero, and writes it back. Sets below the walk pointer use ``B`` and
-the others the old base. When the last set is done ``B`` becomes the base.
+saturation at zero, and writes it back. The distance is clamped to 0x10000 and
+negated once when the walk starts, so each offset takes a single 17-bit add whose
+top bit selects zero. Sets below the walk pointer use ``B`` and the others the old
+base. When the last set is done ``B`` becomes the base.
 
 .. list-table::
    :header-rows: 1
@@ -322,10 +357,35 @@ has held no valid line since its clear, an MTIME update beat sets its base and
 Result
 ~~~~~~
 
-The result register holds one beat. A lookup that yields two beats (a FILL or
-WB_ACCEPT and its response) keeps the second in a second register and sends it in
-the next cycle. The bank finishes at most one lookup every two cycles, so two
-beats a lookup fit on the link.
+Result beats wait in a ring of four beats behind the output register that drives
+``res_valid`` and ``res_data``. The output register takes the oldest beat in the
+ring whenever the bank holds a result credit. When the ring is empty and a credit
+is in hand, the first beat of a cycle enters the output register directly at edge
+5, so a hit leaves the bank at the same edge as its SRAM write. The second beat of
+a lookup (the response behind a FILL or WB_ACCEPT) goes to the ring.
+
+A lookup is issued only while at most one beat waits in the ring and no parity
+report is pending. A recall, parity or ``mts`` beat can enter in the issue cycle,
+and the lookup adds at most two at edge 5, so the ring never overflows and the
+write cycle never waits. These beats of their own are sent only in cycles without
+a lookup in its write cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - register
+     - contents
+   * - output register
+     - ``res_valid`` and ``res_data`` of the beat being sent
+   * - ring
+     - four waiting beats with head, tail and count
+   * - result credits
+     - 0 to 3, reset to ``RESULT_CREDITS``
+   * - recall credits
+     - 0 to 1, reset to 1
+   * - credit input registers
+     - ``res_credit`` and ``recall_credit`` as received
 
 Top
 ---
