@@ -19,8 +19,9 @@ read_liberty $kit/lib/ss/fakeram_256x128.lib
 read_lef -tech $kit/lef/asap7_tech_1x_201209.lef
 
 # cells kept out
-# DFFHQx4 has no scan twin, so every register must map to a DFFHQN that the scan swap can replace
-set_dont_use {*DFFHQx4* *DFFL* *DFFASR* *DHL* *DLL* *SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+# DFFHQx4 has no scan twin, so every register must map to a DFFHQN that the scan swap can replace.
+# DFFASRHQNx1 stays free for the reset synchronizers, the only registers with an asynchronous reset.
+set_dont_use {*DFFHQx4* *DFFL* *DHL* *DLL* *SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # design
 set files {}
