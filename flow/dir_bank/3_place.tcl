@@ -6,7 +6,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # first placement, for stitching
 global_placement -density $place_density -skip_initial_place
-stitch_scan_chains scan_in scan_out $scan_chains $scan_stripe_width
+stitch_scan_chains scan_in scan_out $scan_stripe_width $scan_max_length
 
 # placement
 global_placement -density $place_density -timing_driven -routability_driven

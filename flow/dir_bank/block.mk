@@ -60,10 +60,12 @@ $(DIR_BANK_BUILD)/views/dir_bank_$(CORNER).lib: $(DIR_BANK_SUMS)/views_$(CORNER)
 	  $(call pnr,$(DIR_BANK_SCRIPTS)/views.tcl,$(DIR_BANK_LOGS)/views_$(CORNER).log)
 
 # placed picture, drawn from the DEF by OpenROAD
+DIR_BANK_PICTURE_HIDE := M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8
 $(DIR_BANK_BUILD)/dir_bank_placed.png: $(DIR_BANK_BUILD)/3_place.odb flow/lib/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(DIR_BANK_BUILD)/3_place.def IMAGE=$@ \
-	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(DIR_BANK_LOGS)/picture.log 2>&1
-	test -s $@
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(DIR_BANK_BUILD)/3_place.def \
+	  IMAGE=$@ IMAGE_WIDTH=260 HIDE_LAYERS="$(DIR_BANK_PICTURE_HIDE)" \
+	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(DIR_BANK_LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(DIR_BANK_LOGS)/picture.log; exit 1; }
 
 # placement checks for CI
 dir_bank.check: $(DIR_BANK_BUILD)/3_place.odb
@@ -75,7 +77,7 @@ DIR_BANK_EQUIV = $(realpath $(DIR_BANK_BUILD))/equiv
 dir_bank.equiv: $(DIR_BANK_BUILD)/3_place.odb $(DIR_BANK_BUILD)/1_synth.v $(EQUIV_JOB)
 	rm -rf $(DIR_BANK_EQUIV) && mkdir -p $(DIR_BANK_EQUIV)/in
 	$(call equiv_reference,dir_bank,$(DIR_BANK_EQUIV)/in/ref.v,$(DIR_BANK_RTL),scan_out)
-	perl -0pe 's/(module dir_bank\s*\([^;]*?),\s*scan_out\b/$$1/s; s/\boutput\s*(\[3:0\])\s*scan_out;/wire $$1 scan_out;/' \
+	perl -0pe 's/(module dir_bank\s*\([^;]*?),\s*scan_out\b/$$1/s; s/\boutput\s*(\[\d+:0\])\s*scan_out;/wire $$1 scan_out;/' \
 	  $(DIR_BANK_BUILD)/3_place.v > $(DIR_BANK_EQUIV)/in/net.v
 	cp -r $(DIR_BANK_BUILD)/1_synth_stages $(DIR_BANK_EQUIV)/in/stages
 	libs=$$(ls $(realpath $(KIT_DIR))/lib/ss/*.lib | sed "s/.*/'&'/" | paste -sd, -); \

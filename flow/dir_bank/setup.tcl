@@ -13,7 +13,8 @@ set clock_layers M4-M6
 
 # placement
 set place_density 0.62
-set scan_chains 4
+set scan_chains 6
+set scan_max_length 800
 set scan_stripe_width 9.0
 set scan_enable_fanout 24
 

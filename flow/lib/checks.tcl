@@ -3,11 +3,42 @@ proc fail_check {message} {
     set ::check_failures [expr {[info exists ::check_failures] ? $::check_failures + 1 : 1}]
 }
 
+# An input without an input delay, and an endpoint that only such inputs reach, pass when every path
+# through them ends under a max-delay bound, as for an asynchronous reset or a strap. Every other
+# line of check_setup fails.
 proc check_constrained {} {
     with_output_to_variable setup {check_setup -verbose}
+    set section ""
     foreach line [split $setup \n] {
-        if {[regexp {\S} $line]} { fail_check "timing setup: $line" }
+        if {![regexp {\S} $line]} continue
+        set name [string trim $line]
+        if {[regexp {^\s} $line] && $section eq "inputs"} {
+            if {![bounded -from [get_ports $name]]} { fail_check "input $name has no input delay and no bound" }
+            continue
+        }
+        if {[regexp {^\s} $line] && $section eq "endpoints"} {
+            if {![bounded -to [get_pins $name]]} { fail_check "unconstrained endpoint $name" }
+            continue
+        }
+        if {[regexp {input ports? missing set_input_delay} $line]} {
+            set section inputs
+        } elseif {[regexp {unconstrained endpoints?} $line]} {
+            set section endpoints
+        } else {
+            set section other
+            fail_check "timing setup: $line"
+        }
     }
+}
+
+proc bounded {direction objects} {
+    set ends [find_timing_paths $direction $objects -path_delay max -unconstrained \
+        -group_path_count 100000 -endpoint_path_count 10]
+    if {![llength $ends]} { return 0 }
+    foreach end $ends {
+        if {[$end is_unconstrained] || ![$end is_path_delay]} { return 0 }
+    }
+    return 1
 }
 
 proc check_macros {} {

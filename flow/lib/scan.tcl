@@ -5,15 +5,48 @@ proc scan_master {name} {
     return ""
 }
 
+# a chain must not shift through a crossing, so synchronizer first stages stay plain flops
+proc scan_exempt {inst} {
+    return [string match *first_stage* [$inst getName]]
+}
+
+proc tied_net {net} {
+    if {$net eq "NULL"} { return 1 }
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+
+# flops that cannot be swapped are allowed only as reset synchronizers with a live clear
+proc check_unswapped {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match DFFASR* $master]} {
+        if {[tied_net [[$inst findITerm RESETN] getNet]] && [tied_net [[$inst findITerm SETN] getNet]]} {
+            fail_check "[$inst getName] is an asynchronous-reset flop with both controls tied"
+        }
+        return
+    }
+    if {[regexp {^(DFF|SDFL|DHL|DLL)} $master]} {
+        fail_check "[$inst getName] ($master) has no scan twin"
+    }
+}
+
 # the scan flop has two pins more than its plain twin, so it is created anew under the old name
 proc swap_scan_flops {scan_enable} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set enable_net [[$block findBTerm $scan_enable] getNet]
     set swapped 0
+    set exempt 0
     foreach inst [$block getInsts] {
         set target [scan_master [[$inst getMaster] getName]]
-        if {$target eq ""} continue
+        if {$target eq ""} {
+            check_unswapped $inst
+            continue
+        }
+        if {[scan_exempt $inst]} {
+            incr exempt
+            continue
+        }
         set name [$inst getName]
         set nets {}
         foreach pin {CLK D QN} {
@@ -29,7 +62,7 @@ proc swap_scan_flops {scan_enable} {
         [$flop findITerm SE] connect $enable_net
         incr swapped
     }
-    puts "scan: $swapped flops swapped"
+    puts "scan: $swapped flops swapped, $exempt synchronizer first stages left plain"
     return $swapped
 }
 
@@ -41,43 +74,145 @@ proc scan_flops {} {
     return $flops
 }
 
-# chains are cut from a serpentine over vertical stripes, so each chain stays local
-proc stitch_scan_chains {scan_in scan_out chains stripe_width} {
-    set block [ord::get_db_block]
-    set flops {}
+# clock port of a net, traced back through buffers, inverters and clock gates
+proc clock_port {net} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+            }
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# a scan output of this level's own chain is tied low in the netlist, while one of a partition's chain
+# is driven from the partition pin
+proc own_scan_chains {scan_out} {
+    set chains {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match "$scan_out\\\[*\\\]" [$bterm getName]]} continue
+        regexp {\[(\d+)\]$} [$bterm getName] -> bit
+        set net [$bterm getNet]
+        set own 1
+        while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+            set inst [$driver getInst]
+            if {[[$inst getMaster] isBlock]} {
+                set own 0
+                break
+            }
+            if {![string match BUF* [[$inst getMaster] getName]]} break
+            set net [[$inst findITerm A] getNet]
+        }
+        if {$own} { lappend chains $bit }
+    }
+    return [lsort -integer $chains]
+}
+
+# Each clock named in CLOCK_CHAINS takes its count of the last own chains, in the order given, and
+# the chains before them take the flops of the one clock left. Within a clock the chains are cut
+# from a serpentine over vertical stripes, so each chain stays local.
+proc stitch_scan_chains {scan_in scan_out stripe_width max_length {clock_chains {}}} {
+    set chains [own_scan_chains $scan_out]
+    if {![llength $chains]} {
+        fail_check "no $scan_out port is left for this level's own chains"
+        return
+    }
+
+    set domains {}
     foreach inst [scan_flops] {
+        set clock [clock_port [[$inst findITerm CLK] getNet]]
+        if {$clock eq ""} {
+            fail_check "[$inst getName] takes its clock from no port"
+            continue
+        }
         lassign [$inst getLocation] x y
         set stripe [expr {int([ord::dbu_to_microns $x] / $stripe_width)}]
         set key [expr {$stripe % 2 ? -$y : $y}]
-        lappend flops [list $stripe $key $inst]
+        dict lappend domains $clock [list $stripe $key $inst]
     }
-    set flops [lsort -integer -index 1 $flops]
-    set flops [lsort -integer -index 0 $flops]
 
-    set total [llength $flops]
-    set first 0
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        set last [expr {($chain + 1) * $total / $chains - 1}]
-        set previous [[$block findBTerm "$scan_in\[$chain\]"] getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "${scan_in}_$chain"]
-            [$block findBTerm "$scan_in\[$chain\]"] connect $previous
-        }
-        foreach entry [lrange $flops $first $last] {
-            set inst [lindex $entry 2]
-            set si [$inst findITerm SI]
-            $si disconnect
-            $si connect $previous
-            set previous [[$inst findITerm QN] getNet]
-        }
-        set port [$block findBTerm "$scan_out\[$chain\]"]
-        set old [$port getNet]
-        $port disconnect
-        $port connect $previous
-        drop_dangling_net $old
-        puts "scan: chain $chain has [expr {$last - $first + 1}] flops"
-        set first [expr {$last + 1}]
+    set assigned {}
+    set last [llength $chains]
+    set named [dict keys $clock_chains]
+    foreach clock [lreverse $named] {
+        set first [expr {$last - [dict get $clock_chains $clock]}]
+        dict set assigned $clock [lrange $chains $first [expr {$last - 1}]]
+        set last $first
     }
+    set others [lmap clock [dict keys $domains] { expr {$clock in $named ? [continue] : $clock} }]
+    if {[llength $others] > 1} {
+        fail_check "flops of [join $others {, }] share the remaining chains"
+    } elseif {[llength $others] == 1} {
+        if {$last < 1} {
+            fail_check "no chain is left for the flops of [lindex $others 0]"
+        } else {
+            dict set assigned [lindex $others 0] [lrange $chains 0 [expr {$last - 1}]]
+        }
+    }
+
+    dict for {clock bits} $assigned {
+        if {![dict exists $domains $clock]} {
+            fail_check "chains $bits are kept for $clock, which clocks no scan flop"
+            continue
+        }
+        if {![llength $bits]} {
+            fail_check "no chain is kept for the flops of $clock"
+            continue
+        }
+        set flops [lsort -integer -index 1 [dict get $domains $clock]]
+        set flops [lsort -integer -index 0 $flops]
+        set total [llength $flops]
+        set count [llength $bits]
+        set first 0
+        for {set index 0} {$index < $count} {incr index} {
+            set chain [lindex $bits $index]
+            set end [expr {($index + 1) * $total / $count - 1}]
+            set length [expr {$end - $first + 1}]
+            if {$length > $max_length} {
+                fail_check "chain $chain holds $length flops, over $max_length"
+            }
+            stitch_chain $scan_in $scan_out $chain [lmap entry [lrange $flops $first $end] { lindex $entry 2 }]
+            puts "scan: chain $chain on $clock has $length flops"
+            set first [expr {$end + 1}]
+        }
+    }
+}
+
+proc stitch_chain {scan_in scan_out chain flops} {
+    set block [ord::get_db_block]
+    set input [$block findBTerm "$scan_in\[$chain\]"]
+    set previous [$input getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "${scan_in}_$chain"]
+        $input connect $previous
+    }
+    foreach inst $flops {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set output [$inst findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
+        }
+        set previous [$output getNet]
+    }
+    set port [$block findBTerm "$scan_out\[$chain\]"]
+    set old [$port getNet]
+    $port disconnect
+    $port connect $previous
+    drop_dangling_net $old
 }
 
 # the tie cell and buffer that held a scan output low go once nothing else reads them
