@@ -5,8 +5,7 @@ The top level ``boyle_dir`` is an L-shaped block that holds the eight ``dir_bank
 grid of partition-sized slots separated by 12 um channels. A 12 um spine on the west edge holds the
 ports and the top logic. The data array takes the north-east notch. Every size below follows from the
 partition's abstract, which the floorplan script reads from the library, so the outline moves with the
-partition. The figures are given for the partition at 72.0 x 172.0 um. At the partition's current
-width of 69.66 um the outline is 9.3 um narrower (326.592 um) and nothing else changes. The pictures are drawn with that abstract.
+partition. The figures are given for the partition at 69.66 x 172.0 um.
 
 .. image:: images/boyle_dir_floorplan.png
    :width: 320
@@ -18,18 +17,18 @@ Columns step by one partition width and one channel, starting after the spine. R
 partition height and one channel, starting after the south channel. Each step is rounded down to the
 site (0.054 um) in x and to the row (0.27 um) in y, so no channel is wider than 12 um.
 
-==================  ===================================  ============
+==================  ===================================  ================================
 Item                Rule                                 Value (um)
-==================  ===================================  ============
-Column origins      12 + k (W + 12), k = 0 to 3          11.988, 95.958, 179.928, 263.898
+==================  ===================================  ================================
+Column origins      12 + k (W + 12), k = 0 to 3          11.988, 93.636, 175.284, 256.932
 Row origins         12 + r (H + 12), r = 0 to 2          11.88, 195.75, 379.62
-Die width           last column origin + W               335.898
+Die width           last column origin + W               326.592
 Die height          last row origin + H                  551.62
-Notch               from (third column, second row)      155.97 x 355.87
+Notch               from (third column, second row)      151.308 x 355.87
                     to the north-east corner
-==================  ===================================  ============
+==================  ===================================  ================================
 
-The notch covers 30.0% of the bounding box. Vertical channels are 11.97 um wide and horizontal
+The notch covers 29.9% of the bounding box. Vertical channels are 11.97 um wide and horizontal
 channels 11.87 um tall.
 
 The die is a six-point polygon. Rows are cut to the L, so no cell can be placed in the notch, and the
@@ -46,42 +45,58 @@ Partitions
 
 Banks 0 to 3 form the south row from west to east. Banks 4 and 6 stand above bank 0 in the west
 column, and banks 5 and 7 above bank 1. The partitions are found by their master and placed by
-instance name. Every partition port is on the partition's own east edge, so all eight are mirrored
-(MY). The west column then faces the spine, and each of the others faces the vertical channel on its
-west side.
+instance name. Every partition port sits in a band at the lower part of the partition's own east
+edge, and each bank is turned so that this band faces the channel that its links take to the spine.
 
-========  ======  ===  ============  ================================
-Instance  Column  Row  Orientation   Ports face
-========  ======  ===  ============  ================================
-u_bank0   0       0    MY            spine
-u_bank1   1       0    MY            channel at x = 84 um
-u_bank2   2       0    MY            channel at x = 168 um
-u_bank3   3       0    MY            channel at x = 252 um
-u_bank4   0       1    MY            spine
-u_bank5   1       1    MY            channel at x = 84 um
-u_bank6   0       2    MY            spine
-u_bank7   1       2    MY            channel at x = 84 um
-========  ======  ===  ============  ================================
+The script names that channel for each bank and tries the four orientations. It keeps the one that
+brings the mean position of the bank's signal pins nearest the slot corner on the spine side of that
+channel, which is the lower-left corner for the spine and for a channel below the slot, and the
+upper-left corner for a channel above it. The pins are read from the abstract, so a new pin band
+turns the banks without a change to the script.
+
+========  ======  ===  ============  ===========  ===================================
+Instance  Column  Row  Orientation   Links take   Pin band
+========  ======  ===  ============  ===========  ===================================
+u_bank0   0       0    MY            spine        west edge, lower part
+u_bank1   1       0    R180          middle       west edge, upper part, at y = 184
+u_bank2   2       0    MY            south        west edge, lower part, at y = 12
+u_bank3   3       0    MY            south        west edge, lower part, at y = 12
+u_bank4   0       1    MY            spine        west edge, lower part
+u_bank5   1       1    MY            middle       west edge, lower part, at y = 196
+u_bank6   0       2    MY            spine        west edge, lower part
+u_bank7   1       2    MY            north        west edge, lower part, at y = 380
+========  ======  ===  ============  ===========  ===================================
+
+Banks 1, 2, 3, 5 and 7 reach their channel through the vertical channel on their west side, and
+each run in a vertical channel is short because the band sits at the channel's end.
 
 Channels
 --------
 
-The horizontal channels at y = 0, 184 and 368 um join the vertical channels to the spine. The links of
-banks 1, 2, 3, 5 and 7 cross the west column through them, about 182 wires a bank (request 91, result
-87, credits 4), with about 90 more for the command and test signals.
+The horizontal channels at y = 0, 184 and 368 um join the vertical channels to the spine. A bank's
+links and test wires take 198 tracks: the request link (valid and 91 bits), the result link (valid and
+87 bits), four credit wires, six scan inputs and six scan outputs, the reset and the scan enable. The
+clock comes on its own tree. The command to the data array (42 wires) leaves the spine through the
+middle channel towards the notch corner.
 
-==========================  ========  ========  ======
-Layer (horizontal)          Pitch     Tracks    Usable
-==========================  ========  ========  ======
-M2                          0.036     307
-M4                          0.048     247
-M6                          0.064     185
-Total in one 11.87 um channel           739       450
-==========================  ========  ========  ======
+The track counts are read from the floorplan's track grids. After the power straps and the via
+blockage 450 of each channel's horizontal tracks are counted as usable.
 
-Three channels give 1,350 usable tracks for about 1,000 wires. Over the partitions only M7 is free,
-and it runs north to south, so it carries no crossing wire. The measured crossings are in the
-placement run records.
+=====================  =====  =====  =====  =====  ======  ========================  =====  ====
+Channel                M2     M4     M6     Total  Usable  Carries                   Wires  Use
+=====================  =====  =====  =====  =====  ======  ========================  =====  ====
+south (y = 0)          307    248    186    741    450     banks 2 and 3             396    88%
+middle (y = 184)       307    247    186    740    450     banks 1 and 5, command    438    97%
+north (y = 368)        307    247    186    740    450     bank 7                    198    44%
+=====================  =====  =====  =====  =====  ======  ========================  =====  ====
+
+The vertical channels and the spine hold 333 M3, 250 M5 and 187 M7 tracks each. Banks 1 and 5 share
+the vertical channel at x = 82 um, but bank 1 uses it below the middle channel and bank 5 above it,
+so no stretch of it carries more than one bank. Over the partitions only M7 is free, and it runs north
+to south, so it carries no crossing wire.
+
+The middle channel is the fullest. Turning bank 5 by R180 would bring its band to y = 368 and move its
+links to the north channel, which would even out the two channels (240 and 396 wires). The measured crossings are in the placement run records.
 
 Pins
 ----

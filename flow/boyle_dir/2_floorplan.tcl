@@ -63,18 +63,55 @@ foreach layer [routing_layers] {
 }
 
 # partitions
-# Every partition has its ports on its own east edge, so each is mirrored to face west, the west column
-# towards the spine and the others towards the vertical channel beside them.
+# Each bank's links leave through the channel given below (spine for the west column), and the bank takes
+# whichever of the four orientations brings the centre of its signal pins nearest the corner of its slot
+# that faces the spine on that channel's side. The pins are read from the abstract, so a new pin band
+# turns the banks without an edit here.
 set slots {
-    u_bank0 {0 0} u_bank1 {1 0} u_bank2 {2 0} u_bank3 {3 0}
-    u_bank4 {0 1} u_bank5 {1 1}
-    u_bank6 {0 2} u_bank7 {1 2}
+    u_bank0 {0 0 spine} u_bank1 {1 0 middle} u_bank2 {2 0 south} u_bank3 {3 0 south}
+    u_bank4 {0 1 spine} u_bank5 {1 1 middle}
+    u_bank6 {0 2 spine} u_bank7 {1 2 north}
 }
+set channel_rows {south 0 middle 1 north 2}
+
+proc pin_centre {inst} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
 foreach bank $banks {
-    lassign [dict get $slots [$bank getName]] column row
-    $bank setOrient MY
-    $bank setLocation [lindex $column_x $column] [lindex $row_y $row]
+    lassign [dict get $slots [$bank getName]] column row route
+    set x [lindex $column_x $column]
+    set y [lindex $row_y $row]
+    set target_y $y
+    if {$route ne "spine" && [dict get $channel_rows $route] > $row} {
+        set target_y [expr {$y + $bank_height}]
+    }
+    set best ""
+    set best_distance inf
+    foreach orient {MY R180 MX R0} {
+        $bank setOrient $orient
+        $bank setLocation $x $y
+        lassign [pin_centre $bank] pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $target_y)}]
+        if {$distance < $best_distance} {
+            set best $orient
+            set best_distance $distance
+        }
+    }
+    $bank setOrient $best
+    $bank setLocation $x $y
     $bank setPlacementStatus FIRM
+    puts "floorplan: [$bank getName] $best at [microns $x] [microns $y], links through the $route"
 }
 
 # pins on the notch edges
