@@ -98,6 +98,28 @@ to south, so it carries no crossing wire.
 The middle channel is the fullest. Turning bank 5 by R180 would bring its band to y = 368 and move its
 links to the north channel, which would even out the two channels (240 and 396 wires). The measured crossings are in the placement run records.
 
+Link registers
+--------------
+
+The registers on each bank's links are held where those links meet the spine, so that a link never
+runs past its meeting point and back. They are found from the bank's pins: every register that drives
+a bank input, or that a bank output reaches through at most three cells, belongs to that bank. Nets
+shared by all banks (reset, scan enable, clock) and the scan chain ends are left out.
+
+There is one inclusive region for each horizontal channel. It covers the spine from 20 um below the
+channel to 20 um above it, widened over the pin band of the west column bank that joins it, and the
+first 40 um of the channel east of the spine. Other cells may also be placed in a region.
+
+=========  ==========================  ==========================================
+Region     Banks                       Spine part
+=========  ==========================  ==========================================
+south      0, 2, 3                     y = 0.5 up to 20 um above bank 0's band
+middle     1, 4, 5                     y = 164 up to 20 um above bank 4's band
+north      6, 7                        y = 348 up to 20 um above bank 6's band
+=========  ==========================  ==========================================
+
+A register that belongs to banks of two regions is left free.
+
 Pins
 ----
 

@@ -13,6 +13,8 @@ set clock_layers M5-M7
 
 # placement
 set place_density 0.55
+set link_region_reach 20.0
+set link_logic_depth 3
 
 # clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_R
