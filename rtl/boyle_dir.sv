@@ -94,8 +94,7 @@ module boyle_dir
   logic [1:0][REQ_W-1:0]             response_data;
   logic [1:0]                        response_tag;
   logic [1:0]                        response_valid;
-  logic [1:0]                        command_skid;
-  logic [1:0]                        command_slots;
+  logic                              command_held;
   logic                              command_valid;
   logic                              recall_valid;
   logic [1:0]                        retry_sent;
@@ -254,7 +253,6 @@ module boyle_dir
     .command_space  (command_space),
     .command_push   (command_push),
     .command_data   (command_data),
-    .command_slots  (command_slots),
     .holding_free   (holding_free),
     .recall_load    (recall_load),
     .mts_valid      (mts_valid),
@@ -264,18 +262,19 @@ module boyle_dir
     .parity_seen    (parity_seen)
   );
 
-  // a data-bearing response waits while its command is still in the command skid register
+  // a response with data waits while its command is queued behind a stalled one
   output_queue #(
     .WIDTH (REQ_W)
   ) u_response0 (
     .clk       (core_clk),
     .rst_n     (core_rst_n_sync),
+    .scan_en   (scan_en),
     .push      (response_push[0]),
     .push_data (response_data[0]),
-    .push_tag  ({1'b0, response_tag[0]}),
-    .hold      (command_skid[0]),
+    .push_tag  (response_tag[0]),
+    .hold      (command_held),
     .space     (response_space[0]),
-    .skid_tag  (),
+    .held      (),
     .out_valid (response_valid[0]),
     .out_ready (xrs0_ready),
     .out_data  (xrs0_data)
@@ -286,12 +285,13 @@ module boyle_dir
   ) u_response1 (
     .clk       (core_clk),
     .rst_n     (core_rst_n_sync),
+    .scan_en   (scan_en),
     .push      (response_push[1]),
     .push_data (response_data[1]),
-    .push_tag  ({1'b0, response_tag[1]}),
-    .hold      (command_skid[1]),
+    .push_tag  (response_tag[1]),
+    .hold      (command_held),
     .space     (response_space[1]),
-    .skid_tag  (),
+    .held      (),
     .out_valid (response_valid[1]),
     .out_ready (xrs1_ready),
     .out_data  (xrs1_data)
@@ -302,12 +302,13 @@ module boyle_dir
   ) u_command (
     .clk       (core_clk),
     .rst_n     (core_rst_n_sync),
+    .scan_en   (scan_en),
     .push      (command_push),
     .push_data (command_data),
-    .push_tag  (command_slots),
+    .push_tag  (1'b0),
     .hold      (1'b0),
     .space     (command_space),
-    .skid_tag  (command_skid),
+    .held      (command_held),
     .out_valid (command_valid),
     .out_ready (dac_ready),
     .out_data  (dac_data)
@@ -340,12 +341,13 @@ module boyle_dir
   ) u_recall_out (
     .clk       (core_clk),
     .rst_n     (core_rst_n_sync),
+    .scan_en   (scan_en),
     .push      (recall_push),
     .push_data (recall_data),
-    .push_tag  (2'b00),
+    .push_tag  (1'b0),
     .hold      (1'b0),
     .space     (recall_space),
-    .skid_tag  (),
+    .held      (),
     .out_valid (recall_valid),
     .out_ready (orc_ready),
     .out_data  (orc_data)

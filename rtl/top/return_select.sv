@@ -20,7 +20,6 @@ module return_select
   input  logic                              command_space,
   output logic                              command_push,
   output logic [39:0]                       command_data,
-  output logic [1:0]                        command_slots,
 
   input  logic [BANKS-1:0]                  holding_free,
   output logic [BANKS-1:0]                  recall_load,
@@ -239,7 +238,6 @@ module return_select
     pair.slot1.valid = short_sent[1];
     pair.slot1.op = short_sent[1] ? DAC_SHORT_READ : 4'd0;
     command_data = long_turn ? long_command : pair;
-    command_slots = long_turn ? {long_command.slot, !long_command.slot} : short_sent;
   end
 
   assign command_push = long_turn || (|short_sent);
