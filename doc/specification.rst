@@ -79,8 +79,8 @@ Units
        to the banks
    * - top
      - return
-     - per-bank return buffer, the beat decision, the two response output
-       registers and the command register
+     - per-bank three-entry return buffer, the beat decision, and a two-entry
+       output queue for each response channel and for the commands
    * - top
      - recall
      - one recall holding register per bank, round robin onto ``orc_*``, with one
@@ -142,10 +142,13 @@ Pipeline
      - response output register and command register
      - west spine
 
-A hit is answered 7 edges after acceptance, against the limit of 8. A miss sends a
-fill beat ahead of its response, so its response reaches the output register at
-edge 8. A bank holds its SRAMs for two cycles a lookup, read and then write, so
-the next lookup of the same set reads the written data and no bypass is needed.
+A hit is answered 7 edges after acceptance, against the limit of 8, when its
+response finds the output queue empty or draining. Backpressure on ``xrs*_ready``,
+or on ``dac_ready`` ahead of a response with data, adds the cycles it holds. A
+miss sends a fill beat ahead of its response, so its response reaches the output
+register at edge 8. A bank holds its SRAMs for two cycles a lookup, read and then
+write, so the next lookup of the same set reads the written data and no bypass is
+needed.
 The recall buffer is searched in the read cycle, so an entry written at edge 5 is
 seen by the next lookup.
 
@@ -407,8 +410,14 @@ WRITEBACK and of ``MTIME``. ``MTIME`` is the serial max of every bank ``mts``
 report, of software writes, and of ``LTIME - 2^30``, the last so that no bank's
 ``mts`` and no fill time fall 2^31 behind.
 
-Each bank has a two-entry return buffer. ``res_ready`` comes from a register and
-is high while the buffer has room. The beat decision runs once a cycle. For each
+Each bank has a return buffer of ``RESULT_CREDITS`` (3) entries, one for each
+credit the bank starts with. A result beat enters the buffer directly from the
+link, and the head is a register of its own, so the beat decision reads it with no
+pointer. Each beat that leaves the buffer sends one ``res_credit`` pulse from a
+register. The request and writeback credit pulses of the bank are registered before
+they reach the credit counts. Every bank input is thus driven from a register, and
+every bank output passes at most two levels of logic before one, so the channel
+wire has the rest of the cycle. The beat decision runs once a cycle. For each
 response channel it picks, round robin over the banks, a buffer whose head is a
 response for that channel. A response with a short read takes its slot of the
 command beat, so a response and its short read leave in one decision. A FILL or
@@ -416,8 +425,21 @@ WB_ACCEPT takes a beat of its own, and until its response has left no other
 response of the same kind with data may leave on that channel. On each channel
 the order of data-bearing grants therefore equals the order of FILLs and short
 READs of its slot, and the order of WB_ACKs with data equals the order of its
-WB_ACCEPTs. The decision waits while the response output register or the command
-register is still full.
+WB_ACCEPTs.
+
+Each response channel, the command port and the recall port have an output queue
+of two entries, the output register and a skid register behind it. The decision
+pushes into a queue only while its skid register is empty, a registered condition,
+so the port's ready input never reaches the decision. The ready reaches only the
+clock gate of the output register and the occupancy flags of its own queue.
+
+A command is offered no later than the response that it belongs to. A response with
+data is pushed in the same decision as its short read, or after its FILL or
+WB_ACCEPT. If that command then stands in the skid register of the command queue,
+behind a command that ``dac_ready`` holds back, the response is marked pending and
+is not offered until the command reaches the output register. The mark is set only
+when the response is pushed, so a response once offered stays offered. This is the
+one path from ``dac_ready`` to the response ports, through two gates.
 
 A recall beat goes into the bank's recall holding register, which rebuilds the
 bank field of the line (inverse of the hash) and the slice field (``slice_id``).
