@@ -19,13 +19,13 @@ module return_buffer
 
   // entry 0 is the head; entries move one place toward it on a pop, so the head needs no read mux
   logic [DEPTH-1:0]      full;
-  logic [DEPTH:0]        full_above;
+  logic [DEPTH-1:0]      behind_full;
   logic [DEPTH-1:0]      land;
   logic [DEPTH-1:0]      shift;
   logic [LINK_RES_W-1:0] entry [DEPTH+1];
   link_response_t        response;
 
-  assign full_above = {1'b0, full};
+  assign behind_full = {1'b0, full[DEPTH-1:1]};
   assign entry[DEPTH] = '0;
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
@@ -40,9 +40,9 @@ module return_buffer
     end
 
     // the beat lands at the first free place after this cycle's pop
-    assign land[index] = link_valid && (pop ? (full[index] && !full_above[index+1])
+    assign land[index] = link_valid && (pop ? (full[index] && !behind_full[index])
                                             : (!full[index] && below_full));
-    assign shift[index] = pop && full_above[index+1];
+    assign shift[index] = pop && behind_full[index];
 
     clock_gate u_gate (
       .clk       (clk),
@@ -61,7 +61,7 @@ module return_buffer
       if (!rst_n) begin
         full[index] <= 1'b0;
       end else begin
-        full[index] <= (pop ? full_above[index+1] : full[index]) || land[index];
+        full[index] <= (pop ? behind_full[index] : full[index]) || land[index];
       end
     end
   end
