@@ -412,9 +412,10 @@ report, of software writes, and of ``LTIME - 2^30``, the last so that no bank's
 
 Each bank has a return buffer of ``RESULT_CREDITS`` (3) entries, one for each
 credit the bank starts with. A result beat enters the buffer directly from the
-link, and the head is a register of its own, so the beat decision reads it with no
-pointer. Each beat that leaves the buffer sends one ``res_credit`` pulse from a
-register. The request and writeback credit pulses of the bank are registered before
+link, and the buffer is a ring that only the link writes, so the late pop reaches
+no register beside the bank's pins. Each beat that leaves the buffer sends one
+``res_credit`` pulse two cycles later, registered once beside the decision and once
+beside the bank. The request and writeback credit pulses of the bank are registered before
 they reach the credit counts. Every bank input is thus driven from a register, and
 every bank output passes at most two levels of logic before one, so the channel
 wire has the rest of the cycle. The beat decision runs once a cycle. For each
