@@ -60,6 +60,9 @@ package bench_pkg;
   int grant_delay;
   bit quiet_only;
   bit walks_allowed;
+  bit rotate_banks;
+  int bank_rotation[2];
+  int trace_set;
 
   // crossbar and data-array pairing state
   longint slot_return[2][$];

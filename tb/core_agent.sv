@@ -254,6 +254,13 @@ package core_agent_pkg;
       int roll;
       roll = $urandom_range(99);
       action.line = pool[$urandom_range(pool.size() - 1)];
+
+      // spread evenly: each channel walks the banks in turn, half a turn apart
+      if (rotate_banks) begin
+        int per_bank;
+        per_bank = pool.size() / 8;
+        action.line = pool[bank_rotation[channel] * per_bank + $urandom_range(per_bank - 1)];
+      end
       action.step = $urandom_range(pts_step);
       action.kind = roll < write_percent ? ACT_STORE : roll < write_percent + evict_percent ? ACT_EVICT : ACT_LOAD;
       return action;
@@ -287,6 +294,8 @@ package core_agent_pkg;
           return 0;
         if (script.size() > 0)
           void'(script.pop_front());
+        else if (result > 0 && rotate_banks)
+          bank_rotation[channel] = (bank_rotation[channel] + 1) % 8;
         if (result > 0)
           return 1;
       end

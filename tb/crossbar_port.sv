@@ -33,6 +33,8 @@ module crossbar_port
 
   int stall_run;
   int accepted_count;
+  int offered_cycles;
+  int blocked_cycles;
   int answered_count;
   int grant_count;
   int latency_last;
@@ -145,6 +147,10 @@ module crossbar_port
       response_ready <= 1;
 
     #0.02;
+    if (request_valid)
+      offered_cycles++;
+    if (request_valid && !request_ready)
+      blocked_cycles++;
     if (request_valid && request_ready) begin
       int key;
       key = staged.core * 64 + staged.txn;

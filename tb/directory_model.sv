@@ -199,6 +199,10 @@ package directory_model_pkg;
       int key;
       record = get(request.line);
       key = set_key(request.line);
+      if (trace_set == key + 1)
+        $display("trace %0d: accept ch %0d core %0d txn %0d op %0d %s pts %h vdiff %h present %0d way %0d", cycle,
+                 channel, request.core, request.txn, request.op, line_name(request.line), request.pts, request.vdiff,
+                 record.present, record.way);
       snapshot = new();
       snapshot.request = request;
       snapshot.channel = channel;
@@ -206,6 +210,12 @@ package directory_model_pkg;
       snapshot.lease_seen = record.lease_seen;
       snapshot.max_lease = record.max_lease;
       snapshot.quiet = !set_busy.exists(key) && !set_owed.exists(key);
+
+      // requests for one set that meet in the block may be served in either order
+      if (set_busy.exists(key))
+        foreach (snapshots[other])
+          if (set_key(snapshots[other].request.line) == key)
+            snapshots[other].predicted = 0;
       if (snapshot.quiet)
         predict(snapshot, record);
       snapshots[request.core * 64 + request.txn] = snapshot;
@@ -291,6 +301,9 @@ package directory_model_pkg;
       line_record record;
       string name;
       int key;
+      if (trace_set == set_key(request.line) + 1)
+        $display("trace %0d: response ch %0d core %0d txn %0d op %0d -> op %0d data %0d wts %h rts %h", cycle, channel,
+                 request.core, request.txn, request.op, response.op, response.data, response.wts, response.rts);
       key = request.core * 64 + request.txn;
       record = get(request.line);
       name = $sformatf("core %0d txn %0d op %0d %s", request.core, request.txn, request.op, line_name(request.line));
@@ -398,6 +411,8 @@ package directory_model_pkg;
       record = get(line);
       place = place_of(bank, set, way);
       name = $sformatf("FILL bank %0d set %0d way %0d of %s", bank, set, way, line_name(line));
+      if (trace_set == bank * 256 + set + 1)
+        $display("trace %0d: %s slot %0d", cycle, name, slot);
       check_command(record, slot, "FILL");
       fills++;
       expect_true(!record.present, {name, ": line already present"});
@@ -433,6 +448,8 @@ package directory_model_pkg;
     function void read_seen(int bank, int set, int way, int slot);
       string name;
       name = $sformatf("READ bank %0d set %0d way %0d slot %0d", bank, set, way, slot);
+      if (trace_set == bank * 256 + set + 1)
+        $display("trace %0d: %s", cycle, name);
       if (!way_valid(bank, set, way)) begin
         fail({name, ": way holds no line"});
         return;
@@ -448,6 +465,8 @@ package directory_model_pkg;
       line = make_line(tag, 8'(set), bank);
       record = get(line);
       name = $sformatf("WB_ACCEPT bank %0d set %0d way %0d slot %0d of %s", bank, set, way, slot, line_name(line));
+      if (trace_set == bank * 256 + set + 1)
+        $display("trace %0d: %s", cycle, name);
       expect_true(way_valid(bank, set, way) && place_line[place_of(bank, set, way)] == line,
                   {name, ": way holds another line"});
       check_command(record, slot, "WB_ACCEPT");
