@@ -30,7 +30,7 @@ module ahb_master (
   // called at a falling edge of hclk, returns at one
   task automatic access(input bit write, input logic [11:0] address, input logic [2:0] size,
                         input logic [31:0] write_data, output logic [31:0] read_data, output bit error);
-      bit error_first;
+    bit error_first;
     int waits;
     while (!hreadyout)
       @(negedge hclk);
@@ -66,7 +66,7 @@ module ahb_master (
   endtask
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] value, input bit expect_error = 0);
-      logic [31:0] unused;
+    logic [31:0] unused;
     bit error;
     access(1, address, 3'b010, value, unused, error);
     expect_true(error == expect_error,
@@ -75,7 +75,7 @@ module ahb_master (
 
   task automatic read_register(input logic [11:0] address, output logic [31:0] value,
                                input bit expect_error = 0);
-      bit error;
+    bit error;
     access(0, address, 3'b010, '0, value, error);
     expect_true(error == expect_error,
                 $sformatf("register read of %h: %s response", address, error ? "ERROR" : "OKAY"));
@@ -83,7 +83,7 @@ module ahb_master (
 
   task automatic check_register(input logic [11:0] address, input logic [31:0] expected,
                                 input logic [31:0] mask = '1);
-      logic [31:0] value;
+    logic [31:0] value;
     read_register(address, value);
     expect_true((value & mask) == (expected & mask),
                 $sformatf("register %h reads %h, expected %h (mask %h)", address, value, expected, mask));

@@ -172,6 +172,14 @@ module boyle_dir_tb;
   always @(posedge core_clk)
     cycle <= cycle + 1;
 
+  // a register access that runs beside the test, for resets that arrive in its middle
+  bit background_start;
+  bit background_done;
+  bit background_write;
+  logic [11:0] background_address;
+  logic [31:0] background_value;
+  bit background_error;
+
   // ports stay closed from a core reset until software opens them
   bit ports_closed;
   bit enable_written;
@@ -201,11 +209,11 @@ module boyle_dir_tb;
 
   // helpers
   task automatic core_cycles(int count);
-      repeat (count) @(negedge core_clk);
+    repeat (count) @(negedge core_clk);
   endtask
 
   task automatic hclk_cycles(int count);
-      repeat (count) @(negedge hclk);
+    repeat (count) @(negedge hclk);
   endtask
 
   function automatic void traffic(bit on);
@@ -219,7 +227,7 @@ module boyle_dir_tb;
   endfunction
 
   task automatic wait_idle(int limit = 20000);
-      int waited;
+    int waited;
     waited = 0;
     while (!bench_idle() && waited < limit) begin
       @(negedge core_clk);
@@ -273,19 +281,19 @@ module boyle_dir_tb;
   endfunction
 
   task automatic write_mtime(stamp_t value);
-      u_ahb.write_register(MTIME, value);
+    u_ahb.write_register(MTIME, value);
     model.mtime_written(value);
   endtask
 
   task automatic write_lease(int value);
-      u_ahb.write_register(LEASE, value);
+    u_ahb.write_register(LEASE, value);
     model.lease = value;
     core_cycles(40);
   endtask
 
   // the software step after a core reset
   task automatic open_ports(stamp_t start);
-      logic [31:0] value;
+    logic [31:0] value;
     int polls;
     @(negedge hclk);
     polls = 0;
@@ -316,7 +324,7 @@ module boyle_dir_tb;
   endtask
 
   task automatic assert_core_reset();
-      // the reset falls between clock edges, and the port outputs must follow it at once
+    // the reset falls between clock edges, and the port outputs must follow it at once
     @(posedge core_clk);
     #(period_ns * 0.3);
     core_rst_n = 0;
@@ -334,13 +342,13 @@ module boyle_dir_tb;
   endtask
 
   task automatic release_core_reset();
-      @(negedge core_clk);
+    @(negedge core_clk);
     core_rst_n = 1;
     flush = 0;
   endtask
 
   task automatic power_on(stamp_t start);
-      core_rst_n = 0;
+    core_rst_n = 0;
     hresetn = 0;
     flush = 1;
     ports_closed = 1;
@@ -371,7 +379,7 @@ module boyle_dir_tb;
   endfunction
 
   task automatic check_counters();
-      logic [31:0] value;
+    logic [31:0] value;
     u_ahb.read_register(REQUEST_COUNT, value);
     expect_true(value == 32'(model.taken), $sformatf("REQUEST_COUNT %0d, requests taken %0d", value, model.taken));
     u_ahb.read_register(RETRY_COUNT, value);
@@ -386,7 +394,7 @@ module boyle_dir_tb;
   endtask
 
   task automatic finish_run();
-      $display("summary: test %s, %0d cycles, %0d requests taken, %0d completed, %0d retries, %0d misses",
+    $display("summary: test %s, %0d cycles, %0d requests taken, %0d completed, %0d retries, %0d misses",
              test_name, cycle, model.taken, model.completed, model.retries, model.misses);
     $display("summary: %0d exact predictions, %0d checks, %0d fills, %0d recalls, %0d flushes, %0d command beats",
              model.exact_checks, check_count, model.fills, model.recalls, model.flushes, u_data_array.beats);
@@ -398,7 +406,7 @@ module boyle_dir_tb;
   endtask
 
   task automatic measure(int core, int kind, line_t line, int expected, string label, inout int worst, input int step = 1);
-      int latency;
+    int latency;
     act(core, kind, line, step);
     wait_idle();
     latency = cores[core].channel == 0 ? u_channel0.latency_last : u_channel1.latency_last;
@@ -411,7 +419,7 @@ module boyle_dir_tb;
 
   // runs
   task automatic run_workload();
-      int start_completed;
+    int start_completed;
     int start_cycle;
     int rate;
     quiet_only = 0;
@@ -453,7 +461,7 @@ module boyle_dir_tb;
   endtask
 
   task automatic run_latency();
-      int worst;
+    int worst;
     line_t first;
     line_t second;
     line_t third;
@@ -488,7 +496,7 @@ module boyle_dir_tb;
   endtask
 
   task automatic run_misses();
-      line_t shared_set[9];
+    line_t shared_set[9];
     line_t owned_set[9];
     stamp_t start;
     int start_completed;
@@ -544,7 +552,7 @@ module boyle_dir_tb;
   endtask
 
   task automatic run_owned_writes();
-      line_t flag;
+    line_t flag;
     int other_loads;
     int start_completed;
     int start_cycle;
@@ -592,7 +600,7 @@ module boyle_dir_tb;
   endtask
 
   task automatic run_core_reset();
-      line_t held;
+    line_t held;
     logic [31:0] value;
     int taken_before;
     quiet_only = 0;
@@ -640,7 +648,7 @@ module boyle_dir_tb;
   endtask
 
   task automatic run_fabric_reset();
-      logic [31:0] value;
+    logic [31:0] value;
     int start_completed;
     stamp_t raised;
     quiet_only = 0;
@@ -687,7 +695,7 @@ module boyle_dir_tb;
   endtask
 
   task automatic run_backpressure();
-      quiet_only = 0;
+    quiet_only = 0;
     power_on(32'h0000_7000);
     traffic(1);
     response_stall = '{30, 30};
@@ -715,7 +723,7 @@ module boyle_dir_tb;
   endtask
 
   task automatic run_registers();
-      logic [31:0] value;
+    logic [31:0] value;
     bit error;
     int waits;
     logic [11:0] unmapped[6];
@@ -839,7 +847,7 @@ module boyle_dir_tb;
   endtask
 
   task automatic run_review_cases();
-      line_t line;
+    line_t line;
     quiet_only = 0;
     power_on(32'h0000_8000);
     traffic(1);
@@ -909,7 +917,7 @@ module boyle_dir_tb;
   endtask
 
   task automatic run_times();
-      stamp_t base;
+    stamp_t base;
     stamp_t now;
     line_t quiet_line;
     quiet_only = 0;
@@ -976,7 +984,7 @@ module boyle_dir_tb;
   endtask
 
   task automatic run_counterexamples();
-      line_t line;
+    line_t line;
     line_t other;
     quiet_only = 0;
     power_on(32'h0000_9000);
@@ -1069,13 +1077,6 @@ module boyle_dir_tb;
     finish_run();
   end
 
-  // a register access that runs beside the test, for resets that arrive in its middle
-  bit background_start;
-  bit background_done;
-  bit background_write;
-  logic [11:0] background_address;
-  logic [31:0] background_value;
-  bit background_error;
 
   initial
     forever begin
@@ -1089,7 +1090,7 @@ module boyle_dir_tb;
     end
 
   task automatic start_background(bit write, logic [11:0] address, logic [31:0] value);
-      background_write = write;
+    background_write = write;
     background_address = address;
     background_value = value;
     background_done = 0;

@@ -74,6 +74,7 @@ package core_agent_pkg;
       index = position;
       id = core_id(position);
       channel = position % 2;
+      pts = '0;
       capacity = 64;
       max_outstanding = 8;
       pts_step = 2;

@@ -34,6 +34,10 @@ package directory_model_pkg;
       owner = -1;
       holder = -1;
       way = -1;
+      wts = '0;
+      rts = '0;
+      max_read = '0;
+      max_lease = '0;
       version_number.push_back(0);
       version_timed.push_back(0);
       version_time.push_back('0);
@@ -91,6 +95,10 @@ package directory_model_pkg;
 
     function new();
       lease = 10;
+      mtime = '0;
+      ltime = '0;
+      foreach (bank_mts[b])
+        bank_mts[b] = '0;
     endfunction
 
     function line_record get(line_t line);
