@@ -52,6 +52,19 @@ set_false_path -hold -from [get_ports {core_rst_n hresetn}]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {slice_id[*]}] -to [all_registers]
 set_false_path -hold -from [get_ports {slice_id[*]}]
 
+# partition links
+# The request link must reach each partition pin within 750 ps of its register's edge, which is the share
+# that the partition's own input budget leaves to the top. The partition's view would accept it later, so
+# the bound replaces the cycle check at those pins, without clock latency on either side.
+set link_inputs [get_pins {u_bank*/req_valid u_bank*/req_data[*] u_bank*/res_credit u_bank*/recall_credit u_bank*/rst_n}]
+set_max_delay -ignore_clock_latency 750 -to $link_inputs
+
+# The result link leaves each partition pin with 812.5 ps to its return register, less the setup
+# uncertainty. Paths are cut at the pin and timed from there, since the partition's own budget covers
+# the part before it.
+set link_outputs [get_pins {u_bank*/res_valid u_bank*/res_data[*] u_bank*/req_credit u_bank*/wb_credit}]
+set_max_delay -ignore_clock_latency [expr {812.5 - 40}] -from $link_outputs
+
 # crossbar requests
 set request_inputs [get_ports {xrq0_valid xrq0_data[*] xrq1_valid xrq1_data[*]}]
 set request_outputs [get_ports {xrq0_ready xrq1_ready}]
