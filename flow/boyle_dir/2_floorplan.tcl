@@ -63,15 +63,10 @@ foreach layer [routing_layers] {
 }
 
 # partitions
-# Each bank's links leave through the channel given below (spine for the west column), and the bank takes
+# Each bank's links leave through the channel that the settings give it, and the bank takes
 # whichever of the four orientations brings the centre of its signal pins nearest the corner of its slot
 # that faces the spine on that channel's side. The pins are read from the abstract, so a new pin band
 # turns the banks without an edit here.
-set slots {
-    u_bank0 {0 0 spine} u_bank1 {1 0 middle} u_bank2 {2 0 south} u_bank3 {3 0 south}
-    u_bank4 {0 1 spine} u_bank5 {1 1 middle}
-    u_bank6 {0 2 spine} u_bank7 {1 2 north}
-}
 set channel_rows {south 0 middle 1 north 2}
 
 proc pin_centre {inst} {
@@ -89,7 +84,7 @@ proc pin_centre {inst} {
 }
 
 foreach bank $banks {
-    lassign [dict get $slots [$bank getName]] column row route
+    lassign [dict get $bank_slots [$bank getName]] column row route
     set x [lindex $column_x $column]
     set y [lindex $row_y $row]
     set target_y $y
@@ -174,6 +169,11 @@ insert_taps $tap_distance $tap_halo $tap_halo
 
 # power grid
 source [file dirname [info script]]/pdn.tcl
+
+# scan flops
+swap_scan_flops scan_en
+connect_supplies
+finish_checks
 
 save_stage 2_floorplan
 report_stage 2_floorplan

@@ -7,8 +7,7 @@ set block [ord::get_db_block]
 # link registers
 # The registers that drive a bank's inputs or take its outputs are found from the bank's pins, and each
 # group is held in a region where its links meet the spine, so that no link turns back along the spine.
-# Banks 2 and 3 meet it at the south channel, banks 1 and 5 at the middle one and bank 7 at the north
-# one. Each west column bank joins the channel below it and widens that region over its own pins.
+# Each west column bank joins the channel below it and widens that region over its own pins.
 proc register_neighbours {iterm depth} {
     set found {}
     set net [$iterm getNet]
@@ -57,12 +56,13 @@ proc link_registers {bank} {
 set reach [ord::microns_to_dbu $link_region_reach]
 set spine_x [[[lindex [partitions] 0] getBBox] xMin]
 set core [$block getCoreArea]
-set meeting {
-    south {u_bank0 u_bank2 u_bank3}
-    middle {u_bank1 u_bank4 u_bank5}
-    north {u_bank6 u_bank7}
-}
 set channel_row {south 0 middle 1 north 2}
+set meeting {}
+dict for {name slot} $bank_slots {
+    lassign $slot column row route
+    if {$route eq "spine"} { set route [lindex [dict keys $channel_row] $row] }
+    dict lappend meeting $route $name
+}
 set row_bottoms [lsort -integer -unique [lmap bank [partitions] { [$bank getBBox] yMin }]]
 set row_tops [lsort -integer -unique [lmap bank [partitions] { [$bank getBBox] yMax }]]
 
@@ -96,7 +96,7 @@ dict for {channel members} $meeting {
     set region [odb::dbRegion_create $block links_$channel]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region [$core xMin] $low $spine_x $high
-    odb::dbBox_create $region $spine_x $channel_low [expr {$spine_x + 2 * $reach}] $channel_high
+    odb::dbBox_create $region $spine_x $channel_low [expr {$spine_x + $reach}] $channel_high
     set group [odb::dbGroup_create $region links_$channel]
     set count 0
     dict for {name channels} $owner {
@@ -107,12 +107,19 @@ dict for {channel members} $meeting {
     puts "place: $count link registers of $members held at the $channel channel, y [microns $low] to [microns $high]"
 }
 
-# global placement
+# first placement, for stitching
 # Only the spine and the channels have rows, and the notch carries a hard blockage, so the top logic
-# cannot land over a partition or in the notch.
+# cannot land over a partition or in the notch. The partitions' chains pass through to their own ports.
+global_placement -density $place_density -skip_initial_place
+stitch_scan_chains scan_in scan_out $scan_stripe_width $scan_max_length $scan_clock_chains
+finish_checks
+
+# placement
 global_placement -timing_driven -density $place_density
 
 # repair and legalize
+# scan_en reaches every flop, so its fanout bound builds the tree that shift needs
+set_max_fanout $scan_enable_fanout [current_design]
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -1,7 +1,13 @@
 source [file dirname [info script]]/../lib/flow.tcl
 
 # floorplan
+# each bank's column, row and the way its links take to the spine
 set bank_master dir_bank
+set bank_slots {
+    u_bank0 {0 0 spine} u_bank1 {1 0 middle} u_bank2 {2 0 south} u_bank3 {3 0 south}
+    u_bank4 {0 1 spine} u_bank5 {1 1 middle}
+    u_bank6 {0 2 spine} u_bank7 {1 2 north}
+}
 set spine_width 12.0
 set channel_width 12.0
 set row_margin 2
@@ -13,8 +19,12 @@ set clock_layers M5-M7
 
 # placement
 set place_density 0.55
-set link_region_reach 20.0
+set link_region_reach 25.0
 set link_logic_depth 3
+set scan_stripe_width 12.0
+set scan_max_length 800
+set scan_clock_chains {hclk 1}
+set scan_enable_fanout 24
 
 # clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_R
