@@ -618,6 +618,8 @@ module boyle_dir_tb;
     // a core-side access in flight when the reset arrives ends with ERROR
     @(negedge hclk);
     start_background(0, LTIME, '0);
+    hclk_cycles(1);
+    expect_true(!ahb_hreadyout, "the register read ended before the core reset");
     assert_core_reset();
     wait (background_done);
     expect_true(background_error, "register access in flight at the core reset ended with OKAY");
@@ -663,7 +665,8 @@ module boyle_dir_tb;
     raised = 32'h0000_6800;
     @(negedge hclk);
     start_background(1, MTIME, raised);
-    hclk_cycles(1);
+    hclk_cycles(2);
+    expect_true(!ahb_hreadyout, "the register write ended before the fabric reset");
     #(hclk_period_ns * 0.3);
     hresetn = 0;
     start_completed = completed();
