@@ -15,8 +15,8 @@ module ahb_master (
 
   import bench_pkg::*;
 
-  int transfers;
-  int errors_seen;
+  int transfers = 0;
+  int errors_seen = 0;
 
   initial begin
     hsel = 0;

@@ -47,31 +47,31 @@ package bench_pkg;
   } response_t;
 
   // run settings, written by the test sequence
-  int cycle;
-  int response_stall[2];
-  int command_stall;
-  int recall_stall;
-  bit recall_hold;
-  bit hold_all;
-  int fill_delay;
-  int read_delay;
-  int writeback_delay;
-  int recall_delay;
-  int grant_delay;
-  bit quiet_only;
-  bit walks_allowed;
-  bit rotate_banks;
-  int bank_rotation[2];
-  int trace_set;
+  int cycle = 0;
+  int response_stall[2] = '{0, 0};
+  int command_stall = 0;
+  int recall_stall = 0;
+  bit recall_hold = 0;
+  bit hold_all = 0;
+  int fill_delay = 0;
+  int read_delay = 0;
+  int writeback_delay = 0;
+  int recall_delay = 0;
+  int grant_delay = 0;
+  bit quiet_only = 0;
+  bit walks_allowed = 0;
+  bit rotate_banks = 0;
+  int bank_rotation[2] = '{0, 0};
+  int trace_set = 0;
 
   // crossbar and data-array pairing state
   longint slot_return[2][$];
   longint writeback_data[2][int];
-  int writeback_pushed[2];
+  int writeback_pushed[2] = '{0, 0};
   longint memory[line_t];
 
-  int error_count;
-  int check_count;
+  int error_count = 0;
+  int check_count = 0;
 
   function automatic void fail(string message);
     error_count++;

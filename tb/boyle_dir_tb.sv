@@ -22,7 +22,7 @@ module boyle_dir_tb;
   real period_ns;
   real hclk_period_ns;
   string test_name;
-  int seed;
+  int seed = 0;
 
   logic core_clk;
   logic core_rst_n;
@@ -173,18 +173,18 @@ module boyle_dir_tb;
     cycle <= cycle + 1;
 
   // a register access that runs beside the test, for resets that arrive in its middle
-  bit background_start;
-  bit background_done;
-  bit background_write;
+  bit background_start = 0;
+  bit background_done = 0;
+  bit background_write = 0;
   logic [11:0] background_address;
   logic [31:0] background_value;
-  bit background_error;
+  bit background_error = 0;
 
   // ports stay closed from a core reset until software opens them
-  bit ports_closed;
-  bit enable_written;
-  bit fabric_reset_active;
-  int closed_violations;
+  bit ports_closed = 0;
+  bit enable_written = 0;
+  bit fabric_reset_active = 0;
+  int closed_violations = 0;
 
   always @(negedge core_clk) begin
     #0.03;

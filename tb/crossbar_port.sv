@@ -18,8 +18,8 @@ module crossbar_port
 );
 
   request_t staged;
-  bit staged_valid;
-  int next_core;
+  bit staged_valid = 0;
+  int next_core = 0;
   request_t outstanding[int];
   int accepted_at[int];
 
@@ -31,16 +31,16 @@ module crossbar_port
   longint delayed_value[$];
   int delayed_until[$];
 
-  int stall_run;
-  int accepted_count;
-  int offered_cycles;
-  int blocked_cycles;
-  int answered_count;
-  int grant_count;
-  int latency_last;
-  int latency_max;
+  int stall_run = 0;
+  int accepted_count = 0;
+  int offered_cycles = 0;
+  int blocked_cycles = 0;
+  int answered_count = 0;
+  int grant_count = 0;
+  int latency_last = 0;
+  int latency_max = 0;
   int latency_hits[$];
-  bit traffic_on;
+  bit traffic_on = 0;
 
   initial begin
     request_valid = 0;

@@ -32,17 +32,17 @@ module data_array_model
   longint place_value[int];
 
   // returns leave each slot in command order
-  int issued[2];
-  int returned[2];
+  int issued[2] = '{0, 0};
+  int returned[2] = '{0, 0};
   longint finished[2][int];
-  int writeback_taken[2];
+  int writeback_taken[2] = '{0, 0};
 
-  int stall_run;
-  int beats;
-  int short_reads;
-  int long_fills;
-  int long_writebacks;
-  int double_beats;
+  int stall_run = 0;
+  int beats = 0;
+  int short_reads = 0;
+  int long_fills = 0;
+  int long_writebacks = 0;
+  int double_beats = 0;
 
   initial
     command_ready = 1;

@@ -16,8 +16,8 @@ module recall_network
   int kind[$];
   line_t line[$];
   int due[$];
-  int stall_run;
-  int taken;
+  int stall_run = 0;
+  int taken = 0;
 
   initial
     recall_ready = 1;
