@@ -166,8 +166,9 @@ its second ``hclk`` edge on. Every ERROR response must take two cycles.
 Runs
 ----
 
-The runs are selected with ``+test=NAME``. ``+seed=N`` changes the random choices and
-``+watchdog_cycles=N`` the watchdog.
+The runs are selected with ``+test=NAME``. ``+seed=N`` changes the random choices,
+``+watchdog_cycles=N`` the watchdog, and ``+trace_set=N`` prints every request, response
+and command of set ``N`` (bank times 256 plus set).
 
 .. list-table::
    :header-rows: 1
