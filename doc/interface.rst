@@ -348,8 +348,8 @@ version before the bank base never matches, so data is sent.
      - invalid, bank ``mts`` = max(``mts``, ``p``). Parked requests replay.
    * - WRITEBACK
      - present, requester not the owner
-     - WB_ACK, data 1
-     - WB_ACCEPT to the line's way, slot ``s``
+     - WB_ACK, data 0
+     - none
      - unchanged
    * - WRITEBACK
      - absent
@@ -703,7 +703,8 @@ read-only register is ignored with OKAY. Unused bits read as zero.
      - core
      - RW
      - 0
-     - read gives ``MTIME``. A write raises ``MTIME`` to the value written if it is
+     - read gives ``MTIME``. While CONTROL.enable is 0 a write loads the value
+       as written. While it is 1 a write raises ``MTIME`` to the value if it is
        later, and leaves it otherwise.
    * - 0x020
      - STATUS
