@@ -1,6 +1,6 @@
 source /opt/signoff/sdc.tcl
 
-set request_inputs [get_ports {req_valid req_data[*] res_ready recall_credit rst_n}]
+set request_inputs [get_ports {req_valid req_data[*] res_credit recall_credit rst_n}]
 set result_outputs [get_ports {res_valid res_data[*] req_credit wb_credit}]
 
 # core clock

@@ -14,7 +14,7 @@ Budgets
 ====================================================  ==========  ============  =============
 Ports                                                 Direction   Share         Delay (ps)
 ====================================================  ==========  ============  =============
-``req_valid``, ``req_data``, ``res_ready``,           input       60%           750 max, 0 min
+``req_valid``, ``req_data``, ``res_credit``,          input       60%           750 max, 0 min
 ``recall_credit``, ``rst_n``
 ``res_valid``, ``res_data``, ``req_credit``,          output      65%           812.5 max,
 ``wb_credit``                                                                   0 min
@@ -50,9 +50,9 @@ Budget (60% of 1,250)                      750
 =========================================  =========
 
 The remaining 337 ps cover the hash select logic that the top may put behind its register and
-the routing detours of the L-shaped outline. Inside the partition the inputs feed the input
-queue and the credit logic in the east strip, within about 15 um of the pins, so the 460 ps
-left after uncertainty are more than enough.
+the routing detours of the L-shaped outline. Inside the partition every input is registered at
+the boundary or passes at most two levels of logic before a flop, and these flops stand in the
+east strip beside the pin band, so the 460 ps left after uncertainty are more than enough.
 
 Result link at the top:
 
@@ -67,9 +67,9 @@ Total                                      440
 Budget (65% of 1,250)                      812.5
 =========================================  =========
 
-Inside the partition the result register stands in the east strip next to the pins. Its clock to
-output and the output buffer take about 100 ps of the 437.5 ps that remain, so the partition
-can also spend some of that time on the credit outputs, which come from the queue logic.
+Inside the partition every output is driven straight from a flop in the east strip next to the
+pin band. Its clock to output and the output buffer take about 100 ps of the 437.5 ps that
+remain.
 
 The minimum delays are 0 on every port, which asks the partition to hold each input for the
 full hold time itself and leaves the top's hold repair to its own side of the link.

@@ -1,9 +1,9 @@
 Partition floorplan
 ===================
 
-The ``dir_bank`` partition is 69.66 um wide and 172.0 um tall. The core is inset by one site
+The ``dir_bank`` partition is 74.898 um wide and 172.0 um tall. The core is inset by one site
 (0.216 um) at the sides and one row (0.27 um) at the top and bottom, so it measures
-69.228 x 171.45 um (11,869 um2). The four ``fakeram_256x128`` arrays stand in two columns of two,
+74.466 x 171.45 um (12,767 um2). The four ``fakeram_256x128`` arrays stand in two columns of two,
 and the standard cells fill a datapath column between the arrays and a strip on the east edge.
 
 Arrays
@@ -33,45 +33,55 @@ all four arrays, so it stays inside the 17 um column between the halos.
 Rows and utilization
 --------------------
 
-The utilization is the cell area over the core area less the array area, and its target is 54%.
-The height is fixed by two stacked arrays and their end halos, so the outline is sized by its
-width, which sets the east strip.
+The utilization is the cell area over the core area less the array area, and its target is 54%
+after routing. The height is fixed by two stacked arrays and their end halos, so the outline is
+sized by its width, which sets the east strip. The areas below are those of the bank RTL with a
+recall depth of 19, six scan chains and registered link inputs.
 
 ==================================================  ==============
 Step                                                Cell area (um2)
 ==================================================  ==============
-First synthesis (17,587 cells)                      2,599
-Scan flops swapped in                               2,969
-Placed and repaired (21,214 cells)                  3,218
-Clock tree and hold repair, about 5% more           3,380
+Synthesis (19,415 cells, 4,522 registers)           2,940
+Scan flops swapped in                               3,384
+Placed and repaired on the 69.66 um outline         3,674
+Clock tree and hold repair, about 5% more           3,858
 ==================================================  ==============
 
-At 54%, 3,380 um2 of cells need 6,260 um2 of core beside the 5,618 um2 of arrays, so the core
-must hold 11,878 um2. Divided by the core height of 171.45 um, that gives a core 69.3 um wide,
-and the die is 69.66 um (1,290 sites). The placed design then stands at 51.5%.
+At 54%, 3,858 um2 of cells need 7,144 um2 of core beside the 5,618 um2 of arrays, so the core
+must hold 12,762 um2. Divided by the core height of 171.45 um, that gives a core 74.44 um wide,
+and the die is 74.898 um (1,387 sites).
 
-East of the time arrays the strip is 15.8 um wide, and it holds the queues, the recall buffer,
-the walk and the result register next to the ports. The rows left after the arrays, halos and
-the blocked gaps hold 5,601 um2 of sites.
+East of the time arrays the strip is 21.0 um wide, and it holds the link registers, the queues,
+the recall buffer, the walk and the result register.
 
 Ports
 -----
 
-Every port is on the east edge, on M4. The top routes over the partition only on M7, which is
-vertical, so it cannot drop onto a pin inside the outline. It reaches an east-edge pin from the
-channel beside the partition, where M4 runs horizontally straight into the pin. M6 is left to the
-supply straps, which are the partition's supply pins.
+Every signal port is on the east edge, on M4, in one band at the foot of the edge. The top
+routes over the partition only on M7, which is vertical, so it cannot drop onto a pin inside the
+outline. It reaches the band from the channel beside the partition, where M4 runs horizontally
+straight into the pins. The top mirrors each partition (MY), or turns bank 1 by 180 degrees, so
+that the band lies next to the channel that the bank uses, and the wires reach it without
+crossing the rest of the edge. M6 is left to the supply straps, which are the partition's supply
+pins.
+
+The partition has 199 signal pins. Each stands on its own M4 track, and the pins are three
+tracks (0.144 um at the M4 pitch of 48 nm) apart, so two free tracks lie between neighbours for
+the top's wires to jog into. The band then takes 198 x 0.144 = 28.5 um. It starts on the first
+track above 2.0 um, clear of the corner, and ends at 30.54 um, below a fifth of the edge. The
+ports follow in this order from the bottom, buses in bit order:
 
 ===================================================  ===============================
 Ports                                                Place on the east edge (um)
 ===================================================  ===============================
-``req_valid``, ``req_data``, ``res_ready``,          2 to 83, in bit order
+``req_valid``, ``req_data``, ``res_credit``,         2.028 to 16.284
 ``recall_credit``, ``scan_in``
-``rst_n``, ``scan_en``                               84 to 86
-``core_clk``                                         87
-``res_valid``, ``res_data``, ``req_credit``,         89 to 170, in bit order
+``rst_n``, ``scan_en``, ``core_clk``                 16.428 to 16.716
+``res_valid``, ``res_data``, ``req_credit``,         16.860 to 30.540
 ``wb_credit``, ``scan_out``
 ===================================================  ===============================
+
+Each pin is 0.4 um long and 0.024 um wide.
 
 Power grid
 ----------

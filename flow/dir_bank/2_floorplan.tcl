@@ -40,17 +40,27 @@ foreach x [list $tag_x $time_x] {
 }
 
 # pins
-set middle [expr {$die_height / 2}]
-set request_ports {req_valid req_data[*] res_ready recall_credit scan_in[*]}
-set result_ports {res_valid res_data[*] req_credit wb_credit scan_out[*]}
-set_io_pin_constraint -region right:[expr {$middle - 2}]-$middle -pin_names {rst_n scan_en}
-set_io_pin_constraint -region right:2-[expr {$middle - 3}] -group -order \
-    -pin_names [get_ports $request_ports]
-set_io_pin_constraint -region right:[expr {$middle + 3}]-[expr {$die_height - 2}] -group -order \
-    -pin_names [get_ports $result_ports]
-place_pin -pin_name core_clk -layer $pin_layer -location [list $die_width [expr {$middle + 1}]] \
-    -force_to_die_boundary
-place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 0.192
+# Every signal pin stands on an M4 track in one band at the foot of the east edge, so that the top can
+# turn each partition towards a channel and run straight into the pins. Requests come first from the
+# bottom, results last.
+set pin_order {req_valid req_data[*] res_credit recall_credit scan_in[*] rst_n scan_en core_clk
+    res_valid res_data[*] req_credit wb_credit scan_out[*]}
+set pin_names {}
+foreach pattern $pin_order {
+    lappend pin_names {*}[lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
+}
+
+set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]] getGridY]
+set band_bottom [ord::microns_to_dbu $pin_band_bottom]
+set track 0
+while {[lindex $tracks $track] < $band_bottom} { incr track }
+foreach name $pin_names {
+    set y [ord::dbu_to_microns [lindex $tracks $track]]
+    place_pin -pin_name $name -layer $pin_layer -location [list $die_width $y] -pin_size $pin_size \
+        -force_to_die_boundary
+    incr track $pin_tracks
+}
+puts "pins: [llength $pin_names] from $pin_band_bottom to [format %.3f $y] um"
 
 # taps
 insert_taps $tap_distance $array_halo_x $array_halo_y

@@ -1,5 +1,5 @@
 # floorplan
-set die_width 69.66
+set die_width 74.898
 set die_height 172.0
 set core_margin_x 0.216
 set core_margin_y 0.27
@@ -7,9 +7,12 @@ set array_halo_x 1.0
 set array_halo_y 2.0
 set column_width 17.0
 set pin_layer M4
+set pin_tracks 3
+set pin_band_bottom 2.0
+set pin_size {0.4 0.024}
 set tap_distance 25
 set signal_layers M2-M6
-set clock_layers M4-M6
+set clock_layers M5-M6
 
 # placement
 set place_density 0.62
@@ -19,10 +22,17 @@ set scan_stripe_width 9.0
 set scan_enable_fanout 24
 
 # clock tree
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# SLVT buffers keep the insertion near 220 ps from the clock pin at the foot of the east edge,
+# where RVT buffers of the same sizes gave 330 ps under the same skew limit
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_max_skew 25
+set array_tap_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set array_lead 35.0
+set array_flop_reach 20.0
+set array_tap_gap 2.0
 set setup_margin 0
-set hold_margin 5
+set hold_margin 10
 
 # routing
 set routing_adjustment 0.25
