@@ -10,6 +10,9 @@ TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 # $(call synthesize,LOG)
 synthesize = $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl > $(1) 2>&1 || { tail -40 $(1); exit 1; }
 
+# options of the router that OpenROAD lacks, sourced by the flow library
+export LAYOUT_HOOKS := $(abspath $(TOOLS_DIR)/layout_hooks.tcl)
+
 # $(call pnr,SCRIPT,LOG)
 pnr = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 || { tail -40 $(2); exit 1; }
 

@@ -1,0 +1,4 @@
+# the tree builder trades skew for slack unless a limit is given, and repair_timing then keeps the tree
+proc clock_tree_limits {max_skew} {
+    return [list -max_skew $max_skew]
+}
