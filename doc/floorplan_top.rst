@@ -106,16 +106,16 @@ runs past its meeting point and back. They are found from the bank's pins: every
 a bank input, or that a bank output reaches through at most three cells, belongs to that bank. Nets
 shared by all banks (reset, scan enable, clock) and the scan chain ends are left out.
 
-There is one inclusive region for each horizontal channel. It covers the spine from 20 um below the
-channel to 20 um above it, widened over the pin band of the west column bank that joins it, and the
-first 40 um of the channel east of the spine. Other cells may also be placed in a region.
+There is one inclusive region for each horizontal channel. It covers the spine from 25 um below the
+channel to 25 um above it, widened over the pin band of the west column bank that joins it, and the
+first 25 um of the channel east of the spine. Other cells may also be placed in a region.
 
 =========  ==========================  ==========================================
 Region     Banks                       Spine part
 =========  ==========================  ==========================================
-south      0, 2, 3                     y = 0.5 up to 20 um above bank 0's band
-middle     1, 4, 5                     y = 164 up to 20 um above bank 4's band
-north      6, 7                        y = 348 up to 20 um above bank 6's band
+south      0, 2, 3                     y = 0.5 up to 25 um above bank 0's band
+middle     1, 4, 5                     y = 159 up to 25 um above bank 4's band
+north      6, 7                        y = 343 up to 25 um above bank 6's band
 =========  ==========================  ==========================================
 
 A register that belongs to banks of two regions is left free.
@@ -179,12 +179,60 @@ each of the 32 SRAMs.
 Clock
 -----
 
-``core_clk`` enters the west edge level with the middle horizontal channel. The trunk runs up and down
-the spine, and branches leave it along the three horizontal channels and turn into the vertical
-channels towards each partition's clock port. The longest branches, to bank 3 at the end of the short
-leg and to bank 7 at the top of the second column, are about 360 um from the port. Every branch is
-matched to them. The spine registers are tapped from the trunk where the partition branches leave it,
-so most of their path is shared with the banks. Clock wires run on M5 to M7 with BUFx12 stages. The
-plan allows 260 ps of insertion in the top tree and 220 ps in the partition.
+``core_clk`` enters the west edge level with the middle horizontal channel, where a BUFx12 root
+stage drives one trunk for each partition and each spine tap. A bank's trunk runs along the middle of
+the spine to its channel, east along the channel and along the vertical channel to the partition's
+clock port. The spine taps end at the spine's junction with each horizontal channel, where the
+partition trunks leave it. Every trunk has the same number of BUFx12 stages, one for each 100 um of
+the longest route (bank 3, about 430 um from the root, so five), spread evenly over its own route.
+Clock wires run on M5 to M7.
 
-``hclk`` enters at the south-west corner, next to the register port that it clocks.
+Top flops take the tap of the nearest channel. Clock gates take a tap of their own beside it,
+because the tree builder does not balance the trees behind gates against the rest. The output
+registers (below) take a third tap. The tree builder then builds the leaves below every tap, below
+every gate and for ``hclk``, and the trunks are left as they are.
+
+The trunks are matched afterwards at SS. A bank's flops stand at its port arrival plus the
+partition's own insertion, which is read from the ``max_clock_tree_path`` arc of its slow view.
+Each tap's flops stand at their mean arrival. Every group is padded with BUFx12 stages (about 28 ps
+each) at the end of its trunk towards the latest group in up to three rounds, and the output
+register taps towards 50 ps less.
+
+Output registers
+~~~~~~~~~~~~~~~~
+
+The registers that drive an output port, directly or through the reset AND, are found by tracing
+each port back. When such a register sits behind a clock gate, the gate moves with it.
+
+An output budget is met when the register's clock arrival L, its clock-to-output delay (about 55 ps)
+and the pin drive (about 40 ps) fit into the cycle less the output delay D and the 40 ps
+uncertainty. The budgets count from the mean arrival M of the top's registers, so the condition is
+L + 95 <= M + 1,210 - D at SS.
+
+=================================  ========  ====================
+Ports                              D (ps)    Latest arrival L
+=================================  ========  ====================
+``xrs*``, ``xrq*_ready``           625       M + 490 ps
+``orc_*``                          560       M + 555 ps
+``dac_*``                          440       M + 675 ps
+=================================  ========  ====================
+
+Counted from the mean arrival every budget holds with a wide margin. Counted from the clock port,
+as in the specification's derivation, the response outputs need L <= 1,210 - 625 - 95 = 490 ps
+against about 504 ps for a register at the planned insertion. The output registers are therefore
+tapped 50 ps ahead of the top's other registers, about 450 ps at the planned insertion, which meets
+both readings. Sign-off also requires the registers on port paths to lie within 5% of the period
+(62.5 ps) of the mean, which bounds the advance. The paths from the return buffers into the output
+registers lose those 50 ps of setup.
+
+Link budgets
+~~~~~~~~~~~~
+
+The partition's views time its side of each link. The top's constraints hold the top to its own
+share. A request link must reach the partition pin within 750 ps of its register's clock edge, and a
+result link has 812.5 ps less the 40 ps uncertainty from the partition pin to its return register.
+Both bounds are taken without clock latency, since both shares count from the mean arrival of their
+level's registers and the trunks line those up.
+
+``hclk`` enters at the south-west corner, next to the register port that it clocks. Its tree is built
+by the tree builder alone and is not balanced with the core tree.

@@ -1,20 +1,289 @@
 source [file dirname [info script]]/setup.tcl
 open_stage 3_place
-
-# clock tree
-# The trunk leaves core_clk at the middle channel, and the partitions' clock ports are its far sinks.
-# Clock wires go on M5 to M7, the only layers where BUFx12 stages can span a channel's length.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-    -balance_levels
+set block [ord::get_db_block]
+set trunk_master [[ord::get_db] findMaster $clock_root_buffer]
+
+proc clock_buffer {input x y name} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $::trunk_master $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    [$inst findITerm VDD] connect [$block findNet VDD]
+    [$inst findITerm VSS] connect [$block findNet VSS]
+    return $output
+}
+
+# stages spread evenly along a path of points, the last one at its end
+proc clock_route {input points stages name} {
+    set lengths {}
+    set total 0.0
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        lappend lengths $length
+        set total [expr {$total + $length}]
+    }
+    set net $input
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set distance [expr {$total * $stage / $stages}]
+        set leg 0
+        while {$leg < [llength $lengths] - 1 && $distance > [lindex $lengths $leg]} {
+            set distance [expr {$distance - [lindex $lengths $leg]}]
+            incr leg
+        }
+        lassign [lindex $points $leg] x0 y0
+        lassign [lindex $points [expr {$leg + 1}]] x1 y1
+        set share [expr {[lindex $lengths $leg] > 0 ? $distance / [lindex $lengths $leg] : 0.0}]
+        set net [clock_buffer $net [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}] \
+            ${name}_$stage]
+    }
+    return $net
+}
+
+# one more stage between a net's driver and all of its loads
+proc pad_clock_net {net name} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $::trunk_master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    [$inst findITerm VDD] connect [$block findNet VDD]
+    [$inst findITerm VSS] connect [$block findNet VSS]
+}
+
+proc clock_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene ss -digits 3 $pin}
+    if {[regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+
+# partition insertion
+# The partition's own tree is read from its slow view, so that its flops and the top's line up.
+set insertion 0.0
+foreach lib [env_words EXTRA_LIBS_SS] {
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    if {[regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)} $text -> value]} {
+        set insertion $value
+    }
+}
+puts "clock: partition insertion $insertion ps"
+
+# trunk points
+# The trunk runs up and down the middle of the spine and turns east along a horizontal channel,
+# then along the vertical channel west of the bank to its clock port.
+set banks [partitions]
+set spine_x [expr {([[$block getCoreArea] xMin] + [[[lindex $banks 0] getBBox] xMin]) / 2}]
+set half_channel [expr {[ord::microns_to_dbu $channel_width] / 2}]
+set row_bottoms [lsort -integer -unique [lmap bank $banks { [$bank getBBox] yMin }]]
+set channel_y {}
+foreach channel {south middle north} bottom $row_bottoms {
+    dict set channel_y $channel [expr {$bottom - $half_channel}]
+}
+set root_port [$block findBTerm core_clk]
+set root_y [expr {([[$root_port getBBox] yMin] + [[$root_port getBBox] yMax]) / 2}]
+set root_net [$root_port getNet]
+
+# sinks of core_clk: bank ports, flops and clock gates on the port net
+set bank_pins {}
+set sinks {}
+foreach iterm [$root_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        dict set bank_pins [[$iterm getInst] getName] $iterm
+    } else {
+        lappend sinks $iterm
+    }
+}
+
+# output registers
+# Registers that drive an output port directly or through one gate (the reset AND) are clocked
+# early, so their clock gate moves with them when they have one.
+proc port_register {net depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} { return $inst }
+    if {$depth == 0} { return "" }
+    foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        set found [port_register [$input getNet] [expr {$depth - 1}]]
+        if {$found ne ""} { return $found }
+    }
+    return ""
+}
+
+set early {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
+    if {[string match ahb_* [$bterm getName]]} continue
+    set flop [port_register [$bterm getNet] 2]
+    if {$flop eq ""} continue
+    set clock [[$flop findITerm CLK] getNet]
+    set driver [$clock getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+        dict set early [$gate getName] [$gate findITerm CLK]
+    } else {
+        dict set early [$flop getName] [$flop findITerm CLK]
+    }
+}
+puts "clock: [dict size $early] output registers and gates tapped early"
+
+# trunk
+# Every branch takes the same number of stages, spread over its own path, and shorter paths are
+# padded after the leaves are built.
+set root [clock_buffer $root_net $spine_x $root_y clock_root]
+set far 0
+foreach name [dict keys $bank_pins] {
+    lassign [[dict get $bank_pins $name] getAvgXY] found x y
+    set far [expr {max($far, abs($y - $root_y) + abs($x - $spine_x))}]
+}
+set stages [expr {int(ceil([microns $far] / $clock_stage_length))}]
+puts "clock: [microns $far] um to the farthest bank port, $stages stages on every branch"
+
+set groups {}
+dict for {name iterm} $bank_pins {
+    lassign [$iterm getAvgXY] found x y
+    set route [lindex [dict get $bank_slots $name] 2]
+    set turn_y [expr {$route eq "spine" ? $y : [dict get $channel_y $route]}]
+    set points [list [list $spine_x $root_y] [list $spine_x $turn_y] [list [expr {$x - $half_channel}] $turn_y] \
+        [list [expr {$x - $half_channel}] $y] [list $x $y]]
+    set net [clock_route $root $points $stages clock_$name]
+    $iterm disconnect
+    $iterm connect $net
+    dict set groups $name [list bank $net $iterm]
+}
+
+# spine taps
+# Top flops take the tap of the nearest channel, so most of their path is the trunk that also feeds
+# the banks. Clock gates take a tap of their own beside it, because the tree builder does not balance
+# the trees behind them against the rest, and the two are matched below.
+proc nearest_channel {y} {
+    set best ""
+    foreach {channel centre} $::channel_y {
+        if {$best eq "" || abs($y - $centre) < abs($y - [dict get $::channel_y $best])} { set best $channel }
+    }
+    return $best
+}
+
+set taps {}
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set kind [expr {[dict exists $early [$inst getName]] ? "early" : "tap"}]
+    if {[string match ICG* [[$inst getMaster] getName]]} { append kind _gates }
+    set key ${kind}_[nearest_channel $y]
+    if {![dict exists $taps $key]} {
+        set centre [dict get $channel_y [nearest_channel $y]]
+        set points [list [list $spine_x $root_y] [list $spine_x $centre]]
+        dict set taps $key [clock_route $root $points $stages clock_$key]
+        if {![string match *_gates $kind]} { dict set groups $key [list $kind [dict get $taps $key] ""] }
+    }
+    $iterm disconnect
+    $iterm connect [dict get $taps $key]
+}
+
+detailed_placement
+
+# leaves
+# Each gate's tree is matched on its own, because the gates drive from a few registers to a whole
+# return buffer entry and their trees differ in depth.
+set gated {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    lappend gated [$output getName]
+    set kind [expr {[dict exists $early [$inst getName]] ? "early_gate" : "gate"}]
+    dict set groups gate_[$inst getName] [list $kind $output ""]
+}
+set leaf_nets [concat [lmap {key net} $taps { $net getName }] $gated [[[$block findBTerm hclk] getNet] getName]]
+clock_tree_synthesis -clk_nets $leaf_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
-repair_clock_nets
+estimate_parasitics -placement
+
+# matching
+# Each bank's flops stand at its port arrival plus the partition's insertion, and each tap's flops at
+# their mean arrival. Every group is padded towards the latest, the early taps to that less the advance.
+proc group_arrival {kind net pin} {
+    if {$kind eq "bank"} {
+        return [expr {[clock_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]] + $::insertion}]
+    }
+    set sum 0.0
+    set count 0
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|ICG)} $master]} {
+                set output [expr {[string match ICG* $master] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+                if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                continue
+            }
+            set arrival [clock_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+            if {$arrival eq ""} continue
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$count ? $sum / $count : 0.0}]
+}
+
+for {set round 0} {$round < $clock_pad_rounds} {incr round} {
+    set arrivals {}
+    dict for {key entry} $groups {
+        lassign $entry kind net pin
+        dict set arrivals $key [group_arrival $kind $net $pin]
+    }
+    if {$round == 0} { set target [tcl::mathfunc::max {*}[dict values $arrivals]] }
+    set padded 0
+    dict for {key entry} $groups {
+        lassign $entry kind net pin
+        set goal [expr {[string match early* $kind] ? $target - $output_clock_advance : $target}]
+        set gap [expr {$goal - [dict get $arrivals $key]}]
+        set count [expr {$gap > $clock_stage_delay / 2 ? int(round($gap / $clock_stage_delay)) : 0}]
+        if {$count > 0 || $round == 0} {
+            puts [format "clock: round %d %s at %.1f ps, %.1f ps short, %d stages added" $round $key \
+                [dict get $arrivals $key] $gap $count]
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            pad_clock_net $net clock_${key}_pad${round}_$index
+            incr padded
+        }
+    }
+    if {!$padded} break
+    estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency -scenes ss > $build_dir/reports/4_cts.latency
 
 # budgets against the built tree
 # The port budgets count from the mean register arrival, so the constraints are read again once the tree
 # exists and before any repair.
 set ::clock_tree_built 1
 load_sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # repair
@@ -26,4 +295,7 @@ estimate_parasitics -placement
 
 report_stage 4_cts
 report_worst_paths 4_cts 50
+foreach corner {ss ff} {
+    report_clock_latency -include_internal_latency -scenes $corner >> $build_dir/reports/4_cts.latency
+}
 save_stage 4_cts
