@@ -365,6 +365,7 @@ module boyle_dir
     .mts         (mts),
     .write_valid (mtime_write),
     .write_time  (mtime_value),
+    .enable      (enable),
     .ltime       (ltime),
     .mtime       (mtime),
     .ltime_send  (ltime_send),

@@ -10,6 +10,7 @@ module slice_time
   input  logic [TIME_W-1:0] mts,
   input  logic              write_valid,
   input  logic [TIME_W-1:0] write_time,
+  input  logic              enable,
 
   output logic [TIME_W-1:0] ltime,
   output logic [TIME_W-1:0] mtime,
@@ -31,6 +32,8 @@ module slice_time
   logic                  ltime_moves;
   logic                  mtime_moves;
   logic [TIME_W-1:0]     floor;
+  logic                  write_load;
+  logic [TIME_W-1:0]     mtime_held;
   logic                  ltime_dirty;
   logic [INTERVAL_W-1:0] interval;
 
@@ -87,10 +90,14 @@ module slice_time
   // MTIME is held within 2^30 of LTIME
   assign floor = {ltime[TIME_W-1:30] - 2'd1, ltime[29:0]};
 
+  // a write while the ports are disabled replaces the held value instead of competing with it
+  assign write_load = write_valid && !enable;
+  assign mtime_held = write_load ? write_time : mtime;
+
   // the held value is candidate 0, so it changes only when another one is strictly later
-  assign mtime_candidates = {reported_mts, write_time, floor, mtime};
-  assign mtime_wins = latest({reported_valid, write_valid, 1'b1, 1'b1}, mtime_candidates);
-  assign mtime_moves = !mtime_wins[0];
+  assign mtime_candidates = {reported_mts, write_time, floor, mtime_held};
+  assign mtime_wins = latest({reported_valid, write_valid && enable, 1'b1, 1'b1}, mtime_candidates);
+  assign mtime_moves = !mtime_wins[0] || write_load;
   assign ltime_candidates = {TIME_W'(0), best_pts, mtime, ltime};
   assign ltime_wins = latest({1'b0, best_valid, 1'b1, 1'b1}, ltime_candidates);
   assign ltime_moves = !ltime_wins[0];
