@@ -16,7 +16,7 @@ module boyle_dir_tb;
   localparam logic [11:0] REQUEST_COUNT = 12'h024;
   localparam logic [11:0] RETRY_COUNT = 12'h028;
   localparam logic [11:0] PARITY_ERRORS = 12'h02C;
-  localparam int RECALL_DEPTH = 19;
+  localparam int RECALL_DEPTH = 21;
   localparam logic [31:0] IDENTITY = {8'd0, 8'(RECALL_DEPTH), 8'd8, 4'd0, SLICE};
 
   real period_ns;
@@ -183,6 +183,7 @@ module boyle_dir_tb;
   // ports stay closed from a core reset until software opens them
   bit ports_closed = 0;
   bit enable_written = 0;
+  bit control_enable = 0;
   bit fabric_reset_active = 0;
   int closed_violations = 0;
 
@@ -282,7 +283,14 @@ module boyle_dir_tb;
 
   task automatic write_mtime(stamp_t value);
     u_ahb.write_register(MTIME, value);
-    model.mtime_written(value);
+    model.mtime_written(value, control_enable);
+  endtask
+
+  task automatic write_control(logic [31:0] value);
+    if (value[0])
+      enable_written = 1;
+    u_ahb.write_register(CONTROL, value);
+    control_enable = value[0];
   endtask
 
   task automatic write_lease(int value);
@@ -313,8 +321,7 @@ module boyle_dir_tb;
     expect_true(value[0], "STATUS.clear_done never set");
     expect_true(!value[2], "request ports open before enable");
     write_mtime(start);
-    enable_written = 1;
-    u_ahb.write_register(CONTROL, 32'h1);
+    write_control(32'h1);
     polls = 0;
     do begin
       u_ahb.read_register(STATUS, value);
@@ -331,6 +338,7 @@ module boyle_dir_tb;
     flush = 1;
     ports_closed = 1;
     enable_written = 0;
+    control_enable = 0;
     #0.01;
     expect_true(!xrq0_ready && !xrq1_ready && !xrs0_valid && !xrs1_valid && !dac_valid && !orc_valid,
                 "port outputs do not fall with core_rst_n");
@@ -353,6 +361,7 @@ module boyle_dir_tb;
     flush = 1;
     ports_closed = 1;
     enable_written = 0;
+    control_enable = 0;
     core_cycles(12);
     @(negedge core_clk);
     core_rst_n = 1;
@@ -690,7 +699,7 @@ module boyle_dir_tb;
     u_ahb.check_register(STATUS, 32'h5, 32'h5);
     u_ahb.read_register(MTIME, value);
     expect_true(not_before(value, raised), $sformatf("MTIME %h: the write in flight at the fabric reset was lost", value));
-    model.mtime_written(value);
+    model.mtime_written(value, 1);
     core_cycles(500);
     stop_random();
     wait_idle();
@@ -790,12 +799,15 @@ module boyle_dir_tb;
     u_ahb.write_register(LEASE, 32'hABCD_0014);
     u_ahb.check_register(LEASE, 32'h0000_0014);
     u_ahb.write_register(LEASE, 32'h0000_000A);
-    u_ahb.write_register(MTIME, 32'h0000_8000);
+
+    // MTIME loads as written while the ports are closed
+    write_mtime(32'h0000_8000);
     u_ahb.check_register(MTIME, 32'h0000_8000);
-    u_ahb.write_register(MTIME, 32'h0000_7000);
-    u_ahb.check_register(MTIME, 32'h0000_8000);
-    u_ahb.check_register(LTIME, 32'h0000_8000);
-    model.mtime_written(32'h0000_8000);
+    write_mtime(32'h0010_0000);
+    u_ahb.check_register(MTIME, 32'h0010_0000);
+    write_mtime(32'h0000_7000);
+    u_ahb.check_register(MTIME, 32'h0000_7000);
+    u_ahb.check_register(LTIME, 32'h0010_0000);
     u_ahb.write_register(PARITY_ERRORS, 32'h5);
     u_ahb.check_register(PARITY_ERRORS, 32'h0);
 
@@ -803,10 +815,16 @@ module boyle_dir_tb;
     do
       u_ahb.read_register(STATUS, value);
     while (!value[0]);
-    enable_written = 1;
-    u_ahb.write_register(CONTROL, 32'hFFFF_FFFF);
+    write_control(32'hFFFF_FFFF);
     u_ahb.check_register(CONTROL, 32'h1);
     u_ahb.check_register(STATUS, 32'h5, 32'h7);
+
+    // while enabled a write only raises MTIME
+    write_mtime(32'h0000_6000);
+    u_ahb.check_register(MTIME, 32'h0000_7000);
+    write_mtime(32'h0000_7800);
+    u_ahb.check_register(MTIME, 32'h0000_7800);
+    u_ahb.check_register(LTIME, 32'h0010_0000);
     traffic(1);
     for (int i = 0; i < 6; i++)
       act(i, ACT_LOAD, pick_line(i, 20 + i, 'h900), 3);
@@ -816,7 +834,7 @@ module boyle_dir_tb;
     check_counters();
 
     // clearing enable closes the ports
-    u_ahb.write_register(CONTROL, 32'h0);
+    write_control(32'h0);
     core_cycles(20);
     u_ahb.check_register(STATUS, 32'h1, 32'h7);
     act(6, ACT_LOAD, pick_line(6, 40, 'h900), 3);
@@ -824,7 +842,7 @@ module boyle_dir_tb;
     expect_true(cores[6].outstanding.size() == 0 && cores[6].script.size() == 1 || !xrq0_ready,
                 "a request was taken with enable clear");
     expect_true(model.taken == 6, "a request was taken with enable clear");
-    u_ahb.write_register(CONTROL, 32'h1);
+    write_control(32'h1);
     u_ahb.check_register(STATUS, 32'h5, 32'h7);
     wait_idle(2000);
     expect_true(model.taken == 7, "the waiting request was not taken after enable");
@@ -916,6 +934,17 @@ module boyle_dir_tb;
     wait_idle();
     act(11, ACT_LOAD, line, 20);
     wait_idle();
+
+    // a writeback from a core that does not own an owned line changes nothing
+    line = pick_line(4, 132, 'h8B0);
+    act(13, ACT_STORE, line);
+    wait_idle();
+    act_raw(12, OP_WRITEBACK, line, cores[13].pts + 4, 2);
+    wait_idle();
+    act(15, ACT_LOAD, line, 8);
+    wait_idle();
+    expect_true(cores[15].cache.exists(line) && cores[15].cache[line].value == model.current_value(line),
+                "the owner's store was not read after a writeback from another core");
     check_counters();
   endtask
 

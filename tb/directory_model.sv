@@ -59,6 +59,7 @@ package directory_model_pkg;
     bit lease_seen;
     stamp_t max_lease;
     bit quiet;
+    bit owner;
     bit predicted;
     bit park;
     bit miss;
@@ -107,13 +108,15 @@ package directory_model_pkg;
       return lines[line];
     endfunction
 
-    // after a reset the registers restart from zero, so the first time is taken as it is
-    function void mtime_written(stamp_t value);
-      if (!times_valid) begin
+    // while the ports are closed a write loads MTIME as written, and the banks take it at enable
+    function void mtime_written(stamp_t value, bit enabled);
+      if (!enabled) begin
         mtime = value;
-        ltime = value;
+        ltime = times_valid ? later_of(ltime, value) : value;
         foreach (bank_mts[b])
           bank_mts[b] = value;
+        times_valid = 1;
+        return;
       end
       mtime = later_of(mtime, value);
       ltime = later_of(ltime, value);
@@ -171,7 +174,7 @@ package directory_model_pkg;
       end
       if (request.op == OP_WRITEBACK) begin
         snapshot.op = WB_ACK;
-        snapshot.data = record.present;
+        snapshot.data = record.present && record.exclusive && record.owner == request.core;
         return;
       end
       if (record.present && record.exclusive) begin
@@ -218,6 +221,7 @@ package directory_model_pkg;
       snapshot.lease_seen = record.lease_seen;
       snapshot.max_lease = record.max_lease;
       snapshot.quiet = !set_busy.exists(key) && !set_owed.exists(key);
+      snapshot.owner = record.holder == request.core;
 
       // requests for one set that meet in the block may be served in either order
       if (set_busy.exists(key))
@@ -383,6 +387,8 @@ package directory_model_pkg;
           completed++;
         end
         WB_ACK: begin
+          expect_true(!response.data || snapshot.owner,
+                      $sformatf("%s: writeback from a core that does not own the line answered with data 1", name));
           if (response.data) begin
             count_owed(request.line, channel, 1);
             if (record.exclusive && record.owner == request.core) begin
