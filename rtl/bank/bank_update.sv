@@ -473,11 +473,11 @@ module bank_update
         command.kind = LRES_FILL;
         command.way = victim_index;
       end
-      OUT_WB_ACCEPT, OUT_WB_FLUSH, OUT_WB_OTHER: begin
+      OUT_WB_ACCEPT, OUT_WB_FLUSH: begin
         response.op = XRS_WB_ACK;
         response.data = 1'b1;
       end
-      OUT_WB_ABSENT: begin
+      OUT_WB_OTHER, OUT_WB_ABSENT: begin
         response.op = XRS_WB_ACK;
       end
       default: begin
@@ -485,10 +485,9 @@ module bank_update
     endcase
   end
 
-  assign push_second = outcome == OUT_FILL || outcome == OUT_WB_ACCEPT || outcome == OUT_WB_FLUSH
-                    || outcome == OUT_WB_OTHER;
+  assign push_second = outcome == OUT_FILL || outcome == OUT_WB_ACCEPT || outcome == OUT_WB_FLUSH;
   assign push_first = push_second || outcome == OUT_NACK || outcome == OUT_RETRY || outcome == OUT_READ_HIT
-                   || outcome == OUT_WRITE_HIT || outcome == OUT_WB_ABSENT;
+                   || outcome == OUT_WRITE_HIT || outcome == OUT_WB_OTHER || outcome == OUT_WB_ABSENT;
   assign first_beat = push_second ? LINK_RES_W'(command) : LINK_RES_W'(response);
   assign second_beat = response;
 
