@@ -179,6 +179,7 @@ module boyle_dir_tb;
   logic [11:0] background_address;
   logic [31:0] background_value;
   bit background_error = 0;
+  logic [31:0] background_data = '0;
 
   // ports stay closed from a core reset until software opens them
   bit ports_closed = 0;
@@ -562,6 +563,9 @@ module boyle_dir_tb;
 
   task automatic run_owned_writes();
     line_t flag;
+    line_t full_set[8];
+    line_t owned_set[8];
+    line_t spare[14];
     int other_loads;
     int start_completed;
     int start_cycle;
@@ -591,6 +595,46 @@ module boyle_dir_tb;
     wait_idle();
     for (int i = 1; i <= 25; i++)
       expect_true(cores[i].loads == 1, $sformatf("reader core %0d did not read the flag line", cores[i].id));
+
+    // a full recall buffer, and a set whose every way waits on a recall
+    for (int i = 0; i < 8; i++) begin
+      full_set[i] = pick_line(0, 200, 'h440 + i);
+      owned_set[i] = pick_line(0, 201, 'h450 + i);
+    end
+    for (int i = 0; i < 14; i++)
+      spare[i] = pick_line(0, 202 + i / 7, 'h460 + i);
+    for (int i = 0; i < 8; i++) begin
+      act(i, ACT_STORE, full_set[i]);
+      act(i, ACT_STORE, owned_set[i]);
+    end
+    for (int i = 0; i < 14; i++)
+      act(i % 8, ACT_STORE, spare[i]);
+    wait_idle();
+    foreach (cores[i]) begin
+      cores[i].retried = 0;
+      cores[i].loads = 0;
+    end
+    recall_hold = 1;
+    for (int i = 0; i < 8; i++)
+      act(8 + i, ACT_LOAD, full_set[i], 1);
+    core_cycles(100);
+    act(16, ACT_LOAD, pick_line(0, 200, 'h448), 1);
+    core_cycles(60);
+    for (int i = 0; i < 13; i++)
+      act(17 + i, ACT_LOAD, spare[i], 1);
+    core_cycles(100);
+    act(30, ACT_LOAD, spare[13], 1);
+    act(31, ACT_LOAD, pick_line(0, 201, 'h458), 1);
+    core_cycles(200);
+    expect_true(cores[16].retried > 0, "a miss into a set whose every way waits on a recall was not retried");
+    expect_true(cores[30].retried > 0, $sformatf("a request for an owned line parked beyond %0d recall entries",
+                                                 RECALL_DEPTH));
+    expect_true(cores[31].retried > 0, "a miss over an owned victim parked with the recall buffer full");
+    expect_true(cores[29].retried == 0, $sformatf("RETRY before %0d recall entries were in use", RECALL_DEPTH));
+    recall_hold = 0;
+    wait_idle();
+    for (int i = 8; i < 32; i++)
+      expect_true(cores[i].loads > 0, $sformatf("core %0d did not read its owned line", cores[i].id));
 
     // writes to owned lines, at the recall buffer depth
     spread_pool(0, CORES - 1, 8, 8, 'h420);
@@ -704,6 +748,21 @@ module boyle_dir_tb;
     stop_random();
     wait_idle();
     check_counters();
+
+    // a fabric reset at each phase of a core-side access
+    for (int delay = 0; delay < 8; delay++) begin
+      @(negedge hclk);
+      start_background(delay % 2, LEASE, 32'd16);
+      core_cycles(delay * 2);
+      #(hclk_period_ns * 0.3);
+      hresetn = 0;
+      wait (background_done);
+      hclk_cycles(2);
+      @(negedge hclk);
+      hresetn = 1;
+      u_ahb.check_register(LEASE, 32'd16);
+    end
+    u_ahb.check_register(CONTROL, 32'h1);
   endtask
 
   task automatic run_backpressure();
@@ -865,6 +924,25 @@ module boyle_dir_tb;
     u_ahb.check_register(LTIME, 32'h0);
     u_ahb.check_register(REQUEST_COUNT, 32'h0);
     u_ahb.check_register(LEASE, 32'h0000_000A);
+
+    // a core reset at each phase of a core-side access
+    for (int delay = 0; delay < 8; delay++) begin
+      @(negedge hclk);
+      start_background(delay % 2, LEASE, 32'h0000_000A);
+      core_cycles(delay * 2);
+      assert_core_reset();
+      wait (background_done);
+      expect_true(background_error || delay % 2 == 1 || background_data == 32'h0000_000A,
+                  $sformatf("LEASE read cut by a core reset returned %h with OKAY", background_data));
+      hclk_cycles(2);
+      release_core_reset();
+      waits = 0;
+      do begin
+        u_ahb.read_register(FABRIC_STATUS, value);
+        waits++;
+      end while (value[0] && waits < 50);
+      u_ahb.check_register(LEASE, 32'h0000_000A);
+    end
   endtask
 
   task automatic run_review_cases();
@@ -1013,6 +1091,37 @@ module boyle_dir_tb;
     for (int i = 14; i < 18; i++)
       act_at(i, ACT_LOAD, pick_line(i % 8, 30 + i, 'hA60), 32'h0000_0100 + 32'(i));
     wait_idle();
+
+    // a fill time that the bank cannot hold, for a read and a write miss
+    now = model.mtime;
+    act_at(18, ACT_LOAD, pick_line(3, 79, 'hA80), now + 32'h100);
+    wait_idle();
+    write_mtime(now + 32'h0003_0000);
+    core_cycles(40);
+    act_at(18, ACT_LOAD, pick_line(3, 80, 'hA80), now + 32'h200);
+    act_at(19, ACT_STORE, pick_line(3, 81, 'hA80), now + 32'h204);
+    wait_idle();
+
+    // an owner writeback whose rts the bank cannot hold
+    now = model.mtime + 32'h100;
+    act_at(20, ACT_STORE, pick_line(5, 82, 'hA80), now);
+    wait_idle();
+    act_at(20, ACT_LOAD, pick_line(5, 82, 'hA80), now + 32'h0002_0000);
+    wait_idle();
+    cores[20].retried = 0;
+    act(20, ACT_EVICT, pick_line(5, 82, 'hA80));
+    wait_idle();
+    expect_true(cores[20].retried > 0, "a writeback whose rts cannot be held was not retried");
+    act(21, ACT_LOAD, pick_line(5, 82, 'hA80), 8);
+    wait_idle();
+
+    // two walks started together in one bank, with reads behind them
+    now = model.ltime;
+    act_at(22, ACT_LOAD, pick_line(6, 83, 'hA80), now + 32'h0002_0000);
+    act_at(23, ACT_LOAD, pick_line(6, 84, 'hA80), now + 32'h0004_0000);
+    for (int i = 24; i < 32; i++)
+      act_at(i, ACT_LOAD, pick_line(6, 85 + i, 'hA80), now + 32'h0004_0000 + 32'(i));
+    wait_idle();
   endtask
 
   task automatic run_counterexamples();
@@ -1112,11 +1221,11 @@ module boyle_dir_tb;
 
   initial
     forever begin
-      logic [31:0] data;
       @(negedge hclk);
       if (background_start) begin
         background_start = 0;
-        u_ahb.access(background_write, background_address, 3'b010, background_value, data, background_error);
+        u_ahb.access(background_write, background_address, 3'b010, background_value, background_data,
+                     background_error);
         background_done = 1;
       end
     end

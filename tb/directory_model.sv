@@ -404,7 +404,11 @@ package directory_model_pkg;
           end
           completed++;
         end
-        RETRY: retries++;
+        RETRY: begin
+          retries++;
+          if (request.op == OP_WRITEBACK && snapshot.owner)
+            record.holder = request.core;
+        end
         default: ;
       endcase
     endfunction
