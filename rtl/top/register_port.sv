@@ -64,16 +64,13 @@ module register_port #(
     .q   (acknowledge_sync)
   );
 
-  // ready stays high after the release until an address phase is held, which then waits out the port's reset
-  assign ahb_hreadyout = !hresetn || (rst_n ? hreadyout : !held_accept);
+  // outputs follow hresetn at once, and wait states cover the end of the port's own reset
+  assign ahb_hreadyout = !hresetn || (rst_n && hreadyout);
   assign ahb_hresp = rst_n && hresp;
 
-  // hresetn is sampled directly to take the address phase at the first edge after its release, when the
-  // synchronized reset is still low. The held flops are first used two edges later.
+  // an address phase taken while the port is still in reset is held for its first cycle out of it
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      held_accept <= 1'b0;
-    end else if (!rst_n && !held_accept && ahb_hready) begin
+    if (ahb_hready) begin
       held_accept <= ahb_hsel && ahb_htrans[1];
       held_addr <= ahb_haddr;
       held_write <= ahb_hwrite;
