@@ -57,6 +57,7 @@ package bench_pkg;
   int read_delay = 0;
   int writeback_delay = 0;
   int recall_delay = 0;
+  bit recall_delay_fixed = 0;
   int grant_delay = 0;
   bit quiet_only = 0;
   bit walks_allowed = 0;

@@ -1147,7 +1147,9 @@ module boyle_dir_tb;
     line = pick_line(5, 45, 'hB10);
     act(2, ACT_STORE, line);
     wait_idle();
+    // the owner must see the recall only after the buffer has filled, whatever the random draws
     recall_delay = 150;
+    recall_delay_fixed = 1;
     act(3, ACT_LOAD, line);
     core_cycles(40);
     recall_hold = 1;
@@ -1160,6 +1162,7 @@ module boyle_dir_tb;
     recall_hold = 0;
     wait_idle();
     recall_delay = 0;
+    recall_delay_fixed = 0;
     expect_true(model.retries > 0, "no RETRY once the recall buffer was full");
     for (int i = 3; i < RECALL_DEPTH + 7; i++)
       expect_true(cores[i].loads == 1, $sformatf("core %0d did not read the line behind the writeback", cores[i].id));

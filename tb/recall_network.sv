@@ -54,7 +54,10 @@ module recall_network
         target.push_back(core_index(owner));
         kind.push_back(int'(recall_data[47:46]));
         line.push_back(address);
-        due.push_back(cycle + 1 + (recall_delay > 0 ? $urandom_range(recall_delay) : 0));
+        if (recall_delay_fixed)
+          due.push_back(cycle + recall_delay);
+        else
+          due.push_back(cycle + 1 + (recall_delay > 0 ? $urandom_range(recall_delay) : 0));
       end
     end
 
