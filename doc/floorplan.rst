@@ -1,9 +1,9 @@
 Partition floorplan
 ===================
 
-The ``dir_bank`` partition is 74.898 um wide and 172.0 um tall. The core is inset by one site
+The ``dir_bank`` partition is 79.974 um wide and 172.0 um tall. The core is inset by one site
 (0.216 um) at the sides and one row (0.27 um) at the top and bottom, so it measures
-74.466 x 171.45 um (12,767 um2). The four ``fakeram_256x128`` arrays stand in two columns of two,
+79.542 x 171.45 um (13,637 um2). The four ``fakeram_256x128`` arrays stand in two columns of two,
 and the standard cells fill a datapath column between the arrays and a strip on the east edge.
 
 Arrays
@@ -33,25 +33,31 @@ all four arrays, so it stays inside the 17 um column between the halos.
 Rows and utilization
 --------------------
 
-The utilization is the cell area over the core area less the array area, and its target is 54%
-after routing. The height is fixed by two stacked arrays and their end halos, so the outline is
-sized by its width, which sets the east strip. The areas below are those of the bank RTL with a
-recall depth of 19, six scan chains and registered link inputs.
+The utilization is the cell area over the placeable area, which is the area of the rows less
+the blocked gaps between stacked arrays. The rows are cut at the array halos, so the halos are
+left out too. Its target is 54% after routing. The height is fixed by two stacked arrays and
+their end halos, so the outline is sized by its width, which sets the east strip. Each um of
+width adds 171.45 um2 of rows there.
+
+The areas below are those of the bank RTL with a recall depth of 21, six scan chains and
+registered link inputs, placed and routed on a trial outline 80.892 um wide with 7,527 um2 of
+rows.
 
 ==================================================  ==============
 Step                                                Cell area (um2)
 ==================================================  ==============
-Synthesis (19,415 cells, 4,522 registers)           2,940
-Scan flops swapped in                               3,384
-Placed and repaired on the 69.66 um outline         3,674
-Clock tree and hold repair, about 5% more           3,858
+Synthesis (20,017 cells, 4,813 registers)           3,069
+Scan flops swapped in                               3,534
+Placed and repaired (22,875 cells)                  3,736
+Clock tree, hold repair and routing (25,354 cells)  3,962
 ==================================================  ==============
 
-At 54%, 3,858 um2 of cells need 7,144 um2 of core beside the 5,618 um2 of arrays, so the core
-must hold 12,762 um2. Divided by the core height of 171.45 um, that gives a core 74.44 um wide,
-and the die is 74.898 um (1,387 sites).
+The trial stood at 52.6%. A narrower outline needs a little more repair, so about 3,980 um2 is
+taken for the routed cells, and at 54% they need 7,370 um2 of rows. That is 157 um2 less than the
+trial, so the outline is 0.916 um narrower, 79.974 um (1,481 sites). The routed partition then
+holds 4,003 um2 of cells (54.3%) and 7,370 um2 of rows, and the placed one 3,783 um2 (51.3%).
 
-East of the time arrays the strip is 21.0 um wide, and it holds the link registers, the queues,
+East of the time arrays the strip is 26.1 um wide, and it holds the link registers, the queues,
 the recall buffer, the walk and the result register.
 
 Ports
@@ -82,6 +88,21 @@ Ports                                                Place on the east edge (um)
 ===================================================  ===============================
 
 Each pin is 0.4 um long and 0.024 um wide.
+
+Clock tree
+----------
+
+The tree starts at ``core_clk`` in the pin band and is built of LVT BUFx8, BUFx12 and BUFx16f
+on M5 and M6, with its skew bounded at 25 ps. SLVT buffers of the same sizes gave a shorter tree
+than planned and RVT ones about 330 ps before routing.
+
+The arrays are taken off the tree before it is built, because the tree builder would give them a
+short tree of their own, well ahead of the flops. Each array then gets a buffer of its own, four
+sizes from SLVT BUFx4 to BUFx16f being tried on every level of the tree above its nearest ungated
+flop. The pair that brings the array clock closest to 35 ps ahead of its 24 nearest flops, at SS
+and without derates, is kept. The lead covers most of the arrays' input hold at FF and gives the
+read data that much more time to the flops. An array pin hung straight on a tree net would add its 25 fF to that
+branch and delay every flop on it.
 
 Power grid
 ----------

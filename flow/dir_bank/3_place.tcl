@@ -14,8 +14,9 @@ global_placement -density $place_density -timing_driven -routability_driven
 # repair
 # scan_en reaches every flop, so its fanout bound builds the tree that shift needs
 set_max_fanout $scan_enable_fanout [current_design]
+buffer_ports -inputs
 estimate_parasitics -placement
-repair_design
+repair_design_free scan_en
 repair_timing -setup -setup_margin $setup_margin
 connect_supplies
 

@@ -35,7 +35,7 @@ $(DIR_BANK_BUILD)/3_place.odb: $(DIR_BANK_SUMS)/3_place.sum
 	$(dir_bank_env) $(call pnr,$(DIR_BANK_SCRIPTS)/3_place.tcl,$(DIR_BANK_LOGS)/3_place.log)
 
 # clock tree
-$(DIR_BANK_SUMS)/4_cts.sum: $(DIR_BANK_BUILD)/3_place.odb $(DIR_BANK_SDC_FILES) $(FLOW_LIB) \
+$(DIR_BANK_SUMS)/4_cts.sum: $(DIR_BANK_BUILD)/3_place.odb $(DIR_BANK_SDC_FILES) $(FLOW_LIB) $(LAYOUT_HOOKS) \
   $(DIR_BANK_SCRIPTS)/setup.tcl $(DIR_BANK_SCRIPTS)/4_cts.tcl
 
 $(DIR_BANK_BUILD)/4_cts.odb: $(DIR_BANK_SUMS)/4_cts.sum
@@ -48,16 +48,44 @@ $(DIR_BANK_SUMS)/5_route.sum: $(DIR_BANK_BUILD)/4_cts.odb $(DIR_BANK_SDC_FILES) 
 $(DIR_BANK_BUILD)/5_route.odb: $(DIR_BANK_SUMS)/5_route.sum
 	$(dir_bank_env) CORNERS="ss ff" $(call pnr,$(DIR_BANK_SCRIPTS)/5_route.tcl,$(DIR_BANK_LOGS)/5_route.log)
 
-# abstract and timing view, one corner a session
-DIR_BANK_VIEW_FROM ?= 3_place
-CORNER ?= ss
-$(DIR_BANK_SUMS)/views_$(CORNER).sum: $(DIR_BANK_BUILD)/$(DIR_BANK_VIEW_FROM).odb constraints/dir_bank.views.sdc \
-  $(DIR_BANK_SDC_FILES) $(FLOW_LIB) $(DIR_BANK_SCRIPTS)/views.tcl
+# timing repair round on the routed database
+$(DIR_BANK_SUMS)/6_eco.sum: $(DIR_BANK_BUILD)/5_route.odb $(DIR_BANK_SDC_FILES) $(FLOW_LIB) \
+  $(DIR_BANK_SCRIPTS)/setup.tcl $(DIR_BANK_SCRIPTS)/eco.tcl
 
-$(DIR_BANK_BUILD)/views/dir_bank_$(CORNER).lib: $(DIR_BANK_SUMS)/views_$(CORNER).sum
-	@mkdir -p $(@D)
-	$(dir_bank_env) SDC_FILE=constraints/dir_bank.views.sdc CORNERS=$(CORNER) VIEW_FROM=$(DIR_BANK_VIEW_FROM) \
-	  $(call pnr,$(DIR_BANK_SCRIPTS)/views.tcl,$(DIR_BANK_LOGS)/views_$(CORNER).log)
+$(DIR_BANK_BUILD)/6_eco.odb: $(DIR_BANK_SUMS)/6_eco.sum
+	$(dir_bank_env) CORNERS="ss ff" $(call pnr,$(DIR_BANK_SCRIPTS)/eco.tcl,$(DIR_BANK_LOGS)/6_eco.log)
+
+# fill and final database, from the route or from the repair round
+DIR_BANK_FINAL_FROM ?= 5_route
+$(DIR_BANK_SUMS)/6_final.sum: $(DIR_BANK_BUILD)/$(DIR_BANK_FINAL_FROM).odb $(DIR_BANK_SDC_FILES) $(FLOW_LIB) \
+  $(DIR_BANK_SCRIPTS)/setup.tcl $(DIR_BANK_SCRIPTS)/6_final.tcl
+
+$(DIR_BANK_BUILD)/6_final.odb: $(DIR_BANK_SUMS)/6_final.sum
+	$(dir_bank_env) CORNERS="ss ff" FINAL_FROM=$(DIR_BANK_FINAL_FROM) \
+	  $(call pnr,$(DIR_BANK_SCRIPTS)/6_final.tcl,$(DIR_BANK_LOGS)/6_final.log)
+
+# stream, merged by KLayout from the cell layouts; the arrays have none
+DIR_BANK_STREAM_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT_DIR)/lef/fakeram_256x128.lef
+$(DIR_BANK_BUILD)/6_final.gds: $(DIR_BANK_BUILD)/6_final.odb flow/lib/gds_merge.py
+	klayout -zz -r flow/lib/gds_merge.py -rd def_file=$(DIR_BANK_BUILD)/6_final.def -rd top=dir_bank \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(DIR_BANK_STREAM_LEFS)" \
+	  -rd gds="$(wildcard $(KIT_DIR)/gds/*.gds)" -rd empty=fakeram_256x128 -rd out=$@ \
+	  > $(DIR_BANK_LOGS)/6_gds.log 2>&1 || { tail -20 $(DIR_BANK_LOGS)/6_gds.log; exit 1; }
+
+# abstract, timing view and parasitics, one corner a session
+DIR_BANK_VIEW_FROM ?= 6_final
+CORNER ?= ss
+define dir_bank_views
+$$(DIR_BANK_SUMS)/views_$(1).sum: $$(DIR_BANK_BUILD)/$$(DIR_BANK_VIEW_FROM).odb constraints/dir_bank.views.sdc \
+  $$(DIR_BANK_SDC_FILES) $$(FLOW_LIB) $$(DIR_BANK_SCRIPTS)/views.tcl
+
+$$(DIR_BANK_BUILD)/views/dir_bank_$(1).lib: $$(DIR_BANK_SUMS)/views_$(1).sum
+	@mkdir -p $$(@D)
+	$$(dir_bank_env) SDC_FILE=constraints/dir_bank.views.sdc CORNERS=$(1) VIEW_FROM=$$(DIR_BANK_VIEW_FROM) \
+	  $$(call pnr,$$(DIR_BANK_SCRIPTS)/views.tcl,$$(DIR_BANK_LOGS)/views_$(1).log)
+endef
+$(foreach corner,ss ff,$(eval $(call dir_bank_views,$(corner))))
 
 # placed picture, drawn from the DEF by OpenROAD
 DIR_BANK_PICTURE_HIDE := M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8
@@ -91,6 +119,9 @@ dir_bank.place: $(DIR_BANK_BUILD)/3_place.odb
 dir_bank.cts: $(DIR_BANK_BUILD)/4_cts.odb
 dir_bank.route: $(DIR_BANK_BUILD)/5_route.odb
 dir_bank.views: $(DIR_BANK_BUILD)/views/dir_bank_$(CORNER).lib
+dir_bank.eco: $(DIR_BANK_BUILD)/6_eco.odb
+dir_bank.final: $(DIR_BANK_BUILD)/6_final.odb $(DIR_BANK_BUILD)/6_final.gds \
+  $(DIR_BANK_BUILD)/views/dir_bank_ss.lib $(DIR_BANK_BUILD)/views/dir_bank_ff.lib
 dir_bank.picture: $(DIR_BANK_BUILD)/dir_bank_placed.png
 dir_bank.ci: dir_bank.check dir_bank.equiv
 
@@ -98,4 +129,4 @@ clean-dir_bank:
 	rm -rf $(DIR_BANK_BUILD)
 
 .PHONY: dir_bank.synth dir_bank.floorplan dir_bank.place dir_bank.cts dir_bank.route dir_bank.views \
-  dir_bank.picture dir_bank.check dir_bank.equiv dir_bank.ci clean-dir_bank
+  dir_bank.eco dir_bank.final dir_bank.picture dir_bank.check dir_bank.equiv dir_bank.ci clean-dir_bank

@@ -12,3 +12,9 @@ source $flow_lib/reports.tcl
 source $flow_lib/scan.tcl
 source $flow_lib/cells.tcl
 source $flow_lib/checks.tcl
+source $flow_lib/clocks.tcl
+
+# the router's own options
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}

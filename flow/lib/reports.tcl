@@ -30,7 +30,7 @@ proc report_stage {stage} {
     }
     set core [$block getCoreArea]
     set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-    set utilization [expr {$core_area > $macro_area ? 100.0 * $cell_area / ($core_area - $macro_area) : 0.0}]
+    set utilization [expr {100.0 * $cell_area / max([row_area], 1e-9)}]
 
     set file [open $base.metrics w]
     puts $file "stage $stage"
@@ -42,10 +42,30 @@ proc report_stage {stage} {
     puts $file "cell_area_um2 [format %.1f $cell_area]"
     puts $file "macro_area_um2 [format %.1f $macro_area]"
     puts $file "core_area_um2 [format %.1f $core_area]"
+    puts $file "row_area_um2 [format %.1f [row_area]]"
     puts $file "utilization_pct [format %.1f $utilization]"
     close $file
 }
 
 proc report_worst_paths {stage count} {
     report_checks -path_delay max -group_path_count $count -format end > $::build_dir/reports/$stage.endpoints
+}
+
+# placeable area, as the rows less what hard blockages cover of them
+proc row_area {} {
+    set block [ord::get_db_block]
+    set blockages [lmap blockage [$block getBlockages] { expr {[$blockage isSoft] ? [continue] : [$blockage getBBox]} }]
+    set area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set free [expr {double([$box dx]) * [$box dy]}]
+        foreach blocked $blockages {
+            set dx [expr {min([$box xMax], [$blocked xMax]) - max([$box xMin], [$blocked xMin])}]
+            set dy [expr {min([$box yMax], [$blocked yMax]) - max([$box yMin], [$blocked yMin])}]
+            if {$dx > 0 && $dy > 0} { set free [expr {$free - double($dx) * $dy}] }
+        }
+        set area [expr {$area + $free}]
+    }
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {$area / $micron / $micron}]
 }
