@@ -130,7 +130,8 @@ Every response is held to these rules.
    * - current data
      - a GRANT_E carries, or confirms, the latest version of the line
    * - writeback kept
-     - a WRITEBACK of an owned line is never answered with data 0
+     - a WRITEBACK of an owned line is never answered with data 0, and a WRITEBACK from
+       a core that did not own the line when it was taken is never answered with data 1
    * - fill time
      - a fill is not before the bank's ``mts`` nor the MTIME that software wrote
    * - victim
@@ -197,9 +198,12 @@ and command of set ``N`` (bank times 256 plus set).
      - R2, R5, R12
    * - ``owned_writes``
      - 25 readers of one owned line with ``orc_ready`` low for 600 cycles while other
-       lines of the bank are read, then 3,000 cycles of writes to 64 lines that every
-       core writes. Prints ``owned_writes_per_kcycle``.
-     - R3, recall buffer depth
+       lines of the bank are read. Then, with ``orc_ready`` low again, reads of 21 owned
+       lines of bank 0 fill its recall buffer, and the 22nd read, a miss into a set whose
+       eight ways all wait on a recall and a miss over an owned victim must get RETRY.
+       Last, 3,000 cycles of writes to 64 lines that every core writes. Prints
+       ``owned_writes_per_kcycle``.
+     - R3, R5, recall buffer depth
    * - ``core_reset``
      - a long lease held by one core, mixed traffic, a core-side register read in
        flight, ``core_rst_n`` asserted between edges, register access during the reset,
@@ -209,7 +213,8 @@ and command of set ``N`` (bank times 256 plus set).
    * - ``fabric_reset``
      - mixed traffic, an MTIME write in flight when ``hresetn`` falls, a transfer offered
        during the reset, an access in the first cycle after it, then the registers on
-       both sides
+       both sides. Last, eight fabric resets that cut a LEASE read or write at phases
+       two core cycles apart, each followed by a LEASE read in the first cycle after it.
      - Resets, Registers
    * - ``backpressure``
      - mixed traffic with responses, commands and recalls held off at random, late
@@ -218,20 +223,28 @@ and command of set ``N`` (bank times 256 plus set).
      - Handshakes, R1, S1
    * - ``registers``
      - reset values, ERROR for unmapped offsets, unaligned addresses and every size but
-       a word, writes to read-only registers, LEASE and MTIME semantics, PARITY_ERRORS
-       clear, enable set, cleared and set again, counters after traffic, and ERROR
-       during a core reset
+       a word, writes to read-only registers, LEASE, MTIME loaded as written (also
+       lower) while enable is 0 and only raised while it is 1, PARITY_ERRORS clear,
+       enable set, cleared and set again, counters after traffic, ERROR during a core
+       reset, and eight core resets that cut a LEASE access at phases two core cycles
+       apart (ERROR, or OKAY with the right value)
      - Registers, Resets
    * - ``review_cases``
      - a fill on one slot with a read of its way on the other, under 60-cycle fill and
        writeback delays, replayed reads behind writeback accepts, two writers of one
        shared line with the first grant held 40 cycles, writebacks racing recalls,
-       writebacks from a core that is not the owner and NACK for opcodes 3 to 7
+       writebacks from a core that is not the owner of a shared, an absent and an owned
+       line (WB_ACK data 0, and the owner's data read afterwards) and NACK for opcodes
+       3 to 7
      - R1, S1, R4, Where requests meet
    * - ``times``
      - reads far above the bank base, below it and near offset 0xFFFF, a renewal after a
-       rebase, a quiet bank left 2^30 behind ``LTIME``, and MTIME raised in steps until
-       times cross 2^32. Times are held to bounds, since walks raise them.
+       rebase, a quiet bank left 2^30 behind ``LTIME``, MTIME raised in steps until
+       times cross 2^32, a read and a write miss whose fill time is 0x3_0000 past a
+       fresh bank base, an owner writeback whose ``rts`` is 0x2_0000 past it (it must
+       get RETRY and then WB_ACK data 1), and two walks started in one bank in one
+       cycle with eight reads behind them. Times are held to bounds, since walks
+       raise them.
      - R6, S3, S4, R8
    * - ``counterexamples``
      - the three cases of ``tests/cases/model_counterexamples.txt``: a recall that meets
@@ -242,9 +255,10 @@ and command of set ``N`` (bank times 256 plus set).
 Results
 -------
 
-The results below are from the RTL in the working tree on the day the testbench was
-first run, in Verilator (``--binary --timing``, one run per plusargs entry with
-``+period_ns=1.25``). All eleven runs together took 8.3 s.
+The results below are from the RTL in the working tree after the changes to writebacks
+from a core that is not the owner, to MTIME loading and to the ID register, in
+Verilator (``--binary --timing``, one run per plusargs entry with
+``+period_ns=1.25``). All eleven runs together took 7.6 s.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +270,7 @@ first run, in Verilator (``--binary --timing``, one run per plusargs entry with
      - figures and failures
    * - ``workload``
      - fail
-     - 1.6
+     - 1.5
      - ``requests_per_kcycle`` 2000, ``random_bank_requests_per_kcycle`` 1844.
        REQUEST_COUNT read
    * - ``latency``
@@ -265,40 +279,71 @@ first run, in Verilator (``--binary --timing``, one run per plusargs entry with
      - ``hit_latency_cycles`` 7. REQUEST_COUNT read
    * - ``misses``
      - pass
-     - 0.8
+     - 0.7
      - ``miss_requests_per_kcycle`` 1025
    * - ``owned_writes``
      - fail
      - 0.9
-     - ``owned_writes_per_kcycle`` 420. REQUEST_COUNT read
+     - ``owned_writes_per_kcycle`` 415. REQUEST_COUNT read
    * - ``core_reset``
      - fail
      - 0.6
-     - ID and LEASE reads
+     - LEASE read
    * - ``fabric_reset``
      - fail
      - 0.3
-     - LEASE read in the first cycle after the reset, ID
+     - LEASE read in the first cycle after each of the nine fabric resets
    * - ``backpressure``
      - pass
-     - 0.6
+     - 0.5
      - 
    * - ``registers``
      - fail
      - 0.5
-     - ID, REQUEST_COUNT read, ports stay closed when enable is set again
+     - REQUEST_COUNT read, ports stay closed when enable is set again
    * - ``review_cases``
-     - fail
+     - pass
      - 0.3
-     - REQUEST_COUNT read
+     - 
    * - ``times``
      - fail
-     - 2.5
+     - 2.4
      - fills below the MTIME written
    * - ``counterexamples``
      - pass
      - 0.1
      - 
+
+Coverage
+~~~~~~~~
+
+Line and branch coverage is counted over all runs, for the whole block and for bank 0
+alone as the partition. Because failing runs stop the count, the figures were taken
+from a private copy of the testbench in which failures were printed but not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - scope
+     - lines
+     - branches
+   * - ``boyle_dir``
+     - 98.9 % (1,136 of 1,149)
+     - 98.5 % (473 of 480)
+   * - ``dir_bank`` (bank 0)
+     - 98.2 % (705 of 718)
+     - 98.1 % (306 of 312)
+
+These branches stay unreached:
+
+* the three branches of the bank's result stage that send a parity report (lines 183,
+  185 and 191 of ``bank_result.sv``). A tag entry with odd parity cannot be made from
+  the ports, and the testbench must not write inside the design. They are proposed for
+  an exclusion with that reason.
+* the ``report_valid`` branch at line 95 of ``bank_result.sv``, a forced walk step
+  while a walk is active (``bank_issue.sv`` line 97, ``bank_walk.sv`` line 198) and
+  the branch at line 143 of ``register_port.sv``. No run reaches them yet.
 
 Known misses
 ~~~~~~~~~~~~
@@ -306,30 +351,27 @@ Known misses
 These failures stand against the RTL and the runs keep them.
 
 * A core-side register read that follows a long quiet time on the register port can
-  return the value of the previous core-side read (REQUEST_COUNT and LEASE read as the
-  STATUS value 5 read earlier). Two reads in a row return the right value, and the
-  fault comes and goes with the phase of the two clocks.
-* ID reads 0x0015_0805, against 0x0013_0805 for the recall depth of 19 given in
-  Interface.
+  return the value of the previous core-side read (REQUEST_COUNT reads 5, the STATUS
+  value read earlier, and LEASE reads 5). Two reads in a row return the right value.
 * Once CONTROL.enable has been cleared, setting it again leaves STATUS[2] at 0 and
   the request ports closed.
 * The read of LEASE whose address phase comes in the first cycle after ``hresetn`` is
-  released returns 0 instead of the value written before the reset.
+  released returns 0 instead of the value written before the reset. The ``fabric_reset``
+  run sees it after each of its nine fabric resets.
 * After software raises MTIME, fills in banks that have walked use the walk base
   rather than MTIME, even 1,000 cycles after the write (fill 0xFFFF_8006 with MTIME
-  0xFFFF_FF00). The simulator saw only the first of these cases.
+  0xFFFF_FF00).
 
 Open questions
 ~~~~~~~~~~~~~~
 
 The specification leaves these points open. The testbench takes the reading given.
 
-* MTIME resets to 0 and a write raises it only to a later serial time, so a value more
-  than 2^31 ahead of the register is ignored. The ``times`` run raises it in steps of
-  0x3000_0000.
-* Interface gives WB_ACK data 1 and a WB_ACCEPT for a writeback from a core that is not
-  the owner of a present line, while Protocol models calls the answer a guard that
-  changes nothing. The bench expects data 1 and checks the data written.
+* The reset column of ID in Interface gives 0x0013_080\ *s*, while its bits give a
+  recall depth of 21. The testbench expects 0x0015_0805.
+* Setting enable sends MTIME to the banks as their base and ``mts``. Whether a bank
+  that still holds lines takes an MTIME that software lowered while enable was 0 is
+  not said. The testbench lowers MTIME only after a reset, before any request.
 * Nothing is said of the data array's lines at a core reset. The bench's data array
   writes them to memory, so no stale line is filled later.
 * The latency of a WB_ACK is not given. A writeback with data takes a long command
@@ -341,6 +383,10 @@ The specification leaves these points open. The testbench takes the reading give
   largest lease end.
 * Whether ``hresp`` may show OKAY with ``ahb_hreadyout`` low during the wait states of
   a core-side access is not said. The bench reads only the last cycle.
+* A core-side access whose answer is already crossing back when a core reset arrives
+  may end with OKAY, because the register port sees the reset through a synchronizer.
+  The testbench takes ERROR, or OKAY with the right value, for a reset that comes
+  after the access has started.
 
 Running
 -------
