@@ -32,7 +32,7 @@ place_macro -macro_name $time_upper -location [list $time_x $upper_y] -orientati
 # the strip between two stacked arrays is too short for a tapped row, so it is blocked whole
 set block [ord::get_db_block]
 foreach x [list $tag_x $time_x] {
-    set x0 [ord::microns_to_dbu [expr {$x - $array_halo_x}]]
+    set x0 [ord::microns_to_dbu [expr {max($x - $array_halo_x, $core_margin_x)}]]
     set x1 [ord::microns_to_dbu [expr {$x + $array_width + $array_halo_x}]]
     set y0 [ord::microns_to_dbu [expr {$lower_y + $array_height}]]
     set y1 [ord::microns_to_dbu $upper_y]

@@ -15,6 +15,7 @@ options = technology.load_layout_options
 # loses every via with no more than a warning. The LEFs are given here with absolute paths instead.
 options.lefdef_config.lef_files = [os.path.abspath(path) for path in settings["lefs"].split()]
 options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.produce_placement_blockages = False
 
 layout = pya.Layout()
 layout.read(settings["def_file"], options)

@@ -1,0 +1,100 @@
+dir_bank-r5: new bank RTL through to the final database
+=======================================================
+
+The bank RTL at fc0bf67 (recall depth 21, six scan chains, three result credits, registered link
+inputs, outputs from flops) was taken from synthesis to the final database, stream, views and
+parasitics, with every signal pin in one M4 band at the foot of the east edge. Synthesis gave
+20,017 cells and 4,813 registers. The outline was sized on a trial run 80.892 um wide to 54% of
+the rows after routing, which gives 79.974 um, as the floorplan document derives.
+
+Utilization is now counted over the rows less the blocked gaps, as the specification's placeable
+area is. The earlier runs counted it over the core less the arrays, so their figures in the table
+of runs are about 7 points lower than the same layout would give now.
+
+Clock tree
+----------
+
+The first tree, built on the RTL at ec493dd (4,522 flops) with RVT buffers and a skew bound of
+25 ps, reached 337 to 352 ps at SS before routing, in seven or eight levels from the clock pin at
+the foot of the edge. LVT buffers of the same sizes take five or six levels, and SLVT ones gave
+154 to 188 ps after routing, well short of the plan's 220 ps. The arrays were
+first hung on a tree net one level above their nearest flops, as in dir_bank-r4, and then came
+about 10 ps after those flops, because the 25 fF array pin slowed the branch it sat on. Each array
+now has a buffer of its own, with size and tree level chosen for a lead of 35 ps over its 24
+nearest flops, and the branch keeps its flops.
+
+::
+
+    clock: u_arrays.g_half\[0\].u_tag.u_macro taps clknet_3_4_0_core_clk through BUFx16f_ASAP7_75t_SL, 32.6 ps ahead
+    clock: u_arrays.g_half\[1\].u_tag.u_macro taps clknet_3_5_0_core_clk through BUFx16f_ASAP7_75t_SL, 37.5 ps ahead
+
+Before routing the tree builder gave 207 to 226 ps with 19 ps of skew at SS.
+
+Arrivals after routing, from the extracted parasitics without derates:
+
+=======================================  ==============  ==============
+Figure                                   SS              FF
+=======================================  ==============  ==============
+Flop arrival, min to max (mean)          169.9 to 201.9  107.9 to 127.1
+                                         (183.2)         (117.2)
+Flop spread                              32.0            19.2
+Array lead over its 24 nearest flops     30.2 to 37.8    14.3 to 18.7
+Spread over flops and arrays             51.5            26.6
+Clock gates                              70.9 to 107.7   48.7 to 72.2
+=======================================  ==============  ==============
+
+Results
+-------
+
+=============  ===========  ===========  ===========  ===========
+Figure         3_place      4_cts        5_route      6_final
+=============  ===========  ===========  ===========  ===========
+WNS (ps)       -2.3         42.9         45.8         53.4
+TNS (ps)       -5.9         0            0            0
+Hold (ps)      18.8         9.9          10.0         8.8
+Cells          23,434       25,018       25,844       25,844
+Cell area      3,783 um2    3,936 um2    4,003 um2    4,003 um2
+Utilization    51.3%        53.4%        54.3%        54.3%
+SLVT share     22.0%        17.5%        16.9%        16.9%
+=============  ===========  ===========  ===========  ===========
+
+The placement column has ideal clocks, the tree and route columns placement and global-route
+estimates, and the final column the extracted parasitics with SS for setup and FF for hold
+(16.5 ps of hold at SS). Detailed routing ended with no violations. No gcell edge is over its
+capacity, while 72 edges are one track over the capacity less the 25% reserve of the global
+router, which the table of runs counts as overflow, as for dir_bank-r4. A reserve of 15% still
+left 10 such edges. Hold repair added 2,222 buffers (171.5 um2, 4.3% of the cell area), nearly all on the
+scan inputs of the recall-buffer entries, whose clock gates put neighbouring flops on different
+branches.
+
+The sign-off checks slack, electrical and clocks were run on the final DEF:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 96 s
+    PASS  slack        36 of 36 items passed, 96 s
+    PASS  clocks       10 of 10 items passed, 248 s
+    figures: period_ns=1.25 setup_slack_ns=0.061697 hold_slack_ns=0.007689
+
+The worst setup slack is at SS in the functional mode (61.7 ps) and the worst hold at FF (7.7 ps,
+15.6 ps at SS). Shift mode has 3.2 ns of setup and the same hold. The check gives a clock latency
+of 206 ps, 34 ps of skew, 15 ps of skew among the registers on port paths and 42 ps of clock slew.
+The run was made before the array gap blockage was clipped to the core, which moves no cell, and
+the stream no longer carries placement blockages.
+
+A first pass on an earlier layout failed electrical. The ``scan_en`` net reached 37 scan enable
+pins at 0.37 ns against the kit's 0.32 ns, because case analysis had kept it out of design repair,
+and ``req_valid``, ``res_credit`` and ``recall_credit`` met logic with no buffer at the port. Design
+repair now runs with the case analysis lifted, before placement repair and again after global
+routing, and every input is buffered.
+
+Misses and what was not run
+---------------------------
+
+The six chains hold 802 and 803 flops, over the 800 of the specification, because the RTL has
+4,813 scan flops and six chains carry at most 4,800. The stitching reports it and the project's
+floorplan check fails on it. The RTL must shed 13 flops or return to a recall depth of 20.
+
+The repair round (``eco.tcl``) was not needed and not run. Flat timing with the top, the whole
+sign-off run, the scan shift run and the four-state run were not run on this layout. The array
+timing rests on a typical-only view with the 10% derate.
