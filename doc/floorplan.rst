@@ -6,6 +6,10 @@ The ``dir_bank`` partition is 79.974 um wide and 172.0 um tall. The core is inse
 79.542 x 171.45 um (13,637 um2). The four ``fakeram_256x128`` arrays stand in two columns of two,
 and the standard cells fill a datapath column between the arrays and a strip on the east edge.
 
+.. figure:: images/dir_bank_placed.png
+
+   The placed partition, drawn by ``make dir_bank.picture`` from the placed DEF.
+
 Arrays
 ------
 

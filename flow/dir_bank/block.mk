@@ -91,7 +91,7 @@ $(foreach corner,ss ff,$(eval $(call dir_bank_views,$(corner))))
 DIR_BANK_PICTURE_HIDE := M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8
 $(DIR_BANK_BUILD)/dir_bank_placed.png: $(DIR_BANK_BUILD)/3_place.odb flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(DIR_BANK_BUILD)/3_place.def \
-	  IMAGE=$@ IMAGE_WIDTH=260 HIDE_LAYERS="$(DIR_BANK_PICTURE_HIDE)" \
+	  IMAGE=$@ IMAGE_WIDTH=500 HIDE_LAYERS="$(DIR_BANK_PICTURE_HIDE)" \
 	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(DIR_BANK_LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(DIR_BANK_LOGS)/picture.log; exit 1; }
 
