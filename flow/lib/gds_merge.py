@@ -3,8 +3,6 @@ import sys
 
 import pya
 
-# klayout -zz -r gds_merge.py -rd def_file=.. -rd top=.. -rd tech=.. -rd lefs=".." -rd gds=".." -rd out=..
-#   -rd empty=".."   cells that may stay empty, such as a macro without layout
 settings = {name: globals().get(name, "") for name in ("def_file", "top", "tech", "lefs", "gds", "out", "empty")}
 
 technology = pya.Technology()
