@@ -345,6 +345,53 @@ These branches stay unreached:
   while a walk is active (``bank_issue.sv`` line 97, ``bank_walk.sv`` line 198) and
   the branch at line 143 of ``register_port.sv``. No run reaches them yet.
 
+Mutants
+~~~~~~~
+
+The mutant check needs every run to pass with no mutant on, so it has not yet counted
+on the current RTL. A private copy that left the known misses below uncounted caught
+19 of the 30 mutants drawn over all modules and 15 of the 20 in control logic. That
+copy masks every register-value and fill-time failure, so the figure is a lower bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - surviving mutant
+     - place
+   * - victim tag bit 2 stuck at 1
+     - ``bank_update.sv`` line 232, bank 1
+   * - recall-buffer tag compare stuck at 1
+     - ``bank_recall_buffer.sv`` line 113, bank 3
+   * - ``interval[0]`` stuck at 1
+     - ``slice_time.sv`` line 105
+   * - lease pending flag stuck at 0
+     - ``request_dispatch.sv`` line 163
+   * - ``|expired`` stuck at 1
+     - ``bank_victim.sv`` line 81, bank 1
+   * - bit 22 of the clamped LTIME offset stuck at 1
+     - ``bank_issue.sv`` line 80, bank 5
+   * - tag SRAM write data bit 118 stuck at 0
+     - ``sram_256x128.sv`` line 10, bank 6
+   * - return arbiter priority bit 6 stuck at 0
+     - ``round_robin.sv`` line 22
+   * - cleared-bank mask bit 6 stuck at 1
+     - ``request_gate.sv`` line 31
+   * - hit way select of the tag write data stuck at 0
+     - ``bank_update.sv`` line 406, bank 4
+   * - bit 6 of the hit ``rts`` stuck at 1
+     - ``bank_update.sv`` line 197, bank 6
+   * - parity report condition inverted
+     - ``bank_result.sv`` line 191, bank 4 (needs a parity fault)
+   * - recall-buffer ready on a line match stuck at 0
+     - ``bank_recall_buffer.sv`` line 180, bank 1
+   * - recall-buffer age order inverted
+     - ``bank_recall_buffer.sv`` line 246, bank 6
+   * - recall-buffer flush mark on write stuck at 0
+     - ``bank_recall_buffer.sv`` line 189, bank 3
+   * - stale walk base stuck at 0
+     - ``bank_walk.sv`` line 138, bank 5
+
 Known misses
 ~~~~~~~~~~~~
 
