@@ -141,11 +141,38 @@ foreach pin $south_pins {
 }
 
 # clock pins
-# core_clk enters level with the middle horizontal channel, where the trunk splits up and down the spine
-# and east towards bank 3. Both clocks come in on M6 to start the tree on a low-resistance layer.
-set middle_channel [expr {[lindex $row_y 1] - $channel / 2}]
+# The trunk to each bank runs along the spine to the bank's channel and then east, so core_clk enters
+# at the height that makes the longest of these routes shortest. Both clocks come in on M6 to start the
+# tree on a low-resistance layer.
+set half_channel [expr {$channel / 2}]
+set routes {}
+foreach bank $banks {
+    set route [lindex [dict get $bank_slots [$bank getName]] 2]
+    lassign [[$bank findITerm core_clk] getAvgXY] found pin_x pin_y
+    if {$route eq "spine"} {
+        lappend routes [list $pin_y $pin_x]
+    } else {
+        set turn [expr {[lindex $row_y [dict get $channel_rows $route]] - $half_channel}]
+        lappend routes [list $turn [expr {$pin_x + abs($pin_y - $turn)}]]
+    }
+}
+set root_y 0
+set shortest inf
+for {set y [lindex $row_y 0]} {$y < [lindex $row_y 2]} {incr y $row_height} {
+    set longest 0
+    foreach entry $routes {
+        lassign $entry turn across
+        set longest [expr {max($longest, abs($y - $turn) + $across)}]
+    }
+    if {$longest < $shortest} {
+        set shortest $longest
+        set root_y $y
+    }
+}
+puts "floorplan: core_clk at y [microns $root_y], [microns $shortest] um to the farthest bank clock port"
 place_pin -pin_name core_clk -layer M6 -pin_size {0.4 0.032} \
-    -location [list 0.2 [ord::dbu_to_microns [on_track $middle_channel 16 64]]]
+    -location [list 0.2 [ord::dbu_to_microns [on_track $root_y 16 64]]]
+set middle_channel [expr {[lindex $row_y 1] - $channel / 2}]
 place_pin -pin_name hclk -layer M6 -pin_size {0.4 0.032} \
     -location [list 0.2 [ord::dbu_to_microns [on_track [expr {$channel / 2}] 16 64]]]
 

@@ -18,7 +18,8 @@ proc clock_buffer {input x y name} {
     return $output
 }
 
-# stages spread evenly along a path of points, the last one at its end
+# The first stage stands at the start of the path, so that the root drives short wires only, and the
+# rest are spread evenly along it.
 proc clock_route {input points stages name} {
     set lengths {}
     set total 0.0
@@ -29,7 +30,7 @@ proc clock_route {input points stages name} {
     }
     set net $input
     for {set stage 1} {$stage <= $stages} {incr stage} {
-        set distance [expr {$total * $stage / $stages}]
+        set distance [expr {$total * ($stage - 1) / $stages}]
         set leg 0
         while {$leg < [llength $lengths] - 1 && $distance > [lindex $lengths $leg]} {
             set distance [expr {$distance - [lindex $lengths $leg]}]
@@ -79,7 +80,7 @@ foreach lib [env_words EXTRA_LIBS_SS] {
     set file [open $lib]
     set text [read $file]
     close $file
-    if {[regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)} $text -> value]} {
+    if {[regexp {timing_type : max_clock_tree_path;.*?cell_rise\([^)]*\) \{.*?values\("([\d.]+)[,"]} $text -> value]} {
         set insertion $value
     }
 }
@@ -146,16 +147,17 @@ foreach bterm [$block getBTerms] {
 puts "clock: [dict size $early] output registers and gates tapped early"
 
 # trunk
-# Every branch takes the same number of stages, spread over its own path, and shorter paths are
-# padded after the leaves are built.
+# Each trunk takes one stage for every stage length of its own path, and the shorter ones are padded
+# after the leaves are built.
 set root [clock_buffer $root_net $spine_x $root_y clock_root]
-set far 0
-foreach name [dict keys $bank_pins] {
-    lassign [[dict get $bank_pins $name] getAvgXY] found x y
-    set far [expr {max($far, abs($y - $root_y) + abs($x - $spine_x))}]
+
+proc trunk_stages {points} {
+    set length 0
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        incr length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    return [expr {max(1, int(ceil([microns $length] / $::clock_stage_length)))}]
 }
-set stages [expr {int(ceil([microns $far] / $clock_stage_length))}]
-puts "clock: [microns $far] um to the farthest bank port, $stages stages on every branch"
 
 set groups {}
 dict for {name iterm} $bank_pins {
@@ -164,7 +166,8 @@ dict for {name iterm} $bank_pins {
     set turn_y [expr {$route eq "spine" ? $y : [dict get $channel_y $route]}]
     set points [list [list $spine_x $root_y] [list $spine_x $turn_y] [list [expr {$x - $half_channel}] $turn_y] \
         [list [expr {$x - $half_channel}] $y] [list $x $y]]
-    set net [clock_route $root $points $stages clock_$name]
+    set net [clock_route $root $points [trunk_stages $points] clock_$name]
+    puts "clock: $name trunk of [trunk_stages $points] stages"
     $iterm disconnect
     $iterm connect $net
     dict set groups $name [list bank $net $iterm]
@@ -192,8 +195,8 @@ foreach iterm $sinks {
     if {![dict exists $taps $key]} {
         set centre [dict get $channel_y [nearest_channel $y]]
         set points [list [list $spine_x $root_y] [list $spine_x $centre]]
-        dict set taps $key [clock_route $root $points $stages clock_$key]
-        if {![string match *_gates $kind]} { dict set groups $key [list $kind [dict get $taps $key] ""] }
+        dict set taps $key [clock_route $root $points [trunk_stages $points] clock_$key]
+        dict set groups $key [list $kind [dict get $taps $key] ""]
     }
     $iterm disconnect
     $iterm connect [dict get $taps $key]
@@ -202,8 +205,9 @@ foreach iterm $sinks {
 detailed_placement
 
 # leaves
-# Each gate's tree is matched on its own, because the gates drive from a few registers to a whole
-# return buffer entry and their trees differ in depth.
+# The gates drive from a few registers to a whole return buffer entry, so their trees differ in depth.
+# Their tap is matched first, on the mean of all of them, and each gate's own tree after that, so that
+# little padding lands behind a gate, where it would make the enable late against the gate's clock.
 set gated {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -215,13 +219,15 @@ foreach inst [$block getInsts] {
 }
 set leaf_nets [concat [lmap {key net} $taps { $net getName }] $gated [[[$block findBTerm hclk] getNet] getName]]
 clock_tree_synthesis -clk_nets $leaf_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew
+    -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # matching
 # Each bank's flops stand at its port arrival plus the partition's insertion, and each tap's flops at
-# their mean arrival. Every group is padded towards the latest, the early taps to that less the advance.
+# their mean arrival. Every group is padded towards the latest bank or tap, the early taps to that less
+# the advance. Stacked stages spread when legalized, so each round is measured after legalizing.
 proc group_arrival {kind net pin} {
     if {$kind eq "bank"} {
         return [expr {[clock_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]] + $::insertion}]
@@ -255,10 +261,16 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
         lassign $entry kind net pin
         dict set arrivals $key [group_arrival $kind $net $pin]
     }
-    if {$round == 0} { set target [tcl::mathfunc::max {*}[dict values $arrivals]] }
+    if {$round == 0} {
+        set target 0.0
+        dict for {key entry} $groups {
+            if {![string match *gate [lindex $entry 0]]} { set target [expr {max($target, [dict get $arrivals $key])}] }
+        }
+    }
     set padded 0
     dict for {key entry} $groups {
         lassign $entry kind net pin
+        if {$round == 0 && [string match *gate $kind]} continue
         set goal [expr {[string match early* $kind] ? $target - $output_clock_advance : $target}]
         set gap [expr {$goal - [dict get $arrivals $key]}]
         set count [expr {$gap > $clock_stage_delay / 2 ? int(round($gap / $clock_stage_delay)) : 0}]
@@ -272,10 +284,9 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
         }
     }
     if {!$padded} break
+    detailed_placement
     estimate_parasitics -placement
 }
-detailed_placement
-estimate_parasitics -placement
 report_clock_latency -include_internal_latency -scenes ss > $build_dir/reports/4_cts.latency
 
 # budgets against the built tree
@@ -295,6 +306,14 @@ estimate_parasitics -placement
 
 report_stage 4_cts
 report_worst_paths 4_cts 50
+
+# group arrivals at SS after repair
+set file [open $build_dir/reports/4_cts.groups w]
+dict for {key entry} $groups {
+    lassign $entry kind net pin
+    puts $file [format "%-60s %-12s %8.1f" $key $kind [group_arrival $kind $net $pin]]
+}
+close $file
 foreach corner {ss ff} {
     report_clock_latency -include_internal_latency -scenes $corner >> $build_dir/reports/4_cts.latency
 }

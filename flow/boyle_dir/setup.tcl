@@ -29,8 +29,10 @@ set scan_enable_fanout 24
 # clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx12_ASAP7_75t_R}
-set clock_max_skew 15
-set clock_stage_length 100.0
+set clock_max_skew 30
+set clock_cluster_size 24
+set clock_cluster_diameter 50
+set clock_stage_length 130.0
 set clock_stage_delay 28.0
 set clock_pad_rounds 3
 set output_clock_advance 50.0
