@@ -59,7 +59,7 @@ Clock tree, hold repair and routing (25,354 cells)  3,962
 The trial stood at 52.6%. A narrower outline needs a little more repair, so about 3,980 um2 is
 taken for the routed cells, and at 54% they need 7,370 um2 of rows. That is 157 um2 less than the
 trial, so the outline is 0.916 um narrower, 79.974 um (1,481 sites). The routed partition then
-holds 4,003 um2 of cells (54.3%) and 7,370 um2 of rows, and the placed one 3,783 um2 (51.3%).
+holds 4,014 um2 of cells (54.5%) and 7,370 um2 of rows, and the placed one 3,783 um2 (51.3%).
 
 East of the time arrays the strip is 26.1 um wide, and it holds the link registers, the queues,
 the recall buffer, the walk and the result register.
@@ -97,7 +97,7 @@ Clock tree
 ----------
 
 The tree starts at ``core_clk`` in the pin band and is built of LVT BUFx8, BUFx12 and BUFx16f
-on M5 and M6, with its skew bounded at 25 ps. SLVT buffers of the same sizes gave a shorter tree
+on M5 and M6, with its skew bounded at 20 ps. SLVT buffers of the same sizes gave a shorter tree
 than planned and RVT ones about 330 ps before routing.
 
 The arrays are taken off the tree before it is built, because the tree builder would give them a

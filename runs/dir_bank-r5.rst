@@ -21,27 +21,33 @@ the foot of the edge. LVT buffers of the same sizes take five or six levels, and
 first hung on a tree net one level above their nearest flops, as in dir_bank-r4, and then came
 about 10 ps after those flops, because the 25 fF array pin slowed the branch it sat on. Each array
 now has a buffer of its own, with size and tree level chosen for a lead of 35 ps over its 24
-nearest flops, and the branch keeps its flops.
+nearest flops, and the branch keeps its flops. A skew bound of 25 ps gave 19 ps in the tree and
+32 ps among the flops after routing. A bound of 20 ps gave a tree of the same depth with 12 ps,
+and 24 ps after routing, so the bound is 20 ps.
 
 ::
 
-    clock: u_arrays.g_half\[0\].u_tag.u_macro taps clknet_3_4_0_core_clk through BUFx16f_ASAP7_75t_SL, 32.6 ps ahead
-    clock: u_arrays.g_half\[1\].u_tag.u_macro taps clknet_3_5_0_core_clk through BUFx16f_ASAP7_75t_SL, 37.5 ps ahead
+    clock: u_arrays.g_half\[0\].u_tag.u_macro taps clknet_3_1_0_core_clk through BUFx12_ASAP7_75t_SL, 36.2 ps ahead
+    clock: u_arrays.g_half\[0\].u_time.u_macro taps clknet_3_1_0_core_clk through BUFx8_ASAP7_75t_SL, 32.9 ps ahead
 
-Before routing the tree builder gave 207 to 226 ps with 19 ps of skew at SS.
+Before routing the tree builder gave 218 to 230 ps at SS.
 
-Arrivals after routing, from the extracted parasitics without derates:
+Arrivals after routing, from the extracted parasitics without derates and without a driver on
+the clock port, as the timing views see them:
 
 =======================================  ==============  ==============
-Figure                                   SS              FF
+Figure (ps)                              SS              FF
 =======================================  ==============  ==============
-Flop arrival, min to max (mean)          169.9 to 201.9  107.9 to 127.1
-                                         (183.2)         (117.2)
-Flop spread                              32.0            19.2
-Array lead over its 24 nearest flops     30.2 to 37.8    14.3 to 18.7
-Spread over flops and arrays             51.5            26.6
-Clock gates                              70.9 to 107.7   48.7 to 72.2
+Flop arrival, min to max (mean)          177.2 to 201.2  111.9 to 130.0
+                                         (186.9)         (121.5)
+Flop spread                              24.0            18.1
+Array lead over its 24 nearest flops     32.2 to 37.8    17.1 to 19.2
+Spread over flops and arrays             48.7            27.4
+Clock gates                              76.3 to 121.7   51.5 to 81.3
 =======================================  ==============  ==============
+
+With the BUFx4 driver of the functional constraints on ``core_clk`` the flops sit at 209 to 233
+ps at SS (mean 220).
 
 Results
 -------
@@ -49,21 +55,21 @@ Results
 =============  ===========  ===========  ===========  ===========
 Figure         3_place      4_cts        5_route      6_final
 =============  ===========  ===========  ===========  ===========
-WNS (ps)       -2.3         42.9         45.8         53.4
+WNS (ps)       -2.3         23.6         18.4         32.9
 TNS (ps)       -5.9         0            0            0
-Hold (ps)      18.8         9.9          10.0         8.8
-Cells          23,434       25,018       25,844       25,844
-Cell area      3,783 um2    3,936 um2    4,003 um2    4,003 um2
-Utilization    51.3%        53.4%        54.3%        54.3%
-SLVT share     22.0%        17.5%        16.9%        16.9%
+Hold (ps)      18.8         9.9          10.3         8.9
+Cells          23,434       25,217       25,996       25,996
+Cell area      3,783 um2    3,948 um2    4,014 um2    4,014 um2
+Utilization    51.3%        53.6%        54.5%        54.5%
+SLVT share     22.0%        15.2%        14.8%        14.8%
 =============  ===========  ===========  ===========  ===========
 
 The placement column has ideal clocks, the tree and route columns placement and global-route
 estimates, and the final column the extracted parasitics with SS for setup and FF for hold
-(16.5 ps of hold at SS). Detailed routing ended with no violations. No gcell edge is over its
-capacity, while 72 edges are one track over the capacity less the 25% reserve of the global
+(25.0 ps of hold at SS). Detailed routing ended with no violations. No gcell edge is over its
+capacity, while 71 edges are one or two tracks over the capacity less the 25% reserve of the global
 router, which the table of runs counts as overflow, as for dir_bank-r4. A reserve of 15% still
-left 10 such edges. Hold repair added 2,222 buffers (171.5 um2, 4.3% of the cell area), nearly all on the
+left 10 such edges. Hold repair added 2,332 buffers (181.7 um2, 4.5% of the cell area), nearly all on the
 scan inputs of the recall-buffer entries, whose clock gates put neighbouring flops on different
 branches.
 

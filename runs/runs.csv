@@ -9,6 +9,6 @@ boyle_dir-r2,boyle_dir,26a75cb,3_place,-531.7,-10211.7,-0.9,28930,,2552.0,19271,
 boyle_dir-r3,boyle_dir,26a75cb,4_cts,-12.9,-20.1,5.5,,,2751.5,20922,3.2,7.2
 boyle_dir-r4,boyle_dir,26a75cb,3_place,-712.7,-142984.6,0.1,48904,,3098.1,24786,3.7,6.5
 dir_bank-r5,dir_bank,fc0bf67,3_place,-2.3,-5.9,18.8,,,3782.5,23434,51.3,22.0
-dir_bank-r5,dir_bank,fc0bf67,4_cts,42.9,0.0,9.9,,,3936.2,25018,53.4,17.5
-dir_bank-r5,dir_bank,fc0bf67,5_route,45.8,0.0,10.0,72,0,4003.2,25844,54.3,16.9
-dir_bank-r5,dir_bank,fc0bf67,6_final,53.4,0.0,8.8,72,0,4003.2,25844,54.3,16.9
+dir_bank-r5,dir_bank,fc0bf67,4_cts,23.6,0.0,9.9,,,3947.7,25217,53.6,15.2
+dir_bank-r5,dir_bank,fc0bf67,5_route,18.4,0.0,10.3,71,0,4013.7,25996,54.5,14.8
+dir_bank-r5,dir_bank,fc0bf67,6_final,32.9,0.0,8.9,71,0,4013.7,25996,54.5,14.8

@@ -26,7 +26,7 @@ set scan_enable_fanout 24
 # RVT buffers of the same sizes gave 330 ps under the same skew limit
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_max_skew 25
+set clock_max_skew 20
 set array_tap_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set array_lead 35.0
 set array_flops 24
