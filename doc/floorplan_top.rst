@@ -5,7 +5,7 @@ The top level ``boyle_dir`` is an L-shaped block that holds the eight ``dir_bank
 grid of partition-sized slots separated by 12 um channels. A 12 um spine on the west edge holds the
 ports and the top logic. The data array takes the north-east notch. Every size below follows from the
 partition's abstract, which the floorplan script reads from the library, so the outline moves with the
-partition. The figures are given for the partition at 69.66 x 172.0 um.
+partition. The figures are given for the partition at 75.978 x 172.0 um.
 
 .. image:: images/boyle_dir_floorplan.png
    :width: 320
@@ -20,15 +20,15 @@ site (0.054 um) in x and to the row (0.27 um) in y, so no channel is wider than 
 ==================  ===================================  ================================
 Item                Rule                                 Value (um)
 ==================  ===================================  ================================
-Column origins      12 + k (W + 12), k = 0 to 3          11.988, 93.636, 175.284, 256.932
+Column origins      12 + k (W + 12), k = 0 to 3          11.988, 99.954, 187.92, 275.886
 Row origins         12 + r (H + 12), r = 0 to 2          11.88, 195.75, 379.62
-Die width           last column origin + W               326.592
+Die width           last column origin + W               351.864
 Die height          last row origin + H                  551.62
-Notch               from (third column, second row)      151.308 x 355.87
+Notch               from (third column, second row)      163.944 x 355.87
                     to the north-east corner
 ==================  ===================================  ================================
 
-The notch covers 29.9% of the bounding box. Vertical channels are 11.97 um wide and horizontal
+The notch covers 30.1% of the bounding box. Vertical channels are 11.97 um wide and horizontal
 channels 11.87 um tall.
 
 The die is a six-point polygon. Rows are cut to the L, so no cell can be placed in the notch, and the
@@ -91,7 +91,7 @@ north (y = 368)        307    247    186    740    450     bank 7               
 =====================  =====  =====  =====  =====  ======  ========================  =====  ====
 
 The vertical channels and the spine hold 333 M3, 250 M5 and 187 M7 tracks each. Banks 1 and 5 share
-the vertical channel at x = 82 um, but bank 1 uses it below the middle channel and bank 5 above it,
+the vertical channel at x = 88 um, but bank 1 uses it below the middle channel and bank 5 above it,
 so no stretch of it carries more than one bank. Over the partitions only M7 is free, and it runs north
 to south, so it carries no crossing wire.
 
@@ -129,7 +129,7 @@ rest go to regions of their edge.
 ==========================================  ==============  =====  =========================
 Pins                                        Edge            Layer  Position (um)
 ==========================================  ==============  =====  =========================
-``core_clk``                                west            M6     y = 189.8, middle channel
+``core_clk``                                west            M6     y = 101.8 (see Clock)
 ``core_rst_n``                              west            M4     y = 184 to 196
 ``xrq0_*``, ``xrq1_*``                      west            M4     y = 196 to 290
 ``xrs0_*``, ``xrs1_*``                      west            M4     y = 290 to 384
@@ -179,24 +179,28 @@ each of the 32 SRAMs.
 Clock
 -----
 
-``core_clk`` enters the west edge level with the middle horizontal channel, where a BUFx12 root
-stage drives one trunk for each partition and each spine tap. A bank's trunk runs along the middle of
-the spine to its channel, east along the channel and along the vertical channel to the partition's
-clock port. The spine taps end at the spine's junction with each horizontal channel, where the
-partition trunks leave it. Every trunk has the same number of BUFx12 stages, one for each 100 um of
-the longest route (bank 3, about 430 um from the root, so five), spread evenly over its own route.
-Clock wires run on M5 to M7.
+A bank's clock trunk runs along the middle of the spine to the bank's channel, east along the
+channel and along the vertical channel to the partition's clock port. The floorplan puts ``core_clk``
+on the west edge at the height that makes the longest of these routes shortest, which is y = 101.8 um
+with 395 um to the farthest port (bank 3 in the south row and bank 7 in the north row come out
+nearly equal). A BUFx12 root stage there drives one trunk for each partition and each spine tap. The
+spine taps end at the spine's junction with each horizontal channel, where the partition trunks leave
+it. Each trunk takes one BUFx12 stage for every 130 um of its own route, at least one, with the first
+stage beside the root so that the root drives short wires only. Clock wires run on M5 to M7.
 
 Top flops take the tap of the nearest channel. Clock gates take a tap of their own beside it,
 because the tree builder does not balance the trees behind gates against the rest. The output
-registers (below) take a third tap. The tree builder then builds the leaves below every tap, below
-every gate and for ``hclk``, and the trunks are left as they are.
+registers (below) and their gates take two more taps. The tree builder then builds the leaves below
+every tap, below every gate and for ``hclk``, and the trunks are left as they are.
 
 The trunks are matched afterwards at SS. A bank's flops stand at its port arrival plus the
 partition's own insertion, which is read from the ``max_clock_tree_path`` arc of its slow view.
-Each tap's flops stand at their mean arrival. Every group is padded with BUFx12 stages (about 28 ps
-each) at the end of its trunk towards the latest group in up to three rounds, and the output
-register taps towards 50 ps less.
+Each tap's flops stand at their mean arrival, and a gate tap's at the mean over all the flops behind
+its gates. The latest bank or tap at the start sets the target. In the first round every bank and tap is
+padded with BUFx12 stages (about 28 ps each) at the end of its trunk, and in two more rounds each
+gate's own tree is padded behind the gate as well. Padding behind a gate is kept small, because it
+makes the gate's enable late against the gate's own clock. The output register taps aim 50 ps below
+the target. ``reports/4_cts.groups`` lists the arrival of every group after repair.
 
 Output registers
 ~~~~~~~~~~~~~~~~
