@@ -77,16 +77,14 @@ The sign-off checks slack, electrical and clocks were run on the final DEF:
 
 ::
 
-    PASS  electrical   13 of 13 items passed, 96 s
-    PASS  slack        36 of 36 items passed, 96 s
-    PASS  clocks       10 of 10 items passed, 248 s
-    figures: period_ns=1.25 setup_slack_ns=0.061697 hold_slack_ns=0.007689
+    PASS  electrical   13 of 13 items passed, 108 s
+    PASS  slack        36 of 36 items passed, 108 s
+    PASS  clocks       10 of 10 items passed, 257 s
+    figures: period_ns=1.25 setup_slack_ns=0.047791 hold_slack_ns=0.006976
 
-The worst setup slack is at SS in the functional mode (61.7 ps) and the worst hold at FF (7.7 ps,
-15.6 ps at SS). Shift mode has 3.2 ns of setup and the same hold. The check gives a clock latency
-of 206 ps, 34 ps of skew, 15 ps of skew among the registers on port paths and 42 ps of clock slew.
-The run was made before the array gap blockage was clipped to the core, which moves no cell, and
-the stream no longer carries placement blockages.
+The worst setup slack is at SS in the functional mode (47.8 ps) and the worst hold at FF (7.0 ps,
+24.2 ps at SS). Shift mode has 3.2 ns of setup and the same hold. The check gives a clock latency
+of 211 ps, 24 ps of skew, 13 ps of skew among the registers on port paths and 40 ps of clock slew.
 
 A first pass on an earlier layout failed electrical. The ``scan_en`` net reached 37 scan enable
 pins at 0.37 ns against the kit's 0.32 ns, because case analysis had kept it out of design repair,
