@@ -9,7 +9,7 @@ the rows after routing, which gives 79.974 um, as the floorplan document derives
 
 Utilization is now counted over the rows less the blocked gaps, as the specification's placeable
 area is. The earlier runs counted it over the core less the arrays, so their figures in the table
-of runs are about 7 points lower than the same layout would give now.
+of runs are 4 to 6 points lower than the same layout would give now.
 
 Clock tree
 ----------
@@ -17,8 +17,8 @@ Clock tree
 The first tree, built on the RTL at ec493dd (4,522 flops) with RVT buffers and a skew bound of
 25 ps, reached 337 to 352 ps at SS before routing, in seven or eight levels from the clock pin at
 the foot of the edge. LVT buffers of the same sizes take five or six levels, and SLVT ones gave
-154 to 188 ps after routing, well short of the plan's 220 ps. The arrays were
-first hung on a tree net one level above their nearest flops, as in dir_bank-r4, and then came
+154 to 188 ps after routing without a driver on the clock port, well short of the plan's 220 ps.
+The arrays were first hung on a tree net one level above their nearest flops, as in dir_bank-r4, and then came
 about 10 ps after those flops, because the 25 fF array pin slowed the branch it sat on. Each array
 now has a buffer of its own, with size and tree level chosen for a lead of 35 ps over its 24
 nearest flops, and the branch keeps its flops. A skew bound of 25 ps gave 19 ps in the tree and
