@@ -60,6 +60,10 @@ Die over capacity           13%           14%
 Worst gcell                 749%          2,912%, at the spine
 ==========================  ============  ====================
 
+Routability-driven placement was also tried on this run's netlist and did no better (placed WNS
+-1,740 ps, 15% of the die over capacity, the worst gcell at the spine's east edge). The flow keeps
+timing-driven placement alone.
+
 Clock tree
 ----------
 
