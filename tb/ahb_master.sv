@@ -27,11 +27,12 @@ module ahb_master (
     hwdata = '0;
   end
 
-  // called at a falling edge of hclk, returns at one
+  // callers may come from core_clk timing, so every access starts on a falling edge of hclk
   task automatic access(input bit write, input logic [11:0] address, input logic [2:0] size,
                         input logic [31:0] write_data, output logic [31:0] read_data, output bit error);
     bit error_first;
     int waits;
+    @(negedge hclk);
     while (!hreadyout)
       @(negedge hclk);
     hsel = 1;

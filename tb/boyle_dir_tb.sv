@@ -671,7 +671,7 @@ module boyle_dir_tb;
     // a core-side access in flight when the reset arrives ends with ERROR
     @(negedge hclk);
     start_background(0, LTIME, '0);
-    hclk_cycles(1);
+    hclk_cycles(2);
     expect_true(!ahb_hreadyout, "the register read ended before the core reset");
     assert_core_reset();
     wait (background_done);
