@@ -19,6 +19,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # test
+# scan_en is held at the mode's value, 0 for functional timing and 1 for shift
 set_case_analysis $scan_enable [get_ports scan_en]
 
 # loads seen from the top

@@ -672,8 +672,8 @@ read-only register is ignored with OKAY. Unused bits read as zero.
      - ID
      - hclk
      - RO
-     - 0x0013_080\ *s*
-     - [3:0] ``slice_id``, [15:8] bank count 8, [23:16] recall depth (21)
+     - 0x0014_080\ *s*
+     - [3:0] ``slice_id``, [15:8] bank count 8, [23:16] recall depth (20)
    * - 0x004
      - FABRIC_STATUS
      - hclk
@@ -809,7 +809,7 @@ of such commands the rate is at most ``2 / (1 + 2f - f^2)`` requests a cycle
 
 Writes to owned lines are limited per bank to ``RECALL_DEPTH`` divided by the
 recall round trip, from the RECALL to the accepted WRITEBACK, in cycles.
-``RECALL_DEPTH`` is 21.
+``RECALL_DEPTH`` is 20.
 
 Scan
 ----

@@ -16,7 +16,7 @@ package boyle_pkg;
   localparam int WAY_W = 3;
 
   // partition sizing, one value for all eight banks
-  localparam int RECALL_DEPTH = 21;
+  localparam int RECALL_DEPTH = 20;
   localparam int RESULT_CREDITS = 3;
   localparam int BANK_SCAN_CHAINS = 6;
   localparam int TOP_SCAN_CHAINS = 8;

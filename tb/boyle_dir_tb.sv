@@ -16,7 +16,7 @@ module boyle_dir_tb;
   localparam logic [11:0] REQUEST_COUNT = 12'h024;
   localparam logic [11:0] RETRY_COUNT = 12'h028;
   localparam logic [11:0] PARITY_ERRORS = 12'h02C;
-  localparam int RECALL_DEPTH = 21;
+  localparam int RECALL_DEPTH = 20;
   localparam logic [31:0] IDENTITY = {8'd0, 8'(RECALL_DEPTH), 8'd8, 4'd0, SLICE};
 
   real period_ns;
@@ -620,7 +620,7 @@ module boyle_dir_tb;
     core_cycles(100);
     act(16, ACT_LOAD, pick_line(0, 200, 'h448), 1);
     core_cycles(60);
-    for (int i = 0; i < 13; i++)
+    for (int i = 0; i < RECALL_DEPTH - 8; i++)
       act(17 + i, ACT_LOAD, spare[i], 1);
     core_cycles(100);
     act(30, ACT_LOAD, spare[13], 1);
@@ -630,8 +630,13 @@ module boyle_dir_tb;
     expect_true(cores[30].retried > 0, $sformatf("a request for an owned line parked beyond %0d recall entries",
                                                  RECALL_DEPTH));
     expect_true(cores[31].retried > 0, "a miss over an owned victim parked with the recall buffer full");
-    expect_true(cores[29].retried == 0, $sformatf("RETRY before %0d recall entries were in use", RECALL_DEPTH));
+    expect_true(cores[16 + RECALL_DEPTH - 8].retried == 0,
+                $sformatf("RETRY before %0d recall entries were in use", RECALL_DEPTH));
     recall_hold = 0;
+
+    // cores left over below the largest depth read their lines now
+    for (int i = RECALL_DEPTH - 8; i < 13; i++)
+      act(17 + i, ACT_LOAD, spare[i], 1);
     wait_idle();
     for (int i = 8; i < 32; i++)
       expect_true(cores[i].loads > 0, $sformatf("core %0d did not read its owned line", cores[i].id));
