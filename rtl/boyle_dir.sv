@@ -63,6 +63,7 @@ module boyle_dir
   logic                  bank_recall_credit [WAYS];
   logic                  core_rst_n_sync;
   logic                  hclk_rst_n_sync;
+  logic                  port_rst_n;
   logic                  core_ready_hclk;
 
   localparam int BANKS = 8;
@@ -143,6 +144,14 @@ module boyle_dir
     .rst_n_out (core_rst_n_sync)
   );
 
+  // a reset of its own for the port gates, so the outputs see a short path and not the reset tree
+  reset_sync u_port_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (port_rst_n)
+  );
+
   reset_sync u_hclk_reset (
     .clk       (hclk),
     .rst_n_in  (hresetn),
@@ -162,6 +171,7 @@ module boyle_dir
   request_ingress u_ingress0 (
     .clk        (core_clk),
     .rst_n      (core_rst_n_sync),
+    .port_enable (port_rst_n),
     .open       (ports_open),
     .port_valid (xrq0_valid),
     .port_ready (xrq0_ready),
@@ -175,6 +185,7 @@ module boyle_dir
   request_ingress u_ingress1 (
     .clk        (core_clk),
     .rst_n      (core_rst_n_sync),
+    .port_enable (port_rst_n),
     .open       (ports_open),
     .port_valid (xrq1_valid),
     .port_ready (xrq1_ready),
@@ -315,9 +326,9 @@ module boyle_dir
   );
 
   // valid outputs drop with the reset itself, before the next edge
-  assign xrs0_valid = response_valid[0] && core_rst_n_sync;
-  assign xrs1_valid = response_valid[1] && core_rst_n_sync;
-  assign dac_valid = command_valid && core_rst_n_sync;
+  assign xrs0_valid = response_valid[0] && port_rst_n;
+  assign xrs1_valid = response_valid[1] && port_rst_n;
+  assign dac_valid = command_valid && port_rst_n;
 
   // owner recall
   recall_select #(
@@ -353,7 +364,7 @@ module boyle_dir
     .out_data  (orc_data)
   );
 
-  assign orc_valid = recall_valid && core_rst_n_sync;
+  assign orc_valid = recall_valid && port_rst_n;
 
   // slice time
   slice_time u_slice_time (

@@ -3,6 +3,7 @@ module request_ingress
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_enable,
   input  logic             open,
 
   input  logic             port_valid,
@@ -22,7 +23,7 @@ module request_ingress
   logic             skid_next;
 
   // ready drops with the reset itself, before the next edge
-  assign port_ready = ready && rst_n;
+  assign port_ready = ready && port_enable;
   assign accepted = port_valid && port_ready;
   assign advance = !head_valid || head_taken;
 
