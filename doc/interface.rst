@@ -788,8 +788,10 @@ A fabric reset leaves the directory running. Requests, responses, commands and
 recalls go on unchanged, and the core-side registers keep their values. The
 hclk-side logic returns to its defaults. While ``hresetn`` is low the port keeps
 ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY and takes no transfer. A core-side
-access in flight when the fabric reset arrives completes on the core side, and
-its answer is dropped. A transfer whose address phase comes in the first cycle
+access is in flight from the first ``hclk`` edge of its data phase, where the
+port takes the write data and raises its request to the core side. An access in
+flight when the fabric reset arrives completes on the core side, and its answer
+is dropped. One whose data phase has not begun is abandoned with the bus. A transfer whose address phase comes in the first cycle
 after ``hresetn`` is released is served normally, with ``ahb_hreadyout`` held low
 in its data phase until the port's own reset has ended.
 

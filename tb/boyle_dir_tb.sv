@@ -723,7 +723,7 @@ module boyle_dir_tb;
     raised = 32'h0000_6800;
     @(negedge hclk);
     start_background(1, MTIME, raised);
-    hclk_cycles(2);
+    hclk_cycles(3);
     expect_true(!ahb_hreadyout, "the register write ended before the fabric reset");
     #(hclk_period_ns * 0.3);
     hresetn = 0;
