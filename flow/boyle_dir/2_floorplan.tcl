@@ -177,12 +177,13 @@ place_pin -pin_name hclk -layer M6 -pin_size {0.4 0.032} \
     -location [list 0.2 [ord::dbu_to_microns [on_track [expr {$channel / 2}] 16 64]]]
 
 # pins by edge
-# Crossbar channels take the west edge above the clock, requests first, so the spine logic sits in the
-# middle of the loads it drives. The south edge holds the recall port at the south-west corner, then the
-# register port and the test pins.
+# Crossbar channels take the west edge on either side of the middle channel, requests below and
+# responses above, so the spine logic sits halfway between the north and south links and neither end
+# of the spine carries more than its share of wires. The south edge holds the recall port at the
+# south-west corner, then the register port and the test pins.
 set middle [ord::dbu_to_microns $middle_channel]
 set_io_pin_constraint -region left:[expr {$middle - 6}]-[expr {$middle + 6}] -pin_names {core_rst_n}
-foreach {channel_ports low high} {xrq0_* 6 100 xrq1_* 6 100 xrs0_* 100 194 xrs1_* 100 194} {
+foreach {channel_ports low high} {xrq0_* -100 -6 xrq1_* -100 -6 xrs0_* 6 100 xrs1_* 6 100} {
     set_io_pin_constraint -region left:[expr {$middle + $low}]-[expr {$middle + $high}] -group -order \
         -pin_names [get_ports $channel_ports]
 }

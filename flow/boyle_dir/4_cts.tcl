@@ -175,8 +175,10 @@ dict for {name iterm} $bank_pins {
 
 # spine taps
 # Top flops take the tap of the nearest channel, so most of their path is the trunk that also feeds
-# the banks. Clock gates take a tap of their own beside it, because the tree builder does not balance
-# the trees behind them against the rest, and the two are matched below.
+# the banks. Clock gates share a tap of their own beside it, and each gate hangs from that tap by a
+# buffer of its own. The trees behind the gates differ in depth and the tree builder does not balance
+# them against the rest, so each gate is matched by padding ahead of the gate, which keeps the enable
+# on time, and the shared tap itself is never padded.
 proc nearest_channel {y} {
     set best ""
     foreach {channel centre} $::channel_y {
@@ -185,39 +187,58 @@ proc nearest_channel {y} {
     return $best
 }
 
+# A gate tap ends at the mean height of its gates, so that no gate buffer drives a long wire back.
+proc spine_tap {key} {
+    if {![dict exists $::taps $key]} {
+        set centre [dict get $::channel_y [lindex [split $key _] end]]
+        if {[dict exists $::gate_heights $key]} {
+            set heights [dict get $::gate_heights $key]
+            set centre [expr {round([tcl::mathop::+ {*}$heights] / double([llength $heights]))}]
+        }
+        set points [list [list $::spine_x $::root_y] [list $::spine_x $centre]]
+        dict set ::taps $key [clock_route $::root $points [trunk_stages $points] clock_$key]
+    }
+    return [dict get $::taps $key]
+}
+
+set gate_heights {}
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    dict lappend gate_heights gates_[nearest_channel $y] $y
+}
+
 set taps {}
+set gate_count 0
 foreach iterm $sinks {
     set inst [$iterm getInst]
     lassign [$inst getLocation] x y
     set kind [expr {[dict exists $early [$inst getName]] ? "early" : "tap"}]
-    if {[string match ICG* [[$inst getMaster] getName]]} { append kind _gates }
-    set key ${kind}_[nearest_channel $y]
-    if {![dict exists $taps $key]} {
-        set centre [dict get $channel_y [nearest_channel $y]]
-        set points [list [list $spine_x $root_y] [list $spine_x $centre]]
-        dict set taps $key [clock_route $root $points [trunk_stages $points] clock_$key]
-        dict set groups $key [list $kind [dict get $taps $key] ""]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set net [clock_buffer [spine_tap gates_[nearest_channel $y]] $x $y clock_gate[incr gate_count]]
+        $iterm disconnect
+        $iterm connect $net
+        dict set groups gate_[$inst getName] [list ${kind}_gate $net ""]
+        continue
     }
+    set key ${kind}_[nearest_channel $y]
+    if {![dict exists $taps $key]} { dict set groups $key [list $kind [spine_tap $key] ""] }
     $iterm disconnect
     $iterm connect [dict get $taps $key]
 }
+puts "clock: $gate_count gates on buffers of their own"
 
 detailed_placement
 
 # leaves
-# The gates drive from a few registers to a whole return buffer entry, so their trees differ in depth.
-# Their tap is matched first, on the mean of all of them, and each gate's own tree after that, so that
-# little padding lands behind a gate, where it would make the enable late against the gate's clock.
 set gated {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set output [[$inst findITerm GCLK] getNet]
-    if {$output eq "NULL"} continue
-    lappend gated [$output getName]
-    set kind [expr {[dict exists $early [$inst getName]] ? "early_gate" : "gate"}]
-    dict set groups gate_[$inst getName] [list $kind $output ""]
+    if {$output ne "NULL"} { lappend gated [$output getName] }
 }
-set leaf_nets [concat [lmap {key net} $taps { $net getName }] $gated [[[$block findBTerm hclk] getNet] getName]]
+set leaf_nets [concat [lmap {key net} $taps { expr {[string match gates_* $key] ? [continue] : [$net getName]} }] $gated [[[$block findBTerm hclk] getNet] getName]]
 clock_tree_synthesis -clk_nets $leaf_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter
@@ -225,9 +246,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # matching
-# Each bank's flops stand at its port arrival plus the partition's insertion, and each tap's flops at
-# their mean arrival. Every group is padded towards the latest bank or tap, the early taps to that less
-# the advance. Stacked stages spread when legalized, so each round is measured after legalizing.
+# Each bank's flops stand at its port arrival plus the partition's insertion, and each tap's or gate's
+# flops at their mean arrival. Every group is padded towards the latest bank or tap, the early ones to
+# that less the advance. Stacked stages spread when legalized, so each round is measured after
+# legalizing.
 proc group_arrival {kind net pin} {
     if {$kind eq "bank"} {
         return [expr {[clock_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]] + $::insertion}]
@@ -270,7 +292,6 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
     set padded 0
     dict for {key entry} $groups {
         lassign $entry kind net pin
-        if {$round == 0 && [string match *gate $kind]} continue
         set goal [expr {[string match early* $kind] ? $target - $output_clock_advance : $target}]
         set gap [expr {$goal - [dict get $arrivals $key]}]
         set count [expr {$gap > $clock_stage_delay / 2 ? int(round($gap / $clock_stage_delay)) : 0}]
@@ -279,7 +300,7 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
                 [dict get $arrivals $key] $gap $count]
         }
         for {set index 0} {$index < $count} {incr index} {
-            pad_clock_net $net clock_${key}_pad${round}_$index
+            pad_clock_net $net clock_[regsub -all {\W} $key _]_pad${round}_$index
             incr padded
         }
     }

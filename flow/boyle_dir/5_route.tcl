@@ -6,7 +6,8 @@ set ::clock_tree_built 1
 # global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-global_route -congestion_report_file $build_dir/reports/5_route.congestion.rpt
+global_route -verbose -congestion_report_file $build_dir/reports/5_route.congestion.rpt
+report_channels 5_route
 estimate_parasitics -global_routing
 
 # repair on routed estimates
@@ -18,9 +19,9 @@ global_route -end_incremental
 
 # detailed route
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/reports/5_route.drc
-insert_fill
 connect_supplies
 check_placement -verbose
+estimate_parasitics -global_routing
 
 report_stage 5_route
 save_stage 5_route

@@ -11,6 +11,7 @@ BOYLE_DIR_SETUP := $(BOYLE_DIR_SCRIPTS)/setup.tcl $(FLOW_LIB)
 BOYLE_DIR_BANK_LEF ?= $(DIR_BANK_BUILD)/views/dir_bank.lef
 BOYLE_DIR_BANK_LIB ?= $(DIR_BANK_BUILD)/views/dir_bank_ss.lib
 BOYLE_DIR_BANK_LIB_FF ?= $(DIR_BANK_BUILD)/views/dir_bank_ff.lib
+BOYLE_DIR_BANK_GDS ?= $(DIR_BANK_BUILD)/6_final.gds
 
 boyle_dir_env = LEVEL=boyle_dir BUILD_DIR=$(BOYLE_DIR_BUILD) SDC_FILE=$(BOYLE_DIR_SDC) \
   EXTRA_LEFS=$(BOYLE_DIR_BANK_LEF) EXTRA_LIBS_SS=$(BOYLE_DIR_BANK_LIB) EXTRA_LIBS_FF=$(BOYLE_DIR_BANK_LIB_FF)
@@ -39,7 +40,7 @@ $(BOYLE_DIR_SUMS)/3_place.sum: $(BOYLE_DIR_BUILD)/2_floorplan.odb $(BOYLE_DIR_SD
   $(BOYLE_DIR_BANK_LIB) $(BOYLE_DIR_SCRIPTS)/3_place.tcl
 
 $(BOYLE_DIR_BUILD)/3_place.odb: $(BOYLE_DIR_SUMS)/3_place.sum
-	$(boyle_dir_env) $(call pnr,$(BOYLE_DIR_SCRIPTS)/3_place.tcl,$(BOYLE_DIR_LOGS)/3_place.log)
+	$(boyle_dir_env) CORNERS="ss ff" $(call pnr,$(BOYLE_DIR_SCRIPTS)/3_place.tcl,$(BOYLE_DIR_LOGS)/3_place.log)
 
 # clock tree
 $(BOYLE_DIR_SUMS)/4_cts.sum: $(BOYLE_DIR_BUILD)/3_place.odb $(BOYLE_DIR_SDC) $(BOYLE_DIR_SETUP) \
@@ -54,6 +55,21 @@ $(BOYLE_DIR_SUMS)/5_route.sum: $(BOYLE_DIR_BUILD)/4_cts.odb $(BOYLE_DIR_SDC) $(B
 
 $(BOYLE_DIR_BUILD)/5_route.odb: $(BOYLE_DIR_SUMS)/5_route.sum
 	$(boyle_dir_env) CORNERS="ss ff" $(call pnr,$(BOYLE_DIR_SCRIPTS)/5_route.tcl,$(BOYLE_DIR_LOGS)/5_route.log)
+
+# fill, final database and parasitics
+$(BOYLE_DIR_SUMS)/6_final.sum: $(BOYLE_DIR_BUILD)/5_route.odb $(BOYLE_DIR_SDC) $(BOYLE_DIR_SETUP) \
+  $(BOYLE_DIR_SCRIPTS)/6_final.tcl
+
+$(BOYLE_DIR_BUILD)/6_final.odb: $(BOYLE_DIR_SUMS)/6_final.sum
+	$(boyle_dir_env) CORNERS="ss ff" $(call pnr,$(BOYLE_DIR_SCRIPTS)/6_final.tcl,$(BOYLE_DIR_LOGS)/6_final.log)
+
+# stream, merged by KLayout with the partition's own stream
+BOYLE_DIR_STREAM_LEFS = $(DIR_BANK_STREAM_LEFS) $(BOYLE_DIR_BANK_LEF)
+$(BOYLE_DIR_BUILD)/6_final.gds: $(BOYLE_DIR_BUILD)/6_final.odb $(BOYLE_DIR_BANK_GDS) flow/lib/gds_merge.py
+	klayout -zz -r flow/lib/gds_merge.py -rd def_file=$(BOYLE_DIR_BUILD)/6_final.def -rd top=boyle_dir \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(BOYLE_DIR_STREAM_LEFS)" \
+	  -rd gds="$(BOYLE_DIR_BANK_GDS) $(wildcard $(KIT_DIR)/gds/*.gds)" -rd empty=fakeram_256x128 -rd out=$@ \
+	  > $(BOYLE_DIR_LOGS)/6_gds.log 2>&1 || { tail -20 $(BOYLE_DIR_LOGS)/6_gds.log; exit 1; }
 
 # timing repair round on the routed layout, with the parasitics of the last sign-off run
 BOYLE_DIR_ECO_SPEF ?= build/signoff/boyle_dir/parasitics/SS.spef
@@ -82,10 +98,11 @@ boyle_dir.place: $(BOYLE_DIR_BUILD)/3_place.odb
 boyle_dir.cts: $(BOYLE_DIR_BUILD)/4_cts.odb
 boyle_dir.route: $(BOYLE_DIR_BUILD)/5_route.odb
 boyle_dir.eco: $(BOYLE_DIR_BUILD)/6_eco.odb
+boyle_dir.final: $(BOYLE_DIR_BUILD)/6_final.odb $(BOYLE_DIR_BUILD)/6_final.gds
 boyle_dir.pictures: $(BOYLE_DIR_BUILD)/boyle_dir_floorplan.png $(BOYLE_DIR_BUILD)/boyle_dir_placed.png
 boyle_dir.bumps: $(BOYLE_DIR_SCRIPTS)/bumps.toml
 
 clean-boyle_dir:
 	rm -rf $(BOYLE_DIR_BUILD)
 
-.PHONY: boyle_dir.synth boyle_dir.floorplan boyle_dir.place boyle_dir.cts boyle_dir.route boyle_dir.eco boyle_dir.pictures boyle_dir.bumps clean-boyle_dir
+.PHONY: boyle_dir.synth boyle_dir.floorplan boyle_dir.place boyle_dir.cts boyle_dir.route boyle_dir.eco boyle_dir.final boyle_dir.pictures boyle_dir.bumps clean-boyle_dir

@@ -4,14 +4,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rails and top straps
 # M7 pairs repeat four times a partition column, so one pair lands in the spine and in each vertical
 # channel to feed the rails there, and the rest cross the partitions to reach their M6 supply pins.
+# Each channel's pair starts 3 um east of the channel's west edge.
 set banks [partitions]
 set column_pitch [microns [expr {[lindex [[lindex $banks 1] getOrigin] 0] - [lindex [[lindex $banks 0] getOrigin] 0]}]]
 set m7_pitch [expr {$column_pitch / 4}]
+set m7_offset [expr {[microns [[[lindex $banks 0] getBBox] xMin]] - $channel_width + 3.0}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.456 -pitch $m7_pitch -offset 3.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.456 -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 

@@ -5,10 +5,10 @@ source [file dirname [info script]]/../lib/flow.tcl
 set bank_master dir_bank
 set bank_slots {
     u_bank0 {0 0 spine} u_bank1 {1 0 middle} u_bank2 {2 0 south} u_bank3 {3 0 south}
-    u_bank4 {0 1 spine} u_bank5 {1 1 middle}
+    u_bank4 {0 1 spine} u_bank5 {1 1 north}
     u_bank6 {0 2 spine} u_bank7 {1 2 north}
 }
-set spine_width 12.0
+set spine_width 24.0
 set channel_width 12.0
 set row_margin 2
 set pin_spacing 0.384
@@ -18,9 +18,7 @@ set signal_layers M2-M7
 set clock_layers M5-M7
 
 # placement
-set place_density 0.55
-set link_region_reach 25.0
-set link_logic_depth 3
+set place_density 0.45
 set scan_stripe_width 12.0
 set scan_max_length 800
 set scan_clock_chains {hclk 1}
@@ -39,7 +37,7 @@ set output_clock_advance 50.0
 set hold_margin 5
 
 # routing
-set routing_adjustment 0.3
+set routing_adjustment 0.25
 
 proc partitions {} {
     set found {}
@@ -70,4 +68,90 @@ proc notch_box {} {
         }
     }
     error "the floorplan has no notch blockage"
+}
+
+# The die is cut into the spine, the three horizontal channels, the vertical channels and the
+# partitions, and each gcell that the router reports over capacity is counted in the part that holds
+# its centre. Nets that cross the middle of the west column are counted by channel against the
+# horizontal tracks there.
+proc report_channels {stage} {
+    set block [ord::get_db_block]
+    set banks [partitions]
+    set spine_x [[[lindex $banks 0] getBBox] xMin]
+    set bottoms [lsort -integer -unique [lmap bank $banks { [$bank getBBox] yMin }]]
+    set tops [lsort -integer -unique [lmap bank $banks { [$bank getBBox] yMax }]]
+    set channels [list south 0 [lindex $bottoms 0] middle [lindex $tops 0] [lindex $bottoms 1] \
+        north [lindex $tops 1] [lindex $bottoms 2]]
+
+    set parts {spine south middle north vertical partitions}
+    foreach part $parts {
+        dict set over $part 0
+        dict set excess $part 0
+        dict set worst $part 0.0
+    }
+    set file [open $::build_dir/reports/$stage.congestion.rpt]
+    while {[gets $file line] >= 0} {
+        if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} continue
+        if {![regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} continue
+        if {$usage <= $capacity} continue
+        set x [ord::microns_to_dbu [expr {($x0 + $x1) / 2}]]
+        set y [ord::microns_to_dbu [expr {($y0 + $y1) / 2}]]
+        set part vertical
+        if {$x < $spine_x} {
+            set part spine
+        } else {
+            foreach {name low high} $channels {
+                if {$y >= $low && $y < $high} { set part $name }
+            }
+            foreach bank $banks {
+                set box [$bank getBBox]
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    set part partitions
+                }
+            }
+        }
+        dict incr over $part
+        dict incr excess $part [expr {$usage - $capacity}]
+        dict set worst $part [expr {max([dict get $worst $part], 100.0 * $usage / max($capacity, 1))}]
+    }
+    close $file
+
+    # crossings of the west column and the horizontal tracks beside them
+    set box [[lindex $banks 0] getBBox]
+    set cut [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach {name low high} $channels {
+        dict set crossings $name 0
+        set tracks 0
+        foreach grid [$block getTrackGrids] {
+            set layer [$grid getTechLayer]
+            if {[$layer getDirection] ne "HORIZONTAL" || [$layer getName] eq "M1"} continue
+            foreach y [$grid getGridY] {
+                if {$y > $low && $y < $high} { incr tracks }
+            }
+        }
+        dict set track_count $name $tracks
+    }
+    foreach net [$block getNets] {
+        set found {}
+        foreach guide [$net getGuides] {
+            set area [$guide getBox]
+            if {[$area xMin] > $cut || [$area xMax] < $cut} continue
+            if {[[$guide getLayer] getDirection] ne "HORIZONTAL"} continue
+            set y [expr {([$area yMin] + [$area yMax]) / 2}]
+            foreach {name low high} $channels {
+                if {$y >= $low && $y < $high} { dict set found $name 1 }
+            }
+        }
+        foreach name [dict keys $found] { dict incr crossings $name }
+    }
+
+    set file [open $::build_dir/reports/$stage.channels w]
+    puts $file [format "%-11s %8s %9s %9s %10s %7s" part gcells overflow worst crossings tracks]
+    foreach part $parts {
+        set crossing [expr {[dict exists $crossings $part] ? [dict get $crossings $part] : "-"}]
+        set tracks [expr {[dict exists $track_count $part] ? [dict get $track_count $part] : "-"}]
+        puts $file [format "%-11s %8d %9d %8.0f%% %10s %7s" $part [dict get $over $part] \
+            [dict get $excess $part] [dict get $worst $part] $crossing $tracks]
+    }
+    close $file
 }
