@@ -2,9 +2,9 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS := 8
 LEVELS := dir_bank boyle_dir
 
-# function checks of one level, with their own output folder
+# function checks of one level, each with its own output folder
 signoff.function.%: FORCE
-	signoff run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function_$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function_$*
 
 signoff.mutants.%: FORCE
 	signoff run signoff/$*.toml --only mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mutants_$*
@@ -22,9 +22,18 @@ signoff.early.boyle_dir: $(BOYLE_DIR_BUILD)/1_synth.v
 signoff.full.%: FORCE
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$*
 
-# landing gate
-ci: $(addprefix signoff.function.,$(LEVELS)) $(addprefix signoff.mutants.,$(LEVELS)) dir_bank.ci checks.ci \
-  $(addprefix signoff.early.,$(LEVELS))
-	@echo "ci: every step passed"
+# landing gate: every step runs, and the count of passed and failed steps closes the log
+CI_STEPS := $(addprefix signoff.function.,$(LEVELS)) dir_bank.ci checks.ci $(addprefix signoff.early.,$(LEVELS)) \
+  $(addprefix signoff.mutants.,$(LEVELS))
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 .PHONY: ci
