@@ -17,12 +17,12 @@ KIT := $(KIT_DIR)/kit.sum
 KIT_LIB_NAMES := AO_%_nldm_211120 INVBUF_%_nldm_220122 OA_%_nldm_211120 SIMPLE_%_nldm_211120 SEQ_%_nldm_220123
 
 $(KIT):
-	@mkdir -p $(KIT_DIR)/lef $(KIT_DIR)/lib/ss $(KIT_DIR)/lib/ff $(KIT_DIR)/gds
+	@mkdir -p $(KIT_DIR)/lef $(KIT_DIR)/lib/ss $(KIT_DIR)/lib/ff $(KIT_DIR)/lib/tt $(KIT_DIR)/gds
 	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/
 	cp $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(KIT_DIR)/lef/
 	cp $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(KIT_DIR)/gds/
 	cp $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(KIT_DIR)/
-	for corner in SS FF; do \
+	for corner in SS FF TT; do \
 	  dir=$(KIT_DIR)/lib/$${corner,,}; \
 	  for vt in LVT RVT SLVT; do \
 	    for name in $(KIT_LIB_NAMES); do \
@@ -33,7 +33,7 @@ $(KIT):
 	  done; \
 	  cp $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $$dir/; \
 	done
-	cat $(KIT_DIR)/lef/*.lef $(KIT_DIR)/lib/*/*.lib | sha256sum | cut -d' ' -f1 > $@
+	cat $(KIT_DIR)/lef/*.lef $(KIT_DIR)/lib/ff/*.lib $(KIT_DIR)/lib/ss/*.lib | sha256sum | cut -d' ' -f1 > $@
 
 kit: $(KIT)
 

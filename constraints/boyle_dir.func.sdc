@@ -103,8 +103,8 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # scan chain ends
 # The chain ends carry nothing in functional mode, and the banks' own chain ends run straight to the
-# south edge from as far as the north row, so they are given the whole cycle.
-set_input_delay {*}$core -max 0 [get_ports {scan_in[*]}]
+# south edge from as far as the north row, so they keep all but a tenth of the cycle.
+set_input_delay {*}$core -max 125 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 125 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -85,7 +85,7 @@ $$(DIR_BANK_BUILD)/views/dir_bank_$(1).lib: $$(DIR_BANK_SUMS)/views_$(1).sum
 	$$(dir_bank_env) SDC_FILE=constraints/dir_bank.views.sdc CORNERS=$(1) VIEW_FROM=$$(DIR_BANK_VIEW_FROM) \
 	  $$(call pnr,$$(DIR_BANK_SCRIPTS)/views.tcl,$$(DIR_BANK_LOGS)/views_$(1).log)
 endef
-$(foreach corner,ss ff,$(eval $(call dir_bank_views,$(corner))))
+$(foreach corner,ss ff tt,$(eval $(call dir_bank_views,$(corner))))
 
 # placed picture, drawn from the DEF by OpenROAD
 DIR_BANK_PICTURE_HIDE := M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8
