@@ -65,8 +65,8 @@ proc pad_clock_net {net name} {
     [$inst findITerm VSS] connect [$block findNet VSS]
 }
 
-proc clock_arrival {pin} {
-    with_output_to_variable text {report_arrival -scene ss -digits 3 $pin}
+proc clock_arrival {pin {corner ss}} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
     if {[regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
         return [expr {($early + $late) / 2}]
     }
@@ -74,17 +74,20 @@ proc clock_arrival {pin} {
 }
 
 # partition insertion
-# The partition's own tree is read from its slow view, so that its flops and the top's line up.
-set insertion 0.0
-foreach lib [env_words EXTRA_LIBS_SS] {
-    set file [open $lib]
-    set text [read $file]
-    close $file
-    if {[regexp {timing_type : max_clock_tree_path;.*?cell_rise\([^)]*\) \{.*?values\("([\d.]+)[,"]} $text -> value]} {
-        set insertion $value
+# The partition's own tree is read from its views, the slow one for matching and the fast one to
+# report the groups at both corners.
+set insertion {ss 0.0 ff 0.0}
+foreach corner {ss ff} {
+    foreach lib [env_words EXTRA_LIBS_[string toupper $corner]] {
+        set file [open $lib]
+        set text [read $file]
+        close $file
+        if {[regexp {timing_type : max_clock_tree_path;.*?cell_rise\([^)]*\) \{.*?values\("([\d.]+)[,"]} $text -> value]} {
+            dict set insertion $corner $value
+        }
     }
 }
-puts "clock: partition insertion $insertion ps"
+puts "clock: partition insertion [dict get $insertion ss] ps at SS, [dict get $insertion ff] ps at FF"
 
 # trunk points
 # The trunk runs up and down the middle of the spine and turns east along a horizontal channel,
@@ -175,10 +178,10 @@ dict for {name iterm} $bank_pins {
 
 # spine taps
 # Top flops take the tap of the nearest channel, so most of their path is the trunk that also feeds
-# the banks. Clock gates share a tap of their own beside it, and each gate hangs from that tap by a
-# buffer of its own. The trees behind the gates differ in depth and the tree builder does not balance
-# them against the rest, so each gate is matched by padding ahead of the gate, which keeps the enable
-# on time, and the shared tap itself is never padded.
+# the banks. Clock gates take a tap of their own for every band of the spine, ending at the mean height
+# of the band's gates, and each gate hangs from it by a buffer of its own. The trees behind the gates
+# differ in depth and the tree builder does not balance them against the rest, so each gate is matched
+# by padding ahead of the gate, which keeps the enable on time, and the band tap itself is never padded.
 proc nearest_channel {y} {
     set best ""
     foreach {channel centre} $::channel_y {
@@ -187,13 +190,13 @@ proc nearest_channel {y} {
     return $best
 }
 
-# A gate tap ends at the mean height of its gates, so that no gate buffer drives a long wire back.
 proc spine_tap {key} {
     if {![dict exists $::taps $key]} {
-        set centre [dict get $::channel_y [lindex [split $key _] end]]
         if {[dict exists $::gate_heights $key]} {
             set heights [dict get $::gate_heights $key]
             set centre [expr {round([tcl::mathop::+ {*}$heights] / double([llength $heights]))}]
+        } else {
+            set centre [dict get $::channel_y [lindex [split $key _] end]]
         }
         set points [list [list $::spine_x $::root_y] [list $::spine_x $centre]]
         dict set ::taps $key [clock_route $::root $points [trunk_stages $points] clock_$key]
@@ -201,12 +204,16 @@ proc spine_tap {key} {
     return [dict get $::taps $key]
 }
 
+proc gate_band {y} {
+    return gates_[expr {int([microns $y] / $::gate_band_height)}]
+}
+
 set gate_heights {}
 foreach iterm $sinks {
     set inst [$iterm getInst]
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
-    dict lappend gate_heights gates_[nearest_channel $y] $y
+    dict lappend gate_heights [gate_band $y] $y
 }
 
 set taps {}
@@ -216,7 +223,7 @@ foreach iterm $sinks {
     lassign [$inst getLocation] x y
     set kind [expr {[dict exists $early [$inst getName]] ? "early" : "tap"}]
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        set net [clock_buffer [spine_tap gates_[nearest_channel $y]] $x $y clock_gate[incr gate_count]]
+        set net [clock_buffer [spine_tap [gate_band $y]] $x $y clock_gate[incr gate_count]]
         $iterm disconnect
         $iterm connect $net
         dict set groups gate_[$inst getName] [list ${kind}_gate $net ""]
@@ -227,7 +234,7 @@ foreach iterm $sinks {
     $iterm disconnect
     $iterm connect [dict get $taps $key]
 }
-puts "clock: $gate_count gates on buffers of their own"
+puts "clock: $gate_count gates on buffers of their own, from [llength [lsearch -all [dict keys $taps] gates_*]] band taps"
 
 detailed_placement
 
@@ -250,9 +257,10 @@ estimate_parasitics -placement
 # flops at their mean arrival. Every group is padded towards the latest bank or tap, the early ones to
 # that less the advance. Stacked stages spread when legalized, so each round is measured after
 # legalizing.
-proc group_arrival {kind net pin} {
+proc group_arrival {kind net pin {corner ss}} {
     if {$kind eq "bank"} {
-        return [expr {[clock_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]] + $::insertion}]
+        set inside [dict get $::insertion $corner]
+        return [expr {[clock_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] $corner] + $inside}]
     }
     set sum 0.0
     set count 0
@@ -268,7 +276,7 @@ proc group_arrival {kind net pin} {
                 if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
                 continue
             }
-            set arrival [clock_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+            set arrival [clock_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $corner]
             if {$arrival eq ""} continue
             set sum [expr {$sum + $arrival}]
             incr count
@@ -328,11 +336,13 @@ estimate_parasitics -placement
 report_stage 4_cts
 report_worst_paths 4_cts 50
 
-# group arrivals at SS after repair
+# group arrivals after repair
 set file [open $build_dir/reports/4_cts.groups w]
+puts $file [format "%-60s %-12s %8s %8s" group kind ss ff]
 dict for {key entry} $groups {
     lassign $entry kind net pin
-    puts $file [format "%-60s %-12s %8.1f" $key $kind [group_arrival $kind $net $pin]]
+    puts $file [format "%-60s %-12s %8.1f %8.1f" $key $kind [group_arrival $kind $net $pin] \
+        [group_arrival $kind $net $pin ff]]
 }
 close $file
 foreach corner {ss ff} {

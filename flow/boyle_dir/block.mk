@@ -90,7 +90,7 @@ $(BOYLE_DIR_BUILD)/boyle_dir_floorplan.png: $(BOYLE_DIR_BUILD)/2_floorplan.odb $
 	$(call boyle_dir_picture,$(BOYLE_DIR_BUILD)/2_floorplan.def,$@,,420,)
 
 $(BOYLE_DIR_BUILD)/boyle_dir_placed.png: $(BOYLE_DIR_BUILD)/3_place.odb $(BOYLE_DIR_SCRIPTS)/picture.tcl
-	$(call boyle_dir_picture,$(BOYLE_DIR_BUILD)/3_place.def,$@,M1 M2 M3 M4 M5 M6 M7 V0 V1 V2 V3 V4 V5 V6,700,0 120 130 270)
+	$(call boyle_dir_picture,$(BOYLE_DIR_BUILD)/3_place.def,$@,M1 M2 M3 M4 M5 M6 M7 V0 V1 V2 V3 V4 V5 V6,700,0 150 140 330)
 
 boyle_dir.synth: $(BOYLE_DIR_BUILD)/1_synth.v
 boyle_dir.floorplan: $(BOYLE_DIR_BUILD)/2_floorplan.odb

@@ -30,6 +30,7 @@ set clock_buffers {BUFx12_ASAP7_75t_R}
 set clock_max_skew 30
 set clock_cluster_size 24
 set clock_cluster_diameter 50
+set gate_band_height 60.0
 set clock_stage_length 130.0
 set clock_stage_delay 28.0
 set clock_pad_rounds 3
@@ -124,7 +125,7 @@ proc report_channels {stage} {
         set tracks 0
         foreach grid [$block getTrackGrids] {
             set layer [$grid getTechLayer]
-            if {[$layer getDirection] ne "HORIZONTAL" || [$layer getName] eq "M1"} continue
+            if {[$layer getDirection] ne "HORIZONTAL" || [$layer getName] ni {M2 M4 M6}} continue
             foreach y [$grid getGridY] {
                 if {$y > $low && $y < $high} { incr tracks }
             }
