@@ -145,6 +145,22 @@ proc pin_side {inst} {
     return [expr {$sum / $count > $centre ? "east" : "west"}]
 }
 
+# lower or upper half of a macro that holds its signal pins
+proc pin_end {inst} {
+    set box [$inst getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        set sum [expr {$sum + ([$pin yMin] + [$pin yMax]) / 2.0}]
+        incr count
+    }
+    if {$count == 0} { return none }
+    return [expr {$sum / $count > $centre ? "upper" : "lower"}]
+}
+
 # utilization
 if {$level eq "dir_bank"} {
     set row_area 0.0
@@ -332,17 +348,19 @@ if {$level eq "dir_bank"} {
         result $verdict "array columns" "tag arrays west of the time arrays, [um $column] um between pin edges"
     }
 } else {
-    # lower-left corner in um and the side that the ports face
+    # lower-left corner in um, orientation, and the edge and end of the pin band
     set plan {
-        u_bank0 {12 12 west} u_bank1 {96 12 east} u_bank2 {180 12 west} u_bank3 {264 12 west}
-        u_bank4 {12 196 west} u_bank5 {96 196 east} u_bank6 {12 380 west} u_bank7 {96 380 east}
+        u_bank0 {24 12 MY west lower} u_bank1 {116 12 R180 west upper}
+        u_bank2 {208 12 MY west lower} u_bank3 {300 12 MY west lower}
+        u_bank4 {24 196 MY west lower} u_bank5 {116 196 R180 west upper}
+        u_bank6 {24 380 MY west lower} u_bank7 {116 380 MY west lower}
     }
     set placed {}
     foreach inst $macros {
         dict set placed [$inst getName] $inst
     }
     dict for {name entry} $plan {
-        lassign $entry x y face
+        lassign $entry x y orient face end
         if {![dict exists $placed $name]} {
             result FAIL partition "$name is missing"
             continue
@@ -352,8 +370,11 @@ if {$level eq "dir_bank"} {
         set dx [expr {abs([ord::dbu_to_microns [$box xMin]] - $x)}]
         set dy [expr {abs([ord::dbu_to_microns [$box yMin]] - $y)}]
         set side [pin_side $inst]
-        set verdict [expr {$side eq $face && $dx <= 0.5 && $dy <= 0.5 ? "PASS" : "FAIL"}]
-        result $verdict partition "$name [$inst getOrient] at [um [$box xMin]], [um [$box yMin]], ports face $side (plan $x, $y, $face)"
+        set band [pin_end $inst]
+        set verdict [expr {[$inst getOrient] eq $orient && $side eq $face && $band eq $end && $dx <= 0.5 \
+            && $dy <= 0.5 ? "PASS" : "FAIL"}]
+        result $verdict partition "$name [$inst getOrient] at [um [$box xMin]], [um [$box yMin]], pins on the\
+            $side edge, $band part (plan $x, $y, $orient, $face, $end)"
     }
 }
 
