@@ -2,10 +2,15 @@ Top floorplan
 =============
 
 The top level ``boyle_dir`` is an L-shaped block that holds the eight ``dir_bank`` partitions in a
-grid of partition-sized slots separated by 12 um channels. A 12 um spine on the west edge holds the
+grid of partition-sized slots separated by 12 um channels. A 24 um spine on the west edge holds the
 ports and the top logic. The data array takes the north-east notch. Every size below follows from the
 partition's abstract, which the floorplan script reads from the library, so the outline moves with the
-partition. The figures are given for the partition at 75.978 x 172.0 um.
+partition. The figures are given for the partition at 79.974 x 172.0 um.
+
+The spine was first 12 um wide. The top logic (about 2,400 um2 synthesized and 3,300 to 3,900 um2
+placed) did not fit its 6,600 um2 at a routable density, so the placer spread most of it into the
+channels, which then ran at up to twice their capacity. At 24 um the spine holds every top cell at
+about 25% of its rows, and only the buffers of long channel wires are placed outside it.
 
 .. image:: images/boyle_dir_floorplan.png
    :width: 320
@@ -20,15 +25,15 @@ site (0.054 um) in x and to the row (0.27 um) in y, so no channel is wider than 
 ==================  ===================================  ================================
 Item                Rule                                 Value (um)
 ==================  ===================================  ================================
-Column origins      12 + k (W + 12), k = 0 to 3          11.988, 99.954, 187.92, 275.886
+Column origins      24 + k (W + 12), k = 0 to 3          23.976, 115.938, 207.9, 299.862
 Row origins         12 + r (H + 12), r = 0 to 2          11.88, 195.75, 379.62
-Die width           last column origin + W               351.864
+Die width           last column origin + W               379.836
 Die height          last row origin + H                  551.62
-Notch               from (third column, second row)      163.944 x 355.87
+Notch               from (third column, second row)      171.936 x 355.87
                     to the north-east corner
 ==================  ===================================  ================================
 
-The notch covers 30.1% of the bounding box. Vertical channels are 11.97 um wide and horizontal
+The notch covers 29.2% of the bounding box. Vertical channels are 11.988 um wide and horizontal
 channels 11.87 um tall.
 
 The die is a six-point polygon. Rows are cut to the L, so no cell can be placed in the notch, and the
@@ -62,13 +67,14 @@ u_bank1   1       0    R180          middle       west edge, upper part, at y = 
 u_bank2   2       0    MY            south        west edge, lower part, at y = 12
 u_bank3   3       0    MY            south        west edge, lower part, at y = 12
 u_bank4   0       1    MY            spine        west edge, lower part
-u_bank5   1       1    MY            middle       west edge, lower part, at y = 196
+u_bank5   1       1    R180          north        west edge, upper part, at y = 368
 u_bank6   0       2    MY            spine        west edge, lower part
 u_bank7   1       2    MY            north        west edge, lower part, at y = 380
 ========  ======  ===  ============  ===========  ===================================
 
-Banks 1, 2, 3, 5 and 7 reach their channel through the vertical channel on their west side, and
-each run in a vertical channel is short because the band sits at the channel's end.
+Banks 1, 2, 3, 5 and 7 reach their channel through the vertical channel on their west side. Each band
+sits at the end of the partition that faces its channel, so every run in a vertical channel is about
+30 um long and no stretch of a vertical channel carries more than one bank.
 
 Channels
 --------
@@ -86,39 +92,27 @@ blockage 450 of each channel's horizontal tracks are counted as usable.
 Channel                M2     M4     M6     Total  Usable  Carries                   Wires  Use
 =====================  =====  =====  =====  =====  ======  ========================  =====  ====
 south (y = 0)          307    248    186    741    450     banks 2 and 3             396    88%
-middle (y = 184)       307    247    186    740    450     banks 1 and 5, command    438    97%
-north (y = 368)        307    247    186    740    450     bank 7                    198    44%
+middle (y = 184)       307    247    186    740    450     bank 1, command           240    53%
+north (y = 368)        307    247    186    740    450     banks 5 and 7             396    88%
 =====================  =====  =====  =====  =====  ======  ========================  =====  ====
 
-The vertical channels and the spine hold 333 M3, 250 M5 and 187 M7 tracks each. Banks 1 and 5 share
-the vertical channel at x = 88 um, but bank 1 uses it below the middle channel and bank 5 above it,
-so no stretch of it carries more than one bank. Over the partitions only M7 is free, and it runs north
-to south, so it carries no crossing wire.
+The vertical channels hold 333 M3, 250 M5 and 187 M7 tracks each, and the spine twice as many. Over
+the partitions only M7 is free, and it runs north to south, so it carries no crossing wire and the
+spine alone carries the top's vertical wires. The placement stage writes ``reports/3_place.channels``
+with the nets that cross the middle of the west column in each channel and the gcells over the
+router's adjusted capacity in each part of the die. The measured figures are in the run records.
 
-The middle channel is the fullest. Turning bank 5 by R180 would bring its band to y = 368 and move its
-links to the north channel, which would even out the two channels (240 and 396 wires). The measured crossings are in the placement run records.
+Spine placement
+---------------
 
-Link registers
---------------
+A hard placement blockage covers everything east of the spine while the top logic is globally
+placed, both for the first placement that the scan stitching uses and for the timing-driven one. It
+is removed before repair, so that the buffers that long channel wires need can be placed along them.
+The notch keeps its own blockage. Every top cell except those buffers stays in the spine.
 
-The registers on each bank's links are held where those links meet the spine, so that a link never
-runs past its meeting point and back. They are found from the bank's pins: every register that drives
-a bank input, or that a bank output reaches through at most three cells, belongs to that bank. Nets
-shared by all banks (reset, scan enable, clock) and the scan chain ends are left out.
-
-There is one inclusive region for each horizontal channel. It covers the spine from 25 um below the
-channel to 25 um above it, widened over the pin band of the west column bank that joins it, and the
-first 25 um of the channel east of the spine. Other cells may also be placed in a region.
-
-=========  ==========================  ==========================================
-Region     Banks                       Spine part
-=========  ==========================  ==========================================
-south      0, 2, 3                     y = 0.5 up to 25 um above bank 0's band
-middle     1, 4, 5                     y = 159 up to 25 um above bank 4's band
-north      6, 7                        y = 343 up to 25 um above bank 6's band
-=========  ==========================  ==========================================
-
-A register that belongs to banks of two regions is left free.
+The registers on each bank's links are placed by the timing-driven placer. Inclusive regions that
+held them where their links meet the spine were tried and dropped, because the placer packed their
+members against the region's upper edge and crowded the spine above it.
 
 Pins
 ----
@@ -129,10 +123,10 @@ rest go to regions of their edge.
 ==========================================  ==============  =====  =========================
 Pins                                        Edge            Layer  Position (um)
 ==========================================  ==============  =====  =========================
-``core_clk``                                west            M6     y = 101.8 (see Clock)
+``core_clk``                                west            M6     y = 97.7 (see Clock)
 ``core_rst_n``                              west            M4     y = 184 to 196
-``xrq0_*``, ``xrq1_*``                      west            M4     y = 196 to 290
-``xrs0_*``, ``xrs1_*``                      west            M4     y = 290 to 384
+``xrq0_*``, ``xrq1_*``                      west            M4     y = 90 to 184
+``xrs0_*``, ``xrs1_*``                      west            M4     y = 196 to 290
 ``hclk``                                    west            M6     y = 6.0, south channel
 ``orc_*``, ``slice_id``                     south           M5     x = 2 to 40
 ``ahb_*``, ``hresetn``                      south           M5     x = 40 to 100
@@ -143,7 +137,9 @@ Pins                                        Edge            Layer  Position (um)
                                                                    notch corner, 0.96 apart
 ==========================================  ==============  =====  =========================
 
-Each channel's bus is kept in bit order. Pins of one edge stand at least 0.384 um apart.
+The crossbar pins stand on either side of the middle channel, so the spine logic between them sits
+halfway between the north and south links. Each channel's bus is kept in bit order. Pins of one edge
+stand at least 0.384 um apart.
 
 Power grid
 ----------
@@ -155,20 +151,22 @@ Every partition brings VDD and VSS out on M6 straps, which the M7 straps cross a
 Layer  Direction   Width      Pitch       Placement
 =====  ==========  =========  ==========  ==========================================
 M1/M2  horizontal  0.018      0.54        rails on every row
-M7     vertical    0.544      21.0        VDD at x = 3, VSS 5 um east of it
+M7     vertical    0.544      22.99       VSS 3.3 um inside each vertical channel,
+                                          VDD 5 um east of it
 M8     horizontal  1.6        10.0        VDD at y = 2, VSS 5 um north of it
 M9     vertical    1.6        8.0         VDD at x = 2, VSS 4 um east of it
 =====  ==========  =========  ==========  ==========================================
 
 The M7 pitch is a quarter of the column pitch (W + 12 um), so one VDD and VSS pair lands in the spine
-and in every vertical channel, where the rails are only 10 um long, and three pairs cross each
-partition. Rails reach M7 through via stacks. The M6 to M7 cuts are placed at a pitch of 0.34 x 0.08 um
-and the M8 to M9 cuts at 0.114 um, because the grid generator's default cut spacing breaks the via
-rules on those layers. Every layer is obstructed in the notch, so no strap enters it.
+(at x = 15.2 and 20.2 um) and in every vertical channel, where the rails are only 10 um long, and
+three pairs cross each partition. Rails reach M7 through via stacks. The M6 to M7 cuts are placed at
+a pitch of 0.34 x 0.08 um and the M8 to M9 cuts at 0.114 um, because the grid generator's default cut
+spacing breaks the via rules on those layers. Every layer is obstructed in the notch, so no strap
+enters it.
 
 The block is fed from supply bumps on a 40 um checkerboard of 16 um pads, VDD where the bump's row and
 column numbers add up to an even number. Bumps whose pad would reach into the notch are left out,
-which leaves 72. The M9 pitch of 8 um puts two straps of each net under every pad, and each bump feeds
+which leaves 85. The M9 pitch of 8 um puts two straps of each net under every pad, and each bump feeds
 its own net's straps at three points, at its centre and 5 um to either side. The feed points are
 generated from the grid into ``flow/boyle_dir/bumps.toml`` as the sign-off configuration's
 ``power.sources``.
@@ -181,26 +179,27 @@ Clock
 
 A bank's clock trunk runs along the middle of the spine to the bank's channel, east along the
 channel and along the vertical channel to the partition's clock port. The floorplan puts ``core_clk``
-on the west edge at the height that makes the longest of these routes shortest, which is y = 101.8 um
-with 395 um to the farthest port (bank 3 in the south row and bank 7 in the north row come out
-nearly equal). A BUFx12 root stage there drives one trunk for each partition and each spine tap. The
+on the west edge at the height that makes the longest of these routes shortest, which is y = 97.7 um
+with 415 um to the farthest port (bank 3 in the south row and banks 5 and 7 in the north channel come
+out nearly equal). A BUFx12 root stage there drives one trunk for each partition and each spine tap. The
 spine taps end at the spine's junction with each horizontal channel, where the partition trunks leave
 it. Each trunk takes one BUFx12 stage for every 130 um of its own route, at least one, with the first
 stage beside the root so that the root drives short wires only. Clock wires run on M5 to M7.
 
-Top flops take the tap of the nearest channel. Clock gates take a tap of their own beside it,
-because the tree builder does not balance the trees behind gates against the rest. The output
-registers (below) and their gates take two more taps. The tree builder then builds the leaves below
-every tap, below every gate and for ``hclk``, and the trunks are left as they are.
+Top flops take the tap of the nearest channel. Clock gates are grouped in 60 um bands of the spine,
+and each band has a tap of its own that ends at the mean height of its gates. Every gate hangs from
+its band tap by a BUFx12 of its own, so that each gate can be padded ahead of the gate and the band
+tap itself is never padded. The output registers (below) take taps of their own. The tree builder
+then builds the leaves below every flop tap, below every gate and for ``hclk``, and the trunks are
+left as they are.
 
 The trunks are matched afterwards at SS. A bank's flops stand at its port arrival plus the
 partition's own insertion, which is read from the ``max_clock_tree_path`` arc of its slow view.
-Each tap's flops stand at their mean arrival, and a gate tap's at the mean over all the flops behind
-its gates. The latest bank or tap at the start sets the target. In the first round every bank and tap is
-padded with BUFx12 stages (about 28 ps each) at the end of its trunk, and in two more rounds each
-gate's own tree is padded behind the gate as well. Padding behind a gate is kept small, because it
-makes the gate's enable late against the gate's own clock. The output register taps aim 50 ps below
-the target. ``reports/4_cts.groups`` lists the arrival of every group after repair.
+Each tap's flops and each gate's flops stand at their mean arrival. The latest bank or flop tap at
+the start sets the target, and every bank, tap and gate is padded towards it with BUFx12 stages
+(about 28 ps each at SS) in up to three rounds. A gate whose own tree is later than the target cannot
+be brought forward by padding. The output register taps and gates aim 50 ps below the target.
+``reports/4_cts.groups`` lists the arrival of every group after repair at SS and FF.
 
 Output registers
 ~~~~~~~~~~~~~~~~

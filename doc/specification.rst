@@ -521,9 +521,16 @@ only, so its timing figures here are estimates too.
 Top outline
 ~~~~~~~~~~~
 
-The top's box is about 334 x 552 um, an L whose north-east notch of about
-155 x 356 um (30% of the box) is left to the data array. A 12 um spine on the west
-edge holds the ports and the top logic. Every channel is 12 um wide.
+The top's box is about 380 x 552 um, an L whose north-east notch of about
+172 x 356 um (29% of the box) is left to the data array. A 24 um spine on the
+west edge holds the ports and the top logic. Every channel between partitions
+and along the die edge is 12 um wide.
+
+The spine was planned at 12 um. The top logic, about 2,400 um2 synthesized and
+3,300 to 3,900 um2 placed, did not fit its 6,600 um2 at a routable density, so
+most of it was placed in the channels, which then overflowed. The spine was
+therefore widened to 24 um and the die grew by 12 um in x. Every top cell is
+placed in the spine, except the buffers that long channel wires need.
 
 .. list-table::
    :header-rows: 1
@@ -534,43 +541,45 @@ edge holds the ports and the top logic. Every channel is 12 um wide.
      - orientation
      - ports face
    * - 0
-     - 12, 12
-     - mirrored
+     - 24, 12
+     - MY
      - the spine
    * - 4
-     - 12, 196
-     - mirrored
+     - 24, 196
+     - MY
      - the spine
    * - 6
-     - 12, 380
-     - mirrored
+     - 24, 380
+     - MY
      - the spine
    * - 1
-     - 96, 12
-     - as drawn
-     - channel x 168 to 180
+     - 116, 12
+     - R180
+     - channel y 184 to 196
    * - 5
-     - 96, 196
-     - as drawn
-     - channel x 168 to 180
+     - 116, 196
+     - R180
+     - channel y 368 to 380
    * - 7
-     - 96, 380
-     - as drawn
-     - channel x 168 to 180
+     - 116, 380
+     - MY
+     - channel y 368 to 380
    * - 2
-     - 180, 12
-     - mirrored
-     - channel x 168 to 180
+     - 208, 12
+     - MY
+     - channel y 0 to 12
    * - 3
-     - 264, 12
-     - mirrored
-     - channel x 252 to 264
+     - 300, 12
+     - MY
+     - channel y 0 to 12
 
 Banks 0 to 3 form the south row with bank 3 at its east end. Banks 4 to 7 stand in
-two columns of two above banks 0 and 1. Horizontal channels at y = 0, 184 and
-368 um join the vertical channels to the spine. The notch starts at x = 180 and
-y = 196. The command register stands at the notch corner, and the recall and
-register-port logic at the south-west corner.
+two columns of two above banks 0 and 1. Every partition's ports lie in a band at
+one end of its west edge after the orientation, at the end that faces the
+channel its links take. Horizontal channels at y = 0, 184 and 368 um join the
+vertical channels to the spine. The notch starts at x = 208 and y = 196. The
+crossbar ports stand on the west edge on either side of the middle channel, and
+the recall and register ports at the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -626,9 +635,12 @@ all. Banks 0, 4 and 6 connect to the spine directly.
      - 1,012
      - 75% of 1,350
 
-The vertical channel at x = 168 to 180 carries at most banks 5 and 7 (388 wires,
-86%) on M3, M5 and M7. M7 is the only top layer over the partitions and also
-carries the clock, so no signal route relies on it.
+Banks 1, 2, 3, 5 and 7 reach their channel through the vertical channel on
+their west side, on M3, M5 and M7, for about 30 um each, and no stretch of a
+vertical channel carries more than one bank. M7 is the only top layer over the
+partitions and also carries the clock, so no signal route relies on it. Every
+vertical wire of the top therefore runs in the 24 um spine, which holds about
+1,500 vertical tracks.
 
 Power grid
 ----------
