@@ -14,3 +14,5 @@ dir_bank-r5,dir_bank,fc0bf67,5_route,18.4,0.0,10.3,71,0,4013.7,25996,54.5,14.8
 dir_bank-r5,dir_bank,fc0bf67,6_final,32.9,0.0,8.9,71,0,4013.7,25996,54.5,14.8
 boyle_dir-r5,boyle_dir,3ba400e,3_place,-942.1,-269697.1,14.6,161469,,3827.5,27908,14.4,12.1
 boyle_dir-r5,boyle_dir,3ba400e,4_cts,-99.6,-4101.3,2.8,,,3905.8,27855,14.7,12.7
+boyle_dir-r6,boyle_dir,a47ebf6,3_place,63.6,0.0,1.8,5,,3282.4,21562,9.8,7.4
+boyle_dir-r6,boyle_dir,a47ebf6,4_cts,4.1,0.0,-3.0,,,4115.7,29658,12.3,8.7
