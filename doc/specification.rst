@@ -607,8 +607,8 @@ Channels
 A 12 um channel holds about 770 horizontal tracks, 333 on M2 at 36 nm, 250 on M4
 at 48 nm and 187 on M6 at 64 nm. After power straps and via blockage 450 are
 counted as usable. Each bank link takes 184 wires (request 91 and valid,
-result 87, valid and ready, three credits) and 10 more for scan and reset, 194 in
-all. Banks 0, 4 and 6 connect to the spine directly.
+result 87 and valid, four credits) and 14 more for its six scan chains, the reset
+and the scan enable, 198 in all. Banks 0, 4 and 6 connect to the spine directly.
 
 .. list-table::
    :header-rows: 1
@@ -620,20 +620,20 @@ all. Banks 0, 4 and 6 connect to the spine directly.
      - use
    * - y = 0
      - banks 2 and 3
-     - 388
-     - 86%
+     - 396
+     - 88%
    * - y = 184
      - bank 1, data-array command (42)
-     - 236
-     - 52%
+     - 240
+     - 53%
    * - y = 368
      - banks 5 and 7
-     - 388
-     - 86%
+     - 396
+     - 88%
    * - all three
      - 
-     - 1,012
-     - 75% of 1,350
+     - 1,032
+     - 76% of 1,350
 
 Banks 1, 2, 3, 5 and 7 reach their channel through the vertical channel on
 their west side, on M3, M5 and M7, for about 30 um each, and no stretch of a
