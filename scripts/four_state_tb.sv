@@ -90,25 +90,25 @@ module four_state_tb;
 
   assign core_controls[5:0] = {xrq0_ready, xrq1_ready, xrs0_valid, xrs1_valid, dac_valid, orc_valid};
   assign core_controls[11:6] = {dut.u_bank0.req_valid, dut.u_bank0.req_credit, dut.u_bank0.wb_credit,
-                                dut.u_bank0.res_valid, dut.u_bank0.res_ready, dut.u_bank0.recall_credit};
+                                dut.u_bank0.res_valid, dut.u_bank0.res_credit, dut.u_bank0.recall_credit};
   assign core_controls[17:12] = {dut.u_bank1.req_valid, dut.u_bank1.req_credit, dut.u_bank1.wb_credit,
-                                 dut.u_bank1.res_valid, dut.u_bank1.res_ready, dut.u_bank1.recall_credit};
+                                 dut.u_bank1.res_valid, dut.u_bank1.res_credit, dut.u_bank1.recall_credit};
   assign core_controls[23:18] = {dut.u_bank2.req_valid, dut.u_bank2.req_credit, dut.u_bank2.wb_credit,
-                                 dut.u_bank2.res_valid, dut.u_bank2.res_ready, dut.u_bank2.recall_credit};
+                                 dut.u_bank2.res_valid, dut.u_bank2.res_credit, dut.u_bank2.recall_credit};
   assign core_controls[29:24] = {dut.u_bank3.req_valid, dut.u_bank3.req_credit, dut.u_bank3.wb_credit,
-                                 dut.u_bank3.res_valid, dut.u_bank3.res_ready, dut.u_bank3.recall_credit};
+                                 dut.u_bank3.res_valid, dut.u_bank3.res_credit, dut.u_bank3.recall_credit};
   assign core_controls[35:30] = {dut.u_bank4.req_valid, dut.u_bank4.req_credit, dut.u_bank4.wb_credit,
-                                 dut.u_bank4.res_valid, dut.u_bank4.res_ready, dut.u_bank4.recall_credit};
+                                 dut.u_bank4.res_valid, dut.u_bank4.res_credit, dut.u_bank4.recall_credit};
   assign core_controls[41:36] = {dut.u_bank5.req_valid, dut.u_bank5.req_credit, dut.u_bank5.wb_credit,
-                                 dut.u_bank5.res_valid, dut.u_bank5.res_ready, dut.u_bank5.recall_credit};
+                                 dut.u_bank5.res_valid, dut.u_bank5.res_credit, dut.u_bank5.recall_credit};
   assign core_controls[47:42] = {dut.u_bank6.req_valid, dut.u_bank6.req_credit, dut.u_bank6.wb_credit,
-                                 dut.u_bank6.res_valid, dut.u_bank6.res_ready, dut.u_bank6.recall_credit};
+                                 dut.u_bank6.res_valid, dut.u_bank6.res_credit, dut.u_bank6.recall_credit};
   assign core_controls[53:48] = {dut.u_bank7.req_valid, dut.u_bank7.req_credit, dut.u_bank7.wb_credit,
-                                 dut.u_bank7.res_valid, dut.u_bank7.res_ready, dut.u_bank7.recall_credit};
+                                 dut.u_bank7.res_valid, dut.u_bank7.res_credit, dut.u_bank7.recall_credit};
   assign fabric_controls = {ahb_hreadyout, ahb_hresp};
 
   string port_names [6] = '{"xrq0_ready", "xrq1_ready", "xrs0_valid", "xrs1_valid", "dac_valid", "orc_valid"};
-  string link_names [6] = '{"req_valid", "req_credit", "wb_credit", "res_valid", "res_ready", "recall_credit"};
+  string link_names [6] = '{"req_valid", "req_credit", "wb_credit", "res_valid", "res_credit", "recall_credit"};
 
   initial begin
     for (int i = 0; i < 6; i++)
