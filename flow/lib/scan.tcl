@@ -74,19 +74,23 @@ proc scan_flops {} {
     return $flops
 }
 
-# clock port of a net, traced back through buffers, inverters and clock gates
-proc clock_port {net} {
+# clock port and clock group of a net, traced back through buffers, inverters and clock gates
+# The group is the output net of the nearest clock gate, or the port's own net for an ungated flop.
+proc clock_source {net} {
+    set group ""
     while {$net ne "NULL"} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
+            if {$group eq ""} { set group [$net getName] }
             foreach bterm [$net getBTerms] {
-                if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+                if {[$bterm getIoType] eq "INPUT"} { return [list [$bterm getName] $group] }
             }
             return ""
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master]} {
+            if {$group eq ""} { set group [$net getName] }
             set net [[$inst findITerm CLK] getNet]
         } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             set net [[$inst findITerm A] getNet]
@@ -120,6 +124,50 @@ proc own_scan_chains {scan_out} {
     return [lsort -integer $chains]
 }
 
+# Within a stripe the flops of one clock group follow each other, because neighbours on a chain that
+# hang on different gates or leaf buffers see the skew between them and need hold buffers. Groups go
+# in the order of their mean position along the serpentine, and each is entered from its end nearer
+# to the flop before it.
+proc stripe_order {flops} {
+    set stripes {}
+    foreach entry $flops {
+        lassign $entry stripe group key inst
+        dict lappend stripes $stripe [list $group $key $inst]
+    }
+    set order {}
+    set previous ""
+    foreach stripe [lsort -integer [dict keys $stripes]] {
+        set groups {}
+        foreach entry [dict get $stripes $stripe] {
+            lassign $entry group key inst
+            dict lappend groups $group [list $key $inst]
+        }
+        set means {}
+        dict for {group members} $groups {
+            set sum 0.0
+            foreach member $members { set sum [expr {$sum + [lindex $member 0]}] }
+            lappend means [list [expr {$sum / [llength $members]}] $group]
+        }
+        foreach entry [lsort -real -index 0 $means] {
+            set members [lsort -integer -index 0 [dict get $groups [lindex $entry 1]]]
+            set members [lmap member $members { lindex $member 1 }]
+            if {$previous ne ""
+                && [distance $previous [lindex $members end]] < [distance $previous [lindex $members 0]]} {
+                set members [lreverse $members]
+            }
+            lappend order {*}$members
+            set previous [lindex $members end]
+        }
+    }
+    return $order
+}
+
+proc distance {first second} {
+    lassign [$first getLocation] x0 y0
+    lassign [$second getLocation] x1 y1
+    return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
 # Each clock named in CLOCK_CHAINS takes its count of the last own chains, in the order given, and
 # the chains before them take the flops of the one clock left. Within a clock the chains are cut
 # from a serpentine over vertical stripes, so each chain stays local.
@@ -131,8 +179,9 @@ proc stitch_scan_chains {scan_in scan_out stripe_width max_length {clock_chains 
     }
 
     set domains {}
+    set groups {}
     foreach inst [scan_flops] {
-        set clock [clock_port [[$inst findITerm CLK] getNet]]
+        lassign [clock_source [[$inst findITerm CLK] getNet]] clock group
         if {$clock eq ""} {
             fail_check "[$inst getName] takes its clock from no port"
             continue
@@ -140,7 +189,8 @@ proc stitch_scan_chains {scan_in scan_out stripe_width max_length {clock_chains 
         lassign [$inst getLocation] x y
         set stripe [expr {int([ord::dbu_to_microns $x] / $stripe_width)}]
         set key [expr {$stripe % 2 ? -$y : $y}]
-        dict lappend domains $clock [list $stripe $key $inst]
+        dict lappend domains $clock [list $stripe $group $key $inst]
+        dict set groups $inst $group
     }
 
     set assigned {}
@@ -171,8 +221,7 @@ proc stitch_scan_chains {scan_in scan_out stripe_width max_length {clock_chains 
             fail_check "no chain is kept for the flops of $clock"
             continue
         }
-        set flops [lsort -integer -index 1 [dict get $domains $clock]]
-        set flops [lsort -integer -index 0 $flops]
+        set flops [stripe_order [dict get $domains $clock]]
         set total [llength $flops]
         set count [llength $bits]
         set first 0
@@ -183,8 +232,16 @@ proc stitch_scan_chains {scan_in scan_out stripe_width max_length {clock_chains 
             if {$length > $max_length} {
                 fail_check "chain $chain holds $length flops, over $max_length"
             }
-            stitch_chain $scan_in $scan_out $chain [lmap entry [lrange $flops $first $end] { lindex $entry 2 }]
-            puts "scan: chain $chain on $clock has $length flops"
+            set members [lrange $flops $first $end]
+            stitch_chain $scan_in $scan_out $chain $members
+            set changes 0
+            set wire 0
+            foreach previous [lrange $members 0 end-1] inst [lrange $members 1 end] {
+                if {[dict get $groups $previous] ne [dict get $groups $inst]} { incr changes }
+                incr wire [distance $previous $inst]
+            }
+            puts [format "scan: chain %d on %s has %d flops, %d clock group changes, %.0f um between flops" \
+                $chain $clock $length $changes [ord::dbu_to_microns $wire]]
             set first [expr {$end + 1}]
         }
     }
