@@ -55,7 +55,10 @@ array columns       Tag arrays against the time arrays                          
 partition           Lower-left corner and side faced by each partition's ports  specification's
                                                                                 table, 0.5 um
 channels            Gap from every partition to its nearest neighbour or        12 um
-                    outline edge, in each direction (top)
+                    outline edge, in each direction, other than the west edge
+                    (top)
+spine               Gap from the west edge to the west column of partitions     reported only
+                    (top)
 scan chains         Chains from ``scan_in[i]`` through buffers and inverters    one a port,
                     to ``scan_out[i]``, through partitions at the top           unbroken
 scan length         Flops on the longest chain                                  800
@@ -88,6 +91,11 @@ Ports                                                                   Edge
 ``orc_*``, ``ahb_*``, ``hresetn``, ``slice_id``, ``scan_en``,           south
 ``test_mode``, ``scan_in``, ``scan_out``
 ======================================================================  ==================
+
+The channel limit applies to the channels between partitions and along the south edge and
+the notch. The spine on the west edge holds the ports and the top logic and is wider by design
+(see the specification's floorplan), so its width is printed with ``INFO`` and not counted as a
+channel.
 
 A port that no row names fails. Chains are required once the logic is placed, because
 stitching follows the first global placement. Before that the scan items print ``SKIP``, and so

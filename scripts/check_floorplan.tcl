@@ -379,13 +379,16 @@ if {$level eq "dir_bank"} {
 }
 
 # channel widths
-# Every gap from a partition to its nearest neighbour or outline edge in each direction is a channel.
+# Every gap from a partition to its nearest neighbour or outline edge in each direction is a channel,
+# except a gap to the west edge. That one is the spine, which holds the ports and the top logic and is
+# wider by design, so it is reported apart.
 if {$level ne "dir_bank"} {
     set boxes {}
     foreach inst $macros {
         lappend boxes [list [$inst getName] [box_list [$inst getBBox]]]
     }
     set widths {}
+    set spine {}
     foreach entry $boxes {
         lassign $entry name box
         lassign $box x0 y0 x1 y1
@@ -421,6 +424,10 @@ if {$level ne "dir_bank"} {
             set gaps [set $direction]
             if {[llength $gaps] == 0} continue
             lassign [lindex [lsort -integer -index 0 $gaps] 0] gap neighbour
+            if {$neighbour eq "west edge"} {
+                dict set spine $name $gap
+                continue
+            }
             dict set widths "$name $direction of $name to $neighbour" $gap
         }
     }
@@ -437,6 +444,15 @@ if {$level ne "dir_bank"} {
         result FAIL channels "[llength $wide] wider than 12 um: [lrange $wide 0 3]"
     } else {
         result PASS channels "widest [um $widest] um of [dict size $widths] gaps, limit 12 um"
+    }
+    if {[dict size $spine] == 0} {
+        result INFO spine "no partition faces the west edge"
+    } else {
+        set narrow [tcl::mathfunc::min {*}[dict values $spine]]
+        set broad [tcl::mathfunc::max {*}[dict values $spine]]
+        set span [expr {$narrow == $broad ? [um $narrow] : "[um $narrow] to [um $broad]"}]
+        result INFO spine "$span um from the west edge to [join [lsort -dictionary [dict keys $spine]] {, }],\
+            not held to the channel limit"
     }
 }
 
