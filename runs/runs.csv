@@ -16,3 +16,7 @@ boyle_dir-r5,boyle_dir,3ba400e,3_place,-942.1,-269697.1,14.6,161469,,3827.5,2790
 boyle_dir-r5,boyle_dir,3ba400e,4_cts,-99.6,-4101.3,2.8,,,3905.8,27855,14.7,12.7
 boyle_dir-r6,boyle_dir,a47ebf6,3_place,63.6,0.0,1.8,5,,3282.4,21562,9.8,7.4
 boyle_dir-r6,boyle_dir,a47ebf6,4_cts,4.1,0.0,-3.0,,,4115.7,29658,12.3,8.7
+dir_bank-r6,dir_bank,38743d3,3_place,52.1,0.0,16.1,,,3707.4,23223,50.3,23.1
+dir_bank-r6,dir_bank,38743d3,4_cts,28.7,0.0,10.0,,,3819.6,23445,51.8,11.6
+dir_bank-r6,dir_bank,38743d3,5_route,6.3,0.0,10.6,48,0,3815.1,23520,51.8,9.9
+dir_bank-r6,dir_bank,38743d3,6_final,27.3,0.0,6.7,48,0,3815.1,23520,51.8,9.9

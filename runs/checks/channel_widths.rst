@@ -26,6 +26,6 @@ widened DEF copy         after the change    FAIL      15.984 um between banks 1
 =======================  ==================  ========  ================================
 
 On the widened copy the keep-out and partition items fail as well, because the moved bank
-covers its neighbours' tap rows and stands off its planned corner. The spine width is not
+covers tap and end cells of the channel and stands off its planned corner. The spine width is not
 compared with any figure, so a spine narrower or wider than planned passes. The check was not
 run on a routed top, which does not exist yet.
