@@ -3,8 +3,8 @@
 module scan_shift_boyle_dir_tb;
 
   logic clk = 0;
-  logic [35:0] scan_in;
-  logic [35:0] scan_out;
+  logic [55:0] scan_in;
+  logic [55:0] scan_out;
 
   // both clocks shift at 100 MHz, and no chain mixes them
   always #5 clk = ~clk;
@@ -50,7 +50,7 @@ module scan_shift_boyle_dir_tb;
   );
 
   scan_shift_driver #(
-    .CHAINS (36)
+    .CHAINS (56)
   ) u_driver (
     .clk      (clk),
     .scan_in  (scan_in),

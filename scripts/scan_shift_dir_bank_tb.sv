@@ -3,8 +3,8 @@
 module scan_shift_dir_bank_tb;
 
   logic clk = 0;
-  logic [3:0] scan_in;
-  logic [3:0] scan_out;
+  logic [5:0] scan_in;
+  logic [5:0] scan_out;
 
   // shift runs at 100 MHz
   always #5 clk = ~clk;
@@ -18,7 +18,7 @@ module scan_shift_dir_bank_tb;
     .wb_credit     (),
     .res_valid     (),
     .res_data      (),
-    .res_ready     (1'b0),
+    .res_credit    (1'b0),
     .recall_credit (1'b0),
     .scan_en       (1'b1),
     .scan_in       (scan_in),
@@ -26,7 +26,7 @@ module scan_shift_dir_bank_tb;
   );
 
   scan_shift_driver #(
-    .CHAINS (4)
+    .CHAINS (6)
   ) u_driver (
     .clk      (clk),
     .scan_in  (scan_in),
