@@ -411,11 +411,17 @@ report, of software writes, and of ``LTIME - 2^30``, the last so that no bank's
 ``mts`` and no fill time fall 2^31 behind.
 
 Each bank has a return buffer of ``RESULT_CREDITS`` (3) entries, one for each
-credit the bank starts with. A result beat enters the buffer directly from the
-link, and the buffer is a ring that only the link writes, so the late pop reaches
-no register beside the bank's pins. Each beat that leaves the buffer sends one
-``res_credit`` pulse two cycles later, registered once beside the decision and once
-beside the bank. The request and writeback credit pulses of the bank are registered before
+credit the bank starts with: a head register and two backing entries. A result
+beat is loaded from the link straight into the head when no beat waits in the
+backing entries and the head is empty or leaves in the same cycle. Otherwise it
+waits in the backing entries, which refill the head in the order of arrival.
+Every beat is shifted into the backing entries, including one that goes to the
+head. The beats that wait are then always the latest arrivals, and the backing
+entries are clocked on ``res_valid`` alone, so the late pop reaches no data
+register beside the bank's pins. The head has a clock gate of its own. The beat
+decision reads only the eight heads. Each beat that leaves a head frees one
+entry and sends one ``res_credit`` pulse two cycles later, registered once beside
+the decision and once beside the bank. The request and writeback credit pulses of the bank are registered before
 they reach the credit counts. Every bank input is thus driven from a register, and
 every bank output passes at most two levels of logic before one, so the channel
 wire has the rest of the cycle. The beat decision runs once a cycle. For each

@@ -15,47 +15,71 @@ module return_buffer
   input  logic                  pop
 );
 
-  localparam int DEPTH = RESULT_CREDITS;
-
-  // a ring written only by the link, so the late pop reaches nothing near the bank pins
-  logic [LINK_RES_W-1:0] entry [DEPTH];
-  logic [1:0]            write_pointer;
-  logic [1:0]            read_pointer;
-  logic [1:0]            count;
+  logic                  backing_clk;
+  logic [LINK_RES_W-1:0] newest;
+  logic [LINK_RES_W-1:0] older;
+  logic [1:0]            waiting;
+  logic                  head_free;
+  logic                  refill;
+  logic                  bypass;
+  logic                  head_clk;
+  logic [LINK_RES_W-1:0] head_next;
   logic                  popped;
   link_response_t        response;
 
-  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-    logic                  gated_clk;
-    logic [LINK_RES_W-1:0] stored;
+  // backing entries
+  // every link beat shifts in, also one that goes straight to the head. the waiting beats are then
+  // always the latest arrivals, and the late pop reaches no register beside the bank pins
+  clock_gate u_backing_gate (
+    .clk       (clk),
+    .enable    (link_valid),
+    .scan_en   (scan_en),
+    .gated_clk (backing_clk)
+  );
 
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (link_valid && (write_pointer == 2'(index))),
-      .scan_en   (scan_en),
-      .gated_clk (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk) begin
-      stored <= link_data;
-    end
-
-    assign entry[index] = stored;
+  always_ff @(posedge backing_clk) begin
+    newest <= link_data;
+    older <= newest;
   end
 
+  // head register
+  assign head_free = !head_valid || pop;
+  assign refill = head_free && (waiting != '0);
+  assign bypass = head_free && (waiting == '0) && link_valid;
+
+  always_comb begin
+    case (waiting)
+      2'd0:    head_next = link_data;
+      2'd1:    head_next = newest;
+      default: head_next = older;
+    endcase
+  end
+
+  clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (refill || bypass),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= head_next;
+  end
+
+  // occupancy
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
+      head_valid <= 1'b0;
+      waiting <= '0;
     end else begin
-      if (link_valid) begin
-        write_pointer <= (write_pointer == 2'(DEPTH - 1)) ? '0 : write_pointer + 2'd1;
+      if (head_free) begin
+        head_valid <= refill || bypass;
       end
-      if (pop) begin
-        read_pointer <= (read_pointer == 2'(DEPTH - 1)) ? '0 : read_pointer + 2'd1;
+      if (link_valid && !head_free) begin
+        waiting <= waiting + 2'd1;
+      end else if (!link_valid && refill) begin
+        waiting <= waiting - 2'd1;
       end
-      count <= count + 2'(link_valid) - 2'(pop);
     end
   end
 
@@ -69,9 +93,6 @@ module return_buffer
       link_credit <= popped;
     end
   end
-
-  assign head_valid = count != '0;
-  assign head_data = entry[read_pointer];
 
   // rts travels as its distance from wts
   assign response = head_data;
