@@ -49,6 +49,7 @@ package bench_pkg;
   // run settings, written by the test sequence
   int cycle = 0;
   int response_stall[2] = '{0, 0};
+  bit response_hold[2] = '{0, 0};
   int command_stall = 0;
   int recall_stall = 0;
   bit recall_hold = 0;

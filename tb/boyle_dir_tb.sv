@@ -463,6 +463,18 @@ module boyle_dir_tb;
     start_cycle = cycle;
     core_cycles(1500);
     $display("FIGURE random_bank_requests_per_kcycle %0d", (completed() - start_completed) * 1000 / (cycle - start_cycle));
+
+    // LEASE raised under traffic, so some steps arrive while a bank takes a request
+    model.lease_floor = model.lease;
+    model.lease_moving = 1;
+    for (int step = 1; step <= 16; step++) begin
+      u_ahb.write_register(LEASE, 10 + 2 * step);
+      core_cycles(40);
+      model.lease_floor = 10 + 2 * step;
+      core_cycles(40);
+    end
+    model.lease = model.lease_floor;
+    model.lease_moving = 0;
     stop_random();
     wait_idle();
     check_counters();
@@ -1028,13 +1040,239 @@ module boyle_dir_tb;
     wait_idle();
     expect_true(cores[15].cache.exists(line) && cores[15].cache[line].value == model.current_value(line),
                 "the owner's store was not read after a writeback from another core");
+
+    for (int bank = 0; bank < 8; bank++)
+      bank_cases(bank);
+    return_order(1);
+    return_order(0);
+    fill_recall_buffers();
+
+    // a lease of 0x400 keeps the low seven bits of every lease end in the victim sets at zero
+    write_lease(32'h400);
+    for (int bank = 0; bank < 8; bank++)
+      victim_order(bank, 32'h0000_9000 + 32'h1000 * bank);
+    write_lease(10);
     check_counters();
+  endtask
+
+  task automatic bank_cases(int bank);
+    line_t line;
+    line_t owned[9];
+    line_t flushed;
+    int flushes;
+    int loads;
+
+    // tags with their high bits set
+    for (int way = 0; way < 8; way++)
+      act(0, ACT_LOAD, pick_line(bank, 160, 'h3FFFC0 + way));
+    wait_idle();
+    for (int way = 0; way < 8; way++)
+      act(2, ACT_LOAD, pick_line(bank, 160, 'h3FFFC0 + way));
+    wait_idle();
+
+    // a miss into a set of owned lines flushes way 0 and fills it
+    for (int way = 0; way < 9; way++)
+      owned[way] = pick_line(bank, 162, 'hC20 + way);
+    act(16, ACT_STORE, owned[0]);
+    wait_idle();
+    for (int way = 1; way < 8; way++)
+      act(16 + way, ACT_STORE, owned[way]);
+    wait_idle();
+    flushes = model.flushes;
+    act(24, ACT_LOAD, owned[8]);
+    wait_idle();
+    expect_true(model.flushes == flushes + 1, $sformatf("bank %0d: %0d flushes for a miss into a set of owned lines",
+                                                        bank, model.flushes - flushes));
+    expect_true(model.flush_line[bank] == owned[0] && model.flush_owner[bank] == cores[16].id,
+                $sformatf("bank %0d: FLUSH to core %0d for %h, expected core %0d for the line in way 0", bank,
+                          model.flush_owner[bank], model.flush_line[bank], cores[16].id));
+    expect_true(model.lines[owned[8]].way == 0, $sformatf("bank %0d: the miss behind a FLUSH filled way %0d", bank,
+                                                          model.lines[owned[8]].way));
+    act(25, ACT_LOAD, owned[0]);
+    wait_idle();
+
+    // with recalls held, readers of an owned line park in order and the rest of the set is served
+    line = pick_line(bank, 163, 'hC30);
+    act(26, ACT_STORE, line);
+    act(27, ACT_LOAD, pick_line(bank, 163, 'hC31));
+    wait_idle();
+    recall_hold = 1;
+    for (int reader = 1; reader < 6; reader += 2) begin
+      act(reader, ACT_LOAD, line);
+      core_cycles(6);
+    end
+    loads = cores[28].loads;
+    act(28, ACT_LOAD, pick_line(bank, 163, 'hC31));
+    act(28, ACT_LOAD, pick_line(bank, 163, 'hC32));
+    core_cycles(120);
+    expect_true(cores[28].loads == loads + 2,
+                $sformatf("bank %0d: reads of other lines in the set of a parked line waited on its recall", bank));
+    recall_hold = 0;
+    wait_idle();
+  endtask
+
+  // every recall-buffer entry of every bank in use, first by readers of one line, then by misses over owned lines
+  task automatic fill_recall_buffers();
+    int loads;
+    int recalls;
+    int flushes;
+    for (int bank = 0; bank < 8; bank++)
+      act(30, ACT_STORE, pick_line(bank, 168, 'hC50));
+    wait_idle();
+    recall_hold = 1;
+    for (int reader = 0; reader < 32; reader++)
+      if (reader % 2 == 1 || reader < 8)
+        for (int bank = 0; bank < 8; bank++)
+          act(reader, ACT_LOAD, pick_line(bank, 168, 'hC50));
+    core_cycles(300);
+    loads = cores[8].loads;
+    for (int bank = 0; bank < 8; bank++)
+      act(8, ACT_LOAD, pick_line(bank, 168, 'hC51));
+    core_cycles(150);
+    expect_true(cores[8].loads == loads + 8, "reads of other lines in sets with parked readers waited on a recall");
+    recall_hold = 0;
+    wait_idle();
+
+    for (int bank = 0; bank < 8; bank++)
+      for (int way = 0; way < 24; way++)
+        act((bank * 24 + way) % 32, ACT_STORE, pick_line(bank, 165 + way / 8, 'hC60 + way % 8));
+    wait_idle();
+    recalls = model.recalls;
+    flushes = model.flushes;
+    recall_hold = 1;
+    for (int bank = 0; bank < 8; bank++)
+      for (int miss = 0; miss < RECALL_DEPTH; miss++)
+        act((bank * RECALL_DEPTH + miss + 7) % 32, ACT_LOAD, pick_line(bank, 165 + miss / 8, 'hC70 + miss % 8));
+    core_cycles(400);
+    recall_hold = 0;
+    wait_idle();
+    expect_true(model.recalls == recalls, $sformatf("%0d RECALLs for misses over owned lines", model.recalls - recalls));
+    expect_true(model.flushes - flushes > 8 * RECALL_DEPTH - 16,
+                $sformatf("%0d FLUSHes for %0d misses over owned lines", model.flushes - flushes, 8 * RECALL_DEPTH));
+
+    // entries freed by one line's writeback are reused by later readers of another line, which must replay last
+    for (int bank = 0; bank < 8; bank++) begin
+      act(28, ACT_STORE, pick_line(bank, 169, 'hCA0));
+      act(30, ACT_STORE, pick_line(bank, 169, 'hCA1));
+    end
+    wait_idle();
+    recall_hold = 1;
+    for (int bank = 0; bank < 8; bank++)
+      for (int core = 1; core < 32; core += 2)
+        act(core, ACT_LOAD, pick_line(bank, 169, 'hCA0));
+    core_cycles(150);
+    for (int bank = 0; bank < 8; bank++)
+      for (int core = 0; core < 8; core += 2)
+        act(core, ACT_LOAD, pick_line(bank, 169, 'hCA1));
+    core_cycles(80);
+    for (int bank = 0; bank < 8; bank++)
+      act(28, ACT_EVICT, pick_line(bank, 169, 'hCA0));
+    core_cycles(300);
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int core = 8; core < 28; core += 2)
+        act(core, ACT_LOAD, pick_line(bank, 169, 'hCA1));
+      for (int core = 1; core < 12; core += 2)
+        act(core, ACT_LOAD, pick_line(bank, 169, 'hCA1));
+    end
+    core_cycles(150);
+    recall_hold = 0;
+    wait_idle();
+  endtask
+
+  // responses waiting in every bank leave a channel round robin
+  task automatic return_order(int channel);
+    int order[$];
+    bit seen[8];
+    for (int bank = 0; bank < 8; bank++)
+      for (int copy = 0; copy < 2; copy++)
+        act(2 * bank + 1 - channel, ACT_LOAD, pick_line(bank, 164, 'hC40 + 2 * channel + copy));
+    wait_idle();
+    response_hold[channel] = 1;
+    for (int bank = 0; bank < 8; bank++)
+      for (int copy = 0; copy < 2; copy++)
+        act(2 * bank + channel, ACT_LOAD, pick_line(bank, 164, 'hC40 + 2 * channel + copy));
+    core_cycles(150);
+    u_channel0.answer_banks.delete();
+    u_channel1.answer_banks.delete();
+    response_hold[channel] = 0;
+    wait_idle();
+    order = channel == 0 ? u_channel0.answer_banks : u_channel1.answer_banks;
+    expect_true(order.size() == 16, $sformatf("channel %0d: %0d of 16 held responses", channel, order.size()));
+    for (int i = 2; i < 10 && i < order.size(); i++) begin
+      expect_true(!seen[order[i]], $sformatf("channel %0d: bank %0d answered twice in one round, order %p", channel,
+                                             order[i], order));
+      seen[order[i]] = 1;
+    end
+  endtask
+
+  // victim classes, with a lease long enough that leases outlast LTIME
+  task automatic victim_order(int bank, stamp_t start);
+    line_t line[10];
+    int lowest;
+    for (int way = 0; way < 10; way++)
+      line[way] = pick_line(bank, 161, 'hC10 + way);
+    for (int way = 0; way < 8; way++) begin
+      act_at(way, ACT_LOAD, line[way], start + 32'h400 - 32'h80 * way);
+      wait_idle();
+    end
+
+    // hits that keep the stored lease end, twice, so the second reads back what the first stored
+    for (int reader = 9; reader < 11; reader++)
+      for (int way = 0; way < 8; way++) begin
+        act_at(reader, ACT_LOAD, line[way], start + 32'h20);
+        wait_idle();
+      end
+
+    // no lease has ended, so the lowest rts goes
+    act_at(8, ACT_LOAD, line[8], start + 32'h400);
+    wait_idle();
+    expect_true(model.lines[line[8]].way == 7, $sformatf("bank %0d: a miss over live leases took way %0d, not way 7",
+                                                         bank, model.lines[line[8]].way));
+
+    // every lease has ended, so the lowest way goes
+    act_at(10, ACT_LOAD, pick_line(bank, 170, 'hC1F), start + 32'hC00);
+    wait_idle();
+    core_cycles(64);
+    act_at(11, ACT_LOAD, line[9], start + 32'hC00);
+    wait_idle();
+    lowest = model.lines[line[9]].way;
+    expect_true(lowest == 0, $sformatf("bank %0d: a miss over ended leases took way %0d, not way 0", bank, lowest));
+
+    // live leases a few units apart in shuffled order, each miss taking the lowest
+    begin
+      int spread[$];
+      for (int way = 0; way < 8; way++)
+        spread.push_back(way * 4 + $urandom_range(3));
+      spread.shuffle();
+      for (int way = 0; way < 8; way++) begin
+        act_at(way, ACT_LOAD, pick_line(bank, 171, 'hC80 + way), start + 32'hC20 + 32'(spread[way]));
+        wait_idle();
+      end
+    end
+    for (int miss = 0; miss < 8; miss++) begin
+      line_t incoming;
+      stamp_t least;
+      lowest = -1;
+      for (int way = 0; way < 8; way++) begin
+        line_record record;
+        record = model.way_record(bank, 171, way);
+        if (lowest < 0 || is_after(least, record.rts)) begin
+          lowest = way;
+          least = record.rts;
+        end
+      end
+      incoming = pick_line(bank, 171, 'hC90 + miss);
+      act_at(12 + miss, ACT_LOAD, incoming, start + 32'hC40);
+      wait_idle();
+      expect_true(model.lines[incoming].way == lowest,
+                  $sformatf("bank %0d: a miss took way %0d, but way %0d has the lowest rts %h", bank,
+                            model.lines[incoming].way, lowest, least));
+    end
   endtask
 
   task automatic run_times();
     stamp_t base;
     stamp_t now;
-    line_t quiet_line;
     quiet_only = 0;
     walks_allowed = 1;
     base = 32'h0001_0000;
@@ -1059,20 +1297,26 @@ module boyle_dir_tb;
     act(4, ACT_LOAD, pick_line(5, 9, 'hA10), 30);
     wait_idle();
 
-    // a quiet bank falls far behind LTIME
-    quiet_line = pick_line(6, 11, 'hA20);
-    act_at(6, ACT_LOAD, quiet_line, base + 50);
+    // quiet banks fall 2^30 behind LTIME and walk to it before their next request
+    for (int bank = 1; bank < 8; bank++)
+      act_at(23 + bank, ACT_LOAD, pick_line(bank, 11, 'hA20), base + 50);
     wait_idle();
     now = base;
-    for (int step = 1; step <= 5; step++) begin
-      now = base + 32'h1000_0000 * step;
+    for (int step = 1; step <= 4; step++) begin
+      now = base + 32'h1000_0000 * step + (step == 4 ? 32'h0010_0000 : 0);
       act_at(7, ACT_LOAD, pick_line(0, 12 + step, 'hA30), now);
       wait_idle();
       core_cycles(1000);
     end
-    act_at(6, ACT_LOAD, quiet_line, now + 16);
+    for (int bank = 1; bank < 8; bank++) begin
+      cores[23 + bank].retried = 0;
+      act_at(23 + bank, ACT_LOAD, pick_line(bank, 11, 'hA20), now + 16);
+    end
     act_at(8, ACT_LOAD, pick_line(6, 12, 'hA20), now + 20);
     wait_idle();
+    for (int bank = 1; bank < 8; bank++)
+      expect_true(cores[23 + bank].retried == 0,
+                  $sformatf("bank %0d: RETRY for a time near LTIME after the bank fell 2^30 behind", bank));
 
     // times that cross 2^32
     for (stamp_t target = now + 32'h3000_0000; is_after(32'hFFFF_FF00, target); target += 32'h3000_0000) begin
@@ -1107,8 +1351,8 @@ module boyle_dir_tb;
     act_at(19, ACT_STORE, pick_line(3, 81, 'hA80), now + 32'h204);
     wait_idle();
 
-    // an owner writeback whose rts the bank cannot hold
-    now = model.mtime + 32'h100;
+    // an owner writeback whose rts the bank cannot hold; a stale walk may have left the base near LTIME
+    now = later_of(model.mtime, model.ltime) + 32'h100;
     act_at(20, ACT_STORE, pick_line(5, 82, 'hA80), now);
     wait_idle();
     act_at(20, ACT_LOAD, pick_line(5, 82, 'hA80), now + 32'h0002_0000);

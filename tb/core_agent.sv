@@ -28,12 +28,13 @@ package core_agent_pkg;
     longint value;
   endclass
 
+  // the low two bits of a core number differ between cores, so every bit of an owner field is exercised
   function automatic int core_id(int index);
-    return index * 4 + 1;
+    return index * 4 + index % 4;
   endfunction
 
   function automatic int core_index(int id);
-    return (id % 4 == 1 && id / 4 < CORES) ? id / 4 : -1;
+    return (id / 4 < CORES && id % 4 == (id / 4) % 4) ? id / 4 : -1;
   endfunction
 
   class core_agent;

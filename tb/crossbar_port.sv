@@ -40,6 +40,7 @@ module crossbar_port
   int latency_last = 0;
   int latency_max = 0;
   int latency_hits[$];
+  int answer_banks[$];
   bit traffic_on = 0;
 
   initial begin
@@ -108,6 +109,7 @@ module crossbar_port
     if (latency_last > latency_max)
       latency_max = latency_last;
     answered_count++;
+    answer_banks.push_back(bank_of(request.line));
     model.responded(request, response, CHANNEL);
     if (response.op == GRANT_S || response.op == GRANT_E) begin
       grant_count++;
@@ -135,7 +137,7 @@ module crossbar_port
     request_data <= staged_valid ? pack_request(staged) : '0;
 
     // response backpressure, never longer than a few cycles
-    if (hold_all)
+    if (hold_all || response_hold[CHANNEL])
       response_ready <= 0;
     else if (stall_run > 0) begin
       stall_run--;

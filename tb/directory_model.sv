@@ -60,6 +60,7 @@ package directory_model_pkg;
     stamp_t max_lease;
     bit quiet;
     bit owner;
+    int lease;
     bit predicted;
     bit park;
     bit miss;
@@ -82,6 +83,11 @@ package directory_model_pkg;
     stamp_t ltime;
     bit times_valid;
     int lease;
+    bit lease_moving;
+    int lease_floor;
+    int answer_order[logic [37:0]][$];
+    int flush_owner[8];
+    line_t flush_line[8];
 
     // counters
     int taken;
@@ -222,14 +228,17 @@ package directory_model_pkg;
       snapshot.max_lease = record.max_lease;
       snapshot.quiet = !set_busy.exists(key) && !set_owed.exists(key);
       snapshot.owner = record.holder == request.core;
+      snapshot.lease = lease_moving ? lease_floor : lease;
 
       // requests for one set that meet in the block may be served in either order
       if (set_busy.exists(key))
         foreach (snapshots[other])
           if (set_key(snapshots[other].request.line) == key)
             snapshots[other].predicted = 0;
-      if (snapshot.quiet)
+      if (snapshot.quiet && !lease_moving)
         predict(snapshot, record);
+      if (request.op == OP_READ || request.op == OP_WRITE)
+        answer_order[{request.line, 1'(channel)}].push_back(request.core * 64 + request.txn);
       snapshots[request.core * 64 + request.txn] = snapshot;
       set_busy[key] = set_busy.exists(key) ? set_busy[key] + 1 : 1;
       record.in_flight++;
@@ -286,7 +295,7 @@ package directory_model_pkg;
         if (quiet_only && !walks_allowed)
           expect_true(not_before(snapshot.fill_high, fill),
                       $sformatf("%s: fill time %h after every mts and MTIME %h", name, fill, snapshot.fill_high));
-        lease_end = later_of(fill + 32'(lease), snapshot.request.pts + 32'(lease));
+        lease_end = later_of(fill + 32'(snapshot.lease), snapshot.request.pts + 32'(snapshot.lease));
         if (snapshot.op == GRANT_S)
           expect_true(walks_allowed ? not_before(response.rts, lease_end) : response.rts == lease_end,
                       $sformatf("%s: miss rts %h, expected %h", name, response.rts, lease_end));
@@ -305,6 +314,26 @@ package directory_model_pkg;
         expect_true(response.rts == snapshot.rts,
                     $sformatf("%s: rts %h, expected %h", name, response.rts, snapshot.rts));
       end
+    endfunction
+
+    // requests for one line replay in arrival order, and one bank keeps the order of its results
+    function void check_order(request_t request, response_t response, int channel, string name);
+      logic [37:0] key;
+      int position;
+      key = {request.line, 1'(channel)};
+      position = -1;
+      if (answer_order.exists(key))
+        foreach (answer_order[key][i])
+          if (answer_order[key][i] == request.core * 64 + request.txn)
+            position = i;
+      if (position < 0)
+        return;
+      if (response.op != RETRY)
+        expect_true(position == 0, $sformatf("%s: answered ahead of %0d earlier requests for the line on its channel",
+                                             name, position));
+      answer_order[key].delete(position);
+      if (answer_order[key].size() == 0)
+        answer_order.delete(key);
     endfunction
 
     // every answer, in port order
@@ -331,6 +360,8 @@ package directory_model_pkg;
       record.in_flight--;
       record.in_flight_channel[channel]--;
       expect_true(snapshot.channel == channel, {"response on the other channel: ", name});
+      if (request.op == OP_READ || request.op == OP_WRITE)
+        check_order(request, response, channel, name);
 
       // fields every response keeps
       expect_true(response.zero == 0, {"nonzero low bits: ", name});
@@ -353,9 +384,10 @@ package directory_model_pkg;
       case (response.op)
         GRANT_S, GRANT_E: begin
           if (response.op == GRANT_S) begin
-            expect_true(not_before(response.rts, request.pts + 32'(lease)),
-                        $sformatf("%s: rts %h before pts %h plus lease", name, response.rts, request.pts));
-            expect_true(not_before(response.rts, response.wts + 32'(lease)),
+            expect_true(not_before(response.rts, request.pts + 32'(snapshot.lease)),
+                        $sformatf("%s: rts %h before pts %h plus lease %0d", name, response.rts, request.pts,
+                                  snapshot.lease));
+            expect_true(not_before(response.rts, response.wts + 32'(snapshot.lease)),
                         $sformatf("%s: rts %h before wts %h plus lease", name, response.rts, response.wts));
           end
           expect_true(not_before(response.rts, response.wts),
@@ -507,6 +539,8 @@ package directory_model_pkg;
                   {name, ": core never owned the line"});
       if (op == FLUSH) begin
         expect_true(record.present, {name, ": flush of a line not present"});
+        flush_owner[bank_of(line)] = owner;
+        flush_line[bank_of(line)] = line;
         record.flush_pending = 1;
         flushes++;
       end else
@@ -613,6 +647,7 @@ package directory_model_pkg;
         record.owners_seen = '0;
       end
       snapshots.delete();
+      answer_order.delete();
       set_busy.delete();
       set_owed.delete();
       place_line.delete();
