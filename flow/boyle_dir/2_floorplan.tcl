@@ -83,6 +83,10 @@ proc pin_centre {inst} {
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m4_track_offset [lindex $m4_tracks 0]
+set m4_track_pitch [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
+
 foreach bank $banks {
     lassign [dict get $bank_slots [$bank getName]] column row route
     set x [lindex $column_x $column]
@@ -105,18 +109,29 @@ foreach bank $banks {
     }
     $bank setOrient $best
     $bank setLocation $x $y
+
+    # The partition's pins lie on its own M4 tracks, but a turned partition keeps them on the top's
+    # tracks only at some heights, and the detailed router cannot reach a pin between tracks. The
+    # partition is lowered until its pins meet the top's M4 tracks.
+    set pin_box [[lindex [lmap iterm [$bank getITerms] { expr {[$iterm getSigType] in {POWER GROUND} ? [continue] : $iterm} }] 0] getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set shift [expr {($pin_y - $m4_track_offset) % $m4_track_pitch}]
+    $bank setLocation $x [expr {$y - $shift}]
     $bank setPlacementStatus FIRM
-    puts "floorplan: [$bank getName] $best at [microns $x] [microns $y], links through the $route"
+    puts "floorplan: [$bank getName] $best at [microns $x] [microns [expr {$y - $shift}]], links through the $route"
 }
 
 # pins on the notch edges
 # Slot 0 of the command and the handshake leave on the notch's west edge, slot 1 on its south edge,
 # both from the notch corner, where the command register sits. Each pin is put on a track of its layer.
+# The pins stand back from the notch edge by the obstruction's clearance, because the detailed router
+# counts the notch as an obstruction and marks a pin that touches it. They are 0.3 um long, so that a
+# south pin under an M7 strap keeps clear of the strap's via stack on the last rail.
 proc on_track {value offset pitch} {
     return [expr {$offset + round(double($value - $offset) / $pitch) * $pitch}]
 }
 
-set pin_length [ord::microns_to_dbu 0.4]
+set pin_length [ord::microns_to_dbu 0.3]
 set pin_step [ord::microns_to_dbu 0.96]
 set corner_gap [ord::microns_to_dbu 2.0]
 
@@ -125,8 +140,8 @@ for {set bit 0} {$bit < 20} {incr bit} { lappend west_pins "dac_data\[$bit\]" }
 set y [expr {$notch_y + $corner_gap}]
 foreach pin $west_pins {
     set center [on_track $y 12 48]
-    place_pin -pin_name $pin -layer M4 -pin_size {0.4 0.024} \
-        -location [list [ord::dbu_to_microns [expr {$notch_x - $pin_length / 2}]] [ord::dbu_to_microns $center]]
+    place_pin -pin_name $pin -layer M4 -pin_size {0.3 0.024} \
+        -location [list [ord::dbu_to_microns [expr {$notch_x - $clearance - $pin_length / 2}]] [ord::dbu_to_microns $center]]
     incr y $pin_step
 }
 
@@ -135,8 +150,8 @@ for {set bit 20} {$bit < 40} {incr bit} { lappend south_pins "dac_data\[$bit\]" 
 set x [expr {$notch_x + $corner_gap}]
 foreach pin $south_pins {
     set center [on_track $x 12 48]
-    place_pin -pin_name $pin -layer M5 -pin_size {0.024 0.4} \
-        -location [list [ord::dbu_to_microns $center] [ord::dbu_to_microns [expr {$notch_y - $pin_length / 2}]]]
+    place_pin -pin_name $pin -layer M5 -pin_size {0.024 0.3} \
+        -location [list [ord::dbu_to_microns $center] [ord::dbu_to_microns [expr {$notch_y - $clearance - $pin_length / 2}]]]
     incr x $pin_step
 }
 
@@ -179,16 +194,17 @@ place_pin -pin_name hclk -layer M6 -pin_size {0.4 0.032} \
 # pins by edge
 # Crossbar channels take the west edge on either side of the middle channel, requests below and
 # responses above, so the spine logic sits halfway between the north and south links and neither end
-# of the spine carries more than its share of wires. The south edge holds the recall port at the
-# south-west corner, then the register port and the test pins.
+# of the spine carries more than its share of wires. The recall and register ports take the west edge
+# below the requests, since on the south edge their wires ran along the south channel with the links
+# of banks 2 and 3 and overflowed it. The south edge holds the test pins.
 set middle [ord::dbu_to_microns $middle_channel]
 set_io_pin_constraint -region left:[expr {$middle - 6}]-[expr {$middle + 6}] -pin_names {core_rst_n}
 foreach {channel_ports low high} {xrq0_* -100 -6 xrq1_* -100 -6 xrs0_* 6 100 xrs1_* 6 100} {
     set_io_pin_constraint -region left:[expr {$middle + $low}]-[expr {$middle + $high}] -group -order \
         -pin_names [get_ports $channel_ports]
 }
-set_io_pin_constraint -region bottom:2-40 -pin_names [get_ports {orc_* slice_id*}]
-set_io_pin_constraint -region bottom:40-100 -pin_names [get_ports {ahb_* hresetn}]
+set_io_pin_constraint -region left:2-40 -pin_names [get_ports {orc_* slice_id*}]
+set_io_pin_constraint -region left:44-88 -pin_names [get_ports {ahb_* hresetn}]
 set_io_pin_constraint -region bottom:100-176 -pin_names [get_ports {scan_en test_mode scan_in* scan_out*}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance $pin_spacing
 

@@ -95,7 +95,7 @@ puts "clock: partition insertion [dict get $insertion ss] ps at SS, [dict get $i
 set banks [partitions]
 set spine_x [expr {([[$block getCoreArea] xMin] + [[[lindex $banks 0] getBBox] xMin]) / 2}]
 set half_channel [expr {[ord::microns_to_dbu $channel_width] / 2}]
-set row_bottoms [lsort -integer -unique [lmap bank $banks { [$bank getBBox] yMin }]]
+set row_bottoms [row_edges bottom]
 set channel_y {}
 foreach channel {south middle north} bottom $row_bottoms {
     dict set channel_y $channel [expr {$bottom - $half_channel}]

@@ -1,7 +1,10 @@
 source [file dirname [info script]]/setup.tcl
 open_stage 4_cts
-set_propagated_clock [all_clocks]
+
+# The port budgets count from the built tree only when the constraints are read after it.
 set ::clock_tree_built 1
+load_sdc
+set_propagated_clock [all_clocks]
 
 # global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -11,9 +14,11 @@ report_channels 5_route
 estimate_parasitics -global_routing
 
 # repair on routed estimates
+# Hold goes first, because its buffers can stand far out on a long wire (one stage took 340 ps), and
+# the setup round that follows rebuffers such wires.
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -skip_pin_swap
 detailed_placement
 global_route -end_incremental
 

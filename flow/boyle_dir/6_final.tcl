@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-open_stage 5_route
+open_stage $::env(FINAL_FROM)
 set ::clock_tree_built 1
 load_sdc
 set_propagated_clock [all_clocks]

@@ -56,12 +56,14 @@ $(BOYLE_DIR_SUMS)/5_route.sum: $(BOYLE_DIR_BUILD)/4_cts.odb $(BOYLE_DIR_SDC) $(B
 $(BOYLE_DIR_BUILD)/5_route.odb: $(BOYLE_DIR_SUMS)/5_route.sum
 	$(boyle_dir_env) CORNERS="ss ff" $(call pnr,$(BOYLE_DIR_SCRIPTS)/5_route.tcl,$(BOYLE_DIR_LOGS)/5_route.log)
 
-# fill, final database and parasitics
-$(BOYLE_DIR_SUMS)/6_final.sum: $(BOYLE_DIR_BUILD)/5_route.odb $(BOYLE_DIR_SDC) $(BOYLE_DIR_SETUP) \
+# fill, final database and parasitics, from the routed stage or from the repair round after it
+BOYLE_DIR_FINAL_FROM ?= 5_route
+$(BOYLE_DIR_SUMS)/6_final.sum: $(BOYLE_DIR_BUILD)/$(BOYLE_DIR_FINAL_FROM).odb $(BOYLE_DIR_SDC) $(BOYLE_DIR_SETUP) \
   $(BOYLE_DIR_SCRIPTS)/6_final.tcl
 
 $(BOYLE_DIR_BUILD)/6_final.odb: $(BOYLE_DIR_SUMS)/6_final.sum
-	$(boyle_dir_env) CORNERS="ss ff" $(call pnr,$(BOYLE_DIR_SCRIPTS)/6_final.tcl,$(BOYLE_DIR_LOGS)/6_final.log)
+	$(boyle_dir_env) CORNERS="ss ff" FINAL_FROM=$(BOYLE_DIR_FINAL_FROM) \
+	  $(call pnr,$(BOYLE_DIR_SCRIPTS)/6_final.tcl,$(BOYLE_DIR_LOGS)/6_final.log)
 
 # stream, merged by KLayout with the partition's own stream
 BOYLE_DIR_STREAM_LEFS = $(DIR_BANK_STREAM_LEFS) $(BOYLE_DIR_BANK_LEF)
@@ -71,10 +73,12 @@ $(BOYLE_DIR_BUILD)/6_final.gds: $(BOYLE_DIR_BUILD)/6_final.odb $(BOYLE_DIR_BANK_
 	  -rd gds="$(BOYLE_DIR_BANK_GDS) $(wildcard $(KIT_DIR)/gds/*.gds)" -rd empty=fakeram_256x128 -rd out=$@ \
 	  > $(BOYLE_DIR_LOGS)/6_gds.log 2>&1 || { tail -20 $(BOYLE_DIR_LOGS)/6_gds.log; exit 1; }
 
-# timing repair round on the routed layout, with the parasitics of the last sign-off run
-BOYLE_DIR_ECO_SPEF ?= build/signoff/boyle_dir/parasitics/SS.spef
-$(BOYLE_DIR_BUILD)/6_eco.odb: $(BOYLE_DIR_BUILD)/5_route.odb $(BOYLE_DIR_ECO_SPEF) $(BOYLE_DIR_SCRIPTS)/eco.tcl
-	$(boyle_dir_env) ECO_SPEF=$(BOYLE_DIR_ECO_SPEF) $(call pnr,$(BOYLE_DIR_SCRIPTS)/eco.tcl,$(BOYLE_DIR_LOGS)/6_eco.log)
+# timing repair round on the routed layout, with its own extracted parasitics
+$(BOYLE_DIR_SUMS)/6_eco.sum: $(BOYLE_DIR_BUILD)/5_route.odb $(BOYLE_DIR_SDC) $(BOYLE_DIR_SETUP) \
+  $(BOYLE_DIR_SCRIPTS)/eco.tcl
+
+$(BOYLE_DIR_BUILD)/6_eco.odb: $(BOYLE_DIR_SUMS)/6_eco.sum
+	$(boyle_dir_env) CORNERS="ss ff" $(call pnr,$(BOYLE_DIR_SCRIPTS)/eco.tcl,$(BOYLE_DIR_LOGS)/6_eco.log)
 
 # bump feed points for the sign-off drop analysis, committed with this generator
 $(BOYLE_DIR_SCRIPTS)/bumps.toml: $(BOYLE_DIR_BUILD)/2_floorplan.odb $(BOYLE_DIR_SCRIPTS)/bumps.tcl
@@ -92,6 +96,9 @@ $(BOYLE_DIR_BUILD)/boyle_dir_floorplan.png: $(BOYLE_DIR_BUILD)/2_floorplan.odb $
 $(BOYLE_DIR_BUILD)/boyle_dir_placed.png: $(BOYLE_DIR_BUILD)/3_place.odb $(BOYLE_DIR_SCRIPTS)/picture.tcl
 	$(call boyle_dir_picture,$(BOYLE_DIR_BUILD)/3_place.def,$@,M1 M2 M3 M4 M5 M6 M7 V0 V1 V2 V3 V4 V5 V6,700,0 150 140 330)
 
+$(BOYLE_DIR_BUILD)/boyle_dir_routed.png: $(BOYLE_DIR_BUILD)/6_final.odb $(BOYLE_DIR_SCRIPTS)/picture.tcl
+	$(call boyle_dir_picture,$(BOYLE_DIR_BUILD)/6_final.def,$@,,400,)
+
 boyle_dir.synth: $(BOYLE_DIR_BUILD)/1_synth.v
 boyle_dir.floorplan: $(BOYLE_DIR_BUILD)/2_floorplan.odb
 boyle_dir.place: $(BOYLE_DIR_BUILD)/3_place.odb
@@ -99,7 +106,8 @@ boyle_dir.cts: $(BOYLE_DIR_BUILD)/4_cts.odb
 boyle_dir.route: $(BOYLE_DIR_BUILD)/5_route.odb
 boyle_dir.eco: $(BOYLE_DIR_BUILD)/6_eco.odb
 boyle_dir.final: $(BOYLE_DIR_BUILD)/6_final.odb $(BOYLE_DIR_BUILD)/6_final.gds
-boyle_dir.pictures: $(BOYLE_DIR_BUILD)/boyle_dir_floorplan.png $(BOYLE_DIR_BUILD)/boyle_dir_placed.png
+boyle_dir.pictures: $(BOYLE_DIR_BUILD)/boyle_dir_floorplan.png $(BOYLE_DIR_BUILD)/boyle_dir_placed.png \
+  $(BOYLE_DIR_BUILD)/boyle_dir_routed.png
 boyle_dir.bumps: $(BOYLE_DIR_SCRIPTS)/bumps.toml
 
 clean-boyle_dir:

@@ -1,7 +1,10 @@
 source [file dirname [info script]]/setup.tcl
 open_stage 5_route
-set_propagated_clock [all_clocks]
+
+# The port budgets count from the built tree only when the constraints are read after it.
 set ::clock_tree_built 1
+load_sdc
+set_propagated_clock [all_clocks]
 
 # parasitics of the last sign-off run
 read_spef $::env(ECO_SPEF)

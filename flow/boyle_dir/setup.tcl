@@ -38,7 +38,9 @@ set output_clock_advance 50.0
 set hold_margin 5
 
 # routing
-set routing_adjustment 0.25
+# The partition keeps a quarter of each layer for pin access. The top's rows are about a tenth full, so
+# a fifth is held back, which leaves the spine's through wires the tracks that they need.
+set routing_adjustment 0.2
 
 proc partitions {} {
     set found {}
@@ -60,6 +62,25 @@ proc routing_layers {} {
     return $layers
 }
 
+# Lowest bottom and highest top of each partition row. Banks of one row differ by a few nanometres,
+# since each is lowered onto the M4 tracks by its own orientation.
+proc row_edges {edge} {
+    set found {}
+    foreach bank [partitions] {
+        set row [lindex [dict get $::bank_slots [$bank getName]] 1]
+        set box [$bank getBBox]
+        set value [expr {$edge eq "bottom" ? [$box yMin] : [$box yMax]}]
+        if {![dict exists $found $row]} {
+            dict set found $row $value
+        } elseif {$edge eq "bottom"} {
+            dict set found $row [expr {min([dict get $found $row], $value)}]
+        } else {
+            dict set found $row [expr {max([dict get $found $row], $value)}]
+        }
+    }
+    return [lmap row [lsort -integer [dict keys $found]] { dict get $found $row }]
+}
+
 # the notch is the one hard placement blockage that the floorplan leaves
 proc notch_box {} {
     foreach blockage [[ord::get_db_block] getBlockages] {
@@ -79,8 +100,8 @@ proc report_channels {stage} {
     set block [ord::get_db_block]
     set banks [partitions]
     set spine_x [[[lindex $banks 0] getBBox] xMin]
-    set bottoms [lsort -integer -unique [lmap bank $banks { [$bank getBBox] yMin }]]
-    set tops [lsort -integer -unique [lmap bank $banks { [$bank getBBox] yMax }]]
+    set bottoms [row_edges bottom]
+    set tops [row_edges top]
     set channels [list south 0 [lindex $bottoms 0] middle [lindex $tops 0] [lindex $bottoms 1] \
         north [lindex $tops 1] [lindex $bottoms 2]]
 
