@@ -6,12 +6,16 @@ set ::clock_tree_built 1
 load_sdc
 set_propagated_clock [all_clocks]
 
-# parasitics of the last sign-off run
-read_spef $::env(ECO_SPEF)
+# parasitics of the routed layout
+# The kit has one set of extraction rules, so both corners read the same parasitics.
+extract_parasitics
+write_spef $build_dir/6_eco_before.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/6_eco_before.spef
+}
 
 # repair round
 # Only cells that the repair adds or resizes may move, so the rest is locked around the legalizer.
-remove_fillers
 global_route -start_incremental
 set fixed {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -30,8 +34,9 @@ global_route -end_incremental
 
 # reroute the touched nets
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/reports/6_eco.drc
-insert_fill
 connect_supplies
+check_placement -verbose
+estimate_parasitics -global_routing
 
 report_stage 6_eco
 save_stage 6_eco
