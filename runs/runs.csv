@@ -20,3 +20,8 @@ dir_bank-r6,dir_bank,38743d3,3_place,52.1,0.0,16.1,,,3707.4,23223,50.3,23.1
 dir_bank-r6,dir_bank,38743d3,4_cts,28.7,0.0,10.0,,,3819.6,23445,51.8,11.6
 dir_bank-r6,dir_bank,38743d3,5_route,6.3,0.0,10.6,48,0,3815.1,23520,51.8,9.9
 dir_bank-r6,dir_bank,38743d3,6_final,27.3,0.0,6.7,48,0,3815.1,23520,51.8,9.9
+boyle_dir-r7,boyle_dir,43ff2be,3_place,38.2,0.0,1.8,8,,3300.9,22532,9.8,4.4
+boyle_dir-r7,boyle_dir,43ff2be,4_cts,21.1,0.0,5.5,1,,3638.5,24998,10.8,8.1
+boyle_dir-r7,boyle_dir,43ff2be,5_route,-108.5,-118.9,5.4,1,0,3980.3,27689,11.8,8.5
+boyle_dir-r7,boyle_dir,43ff2be,6_final,66.0,0.0,5.1,1,0,3980.3,27689,11.8,8.5
+boyle_dir-r7b,boyle_dir,43ff2be,6_final,87.7,0.0,1.2,2,0,3885.5,27035,11.6,10.0
