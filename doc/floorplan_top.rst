@@ -34,7 +34,7 @@ Notch               from (third column, second row)      171.936 x 355.87
 ==================  ===================================  ================================
 
 The notch covers 29.2% of the bounding box. Vertical channels are 11.988 um wide and horizontal
-channels 11.87 um tall.
+channels 11.87 um tall before the partitions are lowered onto the M4 tracks (see Partitions).
 
 The die is a six-point polygon. Rows are cut to the L, so no cell can be placed in the notch, and the
 DEF carries the outline that the data array abuts. The global router, the detailed router and the grid
@@ -58,6 +58,13 @@ brings the mean position of the bank's signal pins nearest the slot corner on th
 channel, which is the lower-left corner for the spine and for a channel below the slot, and the
 upper-left corner for a channel above it. The pins are read from the abstract, so a new pin band
 turns the banks without a change to the script.
+
+Every partition pin lies on an M4 track of the partition's own grid, but at the slot heights above a
+turned partition's pins fall between the top's M4 tracks, where the detailed router cannot reach
+them. Each bank is therefore lowered until its pins meet the top's M4 tracks (48 nm pitch). The MY
+banks stand at y = 11.856, 195.744 and 379.584 um, and the R180 banks at 11.864 and 195.704 um, so the
+banks of one row differ by a few nanometres. Scripts that need the channels take each row's lowest
+bottom and highest top.
 
 ========  ======  ===  ============  ===========  ===================================
 Instance  Column  Row  Orientation   Links take   Pin band
@@ -114,6 +121,14 @@ The registers on each bank's links are placed by the timing-driven placer. Inclu
 held them where their links meet the spine were tried and dropped, because the placer packed their
 members against the region's upper edge and crowded the spine above it.
 
+Each return buffer has a registered head and two backing entries. Only the heads should run along
+the spine to the response select, so a bank's entries belong beside its head. Bands that held the
+entries where the bank's link arrives were tried and dropped. With the heads in those bands, the pop
+from the response select loops through a head across the spine and missed the cycle by 200 ps. With
+the heads left free, or all eight in one band, the heads and the select crowded one stretch of the
+spine. Without bands six of the eight banks keep their entries beside the head, and banks 2 and 3
+spread theirs along the spine.
+
 Pins
 ----
 
@@ -128,8 +143,8 @@ Pins                                        Edge            Layer  Position (um)
 ``xrq0_*``, ``xrq1_*``                      west            M4     y = 90 to 184
 ``xrs0_*``, ``xrs1_*``                      west            M4     y = 196 to 290
 ``hclk``                                    west            M6     y = 6.0, south channel
-``orc_*``, ``slice_id``                     south           M5     x = 2 to 40
-``ahb_*``, ``hresetn``                      south           M5     x = 40 to 100
+``orc_*``, ``slice_id``                     west            M4     y = 2 to 40
+``ahb_*``, ``hresetn``                      west            M4     y = 44 to 88
 ``scan_en``, ``test_mode``, ``scan_*``      south           M5     x = 100 to 176
 ``dac_valid``, ``dac_ready``,               notch west      M4     from 2 um above the
 ``dac_data[19:0]``                                                 notch corner, 0.96 apart
@@ -139,7 +154,24 @@ Pins                                        Edge            Layer  Position (um)
 
 The crossbar pins stand on either side of the middle channel, so the spine logic between them sits
 halfway between the north and south links. Each channel's bus is kept in bit order. Pins of one edge
-stand at least 0.384 um apart.
+stand at least 0.384 um apart. The recall and register ports take the west edge below the requests.
+On the south edge their wires ran west along the south channel beside the links of banks 2 and 3,
+which overflowed the channel's west end.
+
+The notch pins are 0.3 um long and end 0.1 um short of the notch edge. The detailed router counts
+the notch as an obstruction and marks any pin that touches it, and a longer pin under the M7 strap
+at x = 227 um meets the strap's via stack on the last rail.
+
+Routing
+-------
+
+Signal wires use M2 to M7 and clock wires M5 to M7. The global router holds back a fifth of the
+tracks of each layer for pin access, where the partition holds back a quarter, because the top's rows
+are only about a tenth full and the spine's through wires need the rest. The routed layout has no
+router marker.
+
+.. image:: images/boyle_dir_routed.png
+   :width: 320
 
 Power grid
 ----------
