@@ -1371,6 +1371,39 @@ module boyle_dir_tb;
     for (int i = 24; i < 32; i++)
       act_at(i, ACT_LOAD, pick_line(6, 85 + i, 'hA80), now + 32'h0004_0000 + 32'(i));
     wait_idle();
+
+    // a walk keeps every time above its new base, so a renewal after it confirms the version exactly
+    now = later_of(model.ltime, model.mtime) + 32'h0004_0000;
+    for (int bank = 0; bank < 8; bank++)
+      act_at(bank, ACT_LOAD, pick_line(bank, 90, 'hAC0), now);
+    wait_idle();
+    core_cycles(800);
+    for (int bank = 0; bank < 8; bank++)
+      for (int way = 0; way < 8; way++)
+        act_at(8 + way, ACT_STORE, pick_line(bank, 91, 'hAC0 + way), now + 32'h3000);
+    wait_idle();
+    for (int bank = 0; bank < 8; bank++)
+      for (int way = 0; way < 8; way++)
+        act(8 + way, ACT_EVICT, pick_line(bank, 91, 'hAC0 + way));
+    wait_idle();
+
+    // a move of 0x8106 sets both low bits of the negated step that plain offsets leave clear
+    for (int bank = 0; bank < 8; bank++)
+      act_at(16 + bank, ACT_LOAD, pick_line(bank, 92, 'hAC0), now + 32'h8106);
+    wait_idle();
+    core_cycles(800);
+    for (int bank = 0; bank < 8; bank++)
+      for (int way = 0; way < 8; way++)
+        act_at(8 + way, ACT_LOAD, pick_line(bank, 91, 'hAC0 + way), now + 32'h3100);
+    wait_idle();
+    for (int bank = 0; bank < 8; bank++)
+      for (int way = 0; way < 8; way++) begin
+        line_t line;
+        line = pick_line(bank, 91, 'hAC0 + way);
+        expect_true(cores[8 + way].cache.exists(line) && cores[8 + way].cache[line].wts == now + 32'h3000 &&
+                    cores[8 + way].cache[line].rts == now + 32'h3100 + 32'(model.lease),
+                    $sformatf("%s: renewal after a walk does not keep wts %h", line_name(line), now + 32'h3000));
+      end
   endtask
 
   task automatic run_counterexamples();
