@@ -4,8 +4,8 @@ CHECKS_DIR := scripts
 # placed databases for the floorplan check, netlists for the cell counts
 DIR_BANK_CHECK_DESIGN ?= $(DIR_BANK_BUILD)/3_place.odb
 BOYLE_DIR_CHECK_DESIGN ?= $(BOYLE_DIR_BUILD)/3_place.odb
-DIR_BANK_CHECK_NETLIST ?= $(DIR_BANK_BUILD)/5_route.v
-BOYLE_DIR_CHECK_NETLIST ?= $(BOYLE_DIR_BUILD)/5_route.v
+DIR_BANK_CHECK_NETLIST ?= $(DIR_BANK_BUILD)/6_final.v
+BOYLE_DIR_CHECK_NETLIST ?= $(BOYLE_DIR_BUILD)/6_final.v
 
 # $(call check_report,COMMAND,REPORT,LOG): runs a check and shows its report, which must exist
 check_report = rm -f $(2); ( $(1) ) > /dev/null; status=$$?; \
@@ -88,10 +88,10 @@ checks.scan.%: $(CELL_MODELS) FORCE
 # flat timing over both levels, one corner a session, and the clock arrival table
 # A SPEF name holds % in place of the corner.
 FLAT_BUILD := $(CHECKS_BUILD)/flat_timing
-BOYLE_DIR_TIMING_NETLIST ?= $(BOYLE_DIR_BUILD)/5_route.v
-DIR_BANK_TIMING_NETLIST ?= $(DIR_BANK_BUILD)/5_route.v
-BOYLE_DIR_SPEF ?= $(BOYLE_DIR_BUILD)/5_route_%.spef
-DIR_BANK_SPEF ?= $(DIR_BANK_BUILD)/5_route_%.spef
+BOYLE_DIR_TIMING_NETLIST ?= $(BOYLE_DIR_BUILD)/6_final.v
+DIR_BANK_TIMING_NETLIST ?= $(DIR_BANK_BUILD)/6_final.v
+BOYLE_DIR_SPEF ?= $(BOYLE_DIR_BUILD)/6_final_%.spef
+DIR_BANK_SPEF ?= $(DIR_BANK_BUILD)/6_final_%.spef
 
 checks.flat_timing: FORCE
 	@mkdir -p $(FLAT_BUILD)

@@ -55,14 +55,6 @@ read_liberty $kit_dir/lib/$corner/fakeram_256x128.lib
 read_verilog $bank_netlist
 read_verilog $top_netlist
 link_design boyle_dir
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
-set period [get_property [get_clocks core_clk] period]
-if {abs($period - 1250.0) > 0.01} {
-    result FAIL input "core_clk period reads $period, 1250 ps expected"
-    finish
-}
 
 # parasitics
 # Every copy of the partition takes the same extracted SPEF under its own instance path.
@@ -84,6 +76,18 @@ if {[llength $missing]} {
     result FAIL parasitics "no SPEF for [join $missing { and }], so those wires count as zero"
 } else {
     result PASS parasitics "top and [llength $banks] partition copies extracted"
+}
+
+# constraints after the parasitics
+# The port budgets count from the mean clock arrival only once the tree is marked built and the
+# wires are loaded, so the constraints are read here and not straight after linking.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set period [get_property [get_clocks core_clk] period]
+if {abs($period - 1250.0) > 0.01} {
+    result FAIL input "core_clk period reads $period, 1250 ps expected"
+    finish
 }
 
 # setup and hold across both levels

@@ -1,4 +1,4 @@
-include = "signoff/boyle_dir.limits.toml"
+include = ["signoff/boyle_dir.limits.toml", "flow/boyle_dir/bumps.toml"]
 design = "design.json"
 patience = 4
 

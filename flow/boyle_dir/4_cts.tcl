@@ -10,7 +10,7 @@ proc clock_buffer {input x y name} {
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     [$inst findITerm VDD] connect [$block findNet VDD]
@@ -53,7 +53,7 @@ proc pad_clock_net {net name} {
     set inst [odb::dbInst_create $block $::trunk_master $name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     foreach iterm $loads {
         $iterm disconnect
