@@ -37,3 +37,35 @@ ci:
 	test $$failed -eq 0
 
 .PHONY: ci
+
+# both levels from a clean checkout to GDS, then the command at each level and the project checks
+SIGNOFF_STEPS := signoff.full.dir_bank signoff.full.boyle_dir checks
+
+signoff: handoff
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+$(DIR_BANK_BUILD)/views/dir_bank.lef: $(DIR_BANK_BUILD)/views/dir_bank_ss.lib ;
+
+handoff:
+	$(MAKE) --no-print-directory dir_bank.final
+	$(MAKE) --no-print-directory dir_bank.views CORNER=ss
+	$(MAKE) --no-print-directory dir_bank.views CORNER=tt
+	$(MAKE) --no-print-directory dir_bank.views CORNER=ff
+	$(MAKE) --no-print-directory boyle_dir.final
+	mkdir -p $(HANDOFF)/dir_bank $(HANDOFF)/boyle_dir
+	cp $(DIR_BANK_BUILD)/6_final.gds $(DIR_BANK_BUILD)/6_final.v $(DIR_BANK_BUILD)/6_final_*.spef \
+	  $(DIR_BANK_BUILD)/views/dir_bank.lef $(DIR_BANK_BUILD)/views/dir_bank_*.lib constraints/dir_bank.*.sdc \
+	  constraints/dir_bank.ports.tcl doc/budgets.rst $(HANDOFF)/dir_bank/
+	cp $(BOYLE_DIR_BUILD)/6_final.gds $(BOYLE_DIR_BUILD)/6_final.v $(BOYLE_DIR_BUILD)/6_final_*.spef \
+	  constraints/boyle_dir.*.sdc $(HANDOFF)/boyle_dir/
+
+.PHONY: signoff handoff
