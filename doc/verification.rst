@@ -49,7 +49,8 @@ Cores
 ~~~~~
 
 Each core has a logical time ``pts``, up to eight requests outstanding and a private
-cache of 64 lines. A load of a cached line inside ``[wts, rts]`` is served locally,
+cache of 64 lines. Core ``n`` has the number ``4n + n mod 4``, so the two low bits of
+an owner field take every value. A load of a cached line inside ``[wts, rts]`` is served locally,
 and one past ``rts`` sends a renewal with ``vdiff = pts - wts``. An owner loads and
 stores locally, each store at ``max(pts, rts + 1)``. A write grant is followed by a
 store at once. The cores keep the rules of Interface, section "Rules for the cores,
@@ -110,6 +111,9 @@ Every response is held to these rules.
      - rule
    * - pairing
      - the response matches an outstanding request of its channel by core and txn
+   * - answer order
+     - READs and WRITEs for one line taken on one channel are answered in the order
+       they were taken, leaving out those answered with RETRY
    * - opcode
      - READ gets GRANT_S or RETRY, WRITE gets GRANT_E or RETRY, WRITEBACK gets WB_ACK
        or RETRY, opcodes 3 to 7 get NACK
@@ -182,7 +186,9 @@ and command of set ``N`` (bank times 256 plus set).
      - 512 lines warmed in all banks, then 4,000 cycles of reads and renewals from all
        cores, each channel walking the banks in turn half a turn apart, then 1,500
        cycles with banks drawn at random. Prints ``requests_per_kcycle`` and
-       ``random_bank_requests_per_kcycle``.
+       ``random_bank_requests_per_kcycle``. Last, LEASE is raised by 2 sixteen times
+       under the same traffic, and 40 cycles after each write every read grant must
+       reach ``pts`` plus the new lease.
      - Latency and throughput, R12, S1
    * - ``latency``
      - one request at a time: read miss, hit with data, renewal, upgrade, write hit,
@@ -235,16 +241,28 @@ and command of set ``N`` (bank times 256 plus set).
        shared line with the first grant held 40 cycles, writebacks racing recalls,
        writebacks from a core that is not the owner of a shared, an absent and an owned
        line (WB_ACK data 0, and the owner's data read afterwards) and NACK for opcodes
-       3 to 7
-     - R1, S1, R4, Where requests meet
+       3 to 7. Then, in every bank: tags with their high bits set read back, a miss
+       into a set of eight owned lines (one FLUSH to the owner of way 0, the miss
+       fills way 0), readers of an owned line parked with recalls held while other
+       lines of its set are served. Responses held in all banks must leave each
+       channel round robin. Every recall-buffer entry of every bank is filled by 20
+       readers of one line, then by 20 misses over owned lines (FLUSH only, never
+       RECALL), then by readers of two lines whose freed entries are reused. Last,
+       with LEASE at 0x400, victim choice in every bank: the lowest ``rts`` while no
+       lease has ended, the lowest way once all have, and eight misses into a set
+       whose leases lie a few units apart in shuffled order.
+     - R1, S1, R4, R3, R5, Request outcomes, Where requests meet
    * - ``times``
      - reads far above the bank base, below it and near offset 0xFFFF, a renewal after a
-       rebase, a quiet bank left 2^30 behind ``LTIME``, MTIME raised in steps until
+       rebase, seven quiet banks left 2^30 behind ``LTIME`` (their next reads, near
+       ``LTIME``, must not get RETRY because the banks have walked), MTIME raised in steps until
        times cross 2^32, a read and a write miss whose fill time is 0x3_0000 past a
        fresh bank base, an owner writeback whose ``rts`` is 0x2_0000 past it (it must
        get RETRY and then WB_ACK data 1), and two walks started in one bank in one
        cycle with eight reads behind them. Times are held to bounds, since walks
-       raise them.
+       raise them. Last, eight lines in every bank are written back at 0xB000 past a
+       known base, a walk of 0x8106 follows, and each renewal must keep its exact
+       ``wts``.
      - R6, S3, S4, R8
    * - ``counterexamples``
      - the three cases of ``tests/cases/model_counterexamples.txt``: a recall that meets
@@ -255,60 +273,57 @@ and command of set ``N`` (bank times 256 plus set).
 Results
 -------
 
-The results below are from the RTL in the working tree after the changes to writebacks
-from a core that is not the owner, to MTIME loading and to the ID register, in
-Verilator (``--binary --timing``, one run per plusargs entry with
-``+period_ns=1.25``). All eleven runs together took 7.6 s.
+All eleven runs pass on the current RTL in Verilator (``--binary --timing``, one run
+per plusargs entry with ``+period_ns=1.25``). Together they took 10.5 s.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 14 58
+   :widths: 20 12 14 54
 
    * - run
      - result
      - time (s)
-     - figures and failures
+     - figures
    * - ``workload``
-     - fail
-     - 1.5
-     - ``requests_per_kcycle`` 2000, ``random_bank_requests_per_kcycle`` 1844.
-       REQUEST_COUNT read
+     - pass
+     - 1.8
+     - ``requests_per_kcycle`` 2000, ``random_bank_requests_per_kcycle`` 1844
    * - ``latency``
-     - fail
-     - 0.1
-     - ``hit_latency_cycles`` 7. REQUEST_COUNT read
+     - pass
+     - 0.2
+     - ``hit_latency_cycles`` 7
    * - ``misses``
      - pass
      - 0.7
-     - ``miss_requests_per_kcycle`` 1025
+     - ``miss_requests_per_kcycle`` 1034
    * - ``owned_writes``
-     - fail
-     - 0.9
-     - ``owned_writes_per_kcycle`` 415. REQUEST_COUNT read
+     - pass
+     - 0.8
+     - ``owned_writes_per_kcycle`` 426
    * - ``core_reset``
-     - fail
-     - 0.6
-     - LEASE read
+     - pass
+     - 0.5
+     - 
    * - ``fabric_reset``
-     - fail
-     - 0.3
-     - LEASE read in the first cycle after each of the nine fabric resets
+     - pass
+     - 0.4
+     - 
    * - ``backpressure``
      - pass
-     - 0.5
+     - 0.6
      - 
    * - ``registers``
-     - fail
-     - 0.5
-     - REQUEST_COUNT read, ports stay closed when enable is set again
+     - pass
+     - 0.4
+     - 
    * - ``review_cases``
      - pass
-     - 0.3
+     - 2.9
      - 
    * - ``times``
-     - fail
-     - 2.4
-     - fills below the MTIME written
+     - pass
+     - 2.1
+     - 
    * - ``counterexamples``
      - pass
      - 0.1
@@ -318,8 +333,8 @@ Coverage
 ~~~~~~~~
 
 Line and branch coverage is counted over all runs, for the whole block and for bank 0
-alone as the partition. Because failing runs stop the count, the figures were taken
-from a private copy of the testbench in which failures were printed but not counted.
+alone as the partition. The figures below were taken before the stimulus for the
+mutants was added and were not counted again.
 
 .. list-table::
    :header-rows: 1
@@ -335,87 +350,104 @@ from a private copy of the testbench in which failures were printed but not coun
      - 98.2 % (705 of 718)
      - 98.1 % (306 of 312)
 
-These branches stay unreached:
-
-* the three branches of the bank's result stage that send a parity report (lines 183,
-  185 and 191 of ``bank_result.sv``). A tag entry with odd parity cannot be made from
-  the ports, and the testbench must not write inside the design. They are proposed for
-  an exclusion with that reason.
-* the ``report_valid`` branch at line 95 of ``bank_result.sv``, a forced walk step
-  while a walk is active (``bank_issue.sv`` line 97, ``bank_walk.sv`` line 198) and
-  the branch at line 143 of ``register_port.sv``. No run reaches them yet.
+The three branches of the bank's result stage that send a parity report stay
+unreached. A tag entry with odd parity cannot be made from the ports, and the
+testbench must not write inside the design.
 
 Mutants
 ~~~~~~~
 
-The mutant check needs every run to pass with no mutant on, so it has not yet counted
-on the current RTL. A private copy that left the known misses below uncounted caught
-19 of the 30 mutants drawn over all modules and 15 of the 20 in control logic. That
-copy masks every register-value and fill-time failure, so the figure is a lower bound.
+Sign-off draws 30 mutants over all modules and 20 in control logic at each level.
+The partition level runs the same testbench, with the drawn mutants inside the banks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 28 18 18 18 18
+
+   * - level
+     - all, before
+     - all, after
+     - control, before
+     - control, after
+   * - ``boyle_dir``
+     - 19 of 30
+     - 27 of 30
+     - 15 of 20
+     - 19 of 20
+   * - ``dir_bank``
+     - 20 of 30
+     - 27 of 30
+     - 14 of 20
+     - 17 of 20
+
+Most survivors sat in one bank that the directed cases never reached, or in an
+entry of the recall buffer that was never used. The cases of ``review_cases`` and
+``times`` now run in every bank and fill every recall-buffer entry. The checks that
+caught them are: answer order per line and channel, the FLUSH owner and the victim
+way, round-robin order of held responses, reads of other lines served while recalls
+are held, RECALL never sent for a miss over an owned victim, grants after LEASE
+is raised under traffic, no RETRY after a bank has walked to a far ``LTIME``, and
+``wts`` kept exactly across a walk.
+
+These mutants survive. All but the last change no port in a way that the
+specification fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
 
    * - surviving mutant
-     - place
-   * - victim tag bit 2 stuck at 1
-     - ``bank_update.sv`` line 232, bank 1
-   * - recall-buffer tag compare stuck at 1
-     - ``bank_recall_buffer.sv`` line 113, bank 3
-   * - ``interval[0]`` stuck at 1
-     - ``slice_time.sv`` line 105
-   * - lease pending flag stuck at 0
-     - ``request_dispatch.sv`` line 163
-   * - ``|expired`` stuck at 1
-     - ``bank_victim.sv`` line 81, bank 1
-   * - bit 22 of the clamped LTIME offset stuck at 1
-     - ``bank_issue.sv`` line 80, bank 5
-   * - tag SRAM write data bit 118 stuck at 0
-     - ``sram_256x128.sv`` line 10, bank 6
-   * - return arbiter priority bit 6 stuck at 0
-     - ``round_robin.sv`` line 22
-   * - cleared-bank mask bit 6 stuck at 1
-     - ``request_gate.sv`` line 31
-   * - hit way select of the tag write data stuck at 0
-     - ``bank_update.sv`` line 406, bank 4
-   * - bit 6 of the hit ``rts`` stuck at 1
-     - ``bank_update.sv`` line 197, bank 6
-   * - parity report condition inverted
-     - ``bank_result.sv`` line 191, bank 4 (needs a parity fault)
-   * - recall-buffer ready on a line match stuck at 0
-     - ``bank_recall_buffer.sv`` line 180, bank 1
-   * - recall-buffer age order inverted
-     - ``bank_recall_buffer.sv`` line 246, bank 6
-   * - recall-buffer flush mark on write stuck at 0
-     - ``bank_recall_buffer.sv`` line 189, bank 3
-   * - stale walk base stuck at 0
-     - ``bank_walk.sv`` line 138, bank 5
-
-Known misses
-~~~~~~~~~~~~
-
-These failures stand against the RTL and the runs keep them.
-
-* A core-side register read that follows a long quiet time on the register port can
-  return the value of the previous core-side read (REQUEST_COUNT reads 5, the STATUS
-  value read earlier, and LEASE reads 5). Two reads in a row return the right value.
-* Once CONTROL.enable has been cleared, setting it again leaves STATUS[2] at 0 and
-  the request ports closed.
-* The read of LEASE whose address phase comes in the first cycle after ``hresetn`` is
-  released returns 0 instead of the value written before the reset. The ``fabric_reset``
-  run sees it after each of its nine fabric resets.
-* After software raises MTIME, fills in banks that have walked use the walk base
-  rather than MTIME, even 1,000 cycles after the write (fill 0xFFFF_8006 with MTIME
-  0xFFFF_FF00).
+     - why no port shows it
+   * - ``boyle_dir``: bit 22 of the clamped ``LTIME`` offset stuck at 1
+       (``bank_issue.sv`` line 80, bank 5)
+     - The main clamp is caught by the victim cases, so this is the clamp against the
+       new base, which is used only while the bank walks. It makes every shared way
+       look expired for a miss taken during a walk. The order of a walk and requests
+       is free, and the bank's copy of ``LTIME`` cannot be seen, so no exact victim
+       can be expected there.
+   * - ``boyle_dir``: bit 6 of the cleared-bank mask stuck at 1 (``request_gate.sv``
+       line 31)
+     - The eight first ``mts`` reports after a reset arrive together and leave in
+       bank order, so bank 7 always ends the count and STATUS.clear_done rises at the
+       same edge with or without bank 6.
+   * - ``boyle_dir``: bit 6 of the hit ``rts`` stuck at 1 (``bank_update.sv`` line
+       197, bank 6)
+     - The stored ``rts`` and the response take their own per-way values. This value
+       feeds only the walk trigger above 0xC000 and the start of that walk, which it
+       moves by 64, so only times inside those 64 units could be raised.
+   * - ``boyle_dir``: parity report condition inverted (``bank_result.sv`` line
+       191, bank 4)
+     - It needs a tag entry with odd parity, which the ports cannot make.
+   * - ``dir_bank``: ``beat_valid`` stuck at 1 in the ``LTIME`` load
+       (``bank_ingress.sv`` line 61)
+     - An idle request link carries the current ``LTIME`` in its update field, so
+       the bank only takes ``LTIME`` sooner. Interface lets the bank's copy lag and
+       fixes the victim class, not its timing.
+   * - ``dir_bank``: bit 10 of ``a - b`` stuck at 1 in the serial compare
+       (``boyle_pkg.sv`` line 215, in the walk's ``mts``), and the whole
+       ``difference != 0`` stuck at 1 (the walk's fold base)
+     - Both make two equal times compare as later, so the maximum takes the other of
+       two equal values and the result is the same.
+   * - ``dir_bank``: bit 4 of ``older[i]`` stuck at 1 in the replay pick
+       (``bank_recall_buffer.sv`` line 267)
+     - It can add a pick of an entry below 4 while entry 4 is picked. The highest
+       picked entry is replayed, and an older lower entry still blocks the added
+       one, so the same entry replays.
+   * - ``dir_bank``: accept clearing the recall due flag stuck at 0
+       (``bank_recall_buffer.sv`` line 180)
+     - The recall is still sent after the writeback has been accepted. The core
+       finds no owned line and drops it, which Where requests meet allows.
+   * - ``dir_bank``: entry write stuck at 1 for the flush flag
+       (``bank_recall_buffer.sv`` line 189)
+     - Not shown yet. It copies the flush flag of the latest park into one entry, so
+       it needs a RECALL and a FLUSH parked in one bank at once with the opcode of
+       each recall checked against its cause. No run does that.
 
 Open questions
 ~~~~~~~~~~~~~~
 
 The specification leaves these points open. The testbench takes the reading given.
 
-* The reset column of ID in Interface gives 0x0013_080\ *s*, while its bits give a
-  recall depth of 21. The testbench expects 0x0015_0805.
 * Setting enable sends MTIME to the banks as their base and ``mts``. Whether a bank
   that still holds lines takes an MTIME that software lowered while enable was 0 is
   not said. The testbench lowers MTIME only after a reset, before any request.
