@@ -9,3 +9,8 @@ Boyle-DIR
    protocol_models
    integration
    design_review
+   budgets
+   floorplan
+   floorplan_top
+   verification
+   checks
