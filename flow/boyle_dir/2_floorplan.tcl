@@ -191,20 +191,30 @@ set middle_channel [expr {[lindex $row_y 1] - $channel / 2}]
 place_pin -pin_name hclk -layer M6 -pin_size {0.4 0.032} \
     -location [list 0.2 [ord::dbu_to_microns [on_track [expr {$channel / 2}] 16 64]]]
 
+# recall and register pins under the spine
+# The owner-recall and register ports belong on the south edge. They stand three M5 tracks apart
+# where the spine meets that edge, so their wires go straight up the spine and never take the south
+# channel, which the links of banks 2 and 3 fill.
+set spine_south_pins [concat [lsort -dictionary [lmap port [get_ports {orc_* slice_id*}] {get_name $port}]] hresetn \
+    [lsort -dictionary [lmap port [get_ports {ahb_*}] {get_name $port}]]]
+set x [ord::microns_to_dbu 1.0]
+foreach pin $spine_south_pins {
+    set center [on_track $x 12 48]
+    place_pin -pin_name $pin -layer M5 -pin_size {0.024 0.3} -location [list [ord::dbu_to_microns $center] 0.15]
+    incr x 144
+}
+puts "floorplan: [llength $spine_south_pins] recall and register pins on the south edge up to [ord::dbu_to_microns $x] um"
+
 # pins by edge
 # Crossbar channels take the west edge on either side of the middle channel, requests below and
 # responses above, so the spine logic sits halfway between the north and south links and neither end
-# of the spine carries more than its share of wires. The recall and register ports take the west edge
-# below the requests, since on the south edge their wires ran along the south channel with the links
-# of banks 2 and 3 and overflowed it. The south edge holds the test pins.
+# of the spine carries more than its share of wires. The south edge also holds the test pins.
 set middle [ord::dbu_to_microns $middle_channel]
 set_io_pin_constraint -region left:[expr {$middle - 6}]-[expr {$middle + 6}] -pin_names {core_rst_n}
 foreach {channel_ports low high} {xrq0_* -100 -6 xrq1_* -100 -6 xrs0_* 6 100 xrs1_* 6 100} {
     set_io_pin_constraint -region left:[expr {$middle + $low}]-[expr {$middle + $high}] -group -order \
         -pin_names [get_ports $channel_ports]
 }
-set_io_pin_constraint -region left:2-40 -pin_names [get_ports {orc_* slice_id*}]
-set_io_pin_constraint -region left:44-88 -pin_names [get_ports {ahb_* hresetn}]
 set_io_pin_constraint -region bottom:100-176 -pin_names [get_ports {scan_en test_mode scan_in* scan_out*}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance $pin_spacing
 
