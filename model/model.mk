@@ -8,7 +8,13 @@ MODEL_CFLAGS := -std=c11 -O2 -mcx16
 .PHONY: model model-seeded
 .PRECIOUS: $(MODEL_DIR)/%
 
-model: $(MODEL_DIR)/messages.ok $(MODEL_DIR)/pipeline.ok $(MODEL_DIR)/pipeline_depth1.ok
+# the model checker comes from Debian's packages
+$(MODEL_DIR)/rumur.ok:
+	mkdir -p $(MODEL_DIR)
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	rumur --version > $@
+
+model: $(MODEL_DIR)/rumur.ok $(MODEL_DIR)/messages.ok $(MODEL_DIR)/pipeline.ok $(MODEL_DIR)/pipeline_depth1.ok
 
 model-seeded: $(MODEL_DIR)/messages_no_hold.failed $(MODEL_DIR)/pipeline_shared_queue.failed
 
