@@ -25,11 +25,33 @@ global_placement -timing_driven -density $place_density
 odb::dbBlockage_destroy $fence
 
 # repair and legalize
-# scan_en reaches every flop, so its fanout bound builds the tree that shift needs
 set_max_fanout $scan_enable_fanout [current_design]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
+
+# test trees
+# scan_en reaches every flop, so its fanout bound builds the tree that shift needs. The functional
+# constraints hold it and test_mode by case analysis, and the nets that they hold get no parasitics,
+# so both are freed and the parasitics estimated again before design repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+load_sdc
+
+# Timing repair sees no slew on these nets either and may take their buffers back out, so the
+# buffers and inverters from both ports and their nets are marked dont_touch.
+set queue [lmap port {scan_en test_mode} { [$block findBTerm $port] getNet }]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        $inst setDoNotTouch 1
+        lappend queue [[$inst findITerm Y] getNet]
+    }
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
