@@ -230,7 +230,7 @@ partition's own insertion, which is read from the ``max_clock_tree_path`` arc of
 Each tap's flops and each gate's flops stand at their mean arrival. The latest bank or flop tap at
 the start sets the target, and every bank, tap and gate is padded towards it with BUFx12 stages
 (about 28 ps each at SS) in up to three rounds. A gate whose own tree is later than the target cannot
-be brought forward by padding. The output register taps and gates aim 50 ps below the target.
+be brought forward by padding. The output register taps and gates aim 25 ps below the target.
 ``reports/4_cts.groups`` lists the arrival of every group after repair at SS and FF.
 
 Output registers
@@ -255,10 +255,12 @@ Ports                              D (ps)    Latest arrival L
 Counted from the mean arrival every budget holds with a wide margin. Counted from the clock port,
 as in the specification's derivation, the response outputs need L <= 1,210 - 625 - 95 = 490 ps
 against about 504 ps for a register at the planned insertion. The output registers are therefore
-tapped 50 ps ahead of the top's other registers, about 450 ps at the planned insertion, which meets
-both readings. Sign-off also requires the registers on port paths to lie within 5% of the period
-(62.5 ps) of the mean, which bounds the advance. The paths from the return buffers into the output
-registers lose those 50 ps of setup.
+tapped 25 ps ahead of the top's other registers, about 479 ps at the planned insertion, which meets
+both readings. Sign-off also requires every register on a port path to lie within 5% of the period
+(62.5 ps) of the mean, at every corner, which bounds the advance. An advance of 50 ps put the ingress
+ready registers 74 ps below the mean at SS and 65 ps below it at typical, because their tap also
+lands early, so the advance was halved. The paths from the return buffers into the output registers
+lose those 25 ps of setup.
 
 Link budgets
 ~~~~~~~~~~~~

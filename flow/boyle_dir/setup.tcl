@@ -34,7 +34,7 @@ set gate_band_height 60.0
 set clock_stage_length 130.0
 set clock_stage_delay 28.0
 set clock_pad_rounds 3
-set output_clock_advance 50.0
+set output_clock_advance 25.0
 set hold_margin 5
 
 # routing
