@@ -185,13 +185,20 @@ Layer  Direction   Width      Pitch       Placement
 M1/M2  horizontal  0.018      0.54        rails on every row
 M7     vertical    0.544      22.99       VSS 3.3 um inside each vertical channel,
                                           VDD 5 um east of it
+M7     vertical    0.288      one strap   VDD at x = 9.4, in the spine
 M8     horizontal  1.6        10.0        VDD at y = 2, VSS 5 um north of it
 M9     vertical    1.6        8.0         VDD at x = 2, VSS 4 um east of it
 =====  ==========  =========  ==========  ==========================================
 
 The M7 pitch is a quarter of the column pitch (W + 12 um), so one VDD and VSS pair lands in the spine
 (at x = 15.2 and 20.2 um) and in every vertical channel, where the rails are only 10 um long, and
-three pairs cross each partition. Rails reach M7 through via stacks. The M6 to M7 cuts are placed at
+three pairs cross each partition. The spine's rails reach 20 um west of its VDD strap, and the thin
+M1 and M2 rails over that length dropped 17 mV of VDD at the west edge, so one more VDD strap stands
+halfway, at x = 9.4 um. The spine is short of vertical tracks between y = 238 and 325 um, where the
+response pins are. A VDD and VSS pair at x = 3.3 and 8.3 um failed global routing there, and so did
+a single VDD strap of the full 0.544 um at x = 3.3 um in one of two placements, so the strap is
+0.288 um wide and stands clear of the pins. The spine's VSS strap is 15 um from the west edge, and
+its drop stays within the share without a second one. Rails reach M7 through via stacks. The M6 to M7 cuts are placed at
 a pitch of 0.34 x 0.08 um and the M8 to M9 cuts at 0.114 um, because the grid generator's default cut
 spacing breaks the via rules on those layers. Every layer is obstructed in the notch, so no strap
 enters it.
@@ -204,7 +211,9 @@ generated from the grid into ``flow/boyle_dir/bumps.toml`` as the sign-off confi
 ``power.sources``.
 
 The static drop at the top is limited to 2% of the supply, with 1% left to the partition, at 4 mW for
-each of the 32 SRAMs.
+each of the 32 SRAMs. The final stage runs its own static analysis at SS with the feed points of
+``bumps.toml`` as sources and writes the voltage of every supply pin to ``reports/6_final_*.voltage.csv``.
+It reads about half again the drop that sign-off finds at typical, so it serves to compare layouts.
 
 Clock
 -----

@@ -35,3 +35,27 @@ foreach corner {ss ff} {
     report_checks -corner $corner -path_delay max -group_path_count 5 -digits 1 > $base.setup
     report_checks -corner $corner -path_delay min -group_path_count 5 -digits 1 > $base.hold
 }
+
+# supply drop from the bumps
+# The kit gives M8 and M9 no resistance, which stops the analysis, so they take the extraction rules'
+# values. Every feed point in bumps.toml is a source of its net.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set supply 0.7
+set points {VDD {} VSS {}}
+set file [open [file dirname [info script]]/bumps.toml]
+while {[gets $file line] >= 0} {
+    regexp {sources\.(\w+)} $line -> net
+    if {[regexp {\["M9", ([\d.]+), ([\d.]+)\]} $line -> x y]} { dict lappend points $net [list $x $y] }
+}
+close $file
+foreach net {VDD VSS} {
+    set volts [expr {$net eq "VDD" ? $supply : 0.0}]
+    set sources $build_dir/reports/6_final_$net.sources
+    set file [open $sources w]
+    foreach point [dict get $points $net] { puts $file [join [list {*}$point 1.6 $volts] ,] }
+    close $file
+    set_pdnsim_net_voltage -net $net -voltage $volts -corner ss
+    analyze_power_grid -net $net -corner ss -vsrc $sources -allow_reuse \
+        -voltage_file $build_dir/reports/6_final_$net.voltage.csv
+}

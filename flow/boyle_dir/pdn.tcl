@@ -14,6 +14,10 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.456 -pitch $m7_pitch -offset $m7_offset
+# The spine's VDD strap stands 20 um in, and the rails west of it dropped 2.9% at the west edge, so
+# one more VDD strap stands halfway. It is narrow and clear of the pins, because the spine is short of
+# vertical tracks there (a pair at 3 and 8 um, or this strap 0.544 um wide at 3 um, failed global route).
+add_pdn_stripe -grid top -layer M7 -width 0.288 -pitch $m7_pitch -offset 9.0 -number_of_straps 1 -nets VDD
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 
