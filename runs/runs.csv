@@ -25,3 +25,5 @@ boyle_dir-r7,boyle_dir,43ff2be,4_cts,21.1,0.0,5.5,1,,3638.5,24998,10.8,8.1
 boyle_dir-r7,boyle_dir,43ff2be,5_route,-108.5,-118.9,5.4,1,0,3980.3,27689,11.8,8.5
 boyle_dir-r7,boyle_dir,43ff2be,6_final,66.0,0.0,5.1,1,0,3980.3,27689,11.8,8.5
 boyle_dir-r7b,boyle_dir,43ff2be,6_final,87.7,0.0,1.2,2,0,3885.5,27035,11.6,10.0
+boyle_dir-r8,boyle_dir,43ff2be,5_route,22.8,0.0,6.3,,0,3983.5,27655,11.9,10.2
+boyle_dir-r8,boyle_dir,43ff2be,6_final,54.1,0.0,7.7,,0,4020.0,28137,12.0,10.0
