@@ -56,8 +56,10 @@ $(BOYLE_DIR_SUMS)/5_route.sum: $(BOYLE_DIR_BUILD)/4_cts.odb $(BOYLE_DIR_SDC) $(B
 $(BOYLE_DIR_BUILD)/5_route.odb: $(BOYLE_DIR_SUMS)/5_route.sum
 	$(boyle_dir_env) CORNERS="ss ff" $(call pnr,$(BOYLE_DIR_SCRIPTS)/5_route.tcl,$(BOYLE_DIR_LOGS)/5_route.log)
 
-# fill, final database and parasitics, from the routed stage or from the repair round after it
-BOYLE_DIR_FINAL_FROM ?= 5_route
+# fill, final database and parasitics, from the repair round after routing or from the routed stage
+# The routed stage met hold at FF on its estimates but missed it by 3.6 ps after extraction, so the
+# final stage reads the repair round.
+BOYLE_DIR_FINAL_FROM ?= 6_eco
 $(BOYLE_DIR_SUMS)/6_final.sum: $(BOYLE_DIR_BUILD)/$(BOYLE_DIR_FINAL_FROM).odb $(BOYLE_DIR_SDC) $(BOYLE_DIR_SETUP) \
   $(BOYLE_DIR_SCRIPTS)/6_final.tcl
 
