@@ -1,114 +1,114 @@
 clock,kind,level,group,count,ss_min_ps,ss_max_ps,ss_mean_ps,ff_min_ps,ff_max_ps,ff_mean_ps
-core_clk,flops,top,g_link[0].u_return,248,531.0,559.8,538.7,292.2,308.6,298.4
-core_clk,flops,top,g_link[1].u_return,248,543.7,579.8,546.2,297.5,325.1,300.7
-core_clk,flops,top,g_link[2].u_return,248,537.7,559.6,552.4,284.5,312.0,309.7
-core_clk,flops,top,g_link[3].u_return,248,538.1,557.4,547.2,296.7,311.2,306.1
-core_clk,flops,top,g_link[4].u_return,248,557.5,581.6,560.8,324.5,337.2,333.5
-core_clk,flops,top,g_link[5].u_return,248,557.6,580.7,560.2,315.0,324.7,317.4
-core_clk,flops,top,g_link[6].u_return,248,550.3,581.9,559.6,324.6,335.0,331.5
-core_clk,flops,top,g_link[7].u_return,248,543.6,581.0,549.6,309.2,325.0,312.4
-core_clk,flops,top,u_command,83,544.4,580.7,560.2,297.6,327.5,323.9
-core_clk,flops,top,u_core_reset,2,538.6,538.6,538.6,285.5,285.5,285.5
-core_clk,flops,top,u_dispatch,817,537.5,581.1,549.4,282.9,323.9,299.7
-core_clk,flops,top,u_gate,10,559.7,581.1,576.6,298.3,325.0,319.5
-core_clk,flops,top,u_ingress0,187,487.0,560.5,552.0,258.5,299.3,293.2
-core_clk,flops,top,u_ingress1,187,487.0,561.3,558.6,258.5,300.9,297.5
-core_clk,flops,top,u_port_reset,2,538.6,538.6,538.6,285.5,285.6,285.5
-core_clk,flops,top,u_recall,408,537.4,581.5,568.3,284.3,350.6,338.8
-core_clk,flops,top,u_recall_out,99,553.5,580.6,559.8,324.4,340.3,334.6
-core_clk,flops,top,u_register_file,188,537.7,581.4,549.1,284.2,324.3,292.0
-core_clk,flops,top,u_response0,197,579.9,605.7,592.5,323.7,357.4,349.1
-core_clk,flops,top,u_response1,197,551.9,580.9,564.3,324.0,337.8,333.1
-core_clk,flops,top,u_return_select,57,580.1,581.7,580.9,323.6,325.3,324.4
-core_clk,flops,top,u_slice_time,137,556.8,581.5,563.0,296.4,326.1,302.9
-core_clk,port,u_bank0,core_clk,1,316.3,316.3,316.3,169.6,169.6,169.6
-core_clk,flops,u_bank0,(own),1,538.6,538.6,538.6,309.6,309.6,309.6
-core_clk,flops,u_bank0,u_ingress,640,537.0,546.6,541.3,306.9,315.2,311.0
-core_clk,flops,u_bank0,u_issue,237,536.6,551.9,541.9,306.8,317.4,310.9
-core_clk,flops,u_bank0,u_recall_buffer,2862,537.1,552.9,545.4,307.2,321.2,314.7
-core_clk,flops,u_bank0,u_result,483,536.5,551.7,542.8,306.6,317.2,310.4
-core_clk,flops,u_bank0,u_walk,444,537.0,549.3,539.2,307.8,314.7,309.9
-core_clk,sram,u_bank0,u_arrays.g_half[0].u_tag.u_macro,1,515.8,515.8,515.8,295.0,295.0,295.0
-core_clk,sram,u_bank0,u_arrays.g_half[0].u_time.u_macro,1,515.3,515.3,515.3,294.5,294.5,294.5
-core_clk,sram,u_bank0,u_arrays.g_half[1].u_tag.u_macro,1,512.4,512.4,512.4,296.9,296.9,296.9
-core_clk,sram,u_bank0,u_arrays.g_half[1].u_time.u_macro,1,511.5,511.5,511.5,296.1,296.1,296.1
-core_clk,port,u_bank1,core_clk,1,319.1,319.1,319.1,176.6,176.6,176.6
-core_clk,flops,u_bank1,(own),1,543.2,543.2,543.2,317.7,317.7,317.7
-core_clk,flops,u_bank1,u_ingress,640,541.6,551.2,546.0,315.0,323.3,319.0
-core_clk,flops,u_bank1,u_issue,237,541.3,556.5,546.5,314.9,325.5,319.0
-core_clk,flops,u_bank1,u_recall_buffer,2862,541.8,557.5,550.0,315.3,329.3,322.8
-core_clk,flops,u_bank1,u_result,483,541.1,556.3,547.4,314.7,325.3,318.5
-core_clk,flops,u_bank1,u_walk,444,541.7,554.0,543.8,315.9,322.8,318.0
-core_clk,sram,u_bank1,u_arrays.g_half[0].u_tag.u_macro,1,520.5,520.5,520.5,303.1,303.1,303.1
-core_clk,sram,u_bank1,u_arrays.g_half[0].u_time.u_macro,1,520.0,520.0,520.0,302.6,302.6,302.6
-core_clk,sram,u_bank1,u_arrays.g_half[1].u_tag.u_macro,1,517.0,517.0,517.0,304.9,304.9,304.9
-core_clk,sram,u_bank1,u_arrays.g_half[1].u_time.u_macro,1,516.2,516.2,516.2,304.1,304.1,304.1
-core_clk,port,u_bank2,core_clk,1,301.3,301.3,301.3,172.9,172.9,172.9
-core_clk,flops,u_bank2,(own),1,525.7,525.7,525.7,314.2,314.2,314.2
-core_clk,flops,u_bank2,u_ingress,640,524.1,533.7,528.4,311.5,319.8,315.6
-core_clk,flops,u_bank2,u_issue,237,523.7,539.0,529.0,311.4,322.0,315.5
-core_clk,flops,u_bank2,u_recall_buffer,2862,524.2,540.0,532.5,311.8,325.8,319.3
-core_clk,flops,u_bank2,u_result,483,523.6,538.8,529.9,311.2,321.8,315.1
-core_clk,flops,u_bank2,u_walk,444,524.1,536.4,526.3,312.5,319.3,314.5
-core_clk,sram,u_bank2,u_arrays.g_half[0].u_tag.u_macro,1,502.9,502.9,502.9,299.7,299.7,299.7
-core_clk,sram,u_bank2,u_arrays.g_half[0].u_time.u_macro,1,502.4,502.4,502.4,299.2,299.2,299.2
-core_clk,sram,u_bank2,u_arrays.g_half[1].u_tag.u_macro,1,499.5,499.5,499.5,301.5,301.5,301.5
-core_clk,sram,u_bank2,u_arrays.g_half[1].u_time.u_macro,1,498.6,498.6,498.6,300.7,300.7,300.7
-core_clk,port,u_bank3,core_clk,1,333.4,333.4,333.4,193.1,193.1,193.1
-core_clk,flops,u_bank3,(own),1,556.2,556.2,556.2,333.4,333.4,333.4
-core_clk,flops,u_bank3,u_ingress,640,554.6,564.2,559.0,330.7,339.0,334.8
-core_clk,flops,u_bank3,u_issue,237,554.2,569.5,559.5,330.7,341.2,334.7
-core_clk,flops,u_bank3,u_recall_buffer,2862,554.8,570.5,563.0,331.0,345.0,338.5
-core_clk,flops,u_bank3,u_result,483,554.1,569.3,560.4,330.4,341.0,334.3
-core_clk,flops,u_bank3,u_walk,444,554.6,566.9,556.8,331.7,338.6,333.7
-core_clk,sram,u_bank3,u_arrays.g_half[0].u_tag.u_macro,1,533.4,533.4,533.4,318.9,318.9,318.9
-core_clk,sram,u_bank3,u_arrays.g_half[0].u_time.u_macro,1,532.9,532.9,532.9,318.4,318.4,318.4
-core_clk,sram,u_bank3,u_arrays.g_half[1].u_tag.u_macro,1,530.0,530.0,530.0,320.7,320.7,320.7
-core_clk,sram,u_bank3,u_arrays.g_half[1].u_time.u_macro,1,529.2,529.2,529.2,319.9,319.9,319.9
-core_clk,port,u_bank4,core_clk,1,330.4,330.4,330.4,181.9,181.9,181.9
-core_clk,flops,u_bank4,(own),1,558.8,558.8,558.8,325.1,325.1,325.1
-core_clk,flops,u_bank4,u_ingress,640,557.2,566.8,561.6,322.4,330.7,326.5
-core_clk,flops,u_bank4,u_issue,237,556.8,572.1,562.1,322.4,333.0,326.4
-core_clk,flops,u_bank4,u_recall_buffer,2862,557.4,573.1,565.6,322.7,336.7,330.2
-core_clk,flops,u_bank4,u_result,483,556.7,571.9,563.0,322.1,332.7,326.0
-core_clk,flops,u_bank4,u_walk,444,557.2,569.5,559.4,323.4,330.3,325.4
-core_clk,sram,u_bank4,u_arrays.g_half[0].u_tag.u_macro,1,536.1,536.1,536.1,310.6,310.6,310.6
-core_clk,sram,u_bank4,u_arrays.g_half[0].u_time.u_macro,1,535.5,535.5,535.5,310.1,310.1,310.1
-core_clk,sram,u_bank4,u_arrays.g_half[1].u_tag.u_macro,1,532.6,532.6,532.6,312.4,312.4,312.4
-core_clk,sram,u_bank4,u_arrays.g_half[1].u_time.u_macro,1,531.8,531.8,531.8,311.6,311.6,311.6
-core_clk,port,u_bank5,core_clk,1,320.3,320.3,320.3,188.6,188.6,188.6
-core_clk,flops,u_bank5,(own),1,543.9,543.9,543.9,329.4,329.4,329.4
-core_clk,flops,u_bank5,u_ingress,640,542.3,551.9,546.7,326.7,335.0,330.7
-core_clk,flops,u_bank5,u_issue,237,542.0,557.3,547.2,326.6,337.2,330.7
-core_clk,flops,u_bank5,u_recall_buffer,2862,542.5,558.2,550.7,327.0,341.0,334.5
-core_clk,flops,u_bank5,u_result,483,541.8,557.0,548.1,326.4,337.0,330.2
-core_clk,flops,u_bank5,u_walk,444,542.4,554.7,544.5,327.6,334.5,329.7
-core_clk,sram,u_bank5,u_arrays.g_half[0].u_tag.u_macro,1,521.2,521.2,521.2,314.8,314.8,314.8
-core_clk,sram,u_bank5,u_arrays.g_half[0].u_time.u_macro,1,520.7,520.7,520.7,314.3,314.3,314.3
-core_clk,sram,u_bank5,u_arrays.g_half[1].u_tag.u_macro,1,517.8,517.8,517.8,316.7,316.7,316.7
-core_clk,sram,u_bank5,u_arrays.g_half[1].u_time.u_macro,1,516.9,516.9,516.9,315.8,315.8,315.8
-core_clk,port,u_bank6,core_clk,1,336.1,336.1,336.1,197.3,197.3,197.3
-core_clk,flops,u_bank6,(own),1,563.6,563.6,563.6,339.9,339.9,339.9
-core_clk,flops,u_bank6,u_ingress,640,562.0,571.6,566.4,337.2,345.5,341.3
-core_clk,flops,u_bank6,u_issue,237,561.6,576.9,566.9,337.2,347.7,341.2
-core_clk,flops,u_bank6,u_recall_buffer,2862,562.2,577.9,570.4,337.5,351.5,345.0
-core_clk,flops,u_bank6,u_result,483,561.5,576.7,567.8,336.9,347.5,340.8
-core_clk,flops,u_bank6,u_walk,444,562.0,574.3,564.2,338.2,345.1,340.2
-core_clk,sram,u_bank6,u_arrays.g_half[0].u_tag.u_macro,1,540.8,540.8,540.8,325.4,325.4,325.4
-core_clk,sram,u_bank6,u_arrays.g_half[0].u_time.u_macro,1,540.3,540.3,540.3,324.9,324.9,324.9
-core_clk,sram,u_bank6,u_arrays.g_half[1].u_tag.u_macro,1,537.4,537.4,537.4,327.2,327.2,327.2
-core_clk,sram,u_bank6,u_arrays.g_half[1].u_time.u_macro,1,536.6,536.6,536.6,326.4,326.4,326.4
-core_clk,port,u_bank7,core_clk,1,342.6,342.6,342.6,204.9,204.9,204.9
-core_clk,flops,u_bank7,(own),1,566.5,566.5,566.5,345.8,345.8,345.8
-core_clk,flops,u_bank7,u_ingress,640,564.9,574.5,569.3,343.1,351.4,347.2
-core_clk,flops,u_bank7,u_issue,237,564.6,579.8,569.8,343.0,353.6,347.1
-core_clk,flops,u_bank7,u_recall_buffer,2862,565.1,580.8,573.3,343.4,357.4,350.9
-core_clk,flops,u_bank7,u_result,483,564.4,579.6,570.7,342.8,353.4,346.6
-core_clk,flops,u_bank7,u_walk,444,564.9,577.3,567.1,344.0,350.9,346.1
-core_clk,sram,u_bank7,u_arrays.g_half[0].u_tag.u_macro,1,543.8,543.8,543.8,331.3,331.3,331.3
-core_clk,sram,u_bank7,u_arrays.g_half[0].u_time.u_macro,1,543.2,543.2,543.2,330.7,330.7,330.7
-core_clk,sram,u_bank7,u_arrays.g_half[1].u_tag.u_macro,1,540.3,540.3,540.3,333.1,333.1,333.1
-core_clk,sram,u_bank7,u_arrays.g_half[1].u_time.u_macro,1,539.5,539.5,539.5,332.3,332.3,332.3
-hclk,flops,top,u_core_reset_hclk,2,108.6,108.6,108.6,57.1,57.1,57.1
-hclk,flops,top,u_hclk_reset,2,107.8,107.9,107.8,56.0,56.0,56.0
-hclk,flops,top,u_register_port,94,107.2,109.0,108.0,55.6,57.6,56.4
+core_clk,flops,top,g_link[0].u_return,248,542.8,569.9,552.3,298.8,304.8,301.7
+core_clk,flops,top,g_link[1].u_return,248,566.0,569.7,568.0,303.2,315.5,311.7
+core_clk,flops,top,g_link[2].u_return,248,544.8,630.9,591.9,287.8,363.5,340.8
+core_clk,flops,top,g_link[3].u_return,248,548.4,589.9,571.6,301.8,353.0,339.0
+core_clk,flops,top,g_link[4].u_return,248,538.0,566.9,544.5,314.9,328.9,322.6
+core_clk,flops,top,g_link[5].u_return,248,566.7,589.8,585.0,315.6,338.8,335.6
+core_clk,flops,top,g_link[6].u_return,248,544.6,567.4,552.5,315.6,329.3,326.4
+core_clk,flops,top,g_link[7].u_return,248,566.2,581.8,572.9,315.1,334.4,328.3
+core_clk,flops,top,u_command,83,564.2,571.3,567.4,304.1,338.7,329.5
+core_clk,flops,top,u_core_reset,2,545.3,545.5,545.4,288.3,288.5,288.4
+core_clk,flops,top,u_dispatch,817,534.1,600.3,559.5,281.1,364.6,309.5
+core_clk,flops,top,u_gate,10,566.0,566.9,566.6,303.1,315.7,313.0
+core_clk,flops,top,u_ingress0,187,517.5,567.4,564.8,274.5,304.6,302.2
+core_clk,flops,top,u_ingress1,187,517.4,565.3,563.1,274.4,303.1,300.3
+core_clk,flops,top,u_port_reset,2,545.3,545.3,545.3,288.3,288.3,288.3
+core_clk,flops,top,u_recall,408,548.9,575.6,561.9,304.7,339.6,332.4
+core_clk,flops,top,u_recall_out,99,544.5,567.9,549.8,316.1,333.3,329.1
+core_clk,flops,top,u_register_file,188,544.0,568.9,545.6,286.5,315.4,288.3
+core_clk,flops,top,u_response0,197,558.0,582.7,570.5,315.0,346.4,337.0
+core_clk,flops,top,u_response1,197,536.4,567.6,545.6,315.4,328.7,323.0
+core_clk,flops,top,u_return_select,57,565.8,567.9,566.9,314.4,316.2,315.3
+core_clk,flops,top,u_slice_time,137,544.3,568.9,564.5,286.8,316.2,304.3
+core_clk,port,u_bank0,core_clk,1,316.6,316.6,316.6,169.8,169.8,169.8
+core_clk,flops,u_bank0,(own),1,539.6,539.6,539.6,310.1,310.1,310.1
+core_clk,flops,u_bank0,u_ingress,640,538.0,547.6,542.3,307.4,315.8,311.5
+core_clk,flops,u_bank0,u_issue,237,537.6,552.9,542.9,307.4,318.0,311.5
+core_clk,flops,u_bank0,u_recall_buffer,2862,538.1,553.9,546.4,307.7,321.8,315.2
+core_clk,flops,u_bank0,u_result,483,537.5,552.7,543.8,307.1,317.7,311.0
+core_clk,flops,u_bank0,u_walk,444,538.0,550.3,540.2,308.4,315.3,310.5
+core_clk,sram,u_bank0,u_arrays.g_half[0].u_tag.u_macro,1,516.8,516.8,516.8,295.6,295.6,295.6
+core_clk,sram,u_bank0,u_arrays.g_half[0].u_time.u_macro,1,516.3,516.3,516.3,295.1,295.1,295.1
+core_clk,sram,u_bank0,u_arrays.g_half[1].u_tag.u_macro,1,513.4,513.4,513.4,297.4,297.4,297.4
+core_clk,sram,u_bank0,u_arrays.g_half[1].u_time.u_macro,1,512.6,512.6,512.6,296.6,296.6,296.6
+core_clk,port,u_bank1,core_clk,1,332.7,332.7,332.7,185.4,185.4,185.4
+core_clk,flops,u_bank1,(own),1,557.1,557.1,557.1,326.6,326.6,326.6
+core_clk,flops,u_bank1,u_ingress,640,555.5,565.1,559.9,323.9,332.2,328.0
+core_clk,flops,u_bank1,u_issue,237,555.2,570.5,560.4,323.8,334.4,327.9
+core_clk,flops,u_bank1,u_recall_buffer,2862,555.7,571.4,563.9,324.2,338.2,331.7
+core_clk,flops,u_bank1,u_result,483,555.0,570.2,561.3,323.6,334.2,327.5
+core_clk,flops,u_bank1,u_walk,444,555.6,567.9,557.7,324.9,331.7,326.9
+core_clk,sram,u_bank1,u_arrays.g_half[0].u_tag.u_macro,1,534.4,534.4,534.4,312.1,312.1,312.1
+core_clk,sram,u_bank1,u_arrays.g_half[0].u_time.u_macro,1,533.9,533.9,533.9,311.6,311.6,311.6
+core_clk,sram,u_bank1,u_arrays.g_half[1].u_tag.u_macro,1,531.0,531.0,531.0,313.9,313.9,313.9
+core_clk,sram,u_bank1,u_arrays.g_half[1].u_time.u_macro,1,530.1,530.1,530.1,313.1,313.1,313.1
+core_clk,port,u_bank2,core_clk,1,297.5,297.5,297.5,170.5,170.5,170.5
+core_clk,flops,u_bank2,(own),1,520.9,520.9,520.9,311.3,311.3,311.3
+core_clk,flops,u_bank2,u_ingress,640,519.3,528.9,523.7,308.6,316.9,312.6
+core_clk,flops,u_bank2,u_issue,237,519.0,534.2,524.2,308.5,319.1,312.6
+core_clk,flops,u_bank2,u_recall_buffer,2862,519.5,535.2,527.7,308.9,322.9,316.4
+core_clk,flops,u_bank2,u_result,483,518.8,534.0,525.1,308.3,318.9,312.1
+core_clk,flops,u_bank2,u_walk,444,519.3,531.6,521.5,309.5,316.4,311.6
+core_clk,sram,u_bank2,u_arrays.g_half[0].u_tag.u_macro,1,498.1,498.1,498.1,296.7,296.7,296.7
+core_clk,sram,u_bank2,u_arrays.g_half[0].u_time.u_macro,1,497.6,497.6,497.6,296.2,296.2,296.2
+core_clk,sram,u_bank2,u_arrays.g_half[1].u_tag.u_macro,1,494.7,494.7,494.7,298.6,298.6,298.6
+core_clk,sram,u_bank2,u_arrays.g_half[1].u_time.u_macro,1,493.9,493.9,493.9,297.8,297.8,297.8
+core_clk,port,u_bank3,core_clk,1,300.4,300.4,300.4,174.9,174.9,174.9
+core_clk,flops,u_bank3,(own),1,523.4,523.4,523.4,315.3,315.3,315.3
+core_clk,flops,u_bank3,u_ingress,640,521.8,531.4,526.2,312.6,321.0,316.7
+core_clk,flops,u_bank3,u_issue,237,521.4,536.7,526.7,312.6,323.2,316.7
+core_clk,flops,u_bank3,u_recall_buffer,2862,522.0,537.7,530.2,312.9,326.9,320.4
+core_clk,flops,u_bank3,u_result,483,521.3,536.5,527.6,312.3,322.9,316.2
+core_clk,flops,u_bank3,u_walk,444,521.8,534.1,524.0,313.6,320.5,315.7
+core_clk,sram,u_bank3,u_arrays.g_half[0].u_tag.u_macro,1,500.6,500.6,500.6,300.8,300.8,300.8
+core_clk,sram,u_bank3,u_arrays.g_half[0].u_time.u_macro,1,500.1,500.1,500.1,300.3,300.3,300.3
+core_clk,sram,u_bank3,u_arrays.g_half[1].u_tag.u_macro,1,497.2,497.2,497.2,302.6,302.6,302.6
+core_clk,sram,u_bank3,u_arrays.g_half[1].u_time.u_macro,1,496.4,496.4,496.4,301.8,301.8,301.8
+core_clk,port,u_bank4,core_clk,1,300.6,300.6,300.6,165.7,165.7,165.7
+core_clk,flops,u_bank4,(own),1,529.2,529.2,529.2,308.9,308.9,308.9
+core_clk,flops,u_bank4,u_ingress,640,527.6,537.2,532.0,306.2,314.5,310.3
+core_clk,flops,u_bank4,u_issue,237,527.2,542.5,532.5,306.2,316.7,310.2
+core_clk,flops,u_bank4,u_recall_buffer,2862,527.8,543.5,536.0,306.5,320.5,314.0
+core_clk,flops,u_bank4,u_result,483,527.1,542.3,533.4,305.9,316.5,309.8
+core_clk,flops,u_bank4,u_walk,444,527.6,539.9,529.8,307.2,314.0,309.2
+core_clk,sram,u_bank4,u_arrays.g_half[0].u_tag.u_macro,1,506.4,506.4,506.4,294.4,294.4,294.4
+core_clk,sram,u_bank4,u_arrays.g_half[0].u_time.u_macro,1,505.9,505.9,505.9,293.9,293.9,293.9
+core_clk,sram,u_bank4,u_arrays.g_half[1].u_tag.u_macro,1,503.0,503.0,503.0,296.2,296.2,296.2
+core_clk,sram,u_bank4,u_arrays.g_half[1].u_time.u_macro,1,502.2,502.2,502.2,295.4,295.4,295.4
+core_clk,port,u_bank5,core_clk,1,338.1,338.1,338.1,202.7,202.7,202.7
+core_clk,flops,u_bank5,(own),1,562.3,562.3,562.3,343.7,343.7,343.7
+core_clk,flops,u_bank5,u_ingress,640,560.7,570.3,565.1,341.0,349.3,345.1
+core_clk,flops,u_bank5,u_issue,237,560.3,575.6,565.6,340.9,351.5,345.0
+core_clk,flops,u_bank5,u_recall_buffer,2862,560.9,576.6,569.1,341.3,355.3,348.8
+core_clk,flops,u_bank5,u_result,483,560.2,575.4,566.5,340.7,351.3,344.6
+core_clk,flops,u_bank5,u_walk,444,560.7,573.0,562.9,342.0,348.8,344.0
+core_clk,sram,u_bank5,u_arrays.g_half[0].u_tag.u_macro,1,539.5,539.5,539.5,329.2,329.2,329.2
+core_clk,sram,u_bank5,u_arrays.g_half[0].u_time.u_macro,1,539.0,539.0,539.0,328.7,328.7,328.7
+core_clk,sram,u_bank5,u_arrays.g_half[1].u_tag.u_macro,1,536.1,536.1,536.1,331.0,331.0,331.0
+core_clk,sram,u_bank5,u_arrays.g_half[1].u_time.u_macro,1,535.3,535.3,535.3,330.2,330.2,330.2
+core_clk,port,u_bank6,core_clk,1,329.6,329.6,329.6,192.4,192.4,192.4
+core_clk,flops,u_bank6,(own),1,557.0,557.0,557.0,334.9,334.9,334.9
+core_clk,flops,u_bank6,u_ingress,640,555.4,565.0,559.8,332.2,340.5,336.3
+core_clk,flops,u_bank6,u_issue,237,555.1,570.4,560.3,332.2,342.7,336.2
+core_clk,flops,u_bank6,u_recall_buffer,2862,555.6,571.4,563.8,332.5,346.5,340.0
+core_clk,flops,u_bank6,u_result,483,554.9,570.2,561.2,331.9,342.5,335.8
+core_clk,flops,u_bank6,u_walk,444,555.5,567.8,557.6,333.2,340.1,335.2
+core_clk,sram,u_bank6,u_arrays.g_half[0].u_tag.u_macro,1,534.3,534.3,534.3,320.4,320.4,320.4
+core_clk,sram,u_bank6,u_arrays.g_half[0].u_time.u_macro,1,533.8,533.8,533.8,319.9,319.9,319.9
+core_clk,sram,u_bank6,u_arrays.g_half[1].u_tag.u_macro,1,530.9,530.9,530.9,322.2,322.2,322.2
+core_clk,sram,u_bank6,u_arrays.g_half[1].u_time.u_macro,1,530.0,530.0,530.0,321.4,321.4,321.4
+core_clk,port,u_bank7,core_clk,1,320.9,320.9,320.9,188.5,188.5,188.5
+core_clk,flops,u_bank7,(own),1,544.5,544.5,544.5,329.3,329.3,329.3
+core_clk,flops,u_bank7,u_ingress,640,542.9,552.5,547.3,326.6,335.0,330.7
+core_clk,flops,u_bank7,u_issue,237,542.5,557.8,547.8,326.6,337.2,330.7
+core_clk,flops,u_bank7,u_recall_buffer,2862,543.1,558.8,551.3,326.9,340.9,334.4
+core_clk,flops,u_bank7,u_result,483,542.4,557.6,548.7,326.3,336.9,330.2
+core_clk,flops,u_bank7,u_walk,444,542.9,555.2,545.1,327.6,334.5,329.7
+core_clk,sram,u_bank7,u_arrays.g_half[0].u_tag.u_macro,1,521.7,521.7,521.7,314.8,314.8,314.8
+core_clk,sram,u_bank7,u_arrays.g_half[0].u_time.u_macro,1,521.2,521.2,521.2,314.3,314.3,314.3
+core_clk,sram,u_bank7,u_arrays.g_half[1].u_tag.u_macro,1,518.3,518.3,518.3,316.6,316.6,316.6
+core_clk,sram,u_bank7,u_arrays.g_half[1].u_time.u_macro,1,517.5,517.5,517.5,315.8,315.8,315.8
+hclk,flops,top,u_core_reset_hclk,2,101.3,101.3,101.3,53.8,53.8,53.8
+hclk,flops,top,u_hclk_reset,2,101.5,101.5,101.5,53.7,53.7,53.7
+hclk,flops,top,u_register_port,94,100.4,101.9,101.1,52.5,54.2,53.4
