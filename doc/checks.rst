@@ -92,6 +92,10 @@ Ports                                                                   Edge
 ``test_mode``, ``scan_in``, ``scan_out``
 ======================================================================  ==================
 
+A pin lies on an edge when one of its shapes touches it. The notch pins stand 0.1 um inside the
+die, because the router marks a pin that touches the notch outline, so a pin within 0.2 um of a
+notch edge counts as on it.
+
 The channel limit applies to the channels between partitions and along the south edge and
 the notch. The spine on the west edge holds the ports and the top logic and is wider by design
 (see the specification's floorplan), so its width is printed with ``INFO`` and not counted as a
