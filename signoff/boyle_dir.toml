@@ -103,6 +103,6 @@ reason = "a strap that changes only while core_rst_n is asserted"
 
 [[crossing]]
 scheme = "other"
-from = ["u_register_port.request_wdata"]
+from = ["u_register_port.*"]
 to = ["scan_out"]
-reason = "the hclk chain ends on scan_out, which carries nothing in functional mode"
+reason = "the hclk chain ends on a register-port flop that drives scan_out, which carries nothing in functional mode"
