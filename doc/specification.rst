@@ -302,7 +302,7 @@ Recall buffer
 ~~~~~~~~~~~~~
 
 The buffer holds ``RECALL_DEPTH`` parked requests. The parameter of ``dir_bank``
-defaults to the package's ``RECALL_DEPTH`` (19), and values from 8 to 24 are
+defaults to the package's ``RECALL_DEPTH`` (20), and values from 8 to 24 are
 accepted. Each entry keeps the request, the line it waits on (its own, or the
 victim's for a flush), and flags for recall due, flush and replay ready. Every
 lookup compares its line with every entry in its read cycle. A request whose line
