@@ -182,5 +182,10 @@ Placed cells (top)         28,137
 =========================  ==============
 
 The crossings item failed on the hclk chain's last flop, which the configuration named by the flop
-that r7's stitching had chosen. The entry now names the register port's flops as a group; no run
-has judged it since. Slack, electrical and record stand in the pending list.
+that r7's stitching had chosen. The entry now names the register port's flops as a group, and a run
+of crossings and structure alone on the same layout passes both::
+
+    PASS  structure    7 of 7 items passed, 22 s
+    PASS  crossings    9 of 9 items passed, 45 s
+
+Slack, electrical, drc and record stand in the pending list.
