@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE
 
-THREADS := 4
+THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD := build
@@ -43,7 +43,8 @@ $(BUILD)/%.sum: FORCE
 	@sum=$$( (echo $(sort $(filter-out FORCE,$^)); cat $(sort $(filter-out FORCE,$^))) | sha256sum | cut -d' ' -f1); \
 	  [ "$$(cat $@ 2>/dev/null)" = "$$sum" ] || echo $$sum > $@
 
-FLOW_LIB := $(filter-out flow/lib/picture.tcl,$(wildcard flow/lib/*.tcl))
+# the picture and the views scripts feed no layout stage
+FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/views.tcl,$(wildcard flow/lib/*.tcl))
 
 # partition's stages
 include flow/dir_bank/block.mk

@@ -27,3 +27,7 @@ boyle_dir-r7,boyle_dir,43ff2be,6_final,66.0,0.0,5.1,1,0,3980.3,27689,11.8,8.5
 boyle_dir-r7b,boyle_dir,43ff2be,6_final,87.7,0.0,1.2,2,0,3885.5,27035,11.6,10.0
 boyle_dir-r8,boyle_dir,43ff2be,5_route,22.8,0.0,6.3,,0,3983.5,27655,11.9,10.2
 boyle_dir-r8,boyle_dir,43ff2be,6_final,54.1,0.0,7.7,,0,4020.0,28137,12.0,10.0
+dir_bank-r7,dir_bank,38743d3,3_place,46.3,0.0,18.0,,,3744.4,23502,53.3,26.6
+dir_bank-r7,dir_bank,38743d3,4_cts,39.4,0.0,10.0,,,3802.1,24021,54.1,21.5
+dir_bank-r7,dir_bank,38743d3,5_route,10.7,0.0,10.0,12,0,3808.4,24124,54.2,21.2
+dir_bank-r7,dir_bank,38743d3,6_final,20.0,0.0,11.8,12,0,3826.2,24368,54.5,21.0

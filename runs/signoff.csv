@@ -4,15 +4,15 @@ dir_bank,bench_miss_requests_per_kcycle,1011
 dir_bank,bench_owned_writes_per_kcycle,408
 dir_bank,bench_random_bank_requests_per_kcycle,1836
 dir_bank,bench_requests_per_kcycle,2000
-dir_bank,cell_area_um2,3815.1
-dir_bank,core_area_um2,10591.5
-dir_bank,die_area_um2,13755.5
+dir_bank,cell_area_um2,3826.23
+dir_bank,core_area_um2,10248.9
+dir_bank,die_area_um2,13411.9
 dir_bank,excepted_endpoints,0
 dir_bank,exceptions,1
-dir_bank,hold_slack_ns,0.008409
+dir_bank,hold_slack_ns,0.011681
 dir_bank,period_ns,1.25
-dir_bank,power_mw,29.3655
-dir_bank,setup_slack_ns,0.034799
+dir_bank,power_mw,29.3721
+dir_bank,setup_slack_ns,0.032884
 dir_bank,synth_cells,19686
 dir_bank,timed_endpoints,20016
-dir_bank,wire_length_um,249697
+dir_bank,wire_length_um,258978

@@ -191,9 +191,9 @@ if {$level eq "dir_bank"} {
         result FAIL utilization "the design has no rows"
     } else {
         set utilization [expr {100.0 * $cell_area / $row_area}]
-        set detail [format "%.1f%%, %.0f um2 of cells in %.0f um2 of rows, band 50-58%%" \
+        set detail [format "%.1f%%, %.0f um2 of cells in %.0f um2 of rows, target 54%% within one point" \
             $utilization [expr {$cell_area / $scale}] [expr {$row_area / $scale}]]
-        result [expr {$utilization >= 50.0 && $utilization <= 58.0 ? "PASS" : "FAIL"}] utilization $detail
+        result [expr {$utilization >= 53.0 && $utilization <= 55.0 ? "PASS" : "FAIL"}] utilization $detail
     }
 }
 
@@ -385,15 +385,13 @@ if {$level eq "dir_bank"} {
 
 # channel widths
 # Every gap from a partition to its nearest neighbour or outline edge in each direction is a channel,
-# except a gap to the west edge. That one is the spine, which holds the ports and the top logic and is
-# wider by design, so it is reported apart.
+# the spine between the west column and the west edge included.
 if {$level ne "dir_bank"} {
     set boxes {}
     foreach inst $macros {
         lappend boxes [list [$inst getName] [box_list [$inst getBBox]]]
     }
     set widths {}
-    set spine {}
     foreach entry $boxes {
         lassign $entry name box
         lassign $box x0 y0 x1 y1
@@ -429,10 +427,6 @@ if {$level ne "dir_bank"} {
             set gaps [set $direction]
             if {[llength $gaps] == 0} continue
             lassign [lindex [lsort -integer -index 0 $gaps] 0] gap neighbour
-            if {$neighbour eq "west edge"} {
-                dict set spine $name $gap
-                continue
-            }
             dict set widths "$name $direction of $name to $neighbour" $gap
         }
     }
@@ -449,15 +443,6 @@ if {$level ne "dir_bank"} {
         result FAIL channels "[llength $wide] wider than 12 um: [lrange $wide 0 3]"
     } else {
         result PASS channels "widest [um $widest] um of [dict size $widths] gaps, limit 12 um"
-    }
-    if {[dict size $spine] == 0} {
-        result INFO spine "no partition faces the west edge"
-    } else {
-        set narrow [tcl::mathfunc::min {*}[dict values $spine]]
-        set broad [tcl::mathfunc::max {*}[dict values $spine]]
-        set span [expr {$narrow == $broad ? [um $narrow] : "[um $narrow] to [um $broad]"}]
-        result INFO spine "$span um from the west edge to [join [lsort -dictionary [dict keys $spine]] {, }],\
-            not held to the channel limit"
     }
 }
 

@@ -58,3 +58,9 @@ min = 2000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 8
+
+# bounding box of the L outline with partitions at 54% utilization and every top channel,
+# the west one with the ports included, at most 12 um wide
+[[goal]]
+figure = "die_area_um2"
+max = 200000

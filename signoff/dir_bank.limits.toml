@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.04]
+
+# outline at 54% utilization of the placeable rows (two stacked arrays set the height of 172 um)
+[[goal]]
+figure = "die_area_um2"
+max = 13500

@@ -16,10 +16,11 @@ save_stage 6_final
 
 # parasitics
 # Extraction drops the router's patches, so it follows the saved database. The kit has one set of
-# extraction rules, so both corners read the same parasitics, each by its own read_spef.
+# extraction rules, so every corner reads the same parasitics, each by its own read_spef.
 extract_parasitics
 write_spef $build_dir/6_final_ss.spef
 file copy -force $build_dir/6_final_ss.spef $build_dir/6_final_ff.spef
+file copy -force $build_dir/6_final_ss.spef $build_dir/6_final_tt.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/6_final_$corner.spef
 }

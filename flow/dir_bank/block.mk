@@ -55,8 +55,10 @@ $(DIR_BANK_SUMS)/6_eco.sum: $(DIR_BANK_BUILD)/5_route.odb $(DIR_BANK_SDC_FILES) 
 $(DIR_BANK_BUILD)/6_eco.odb: $(DIR_BANK_SUMS)/6_eco.sum
 	$(dir_bank_env) CORNERS="ss ff" $(call pnr,$(DIR_BANK_SCRIPTS)/eco.tcl,$(DIR_BANK_LOGS)/6_eco.log)
 
-# fill and final database, from the route or from the repair round
-DIR_BANK_FINAL_FROM ?= 5_route
+# fill and final database, from the repair round
+# The routed stage met hold at FF on its estimates but kept 1.8 ps after extraction, which flat timing
+# over both levels reads 4 to 6 ps worse, so the final stage reads the repair round.
+DIR_BANK_FINAL_FROM ?= 6_eco
 $(DIR_BANK_SUMS)/6_final.sum: $(DIR_BANK_BUILD)/$(DIR_BANK_FINAL_FROM).odb $(DIR_BANK_SDC_FILES) $(FLOW_LIB) \
   $(DIR_BANK_SCRIPTS)/setup.tcl $(DIR_BANK_SCRIPTS)/6_final.tcl
 
@@ -78,12 +80,12 @@ DIR_BANK_VIEW_FROM ?= 6_final
 CORNER ?= ss
 define dir_bank_views
 $$(DIR_BANK_SUMS)/views_$(1).sum: $$(DIR_BANK_BUILD)/$$(DIR_BANK_VIEW_FROM).odb constraints/dir_bank.views.sdc \
-  $$(DIR_BANK_SDC_FILES) $$(FLOW_LIB) $$(DIR_BANK_SCRIPTS)/views.tcl
+  $$(DIR_BANK_SDC_FILES) $$(FLOW_LIB) flow/lib/views.tcl
 
 $$(DIR_BANK_BUILD)/views/dir_bank_$(1).lib: $$(DIR_BANK_SUMS)/views_$(1).sum
 	@mkdir -p $$(@D)
 	$$(dir_bank_env) SDC_FILE=constraints/dir_bank.views.sdc CORNERS=$(1) VIEW_FROM=$$(DIR_BANK_VIEW_FROM) \
-	  $$(call pnr,$$(DIR_BANK_SCRIPTS)/views.tcl,$$(DIR_BANK_LOGS)/views_$(1).log)
+	  $$(call pnr,flow/lib/views.tcl,$$(DIR_BANK_LOGS)/views_$(1).log)
 endef
 $(foreach corner,ss ff tt,$(eval $(call dir_bank_views,$(corner))))
 
@@ -121,7 +123,7 @@ dir_bank.route: $(DIR_BANK_BUILD)/5_route.odb
 dir_bank.views: $(DIR_BANK_BUILD)/views/dir_bank_$(CORNER).lib
 dir_bank.eco: $(DIR_BANK_BUILD)/6_eco.odb
 dir_bank.final: $(DIR_BANK_BUILD)/6_final.odb $(DIR_BANK_BUILD)/6_final.gds \
-  $(DIR_BANK_BUILD)/views/dir_bank_ss.lib $(DIR_BANK_BUILD)/views/dir_bank_ff.lib
+  $(DIR_BANK_BUILD)/views/dir_bank_ss.lib $(DIR_BANK_BUILD)/views/dir_bank_ff.lib $(DIR_BANK_BUILD)/views/dir_bank_tt.lib
 dir_bank.picture: $(DIR_BANK_BUILD)/dir_bank_placed.png
 dir_bank.ci: dir_bank.check dir_bank.equiv
 

@@ -1,5 +1,5 @@
 # floorplan
-set die_width 79.974
+set die_width 77.976
 set die_height 172.0
 set core_margin_x 0.216
 set core_margin_y 0.27
@@ -22,10 +22,10 @@ set scan_stripe_width 9.0
 set scan_enable_fanout 24
 
 # clock tree
-# LVT buffers keep the insertion near 220 ps from the clock pin at the foot of the east edge, where
-# RVT buffers of the same sizes gave 330 ps under the same skew limit
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# SLVT buffers keep the insertion near 195 ps at SS from the clock pin at the foot of the east edge,
+# where LVT buffers of the same sizes gave 226 ps and RVT 330 ps under the same skew limit
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew 20
 set array_tap_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set array_lead 35.0

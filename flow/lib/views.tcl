@@ -1,4 +1,4 @@
-source [file dirname [info script]]/../lib/flow.tcl
+source [file dirname [info script]]/flow.tcl
 
 set corner [kit_corners]
 set stage $::env(VIEW_FROM)
@@ -25,6 +25,6 @@ if {$stage in {2_floorplan 3_place 4_cts}} {
 }
 
 # views
-write_abstract_lef -bloat_occupied_layers $view_dir/dir_bank.lef
-write_timing_model -library_name dir_bank_$corner -cell_name dir_bank $view_dir/dir_bank_$corner.lib
+write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
 report_clock_arrivals $build_dir/reports/${stage}_$corner.clock
