@@ -31,3 +31,12 @@ dir_bank-r7,dir_bank,38743d3,3_place,46.3,0.0,18.0,,,3744.4,23502,53.3,26.6
 dir_bank-r7,dir_bank,38743d3,4_cts,39.4,0.0,10.0,,,3802.1,24021,54.1,21.5
 dir_bank-r7,dir_bank,38743d3,5_route,10.7,0.0,10.0,12,0,3808.4,24124,54.2,21.2
 dir_bank-r7,dir_bank,38743d3,6_final,20.0,0.0,11.8,12,0,3826.2,24368,54.5,21.0
+boyle_dir-r9,boyle_dir,43ff2be,3_place,,,,33857,,,,,
+boyle_dir-r10,boyle_dir,43ff2be,3_place,104.9,0.0,12.2,24,,3345.9,23005,11.9,7.3
+boyle_dir-r10,boyle_dir,43ff2be,4_cts,19.4,0.0,5.3,,,3788.4,25672,13.4,10.8
+boyle_dir-r10,boyle_dir,43ff2be,5_route,-161.2,-25373.2,5.9,259,0,4729.8,37282,16.8,18.2
+boyle_dir-r10,boyle_dir,43ff2be,6_final,41.5,0.0,8.3,259,0,4754.7,37622,16.9,18.0
+boyle_dir-r11,boyle_dir,43ff2be,3_place,-25.6,-45.7,9.0,0,,3536.9,24998,12.5,5.2
+boyle_dir-r11,boyle_dir,43ff2be,4_cts,8.5,0.0,5.3,,,3775.7,25510,13.4,11.2
+boyle_dir-r11,boyle_dir,43ff2be,5_route,29.1,0.0,5.9,52,0,4709.6,36424,16.7,15.0
+boyle_dir-r11,boyle_dir,43ff2be,6_final,65.6,0.0,7.2,52,0,4717.4,36530,16.7,15.0

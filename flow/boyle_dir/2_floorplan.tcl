@@ -12,18 +12,19 @@ proc snap {value step} {
 }
 
 # partition grid
-# Columns and rows step by one partition and one channel, snapped down to the site and the row, so that
-# no channel grows past its 12 um.
+# Columns step by one partition and one vertical channel, rows by one partition and one horizontal
+# channel, snapped down to the site and the row, so that no channel grows past its width.
 set banks [partitions]
 set master [[lindex $banks 0] getMaster]
 set bank_width [$master getWidth]
 set bank_height [$master getHeight]
 set channel [ord::microns_to_dbu $channel_width]
+set column_channel [ord::microns_to_dbu $column_channel_width]
 set spine [ord::microns_to_dbu $spine_width]
 
 set column_x [list [snap $spine $site_width]]
 for {set column 1} {$column < 4} {incr column} {
-    lappend column_x [snap [expr {[lindex $column_x end] + $bank_width + $channel}] $site_width]
+    lappend column_x [snap [expr {[lindex $column_x end] + $bank_width + $column_channel}] $site_width]
 }
 set row_y [list [snap $channel $row_height]]
 for {set row 1} {$row < 3} {incr row} {

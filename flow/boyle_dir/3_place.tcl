@@ -26,6 +26,7 @@ odb::dbBlockage_destroy $fence
 
 # repair and legalize
 set_max_fanout $scan_enable_fanout [current_design]
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
@@ -39,19 +40,7 @@ estimate_parasitics -placement
 repair_design
 load_sdc
 
-# Timing repair sees no slew on these nets either and may take their buffers back out, so the
-# buffers and inverters from both ports and their nets are marked dont_touch.
-set queue [lmap port {scan_en test_mode} { [$block findBTerm $port] getNet }]
-while {[llength $queue]} {
-    set queue [lassign $queue net]
-    $net setDoNotTouch 1
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-        $inst setDoNotTouch 1
-        lappend queue [[$inst findITerm Y] getNet]
-    }
-}
+hold_test_trees 1
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -95,6 +95,7 @@ puts "clock: partition insertion [dict get $insertion ss] ps at SS, [dict get $i
 set banks [partitions]
 set spine_x [expr {([[$block getCoreArea] xMin] + [[[lindex $banks 0] getBBox] xMin]) / 2}]
 set half_channel [expr {[ord::microns_to_dbu $channel_width] / 2}]
+set half_column [expr {[ord::microns_to_dbu $column_channel_width] / 2}]
 set row_bottoms [row_edges bottom]
 set channel_y {}
 foreach channel {south middle north} bottom $row_bottoms {
@@ -103,6 +104,158 @@ foreach channel {south middle north} bottom $row_bottoms {
 set root_port [$block findBTerm core_clk]
 set root_y [expr {([[$root_port getBBox] yMin] + [[$root_port getBBox] yMax]) / 2}]
 set root_net [$root_port getNet]
+
+# gate splitting
+# A gate whose registers spread along the spine drives a deep tree of its own, which arrived up to 90 ps
+# after the rest of the top. Its registers are cut into stretches of gate_split_length along the
+# spine, and every stretch after the first takes a copy of the gate beside it, with the same clock,
+# enable and test enable. A stretch of fewer than gate_split_min registers joins its neighbour.
+proc split_gate {gate} {
+    set block [ord::get_db_block]
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} { return 0 }
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $y $x $iterm]
+    }
+    if {![llength $loads]} { return 0 }
+    set limit [ord::microns_to_dbu $::gate_split_length]
+    set clusters {}
+    set current {}
+    foreach load [lsort -integer -index 0 $loads] {
+        if {[llength $current] && [lindex $load 0] - [lindex $current 0 0] > $limit} {
+            lappend clusters $current
+            set current {}
+        }
+        lappend current $load
+    }
+    lappend clusters $current
+    set merged {}
+    foreach cluster $clusters {
+        if {[llength $merged] && ([llength $cluster] < $::gate_split_min || [llength [lindex $merged end]] < $::gate_split_min)} {
+            lset merged end [concat [lindex $merged end] $cluster]
+        } else {
+            lappend merged $cluster
+        }
+    }
+
+    move_to_centre $gate [lindex $merged 0]
+    reconnect_test_enable $gate [nearest_branch [[$gate findITerm SE] getNet] [$gate getLocation]]
+    set copies 0
+    foreach cluster [lrange $merged 1 end] {
+        incr copies
+        set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$copies"]
+        move_to_centre $copy $cluster
+        [$copy findITerm CLK] connect [[$gate findITerm CLK] getNet]
+        [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
+        reconnect_test_enable $copy [nearest_branch [[$gate findITerm SE] getNet] [$copy getLocation]]
+        [$copy findITerm VDD] connect [$block findNet VDD]
+        [$copy findITerm VSS] connect [$block findNet VSS]
+        set net [odb::dbNet_create $block "[$output getName]_split$copies"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach load $cluster {
+            set iterm [lindex $load 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    return $copies
+}
+
+# nets of the buffer tree that holds net, each with its parity of inverters from the root and the
+# location of its driver
+proc tree_branches {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    set branches {}
+    set queue [list [list $net 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry current level
+        set driver [$current getFirstOutput]
+        if {$driver ne "NULL"} {
+            set place [[$driver getInst] getLocation]
+        } else {
+            set bterms [$current getBTerms]
+            set place [expr {[llength $bterms] ? [list [[[lindex $bterms 0] getBBox] xMin] [[[lindex $bterms 0] getBBox] yMin]] : {0 0}}]
+        }
+        lappend branches [list $current $level $place]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|INV)} $master]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} continue
+            lappend queue [list $output [expr {[string match INV* $master] ? !$level : $level}]]
+        }
+    }
+    return $branches
+}
+
+proc nearest_branch {net location} {
+    lassign $location x y
+    set branches [tree_branches $net]
+    set parity [lindex [lsearch -inline -index 0 $branches $net] 1]
+    set best $net
+    set best_distance inf
+    foreach branch $branches {
+        lassign $branch candidate level place
+        if {$level != $parity} continue
+        lassign $place px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# A gate's test enable comes from the branch of the same tree and polarity whose driver stands
+# nearest, since the branch that it had can be far off once the gate stands beside its registers.
+# The tree is dont_touch from placement, so each net is opened for the one connection.
+proc reconnect_test_enable {gate net} {
+    set pin [$gate findITerm SE]
+    foreach touched [list [$pin getNet] $net] {
+        if {$touched ne "NULL"} { $touched setDoNotTouch 0 }
+    }
+    $pin disconnect
+    $pin connect $net
+    hold_test_trees 1
+}
+
+# a gate stands at the mean position of its registers, so that its own tree is short
+proc move_to_centre {gate loads} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+        lassign $load y x
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    $gate setLocation [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
+    $gate setPlacementStatus PLACED
+}
+
+set gate_copies 0
+set split_gates 0
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set copies [split_gate $inst]
+    if {$copies} {
+        incr split_gates
+        incr gate_copies $copies
+    }
+}
+puts "clock: $split_gates gates split, $gate_copies copies added"
 
 # sinks of core_clk: bank ports, flops and clock gates on the port net
 set bank_pins {}
@@ -167,8 +320,8 @@ dict for {name iterm} $bank_pins {
     lassign [$iterm getAvgXY] found x y
     set route [lindex [dict get $bank_slots $name] 2]
     set turn_y [expr {$route eq "spine" ? $y : [dict get $channel_y $route]}]
-    set points [list [list $spine_x $root_y] [list $spine_x $turn_y] [list [expr {$x - $half_channel}] $turn_y] \
-        [list [expr {$x - $half_channel}] $y] [list $x $y]]
+    set points [list [list $spine_x $root_y] [list $spine_x $turn_y] [list [expr {$x - $half_column}] $turn_y] \
+        [list [expr {$x - $half_column}] $y] [list $x $y]]
     set net [clock_route $root $points [trunk_stages $points] clock_$name]
     puts "clock: $name trunk of [trunk_stages $points] stages"
     $iterm disconnect
@@ -254,8 +407,8 @@ estimate_parasitics -placement
 
 # matching
 # Each bank's flops stand at its port arrival plus the partition's insertion, and each tap's or gate's
-# flops at their mean arrival. Every group is padded towards the latest bank or tap, the early ones to
-# that less the advance. Stacked stages spread when legalized, so each round is measured after
+# flops at their mean arrival. Every group is padded towards the latest group, the early ones to that
+# less the advance. Stacked stages spread when legalized, so each round is measured after
 # legalizing.
 proc group_arrival {kind net pin {corner ss}} {
     if {$kind eq "bank"} {
@@ -294,7 +447,8 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
     if {$round == 0} {
         set target 0.0
         dict for {key entry} $groups {
-            if {![string match *gate [lindex $entry 0]]} { set target [expr {max($target, [dict get $arrivals $key])}] }
+            set lead [expr {[string match early* [lindex $entry 0]] ? $output_clock_advance : 0.0}]
+            set target [expr {max($target, [dict get $arrivals $key] + $lead)}]
         }
     }
     set padded 0

@@ -16,7 +16,16 @@ estimate_parasitics -global_routing
 # repair on routed estimates
 # Hold goes first, because its buffers can stand far out on a long wire (one stage took 340 ps), and
 # the setup round that follows rebuffers such wires.
+# Slew is repaired on the routed estimates with a margin, since wires that the router detours
+# through the spine outgrow the placement estimates. Repair on the extracted layout instead buffered
+# 4,600 nets and cost 150 ps. The test trees take part with their case analysis lifted.
 global_route -start_incremental
+hold_test_trees 0
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $slew_margin
+load_sdc
+set_propagated_clock [all_clocks]
+hold_test_trees 1
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -skip_pin_swap
 detailed_placement

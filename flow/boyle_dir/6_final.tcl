@@ -13,18 +13,19 @@ finish_checks
 save_stage 6_final
 
 # parasitics
-# The kit has one set of extraction rules, so both corners read the same parasitics, each by its own
+# The kit has one set of extraction rules, so every corner reads the same parasitics, each by its own
 # read_spef.
 extract_parasitics
 write_spef $build_dir/6_final_ss.spef
 file copy -force $build_dir/6_final_ss.spef $build_dir/6_final_ff.spef
-foreach corner {ss ff} {
+file copy -force $build_dir/6_final_ss.spef $build_dir/6_final_tt.spef
+foreach corner [kit_corners] {
     read_spef -corner $corner $build_dir/6_final_$corner.spef
 }
 
 report_stage 6_final
 report_worst_paths 6_final 50
-foreach corner {ss ff} {
+foreach corner [kit_corners] {
     set base $build_dir/reports/6_final_$corner
     set file [open $base.slack w]
     puts $file "setup_wns_ps [format %.1f [worst_slack -corner $corner -max]]"

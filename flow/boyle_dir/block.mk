@@ -11,10 +11,12 @@ BOYLE_DIR_SETUP := $(BOYLE_DIR_SCRIPTS)/setup.tcl $(FLOW_LIB)
 BOYLE_DIR_BANK_LEF ?= $(DIR_BANK_BUILD)/views/dir_bank.lef
 BOYLE_DIR_BANK_LIB ?= $(DIR_BANK_BUILD)/views/dir_bank_ss.lib
 BOYLE_DIR_BANK_LIB_FF ?= $(DIR_BANK_BUILD)/views/dir_bank_ff.lib
+BOYLE_DIR_BANK_LIB_TT ?= $(DIR_BANK_BUILD)/views/dir_bank_tt.lib
 BOYLE_DIR_BANK_GDS ?= $(DIR_BANK_BUILD)/6_final.gds
 
 boyle_dir_env = LEVEL=boyle_dir BUILD_DIR=$(BOYLE_DIR_BUILD) SDC_FILE=$(BOYLE_DIR_SDC) \
-  EXTRA_LEFS=$(BOYLE_DIR_BANK_LEF) EXTRA_LIBS_SS=$(BOYLE_DIR_BANK_LIB) EXTRA_LIBS_FF=$(BOYLE_DIR_BANK_LIB_FF)
+  EXTRA_LEFS=$(BOYLE_DIR_BANK_LEF) EXTRA_LIBS_SS=$(BOYLE_DIR_BANK_LIB) EXTRA_LIBS_FF=$(BOYLE_DIR_BANK_LIB_FF) \
+  EXTRA_LIBS_TT=$(BOYLE_DIR_BANK_LIB_TT)
 
 # synthesis, partitions as black boxes
 $(BOYLE_DIR_SUMS)/1_synth.sum: $(BOYLE_DIR_RTL) $(BOYLE_DIR_SDC) $(TOOLS_DIR)/synth.tcl $(KIT)
@@ -64,7 +66,7 @@ $(BOYLE_DIR_SUMS)/6_final.sum: $(BOYLE_DIR_BUILD)/$(BOYLE_DIR_FINAL_FROM).odb $(
   $(BOYLE_DIR_SCRIPTS)/6_final.tcl
 
 $(BOYLE_DIR_BUILD)/6_final.odb: $(BOYLE_DIR_SUMS)/6_final.sum
-	$(boyle_dir_env) CORNERS="ss ff" FINAL_FROM=$(BOYLE_DIR_FINAL_FROM) \
+	$(boyle_dir_env) CORNERS="ss tt ff" FINAL_FROM=$(BOYLE_DIR_FINAL_FROM) \
 	  $(call pnr,$(BOYLE_DIR_SCRIPTS)/6_final.tcl,$(BOYLE_DIR_LOGS)/6_final.log)
 
 # stream, merged by KLayout with the partition's own stream
@@ -77,10 +79,10 @@ $(BOYLE_DIR_BUILD)/6_final.gds: $(BOYLE_DIR_BUILD)/6_final.odb $(BOYLE_DIR_BANK_
 
 # timing repair round on the routed layout, with its own extracted parasitics
 $(BOYLE_DIR_SUMS)/6_eco.sum: $(BOYLE_DIR_BUILD)/5_route.odb $(BOYLE_DIR_SDC) $(BOYLE_DIR_SETUP) \
-  $(BOYLE_DIR_SCRIPTS)/eco.tcl
+  $(BOYLE_DIR_BANK_LIB_TT) $(BOYLE_DIR_SCRIPTS)/eco.tcl
 
 $(BOYLE_DIR_BUILD)/6_eco.odb: $(BOYLE_DIR_SUMS)/6_eco.sum
-	$(boyle_dir_env) CORNERS="ss ff" $(call pnr,$(BOYLE_DIR_SCRIPTS)/eco.tcl,$(BOYLE_DIR_LOGS)/6_eco.log)
+	$(boyle_dir_env) CORNERS="ss tt ff" $(call pnr,$(BOYLE_DIR_SCRIPTS)/eco.tcl,$(BOYLE_DIR_LOGS)/6_eco.log)
 
 # bump feed points for the sign-off drop analysis, committed with this generator
 $(BOYLE_DIR_SCRIPTS)/bumps.toml: $(BOYLE_DIR_BUILD)/2_floorplan.odb $(BOYLE_DIR_SCRIPTS)/bumps.tcl

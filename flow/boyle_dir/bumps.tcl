@@ -27,8 +27,9 @@ set half [ord::microns_to_dbu [expr {$pad_size / 2}]]
 set step [ord::microns_to_dbu $bump_pitch]
 set sources [dict create VDD {} VSS {}]
 set bumps 0
-for {set column 0} {($column + 1) * $step <= [$die xMax]} {incr column} {
-    for {set row 0} {($row + 1) * $step <= [$die yMax]} {incr row} {
+# every pad that fits inside the die stands, so that the last column and row reach the east and north edges
+for {set column 0} {$column * $step + $step / 2 + $half <= [$die xMax]} {incr column} {
+    for {set row 0} {$row * $step + $step / 2 + $half <= [$die yMax]} {incr row} {
         set x [expr {$column * $step + $step / 2}]
         set y [expr {$row * $step + $step / 2}]
         if {$x + $half > $notch_x && $y + $half > $notch_y} continue

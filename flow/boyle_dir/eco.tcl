@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 # The kit has one set of extraction rules, so both corners read the same parasitics.
 extract_parasitics
 write_spef $build_dir/6_eco_before.spef
-foreach corner {ss ff} {
+foreach corner [kit_corners] {
     read_spef -corner $corner $build_dir/6_eco_before.spef
 }
 

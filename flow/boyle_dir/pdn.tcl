@@ -4,31 +4,33 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rails and top straps
 # M7 pairs repeat four times a partition column, so one pair lands in the spine and in each vertical
 # channel to feed the rails there, and the rest cross the partitions to reach their M6 supply pins.
-# Each channel's pair starts 3 um east of the channel's west edge.
+# Each vertical channel's pair starts 1.2 um east of the channel's west edge.
 set banks [partitions]
 set column_pitch [microns [expr {[lindex [[lindex $banks 1] getOrigin] 0] - [lindex [[lindex $banks 0] getOrigin] 0]}]]
 set m7_pitch [expr {$column_pitch / 4}]
-set m7_offset [expr {[microns [[[lindex $banks 0] getBBox] xMin]] - $channel_width + 3.0}]
+set m7_offset [expr {[microns [[[lindex $banks 0] getBBox] xMax]] + 1.2 - $column_pitch}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.456 -pitch $m7_pitch -offset $m7_offset
-# The spine's VDD strap stands 20 um in, and the rails west of it dropped 2.9% at the west edge, so
-# one more VDD strap stands halfway. It is narrow and clear of the pins, because the spine is short of
-# vertical tracks there (a pair at 3 and 8 um, or this strap 0.544 um wide at 3 um, failed global route).
+# The spine's pair stands 17 and 22 um in, and the rails west of it dropped up to 5.6% at the west
+# edge, so one more strap of each net stands between. They are narrow and clear of the pins, because
+# the spine is short of vertical tracks there (a pair 0.544 um wide at 3 and 8 um failed global route).
+add_pdn_stripe -grid top -layer M7 -width 0.288 -pitch $m7_pitch -offset 5.0 -number_of_straps 1 -nets VSS
 add_pdn_stripe -grid top -layer M7 -width 0.288 -pitch $m7_pitch -offset 9.0 -number_of_straps 1 -nets VDD
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# pdngen packs M6 to M7 cuts 34 nm apart where the rules want 45, so the pitch is given here and in
+# the partition grid below
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 # M8 to M9 vias at the default pitch break the GDS wire check
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # partition supply pins
-# pdngen packs M6 to M7 cuts 34 nm apart where the rules want 45, so the pitch is given.
 define_pdn_grid -name partition -macro -cells $::bank_master -voltage_domains CORE
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 

@@ -8,8 +8,12 @@ set bank_slots {
     u_bank4 {0 1 spine} u_bank5 {1 1 north}
     u_bank6 {0 2 spine} u_bank7 {1 2 north}
 }
+# The spine holds the ports and the top logic. At 12 um none of the placements tried routed on M2 to
+# M7, so it stays at 24 um and the vertical channels between partitions give up 4 um each to keep the
+# outline within its area.
 set spine_width 24.0
 set channel_width 12.0
+set column_channel_width 8.0
 set row_margin 2
 set pin_spacing 0.384
 set tap_distance 25
@@ -25,17 +29,22 @@ set scan_clock_chains {hclk 1}
 set scan_enable_fanout 24
 
 # clock tree
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx12_ASAP7_75t_R}
+# SLVT stages every 80 um carry the trunk at about 0.4 ps/um at SS, where RVT BUFx12 stages every
+# 130 um took 0.7 ps/um
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew 30
 set clock_cluster_size 24
 set clock_cluster_diameter 50
 set gate_band_height 60.0
-set clock_stage_length 130.0
-set clock_stage_delay 28.0
+set gate_split_length 60.0
+set gate_split_min 12
+set clock_stage_length 80.0
+set clock_stage_delay 15.0
 set clock_pad_rounds 3
 set output_clock_advance 25.0
 set hold_margin 5
+set slew_margin 10
 
 # routing
 # The partition keeps a quarter of each layer for pin access. The top's rows are about a tenth full, so
@@ -48,6 +57,24 @@ proc partitions {} {
         if {[[$inst getMaster] getName] eq $::bank_master} { lappend found [list [$inst getName] $inst] }
     }
     return [lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }]
+}
+
+# Timing repair sees no slew on the scan_en and test_mode trees under the case analysis and may take
+# their buffers back out, so the buffers and inverters from both ports and their nets are dont_touch
+# except while design repair works on them.
+proc hold_test_trees {held} {
+    set block [ord::get_db_block]
+    set queue [lmap port {scan_en test_mode} { [$block findBTerm $port] getNet }]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        $net setDoNotTouch $held
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            $inst setDoNotTouch $held
+            lappend queue [[$inst findITerm Y] getNet]
+        }
+    }
 }
 
 proc microns {dbu} {
