@@ -61,4 +61,7 @@ include scripts/checks.mk
 # sign-off runs and the landing gate
 include signoff/signoff.mk
 
+# hand-off views
+include flow/handoff.mk
+
 .PHONY: kit

@@ -24,17 +24,18 @@ A gate whose registers spread along the spine drove a deep tree of its own. On r
 2's return buffer fed 248 registers from y = 65 to 387 um and arrived at 590 ps. Each gate now stands at
 the mean position of its registers, and its registers are cut into stretches of 60 um along the spine,
 every stretch after the first with a copy of the gate beside it (the same clock, enable and test
-enable). Seventeen of the 40 gates were split, into 21 copies. The sign-off command proves the netlist
-equal to the synthesized one with each register's clock (``equiv``, 6 of 6 items).
+enable). On r10, 17 of the 40 gates were split into 21 copies, and on r11, with the port buffers
+placed, 11 gates into 13 copies. The sign-off command proves the netlist equal to the synthesized one
+with each register's clock (``equiv``, 6 of 6 items on r10).
 
 Every group, gated or not, is now padded towards the latest one, where r8 padded towards the latest bank
-only and could not bring a late gate forward. After splitting, the banks are the latest groups
-(bank 7 at 400.8 ps), so no gate sets the target. The tree stage's log::
+only and could not bring a late gate forward. After splitting, the banks are the latest groups, so no
+gate sets the target. The tree stage's log on r11::
 
-    clock: 17 gates split, 21 copies added
-    clock: round 0 u_bank7 at 400.8 ps, 0.0 ps short, 0 stages added
-    clock: round 0 u_bank5 at 399.9 ps, 0.9 ps short, 0 stages added
-    clock: round 0 u_bank4 at 304.9 ps, 149.3 ps short, 10 stages added
+    clock: 11 gates split, 13 copies added
+    clock: round 0 u_bank5 at 400.7 ps, 0.0 ps short, 0 stages added
+    clock: round 0 u_bank7 at 398.8 ps, 1.9 ps short, 0 stages added
+    clock: round 0 u_bank4 at 303.8 ps, 96.9 ps short, 6 stages added
 
 r10's sign-off misses and their fixes
 -------------------------------------

@@ -36,9 +36,19 @@ checks.hold_buffers: $(DIR_BANK_CHECK_NETLIST) $(BOYLE_DIR_CHECK_NETLIST) $(KIT)
 	python3 $(CHECKS_DIR)/hold_buffers.py --bank $(DIR_BANK_CHECK_NETLIST) --top $(BOYLE_DIR_CHECK_NETLIST) \
 	  --lef $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_*.lef) --report $(CHECKS_BUILD)/hold_buffers.txt
 
+# cells of the top by origin
+BOYLE_DIR_SYNTH_NETLIST ?= $(BOYLE_DIR_BUILD)/1_synth.v
+BOYLE_DIR_CHECK_LAYOUT ?= $(BOYLE_DIR_BUILD)/6_final.def
+
+checks.cells: $(BOYLE_DIR_SYNTH_NETLIST) $(BOYLE_DIR_CHECK_NETLIST) $(BOYLE_DIR_CHECK_LAYOUT) $(KIT)
+	@mkdir -p $(CHECKS_BUILD)
+	python3 $(CHECKS_DIR)/cell_census.py --synth $(BOYLE_DIR_SYNTH_NETLIST) --final $(BOYLE_DIR_CHECK_NETLIST) \
+	  --def $(BOYLE_DIR_CHECK_LAYOUT) --lef $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_*.lef) \
+	  --rst $(CHECKS_BUILD)/cells.rst --csv $(CHECKS_BUILD)/cells.csv
+
 checks.ci: checks.floorplan.dir_bank
 
-.PHONY: checks.ci checks.vt_share checks.hold_buffers
+.PHONY: checks.ci checks.vt_share checks.hold_buffers checks.cells
 
 include $(TOOLS_DIR)/sim_checks.mk
 
@@ -109,6 +119,6 @@ checks.flat_timing: FORCE
 	exit $$status
 
 checks: checks.floorplan.dir_bank checks.floorplan.boyle_dir checks.vt_share checks.hold_buffers checks.four_state \
-  checks.scan.dir_bank checks.scan.boyle_dir checks.flat_timing
+  checks.scan.dir_bank checks.scan.boyle_dir checks.flat_timing checks.cells
 
 .PHONY: checks

@@ -51,21 +51,4 @@ signoff: handoff
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# hand-off views of both levels
-HANDOFF := $(BUILD)/handoff
-$(DIR_BANK_BUILD)/views/dir_bank.lef: $(DIR_BANK_BUILD)/views/dir_bank_ss.lib ;
-
-handoff:
-	$(MAKE) --no-print-directory dir_bank.final
-	$(MAKE) --no-print-directory dir_bank.views CORNER=ss
-	$(MAKE) --no-print-directory dir_bank.views CORNER=tt
-	$(MAKE) --no-print-directory dir_bank.views CORNER=ff
-	$(MAKE) --no-print-directory boyle_dir.final
-	mkdir -p $(HANDOFF)/dir_bank $(HANDOFF)/boyle_dir
-	cp $(DIR_BANK_BUILD)/6_final.gds $(DIR_BANK_BUILD)/6_final.v $(DIR_BANK_BUILD)/6_final_*.spef \
-	  $(DIR_BANK_BUILD)/views/dir_bank.lef $(DIR_BANK_BUILD)/views/dir_bank_*.lib constraints/dir_bank.*.sdc \
-	  constraints/dir_bank.ports.tcl doc/budgets.rst $(HANDOFF)/dir_bank/
-	cp $(BOYLE_DIR_BUILD)/6_final.gds $(BOYLE_DIR_BUILD)/6_final.v $(BOYLE_DIR_BUILD)/6_final_*.spef \
-	  constraints/boyle_dir.*.sdc $(HANDOFF)/boyle_dir/
-
-.PHONY: signoff handoff
+.PHONY: signoff
