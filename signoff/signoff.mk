@@ -18,9 +18,9 @@ signoff.early.boyle_dir: $(BOYLE_DIR_BUILD)/1_synth.v
 	signoff run signoff/boyle_dir.toml --early $(BOYLE_DIR_BUILD)/1_synth.v -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/early_boyle_dir
 
-# whole runs, partition first
+# whole runs, partition first, each writing its figures to runs/signoff.csv
 signoff.full.%: FORCE
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/$*
 
 # landing gate: every step runs, and the count of passed and failed steps closes the log
 CI_STEPS := $(addprefix signoff.function.,$(LEVELS)) dir_bank.ci checks.ci $(addprefix signoff.early.,$(LEVELS)) \
@@ -39,13 +39,13 @@ ci:
 .PHONY: ci
 
 # both levels from a clean checkout to GDS, then the command at each level and the project checks
-SIGNOFF_STEPS := signoff.full.dir_bank signoff.full.boyle_dir checks
+SIGNOFF_STEPS := signoff.full.dir_bank signoff.full.boyle_dir handoff.check checks
 
 signoff: handoff
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) -k --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
