@@ -103,16 +103,20 @@ DIR_BANK_TIMING_NETLIST ?= $(DIR_BANK_BUILD)/6_final.v
 BOYLE_DIR_SPEF ?= $(BOYLE_DIR_BUILD)/6_final_%.spef
 DIR_BANK_SPEF ?= $(DIR_BANK_BUILD)/6_final_%.spef
 
+# The arrival table comes from the functional mode.
 checks.flat_timing: FORCE
 	@mkdir -p $(FLAT_BUILD)
 	@status=0; \
-	for corner in ss ff; do \
-	  ( $(call check_report,TIMING_CORNER=$$corner SDC_FILE=$(BOYLE_DIR_SDC) \
-	    TOP_NETLIST=$(BOYLE_DIR_TIMING_NETLIST) BANK_NETLIST=$(DIR_BANK_TIMING_NETLIST) \
-	    TOP_SPEF=$(subst %,$$corner,$(BOYLE_DIR_SPEF)) BANK_SPEF=$(subst %,$$corner,$(DIR_BANK_SPEF)) \
-	    CHECK_REPORT=$(FLAT_BUILD)/$$corner.txt ARRIVAL_CSV=$(FLAT_BUILD)/arrival_$$corner.csv \
-	    $(call pnr,$(CHECKS_DIR)/flat_timing.tcl,$(FLAT_BUILD)/$$corner.log),$(FLAT_BUILD)/$$corner.txt,$(FLAT_BUILD)/$$corner.log) ) \
-	    || status=1; \
+	for mode in func shift; do \
+	  for corner in ss ff; do \
+	    name=$$( [ $$mode = func ] && echo $$corner || echo $${mode}_$$corner ); \
+	    ( $(call check_report,TIMING_CORNER=$$corner TIMING_MODE=$$mode SDC_FILE=constraints/boyle_dir.$$mode.sdc \
+	      TOP_NETLIST=$(BOYLE_DIR_TIMING_NETLIST) BANK_NETLIST=$(DIR_BANK_TIMING_NETLIST) \
+	      TOP_SPEF=$(subst %,$$corner,$(BOYLE_DIR_SPEF)) BANK_SPEF=$(subst %,$$corner,$(DIR_BANK_SPEF)) \
+	      CHECK_REPORT=$(FLAT_BUILD)/$$name.txt ARRIVAL_CSV=$(FLAT_BUILD)/arrival_$$name.csv \
+	      $(call pnr,$(CHECKS_DIR)/flat_timing.tcl,$(FLAT_BUILD)/$$name.log),$(FLAT_BUILD)/$$name.txt,$(FLAT_BUILD)/$$name.log) ) \
+	      || status=1; \
+	  done; \
 	done; \
 	python3 $(CHECKS_DIR)/clock_table.py --corners $(FLAT_BUILD)/arrival_ss.csv $(FLAT_BUILD)/arrival_ff.csv \
 	  --csv $(FLAT_BUILD)/clock_arrival.csv --rst $(FLAT_BUILD)/clock_arrival.rst || status=1; \

@@ -1,4 +1,5 @@
 set corner $::env(TIMING_CORNER)
+set mode $::env(TIMING_MODE)
 set kit_dir $::env(KIT_DIR)
 set top_netlist $::env(TOP_NETLIST)
 set bank_netlist $::env(BANK_NETLIST)
@@ -16,14 +17,15 @@ set items 0
 proc result {verdict item detail} {
     incr ::items
     if {$verdict eq "FAIL"} { incr ::failures }
-    set line [format "%-4s %-22s %s" $verdict "$item $::corner" $detail]
+    set label [expr {$::mode eq "func" ? "$item $::corner" : "$item $::mode $::corner"}]
+    set line [format "%-4s %-22s %s" $verdict $label $detail]
     puts $line
     puts $::report $line
 }
 
 proc finish {} {
     set verdict [expr {$::failures ? "FAIL" : "PASS"}]
-    set line "$verdict flat timing $::corner: $::failures of $::items items failed"
+    set line "$verdict flat timing $::mode $::corner: $::failures of $::items items failed"
     puts $line
     puts $::report $line
     close $::report
@@ -85,8 +87,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set period [get_property [get_clocks core_clk] period]
-if {abs($period - 1250.0) > 0.01} {
-    result FAIL input "core_clk period reads $period, 1250 ps expected"
+set expected [dict get {func 1250.0 shift 10000.0} $mode]
+if {abs($period - $expected) > 0.01} {
+    result FAIL input "core_clk period reads $period, $expected ps expected"
     finish
 }
 

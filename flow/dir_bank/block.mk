@@ -97,6 +97,12 @@ $(DIR_BANK_BUILD)/dir_bank_placed.png: $(DIR_BANK_BUILD)/3_place.odb flow/lib/pi
 	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(DIR_BANK_LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(DIR_BANK_LOGS)/picture.log; exit 1; }
 
+$(DIR_BANK_BUILD)/dir_bank_routed.png: $(DIR_BANK_BUILD)/6_final.odb flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(DIR_BANK_BUILD)/6_final.def \
+	  IMAGE=$@ IMAGE_WIDTH=300 HIDE_LAYERS="" \
+	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(DIR_BANK_LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(DIR_BANK_LOGS)/picture.log; exit 1; }
+
 # placement checks for CI
 dir_bank.check: $(DIR_BANK_BUILD)/3_place.odb
 	$(dir_bank_env) $(call pnr,$(DIR_BANK_SCRIPTS)/check.tcl,$(DIR_BANK_LOGS)/check.log)
@@ -124,7 +130,7 @@ dir_bank.views: $(DIR_BANK_BUILD)/views/dir_bank_$(CORNER).lib
 dir_bank.eco: $(DIR_BANK_BUILD)/6_eco.odb
 dir_bank.final: $(DIR_BANK_BUILD)/6_final.odb $(DIR_BANK_BUILD)/6_final.gds \
   $(DIR_BANK_BUILD)/views/dir_bank_ss.lib $(DIR_BANK_BUILD)/views/dir_bank_ff.lib $(DIR_BANK_BUILD)/views/dir_bank_tt.lib
-dir_bank.picture: $(DIR_BANK_BUILD)/dir_bank_placed.png
+dir_bank.picture: $(DIR_BANK_BUILD)/dir_bank_placed.png $(DIR_BANK_BUILD)/dir_bank_routed.png
 dir_bank.ci: dir_bank.check dir_bank.equiv
 
 clean-dir_bank:
