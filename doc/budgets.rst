@@ -11,22 +11,46 @@ cross the top's channels, which are up to about 500 um long to the farthest bank
 Budgets
 -------
 
-====================================================  ==========  ============  =============
-Ports                                                 Direction   Share         Delay (ps)
-====================================================  ==========  ============  =============
-``req_valid``, ``req_data``, ``res_credit``,          input       60%           750 max, 0 min
-``recall_credit``, ``rst_n``
-``res_valid``, ``res_data``, ``req_credit``,          output      65%           812.5 max,
-``wb_credit``                                                                   0 min
-``scan_in``, ``scan_out`` (shift, 10 ns)              both        50%           5,000 max
-====================================================  ==========  ============  =============
-
 An input delay is the time that the top uses before the signal reaches the partition pin. An
-output delay is the time that the top needs after the pin, so the partition must deliver its
-outputs within the remaining 35% (437.5 ps). The same numbers, seen from the top, are: the
-request link must reach the partition pin 750 ps after the clock edge at the hash register, and
-the result link has 812.5 ps from the partition pin to the return register, both less the setup
-uncertainty of 40 ps.
+output delay is the time that the top needs after the pin. The shares are fractions of the
+period of the mode, so the shift budgets follow from the same shares at 10 ns.
+
+====================================================  ==========  =====  ===========  ===========
+Ports                                                 Direction   Share  func (ps)    shift (ps)
+====================================================  ==========  =====  ===========  ===========
+``req_valid``, ``req_data``, ``res_credit``,          input       60%    750          6,000
+``recall_credit``, ``rst_n``
+``res_valid``, ``res_data``, ``req_credit``,          output      65%    812.5        6,500
+``wb_credit``
+``scan_in``, ``scan_out``                             both        50%    625          5,000
+====================================================  ==========  =====  ===========  ===========
+
+Every budget is a maximum, and every minimum is 0. Each input is driven by a BUFx4 (RVT) and each
+output loads 5 fF. ``scan_en`` is held by case analysis (0 in func, 1 in shift) and ``core_clk`` is
+the clock, so neither has a delay.
+
+The partition's own share is what the setup uncertainty of 40 ps leaves of the cycle:
+1,250 - 750 - 40 = 460 ps from an input pin to its flop, and 1,250 - 812.5 - 40 = 397.5 ps from
+the clock to an output pin. Seen from the top, the request link must reach the partition pin within
+750 ps of the clock edge at the hash register, and the result link has 812.5 - 40 = 772.5 ps from
+the partition pin to the return register. The top's constraints state both bounds without clock
+latency, so on the result link the uncertainty is counted on both sides.
+
+The same figures stand in three places, and they agree:
+
+==============================  ===============================  ===========================  ==========================
+Ports                           Partition's constraints          Sign-off port budgets        Top's functional
+                                                                                              constraints
+==============================  ===============================  ===========================  ==========================
+request link inputs             0 to 750 ps (func),              0 to 0.75 ns (func),         at most 750 ps to the pin
+                                0 to 6,000 ps (shift)            0 to 6.0 ns (shift)
+result link outputs             0 to 812.5 ps (func),            0 to 0.8125 ns (func),       at most 772.5 ps from the
+                                0 to 6,500 ps (shift)            0 to 6.5 ns (shift)          pin
+scan ends                       0 to 625 ps (func),              0 to 0.625 ns (func),        not bounded at the pin
+                                0 to 5,000 ps (shift)            0 to 5.0 ns (shift)
+drivers and loads               BUFx4 (RVT), 5 fF                BUFx4 (RVT), 5 fF            BUFx4 (RVT), 5 fF at the
+                                                                                              top's own ports
+==============================  ===============================  ===========================  ==========================
 
 Derivation
 ----------
@@ -64,12 +88,21 @@ Return select over eight banks (4 levels)  100
 5% late derate                             20
 Return register setup                      20
 Total                                      440
-Budget (65% of 1,250)                      812.5
+Budget (65% of 1,250, less 40)             772.5
 =========================================  =========
 
 Inside the partition every output is driven straight from a flop in the east strip next to the
-pin band. Its clock to output and the output buffer take about 100 ps of the 437.5 ps that
+pin band. Its clock to output and the output buffer take about 100 ps of the 397.5 ps that
 remain.
 
 The minimum delays are 0 on every port, which asks the partition to hold each input for the
 full hold time itself and leaves the top's hold repair to its own side of the link.
+
+Results
+-------
+
+The partition met every budget in its sign-off run on dir_bank-r7, with a setup slack of 32.9 ps at
+SS and a hold slack of 11.7 ps at FF. Over both levels, with the top's constraints and the
+partition's final netlist and parasitics under each instance, the flat timing check on run
+boyle_dir-r11 with dir_bank-r7 met setup by 20.0 ps at SS and hold by 6.9 ps at FF, so the two
+shares fit the cycle together on the final layouts.

@@ -1,13 +1,11 @@
 Project checks
 ==============
 
-Boyle-DIR is signed off one level at a time, but several of its targets only show in the
-layout's structure or across both levels together: the floorplan and scan plan, the threshold
-mix, the hold repair, unknown values after reset, the scan chains in shift, and the clock and
-timing of the flat design. The scripts in ``scripts/`` measure these. Each prints one ``PASS``
-or ``FAIL`` line for every item and exits with an error if any item fails. A missing input, a
-tool that stops, a file that cannot be parsed or an empty result is a failure. Outputs go to
-``build/checks``.
+Sign-off judges Boyle-DIR one level at a time, but several of its targets show only in the
+layout's structure or across both levels together. The scripts in ``scripts/`` measure them.
+Each prints one ``PASS`` or ``FAIL`` line for every item and exits with an error if any item
+fails. A missing input, a tool that stops, a file that cannot be parsed or an empty result is a
+failure. Outputs go to ``build/checks``.
 
 Make targets
 ------------
@@ -97,9 +95,9 @@ die, because the router marks a pin that touches the notch outline, so a pin wit
 notch edge counts as on it.
 
 The channel limit applies to the channels between partitions and along the south edge and
-the notch. The spine on the west edge holds the ports and the top logic and is wider by design
-(see the specification's floorplan), so its width is printed with ``INFO`` and not counted as a
-channel.
+the notch. The spine on the west edge holds the ports and the top logic and is 24 um wide
+(Specification, section "Top outline"), so its width is printed with ``INFO`` and not counted
+as a channel. The spine stays open against the 12 um limit (Design review C4).
 
 A port that no row names fails. Chains are required once the logic is placed, because
 stitching follows the first global placement. Before that the scan items print ``SKIP``, and so
@@ -145,7 +143,7 @@ Clock                     Controls
 ========================  =========================================================================
 ``core_clk``              ``xrq0_ready``, ``xrq1_ready``, ``xrs0_valid``, ``xrs1_valid``,
                           ``dac_valid``, ``orc_valid``, and on each partition link ``req_valid``,
-                          ``req_credit``, ``wb_credit``, ``res_valid``, ``res_ready`` and
+                          ``req_credit``, ``wb_credit``, ``res_valid``, ``res_credit`` and
                           ``recall_credit``
 ``hclk``                  ``ahb_hreadyout``, ``ahb_hresp``
 ========================  =========================================================================

@@ -1,14 +1,15 @@
 Partition floorplan
 ===================
 
-The ``dir_bank`` partition is 79.974 um wide and 172.0 um tall. The core is inset by one site
-(0.216 um) at the sides and one row (0.27 um) at the top and bottom, so it measures
-79.542 x 171.45 um (13,637 um2). The four ``fakeram_256x128`` arrays stand in two columns of two,
-and the standard cells fill a datapath column between the arrays and a strip on the east edge.
+The ``dir_bank`` partition is 77.976 um wide and 172.0 um tall (13,412 um2). The core is inset by
+one site (0.216 um) at the sides and one row (0.27 um) at the top and bottom, so it measures
+77.544 x 171.45 um (13,295 um2). The four ``fakeram_256x128`` arrays stand in two columns of two,
+and the standard cells fill a datapath column between the arrays and a strip on the east edge. The
+figures are those of run dir_bank-r7.
 
 .. figure:: images/dir_bank_placed.png
 
-   The placed partition, drawn by ``make dir_bank.picture`` from the placed DEF.
+   The placed partition of run dir_bank-r7, drawn by ``make dir_bank.picture`` from its placed DEF.
 
 Arrays
 ------
@@ -34,35 +35,32 @@ halo of 1.0 um at its sides and 2.0 um at its ends, inside which rows are cut. T
 update runs from the tag and time read data through compare and add back to the write data of
 all four arrays, so it stays inside the 17 um column between the halos.
 
+East of the time arrays' halo the strip is 24.1 um wide, and it holds the link registers, the
+queues, the recall buffer, the walk and the result register.
+
 Rows and utilization
 --------------------
 
 The utilization is the cell area over the placeable area, which is the area of the rows less
 the blocked gaps between stacked arrays. The rows are cut at the array halos, so the halos are
-left out too. Its target is 54% after routing. The height is fixed by two stacked arrays and
-their end halos, so the outline is sized by its width, which sets the east strip. Each um of
-width adds 171.45 um2 of rows there.
+left out too. Its target is 54% after routing, and the outline is held to at most 13,500 um2. The
+height is fixed by two stacked arrays and their end halos, so the outline is sized by its width,
+which sets the east strip. Each um of width adds 171.45 um2 of rows there.
 
-The areas below are those of the bank RTL with a recall depth of 21, six scan chains and
-registered link inputs, placed and routed on a trial outline 80.892 um wide with 7,527 um2 of
+The outline of run dir_bank-r6 (79.974 um wide) had been sized before the scan chains were stitched
+by clock group, which removed 2,074 hold buffers, so its rows ran at 51.8% after routing. The cell
+area moves by about 70 um2 from run to run, and two narrower trials gave 53.1% at 78.354 um and
+55.0% at 77.652 um. The outline is therefore 77.976 um wide (1,436 sites a row), with 7,027 um2 of
 rows.
 
-==================================================  ==============
-Step                                                Cell area (um2)
-==================================================  ==============
-Synthesis (20,017 cells, 4,813 registers)           3,069
-Scan flops swapped in                               3,534
-Placed and repaired (22,875 cells)                  3,736
-Clock tree, hold repair and routing (25,354 cells)  3,962
-==================================================  ==============
-
-The trial stood at 52.6%. A narrower outline needs a little more repair, so about 3,980 um2 is
-taken for the routed cells, and at 54% they need 7,370 um2 of rows. That is 157 um2 less than the
-trial, so the outline is 0.916 um narrower, 79.974 um (1,481 sites). The routed partition then
-holds 4,014 um2 of cells (54.5%) and 7,370 um2 of rows, and the placed one 3,783 um2 (51.3%).
-
-East of the time arrays the strip is 26.1 um wide, and it holds the link registers, the queues,
-the recall buffer, the walk and the result register.
+==========================  ======  ===============  ===========
+Stage (run dir_bank-r7)     Cells   Cell area (um2)  Utilization
+==========================  ======  ===============  ===========
+Placed and repaired         23,502  3,744            53.3%
+Clock tree and repair       24,021  3,802            54.1%
+Routed                      24,124  3,808            54.2%
+Final, after hold repair    24,368  3,826            54.5%
+==========================  ======  ===============  ===========
 
 Ports
 -----
@@ -70,10 +68,9 @@ Ports
 Every signal port is on the east edge, on M4, in one band at the foot of the edge. The top
 routes over the partition only on M7, which is vertical, so it cannot drop onto a pin inside the
 outline. It reaches the band from the channel beside the partition, where M4 runs horizontally
-straight into the pins. The top mirrors each partition (MY), or turns bank 1 by 180 degrees, so
-that the band lies next to the channel that the bank uses, and the wires reach it without
-crossing the rest of the edge. M6 is left to the supply straps, which are the partition's supply
-pins.
+straight into the pins. The top mirrors each partition (MY), or turns it by 180 degrees, so that
+the band lies next to the channel that the bank uses, and the wires reach it without crossing the
+rest of the edge. M6 is left to the supply straps, which are the partition's supply pins.
 
 The partition has 199 signal pins. Each stands on its own M4 track, and the pins are three
 tracks (0.144 um at the M4 pitch of 48 nm) apart, so two free tracks lie between neighbours for
@@ -96,17 +93,30 @@ Each pin is 0.4 um long and 0.024 um wide.
 Clock tree
 ----------
 
-The tree starts at ``core_clk`` in the pin band and is built of LVT BUFx8, BUFx12 and BUFx16f
-on M5 and M6, with its skew bounded at 20 ps. SLVT buffers of the same sizes gave a shorter tree
-than planned and RVT ones about 330 ps before routing.
+The tree starts at ``core_clk`` in the pin band and is built of SLVT BUFx8, BUFx12 and BUFx16f
+on M5 and M6, with its skew bounded at 20 ps. The same sizes in LVT gave 225.6 ps at SS in
+run dir_bank-r6, which left the top little room under the 595 ps insertion limit, and RVT ones
+about 330 ps.
+
+=======  ==================================  ==================================
+Corner   Insertion in the view, latest (ps)  Insertion in the view, earliest (ps)
+=======  ==================================  ==================================
+SS       201.7                               152.9
+TT       159.5                               120.7
+FF       139.5                               103.9
+=======  ==================================  ==================================
+
+The figures are the clock-tree arcs of the timing views of run dir_bank-r7, which the top reads to
+match each bank's flops against its own registers.
 
 The arrays are taken off the tree before it is built, because the tree builder would give them a
 short tree of their own, well ahead of the flops. Each array then gets a buffer of its own, four
 sizes from SLVT BUFx4 to BUFx16f being tried on every level of the tree above its nearest ungated
 flop. The pair that brings the array clock closest to 35 ps ahead of its 24 nearest flops, at SS
 and without derates, is kept. The lead covers most of the arrays' input hold at FF and gives the
-read data that much more time to the flops. An array pin hung straight on a tree net would add its 25 fF to that
-branch and delay every flop on it.
+read data that much more time to the flops. An array pin hung straight on a tree net would add its
+25 fF to that branch and delay every flop on it. On the final layout of run dir_bank-r7 the leads
+are 27.5 to 32.6 ps at SS, the flops span 176.2 to 201.7 ps and the arrays 158.4 to 162.2 ps.
 
 Power grid
 ----------
@@ -121,5 +131,6 @@ Taps
 ----
 
 ASAP7 needs a tap within 30 um of every cell along the row. Every row segment starts and ends
-with a tap cell, and taps are placed at most 25 um apart. With no segment longer than the strip
-or the column, every cell lies within 9 um of a tap.
+with a tap cell, and taps are placed at most 25 um apart. The longest segment is the east strip
+at 24.1 um, so run dir_bank-r7 needs no tap inside a segment and every cell lies within about
+12 um of a tap.

@@ -1,34 +1,61 @@
 Integration
 ===========
 
-Boyle-DIR is a hard block for one L2 slice, placed once per slice. It is an L of
-about 334 x 552 um whose north-east notch, about 155 x 356 um from x = 180 um and
-y = 196 um, is left to the slice's data array. The block's behaviour at its ports
-is given in Interface and its design in Specification.
+Boyle-DIR is a hard block for one L2 slice, placed once per slice. It is an L whose north-east
+notch is left to the slice's data array, and its pins face the crossbar on the west edge, the data
+array on the two notch edges and the network, register fabric and tester on the south edge. The
+block's behaviour at its ports is given in Interface and its design in Specification. The figures
+below are those of the final layouts, run boyle_dir-r11 for the top and run dir_bank-r7 for the
+partition.
 
-Outline and pins
-----------------
+Outline
+-------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
+The outline is a six-point polygon in the DEF. The abstract gives the bounding box as its size and
+cuts its obstructions back to the L.
 
-   * - edge
-     - pins
-   * - west
-     - ``core_clk``, ``hclk`` (at the south end), ``core_rst_n``, both request
-       and both response channels
-   * - notch west and notch south
-     - ``dac_valid``, ``dac_ready``, ``dac_data``, grouped near the notch corner
-   * - south
-     - ``orc_*``, the AHB-Lite port and ``hresetn``, ``slice_id``, ``scan_en``,
-       ``test_mode``, ``scan_in``, ``scan_out``
+=============================  ==========================================
+Item                           Value
+=============================  ==========================================
+Bounding box                   359.856 x 551.62 um (198,504 um2)
+Block area (the L)             140,161 um2
+Notch                          163.944 x 355.87 um, from (195.912, 195.75)
+                               um to the north-east corner (29.4% of the
+                               bounding box)
+Vertices (um)                  (0, 0), (359.856, 0), (359.856, 195.75),
+                               (195.912, 195.75), (195.912, 551.62),
+                               (0, 551.62)
+=============================  ==========================================
 
-The block routes signals on M1 to M7 and power on M7, M8 and M9.
+The top's abstract obstructs every layer that the block uses, M1 to M9, over the L and leaves the
+notch free, so the data array may use the whole notch on every layer, and no chip wire can cross the
+block.
 
-The port timing budgets at SS are the specification's and are listed in
-Interface, section "Ports". They are met at SS, 0.63 V, 100 C with 5% OCV, and
-hold also at FF.
+Pins
+----
+
+Signal pins are on M4 (west edge and notch west edge) and M5 (south edge and notch south edge),
+and both clocks are on M6. Pins of one edge stand at least 0.384 um apart, and each bus is in bit
+order.
+
+======================================================  ============  =====  ==========================
+Ports                                                   Edge          Layer  Position (um)
+======================================================  ============  =====  ==========================
+``hclk``                                                west          M6     y = 6.03
+``core_clk``                                            west          M6     y = 103.70
+``xrq0_*``, ``xrq1_*``                                  west          M4     y = 89.8 to 164.7
+``core_rst_n``                                          west          M4     y = 183.9
+``xrs0_*``, ``xrs1_*``                                  west          M4     y = 195.8 to 270.7
+``orc_*``, ``slice_id``, ``hresetn``, ``ahb_*``         south         M5     x = 1.0 to 21.2
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``   south         M5     x = 100.2 to 175.8
+``dac_valid``, ``dac_ready``, ``dac_data[19:0]``        notch west    M4     y = 197.8 to 217.9
+``dac_data[39:20]``                                     notch south   M5     x = 197.9 to 216.2
+======================================================  ============  =====  ==========================
+
+The west and south pins touch the die edge. The notch pins are 0.3 um long and end 0.1 um short of
+the notch edge, because the notch is obstructed inside the block and the router does not reach a pin
+that touches an obstruction. The 42 notch pins start 2 um from the notch corner and stand 0.96 um
+apart.
 
 Clocks
 ------
@@ -45,90 +72,233 @@ Clocks
      - 800 MHz in functional mode, 100 MHz in shift
    * - ``hclk``
      - fabric clock
-     - 200 MHz in functional mode, asynchronous to ``core_clk``, 100 MHz in
-       shift
+     - 200 MHz in functional mode, asynchronous to ``core_clk``, 100 MHz in shift
 
-Insertion from the ``core_clk`` port to every flop and SRAM clock pin is at most
-595 ps at SS, and the spread over every sink of the block is at most 100 ps. The
-chip's slice root must account for this insertion when it balances the crossbar,
-the data array and the network against the block. The output registers are
-planned to be clocked about 450 ps after the clock port at SS.
+The ``core_clk`` tree is balanced over both levels. From the port, a trunk of SLVT buffers runs
+along the spine and the channels to the clock port of each partition, and the partition's own tree
+(201.7 ps in its SS view, 159.5 ps at TT, 139.5 ps at FF) ends at its flops and SRAMs. The top's
+own registers are padded to the same arrival. ``hclk`` has a short tree of its own in the
+south-west corner and is not balanced with ``core_clk``.
+
+Insertion from the ``core_clk`` port to every flop and SRAM clock pin must be at most 595 ps at SS
+with the 5% late derate, and the spread of arrival over every such pin of both levels at most
+100 ps. The flat timing check over both levels (run boyle_dir-r11 with dir_bank-r7) gives:
+
+==========  ===========================  ================  ================  ================
+Corner      Insertion, latest, derated   Skew              Setup             Hold
+==========  ===========================  ================  ================  ================
+SS          458.6 ps                     74.0 ps           +20.0 ps          +25.4 ps
+FF          323.6 ps                     59.8 ps           +279.9 ps         +6.9 ps
+==========  ===========================  ================  ================  ================
+
+The chip's slice root must account for this insertion when it balances the crossbar, the data array
+and the network against the block.
+
+The latency to expect at each partition clock port, and at the sinks behind it, is given below as
+propagated arrival from the ``core_clk`` port without derate. It comes from the clock arrival table
+of run boyle_dir-r11 (flat timing over both levels with dir_bank-r7), which lists every partition
+clock port, flop group and SRAM clock pin by instance at SS and FF.
+
+=============  ============  ============  ===============  ===============  ===============  ===============
+Instance       Port SS (ps)  Port FF (ps)  Flops SS (ps)    Flops FF (ps)    SRAMs SS (ps)    SRAMs FF (ps)
+=============  ============  ============  ===============  ===============  ===============  ===============
+``u_bank0``    208.9         139.3         389.0 to 414.5   258.8 to 281.1   371.2 to 375.0   249.0 to 253.9
+``u_bank1``    216.6         147.7         397.7 to 423.2   267.9 to 290.3   379.9 to 383.7   258.2 to 263.1
+``u_bank2``    198.8         137.5         380.5 to 406.0   258.1 to 280.4   362.7 to 366.5   248.3 to 253.3
+``u_bank3``    212.4         148.0         393.9 to 419.4   268.6 to 290.9   376.1 to 379.9   258.8 to 263.7
+``u_bank4``    205.2         138.3         387.8 to 413.2   259.3 to 281.6   369.9 to 373.7   249.5 to 254.5
+``u_bank5``    216.9         154.4         398.9 to 424.4   275.2 to 297.5   381.1 to 384.9   265.4 to 270.4
+``u_bank6``    222.5         156.3         405.6 to 431.1   277.6 to 300.0   387.8 to 391.6   267.9 to 272.8
+``u_bank7``    209.6         147.0         391.5 to 417.0   267.7 to 290.0   373.7 to 377.5   257.9 to 262.8
+=============  ============  ============  ===============  ===============  ===============  ===============
+
+The top's 4,555 ``core_clk`` flops lie between 394.8 and 436.7 ps at SS (mean 425.0 ps) and between
+266.5 and 308.1 ps at FF (mean 287.0 ps). Its 98 ``hclk`` flops lie between 67.3 and 69.1 ps at SS
+and between 41.4 and 42.9 ps at FF. The Liberty views of the top carry the latency of each clock port
+as clock-tree arcs.
+
+Port timing
+-----------
+
+The port budgets at SS are listed in Interface, section "Ports". Each input and output delay counts
+from the mean clock arrival of the top level's own registers, not from the clock port. For
+``core_clk`` that mean is 425.0 ps after the port at SS and 287.0 ps at FF (table above). The
+budgets assume a BUFx4 driver on every input and 5 fF on every output, at SS (0.63 V, 100 C) with 5%
+on-chip variation. Every minimum delay is 0.
+
+Timing exceptions
+-----------------
+
+The constraints of the func and shift modes hold these exceptions. The last two rows are inside the
+block and need no action from the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - paths
+     - exception
+     - reason
+   * - ``hclk`` to ``core_clk`` and back
+     - at most one core period (1,250 ps, 10 ns in shift) without clock latency, no hold check
+     - The clocks are asynchronous. The register port crosses by a request and acknowledge
+       handshake through two-flop synchronizers, and the held data must settle before the
+       synchronized request reaches it.
+   * - ``core_rst_n`` and ``hresetn`` to every register
+     - at most one core period without clock latency, no hold check
+     - Both resets are asserted asynchronously and released through their own synchronizers.
+       Assertion that reaches an output through a synchronizer's clear is untimed, because the far
+       side is in reset with it.
+   * - ``slice_id`` to every register
+     - at most one core period without clock latency, no hold check
+     - The strap is wired on the die and changes only while ``core_rst_n`` is asserted.
+   * - ``scan_en``, ``test_mode``
+     - held at 0 in func and at 1 in shift
+     - Scan is off in functional mode, and ``test_mode`` holds the reset synchronizers released
+       during shift.
+   * - ``scan_in``, ``scan_out`` in func
+     - 125 ps each way
+     - The chain ends carry nothing in functional mode, and the banks' chain ends run from as far
+       as the north row.
+   * - every port in shift
+     - 2,000 ps each way, the scan ends against both clocks
+     - Shift keeps the functional inputs away from the registers, and a top chain may run on either
+       clock.
+   * - request link into each partition
+     - at most 750 ps to the partition pin, without clock latency
+     - This is the top's share of the cycle (Partition port budgets).
+   * - result link out of each partition
+     - at most 772.5 ps from the partition pin, without clock latency
+     - This is the top's share of the cycle less the setup uncertainty (Partition port budgets).
+
+Inside the partition the SRAM cells carry a derate of 10% each way instead of 5%, because their
+timing view is typical only.
 
 Resets
 ------
 
-``core_rst_n`` and ``hresetn`` are asynchronous, active low, and may be asserted
-independently. Each must stay low for at least two cycles of its running clock.
+``core_rst_n`` and ``hresetn`` are asynchronous, active low, and may be asserted independently. Each
+must stay low for at least two cycles of its running clock.
 
-A core reset loses every line and owner in the directory, so it must be part of a
-reset or flush of the slice and of the cores' private caches. The sequence is:
+A core reset loses every line and owner in the directory, so it must be part of a reset or flush of
+the slice and of the cores' private caches. The sequence is:
 
-#. Assert ``core_rst_n`` together with the reset of the data array's command and
-   return queues and of the crossbar's pairing state for this slice. These must be
-   released before the block's request ports reopen, or the pairing of responses
-   with data stays wrong.
-#. Release ``core_rst_n``. The block clears its arrays, which takes about 512
-   core cycles.
-#. Poll STATUS until clear done reads 1.
+#. Assert ``core_rst_n`` together with the reset of the data array's command and return queues and
+   of the crossbar's pairing state for this slice. These must be released before the block's
+   request ports reopen, or the pairing of responses with data stays wrong.
+#. Release ``core_rst_n``. Every bank clears its 256 sets.
+#. Wait until FABRIC_STATUS[0] reads 0 before any core-side register access, since the register port
+   sees the core reset through a synchronizer and answers core-side accesses with ERROR until then.
+#. Poll STATUS until clear_done reads 1.
 #. Write MTIME with a time after every lease that any core may still hold.
-#. Set CONTROL.enable. The block then opens its request ports.
+#. Set CONTROL.enable. The block sends MTIME to the banks and then opens its request ports.
 
-A fabric reset alone does not disturb the directory. Software reads
-FABRIC_STATUS before touching core-side registers after either reset.
+A fabric reset alone leaves the directory running. What each reset does at the ports is given in
+Interface, section "Resets".
 
-Obligations
------------
+Rules for the neighbours
+------------------------
 
-The block relies on its neighbours as stated in Interface, section "Rules for the
-cores, crossbar and data array". In short, the crossbar must always take
-responses and pair data by slot, the data array must take commands without
-waiting on the block and keep the per-place command order across both slots,
-and the cores must hold a recall while they have a request outstanding for the
-line.
+The block is correct only if the crossbar, the data array and the cores keep the rules in Interface,
+section "Rules for the cores, crossbar and data array". Those that bear on integration are:
 
-Scan
-----
-
-The block has 36 chains: chains 0 to 2 on ``core_clk``, chain 3 on ``hclk``, and
-four chains in each of the eight banks. In shift mode ``scan_en`` and
-``test_mode`` are 1 and both clocks run at 100 MHz from the tester. ``test_mode``
-must be 1 throughout scan so that the reset synchronizers stay released.
+* The data array takes commands without waiting on the block, and ``dac_ready`` falls only for a
+  bounded time that does not depend on the block's other ports.
+* Commands to one (bank, set, way) take effect in command order on either slot. A read returns no
+  data until every earlier FILL or WB_ACCEPT to its place has landed. The block has no completion
+  input and relies on this order.
+* The data array returns the data of each slot in that slot's command order.
+* The crossbar always takes responses, with ``xrs0_ready`` and ``xrs1_ready`` low only for a bounded
+  time. It pairs the k-th data-bearing grant of channel ``s`` with the k-th data returned on slot
+  ``s``, and hands the data of each WB_ACK with data to slot ``s`` in WB_ACK order.
+* The data array's command and return queues and the crossbar's pairing state are reset together
+  with ``core_rst_n``.
+* A core holds a recall while it has a request outstanding for the line.
 
 Power
 -----
 
-The block has one supply, ``VDD``, and ground, ``VSS``, brought out as M9 straps
-under bumps on a pitch of about 40 um. Static IR drop inside the block is at most
-3% of the supply, 1% in the partitions and 2% at the top, counted from the bumps
-with 4 mW for each of the 32 SRAMs. The chip's own drop above the bumps is outside
-this share.
+The block has one supply, ``VDD``, and ground, ``VSS``. Its supply pins are the M9 straps, 1.6 um
+wide on an 8 um pitch across the whole L (VSS centred at x = 2.54 um and every 8 um after it, VDD
+4 um east of each). The grid below them is M8 straps every 10 um, M7 straps that also feed the
+partitions' M6 supply pins, and the cell rails.
+
+The block is fed from 90 supply bumps on a 40 um checkerboard of 16 um pads, the first pad centred
+at (20, 20) um. A bump is VDD where its row and column numbers add up to an even number, and VSS
+otherwise. Pads that would reach into the notch are left out. Each bump feeds the two M9 straps of
+its net under the pad at three points, at its centre and 5 um to either side, which gives 270 feed
+points a net. The map is generated from the grid into the sign-off configuration, so it follows the
+straps when the grid changes. The drop figures below take the supply at these points.
+
+Static IR drop inside the block is at most 3% of the supply, 1% in the partitions and 2% at the top,
+counted from the bumps with 4 mW for each of the 32 SRAMs. The chip's own drop above the bumps is
+outside this share. In the sign-off run on dir_bank-r7 the partition's own drop is |IR-BANK| of the
+supply, and in the sign-off run on boyle_dir-r11 the top's drop is |IR-TOP|.
+
+Scan
+----
+
+The block has 56 chains. On run boyle_dir-r11 chains 0 to 6 hold the top's ``core_clk`` flops (650
+each) and chain 7 its 93 ``hclk`` flops, and chains ``8 + 6b`` to ``13 + 6b`` run through bank ``b``.
+No chain mixes clocks. In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+100 MHz from the tester. ``test_mode`` must be 1 throughout scan so that the reset synchronizers
+stay released.
 
 Hand-off views
 --------------
 
-The flow produces these views from a clean checkout, and make builds them. None
-is committed.
+``make handoff`` builds the views of both levels from the final databases into
+``build/handoff/dir_bank`` and ``build/handoff/boyle_dir``. None is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 84
 
    * - view
      - content
    * - GDS
-     - the top with the partitions merged, and the partition alone
+     - the top with the eight partitions merged, and the partition alone. The SRAM cells are
+       empty, because the kit has no layout for them.
    * - LEF
-     - the top's abstract, with the notch as its outline, and the partition's
-       abstract
+     - the abstract of each level. The top's obstructions are cut back to the L, so the notch is
+       free.
    * - Liberty
-     - timing views of the top and of the partition at SS and FF
+     - timing views of each level at SS, TT and FF, each with the clock-tree latency of its clock
+       ports. Each corner is written in a session of its own and without driving cells, so no
+       driver delay enters the clock arcs.
    * - netlist
-     - the routed gate-level netlist of the top and of the partition
+     - the final gate-level netlist of each level
    * - SPEF
-     - extracted parasitics of the top and of the partition
+     - extracted parasitics of each level at ss, tt and ff. The kit has one set of extraction rules,
+       so the three files are the same.
    * - SDC
-     - constraints of both levels for the func and shift modes, with the
-       partition's port budgets
+     - the constraints of each level for the func and shift modes. The partition's mode files read
+       its port budgets from the file beside them, so they are read from the level's folder.
+   * - budgets
+     - the partition's port budgets, as constraints and as the document Partition port budgets
 
-The SRAM has a typical-only timing view, so SRAM timing in the Liberty and SDC
-views is an estimate.
+``make handoff.check`` reads the folder back, one session a level. It checks that every file is there
+and not empty, the SPEF headers and the GDS structures, and that each abstract reads with its
+signal pins, supply pins and obstructions and, at the top, with no obstruction at the north-east
+corner. It links each netlist against the Liberty views and requires a timing view for every cell,
+reads each mode's constraints from the folder with no object query left empty, and requires of each
+Liberty view its cell, the same pins as the abstract and the netlist, and clock-tree latency arcs on
+every clock port. Any failed item fails the target. On the views of runs boyle_dir-r11 and
+dir_bank-r7 all 74 items pass, 39 for the top and 35 for the partition.
+
+Not checked
+-----------
+
+* The spine on the west edge is 24 um wide and misses the 12 um channel limit. A 12 um spine did not
+  route on M1 to M7 in any placement that was tried (run boyle_dir-r9), so this miss is open and is
+  listed among the pending items, not met. Every other channel is within the limit.
+* No whole sign-off run of the top on boyle_dir-r11 is on record. The DRC deck, which found V6
+  spacing markers in the grid's M6 to M7 via arrays on boyle_dir-r7, has not been run on the final
+  grid.
+* In the top's abstract the obstructions reach the notch edge, so the 0.1 um between each notch pin
+  and the notch edge is obstructed on M4 and M5. Reaching those pins from the data array has not been
+  tried with a chip-level router.
+* Flat timing over both levels covers SS and FF only, not TT. The clock-tree arcs of the top's
+  Liberty views have not been compared with the clock arrival table.
+* The SRAM has a typical-only timing view, so SRAM timing at SS and FF, in the Liberty views and in
+  every figure above, is an estimate.

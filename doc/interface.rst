@@ -817,5 +817,5 @@ Scan
 ----
 
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
-Chains 0 to 2 hold the top's ``core_clk`` flops and chain 3 its ``hclk`` flops.
-Chains ``4b + 4`` to ``4b + 7`` run through bank ``b``. No chain mixes clocks.
+Chains 0 to 6 hold the top's ``core_clk`` flops and chain 7 its ``hclk`` flops.
+Chains ``6b + 8`` to ``6b + 13`` run through bank ``b``. No chain mixes clocks.

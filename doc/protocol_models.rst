@@ -1,9 +1,10 @@
 Protocol models
 ===============
 
-The directory protocol and the bank pipeline are checked with two Murphi models, run by ``make model``
-(rumur, verifier C built with ``-O2 -mcx16``, four threads, five minutes at most per run). The models are in
-``model/murphi`` and their build output in ``build/model``. A run that finds an error or times out fails.
+The directory protocol and the bank pipeline are checked with two Murphi models in ``model/murphi``.
+``make model`` translates them with rumur, builds each verifier with ``-O2 -mcx16`` and runs it on four
+threads for at most five minutes, with its output in ``build/model``. A run that finds an error or times out
+fails.
 
 Message model
 -------------

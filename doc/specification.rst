@@ -484,12 +484,13 @@ Floorplan
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The partition is about 72 x 172 um. The two tag SRAMs stand one above the other on
+The partition is 77.976 x 172 um. The two tag SRAMs stand one above the other on
 the west edge with their pins facing east, and the two time SRAMs stand beside
 them with their pins facing west. The lookup datapath fills the 17 um column
 between the two pin edges, so the one-cycle SRAM-to-SRAM path stays inside it. A
-15 um strip on the east edge holds the queues, the recall buffer, the walk and
-the result register. Every partition port is on the east edge.
+24.1 um strip on the east edge holds the queues, the recall buffer, the walk and
+the result register. Every partition port is on the east edge, in one band at its
+foot.
 
 .. list-table::
    :header-rows: 1
@@ -499,44 +500,46 @@ the result register. Every partition port is on the east edge.
      - size
      - area, um2
    * - box
-     - 72 x 172 um
-     - 12,384
+     - 77.976 x 172 um
+     - 13,412
    * - SRAMs, four of 16.72 x 84.0 um
      - 2 columns of 2
      - 5,618
-   * - halos (2 um on the three cell-facing macro sides) and the 4 um strip above
-       the macros
+   * - rows, less the halos and the gaps between stacked SRAMs
      - 
-     - 1,166
-   * - placeable
-     - 
-     - 5,600
-   * - cells, 24,000 at 0.12 um2
-     - 
-     - 2,880
+     - 7,027
+   * - cells after routing (run dir_bank-r7)
+     - 24,368 cells
+     - 3,826
 
-The planned cells take 51% of the placeable area. 54% is reached at 3,020 um2,
-about 25,200 cells, so the box leaves 5% for growth. The outline is fixed at RTL
-freeze from the synthesized area so that utilization is 54%. The macros stack to
-168 um of the 172 um height. Across the width, 16.7 um of tag SRAM, the 17 um
-column, 16.7 um of time SRAM, a 6.6 um routing gap and the 15 um strip make 72 um.
+The outline is sized so that the cells fill 54% of the rows after routing, and it
+is held to at most 13,500 um2. Run dir_bank-r7 reaches 54.5%. The macros stack to
+168 um of the 172 um height. Across the width, the 0.216 um inset on each side,
+16.72 um of tag SRAM, the 17 um column between 1 um halos, 16.72 um of time SRAM,
+its 1 um halo and the 24.1 um strip make 77.976 um. How the width was chosen is
+given in Partition floorplan, section "Rows and utilization".
 
-The SRAM area is an estimate from the macro's abstract. Its timing view is typical
-only, so its timing figures here are estimates too.
+The SRAM area is taken from the macro's abstract. Its timing view is typical only,
+so its timing figures here are estimates.
 
 Top outline
 ~~~~~~~~~~~
 
-The top's box is about 380 x 552 um, an L whose north-east notch of about
-172 x 356 um (29% of the box) is left to the data array. A 24 um spine on the
-west edge holds the ports and the top logic. Every channel between partitions
-and along the die edge is 12 um wide.
+The top's box is 359.856 x 551.62 um (198,504 um2, within the goal of 200,000 um2),
+an L whose north-east notch of 163.944 x 355.87 um (29.4% of the box), from
+(195.912, 195.75) um to the corner, is left to the data array. A 24 um spine on the
+west edge holds the ports and the top logic. The horizontal channels below and
+between the partition rows are 12 um tall, and the three vertical channels between
+the partition columns are 8 um wide.
 
-The spine was planned at 12 um. The top logic, about 2,400 um2 synthesized and
-3,300 to 3,900 um2 placed, did not fit its 6,600 um2 at a routable density, so
-most of it was placed in the channels, which then overflowed. The spine was
-therefore widened to 24 um and the die grew by 12 um in x. Every top cell is
-placed in the spine, except the buffers that long channel wires need.
+Every top channel is limited to 12 um, the spine included, and the spine misses
+that limit by 12 um. The spine was planned at 12 um, but no placement with a 12 um
+spine routed on M1 to M7 (run boyle_dir-r9), because the top owns only M7 over the
+partitions and every vertical run to the north banks had to pass through the
+12 um channels. The spine therefore stays at 24 um, the vertical channels were
+narrowed to 8 um to keep the box within its area goal, and the spine's miss is open.
+Every top cell is placed in the spine, except the buffers that long channel wires
+need.
 
 .. list-table::
    :header-rows: 1
@@ -547,45 +550,46 @@ placed in the spine, except the buffers that long channel wires need.
      - orientation
      - ports face
    * - 0
-     - 24, 12
+     - 23.976, 11.856
      - MY
      - the spine
    * - 4
-     - 24, 196
+     - 23.976, 195.744
      - MY
      - the spine
    * - 6
-     - 24, 380
+     - 23.976, 379.584
      - MY
      - the spine
    * - 1
-     - 116, 12
+     - 109.944, 11.864
      - R180
-     - channel y 184 to 196
+     - the middle channel
    * - 5
-     - 116, 196
+     - 109.944, 195.704
      - R180
-     - channel y 368 to 380
+     - the north channel
    * - 7
-     - 116, 380
+     - 109.944, 379.584
      - MY
-     - channel y 368 to 380
+     - the north channel
    * - 2
-     - 208, 12
+     - 195.912, 11.856
      - MY
-     - channel y 0 to 12
+     - the south channel
    * - 3
-     - 300, 12
+     - 281.88, 11.856
      - MY
-     - channel y 0 to 12
+     - the south channel
 
 Banks 0 to 3 form the south row with bank 3 at its east end. Banks 4 to 7 stand in
-two columns of two above banks 0 and 1. Every partition's ports lie in a band at
-one end of its west edge after the orientation, at the end that faces the
-channel its links take. Horizontal channels at y = 0, 184 and 368 um join the
-vertical channels to the spine. The notch starts at x = 208 and y = 196. The
-crossbar ports stand on the west edge on either side of the middle channel, and
-the recall and register ports at the south-west corner.
+two columns of two above banks 0 and 1. Each bank is lowered from its slot (row
+origins 11.88, 195.75 and 379.62 um) until its pins meet the top's M4 tracks.
+Every partition's ports lie in a band at one end of its west edge after the
+orientation, at the end that faces the channel its links take. The horizontal
+channels at y = 0, 184 and 368 um join the vertical channels to the spine. The
+crossbar ports stand on the west edge on either side of the middle channel, and the
+recall and register ports on the south edge where the spine meets it.
 
 .. list-table::
    :header-rows: 1
@@ -600,18 +604,18 @@ the recall and register ports at the south-west corner.
    * - ``dac_*``
      - notch west and south
      - 42
-   * - ``orc_*``, AHB-Lite, ``hresetn``
+   * - ``orc_*``, AHB-Lite, ``hresetn``, ``slice_id``
+     - south, at the foot of the spine
+     - 141
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - south
-     - 137
-   * - ``slice_id``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - south
-     - 78
+     - 114
 
 Channels
 ~~~~~~~~
 
-A 12 um channel holds about 770 horizontal tracks, 333 on M2 at 36 nm, 250 on M4
-at 48 nm and 187 on M6 at 64 nm. After power straps and via blockage 450 are
+A 12 um channel holds about 739 horizontal tracks, 307 on M2 at 36 nm, 247 on M4
+at 48 nm and 185 on M6 at 64 nm. After power straps and via blockage 450 are
 counted as usable. Each bank link takes 184 wires (request 91 and valid,
 result 87 and valid, four credits) and 14 more for its six scan chains, the reset
 and the scan enable, 198 in all. Banks 0, 4 and 6 connect to the spine directly.
@@ -643,10 +647,12 @@ and the scan enable, 198 in all. Banks 0, 4 and 6 connect to the spine directly.
 
 Banks 1, 2, 3, 5 and 7 reach their channel through the vertical channel on
 their west side, on M3, M5 and M7, for about 30 um each, and no stretch of a
-vertical channel carries more than one bank. M7 is the only top layer over the
-partitions and also carries the clock, so no signal route relies on it. Every
-vertical wire of the top therefore runs in the 24 um spine, which holds about
-1,500 vertical tracks.
+vertical channel carries more than one bank. An 8 um vertical channel holds 222
+M3, 167 M5 and 125 M7 tracks. M7 is the only top layer over the partitions and
+also carries the clock, so no signal route relies on it. Every vertical wire of
+the top therefore runs in the 24 um spine, which holds 1,541 vertical tracks. The
+measured crossings of each channel are given in Top floorplan, section
+"Channels".
 
 Power grid
 ----------
@@ -656,8 +662,8 @@ run north-south, and M6 straps run east-west across the whole partition,
 including over the macros, whose supply pins are on M4. The M6 straps are the
 partition's supply pins. The top routes signals on M1 to M7, with M7 the only
 layer over the partitions, and carries power on M7, M8 and M9. M7 straps drop onto
-the partitions' M6, and M9 reaches bumps on a pitch of about 40 um, which gives
-about 80 bump sites over the L.
+the partitions' M6, and M9 reaches bumps on a 40 um checkerboard, which gives 90 bump
+sites over the L (run boyle_dir-r11).
 
 Static IR drop is shared as 1% of the supply in the partition and 2% at the top,
 3% in all, because the two drops add. At SS (0.63 V) that is 6.3 mV and 12.6 mV.
@@ -691,30 +697,39 @@ two-flop synchronizers.
 Clock tree
 ~~~~~~~~~~
 
-The core tree starts at the west-edge port and runs a trunk up the spine, with
-branches along the horizontal channels to each partition's clock port, all
-matched in length to the one for bank 3, the far bank at the end of the short
-leg. Clock wires run on M5 to M7 with BUFx12 drivers. The spine registers are
-tapped from the matched trunk where the partition branches leave it, so most of
-their path is shared with the banks and their delay scales with the banks'
-between corners. Inside the partition the tree enters at the east-edge clock port.
+The core tree starts at the west-edge port, at the height (y = 103.68 um) that
+makes the longest trunk route shortest. One trunk for each partition runs along
+the middle of the spine, east along the partition's horizontal channel and along
+the vertical channel beside it to the partition's clock port, with an SLVT
+BUFx16f stage every 80 um. Clock wires run on M5 to M7. The spine registers are
+tapped where the partition trunks leave the spine, so most of their path is
+shared with the banks and their delay scales with the banks' between corners.
+Each clock gate stands at the mean position of its registers, which are cut into
+stretches of 60 um along the spine, each with a copy of the gate. Every group of
+sinks (a bank, a spine tap, a gate) is then padded at SS to the latest group.
+Inside the partition the tree enters at the east-edge clock port. The tree of each
+level is described in Top floorplan and Partition floorplan, sections "Clock" and
+"Clock tree".
 
-Insertion is planned as 260 ps in the top tree and 220 ps in the partition, 480 ps
-at SS. With 5% late derate that is 504 ps, and with 25 ps of spread above the mean
-the worst sink stays at about 530 ps, under the 595 ps limit.
+Insertion was planned as 260 ps in the top tree and 220 ps in the partition,
+480 ps at SS, 504 ps with 5% late derate and about 530 ps at the worst sink,
+under the 595 ps limit. On the final layouts (flat timing over both levels, run
+boyle_dir-r11 with dir_bank-r7) the partition clock ports are reached at 198.8 to
+222.5 ps at SS, the partition's own tree takes 201.7 ps in its SS view, and the
+latest sink stands at 458.6 ps derated. At FF the latest sink is at 323.6 ps.
 
 The response outputs fix the clock of the output registers. A response leaves
 with a 625 ps output delay, so 1,250 - 625 - 40 = 585 ps remain from the clock
-port to the pin at SS. A register clocked at the 504 ps of a normal sink would
-leave about 80 ps for its clock-to-output delay and the pin drive, which is too
-little. The response, ``xrq*_ready``, command and recall output registers are
-therefore tapped early from the trunk, to about 450 ps derated SS arrival. That
-leaves 135 ps, of which a clock-to-output delay of about 55 ps and 40 ps of pin
-drive use 95 ps.
+port to the pin at SS, of which a clock-to-output delay of about 55 ps and 40 ps
+of pin drive use 95 ps. A register may therefore be clocked at most 490 ps after
+the port. At the planned 504 ps a normal sink would miss that, so the response,
+``xrq*_ready``, command and recall output registers are tapped 25 ps ahead of the
+other groups. The advance is bounded by the port-register window of 5% of the
+period (62.5 ps) about their mean.
 
 Skew is the spread of propagated arrival over every flop and SRAM clock pin of
 both levels at each corner. OCV enters the setup and hold checks, not this spread.
-The 100 ps is shared as follows.
+The 100 ps was planned as follows.
 
 .. list-table::
    :header-rows: 1
@@ -722,33 +737,35 @@ The 100 ps is shared as follows.
 
    * - part
      - planned
-     - before
+     - final, SS
    * - between partition clock ports
      - 15 ps
-     - 20 ps
+     - 23.7 ps
    * - inside a partition, flop to flop
      - 25 ps
-     - 30 ps
+     - 25.5 ps
    * - spine registers against partition flops
      - 10 ps
-     - 15 ps
+     - 
    * - SRAM clock pins, tapped early
      - 35 ps
-     - 35 ps
+     - 
    * - early output registers, below the earliest SRAM pin
      - 15 ps
      - 
    * - total
      - 100 ps
-     - 100 ps
+     - 74.0 ps
 
-The flops of both levels lie in a 50 ps window. The SRAM clock pins are tapped
-about 35 ps earlier than the flops beside them, which covers the SRAMs' 50 ps hold
-at FF and gives the reads time. The early output registers sit up to 15 ps below
-the earliest SRAM pin. With the latest flop at about 505 ps nominal, they land at
-about 430 ps nominal, 450 ps derated, which is the target above. The paths into
-the output registers, from the return buffers through the beat decision, lose
-the 75 ps of offset in setup and have the cycle to absorb it.
+The final figures are those of the clock arrival table of run boyle_dir-r11 with
+dir_bank-r7. The flops of both levels lie in a 56.2 ps window (380.5 to 436.7 ps
+at SS), against the 50 ps planned. The SRAM clock pins are tapped about 35 ps
+earlier than the flops beside them, which covers the SRAMs' 50 ps hold at FF and
+gives the reads time. On dir_bank-r7 they lead their nearest flops by 27.5 to
+32.6 ps. The spread over every sink runs from an SRAM pin of ``u_bank2`` at
+362.7 ps to a top flop at 436.7 ps. At FF it is 59.8 ps. The paths into the
+output registers, from the return buffers through the beat decision, lose the
+offset of the early tap in setup and have the cycle to absorb it.
 
 Both clock ports are on the west edge. ``hclk`` enters at its south end, and its
 tree is local to the south-west corner and not balanced with the core tree.
@@ -758,30 +775,13 @@ Port budgets
 
 The top's paths to and from a partition are register to register: from the hash
 register (edge 2) to the bank queue (edge 3), and from the bank result register
-(edge 5) to the return buffer (edge 6). The longest route, to bank 3, is about
-350 um, which takes about 125 ps buffered on M4 and M6, or 130 ps with derate.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 12 54
-
-   * - partition ports
-     - budget
-     - derivation
-   * - ``req_valid``, ``req_data``, ``res_ready``, ``recall_credit`` in
-     - 450 ps
-     - top share: 55 ps clock to output, 130 ps of wire, 10 ps of skew, the rest
-       margin. The partition keeps 1,250 - 450 - 40 = 760 ps to its queue, ready
-       and credit flops.
-   * - ``res_valid``, ``res_data``, ``req_credit``, ``wb_credit`` out
-     - 360 ps
-     - the partition drives every output from a register and must reach the port
-       360 ps after its clock. The top keeps 1,250 - 360 - 40 = 850 ps for 130 ps
-       of wire and the return buffer's input mux.
-
-The budgets are the input and output delays of the partition's constraints. Both
-sides keep more than 200 ps of margin. Hold at FF relies on the wire between the
-levels and on the 10 ps spine-to-partition skew share.
+(edge 5) to the return buffer (edge 6). Every partition input is taken into a
+flop at the edge and every output is driven from a flop, so the top takes most of
+each cycle. The partition's input delays are 60% of the cycle, its output delays
+65% and its scan ends 50%, counted from the mean clock arrival of its registers.
+The derivation, the share that each level keeps and the check that the
+constraints of both levels and the sign-off configuration agree are given in
+Partition port budgets.
 
 The lookup path inside the partition has 1,250 - 240 - 55 - 40 = 915 ps from the
 SRAM's registered read data (218 ps plus 10% for a typical-only view) to the
@@ -804,23 +804,22 @@ clocked through ICG cells whose test enable is tied to ``scan_en``. Chains are s
      - scan ports
      - flops (estimate)
    * - bank
-     - 4
-     - 4 in, 4 out
-     - about 3,000, 750 a chain
+     - 6
+     - 6 in, 6 out
+     - 4,667, 777 or 778 a chain
    * - top, ``core_clk``
-     - 3 (chains 0 to 2)
+     - 7 (chains 0 to 6)
      - 
-     - about 2,500, 830 a chain
+     - 4,550, 650 a chain
    * - top, ``hclk``
-     - 1 (chain 3)
+     - 1 (chain 7)
      - 
-     - about 150
+     - 93
    * - top ports
-     - 36
-     - 4 own, 8 x 4 bank
+     - 56
+     - 8 own, 8 x 6 bank
      - 
 
-The target is at most about 800 flops a chain. The bank reaches it at the planned
-recall depth of 16, but each further entry adds about 130 flops, so a depth of 24
-gives about 1,000 a chain. The top's three core chains sit at the edge of the
-target because chain 3 must hold the ``hclk`` flops alone.
+The target is at most about 800 flops a chain. The bank meets it at the recall depth of 20 with six
+chains, since each recall entry adds about 130 flops. The chain lengths are those that the floorplan
+check traces on runs dir_bank-r7 and boyle_dir-r11.

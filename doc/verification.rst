@@ -40,8 +40,9 @@ Testbench
 
 Every run drives the ports on the falling edge of its clock and judges the
 handshakes just after it, so each transfer is counted at the rising edge where valid
-and ready are both high. ``core_clk`` runs at the period given by ``+period_ns`` and
-``hclk`` at 5.0 ns with an offset, so the two clocks have no fixed phase. A run ends
+and ready are both high. ``core_clk`` runs at the period given by ``+period_ns``
+(1.25 ns by default) and ``hclk`` at ``+hclk_period_ns`` (5.0 ns by default), with an
+offset, so the two clocks have no fixed phase. A run ends
 with a short summary and ``BENCH PASS``, or with ``BENCH FAIL`` and the count of
 errors. A watchdog ends a run after 60,000 core cycles.
 
@@ -204,8 +205,8 @@ and command of set ``N`` (bank times 256 plus set).
      - R2, R5, R12
    * - ``owned_writes``
      - 25 readers of one owned line with ``orc_ready`` low for 600 cycles while other
-       lines of the bank are read. Then, with ``orc_ready`` low again, reads of 21 owned
-       lines of bank 0 fill its recall buffer, and the 22nd read, a miss into a set whose
+       lines of the bank are read. Then, with ``orc_ready`` low again, reads of 20 owned
+       lines of bank 0 fill its recall buffer, and the 21st read, a miss into a set whose
        eight ways all wait on a recall and a miss over an owned victim must get RETRY.
        Last, 3,000 cycles of writes to 64 lines that every core writes. Prints
        ``owned_writes_per_kcycle``.
@@ -273,8 +274,13 @@ and command of set ``N`` (bank times 256 plus set).
 Results
 -------
 
-All eleven runs pass on the current RTL in Verilator (``--binary --timing``, one run
-per plusargs entry with ``+period_ns=1.25``). Together they took 10.5 s.
+The figures below are from the whole sign-off run on dir_bank-r7. Sign-off builds
+the testbench in Verilator with its own models of the SRAM and the clock gate and
+runs each test once with ``+period_ns=1.25``. All eleven runs pass, and sign-off
+counts 6.3 s of simulation for them. The time of each run is the wall time that the
+simulator printed. The
+top's sign-off run on its final layout runs the same bench on the same RTL, and its
+figures go here: |TOP-BENCH|.
 
 .. list-table::
    :header-rows: 1
@@ -286,111 +292,134 @@ per plusargs entry with ``+period_ns=1.25``). Together they took 10.5 s.
      - figures
    * - ``workload``
      - pass
-     - 1.8
-     - ``requests_per_kcycle`` 2000, ``random_bank_requests_per_kcycle`` 1844
+     - 1.1
+     - ``requests_per_kcycle`` 2000, ``random_bank_requests_per_kcycle`` 1836
    * - ``latency``
      - pass
-     - 0.2
+     - 0.1
      - ``hit_latency_cycles`` 7
    * - ``misses``
      - pass
-     - 0.7
-     - ``miss_requests_per_kcycle`` 1034
+     - 0.5
+     - ``miss_requests_per_kcycle`` 1011
    * - ``owned_writes``
      - pass
-     - 0.8
-     - ``owned_writes_per_kcycle`` 426
+     - 0.6
+     - ``owned_writes_per_kcycle`` 408
    * - ``core_reset``
      - pass
-     - 0.5
+     - 0.3
      - 
    * - ``fabric_reset``
      - pass
-     - 0.4
+     - 0.3
      - 
    * - ``backpressure``
      - pass
-     - 0.6
+     - 0.3
      - 
    * - ``registers``
      - pass
-     - 0.4
+     - 0.2
      - 
    * - ``review_cases``
      - pass
-     - 2.9
+     - 1.8
      - 
    * - ``times``
      - pass
-     - 2.1
+     - 1.1
      - 
    * - ``counterexamples``
      - pass
      - 0.1
      - 
 
+Gate-level runs
+~~~~~~~~~~~~~~~
+
+The same sign-off run ran all eleven runs on the partition's synthesized netlist and
+on its final netlist, each from four start states (three seeded and one of all ones).
+All 22 items pass. The top's gate-level runs on its final netlist go here:
+|TOP-GATESIM|.
+
 Coverage
 ~~~~~~~~
 
-Line and branch coverage is counted over all runs, for the whole block and for bank 0
-alone as the partition. The figures below were taken before the stimulus for the
-mutants was added and were not counted again.
+Sign-off counts line and branch coverage over all eleven runs, for the whole block at
+the top and for bank 0 alone at the partition. Its limit is 90% of each.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 30 25 25 20
 
    * - scope
      - lines
      - branches
+     - run
    * - ``boyle_dir``
-     - 98.9 % (1,136 of 1,149)
-     - 98.5 % (473 of 480)
+     - |TOP-LINES|
+     - |TOP-BRANCHES|
+     - |TOP-RUN|
    * - ``dir_bank`` (bank 0)
-     - 98.2 % (705 of 718)
-     - 98.1 % (306 of 312)
+     - 97.8 % (702 of 718)
+     - 97.4 % (304 of 312)
+     - sign-off on dir_bank-r7
 
-The three branches of the bank's result stage that send a parity report stay
-unreached. A tag entry with odd parity cannot be made from the ports, and the
-testbench must not write inside the design.
+These eight branches of bank 0 are not reached:
+
+* four in the result stage that hold and send a parity report
+  (``bank_result.sv`` lines 95, 183, 185 and 191),
+* the walk step that is forced after 64 cycles without one (``bank_issue.sv`` line
+  97 and ``bank_walk.sv`` line 198),
+* RETRY for a read hit whose lease end the bank cannot hold (``bank_update.sv`` line
+  280),
+* the walk request of a write miss whose fill time the bank cannot hold
+  (``bank_update.sv`` line 313).
+
+A parity report needs a tag entry with odd parity. That cannot be made from the
+ports, and the testbench must not write inside the design. The other four branches
+need no access inside the design, but no run reaches them in bank 0. The top's
+unreached lines and branches go here: |TOP-UNREACHED|.
 
 Mutants
 ~~~~~~~
 
-Sign-off draws 30 mutants over all modules and 20 in control logic at each level.
-The partition level runs the same testbench, with the drawn mutants inside the banks.
+Sign-off draws 30 mutants over all modules and 20 in control logic at each level and
+runs the testbench against each. At the partition level the drawn mutants lie inside
+the banks. A mutant that sign-off proves equivalent is drawn again and is not
+counted. Its limits are 85% of all mutants and 70% of control mutants caught.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 20 30 30 20
 
    * - level
-     - all, before
-     - all, after
-     - control, before
-     - control, after
+     - all
+     - control
+     - run
    * - ``boyle_dir``
-     - 19 of 30
-     - 27 of 30
-     - 15 of 20
-     - 19 of 20
+     - |TOP-MUTANTS|
+     - |TOP-CONTROL-MUTANTS|
+     - |TOP-RUN|
    * - ``dir_bank``
-     - 20 of 30
-     - 27 of 30
-     - 14 of 20
-     - 17 of 20
+     - 27 of 30 (90%), one more proved equivalent
+     - 17 of 20 (85%), two more proved equivalent
+     - sign-off on dir_bank-r7
 
-Most survivors sat in one bank that the directed cases never reached, or in an
-entry of the recall buffer that was never used. The cases of ``review_cases`` and
-``times`` now run in every bank and fill every recall-buffer entry. The checks that
-caught them are: answer order per line and channel, the FLUSH owner and the victim
-way, round-robin order of held responses, reads of other lines served while recalls
-are held, RECALL never sent for a miss over an owned victim, grants after LEASE
-is raised under traffic, no RETRY after a bank has walked to a far ``LTIME``, and
-``wts`` kept exactly across a walk.
+Against earlier versions of the bench most survivors sat in a bank that the
+directed cases never reached, or in a recall-buffer entry that was never used. The
+cases of ``review_cases`` and ``times`` therefore run in every bank and fill every
+recall-buffer entry. The checks added for those survivors are answer order per line
+and channel, the FLUSH owner and the victim way, round-robin order of held
+responses, reads of other lines served while recalls are held, RECALL never sent for
+a miss over an owned victim, grants after LEASE is raised under traffic, no RETRY
+after a bank has walked to a far ``LTIME``, and ``wts`` kept exactly across a walk.
 
-These mutants survive. All but the last change no port in a way that the
-specification fixes.
+The partition's survivors on dir_bank-r7 are listed below. The top's survivors of
+its final run go here: |TOP-SURVIVORS|. The rows for ``boyle_dir`` are the four
+survivors of the top's sign-off run on boyle_dir-r8, on the same RTL and bench. All
+but the last row change no port in a way that the specification fixes.
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +473,7 @@ specification fixes.
        each recall checked against its cause. No run does that.
 
 Open questions
-~~~~~~~~~~~~~~
+--------------
 
 The specification leaves these points open. The testbench takes the reading given.
 
