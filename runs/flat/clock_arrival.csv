@@ -1,114 +1,114 @@
 clock,kind,level,group,count,ss_min_ps,ss_max_ps,ss_mean_ps,ff_min_ps,ff_max_ps,ff_mean_ps
-core_clk,flops,top,g_link[0].u_return,248,542.8,569.9,552.3,298.8,304.8,301.7
-core_clk,flops,top,g_link[1].u_return,248,566.0,569.7,568.0,303.2,315.5,311.7
-core_clk,flops,top,g_link[2].u_return,248,544.8,630.9,591.9,287.8,363.5,340.8
-core_clk,flops,top,g_link[3].u_return,248,548.4,589.9,571.6,301.8,353.0,339.0
-core_clk,flops,top,g_link[4].u_return,248,538.0,566.9,544.5,314.9,328.9,322.6
-core_clk,flops,top,g_link[5].u_return,248,566.7,589.8,585.0,315.6,338.8,335.6
-core_clk,flops,top,g_link[6].u_return,248,544.6,567.4,552.5,315.6,329.3,326.4
-core_clk,flops,top,g_link[7].u_return,248,566.2,581.8,572.9,315.1,334.4,328.3
-core_clk,flops,top,u_command,83,564.2,571.3,567.4,304.1,338.7,329.5
-core_clk,flops,top,u_core_reset,2,545.3,545.5,545.4,288.3,288.5,288.4
-core_clk,flops,top,u_dispatch,817,534.1,600.3,559.5,281.1,364.6,309.5
-core_clk,flops,top,u_gate,10,566.0,566.9,566.6,303.1,315.7,313.0
-core_clk,flops,top,u_ingress0,187,517.5,567.4,564.8,274.5,304.6,302.2
-core_clk,flops,top,u_ingress1,187,517.4,565.3,563.1,274.4,303.1,300.3
-core_clk,flops,top,u_port_reset,2,545.3,545.3,545.3,288.3,288.3,288.3
-core_clk,flops,top,u_recall,408,548.9,575.6,561.9,304.7,339.6,332.4
-core_clk,flops,top,u_recall_out,99,544.5,567.9,549.8,316.1,333.3,329.1
-core_clk,flops,top,u_register_file,188,544.0,568.9,545.6,286.5,315.4,288.3
-core_clk,flops,top,u_response0,197,558.0,582.7,570.5,315.0,346.4,337.0
-core_clk,flops,top,u_response1,197,536.4,567.6,545.6,315.4,328.7,323.0
-core_clk,flops,top,u_return_select,57,565.8,567.9,566.9,314.4,316.2,315.3
-core_clk,flops,top,u_slice_time,137,544.3,568.9,564.5,286.8,316.2,304.3
-core_clk,port,u_bank0,core_clk,1,316.6,316.6,316.6,169.8,169.8,169.8
-core_clk,flops,u_bank0,(own),1,539.6,539.6,539.6,310.1,310.1,310.1
-core_clk,flops,u_bank0,u_ingress,640,538.0,547.6,542.3,307.4,315.8,311.5
-core_clk,flops,u_bank0,u_issue,237,537.6,552.9,542.9,307.4,318.0,311.5
-core_clk,flops,u_bank0,u_recall_buffer,2862,538.1,553.9,546.4,307.7,321.8,315.2
-core_clk,flops,u_bank0,u_result,483,537.5,552.7,543.8,307.1,317.7,311.0
-core_clk,flops,u_bank0,u_walk,444,538.0,550.3,540.2,308.4,315.3,310.5
-core_clk,sram,u_bank0,u_arrays.g_half[0].u_tag.u_macro,1,516.8,516.8,516.8,295.6,295.6,295.6
-core_clk,sram,u_bank0,u_arrays.g_half[0].u_time.u_macro,1,516.3,516.3,516.3,295.1,295.1,295.1
-core_clk,sram,u_bank0,u_arrays.g_half[1].u_tag.u_macro,1,513.4,513.4,513.4,297.4,297.4,297.4
-core_clk,sram,u_bank0,u_arrays.g_half[1].u_time.u_macro,1,512.6,512.6,512.6,296.6,296.6,296.6
-core_clk,port,u_bank1,core_clk,1,332.7,332.7,332.7,185.4,185.4,185.4
-core_clk,flops,u_bank1,(own),1,557.1,557.1,557.1,326.6,326.6,326.6
-core_clk,flops,u_bank1,u_ingress,640,555.5,565.1,559.9,323.9,332.2,328.0
-core_clk,flops,u_bank1,u_issue,237,555.2,570.5,560.4,323.8,334.4,327.9
-core_clk,flops,u_bank1,u_recall_buffer,2862,555.7,571.4,563.9,324.2,338.2,331.7
-core_clk,flops,u_bank1,u_result,483,555.0,570.2,561.3,323.6,334.2,327.5
-core_clk,flops,u_bank1,u_walk,444,555.6,567.9,557.7,324.9,331.7,326.9
-core_clk,sram,u_bank1,u_arrays.g_half[0].u_tag.u_macro,1,534.4,534.4,534.4,312.1,312.1,312.1
-core_clk,sram,u_bank1,u_arrays.g_half[0].u_time.u_macro,1,533.9,533.9,533.9,311.6,311.6,311.6
-core_clk,sram,u_bank1,u_arrays.g_half[1].u_tag.u_macro,1,531.0,531.0,531.0,313.9,313.9,313.9
-core_clk,sram,u_bank1,u_arrays.g_half[1].u_time.u_macro,1,530.1,530.1,530.1,313.1,313.1,313.1
-core_clk,port,u_bank2,core_clk,1,297.5,297.5,297.5,170.5,170.5,170.5
-core_clk,flops,u_bank2,(own),1,520.9,520.9,520.9,311.3,311.3,311.3
-core_clk,flops,u_bank2,u_ingress,640,519.3,528.9,523.7,308.6,316.9,312.6
-core_clk,flops,u_bank2,u_issue,237,519.0,534.2,524.2,308.5,319.1,312.6
-core_clk,flops,u_bank2,u_recall_buffer,2862,519.5,535.2,527.7,308.9,322.9,316.4
-core_clk,flops,u_bank2,u_result,483,518.8,534.0,525.1,308.3,318.9,312.1
-core_clk,flops,u_bank2,u_walk,444,519.3,531.6,521.5,309.5,316.4,311.6
-core_clk,sram,u_bank2,u_arrays.g_half[0].u_tag.u_macro,1,498.1,498.1,498.1,296.7,296.7,296.7
-core_clk,sram,u_bank2,u_arrays.g_half[0].u_time.u_macro,1,497.6,497.6,497.6,296.2,296.2,296.2
-core_clk,sram,u_bank2,u_arrays.g_half[1].u_tag.u_macro,1,494.7,494.7,494.7,298.6,298.6,298.6
-core_clk,sram,u_bank2,u_arrays.g_half[1].u_time.u_macro,1,493.9,493.9,493.9,297.8,297.8,297.8
-core_clk,port,u_bank3,core_clk,1,300.4,300.4,300.4,174.9,174.9,174.9
-core_clk,flops,u_bank3,(own),1,523.4,523.4,523.4,315.3,315.3,315.3
-core_clk,flops,u_bank3,u_ingress,640,521.8,531.4,526.2,312.6,321.0,316.7
-core_clk,flops,u_bank3,u_issue,237,521.4,536.7,526.7,312.6,323.2,316.7
-core_clk,flops,u_bank3,u_recall_buffer,2862,522.0,537.7,530.2,312.9,326.9,320.4
-core_clk,flops,u_bank3,u_result,483,521.3,536.5,527.6,312.3,322.9,316.2
-core_clk,flops,u_bank3,u_walk,444,521.8,534.1,524.0,313.6,320.5,315.7
-core_clk,sram,u_bank3,u_arrays.g_half[0].u_tag.u_macro,1,500.6,500.6,500.6,300.8,300.8,300.8
-core_clk,sram,u_bank3,u_arrays.g_half[0].u_time.u_macro,1,500.1,500.1,500.1,300.3,300.3,300.3
-core_clk,sram,u_bank3,u_arrays.g_half[1].u_tag.u_macro,1,497.2,497.2,497.2,302.6,302.6,302.6
-core_clk,sram,u_bank3,u_arrays.g_half[1].u_time.u_macro,1,496.4,496.4,496.4,301.8,301.8,301.8
-core_clk,port,u_bank4,core_clk,1,300.6,300.6,300.6,165.7,165.7,165.7
-core_clk,flops,u_bank4,(own),1,529.2,529.2,529.2,308.9,308.9,308.9
-core_clk,flops,u_bank4,u_ingress,640,527.6,537.2,532.0,306.2,314.5,310.3
-core_clk,flops,u_bank4,u_issue,237,527.2,542.5,532.5,306.2,316.7,310.2
-core_clk,flops,u_bank4,u_recall_buffer,2862,527.8,543.5,536.0,306.5,320.5,314.0
-core_clk,flops,u_bank4,u_result,483,527.1,542.3,533.4,305.9,316.5,309.8
-core_clk,flops,u_bank4,u_walk,444,527.6,539.9,529.8,307.2,314.0,309.2
-core_clk,sram,u_bank4,u_arrays.g_half[0].u_tag.u_macro,1,506.4,506.4,506.4,294.4,294.4,294.4
-core_clk,sram,u_bank4,u_arrays.g_half[0].u_time.u_macro,1,505.9,505.9,505.9,293.9,293.9,293.9
-core_clk,sram,u_bank4,u_arrays.g_half[1].u_tag.u_macro,1,503.0,503.0,503.0,296.2,296.2,296.2
-core_clk,sram,u_bank4,u_arrays.g_half[1].u_time.u_macro,1,502.2,502.2,502.2,295.4,295.4,295.4
-core_clk,port,u_bank5,core_clk,1,338.1,338.1,338.1,202.7,202.7,202.7
-core_clk,flops,u_bank5,(own),1,562.3,562.3,562.3,343.7,343.7,343.7
-core_clk,flops,u_bank5,u_ingress,640,560.7,570.3,565.1,341.0,349.3,345.1
-core_clk,flops,u_bank5,u_issue,237,560.3,575.6,565.6,340.9,351.5,345.0
-core_clk,flops,u_bank5,u_recall_buffer,2862,560.9,576.6,569.1,341.3,355.3,348.8
-core_clk,flops,u_bank5,u_result,483,560.2,575.4,566.5,340.7,351.3,344.6
-core_clk,flops,u_bank5,u_walk,444,560.7,573.0,562.9,342.0,348.8,344.0
-core_clk,sram,u_bank5,u_arrays.g_half[0].u_tag.u_macro,1,539.5,539.5,539.5,329.2,329.2,329.2
-core_clk,sram,u_bank5,u_arrays.g_half[0].u_time.u_macro,1,539.0,539.0,539.0,328.7,328.7,328.7
-core_clk,sram,u_bank5,u_arrays.g_half[1].u_tag.u_macro,1,536.1,536.1,536.1,331.0,331.0,331.0
-core_clk,sram,u_bank5,u_arrays.g_half[1].u_time.u_macro,1,535.3,535.3,535.3,330.2,330.2,330.2
-core_clk,port,u_bank6,core_clk,1,329.6,329.6,329.6,192.4,192.4,192.4
-core_clk,flops,u_bank6,(own),1,557.0,557.0,557.0,334.9,334.9,334.9
-core_clk,flops,u_bank6,u_ingress,640,555.4,565.0,559.8,332.2,340.5,336.3
-core_clk,flops,u_bank6,u_issue,237,555.1,570.4,560.3,332.2,342.7,336.2
-core_clk,flops,u_bank6,u_recall_buffer,2862,555.6,571.4,563.8,332.5,346.5,340.0
-core_clk,flops,u_bank6,u_result,483,554.9,570.2,561.2,331.9,342.5,335.8
-core_clk,flops,u_bank6,u_walk,444,555.5,567.8,557.6,333.2,340.1,335.2
-core_clk,sram,u_bank6,u_arrays.g_half[0].u_tag.u_macro,1,534.3,534.3,534.3,320.4,320.4,320.4
-core_clk,sram,u_bank6,u_arrays.g_half[0].u_time.u_macro,1,533.8,533.8,533.8,319.9,319.9,319.9
-core_clk,sram,u_bank6,u_arrays.g_half[1].u_tag.u_macro,1,530.9,530.9,530.9,322.2,322.2,322.2
-core_clk,sram,u_bank6,u_arrays.g_half[1].u_time.u_macro,1,530.0,530.0,530.0,321.4,321.4,321.4
-core_clk,port,u_bank7,core_clk,1,320.9,320.9,320.9,188.5,188.5,188.5
-core_clk,flops,u_bank7,(own),1,544.5,544.5,544.5,329.3,329.3,329.3
-core_clk,flops,u_bank7,u_ingress,640,542.9,552.5,547.3,326.6,335.0,330.7
-core_clk,flops,u_bank7,u_issue,237,542.5,557.8,547.8,326.6,337.2,330.7
-core_clk,flops,u_bank7,u_recall_buffer,2862,543.1,558.8,551.3,326.9,340.9,334.4
-core_clk,flops,u_bank7,u_result,483,542.4,557.6,548.7,326.3,336.9,330.2
-core_clk,flops,u_bank7,u_walk,444,542.9,555.2,545.1,327.6,334.5,329.7
-core_clk,sram,u_bank7,u_arrays.g_half[0].u_tag.u_macro,1,521.7,521.7,521.7,314.8,314.8,314.8
-core_clk,sram,u_bank7,u_arrays.g_half[0].u_time.u_macro,1,521.2,521.2,521.2,314.3,314.3,314.3
-core_clk,sram,u_bank7,u_arrays.g_half[1].u_tag.u_macro,1,518.3,518.3,518.3,316.6,316.6,316.6
-core_clk,sram,u_bank7,u_arrays.g_half[1].u_time.u_macro,1,517.5,517.5,517.5,315.8,315.8,315.8
-hclk,flops,top,u_core_reset_hclk,2,101.3,101.3,101.3,53.8,53.8,53.8
-hclk,flops,top,u_hclk_reset,2,101.5,101.5,101.5,53.7,53.7,53.7
-hclk,flops,top,u_register_port,94,100.4,101.9,101.1,52.5,54.2,53.4
+core_clk,flops,top,g_link[0].u_return,248,423.1,427.8,426.3,281.5,285.7,284.6
+core_clk,flops,top,g_link[1].u_return,248,420.4,428.7,425.7,283.3,287.9,286.1
+core_clk,flops,top,g_link[2].u_return,248,420.4,429.3,423.7,274.1,285.8,277.7
+core_clk,flops,top,g_link[3].u_return,248,423.6,434.7,430.0,275.5,295.3,285.9
+core_clk,flops,top,g_link[4].u_return,248,423.8,435.2,428.6,291.5,300.5,296.4
+core_clk,flops,top,g_link[5].u_return,248,423.2,436.0,427.8,282.9,297.3,286.4
+core_clk,flops,top,g_link[6].u_return,248,422.3,435.9,427.0,282.5,297.8,286.0
+core_clk,flops,top,g_link[7].u_return,248,419.9,435.8,424.1,286.7,297.5,289.8
+core_clk,flops,top,u_command,83,421.5,436.1,422.7,284.1,297.4,287.1
+core_clk,flops,top,u_core_reset,2,427.0,427.4,427.2,283.6,284.0,283.8
+core_clk,flops,top,u_dispatch,817,416.1,434.7,423.6,272.4,305.9,282.2
+core_clk,flops,top,u_gate,10,427.0,435.4,433.5,283.6,297.1,294.3
+core_clk,flops,top,u_ingress0,187,422.5,427.9,426.0,280.7,284.6,282.7
+core_clk,flops,top,u_ingress1,187,402.7,428.2,425.2,269.9,285.2,282.7
+core_clk,flops,top,u_port_reset,2,427.0,427.4,427.2,283.6,284.1,283.8
+core_clk,flops,top,u_recall,408,422.7,436.7,428.5,295.9,308.1,303.2
+core_clk,flops,top,u_recall_out,99,417.6,435.5,423.1,290.0,301.8,295.9
+core_clk,flops,top,u_register_file,188,418.3,436.1,420.9,277.8,297.2,280.0
+core_clk,flops,top,u_response0,197,394.8,436.6,416.6,266.5,302.1,285.8
+core_clk,flops,top,u_response1,197,400.3,436.5,417.5,270.3,302.8,288.7
+core_clk,flops,top,u_return_select,57,433.9,436.3,435.1,295.8,297.7,296.8
+core_clk,flops,top,u_slice_time,137,418.2,436.4,424.6,277.8,297.8,283.7
+core_clk,port,u_bank0,core_clk,1,208.9,208.9,208.9,139.3,139.3,139.3
+core_clk,flops,u_bank0,(own),1,396.4,396.4,396.4,267.4,267.4,267.4
+core_clk,flops,u_bank0,u_ingress,640,390.6,397.6,394.8,259.6,268.9,264.3
+core_clk,flops,u_bank0,u_issue,237,391.5,413.0,398.5,263.6,278.3,268.6
+core_clk,flops,u_bank0,u_recall_buffer,2862,389.0,414.5,404.0,258.8,281.1,270.7
+core_clk,flops,u_bank0,u_result,483,389.9,410.7,395.8,263.0,276.6,267.1
+core_clk,flops,u_bank0,u_walk,444,392.0,413.1,405.3,263.4,278.0,271.2
+core_clk,sram,u_bank0,u_arrays.g_half[0].u_tag.u_macro,1,371.2,371.2,371.2,249.0,249.0,249.0
+core_clk,sram,u_bank0,u_arrays.g_half[0].u_time.u_macro,1,374.9,374.9,374.9,250.3,250.3,250.3
+core_clk,sram,u_bank0,u_arrays.g_half[1].u_tag.u_macro,1,375.0,375.0,375.0,253.9,253.9,253.9
+core_clk,sram,u_bank0,u_arrays.g_half[1].u_time.u_macro,1,374.7,374.7,374.7,253.6,253.6,253.6
+core_clk,port,u_bank1,core_clk,1,216.6,216.6,216.6,147.7,147.7,147.7
+core_clk,flops,u_bank1,(own),1,405.1,405.1,405.1,276.6,276.6,276.6
+core_clk,flops,u_bank1,u_ingress,640,399.3,406.2,403.4,268.7,278.1,273.4
+core_clk,flops,u_bank1,u_issue,237,400.2,421.6,407.2,272.7,287.4,277.7
+core_clk,flops,u_bank1,u_recall_buffer,2862,397.7,423.2,412.7,267.9,290.3,279.9
+core_clk,flops,u_bank1,u_result,483,398.6,419.3,404.4,272.2,285.8,276.3
+core_clk,flops,u_bank1,u_walk,444,400.7,421.7,414.0,272.6,287.2,280.4
+core_clk,sram,u_bank1,u_arrays.g_half[0].u_tag.u_macro,1,379.9,379.9,379.9,258.2,258.2,258.2
+core_clk,sram,u_bank1,u_arrays.g_half[0].u_time.u_macro,1,383.6,383.6,383.6,259.5,259.5,259.5
+core_clk,sram,u_bank1,u_arrays.g_half[1].u_tag.u_macro,1,383.7,383.7,383.7,263.1,263.1,263.1
+core_clk,sram,u_bank1,u_arrays.g_half[1].u_time.u_macro,1,383.3,383.3,383.3,262.8,262.8,262.8
+core_clk,port,u_bank2,core_clk,1,198.8,198.8,198.8,137.5,137.5,137.5
+core_clk,flops,u_bank2,(own),1,387.9,387.9,387.9,266.7,266.7,266.7
+core_clk,flops,u_bank2,u_ingress,640,382.1,389.0,386.2,258.9,268.2,263.6
+core_clk,flops,u_bank2,u_issue,237,383.0,404.4,390.0,262.9,277.6,267.9
+core_clk,flops,u_bank2,u_recall_buffer,2862,380.5,406.0,395.5,258.1,280.4,270.0
+core_clk,flops,u_bank2,u_result,483,381.4,402.1,387.2,262.3,276.0,266.4
+core_clk,flops,u_bank2,u_walk,444,383.5,404.5,396.8,262.8,277.4,270.5
+core_clk,sram,u_bank2,u_arrays.g_half[0].u_tag.u_macro,1,362.7,362.7,362.7,248.3,248.3,248.3
+core_clk,sram,u_bank2,u_arrays.g_half[0].u_time.u_macro,1,366.4,366.4,366.4,249.6,249.6,249.6
+core_clk,sram,u_bank2,u_arrays.g_half[1].u_tag.u_macro,1,366.5,366.5,366.5,253.3,253.3,253.3
+core_clk,sram,u_bank2,u_arrays.g_half[1].u_time.u_macro,1,366.2,366.2,366.2,252.9,252.9,252.9
+core_clk,port,u_bank3,core_clk,1,212.4,212.4,212.4,148.0,148.0,148.0
+core_clk,flops,u_bank3,(own),1,401.3,401.3,401.3,277.2,277.2,277.2
+core_clk,flops,u_bank3,u_ingress,640,395.5,402.5,399.7,269.3,278.7,274.1
+core_clk,flops,u_bank3,u_issue,237,396.4,417.9,403.4,273.4,288.0,278.4
+core_clk,flops,u_bank3,u_recall_buffer,2862,393.9,419.4,408.9,268.6,290.9,280.5
+core_clk,flops,u_bank3,u_result,483,394.8,415.6,400.7,272.8,286.4,276.9
+core_clk,flops,u_bank3,u_walk,444,396.9,418.0,410.2,273.2,287.8,281.0
+core_clk,sram,u_bank3,u_arrays.g_half[0].u_tag.u_macro,1,376.1,376.1,376.1,258.8,258.8,258.8
+core_clk,sram,u_bank3,u_arrays.g_half[0].u_time.u_macro,1,379.8,379.8,379.8,260.1,260.1,260.1
+core_clk,sram,u_bank3,u_arrays.g_half[1].u_tag.u_macro,1,379.9,379.9,379.9,263.7,263.7,263.7
+core_clk,sram,u_bank3,u_arrays.g_half[1].u_time.u_macro,1,379.6,379.6,379.6,263.4,263.4,263.4
+core_clk,port,u_bank4,core_clk,1,205.2,205.2,205.2,138.3,138.3,138.3
+core_clk,flops,u_bank4,(own),1,395.2,395.2,395.2,267.9,267.9,267.9
+core_clk,flops,u_bank4,u_ingress,640,389.4,396.3,393.5,260.1,269.4,264.8
+core_clk,flops,u_bank4,u_issue,237,390.3,411.7,397.2,264.1,278.8,269.1
+core_clk,flops,u_bank4,u_recall_buffer,2862,387.8,413.2,402.7,259.3,281.6,271.2
+core_clk,flops,u_bank4,u_result,483,388.6,409.4,394.5,263.5,277.2,267.6
+core_clk,flops,u_bank4,u_walk,444,390.7,411.8,404.0,264.0,278.6,271.7
+core_clk,sram,u_bank4,u_arrays.g_half[0].u_tag.u_macro,1,369.9,369.9,369.9,249.5,249.5,249.5
+core_clk,sram,u_bank4,u_arrays.g_half[0].u_time.u_macro,1,373.6,373.6,373.6,250.8,250.8,250.8
+core_clk,sram,u_bank4,u_arrays.g_half[1].u_tag.u_macro,1,373.7,373.7,373.7,254.5,254.5,254.5
+core_clk,sram,u_bank4,u_arrays.g_half[1].u_time.u_macro,1,373.4,373.4,373.4,254.1,254.1,254.1
+core_clk,port,u_bank5,core_clk,1,216.9,216.9,216.9,154.4,154.4,154.4
+core_clk,flops,u_bank5,(own),1,406.3,406.3,406.3,283.8,283.8,283.8
+core_clk,flops,u_bank5,u_ingress,640,400.5,407.5,404.7,276.0,285.3,280.7
+core_clk,flops,u_bank5,u_issue,237,401.4,422.8,408.4,280.0,294.7,285.0
+core_clk,flops,u_bank5,u_recall_buffer,2862,398.9,424.4,413.9,275.2,297.5,287.1
+core_clk,flops,u_bank5,u_result,483,399.8,420.6,405.7,279.4,293.0,283.5
+core_clk,flops,u_bank5,u_walk,444,401.9,423.0,415.2,279.9,294.4,287.6
+core_clk,sram,u_bank5,u_arrays.g_half[0].u_tag.u_macro,1,381.1,381.1,381.1,265.4,265.4,265.4
+core_clk,sram,u_bank5,u_arrays.g_half[0].u_time.u_macro,1,384.8,384.8,384.8,266.7,266.7,266.7
+core_clk,sram,u_bank5,u_arrays.g_half[1].u_tag.u_macro,1,384.9,384.9,384.9,270.4,270.4,270.4
+core_clk,sram,u_bank5,u_arrays.g_half[1].u_time.u_macro,1,384.6,384.6,384.6,270.0,270.0,270.0
+core_clk,port,u_bank6,core_clk,1,222.5,222.5,222.5,156.3,156.3,156.3
+core_clk,flops,u_bank6,(own),1,413.0,413.0,413.0,286.3,286.3,286.3
+core_clk,flops,u_bank6,u_ingress,640,407.2,414.2,411.4,278.4,287.8,283.1
+core_clk,flops,u_bank6,u_issue,237,408.1,429.6,415.1,282.4,297.1,287.4
+core_clk,flops,u_bank6,u_recall_buffer,2862,405.6,431.1,420.6,277.6,300.0,289.6
+core_clk,flops,u_bank6,u_result,483,406.5,427.3,412.4,281.9,295.5,285.9
+core_clk,flops,u_bank6,u_walk,444,408.6,429.7,421.9,282.3,296.9,290.1
+core_clk,sram,u_bank6,u_arrays.g_half[0].u_tag.u_macro,1,387.8,387.8,387.8,267.9,267.9,267.9
+core_clk,sram,u_bank6,u_arrays.g_half[0].u_time.u_macro,1,391.5,391.5,391.5,269.1,269.1,269.1
+core_clk,sram,u_bank6,u_arrays.g_half[1].u_tag.u_macro,1,391.6,391.6,391.6,272.8,272.8,272.8
+core_clk,sram,u_bank6,u_arrays.g_half[1].u_time.u_macro,1,391.3,391.3,391.3,272.5,272.5,272.5
+core_clk,port,u_bank7,core_clk,1,209.6,209.6,209.6,147.0,147.0,147.0
+core_clk,flops,u_bank7,(own),1,398.9,398.9,398.9,276.3,276.3,276.3
+core_clk,flops,u_bank7,u_ingress,640,393.1,400.0,397.2,268.5,277.8,273.2
+core_clk,flops,u_bank7,u_issue,237,394.0,415.4,401.0,272.5,287.2,277.5
+core_clk,flops,u_bank7,u_recall_buffer,2862,391.5,417.0,406.5,267.7,290.0,279.6
+core_clk,flops,u_bank7,u_result,483,392.4,413.1,398.2,271.9,285.5,276.0
+core_clk,flops,u_bank7,u_walk,444,394.5,415.5,407.8,272.3,286.9,280.1
+core_clk,sram,u_bank7,u_arrays.g_half[0].u_tag.u_macro,1,373.7,373.7,373.7,257.9,257.9,257.9
+core_clk,sram,u_bank7,u_arrays.g_half[0].u_time.u_macro,1,377.4,377.4,377.4,259.2,259.2,259.2
+core_clk,sram,u_bank7,u_arrays.g_half[1].u_tag.u_macro,1,377.5,377.5,377.5,262.8,262.8,262.8
+core_clk,sram,u_bank7,u_arrays.g_half[1].u_time.u_macro,1,377.2,377.2,377.2,262.5,262.5,262.5
+hclk,flops,top,u_core_reset_hclk,2,68.9,69.0,68.9,42.6,42.6,42.6
+hclk,flops,top,u_hclk_reset,2,68.4,68.4,68.4,42.2,42.2,42.2
+hclk,flops,top,u_register_port,94,67.3,69.1,68.4,41.4,42.9,42.3

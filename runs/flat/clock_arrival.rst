@@ -11,155 +11,155 @@
      - top
      - flops
      - 4555
-     - 517, 631, 563
-     - 274, 365, 320
+     - 395, 437, 425
+     - 266, 308, 287
    * - ``core_clk``
      - u_bank0
      - port
      - 1
-     - 317, 317, 317
-     - 170, 170, 170
+     - 209, 209, 209
+     - 139, 139, 139
    * - ``core_clk``
      - u_bank0
      - flops
      - 4667
-     - 538, 554, 545
-     - 307, 322, 314
+     - 389, 414, 402
+     - 259, 281, 269
    * - ``core_clk``
      - u_bank0
      - sram
      - 4
-     - 513, 517, 515
-     - 295, 297, 296
+     - 371, 375, 374
+     - 249, 254, 252
    * - ``core_clk``
      - u_bank1
      - port
      - 1
-     - 333, 333, 333
-     - 185, 185, 185
+     - 217, 217, 217
+     - 148, 148, 148
    * - ``core_clk``
      - u_bank1
      - flops
      - 4667
-     - 555, 571, 562
-     - 324, 338, 330
+     - 398, 423, 410
+     - 268, 290, 279
    * - ``core_clk``
      - u_bank1
      - sram
      - 4
-     - 530, 534, 532
-     - 312, 314, 313
+     - 380, 384, 383
+     - 258, 263, 261
    * - ``core_clk``
      - u_bank2
      - port
      - 1
-     - 298, 298, 298
-     - 170, 170, 170
+     - 199, 199, 199
+     - 138, 138, 138
    * - ``core_clk``
      - u_bank2
      - flops
      - 4667
-     - 519, 535, 526
-     - 308, 323, 315
+     - 380, 406, 393
+     - 258, 280, 269
    * - ``core_clk``
      - u_bank2
      - sram
      - 4
-     - 494, 498, 496
-     - 296, 299, 297
+     - 363, 366, 365
+     - 248, 253, 251
    * - ``core_clk``
      - u_bank3
      - port
      - 1
-     - 300, 300, 300
-     - 175, 175, 175
+     - 212, 212, 212
+     - 148, 148, 148
    * - ``core_clk``
      - u_bank3
      - flops
      - 4667
-     - 521, 538, 529
-     - 312, 327, 319
+     - 394, 419, 407
+     - 269, 291, 279
    * - ``core_clk``
      - u_bank3
      - sram
      - 4
-     - 496, 501, 499
-     - 300, 303, 301
+     - 376, 380, 379
+     - 259, 264, 262
    * - ``core_clk``
      - u_bank4
      - port
      - 1
-     - 301, 301, 301
-     - 166, 166, 166
+     - 205, 205, 205
+     - 138, 138, 138
    * - ``core_clk``
      - u_bank4
      - flops
      - 4667
-     - 527, 544, 534
-     - 306, 320, 312
+     - 388, 413, 400
+     - 259, 282, 270
    * - ``core_clk``
      - u_bank4
      - sram
      - 4
-     - 502, 506, 504
-     - 294, 296, 295
+     - 370, 374, 373
+     - 250, 254, 252
    * - ``core_clk``
      - u_bank5
      - port
      - 1
-     - 338, 338, 338
-     - 203, 203, 203
+     - 217, 217, 217
+     - 154, 154, 154
    * - ``core_clk``
      - u_bank5
      - flops
      - 4667
-     - 560, 577, 568
-     - 341, 355, 347
+     - 399, 424, 412
+     - 275, 298, 286
    * - ``core_clk``
      - u_bank5
      - sram
      - 4
-     - 535, 540, 537
-     - 329, 331, 330
+     - 381, 385, 384
+     - 265, 270, 268
    * - ``core_clk``
      - u_bank6
      - port
      - 1
-     - 330, 330, 330
-     - 192, 192, 192
+     - 222, 222, 222
+     - 156, 156, 156
    * - ``core_clk``
      - u_bank6
      - flops
      - 4667
-     - 555, 571, 562
-     - 332, 346, 338
+     - 406, 431, 418
+     - 278, 300, 288
    * - ``core_clk``
      - u_bank6
      - sram
      - 4
-     - 530, 534, 532
-     - 320, 322, 321
+     - 388, 392, 391
+     - 268, 273, 271
    * - ``core_clk``
      - u_bank7
      - port
      - 1
-     - 321, 321, 321
-     - 188, 188, 188
+     - 210, 210, 210
+     - 147, 147, 147
    * - ``core_clk``
      - u_bank7
      - flops
      - 4667
-     - 542, 559, 550
-     - 326, 341, 333
+     - 392, 417, 404
+     - 268, 290, 278
    * - ``core_clk``
      - u_bank7
      - sram
      - 4
-     - 518, 522, 520
-     - 314, 317, 315
+     - 374, 378, 376
+     - 258, 263, 261
    * - ``hclk``
      - top
      - flops
      - 98
-     - 100, 102, 101
-     - 52, 54, 53
+     - 67, 69, 68
+     - 41, 43, 42
