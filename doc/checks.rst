@@ -53,9 +53,7 @@ array columns       Tag arrays against the time arrays                          
 partition           Lower-left corner and side faced by each partition's ports  specification's
                                                                                 table, 0.5 um
 channels            Gap from every partition to its nearest neighbour or        12 um
-                    outline edge, in each direction, other than the west edge
-                    (top)
-spine               Gap from the west edge to the west column of partitions     reported only
+                    outline edge, in each direction, the west edge included
                     (top)
 scan chains         Chains from ``scan_in[i]`` through buffers and inverters    one a port,
                     to ``scan_out[i]``, through partitions at the top           unbroken
@@ -94,10 +92,9 @@ A pin lies on an edge when one of its shapes touches it. The notch pins stand 0.
 die, because the router marks a pin that touches the notch outline, so a pin within 0.2 um of a
 notch edge counts as on it.
 
-The channel limit applies to the channels between partitions and along the south edge and
-the notch. The spine on the west edge holds the ports and the top logic and is 24 um wide
-(Specification, section "Top outline"), so its width is printed with ``INFO`` and not counted
-as a channel. The spine stays open against the 12 um limit (Design review C4).
+The channel limit applies to every channel, the spine on the west edge included. The spine holds
+the ports and the top logic and is 24 um wide (Specification, section "Top outline"), so the check
+fails on it, and the miss stays open (Design review C4).
 
 A port that no row names fails. Chains are required once the logic is placed, because
 stitching follows the first global placement. Before that the scan items print ``SKIP``, and so

@@ -29,3 +29,17 @@ On the widened copy the keep-out and partition items fail as well, because the m
 covers tap and end cells of the channel and stands off its planned corner. The spine width is not
 compared with any figure, so a spine narrower or wider than planned passes. The check was not
 run on a routed top, which does not exist yet.
+
+Later change
+------------
+
+The spine is held to the channel limit again. With the spine exception removed, the check fails on
+the 24 um spine of boyle_dir-r11 and passes every other gap (12 um horizontal channels, 8 um vertical
+channels)::
+
+    FAIL channels               3 wider than 12 um: {west of u_bank0 to west edge 23.976 um} {west of u_bank4 to west edge 23.976 um} {west of u_bank6 to west edge 23.976 um}
+    FAIL floorplan boyle_dir: 1 of 31 items failed (3_place.odb)
+
+The partition item's planned corners follow the 8 um vertical channels (x = 24, 110, 196 and 282 um).
+Before that change the same layout failed the five partitions east of the west column against the
+old corners.
