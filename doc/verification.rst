@@ -100,7 +100,13 @@ an exact prediction from Interface, section "Request outcomes": the opcode, the 
 flag, ``wts`` and ``rts``, and the fill time within its bounds. When a later request
 for the same set is taken before the first is answered, the two may meet in the block
 and be served in either order, so the first prediction is withdrawn and both are held
-to the bounds below. A request that finds its line owned is expected to park.
+to the bounds below. A request that finds its line owned is expected to park, and
+when another core owns the line it is expected to cause one RECALL to that core. A
+miss into a set of eight owned lines is expected to park and cause one FLUSH to the
+owner of way 0. A recall without such a prediction is held to its cause in
+Interface, section "Owner recalls": a RECALL needs a read or write of the line from
+another core, and a FLUSH a read or write of another line of its set, taken while
+the named core could own the line.
 
 Every response is held to these rules.
 
@@ -147,7 +153,8 @@ Every response is held to these rules.
        FILL and WB_ACCEPT a line with a request of its slot
    * - recalls
      - the owner field names a core that has owned the line or has a request for it,
-       the slice field is ``slice_id``, a FLUSH is for a present line
+       the slice field is ``slice_id``, a FLUSH is for a present line, and the opcode
+       matches the cause of the recall
    * - liveness
      - every request is answered within 4,000 cycles
 
@@ -248,7 +255,12 @@ and command of set ``N`` (bank times 256 plus set).
        lines of its set are served. Responses held in all banks must leave each
        channel round robin. Every recall-buffer entry of every bank is filled by 20
        readers of one line, then by 20 misses over owned lines (FLUSH only, never
-       RECALL), then by readers of two lines whose freed entries are reused. Last,
+       RECALL), then by readers of two lines whose freed entries are reused. Twice,
+       a read of an owned line parks in every bank and its recall is held while the
+       owner writes the line back and the read is served. A read of another owned line
+       and a miss into a set of eight owned lines then park together behind that
+       recall, the miss first in the first pass and the read first in the second, and
+       each must get its own RECALL or FLUSH once the recalls flow. Last,
        with LEASE at 0x400, victim choice in every bank: the lowest ``rts`` while no
        lease has ended, the lowest way once all have, and eight misses into a set
        whose leases lie a few units apart in shuffled order.
@@ -413,8 +425,9 @@ cases of ``review_cases`` and ``times`` therefore run in every bank and fill eve
 recall-buffer entry. The checks added for those survivors are answer order per line
 and channel, the FLUSH owner and the victim way, round-robin order of held
 responses, reads of other lines served while recalls are held, RECALL never sent for
-a miss over an owned victim, grants after LEASE is raised under traffic, no RETRY
-after a bank has walked to a far ``LTIME``, and ``wts`` kept exactly across a walk.
+a miss over an owned victim, the opcode of every recall against its cause, grants
+after LEASE is raised under traffic, no RETRY after a bank has walked to a far
+``LTIME``, and ``wts`` kept exactly across a walk.
 
 The partition's survivors on dir_bank-r7 are listed below. The top's survivors of
 its final run go here: |TOP-SURVIVORS|. The rows for ``boyle_dir`` are the four
@@ -468,9 +481,14 @@ but the last row change no port in a way that the specification fixes.
        finds no owned line and drops it, which Where requests meet allows.
    * - ``dir_bank``: entry write stuck at 1 for the flush flag
        (``bank_recall_buffer.sv`` line 189)
-     - Not shown yet. It copies the flush flag of the latest park into one entry, so
-       it needs a RECALL and a FLUSH parked in one bank at once with the opcode of
-       each recall checked against its cause. No run does that.
+     - It lets one entry take the flush flag of every lookup, not only of its own
+       park, so a FLUSH that waits for the recall credit goes out as RECALL. The bench
+       of this run never parked a RECALL and a FLUSH in one bank at once.
+       ``review_cases`` now does so in every bank and checks the opcode of each recall
+       against its cause. On a private copy of the RTL that lets entry 0 take the flag
+       on every cycle, the miss parked first gets RECALL where its park needs FLUSH, in
+       banks 2 to 7. A copy that lets every entry take the flag fails earlier, on the
+       RECALLs sent for misses over owned lines.
 
 Open questions
 --------------
@@ -504,7 +522,8 @@ compile order. For Verilator:
 
 .. code-block:: sh
 
-   verilator --binary --timing -j 4 --top-module boyle_dir_tb -f tb/bench.f -Mdir build/bench/obj
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module boyle_dir_tb \
+       -f tb/bench.f -Mdir build/bench/obj
    build/bench/obj/Vboyle_dir_tb +test=workload +period_ns=1.25
 
 Sign-off brings its own models of the SRAM and the clock gate, so its bench file list

@@ -1046,6 +1046,8 @@ module boyle_dir_tb;
     return_order(1);
     return_order(0);
     fill_recall_buffers();
+    recall_and_flush(0);
+    recall_and_flush(1);
 
     // a lease of 0x400 keeps the low seven bits of every lease end in the victim sets at zero
     write_lease(32'h400);
@@ -1177,6 +1179,66 @@ module boyle_dir_tb;
     core_cycles(150);
     recall_hold = 0;
     wait_idle();
+  endtask
+
+  // a RECALL and a FLUSH parked at once in every bank, both behind a recall that is still held
+  task automatic recall_and_flush(int pass);
+    line_t stale[8];
+    line_t recalled[8];
+    line_t missed[8];
+    line_t victim[8];
+    int recalls;
+    int flushes;
+    int loads;
+    int set;
+    set = 172 + 3 * pass;
+    for (int bank = 0; bank < 8; bank++) begin
+      stale[bank] = pick_line(bank, set, 'hD00);
+      recalled[bank] = pick_line(bank, set + 1, 'hD10);
+      missed[bank] = pick_line(bank, set + 2, 'hD28);
+      act(24, ACT_STORE, stale[bank]);
+      act(25, ACT_STORE, recalled[bank]);
+      for (int way = 0; way < 8; way++)
+        act(16 + way, ACT_STORE, pick_line(bank, set + 2, 'hD20 + way));
+    end
+    wait_idle();
+    for (int bank = 0; bank < 8; bank++)
+      victim[bank] = model.way_record(bank, set + 2, 0).line;
+    recalls = model.recalls;
+    flushes = model.flushes;
+
+    // the recall of a read stays held after its line is written back and the read is served
+    recall_hold = 1;
+    for (int bank = 0; bank < 8; bank++)
+      act(26, ACT_LOAD, stale[bank]);
+    core_cycles(60);
+    loads = cores[26].loads;
+    for (int bank = 0; bank < 8; bank++)
+      act(24, ACT_EVICT, stale[bank]);
+    core_cycles(100);
+    expect_true(cores[26].loads == loads + 8,
+                $sformatf("%0d of 8 reads served after the owner's writeback while its recall was held",
+                          cores[26].loads - loads));
+
+    // the first pass parks the miss first, the second the read
+    for (int bank = 0; bank < 8; bank++)
+      act(pass == 0 ? 28 : 27, ACT_LOAD, pass == 0 ? missed[bank] : recalled[bank]);
+    core_cycles(20);
+    for (int bank = 0; bank < 8; bank++)
+      act(pass == 0 ? 27 : 28, ACT_LOAD, pass == 0 ? recalled[bank] : missed[bank]);
+    core_cycles(60);
+    recall_hold = 0;
+    wait_idle();
+    expect_true(model.recalls == recalls + 16 && model.flushes == flushes + 8,
+                $sformatf("%0d RECALLs and %0d FLUSHes, expected 16 and 8", model.recalls - recalls,
+                          model.flushes - flushes));
+    for (int bank = 0; bank < 8; bank++) begin
+      expect_true(model.flush_line[bank] == victim[bank],
+                  $sformatf("bank %0d: FLUSH for %h, expected %h in way 0", bank, model.flush_line[bank],
+                            victim[bank]));
+      expect_true(model.lines[missed[bank]].way == 0,
+                  $sformatf("bank %0d: the miss behind a FLUSH filled way %0d", bank, model.lines[missed[bank]].way));
+    end
   endtask
 
   // responses waiting in every bank leave a channel round robin

@@ -15,6 +15,9 @@ package directory_model_pkg;
     bit flush_pending;
     int holder;
     logic [127:0] owners_seen;
+    logic [127:0] owning;
+    logic [127:0] recall_cause;
+    logic [127:0] flush_cause;
     int in_flight;
     int in_flight_channel[2];
     int owed[2];
@@ -70,10 +73,14 @@ package directory_model_pkg;
     stamp_t rts;
     stamp_t fill_low;
     stamp_t fill_high;
+    int recall_op;
+    int recall_owner;
+    line_t recall_line;
   endclass
 
   class directory_model;
     line_record lines[line_t];
+    line_t set_lines[int][$];
     request_snapshot snapshots[int];
     int set_busy[int];
     int set_owed[int];
@@ -109,8 +116,10 @@ package directory_model_pkg;
     endfunction
 
     function line_record get(line_t line);
-      if (!lines.exists(line))
+      if (!lines.exists(line)) begin
         lines[line] = new(line);
+        set_lines[set_key(line)].push_back(line);
+      end
       return lines[line];
     endfunction
 
@@ -185,11 +194,21 @@ package directory_model_pkg;
       end
       if (record.present && record.exclusive) begin
         snapshot.park = 1;
+        if (record.owner != request.core) begin
+          snapshot.recall_op = RECALL;
+          snapshot.recall_owner = record.owner;
+          snapshot.recall_line = request.line;
+        end
         return;
       end
       if (!record.present) begin
         if (victim_owned(bank, set)) begin
+          line_record victim;
+          victim = way_record(bank, set, 0);
           snapshot.park = 1;
+          snapshot.recall_op = FLUSH;
+          snapshot.recall_owner = victim.owner;
+          snapshot.recall_line = victim.line;
           return;
         end
         snapshot.miss = 1;
@@ -237,8 +256,10 @@ package directory_model_pkg;
             snapshots[other].predicted = 0;
       if (snapshot.quiet && !lease_moving)
         predict(snapshot, record);
-      if (request.op == OP_READ || request.op == OP_WRITE)
+      if (request.op == OP_READ || request.op == OP_WRITE) begin
+        note_causes(request, key);
         answer_order[{request.line, 1'(channel)}].push_back(request.core * 64 + request.txn);
+      end
       snapshots[request.core * 64 + request.txn] = snapshot;
       set_busy[key] = set_busy.exists(key) ? set_busy[key] + 1 : 1;
       record.in_flight++;
@@ -248,6 +269,30 @@ package directory_model_pkg;
         ltime = later_of(ltime, request.pts);
       if (request.op == OP_WRITEBACK && record.holder == request.core)
         record.holder = -1;
+    endfunction
+
+    // owners that a request can wait on, by a RECALL of its own line or a FLUSH of another line in its set
+    function void note_causes(request_t request, int key);
+      line_record record;
+      record = get(request.line);
+      foreach (set_lines[key][i]) begin
+        line_record other;
+        other = get(set_lines[key][i]);
+        if (other.line == request.line)
+          other.recall_cause |= other.owning & ~(128'(1) << request.core);
+        else
+          other.flush_cause |= other.owning;
+      end
+      if (request.op != OP_WRITE)
+        return;
+      record.owning[request.core] = 1;
+      foreach (snapshots[other])
+        if (set_key(snapshots[other].request.line) == key && snapshots[other].request.op <= OP_WRITE) begin
+          if (snapshots[other].request.line != request.line)
+            record.flush_cause[request.core] = 1;
+          else if (snapshots[other].request.core != request.core)
+            record.recall_cause[request.core] = 1;
+        end
     endfunction
 
     function void count_owed(line_t line, int channel, int change);
@@ -419,6 +464,7 @@ package directory_model_pkg;
           completed++;
         end
         WB_ACK: begin
+          record.owning[request.core] = 0;
           expect_true(!response.data || snapshot.owner,
                       $sformatf("%s: writeback from a core that does not own the line answered with data 1", name));
           if (response.data) begin
@@ -537,6 +583,7 @@ package directory_model_pkg;
       expect_true(zero == 0 && line[3:0] == SLICE, {name, ": slice or zero field"});
       expect_true(record.owners_seen[owner] || record.in_flight > 0,
                   {name, ": core never owned the line"});
+      check_cause(op, owner, record, name);
       if (op == FLUSH) begin
         expect_true(record.present, {name, ": flush of a line not present"});
         flush_owner[bank_of(line)] = owner;
@@ -545,6 +592,39 @@ package directory_model_pkg;
         flushes++;
       end else
         recalls++;
+    endfunction
+
+    // a RECALL needs another request waiting on the line, a FLUSH a miss in its set that evicts it
+    function bit cause_seen(int op, int owner, line_record record);
+      if (op == RECALL)
+        return record.recall_cause[owner];
+      return op == FLUSH && record.flush_cause[owner];
+    endfunction
+
+    function void check_cause(int op, int owner, line_record record, string name);
+      foreach (snapshots[key]) begin
+        request_snapshot cause;
+        string parked;
+        cause = snapshots[key];
+        if (!cause.predicted || cause.recall_op == 0 || cause.recall_line != record.line || cause.recall_owner != owner)
+          continue;
+        parked = $sformatf("core %0d txn %0d op %0d %s", cause.request.core, cause.request.txn, cause.request.op,
+                           line_name(cause.request.line));
+
+        // a recall held since an earlier ownership can meet this prediction, so another opcode fails only out of bounds
+        check_count++;
+        if (op == cause.recall_op)
+          cause.recall_op = 0;
+        else if (!cause_seen(op, owner, record))
+          fail($sformatf("%s: the park of %s needs op %0d", name, parked, cause.recall_op));
+        return;
+      end
+      if (op == RECALL)
+        expect_true(cause_seen(op, owner, record),
+                    {name, ": no request of another core has waited on the line while that core could own it"});
+      else if (op == FLUSH)
+        expect_true(cause_seen(op, owner, record),
+                    {name, ": no request for another line of the set has met it while that core could own it"});
     endfunction
 
     // timestamp order across all cores
@@ -645,6 +725,9 @@ package directory_model_pkg;
         record.in_flight_channel = '{0, 0};
         record.owed = '{0, 0};
         record.owners_seen = '0;
+        record.owning = '0;
+        record.recall_cause = '0;
+        record.flush_cause = '0;
       end
       snapshots.delete();
       answer_order.delete();
