@@ -5,8 +5,130 @@ Each whole run of the sign-off command is listed with the commit whose RTL, benc
 flow it read. ``signoff.csv`` beside this record holds the main figures of the last recorded run of
 each level, written by the command's ``--record`` option.
 
-dir_bank, whole run
--------------------
+Release 1.0
+-----------
+
+``make signoff`` from a clean checkout of commit 9d38e95 (``build/`` empty) rebuilt both levels and ran
+``signoff run signoff/NAME.toml -j 8 --record`` on each, partition first. The layouts are byte for
+byte those of runs dir_bank-r7 and boyle_dir-r11 (DEF, netlists and parasitics). Both levels give
+SIGNOFF PASS. The run took 62 minutes, 43 of them in the top's DRC deck, which the command ran on 404
+of the die's 2,016 windows.
+
+dir_bank::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 16 s
+    PASS  grid         7 of 7 items passed, 20 s
+    PASS  macros       7 of 7 items passed, 31 s
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  structure    6 of 6 items passed, 38 s
+    PASS  design       14 of 14 items passed, 67 s
+    PASS  lvs          7 of 7 items passed, 110 s
+    PASS  electrical   13 of 13 items passed, 118 s
+    PASS  parasitics   3 of 3 items passed, 119 s
+    PASS  slack        36 of 36 items passed, 122 s
+    PASS  corners      11 of 11 items passed, 124 s
+    PASS  crossings    2 of 2 items passed, 152 s
+    PASS  equiv        6 of 6 items passed, 204 s
+    PASS  exceptions   3 of 3 items passed, 362 s
+    PASS  clocks       10 of 10 items passed, 362 s
+    PASS  constrained  19 of 19 items passed, 362 s
+    PASS  sdc          20 of 20 items passed, 363 s
+    PASS  routing      6 of 6 items passed, 393 s
+    PASS  rtl          6 of 6 items passed, 394 s
+    PASS  coverage     3 of 3 items passed, 528 s
+    PASS  bench        14 of 14 items passed, 554 s
+    PASS  drc          3 of 3 items passed, 562 s
+    PASS  gatesim      22 of 22 items passed, 658 s
+    PASS  power        3 of 3 items passed, 754 s
+    PASS  ir           2 of 2 items passed, 792 s
+    PASS  mutants      2 of 2 items passed, 806 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dir_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+boyle_dir::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 38 s
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  structure    7 of 7 items passed, 42 s
+    PASS  design       14 of 14 items passed, 59 s
+    PASS  parasitics   3 of 3 items passed, 146 s
+    PASS  electrical   13 of 13 items passed, 147 s
+    PASS  slack        42 of 42 items passed, 149 s
+    PASS  grid         7 of 7 items passed, 177 s
+    PASS  corners      11 of 11 items passed, 186 s
+    PASS  equiv        6 of 6 items passed, 236 s
+    PASS  crossings    9 of 9 items passed, 286 s
+    PASS  macros       7 of 7 items passed, 322 s
+    PASS  rtl          6 of 6 items passed, 336 s
+    PASS  coverage     3 of 3 items passed, 471 s
+    PASS  bench        15 of 15 items passed, 472 s
+    PASS  routing      6 of 6 items passed, 472 s
+    PASS  gatesim      22 of 22 items passed, 500 s
+    PASS  clocks       16 of 16 items passed, 506 s
+    PASS  constrained  19 of 19 items passed, 506 s
+    PASS  exceptions   3 of 3 items passed, 506 s
+    PASS  sdc          21 of 21 items passed, 509 s
+    PASS  power        4 of 4 items passed, 552 s
+    PASS  lvs          7 of 7 items passed, 617 s
+    PASS  ir           2 of 2 items passed, 756 s
+    PASS  mutants      2 of 2 items passed, 1762 s
+    PASS  drc          3 of 3 items passed, 2610 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS boyle_dir: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures of the two runs, from the command's report (the rest are in ``signoff.csv``):
+
+==========================  ==============  ==============
+Figure                      dir_bank        boyle_dir
+==========================  ==============  ==============
+Setup slack, SS             +32.9 ps        +63.6 ps
+Hold slack, FF              +11.7 ps        +6.9 ps
+Hold slack, TT              (in slack)      +14.4 ps
+Static drop, VDD / VSS      0.29% / 0.28%   1.63% / 1.71%
+Power                       29.4 mW         248.2 mW
+Die area                    13,412 um2      198,504 um2
+Coverage, lines             97.8%           98.6%
+Coverage, branches          97.4%           98.1%
+Mutants, all                27 of 30        27 of 30
+Mutants, control            17 of 20        19 of 20
+DRC beyond stock classes    0               0
+==========================  ==============  ==============
+
+The top is timed by the partition's Liberty views as given, so its slack leaves out the paths inside
+the partitions. Flat timing over both levels, which the project checks, covers them (Flat timing over
+both levels). The top's power counts each partition with the 29.37 mW of its own run.
+
+After the release run, the testbench gained a check of each recall's opcode against its cause (commit
+14d4d98). The function checks were run again on the same layouts with that bench,
+``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants,gatesim``, at both levels:
+every item passed at both levels. The partition's control mutants rose from 17 to 18 of 20 caught
+(the flush-flag mutant of recall entry 0 is now caught by ``review_cases``), and its other figures and
+the top's (27 of 30 and 19 of 20, coverage 98.6% and 98.1%, 22 gate-level items) stayed as above::
+
+    PASS  mutants      2 of 2 items passed, 423 s      (dir_bank: all 27 of 30, control 18 of 20)
+    PASS  mutants      2 of 2 items passed, 637 s      (boyle_dir: all 27 of 30, control 19 of 20)
+    SIGNOFF PARTIAL dir_bank (not signed off): 6 passed; not run: size, equiv, ...
+    SIGNOFF PARTIAL boyle_dir (not signed off): 6 passed; not run: size, equiv, ...
+
+Earlier runs
+------------
+
+dir_bank-r6, whole run
+~~~~~~~~~~~~~~~~~~~~~~
 
 Run on the partition's final database of run dir_bank-r6 (RTL and bench as at commit 203c886),
 ``signoff run signoff/dir_bank.toml -j 8 --record``. The verdict is SIGNOFF PASS.
@@ -63,8 +185,8 @@ Placed cells (final)       23,520
 DRC and router markers     0
 =========================  ==============
 
-boyle_dir, whole run on run boyle_dir-r7
-----------------------------------------
+boyle_dir-r7, whole run
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Run on the top's final database of run boyle_dir-r7 (RTL 43ff2be), with the partition's run above
 as its hardened block, ``signoff run signoff/boyle_dir.toml -j 6``. The verdict is SIGNOFF FAIL.
@@ -124,8 +246,8 @@ The failures and what followed:
 * drc: 21,077 markers of the V6 spacing rule in the grid's M6 to M7 via arrays. Not fixed, listed.
 * record: no recorded run of the top yet.
 
-boyle_dir on run boyle_dir-r8, every check but the DRC deck
------------------------------------------------------------
+boyle_dir-r8, every check but the DRC deck
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run on the top's final database of run boyle_dir-r8 (built in ``build/boyle_dir_fix``, the same
 RTL), ``signoff run signoff/boyle_dir.toml -D top_build=build/boyle_dir_fix --only
@@ -188,4 +310,4 @@ of crossings and structure alone on the same layout passes both::
     PASS  structure    7 of 7 items passed, 22 s
     PASS  crossings    9 of 9 items passed, 45 s
 
-Slack, electrical, drc and record stand in the pending list.
+On r8, slack, electrical, drc and record were listed as pending. All four pass in the release run.
