@@ -10,14 +10,10 @@ specification.
 Status is given for the final layouts, run dir_bank-r7 for the partition and run
 boyle_dir-r11 for the top, on the frozen RTL of commit 43ff2be (the partition's
 files are unchanged since 38743d3). A bench run is counted as passing when it
-passed in the whole sign-off run on dir_bank-r7. That run ran the eleven runs of
-Verification on the RTL, and again on the partition's synthesized and final
-netlists. No gate-level run of the top's final netlist has been recorded. The
-top's last gate-level runs were in the sign-off run on boyle_dir-r8, before run
-boyle_dir-r10 rebuilt its clock tree, and the sign-off equivalence check then
-proved the netlist of boyle_dir-r10 equal to the synthesized one. Rows that rest
-on the bench are therefore shown at gate level on the final partition but not on
-the final top.
+passed in the whole sign-off runs of release 1.0, which rebuilt exactly these
+layouts. Those runs ran the eleven runs of Verification on the RTL, and again on
+the synthesized and final netlists of each level (22 gate-level items pass at each
+level).
 
 .. list-table::
    :header-rows: 1
@@ -187,8 +183,8 @@ the final top.
      - The output registers are tapped early to about 450 ps derated SS arrival,
        and the skew split gives them 15 ps.
      - sign-off output timing and port-register skew of the top
-     - passes on boyle_dir-r10, with output setup +110.7 ps at SS and port-register
-       skew 34.5 ps against 62.5 ps. Not yet recorded on boyle_dir-r11.
+     - passes on boyle_dir-r11 in the release run (``slack`` and ``clocks``), with
+       port-register skew 32.4 ps at SS against 62.5 ps.
    * - C1
      - The partition's ``res_ready`` input arrived 60% into the cycle and fed about
        20 levels of lookup-start logic, which missed setup by 98 ps after placement

@@ -63,8 +63,8 @@ After the release run
 ---------------------
 
 Later commits change the testbench (a check of each recall's opcode against its cause, commit 14d4d98),
-the project's checks (the floorplan check's planned origins), documents and records. None changes
-the RTL, the constraints or the flow's stage scripts. The function checks of the sign-off command
+the project's checks (the floorplan check's planned origins), one comment of the top's grid script,
+documents and records. None changes the RTL, the constraints or a command of the flow. The function checks of the sign-off command
 were run again with the new bench on the same layouts and pass at both levels (Sign-off runs,
 section "Release 1.0"). CI (``.ci/run`` with an empty home folder) passed on commit 9d38e95 in a fresh
 clone, 8 steps passed and none failed, in 19 minutes; |CI-FINAL|

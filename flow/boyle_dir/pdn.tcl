@@ -4,7 +4,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # rails and top straps
 # M7 pairs repeat four times a partition column, so one pair lands in the spine and in each vertical
 # channel to feed the rails there, and the rest cross the partitions to reach their M6 supply pins.
-# Each vertical channel's pair starts 1.2 um east of the channel's west edge.
+# Each vertical channel's pair starts about 1.5 um east of the channel's west edge, since the offset
+# counts from the core's edge.
 set banks [partitions]
 set column_pitch [microns [expr {[lindex [[lindex $banks 1] getOrigin] 0] - [lindex [[lindex $banks 0] getOrigin] 0]}]]
 set m7_pitch [expr {$column_pitch / 4}]
