@@ -67,7 +67,9 @@ the project's checks (the floorplan check's planned origins), one comment of the
 documents and records. None changes the RTL, the constraints or a command of the flow. The function checks of the sign-off command
 were run again with the new bench on the same layouts and pass at both levels (Sign-off runs,
 section "Release 1.0"). CI (``.ci/run`` with an empty home folder) passed on commit 9d38e95 in a fresh
-clone, 8 steps passed and none failed, in 19 minutes; |CI-FINAL|
+clone, 8 steps passed and none failed, in 19 minutes, and again on commit 8482a92, which carries the
+new bench, in 16 minutes (8 passed, 0 failed). The commits after 8482a92 change documents, records
+and one comment of the top's grid script, which CI does not read.
 
 Not run
 -------
