@@ -30,7 +30,7 @@ M1 to M7, so that was not taken further.
 =====================================  ======  ======  ======  ========  ==========  ==========
 Attempt                                Spine   Middle  North   Vertical  Partitions  Wire (um)
 =====================================  ======  ======  ======  ========  ==========  ==========
-r8, 24 um spine, 12 um channels        (0.8% of the die over)                        692,220
+r8, 24 um spine, 12 um channels        48      0       0       0         0           692,220
 1  spine and channel ends              10,578  271     1,341   0         7,358       959,017
 2  and the first vertical channel      2,751   2,802   0       4,085     7,275       812,371
 3  banks 0, 4, 6 turned                494     2,881   0       5,575     7,304       772,267
