@@ -64,11 +64,14 @@ foreach layer [routing_layers] {
 }
 
 # partitions
-# Each bank's links leave through the channel that the settings give it, and the bank takes
-# whichever of the four orientations brings the centre of its signal pins nearest the corner of its slot
-# that faces the spine on that channel's side. The pins are read from the abstract, so a new pin band
+# Each bank's links leave through the channel that the settings give it, and the bank takes whichever
+# of the four orientations brings the centre of its signal pins nearest the point where its links meet
+# the top logic. For a bank on the spine that is the point of its west edge nearest the middle channel,
+# where the crossbar pins and the logic between them sit. For the others it is the corner of the slot
+# that faces the spine on their channel's side. The pins are read from the abstract, so a new pin band
 # turns the banks without an edit here.
 set channel_rows {south 0 middle 1 north 2}
+set logic_y [expr {[lindex $row_y 1] - $channel / 2}]
 
 proc pin_centre {inst} {
     set sum_x 0.0
@@ -93,7 +96,9 @@ foreach bank $banks {
     set x [lindex $column_x $column]
     set y [lindex $row_y $row]
     set target_y $y
-    if {$route ne "spine" && [dict get $channel_rows $route] > $row} {
+    if {$route eq "spine"} {
+        set target_y [expr {min(max($logic_y, $y), $y + $bank_height)}]
+    } elseif {[dict get $channel_rows $route] > $row} {
         set target_y [expr {$y + $bank_height}]
     }
     set best ""
@@ -188,7 +193,7 @@ for {set y [lindex $row_y 0]} {$y < [lindex $row_y 2]} {incr y $row_height} {
 puts "floorplan: core_clk at y [microns $root_y], [microns $shortest] um to the farthest bank clock port"
 place_pin -pin_name core_clk -layer M6 -pin_size {0.4 0.032} \
     -location [list 0.2 [ord::dbu_to_microns [on_track $root_y 16 64]]]
-set middle_channel [expr {[lindex $row_y 1] - $channel / 2}]
+set middle_channel $logic_y
 place_pin -pin_name hclk -layer M6 -pin_size {0.4 0.032} \
     -location [list 0.2 [ord::dbu_to_microns [on_track [expr {$channel / 2}] 16 64]]]
 

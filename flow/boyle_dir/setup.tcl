@@ -51,6 +51,11 @@ set slew_margin 10
 # a fifth is held back, which leaves the spine's through wires the tracks that they need.
 set routing_adjustment 0.2
 
+# a trial layout's own settings, for runs judged in a build folder of their own
+if {[info exists ::env(LAYOUT_TRIAL)] && $::env(LAYOUT_TRIAL) ne ""} {
+    source $::env(LAYOUT_TRIAL)
+}
+
 proc partitions {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -123,6 +128,34 @@ proc notch_box {} {
 # partitions, and each gcell that the router reports over capacity is counted in the part that holds
 # its centre. Nets that cross the middle of the west column are counted by channel against the
 # horizontal tracks there.
+# A net is a link if it reaches a partition pin through repeaters alone, a port net if it reaches a
+# port so, and otherwise the top logic's own.
+proc net_class {net} {
+    set class logic
+    set seen [list [$net getId]]
+    set queue [list $net]
+    while {[llength $queue] && $class ne "link"} {
+        set queue [lassign $queue current]
+        if {[llength [$current getBTerms]]} { set class port }
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {$master eq $::bank_master} {
+                set class link
+                break
+            }
+            if {![regexp {^(BUF|INV|HB)} $master]} continue
+            foreach other [$inst getITerms] {
+                set next [$other getNet]
+                if {$next eq "NULL" || [$other getSigType] in {POWER GROUND} || [$next getId] in $seen} continue
+                lappend seen [$next getId]
+                lappend queue $next
+            }
+        }
+    }
+    return $class
+}
+
 proc report_channels {stage} {
     set block [ord::get_db_block]
     set banks [partitions]
@@ -194,7 +227,46 @@ proc report_channels {stage} {
         foreach name [dict keys $found] { dict incr crossings $name }
     }
 
+    # exits of the spine logic
+    # The top logic sits between the crossbar pins, so the spine's north and south exits are cut at the
+    # ends of their span, and every vertical guide that crosses a cut inside the spine counts.
+    set crossbar_y [lmap pin [get_ports {xrq* xrs*}] {
+        lassign [[$block findBTerm [get_name $pin]] getFirstPinLocation] found x y
+        expr {$y}
+    }]
+    set exits [list north [tcl::mathfunc::max {*}$crossbar_y] south [tcl::mathfunc::min {*}$crossbar_y]]
+    foreach {name cut_y} $exits {
+        dict set exit_crossings $name 0
+        set tracks 0
+        foreach grid [$block getTrackGrids] {
+            if {[[$grid getTechLayer] getName] ni {M3 M5 M7}} continue
+            foreach x [$grid getGridX] {
+                if {$x > 0 && $x < $spine_x} { incr tracks }
+            }
+        }
+        dict set exit_tracks $name $tracks
+    }
+    foreach net [$block getNets] {
+        foreach {name cut_y} $exits {
+            foreach guide [$net getGuides] {
+                set area [$guide getBox]
+                if {[$area xMin] >= $spine_x || [$area yMin] > $cut_y || [$area yMax] < $cut_y} continue
+                if {[[$guide getLayer] getDirection] ne "VERTICAL"} continue
+                dict incr exit_crossings $name
+                dict incr exit_class "$name [net_class $net]"
+                break
+            }
+        }
+    }
+
     set file [open $::build_dir/reports/$stage.channels w]
+    foreach {name cut_y} $exits {
+        set classes [lmap class {link port logic} {
+            expr {[dict exists $exit_class "$name $class"] ? "[dict get $exit_class "$name $class"] $class" : "0 $class"}
+        }]
+        puts $file [format "spine %s exit at y %.1f: %d nets (%s) cross %d vertical tracks" $name [microns $cut_y] \
+            [dict get $exit_crossings $name] [join $classes ", "] [dict get $exit_tracks $name]]
+    }
     puts $file [format "%-11s %8s %9s %9s %10s %7s" part gcells overflow worst crossings tracks]
     foreach part $parts {
         set crossing [expr {[dict exists $crossings $part] ? [dict get $crossings $part] : "-"}]
