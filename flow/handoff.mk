@@ -1,6 +1,7 @@
 # hand-off views of both levels
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
 
 # final outputs beside each database
 # The kit has one set of extraction rules, so the final stages write the same parasitics for every corner.
@@ -77,14 +78,19 @@ $(HANDOFF)/boyle_dir/boyle_dir.lef: $(BOYLE_DIR_BUILD)/views/boyle_dir_ff.lib
 
 handoff: $(HANDOFF_FILES)
 
-# read-back of the hand-off folder, one session a level
+# read-back of the hand-off folder, one session a level and one for each of its constraint files
 HANDOFF_CHECK_LEVELS := dir_bank boyle_dir
-handoff.check: $(addprefix handoff.check.,$(HANDOFF_CHECK_LEVELS))
+HANDOFF_CHECKS := $(foreach level,$(HANDOFF_CHECK_LEVELS),$(level) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner))))
+handoff.check: $(addprefix handoff.check.,$(HANDOFF_CHECKS))
 
 HANDOFF_LOGS = $(HANDOFF)_logs
+handoff_check_words = $(subst ., ,$*)
 handoff.check.%: scripts/read_views.tcl FORCE
 	@mkdir -p $(HANDOFF_LOGS)
-	HANDOFF=$(HANDOFF) READ_LEVEL=$* $(call pnr,scripts/read_views.tcl,$(HANDOFF_LOGS)/read_views_$*.log)
+	HANDOFF=$(HANDOFF) READ_LEVEL=$(word 1,$(handoff_check_words)) \
+	  $(if $(word 2,$(handoff_check_words)),READ_MODE=$(word 2,$(handoff_check_words)) READ_CORNER=$(word 3,$(handoff_check_words))) \
+	  $(call pnr,scripts/read_views.tcl,$(HANDOFF_LOGS)/read_views_$*.log)
 	grep -E '^(PASS|FAIL) ' $(HANDOFF_LOGS)/read_views_$*.log
 
 .PHONY: handoff handoff.check boyle_dir.views

@@ -20,13 +20,105 @@ proc unmatched_lines {text} {
     lsearch -all -inline -regexp [split $text \n] {not found|is empty}
 }
 
+proc finish {} {
+    set name [expr {[info exists ::env(READ_MODE)] ? "$::level $::env(READ_MODE) $::env(READ_CORNER)" : $::level}]
+    if {[llength $::failed]} {
+        puts "read-back of $name failed on [llength $::failed] items: [join $::failed {, }]"
+        exit 1
+    }
+    puts "read-back of $name passed"
+    exit 0
+}
+
+proc read_kit_lefs {} {
+    read_lef $::kit_dir/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $::kit_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $::kit_dir/lef/fakeram_256x128.lef
+}
+
+# the kit's cells and, at the top, the handed partition view of one corner
+proc read_cell_views {corner} {
+    foreach lib [lsort [glob $::kit_dir/lib/$corner/asap7sc7p5t_*.lib]] {
+        read_liberty $lib
+    }
+    read_liberty $::kit_dir/lib/$corner/fakeram_256x128.lib
+    if {$::level eq "boyle_dir"} {
+        read_liberty $::handoff/dir_bank/dir_bank_$corner.lib
+    }
+}
+
+proc link_netlist {} {
+    set linked [expr {![catch {
+        read_verilog $::folder/$::level.v
+        link_design $::level
+    } message]}]
+    result "netlist $::level link" $linked $message
+    return $linked
+}
+
+# constraints of one mode and corner, in a session of their own
+# The handed constraints name register clock pins as references, and the timer can't safely drop a
+# port delay with a reference pin, so no session reads a second constraint file.
+if {[info exists ::env(READ_MODE)]} {
+    set mode $::env(READ_MODE)
+    set corner $::env(READ_CORNER)
+    set name $level.$mode.$corner.sdc
+    set sdc_item "sdc $level $mode $corner"
+    foreach path [list $folder/$name $folder/${level}_$corner.spef $folder/$level.v] {
+        if {![file isfile $path]} {
+            result $sdc_item 0 "no file [file tail $path]"
+            finish
+        }
+    }
+    read_kit_lefs
+    if {$level eq "boyle_dir"} {
+        read_lef $handoff/dir_bank/dir_bank.lef
+    }
+    read_cell_views $corner
+    if {![link_netlist]} { finish }
+
+    set read [expr {![catch {with_output_to_variable text { read_spef $folder/${level}_$corner.spef }} message]}]
+    if {[string trim $text] ne ""} {
+        puts [string trim $text]
+    }
+    set problems [unmatched_lines $text]
+    result "spef $level $corner read" [expr {$read && ![llength $problems]}] \
+        [expr {$read ? "unmatched: [join $problems {; }]" : $message}]
+
+    # Every object query of the constraints is counted, so that an empty match fails even where the
+    # timer stays silent.
+    set ::empty_queries {}
+    foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+        rename ::$query ::readback_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [uplevel 1 [list ::readback_QUERY {*}$args]]
+            if {![llength $found] && "-quiet" ni $args} { lappend ::empty_queries "QUERY $args" }
+            return $found
+        }]
+    }
+    set read [expr {![catch {with_output_to_variable text { read_sdc $folder/$name }} message]}]
+    if {[string trim $text] ne ""} {
+        puts [string trim $text]
+    }
+    if {!$read} {
+        result $sdc_item 0 $message
+        finish
+    }
+    set problems [concat $::empty_queries [unmatched_lines $text]]
+    result $sdc_item [expr {![llength $problems] && [llength [all_clocks]]}] \
+        "[llength [all_clocks]] clocks, unmatched: [join $problems {; }]"
+    finish
+}
+
 # files
-set expected [list $level.gds $level.lef $level.v {*}[lmap mode $modes { string cat $level.$mode.sdc }]]
+set expected [list $level.gds $level.lef $level.v]
 foreach corner $corners {
-    lappend expected ${level}_$corner.lib ${level}_$corner.spef
+    lappend expected ${level}_$corner.lib ${level}_$corner.spef {*}[lmap mode $modes { string cat $level.$mode.$corner.sdc }]
 }
 if {$level eq "dir_bank"} {
-    lappend expected dir_bank.ports.tcl
+    lappend expected budgets.rst
 }
 foreach name $expected {
     set path $folder/$name
@@ -42,6 +134,33 @@ foreach corner $corners {
     }
     result "spef $level $corner header" [string match {\*SPEF*} $head] "first line is '$head'"
 }
+
+# self-contained constraints
+# Chip integration has neither the sign-off command's helper nor this checkout, so a handed constraint
+# file may source nothing and name neither, and each port delay must carry its reference pin.
+set clock_ports {}
+foreach path [lsort [glob -nocomplain $folder/*.sdc $folder/*.tcl]] {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set code [join [lsearch -all -inline -not -regexp [split $text \n] {^\s*#}] \n]
+    set problems {}
+    if {[regexp {(^|[\s;\[\{])source\s} $code]} { lappend problems "sources a file" }
+    foreach name {/opt/signoff constraints/} {
+        if {[string first $name $text] >= 0} { lappend problems "names $name" }
+    }
+    set delays [regexp -all -line {^\s*set_(input|output)_delay\M} $code]
+    set bare [regexp -all -line {^\s*set_(input|output)_delay\M(?!.*-reference_pin)} $code]
+    if {$bare} { lappend problems "$bare of $delays port delays without a reference pin" }
+    result "sdc [file tail $path] self-contained" [expr {![llength $problems]}] [join $problems {; }]
+    if {[string match $level.func.*.sdc [file tail $path]]} {
+        foreach {line port} [regexp -all -inline -line {^create_clock\M.*\[get_ports \{([^\}]+)\}\]} $code] {
+            lappend clock_ports $port
+        }
+    }
+}
+set clock_ports [lsort -unique $clock_ports]
+result "sdc $level clock ports" [expr {[llength $clock_ports] > 0}] "no clock port in the functional constraints"
 
 # stream header and the structures that the level must define, by their STRNAME records
 set path $folder/$level.gds
@@ -63,11 +182,7 @@ if {[file isfile $path]} {
 result "gds $level structures" [expr {![llength $missing]}] "no header or no structure $missing"
 
 # abstracts in the layout tool
-read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $kit_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $kit_dir/lef/fakeram_256x128.lef
+read_kit_lefs
 set abstracts [expr {$level eq "boyle_dir" ? {dir_bank boyle_dir} : {dir_bank}}]
 foreach cell $abstracts {
     set path $handoff/$cell/$cell.lef
@@ -107,18 +222,8 @@ if {$master eq "NULL"} {
 }
 
 # netlist linked in the timer
-foreach lib [lsort [glob $kit_dir/lib/ss/asap7sc7p5t_*.lib]] {
-    read_liberty $lib
-}
-read_liberty $kit_dir/lib/ss/fakeram_256x128.lib
-if {$level eq "boyle_dir"} {
-    read_liberty $handoff/dir_bank/dir_bank_ss.lib
-}
-set linked [expr {![catch {
-    read_verilog $folder/$level.v
-    link_design $level
-} message]}]
-result "netlist $level link" $linked $message
+read_cell_views ss
+set linked [link_netlist]
 if {$linked} {
     set masters {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -127,56 +232,6 @@ if {$linked} {
     set bare [lmap name [dict keys $masters] { expr {[llength [get_lib_cells -quiet */$name]] ? [continue] : $name} }]
     result "netlist $level cells with liberty" [expr {![llength $bare]}] "no timing view for $bare"
 }
-
-# constraints by mode
-# Every object query of a constraint file is counted, so that an empty match fails even where the
-# timer stays silent. Each mode starts from no clocks, so that a clock left over from the mode before
-# cannot stand in for one that the file fails to make.
-set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
-foreach query $queries {
-    rename ::$query ::readback_$query
-    proc ::$query {args} [string map [list QUERY $query] {
-        set found [uplevel 1 [list ::readback_QUERY {*}$args]]
-        if {![llength $found] && "-quiet" ni $args} { lappend ::empty_queries "QUERY $args" }
-        return $found
-    }]
-}
-set clock_ports {}
-foreach mode $modes {
-    set path $folder/$level.$mode.sdc
-    if {!$linked || ![file isfile $path]} {
-        result "sdc $level $mode" 0 "no linked netlist or no file"
-        continue
-    }
-    if {[llength [all_clocks]]} {
-        delete_clock [all_clocks]
-    }
-    set ::empty_queries {}
-    set here [pwd]
-    cd $folder
-    set read [expr {![catch {with_output_to_variable text { read_sdc $level.$mode.sdc }} message]}]
-    cd $here
-    if {[string trim $text] ne ""} {
-        puts [string trim $text]
-    }
-    if {!$read} {
-        result "sdc $level $mode" 0 $message
-        continue
-    }
-    set problems [concat $::empty_queries [unmatched_lines $text]]
-    result "sdc $level $mode" [expr {![llength $problems] && [llength [all_clocks]]}] \
-        "[llength [all_clocks]] clocks, unmatched: [join $problems {; }]"
-    if {$mode eq "func"} {
-        foreach clock [all_clocks] {
-            foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
-        }
-    }
-}
-foreach query $queries {
-    rename ::$query {}
-    rename ::readback_$query ::$query
-}
-result "sdc $level clock ports" [expr {[llength $clock_ports] > 0}] "no clock port in the functional constraints"
 
 # timing views
 # {pin {clock 0|1 types {timing types}}} of a Liberty file's cell
@@ -242,8 +297,4 @@ foreach corner $corners {
     }
 }
 
-if {[llength $failed]} {
-    puts "read-back of $level failed on [llength $failed] items: [join $failed {, }]"
-    exit 1
-}
-puts "read-back of $level passed"
+finish
