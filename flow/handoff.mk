@@ -52,31 +52,42 @@ endef
 $(eval $(call handoff_copy,$(DIR_BANK_BUILD)/6_final.gds,dir_bank/dir_bank.gds))
 $(eval $(call handoff_copy,$(DIR_BANK_BUILD)/views/dir_bank.lef,dir_bank/dir_bank.lef))
 $(eval $(call handoff_copy,$(DIR_BANK_BUILD)/6_final.v,dir_bank/dir_bank.v))
-$(eval $(call handoff_copy,constraints/dir_bank.ports.tcl,dir_bank/dir_bank.ports.tcl))
 $(eval $(call handoff_copy,doc/budgets.rst,dir_bank/budgets.rst))
 $(eval $(call handoff_copy,$(BOYLE_DIR_BUILD)/6_final.gds,boyle_dir/boyle_dir.gds))
 $(eval $(call handoff_copy,$(BOYLE_DIR_BUILD)/views/boyle_dir.lef,boyle_dir/boyle_dir.lef))
 $(eval $(call handoff_copy,$(BOYLE_DIR_BUILD)/6_final.v,boyle_dir/boyle_dir.v))
-$(foreach mode,func shift,$(eval $(call handoff_copy,constraints/boyle_dir.$(mode).sdc,boyle_dir/boyle_dir.$(mode).sdc)))
 $(foreach corner,$(HANDOFF_CORNERS), \
   $(eval $(call handoff_copy,$(DIR_BANK_BUILD)/views/dir_bank_$(corner).lib,dir_bank/dir_bank_$(corner).lib)) \
   $(eval $(call handoff_copy,$(DIR_BANK_BUILD)/6_final_$(corner).spef,dir_bank/dir_bank_$(corner).spef)) \
   $(eval $(call handoff_copy,$(BOYLE_DIR_BUILD)/views/boyle_dir_$(corner).lib,boyle_dir/boyle_dir_$(corner).lib)) \
   $(eval $(call handoff_copy,$(BOYLE_DIR_BUILD)/6_final_$(corner).spef,boyle_dir/boyle_dir_$(corner).spef)))
 
-# The partition's mode files source the port budgets from the checkout, so the hand-off copies source
-# the file beside them, and a reader opens them from the level's folder.
-$(HANDOFF)/dir_bank/dir_bank.%.sdc: constraints/dir_bank.%.sdc
-	@mkdir -p $(@D)
-	grep -qx 'source constraints/dir_bank.ports.tcl' $<
-	sed 's|^source constraints/dir_bank.ports.tcl$$|source dir_bank.ports.tcl|' $< > $@
-HANDOFF_FILES += $(HANDOFF)/dir_bank/dir_bank.func.sdc $(HANDOFF)/dir_bank/dir_bank.shift.sdc
+# constraints as the timer holds them on the final layout, one session a level, mode and corner
+# Each port delay counts from the register that the sign-off command's helper finds nearest the mean
+# clock arrival. The written files name its clock pin and source nothing. That register differs
+# between corners, so each corner has a file of its own.
+# $(call handoff_sdc,LEVEL,PREFIX,MODE,CORNER,INPUTS)
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1).$(3).$(4).sdc: $$($(2)_BUILD)/6_final.odb $$($(2)_BUILD)/6_final_$(4).spef \
+  constraints/$(1).$(3).sdc $(5) /opt/signoff/sdc.tcl $$(FLOW_LIB) scripts/handoff_sdc.tcl
+	@mkdir -p $$(@D) $$($(2)_LOGS)
+	$$($(1)_env) SDC_FILE=constraints/$(1).$(3).sdc CORNERS=$(4) HANDOFF_MODE=$(3) HANDOFF_SDC=$$@ \
+	  $$(call pnr,scripts/handoff_sdc.tcl,$$($(2)_LOGS)/handoff_$(3)_$(4).log)
+HANDOFF_FILES += $(HANDOFF)/$(1)/$(1).$(3).$(4).sdc
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_sdc,dir_bank,DIR_BANK,$(mode),$(corner),constraints/dir_bank.ports.tcl)) \
+  $(eval $(call handoff_sdc,boyle_dir,BOYLE_DIR,$(mode),$(corner), \
+    $(BOYLE_DIR_BANK_LEF) $(BOYLE_DIR_BANK_LIB) $(BOYLE_DIR_BANK_LIB_TT) $(BOYLE_DIR_BANK_LIB_FF)))))
 
 # every corner's session writes the abstract again, so it is copied after the last one
 $(HANDOFF)/dir_bank/dir_bank.lef: $(DIR_BANK_BUILD)/views/dir_bank_ff.lib
 $(HANDOFF)/boyle_dir/boyle_dir.lef: $(BOYLE_DIR_BUILD)/views/boyle_dir_ff.lib
 
+# files of an earlier hand-off that this one no longer makes are removed, so that none is taken for current
 handoff: $(HANDOFF_FILES)
+	@for file in $(filter-out $(HANDOFF_FILES),$(wildcard $(HANDOFF)/*/*)); do echo "rm $$file"; rm -f $$file; done
 
 # read-back of the hand-off folder, one session a level and one for each of its constraint files
 HANDOFF_CHECK_LEVELS := dir_bank boyle_dir
