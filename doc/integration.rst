@@ -273,19 +273,36 @@ Hand-off views
      - extracted parasitics of each level at ss, tt and ff. The kit has one set of extraction rules,
        so the three files are the same.
    * - SDC
-     - the constraints of each level for the func and shift modes. The partition's mode files read
-       its port budgets from the file beside them, so they are read from the level's folder.
+     - the constraints of each level for the func and shift modes at SS, TT and FF, one file each
+       (``boyle_dir.func.ss.sdc`` and so on). They source no file and carry every figure, and each
+       port delay names its reference pin.
    * - budgets
-     - the partition's port budgets, as constraints and as the document Partition port budgets
+     - the partition's port budgets, as the document Partition port budgets. Their figures are in
+       the partition's constraint files.
 
-``make handoff.check`` reads the folder back, one session a level. It checks that every file is there
-and not empty, the SPEF headers and the GDS structures, and that each abstract reads with its
-signal pins, supply pins and obstructions and, at the top, with no obstruction at the north-east
-corner. It links each netlist against the Liberty views and requires a timing view for every cell,
-reads each mode's constraints from the folder with no object query left empty, and requires of each
-Liberty view its cell, the same pins as the abstract and the netlist, and clock-tree latency arcs on
-every clock port. Any failed item fails the target. On the views of runs boyle_dir-r11 and
-dir_bank-r7 all 74 items pass, 39 for the top and 35 for the partition.
+The project's constraints set each port delay against the clock pin of the register nearest the
+mean clock arrival, which is found on the layout. The handed constraint files of runs dir_bank-r7
+and boyle_dir-r11 were written by the timer (``write_sdc``) after it read those constraints, in one
+session a level, mode and corner, on the final database with its SPEF and the Liberty of that
+corner. The top's sessions took the partition's view of the same corner. Compared between corners,
+the files of a mode hold the same delay figures and differ only in their reference pins, because a
+different register lies nearest the mean at each corner, so each corner has a file of its own. The
+files propagate the clocks and hold the case analysis, derates and exceptions of the project's
+constraints without their comments. The reasons are given in section "Timing exceptions" above. The
+top's files hold about 0.95 MB each, since the timer writes every register of ``all_registers`` out
+by name.
+
+``make handoff.check`` reads the folder back, one session a level and one for each constraint file.
+It checks that every file is there and not empty, the SPEF headers and the GDS structures, and that
+each abstract reads with its signal pins, supply pins and obstructions and, at the top, with no
+obstruction at the north-east corner. It links each netlist against the Liberty views and requires a
+timing view for every cell, and requires of each Liberty view its cell, the same pins as the
+abstract and the netlist, and clock-tree latency arcs on every clock port. It fails every constraint
+file in the folder that sources a file, names the sign-off command's helper or the checkout's
+``constraints`` folder, or holds a port delay without a reference pin. Each constraint file is read
+in its own session with the level's netlist and the Liberty and SPEF of its corner, with no SPEF net
+unmatched and no object query left empty. Any failed item fails the target. On the views of runs
+boyle_dir-r11 and dir_bank-r7 all 126 items pass, 65 for the top and 61 for the partition.
 
 Not checked
 -----------
