@@ -4,7 +4,10 @@ Design review
 The specification was reviewed by working concrete cases through it. Rows R1 to
 R12 come from the first review and rows S1 to S6 from the second, which worked
 cases through the corrected specification. Rows C1 to C6 are changes that
-implementation forced, each with the case that failed. Every fix is part of the
+implementation forced, each with the case that failed. Rows F1 to F11 come from
+the review of release 1.1's floorplan change (bank 0 turned towards the top logic,
+and the cut-line budget that keeps the spine at 24 um), which worked cases through
+the specification and the changed top floorplan. Every fix is part of the
 specification.
 
 Status is given for the final layouts, run dir_bank-r7 for the partition and run
@@ -251,3 +254,86 @@ level).
      - ``+test=core_reset``, top timing at SS
      - passes, with output setup +110.7 ps at SS in sign-off on boyle_dir-r10
        and flat setup +20.0 ps at SS on boyle_dir-r11
+   * - F1
+     - The budget left out the test pins on the south edge under bank 1 (x = 100.2 to
+       175.8 um). The scan wires of banks 0 and 4 to 7 and the top's 18 test wires
+       leave the logic through the south exit, and those of banks 1, 5 and 7 may
+       run the length of the first vertical channel.
+     - minor
+     - The pins stay, since the layout routes with them there. The south exit's
+       plan becomes 591 wires (63% at 24 um, 126% at 12 um), and the vertical
+       channel rule is stated for links only.
+     - placement and routing stages' exit and channel crossings
+     - @F_ROUTE@
+   * - F2
+     - The specification's placement table still gave bank 0 as MY at
+       (23.976, 11.856) um, against R180 at (23.976, 11.864) um in the plan.
+     - minor
+     - The specification gives R180.
+     - project floorplan check (macro orientation), sign-off placement
+     - @F_PLACE@
+   * - F3
+     - The plan mixed figures of run boyle_dir-r11 (bank 0 MY) with the new placement
+       table: clock trunk stages, insertion and skew, bank arrivals, IR drop and the
+       routing markers belong to the old layout.
+     - minor
+     - Every figure of the top floorplan, the specification and the integration
+       notes is taken from run boyle_dir-r13, which has bank 0 turned.
+     - sign-off and flat timing of boyle_dir-r13
+     - @F_FIGURES@
+   * - F4
+     - The budget counted the spine's M7 tracks although the specification says no
+       signal route relies on M7. Without them the 24 um exits run at 76% and 84%.
+     - minor
+     - The specification's sentence is limited to M7 over the partitions, where the
+       clock takes it. In the spine M7 is counted.
+     - routing of the top with no overflow in the spine's routed layout
+     - @F_ROUTE@
+   * - F5
+     - The share of the top logic's own nets was given as half to two thirds of
+       every cut, where the table gives 49% to 74%.
+     - minor
+     - About half to three quarters.
+     - placement stage's exit report
+     - fixed in Top floorplan
+   * - F6
+     - The 48% of the 24 um exits came from a count that the table did not show.
+     - minor
+     - The table shows run boyle_dir-r13's counts.
+     - placement stage's exit report
+     - fixed in Top floorplan
+   * - F7
+     - Bank 0's links in release 1.0 were said to run down the spine, where they ran
+       north from a band 47 to 76 um south of the crossbar pins.
+     - minor
+     - Corrected.
+     - none needed
+     - fixed in Top floorplan
+   * - F8
+     - A 12 um spine was said to give a 361.4 um wide box, where the outline rule
+       gives 359.9 um with 12 um vertical channels and 347.9 um with 8 um ones.
+     - minor
+     - Corrected in the plan and in the record of run boyle_dir-r9.
+     - floorplan stage's die box (run boyle_dir-r12)
+     - fixed
+   * - F9
+     - 307 M2 tracks do not fit an 11.87 um channel at a 36 nm pitch.
+     - minor
+     - None needed. The kit's M2 grid has seven tracks in each 0.27 um row, which
+       gives 307. The plan now says so.
+     - track grids of the layout
+     - no fault
+   * - F10
+     - Pins of one edge were said to stand at least 0.384 um apart, but the 141
+       recall and register pins stand 0.144 um apart.
+     - minor
+     - The rule is stated for pins placed in regions.
+     - floorplan stage
+     - fixed in Top floorplan
+   * - F11
+     - The plan gave 2.23% IR drop on VDD at the top against its 2% share without
+       saying whether sign-off met it.
+     - minor
+     - The plan gives the sign-off figure of run boyle_dir-r13.
+     - sign-off (ir) of boyle_dir-r13
+     - @F_IR@

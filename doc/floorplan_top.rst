@@ -50,15 +50,17 @@ Spine width
 -----------
 
 Every top channel is limited to 12 um, the spine included. The spine is 24 um wide and misses that
-limit. The miss is open and stands among the pending items.
+limit. The miss is open and stands among the pending items, with the cut-line budget below
+(Channels) as its cause.
 
-With the partition of dir_bank-r7 a 12 um spine gives a 361.4 x 551.6 um box. Run boyle_dir-r9 placed
-the top in it in four ways, with the top logic allowed into the west ends of the horizontal channels,
+With the partition of dir_bank-r7 a 12 um spine gives a 359.9 x 551.6 um box with 12 um vertical
+channels and a 347.9 x 551.6 um box with 8 um ones. Run boyle_dir-r9 placed
+the top in it in five ways, with the top logic allowed into the west ends of the horizontal channels,
 into the first vertical channel as well, with banks 0, 4 and 6 turned to face that channel, and with
-no placement fence at all. Judged by the global router with a fifth of every layer held back, every one
-overflowed, because the top owns only M7 over the partitions, and M7 runs north to south, so every
-vertical run between the spine logic and the links of the north banks had to pass through 12 um
-channels. Gcells over capacity, from run boyle_dir-r9:
+no placement fence at all. Run boyle_dir-r12 placed it twice more with the banks turned by where the
+logic is, once with the links of release 1.0 and once with bank 5 moved to the middle channel. Judged
+by the global router with a fifth of every layer held back, every one overflowed. Gcells over
+capacity:
 
 =========================================  ======  ======  ======  ========  ==========
 Layout                                     Spine   Middle  North   Vertical  Partitions
@@ -68,13 +70,16 @@ and in the first vertical channel          2,751   2,802   0       4,085     7,2
 as above, banks 0, 4 and 6 turned          494     2,881   0       5,575     7,304
 no fence                                   113     2,865   0       2,997     7,310
 no fence, banks turned                     32      3,046   0       6,172     3,137
+banks turned by the logic (r12 a)          10,673  0       82      0         9,244
+and bank 5 to the middle channel (r12 b)   10,780  0       18      2         9,196
 24 um spine, 8 um vertical channels        347     0       0       0         0
 =========================================  ======  ======  ======  ========  ==========
 
-Opening M8 and M9 to signals brought one placement within 576 overflowing gcell edges, but the
-specification puts the top's signals on M1 to M7. The spine therefore stays at 24 um, and the three
-vertical channels give up 4 um each to keep the box within its area goal. Each vertical channel carries
-the links of one bank over about 30 um, which 8 um holds.
+The first five rows are from run boyle_dir-r9, the next two from boyle_dir-r12, and the last from
+boyle_dir-r9's layout of the final outline. Opening M8 and M9 to signals brought one placement within
+576 overflowing gcell edges, but the specification puts the top's signals on M1 to M7. The spine
+therefore stays at 24 um, and the three vertical channels give up 4 um each to keep the box within
+its area goal. Each vertical channel carries the links of one bank over about 30 um, which 8 um holds.
 
 Partitions
 ----------
@@ -86,10 +91,15 @@ to 30.5 um from its end, and each bank is turned so that this band faces the cha
 take to the spine.
 
 The script names that channel for each bank and tries the four orientations. It keeps the one that
-brings the mean position of the bank's signal pins nearest the slot corner on the spine side of that
-channel, which is the lower-left corner for the spine and for a channel below the slot, and the
-upper-left corner for a channel above it. The pins are read from the abstract, so a new pin band
-turns the banks without a change to the script.
+brings the mean position of the bank's signal pins nearest the point where the bank's links meet the
+top logic. For a bank beside the spine that is the point of its west edge nearest the middle
+channel, where the crossbar pins and the logic between them sit, so bank 0 is turned R180 and its
+band stands at the top of its west edge. For a bank whose links take a channel it is the slot corner
+on the spine side of that channel, the lower-left corner for a channel below the slot and the
+upper-left corner for one above it. The pins are read from the abstract, so a new pin band turns the
+banks without a change to the script. Release 1.0 turned bank 0 by the corner nearest the spine's
+south end, which put its band at y = 13.9 to 42.4 um, 47 to 76 um south of the crossbar pins, so its
+198 wires ran north along the spine through the stretch that the south links and pins also take.
 
 Every partition pin lies on an M4 track of the partition's own grid, but at the slot heights a turned
 partition's pins fall between the top's M4 tracks, where the detailed router cannot reach them. Each
@@ -100,8 +110,8 @@ highest top.
 ========  ======  ===  ===========  ==================  ===========  ======================
 Instance  Column  Row  Orientation  Lower left (um)     Links take   Pin band (um)
 ========  ======  ===  ===========  ==================  ===========  ======================
-u_bank0   0       0    MY           23.976, 11.856      spine        west edge, y = 13.9
-                                                                     to 42.4
+u_bank0   0       0    R180         23.976, 11.864      spine        west edge, y = 153.3
+                                                                     to 181.8
 u_bank1   1       0    R180         109.944, 11.864     middle       west edge, y = 153.3
                                                                      to 181.8
 u_bank2   2       0    MY           195.912, 11.856     south        west edge, y = 13.9
@@ -119,8 +129,10 @@ u_bank7   1       2    MY           109.944, 379.584    north        west edge, 
 ========  ======  ===  ===========  ==================  ===========  ======================
 
 Banks 1, 2, 3, 5 and 7 reach their channel through the vertical channel on their west side. Each band
-sits at the end of the partition that faces its channel, so every run in a vertical channel is about
-30 um long and no stretch of a vertical channel carries more than one bank.
+sits at the end of the partition that faces its channel, so every link's run in a vertical channel is
+about 30 um long and no stretch of a vertical channel carries the links of more than one bank. The
+scan wires of banks 1, 5 and 7 may run the length of the first vertical channel to the test pins on
+the south edge (Pins).
 
 Channels
 --------
@@ -131,25 +143,111 @@ A bank's links and test wires take 198 tracks: the request link (valid and 91 bi
 enable. The clock comes on its own tree. The command to the data array (42 wires) leaves the spine
 through the middle channel towards the notch corner.
 
-The track counts are read from the final layout's track grids. After the power straps and the via
-blockage 450 of each channel's horizontal tracks are counted as usable. Crossings are the nets that
-cross the middle of the west column in each channel, after placement and after routing, from run
-boyle_dir-r11.
+The track counts are read from the layout's track grids. M2 has seven tracks in each 0.27 um row, so
+an 11.87 um channel holds 307 of them. After the power straps and the via blockage 450 of a channel's
+738 horizontal tracks are counted as usable, and the same share (61%) of the spine's vertical tracks.
+Over the partitions M7 also carries the clock, so no signal route relies on it there, but the spine's
+M7 tracks are counted with its M3 and M5. Each vertical channel holds 222 M3, 167 M5 and 125 M7 tracks, and the 24 um
+spine 666, 500 and 375 (1,541). Over the partitions only M7 is free, and it runs north to south, so
+it carries no crossing wire and the spine carries the top's long vertical wires.
+
+Cut-line budget
+~~~~~~~~~~~~~~~
+
+The top logic sits in the spine between the crossbar pins (y = 89.8 to 270.7 um), so every link
+leaves that stretch through one of three exits: the spine north of the pins, the spine south of
+them, and the middle channel. The plan's wires are the links of the banks that each exit serves, with
+the 141 recall and register pins on the south edge and the command in the middle channel. Banks 0 and
+4 meet the logic directly. The test pins stand on the south edge under bank 1, so the scan wires of
+banks 2 and 3 go straight to them along the south channel, and those of the other banks (60) and the
+top's 18 test wires leave through the south exit.
+
+==============  ========================  =====  ===========  ===========  ===========  ===========
+Exit            Carries                   Wires  Tracks       Plan at      Tracks       Plan at
+                                                 (24 um)      24 um        (12 um)      12 um
+==============  ========================  =====  ===========  ===========  ===========  ===========
+spine, north    banks 5, 6 and 7          594    1,541 (940)  63%          771 (470)    126%
+spine, south    banks 2 and 3, pins,      591    1,541 (940)  63%          771 (470)    126%
+                test wires
+middle channel  bank 1, command           240    738 (450)    53%          738 (450)    53%
+==============  ========================  =====  ===========  ===========  ===========  ===========
+
+Tracks in parentheses are the usable share. With bank 0 turned as in release 1.0, its 198 wires also
+took the south exit, less its scan wires, which then ran straight to the test pins (765, 81% at 24 um
+and 163% at 12 um). The south exit's 591 are the links of
+banks 2 and 3 without their scan wires (372), the 141 pins and 78 test wires. At 12 um no split of the
+six remote banks over the three exits meets 75% (350 wires) even on the links alone. Two banks an
+exit, with bank 5 turned to the middle channel, loads the north exit to 84%, the middle channel to
+97% and the south exit to 126%.
+
+The router sees more than the plan. The placement stage counts, for each exit, the nets whose
+vertical guides cross the cut inside the spine, and sorts them into links (which reach a partition
+pin through repeaters alone), port nets and the top logic's own nets. The logic's own nets are about
+half to three quarters of every cut, because the top's cells (3,537 um2 at placement and 4,717 um2 routed on
+run boyle_dir-r11) fill the spine along most of its length.
+
+========================  ==========================  ==========================  ========
+Layout                    North exit (link, port,     South exit (link, port,     Spine
+                          logic)                      logic)                      tracks
+========================  ==========================  ==========================  ========
+r11, 24 um, bank 0 MY     1,056 (277, 246, 533)       863 (155, 71, 637)          1,541
+r13, 24 um, bank 0 R180   @R13_NORTH@   @R13_SOUTH@   1,541
+r12 a, 12 um              779 (188, 138, 453)         599 (32, 181, 386)          771
+r12 b, 12 um, bank 5      695 (181, 175, 339)         668 (40, 148, 480)          771
+middle
+========================  ==========================  ==========================  ========
+
+At 24 um each exit runs at @R13_SHARE@ of the spine's tracks on run boyle_dir-r13. At 12 um the same cuts carry 600 to 780
+nets against 771 tracks, and both attempts of run boyle_dir-r12 overflowed about 10,700 gcells of
+the spine and 9,200 of the partitions' M7. No change to the links brings each exit to 75% of a 12 um
+spine's usable tracks (350 wires) while the logic stays in the spine:
+
+=================================  =================================================  =========
+Change                             Effect on the exits                                Taken
+=================================  =================================================  =========
+turn the banks by the logic        bank 0 leaves the south exit (198 wires; 122       yes
+                                   fewer crossings at placement)
+share the request link             two 88-bit payloads and the 80 bits of LTIME,      no
+                                   MTIME and LEASE run once, with 4 wires a bank:
+                                   268 against 276 at a three-bank exit, 264
+                                   against 184 at a two-bank exit
+distribute the response select     the heads merge on five buses (two response        no
+                                   slots, long command, mts, recall: about 260
+                                   wires) plus about 15 grant and class wires a
+                                   bank, against 88 a bank; the pop into a head
+                                   beside its link missed the cycle by 200 ps
+                                   (Spine placement)
+recall select and register port    the recall select reads all eight heads and       no
+at the south end                   stays beside the return select; the register
+                                   port's core-side interface (71 wires) saves 15
+                                   of the 86 pins' wires
+concatenate partition chains       up to 12 wires a bank, and the interface's 56     no
+                                   chains would change
+plan the link repeaters            removes no wire from a cut; M8 and M9 are not     no
+                                   open to the top's signals
+move per-bank logic into the       takes about 2,800 of the top's 4,643 flops out     no
+partition                          of the spine, keeps about 200 link wires a bank,
+                                   changes the partition's ports and needs its
+                                   sign-off again
+=================================  =================================================  =========
+
+Horizontal channels
+~~~~~~~~~~~~~~~~~~~
+
+Crossings are the nets that cross the middle of the west column in each channel, after placement and
+after routing, from run boyle_dir-r13.
 
 =====================  ===  ===  ===  =====  ========================  =====  =========  =======  ====
 Channel                M2   M4   M6   Total  Carries                   Wires  Placement  Routing  Use
 =====================  ===  ===  ===  =====  ========================  =====  =========  =======  ====
-south (y = 0)          307  247  185  739    banks 2 and 3             396    378        369      82%
-middle (y = 184)       307  246  185  738    bank 1, command           240    232        282      63%
-north (y = 368)        307  246  185  738    banks 5 and 7             396    379        347      77%
+south (y = 0)          307  247  185  739    banks 2 and 3             396    @R13_S@
+middle (y = 184)       307  246  185  738    bank 1, command           240    @R13_M@
+north (y = 368)        307  246  185  738    banks 5 and 7             396    @R13_N@
 =====================  ===  ===  ===  =====  ========================  =====  =========  =======  ====
 
-Use is the routed crossings against the 450 usable tracks. Each vertical channel holds 222 M3, 167 M5
-and 125 M7 tracks, and the spine 666, 500 and 375. Over the partitions only M7 is free, and it runs
-north to south, so it carries no crossing wire and the spine carries the top's long vertical wires.
-The placement and routing stages each report, for every part of the die, the gcells over the
-router's adjusted capacity. On run boyle_dir-r11 only the spine has any: 17 after placement (worst
-125%) and 564 after routing (worst 138%). Every channel and partition has none.
+Use is the routed crossings against the 450 usable tracks. The placement and routing stages each
+report, for every part of the die, the gcells over the router's adjusted capacity. On run
+boyle_dir-r13 @R13_GCELLS@
 
 Spine placement
 ---------------
@@ -195,7 +293,7 @@ Pins                                        Edge            Layer  Position (um)
 
 The crossbar pins stand on either side of the middle channel, requests below and responses above,
 so the spine logic between them sits halfway between the north and south links. Each channel's bus
-is kept in bit order. Pins of one edge stand at least 0.384 um apart. The 141 recall and register
+is kept in bit order. Pins placed in a region of their edge stand at least 0.384 um apart. The 141 recall and register
 pins stand three M5 tracks apart where the spine meets the south edge, so their wires go straight up
 the spine and never take the south channel, which the links of banks 2 and 3 fill.
 

@@ -534,9 +534,12 @@ the partition columns are 8 um wide.
 
 Every top channel is limited to 12 um, the spine included, and the spine misses
 that limit by 12 um. The spine was planned at 12 um, but no placement with a 12 um
-spine routed on M1 to M7 (run boyle_dir-r9), because the top owns only M7 over the
-partitions and every vertical run to the north banks had to pass through the
-12 um channels. The spine therefore stays at 24 um, the vertical channels were
+spine routed on M1 to M7 (runs boyle_dir-r9 and boyle_dir-r12). The top owns only
+M7 over the partitions, so every vertical run to the north banks has to pass
+through the spine or the 12 um channels, and the top logic fills a 12 um spine to
+about 54% at placement, so that every cut of it carries 600 to 780 nets against 771
+vertical tracks. The cut-line budget is worked out in Top floorplan, section
+"Channels". The spine therefore stays at 24 um, the vertical channels were
 narrowed to 8 um to keep the box within its area goal, and the spine's miss is open.
 Every top cell is placed in the spine, except the buffers that long channel wires
 need.
@@ -550,9 +553,9 @@ need.
      - orientation
      - ports face
    * - 0
-     - 23.976, 11.856
-     - MY
-     - the spine
+     - 23.976, 11.864
+     - R180
+     - the spine, at the top of its west edge
    * - 4
      - 23.976, 195.744
      - MY
@@ -649,8 +652,9 @@ Banks 1, 2, 3, 5 and 7 reach their channel through the vertical channel on
 their west side, on M3, M5 and M7, for about 30 um each, and no stretch of a
 vertical channel carries more than one bank. An 8 um vertical channel holds 222
 M3, 167 M5 and 125 M7 tracks. M7 is the only top layer over the partitions and
-also carries the clock, so no signal route relies on it. Every vertical wire of
-the top therefore runs in the 24 um spine, which holds 1,541 vertical tracks. The
+also carries the clock there, so no signal route relies on it over a partition.
+Every vertical wire of the top therefore runs in the 24 um spine, which holds
+1,541 vertical tracks on M3, M5 and M7. The
 measured crossings of each channel are given in Top floorplan, section
 "Channels".
 

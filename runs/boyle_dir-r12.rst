@@ -43,7 +43,9 @@ b, 12 um, bank 5 to the middle    10,780  18      0       9,196       695     66
 ================================  ======  ======  ======  ==========  ======  ======  =======  =========
 
 Gcells are those over the router's adjusted capacity. The r11 row is that run's placed database
-routed again in a session of its own. The worst gcells read 1,500% (a) and 1,100% (b) in the spine.
+routed again in a session of its own. The router's total congestion read 179,253 (a) and 161,880 (b)
+against 14 for the 24 um spine with bank 0 turned, and the wire grew from 668,184 um to 934,207 um (a)
+and 969,830 um (b). The worst gcells read 1,500% (a) and 1,100% (b) in the spine.
 The exit crossings split as follows (link, port, logic):
 
 ==========================  =================  =================

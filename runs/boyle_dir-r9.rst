@@ -2,7 +2,7 @@ boyle_dir-r9: a 12 um spine at global route
 ============================================
 
 The top channels are limited to 12 um, the spine included, and the die area to 200,000 um2. With the
-partition of dir_bank-r7 (77.976 x 172 um) a 12 um spine gives a 361.4 x 551.6 um box (199,300 um2).
+partition of dir_bank-r7 (77.976 x 172 um) a 12 um spine gives a 359.9 x 551.6 um box (198,504 um2) with 12 um vertical channels.
 The top was synthesized from RTL 43ff2be and placed with that partition's views. Each attempt below
 was judged at placement, by the global router with a fifth of every layer held back, as the
 placement stage reports it (``reports/3_place.channels``: gcells over capacity in each part of the

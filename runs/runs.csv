@@ -40,3 +40,5 @@ boyle_dir-r11,boyle_dir,43ff2be,3_place,-25.6,-45.7,9.0,0,,3536.9,24998,12.5,5.2
 boyle_dir-r11,boyle_dir,43ff2be,4_cts,8.5,0.0,5.3,,,3775.7,25510,13.4,11.2
 boyle_dir-r11,boyle_dir,43ff2be,5_route,29.1,0.0,5.9,52,0,4709.6,36424,16.7,15.0
 boyle_dir-r11,boyle_dir,43ff2be,6_final,65.6,0.0,7.2,52,0,4717.4,36530,16.7,15.0
+boyle_dir-r12a,boyle_dir,43ff2be,3_place,9.6,0.0,9.0,179253,,3462.0,24436,16.0,8.2
+boyle_dir-r12b,boyle_dir,43ff2be,3_place,-147.6,-922.9,9.5,161880,,3695.4,27305,17.1,11.7
