@@ -63,6 +63,18 @@ foreach layer [routing_layers] {
         $die_width $die_height
 }
 
+# The outline brings an obstruction of its own on every layer, right on the notch edges, which the
+# detailed router marks against any pin that ends there. On the notch pins' layers it is pulled back by
+# the same clearance from the edge that those pins end on, M4 from the west edge and M5 from the south.
+foreach obstruction [$block getObstructions] {
+    set layer [[$obstruction getBBox] getTechLayer]
+    if {![$obstruction isSystemReserved] || [$layer getName] ni {M4 M5}} continue
+    lassign [expr {[$layer getName] eq "M4" ? [list $clearance 0] : [list 0 $clearance]}] step_x step_y
+    odb::dbObstruction_destroy $obstruction
+    odb::dbObstruction_create $block $layer [expr {$notch_x + $step_x}] [expr {$notch_y + $step_y}] \
+        $die_width $die_height
+}
+
 # partitions
 # Each bank's links leave through the channel that the settings give it, and the bank takes
 # whichever of the four orientations brings the centre of its signal pins nearest the corner of its slot
@@ -125,9 +137,9 @@ foreach bank $banks {
 # pins on the notch edges
 # Slot 0 of the command and the handshake leave on the notch's west edge, slot 1 on its south edge,
 # both from the notch corner, where the command register sits. Each pin is put on a track of its layer.
-# The pins stand back from the notch edge by the obstruction's clearance, because the detailed router
-# counts the notch as an obstruction and marks a pin that touches it. They are 0.3 um long, so that a
-# south pin under an M7 strap keeps clear of the strap's via stack on the last rail.
+# The pins end on the notch edge, where the data array's pins abut them, and the notch keep-out stands
+# clear of them. They are 0.3 um long, so that a south pin under an M7 strap keeps clear of the strap's
+# via stack on the last rail.
 proc on_track {value offset pitch} {
     return [expr {$offset + round(double($value - $offset) / $pitch) * $pitch}]
 }
@@ -142,7 +154,7 @@ set y [expr {$notch_y + $corner_gap}]
 foreach pin $west_pins {
     set center [on_track $y 12 48]
     place_pin -pin_name $pin -layer M4 -pin_size {0.3 0.024} \
-        -location [list [ord::dbu_to_microns [expr {$notch_x - $clearance - $pin_length / 2}]] [ord::dbu_to_microns $center]]
+        -location [list [ord::dbu_to_microns [expr {$notch_x - $pin_length / 2}]] [ord::dbu_to_microns $center]]
     incr y $pin_step
 }
 
@@ -152,7 +164,7 @@ set x [expr {$notch_x + $corner_gap}]
 foreach pin $south_pins {
     set center [on_track $x 12 48]
     place_pin -pin_name $pin -layer M5 -pin_size {0.024 0.3} \
-        -location [list [ord::dbu_to_microns $center] [ord::dbu_to_microns [expr {$notch_y - $clearance - $pin_length / 2}]]]
+        -location [list [ord::dbu_to_microns $center] [ord::dbu_to_microns [expr {$notch_y - $pin_length / 2}]]]
     incr x $pin_step
 }
 
