@@ -249,10 +249,8 @@ for {set i 0} {$i < $count} {incr i} {
     }
 }
 
-# The notch pins stand 0.1 um inside the die, since the router marks a pin that touches the notch
-# outline, so a pin within notch_clearance of a notch edge counts as on it.
-set notch_clearance [ord::microns_to_dbu 0.2]
-
+# a pin is on an edge when one of its shapes touches it, the notch edges included, where the data
+# array's pins abut
 proc pin_edge {bterm} {
     set sides {}
     foreach pin [$bterm getBPins] {
@@ -260,12 +258,11 @@ proc pin_edge {bterm} {
             set side "on no edge"
             foreach edge $::edges {
                 lassign $edge name axis position low high
-                set slack [expr {$name eq "notch" ? $::notch_clearance : 0}]
                 if {$axis eq "x"} {
-                    set touches [expr {(abs([$box xMin] - $position) <= $slack || abs([$box xMax] - $position) <= $slack) \
+                    set touches [expr {([$box xMin] == $position || [$box xMax] == $position) \
                         && [$box yMin] >= $low && [$box yMax] <= $high}]
                 } else {
-                    set touches [expr {(abs([$box yMin] - $position) <= $slack || abs([$box yMax] - $position) <= $slack) \
+                    set touches [expr {([$box yMin] == $position || [$box yMax] == $position) \
                         && [$box xMin] >= $low && [$box xMax] <= $high}]
                 }
                 if {$touches} {
