@@ -41,8 +41,11 @@ The die is a six-point polygon. Rows are cut to the L, so no cell can be placed 
 DEF carries the outline that the data array abuts. The global router, the detailed router and the grid
 generator see only the bounding box, so the notch also carries a hard placement blockage and an
 obstruction on every metal layer. The obstruction stands 0.1 um back from the two notch edges, because
-a pin that touches an obstruction cannot be reached. Rows stand two rows (0.54 um) back from every edge,
-so that the rails and their vias keep clear of the die edge and of that obstruction. A rectangular die
+the detailed router marks a pin that touches an obstruction. The outline brings an obstruction of its
+own on every layer, right on the notch edges. On the layers of the notch pins it is pulled back 0.1 um
+from the edge that those pins end on, on M4 from the west notch edge and on M5 from the south notch
+edge, so that the notch pins can end on the edge. Rows stand two rows (0.54 um) back from every edge,
+so that the rails and their vias keep clear of the die edge and of those obstructions. A rectangular die
 with the notch as a blockage was also possible, but its rows would run into the notch and the outline
 would not show the data array's corner.
 
@@ -200,9 +203,13 @@ pins stand three M5 tracks apart where the spine meets the south edge, so their 
 the spine and never take the south channel, which the links of banks 2 and 3 fill.
 
 The notch pins start 2 um from the notch corner, where the command register sits. They are 0.3 um
-long and end 0.1 um short of the notch edge, because the detailed router counts the notch as an
-obstruction and marks any pin that touches it. A longer south pin under an M7 strap would meet the
-strap's via stack on the last rail.
+long and end on the notch edge, where the data array's pins abut them. A longer south pin under an M7
+strap would meet the strap's via stack on the last rail. Against the outline's own obstruction the
+router marked each notch pin twice, with a short and an end-of-line spacing (84 markers in a route of
+this floorplan with that obstruction left in place), so it is pulled back on M4 and M5 (see Outline). The top rebuilt from commit 2cac95c routes with
+no marker. In the release 1.0 layout (run boyle_dir-r11) the pins ended 0.1 um short of the edge, and
+the notch routing trial showed that the data array could reach them only through the top's
+obstruction (Integration, section "Notch routing trial").
 
 Routing
 -------

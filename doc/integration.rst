@@ -29,7 +29,7 @@ Vertices (um)                  (0, 0), (359.856, 0), (359.856, 195.75),
 
 The top's abstract obstructs every layer that the block uses, M1 to M9, over the L and leaves the
 notch free, so the data array may use the whole notch on every layer, and no chip wire can cross the
-block.
+block. On M4 and M5 the obstruction is cut away over each notch pin (see Pins).
 
 Pins
 ----
@@ -52,10 +52,35 @@ Ports                                                   Edge          Layer  Pos
 ``dac_data[39:20]``                                     notch south   M5     x = 197.9 to 216.2
 ======================================================  ============  =====  ==========================
 
-The west and south pins touch the die edge. The notch pins are 0.3 um long and end 0.1 um short of
-the notch edge, because the notch is obstructed inside the block and the router does not reach a pin
-that touches an obstruction. The 42 notch pins start 2 um from the notch corner and stand 0.96 um
-apart.
+Every pin touches its edge, the notch pins included. The 42 notch pins are 0.3 um long, start 2 um
+from the notch corner and stand 0.96 um apart, so the data array's pins can abut them across the
+notch edge. In the abstract each notch pin lies in a cut of its layer's obstruction that reaches 0.072 um to
+either side of the pin. That is the spacing that M4 and M5 ask of a wide shape, because the router
+takes the obstruction for wide metal, and a cut of the minimum spacing (0.024 um) left a marker on
+either side of every pin in the trial below.
+
+Notch routing trial
+~~~~~~~~~~~~~~~~~~~
+
+``make notch.trial`` reads the kit's technology and cell LEFs and the top's abstract, writes a
+stand-in for the data array that fills the notch, and routes the 42 notch nets on M2 to M7 with the
+global and the detailed router. The stand-in has a pin opposite each notch pin, on the same layer and
+of the same size, 0.2 um inside its own edge so that every net needs a wire across the notch edge. Its
+obstruction leaves a 1 um band free along both shared edges. The trial passes only when every net is
+routed onto both of its pins with no router marker. ``NOTCH_TRIAL_ABSTRACT`` names another abstract.
+
+=================================  ===================  ===========  =============================  ======
+Abstract                           Notch pins           Markers      Nets                           Result
+=================================  ===================  ===========  =============================  ======
+release 1.0 (run boyle_dir-r11)    0.1 um short of the  104 shorts   42 of 42 wired, 16.710 um,     FAIL
+                                   edge                 with the     each through the obstruction
+                                                        obstruction
+top rebuilt from commit 3008112    on the edge, cut     0            42 of 42 routed, 10.334 um     PASS
+                                   over each pin
+=================================  ===================  ===========  =============================  ======
+
+On the release 1.0 abstract the router took the wires to the west pins through M2 and M3 and to the
+south pins through M5 to M7, so every net crossed the top's obstruction on two or three layers.
 
 Clocks
 ------
@@ -295,9 +320,9 @@ Not checked
   listed among the pending items, not met. Every other channel is within the limit.
 * The sign-off command's DRC deck ran on 404 of the top's 2,016 windows and 36 of the partition's
   144, as it samples them. The other windows were not run.
-* In the top's abstract the obstructions reach the notch edge, so the 0.1 um between each notch pin
-  and the notch edge is obstructed on M4 and M5. Reaching those pins from the data array has not been
-  tried with a chip-level router.
+* The notch routing trial stands a rectangle with pins of its own choosing in for the data array,
+  and routes the 42 notch nets alone. The data array's own abstract and its router have not been
+  tried against the top.
 * Flat timing over both levels covers SS and FF only, not TT. The clock-tree arcs of the top's
   Liberty views have not been compared with the clock arrival table.
 * The SRAM has a typical-only timing view, so SRAM timing at SS and FF, in the Liberty views and in
