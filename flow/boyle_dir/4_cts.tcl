@@ -482,7 +482,7 @@ estimate_parasitics -placement
 
 # repair
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_limits]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

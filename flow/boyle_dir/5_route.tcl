@@ -26,7 +26,7 @@ repair_design -slew_margin $slew_margin
 load_sdc
 set_propagated_clock [all_clocks]
 hold_test_trees 1
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_limits]
 repair_timing -setup -skip_pin_swap
 detailed_placement
 global_route -end_incremental

@@ -25,7 +25,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_limits]
 detailed_placement
 foreach inst $fixed {
     $inst setPlacementStatus PLACED

@@ -3,6 +3,11 @@ proc clock_tree_limits {max_skew} {
     return {}
 }
 
+# OpenROAD's hold repair pads only the ends that miss the margin, and the router's hooks ask the same
+proc hold_repair_limits {} {
+    return {}
+}
+
 proc pin_arrival {pin} {
     return [get_property $pin arrival_max_rise]
 }
