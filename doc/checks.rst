@@ -21,6 +21,9 @@ Target                           Measures                                       
 ``checks.scan.dir_bank``         Shift through every partition chain             ``build/dir_bank/3_place.v``
 ``checks.scan.boyle_dir``        Shift through every chain of the block          ``3_place.v`` of both levels
 ``checks.flat_timing``           Flat timing, insertion, skew, arrival table     ``5_route.v`` and SPEF
+``checks.cells``                 The top's cells by origin                       synthesized and final netlists
+``checks.notch_trial``           Route from a stand-in data array to the notch   ``build/boyle_dir/views/``
+                                 pins through the top's abstract                 ``boyle_dir.lef``
 ``checks.ci``                    The partition's floorplan check                 as above
 ``checks``                       All of the above
 ===============================  ==============================================  ================================
@@ -88,9 +91,9 @@ Ports                                                                   Edge
 ``test_mode``, ``scan_in``, ``scan_out``
 ======================================================================  ==================
 
-A pin lies on an edge when one of its shapes touches it. The notch pins stand 0.1 um inside the
-die, because the router marks a pin that touches the notch outline, so a pin within 0.2 um of a
-notch edge counts as on it.
+A pin lies on an edge when one of its shapes touches it, the notch pins included. The notch
+routing trial (Integration, section "Notch routing trial") shows that the data array's router can
+reach them through the top's abstract.
 
 The channel limit applies to every channel, the spine on the west edge included. The spine holds
 the ports and the top logic and is 24 um wide (Specification, section "Top outline"), so the check

@@ -62,7 +62,7 @@ either side of every pin in the trial below.
 Notch routing trial
 ~~~~~~~~~~~~~~~~~~~
 
-``make notch.trial`` reads the kit's technology and cell LEFs and the top's abstract, writes a
+``make checks.notch_trial`` reads the kit's technology and cell LEFs and the top's abstract, writes a
 stand-in for the data array that fills the notch, and routes the 42 notch nets on M2 to M7 with the
 global and the detailed router. The stand-in has a pin opposite each notch pin, on the same layer and
 of the same size, 0.2 um inside its own edge so that every net needs a wire across the notch edge. Its

@@ -352,7 +352,7 @@ if {$level eq "dir_bank"} {
 } else {
     # lower-left corner in um, orientation, and the edge and end of the pin band
     set plan {
-        u_bank0 {24 12 MY west lower} u_bank1 {110 12 R180 west upper}
+        u_bank0 {24 12 R180 west upper} u_bank1 {110 12 R180 west upper}
         u_bank2 {196 12 MY west lower} u_bank3 {282 12 MY west lower}
         u_bank4 {24 196 MY west lower} u_bank5 {110 196 R180 west upper}
         u_bank6 {24 380 MY west lower} u_bank7 {110 380 MY west lower}

@@ -126,15 +126,15 @@ checks.flat_timing: FORCE
 NOTCH_TRIAL_BUILD := $(CHECKS_BUILD)/notch_trial
 NOTCH_TRIAL_ABSTRACT ?= $(BOYLE_DIR_BUILD)/views/boyle_dir.lef
 
-notch.trial: $(NOTCH_TRIAL_ABSTRACT) $(KIT) FORCE
+checks.notch_trial: $(NOTCH_TRIAL_ABSTRACT) $(KIT) FORCE
 	@mkdir -p $(NOTCH_TRIAL_BUILD)
 	@$(call check_report,TRIAL_ABSTRACT=$(NOTCH_TRIAL_ABSTRACT) TRIAL_DIR=$(NOTCH_TRIAL_BUILD) \
 	  CHECK_REPORT=$(NOTCH_TRIAL_BUILD)/report.txt \
 	  $(call pnr,$(CHECKS_DIR)/notch_trial.tcl,$(NOTCH_TRIAL_BUILD)/trial.log),$(NOTCH_TRIAL_BUILD)/report.txt,$(NOTCH_TRIAL_BUILD)/trial.log)
 
-.PHONY: notch.trial
+.PHONY: checks.notch_trial
 
 checks: checks.floorplan.dir_bank checks.floorplan.boyle_dir checks.vt_share checks.hold_buffers checks.four_state \
-  checks.scan.dir_bank checks.scan.boyle_dir checks.flat_timing checks.cells
+  checks.scan.dir_bank checks.scan.boyle_dir checks.flat_timing checks.cells checks.notch_trial
 
 .PHONY: checks
