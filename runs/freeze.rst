@@ -18,3 +18,8 @@ Registers           4,667                        4,653 at synthesis
 ==================  ===========================  ===========================
 
 Over both levels the design holds 215,849 cells (the top's and eight partitions').
+
+Release 1.1 keeps this RTL. Its floorplan work weighed changes to the top's links and return path
+that would have taken a 12 um spine (run boyle_dir-r12, Top floorplan, section "Channels"), and none
+of them brings the spine's exits within their budget, so no RTL change was made and the testbench of
+release 1.0 stands unchanged.

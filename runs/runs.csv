@@ -42,3 +42,9 @@ boyle_dir-r11,boyle_dir,43ff2be,5_route,29.1,0.0,5.9,52,0,4709.6,36424,16.7,15.0
 boyle_dir-r11,boyle_dir,43ff2be,6_final,65.6,0.0,7.2,52,0,4717.4,36530,16.7,15.0
 boyle_dir-r12a,boyle_dir,43ff2be,3_place,9.6,0.0,9.0,179253,,3462.0,24436,16.0,8.2
 boyle_dir-r12b,boyle_dir,43ff2be,3_place,-147.6,-922.9,9.5,161880,,3695.4,27305,17.1,11.7
+boyle_dir-r13,boyle_dir,43ff2be,3_place,68.6,0.0,11.0,64,,3338.5,22664,11.8,4.5
+boyle_dir-r13,boyle_dir,43ff2be,6_final,55.3,0.0,8.2,,0,4713.0,36140,16.7,14.8
+boyle_dir-r14,boyle_dir,43ff2be,3_place,68.6,0.0,11.0,64,,3338.5,22664,11.8,4.5
+boyle_dir-r14,boyle_dir,43ff2be,4_cts,59.3,0.0,5.5,,,3716.2,24967,13.2,10.2
+boyle_dir-r14,boyle_dir,43ff2be,5_route,9.4,0.0,4.3,804,0,4509.4,33564,16.0,14.9
+boyle_dir-r14,boyle_dir,43ff2be,6_final,63.5,0.0,5.2,,0,4509.8,33569,16.0,14.9

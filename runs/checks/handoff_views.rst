@@ -2,10 +2,11 @@ Hand-off views
 ==============
 
 ``make handoff`` built the views of both levels from the final databases of runs dir_bank-r7 and
-boyle_dir-r11 into ``build/handoff``, and ``make handoff.check`` read them back, one session a
-level. All 74 items passed, 35 for the partition and 39 for the top. The folder holds 555 MB, most
-of it the top's GDS (108 MB) and its three SPEF files (93 MB each, one extraction copied to each
-corner). Each timing view took about 3 s (partition) and 5 s (top) in a session of its own.
+boyle_dir-r14 into ``build/handoff``, and ``make handoff.check`` read them back, one session a level
+and one for each constraint file. All 126 items passed, 61 for the partition and 65 for the top. The
+constraint files are written by the timer on each final layout, one a level, mode and corner, with
+every port delay's reference pin resolved, and source nothing. The folder holds 534 MB, most of it
+the top's GDS (101 MB) and its three SPEF files (one extraction copied to each corner).
 
 Clock-tree latency of ``core_clk`` in the views, at the smallest input slew of the table:
 
@@ -13,7 +14,7 @@ Clock-tree latency of ``core_clk`` in the views, at the smallest input slew of t
 Level      SS (ps)     TT (ps)     FF (ps)
 =========  ==========  ==========  ==========
 dir_bank   201.7       159.5       139.5
-boyle_dir  422.4       341.3       301.8
+boyle_dir  416.6       331.6       294.2
 =========  ==========  ==========  ==========
 
 The read-back was seen to fail. On a copy of an earlier hand-off folder with four faults (the
@@ -32,6 +33,13 @@ covered the notch::
 
     read-back of boyle_dir failed on 1 items: lef boyle_dir notch
 
+The constraint items were seen to fail on the constraint files of release 1.0, which source the
+sign-off command's helper and a file of the checkout (19 items failed, for example ``FAIL sdc
+boyle_dir.func.sdc self-contained: sources a file; names /opt/signoff; 24 of 24 port delays without
+a reference pin``), and on a resolved partition file with one reference pin taken out (``1 of 394
+port delays without a reference pin``).
+
 Not checked by the read-back: the GDS against the abstract's pins, the Liberty arcs against the
-flat timing figures, and whether a chip-level router reaches the notch pins through the 0.1 um
-between them and the notch edge, which the abstract's obstructions cover.
+flat timing figures, and the reference pins against those that the sign-off command picks. The
+notch pins are reached by a stand-in data array's route in the notch routing trial
+(``make checks.notch_trial``), not by the data array's own abstract or router.

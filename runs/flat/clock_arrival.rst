@@ -11,155 +11,155 @@
      - top
      - flops
      - 4555
-     - 395, 437, 425
-     - 266, 308, 287
+     - 381, 430, 415
+     - 256, 300, 281
    * - ``core_clk``
      - u_bank0
      - port
      - 1
-     - 209, 209, 209
-     - 139, 139, 139
+     - 202, 202, 202
+     - 134, 134, 134
    * - ``core_clk``
      - u_bank0
      - flops
      - 4667
-     - 389, 414, 402
-     - 259, 281, 269
+     - 384, 409, 397
+     - 255, 277, 265
    * - ``core_clk``
      - u_bank0
      - sram
      - 4
-     - 371, 375, 374
-     - 249, 254, 252
+     - 366, 370, 369
+     - 245, 250, 248
    * - ``core_clk``
      - u_bank1
-     - port
-     - 1
-     - 217, 217, 217
-     - 148, 148, 148
-   * - ``core_clk``
-     - u_bank1
-     - flops
-     - 4667
-     - 398, 423, 410
-     - 268, 290, 279
-   * - ``core_clk``
-     - u_bank1
-     - sram
-     - 4
-     - 380, 384, 383
-     - 258, 263, 261
-   * - ``core_clk``
-     - u_bank2
-     - port
-     - 1
-     - 199, 199, 199
-     - 138, 138, 138
-   * - ``core_clk``
-     - u_bank2
-     - flops
-     - 4667
-     - 380, 406, 393
-     - 258, 280, 269
-   * - ``core_clk``
-     - u_bank2
-     - sram
-     - 4
-     - 363, 366, 365
-     - 248, 253, 251
-   * - ``core_clk``
-     - u_bank3
      - port
      - 1
      - 212, 212, 212
+     - 145, 145, 145
+   * - ``core_clk``
+     - u_bank1
+     - flops
+     - 4667
+     - 393, 419, 406
+     - 265, 287, 276
+   * - ``core_clk``
+     - u_bank1
+     - sram
+     - 4
+     - 376, 379, 378
+     - 255, 260, 258
+   * - ``core_clk``
+     - u_bank2
+     - port
+     - 1
+     - 214, 214, 214
      - 148, 148, 148
+   * - ``core_clk``
+     - u_bank2
+     - flops
+     - 4667
+     - 396, 421, 408
+     - 268, 290, 279
+   * - ``core_clk``
+     - u_bank2
+     - sram
+     - 4
+     - 378, 382, 381
+     - 258, 263, 261
+   * - ``core_clk``
+     - u_bank3
+     - port
+     - 1
+     - 213, 213, 213
+     - 149, 149, 149
    * - ``core_clk``
      - u_bank3
      - flops
      - 4667
-     - 394, 419, 407
-     - 269, 291, 279
+     - 394, 420, 407
+     - 270, 292, 280
    * - ``core_clk``
      - u_bank3
      - sram
      - 4
      - 376, 380, 379
-     - 259, 264, 262
+     - 260, 265, 263
    * - ``core_clk``
      - u_bank4
      - port
      - 1
-     - 205, 205, 205
-     - 138, 138, 138
+     - 199, 199, 199
+     - 133, 133, 133
    * - ``core_clk``
      - u_bank4
+     - flops
+     - 4667
+     - 380, 406, 393
+     - 254, 276, 264
+   * - ``core_clk``
+     - u_bank4
+     - sram
+     - 4
+     - 363, 366, 365
+     - 244, 249, 247
+   * - ``core_clk``
+     - u_bank5
+     - port
+     - 1
+     - 206, 206, 206
+     - 145, 145, 145
+   * - ``core_clk``
+     - u_bank5
      - flops
      - 4667
      - 388, 413, 400
-     - 259, 282, 270
+     - 265, 288, 276
    * - ``core_clk``
-     - u_bank4
+     - u_bank5
      - sram
      - 4
      - 370, 374, 373
-     - 250, 254, 252
-   * - ``core_clk``
-     - u_bank5
-     - port
-     - 1
-     - 217, 217, 217
-     - 154, 154, 154
-   * - ``core_clk``
-     - u_bank5
-     - flops
-     - 4667
-     - 399, 424, 412
-     - 275, 298, 286
-   * - ``core_clk``
-     - u_bank5
-     - sram
-     - 4
-     - 381, 385, 384
-     - 265, 270, 268
+     - 256, 261, 258
    * - ``core_clk``
      - u_bank6
      - port
      - 1
-     - 222, 222, 222
-     - 156, 156, 156
+     - 208, 208, 208
+     - 144, 144, 144
    * - ``core_clk``
      - u_bank6
      - flops
      - 4667
-     - 406, 431, 418
-     - 278, 300, 288
+     - 390, 416, 403
+     - 265, 288, 276
    * - ``core_clk``
      - u_bank6
      - sram
      - 4
-     - 388, 392, 391
-     - 268, 273, 271
+     - 373, 376, 375
+     - 255, 260, 258
    * - ``core_clk``
      - u_bank7
      - port
      - 1
-     - 210, 210, 210
-     - 147, 147, 147
+     - 207, 207, 207
+     - 146, 146, 146
    * - ``core_clk``
      - u_bank7
      - flops
      - 4667
-     - 392, 417, 404
-     - 268, 290, 278
+     - 389, 414, 402
+     - 266, 289, 277
    * - ``core_clk``
      - u_bank7
      - sram
      - 4
-     - 374, 378, 376
-     - 258, 263, 261
+     - 371, 375, 374
+     - 256, 261, 259
    * - ``hclk``
      - top
      - flops
      - 98
-     - 67, 69, 68
-     - 41, 43, 42
+     - 70, 72, 71
+     - 43, 45, 44
