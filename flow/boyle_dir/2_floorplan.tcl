@@ -63,18 +63,6 @@ foreach layer [routing_layers] {
         $die_width $die_height
 }
 
-# The outline brings an obstruction of its own on every layer, right on the notch edges, which the
-# detailed router marks against any pin that ends there. On the notch pins' layers it is pulled back by
-# the same clearance from the edge that those pins end on, M4 from the west edge and M5 from the south.
-foreach obstruction [$block getObstructions] {
-    set layer [[$obstruction getBBox] getTechLayer]
-    if {![$obstruction isSystemReserved] || [$layer getName] ni {M4 M5}} continue
-    lassign [expr {[$layer getName] eq "M4" ? [list $clearance 0] : [list 0 $clearance]}] step_x step_y
-    odb::dbObstruction_destroy $obstruction
-    odb::dbObstruction_create $block $layer [expr {$notch_x + $step_x}] [expr {$notch_y + $step_y}] \
-        $die_width $die_height
-}
-
 # partitions
 # Each bank's links leave through the channel that the settings give it, and the bank takes whichever
 # of the four orientations brings the centre of its signal pins nearest the point where its links meet
@@ -171,6 +159,45 @@ foreach pin $south_pins {
     place_pin -pin_name $pin -layer M5 -pin_size {0.024 0.3} \
         -location [list [ord::dbu_to_microns $center] [ord::dbu_to_microns [expr {$notch_y - $pin_length / 2}]]]
     incr x $pin_step
+}
+
+# notch edge at the pins
+# The outline brings an obstruction of its own on every layer, right on the notch edges, and the
+# detailed router marks a pin that touches it. On the pins' layers it is cut away over each notch pin
+# by the spacing that the layer asks of wide metal, so that the pins can be reached while every other
+# wire keeps that spacing from the data array's edge, as sign-off, which reads the whole outline,
+# requires.
+set die [$block getDieArea]
+set holes {}
+foreach pin [concat $west_pins $south_pins] {
+    foreach bpin [[$block findBTerm $pin] getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$box xMax] == $notch_x} {
+                set space [$layer getSpacing [$die dx] [$box dx]]
+                dict lappend holes [$layer getName] [list $notch_x [expr {[$box yMin] - $space}] \
+                    [expr {$notch_x + $space}] [expr {[$box yMax] + $space}]]
+            } else {
+                set space [$layer getSpacing [$die dx] [$box dy]]
+                dict lappend holes [$layer getName] [list [expr {[$box xMin] - $space}] $notch_y \
+                    [expr {[$box xMax] + $space}] [expr {$notch_y + $space}]]
+            }
+        }
+    }
+}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {![$obstruction isSystemReserved] || ![dict exists $holes [$layer getName]]} continue
+    set pieces [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    foreach hole [dict get $holes [$layer getName]] {
+        set pieces [concat {*}[lmap piece $pieces { box_minus $piece $hole }]]
+    }
+    odb::dbObstruction_destroy $obstruction
+    foreach piece $pieces {
+        odb::dbObstruction_create $block $layer {*}$piece
+    }
+    puts "floorplan: [$layer getName] outline obstruction cut over [llength [dict get $holes [$layer getName]]] notch pins"
 }
 
 # clock pins

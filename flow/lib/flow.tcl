@@ -13,6 +13,7 @@ source $flow_lib/scan.tcl
 source $flow_lib/cells.tcl
 source $flow_lib/checks.tcl
 source $flow_lib/clocks.tcl
+source $flow_lib/shapes.tcl
 
 # the router's own options
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
