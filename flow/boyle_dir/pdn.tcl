@@ -18,6 +18,9 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.456 -pitch $m7_pitch 
 # The spine's pair stands 17 and 22 um in, and the rails west of it dropped up to 5.6% at the west
 # edge, so one more strap of each net stands between. They are narrow and clear of the pins, because
 # the spine is short of vertical tracks there (a pair 0.544 um wide at 3 and 8 um failed global route).
+# The cells at the west edge still hung 9 um of rail off the VDD strap and dropped 2.2% there, so a
+# third strap brings VDD within 1.5 um of the edge.
+add_pdn_stripe -grid top -layer M7 -width 0.288 -pitch $m7_pitch -offset 1.5 -number_of_straps 1 -nets VDD
 add_pdn_stripe -grid top -layer M7 -width 0.288 -pitch $m7_pitch -offset 5.0 -number_of_straps 1 -nets VSS
 add_pdn_stripe -grid top -layer M7 -width 0.288 -pitch $m7_pitch -offset 9.0 -number_of_straps 1 -nets VDD
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
