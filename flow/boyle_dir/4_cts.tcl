@@ -352,7 +352,13 @@ proc spine_tap {key} {
             set centre [dict get $::channel_y [lindex [split $key _] end]]
         }
         set points [list [list $::spine_x $::root_y] [list $::spine_x $centre]]
-        dict set ::taps $key [clock_route $::root $points [trunk_stages $points] clock_$key]
+        set net [clock_route $::root $points [trunk_stages $points] clock_$key]
+        # A band's gates spread over its height, so its tap ends in one more stage at their centre and
+        # no gate hangs at the far end of the last trunk stage's wire.
+        if {[dict exists $::gate_heights $key]} {
+            set net [clock_buffer $net $::spine_x $centre clock_${key}_centre]
+        }
+        dict set ::taps $key $net
     }
     return [dict get $::taps $key]
 }
