@@ -48,3 +48,9 @@ boyle_dir-r14,boyle_dir,43ff2be,3_place,68.6,0.0,11.0,64,,3338.5,22664,11.8,4.5
 boyle_dir-r14,boyle_dir,43ff2be,4_cts,59.3,0.0,5.5,,,3716.2,24967,13.2,10.2
 boyle_dir-r14,boyle_dir,43ff2be,5_route,9.4,0.0,4.3,804,0,4509.4,33564,16.0,14.9
 boyle_dir-r14,boyle_dir,43ff2be,6_final,63.5,0.0,5.2,,0,4509.8,33569,16.0,14.9
+boyle_dir-r15,boyle_dir,43ff2be,3_place,69.2,0.0,12.3,1282,,3313.7,22773,11.7,4.9
+boyle_dir-r15,boyle_dir,43ff2be,6_final,50.0,0.0,5.1,,0,4563.7,34822,16.2,18.6
+boyle_dir-r16,boyle_dir,43ff2be,3_place,69.2,0.0,12.3,1282,,3313.7,22773,11.7,4.9
+boyle_dir-r16,boyle_dir,43ff2be,4_cts,8.2,0.0,5.2,,,3750.4,24696,13.3,10.8
+boyle_dir-r16,boyle_dir,43ff2be,5_route,30.8,0.0,5.1,6288,0,4498.0,33476,15.9,15.4
+boyle_dir-r16,boyle_dir,43ff2be,6_final,53.0,0.0,6.3,,0,4498.6,33484,15.9,15.4

@@ -11,155 +11,155 @@
      - top
      - flops
      - 4555
-     - 381, 430, 415
-     - 256, 300, 281
+     - 400, 441, 424
+     - 261, 298, 281
    * - ``core_clk``
      - u_bank0
      - port
      - 1
-     - 202, 202, 202
-     - 134, 134, 134
+     - 209, 209, 209
+     - 140, 140, 140
    * - ``core_clk``
      - u_bank0
      - flops
      - 4667
-     - 384, 409, 397
-     - 255, 277, 265
+     - 391, 416, 403
+     - 261, 283, 272
    * - ``core_clk``
      - u_bank0
      - sram
      - 4
-     - 366, 370, 369
-     - 245, 250, 248
+     - 373, 377, 376
+     - 251, 256, 254
    * - ``core_clk``
      - u_bank1
-     - port
-     - 1
-     - 212, 212, 212
-     - 145, 145, 145
-   * - ``core_clk``
-     - u_bank1
-     - flops
-     - 4667
-     - 393, 419, 406
-     - 265, 287, 276
-   * - ``core_clk``
-     - u_bank1
-     - sram
-     - 4
-     - 376, 379, 378
-     - 255, 260, 258
-   * - ``core_clk``
-     - u_bank2
-     - port
-     - 1
-     - 214, 214, 214
-     - 148, 148, 148
-   * - ``core_clk``
-     - u_bank2
-     - flops
-     - 4667
-     - 396, 421, 408
-     - 268, 290, 279
-   * - ``core_clk``
-     - u_bank2
-     - sram
-     - 4
-     - 378, 382, 381
-     - 258, 263, 261
-   * - ``core_clk``
-     - u_bank3
      - port
      - 1
      - 213, 213, 213
-     - 149, 149, 149
+     - 146, 146, 146
    * - ``core_clk``
-     - u_bank3
+     - u_bank1
      - flops
      - 4667
-     - 394, 420, 407
-     - 270, 292, 280
+     - 395, 420, 407
+     - 266, 288, 277
    * - ``core_clk``
-     - u_bank3
+     - u_bank1
+     - sram
+     - 4
+     - 377, 381, 380
+     - 256, 261, 259
+   * - ``core_clk``
+     - u_bank2
+     - port
+     - 1
+     - 212, 212, 212
+     - 147, 147, 147
+   * - ``core_clk``
+     - u_bank2
+     - flops
+     - 4667
+     - 394, 419, 406
+     - 268, 290, 278
+   * - ``core_clk``
+     - u_bank2
      - sram
      - 4
      - 376, 380, 379
-     - 260, 265, 263
+     - 258, 263, 260
    * - ``core_clk``
-     - u_bank4
-     - port
-     - 1
-     - 199, 199, 199
-     - 133, 133, 133
-   * - ``core_clk``
-     - u_bank4
-     - flops
-     - 4667
-     - 380, 406, 393
-     - 254, 276, 264
-   * - ``core_clk``
-     - u_bank4
-     - sram
-     - 4
-     - 363, 366, 365
-     - 244, 249, 247
-   * - ``core_clk``
-     - u_bank5
-     - port
-     - 1
-     - 206, 206, 206
-     - 145, 145, 145
-   * - ``core_clk``
-     - u_bank5
-     - flops
-     - 4667
-     - 388, 413, 400
-     - 265, 288, 276
-   * - ``core_clk``
-     - u_bank5
-     - sram
-     - 4
-     - 370, 374, 373
-     - 256, 261, 258
-   * - ``core_clk``
-     - u_bank6
+     - u_bank3
      - port
      - 1
      - 208, 208, 208
-     - 144, 144, 144
+     - 146, 146, 146
+   * - ``core_clk``
+     - u_bank3
+     - flops
+     - 4667
+     - 390, 415, 402
+     - 267, 289, 277
+   * - ``core_clk``
+     - u_bank3
+     - sram
+     - 4
+     - 372, 376, 374
+     - 257, 262, 260
+   * - ``core_clk``
+     - u_bank4
+     - port
+     - 1
+     - 217, 217, 217
+     - 145, 145, 145
+   * - ``core_clk``
+     - u_bank4
+     - flops
+     - 4667
+     - 398, 424, 411
+     - 266, 288, 276
+   * - ``core_clk``
+     - u_bank4
+     - sram
+     - 4
+     - 380, 384, 383
+     - 256, 261, 258
+   * - ``core_clk``
+     - u_bank5
+     - port
+     - 1
+     - 213, 213, 213
+     - 150, 150, 150
+   * - ``core_clk``
+     - u_bank5
+     - flops
+     - 4667
+     - 395, 420, 408
+     - 271, 293, 281
+   * - ``core_clk``
+     - u_bank5
+     - sram
+     - 4
+     - 377, 381, 380
+     - 261, 266, 264
+   * - ``core_clk``
+     - u_bank6
+     - port
+     - 1
+     - 214, 214, 214
+     - 149, 149, 149
    * - ``core_clk``
      - u_bank6
      - flops
      - 4667
-     - 390, 416, 403
-     - 265, 288, 276
+     - 397, 423, 410
+     - 271, 293, 281
    * - ``core_clk``
      - u_bank6
      - sram
      - 4
-     - 373, 376, 375
-     - 255, 260, 258
+     - 380, 383, 382
+     - 261, 266, 264
    * - ``core_clk``
      - u_bank7
      - port
      - 1
-     - 207, 207, 207
-     - 146, 146, 146
+     - 213, 213, 213
+     - 150, 150, 150
    * - ``core_clk``
      - u_bank7
      - flops
      - 4667
-     - 389, 414, 402
-     - 266, 289, 277
+     - 395, 421, 408
+     - 271, 294, 282
    * - ``core_clk``
      - u_bank7
      - sram
      - 4
-     - 371, 375, 374
-     - 256, 261, 259
+     - 378, 381, 380
+     - 262, 266, 264
    * - ``hclk``
      - top
      - flops
      - 98
-     - 70, 72, 71
-     - 43, 45, 44
+     - 71, 74, 72
+     - 44, 46, 45
