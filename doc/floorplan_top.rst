@@ -6,13 +6,13 @@ grid of partition-sized slots. A 24 um spine on the west edge holds the ports an
 12 um channels run east to west below and between the partition rows, and 8 um channels run north
 to south between the partition columns. The data array takes the north-east notch. Every size below
 follows from the partition's abstract, which the floorplan script reads from the library, so the
-outline moves with the partition. The figures are those of run boyle_dir-r11, with the partition of
+outline moves with the partition. The figures are those of run boyle_dir-r16, with the partition of
 run dir_bank-r7 at 77.976 x 172.0 um.
 
 .. figure:: images/boyle_dir_floorplan.png
    :width: 320
 
-   The floorplan of run boyle_dir-r11, drawn by ``make boyle_dir.pictures`` from its floorplan DEF.
+   The floorplan of run boyle_dir-r16, drawn by ``make boyle_dir.pictures`` from its floorplan DEF.
 
 Outline
 -------
@@ -101,8 +101,9 @@ band stands at the top of its west edge. For a bank whose links take a channel i
 on the spine side of that channel, the lower-left corner for a channel below the slot and the
 upper-left corner for one above it. The pins are read from the abstract, so a new pin band turns the
 banks without a change to the script. Release 1.0 turned bank 0 by the corner nearest the spine's
-south end, which put its band at y = 13.9 to 42.4 um, 47 to 76 um south of the crossbar pins, so its
-198 wires ran north along the spine through the stretch that the south links and pins also take.
+south end, which put its band at y = 13.9 to 42.4 um, 47 to 76 um south of that layout's crossbar
+pins, so its 198 wires ran north along the spine through the stretch that the south links and pins
+also take.
 
 Every partition pin lies on an M4 track of the partition's own grid, but at the slot heights a turned
 partition's pins fall between the top's M4 tracks, where the detailed router cannot reach them. Each
@@ -157,9 +158,9 @@ it carries no crossing wire and the spine carries the top's long vertical wires.
 Cut-line budget
 ~~~~~~~~~~~~~~~
 
-The top logic sits in the spine between the crossbar pins (y = 89.8 to 270.7 um), so every link
-leaves that stretch through one of three exits: the spine north of the pins, the spine south of
-them, and the middle channel. The plan's wires are the links of the banks that each exit serves, with
+The top logic sits in the spine between the crossbar pins (y = 108.6 to 270.7 um on run
+boyle_dir-r16), so every link leaves that stretch through one of three exits: the spine north of the
+pins, the spine south of them, and the middle channel. The plan's wires are the links of the banks that each exit serves, with
 the 141 recall and register pins on the south edge and the command in the middle channel. Banks 0 and
 4 meet the logic directly. The test pins stand on the south edge under bank 1, so the scan wires of
 banks 2 and 3 go straight to them along the south channel, and those of the other banks (60) and the
@@ -181,26 +182,30 @@ and 163% at 12 um). The south exit's 591 are the links of
 banks 2 and 3 without their scan wires (372), the 141 pins and 78 test wires. At 12 um no split of the
 six remote banks over the three exits meets 75% (350 wires) even on the links alone. Two banks an
 exit, with bank 5 turned to the middle channel, loads the north exit to 84%, the middle channel to
-97% and the south exit to 126%.
+97% and the south exit to 126%. Nor can the links be narrowed far at full rate. An exit that serves
+three banks must carry both request payloads in one cycle (176 wires), and up to two responses, a
+long command, an mts beat and a recall from different banks of the three (about 260 wires), which
+with credits and scan comes to about 480 wires against 350.
 
 The router sees more than the plan. The placement stage counts, for each exit, the nets whose
 vertical guides cross the cut inside the spine, and sorts them into links (which reach a partition
 pin through repeaters alone), port nets and the top logic's own nets. The logic's own nets are about
-half to three quarters of every cut, because the top's cells (3,537 um2 at placement and 4,717 um2 routed on
-run boyle_dir-r11) fill the spine along most of its length.
+half to four fifths of every cut (49% to 79% in the table below), because the top's cells (3,314 um2
+at placement and 4,499 um2 routed on run boyle_dir-r16) fill the spine along most of its length.
 
 ========================  ==========================  ==========================  ========
 Layout                    North exit (link, port,     South exit (link, port,     Spine
                           logic)                      logic)                      tracks
 ========================  ==========================  ==========================  ========
 r11, 24 um, bank 0 MY     1,056 (277, 246, 533)       863 (155, 71, 637)          1,541
-r13, 24 um, bank 0 R180   @R13_NORTH@   @R13_SOUTH@   1,541
+r16, 24 um, bank 0 R180   1,083 (297, 220, 566)       711 (81, 68, 562)           1,541
 r12 a, 12 um              779 (188, 138, 453)         599 (32, 181, 386)          771
 r12 b, 12 um, bank 5      695 (181, 175, 339)         668 (40, 148, 480)          771
 middle
 ========================  ==========================  ==========================  ========
 
-At 24 um each exit runs at @R13_SHARE@ of the spine's tracks on run boyle_dir-r13. At 12 um the same cuts carry 600 to 780
+At 24 um each exit runs at 46% to 70% of the spine's tracks (runs boyle_dir-r11 and boyle_dir-r16), and
+after routing r16's cuts carry 1,107 and 721 nets. At 12 um the same cuts carry 600 to 780
 nets against 771 tracks, and both attempts of run boyle_dir-r12 overflowed about 10,700 gcells of
 the spine and 9,200 of the partitions' M7. No change to the links brings each exit to 75% of a 12 um
 spine's usable tracks (350 wires) while the logic stays in the spine:
@@ -208,8 +213,9 @@ spine's usable tracks (350 wires) while the logic stays in the spine:
 =================================  =================================================  =========
 Change                             Effect on the exits                                Taken
 =================================  =================================================  =========
-turn the banks by the logic        bank 0 leaves the south exit (198 wires; 122       yes
-                                   fewer crossings at placement)
+turn the banks by the logic        bank 0 leaves the south exit (198 wires; 152       yes
+                                   fewer crossings at placement on run boyle_dir-r16
+                                   than on boyle_dir-r11)
 share the request link             two 88-bit payloads and the 80 bits of LTIME,      no
                                    MTIME and LEASE run once, with 4 wires a bank:
                                    268 against 276 at a three-bank exit, 264
@@ -220,13 +226,13 @@ distribute the response select     the heads merge on five buses (two response  
                                    bank, against 88 a bank; the pop into a head
                                    beside its link missed the cycle by 200 ps
                                    (Spine placement)
-recall select and register port    the recall select reads all eight heads and       no
+recall select and register port    the recall select reads all eight heads and        no
 at the south end                   stays beside the return select; the register
                                    port's core-side interface (71 wires) saves 15
                                    of the 86 pins' wires
-concatenate partition chains       up to 12 wires a bank, and the interface's 56     no
+concatenate partition chains       up to 12 wires a bank, and the interface's 56      no
                                    chains would change
-plan the link repeaters            removes no wire from a cut; M8 and M9 are not     no
+plan the link repeaters            removes no wire from a cut; M8 and M9 are not      no
                                    open to the top's signals
 move per-bank logic into the       takes about 2,800 of the top's 4,643 flops out     no
 partition                          of the spine, keeps about 200 link wires a bank,
@@ -238,19 +244,21 @@ Horizontal channels
 ~~~~~~~~~~~~~~~~~~~
 
 Crossings are the nets that cross the middle of the west column in each channel, after placement and
-after routing, from run boyle_dir-r13.
+after routing, from run boyle_dir-r16.
 
 =====================  ===  ===  ===  =====  ========================  =====  =========  =======  ====
 Channel                M2   M4   M6   Total  Carries                   Wires  Placement  Routing  Use
 =====================  ===  ===  ===  =====  ========================  =====  =========  =======  ====
-south (y = 0)          307  247  185  739    banks 2 and 3             396    @R13_S@
-middle (y = 184)       307  246  185  738    bank 1, command           240    @R13_M@
-north (y = 368)        307  246  185  738    banks 5 and 7             396    @R13_N@
+south (y = 0)          307  247  185  739    banks 2 and 3             396    297        300      67%
+middle (y = 184)       307  246  185  738    bank 1, command           240    324        325      72%
+north (y = 368)        307  246  185  738    banks 5 and 7             396    370        371      82%
 =====================  ===  ===  ===  =====  ========================  =====  =========  =======  ====
 
 Use is the routed crossings against the 450 usable tracks. The placement and routing stages each
 report, for every part of the die, the gcells over the router's adjusted capacity. On run
-boyle_dir-r13 @R13_GCELLS@
+boyle_dir-r16 only the spine has any: 913 after placement (worst 138%) and 3,370 after routing (worst
+150%), against 58 and 644 on run boyle_dir-r14 before the third VDD strap took tracks near the west
+edge (see Power grid). Every channel and partition has none, and detailed routing leaves no marker.
 
 Spine placement
 ---------------
@@ -276,14 +284,14 @@ Pins
 ----
 
 The notch pins, the recall and register pins and the clock pins are put on tracks by the script, and
-the rest go to regions of their edge. Positions are those of run boyle_dir-r11.
+the rest go to regions of their edge. Positions are those of run boyle_dir-r16.
 
 ==========================================  ==============  =====  ===============================
 Pins                                        Edge            Layer  Position (um)
 ==========================================  ==============  =====  ===============================
 ``hclk``                                    west            M6     y = 6.03, south channel
 ``core_clk``                                west            M6     y = 103.70 (see Clock)
-``xrq0_*``, ``xrq1_*``                      west            M4     y = 89.8 to 164.7
+``xrq0_*``, ``xrq1_*``                      west            M4     y = 108.6 to 183.5
 ``core_rst_n``                              west            M4     y = 183.9
 ``xrs0_*``, ``xrs1_*``                      west            M4     y = 195.8 to 270.7
 ``orc_*``, ``slice_id``, ``hresetn``,       south           M5     x = 1.0 to 21.2, 0.144 apart
@@ -304,7 +312,7 @@ The notch pins start 2 um from the notch corner, where the command register sits
 long and end on the notch edge, where the data array's pins abut them. A longer south pin under an M7
 strap would meet the strap's via stack on the last rail. Against the outline's own obstruction the
 router marked each notch pin twice, with a short and an end-of-line spacing (84 markers in a route of
-this floorplan with that obstruction left in place), so it is pulled back on M4 and M5 (see Outline). The top rebuilt from commit 2cac95c routes with
+this floorplan with that obstruction left in place), so it is pulled back on M4 and M5 (see Outline). Run boyle_dir-r16 routes with
 no marker. In the release 1.0 layout (run boyle_dir-r11) the pins ended 0.1 um short of the edge, and
 the notch routing trial showed that the data array could reach them only through the top's
 obstruction (Integration, section "Notch routing trial").
@@ -314,13 +322,13 @@ Routing
 
 Signal wires use M2 to M7 and clock wires M5 to M7. The global router holds back a fifth of the
 tracks of each layer for pin access, where the partition holds back a quarter, because the top's rows
-are only about a sixth full (16.7% on run boyle_dir-r11) and the spine's through wires need the rest.
-The routed layout of run boyle_dir-r11 has no router marker.
+are only about a sixth full (15.9% on run boyle_dir-r16) and the spine's through wires need the rest.
+The routed layout of run boyle_dir-r16 has no router marker.
 
 .. figure:: images/boyle_dir_routed.png
    :width: 320
 
-   The final layout of run boyle_dir-r11, drawn by ``make boyle_dir.pictures`` from its final DEF
+   The final layout of run boyle_dir-r16, drawn by ``make boyle_dir.pictures`` from its final DEF
    without M8 and M9.
 
 Power grid
@@ -328,7 +336,7 @@ Power grid
 
 The standard cells in the spine and the channels take M1 and M2 rails. Straps run on M7, M8 and M9,
 and the M9 straps are the block's supply pins. Every partition brings VDD and VSS out on M6 straps,
-which the M7 straps cross and join by vias. Positions are strap centres on run boyle_dir-r11.
+which the M7 straps cross and join by vias. Positions are strap centres on run boyle_dir-r16.
 
 =====  ==========  =========  ==========  ==================================================
 Layer  Direction   Width      Pitch       Placement
@@ -336,7 +344,8 @@ Layer  Direction   Width      Pitch       Placement
 M1/M2  horizontal  0.018      0.54        rails on every row
 M7     vertical    0.544      21.492      VSS at x = 17.724 and every pitch after it, VDD
                                           5 um east of each
-M7     vertical    0.288      one strap   VSS at x = 5.54 and VDD at x = 9.54, in the spine
+M7     vertical    0.288      one strap   VDD at x = 2.04, VSS at x = 5.54 and VDD at
+                                          x = 9.54, in the spine
 M8     horizontal  1.6        10.0        VSS at y = 2.54, VDD 5 um north of it
 M9     vertical    1.6        8.0         VSS at x = 2.54, VDD 4 um east of it
 =====  ==========  =========  ==========  ==================================================
@@ -346,7 +355,9 @@ the die. One lands in the spine (x = 17.7 and 22.7 um) and one in each vertical 
 6.74 um east of its west edge), where they feed the rails of the channel, and three cross each
 partition column. The spine's rails reach 17 um west of its strap pair, and the rails west of it
 dropped up to 5.6% at the west edge on run boyle_dir-r10, so one more strap of each net stands
-between. They are 0.288 um wide and stand clear of the pins, because the spine is short of vertical
+between. Those left the westmost 6 um of the spine's cells 9 um of rail from VDD, where the drop
+read 2.22% on run boyle_dir-r14, so a third strap, of VDD, stands 1.5 um from the west edge
+(runs boyle_dir-r13 to r16). They are 0.288 um wide and stand clear of the pins, because the spine is short of vertical
 tracks there, and a pair of the full 0.544 um at x = 3.3 and 8.3 um failed global routing (run
 boyle_dir-r8). Rails reach M7 through via stacks. The grid generator packs M6 to M7 cuts 34 nm apart
 where the rules want 45 nm, so the cut pitch is given for the rail stacks and for the joins to the
@@ -365,7 +376,8 @@ there.
 The static drop at the top is limited to 2% of the supply, with 1% left to the partition, at 4 mW for
 each of the 32 SRAMs. The final stage runs its own static analysis at SS with the same feed points as
 sources and writes the voltage of every supply pin. It serves to compare layouts and is not the
-sign-off figure. On run boyle_dir-r11 it reads 2.23% on VDD and 1.91% on VSS.
+sign-off figure. On run boyle_dir-r16 it reads 2.16% on VDD and 1.87% on VSS (3.09% and 2.10% on run
+boyle_dir-r14, before the third VDD strap).
 
 Clock
 -----
@@ -377,7 +389,7 @@ um with 402.8 um to the farthest port. A root stage there drives one trunk for e
 each spine tap. Each trunk takes one stage for every 80 um of its own route, at least one, with the
 first stage beside the root so that the root drives short wires only. Every trunk stage and the root
 are SLVT BUFx16f, which carry the clock at about 0.4 ps/um at SS, where RVT BUFx12 every 130 um took
-0.7 ps/um. On run boyle_dir-r11 the bank trunks take two (banks 0 and 4) to five stages (banks 3, 5
+0.7 ps/um. On run boyle_dir-r16 the bank trunks take one (bank 0) to five stages (banks 3, 5
 and 7).
 
 Top flops take the tap of the nearest horizontal channel, which ends at the spine's junction with
@@ -392,8 +404,8 @@ fewer than 12 registers joins its neighbour. A gate and its copies take their te
 nearest branch of the ``scan_en`` tree of the same polarity. Gates are then grouped in 60 um bands of
 the spine, and each band has a tap of its own that ends at the mean height of its gates. Every gate
 hangs from its band tap by a stage of its own, so that each gate can be padded ahead of the gate and
-the band tap itself is never padded. On run boyle_dir-r11, 11 gates were split into 13 copies, and 53
-gates hang from 7 band taps.
+the band tap itself is never padded. On run boyle_dir-r16, 26 gates were split into 27 copies, and 67
+gates hang from 8 band taps.
 
 The tree builder then builds the leaves below every flop tap, below every gate and for ``hclk``, with
 SLVT BUFx8, BUFx12 and BUFx16f, and the trunks are left as they are.
@@ -402,22 +414,23 @@ Every group is then matched at SS, gated or not. A bank's flops stand at its por
 partition's own insertion, which is read from the ``max_clock_tree_path`` arc of its slow view
 (201.66 ps for dir_bank-r7). Each tap's flops and each gate's flops stand at their mean arrival. The
 latest group at the start sets the target, and every other group is padded towards it with
-BUFx16f stages, counted at 15 ps each, in up to three rounds. On run boyle_dir-r11 the target was set by
-``u_bank5`` at 400.7 ps, so no gate set it. The tree stage reports the arrival of every group after
-repair at SS and FF. On that run the banks stand at 395.8 to 411.7 ps and the channel taps at 413.6
-to 417.8 ps at SS, with placement parasitics.
+BUFx16f stages, counted at 15 ps each, in up to three rounds. On run boyle_dir-r16 the target was set by
+``u_bank5`` at 400.7 ps, so no gate set it, and one round was enough. The tree stage reports the
+arrival of every group after repair at SS and FF. On that run the banks stand at 398.4 to 415.7 ps and
+the channel taps at 411.6 to 417.7 ps at SS, with placement parasitics.
 
-Over both levels the flat timing check (run boyle_dir-r11 with dir_bank-r7) reads an insertion of
-458.6 ps derated at SS, against the limit of 595 ps, and a skew of 74.0 ps (362.7 to 436.7 ps), against
-100 ps. At FF they are 323.6 ps and 59.8 ps. The latest sink at both corners is a flop of the recall
-holding register of bank 5.
+Over both levels the flat timing check (run boyle_dir-r16 with dir_bank-r7) reads an insertion of
+463.3 ps derated at SS, against the limit of 595 ps, and a skew of 69.6 ps (371.7 to 441.3 ps), against
+100 ps. At FF they are 312.8 ps and 46.6 ps. The latest sink is a flop of the recall holding register
+of bank 4 at SS and of the slice time's reported ``mts`` at FF.
 
 Output registers
 ~~~~~~~~~~~~~~~~
 
 The registers that drive an output port, directly or through the reset AND, are found by tracing
 each port back. When such a register sits behind a clock gate, the gate moves with it. On run
-boyle_dir-r11 four registers and gates are tapped early.
+boyle_dir-r16 five registers and gates are tapped early: the gates of the two response heads and the
+registers without a gate, which share an early tap of their own.
 
 An output budget is met when the register's clock arrival L, its clock-to-output delay (about 55 ps)
 and the pin drive (about 40 ps) fit into the cycle less the output delay D and the 40 ps
@@ -435,7 +448,13 @@ Ports                              D (ps)    Latest arrival L
 Counted from the mean arrival every budget holds with a wide margin. Counted from the clock port, as
 in the specification's derivation, the response outputs need L <= 1,210 - 625 - 95 = 490 ps. The
 output registers are therefore padded to 25 ps below the target of the other groups. On run
-boyle_dir-r11 the early group stands at 397.7 ps at SS after repair, with placement parasitics.
+boyle_dir-r16 the response heads' gates stand at 382.9 to 390.0 ps at SS after repair, with placement
+parasitics, 11 to 18 ps below the target of 400.7 ps. The early tap of the other registers stands
+at 401.2 ps, on the target rather than below it: the 18 stages that padded it from 110.2 ps, counted
+at 15 ps each, gave 21 ps more than counted, and the rounds only add stages. The port
+budgets, which count from the mean, hold all the same (sign-off of boyle_dir-r16, ``slack`` and
+``clocks``), and the advance is not taken on that tap. This is listed in Integration, section "Not
+checked".
 Sign-off also requires every register on a port path to lie within 5% of the period (62.5 ps) of the
 mean, at every corner, which bounds the advance. An advance of 50 ps put the ingress ready registers
 74 ps below the mean at SS (run boyle_dir-r7), so the advance was halved. The paths from the return
@@ -449,5 +468,5 @@ share, as derived in Partition port budgets. Both bounds are taken without clock
 shares count from the mean arrival of their level's registers and the trunks line those up.
 
 ``hclk`` enters at the south-west corner, next to the register port that it clocks. Its tree is built
-by the tree builder alone and is not balanced with the core tree. On run boyle_dir-r11 its flops see
-the clock 67 to 69 ps after the port at SS.
+by the tree builder alone and is not balanced with the core tree. On run boyle_dir-r16 its flops see
+the clock 71 to 74 ps after the port at SS (flat timing).
