@@ -2,8 +2,132 @@ Sign-off runs
 =============
 
 Each whole run of the sign-off command is listed with the commit whose RTL, bench, constraints and
-flow it read. ``signoff.csv`` beside this record holds the main figures of the last recorded run of
+flow it read, the latest first. ``signoff.csv`` beside this record holds the main figures of the last recorded run of
 each level, written by the command's ``--record`` option.
+
+Release 1.1
+-----------
+
+``make signoff`` from a clean checkout of commit c727f35 (``build/`` empty) rebuilt both levels and ran
+``signoff run signoff/NAME.toml -j 8 --record`` on each, partition first, with sign-off command 1.6d.
+The layouts are those of runs dir_bank-r7 and boyle_dir-r16: the top's flow reports, channel counts
+and flat clock arrival table equal those recorded for r16, and the clock arrival table written by the
+release run's checks is byte for byte the committed one. Both levels give SIGNOFF PASS. The run took
+118 minutes; CI ran beside it for its first 36, and the top's DRC deck took 75 minutes on 404 of the
+die's 2,016 windows.
+
+dir_bank::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 39 s
+    PASS  grid         7 of 7 items passed, 47 s
+    PASS  macros       7 of 7 items passed, 67 s
+    PASS  size         2 of 2 items passed, 76 s
+    PASS  structure    6 of 6 items passed, 85 s
+    PASS  design       14 of 14 items passed, 89 s
+    PASS  lvs          7 of 7 items passed, 261 s
+    PASS  electrical   13 of 13 items passed, 282 s
+    PASS  parasitics   3 of 3 items passed, 285 s
+    PASS  slack        36 of 36 items passed, 287 s
+    PASS  corners      11 of 11 items passed, 287 s
+    PASS  routing      6 of 6 items passed, 384 s
+    PASS  crossings    2 of 2 items passed, 454 s
+    PASS  equiv        6 of 6 items passed, 612 s
+    PASS  exceptions   3 of 3 items passed, 843 s
+    PASS  clocks       10 of 10 items passed, 843 s
+    PASS  constrained  19 of 19 items passed, 843 s
+    PASS  sdc          20 of 20 items passed, 844 s
+    PASS  bench        14 of 14 items passed, 1398 s
+    PASS  rtl          6 of 6 items passed, 1432 s
+    PASS  coverage     3 of 3 items passed, 1488 s
+    PASS  drc          3 of 3 items passed, 1522 s
+    PASS  gatesim      22 of 22 items passed, 1667 s
+    PASS  power        3 of 3 items passed, 1750 s
+    PASS  mutants      2 of 2 items passed, 1826 s
+    PASS  ir           2 of 2 items passed, 1836 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dir_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+boyle_dir::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 63 s
+    PASS  size         2 of 2 items passed, 69 s
+    PASS  structure    7 of 7 items passed, 77 s
+    PASS  design       14 of 14 items passed, 94 s
+    PASS  equiv        6 of 6 items passed, 158 s
+    PASS  grid         7 of 7 items passed, 464 s
+    PASS  parasitics   3 of 3 items passed, 512 s
+    PASS  electrical   13 of 13 items passed, 513 s
+    PASS  slack        42 of 42 items passed, 514 s
+    PASS  corners      11 of 11 items passed, 517 s
+    PASS  rtl          6 of 6 items passed, 571 s
+    PASS  crossings    9 of 9 items passed, 594 s
+    PASS  macros       7 of 7 items passed, 611 s
+    PASS  bench        15 of 15 items passed, 911 s
+    PASS  power        4 of 4 items passed, 982 s
+    PASS  coverage     3 of 3 items passed, 1043 s
+    PASS  lvs          7 of 7 items passed, 1055 s
+    PASS  routing      6 of 6 items passed, 1074 s
+    PASS  clocks       16 of 16 items passed, 1166 s
+    PASS  exceptions   3 of 3 items passed, 1167 s
+    PASS  constrained  19 of 19 items passed, 1167 s
+    PASS  sdc          21 of 21 items passed, 1168 s
+    PASS  gatesim      22 of 22 items passed, 1365 s
+    PASS  ir           2 of 2 items passed, 1592 s
+    PASS  mutants      2 of 2 items passed, 3078 s
+    PASS  drc          3 of 3 items passed, 4490 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS boyle_dir: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures of the two runs, from the command's report (the rest are in ``signoff.csv``, which the run
+rewrote):
+
+==========================  ==============  ==============
+Figure                      dir_bank        boyle_dir
+==========================  ==============  ==============
+Setup slack, SS             +32.9 ps        +47.2 ps
+Hold slack, FF              +11.7 ps        +2.5 ps
+Hold slack, TT              +19.4 ps        +13.8 ps
+Hold slack, SS              +28.4 ps        +26.3 ps
+Port-register skew, SS      11.2 ps         26.8 ps
+Static drop, VDD / VSS      0.29% / 0.28%   1.66% / 1.71%
+Power                       29.4 mW         248.6 mW
+Die area                    13,412 um2      198,504 um2
+Placed cells                24,368          33,484
+Coverage, lines             97.8%           98.6%
+Coverage, branches          97.4%           98.1%
+Mutants, all                26 of 30        27 of 30
+Mutants, control            18 of 20        19 of 20
+DRC beyond stock classes    0               0
+==========================  ==============  ==============
+
+The top's worst hold path at FF runs inside the top, from ``g_link[2].u_return.older[47]`` to
+``g_link[2].u_return.head_data[47]``. The two registers hang from the return buffer's backing and
+head gates, which hang from different band taps, and the capture clock arrives 48.2 ps after the
+launch clock (248.3 and 296.5 ps), against a data path of 60.7 ps::
+
+    g_link[2].u_return.older[47]$_DFF_P_/CLK        0.2483   launch, backing gate branch
+    g_link[2].u_return.head_data[47]$_DFF_P_/D      0.3090   data arrival time
+    g_link[2].u_return.head_data[47]$_DFF_P_/CLK    0.2965   capture, head gate branch
+                                                    0.3065   data required time
+                                                    0.0025   slack (MET)
+
+The flow's final stage read +6.3 ps of hold at FF on the same layout, and flat timing +6.2 ps as the
+worst of both levels. The difference on this path was not traced. The partition's draw of all modules
+held a mutant that no earlier recorded run lists (Verification, section "Mutants").
 
 Release 1.0
 -----------
