@@ -11,9 +11,9 @@ the specification and the changed top floorplan. Every fix is part of the
 specification.
 
 Status is given for the final layouts, run dir_bank-r7 for the partition and run
-boyle_dir-r11 for the top, on the frozen RTL of commit 43ff2be (the partition's
+boyle_dir-r16 for the top, on the frozen RTL of commit 43ff2be (the partition's
 files are unchanged since 38743d3). A bench run is counted as passing when it
-passed in the whole sign-off runs of release 1.0, which rebuilt exactly these
+passed in the whole sign-off runs of release 1.1, which rebuilt exactly these
 layouts. Those runs ran the eleven runs of Verification on the RTL, and again on
 the synthesized and final netlists of each level (22 gate-level items pass at each
 level).
@@ -108,8 +108,8 @@ level).
      - Spine registers are tapped from the matched trunk, insertion is planned at
        260 + 220 ps, and the skew split includes the SRAM offset.
      - project flat timing check with the clock-arrival table at SS and FF
-     - passes on boyle_dir-r11 with dir_bank-r7, with insertion 458.6 ps derated
-       at SS and skew 74.0 ps at SS and 59.8 ps at FF
+     - passes on boyle_dir-r16 with dir_bank-r7, with insertion 463.3 ps derated
+       at SS and skew 69.6 ps at SS and 46.6 ps at FF
    * - R10
      - Wide bank links put about 1,480 wires across the west column against 1,350
        usable tracks.
@@ -119,7 +119,7 @@ level).
        remain.
      - global and detailed routing of the top, channel table in Top floorplan,
        section "Channels"
-     - passes, since boyle_dir-r11 routes with no router violation
+     - passes, since boyle_dir-r16 routes with no router violation
    * - R11
      - With the spine registers on their own branch, banks clock later at FF and
        hash-register paths miss hold, costing about 2,300 buffers.
@@ -127,7 +127,7 @@ level).
      - The trunk tap of R9.
      - project hold-buffer check
      - passes with 669 buffers (1.41%) in the partition on dir_bank-r7 and 3,057
-       (5.27%) in the top on boyle_dir-r11
+       (1.92%) in the top on boyle_dir-r16
    * - R12
      - A fill or writeback accept takes a whole command beat, so two requests a
        cycle hold only for a mix without them.
@@ -186,8 +186,8 @@ level).
      - The output registers are tapped early to about 450 ps derated SS arrival,
        and the skew split gives them 15 ps.
      - sign-off output timing and port-register skew of the top
-     - passes on boyle_dir-r11 in the release run (``slack`` and ``clocks``), with
-       port-register skew 32.4 ps at SS against 62.5 ps.
+     - passes on boyle_dir-r16 in the release run (``slack`` and ``clocks``), with
+       port-register skew 26.8 ps at SS against 62.5 ps.
    * - C1
      - The partition's ``res_ready`` input arrived 60% into the cycle and fed about
        20 levels of lookup-start logic, which missed setup by 98 ps after placement
@@ -219,23 +219,25 @@ level).
      - global and detailed routing of the top, channel table in Top floorplan,
        section "Channels"
      - passes. No gcell of the middle, north or vertical channels is over
-       capacity at placement (run boyle_dir-r9), and boyle_dir-r11 routes with no
-       router violation.
+       capacity at placement (run boyle_dir-r9), none is on boyle_dir-r16 after
+       placement or routing, and boyle_dir-r16 routes with no router violation.
    * - C4
      - The top logic (3,300 to 3,900 um2 placed) did not fit the 12 um spine, spread
        into the channels and overflowed them at up to 212% (run boyle_dir-r5). A 12
        um spine was tried again in five placements, with fences, turned banks or
-       neither, and each overflowed the router on M1 to M7 (run boyle_dir-r9).
+       neither, and each overflowed the router on M1 to M7 (run boyle_dir-r9), as
+       did two more with bank 0 turned towards the logic (run boyle_dir-r12).
      - serious
      - The spine is 24 um wide. The horizontal channels stay at 12 um and the
        vertical channels between partitions are 8 um, which keeps the die at
        198,504 um2.
-     - run boyle_dir-r9, project floorplan check (channel widths), global routing
-       of the top
+     - runs boyle_dir-r9 and r12, the cut-line budget in Top floorplan, section
+       "Channels", project floorplan check (channel widths), global routing of the
+       top
      - open. The spine misses the 12 um channel limit and stands in the pending
        list. The 8 um layout places with 0.8% of the die over the router's reserve
-       (run boyle_dir-r9) and routes with no violation on boyle_dir-r11. The
-       floorplan check has not been recorded on it.
+       (run boyle_dir-r9) and routes with no violation on boyle_dir-r16. The
+       floorplan check fails the spine on boyle_dir-r16 in the release run.
    * - C5
      - The response select read all three entries of each bank's return buffer, so
        2,088 wires ran along the spine and global routing overflowed there (run
@@ -244,7 +246,7 @@ level).
      - Each return buffer has a registered head, and the select reads the eight
        heads (696 wires).
      - every bench run, cycle for cycle as before, global routing of the top
-     - passes, since boyle_dir-r11 routes with no router violation
+     - passes, since boyle_dir-r16 routes with no router violation
    * - C6
      - The port valid and ready outputs were gated by the core reset, which reached
        them through the whole reset tree and missed ``xrq0_ready`` by 48 ps (run
@@ -253,7 +255,7 @@ level).
      - A reset synchronizer of its own gates the port outputs.
      - ``+test=core_reset``, top timing at SS
      - passes, with output setup +110.7 ps at SS in sign-off on boyle_dir-r10
-       and flat setup +20.0 ps at SS on boyle_dir-r11
+       and flat setup +20.0 ps at SS on boyle_dir-r16
    * - F1
      - The budget left out the test pins on the south edge under bank 1 (x = 100.2 to
        175.8 um). The scan wires of banks 0 and 4 to 7 and the top's 18 test wires
@@ -264,23 +266,27 @@ level).
        plan becomes 591 wires (63% at 24 um, 126% at 12 um), and the vertical
        channel rule is stated for links only.
      - placement and routing stages' exit and channel crossings
-     - @F_ROUTE@
+     - passes: boyle_dir-r16 routes with no router marker, and its placement stage
+       counts 711 nets at the south exit (81 links, 68 port nets, 562 of the logic's
+       own) and no gcell of a channel over the router's reserve
    * - F2
      - The specification's placement table still gave bank 0 as MY at
        (23.976, 11.856) um, against R180 at (23.976, 11.864) um in the plan.
      - minor
      - The specification gives R180.
      - project floorplan check (macro orientation), sign-off placement
-     - @F_PLACE@
+     - passes on boyle_dir-r16: the floorplan check's partition item (R180 at
+       23.976, 11.864) and sign-off's placement check in the release run
    * - F3
      - The plan mixed figures of run boyle_dir-r11 (bank 0 MY) with the new placement
        table: clock trunk stages, insertion and skew, bank arrivals, IR drop and the
        routing markers belong to the old layout.
      - minor
      - Every figure of the top floorplan, the specification and the integration
-       notes is taken from run boyle_dir-r13, which has bank 0 turned.
-     - sign-off and flat timing of boyle_dir-r13
-     - @F_FIGURES@
+       notes is taken from run boyle_dir-r16, the release layout, which has bank 0
+       turned.
+     - sign-off and flat timing of boyle_dir-r16
+     - fixed; the three documents cite boyle_dir-r16 for the top's layout
    * - F4
      - The budget counted the spine's M7 tracks although the specification says no
        signal route relies on M7. Without them the 24 um exits run at 76% and 84%.
@@ -288,18 +294,21 @@ level).
      - The specification's sentence is limited to M7 over the partitions, where the
        clock takes it. In the spine M7 is counted.
      - routing of the top with no overflow in the spine's routed layout
-     - @F_ROUTE@
+     - passes: boyle_dir-r16 routes on M2 to M7 with no router marker. Its global
+       route leaves one gcell edge over the free tracks and 3,370 spine gcells over
+       the router's reserve (worst 150%), and detailed routing resolves them
    * - F5
      - The share of the top logic's own nets was given as half to two thirds of
        every cut, where the table gives 49% to 74%.
      - minor
-     - About half to three quarters.
+     - About half to three quarters; with run boyle_dir-r16's counts, about half
+       to four fifths (49% to 79%).
      - placement stage's exit report
      - fixed in Top floorplan
    * - F6
      - The 48% of the 24 um exits came from a count that the table did not show.
      - minor
-     - The table shows run boyle_dir-r13's counts.
+     - The table shows the counts of runs boyle_dir-r11 and r16.
      - placement stage's exit report
      - fixed in Top floorplan
    * - F7
@@ -334,6 +343,7 @@ level).
      - The plan gave 2.23% IR drop on VDD at the top against its 2% share without
        saying whether sign-off met it.
      - minor
-     - The plan gives the sign-off figure of run boyle_dir-r13.
-     - sign-off (ir) of boyle_dir-r13
-     - @F_IR@
+     - The plan gives the sign-off figure of run boyle_dir-r16.
+     - sign-off (ir) of boyle_dir-r16
+     - passes: VDD 1.66% and VSS 1.71% of the supply in sign-off of boyle_dir-r16
+       (release run), against the 2% share

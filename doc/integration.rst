@@ -5,7 +5,7 @@ Boyle-DIR is a hard block for one L2 slice, placed once per slice. It is an L wh
 notch is left to the slice's data array, and its pins face the crossbar on the west edge, the data
 array on the two notch edges and the network, register fabric and tester on the south edge. The
 block's behaviour at its ports is given in Interface and its design in Specification. The figures
-below are those of the final layouts, run boyle_dir-r11 for the top and run dir_bank-r7 for the
+below are those of the final layouts, run boyle_dir-r16 for the top and run dir_bank-r7 for the
 partition.
 
 Outline
@@ -43,7 +43,7 @@ Ports                                                   Edge          Layer  Pos
 ======================================================  ============  =====  ==========================
 ``hclk``                                                west          M6     y = 6.03
 ``core_clk``                                            west          M6     y = 103.70
-``xrq0_*``, ``xrq1_*``                                  west          M4     y = 89.8 to 164.7
+``xrq0_*``, ``xrq1_*``                                  west          M4     y = 108.6 to 183.5
 ``core_rst_n``                                          west          M4     y = 183.9
 ``xrs0_*``, ``xrs1_*``                                  west          M4     y = 195.8 to 270.7
 ``orc_*``, ``slice_id``, ``hresetn``, ``ahb_*``         south         M5     x = 1.0 to 21.2
@@ -75,7 +75,7 @@ Abstract                           Notch pins           Markers      Nets       
 release 1.0 (run boyle_dir-r11)    0.1 um short of the  104 shorts   42 of 42 wired, 16.710 um,     FAIL
                                    edge                 with the     each through the obstruction
                                                         obstruction
-top rebuilt from commit 3008112    on the edge, cut     0            42 of 42 routed, 10.334 um     PASS
+run boyle_dir-r16                  on the edge, cut     0            42 of 42 routed, 10.334 um     PASS
                                    over each pin
 =================================  ===================  ===========  =============================  ======
 
@@ -107,39 +107,45 @@ south-west corner and is not balanced with ``core_clk``.
 
 Insertion from the ``core_clk`` port to every flop and SRAM clock pin must be at most 595 ps at SS
 with the 5% late derate, and the spread of arrival over every such pin of both levels at most
-100 ps. The flat timing check over both levels (run boyle_dir-r11 with dir_bank-r7) gives:
+100 ps. The flat timing check over both levels (run boyle_dir-r16 with dir_bank-r7) gives:
 
 ==========  ===========================  ================  ================  ================
 Corner      Insertion, latest, derated   Skew              Setup             Hold
 ==========  ===========================  ================  ================  ================
-SS          458.6 ps                     74.0 ps           +20.0 ps          +25.4 ps
-FF          323.6 ps                     59.8 ps           +279.9 ps         +6.9 ps
+SS          463.3 ps                     69.6 ps           +20.0 ps          +26.5 ps
+FF          312.8 ps                     46.6 ps           +264.5 ps         +6.2 ps
 ==========  ===========================  ================  ================  ================
+
+Sign-off of the top on its own, with the partition's Liberty views, reads a hold slack of +2.5 ps at
+FF (release 1.1 run), on a path inside the top from the backing registers of return buffer 2 to its
+head, whose gates hang from different band taps and whose registers see the clock 48 ps apart at FF.
+Flat timing reads +6.2 ps as the worst hold slack of both levels and the top's final stage +6.3 ps.
+The cause of the difference on that path was not traced.
 
 The chip's slice root must account for this insertion when it balances the crossbar, the data array
 and the network against the block.
 
 The latency to expect at each partition clock port, and at the sinks behind it, is given below as
 propagated arrival from the ``core_clk`` port without derate. It comes from the clock arrival table
-of run boyle_dir-r11 (flat timing over both levels with dir_bank-r7), which lists every partition
+of run boyle_dir-r16 (flat timing over both levels with dir_bank-r7), which lists every partition
 clock port, flop group and SRAM clock pin by instance at SS and FF.
 
 =============  ============  ============  ===============  ===============  ===============  ===============
 Instance       Port SS (ps)  Port FF (ps)  Flops SS (ps)    Flops FF (ps)    SRAMs SS (ps)    SRAMs FF (ps)
 =============  ============  ============  ===============  ===============  ===============  ===============
-``u_bank0``    208.9         139.3         389.0 to 414.5   258.8 to 281.1   371.2 to 375.0   249.0 to 253.9
-``u_bank1``    216.6         147.7         397.7 to 423.2   267.9 to 290.3   379.9 to 383.7   258.2 to 263.1
-``u_bank2``    198.8         137.5         380.5 to 406.0   258.1 to 280.4   362.7 to 366.5   248.3 to 253.3
-``u_bank3``    212.4         148.0         393.9 to 419.4   268.6 to 290.9   376.1 to 379.9   258.8 to 263.7
-``u_bank4``    205.2         138.3         387.8 to 413.2   259.3 to 281.6   369.9 to 373.7   249.5 to 254.5
-``u_bank5``    216.9         154.4         398.9 to 424.4   275.2 to 297.5   381.1 to 384.9   265.4 to 270.4
-``u_bank6``    222.5         156.3         405.6 to 431.1   277.6 to 300.0   387.8 to 391.6   267.9 to 272.8
-``u_bank7``    209.6         147.0         391.5 to 417.0   267.7 to 290.0   373.7 to 377.5   257.9 to 262.8
+``u_bank0``    208.6         140.2         390.6 to 416.1   261.0 to 283.3   372.8 to 376.6   251.3 to 256.2
+``u_bank1``    213.4         145.8         394.6 to 420.1   266.1 to 288.4   376.8 to 380.6   256.4 to 261.3
+``u_bank2``    212.3         147.1         393.8 to 419.3   267.6 to 289.9   376.0 to 379.8   257.8 to 262.7
+``u_bank3``    208.2         146.2         389.6 to 415.0   266.6 to 289.0   371.7 to 375.5   256.9 to 261.8
+``u_bank4``    216.7         145.2         398.1 to 423.5   265.5 to 287.8   380.2 to 384.0   255.8 to 260.7
+``u_bank5``    212.7         149.8         395.0 to 420.5   270.8 to 293.1   377.2 to 381.0   261.0 to 265.9
+``u_bank6``    214.2         149.2         397.3 to 422.8   270.6 to 292.9   379.5 to 383.3   260.9 to 265.8
+``u_bank7``    213.1         150.4         395.3 to 420.8   271.3 to 293.6   377.5 to 381.3   261.5 to 266.5
 =============  ============  ============  ===============  ===============  ===============  ===============
 
-The top's 4,555 ``core_clk`` flops lie between 394.8 and 436.7 ps at SS (mean 425.0 ps) and between
-266.5 and 308.1 ps at FF (mean 287.0 ps). Its 98 ``hclk`` flops lie between 67.3 and 69.1 ps at SS
-and between 41.4 and 42.9 ps at FF. The Liberty views of the top carry the latency of each clock port
+The top's 4,555 ``core_clk`` flops lie between 399.7 and 441.3 ps at SS (mean 424.0 ps) and between
+260.9 and 297.9 ps at FF (mean 280.7 ps). Its 98 ``hclk`` flops lie between 70.8 and 73.5 ps at SS
+and between 44.3 and 46.2 ps at FF. The Liberty views of the top carry the latency of each clock port
 as clock-tree arcs.
 
 Port timing
@@ -147,7 +153,7 @@ Port timing
 
 The port budgets at SS are listed in Interface, section "Ports". Each input and output delay counts
 from the mean clock arrival of the top level's own registers, not from the clock port. For
-``core_clk`` that mean is 425.0 ps after the port at SS and 287.0 ps at FF (table above). The
+``core_clk`` that mean is 424.0 ps after the port at SS and 280.7 ps at FF (table above). The
 budgets assume a BUFx4 driver on every input and 5 fF on every output, at SS (0.63 V, 100 C) with 5%
 on-chip variation. Every minimum delay is 0.
 
@@ -258,13 +264,13 @@ straps when the grid changes. The drop figures below take the supply at these po
 Static IR drop inside the block is at most 3% of the supply, 1% in the partitions and 2% at the top,
 counted from the bumps with 4 mW for each of the 32 SRAMs. The chip's own drop above the bumps is
 outside this share. In the sign-off run on dir_bank-r7 the partition's own drop is 0.29% of the
-supply (2.0 mV), and in the sign-off run on boyle_dir-r11 the top's drop is 1.71% (12.0 mV, VSS;
-VDD 1.63%), both from the release run of both levels.
+supply (2.0 mV), and in the sign-off run on boyle_dir-r16 the top's drop is 1.71% (12.0 mV, VSS;
+VDD 1.66%, 11.6 mV), both from the release 1.1 run of both levels.
 
 Scan
 ----
 
-The block has 56 chains. On run boyle_dir-r11 chains 0 to 6 hold the top's ``core_clk`` flops (650
+The block has 56 chains. On run boyle_dir-r16 chains 0 to 6 hold the top's ``core_clk`` flops (650
 each) and chain 7 its 93 ``hclk`` flops, and chains ``8 + 6b`` to ``13 + 6b`` run through bank ``b``.
 No chain mixes clocks. In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 100 MHz from the tester. ``test_mode`` must be 1 throughout scan so that the reset synchronizers
@@ -307,7 +313,7 @@ Hand-off views
 
 The project's constraints set each port delay against the clock pin of the register nearest the
 mean clock arrival, which is found on the layout. The handed constraint files of runs dir_bank-r7
-and boyle_dir-r11 were written by the timer (``write_sdc``) after it read those constraints, in one
+and boyle_dir-r16 were written by the timer (``write_sdc``) after it read those constraints, in one
 session a level, mode and corner, on the final database with its SPEF and the Liberty of that
 corner. The top's sessions took the partition's view of the same corner. Compared between corners,
 the files of a mode hold the same delay figures and differ only in their reference pins, because a
@@ -327,16 +333,23 @@ file in the folder that sources a file, names the sign-off command's helper or t
 ``constraints`` folder, or holds a port delay without a reference pin. Each constraint file is read
 in its own session with the level's netlist and the Liberty and SPEF of its corner, with no SPEF net
 unmatched and no object query left empty. Any failed item fails the target. On the views of runs
-boyle_dir-r11 and dir_bank-r7 all 126 items pass, 65 for the top and 61 for the partition.
+boyle_dir-r16 and dir_bank-r7 all 126 items pass, 65 for the top and 61 for the partition.
 
 Not checked
 -----------
 
 * The spine on the west edge is 24 um wide and misses the 12 um channel limit. A 12 um spine did not
-  route on M1 to M7 in any placement that was tried (run boyle_dir-r9), so this miss is open and is
-  listed among the pending items, not met. Every other channel is within the limit.
-* The sign-off command's DRC deck ran on 404 of the top's 2,016 windows and 36 of the partition's
-  144, as it samples them. The other windows were not run.
+  route on M1 to M7 in any placement that was tried (runs boyle_dir-r9 and boyle_dir-r12), so this
+  miss is open and is listed among the pending items, not met. Every other channel is within the
+  limit.
+* The sign-off command's DRC deck ran on 404 of the top's 2,016 windows and 36 of the partition's 144
+  in the release 1.1 run, as it samples them. The other windows were
+  not run.
+* On run boyle_dir-r16 the early tap of the output registers without a clock gate stands on the
+  tree's target (401.2 ps at SS, placement parasitics) rather than 25 ps below it, because its
+  padding stages gave more delay than the tree stage counted (Top floorplan, section "Output
+  registers"). Sign-off's port timing and port-register skew pass on that layout, so the budgets
+  hold, but the advance that the specification plans for those registers is not taken.
 * The notch routing trial stands a rectangle with pins of its own choosing in for the data array,
   and routes the 42 notch nets alone. The data array's own abstract and its router have not been
   tried against the top.

@@ -293,6 +293,9 @@ counts 6.3 s of simulation for them. The time of each run is the wall time that 
 simulator printed. The
 top's sign-off on boyle_dir-r11 ran the same bench on the same RTL, with the same figures and all
 eleven runs passing (129.5 s of simulation with the check of each recall's cause, commit 14d4d98).
+In the whole sign-off runs of release 1.1 (dir_bank-r7 and boyle_dir-r16) every run passed again at
+both levels with the same figures, and the command counted 11.9 s of simulation at the partition and
+11.6 s at the top.
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +356,7 @@ Gate-level runs
 The same sign-off run ran all eleven runs on the partition's synthesized netlist and
 on its final netlist, each from four start states (three seeded and one of all ones).
 All 22 items pass. The top's sign-off ran them on its synthesized and final netlists in the same
-way, and its 22 items pass too (boyle_dir-r11).
+way, and its 22 items pass too (boyle_dir-r11, and again on boyle_dir-r16 in the release 1.1 run).
 
 Coverage
 ~~~~~~~~
@@ -372,7 +375,7 @@ the top and for bank 0 alone at the partition. Its limit is 90% of each.
    * - ``boyle_dir``
      - 98.6 % (1,139 of 1,155)
      - 98.1 % (470 of 479)
-     - sign-off on boyle_dir-r11
+     - sign-off on boyle_dir-r11 and boyle_dir-r16
    * - ``dir_bank`` (bank 0)
      - 97.8 % (702 of 718)
      - 97.4 % (304 of 312)
@@ -414,11 +417,15 @@ counted. Its limits are 85% of all mutants and 70% of control mutants caught.
    * - ``boyle_dir``
      - 27 of 30 (90%)
      - 19 of 20 (95%)
-     - sign-off on boyle_dir-r11, bench of commit 14d4d98
+     - sign-off on boyle_dir-r11 and boyle_dir-r16, bench of commit 14d4d98
    * - ``dir_bank``
      - 27 of 30 (90%), one more proved equivalent
      - 18 of 20 (90%), two more proved equivalent
      - sign-off on dir_bank-r7, bench of commit 14d4d98
+   * - ``dir_bank``
+     - 26 of 30 (87%)
+     - 18 of 20 (90%), two more proved equivalent
+     - sign-off on dir_bank-r7 in the release 1.1 run, same RTL and bench
 
 Against earlier versions of the bench most survivors sat in a bank that the
 directed cases never reached, or in a recall-buffer entry that was never used. The
@@ -432,7 +439,10 @@ after LEASE is raised under traffic, no RETRY after a bank has walked to a far
 
 The partition's survivors on dir_bank-r7 are listed below. The top's four
 survivors on boyle_dir-r11 are those of its run on boyle_dir-r8, on the same RTL, and are the rows
-for ``boyle_dir``. All
+for ``boyle_dir``; the release 1.1 run on boyle_dir-r16 left the same four. In the release 1.1 run
+the partition's draw of all modules held one mutant that no earlier recorded run lists, the own-entry
+exclusion of the recall-buffer search, and it survived (the row below). It was drawn on the same RTL
+and bench as release 1.0. The bench is locked for release 1.1, so no test was added for it. All
 but the last row change no port in a way that the specification fixes.
 
 .. list-table::
@@ -461,6 +471,15 @@ but the last row change no port in a way that the specification fixes.
    * - ``boyle_dir``: parity report condition inverted (``bank_result.sv`` line
        191, bank 4)
      - It needs a tag entry with odd parity, which the ports cannot make.
+   * - ``dir_bank``: the replay's own-entry compare stuck at 0 in the recall-buffer
+       search (``bank_recall_buffer.sv`` line 113), release 1.1 run
+     - A replayed request then matches its own entry. The search's results for a
+       replay are not read: the update stage ignores ``line_parked`` for a replay,
+       ``line_ready`` only marks a new park behind the line and ``line_flush`` only
+       a writeback, and ``line_match`` clears flags only on a writeback's accept or on
+       a replay's hold, where the same replay writes its own entry again in that
+       cycle and so overrides the clear. This is a reading of the RTL, not a proof;
+       the command did not prove the mutant equivalent.
    * - ``dir_bank``: ``beat_valid`` stuck at 1 in the ``LTIME`` load
        (``bank_ingress.sv`` line 61)
      - An idle request link carries the current ``LTIME`` in its update field, so
