@@ -120,7 +120,9 @@ Sign-off of the top on its own, with the partition's Liberty views, reads a hold
 FF (release 1.1 run), on a path inside the top from the backing registers of return buffer 2 to its
 head, whose gates hang from different band taps and whose registers see the clock 48 ps apart at FF.
 Flat timing reads +6.2 ps as the worst hold slack of both levels and the top's final stage +6.3 ps.
-The cause of the difference on that path was not traced.
+The difference comes from the parasitics: the sign-off command's extraction of the same routed top
+holds 4.6% less capacitance in total and more on some clock nets, and it makes that path about
+7.6 ps worse (Sign-off runs, section "Release 1.1").
 
 The chip's slice root must account for this insertion when it balances the crossbar, the data array
 and the network against the block.

@@ -69,8 +69,10 @@ Weaknesses seen in this run
 
 * The top's hold slack in sign-off is +2.5 ps at FF, on a path inside return buffer 2 between
   registers behind two clock gates of different band taps, whose clocks arrive 48 ps apart. The
-  flow's final stage read +6.3 ps and flat timing +6.2 ps; the cause of the difference was not
-  traced.
+  flow's final stage read +6.3 ps and flat timing +6.2 ps. The sign-off command's own extraction
+  holds 4.6% less capacitance than the flow's over the same nets and makes that path about 7.6 ps
+  worse, more than the flow's hold margin of 5 ps at the top (Sign-off runs, section "Release
+  1.1").
 * The early tap of the output registers without a clock gate ended on the tree's target (401.2 ps
   at SS with placement parasitics) rather than 25 ps below it. Port timing and port-register skew
   pass in sign-off (26.8 ps at SS against 62.5 ps).

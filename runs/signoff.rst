@@ -126,7 +126,16 @@ launch clock (248.3 and 296.5 ps), against a data path of 60.7 ps::
                                                     0.0025   slack (MET)
 
 The flow's final stage read +6.3 ps of hold at FF on the same layout, and flat timing +6.2 ps as the
-worst of both levels. The difference on this path was not traced. The partition's draw of all modules
+worst of both levels. The difference comes from the parasitics. The sign-off command extracts the
+routed top with OpenROAD's extractor, the flow with the layout tool's own, from the same rules file.
+Over the 34,649 nets that both files name, the sign-off's SPEF holds 109.35 pF against the flow's
+114.59 pF (4.6% less), so data paths come out faster, while some clock nets hold more, among them
+the head gate's branch net of return buffer 2 (``clknet_1_0__f__05376_``, 25.9 fF against 23.3 fF).
+Timed by hand in one session of the layout tool on the final database at FF, with the project's
+constraints and the partition's FF view, this path read +9.0 ps with the flow's SPEF and +1.4 ps with
+the sign-off's (that session is not the sign-off's own, which reads +2.5 ps), so the gap is about
+7.6 ps on this path, more than the top's hold margin of 5 ps in the flow. A repair round on the sign-off's
+parasitics, or a margin set from this gap, was not tried for this release. The partition's draw of all modules
 held a mutant that no earlier recorded run lists (Verification, section "Mutants").
 
 Release 1.0
