@@ -88,7 +88,10 @@ specification, budget, review and verification documents, the pictures (redrawn 
 build by ``make boyle_dir.pictures``), this record, the sign-off and check records and
 ``runs/signoff.csv`` as the run wrote it. None changes the RTL, the bench, the constraints, a check or
 a command of the flow. CI (``.ci/run`` with an empty home folder) passed on commit c727f35 in a
-fresh clone, 8 steps passed and none failed, in 36 minutes.
+fresh clone, 8 steps passed and none failed, in 36 minutes, and again on commit 96061c1, which
+carries the release records, in 23 minutes (8 passed, 0 failed). A CI run started on commit 221e257
+was spoilt by a stopped earlier run that went on writing into the same clone, and its log was
+discarded; the run on 96061c1 replaced it.
 
 Not run
 -------
