@@ -24,7 +24,9 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.04]
 
-# outline at 54% utilization of the placeable rows (two stacked arrays set the height of 172 um)
+# outline at 54% utilization of the placeable rows; the top's box of at most 200,000 um2, with a
+# 12 um spine, 8 um channels between columns and three rows of 172 um, holds a partition up to
+# 81.6 um wide, which leaves room for the link registers and return entries of one bank
 [[goal]]
 figure = "die_area_um2"
-max = 13500
+max = 14000
