@@ -240,6 +240,58 @@ partition                          of the spine, keeps about 200 link wires a ba
                                    sign-off again
 =================================  =================================================  =========
 
+Narrower links
+~~~~~~~~~~~~~~
+
+A third layout with a 12 um spine changes the links instead of the floorplan. A bank takes at most one
+request every two cycles and makes at most one lookup every two cycles, so each link can carry a
+request or a response in two beats on about half the wires, and each bank can end two scan chains
+instead of six. The plan for that layout:
+
+=========================  ===========  ===========  ==============================================
+Bank wires                 Release 1.1  Narrower     Change
+=========================  ===========  ===========  ==============================================
+request link               92           47           two beats a request, one an update beat
+result link                88           46           two beats a response, one a fill, accept,
+                                                     recall, parity or ``mts`` beat
+credits                    4            4
+scan inputs and outputs    12           4            two chains a bank
+reset and scan enable      2            2
+total                      198          103
+=========================  ===========  ===========  ==============================================
+
+Both links must stay latency neutral, because the hit is answered exactly 7 edges after acceptance
+(Pipeline). A request's first beat carries what the read cycle needs (kind, op, set and tag) and its
+second beat the times that the update cycle needs. A response's first beat carries what the beat
+decision reads and its second beat the rest of the times, which join the response as it enters the
+output register.
+
+With bank 2 turned like bank 1, so that its links also take the middle channel, the exits carry:
+
+==============  ========================  =====  ===========  ===========
+Exit            Carries                   Wires  Tracks       Plan at
+                                                 (12 um)      12 um
+==============  ========================  =====  ===========  ===========
+spine, north    banks 5, 6 and 7          309    771 (470)    66%
+spine, south    bank 3, pins, test wires  278    771 (470)    59%
+middle channel  banks 1 and 2, command    248    738 (450)    55%
+==============  ========================  =====  ===========  ===========
+
+The south exit's 278 are the links of bank 3 without its scan wires (99), the 141 pins and 38 test
+wires (the scan wires of banks 0, 4, 5, 6 and 7 and the top's 18). With bank 2 on the south channel
+as in release 1.1, the south exit carries 377 wires (80%) and the middle channel 145 (32%).
+
+The links then fit. The logic's own nets are the open term. The top's synthesized area on the
+release 1.1 RTL is 2,394 um2, of which the return buffers hold 583 um2 (1,984 flops) and the dispatch
+with its link registers 240 um2 (817 flops). The narrower links keep each bank's head in the top,
+because the beat decision reads all eight heads in one cycle, and drop the two backing entries and
+half of each link register. That takes about 500 um2 out, a fifth of the top. Scaled by the release
+layout's growth from synthesis to placement (2,394 to 3,314 um2), the logic then needs about 2,600
+um2 at placement, while the 12 um spine holds about 1,880 um2 of rows between the crossbar pins. At
+the spine's placement density of about 54% the logic therefore spans about 420 um of the 551 um
+spine, so its own nets still cross both exits. The placement of the third layout decides whether
+they fit beside the links.
+
 Horizontal channels
 ~~~~~~~~~~~~~~~~~~~
 
