@@ -54,3 +54,7 @@ boyle_dir-r16,boyle_dir,43ff2be,3_place,69.2,0.0,12.3,1282,,3313.7,22773,11.7,4.
 boyle_dir-r16,boyle_dir,43ff2be,4_cts,8.2,0.0,5.2,,,3750.4,24696,13.3,10.8
 boyle_dir-r16,boyle_dir,43ff2be,5_route,30.8,0.0,5.1,6288,0,4498.0,33476,15.9,15.4
 boyle_dir-r16,boyle_dir,43ff2be,6_final,53.0,0.0,6.3,,0,4498.6,33484,15.9,15.4
+boyle_dir-r17,boyle_dir,43ff2be,3_place,69.2,0.0,12.3,1277,,3313.7,22773,11.7,4.9
+boyle_dir-r17,boyle_dir,43ff2be,4_cts,32.9,0.0,13.2,,,3765.4,24879,13.3,10.7
+boyle_dir-r17,boyle_dir,43ff2be,5_route,7.7,0.0,13.1,2448,0,4554.6,34688,16.1,17.8
+boyle_dir-r17,boyle_dir,43ff2be,6_final,64.9,0.0,13.1,,0,4556.8,34718,16.2,17.8

@@ -43,7 +43,9 @@ set clock_stage_length 80.0
 set clock_stage_delay 15.0
 set clock_pad_rounds 3
 set output_clock_advance 25.0
-set hold_margin 5
+# The sign-off extraction made the worst hold path 7.6 ps worse than the flow's parasitics, so the
+# margin is the 5 ps to keep at sign-off plus that gap.
+set hold_margin 13
 set slew_margin 10
 
 # routing
