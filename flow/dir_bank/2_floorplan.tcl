@@ -49,6 +49,13 @@ set pin_names {}
 foreach pattern $pin_order {
     lappend pin_names {*}[lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
 }
+# a port that the order leaves out would stay unplaced, so the stage stops on it
+set unordered [lmap bterm [$block getBTerms] {
+    expr {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $pin_names ? [continue] : [$bterm getName]}
+}]
+if {[llength $unordered]} {
+    error "ports outside the pin order: [lrange $unordered 0 9]"
+}
 
 set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]] getGridY]
 set band_bottom [ord::microns_to_dbu $pin_band_bottom]

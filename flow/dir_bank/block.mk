@@ -6,8 +6,10 @@ DIR_BANK_SDC_FILES := $(DIR_BANK_SDC) constraints/dir_bank.ports.tcl
 DIR_BANK_SCRIPTS := flow/dir_bank
 DIR_BANK_LOGS := $(DIR_BANK_BUILD)/logs
 DIR_BANK_SUMS := $(DIR_BANK_BUILD)/sums
+DIR_BANK_TRIAL ?=
+DIR_BANK_SETUP := $(DIR_BANK_SCRIPTS)/setup.tcl $(DIR_BANK_TRIAL)
 
-dir_bank_env = LEVEL=dir_bank BUILD_DIR=$(DIR_BANK_BUILD) SDC_FILE=$(DIR_BANK_SDC)
+dir_bank_env = LEVEL=dir_bank BUILD_DIR=$(DIR_BANK_BUILD) SDC_FILE=$(DIR_BANK_SDC) LAYOUT_TRIAL=$(DIR_BANK_TRIAL)
 
 # synthesis
 $(DIR_BANK_SUMS)/1_synth.sum: $(DIR_BANK_RTL) $(DIR_BANK_SDC_FILES) $(TOOLS_DIR)/synth.tcl $(KIT)
@@ -21,7 +23,7 @@ $(DIR_BANK_BUILD)/1_synth.v: $(DIR_BANK_SUMS)/1_synth.sum
 
 # floorplan, scan swap, taps and power grid
 $(DIR_BANK_SUMS)/2_floorplan.sum: $(DIR_BANK_BUILD)/1_synth.v $(DIR_BANK_SDC_FILES) $(FLOW_LIB) \
-  $(DIR_BANK_SCRIPTS)/setup.tcl $(DIR_BANK_SCRIPTS)/2_floorplan.tcl $(DIR_BANK_SCRIPTS)/pdn.tcl
+  $(DIR_BANK_SETUP) $(DIR_BANK_SCRIPTS)/2_floorplan.tcl $(DIR_BANK_SCRIPTS)/pdn.tcl
 
 $(DIR_BANK_BUILD)/2_floorplan.odb: $(DIR_BANK_SUMS)/2_floorplan.sum
 	@mkdir -p $(DIR_BANK_LOGS)
@@ -29,28 +31,28 @@ $(DIR_BANK_BUILD)/2_floorplan.odb: $(DIR_BANK_SUMS)/2_floorplan.sum
 
 # placement and scan stitching
 $(DIR_BANK_SUMS)/3_place.sum: $(DIR_BANK_BUILD)/2_floorplan.odb $(DIR_BANK_SDC_FILES) $(FLOW_LIB) \
-  $(DIR_BANK_SCRIPTS)/setup.tcl $(DIR_BANK_SCRIPTS)/3_place.tcl
+  $(DIR_BANK_SETUP) $(DIR_BANK_SCRIPTS)/3_place.tcl
 
 $(DIR_BANK_BUILD)/3_place.odb: $(DIR_BANK_SUMS)/3_place.sum
 	$(dir_bank_env) $(call pnr,$(DIR_BANK_SCRIPTS)/3_place.tcl,$(DIR_BANK_LOGS)/3_place.log)
 
 # clock tree
 $(DIR_BANK_SUMS)/4_cts.sum: $(DIR_BANK_BUILD)/3_place.odb $(DIR_BANK_SDC_FILES) $(FLOW_LIB) $(LAYOUT_HOOKS) \
-  $(DIR_BANK_SCRIPTS)/setup.tcl $(DIR_BANK_SCRIPTS)/4_cts.tcl
+  $(DIR_BANK_SETUP) $(DIR_BANK_SCRIPTS)/4_cts.tcl
 
 $(DIR_BANK_BUILD)/4_cts.odb: $(DIR_BANK_SUMS)/4_cts.sum
 	$(dir_bank_env) CORNERS="ss ff" $(call pnr,$(DIR_BANK_SCRIPTS)/4_cts.tcl,$(DIR_BANK_LOGS)/4_cts.log)
 
 # routing
 $(DIR_BANK_SUMS)/5_route.sum: $(DIR_BANK_BUILD)/4_cts.odb $(DIR_BANK_SDC_FILES) $(FLOW_LIB) \
-  $(DIR_BANK_SCRIPTS)/setup.tcl $(DIR_BANK_SCRIPTS)/5_route.tcl
+  $(DIR_BANK_SETUP) $(DIR_BANK_SCRIPTS)/5_route.tcl
 
 $(DIR_BANK_BUILD)/5_route.odb: $(DIR_BANK_SUMS)/5_route.sum
 	$(dir_bank_env) CORNERS="ss ff" $(call pnr,$(DIR_BANK_SCRIPTS)/5_route.tcl,$(DIR_BANK_LOGS)/5_route.log)
 
 # timing repair round on the routed database
 $(DIR_BANK_SUMS)/6_eco.sum: $(DIR_BANK_BUILD)/5_route.odb $(DIR_BANK_SDC_FILES) $(FLOW_LIB) \
-  $(DIR_BANK_SCRIPTS)/setup.tcl $(DIR_BANK_SCRIPTS)/eco.tcl
+  $(DIR_BANK_SETUP) $(DIR_BANK_SCRIPTS)/eco.tcl
 
 $(DIR_BANK_BUILD)/6_eco.odb: $(DIR_BANK_SUMS)/6_eco.sum
 	$(dir_bank_env) CORNERS="ss ff" $(call pnr,$(DIR_BANK_SCRIPTS)/eco.tcl,$(DIR_BANK_LOGS)/6_eco.log)
@@ -60,7 +62,7 @@ $(DIR_BANK_BUILD)/6_eco.odb: $(DIR_BANK_SUMS)/6_eco.sum
 # over both levels reads 4 to 6 ps worse, so the final stage reads the repair round.
 DIR_BANK_FINAL_FROM ?= 6_eco
 $(DIR_BANK_SUMS)/6_final.sum: $(DIR_BANK_BUILD)/$(DIR_BANK_FINAL_FROM).odb $(DIR_BANK_SDC_FILES) $(FLOW_LIB) \
-  $(DIR_BANK_SCRIPTS)/setup.tcl $(DIR_BANK_SCRIPTS)/6_final.tcl
+  $(DIR_BANK_SETUP) $(DIR_BANK_SCRIPTS)/6_final.tcl
 
 $(DIR_BANK_BUILD)/6_final.odb: $(DIR_BANK_SUMS)/6_final.sum
 	$(dir_bank_env) CORNERS="ss ff" FINAL_FROM=$(DIR_BANK_FINAL_FROM) \

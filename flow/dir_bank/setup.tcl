@@ -45,3 +45,8 @@ proc array_instances {kind} {
     }
     return [lsort -dictionary $found]
 }
+
+# a trial layout's own settings, for runs judged in a build folder of their own
+if {[info exists ::env(LAYOUT_TRIAL)] && $::env(LAYOUT_TRIAL) ne ""} {
+    source $::env(LAYOUT_TRIAL)
+}
