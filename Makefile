@@ -64,4 +64,7 @@ include signoff/signoff.mk
 # hand-off views
 include flow/handoff.mk
 
+# layout trials, each rebuilt in a copy of the checkout
+-include $(wildcard flow/trials/*/trial.mk)
+
 .PHONY: kit
