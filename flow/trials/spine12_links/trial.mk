@@ -15,11 +15,9 @@ trial.spine12_links.src:
 	cd $(SPINE12_LINKS_SRC) && GIT_CEILING_DIRECTORIES=$$(cd .. && pwd -P) \
 	  git apply --allow-empty --verbose $(SPINE12_LINKS)/rtl.patch
 
-# partition floorplan and the top floorplan on its abstract, with no placement
+# partition floorplan and the top floorplan on the partition's abstract from that floorplan
 trial.spine12_links.dry: trial.spine12_links.src
-	$(spine12_links_make) dir_bank.floorplan
-	$(spine12_links_make) dir_bank.views DIR_BANK_VIEW_FROM=2_floorplan
-	$(spine12_links_make) boyle_dir.floorplan
+	$(spine12_links_make) DIR_BANK_VIEW_FROM=2_floorplan dir_bank.floorplan boyle_dir.floorplan
 
 # partition to its final layout and views
 trial.spine12_links.bank: trial.spine12_links.src
