@@ -43,7 +43,7 @@ Rows and utilization
 
 The utilization is the cell area over the placeable area, which is the area of the rows less
 the blocked gaps between stacked arrays. The rows are cut at the array halos, so the halos are
-left out too. Its target is 54% after routing, and the outline is held to at most 13,500 um2. The
+left out too. Its target is 54% after routing, and the outline is held to at most 14,000 um2. The
 height is fixed by two stacked arrays and their end halos, so the outline is sized by its width,
 which sets the east strip. Each um of width adds 171.45 um2 of rows there.
 

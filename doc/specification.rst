@@ -513,7 +513,7 @@ foot.
      - 3,826
 
 The outline is sized so that the cells fill 54% of the rows after routing, and it
-is held to at most 13,500 um2. Run dir_bank-r7 reaches 54.5%. The macros stack to
+is held to at most 14,000 um2 (13,411 um2 on run dir_bank-r7). Run dir_bank-r7 reaches 54.5%. The macros stack to
 168 um of the 172 um height. Across the width, the 0.216 um inset on each side,
 16.72 um of tag SRAM, the 17 um column between 1 um halos, 16.72 um of time SRAM,
 its 1 um halo and the 24.1 um strip make 77.976 um. How the width was chosen is
