@@ -82,7 +82,7 @@ this run                  238, 46, 334       18, 160, 367
 
 The top's logic cells in the spine take 2,891 um2 of its 5,768 um2 of rows (50%), against 3,216 um2
 on r12 a, and 111 um2 of repair buffers stand in the channels. Of the 81 endpoints that miss setup,
-most are the response output registers. The worst path (-48.2 ps) runs from the head of bank 0's
+40 are registers of the two response outputs, 18 of the slice time and 12 of the command. The worst path (-48.2 ps) runs from the head of bank 0's
 return buffer (y = 285.7 um) through the response select to the pop of bank 3's return buffer
 (y = 64.5 um), and its last 430 ps are five repeaters on that wire.
 
