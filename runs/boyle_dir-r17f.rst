@@ -80,11 +80,12 @@ r12 a, 12 um              188, 138, 453      32, 181, 386
 this run                  238, 46, 334       18, 160, 367
 ========================  =================  =================
 
-The top's logic cells in the spine take 2,891 um2 of its 5,768 um2 of rows (50%), against 3,216 um2
-on r12 a, and 111 um2 of repair buffers stand in the channels. Of the 81 endpoints that miss setup,
-40 are registers of the two response outputs, 18 of the slice time and 12 of the command. The worst path (-48.2 ps) runs from the head of bank 0's
-return buffer (y = 285.7 um) through the response select to the pop of bank 3's return buffer
-(y = 64.5 um), and its last 430 ps are five repeaters on that wire.
+The top's logic cells in the spine take 2,891 um2 of its 5,768 um2 of rows (50%), or 3,007 um2 with
+the taps and end caps, against 3,216 um2 on r12 a. Another 111 um2 of repair buffers stand in the
+channels. Of the 81 endpoints that miss setup, 40 are registers of the two response outputs, 18 of the
+slice time and 12 of the command. The worst path (-48.2 ps) runs from the head of bank 0's return
+buffer (y = 285.7 um) through the response select to the pop of bank 3's return buffer (y = 64.5 um),
+and its last 450 ps are four buffers and a gate along that wire.
 
 Cause
 -----
