@@ -7,8 +7,13 @@ cases through the corrected specification. Rows C1 to C6 are changes that
 implementation forced, each with the case that failed. Rows F1 to F11 come from
 the review of release 1.1's floorplan change (bank 0 turned towards the top logic,
 and the cut-line budget that keeps the spine at 24 um), which worked cases through
-the specification and the changed top floorplan. Every fix is part of the
-specification.
+the specification and the changed top floorplan. Rows N1 to N10 come from the
+review of the narrower links planned for a 12 um spine (Top floorplan, section
+Channels, subsection "Narrower links"), which worked cases through the
+specification and that plan. The plan was built as the trial of run
+boyle_dir-r18, which overflowed at placement, so it was not taken into the
+design; rows N1 to N10 give what the trial did about each finding. Every other
+fix is part of the specification.
 
 Status is given for the final layouts, run dir_bank-r7 for the partition and run
 boyle_dir-r16 for the top, on the frozen RTL of commit 43ff2be (the partition's
@@ -347,3 +352,84 @@ level).
      - sign-off (ir) of boyle_dir-r16
      - passes: VDD 1.66% and VSS 1.71% of the supply in sign-off of boyle_dir-r16
        (release run), against the 2% share
+   * - N1
+     - With one result place a bank at the top and no ready on the result link, the
+       five-cycle credit round trip lets a bank send one result every five cycles
+       (1.6 requests a cycle over eight banks), and more credits than places lose a
+       response while ``xrs0_ready`` holds the head.
+     - serious
+     - Places at the top from the round trip: the trial keeps one backing entry of
+       two beats beside each head and gives the bank two result credits.
+     - ``+test=workload`` and ``+test=backpressure`` on the trial RTL (run
+       boyle_dir-r18)
+     - passes on the trial RTL (2,000 requests per 1,000 cycles); not in the design
+   * - N2
+     - A miss now adds three beats to the bank's ring (FILL and two response beats),
+       so an mts beat, a recall in the issue cycle and a miss overflow four entries.
+     - serious
+     - The trial's ring holds four whole results and a second-beat register sends
+       the second beat on the next cycle.
+     - ``+test=misses`` and ``+test=times`` on the trial RTL
+     - passes on the trial RTL; not in the design
+   * - N3
+     - Channel 0 sending to banks 0, 1, 2 and so on and channel 1 to banks 1, 0, 3, 2
+       at one request a cycle each meets a bank that carries a second beat every
+       other cycle, so only 4 requests enter in 3 cycles.
+     - serious
+     - None in the trial. A holding register for one frame a channel would cost about
+       the flops that the narrower link saves.
+     - random-bank figure of ``+test=workload`` (1,424 against 1,798 per 1,000
+       cycles)
+     - open in the trial; not in the design
+   * - N4
+     - A bank taking a request every two cycles keeps its link busy every cycle, so
+       LTIME, MTIME and LEASE beats wait without bound.
+     - serious
+     - None in the trial. A pending update would take the link after a bounded wait.
+     - none
+     - open in the trial; not in the design
+   * - N5
+     - The offsets of pts move into the update cycle, beside the SRAM read, with no
+       budget, and pts plus the lease and the writeback offsets are not defined.
+     - minor
+     - The trial computes every offset that needs the second beat in the update
+       cycle, from registers at its start.
+     - final stage of the trial partition (run boyle_dir-r18, partition dir_bank-r8:
+       setup +23.5 ps at SS)
+     - met in the flow; sign-off not run; not in the design
+   * - N6
+     - A response's second beat crosses up to about 490 um and three selects into
+       output registers that are clocked early, with no budget.
+     - minor
+     - None in the trial.
+     - top placement of run boyle_dir-r18 (setup -48.2 ps, on the return select)
+     - open in the trial; not in the design
+   * - N7
+     - With the storage that N1 and N3 need, the logic that stays fills most of a
+       12 um spine, and its own nets alone approach the usable tracks of an exit.
+     - serious
+     - Judged by a placement before adopting the plan.
+     - run boyle_dir-r18 (exits 618 and 545 nets against about 470 usable tracks,
+       10,569 spine gcells over capacity)
+     - confirmed; the spine stays at 24 um
+   * - N8
+     - Two chains a bank hold about 2,330 flops each against the target of about
+       800, and a load takes 23.3 us at 100 MHz instead of 7.8 us.
+     - serious
+     - None in the trial.
+     - floorplan check of the trial partition (chains of 2,328 flops)
+     - open in the trial; not in the design
+   * - N9
+     - The specification held the partition to 13,500 um2 while the locked limit is
+       14,000 um2.
+     - minor
+     - The specification and the partition floorplan give 14,000 um2.
+     - lock check of the sign-off command
+     - fixed
+   * - N10
+     - The plan gives no bit layout of the beats, puts the mts walk bit at bit 51 of a
+       45-bit beat and leaves the port and scan tables as they were.
+     - minor
+     - The beat layouts are given in the record of run boyle_dir-r18.
+     - none needed
+     - fixed in the run record; not in the design

@@ -75,11 +75,13 @@ no fence                                   113     2,865   0       2,997     7,3
 no fence, banks turned                     32      3,046   0       6,172     3,137
 banks turned by the logic (r12 a)          10,673  0       82      0         9,244
 and bank 5 to the middle channel (r12 b)   10,780  0       18      2         9,196
+two-beat links (r18)                       10,569  0       7       1         9,390
 24 um spine, 8 um vertical channels        347     0       0       0         0
 =========================================  ======  ======  ======  ========  ==========
 
-The first five rows are from run boyle_dir-r9, the next two from boyle_dir-r12, and the last from
-boyle_dir-r9's layout of the final outline. Opening M8 and M9 to signals brought one placement within
+The first five rows are from run boyle_dir-r9, the next two from boyle_dir-r12, the two-beat links
+from boyle_dir-r18 (subsection "Narrower links" below), and the last from boyle_dir-r9's layout of
+the final outline. Opening M8 and M9 to signals brought one placement within
 576 overflowing gcell edges, but the specification puts the top's signals on M1 to M7. The spine
 therefore stays at 24 um, and the three vertical channels give up 4 um each to keep the box within
 its area goal. Each vertical channel carries the links of one bank over about 30 um, which 8 um holds.
@@ -202,6 +204,8 @@ r16, 24 um, bank 0 R180   1,083 (297, 220, 566)       711 (81, 68, 562)         
 r12 a, 12 um              779 (188, 138, 453)         599 (32, 181, 386)          771
 r12 b, 12 um, bank 5      695 (181, 175, 339)         668 (40, 148, 480)          771
 middle
+r18, 12 um, two-beat      618 (238, 46, 334)          545 (18, 160, 367)          771
+links
 ========================  ==========================  ==========================  ========
 
 At 24 um each exit runs at 46% to 70% of the spine's tracks (runs boyle_dir-r11 and boyle_dir-r16), and
@@ -291,6 +295,18 @@ um2 at placement, while the 12 um spine holds about 1,880 um2 of rows between th
 the spine's placement density of about 54% the logic therefore spans about 420 um of the 551 um
 spine, so its own nets still cross both exits. The placement of the third layout decides whether
 they fit beside the links.
+
+Run boyle_dir-r18 built this plan and judged it at placement. The review of the plan (rows N1 to N10
+of the review table) showed that less storage leaves the spine than planned. The result link has no
+ready, so the top must hold every result that a bank has credit for, and with a five-cycle credit
+round trip each bank keeps a backing entry beside its head. The second request beat needs a register
+at the top too. The top's synthesized area fell from 2,394 to 2,166 um2 only (9.5%), and at placement
+its 2,891 um2 of logic filled 50% of the spine's rows from end to end. The exits then carried 618 and
+545 nets (the logic's own 334 and 367) against about 470 usable tracks, and 10,569 spine gcells and
+9,390 partition gcells were over capacity, as many as on run boyle_dir-r12. The return buffers of
+banks 1 to 4 were placed 190 to 230 um north of where their links arrive, so the narrower links run
+further along the spine than the plan counted. The spine therefore stays at 24 um with the links of
+release 1.1.
 
 Horizontal channels
 ~~~~~~~~~~~~~~~~~~~

@@ -23,3 +23,11 @@ Release 1.1 keeps this RTL. Its floorplan work weighed changes to the top's link
 that would have taken a 12 um spine (run boyle_dir-r12, Top floorplan, section "Channels"), and none
 of them brings the spine's exits within their budget, so no RTL change was made and the testbench of
 release 1.0 stands unchanged.
+
+Release 1.2 declares the RTL frozen again at 43ff2be. Its one candidate change, two-beat links
+between the top and each bank with two scan chains a bank, was built as a patch and judged at
+placement (run boyle_dir-r18, after runs boyle_dir-r9 and boyle_dir-r12). It passes the testbench but
+still overflows a 12 um spine, because the storage that a link without ready needs stays in the top,
+and its review left open a throughput case, unbounded waits for the time updates and chains three
+times their target length (rows N3, N4 and N8 of the review table). The patch stays in
+``flow/trials/spine12_links`` and is not part of the design.

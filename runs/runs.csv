@@ -54,7 +54,12 @@ boyle_dir-r16,boyle_dir,43ff2be,3_place,69.2,0.0,12.3,1282,,3313.7,22773,11.7,4.
 boyle_dir-r16,boyle_dir,43ff2be,4_cts,8.2,0.0,5.2,,,3750.4,24696,13.3,10.8
 boyle_dir-r16,boyle_dir,43ff2be,5_route,30.8,0.0,5.1,6288,0,4498.0,33476,15.9,15.4
 boyle_dir-r16,boyle_dir,43ff2be,6_final,53.0,0.0,6.3,,0,4498.6,33484,15.9,15.4
-boyle_dir-r17,boyle_dir,43ff2be,3_place,69.2,0.0,12.3,1277,,3313.7,22773,11.7,4.9
+boyle_dir-r17,boyle_dir,43ff2be,3_place,69.2,0.0,12.3,1282,,3313.7,22773,11.7,4.9
 boyle_dir-r17,boyle_dir,43ff2be,4_cts,32.9,0.0,13.2,,,3765.4,24879,13.3,10.7
-boyle_dir-r17,boyle_dir,43ff2be,5_route,7.7,0.0,13.1,2448,0,4554.6,34688,16.1,17.8
+boyle_dir-r17,boyle_dir,43ff2be,5_route,7.7,0.0,13.1,2471,0,4554.6,34688,16.1,17.8
 boyle_dir-r17,boyle_dir,43ff2be,6_final,64.9,0.0,13.1,,0,4556.8,34718,16.2,17.8
+dir_bank-r8,dir_bank,43ff2be+spine12_links,3_place,60.4,0.0,15.7,,,3710.9,23146,52.5,21.1
+dir_bank-r8,dir_bank,43ff2be+spine12_links,4_cts,33.4,0.0,10.0,,,3760.6,23400,53.2,17.0
+dir_bank-r8,dir_bank,43ff2be+spine12_links,5_route,14.1,0.0,10.2,,0,3769.0,23467,53.3,15.5
+dir_bank-r8,dir_bank,43ff2be+spine12_links,6_final,23.5,0.0,12.7,,0,3784.4,23679,53.5,15.3
+boyle_dir-r18,boyle_dir,43ff2be+spine12_links,3_place,-48.2,-1598.5,11.4,75874,,3001.8,21199,13.9,10.8

@@ -1,13 +1,69 @@
-boyle_dir-r17f: a 12 um spine with two-beat links
-=================================================
+boyle_dir-r18: a 12 um spine with two-beat links
+================================================
 
-This run repeats attempt a of run boyle_dir-r12 with narrower links. Requests take two beats on 47
-wires (valid and 46 bits) and results two beats on 44 (valid and 43). Each bank has two scan chains
+This is the third attempt at a 12 um spine, after runs boyle_dir-r9 and boyle_dir-r12. It repeats
+attempt a of run boyle_dir-r12 with narrower links, as planned in Top floorplan, section Channels,
+subsection "Narrower links". The partition built for it is called dir_bank-r8 below. Requests take
+two beats on 47 wires (valid and 46 bits) and results two beats on 44 (valid and 43). Each bank has two scan chains
 instead of six, and the top keeps fewer return entries. The RTL change is applied as a patch to a copy
 of the committed files, the partition is rebuilt to its final views on an outline sized for the new
 RTL, and the top is placed with a 12 um spine, 8 um channels between the columns, the release's bank
 turns and the spine fence. The top was judged at placement by the global router with a fifth of every
 layer held back (``reports/3_place.channels``), like r12, and was not routed further.
+
+RTL
+---
+
+The patch changes the RTL of both levels (43ff2be) and the two scan-shift benches. The locked
+testbench checks the hit latency exactly (7 edges for a hit, 8 for a miss), so both links were made
+latency neutral.
+
+=======================  ============================================================================
+Beat                     Fields, from the top bit down
+=======================  ============================================================================
+request, first           kind 2, channel 1, op 2, tag 22, set 8, vdiff 11 (46 bits)
+request, second          zero 1, core 7, txn 6, pts 32
+update                   kind 2, zero 12, time 32 (LEASE in the low 16 bits)
+response, first          kind 3, channel 1, op 3, core 7, data 1, read_command 1, set 8, way 3,
+                         wts[31:16] (43 bits)
+response, second         txn 6, wts[15:0], rts[15:0], carry into rts[31:16] 1, zero 4
+fill, accept, parity     kind 3, channel 1, set 8, way 3, tag 22, zero
+recall                   kind 3, op 2, owner 7, set 8, tag 22, zero
+mts                      kind 3, mts 32, walk bit, zero
+=======================  ============================================================================
+
+The bank issues its lookup on the first request beat, also when the request bypasses the empty queue,
+and computes the offsets of pts from the bank base in the update cycle from the second beat, in
+parallel with the SRAM read. The top starts no frame to a bank whose link carries a second beat. A
+response's first beat reaches the top's head at the edge where the whole beat did, the beat decision
+reads only the heads, and the second beat joins the response as it enters the output register,
+straight from the link or from a second-beat register when the head has waited. The result link has
+no ready, so the top must hold every result that the bank has credit for. The credit round trip is
+five cycles and a bank sends a result every four cycles at the workload's rate, so the bank has two
+result credits and the top keeps one backing entry of two beats beside each head (175 flops a bank,
+against 248). The bank's ring keeps four results and gains a 38-bit second-beat register.
+
+On seed 1 all eleven runs of the testbench pass on the patched RTL in the simulator. The figures
+against the release RTL:
+
+====================================  =======  ======
+Figure                                43ff2be  trial
+====================================  =======  ======
+hit latency (edges)                   7        7
+requests per 1,000 cycles, spread     2,000    2,000
+requests per 1,000 cycles, random     1,798    1,424
+miss requests per 1,000 cycles        1,052    976
+owned writes per 1,000 cycles         433      401
+====================================  =======  ======
+
+A request to a bank whose link carries a second beat waits in its ingress register, which costs the
+random-bank figure 21%. The design review of the plan found a spread pattern that does the same at
+full rate (row N3 of the review table).
+
+Synthesis of the patched RTL gives the partition 19,677 cells, 4,656 registers and 8,624.5 um2
+(19,690, 4,667 and 8,631.4 on 43ff2be) and the top 14,636 cells, 3,815 registers and 2,166.0 um2
+(15,552, 4,653 and 2,393.9). The top loses 9.5% of its area. The heads and one backing entry a bank
+stay in the top, and the second request beat leaves from one register for each request channel.
 
 Build
 -----
@@ -26,8 +82,8 @@ target after routing takes 78.22 um, and the outline is 78.246 x 172.0 um (13,45
 signal pins stand three tracks apart from 2.0 to 16.6 um on the east edge. The two chains hold 2,328
 flops each.
 
-Partition
----------
+Partition dir_bank-r8
+---------------------
 
 ==========================  ==============  ==============
 Figure                      dir_bank-r7     this run
@@ -86,6 +142,29 @@ channels. Of the 81 endpoints that miss setup, 40 are registers of the two respo
 slice time and 12 of the command. The worst path (-48.2 ps) runs from the head of bank 0's return
 buffer (y = 285.7 um) through the response select to the pop of bank 3's return buffer (y = 64.5 um),
 and its last 450 ps are four buffers and a gate along that wire.
+
+The project's cell census (``scripts/cell_census.py``), run on the synthesized and placed netlists of
+this run and of the release layout (boyle_dir-r16 and r17 share their placement), sorts the top's
+cells by origin at placement:
+
+==========================  ==================  ==================
+Class                       release, cells      this run, cells
+                            (um2)               (um2)
+==========================  ==================  ==================
+synthesized logic           10,883 (1,044.2)    10,805 (1,062.1)
+synthesized scan flops      4,643 (1,697.8)     3,805 (1,392.4)
+synthesized plain flops     10 (3.6)            10 (3.6)
+port buffers                649 (47.4)          599 (43.8)
+scan_en buffer tree         325 (32.6)          258 (25.2)
+test_mode buffer tree       4 (0.3)             9 (0.7)
+timing and design repair    6,208 (485.7)       5,663 (471.9)
+tie cells split per load    51 (2.2)            50 (2.2)
+total                       22,773 (3,313.7)    21,199 (3,001.8)
+==========================  ==================  ==================
+
+The repair at placement (3,894 rebuffer, 1,348 load_slew, 308 max_length and 113 fanout cells in this
+run) is of the same size as the release's, since the links still run the length of the spine. The
+routing stage's repair, about 10,300 slew buffers on the release layout, was not reached.
 
 Cause
 -----
