@@ -166,6 +166,12 @@ The repair at placement (3,894 rebuffer, 1,348 load_slew, 308 max_length and 113
 run) is of the same size as the release's, since the links still run the length of the spine. The
 routing stage's repair, about 10,300 slew buffers on the release layout, was not reached.
 
+.. image:: ../doc/images/boyle_dir_r18_placed.png
+   :width: 350
+
+The placed top of this run near the spine, drawn by ``make trial.spine12_links`` (its picture step,
+``flow/boyle_dir/picture.tcl``). The top's cells fill the 12 um spine on the left from end to end.
+
 Cause
 -----
 
