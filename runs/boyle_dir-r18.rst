@@ -170,7 +170,7 @@ routing stage's repair, about 10,300 slew buffers on the release layout, was not
    :width: 350
 
 The placed top of this run near the spine, drawn by ``make trial.spine12_links`` (its picture step,
-``flow/boyle_dir/picture.tcl``). The top's cells fill the 12 um spine on the left from end to end.
+``flow/boyle_dir/picture.tcl``), beside bank 4. The top's cells fill the 12 um spine on the left.
 
 Cause
 -----
