@@ -199,6 +199,30 @@ tracks for the same reason as r12.
 No trial setting was found wrong (the fence, the bands and the orientations follow the release's
 rules), so no second placement was run.
 
+What was weighed
+----------------
+
+=============================  =========  ====================================================================
+Change                         Taken      Reason
+=============================  =========  ====================================================================
+narrower request link          yes        two beats on 47 wires, latency neutral
+narrower result link           yes        two beats on 44 wires, latency neutral
+two scan chains a bank         yes        4 wires a bank instead of 12, chains of 2,328 flops
+per-bank storage into the      in part    the beat decision reads the eight heads in one cycle, so each head
+partition                                 stays beside it; a head in the partition puts its pop across the link
+                                          in the same cycle (200 ps short, Top floorplan, section "Spine
+                                          placement") or adds a request and grant round trip against the exact
+                                          7-edge hit; the result link has no ready, so one backing entry a
+                                          bank stays for the five-cycle credit loop; the two backing entries
+                                          and half of each link register left the top
+bank 2 on the middle channel   no         the south exit carries 18 link nets of 545, so the turn would move
+                                          almost nothing out of that cut
+planned link repeaters         no         the overflow is in the placement's global route, before any repair,
+                                          and a repeater takes no wire out of a cut
+M7 over the west column for    no         the router already runs the links of banks 1 to 3 there, and 8,443 of
+north-bound links                         the partitions' overflowing gcells lie within 25 um of the spine
+=============================  =========  ====================================================================
+
 Not checked
 -----------
 
