@@ -5,6 +5,129 @@ Each whole run of the sign-off command is listed with the commit whose RTL, benc
 flow it read, the latest first. ``signoff.csv`` beside this record holds the main figures of the last recorded run of
 each level, written by the command's ``--record`` option.
 
+Release 1.2
+-----------
+
+``make signoff`` from a clean checkout of commit 86f4d2b (``build/`` empty) rebuilt both levels and ran
+``signoff run signoff/NAME.toml -j 8 --record`` on each, partition first, with sign-off command 1.6d.
+The layouts are those of runs dir_bank-r7 and boyle_dir-r17: both final DEFs are byte for byte those
+of the same runs built in the working tree, and the partition's sign-off figures equal those of
+release 1.1. Both levels give SIGNOFF PASS. The run took 87 minutes,
+of which the top's DRC deck took 61 on 404 of the die's 2,016 windows.
+
+dir_bank::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 19 s
+    PASS  grid         7 of 7 items passed, 24 s
+    PASS  macros       7 of 7 items passed, 35 s
+    PASS  size         2 of 2 items passed, 39 s
+    PASS  structure    6 of 6 items passed, 46 s
+    PASS  design       14 of 14 items passed, 73 s
+    PASS  equiv        6 of 6 items passed, 114 s
+    PASS  parasitics   3 of 3 items passed, 153 s
+    PASS  electrical   13 of 13 items passed, 154 s
+    PASS  slack        36 of 36 items passed, 155 s
+    PASS  corners      11 of 11 items passed, 156 s
+    PASS  lvs          7 of 7 items passed, 178 s
+    PASS  crossings    2 of 2 items passed, 373 s
+    PASS  exceptions   3 of 3 items passed, 395 s
+    PASS  constrained  19 of 19 items passed, 396 s
+    PASS  clocks       10 of 10 items passed, 396 s
+    PASS  sdc          20 of 20 items passed, 396 s
+    PASS  rtl          6 of 6 items passed, 474 s
+    PASS  routing      6 of 6 items passed, 552 s
+    PASS  coverage     3 of 3 items passed, 674 s
+    PASS  bench        14 of 14 items passed, 838 s
+    PASS  drc          3 of 3 items passed, 858 s
+    PASS  gatesim      22 of 22 items passed, 880 s
+    PASS  mutants      2 of 2 items passed, 1037 s
+    PASS  power        3 of 3 items passed, 1038 s
+    PASS  ir           2 of 2 items passed, 1088 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dir_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+boyle_dir::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 44 s
+    PASS  size         2 of 2 items passed, 45 s
+    PASS  structure    7 of 7 items passed, 49 s
+    PASS  design       14 of 14 items passed, 73 s
+    PASS  crossings    9 of 9 items passed, 150 s
+    PASS  parasitics   3 of 3 items passed, 161 s
+    PASS  electrical   13 of 13 items passed, 161 s
+    PASS  slack        42 of 42 items passed, 166 s
+    PASS  corners      11 of 11 items passed, 172 s
+    PASS  equiv        6 of 6 items passed, 289 s
+    PASS  rtl          6 of 6 items passed, 345 s
+    PASS  grid         7 of 7 items passed, 359 s
+    PASS  coverage     3 of 3 items passed, 467 s
+    PASS  bench        15 of 15 items passed, 482 s
+    PASS  macros       7 of 7 items passed, 576 s
+    PASS  power        4 of 4 items passed, 585 s
+    PASS  clocks       16 of 16 items passed, 609 s
+    PASS  constrained  19 of 19 items passed, 610 s
+    PASS  exceptions   3 of 3 items passed, 610 s
+    PASS  sdc          21 of 21 items passed, 613 s
+    PASS  routing      6 of 6 items passed, 636 s
+    PASS  lvs          7 of 7 items passed, 734 s
+    PASS  gatesim      22 of 22 items passed, 744 s
+    PASS  ir           2 of 2 items passed, 1038 s
+    PASS  mutants      2 of 2 items passed, 2123 s
+    PASS  drc          3 of 3 items passed, 3648 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS boyle_dir: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures of the two runs, from the command's report (the rest are in ``signoff.csv``, which the run
+rewrote):
+
+==========================  ==============  ==============
+Figure                      dir_bank        boyle_dir
+==========================  ==============  ==============
+Setup slack, SS             +32.9 ps        +43.8 ps
+Hold slack, FF              +11.7 ps        +10.5 ps
+Hold slack, TT              +19.4 ps        +21.2 ps
+Hold slack, SS              +28.4 ps        +33.3 ps
+Port-register skew, SS      11.2 ps         29.5 ps
+Static drop, VDD / VSS      0.29% / 0.28%   1.86% / 1.71%
+Power                       29.4 mW         248.7 mW
+Die area                    13,412 um2      198,504 um2
+Placed cells                24,368          34,718
+Coverage, lines             97.8%           98.6%
+Coverage, branches          97.4%           98.1%
+Mutants, all                26 of 30        27 of 30
+Mutants, control            18 of 20        19 of 20
+DRC beyond stock classes    0               0
+==========================  ==============  ==============
+
+The top's worst hold path at FF is again a return buffer's backing entry to its head, now on return
+buffer 1, at +10.5 ps against +2.5 ps on release 1.1. The flow's hold margin at the top is 13 ps, the
+5 ps to keep at sign-off plus the 7.6 ps that the sign-off extraction took from the worst path of
+release 1.1 (run boyle_dir-r17), and the flow's final stage reads +13.1 ps on the same layout::
+
+    g_link[1].u_return.older[78]$_DFF_P_/CLK        0.2624   launch, backing gate branch
+    g_link[1].u_return.head_data[78]$_DFF_P_/D      0.3223   data arrival time
+    g_link[1].u_return.head_data[78]$_DFF_P_/CLK    0.3039   capture, head gate branch
+                                                    0.3118   data required time
+                                                    0.0105   slack (MET)
+
+The top's drop on VDD rose from 1.66% to 1.86% of the supply, at a clock gate in the spine
+(``clock_gate37``, 16.1, 300.5 um), within the top's 2% share. The mutant draws are those of release
+1.1, with the same survivors (Verification, section "Mutants").
+
 Release 1.1
 -----------
 

@@ -1,9 +1,9 @@
 Project checks on the final layouts
 ===================================
 
-The project's own checks (``make checks``) ran as the last step of the release 1.1 run, ``make
-signoff`` from a clean checkout of commit c727f35, on the layouts of runs dir_bank-r7 and
-boyle_dir-r16. Each line below is the check's own summary.
+The project's own checks (``make checks``) ran as the last step of the release 1.2 run, ``make
+signoff`` from a clean checkout of commit 86f4d2b, on the layouts of runs dir_bank-r7 and
+boyle_dir-r17. Each line below is the check's own summary.
 
 ::
 
@@ -11,11 +11,11 @@ boyle_dir-r16. Each line below is the check's own summary.
     FAIL channels               3 wider than 12 um: {west of u_bank0 to west edge 23.976 um} {west of u_bank4 to west edge 23.976 um} {west of u_bank6 to west edge 23.976 um}
     FAIL floorplan boyle_dir: 1 of 31 items failed (3_place.odb)
     PASS slvt dir_bank          21.0% SLVT of 24368 cells (LVT 4709, RVT 14533, SLVT 5126), limit 32%
-    PASS slvt boyle_dir         15.4% SLVT of 33484 cells (LVT 3439, RVT 24876, SLVT 5169), limit 32%
-    PASS slvt both levels       20.2% SLVT of 228428 cells (top and 8 partitions), limit 32%
+    PASS slvt boyle_dir         17.8% SLVT of 34718 cells (LVT 4711, RVT 23844, SLVT 6163), limit 32%
+    PASS slvt both levels       20.5% SLVT of 229662 cells (top and 8 partitions), limit 32%
     PASS hold dir_bank          1.41% of cell area, 669 buffers of 54.0 um2 in 3826.2 um2, limit under 10%
-    PASS hold boyle_dir         1.92% of cell area, 1021 buffers of 86.3 um2 in 4498.6 um2, limit under 10%
-    PASS hold both levels       1.48% of 35108 um2 (top and 8 partitions), limit under 10%
+    PASS hold boyle_dir         2.24% of cell area, 1214 buffers of 102.2 um2 in 4556.8 um2, limit under 10%
+    PASS hold both levels       1.52% of 35167 um2 (top and 8 partitions), limit under 10%
     PASS four-state: every control known after reset
     PASS scan shift: 6 chains
     PASS scan shift: 56 chains
@@ -24,7 +24,7 @@ boyle_dir-r16. Each line below is the check's own summary.
     PASS flat timing shift ss: 0 of 5 items failed
     PASS flat timing shift ff: 0 of 5 items failed
     PASS clock table: 113 rows at ss and ff, build/checks/flat_timing/clock_arrival.csv
-    PASS cell census: 33484 cells of 4498.60 um2 in build/boyle_dir/6_final.v, 0 unclassified, build/checks/cells.rst
+    PASS cell census: 34718 cells of 4556.82 um2 in build/boyle_dir/6_final.v, 0 unclassified, build/checks/cells.rst
     PASS notch trial: 0 of 5 items failed (boyle_dir.lef)
 
 The partition's utilization item reads 53.3% on its placed database (3,744 um2 of cells in 7,027 um2
@@ -36,5 +36,5 @@ with 10.334 um of wire and no router marker.
 The top's channel item fails on the 24 um spine, which stays open (Design review C4). It is the only
 failed item, and ``make signoff`` therefore ended with "3 passed, 1 failed".
 
-Release 1.0 ran the same checks on the layouts of runs dir_bank-r7 and boyle_dir-r11, with the same
-verdicts; its figures are in the record Release 1.0.
+Release 1.1 ran the same checks on the layouts of runs dir_bank-r7 and boyle_dir-r16, and release 1.0
+on dir_bank-r7 and boyle_dir-r11, with the same verdicts (Sign-off runs).

@@ -2,11 +2,11 @@ Hand-off views
 ==============
 
 ``make handoff`` built the views of both levels from the final databases of runs dir_bank-r7 and
-boyle_dir-r16 into ``build/handoff``, and ``make handoff.check`` read them back, one session a level
+boyle_dir-r17 into ``build/handoff``, and ``make handoff.check`` read them back, one session a level
 and one for each constraint file. All 126 items passed, 61 for the partition and 65 for the top. The
 constraint files are written by the timer on each final layout, one a level, mode and corner, with
-every port delay's reference pin resolved, and source nothing. The folder holds 525 MB, most of it
-the top's GDS (101 MB) and its three SPEF files (one extraction copied to each corner).
+every port delay's reference pin resolved, and source nothing. The folder holds 528 MB, most of it
+the top's GDS (102 MB) and its three SPEF files (one extraction copied to each corner).
 
 Clock-tree latency of ``core_clk`` in the views, at the smallest input slew of the table:
 
@@ -14,7 +14,7 @@ Clock-tree latency of ``core_clk`` in the views, at the smallest input slew of t
 Level      SS (ps)     TT (ps)     FF (ps)
 =========  ==========  ==========  ==========
 dir_bank   201.7       159.5       139.5
-boyle_dir  427.9       336.4       291.9
+boyle_dir  425.3       333.7       289.4
 =========  ==========  ==========  ==========
 
 The read-back was seen to fail. On a copy of an earlier hand-off folder with four faults (the

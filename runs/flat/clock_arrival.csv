@@ -1,114 +1,114 @@
 clock,kind,level,group,count,ss_min_ps,ss_max_ps,ss_mean_ps,ff_min_ps,ff_max_ps,ff_mean_ps
-core_clk,flops,top,g_link[0].u_return,248,418.5,425.8,424.2,275.2,283.3,277.4
-core_clk,flops,top,g_link[1].u_return,248,421.8,437.0,430.0,280.2,297.6,286.8
-core_clk,flops,top,g_link[2].u_return,248,416.2,427.6,422.1,272.4,282.7,274.7
-core_clk,flops,top,g_link[3].u_return,248,425.7,435.8,430.3,276.9,295.7,281.3
-core_clk,flops,top,g_link[4].u_return,248,424.4,437.3,429.8,281.8,297.0,284.8
-core_clk,flops,top,g_link[5].u_return,248,425.6,435.4,428.9,281.7,296.4,285.0
-core_clk,flops,top,g_link[6].u_return,248,418.1,435.7,423.0,275.9,296.8,280.0
-core_clk,flops,top,g_link[7].u_return,248,425.7,436.2,427.4,282.8,297.3,283.8
-core_clk,flops,top,u_command,83,411.4,435.6,416.0,273.9,295.9,277.1
-core_clk,flops,top,u_core_reset,2,415.6,415.7,415.6,277.0,277.0,277.0
-core_clk,flops,top,u_dispatch,817,412.5,437.7,423.4,268.5,297.1,277.9
-core_clk,flops,top,u_gate,10,416.1,435.7,431.5,277.6,296.8,292.6
-core_clk,flops,top,u_ingress0,187,405.0,418.0,416.3,272.1,279.5,277.7
-core_clk,flops,top,u_ingress1,187,405.0,418.9,415.8,272.1,280.8,277.4
-core_clk,flops,top,u_port_reset,2,415.6,415.6,415.6,277.0,277.0,277.0
-core_clk,flops,top,u_recall,408,408.1,441.3,425.8,271.0,296.6,284.6
-core_clk,flops,top,u_recall_out,99,418.7,437.7,430.5,281.0,295.8,287.0
-core_clk,flops,top,u_register_file,188,416.1,435.1,421.5,277.3,296.1,282.7
-core_clk,flops,top,u_response0,197,401.8,434.5,415.3,263.9,295.8,274.7
-core_clk,flops,top,u_response1,197,399.7,435.5,418.3,260.9,297.1,276.0
-core_clk,flops,top,u_return_select,57,433.8,436.9,435.5,295.3,297.5,296.6
-core_clk,flops,top,u_slice_time,137,415.3,436.6,420.7,277.1,297.9,282.3
+core_clk,flops,top,g_link[0].u_return,248,418.7,426.0,423.6,275.7,282.5,277.1
+core_clk,flops,top,g_link[1].u_return,248,422.5,433.4,427.6,281.1,294.7,284.9
+core_clk,flops,top,g_link[2].u_return,248,417.1,428.2,422.4,273.0,280.9,275.0
+core_clk,flops,top,g_link[3].u_return,248,420.8,432.5,426.9,272.6,292.2,279.0
+core_clk,flops,top,g_link[4].u_return,248,421.9,433.4,426.6,279.5,294.3,282.8
+core_clk,flops,top,g_link[5].u_return,248,423.5,432.2,426.5,280.4,293.8,283.4
+core_clk,flops,top,g_link[6].u_return,248,413.8,433.2,418.6,272.6,294.9,276.7
+core_clk,flops,top,g_link[7].u_return,248,421.1,433.5,422.8,279.4,295.2,280.4
+core_clk,flops,top,u_command,83,413.0,432.2,417.5,275.3,293.6,278.3
+core_clk,flops,top,u_core_reset,2,416.5,416.5,416.5,277.7,277.8,277.7
+core_clk,flops,top,u_dispatch,817,413.5,435.8,423.3,269.0,294.6,277.8
+core_clk,flops,top,u_gate,10,416.8,432.7,429.4,278.0,294.3,290.8
+core_clk,flops,top,u_ingress0,187,405.0,418.0,416.7,272.1,279.2,277.9
+core_clk,flops,top,u_ingress1,187,405.0,418.5,416.4,272.0,280.5,277.9
+core_clk,flops,top,u_port_reset,2,416.5,416.5,416.5,277.7,277.7,277.7
+core_clk,flops,top,u_recall,408,410.8,438.7,425.5,273.7,294.3,284.3
+core_clk,flops,top,u_recall_out,99,420.6,432.9,427.4,282.1,293.7,284.6
+core_clk,flops,top,u_register_file,188,416.0,432.5,421.6,277.7,293.9,282.7
+core_clk,flops,top,u_response0,197,398.1,432.1,413.7,261.5,293.5,273.8
+core_clk,flops,top,u_response1,197,394.3,432.7,415.7,257.4,294.7,274.1
+core_clk,flops,top,u_return_select,57,431.0,433.7,432.7,292.9,295.2,294.2
+core_clk,flops,top,u_slice_time,137,415.4,433.6,420.0,277.0,295.4,281.5
 core_clk,port,u_bank0,core_clk,1,208.6,208.6,208.6,140.2,140.2,140.2
-core_clk,flops,u_bank0,(own),1,398.0,398.0,398.0,269.6,269.6,269.6
-core_clk,flops,u_bank0,u_ingress,640,392.2,399.1,396.3,261.8,271.1,266.5
-core_clk,flops,u_bank0,u_issue,237,393.1,414.5,400.1,265.8,280.5,270.8
-core_clk,flops,u_bank0,u_recall_buffer,2862,390.6,416.1,405.5,261.0,283.3,272.9
-core_clk,flops,u_bank0,u_result,483,391.5,412.2,397.3,265.3,278.9,269.3
-core_clk,flops,u_bank0,u_walk,444,393.6,414.6,406.8,265.7,280.3,273.5
-core_clk,sram,u_bank0,u_arrays.g_half[0].u_tag.u_macro,1,372.8,372.8,372.8,251.3,251.3,251.3
-core_clk,sram,u_bank0,u_arrays.g_half[0].u_time.u_macro,1,376.4,376.4,376.4,252.5,252.5,252.5
+core_clk,flops,u_bank0,(own),1,398.1,398.1,398.1,269.6,269.6,269.6
+core_clk,flops,u_bank0,u_ingress,640,392.2,399.2,396.4,261.8,271.1,266.5
+core_clk,flops,u_bank0,u_issue,237,393.2,414.6,400.1,265.8,280.5,270.8
+core_clk,flops,u_bank0,u_recall_buffer,2862,390.6,416.1,405.6,261.0,283.3,272.9
+core_clk,flops,u_bank0,u_result,483,391.5,412.3,397.4,265.2,278.8,269.3
+core_clk,flops,u_bank0,u_walk,444,393.6,414.7,406.9,265.7,280.2,273.4
+core_clk,sram,u_bank0,u_arrays.g_half[0].u_tag.u_macro,1,372.8,372.8,372.8,251.2,251.2,251.2
+core_clk,sram,u_bank0,u_arrays.g_half[0].u_time.u_macro,1,376.5,376.5,376.5,252.5,252.5,252.5
 core_clk,sram,u_bank0,u_arrays.g_half[1].u_tag.u_macro,1,376.6,376.6,376.6,256.2,256.2,256.2
-core_clk,sram,u_bank0,u_arrays.g_half[1].u_time.u_macro,1,376.2,376.2,376.2,255.8,255.8,255.8
-core_clk,port,u_bank1,core_clk,1,213.4,213.4,213.4,145.8,145.8,145.8
-core_clk,flops,u_bank1,(own),1,402.0,402.0,402.0,274.8,274.8,274.8
-core_clk,flops,u_bank1,u_ingress,640,396.2,403.1,400.3,266.9,276.2,271.6
-core_clk,flops,u_bank1,u_issue,237,397.1,418.5,404.1,270.9,285.6,275.9
-core_clk,flops,u_bank1,u_recall_buffer,2862,394.6,420.1,409.5,266.1,288.4,278.1
-core_clk,flops,u_bank1,u_result,483,395.5,416.2,401.3,270.4,284.0,274.4
-core_clk,flops,u_bank1,u_walk,444,397.6,418.6,410.8,270.8,285.4,278.6
-core_clk,sram,u_bank1,u_arrays.g_half[0].u_tag.u_macro,1,376.8,376.8,376.8,256.4,256.4,256.4
-core_clk,sram,u_bank1,u_arrays.g_half[0].u_time.u_macro,1,380.4,380.4,380.4,257.6,257.6,257.6
-core_clk,sram,u_bank1,u_arrays.g_half[1].u_tag.u_macro,1,380.6,380.6,380.6,261.3,261.3,261.3
-core_clk,sram,u_bank1,u_arrays.g_half[1].u_time.u_macro,1,380.2,380.2,380.2,261.0,261.0,261.0
-core_clk,port,u_bank2,core_clk,1,212.3,212.3,212.3,147.1,147.1,147.1
-core_clk,flops,u_bank2,(own),1,401.2,401.2,401.2,276.2,276.2,276.2
-core_clk,flops,u_bank2,u_ingress,640,395.4,402.3,399.5,268.3,277.7,273.0
-core_clk,flops,u_bank2,u_issue,237,396.3,417.7,403.3,272.3,287.0,277.3
-core_clk,flops,u_bank2,u_recall_buffer,2862,393.8,419.3,408.7,267.6,289.9,279.5
-core_clk,flops,u_bank2,u_result,483,394.7,415.4,400.5,271.8,285.4,275.9
-core_clk,flops,u_bank2,u_walk,444,396.8,417.8,410.0,272.2,286.8,280.0
-core_clk,sram,u_bank2,u_arrays.g_half[0].u_tag.u_macro,1,376.0,376.0,376.0,257.8,257.8,257.8
-core_clk,sram,u_bank2,u_arrays.g_half[0].u_time.u_macro,1,379.6,379.6,379.6,259.1,259.1,259.1
-core_clk,sram,u_bank2,u_arrays.g_half[1].u_tag.u_macro,1,379.8,379.8,379.8,262.7,262.7,262.7
-core_clk,sram,u_bank2,u_arrays.g_half[1].u_time.u_macro,1,379.4,379.4,379.4,262.4,262.4,262.4
-core_clk,port,u_bank3,core_clk,1,208.2,208.2,208.2,146.2,146.2,146.2
-core_clk,flops,u_bank3,(own),1,397.0,397.0,397.0,275.3,275.3,275.3
-core_clk,flops,u_bank3,u_ingress,640,391.2,398.1,395.3,267.4,276.8,272.1
-core_clk,flops,u_bank3,u_issue,237,392.1,413.5,399.0,271.4,286.1,276.4
-core_clk,flops,u_bank3,u_recall_buffer,2862,389.6,415.0,404.5,266.6,289.0,278.6
-core_clk,flops,u_bank3,u_result,483,390.4,411.2,396.3,270.9,284.5,275.0
-core_clk,flops,u_bank3,u_walk,444,392.5,413.6,405.8,271.3,285.9,279.1
-core_clk,sram,u_bank3,u_arrays.g_half[0].u_tag.u_macro,1,371.7,371.7,371.7,256.9,256.9,256.9
-core_clk,sram,u_bank3,u_arrays.g_half[0].u_time.u_macro,1,375.4,375.4,375.4,258.2,258.2,258.2
-core_clk,sram,u_bank3,u_arrays.g_half[1].u_tag.u_macro,1,375.5,375.5,375.5,261.8,261.8,261.8
-core_clk,sram,u_bank3,u_arrays.g_half[1].u_time.u_macro,1,375.2,375.2,375.2,261.5,261.5,261.5
-core_clk,port,u_bank4,core_clk,1,216.7,216.7,216.7,145.2,145.2,145.2
-core_clk,flops,u_bank4,(own),1,405.5,405.5,405.5,274.2,274.2,274.2
-core_clk,flops,u_bank4,u_ingress,640,399.7,406.6,403.8,266.3,275.6,271.0
-core_clk,flops,u_bank4,u_issue,237,400.6,422.0,407.5,270.3,285.0,275.3
-core_clk,flops,u_bank4,u_recall_buffer,2862,398.1,423.5,413.0,265.5,287.8,277.5
-core_clk,flops,u_bank4,u_result,483,398.9,419.7,404.8,269.8,283.4,273.8
-core_clk,flops,u_bank4,u_walk,444,401.0,422.1,414.3,270.2,284.8,278.0
-core_clk,sram,u_bank4,u_arrays.g_half[0].u_tag.u_macro,1,380.2,380.2,380.2,255.8,255.8,255.8
-core_clk,sram,u_bank4,u_arrays.g_half[0].u_time.u_macro,1,383.9,383.9,383.9,257.0,257.0,257.0
-core_clk,sram,u_bank4,u_arrays.g_half[1].u_tag.u_macro,1,384.0,384.0,384.0,260.7,260.7,260.7
-core_clk,sram,u_bank4,u_arrays.g_half[1].u_time.u_macro,1,383.7,383.7,383.7,260.4,260.4,260.4
-core_clk,port,u_bank5,core_clk,1,212.7,212.7,212.7,149.8,149.8,149.8
-core_clk,flops,u_bank5,(own),1,402.4,402.4,402.4,279.4,279.4,279.4
-core_clk,flops,u_bank5,u_ingress,640,396.6,403.5,400.7,271.6,280.9,276.3
-core_clk,flops,u_bank5,u_issue,237,397.5,418.9,404.5,275.6,290.3,280.6
-core_clk,flops,u_bank5,u_recall_buffer,2862,395.0,420.5,409.9,270.8,293.1,282.7
-core_clk,flops,u_bank5,u_result,483,395.9,416.6,401.7,275.0,288.6,279.1
-core_clk,flops,u_bank5,u_walk,444,397.9,419.0,411.2,275.4,290.0,283.2
-core_clk,sram,u_bank5,u_arrays.g_half[0].u_tag.u_macro,1,377.2,377.2,377.2,261.0,261.0,261.0
-core_clk,sram,u_bank5,u_arrays.g_half[0].u_time.u_macro,1,380.8,380.8,380.8,262.3,262.3,262.3
-core_clk,sram,u_bank5,u_arrays.g_half[1].u_tag.u_macro,1,381.0,381.0,381.0,265.9,265.9,265.9
-core_clk,sram,u_bank5,u_arrays.g_half[1].u_time.u_macro,1,380.6,380.6,380.6,265.6,265.6,265.6
-core_clk,port,u_bank6,core_clk,1,214.2,214.2,214.2,149.2,149.2,149.2
-core_clk,flops,u_bank6,(own),1,404.7,404.7,404.7,279.3,279.3,279.3
-core_clk,flops,u_bank6,u_ingress,640,398.9,405.9,403.1,271.4,280.7,276.1
-core_clk,flops,u_bank6,u_issue,237,399.8,421.3,406.8,275.4,290.1,280.4
-core_clk,flops,u_bank6,u_recall_buffer,2862,397.3,422.8,412.3,270.6,292.9,282.6
-core_clk,flops,u_bank6,u_result,483,398.2,419.0,404.1,274.9,288.5,278.9
-core_clk,flops,u_bank6,u_walk,444,400.3,421.4,413.6,275.3,289.9,283.1
-core_clk,sram,u_bank6,u_arrays.g_half[0].u_tag.u_macro,1,379.5,379.5,379.5,260.9,260.9,260.9
-core_clk,sram,u_bank6,u_arrays.g_half[0].u_time.u_macro,1,383.2,383.2,383.2,262.1,262.1,262.1
-core_clk,sram,u_bank6,u_arrays.g_half[1].u_tag.u_macro,1,383.3,383.3,383.3,265.8,265.8,265.8
-core_clk,sram,u_bank6,u_arrays.g_half[1].u_time.u_macro,1,383.0,383.0,383.0,265.5,265.5,265.5
-core_clk,port,u_bank7,core_clk,1,213.1,213.1,213.1,150.4,150.4,150.4
-core_clk,flops,u_bank7,(own),1,402.7,402.7,402.7,279.9,279.9,279.9
-core_clk,flops,u_bank7,u_ingress,640,396.9,403.8,401.0,272.1,281.4,276.8
-core_clk,flops,u_bank7,u_issue,237,397.8,419.2,404.8,276.1,290.8,281.1
-core_clk,flops,u_bank7,u_recall_buffer,2862,395.3,420.8,410.3,271.3,293.6,283.2
-core_clk,flops,u_bank7,u_result,483,396.2,416.9,402.0,275.5,289.1,279.6
-core_clk,flops,u_bank7,u_walk,444,398.3,419.3,411.6,276.0,290.5,283.7
-core_clk,sram,u_bank7,u_arrays.g_half[0].u_tag.u_macro,1,377.5,377.5,377.5,261.5,261.5,261.5
-core_clk,sram,u_bank7,u_arrays.g_half[0].u_time.u_macro,1,381.2,381.2,381.2,262.8,262.8,262.8
-core_clk,sram,u_bank7,u_arrays.g_half[1].u_tag.u_macro,1,381.3,381.3,381.3,266.5,266.5,266.5
-core_clk,sram,u_bank7,u_arrays.g_half[1].u_time.u_macro,1,380.9,380.9,380.9,266.1,266.1,266.1
-hclk,flops,top,u_core_reset_hclk,2,73.0,73.0,73.0,45.8,45.8,45.8
-hclk,flops,top,u_hclk_reset,2,72.7,72.7,72.7,45.5,45.5,45.5
-hclk,flops,top,u_register_port,94,70.8,73.5,72.3,44.3,46.2,45.3
+core_clk,sram,u_bank0,u_arrays.g_half[1].u_time.u_macro,1,376.3,376.3,376.3,255.8,255.8,255.8
+core_clk,port,u_bank1,core_clk,1,214.6,214.6,214.6,146.8,146.8,146.8
+core_clk,flops,u_bank1,(own),1,403.3,403.3,403.3,275.8,275.8,275.8
+core_clk,flops,u_bank1,u_ingress,640,397.4,404.4,401.6,267.9,277.3,272.6
+core_clk,flops,u_bank1,u_issue,237,398.4,419.8,405.3,271.9,286.6,276.9
+core_clk,flops,u_bank1,u_recall_buffer,2862,395.8,421.3,410.8,267.1,289.5,279.1
+core_clk,flops,u_bank1,u_result,483,396.7,417.5,402.6,271.4,285.0,275.4
+core_clk,flops,u_bank1,u_walk,444,398.8,419.9,412.1,271.8,286.4,279.6
+core_clk,sram,u_bank1,u_arrays.g_half[0].u_tag.u_macro,1,378.0,378.0,378.0,257.4,257.4,257.4
+core_clk,sram,u_bank1,u_arrays.g_half[0].u_time.u_macro,1,381.7,381.7,381.7,258.6,258.6,258.6
+core_clk,sram,u_bank1,u_arrays.g_half[1].u_tag.u_macro,1,381.8,381.8,381.8,262.3,262.3,262.3
+core_clk,sram,u_bank1,u_arrays.g_half[1].u_time.u_macro,1,381.5,381.5,381.5,262.0,262.0,262.0
+core_clk,port,u_bank2,core_clk,1,211.2,211.2,211.2,146.2,146.2,146.2
+core_clk,flops,u_bank2,(own),1,400.2,400.2,400.2,275.4,275.4,275.4
+core_clk,flops,u_bank2,u_ingress,640,394.4,401.3,398.5,267.5,276.8,272.2
+core_clk,flops,u_bank2,u_issue,237,395.3,416.7,402.3,271.5,286.2,276.5
+core_clk,flops,u_bank2,u_recall_buffer,2862,392.8,418.3,407.8,266.7,289.0,278.7
+core_clk,flops,u_bank2,u_result,483,393.7,414.4,399.5,271.0,284.6,275.0
+core_clk,flops,u_bank2,u_walk,444,395.8,416.8,409.1,271.4,286.0,279.2
+core_clk,sram,u_bank2,u_arrays.g_half[0].u_tag.u_macro,1,375.0,375.0,375.0,257.0,257.0,257.0
+core_clk,sram,u_bank2,u_arrays.g_half[0].u_time.u_macro,1,378.7,378.7,378.7,258.2,258.2,258.2
+core_clk,sram,u_bank2,u_arrays.g_half[1].u_tag.u_macro,1,378.8,378.8,378.8,261.9,261.9,261.9
+core_clk,sram,u_bank2,u_arrays.g_half[1].u_time.u_macro,1,378.4,378.4,378.4,261.5,261.5,261.5
+core_clk,port,u_bank3,core_clk,1,207.0,207.0,207.0,145.3,145.3,145.3
+core_clk,flops,u_bank3,(own),1,395.8,395.8,395.8,274.4,274.4,274.4
+core_clk,flops,u_bank3,u_ingress,640,390.0,396.9,394.1,266.5,275.9,271.3
+core_clk,flops,u_bank3,u_issue,237,390.9,412.3,397.8,270.6,285.2,275.6
+core_clk,flops,u_bank3,u_recall_buffer,2862,388.4,413.8,403.3,265.8,288.1,277.7
+core_clk,flops,u_bank3,u_result,483,389.2,410.0,395.1,270.0,283.6,274.1
+core_clk,flops,u_bank3,u_walk,444,391.3,412.4,404.6,270.4,285.0,278.2
+core_clk,sram,u_bank3,u_arrays.g_half[0].u_tag.u_macro,1,370.5,370.5,370.5,256.0,256.0,256.0
+core_clk,sram,u_bank3,u_arrays.g_half[0].u_time.u_macro,1,374.2,374.2,374.2,257.3,257.3,257.3
+core_clk,sram,u_bank3,u_arrays.g_half[1].u_tag.u_macro,1,374.3,374.3,374.3,260.9,260.9,260.9
+core_clk,sram,u_bank3,u_arrays.g_half[1].u_time.u_macro,1,374.0,374.0,374.0,260.6,260.6,260.6
+core_clk,port,u_bank4,core_clk,1,215.4,215.4,215.4,144.3,144.3,144.3
+core_clk,flops,u_bank4,(own),1,404.2,404.2,404.2,273.3,273.3,273.3
+core_clk,flops,u_bank4,u_ingress,640,398.4,405.3,402.5,265.5,274.8,270.2
+core_clk,flops,u_bank4,u_issue,237,399.3,420.7,406.2,269.5,284.2,274.5
+core_clk,flops,u_bank4,u_recall_buffer,2862,396.8,422.2,411.7,264.7,287.0,276.6
+core_clk,flops,u_bank4,u_result,483,397.6,418.4,403.5,268.9,282.6,273.0
+core_clk,flops,u_bank4,u_walk,444,399.7,420.8,413.0,269.4,284.0,277.1
+core_clk,sram,u_bank4,u_arrays.g_half[0].u_tag.u_macro,1,378.9,378.9,378.9,254.9,254.9,254.9
+core_clk,sram,u_bank4,u_arrays.g_half[0].u_time.u_macro,1,382.6,382.6,382.6,256.2,256.2,256.2
+core_clk,sram,u_bank4,u_arrays.g_half[1].u_tag.u_macro,1,382.7,382.7,382.7,259.9,259.9,259.9
+core_clk,sram,u_bank4,u_arrays.g_half[1].u_time.u_macro,1,382.4,382.4,382.4,259.5,259.5,259.5
+core_clk,port,u_bank5,core_clk,1,207.9,207.9,207.9,145.9,145.9,145.9
+core_clk,flops,u_bank5,(own),1,397.3,397.3,397.3,275.3,275.3,275.3
+core_clk,flops,u_bank5,u_ingress,640,391.5,398.4,395.6,267.4,276.7,272.1
+core_clk,flops,u_bank5,u_issue,237,392.4,413.8,399.4,271.4,286.1,276.4
+core_clk,flops,u_bank5,u_recall_buffer,2862,389.9,415.4,404.9,266.6,288.9,278.6
+core_clk,flops,u_bank5,u_result,483,390.8,411.5,396.6,270.9,284.5,274.9
+core_clk,flops,u_bank5,u_walk,444,392.9,413.9,406.2,271.3,285.9,279.1
+core_clk,sram,u_bank5,u_arrays.g_half[0].u_tag.u_macro,1,372.1,372.1,372.1,256.9,256.9,256.9
+core_clk,sram,u_bank5,u_arrays.g_half[0].u_time.u_macro,1,375.8,375.8,375.8,258.1,258.1,258.1
+core_clk,sram,u_bank5,u_arrays.g_half[1].u_tag.u_macro,1,375.9,375.9,375.9,261.8,261.8,261.8
+core_clk,sram,u_bank5,u_arrays.g_half[1].u_time.u_macro,1,375.6,375.6,375.6,261.4,261.4,261.4
+core_clk,port,u_bank6,core_clk,1,216.2,216.2,216.2,151.4,151.4,151.4
+core_clk,flops,u_bank6,(own),1,406.7,406.7,406.7,281.4,281.4,281.4
+core_clk,flops,u_bank6,u_ingress,640,400.9,407.8,405.0,273.5,282.9,278.3
+core_clk,flops,u_bank6,u_issue,237,401.8,423.2,408.7,277.6,292.2,282.6
+core_clk,flops,u_bank6,u_recall_buffer,2862,399.3,424.7,414.2,272.8,295.1,284.7
+core_clk,flops,u_bank6,u_result,483,400.1,420.9,406.0,277.0,290.6,281.1
+core_clk,flops,u_bank6,u_walk,444,402.2,423.3,415.5,277.4,292.0,285.2
+core_clk,sram,u_bank6,u_arrays.g_half[0].u_tag.u_macro,1,381.4,381.4,381.4,263.0,263.0,263.0
+core_clk,sram,u_bank6,u_arrays.g_half[0].u_time.u_macro,1,385.1,385.1,385.1,264.3,264.3,264.3
+core_clk,sram,u_bank6,u_arrays.g_half[1].u_tag.u_macro,1,385.2,385.2,385.2,267.9,267.9,267.9
+core_clk,sram,u_bank6,u_arrays.g_half[1].u_time.u_macro,1,384.9,384.9,384.9,267.6,267.6,267.6
+core_clk,port,u_bank7,core_clk,1,211.4,211.4,211.4,149.1,149.1,149.1
+core_clk,flops,u_bank7,(own),1,401.1,401.1,401.1,278.7,278.7,278.7
+core_clk,flops,u_bank7,u_ingress,640,395.3,402.3,399.5,270.8,280.1,275.5
+core_clk,flops,u_bank7,u_issue,237,396.2,417.7,403.2,274.8,289.5,279.8
+core_clk,flops,u_bank7,u_recall_buffer,2862,393.7,419.2,408.7,270.0,292.3,282.0
+core_clk,flops,u_bank7,u_result,483,394.6,415.4,400.5,274.3,287.9,278.3
+core_clk,flops,u_bank7,u_walk,444,396.7,417.8,410.0,274.7,289.3,282.5
+core_clk,sram,u_bank7,u_arrays.g_half[0].u_tag.u_macro,1,375.9,375.9,375.9,260.3,260.3,260.3
+core_clk,sram,u_bank7,u_arrays.g_half[0].u_time.u_macro,1,379.6,379.6,379.6,261.5,261.5,261.5
+core_clk,sram,u_bank7,u_arrays.g_half[1].u_tag.u_macro,1,379.7,379.7,379.7,265.2,265.2,265.2
+core_clk,sram,u_bank7,u_arrays.g_half[1].u_time.u_macro,1,379.4,379.4,379.4,264.8,264.8,264.8
+hclk,flops,top,u_core_reset_hclk,2,72.7,72.7,72.7,45.6,45.7,45.7
+hclk,flops,top,u_hclk_reset,2,72.4,72.4,72.4,45.3,45.3,45.3
+hclk,flops,top,u_register_port,94,70.7,73.4,72.2,44.3,46.1,45.1

@@ -11,8 +11,8 @@
      - top
      - flops
      - 4555
-     - 400, 441, 424
-     - 261, 298, 281
+     - 394, 439, 423
+     - 257, 295, 280
    * - ``core_clk``
      - u_bank0
      - port
@@ -35,131 +35,131 @@
      - u_bank1
      - port
      - 1
-     - 213, 213, 213
-     - 146, 146, 146
+     - 215, 215, 215
+     - 147, 147, 147
    * - ``core_clk``
      - u_bank1
      - flops
      - 4667
-     - 395, 420, 407
-     - 266, 288, 277
+     - 396, 421, 409
+     - 267, 290, 278
    * - ``core_clk``
      - u_bank1
      - sram
      - 4
-     - 377, 381, 380
-     - 256, 261, 259
+     - 378, 382, 381
+     - 257, 262, 260
    * - ``core_clk``
      - u_bank2
      - port
      - 1
-     - 212, 212, 212
-     - 147, 147, 147
+     - 211, 211, 211
+     - 146, 146, 146
    * - ``core_clk``
      - u_bank2
      - flops
      - 4667
-     - 394, 419, 406
-     - 268, 290, 278
+     - 393, 418, 406
+     - 267, 289, 277
    * - ``core_clk``
      - u_bank2
      - sram
      - 4
-     - 376, 380, 379
-     - 258, 263, 260
+     - 375, 379, 378
+     - 257, 262, 260
    * - ``core_clk``
      - u_bank3
+     - port
+     - 1
+     - 207, 207, 207
+     - 145, 145, 145
+   * - ``core_clk``
+     - u_bank3
+     - flops
+     - 4667
+     - 388, 414, 401
+     - 266, 288, 276
+   * - ``core_clk``
+     - u_bank3
+     - sram
+     - 4
+     - 370, 374, 373
+     - 256, 261, 259
+   * - ``core_clk``
+     - u_bank4
+     - port
+     - 1
+     - 215, 215, 215
+     - 144, 144, 144
+   * - ``core_clk``
+     - u_bank4
+     - flops
+     - 4667
+     - 397, 422, 409
+     - 265, 287, 275
+   * - ``core_clk``
+     - u_bank4
+     - sram
+     - 4
+     - 379, 383, 382
+     - 255, 260, 258
+   * - ``core_clk``
+     - u_bank5
      - port
      - 1
      - 208, 208, 208
      - 146, 146, 146
    * - ``core_clk``
-     - u_bank3
+     - u_bank5
      - flops
      - 4667
-     - 390, 415, 402
+     - 390, 415, 403
      - 267, 289, 277
    * - ``core_clk``
-     - u_bank3
+     - u_bank5
      - sram
      - 4
-     - 372, 376, 374
+     - 372, 376, 375
      - 257, 262, 260
    * - ``core_clk``
-     - u_bank4
-     - port
-     - 1
-     - 217, 217, 217
-     - 145, 145, 145
-   * - ``core_clk``
-     - u_bank4
-     - flops
-     - 4667
-     - 398, 424, 411
-     - 266, 288, 276
-   * - ``core_clk``
-     - u_bank4
-     - sram
-     - 4
-     - 380, 384, 383
-     - 256, 261, 258
-   * - ``core_clk``
-     - u_bank5
-     - port
-     - 1
-     - 213, 213, 213
-     - 150, 150, 150
-   * - ``core_clk``
-     - u_bank5
-     - flops
-     - 4667
-     - 395, 420, 408
-     - 271, 293, 281
-   * - ``core_clk``
-     - u_bank5
-     - sram
-     - 4
-     - 377, 381, 380
-     - 261, 266, 264
-   * - ``core_clk``
      - u_bank6
      - port
      - 1
-     - 214, 214, 214
+     - 216, 216, 216
+     - 151, 151, 151
+   * - ``core_clk``
+     - u_bank6
+     - flops
+     - 4667
+     - 399, 425, 412
+     - 273, 295, 283
+   * - ``core_clk``
+     - u_bank6
+     - sram
+     - 4
+     - 381, 385, 384
+     - 263, 268, 266
+   * - ``core_clk``
+     - u_bank7
+     - port
+     - 1
+     - 211, 211, 211
      - 149, 149, 149
    * - ``core_clk``
-     - u_bank6
-     - flops
-     - 4667
-     - 397, 423, 410
-     - 271, 293, 281
-   * - ``core_clk``
-     - u_bank6
-     - sram
-     - 4
-     - 380, 383, 382
-     - 261, 266, 264
-   * - ``core_clk``
-     - u_bank7
-     - port
-     - 1
-     - 213, 213, 213
-     - 150, 150, 150
-   * - ``core_clk``
      - u_bank7
      - flops
      - 4667
-     - 395, 421, 408
-     - 271, 294, 282
+     - 394, 419, 406
+     - 270, 292, 281
    * - ``core_clk``
      - u_bank7
      - sram
      - 4
-     - 378, 381, 380
-     - 262, 266, 264
+     - 376, 380, 379
+     - 260, 265, 263
    * - ``hclk``
      - top
      - flops
      - 98
-     - 71, 74, 72
+     - 71, 73, 72
      - 44, 46, 45
