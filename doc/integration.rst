@@ -5,8 +5,8 @@ Boyle-DIR is a hard block for one L2 slice, placed once per slice. It is an L wh
 notch is left to the slice's data array, and its pins face the crossbar on the west edge, the data
 array on the two notch edges and the network, register fabric and tester on the south edge. The
 block's behaviour at its ports is given in Interface and its design in Specification. The figures
-below are those of the final layouts, run boyle_dir-r16 for the top and run dir_bank-r7 for the
-partition.
+below are those of the final layouts, run boyle_dir-r17 for the top and run dir_bank-r7 for the
+partition, from the release 1.2 run.
 
 Outline
 -------
@@ -75,7 +75,7 @@ Abstract                           Notch pins           Markers      Nets       
 release 1.0 (run boyle_dir-r11)    0.1 um short of the  104 shorts   42 of 42 wired, 16.710 um,     FAIL
                                    edge                 with the     each through the obstruction
                                                         obstruction
-run boyle_dir-r16                  on the edge, cut     0            42 of 42 routed, 10.334 um     PASS
+run boyle_dir-r17                  on the edge, cut     0            42 of 42 routed, 10.334 um     PASS
                                    over each pin
 =================================  ===================  ===========  =============================  ======
 
@@ -107,47 +107,48 @@ south-west corner and is not balanced with ``core_clk``.
 
 Insertion from the ``core_clk`` port to every flop and SRAM clock pin must be at most 595 ps at SS
 with the 5% late derate, and the spread of arrival over every such pin of both levels at most
-100 ps. The flat timing check over both levels (run boyle_dir-r16 with dir_bank-r7) gives:
+100 ps. The flat timing check over both levels (run boyle_dir-r17 with dir_bank-r7) gives:
 
 ==========  ===========================  ================  ================  ================
 Corner      Insertion, latest, derated   Skew              Setup             Hold
 ==========  ===========================  ================  ================  ================
-SS          463.3 ps                     69.6 ps           +20.0 ps          +26.5 ps
-FF          312.8 ps                     46.6 ps           +264.5 ps         +6.2 ps
+SS          460.6 ps                     68.2 ps           +20.0 ps          +29.0 ps
+FF          310.2 ps                     44.2 ps           +265.0 ps         +11.8 ps
 ==========  ===========================  ================  ================  ================
 
-Sign-off of the top on its own, with the partition's Liberty views, reads a hold slack of +2.5 ps at
-FF (release 1.1 run), on a path inside the top from the backing registers of return buffer 2 to its
-head, whose gates hang from different band taps and whose registers see the clock 48 ps apart at FF.
-Flat timing reads +6.2 ps as the worst hold slack of both levels and the top's final stage +6.3 ps.
-The difference comes from the parasitics: the sign-off command's extraction of the same routed top
-holds 4.6% less capacitance in total and more on some clock nets, and it makes that path about
-7.6 ps worse (Sign-off runs, section "Release 1.1").
+Sign-off of the top on its own, with the partition's Liberty views, reads a hold slack of +10.5 ps
+at FF (release 1.2 run), on a path inside the top from the backing registers of return buffer 1 to
+its head, whose gates hang from different band taps. The flow repairs hold on the layout tool's
+parasitics, and the sign-off command's extraction of the same routed top holds 4.6% less capacitance
+in total and more on some clock nets. On release 1.1 that made the worst path 7.6 ps worse than the
+flow saw (+2.5 ps in sign-off against a flow margin of 5 ps), so the top's flow margin is now 13 ps,
+the 5 ps to keep at sign-off plus that gap (run boyle_dir-r17). The flow's final stage reads +13.1 ps
+and flat timing +11.8 ps as the worst of both levels, inside a partition.
 
 The chip's slice root must account for this insertion when it balances the crossbar, the data array
 and the network against the block.
 
 The latency to expect at each partition clock port, and at the sinks behind it, is given below as
 propagated arrival from the ``core_clk`` port without derate. It comes from the clock arrival table
-of run boyle_dir-r16 (flat timing over both levels with dir_bank-r7), which lists every partition
+of run boyle_dir-r17 (flat timing over both levels with dir_bank-r7), which lists every partition
 clock port, flop group and SRAM clock pin by instance at SS and FF.
 
 =============  ============  ============  ===============  ===============  ===============  ===============
 Instance       Port SS (ps)  Port FF (ps)  Flops SS (ps)    Flops FF (ps)    SRAMs SS (ps)    SRAMs FF (ps)
 =============  ============  ============  ===============  ===============  ===============  ===============
-``u_bank0``    208.6         140.2         390.6 to 416.1   261.0 to 283.3   372.8 to 376.6   251.3 to 256.2
-``u_bank1``    213.4         145.8         394.6 to 420.1   266.1 to 288.4   376.8 to 380.6   256.4 to 261.3
-``u_bank2``    212.3         147.1         393.8 to 419.3   267.6 to 289.9   376.0 to 379.8   257.8 to 262.7
-``u_bank3``    208.2         146.2         389.6 to 415.0   266.6 to 289.0   371.7 to 375.5   256.9 to 261.8
-``u_bank4``    216.7         145.2         398.1 to 423.5   265.5 to 287.8   380.2 to 384.0   255.8 to 260.7
-``u_bank5``    212.7         149.8         395.0 to 420.5   270.8 to 293.1   377.2 to 381.0   261.0 to 265.9
-``u_bank6``    214.2         149.2         397.3 to 422.8   270.6 to 292.9   379.5 to 383.3   260.9 to 265.8
-``u_bank7``    213.1         150.4         395.3 to 420.8   271.3 to 293.6   377.5 to 381.3   261.5 to 266.5
+``u_bank0``    208.6         140.2         390.6 to 416.1   261.0 to 283.3   372.8 to 376.6   251.2 to 256.2
+``u_bank1``    214.6         146.8         395.8 to 421.3   267.1 to 289.5   378.0 to 381.8   257.4 to 262.3
+``u_bank2``    211.2         146.2         392.8 to 418.3   266.7 to 289.0   375.0 to 378.8   257.0 to 261.9
+``u_bank3``    207.0         145.3         388.4 to 413.8   265.8 to 288.1   370.5 to 374.3   256.0 to 260.9
+``u_bank4``    215.4         144.3         396.8 to 422.2   264.7 to 287.0   378.9 to 382.7   254.9 to 259.9
+``u_bank5``    207.9         145.9         389.9 to 415.4   266.6 to 288.9   372.1 to 375.9   256.9 to 261.8
+``u_bank6``    216.2         151.4         399.3 to 424.7   272.8 to 295.1   381.4 to 385.2   263.0 to 267.9
+``u_bank7``    211.4         149.1         393.7 to 419.2   270.0 to 292.3   375.9 to 379.7   260.3 to 265.2
 =============  ============  ============  ===============  ===============  ===============  ===============
 
-The top's 4,555 ``core_clk`` flops lie between 399.7 and 441.3 ps at SS (mean 424.0 ps) and between
-260.9 and 297.9 ps at FF (mean 280.7 ps). Its 98 ``hclk`` flops lie between 70.8 and 73.5 ps at SS
-and between 44.3 and 46.2 ps at FF. The Liberty views of the top carry the latency of each clock port
+The top's 4,555 ``core_clk`` flops lie between 394.3 and 438.7 ps at SS (mean 422.6 ps) and between
+257.4 and 295.4 ps at FF (mean 279.7 ps). Its 98 ``hclk`` flops lie between 70.7 and 73.4 ps at SS
+and between 44.3 and 46.1 ps at FF. The Liberty views of the top carry the latency of each clock port
 as clock-tree arcs.
 
 Port timing
@@ -266,13 +267,13 @@ straps when the grid changes. The drop figures below take the supply at these po
 Static IR drop inside the block is at most 3% of the supply, 1% in the partitions and 2% at the top,
 counted from the bumps with 4 mW for each of the 32 SRAMs. The chip's own drop above the bumps is
 outside this share. In the sign-off run on dir_bank-r7 the partition's own drop is 0.29% of the
-supply (2.0 mV), and in the sign-off run on boyle_dir-r16 the top's drop is 1.71% (12.0 mV, VSS;
-VDD 1.66%, 11.6 mV), both from the release 1.1 run of both levels.
+supply (2.0 mV), and in the sign-off run on boyle_dir-r17 the top's drop is 1.86% (13.0 mV, VDD;
+VSS 1.71%, 12.0 mV), both from the release 1.2 run of both levels.
 
 Scan
 ----
 
-The block has 56 chains. On run boyle_dir-r16 chains 0 to 6 hold the top's ``core_clk`` flops (650
+The block has 56 chains. On run boyle_dir-r17 chains 0 to 6 hold the top's ``core_clk`` flops (650
 each) and chain 7 its 93 ``hclk`` flops, and chains ``8 + 6b`` to ``13 + 6b`` run through bank ``b``.
 No chain mixes clocks. In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 100 MHz from the tester. ``test_mode`` must be 1 throughout scan so that the reset synchronizers
@@ -315,7 +316,7 @@ Hand-off views
 
 The project's constraints set each port delay against the clock pin of the register nearest the
 mean clock arrival, which is found on the layout. The handed constraint files of runs dir_bank-r7
-and boyle_dir-r16 were written by the timer (``write_sdc``) after it read those constraints, in one
+and boyle_dir-r17 were written by the timer (``write_sdc``) after it read those constraints, in one
 session a level, mode and corner, on the final database with its SPEF and the Liberty of that
 corner. The top's sessions took the partition's view of the same corner. Compared between corners,
 the files of a mode hold the same delay figures and differ only in their reference pins, because a
@@ -335,20 +336,20 @@ file in the folder that sources a file, names the sign-off command's helper or t
 ``constraints`` folder, or holds a port delay without a reference pin. Each constraint file is read
 in its own session with the level's netlist and the Liberty and SPEF of its corner, with no SPEF net
 unmatched and no object query left empty. Any failed item fails the target. On the views of runs
-boyle_dir-r16 and dir_bank-r7 all 126 items pass, 65 for the top and 61 for the partition.
+boyle_dir-r17 and dir_bank-r7 all 126 items pass, 65 for the top and 61 for the partition.
 
 Not checked
 -----------
 
 * The spine on the west edge is 24 um wide and misses the 12 um channel limit. A 12 um spine did not
-  route on M1 to M7 in any placement that was tried (runs boyle_dir-r9 and boyle_dir-r12), so this
-  miss is open and is listed among the pending items, not met. Every other channel is within the
-  limit.
+  route on M1 to M7 in any placement that was tried (runs boyle_dir-r9, boyle_dir-r12 and, with
+  two-beat links, boyle_dir-r18), so this miss is open and is listed among the pending items, not
+  met. Every other channel is within the limit.
 * The sign-off command's DRC deck ran on 404 of the top's 2,016 windows and 36 of the partition's 144
-  in the release 1.1 run, as it samples them. The other windows were
-  not run.
-* On run boyle_dir-r16 the early tap of the output registers without a clock gate stands on the
-  tree's target (401.2 ps at SS, placement parasitics) rather than 25 ps below it, because its
+  in the release 1.2 run, as it samples them. The other windows were not run.
+* On run boyle_dir-r17, whose tree stage builds the tree of r16 from the same placement before its
+  repair, the early tap of the output registers without a clock gate stands on the tree's target
+  (401.2 ps at SS, placement parasitics) rather than 25 ps below it, because its
   padding stages gave more delay than the tree stage counted (Top floorplan, section "Output
   registers"). Sign-off's port timing and port-register skew pass on that layout, so the budgets
   hold, but the advance that the specification plans for those registers is not taken.
