@@ -16,10 +16,10 @@ design; rows N1 to N10 give what the trial did about each finding. Every other
 fix is part of the specification.
 
 Status is given for the final layouts, run dir_bank-r7 for the partition and run
-boyle_dir-r16 for the top, on the frozen RTL of commit 43ff2be (the partition's
-files are unchanged since 38743d3). A bench run is counted as passing when it
-passed in the whole sign-off runs of release 1.1, which rebuilt exactly these
-layouts. Those runs ran the eleven runs of Verification on the RTL, and again on
+boyle_dir-r17 for the top, on the frozen RTL of commit 43ff2be (the partition's
+files are unchanged since 38743d3). Runs boyle_dir-r16 and r17 share their
+floorplan and placement. A bench run is counted as passing when it passed in the
+whole sign-off runs of release 1.2, which rebuilt exactly these layouts. Those runs ran the eleven runs of Verification on the RTL, and again on
 the synthesized and final netlists of each level (22 gate-level items pass at each
 level).
 
@@ -113,8 +113,8 @@ level).
      - Spine registers are tapped from the matched trunk, insertion is planned at
        260 + 220 ps, and the skew split includes the SRAM offset.
      - project flat timing check with the clock-arrival table at SS and FF
-     - passes on boyle_dir-r16 with dir_bank-r7, with insertion 463.3 ps derated
-       at SS and skew 69.6 ps at SS and 46.6 ps at FF
+     - passes on boyle_dir-r17 with dir_bank-r7, with insertion 460.6 ps derated
+       at SS and skew 68.2 ps at SS and 44.2 ps at FF
    * - R10
      - Wide bank links put about 1,480 wires across the west column against 1,350
        usable tracks.
@@ -124,15 +124,15 @@ level).
        remain.
      - global and detailed routing of the top, channel table in Top floorplan,
        section "Channels"
-     - passes, since boyle_dir-r16 routes with no router violation
+     - passes, since boyle_dir-r17 routes with no router violation
    * - R11
      - With the spine registers on their own branch, banks clock later at FF and
        hash-register paths miss hold, costing about 2,300 buffers.
      - minor
      - The trunk tap of R9.
      - project hold-buffer check
-     - passes with 669 buffers (1.41%) in the partition on dir_bank-r7 and 3,057
-       (1.92%) in the top on boyle_dir-r16
+     - passes with 669 buffers (1.41%) in the partition on dir_bank-r7 and 1,214
+       (2.24%) in the top on boyle_dir-r17
    * - R12
      - A fill or writeback accept takes a whole command beat, so two requests a
        cycle hold only for a mix without them.
@@ -191,8 +191,8 @@ level).
      - The output registers are tapped early to about 450 ps derated SS arrival,
        and the skew split gives them 15 ps.
      - sign-off output timing and port-register skew of the top
-     - passes on boyle_dir-r16 in the release run (``slack`` and ``clocks``), with
-       port-register skew 26.8 ps at SS against 62.5 ps.
+     - passes on boyle_dir-r17 in the release 1.2 run (``slack`` and ``clocks``),
+       with port-register skew 29.5 ps at SS against 62.5 ps.
    * - C1
      - The partition's ``res_ready`` input arrived 60% into the cycle and fed about
        20 levels of lookup-start logic, which missed setup by 98 ps after placement
@@ -224,8 +224,8 @@ level).
      - global and detailed routing of the top, channel table in Top floorplan,
        section "Channels"
      - passes. No gcell of the middle, north or vertical channels is over
-       capacity at placement (run boyle_dir-r9), none is on boyle_dir-r16 after
-       placement or routing, and boyle_dir-r16 routes with no router violation.
+       capacity at placement (run boyle_dir-r9), none is on boyle_dir-r17 after
+       placement or routing, and boyle_dir-r17 routes with no router violation.
    * - C4
      - The top logic (3,300 to 3,900 um2 placed) did not fit the 12 um spine, spread
        into the channels and overflowed them at up to 212% (run boyle_dir-r5). A 12
@@ -241,8 +241,10 @@ level).
        top
      - open. The spine misses the 12 um channel limit and stands in the pending
        list. The 8 um layout places with 0.8% of the die over the router's reserve
-       (run boyle_dir-r9) and routes with no violation on boyle_dir-r16. The
-       floorplan check fails the spine on boyle_dir-r16 in the release run.
+       (run boyle_dir-r9) and routes with no violation on boyle_dir-r17. The
+       floorplan check fails the spine on boyle_dir-r17 in the release 1.2 run.
+       The narrower links of run boyle_dir-r18 did not bring a 12 um spine within
+       the router's capacity (rows N1 to N10).
    * - C5
      - The response select read all three entries of each bank's return buffer, so
        2,088 wires ran along the spine and global routing overflowed there (run
@@ -251,7 +253,7 @@ level).
      - Each return buffer has a registered head, and the select reads the eight
        heads (696 wires).
      - every bench run, cycle for cycle as before, global routing of the top
-     - passes, since boyle_dir-r16 routes with no router violation
+     - passes, since boyle_dir-r17 routes with no router violation
    * - C6
      - The port valid and ready outputs were gated by the core reset, which reached
        them through the whole reset tree and missed ``xrq0_ready`` by 48 ps (run
@@ -260,7 +262,7 @@ level).
      - A reset synchronizer of its own gates the port outputs.
      - ``+test=core_reset``, top timing at SS
      - passes, with output setup +110.7 ps at SS in sign-off on boyle_dir-r10
-       and flat setup +20.0 ps at SS on boyle_dir-r16
+       and flat setup +20.0 ps at SS on boyle_dir-r17
    * - F1
      - The budget left out the test pins on the south edge under bank 1 (x = 100.2 to
        175.8 um). The scan wires of banks 0 and 4 to 7 and the top's 18 test wires
@@ -271,27 +273,29 @@ level).
        plan becomes 591 wires (63% at 24 um, 126% at 12 um), and the vertical
        channel rule is stated for links only.
      - placement and routing stages' exit and channel crossings
-     - passes: boyle_dir-r16 routes with no router marker, and its placement stage
-       counts 711 nets at the south exit (81 links, 68 port nets, 562 of the logic's
-       own) and no gcell of a channel over the router's reserve
+     - passes: boyle_dir-r17 routes with no router marker, and its placement stage
+       (the same as r16's) counts 711 nets at the south exit (81 links, 68 port
+       nets, 562 of the logic's own) and no gcell of a channel over the router's
+       reserve
    * - F2
      - The specification's placement table still gave bank 0 as MY at
        (23.976, 11.856) um, against R180 at (23.976, 11.864) um in the plan.
      - minor
      - The specification gives R180.
      - project floorplan check (macro orientation), sign-off placement
-     - passes on boyle_dir-r16: the floorplan check's partition item (R180 at
-       23.976, 11.864) and sign-off's placement check in the release run
+     - passes on boyle_dir-r17: the floorplan check's partition item (R180 at
+       23.976, 11.864) and sign-off's placement check in the release 1.2 run
    * - F3
      - The plan mixed figures of run boyle_dir-r11 (bank 0 MY) with the new placement
        table: clock trunk stages, insertion and skew, bank arrivals, IR drop and the
        routing markers belong to the old layout.
      - minor
      - Every figure of the top floorplan, the specification and the integration
-       notes is taken from run boyle_dir-r16, the release layout, which has bank 0
-       turned.
-     - sign-off and flat timing of boyle_dir-r16
-     - fixed; the three documents cite boyle_dir-r16 for the top's layout
+       notes is taken from the release layout, which has bank 0 turned (boyle_dir-r16
+       in release 1.1, r17 in release 1.2, with the same placement).
+     - sign-off and flat timing of boyle_dir-r17
+     - fixed; the three documents cite boyle_dir-r17 for the top's routed layout
+       and r16 where a figure comes from the placement that both share
    * - F4
      - The budget counted the spine's M7 tracks although the specification says no
        signal route relies on M7. Without them the 24 um exits run at 76% and 84%.
@@ -299,9 +303,9 @@ level).
      - The specification's sentence is limited to M7 over the partitions, where the
        clock takes it. In the spine M7 is counted.
      - routing of the top with no overflow in the spine's routed layout
-     - passes: boyle_dir-r16 routes on M2 to M7 with no router marker. Its global
-       route leaves one gcell edge over the free tracks and 3,370 spine gcells over
-       the router's reserve (worst 150%), and detailed routing resolves them
+     - passes: boyle_dir-r17 routes on M2 to M7 with no router marker. Its global
+       route leaves 1,547 spine gcells over the router's reserve (worst 150%; 3,370
+       on boyle_dir-r16), and detailed routing resolves them
    * - F5
      - The share of the top logic's own nets was given as half to two thirds of
        every cut, where the table gives 49% to 74%.
@@ -348,10 +352,10 @@ level).
      - The plan gave 2.23% IR drop on VDD at the top against its 2% share without
        saying whether sign-off met it.
      - minor
-     - The plan gives the sign-off figure of run boyle_dir-r16.
-     - sign-off (ir) of boyle_dir-r16
-     - passes: VDD 1.66% and VSS 1.71% of the supply in sign-off of boyle_dir-r16
-       (release run), against the 2% share
+     - The plan gives the sign-off figure of the release layout.
+     - sign-off (ir) of boyle_dir-r17
+     - passes: VDD 1.86% and VSS 1.71% of the supply in sign-off of boyle_dir-r17
+       (release 1.2 run), against the 2% share
    * - N1
      - With one result place a bank at the top and no ready on the result link, the
        five-cycle credit round trip lets a bank send one result every five cycles
