@@ -7,12 +7,15 @@ grid of partition-sized slots. A 24 um spine on the west edge holds the ports an
 to south between the partition columns. The data array takes the north-east notch. Every size below
 follows from the partition's abstract, which the floorplan script reads from the library, so the
 outline moves with the partition. The figures are those of run boyle_dir-r16, with the partition of
-run dir_bank-r7 at 77.976 x 172.0 um.
+run dir_bank-r7 at 77.976 x 172.0 um. Run boyle_dir-r17, the layout of release 1.2, has the same
+floorplan, placement and clock tree and differs only in the hold repair of the tree, routing and
+repair-round stages (its margin is 13 ps instead of 5), so figures after routing are given for r17.
 
 .. figure:: images/boyle_dir_floorplan.png
    :width: 320
 
-   The floorplan of run boyle_dir-r16, drawn by ``make boyle_dir.pictures`` from its floorplan DEF.
+   The floorplan of runs boyle_dir-r16 and r17, drawn by ``make boyle_dir.pictures`` from the
+   floorplan DEF of r17.
 
 Outline
 -------
@@ -193,7 +196,7 @@ The router sees more than the plan. The placement stage counts, for each exit, t
 vertical guides cross the cut inside the spine, and sorts them into links (which reach a partition
 pin through repeaters alone), port nets and the top logic's own nets. The logic's own nets are about
 half to four fifths of every cut (49% to 79% in the table below), because the top's cells (3,314 um2
-at placement and 4,499 um2 routed on run boyle_dir-r16) fill the spine along most of its length.
+at placement and 4,557 um2 routed on run boyle_dir-r17) fill the spine along most of its length.
 
 ========================  ==========================  ==========================  ========
 Layout                    North exit (link, port,     South exit (link, port,     Spine
@@ -209,7 +212,7 @@ links
 ========================  ==========================  ==========================  ========
 
 At 24 um each exit runs at 46% to 70% of the spine's tracks (runs boyle_dir-r11 and boyle_dir-r16), and
-after routing r16's cuts carry 1,107 and 721 nets. At 12 um the same cuts carry 600 to 780
+after routing r17's cuts carry 1,098 and 721 nets. At 12 um the same cuts carry 600 to 780
 nets against 771 tracks, and both attempts of run boyle_dir-r12 overflowed about 10,700 gcells of
 the spine and 9,200 of the partitions' M7. No change to the links brings each exit to 75% of a 12 um
 spine's usable tracks (350 wires) while the logic stays in the spine:
@@ -312,20 +315,20 @@ Horizontal channels
 ~~~~~~~~~~~~~~~~~~~
 
 Crossings are the nets that cross the middle of the west column in each channel, after placement and
-after routing, from run boyle_dir-r16.
+after routing, from run boyle_dir-r17.
 
 =====================  ===  ===  ===  =====  ========================  =====  =========  =======  ====
 Channel                M2   M4   M6   Total  Carries                   Wires  Placement  Routing  Use
 =====================  ===  ===  ===  =====  ========================  =====  =========  =======  ====
 south (y = 0)          307  247  185  739    banks 2 and 3             396    297        300      67%
-middle (y = 184)       307  246  185  738    bank 1, command           240    324        325      72%
+middle (y = 184)       307  246  185  738    bank 1, command           240    324        322      72%
 north (y = 368)        307  246  185  738    banks 5 and 7             396    370        371      82%
 =====================  ===  ===  ===  =====  ========================  =====  =========  =======  ====
 
 Use is the routed crossings against the 450 usable tracks. The placement and routing stages each
 report, for every part of the die, the gcells over the router's adjusted capacity. On run
-boyle_dir-r16 only the spine has any: 913 after placement (worst 138%) and 3,370 after routing (worst
-150%), against 58 and 644 on run boyle_dir-r14 before the third VDD strap took tracks near the west
+boyle_dir-r17 only the spine has any: 913 after placement (worst 138%) and 1,547 after routing (worst
+150%; 3,370 on r16), against 58 and 644 on run boyle_dir-r14 before the third VDD strap took tracks near the west
 edge (see Power grid). Every channel and partition has none, and detailed routing leaves no marker.
 
 Spine placement
@@ -380,7 +383,7 @@ The notch pins start 2 um from the notch corner, where the command register sits
 long and end on the notch edge, where the data array's pins abut them. A longer south pin under an M7
 strap would meet the strap's via stack on the last rail. Against the outline's own obstruction the
 router marked each notch pin twice, with a short and an end-of-line spacing (84 markers in a route of
-this floorplan with that obstruction left in place), so it is pulled back on M4 and M5 (see Outline). Run boyle_dir-r16 routes with
+this floorplan with that obstruction left in place), so it is pulled back on M4 and M5 (see Outline). Run boyle_dir-r17 routes with
 no marker. In the release 1.0 layout (run boyle_dir-r11) the pins ended 0.1 um short of the edge, and
 the notch routing trial showed that the data array could reach them only through the top's
 obstruction (Integration, section "Notch routing trial").
@@ -390,13 +393,13 @@ Routing
 
 Signal wires use M2 to M7 and clock wires M5 to M7. The global router holds back a fifth of the
 tracks of each layer for pin access, where the partition holds back a quarter, because the top's rows
-are only about a sixth full (15.9% on run boyle_dir-r16) and the spine's through wires need the rest.
-The routed layout of run boyle_dir-r16 has no router marker.
+are only about a sixth full (16.2% on run boyle_dir-r17) and the spine's through wires need the rest.
+The routed layout of run boyle_dir-r17 has no router marker.
 
 .. figure:: images/boyle_dir_routed.png
    :width: 320
 
-   The final layout of run boyle_dir-r16, drawn by ``make boyle_dir.pictures`` from its final DEF
+   The final layout of run boyle_dir-r17, drawn by ``make boyle_dir.pictures`` from its final DEF
    without M8 and M9.
 
 Power grid
@@ -444,8 +447,9 @@ there.
 The static drop at the top is limited to 2% of the supply, with 1% left to the partition, at 4 mW for
 each of the 32 SRAMs. The final stage runs its own static analysis at SS with the same feed points as
 sources and writes the voltage of every supply pin. It serves to compare layouts and is not the
-sign-off figure. On run boyle_dir-r16 it reads 2.16% on VDD and 1.87% on VSS (3.09% and 2.10% on run
-boyle_dir-r14, before the third VDD strap).
+sign-off figure. On run boyle_dir-r17 it reads 2.17% on VDD and 1.89% on VSS (2.16% and 1.87% on r16,
+3.09% and 2.10% on run boyle_dir-r14, before the third VDD strap). Sign-off reads 1.86% and 1.71%
+(release 1.2 run).
 
 Clock
 -----
@@ -487,10 +491,10 @@ BUFx16f stages, counted at 15 ps each, in up to three rounds. On run boyle_dir-r
 arrival of every group after repair at SS and FF. On that run the banks stand at 398.4 to 415.7 ps and
 the channel taps at 411.6 to 417.7 ps at SS, with placement parasitics.
 
-Over both levels the flat timing check (run boyle_dir-r16 with dir_bank-r7) reads an insertion of
-463.3 ps derated at SS, against the limit of 595 ps, and a skew of 69.6 ps (371.7 to 441.3 ps), against
-100 ps. At FF they are 312.8 ps and 46.6 ps. The latest sink is a flop of the recall holding register
-of bank 4 at SS and of the slice time's reported ``mts`` at FF.
+Over both levels the flat timing check (run boyle_dir-r17 with dir_bank-r7) reads an insertion of
+460.6 ps derated at SS, against the limit of 595 ps, and a skew of 68.2 ps (370.5 to 438.7 ps), against
+100 ps. At FF they are 310.2 ps and 44.2 ps. The latest sink is a flop of the recall holding register
+of bank 1 at SS and of the slice time's reported ``mts`` at FF.
 
 Output registers
 ~~~~~~~~~~~~~~~~
@@ -520,7 +524,7 @@ boyle_dir-r16 the response heads' gates stand at 382.9 to 390.0 ps at SS after r
 parasitics, 11 to 18 ps below the target of 400.7 ps. The early tap of the other registers stands
 at 401.2 ps, on the target rather than below it: the 18 stages that padded it from 110.2 ps, counted
 at 15 ps each, gave 21 ps more than counted, and the rounds only add stages. The port
-budgets, which count from the mean, hold all the same (sign-off of boyle_dir-r16, ``slack`` and
+budgets, which count from the mean, hold all the same (sign-off of boyle_dir-r17, ``slack`` and
 ``clocks``), and the advance is not taken on that tap. This is listed in Integration, section "Not
 checked".
 Sign-off also requires every register on a port path to lie within 5% of the period (62.5 ps) of the
@@ -536,5 +540,5 @@ share, as derived in Partition port budgets. Both bounds are taken without clock
 shares count from the mean arrival of their level's registers and the trunks line those up.
 
 ``hclk`` enters at the south-west corner, next to the register port that it clocks. Its tree is built
-by the tree builder alone and is not balanced with the core tree. On run boyle_dir-r16 its flops see
-the clock 71 to 74 ps after the port at SS (flat timing).
+by the tree builder alone and is not balanced with the core tree. On run boyle_dir-r17 its flops see
+the clock 71 to 73 ps after the port at SS (flat timing).
