@@ -104,5 +104,5 @@ Results
 The partition met every budget in its sign-off run on dir_bank-r7, with a setup slack of 32.9 ps at
 SS and a hold slack of 11.7 ps at FF. Over both levels, with the top's constraints and the
 partition's final netlist and parasitics under each instance, the flat timing check on run
-boyle_dir-r16 with dir_bank-r7 met setup by 20.0 ps at SS and hold by 6.2 ps at FF, so the two
+boyle_dir-r17 with dir_bank-r7 met setup by 20.0 ps at SS and hold by 11.8 ps at FF, so the two
 shares fit the cycle together on the final layouts.

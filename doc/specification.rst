@@ -667,7 +667,7 @@ including over the macros, whose supply pins are on M4. The M6 straps are the
 partition's supply pins. The top routes signals on M1 to M7, with M7 the only
 layer over the partitions, and carries power on M7, M8 and M9. M7 straps drop onto
 the partitions' M6, and M9 reaches bumps on a 40 um checkerboard, which gives 90 bump
-sites over the L (run boyle_dir-r16).
+sites over the L (runs boyle_dir-r16 and r17).
 
 Static IR drop is shared as 1% of the supply in the partition and 2% at the top,
 3% in all, because the two drops add. At SS (0.63 V) that is 6.3 mV and 12.6 mV.
@@ -718,9 +718,9 @@ level is described in Top floorplan and Partition floorplan, sections "Clock" an
 Insertion was planned as 260 ps in the top tree and 220 ps in the partition,
 480 ps at SS, 504 ps with 5% late derate and about 530 ps at the worst sink,
 under the 595 ps limit. On the final layouts (flat timing over both levels, run
-boyle_dir-r16 with dir_bank-r7) the partition clock ports are reached at 208.2 to
-216.7 ps at SS, the partition's own tree takes 201.7 ps in its SS view, and the
-latest sink stands at 463.3 ps derated. At FF the latest sink is at 312.8 ps.
+boyle_dir-r17 with dir_bank-r7) the partition clock ports are reached at 207.0 to
+216.2 ps at SS, the partition's own tree takes 201.7 ps in its SS view, and the
+latest sink stands at 460.6 ps derated. At FF the latest sink is at 310.2 ps.
 
 The response outputs fix the clock of the output registers. A response leaves
 with a 625 ps output delay, so 1,250 - 625 - 40 = 585 ps remain from the clock
@@ -744,7 +744,7 @@ The 100 ps was planned as follows.
      - final, SS
    * - between partition clock ports
      - 15 ps
-     - 8.5 ps
+     - 9.2 ps
    * - inside a partition, flop to flop
      - 25 ps
      - 25.5 ps
@@ -759,15 +759,15 @@ The 100 ps was planned as follows.
      - 
    * - total
      - 100 ps
-     - 69.6 ps
+     - 68.2 ps
 
-The final figures are those of the clock arrival table of run boyle_dir-r16 with
-dir_bank-r7. The flops of both levels lie in a 51.7 ps window (389.6 to 441.3 ps
+The final figures are those of the clock arrival table of run boyle_dir-r17 with
+dir_bank-r7. The flops of both levels lie in a 50.3 ps window (388.4 to 438.7 ps
 at SS), against the 50 ps planned. The SRAM clock pins are tapped about 35 ps
 earlier than the flops beside them, which covers the SRAMs' 50 ps hold at FF and
 gives the reads time. On dir_bank-r7 they lead their nearest flops by 27.5 to
 32.6 ps. The spread over every sink runs from an SRAM pin of ``u_bank3`` at
-371.7 ps to a top flop at 441.3 ps. At FF it is 46.6 ps. The paths into the
+370.5 ps to a top flop at 438.7 ps. At FF it is 44.2 ps. The paths into the
 output registers, from the return buffers through the beat decision, lose the
 offset of the early tap in setup and have the cycle to absorb it.
 
@@ -826,4 +826,4 @@ clocked through ICG cells whose test enable is tied to ``scan_en``. Chains are s
 
 The target is at most about 800 flops a chain. The bank meets it at the recall depth of 20 with six
 chains, since each recall entry adds about 130 flops. The chain lengths are those that the floorplan
-check traces on runs dir_bank-r7 and boyle_dir-r16.
+check traces on runs dir_bank-r7 and boyle_dir-r17.

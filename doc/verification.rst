@@ -295,7 +295,8 @@ top's sign-off on boyle_dir-r11 ran the same bench on the same RTL, with the sam
 eleven runs passing (129.5 s of simulation with the check of each recall's cause, commit 14d4d98).
 In the whole sign-off runs of release 1.1 (dir_bank-r7 and boyle_dir-r16) every run passed again at
 both levels with the same figures, and the command counted 11.9 s of simulation at the partition and
-11.6 s at the top.
+11.6 s at the top. The release 1.2 runs (dir_bank-r7 and boyle_dir-r17) gave the same results and
+figures, with 7.6 s and 7.9 s of simulation.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +357,8 @@ Gate-level runs
 The same sign-off run ran all eleven runs on the partition's synthesized netlist and
 on its final netlist, each from four start states (three seeded and one of all ones).
 All 22 items pass. The top's sign-off ran them on its synthesized and final netlists in the same
-way, and its 22 items pass too (boyle_dir-r11, and again on boyle_dir-r16 in the release 1.1 run).
+way, and its 22 items pass too (boyle_dir-r11, and again on boyle_dir-r16 and r17 in the release 1.1
+and 1.2 runs).
 
 Coverage
 ~~~~~~~~
@@ -375,7 +377,7 @@ the top and for bank 0 alone at the partition. Its limit is 90% of each.
    * - ``boyle_dir``
      - 98.6 % (1,139 of 1,155)
      - 98.1 % (470 of 479)
-     - sign-off on boyle_dir-r11 and boyle_dir-r16
+     - sign-off on boyle_dir-r11, r16 and r17
    * - ``dir_bank`` (bank 0)
      - 97.8 % (702 of 718)
      - 97.4 % (304 of 312)
@@ -417,7 +419,7 @@ counted. Its limits are 85% of all mutants and 70% of control mutants caught.
    * - ``boyle_dir``
      - 27 of 30 (90%)
      - 19 of 20 (95%)
-     - sign-off on boyle_dir-r11 and boyle_dir-r16, bench of commit 14d4d98
+     - sign-off on boyle_dir-r11, r16 and r17, bench of commit 14d4d98
    * - ``dir_bank``
      - 27 of 30 (90%), one more proved equivalent
      - 18 of 20 (90%), two more proved equivalent
@@ -425,7 +427,7 @@ counted. Its limits are 85% of all mutants and 70% of control mutants caught.
    * - ``dir_bank``
      - 26 of 30 (87%)
      - 18 of 20 (90%), two more proved equivalent
-     - sign-off on dir_bank-r7 in the release 1.1 run, same RTL and bench
+     - sign-off on dir_bank-r7 in the release 1.1 and 1.2 runs, same RTL and bench
 
 Against earlier versions of the bench most survivors sat in a bank that the
 directed cases never reached, or in a recall-buffer entry that was never used. The
@@ -439,10 +441,12 @@ after LEASE is raised under traffic, no RETRY after a bank has walked to a far
 
 The partition's survivors on dir_bank-r7 are listed below. The top's four
 survivors on boyle_dir-r11 are those of its run on boyle_dir-r8, on the same RTL, and are the rows
-for ``boyle_dir``; the release 1.1 run on boyle_dir-r16 left the same four. In the release 1.1 run
+for ``boyle_dir``; the release 1.1 run on boyle_dir-r16 and the release 1.2 run on boyle_dir-r17 left
+the same four. In the release 1.1 run
 the partition's draw of all modules held one mutant that no earlier recorded run lists, the own-entry
 exclusion of the recall-buffer search, and it survived (the row below). It was drawn on the same RTL
-and bench as release 1.0. The bench is locked for release 1.1, so no test was added for it. All
+and bench as release 1.0, and the release 1.2 run drew it again with the same result. The bench is
+locked for releases 1.1 and 1.2, so no test was added for it. All
 but the last row change no port in a way that the specification fixes.
 
 .. list-table::
