@@ -86,13 +86,13 @@ skid gates (543 and 638 ps) and one recall holding gate (535 ps). The output reg
 come out early. The command and recall heads stand at 427 and 414 ps, but the two response head
 gates at 514 and 539 ps, after the target of 479 ps, because their trees are deeper than their tap.
 
-=====================  ==========================  ==========================
-Figure                 SS                          FF
-=====================  ==========================  ==========================
-Top registers, derated 383 to 683 ps               210 to 389 ps
-Bank clock ports       261 to 281 ps + 210 inside  ``4_cts.latency``
-``hclk`` registers     139 to 162 ps               74 to 87 ps
-=====================  ==========================  ==========================
+=======================  ==========================  ==========================
+Figure                   SS                          FF
+=======================  ==========================  ==========================
+Top registers, derated   383 to 683 ps               210 to 389 ps
+Bank clock ports         261 to 281 ps + 210 inside  ``4_cts.latency``
+``hclk`` registers       139 to 162 ps               74 to 87 ps
+=======================  ==========================  ==========================
 
 The banks and the taps meet the 595 ps insertion limit with the 5% late derate, but the outlying
 gates do not, and the spread over both levels is about 220 ps at SS against 100. Flat timing was not
