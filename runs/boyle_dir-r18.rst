@@ -227,6 +227,8 @@ Not checked
 -----------
 
 * The top was not taken past placement, and no sign-off check was run on either level.
+* The testbench ran on the patched RTL once each, on seed 1 in the simulator. It was not run on the
+  trial's netlists or through the sign-off command, and the pipeline model was not changed or run.
 * The project's floorplan check on the partition's placement fails three items. Utilization reads
   52.5% against 53 to 55%, since the outline was sized for 54% after routing and the final cell area
   came out 1.259 times the synthesized area (1.270 on dir_bank-r7). An outline of about 77.83 um would
