@@ -72,8 +72,8 @@ The trial stands in ``flow/trials/spine12_links``: the RTL patch, the partition 
 settings and the make include. ``make trial.spine12_links THREADS=6`` copies the committed files to
 ``build/trial_spine12_links/src``, applies the patch there, and runs the partition to its final
 database, stream and views, then the top's synthesis, floorplan and placement and the placed picture,
-in the copy's own build folder. ``make trial.spine12_links.dry`` stops at both floorplans, with the partition's abstract taken
-from its floorplan.
+in the copy's own build folder. ``make trial.spine12_links.dry`` stops at both floorplans, with the
+partition's abstract taken from its floorplan.
 
 The partition's outline follows from its rows. They hold 7,027 um2 at 77.976 um and gain 171.45 um2
 for each um of width, and the final cell area was 1.270 times the synthesized cell area less the
