@@ -100,6 +100,8 @@ from the release build by ``make boyle_dir.pictures``), this record, the sign-of
 partition settings in ``flow/trials/spine12_links``, which main's flow does not read. None changes the
 RTL, the bench, the constraints, a check or a command of the flow. The trial rebuilds from those files
 (``make trial.spine12_links THREADS=6``) with a placed top byte for byte that of run boyle_dir-r18.
+CI (``.ci/run`` with an empty home folder) passed on commit 876110d in a fresh clone, which carries
+the trial and its record, with 8 steps passed and none failed in 25 minutes.
 
 Not run
 -------
