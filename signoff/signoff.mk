@@ -25,12 +25,43 @@ signoff.full.%: FORCE
 # landing gate: every step runs, and the count of passed and failed steps closes the log
 CI_STEPS := $(addprefix signoff.function.,$(LEVELS)) dir_bank.ci checks.ci $(addprefix signoff.early.,$(LEVELS)) \
   $(addprefix signoff.mutants.,$(LEVELS))
+CI_LOGS := $(BUILD)/ci
+
+# sign-off jobs of each step while the steps run side by side
+# The mutant runs of the top are the longest step, so they keep the full count.
+CI_JOBS.signoff.function.dir_bank := 2
+CI_JOBS.signoff.function.boyle_dir := 2
+CI_JOBS.signoff.mutants.dir_bank := 4
+CI_JOBS.signoff.mutants.boyle_dir := 8
+CI_JOBS.signoff.early.dir_bank := 3
+CI_JOBS.signoff.early.boyle_dir := 3
+
+# The partition's flow, the floorplan check and the early runs share the kit, the netlists and the
+# placement, so they run one after another in their old order.
+ci.step.checks.ci: | ci.step.dir_bank.ci
+ci.step.signoff.early.dir_bank: | ci.step.checks.ci
+ci.step.signoff.early.boyle_dir: | ci.step.signoff.early.dir_bank
+
+# Each step's own make is kept off the jobserver, so that it runs serially and its log reads in order.
+ci.step.%: FORCE
+	@start=$$(date +%s); \
+	if MAKEFLAGS='$(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))' $(MAKE) --no-print-directory $* \
+	  $(if $(CI_JOBS.$*),SIGNOFF_JOBS=$(CI_JOBS.$*)) > $(CI_LOGS)/$*.log 2>&1; \
+	then result=passed; else result=FAILED; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$result $$seconds" > $(CI_LOGS)/$*.result; \
+	echo "ci: $* $$result in $$seconds s"
 
 ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@$(MAKE) -j $(words $(CI_STEPS)) --no-print-directory $(addprefix ci.step.,$(CI_STEPS))
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  result=FAILED; seconds=unknown; \
+	  [ -f $(CI_LOGS)/$$step.result ] && read -r result seconds < $(CI_LOGS)/$$step.result; \
+	  echo "ci: $$step ($$seconds s)"; \
+	  cat $(CI_LOGS)/$$step.log 2>/dev/null || echo "ci: $$step left no log"; \
+	  if [ "$$result" = passed ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
