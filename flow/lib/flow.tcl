@@ -14,6 +14,7 @@ source $flow_lib/cells.tcl
 source $flow_lib/checks.tcl
 source $flow_lib/clocks.tcl
 source $flow_lib/shapes.tcl
+source $flow_lib/wires.tcl
 
 # the router's own options
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
