@@ -21,8 +21,14 @@ stitch_scan_chains scan_in scan_out $scan_stripe_width $scan_max_length $scan_cl
 finish_checks
 
 # placement
+source [file dirname [info script]]/wire_plan.tcl
+plan_edges
+plan_link_layers
 global_placement -timing_driven -density $place_density
 odb::dbBlockage_destroy $fence
+
+# link repeaters
+plan_link_repeaters
 
 # repair and legalize
 set_max_fanout $scan_enable_fanout [current_design]

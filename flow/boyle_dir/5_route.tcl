@@ -5,6 +5,7 @@ open_stage 4_cts
 set ::clock_tree_built 1
 load_sdc
 set_propagated_clock [all_clocks]
+plan_edges
 
 # global route
 set_routing_layers -signal $signal_layers -clock $clock_layers

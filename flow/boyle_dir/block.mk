@@ -40,7 +40,8 @@ $(BOYLE_DIR_BUILD)/2_floorplan.odb: $(BOYLE_DIR_SUMS)/2_floorplan.sum
 
 # placement and channel congestion
 $(BOYLE_DIR_SUMS)/3_place.sum: $(BOYLE_DIR_BUILD)/2_floorplan.odb $(BOYLE_DIR_SDC) $(BOYLE_DIR_SETUP) \
-  $(BOYLE_DIR_BANK_LIB) $(BOYLE_DIR_BANK_LIB_FF) $(BOYLE_DIR_BANK_LIB_TT) $(BOYLE_DIR_SCRIPTS)/3_place.tcl
+  $(BOYLE_DIR_BANK_LIB) $(BOYLE_DIR_BANK_LIB_FF) $(BOYLE_DIR_BANK_LIB_TT) $(BOYLE_DIR_SCRIPTS)/3_place.tcl \
+  $(BOYLE_DIR_SCRIPTS)/wire_plan.tcl
 
 $(BOYLE_DIR_BUILD)/3_place.odb: $(BOYLE_DIR_SUMS)/3_place.sum
 	$(boyle_dir_env) CORNERS="ss ff" $(call pnr,$(BOYLE_DIR_SCRIPTS)/3_place.tcl,$(BOYLE_DIR_LOGS)/3_place.log)

@@ -5,6 +5,7 @@ open_stage 5_route
 set ::clock_tree_built 1
 load_sdc
 set_propagated_clock [all_clocks]
+plan_edges
 
 # parasitics of the routed layout
 # The kit has one set of extraction rules, so both corners read the same parasitics.
@@ -24,6 +25,15 @@ foreach inst [[ord::get_db_block] getInsts] {
         lappend fixed $inst
     }
 }
+# Design repair on the extracted wires mends the few slews that routing left over the limit, with the
+# test trees freed as in the routing stage. The case analysis is put back by hand, since reading the
+# constraints again would time the ports wrongly until the parasitics were read again.
+hold_test_trees 0
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_transition $plan_slew [current_design]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+hold_test_trees 1
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_limits]
 detailed_placement

@@ -23,6 +23,21 @@ set clock_layers M5-M7
 
 # placement
 set place_density 0.45
+
+# wire plan of the bank links, by bank: layers, repeater and its spacing in um at SS
+# Every link keeps off M2 and M3. At each pin band a bank's links rise through an 8 um vertical
+# channel, whose M5 and M7 they need together, so no bank is held to a single pair.
+set wire_plan {
+    u_bank0 {M4-M7 BUFx4f_ASAP7_75t_L 185} u_bank1 {M4-M7 BUFx4f_ASAP7_75t_L 185}
+    u_bank2 {M4-M7 BUFx4f_ASAP7_75t_L 185} u_bank3 {M4-M7 BUFx4f_ASAP7_75t_L 185}
+    u_bank4 {M4-M7 BUFx4f_ASAP7_75t_L 185} u_bank5 {M4-M7 BUFx4f_ASAP7_75t_L 185}
+    u_bank6 {M4-M7 BUFx4f_ASAP7_75t_L 185} u_bank7 {M4-M7 BUFx4f_ASAP7_75t_L 185}
+}
+# longest wire left to a link's own driver
+set driver_reach 45
+# slew that the repair round holds every net to (Top floorplan, Wire plan)
+set plan_slew 150
+
 set scan_stripe_width 12.0
 set scan_max_length 800
 set scan_clock_chains {hclk 1}
