@@ -14,6 +14,7 @@ HOLD = re.compile(r"hold\d+")
 SPLIT = re.compile(r"(.*)_split\d+")
 PORT_BUFFER = re.compile(r"(input|output)\d+")
 REPAIR = re.compile(r"(rebuffer|load_slew|max_length|fanout|max_cap|split|wire)\d+")
+REPEATER = re.compile(r"repeater_u_bank\d+_\d+_\d+")
 PAD = re.compile(r"_pad\d+_\d+$")
 TREE_MASTER = re.compile(r"^(BUF|INV)")
 
@@ -127,6 +128,7 @@ CLASSES = [
     ("gates", "clock gate copies", "master ICG*, name of a synthesized gate and _split<digits>"),
     ("ports", "port buffers", "name input<digits> or output<digits>"),
     ("hold", "hold buffers", "name hold<digits>"),
+    ("repeaters", "planned repeaters", "name repeater_<bank>_<net>_<stage>, placed by the wire plan"),
 ] + [
     (f"tree {port}", f"{port} buffer tree", f"added buffer or inverter driven from the {port} port through buffers and inverters")
     for port in arguments.test_ports
@@ -157,6 +159,8 @@ def origin(master, name):
         return "ports"
     if HOLD.fullmatch(bare):
         return "hold"
+    if REPEATER.fullmatch(bare):
+        return "repeaters"
     for port, tree in trees.items():
         if name in tree:
             return f"tree {port}"

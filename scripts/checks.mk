@@ -135,6 +135,51 @@ checks.notch_trial: $(NOTCH_TRIAL_ABSTRACT) $(KIT) FORCE
 .PHONY: checks.notch_trial
 
 checks: checks.floorplan.dir_bank checks.floorplan.boyle_dir checks.vt_share checks.hold_buffers checks.four_state \
-  checks.scan.dir_bank checks.scan.boyle_dir checks.flat_timing checks.cells checks.notch_trial
+  checks.scan.dir_bank checks.scan.boyle_dir checks.flat_timing checks.cells checks.notch_trial checks.wire_plan \
+  checks.hold_gap
 
 .PHONY: checks
+
+# hold slack of the flow's own parasitics against sign-off's, at the worst sign-off endpoints
+HOLD_GAP_SIGNOFF ?= $(SIGNOFF_OUT)/boyle_dir/timing
+HOLD_GAP_BUILD ?= $(BOYLE_DIR_BUILD)
+
+checks.hold_gap: FORCE
+	@mkdir -p $(CHECKS_BUILD)/hold_gap
+	@status=0; \
+	for mode in func shift; do \
+	  ( $(call check_report,TIMING_CORNER=ff TIMING_MODE=$$mode SDC_FILE=constraints/boyle_dir.$$mode.sdc \
+	    SIGNOFF_TABLE=$(HOLD_GAP_SIGNOFF)/$$mode/FF/sta.tsv LAYOUT_DB=$(HOLD_GAP_BUILD)/6_final.odb \
+	    FLOW_SPEF=$(HOLD_GAP_BUILD)/6_final_ff.spef EXTRA_LIBS="$(BOYLE_DIR_BANK_LIB_FF)" \
+	    CHECK_REPORT=$(CHECKS_BUILD)/hold_gap/$$mode.txt \
+	    $(call pnr,$(CHECKS_DIR)/hold_gap.tcl,$(CHECKS_BUILD)/hold_gap/$$mode.log),$(CHECKS_BUILD)/hold_gap/$$mode.txt,$(CHECKS_BUILD)/hold_gap/$$mode.log) ) \
+	    || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: checks.hold_gap
+
+# slew of the planned links on sign-off's slow extraction
+WIRE_PLAN_SPEF ?= $(SIGNOFF_OUT)/boyle_dir/parasitics/SS.spef
+WIRE_PLAN_SLEW ?= 150
+
+checks.wire_plan: FORCE
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call check_report,SLEW_LIMIT=$(WIRE_PLAN_SLEW) SDC_FILE=constraints/boyle_dir.func.sdc \
+	  LAYOUT_DB=$(HOLD_GAP_BUILD)/6_final.odb SPEF=$(WIRE_PLAN_SPEF) EXTRA_LIBS="$(BOYLE_DIR_BANK_LIB)" \
+	  CHECK_REPORT=$(CHECKS_BUILD)/wire_plan.txt \
+	  $(call pnr,$(CHECKS_DIR)/wire_plan_check.tcl,$(CHECKS_BUILD)/wire_plan.log),$(CHECKS_BUILD)/wire_plan.txt,$(CHECKS_BUILD)/wire_plan.log)
+
+.PHONY: checks.wire_plan
+
+# stage table of the wire plan, committed with its generator
+WIRE_PLAN_CELLS := INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx4f_ASAP7_75t_SL
+
+wire_plan.table: $(KIT)
+	python3 $(CHECKS_DIR)/wire_plan.py \
+	  --lib $(foreach vt,LVT SLVT RVT,$(KIT_DIR)/lib/ss/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib) \
+	  --rc $(KIT_DIR)/setRC.tcl runs/boyle_dir-r17.layer_rc --cells $(WIRE_PLAN_CELLS) \
+	  --layers average M4/M5 M6/M7 --slew 150 --rst doc/wire_plan_stages.rst > /dev/null
+
+.PHONY: wire_plan.table
