@@ -16,7 +16,7 @@ PORT_BUFFER = re.compile(r"(input|output)\d+")
 REPAIR = re.compile(r"(rebuffer|load_slew|max_length|fanout|max_cap|split|wire)\d+")
 REPEATER = re.compile(r"repeater_u_bank\d+_\d+_\d+")
 PAD = re.compile(r"_pad\d+_\d+$")
-TREE_MASTER = re.compile(r"^(BUF|INV)")
+TREE_MASTER = re.compile(r"^(BUF|INV|CKINV)")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--synth", required=True, help="synthesized netlist of the top")

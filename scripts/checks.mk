@@ -179,7 +179,7 @@ WIRE_PLAN_CELLS := INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_
 wire_plan.table: $(KIT)
 	python3 $(CHECKS_DIR)/wire_plan.py \
 	  --lib $(foreach vt,LVT SLVT RVT,$(KIT_DIR)/lib/ss/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib) \
-	  --rc $(KIT_DIR)/setRC.tcl runs/boyle_dir-r17.layer_rc --cells $(WIRE_PLAN_CELLS) \
-	  --layers average M4/M5 M6/M7 --slew 150 --rst doc/wire_plan_stages.rst > /dev/null
+	  --rc $(KIT_DIR)/setRC.tcl runs/boyle_dir-r19d.layer_rc --cells $(WIRE_PLAN_CELLS) \
+	  --layers average M2/M3 M4/M5 M6/M7 --slew 150 --rst doc/wire_plan_stages.rst > /dev/null
 
 .PHONY: wire_plan.table

@@ -80,12 +80,11 @@ foreach pin [get_pins -quiet *] {
     incr count
 }
 if {!$count} { stop "no load pin has a slew" }
-set links $failures
-incr failures $over
 puts $report [format "%-8s %6d %10.1f %6d" all $count $worst $over]
 
+# The plan bounds the links alone, so the other load pins are counted but not judged.
 set verdict [expr {$failures ? "FAIL" : "PASS"}]
-set line "$verdict wire plan: $links pins of the planned links and $over of all $count load pins over $limit ps at SS"
+set line "$verdict wire plan: $failures pins of the planned links over $limit ps at SS ($over of all $count load pins, worst [format %.1f $worst] ps)"
 puts $report $line
 puts $line
 close $report

@@ -81,7 +81,7 @@ $(BOYLE_DIR_BUILD)/6_final.gds: $(BOYLE_DIR_BUILD)/6_final.odb $(BOYLE_DIR_BANK_
 
 # timing repair round on the routed layout, with its own extracted parasitics
 $(BOYLE_DIR_SUMS)/6_eco.sum: $(BOYLE_DIR_BUILD)/5_route.odb $(BOYLE_DIR_SDC) $(BOYLE_DIR_SETUP) \
-  $(BOYLE_DIR_BANK_LIB_TT) $(BOYLE_DIR_SCRIPTS)/eco.tcl
+  $(BOYLE_DIR_BANK_LIB_TT) $(BOYLE_DIR_SCRIPTS)/eco.tcl $(BOYLE_DIR_SCRIPTS)/wire_plan.tcl
 
 $(BOYLE_DIR_BUILD)/6_eco.odb: $(BOYLE_DIR_SUMS)/6_eco.sum
 	$(boyle_dir_env) CORNERS="ss tt ff" $(call pnr,$(BOYLE_DIR_SCRIPTS)/eco.tcl,$(BOYLE_DIR_LOGS)/6_eco.log)

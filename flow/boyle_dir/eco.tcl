@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/wire_plan.tcl
 open_stage 5_route
 
 # The port budgets count from the built tree only when the constraints are read after it.
@@ -30,10 +31,28 @@ foreach inst [[ord::get_db_block] getInsts] {
 # constraints again would time the ports wrongly until the parasitics were read again.
 hold_test_trees 0
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_max_transition $plan_slew [current_design]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 hold_test_trees 1
+
+# planned links over the plan's slew
+# Every other net is held while the limit is lowered, so that repair buffers the links alone, and
+# with the plan's repeater alone, since the smallest buffers that it would pick cost a link 100 ps each.
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [planned_link $net]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+}
+set_max_transition $plan_slew [current_design]
+set_dont_use [get_lib_cells {*/BUF* */INV*}]
+unset_dont_use [get_lib_cells */[lindex [dict get $wire_plan u_bank0] 1]]
+repair_design -slew_margin $slew_margin
+unset_dont_use [get_lib_cells {*/BUF* */INV*}]
+kit_dont_use
+foreach net $held {
+    $net setDoNotTouch 0
+}
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_limits]
 detailed_placement

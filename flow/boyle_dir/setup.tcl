@@ -25,17 +25,18 @@ set clock_layers M5-M7
 set place_density 0.45
 
 # wire plan of the bank links, by bank: layers, repeater and its spacing in um at SS
-# Every link keeps off M2 and M3. At each pin band a bank's links rise through an 8 um vertical
-# channel, whose M5 and M7 they need together, so no bank is held to a single pair.
+# The far bank of each channel and bank 1 keep to M4 to M7, with the spacing that their packed wires
+# allow. The near banks and the banks against the spine may use every layer, so that each channel
+# keeps M2 for them, and their spacing allows for M2 and M3.
 set wire_plan {
-    u_bank0 {M4-M7 BUFx4f_ASAP7_75t_L 185} u_bank1 {M4-M7 BUFx4f_ASAP7_75t_L 185}
-    u_bank2 {M4-M7 BUFx4f_ASAP7_75t_L 185} u_bank3 {M4-M7 BUFx4f_ASAP7_75t_L 185}
-    u_bank4 {M4-M7 BUFx4f_ASAP7_75t_L 185} u_bank5 {M4-M7 BUFx4f_ASAP7_75t_L 185}
-    u_bank6 {M4-M7 BUFx4f_ASAP7_75t_L 185} u_bank7 {M4-M7 BUFx4f_ASAP7_75t_L 185}
+    u_bank0 {M2-M7 BUFx4f_ASAP7_75t_L 125} u_bank1 {M4-M7 BUFx4f_ASAP7_75t_L 150}
+    u_bank2 {M2-M7 BUFx4f_ASAP7_75t_L 125} u_bank3 {M4-M7 BUFx4f_ASAP7_75t_L 150}
+    u_bank4 {M2-M7 BUFx4f_ASAP7_75t_L 125} u_bank5 {M2-M7 BUFx4f_ASAP7_75t_L 125}
+    u_bank6 {M2-M7 BUFx4f_ASAP7_75t_L 125} u_bank7 {M4-M7 BUFx4f_ASAP7_75t_L 150}
 }
 # longest wire left to a link's own driver
-set driver_reach 45
-# slew that the repair round holds every net to (Top floorplan, Wire plan)
+set driver_reach 35
+# slew that the repair round holds the planned links to (Top floorplan, Wire plan)
 set plan_slew 150
 
 set scan_stripe_width 12.0
@@ -92,7 +93,7 @@ proc hold_test_trees {held} {
         $net setDoNotTouch $held
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
             $inst setDoNotTouch $held
             lappend queue [[$inst findITerm Y] getNet]
         }
@@ -161,7 +162,7 @@ proc net_class {net} {
                 set class link
                 break
             }
-            if {![regexp {^(BUF|INV|HB)} $master]} continue
+            if {![regexp {^(BUF|INV|CKINV|HB)} $master]} continue
             foreach other [$inst getITerms] {
                 set next [$other getNet]
                 if {$next eq "NULL" || [$other getSigType] in {POWER GROUND} || [$next getId] in $seen} continue

@@ -76,3 +76,14 @@ proc plan_link_repeaters {} {
     }
     close $report
 }
+
+# a link net of the plan: on a partition's link pin or on a planned repeater
+proc planned_link {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match repeater_u_bank* [$inst getName]]} { return 1 }
+        if {[[$inst getMaster] getName] eq $::bank_master
+                && [regsub {\[\d+\]$} [[$iterm getMTerm] getName] {}] in $::link_pins} { return 1 }
+    }
+    return 0
+}
