@@ -488,7 +488,9 @@ estimate_parasitics -placement
 
 # repair
 repair_timing -setup -skip_pin_swap
+hold_cells 1
 repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_limits]
+hold_cells 0
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

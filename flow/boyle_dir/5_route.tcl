@@ -27,7 +27,9 @@ repair_design -slew_margin $slew_margin
 load_sdc
 set_propagated_clock [all_clocks]
 hold_test_trees 1
+hold_cells 1
 repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_limits]
+hold_cells 0
 repair_timing -setup -skip_pin_swap
 detailed_placement
 global_route -end_incremental

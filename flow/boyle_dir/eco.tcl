@@ -54,7 +54,9 @@ foreach net $held {
     $net setDoNotTouch 0
 }
 repair_timing -setup -skip_pin_swap
+hold_cells 1
 repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_limits]
+hold_cells 0
 detailed_placement
 foreach inst $fixed {
     $inst setPlacementStatus PLACED

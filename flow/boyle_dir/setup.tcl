@@ -62,6 +62,16 @@ set output_clock_advance 25.0
 # The sign-off extraction made the worst hold path 7.6 ps worse than the flow's parasitics, so the
 # margin is the 5 ps to keep at sign-off plus that gap.
 set hold_margin 13
+
+# Hold repair may use the kit's delay cells, which the platform bars everywhere else, since one of
+# them holds a path as long as several buffers.
+proc hold_cells {free} {
+    if {$free} {
+        unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    } else {
+        kit_dont_use
+    }
+}
 set slew_margin 10
 
 # routing
