@@ -46,6 +46,7 @@ foreach inst [$block getInsts] {
 if {![dict size $pins]} { stop "no partition link pin or planned repeater in the layout" }
 
 set failures 0
+set missed {}
 puts $report [format "%-8s %6s %10s %6s" bank pins "worst ps" over]
 foreach bank [lsort -dictionary [dict keys $pins]] {
     set worst 0.0
@@ -57,11 +58,17 @@ foreach bank [lsort -dictionary [dict keys $pins]] {
         set slew [get_property $pin slew_max]
         if {![string is double -strict $slew]} { stop "$name has no slew" }
         set worst [expr {max($worst, $slew)}]
-        if {$slew > $limit} { incr over }
+        if {$slew > $limit} {
+            incr over
+            lappend missed "$name [format %.1f $slew] ps"
+        }
         incr count
     }
     incr failures $over
     puts $report [format "%-8s %6d %10.1f %6d" $bank $count $worst $over]
+}
+foreach line $missed {
+    puts $report "link over: $line"
 }
 
 # every load pin of the top
@@ -75,7 +82,7 @@ foreach pin [get_pins -quiet *] {
     set worst [expr {max($worst, $slew)}]
     if {$slew > $limit} {
         incr over
-        if {$over <= 20} { puts $report "over: [get_full_name $pin] [format %.1f $slew] ps" }
+        if {$over <= 20} { puts $report "other over: [get_full_name $pin] [format %.1f $slew] ps" }
     }
     incr count
 }

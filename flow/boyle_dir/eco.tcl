@@ -36,22 +36,36 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 hold_test_trees 1
 
 # planned links over the plan's slew
-# Every other net is held while the limit is lowered, so that repair buffers the links alone, and
-# with the plan's repeater alone, since the smallest buffers that it would pick cost a link 100 ps each.
+# Every other net is held while the limit is lowered, so that repair mends the links alone. It may
+# size the plan's repeaters up or add LVT buffers of their size and more, since the smallest buffers
+# that it would pick cost a link 100 ps each. Sign-off's extraction read a repeater input up to 53 ps
+# slower than the flow's (trial h, median 0), so the links aim at a fifth under the plan's slew.
+set plan_slew_margin 20
+set link_repair_cells {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set held {}
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [planned_link $net]} continue
     $net setDoNotTouch 1
     lappend held $net
 }
+set repeaters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match repeater_u_bank* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        lappend repeaters $inst
+    }
+}
 set_max_transition $plan_slew [current_design]
 set_dont_use [get_lib_cells {*/BUF* */INV*}]
-unset_dont_use [get_lib_cells */[lindex [dict get $wire_plan u_bank0] 1]]
-repair_design -slew_margin $slew_margin
+unset_dont_use [get_lib_cells [lmap cell $link_repair_cells { string cat */ $cell }]]
+repair_design -slew_margin $plan_slew_margin
 unset_dont_use [get_lib_cells {*/BUF* */INV*}]
 kit_dont_use
 foreach net $held {
     $net setDoNotTouch 0
+}
+foreach inst $repeaters {
+    $inst setDoNotTouch 1
 }
 repair_timing -setup -skip_pin_swap
 hold_cells 1
