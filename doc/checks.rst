@@ -24,6 +24,10 @@ Target                           Measures                                       
 ``checks.cells``                 The top's cells by origin                       synthesized and final netlists
 ``checks.notch_trial``           Route from a stand-in data array to the notch   ``build/boyle_dir/views/``
                                  pins through the top's abstract                 ``boyle_dir.lef``
+``checks.wire_plan``             Slew of the planned links and of every top      ``6_final.odb`` of the top and
+                                 load pin at SS                                  sign-off's ``SS.spef``
+``checks.hold_gap``              The flow's hold slack against sign-off's at     ``6_final.odb``, ``6_final_ff.spef``,
+                                 sign-off's 50 worst endpoints at FF             sign-off's ``sta.tsv``
 ``checks.ci``                    The partition's floorplan check                 as above
 ``checks``                       All of the above
 ===============================  ==============================================  ================================
@@ -198,3 +202,27 @@ the rows for each instance.
 The shift mode, the ``hclk`` tree's insertion (its flops are in the table but not judged),
 clock slew, and the port budgets of each level are left to sign-off. The SRAM timing view is
 typical only, so figures that pass through an SRAM are estimates.
+
+Wire plan slews
+---------------
+
+``wire_plan_check.tcl`` runs in the router's shell on the top's final database with sign-off's
+SS extraction, the functional constraints and the partition's SS view. For each bank it reads
+the slew at every link input pin of the partition, at every planned repeater's input and at
+every load that a repeater drives, and then at every input pin of the top. Every pin must be
+at or under the wire plan's 150 ps (``WIRE_PLAN_SLEW``). The report lists the worst slew and
+the count over the limit for each bank and for the whole top, and the first 20 pins over it.
+Since the extraction is sign-off's, the check runs after the sign-off command. It does not
+analyze noise from neighbouring wires.
+
+Hold gap
+--------
+
+``hold_gap.tcl`` takes the 50 endpoints with the least hold slack in sign-off's FF table
+(``timing/MODE/FF/sta.tsv``) of each mode, reads the top's final database with the flow's own
+FF extraction and the same mode's constraints, and gives each endpoint's hold slack as the flow
+sees it. The report lists both slacks and their gap (the flow's less sign-off's) for each
+endpoint, with the least, median, mean, 90th percentile and largest gap. It fails on a table
+line it cannot read, on fewer than 50 endpoints, and on an endpoint that the layout lacks. It
+sets no limit. The top's hold margin is taken from its figures (Top floorplan, section
+"Clock", subsection "Hold margin").

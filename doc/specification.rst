@@ -541,8 +541,12 @@ about 54% at placement, so that every cut of it carries 600 to 780 nets against 
 vertical tracks. The cut-line budget is worked out in Top floorplan, section
 "Channels". The spine therefore stays at 24 um, the vertical channels were
 narrowed to 8 um to keep the box within its area goal, and the spine's miss is open.
-Every top cell is placed in the spine, except the buffers that long channel wires
-need.
+Every top cell is placed in the spine, except the repeaters that the wire plan
+puts on the bank links and the buffers that repair adds to other long wires. Every
+link longer than 35 um has a BUFx4f repeater at its driver and more at equal steps
+of at most 150 um (banks 1, 3 and 7, whose links keep to M4 to M7) or 125 um (the
+other banks), and reaches every load with a slew of at most 150 ps at SS (Top
+floorplan, section "Wire plan").
 
 .. list-table::
    :header-rows: 1
