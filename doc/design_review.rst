@@ -12,14 +12,18 @@ review of the narrower links planned for a 12 um spine (Top floorplan, section
 Channels, subsection "Narrower links"), which worked cases through the
 specification and that plan. The plan was built as the trial of run
 boyle_dir-r18, which overflowed at placement, so it was not taken into the
-design; rows N1 to N10 give what the trial did about each finding. Every other
-fix is part of the specification.
+design; rows N1 to N10 give what the trial did about each finding. Rows W1 to
+W11 come from the review of the wire plan (Top floorplan, section "Wire plan")
+before it was built, which worked cases through the specification and the plan.
+Every other fix is part of the specification.
 
-Status is given for the final layouts, run dir_bank-r7 for the partition and run
-boyle_dir-r17 for the top, on the frozen RTL of commit 43ff2be (the partition's
-files are unchanged since 38743d3). Runs boyle_dir-r16 and r17 share their
-floorplan and placement. A bench run is counted as passing when it passed in the
-whole sign-off runs of release 1.2, which rebuilt exactly these layouts. Those runs ran the eleven runs of Verification on the RTL, and again on
+Status is given for the layouts of release 1.2, run dir_bank-r7 for the partition and
+run boyle_dir-r17 for the top, on the frozen RTL of commit 43ff2be (the partition's
+files are unchanged since 38743d3), except rows W1 to W11, whose status is that of
+release 1.3 (run boyle_dir-r19, with the same partition). Runs boyle_dir-r16 and r17
+share their floorplan and placement. A bench run is counted as passing when it passed
+in the whole sign-off runs of release 1.2, which rebuilt exactly these layouts, and it
+passed again in those of release 1.3. Those runs ran the eleven runs of Verification on the RTL, and again on
 the synthesized and final netlists of each level (22 gate-level items pass at each
 level).
 
@@ -437,3 +441,96 @@ level).
      - The beat layouts are given in the record of run boyle_dir-r18.
      - none needed
      - fixed in the run record; not in the design
+   * - W1
+     - A bank's 180 links rise through an 8 um vertical channel at its pin band. On
+       the M6 and M7 pair they have 125 M7 tracks less the straps and the clock
+       trunk (171%), and on M4 and M5 they have 167 M5 tracks (108%).
+     - serious
+     - No bank is held to a single pair. Banks 1, 3 and 7 keep to M4 to M7 (292
+       vertical tracks in the channel), the others may use every layer.
+     - trial c of run boyle_dir-r19 (82,816 violations in the third routing pass,
+       most on M7 at the pin bands) and the routed release layout (no marker)
+     - fixed
+   * - W2
+     - With every link on M4 to M7, the two banks of a horizontal channel share 431
+       M4 and M6 tracks (180 wires each, 122% of the router's capacity for one
+       bank on M6), so links detour.
+     - serious
+     - The near bank of each channel and the banks against the spine may use every
+       layer, so that each channel keeps M2 for them, at a spacing that allows for
+       M2 and M3 (125 um).
+     - trial d of run boyle_dir-r19 (planned stages 220 to 280 ps after detours)
+       and the routed release layout
+     - fixed
+   * - W3
+     - Bank 6's links cross the north exit with banks 5 and 7, so M5 or M7 carries
+       two banks there.
+     - minor
+     - Bank 6 may use every layer, M3 included.
+     - north exit of the routed release layout (Top floorplan, Horizontal channels)
+     - fixed
+   * - W4
+     - At a 12 um spine the north exit's links alone exceed its M5 and M7 tracks,
+       so the plan's claim that it would route them on M5 and M7 fails.
+     - minor
+     - The plan says that it does not change the spine's miss, which stays open.
+     - none needed
+     - fixed in the plan
+   * - W5
+     - The repeater rule leaves open the length it counts and whether steps are
+       equal, so 186 um and 560 um give different counts, and the 60 um threshold
+       has no derivation.
+     - minor
+     - n = ceil(L / s) repeaters over the planned route's length L, the first at
+       the driver and the rest at equal steps. The threshold is 35 um, the reach of
+       an RVT INVx1 at 135 ps on packed M4 and M5.
+     - wire plan report of the placement stage
+     - fixed
+   * - W6
+     - A result link can have several loads in the top, so its route has no single
+       end.
+     - minor
+     - The plan takes link nets with one load. Others are left to repair.
+     - none needed
+     - fixed in the plan
+   * - W7
+     - With the router's edge rule off, the top's other nets have no bound under
+       the cells' 320 ps, and the stage model takes quiet neighbours while a link
+       bus switches on one edge.
+     - minor
+     - The links are held to 150 ps in the repair round and checked on sign-off's
+       extraction. Holding every net to 150 ps buffered 2,877 nets (trial e), so
+       the other nets keep the cells' limit, and both risks are listed.
+     - ``make checks.wire_plan`` on the release run
+     - open for noise, which sign-off does not analyze
+   * - W8
+     - The credit wires, the bank reset and the command have no layer or repeater
+       in the plan.
+     - minor
+     - The credits and the reset are link nets of the plan. The command, the scan
+       wires and the recall and register nets are left to repair.
+     - wire plan report of the placement stage
+     - fixed
+   * - W9
+     - How a single net's estimate takes its layers' RC is not stated.
+     - minor
+     - The router's layer assignment of a net sets the RC of its estimates (a 101 um
+       link's estimated wire delay fell from 13.9 to 8.0 ps on M6 and M7).
+     - none needed
+     - fixed in the plan
+   * - W10
+     - The partition's own sign-off drives its inputs with a BUFx4, not with the
+       150 ps that a link may deliver.
+     - minor
+     - None in the partition. Flat timing over both levels times the partition's
+       inputs with the slews that the links deliver.
+     - ``make checks.flat_timing`` on the release run
+     - open in the partition's own sign-off
+   * - W11
+     - The plan's comparison of the extracted resistance with the platform's is
+       unclear, and the per-micron capacitance counts the pins once more.
+     - minor
+     - The plan quotes the platform's per-layer values and says that the pin load
+       makes the stage slower than it is.
+     - none needed
+     - fixed in the plan

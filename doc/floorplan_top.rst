@@ -6,10 +6,11 @@ grid of partition-sized slots. A 24 um spine on the west edge holds the ports an
 12 um channels run east to west below and between the partition rows, and 8 um channels run north
 to south between the partition columns. The data array takes the north-east notch. Every size below
 follows from the partition's abstract, which the floorplan script reads from the library, so the
-outline moves with the partition. The figures are those of run boyle_dir-r16, with the partition of
-run dir_bank-r7 at 77.976 x 172.0 um. Run boyle_dir-r17, the layout of release 1.2, has the same
-floorplan, placement and clock tree and differs only in the hold repair of the tree, routing and
-repair-round stages (its margin is 13 ps instead of 5), so figures after routing are given for r17.
+outline moves with the partition. The floorplan figures are those of run boyle_dir-r16, with the
+partition of run dir_bank-r7 at 77.976 x 172.0 um. Run boyle_dir-r19, the layout of release 1.3, has
+the same floorplan and adds the wire plan from placement on (section "Wire plan"). Figures of the
+tree and of placement are those of r16 and its routed successor r17 (release 1.2) where a section
+says so, and figures after routing are given for r19 where it is named.
 
 .. figure:: images/boyle_dir_floorplan.png
    :width: 320
@@ -315,21 +316,22 @@ Horizontal channels
 ~~~~~~~~~~~~~~~~~~~
 
 Crossings are the nets that cross the middle of the west column in each channel, after placement and
-after routing, from run boyle_dir-r17.
+after routing, from run boyle_dir-r19.
 
 =====================  ===  ===  ===  =====  ========================  =====  =========  =======  ====
 Channel                M2   M4   M6   Total  Carries                   Wires  Placement  Routing  Use
 =====================  ===  ===  ===  =====  ========================  =====  =========  =======  ====
-south (y = 0)          307  247  185  739    banks 2 and 3             396    297        300      67%
-middle (y = 184)       307  246  185  738    bank 1, command           240    324        322      72%
-north (y = 368)        307  246  185  738    banks 5 and 7             396    370        371      82%
+south (y = 0)          307  247  185  739    banks 2 and 3             396    318        318      71%
+middle (y = 184)       307  246  185  738    bank 1, command           240    248        247      55%
+north (y = 368)        307  246  185  738    banks 5 and 7             396    434        432      96%
 =====================  ===  ===  ===  =====  ========================  =====  =========  =======  ====
 
 Use is the routed crossings against the 450 usable tracks. The placement and routing stages each
 report, for every part of the die, the gcells over the router's adjusted capacity. On run
-boyle_dir-r17 only the spine has any: 913 after placement (worst 138%) and 1,547 after routing (worst
-150%; 3,370 on r16), against 58 and 644 on run boyle_dir-r14 before the third VDD strap took tracks near the west
-edge (see Power grid). Every channel and partition has none, and detailed routing leaves no marker.
+boyle_dir-r19 the spine has 319 after placement (worst 150%) and 421 after routing (worst 138%),
+against 913 and 1,547 on release 1.2 (run boyle_dir-r17), and the channels have 20 after placement
+and one after routing. Detailed routing leaves no marker. The north channel's crossings rose from 371
+to 432 and the middle channel's fell from 322 to 247. Which nets moved was not traced.
 
 Spine placement
 ---------------
@@ -393,14 +395,137 @@ Routing
 
 Signal wires use M2 to M7 and clock wires M5 to M7. The global router holds back a fifth of the
 tracks of each layer for pin access, where the partition holds back a quarter, because the top's rows
-are only about a sixth full (16.2% on run boyle_dir-r17) and the spine's through wires need the rest.
-The routed layout of run boyle_dir-r17 has no router marker.
+are only about a seventh full (13.6% on run boyle_dir-r19, 16.2% on r17) and the spine's through
+wires need the rest. The routed layout of run boyle_dir-r19 has no router marker.
 
 .. figure:: images/boyle_dir_routed.png
    :width: 320
 
-   The final layout of run boyle_dir-r17, drawn by ``make boyle_dir.pictures`` from its final DEF
+   The final layout of run boyle_dir-r19, drawn by ``make boyle_dir.pictures`` from its final DEF
    without M8 and M9.
+
+Wire plan
+---------
+
+The top's long nets are the bank links, the command to the data array, the recall and register
+ports on the south edge and the scan wires. On the release 1.2 layout (run boyle_dir-r17) a request
+link ran up to 336 um from its register to the partition pin and a result link up to 553 um, with
+half of both classes over 117 and 159 um, and the command reached 473 um along the middle channel
+(run boyle_dir-r19, section "Cause"). Placement and repair estimated all of them with the platform's
+one averaged signal RC, and repair then buffered them net by net. The plan gives the links a route,
+layers and repeaters of a derived size and spacing. Repair finishes what the plan leaves.
+
+Routes and layers
+~~~~~~~~~~~~~~~~~
+
+A link runs from its register in the spine up or down the spine to its bank's channel, along the
+channel and up the vertical channel to the pin band (Partitions). The far bank of each channel
+(banks 3 and 7) and bank 1 keep their links on M4 to M7, off M2 and M3, whose wires have 1.5 to 2
+times the resistance (``runs/boyle_dir-r17.layer_rc``). The near banks (2 and 5) and the banks
+against the spine (0, 4 and 6) may use every signal layer, so that each channel keeps M2 for them.
+
+=========  ===========  ==================================  ===========  ====================
+Banks      Channel      Route                               Layers       Longest link (um)
+=========  ===========  ==================================  ===========  ====================
+3          south        spine south, south channel          M4 to M7     578
+2          south        spine south, south channel          M2 to M7     416
+7          north        spine north, north channel          M4 to M7     265
+5          north        spine north, north channel          M2 to M7     336
+1          middle       spine, middle channel               M4 to M7     292
+0, 4, 6    none         spine, then east to the pin band    M2 to M7     86, 165, 176
+=========  ===========  ==================================  ===========  ====================
+
+Lengths are those of the planned routes on run boyle_dir-r19. Two stricter splits were tried first
+(run boyle_dir-r19, trials c and d). With the far banks on M6 and M7 and the near ones on M4 and M5,
+a bank's 178 links and 12 scan wires had to rise through the 8 um vertical channel at its pin band on
+one vertical layer (167 M5 or 125 M7 tracks). The route's third pass had 82,816 violations, and of
+the 16,666 that its report kept, 14,391 were shorts and 10,799 lay on M7, most at the pin bands. With every link on M4 to M7 the route was clean, but the two banks of
+the south and north channels shared 431 M4 and M6 tracks, and the links detoured. On that layout the
+planned stages carried 34 to 40 fF for 140 um and reached 220 to 280 ps at their next repeater, and
+the links' wires had 30% to 50% more capacitance per micron than on release 1.2, because they ran
+packed beside each other (``runs/boyle_dir-r19d.layer_rc``, the flow's extraction of trial d).
+
+Repeaters
+~~~~~~~~~
+
+The plan holds the links to a slew of 150 ps at SS, an eighth of the cycle and under half of the
+cells' 320 ps limit, so that each stage stays inside the characterized tables and a link's edges
+leave room for noise from neighbouring wires. Design repair keeps 10% of a limit in hand, so the
+stages aim at 135 ps. A stage is a repeater driving its wire and the next repeater's input. Its delay
+and output slew come from the SS Liberty tables at the load of the wire and the next input, the wire
+adds its Elmore delay, and the slew at the next input is the root sum of squares of the output slew
+and ln 9 times the wire's delay, repeated until the input slew settles. The wire values are those
+of the packed links of trial d, the medians over nets that run 90% on one layer
+(``scripts/layer_rc.py``). Those medians include the pins' load, which the stage counts again, so
+they err on the slow side. The platform's averaged estimate, which placement used for every net
+before the plan, is shown for comparison. The table is written by ``make wire_plan.table``.
+
+.. include:: wire_plan_stages.rst
+
+The plan takes BUFx4f in LVT. On M4 to M7 it reaches 145 um on the middle pair and 170 um on the
+upper one, so the links held to those layers take 150 um. Links that may use M2 and M3 take 125 um,
+the reach on the platform's averaged wire, just under that on M2 and M3. BUFx4f reaches about as far
+as BUFx6f for 20% less area and as far as its SLVT copy for a small share of its leakage, and it is
+faster per micron than BUFx4 (0.67 against 0.78 ps/um on the upper pair) for 14% more area. At 0.9
+ps/um a 578 um link takes about 520 ps in its repeaters and wire, inside the 750 ps that the request
+link's bound leaves from the register's edge and the 772.5 ps of the result link (Link budgets).
+
+The plan covers every link net with one load in the top: the request and result buses, their valid
+bits, the four credit wires and the bank's reset. A net of length L along its planned route gets no
+repeater if L is at most 35 um, the reach of an RVT inverter of size 1 at 135 ps on packed M4 and
+M5, the smallest cell that drives a link. A longer net gets n = ceil(L / s) repeaters for its bank's
+spacing s, the first at the driver, so that the driver's own cell (often such an inverter after an
+SDFH's inverted output) drives no long wire, and the rest at equal steps of L / n along the route. A
+151 um link on M4 to M7 thus gets two repeaters 75 um apart, and the 578 um link four, 145 um apart.
+The repeaters are placed after timing-driven placement, in the spine on the vertical runs and in
+the channels on the rest, before design repair, and are kept from later resizing and removal. Link
+nets with several loads in the top are left to repair, as are the scan wires, the command to the
+data array and the recall and register nets.
+
+The layers are given to the link nets before timing-driven placement. The router keeps them for
+every net that later buffers split from a link, and its estimates of those nets take the RC of their
+layers. On the release placement a 101 um link's estimated wire delay fell from 13.9 to 8.0 ps when
+its net was given M6 and M7. All other nets are estimated with the platform's averaged signal RC.
+
+What repair finishes
+~~~~~~~~~~~~~~~~~~~~
+
+Design repair at placement and routing, and again on the extracted layout in the repair round, keeps
+the cells' own limits with 10% in hand. In the repair round the planned links are then held to the
+plan's 150 ps while every other net is held from buffering, so that repair mends the links alone. It
+may size the plan's repeaters up or add LVT buffers from BUFx4f to BUFx12f, since the small RVT
+buffers that it picks by itself cost a link about 100 ps each (run boyle_dir-r19, trial f). The
+links aim at 120 ps there, a fifth under the plan's slew, because sign-off's extraction read a few
+repeater inputs up to 53 ps slower than the flow's own (median 0, trial h). Repair buffers what still breaks a limit elsewhere: the scan enable tree, the
+command, the recall and register nets, and nets that routing lengthened. Timing repair sizes and
+buffers for setup and hold as before.
+
+The router's own repair also sharpens every net that runs into or over a hardened block to edges of
+about 70 ps, against noise from neighbouring wires. No sign-off check asks for it, and on release 1.2
+it buffered 9,289 nets with 9,716 buffers, of which only 18 nets had a slew over 200 ps and 128 over
+150 ps without them by placement estimate (run boyle_dir-r19, section "Cause"). The plan turns it
+off and holds the links to 150 ps instead, which ``make checks.wire_plan`` checks on sign-off's SS
+extraction. The other nets keep the cells' 320 ps limit. Holding every top net to 150 ps in the
+repair round was tried and buffered 2,877 nets (trial e), most of them short nets of the top logic
+whose extracted slew lay between 135 and 200 ps. The check also counts the top's load pins over 150
+ps without judging them. The stage model takes quiet neighbours. A link bus switches on one edge on
+adjacent tracks, and a stage reaches 150 ps with 14% more capacitance than the model's, which
+opposite switching on both sides can exceed. Sign-off has no crosstalk analysis, so that margin and
+the slower edges of the other nets are not checked (Checks).
+
+The partition's timing views take the slew at each input pin, and flat timing over both levels
+times the partition's inputs with the slews that the links deliver.
+
+Cut-line figures
+~~~~~~~~~~~~~~~~
+
+The plan adds no wire to any cut, and it leaves the placed top as large as before. The cells that the
+router's edge rule added came in routing, so run boyle_dir-r19 places 3,323 um2 of cells against
+3,314 um2 on release 1.2, and its exits carry 1,026 nets north and 728 south at placement against
+1,083 and 711. Its repeaters stand in the spine only on the vertical runs. At a 12 um spine the
+north exit's links alone (banks 5, 6 and 7, about 540 wires) exceed its 437 M5 and M7 tracks, so the
+far banks' layers would have to open M3 there, and the exits stay over their usable tracks as worked
+out in Channels. The plan does not change the spine's miss of the channel limit.
 
 Power grid
 ----------
@@ -491,10 +616,30 @@ BUFx16f stages, counted at 15 ps each, in up to three rounds. On run boyle_dir-r
 arrival of every group after repair at SS and FF. On that run the banks stand at 398.4 to 415.7 ps and
 the channel taps at 411.6 to 417.7 ps at SS, with placement parasitics.
 
-Over both levels the flat timing check (run boyle_dir-r17 with dir_bank-r7) reads an insertion of
-460.6 ps derated at SS, against the limit of 595 ps, and a skew of 68.2 ps (370.5 to 438.7 ps), against
-100 ps. At FF they are 310.2 ps and 44.2 ps. The latest sink is a flop of the recall holding register
-of bank 1 at SS and of the slice time's reported ``mts`` at FF.
+Over both levels the flat timing check (run boyle_dir-r19 with dir_bank-r7) reads an insertion of
+449.4 ps derated at SS, against the limit of 595 ps, and a skew of 67.0 ps (361.1 to 428.0 ps), against
+100 ps. At FF they are 307.1 ps and 50.4 ps (242.1 to 292.5 ps). The latest sink is a head register of
+return buffer 5 at SS and a recall-buffer flop of bank 3 at FF. Release 1.2 (run boyle_dir-r17) read
+460.6 and 310.2 ps of insertion and 68.2 and 44.2 ps of skew.
+
+Hold margin
+~~~~~~~~~~~
+
+Hold repair aims at 13 ps on the flow's parasitics, in the tree, routing and repair-round stages.
+It may use the kit's delay cells (HB1xp67 to HB4xp67), which the platform's list of barred cells keeps
+from every other step. One of them holds a path as long as several buffers, and the top's hold
+buffers fell from 1,436 to 664 with them (run boyle_dir-r19, trials g and h).
+
+Sign-off extracts the layout again and reads less. At the 50 endpoints with the least hold slack at
+FF in sign-off's table, the flow read -0.7 to 10.1 ps more on the release 1.3 layout (run
+boyle_dir-r19; median 0.6 ps, 90% within 1.8 ps), 0 to 7.0 ps more on trial f of that run, and 0 to
+5.1 ps more on release 1.2. The largest gap falls on a scan input (``u_slice_time.reported_mts[6]``)
+that the flow reads at +20.9 ps and sign-off at +10.9 ps, the worst hold at FF of the top, and the
+endpoints near the margin have gaps of 1.8 ps or less. The margin stays at 13 ps. That is release
+1.2's sign-off hold at FF (10.5 ps) plus the 90th percentile gap, rounded up, and 3 ps more than the
+5 ps to keep at sign-off plus the largest gap of release 1.2 (5.1 ps). A margin that also covered the
+largest gap would pad every endpoint near 13 ps for one that the flow already reads 8 ps above it.
+``make checks.hold_gap`` measures the gaps after each sign-off run.
 
 Output registers
 ~~~~~~~~~~~~~~~~

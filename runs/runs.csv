@@ -63,3 +63,7 @@ dir_bank-r8,dir_bank,43ff2be+spine12_links,4_cts,33.4,0.0,10.0,,,3760.6,23400,53
 dir_bank-r8,dir_bank,43ff2be+spine12_links,5_route,14.1,0.0,10.2,,0,3769.0,23467,53.3,15.5
 dir_bank-r8,dir_bank,43ff2be+spine12_links,6_final,23.5,0.0,12.7,,0,3784.4,23679,53.5,15.3
 boyle_dir-r18,boyle_dir,43ff2be+spine12_links,3_place,-48.2,-1598.5,11.4,75874,,3001.8,21199,13.9,10.8
+boyle_dir-r19,boyle_dir,43ff2be,3_place,-105.5,-231.1,12.0,681,,3322.9,23571,11.8,5.7
+boyle_dir-r19,boyle_dir,43ff2be,4_cts,37.0,0.0,13.1,,,3715.0,25337,13.2,12.9
+boyle_dir-r19,boyle_dir,43ff2be,5_route,-72.7,-148.6,13.4,571,0,3765.8,25367,13.3,12.4
+boyle_dir-r19,boyle_dir,43ff2be,6_final,57.6,0.0,13.1,,0,3850.3,26113,13.6,12.0

@@ -4,19 +4,19 @@ boyle_dir,bench_miss_requests_per_kcycle,1011
 boyle_dir,bench_owned_writes_per_kcycle,408
 boyle_dir,bench_random_bank_requests_per_kcycle,1836
 boyle_dir,bench_requests_per_kcycle,2000
-boyle_dir,cell_area_um2,4556.82
+boyle_dir,cell_area_um2,3850.29
 boyle_dir,core_area_um2,197517
 boyle_dir,die_area_um2,198504
-boyle_dir,excepted_endpoints,3120
+boyle_dir,excepted_endpoints,3121
 boyle_dir,exceptions,22
-boyle_dir,hold_slack_ns,0.010512
+boyle_dir,hold_slack_ns,0.010878
 boyle_dir,max_delays_ns,12.7725
 boyle_dir,period_ns,1.25
-boyle_dir,power_mw,248.652
-boyle_dir,setup_slack_ns,0.043791
+boyle_dir,power_mw,248.431
+boyle_dir,setup_slack_ns,0.047572
 boyle_dir,synth_cells,15544
-boyle_dir,timed_endpoints,21001
-boyle_dir,wire_length_um,587699
+boyle_dir,timed_endpoints,20999
+boyle_dir,wire_length_um,611183
 dir_bank,bench_hit_latency_cycles,7
 dir_bank,bench_miss_requests_per_kcycle,1011
 dir_bank,bench_owned_writes_per_kcycle,408

@@ -5,6 +5,123 @@ Each whole run of the sign-off command is listed with the commit whose RTL, benc
 flow it read, the latest first. ``signoff.csv`` beside this record holds the main figures of the last recorded run of
 each level, written by the command's ``--record`` option.
 
+Release 1.3
+-----------
+
+``make signoff`` from a clean checkout of commit 6ef27ba (``build/`` empty) rebuilt both levels and ran
+``signoff run signoff/NAME.toml -j 8 --record`` on each, partition first, with sign-off command 1.6d.
+The layouts are those of runs dir_bank-r7 and boyle_dir-r19: the partition's final DEF is byte for
+byte that of release 1.2, and the top's that of trial j of run boyle_dir-r19, built in a scratch
+checkout. Both levels give SIGNOFF PASS. The run took 97 minutes, of which the top's DRC deck took
+62. The clone stood outside the workspace that holds the lock, so ``lock`` was not applicable; a run of
+``--only lock`` on each level from a clone of the same commit inside it passed (3 of 3 items each).
+
+dir_bank::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 22 s
+    PASS  grid         7 of 7 items passed, 31 s
+    PASS  macros       7 of 7 items passed, 39 s
+    PASS  size         2 of 2 items passed, 44 s
+    PASS  structure    6 of 6 items passed, 50 s
+    PASS  design       14 of 14 items passed, 92 s
+    PASS  parasitics   3 of 3 items passed, 175 s
+    PASS  electrical   13 of 13 items passed, 175 s
+    PASS  slack        36 of 36 items passed, 177 s
+    PASS  corners      11 of 11 items passed, 179 s
+    PASS  lvs          7 of 7 items passed, 198 s
+    PASS  equiv        6 of 6 items passed, 220 s
+    PASS  exceptions   3 of 3 items passed, 563 s
+    PASS  clocks       10 of 10 items passed, 564 s
+    PASS  constrained  19 of 19 items passed, 564 s
+    PASS  sdc          20 of 20 items passed, 564 s
+    PASS  bench        14 of 14 items passed, 623 s
+    PASS  crossings    2 of 2 items passed, 645 s
+    PASS  routing      6 of 6 items passed, 667 s
+    PASS  coverage     3 of 3 items passed, 711 s
+    PASS  rtl          6 of 6 items passed, 724 s
+    PASS  drc          3 of 3 items passed, 838 s
+    PASS  gatesim      22 of 22 items passed, 852 s
+    PASS  mutants      2 of 2 items passed, 1013 s
+    PASS  power        3 of 3 items passed, 1440 s
+    PASS  ir           2 of 2 items passed, 1491 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dir_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+boyle_dir::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 53 s
+    PASS  size         2 of 2 items passed, 57 s
+    PASS  structure    7 of 7 items passed, 62 s
+    PASS  design       14 of 14 items passed, 94 s
+    PASS  equiv        6 of 6 items passed, 192 s
+    PASS  parasitics   3 of 3 items passed, 201 s
+    PASS  electrical   13 of 13 items passed, 202 s
+    PASS  slack        42 of 42 items passed, 205 s
+    PASS  corners      11 of 11 items passed, 208 s
+    PASS  crossings    9 of 9 items passed, 245 s
+    PASS  grid         7 of 7 items passed, 269 s
+    PASS  rtl          6 of 6 items passed, 494 s
+    PASS  macros       7 of 7 items passed, 562 s
+    PASS  clocks       16 of 16 items passed, 626 s
+    PASS  exceptions   3 of 3 items passed, 627 s
+    PASS  constrained  19 of 19 items passed, 627 s
+    PASS  sdc          21 of 21 items passed, 632 s
+    PASS  bench        15 of 15 items passed, 681 s
+    PASS  coverage     3 of 3 items passed, 700 s
+    PASS  routing      6 of 6 items passed, 768 s
+    PASS  gatesim      22 of 22 items passed, 819 s
+    PASS  power        4 of 4 items passed, 820 s
+    PASS  lvs          7 of 7 items passed, 872 s
+    PASS  ir           2 of 2 items passed, 1218 s
+    PASS  mutants      2 of 2 items passed, 2389 s
+    PASS  drc          3 of 3 items passed, 3720 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS boyle_dir: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Figures of the two runs, from the command's report (the rest are in ``signoff.csv``, which the run
+rewrote), with the top of release 1.2 beside them:
+
+==========================  ==============  ==============  ==============
+Figure                      dir_bank        boyle_dir       boyle_dir 1.2
+==========================  ==============  ==============  ==============
+Setup slack, SS             +32.9 ps        +47.6 ps        +43.8 ps
+Hold slack, FF              +11.7 ps        +10.9 ps        +10.5 ps
+Hold slack, TT              +19.4 ps        +21.1 ps        +21.2 ps
+Hold slack, SS              +28.4 ps        +35.0 ps        +33.3 ps
+Port-register skew, SS      11.2 ps         36.6 ps         29.5 ps
+Static drop, VDD / VSS      0.29% / 0.28%   1.62% / 1.91%   1.86% / 1.71%
+Power                       29.4 mW         248.4 mW        248.7 mW
+Top cells' power            -               13.45 mW        13.68 mW
+Die area                    13,412 um2      198,504 um2     198,504 um2
+Cell area                   3,826 um2       3,850 um2       4,557 um2
+Placed cells                24,368          26,113          34,718
+Mutants, all                26 of 30        27 of 30        27 of 30
+Mutants, control            18 of 20        19 of 20        19 of 20
+DRC beyond stock classes    0               0               0
+==========================  ==============  ==============  ==============
+
+The top's own cells draw 9.54 mW internal, 3.82 mW switching and 0.09 mW leakage power at TT on the
+bench's workload, against 9.82, 3.71 and 0.14 mW on release 1.2; the partitions count 29.37 mW each in
+both. Clock power is 8.80 mW in both. The top's worst setup path is a result link of bank 3, the
+longest, and its worst hold path at FF a scan input (``u_slice_time.reported_mts[6]``) that the
+flow reads at +20.9 ps. The drop on VSS rose from 1.71% to 1.91%, at the first trunk stage of a bank
+clock beside the clock root (``clock_gates_3_1``, 12.3, 103.7 um), within the top's 2% share, while
+VDD fell from 1.86% to 1.62%. The port-register skew rose from 29.5 to 36.6 ps of its 62.5 ps limit.
+
 Release 1.2
 -----------
 
