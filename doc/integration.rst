@@ -116,14 +116,12 @@ SS          460.6 ps                     68.2 ps           +20.0 ps          +29
 FF          310.2 ps                     44.2 ps           +265.0 ps         +11.8 ps
 ==========  ===========================  ================  ================  ================
 
-Sign-off of the top on its own, with the partition's Liberty views, reads a hold slack of +10.5 ps
-at FF (release 1.2 run), on a path inside the top from the backing registers of return buffer 1 to
-its head, whose gates hang from different band taps. The flow repairs hold on the layout tool's
-parasitics, and the sign-off command's extraction of the same routed top holds 4.6% less capacitance
-in total and more on some clock nets. On release 1.1 that made the worst path 7.6 ps worse than the
-flow saw (+2.5 ps in sign-off against a flow margin of 5 ps), so the top's flow margin is now 13 ps,
-the 5 ps to keep at sign-off plus that gap (run boyle_dir-r17). The flow's final stage reads +13.1 ps
-and flat timing +11.8 ps as the worst of both levels, inside a partition.
+Sign-off of the top on its own, with the partition's Liberty views, reads a hold slack of +10.9 ps
+at FF (release 1.3 run), on a scan input of the slice time's reported ``mts``. The flow repairs hold
+on the layout tool's parasitics to a margin of 13 ps, and the sign-off command's extraction reads the
+50 worst endpoints 0.5 ps less in the median, 1.8 ps less at the 90th percentile and up to 10.1 ps
+less (Top floorplan, section "Clock", subsection "Hold margin"). The flow's final stage reads +13.1
+ps, and flat timing +10.4 ps as the worst of both levels, on an output port of the top (``xrs0_data``).
 
 The chip's slice root must account for this insertion when it balances the crossbar, the data array
 and the network against the block.
