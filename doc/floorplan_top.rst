@@ -687,3 +687,53 @@ shares count from the mean arrival of their level's registers and the trunks lin
 ``hclk`` enters at the south-west corner, next to the register port that it clocks. Its tree is built
 by the tree builder alone and is not balanced with the core tree. On run boyle_dir-r17 its flops see
 the clock 71 to 73 ps after the port at SS (flat timing).
+
+ECO 1
+-----
+
+ECO 1 (Specification, section "ECO 1") is made on the routed and filled top of release 1.3, run
+boyle_dir-r19, with the partitions, the outline, the pins, the power grid and the clock tree's cells
+left as they are. The stage is a script on the routed database, and the release's own flow still
+rebuilds that database first.
+
+Netlist
+~~~~~~~
+
+The patched RTL is synthesized with the release's script and constraints. A register is changed
+when its input cone in the new netlist differs from the cone of the register of the same name in the
+release netlist, or when the release has no register of that name. Each changed register's input
+cone is copied into the database, from its D pin back to register outputs, ports and tie cells,
+which are matched by name. Gates of the old cones that then drive nothing are removed. The change
+reaches the 33 new registers (``recall_seen`` and the 32 count bits), the 32 bits of
+``response_data`` behind the read multiplexer, and the decode of the register port (its state,
+``hreadyout``, ``hresp``, ``request_index`` and ``request_write``). Equivalence of the final netlist
+with the new netlist is proved by sign-off and by the equivalence tool.
+
+Placement
+~~~~~~~~~
+
+The register file stands in the spine beside the clock root (mean at x = 6.5, y = 98.6 um, the
+clock port at y = 103.7 um), and the register port at its south end. Fill is removed, every cell of
+the release is locked, and each new cell starts at the mean of the pins it connects to and is
+legalized into the nearest free sites. Fill is then inserted again. The new cells draw a few
+hundred microwatts at most, beside the VSS drop of 1.91% of release 1.3 at a bank trunk's first
+stage, so both rails and the worst instance are reported after the change.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+Each new register joins the leaf net of the core tree whose buffer is nearest, with at most four new
+sinks on a leaf, and no clock buffer is added or moved. The new registers are swapped to scan flops
+like the others, take ``scan_en`` from the nearest net of its tree, and are stitched into the core
+chain that holds the register file's counters, between two flops that already follow each other,
+in the order of a nearest-neighbour walk. That chain grows by 33 flops, and the shift test runs on
+the new netlist.
+
+Routing and repair
+~~~~~~~~~~~~~~~~~~
+
+The nets whose pins changed lose their wires and are routed again by an incremental global route
+and a detailed route. Hold and setup are repaired on the new and changed nets only, every other net
+and cell being held, and with the release's hold margin of 13 ps. The link pin that the release's
+wire-plan check found over 150 ps (``rebuffer5600/A``, bank 3) is mended in the same round. Wires
+on M8 and M9 carry only the power grid and are kept.

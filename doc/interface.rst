@@ -730,6 +730,13 @@ read-only register is ignored with OKAY. Unused bits read as zero.
      - RW
      - 0
      - tag-entry parity errors seen, wrapping. Any write clears it.
+   * - 0x030
+     - RECALL_COUNT
+     - core
+     - RO
+     - 0
+     - recalls sent on ``orc_*``, RECALL and FLUSH alike, one for each cycle
+       with ``orc_valid`` and ``orc_ready`` high, wrapping. Added by ECO 1.
 
 The hclk-side registers answer with no wait state. An access to a core-side
 register crosses to ``core_clk`` and back through a request/acknowledge handshake,
@@ -743,6 +750,13 @@ finished, and only after ``MTIME`` has been sent to every bank. Clearing enable
 closes them. Requests already taken are still answered. A LEASE or MTIME write
 reaches the banks a few cycles after its OKAY, and its order against requests
 in flight is free.
+
+The counters take their events into a flop and add them one cycle later, so a
+read that reaches the core side within two ``core_clk`` cycles of an event may
+not include it. RECALL_COUNT, added by ECO 1, counts on the core side like
+REQUEST_COUNT and RETRY_COUNT. It is cleared by a core reset, keeps counting
+through a fabric reset, and is read through the same crossing, with ERROR while
+the core domain is in reset or when the core reset arrives during the access.
 
 PARITY_ERRORS counts the lookups and walk steps that read at least one tag entry
 whose 32 bits have odd parity. The entry is used as stored and keeps its stored

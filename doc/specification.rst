@@ -831,3 +831,14 @@ clocked through ICG cells whose test enable is tied to ``scan_en``. Chains are s
 The target is at most about 800 flops a chain. The bank meets it at the recall depth of 20 with six
 chains, since each recall entry adds about 130 flops. The chain lengths are those that the floorplan
 check traces on runs dir_bank-r7 and boyle_dir-r17.
+
+ECO 1
+-----
+
+ECO 1 adds the core-side register RECALL_COUNT at offset 0x030 (Interface, section
+"Registers"). ``register_file`` takes the handshake of ``orc_valid`` and
+``orc_ready`` into a flop and adds it to a 32-bit count in the next cycle, like
+its other counters, and the register port serves words 4 to 12 on the core side.
+The change is made on the routed top of release 1.3 (Top floorplan, section
+"ECO 1"). The RTL of the release stays as it is, and the change is kept as a
+patch with its testbench cases, so both versions can be rebuilt.
