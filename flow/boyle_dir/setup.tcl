@@ -59,8 +59,9 @@ set clock_stage_length 80.0
 set clock_stage_delay 15.0
 set clock_pad_rounds 3
 set output_clock_advance 25.0
-# The sign-off extraction made the worst hold path 7.6 ps worse than the flow's parasitics, so the
-# margin is the 5 ps to keep at sign-off plus that gap.
+# The margin is release 1.2's sign-off hold at FF (10.5 ps) plus the gap within which sign-off's
+# extraction reads nine in ten of its 50 worst endpoints below the flow on release 1.3 (1.8 ps),
+# rounded up (Top floorplan, Hold margin).
 set hold_margin 13
 
 # Hold repair may use the kit's delay cells, which the platform bars everywhere else, since one of
