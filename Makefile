@@ -52,6 +52,9 @@ include flow/dir_bank/block.mk
 # top level's stages
 -include flow/boyle_dir/block.mk
 
+# ECO 1 on the routed top
+include eco/eco.mk
+
 # protocol models
 -include model/model.mk
 

@@ -71,7 +71,7 @@ index 135420f..ad77c52 100644
          parity_errors <= '0;
        end else begin
 diff --git a/rtl/top/register_port.sv b/rtl/top/register_port.sv
-index b0fea6a..ce4e872 100644
+index b0fea6a..f1912b4 100644
 --- a/rtl/top/register_port.sv
 +++ b/rtl/top/register_port.sv
 @@ -36,7 +36,7 @@ module register_port #(
@@ -83,3 +83,26 @@ index b0fea6a..ce4e872 100644
  
    state_t      state;
    logic        started;
+@@ -144,16 +144,17 @@ module register_port #(
+           end
+         end
+ 
++        // a core reset clears the answer, so it ends the access even once the acknowledge is seen
+         WAIT: begin
+-          if (acknowledge_sync) begin
++          if (core_in_reset) begin
++            request <= 1'b0;
++            hresp <= 1'b1;
++            state <= ERROR;
++          end else if (acknowledge_sync) begin
+             request <= 1'b0;
+             ahb_hrdata <= response_data;
+             hreadyout <= 1'b1;
+             state <= IDLE;
+-          end else if (core_in_reset) begin
+-            request <= 1'b0;
+-            hresp <= 1'b1;
+-            state <= ERROR;
+           end
+         end
+ 

@@ -1,4 +1,4 @@
-# hand-off views of both levels
+# hand-off views of both levels, the top's from the ECO
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
@@ -7,8 +7,8 @@ HANDOFF_MODES := func shift
 # The kit has one set of extraction rules, so the final stages write the same parasitics for every corner.
 $(DIR_BANK_BUILD)/6_final.v $(foreach corner,$(HANDOFF_CORNERS),$(DIR_BANK_BUILD)/6_final_$(corner).spef): \
   $(DIR_BANK_BUILD)/6_final.odb ;
-$(BOYLE_DIR_BUILD)/6_final.v $(foreach corner,$(HANDOFF_CORNERS),$(BOYLE_DIR_BUILD)/6_final_$(corner).spef): \
-  $(BOYLE_DIR_BUILD)/6_final.odb ;
+$(TOP_BUILD)/6_final.v $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BUILD)/6_final_$(corner).spef): \
+  $(TOP_BUILD)/6_final.odb ;
 
 # partition views, one session after the other
 # The sessions run in turn so that they stay within the thread limit and write the abstract one at a time.
@@ -21,24 +21,24 @@ $(DIR_BANK_BUILD)/views/dir_bank.lef: $(DIR_BANK_BUILD)/views/dir_bank_ss.lib ;
 BOYLE_DIR_BANK_LIB_SS = $(BOYLE_DIR_BANK_LIB)
 
 define boyle_dir_views
-$$(BOYLE_DIR_SUMS)/views_$(1).sum: $$(BOYLE_DIR_BUILD)/6_final.odb $$(BOYLE_DIR_BUILD)/6_final_$(1).spef \
+$$(TOP_SUMS)/views_$(1).sum: $$(TOP_BUILD)/6_final.odb $$(TOP_BUILD)/6_final_$(1).spef \
   constraints/boyle_dir.views.sdc $$(BOYLE_DIR_SDC) $$(FLOW_LIB) flow/lib/views.tcl \
   $$(BOYLE_DIR_BANK_LEF) $$(BOYLE_DIR_BANK_LIB_$(2))
 
-$$(BOYLE_DIR_BUILD)/views/boyle_dir_$(1).lib: $$(BOYLE_DIR_SUMS)/views_$(1).sum
-	@mkdir -p $$(@D) $$(BOYLE_DIR_LOGS)
-	$$(boyle_dir_env) EXTRA_LIBS_$(2)=$$(BOYLE_DIR_BANK_LIB_$(2)) SDC_FILE=constraints/boyle_dir.views.sdc \
-	  CORNERS=$(1) VIEW_FROM=6_final $$(call pnr,flow/lib/views.tcl,$$(BOYLE_DIR_LOGS)/views_$(1).log)
+$$(TOP_BUILD)/views/boyle_dir_$(1).lib: $$(TOP_SUMS)/views_$(1).sum
+	@mkdir -p $$(@D) $$(TOP_LOGS)
+	$$(top_env) EXTRA_LIBS_$(2)=$$(BOYLE_DIR_BANK_LIB_$(2)) SDC_FILE=constraints/boyle_dir.views.sdc \
+	  CORNERS=$(1) VIEW_FROM=6_final $$(call pnr,flow/lib/views.tcl,$$(TOP_LOGS)/views_$(1).log)
 endef
 $(eval $(call boyle_dir_views,ss,SS))
 $(eval $(call boyle_dir_views,tt,TT))
 $(eval $(call boyle_dir_views,ff,FF))
 
-$(BOYLE_DIR_BUILD)/views/boyle_dir_tt.lib: | $(BOYLE_DIR_BUILD)/views/boyle_dir_ss.lib
-$(BOYLE_DIR_BUILD)/views/boyle_dir_ff.lib: | $(BOYLE_DIR_BUILD)/views/boyle_dir_tt.lib
-$(BOYLE_DIR_BUILD)/views/boyle_dir.lef: $(BOYLE_DIR_BUILD)/views/boyle_dir_ss.lib ;
+$(TOP_BUILD)/views/boyle_dir_tt.lib: | $(TOP_BUILD)/views/boyle_dir_ss.lib
+$(TOP_BUILD)/views/boyle_dir_ff.lib: | $(TOP_BUILD)/views/boyle_dir_tt.lib
+$(TOP_BUILD)/views/boyle_dir.lef: $(TOP_BUILD)/views/boyle_dir_ss.lib ;
 
-boyle_dir.views: $(BOYLE_DIR_BUILD)/views/boyle_dir_$(CORNER).lib
+boyle_dir.views: $(TOP_BUILD)/views/boyle_dir_$(CORNER).lib
 
 # hand-off folder
 # $(call handoff_copy,FROM,TO)
@@ -53,37 +53,37 @@ $(eval $(call handoff_copy,$(DIR_BANK_BUILD)/6_final.gds,dir_bank/dir_bank.gds))
 $(eval $(call handoff_copy,$(DIR_BANK_BUILD)/views/dir_bank.lef,dir_bank/dir_bank.lef))
 $(eval $(call handoff_copy,$(DIR_BANK_BUILD)/6_final.v,dir_bank/dir_bank.v))
 $(eval $(call handoff_copy,doc/budgets.rst,dir_bank/budgets.rst))
-$(eval $(call handoff_copy,$(BOYLE_DIR_BUILD)/6_final.gds,boyle_dir/boyle_dir.gds))
-$(eval $(call handoff_copy,$(BOYLE_DIR_BUILD)/views/boyle_dir.lef,boyle_dir/boyle_dir.lef))
-$(eval $(call handoff_copy,$(BOYLE_DIR_BUILD)/6_final.v,boyle_dir/boyle_dir.v))
+$(eval $(call handoff_copy,$(TOP_BUILD)/6_final.gds,boyle_dir/boyle_dir.gds))
+$(eval $(call handoff_copy,$(TOP_BUILD)/views/boyle_dir.lef,boyle_dir/boyle_dir.lef))
+$(eval $(call handoff_copy,$(TOP_BUILD)/6_final.v,boyle_dir/boyle_dir.v))
 $(foreach corner,$(HANDOFF_CORNERS), \
   $(eval $(call handoff_copy,$(DIR_BANK_BUILD)/views/dir_bank_$(corner).lib,dir_bank/dir_bank_$(corner).lib)) \
   $(eval $(call handoff_copy,$(DIR_BANK_BUILD)/6_final_$(corner).spef,dir_bank/dir_bank_$(corner).spef)) \
-  $(eval $(call handoff_copy,$(BOYLE_DIR_BUILD)/views/boyle_dir_$(corner).lib,boyle_dir/boyle_dir_$(corner).lib)) \
-  $(eval $(call handoff_copy,$(BOYLE_DIR_BUILD)/6_final_$(corner).spef,boyle_dir/boyle_dir_$(corner).spef)))
+  $(eval $(call handoff_copy,$(TOP_BUILD)/views/boyle_dir_$(corner).lib,boyle_dir/boyle_dir_$(corner).lib)) \
+  $(eval $(call handoff_copy,$(TOP_BUILD)/6_final_$(corner).spef,boyle_dir/boyle_dir_$(corner).spef)))
 
 # constraints as the timer holds them on the final layout, one session a level, mode and corner
 # Each port delay counts from the register that the sign-off command's helper finds nearest the mean
 # clock arrival. The written files name its clock pin and source nothing. That register differs
 # between corners, so each corner has a file of its own.
-# $(call handoff_sdc,LEVEL,PREFIX,MODE,CORNER,INPUTS)
+# $(call handoff_sdc,LEVEL,PREFIX,MODE,CORNER,INPUTS,ENV)
 define handoff_sdc
 $(HANDOFF)/$(1)/$(1).$(3).$(4).sdc: $$($(2)_BUILD)/6_final.odb $$($(2)_BUILD)/6_final_$(4).spef \
   constraints/$(1).$(3).sdc $(5) /opt/signoff/sdc.tcl $$(FLOW_LIB) scripts/handoff_sdc.tcl
 	@mkdir -p $$(@D) $$($(2)_LOGS)
-	$$($(1)_env) SDC_FILE=constraints/$(1).$(3).sdc CORNERS=$(4) HANDOFF_MODE=$(3) HANDOFF_SDC=$$@ \
+	$$($(6)) SDC_FILE=constraints/$(1).$(3).sdc CORNERS=$(4) HANDOFF_MODE=$(3) HANDOFF_SDC=$$@ \
 	  $$(call pnr,scripts/handoff_sdc.tcl,$$($(2)_LOGS)/handoff_$(3)_$(4).log)
 HANDOFF_FILES += $(HANDOFF)/$(1)/$(1).$(3).$(4).sdc
 endef
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-  $(eval $(call handoff_sdc,dir_bank,DIR_BANK,$(mode),$(corner),constraints/dir_bank.ports.tcl)) \
-  $(eval $(call handoff_sdc,boyle_dir,BOYLE_DIR,$(mode),$(corner), \
-    $(BOYLE_DIR_BANK_LEF) $(BOYLE_DIR_BANK_LIB) $(BOYLE_DIR_BANK_LIB_TT) $(BOYLE_DIR_BANK_LIB_FF)))))
+  $(eval $(call handoff_sdc,dir_bank,DIR_BANK,$(mode),$(corner),constraints/dir_bank.ports.tcl,dir_bank_env)) \
+  $(eval $(call handoff_sdc,boyle_dir,TOP,$(mode),$(corner), \
+    $(BOYLE_DIR_BANK_LEF) $(BOYLE_DIR_BANK_LIB) $(BOYLE_DIR_BANK_LIB_TT) $(BOYLE_DIR_BANK_LIB_FF),top_env))))
 
 # every corner's session writes the abstract again, so it is copied after the last one
 $(HANDOFF)/dir_bank/dir_bank.lef: $(DIR_BANK_BUILD)/views/dir_bank_ff.lib
-$(HANDOFF)/boyle_dir/boyle_dir.lef: $(BOYLE_DIR_BUILD)/views/boyle_dir_ff.lib
+$(HANDOFF)/boyle_dir/boyle_dir.lef: $(TOP_BUILD)/views/boyle_dir_ff.lib
 
 # files of an earlier hand-off that this one no longer makes are removed, so that none is taken for current
 handoff: $(HANDOFF_FILES)

@@ -56,8 +56,8 @@ include $(TOOLS_DIR)/sim_checks.mk
 sim_report = $(1); status=$$?; grep -E '^(PASS|FAIL) |^     [^ ]' $(2) > $(3); exit $$status
 
 # four-state run of the RTL from reset
-FOUR_STATE_FILES := rtl/boyle_pkg.sv $(sort $(filter-out rtl/boyle_pkg.sv,$(DIR_BANK_RTL) $(BOYLE_DIR_RTL))) \
-  $(wildcard tb/models/*.sv) $(CHECKS_DIR)/four_state_tb.sv
+FOUR_STATE_RTL ?= rtl/boyle_pkg.sv $(sort $(filter-out rtl/boyle_pkg.sv,$(DIR_BANK_RTL) $(BOYLE_DIR_RTL)))
+FOUR_STATE_FILES := $(FOUR_STATE_RTL) $(wildcard tb/models/*.sv) $(CHECKS_DIR)/four_state_tb.sv
 FOUR_STATE_BUILD := $(CHECKS_BUILD)/four_state
 
 checks.four_state: $(FOUR_STATE_FILES)
@@ -80,7 +80,8 @@ checks.scan.dir_bank: SCAN_NETLISTS = $(DIR_BANK_SCAN_NETLIST)
 checks.scan.dir_bank: SCAN_TRACES = --chains $(CHECKS_BUILD)/dir_bank/chains.txt
 checks.scan.dir_bank: $(DIR_BANK_SCAN_NETLIST)
 checks.scan.boyle_dir: SCAN_NETLISTS = $(BOYLE_DIR_SCAN_NETLIST) $(DIR_BANK_SCAN_NETLIST)
-checks.scan.boyle_dir: SCAN_TRACES = --chains $(CHECKS_BUILD)/boyle_dir/chains.txt --bank $(CHECKS_BUILD)/dir_bank/chains.txt
+BOYLE_DIR_SCAN_CHAINS ?= $(CHECKS_BUILD)/boyle_dir/chains.txt
+checks.scan.boyle_dir: SCAN_TRACES = --chains $(BOYLE_DIR_SCAN_CHAINS) --bank $(CHECKS_BUILD)/dir_bank/chains.txt
 checks.scan.boyle_dir: $(BOYLE_DIR_SCAN_NETLIST) $(DIR_BANK_SCAN_NETLIST)
 
 checks.scan.%: $(CELL_MODELS) FORCE
@@ -134,7 +135,7 @@ checks.notch_trial: $(NOTCH_TRIAL_ABSTRACT) $(KIT) FORCE
 
 .PHONY: checks.notch_trial
 
-checks: checks.floorplan.dir_bank checks.floorplan.boyle_dir checks.vt_share checks.hold_buffers checks.four_state \
+checks: checks.floorplan.dir_bank checks.floorplan.boyle_dir $(CHECKS_TOP_FINAL) checks.vt_share checks.hold_buffers checks.four_state \
   checks.scan.dir_bank checks.scan.boyle_dir checks.flat_timing checks.cells checks.notch_trial checks.wire_plan \
   checks.hold_gap
 

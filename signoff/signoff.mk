@@ -22,15 +22,19 @@ signoff.early.boyle_dir: $(BOYLE_DIR_BUILD)/1_synth.v
 signoff.full.%: FORCE
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/$*
 
+# the ECO's configuration reads the bench and RTL of the patched copy
+signoff.function.boyle_dir_eco signoff.mutants.boyle_dir_eco signoff.full.boyle_dir_eco: eco.src
+
 # landing gate: every step runs, and the count of passed and failed steps closes the log
-CI_STEPS := $(addprefix signoff.function.,$(LEVELS)) dir_bank.ci checks.ci $(addprefix signoff.early.,$(LEVELS)) \
-  $(addprefix signoff.mutants.,$(LEVELS))
+CI_STEPS := $(addprefix signoff.function.,$(LEVELS) boyle_dir_eco) dir_bank.ci checks.ci \
+  $(addprefix signoff.early.,$(LEVELS)) $(addprefix signoff.mutants.,$(LEVELS))
 CI_LOGS := $(BUILD)/ci
 
 # sign-off jobs of each step while the steps run side by side
 # The mutant runs of the top are the longest step, so they keep the full count.
 CI_JOBS.signoff.function.dir_bank := 2
 CI_JOBS.signoff.function.boyle_dir := 2
+CI_JOBS.signoff.function.boyle_dir_eco := 2
 CI_JOBS.signoff.mutants.dir_bank := 4
 CI_JOBS.signoff.mutants.boyle_dir := 8
 CI_JOBS.signoff.early.dir_bank := 3
@@ -69,8 +73,9 @@ ci:
 
 .PHONY: ci
 
-# both levels from a clean checkout to GDS, then the command at each level and the project checks
-SIGNOFF_STEPS := signoff.full.dir_bank signoff.full.boyle_dir handoff.check checks
+# both levels from a clean checkout to GDS, the ECO on the top, then the command at each shipped level
+# and the project checks
+SIGNOFF_STEPS := signoff.full.dir_bank signoff.full.boyle_dir_eco handoff.check checks
 
 signoff: handoff
 	@passed=0; failed=0; \

@@ -1,0 +1,396 @@
+# A reference of the cone file names a port, a register pin or a new net. A port stands for the net
+# behind its input buffers, so the new gates load the same net as the released logic.
+proc resolve {reference} {
+    set block [ord::get_db_block]
+    lassign $reference kind name pin
+    switch $kind {
+        port {
+            set net [[$block findBTerm $name] getNet]
+            while {[llength [$net getITerms]] == 1} {
+                set inst [[lindex [$net getITerms] 0] getInst]
+                if {![string match BUF* [[$inst getMaster] getName]]} break
+                set net [[$inst findITerm Y] getNet]
+            }
+            return $net
+        }
+        register {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { error "eco: register $name is not in the database" }
+            set iterm [$inst findITerm $pin]
+            if {[$iterm getNet] eq "NULL"} {
+                $iterm connect [odb::dbNet_create $block "eco1_${name}_$pin"]
+            }
+            return [$iterm getNet]
+        }
+        net {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
+            return $net
+        }
+    }
+    error "eco: unknown reference $reference"
+}
+
+# A held net (test_mode, the clock tree) is freed for the new pin alone.
+proc join_net {iterm net} {
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $held
+}
+
+# new registers are scan flops from the start and get their clock, enable and chain afterwards
+proc create_cones {cells registers} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set gates {}
+    set flops {}
+    set pending {}
+    foreach cell $cells {
+        lassign $cell name master connections
+        set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+        lappend gates $inst
+        lappend pending $inst $connections
+    }
+    foreach register $registers {
+        lassign $register name master clock connections
+        set inst [odb::dbInst_create $block [$db findMaster [scan_master $master]] $name]
+        lappend flops $inst
+        lappend pending $inst $connections
+    }
+    foreach {inst connections} $pending {
+        foreach connection $connections {
+            set pin [lindex $connection 0]
+            join_net [$inst findITerm $pin] [resolve [lrange $connection 1 end]]
+        }
+    }
+    return [list $gates $flops]
+}
+
+proc combinational {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isDoNotTouch]} { return 0 }
+    return [expr {![regexp {^(DFF|SDF|ICG|TAP|FILL|DECAP)} [$master getName]]}]
+}
+
+proc loads {net} {
+    if {$net eq "NULL"} { return 0 }
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { incr count }
+    }
+    return $count
+}
+
+# gates that drive nothing once the register inputs have moved, back through their fan-in
+proc sweep {names} {
+    set block [ord::get_db_block]
+    set removed {}
+    while {[llength $names]} {
+        set net [$block findNet [lindex $names 0]]
+        set names [lrange $names 1 end]
+        if {$net eq "NULL" || [loads $net] > 0} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![combinational $inst]} continue
+            set live 0
+            set inputs {}
+            foreach pin [$inst getITerms] {
+                if {[$pin getSigType] ni {SIGNAL CLOCK} || [$pin getNet] eq "NULL"} continue
+                if {[$pin isOutputSignal]} {
+                    if {[loads [$pin getNet]] > 0} { set live 1 }
+                } else {
+                    lappend inputs [[$pin getNet] getName]
+                }
+            }
+            if {$live} continue
+            lappend removed [$inst getName]
+            odb::dbInst_destroy $inst
+            lappend names {*}$inputs
+        }
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+    return $removed
+}
+
+proc move_register_inputs {changed} {
+    set block [ord::get_db_block]
+    set old {}
+    foreach entry $changed {
+        set iterm [[$block findInst [lindex $entry 0]] findITerm D]
+        lappend old [[$iterm getNet] getName]
+        $iterm disconnect
+        join_net $iterm [resolve [lrange $entry 1 end]]
+    }
+    return [sweep $old]
+}
+
+proc changed_registers {changed} {
+    return [lmap entry $changed { [ord::get_db_block] findInst [lindex $entry 0] }]
+}
+
+# Each new cell starts at the mean of the placed pins that it connects to. Cells that reach only other
+# new cells take their places from those in the next pass. Clock and enable trees are left out.
+proc place_near_pins {insts} {
+    set placed {}
+    for {set pass 0} {$pass < 8} {incr pass} {
+        foreach inst $insts {
+            if {[dict exists $placed $inst]} continue
+            set xs {}
+            set ys {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $inst} continue
+                    if {[dict exists $placed $neighbour]} {
+                        lassign [dict get $placed $neighbour] x y
+                    } elseif {[lsearch -exact $insts $neighbour] < 0} {
+                        lassign [$neighbour getLocation] x y
+                    } else {
+                        continue
+                    }
+                    lappend xs $x
+                    lappend ys $y
+                }
+                foreach bterm [$net getBTerms] {
+                    set box [$bterm getBBox]
+                    lappend xs [$box xMin]
+                    lappend ys [$box yMin]
+                }
+            }
+            if {[llength $xs]} {
+                dict set placed $inst [list [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
+            }
+        }
+    }
+    foreach inst $insts {
+        if {![dict exists $placed $inst]} { error "eco: no placed pin near [$inst getName]" }
+        $inst setLocation {*}[dict get $placed $inst]
+        $inst setPlacementStatus PLACED
+    }
+}
+
+proc lock_released {released} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    return $held
+}
+
+proc unlock {insts} {
+    foreach inst $insts {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# leaf nets of the ungated tree of a clock port, with the place of each net's buffer
+proc clock_leaves {port} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm $port] getNet]
+    set leaves {}
+    foreach inst [scan_flops] {
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL" || [dict exists $leaves $net]} continue
+        lassign [clock_source $net] clock group
+        if {$clock ne $port || $group ne [$root getName]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        dict set leaves $net [[$driver getInst] getLocation]
+    }
+    return $leaves
+}
+
+proc join_clock_leaves {registers port most} {
+    set leaves [clock_leaves $port]
+    set added {}
+    foreach inst $registers {
+        lassign [$inst getLocation] x y
+        set best ""
+        set nearest 1e30
+        dict for {net place} $leaves {
+            if {[dict exists $added $net] && [dict get $added $net] >= $most} continue
+            lassign $place bx by
+            set length [expr {abs($bx - $x) + abs($by - $y)}]
+            if {$length < $nearest} {
+                set nearest $length
+                set best $net
+            }
+        }
+        if {$best eq ""} { error "eco: no clock leaf of $port has room for [$inst getName]" }
+        join_net [$inst findITerm CLK] $best
+        dict incr added $best
+        puts [format "eco: %s on clock leaf %s, %.1f um from its buffer" [$inst getName] [$best getName] \
+            [ord::dbu_to_microns $nearest]]
+    }
+}
+
+# The new flops go between the scan flop of their clock nearest to them and the flop before it on its
+# chain, in the order of a nearest-neighbour walk, and each takes its enable from the nearest released
+# scan flop of that clock, whose enable has the flops' polarity.
+proc stitch_into_chain {registers port} {
+    set others {}
+    foreach inst [scan_flops] {
+        if {[lsearch -exact $registers $inst] >= 0} continue
+        if {[lindex [clock_source [[$inst findITerm CLK] getNet]] 0] eq $port} { lappend others $inst }
+    }
+    set xs [lmap inst $registers { lindex [$inst getLocation] 0 }]
+    set ys [lmap inst $registers { lindex [$inst getLocation] 1 }]
+    set centre [list [mean $xs] [mean $ys]]
+
+    foreach inst $registers {
+        set nearest ""
+        foreach other $others {
+            if {$nearest eq "" || [distance $other $inst] < [distance $nearest $inst]} { set nearest $other }
+        }
+        join_net [$inst findITerm SE] [[$nearest findITerm SE] getNet]
+    }
+
+    set target ""
+    set best 1e30
+    foreach inst $others {
+        set driver [[[$inst findITerm SI] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        set length [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$length < $best} {
+            set best $length
+            set target $inst
+        }
+    }
+    set input [$target findITerm SI]
+    set previous [$input getNet]
+    set from [[$previous getFirstOutput] getInst]
+    set order {}
+    set left $registers
+    while {[llength $left]} {
+        set next [lindex $left 0]
+        foreach inst $left {
+            if {[distance $from $inst] < [distance $from $next]} { set next $inst }
+        }
+        lappend order $next
+        set left [lsearch -all -inline -not -exact $left $next]
+        set from $next
+    }
+    foreach inst $order {
+        join_net [$inst findITerm SI] $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    $input disconnect
+    join_net $input $previous
+    puts "eco: [llength $order] flops stitched ahead of [$target getName]"
+}
+
+# the partition whose pin a link net reaches through its repeaters, and the layers that it plans
+proc link_layers {net} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock]} {
+            return [lindex [dict get $::wire_plan [$inst getName]] 0]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    error "eco: no partition drives link [$net getName]"
+}
+
+proc touched_nets {insts changed} {
+    set nets {}
+    foreach inst [concat $insts [changed_registers $changed]] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $nets $net] < 0} {
+                lappend nets $net
+            }
+        }
+    }
+    return $nets
+}
+
+proc destroy_wires {nets} {
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+}
+
+# every released cell and net is held, so that repair reaches only what the change made
+proc hold_all_but {free} {
+    set nets {}
+    foreach inst $free {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} { dict set nets [$iterm getNet] 1 }
+        }
+    }
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[lsearch -exact $free $inst] < 0 && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {![dict exists $nets $net] && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    return $held
+}
+
+proc release_nets {held} {
+    foreach object $held {
+        $object setDoNotTouch 0
+    }
+}
+
+# released cells that the change added, removed, resized or moved, fill left out, and the names of
+# those removed
+proc report_changes {released masters file} {
+    set block [ord::get_db_block]
+    set added 0
+    set moved 0
+    set resized 0
+    set names {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(FILLER|DECAP)} $master]} continue
+        set name [$inst getName]
+        dict set names $name 1
+        if {![dict exists $released $name]} {
+            incr added
+            continue
+        }
+        if {[dict get $released $name] ne [$inst getLocation]} { incr moved }
+        if {[dict get $masters $name] ne $master} { incr resized }
+    }
+    set removed {}
+    dict for {name place} $released {
+        if {![dict exists $names $name] && ![regexp {^(FILLER|DECAP)} [dict get $masters $name]]} {
+            lappend removed $name
+        }
+    }
+    set out [open $file w]
+    puts $out "cells_added $added"
+    puts $out "cells_removed [llength $removed]"
+    puts $out "cells_resized $resized"
+    puts $out "cells_moved $moved"
+    close $out
+    set out [open [file rootname $file].removed w]
+    puts $out [join [lsort $removed] \n]
+    close $out
+}
+
+# the largest slew of the loaded corners
+proc report_slew_of {pin file} {
+    set out [open $file w]
+    puts $out [format "slew %s %.1f ps" $pin [get_property [get_pins $pin] slew_max]]
+    close $out
+}

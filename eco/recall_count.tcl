@@ -1,0 +1,85 @@
+source [file dirname [info script]]/../flow/boyle_dir/setup.tcl
+source [file dirname [info script]]/../flow/boyle_dir/wire_plan.tcl
+source [file dirname [info script]]/edit.tcl
+
+load_kit
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+load_sdc
+load_rc
+kit_dont_use
+set_propagated_clock [all_clocks]
+plan_edges
+
+set block [ord::get_db_block]
+set released {}
+set masters {}
+foreach inst [$block getInsts] {
+    dict set released [$inst getName] [$inst getLocation]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+
+global_route -start_incremental
+
+# new cones from the resynthesized netlist
+source $::env(ECO_CONES)
+lassign [create_cones $eco_cells $eco_registers] added registers
+set removed [move_register_inputs $eco_changed]
+puts "eco: [llength $added] gates and [llength $registers] registers added, [llength $removed] gates removed"
+
+# new cells near their pins, every released cell locked
+place_near_pins [concat $added $registers]
+set held [lock_released $released]
+detailed_placement
+unlock $held
+
+# clock and scan
+join_clock_leaves $registers core_clk 4
+stitch_into_chain $registers core_clk
+
+# the link whose route the release's repair round changed after measuring it
+set link_load rebuffer5600/A
+set link [[$block findITerm $link_load] getNet]
+odb::dbWire_destroy [$link getWire]
+plan_net_layers [list [sta_net $link]] [link_layers $link]
+
+# route what changed
+destroy_wires [touched_nets [concat $added $registers] $eco_changed]
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/reports/7_eco_route.drc
+connect_supplies
+
+# repair of the new and changed paths on the extracted layout
+extract_parasitics
+write_spef $build_dir/7_eco_before.spef
+foreach corner [kit_corners] {
+    read_spef -corner $corner $build_dir/7_eco_before.spef
+}
+set free [concat $added $registers [changed_registers $eco_changed]]
+set held_nets [hold_all_but $free]
+global_route -start_incremental
+set held [lock_released $released]
+repair_timing -setup -skip_pin_swap
+hold_cells 1
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_limits]
+hold_cells 0
+detailed_placement
+unlock $held
+release_nets $held_nets
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/reports/7_eco_repair.drc
+
+connect_supplies
+check_placement -verbose
+report_changes $released $masters $build_dir/reports/7_eco.changes
+
+# the links that the rounds touched, on the layout as routed
+extract_parasitics
+write_spef $build_dir/7_eco_after.spef
+foreach corner [kit_corners] {
+    read_spef -corner $corner $build_dir/7_eco_after.spef
+}
+report_slew_of $link_load $build_dir/reports/7_eco_link.txt
+report_stage 7_eco
+save_stage 7_eco
