@@ -136,7 +136,7 @@ checks.notch_trial: $(NOTCH_TRIAL_ABSTRACT) $(KIT) FORCE
 
 checks: checks.floorplan.dir_bank checks.floorplan.boyle_dir checks.vt_share checks.hold_buffers checks.four_state \
   checks.scan.dir_bank checks.scan.boyle_dir checks.flat_timing checks.cells checks.notch_trial checks.wire_plan \
-  checks.hold_gap
+  checks.hold_gap checks.partition_inputs
 
 .PHONY: checks
 
@@ -183,3 +183,37 @@ wire_plan.table: $(KIT)
 	  --layers average M2/M3 M4/M5 M6/M7 --slew 150 --rst doc/wire_plan_stages.rst > /dev/null
 
 .PHONY: wire_plan.table
+
+# partition timing with the edges that the top delivers at its pins, one corner a session
+# The top's extraction gives the largest slew of each corner, which every data input of the partition
+# then takes. SS also takes the wire plan's bound.
+PARTITION_INPUTS_BUILD := $(CHECKS_BUILD)/partition_inputs
+PARTITION_INPUTS_DESIGN ?= $(DIR_BANK_BUILD)/6_final.odb
+PARTITION_INPUTS_SIGNOFF ?= $(SIGNOFF_OUT)/dir_bank
+PARTITION_INPUTS_TOP ?= $(BOYLE_DIR_BUILD)/6_final.odb
+PARTITION_INPUTS_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/boyle_dir
+PARTITION_INPUTS_BANK_LIB ?= $(DIR_BANK_BUILD)/views/dir_bank_%.lib
+PARTITION_INPUTS_CORNERS ?= ss tt ff
+PARTITION_INPUTS_PLAN_SLEW ?= $(WIRE_PLAN_SLEW)
+
+checks.partition_inputs: FORCE
+	@mkdir -p $(PARTITION_INPUTS_BUILD)
+	@status=0; \
+	for corner in $(PARTITION_INPUTS_CORNERS); do \
+	  extraction=$${corner^^}.spef; \
+	  plan=$$( [ $$corner = ss ] && echo $(PARTITION_INPUTS_PLAN_SLEW) ); \
+	  ( $(call check_report,CHECK_LEVEL=boyle_dir TIMING_CORNER=$$corner SDC_FILE=constraints/boyle_dir.func.sdc \
+	    LAYOUT_DB=$(PARTITION_INPUTS_TOP) SPEF=$(PARTITION_INPUTS_TOP_SIGNOFF)/parasitics/$$extraction \
+	    EXTRA_LIBS=$(subst %,$$corner,$(PARTITION_INPUTS_BANK_LIB)) SLEW_FILE=$(PARTITION_INPUTS_BUILD)/slew_$$corner.txt \
+	    CHECK_REPORT=$(PARTITION_INPUTS_BUILD)/top_$$corner.txt \
+	    $(call pnr,$(CHECKS_DIR)/partition_inputs.tcl,$(PARTITION_INPUTS_BUILD)/top_$$corner.log),$(PARTITION_INPUTS_BUILD)/top_$$corner.txt,$(PARTITION_INPUTS_BUILD)/top_$$corner.log) ) \
+	  && ( $(call check_report,CHECK_LEVEL=dir_bank TIMING_CORNER=$$corner SDC_FILE=constraints/dir_bank.func.sdc \
+	    LAYOUT_DB=$(PARTITION_INPUTS_DESIGN) SPEF=$(PARTITION_INPUTS_SIGNOFF)/parasitics/$$extraction \
+	    EXTRA_LIBS= PLAN_SLEW=$$plan SLEW_FILE=$(PARTITION_INPUTS_BUILD)/slew_$$corner.txt \
+	    CHECK_REPORT=$(PARTITION_INPUTS_BUILD)/$$corner.txt \
+	    $(call pnr,$(CHECKS_DIR)/partition_inputs.tcl,$(PARTITION_INPUTS_BUILD)/$$corner.log),$(PARTITION_INPUTS_BUILD)/$$corner.txt,$(PARTITION_INPUTS_BUILD)/$$corner.log) ) \
+	  || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: checks.partition_inputs
