@@ -522,10 +522,16 @@ level).
      - The partition's own sign-off drives its inputs with a BUFx4, not with the
        150 ps that a link may deliver.
      - minor
-     - None in the partition. Flat timing over both levels times the partition's
-       inputs with the slews that the links deliver.
-     - ``make checks.flat_timing`` on the release run
-     - open in the partition's own sign-off
+     - None in the partition. Timed with the largest slew that the top's
+       sign-off extraction gives at a partition input (186.8 ps at SS, 167.6 ps
+       at TT and 158.1 ps at FF, on a scan input), and with 150 ps at SS, its
+       worst slack does not move (setup +32.4 ps at SS, hold +11.7 ps at FF).
+       Its input paths keep +161.6 ps of setup at SS, and +16.2 ps of hold at FF
+       with the sharpest delivered edge (4.2 ps).
+     - ``make checks.partition_inputs`` on the release run, with ``KIT_DIR``,
+       ``DIR_BANK_BUILD``, ``BOYLE_DIR_BUILD`` and ``SIGNOFF_OUT`` in its build
+       folder (run dir_bank-r7, section "Input edges")
+     - met at the delivered edges; the partition's own sign-off keeps the BUFx4
    * - W11
      - The plan's comparison of the extracted resistance with the platform's is
        unclear, and the per-micron capacitance counts the pins once more.
