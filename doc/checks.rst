@@ -28,6 +28,8 @@ Target                           Measures                                       
                                  load pin at SS                                  sign-off's ``SS.spef``
 ``checks.hold_gap``              The flow's hold slack against sign-off's at     ``6_final.odb``, ``6_final_ff.spef``,
                                  sign-off's 50 worst endpoints at FF             sign-off's ``sta.tsv``
+``checks.partition_inputs``      The partition's slack with the slews that the   ``6_final.odb`` of both levels and
+                                 top delivers at its inputs, at SS, TT and FF    sign-off's SPEF of each corner
 ``checks.ci``                    The partition's floorplan check                 as above
 ``checks``                       All of the above
 ===============================  ==============================================  ================================
@@ -226,3 +228,39 @@ endpoint, with the least, median, mean, 90th percentile and largest gap. It fail
 line it cannot read, on fewer than 50 endpoints, and on an endpoint that the layout lacks. It
 sets no limit. The top's hold margin is taken from its figures (Top floorplan, section
 "Clock", subsection "Hold margin").
+
+Partition input edges
+---------------------
+
+``partition_inputs.tcl`` runs in the router's shell, one level and one corner a session, at SS, TT
+and FF in the functional mode. Each level is read as its sign-off reads it: the corner's libraries,
+the final database, sign-off's extraction of that corner (read before the constraints, which take
+the port budgets' reference pin from the arrivals, and again after them), the functional
+constraints, propagated clocks and on-chip variation. The top is read with the partition's timing
+view of the corner. At the top, the script reads the slew at every input pin of each ``dir_bank``
+instance, clock pins left out, and keeps the largest (late) and the least (early) slew. The
+partition is then timed with its own driving cell and again with each delivered edge assigned to
+every data input:
+
+=========  ======================================  ====================
+Edge       Slew on every data input                Checks
+=========  ======================================  ====================
+delivered  largest slew that the top delivers      setup at SS, hold
+plan       the wire plan's 150 ps                  setup and hold at SS
+           (``PARTITION_INPUTS_PLAN_SLEW``)
+sharpest   least slew that the top delivers        hold
+=========  ======================================  ====================
+
+The driving cell hides an input transition, so the slew is assigned at the ports, which keeps the
+cell's delay and changes only the edge. The report gives, for each check and edge, the worst slack
+of the partition and of the paths that start at a data input, their change from the driving cell's
+edge, and the start and end points of both paths. A negative slack with any delivered edge fails, as
+does a missing file, a pin without a slew or a level without paths.
+
+The final databases are ``PARTITION_INPUTS_DESIGN`` and ``PARTITION_INPUTS_TOP``, and the sign-off
+folders of the two levels, whose ``parasitics/`` hold the SPEF of each corner, are
+``PARTITION_INPUTS_SIGNOFF`` and ``PARTITION_INPUTS_TOP_SIGNOFF``. ``PARTITION_INPUTS_CORNERS``
+limits the run to some corners. Since the extractions are sign-off's, the check runs after the
+sign-off command at both levels.
+The shift mode, setup at TT and FF, a slew for each pin of its own, rise and fall edges apart, the
+partition's slew limits under the slower edges, and noise are not covered.
