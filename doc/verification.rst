@@ -558,3 +558,151 @@ To see that the checks can fail, private copies of the testbench were run once w
 fill that returned the wrong version and once with the model's lease set to 11. The
 first failed in ``misses`` on every read of that line and the second in ``latency`` on
 the first read grant.
+
+ECO 1
+-----
+
+ECO 1 adds the core-side register RECALL_COUNT (Interface, section "Registers"). Its testbench
+change is kept as ``eco/tb.patch``, which applies with ``git apply`` after ``eco/rtl.patch`` to a copy
+of the repository, so the release testbench still runs the release RTL. The patch touches only the
+testbench, the reference model and the run lists of ``design.json`` and ``designs/dir_bank.json``.
+
+Model and register checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model counts every recall that the recall network takes, RECALL and FLUSH alike, in a
+32-bit count that wraps. A core reset clears the count and a fabric reset leaves it. Every run that
+ends with the counter checks compares RECALL_COUNT with this count once the traffic has drained.
+``registers`` also checks its reset value and that a write leaves it at 0, and takes 0x034 and 0x03C
+as unmapped offsets in place of 0x030.
+
+A read under traffic is held to bounds. The design adds a recall to the count two edges after its
+handshake, and the core side takes the value at some point of the crossing, so the read must give
+at least the model's count when the access starts and at most its count when the access ends.
+
+Run ``recall_count``
+~~~~~~~~~~~~~~~~~~~~
+
+Throughout the run ``orc_ready`` is held off at random (``recall_stall`` 30), so a cycle with
+``orc_valid`` high and ``orc_ready`` low must not be counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 36
+
+   * - case
+     - stimulus
+     - checks
+   * - both kinds
+     - in every bank, eight cores own the eight ways of a set, a ninth line of the set is read
+       (FLUSH) and then one of the owned lines (RECALL). Then 1,200 cycles of reads, writes and
+       evictions of eight lines in eight sets per bank, 60% writes.
+     - one FLUSH and one RECALL per bank, RECALL_COUNT exact after the directed cases and after the
+       traffic, and within bounds under traffic
+   * - core reset
+     - traffic, a RECALL_COUNT read in flight when ``core_rst_n`` falls, a read during the reset,
+       the release with ``hresetn`` high, a read in the first ``hclk`` cycle after it, then the
+       software step and traffic again
+     - the read in flight and the read during the reset get ERROR, the first read after the release
+       as below, 0 once FABRIC_STATUS[0] reads 0, and the exact count from zero after the traffic
+   * - fabric reset
+     - traffic, a RECALL_COUNT read in flight when ``hresetn`` falls, 16 ``hclk`` cycles of reset
+       with ``core_rst_n`` high and the traffic running, a read in the first cycle after the release
+     - recalls are sent during the reset, the first read gets OKAY within bounds, and the count
+       after the traffic is exact, so it includes every recall since the core reset
+   * - wrap
+     - only in a bench built with ``RECALL_COUNT_PRESET``: the counter is preset to 0xFFFF_FFF0,
+       then 300 cycles of traffic
+     - a read within bounds across 2^32 and the exact wrapped count after the traffic
+
+Interface, section "Resets", sets what a read in the first cycle after a reset may return, and the
+run accepts the following.
+
+* After a core reset the read may get ERROR, because the register port sees the release through a
+  synchronizer. An OKAY must read 0, since the count was cleared and no recall can be sent before
+  the ports reopen. Every run so far has seen ERROR.
+* After a fabric reset the read must get OKAY, because a transfer whose address phase comes in the
+  first cycle after ``hresetn`` is released is served normally, with wait states until the port's
+  own reset has ended. The lower bound is the model's count at the release, which includes the
+  recalls sent during the reset, so a count that the fabric reset cleared fails here.
+
+The wrap case presets the counter through the hierarchical reference
+``dut.u_register_file.recall_count``, because 2^32 recalls cannot be sent in a short run, and sets
+the model's count to the same value. It writes inside the design, which the bench otherwise never
+does, so it is compiled only when the bench is built with ``+define+RECALL_COUNT_PRESET``. Sign-off
+never sets the define, so its RTL, mutant and netlist runs of ``recall_count`` leave the case out
+and print a line that says so, and its design check finds no reach inside the design.
+
+.. code-block:: sh
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module boyle_dir_tb \
+       +define+RECALL_COUNT_PRESET -f tb/bench.f -Mdir build/preset/obj
+   build/preset/obj/Vboyle_dir_tb +test=recall_count +period_ns=1.25
+
+FLUSH is sent only by the directed cases. A mix with ten lines in one set of each bank and half of
+the requests writes, which sends a FLUSH every few dozen cycles, made the testbench report answers
+out of order per line and channel and a read that returned an old version (with the default seed
+and with seed 3, on the RTL of ECO 1, whose banks are those of the release). That is outside ECO 1
+and is not yet explained.
+
+Failure on faulty RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+``recall_count`` was run once on each of two copies of the RTL of ECO 1 with a deliberate fault,
+and failed on both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - fault
+     - result
+   * - the count leaves out FLUSH (``orc_data[47:46]`` of 2 not counted)
+     - BENCH FAIL with 4 errors, first ``RECALL_COUNT 8, recalls sent 16`` after the directed
+       cases, then the read under traffic out of bounds (202 against 209 to 217)
+   * - a fabric reset clears the count (``hresetn`` low clears it)
+     - BENCH FAIL with 3 errors, first ``just after the fabric reset: RECALL_COUNT 5 outside 385 to
+       394``, then the exact checks after the traffic (121 against 504). ``fabric_reset`` fails on
+       the same copy (85 against 117).
+
+Sign-off of the copy
+~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from a copy of commit 994f3bb with both patches applied, run from the
+copy's root with ``--only design,bench,coverage -j 3`` and then ``--only mutants -j 4``. Every
+check that ran passed. The lock check was not run in the copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - check
+     - result
+     - figures
+   * - design
+     - pass
+     - 14 of 14 items, 12 runs (the limit is 12), no reach inside the design
+   * - bench
+     - pass
+     - all 12 runs, 9.9 s of simulation, ``recall_count`` 0.9 s and 5,576 cycles with 1,137
+       RECALL and 8 FLUSH handshakes, the other figures equal to those of section "Results"
+   * - coverage
+     - pass
+     - lines 98.6 % (1,144 of 1,160), branches 98.1 % (471 of 480). The lines and the branch of
+       ECO 1 are all reached, and the line left out in the register port is the one of the release.
+   * - mutants
+     - pass
+     - all 27 of 30 (90%), control 19 of 20 (95%), 940 s. The survivors are the four of
+       ``boyle_dir`` in the table of section "Mutants". No mutant fell in the logic of ECO 1.
+
+Because the draw left out the logic of ECO 1, its mutants were also put by hand into a private
+copy of the RTL and run with ``registers``, ``recall_count`` and ``workload``. Each of these is
+caught: a count bit stuck at 1, the count's event flop stuck at 1, a lost reset of the count, the
+read index of RECALL_COUNT changed to 13 or to 8, and the last core-side word changed to 13, 14 or
+8. A high bit of the count stuck at 0 (bit 20 was tried) passes ``registers``, ``recall_count`` and
+``workload``, and no run of sign-off reaches bit 11, since none counts more than about 1,500
+recalls. The wrap case catches it in a bench built with ``RECALL_COUNT_PRESET``.
+
+The partition's design and bench checks, with ``recall_count`` in its list too, passed on the same
+copy (``--only design,bench -j 4``, all 12 runs). Its coverage and mutants were not run. No netlist run was made, since sign-off's gate-level check
+needs the layouts of ECO 1.
