@@ -751,9 +751,10 @@ closes them. Requests already taken are still answered. A LEASE or MTIME write
 reaches the banks a few cycles after its OKAY, and its order against requests
 in flight is free.
 
-The counters take their events into a flop and add them one cycle later, so a
-read that reaches the core side within two ``core_clk`` cycles of an event may
-not include it. RECALL_COUNT, added by ECO 1, counts on the core side like
+The counters take their events into a flop and add them one cycle later. An
+event at a ``core_clk`` edge is therefore in the count from the second edge
+after it, and a read whose value the core side takes at that edge or later
+includes it, while one taken at the event's edge or the next does not. RECALL_COUNT, added by ECO 1, counts on the core side like
 REQUEST_COUNT and RETRY_COUNT. It is cleared by a core reset, keeps counting
 through a fabric reset, and is read through the same crossing, with ERROR while
 the core domain is in reset or when the core reset arrives during the access.

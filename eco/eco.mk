@@ -69,11 +69,26 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(BOYLE_DIR_BANK_GDS) flow/li
 $(TOP_BUILD)/boyle_dir_routed.png: $(TOP_BUILD)/6_final.odb $(BOYLE_DIR_SCRIPTS)/picture.tcl
 	$(call boyle_dir_picture,$(TOP_BUILD)/6_final.def,$@,,400,)
 
+# The highlights need the viewer's own session, so the picture runs it without a screen.
+$(TOP_BUILD)/boyle_dir_eco_cells.png: $(TOP_BUILD)/6_final.odb $(ECO_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) EXTRA_LEFS=$(BOYLE_DIR_BANK_LEF) DEF_FILE=$(TOP_BUILD)/6_final.def \
+	  IMAGE=$@ IMAGE_WIDTH=600 IMAGE_AREA="0 40 40 140" \
+	  openroad -gui -no_init -no_splash $(ECO_DIR)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
+
 eco.synth: $(TOP_BUILD)/1_synth.v
 eco.cones: $(TOP_BUILD)/cones.tcl
 eco.edit: $(TOP_BUILD)/7_eco.odb
 eco.final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
-eco.pictures: $(TOP_BUILD)/boyle_dir_routed.png
+eco.pictures: $(TOP_BUILD)/boyle_dir_routed.png $(TOP_BUILD)/boyle_dir_eco_cells.png
+
+# the sign-off configuration's list of removed cells, committed with its generator
+ECO_FROZEN := signoff/boyle_dir_eco.frozen.toml
+eco.frozen: $(TOP_BUILD)/7_eco.odb
+	python3 $(ECO_DIR)/frozen.py --removed $(TOP_BUILD)/reports/7_eco.removed --cones $(TOP_BUILD)/cones.txt --toml $(ECO_FROZEN)
+
+checks.frozen_list: $(TOP_BUILD)/7_eco.odb FORCE
+	@python3 $(ECO_DIR)/frozen.py --removed $(TOP_BUILD)/reports/7_eco.removed --cones $(TOP_BUILD)/cones.txt --toml $(ECO_FROZEN) --check
 
 # the project's checks read the shipped top, which is the ECO's
 BOYLE_DIR_CHECK_NETLIST := $(TOP_BUILD)/6_final.v
@@ -86,6 +101,8 @@ HOLD_GAP_SIGNOFF = $(SIGNOFF_OUT)/boyle_dir_eco/timing
 HOLD_GAP_BUILD := $(TOP_BUILD)
 WIRE_PLAN_SPEF = $(SIGNOFF_OUT)/boyle_dir_eco/parasitics/SS.spef
 NOTCH_TRIAL_ABSTRACT := $(TOP_BUILD)/views/boyle_dir.lef
+PARTITION_INPUTS_TOP := $(TOP_BUILD)/6_final.odb
+PARTITION_INPUTS_TOP_SIGNOFF = $(SIGNOFF_OUT)/boyle_dir_eco
 
 FOUR_STATE_RTL := $(ECO_SRC)/rtl/boyle_pkg.sv \
   $(sort $(filter-out $(ECO_SRC)/rtl/boyle_pkg.sv,$(addprefix $(ECO_SRC)/,$(DIR_BANK_RTL) $(BOYLE_DIR_RTL))))
@@ -93,7 +110,7 @@ $(addprefix $(ECO_SRC)/,$(filter-out $(BOYLE_DIR_RTL),$(DIR_BANK_RTL))): $(ECO_S
 
 # the floorplan check on the ECO's final database, whose chains the scan shift run follows
 BOYLE_DIR_SCAN_CHAINS = $(CHECKS_BUILD)/boyle_dir_eco/chains.txt
-CHECKS_TOP_FINAL := checks.floorplan.eco
+CHECKS_TOP_FINAL := checks.floorplan.eco checks.frozen_list
 
 checks.floorplan.eco: $(TOP_BUILD)/6_final.odb FORCE
 	@mkdir -p $(CHECKS_BUILD)/boyle_dir_eco
@@ -101,4 +118,4 @@ checks.floorplan.eco: $(TOP_BUILD)/6_final.odb FORCE
 	  CHECK_REPORT=$(CHECKS_BUILD)/boyle_dir_eco/floorplan.txt CHECK_CHAINS=$(BOYLE_DIR_SCAN_CHAINS) \
 	  $(call pnr,$(CHECKS_DIR)/check_floorplan.tcl,$(CHECKS_BUILD)/boyle_dir_eco/floorplan.log),$(CHECKS_BUILD)/boyle_dir_eco/floorplan.txt,$(CHECKS_BUILD)/boyle_dir_eco/floorplan.log)
 
-.PHONY: checks.floorplan.eco eco.src eco.synth eco.cones eco.edit eco.final eco.pictures
+.PHONY: checks.floorplan.eco checks.frozen_list eco.frozen eco.src eco.synth eco.cones eco.edit eco.final eco.pictures

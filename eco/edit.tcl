@@ -1,3 +1,8 @@
+# The database keeps the bus brackets of a flat name escaped, as reading the netlist left them.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 # A reference of the cone file names a port, a register pin or a new net. A port stands for the net
 # behind its input buffers, so the new gates load the same net as the released logic.
 proc resolve {reference} {
@@ -18,13 +23,13 @@ proc resolve {reference} {
             if {$inst eq "NULL"} { error "eco: register $name is not in the database" }
             set iterm [$inst findITerm $pin]
             if {[$iterm getNet] eq "NULL"} {
-                $iterm connect [odb::dbNet_create $block "eco1_${name}_$pin"]
+                $iterm connect [odb::dbNet_create $block "eco1_[$inst getName]_$pin"]
             }
             return [$iterm getNet]
         }
         net {
             set net [$block findNet $name]
-            if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
+            if {$net eq "NULL"} { set net [odb::dbNet_create $block [db_name $name]] }
             return $net
         }
     }
@@ -48,13 +53,13 @@ proc create_cones {cells registers} {
     set pending {}
     foreach cell $cells {
         lassign $cell name master connections
-        set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+        set inst [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
         lappend gates $inst
         lappend pending $inst $connections
     }
     foreach register $registers {
         lassign $register name master clock connections
-        set inst [odb::dbInst_create $block [$db findMaster [scan_master $master]] $name]
+        set inst [odb::dbInst_create $block [$db findMaster [scan_master $master]] [db_name $name]]
         lappend flops $inst
         lappend pending $inst $connections
     }
@@ -232,14 +237,19 @@ proc join_clock_leaves {registers port most} {
     }
 }
 
-# The new flops go between the scan flop of their clock nearest to them and the flop before it on its
-# chain, in the order of a nearest-neighbour walk, and each takes its enable from the nearest released
-# scan flop of that clock, whose enable has the flops' polarity.
+# The new flops go between the ungated scan flop of their clock nearest to them and the flop before it
+# on its chain, in the order of a nearest-neighbour walk, and each takes its enable from the nearest
+# released scan flop of that clock, whose enable has the flops' polarity.
 proc stitch_into_chain {registers port} {
+    set root [[[ord::get_db_block] findBTerm $port] getNet]
     set others {}
+    set ungated {}
     foreach inst [scan_flops] {
         if {[lsearch -exact $registers $inst] >= 0} continue
-        if {[lindex [clock_source [[$inst findITerm CLK] getNet]] 0] eq $port} { lappend others $inst }
+        lassign [clock_source [[$inst findITerm CLK] getNet]] clock group
+        if {$clock ne $port} continue
+        lappend others $inst
+        if {$group eq [$root getName]} { dict set ungated $inst 1 }
     }
     set xs [lmap inst $registers { lindex [$inst getLocation] 0 }]
     set ys [lmap inst $registers { lindex [$inst getLocation] 1 }]
@@ -253,11 +263,12 @@ proc stitch_into_chain {registers port} {
         join_net [$inst findITerm SE] [[$nearest findITerm SE] getNet]
     }
 
+    # both ends of the cut hang on the ungated tree like the new flops, so the new hops see little skew
     set target ""
     set best 1e30
     foreach inst $others {
         set driver [[[$inst findITerm SI] getNet] getFirstOutput]
-        if {$driver eq "NULL" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} continue
+        if {$driver eq "NULL" || ![dict exists $ungated $inst] || ![dict exists $ungated [$driver getInst]]} continue
         lassign [$inst getLocation] x y
         set length [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
         if {$length < $best} {
@@ -307,7 +318,7 @@ proc touched_nets {insts changed} {
     foreach inst [concat $insts [changed_registers $changed]] {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $nets $net] < 0} {
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [lsearch -exact $nets $net] < 0} {
                 lappend nets $net
             }
         }

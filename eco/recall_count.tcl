@@ -57,10 +57,18 @@ foreach corner [kit_corners] {
     read_spef -corner $corner $build_dir/7_eco_before.spef
 }
 set free [concat $added $registers [changed_registers $eco_changed]]
+set eco_setup_margin 50
 set held_nets [hold_all_but $free]
 global_route -start_incremental
 set held [lock_released $released]
-repair_timing -setup -skip_pin_swap
+# The case analysis is lifted for design repair, so that nets which only shift mode exercises are
+# repaired too, and put back by hand, since reading the constraints again would time the ports wrongly.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+# The new paths are held to the margin by which the release's worst setup path passed sign-off, so
+# that the change leaves the top's worst slack where it was.
+repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 hold_cells 1
 repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_limits]
 hold_cells 0

@@ -1,4 +1,4 @@
-include = ["signoff/boyle_dir.limits.toml", "flow/boyle_dir/bumps.toml"]
+include = ["signoff/boyle_dir.limits.toml", "flow/boyle_dir/bumps.toml", "signoff/boyle_dir_eco.frozen.toml"]
 design = "build/boyle_dir_eco/design.json"
 patience = 4
 
@@ -10,13 +10,14 @@ synth = "$top_build/1_synth.v"
 def = "$top_build/6_final.def"
 gds = "$top_build/6_final.gds"
 
-# ECO 1 on the routed top of release 1.3
+# ECO 1 on the routed top of release 1.3, which the release's flow rebuilds first
+# The removed cells are listed in the included part. The new flops join the core tree as sinks, and
+# the grid above the signal layers is kept whole.
 [frozen]
 start = "build/boyle_dir/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9", "V8"]
-except = []
-reason = "ECO 1 adds RECALL_COUNT on the routed top of release 1.3"
+reason = "ECO 1 removes the gates of the released read multiplexer and register-port decode that drive nothing once the changed registers take their new cones, and adds the RECALL_COUNT flops (u_register_file.recall_count and recall_seen) as new sinks of the core clock tree"
 
 [[mode]]
 name = "func"
@@ -25,6 +26,16 @@ sdc = ["constraints/boyle_dir.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/boyle_dir.shift.sdc"]
+
+# the wrap of RECALL_COUNT, from a count preset just below 2^32, which only this build of the bench does
+[[extra_bench]]
+top = "boyle_dir_tb"
+files = ["build/boyle_dir_eco/src/tb/bench_pkg.sv", "build/boyle_dir_eco/src/tb/directory_model.sv",
+  "build/boyle_dir_eco/src/tb/core_agent.sv", "build/boyle_dir_eco/src/tb/crossbar_port.sv",
+  "build/boyle_dir_eco/src/tb/data_array_model.sv", "build/boyle_dir_eco/src/tb/recall_network.sv",
+  "build/boyle_dir_eco/src/tb/ahb_master.sv", "build/boyle_dir_eco/src/tb/boyle_dir_tb.sv"]
+defines = ["RECALL_COUNT_PRESET"]
+plusargs = ["+test=recall_count"]
 
 [[macro]]
 name = "fakeram_256x128"
