@@ -209,6 +209,12 @@ class Netlist:
         return sinks
 
 
+def bus_name(cell):
+    """Cell name without its bit index and register suffix."""
+    name = cell.split("$", 1)[0]
+    return name.rsplit("[", 1)[0] if name.endswith("]") else name
+
+
 def tcl_word(text):
     return "{" + text + "}"
 
@@ -287,7 +293,7 @@ def main():
             other.append(f"{cell}/{pin} is new on a released cell")
             continue
         register = cell != "port" and pin == "D" and new.cells[cell][0].startswith("DFF")
-        if differs(net, old_sinks[(cell, pin)], cell.rsplit(".", 1)[0]):
+        if differs(net, old_sinks[(cell, pin)], bus_name(cell)):
             if register:
                 changed.append(cell)
             else:
@@ -295,8 +301,9 @@ def main():
 
     # A change that only a rare input pattern shows, such as one more word in an address decode, is
     # looked for again around the lanes where a change was seen, so that the other registers that it
-    # reaches show it too.
-    rounds = [neighbourhood(source, lane) for source, lane in list(events.values())[:8]]
+    # reaches show it too. One round is taken for every changed bus, because the other bits of a bus
+    # that loads on the new pattern differ only where their old value differs from the new one.
+    rounds = [neighbourhood(source, lane) for source, lane in list(events.values())[:24]]
     for (cell, pin), net in sorted(new_sinks.items()):
         if cell in added or cell in changed or (cell, pin) not in old_sinks:
             continue
