@@ -15,12 +15,16 @@ boyle_dir-r18, which overflowed at placement, so it was not taken into the
 design; rows N1 to N10 give what the trial did about each finding. Rows W1 to
 W11 come from the review of the wire plan (Top floorplan, section "Wire plan")
 before it was built, which worked cases through the specification and the plan.
-Every other fix is part of the specification.
+Rows E1 to E11 come from the review of ECO 1 (Specification, section "ECO 1", and
+Top floorplan, section "ECO 1") before it was built, which tried to break its
+crossing, reset, scan, clock attach, placement and power grid against the
+specification. Every other fix is part of the specification.
 
 Status is given for the layouts of release 1.2, run dir_bank-r7 for the partition and
 run boyle_dir-r17 for the top, on the frozen RTL of commit 43ff2be (the partition's
 files are unchanged since 38743d3), except rows W1 to W11, whose status is that of
-release 1.3 (run boyle_dir-r19, with the same partition). Runs boyle_dir-r16 and r17
+release 1.3 (run boyle_dir-r19, with the same partition), and rows E1 to E11, whose
+status is that of run boyle_dir-eco1 on the patched RTL of ECO 1. Runs boyle_dir-r16 and r17
 share their floorplan and placement. A bench run is counted as passing when it passed
 in the whole sign-off runs of release 1.2, which rebuilt exactly these layouts, and it
 passed again in those of release 1.3. Those runs ran the eleven runs of Verification on the RTL, and again on
@@ -540,3 +544,89 @@ level).
        makes the stage slower than it is.
      - none needed
      - fixed in the plan
+   * - E1
+     - A core reset that arrives after the acknowledge has crossed to ``hclk``, but
+       before the port answers, gives OKAY with the cleared data.
+     - serious
+     - The port's wait state serves the core reset ahead of the acknowledge
+       (Specification, section "ECO 1"). The release RTL keeps the fault.
+     - ``+test=registers`` cuts a LEASE access with a core reset at eight phases,
+       two core cycles apart, and accepts ERROR or OKAY with the right value. No
+       run is known to reach the window, so no test shows the fault.
+     - fixed in ECO 1, not shown by a test
+   * - E2
+     - ``core_in_reset`` enters the ``hclk`` state machine of the register port
+       without a synchronizer, so an access that meets the edge of the reset can
+       see two values in one cycle and wait for an acknowledge that never comes.
+     - serious
+     - None. The fault is in the release RTL and ECO 1 does not touch that path.
+     - none
+     - open
+   * - E3
+     - A new scan flop could take a scan enable of the wrong tree or polarity.
+     - minor
+     - Each new flop takes ``scan_en`` from the nearest released scan flop of the
+       same clock.
+     - scan shift run through every chain on the ECO netlist
+       (``make checks.scan``)
+     - fixed
+   * - E4
+     - A new flop on a gated leaf of the core tree stops counting while its gate is
+       closed.
+     - serious
+     - New flops join ungated leaves only.
+     - bench on the final netlist in sign-off, ``+test=recall_count``
+     - fixed
+   * - E5
+     - Rerouting a leaf net for its new sinks moves the clock arrival of its old
+       sinks, and the clock tree may not be repaired under the frozen table.
+     - minor
+     - At most four new sinks on a leaf, no clock buffer added or moved. Hold and
+       skew are measured on the sign-off extraction and across both levels.
+     - sign-off ``clocks`` and ``slack`` on run boyle_dir-eco1, and flat timing
+     - fixed
+   * - E6
+     - Legalizing the new cells with every old cell locked can push them far from
+       their logic, and fill left in place blocks the free sites.
+     - minor
+     - Fill is removed before the new cells are placed and inserted again in the
+       final stage. The largest displacement is reported.
+     - ECO stage log of run boyle_dir-eco1
+     - fixed
+   * - E7
+     - The VSS drop of release 1.3 (1.91% of the 2% share) lies beside the clock root
+       where the new cells go, and the plan gave no criterion.
+     - minor
+     - The criterion is sign-off's share of 2% on each rail. Both rails and the
+       worst instance are reported after the change.
+     - sign-off ``power_grid`` on run boyle_dir-eco1
+     - fixed
+   * - E8
+     - Copying cones by register name can miss a changed register whose name is
+       kept, and new names can collide with the release's.
+     - minor
+     - Changed registers are found by simulating both netlists, new instances take
+       the ``eco1_`` prefix, and the final netlist is proved against the patched RTL.
+     - sign-off ``equivalence`` on run boyle_dir-eco1 and ``make eco.equiv``
+     - fixed
+   * - E9
+     - The chain that takes the new flops grows past its planned length and its
+       shift test was run on the release netlist only.
+     - minor
+     - The chain takes the new flops and stays under 800 flops, and the shift run
+       uses the ECO netlist.
+     - ``make checks.scan`` on the ECO netlist
+     - fixed
+   * - E10
+     - Interface gave the lag of RECALL_COUNT in cycles but not from which edge.
+     - minor
+     - Interface gives the lag by edge of the handshake.
+     - ``+test=recall_count`` reads at known edges
+     - fixed in Interface
+   * - E11
+     - A fabric reset clears ``request_index`` and the read data before the
+       acknowledge is used, which relies on the ratio of the two clocks.
+     - minor
+     - None. The behaviour is that of the release, and ECO 1 does not touch it.
+     - ``+test=recall_count`` resets the fabric alone under traffic
+     - open
