@@ -569,7 +569,7 @@ level).
        same clock.
      - scan shift run through every chain on the ECO netlist
        (``make checks.scan``)
-     - fixed
+     - fixed in the stage, shift run not yet made on the ECO netlist
    * - E4
      - A new flop on a gated leaf of the core tree stops counting while its gate is
        closed.
@@ -616,7 +616,7 @@ level).
      - The chain takes the new flops and stays under 800 flops, and the shift run
        uses the ECO netlist.
      - ``make checks.scan`` on the ECO netlist
-     - fixed
+     - fixed in the stage, shift run not yet made on the ECO netlist
    * - E10
      - Interface gave the lag of RECALL_COUNT in cycles but not from which edge.
      - minor
