@@ -17,13 +17,25 @@ export LAYOUT_HOOKS := $(abspath $(TOOLS_DIR)/layout_hooks.tcl)
 pnr = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 || { tail -40 $(2); exit 1; }
 
 # reference netlist for the equivalence check
-# $(call equiv_reference,TOP,OUT,FILES,REMOVED_PORTS)
+# $(call equiv_reference,TOP,OUT,FILES,REMOVED_PORTS,BLACKBOXES)
 equiv_reference = $(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(wildcard $(KIT_DIR)/lib/ss/*.lib)) \
-                  $(addprefix --remove-port ,$(4)) -o $(2) --findings $(2).found $(3)
+                  $(addprefix --blackbox ,$(5)) $(addprefix --remove-port ,$(4)) -o $(2) --findings $(2).found $(3)
 
 # $(call equiv,FOLDER,LOG): FOLDER holds job.yaml and its inputs one folder below
 equiv = cd $(1) && $(EQUIV_TOOL) --config job.yaml > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 EQUIV_JOB := $(TOOLS_DIR)/equiv.yaml.in
+EQUIV_NETLISTS_JOB := $(TOOLS_DIR)/equiv_netlists.yaml.in
+
+comma := ,
+space := $() $()
+
+# $(call equiv_job,TEMPLATE,FOLDER,TOP,CLOCKS,CONSTANTS): CLOCKS and CONSTANTS separated by spaces
+# With more than one clock the tool's pulse guard is turned off, since it gives no answer on a golden
+# with several clocks.
+equiv_job = libs=$$(ls $(realpath $(KIT_DIR))/lib/ss/*.lib | sed "s/.*/'&'/" | paste -sd, -); \
+  sed -e "s|@LIBS@|$$libs|" -e 's|@TOP@|$(3)|g' -e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(strip $(4)))|g' \
+    -e 's|@CONSTANTS@|$(subst =,: ,$(subst $(space),$(comma) ,$(strip $(5))))|g' $(1) > $(2)/job.yaml \
+  $(if $(word 2,$(4)),&& echo 'control_rule: off' >> $(2)/job.yaml)
 
 # $(call simulate,FILELIST,TOP,SEED,LOG)
 simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
