@@ -119,3 +119,6 @@ checks.floorplan.eco: $(TOP_BUILD)/6_final.odb FORCE
 	  $(call pnr,$(CHECKS_DIR)/check_floorplan.tcl,$(CHECKS_BUILD)/boyle_dir_eco/floorplan.log),$(CHECKS_BUILD)/boyle_dir_eco/floorplan.txt,$(CHECKS_BUILD)/boyle_dir_eco/floorplan.log)
 
 .PHONY: checks.floorplan.eco checks.frozen_list eco.frozen eco.src eco.synth eco.cones eco.edit eco.final eco.pictures
+
+# equivalence with the patched RTL
+include $(ECO_DIR)/equiv.mk
