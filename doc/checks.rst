@@ -264,3 +264,48 @@ limits the run to some corners. Since the extractions are sign-off's, the check 
 sign-off command at both levels.
 The shift mode, setup at TT and FF, a slew for each pin of its own, rise and fall edges apart, the
 partition's slew limits under the slower edges, and noise are not covered.
+
+ECO equivalence
+---------------
+
+``make eco.equiv`` proves the final netlist of ECO 1 (``build/boyle_dir_eco/6_final.v``) equal to
+the patched RTL in ``build/boyle_dir_eco/src`` (Top floorplan, section "ECO 1"). The proof goes
+through the ECO's synthesized netlist (``1_synth.v``) in two steps, because one proof of the routed
+top against the RTL did not finish within 610 s. The rule lies in ``eco/equiv.mk`` and writes each
+step's job, inputs and log to ``build/boyle_dir_eco/equiv/rtl`` and
+``build/boyle_dir_eco/equiv/final``. A step passes only when the equivalence tool exits with 0. Exit
+1 (not equivalent), 2 (no answer) and any other code fail, and step 2 runs only after step 1 has
+passed.
+
+=====  ==============================  ===============================================  ===========
+Step   Compares                        Registers                                        Run time
+=====  ==============================  ===============================================  ===========
+1      Patched RTL against             Free, guided by the synthesis stages. Every      6.9 s
+       ``1_synth.v``                   power-up state of the netlist must act as some
+                                       power-up state of the RTL
+2      ``1_synth.v`` against           Paired one to one by name and compared from      5.5 s
+       ``6_final.v``                   the first cycle, clock gates read as the
+                                       enables of their flops
+=====  ==============================  ===============================================  ===========
+
+The run times are those of the build of f6f79d3 on four threads, and the whole target took 11 to
+13 s. Together the steps cover the new RECALL_COUNT registers, their read path and every other
+register and output of the top, ``scan_out`` aside. The eight ``dir_bank`` instances are boxes,
+compared at their pins alone, and the partition's placed netlist is checked by
+``make dir_bank.equiv``. In step 2 the layout's additions (clock tree buffers, the copies of clock
+gates that it splits off, hold and repair buffers) must keep the function, while fill and tap cells
+do not appear in the netlist. Step 2 holds ``scan_en`` at 0 and takes ``scan_out`` off both
+netlists, because the top's chains are stitched only in the layout. ``ECO_EQUIV_NETLIST`` names
+another netlist for step 2.
+
+Both clocks (``core_clk`` and ``hclk``) are listed. With two clocks the tool's guard against pulses
+is turned off, since it gives no answer otherwise (exit 2 at either step), so glitches on clocks and
+resets and the crossings between ``core_clk`` and ``hclk`` are not checked by this target. Sign-off
+checks the crossings. The shift mode is not covered here (see section "Scan shift"), nor is timing.
+
+The check was seen to fail on a faulty netlist. In a copy of ``6_final.v``, the OA332x1 gate
+``eco1__19234_``, which brings bit 5 of RECALL_COUNT into the register file's read data, was
+replaced by an AO332x1 on the same nets. Step 2 then exited with 1 after 3.7 s and named
+``u_register_file.response_data[5]`` as the point that differs, with the changed gate as the first
+suspect. The same change in a copy of ``1_synth.v`` (gate ``_19234_``) made step 1 exit with 1 after
+45 s, at ``ahb_hrdata[5]``. Neither copy is kept in the repository.

@@ -1,5 +1,4 @@
 # equivalence of the ECO netlist with the patched RTL, in two steps through its synthesis
-# The check reads the netlists that eco.final leaves and builds no layout stage itself.
 ECO_EQUIV = $(realpath $(TOP_BUILD))/equiv
 ECO_EQUIV_NETLIST ?= $(TOP_BUILD)/6_final.v
 ECO_EQUIV_CLOCKS := core_clk hclk
