@@ -289,7 +289,7 @@ Step   Compares                        Registers                                
 =====  ==============================  ===============================================  ===========
 
 The run times are those of the build of f6f79d3 on four threads, and the whole target took 11 to
-13 s. Together the steps cover the new RECALL_COUNT registers, their read path and every other
+15 s. Together the steps cover the new RECALL_COUNT registers, their read path and every other
 register and output of the top, ``scan_out`` aside. The eight ``dir_bank`` instances are boxes,
 compared at their pins alone, and the partition's placed netlist is checked by
 ``make dir_bank.equiv``. In step 2 the layout's additions (clock tree buffers, the copies of clock
