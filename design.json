@@ -67,8 +67,7 @@
       "+test=latency",
       "+test=misses",
       "+test=owned_writes",
-      "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=resets",
       "+test=backpressure",
       "+test=registers",
       "+test=review_cases",

@@ -719,12 +719,16 @@ module boyle_dir_tb;
     check_counters();
   endtask
 
-  task automatic run_fabric_reset();
+  // a fabric reset follows on the traffic that the core reset left running
+  task automatic run_resets();
+    run_core_reset();
+    fabric_reset_cases();
+  endtask
+
+  task automatic fabric_reset_cases();
     logic [31:0] value;
     int start_completed;
     stamp_t raised;
-    quiet_only = 0;
-    power_on(32'h0000_6000);
     write_lease(16);
     traffic(1);
     spread_pool(0, CORES - 1, 32, 16, 'h600);
@@ -732,7 +736,7 @@ module boyle_dir_tb;
     core_cycles(500);
 
     // a core-side write in flight when the fabric reset arrives still lands
-    raised = 32'h0000_6800;
+    raised = later_of(model.mtime, model.ltime) + 32'h0000_0800;
     @(negedge hclk);
     start_background(1, MTIME, raised);
     hclk_cycles(3);
@@ -1544,8 +1548,7 @@ module boyle_dir_tb;
       "latency": run_latency();
       "misses": run_misses();
       "owned_writes": run_owned_writes();
-      "core_reset": run_core_reset();
-      "fabric_reset": run_fabric_reset();
+      "resets": run_resets();
       "backpressure": run_backpressure();
       "registers": run_registers();
       "review_cases": run_review_cases();
