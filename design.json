@@ -72,7 +72,8 @@
       "+test=registers",
       "+test=review_cases",
       "+test=times",
-      "+test=counterexamples"
+      "+test=counterexamples",
+      "+test=mtime_write"
     ]
   },
   "spec": "doc/specification.rst",

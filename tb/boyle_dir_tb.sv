@@ -357,6 +357,11 @@ module boyle_dir_tb;
   endtask
 
   task automatic power_on(stamp_t start);
+    power_on_closed();
+    open_ports(start);
+  endtask
+
+  task automatic power_on_closed();
     core_rst_n = 0;
     hresetn = 0;
     flush = 1;
@@ -369,7 +374,6 @@ module boyle_dir_tb;
     flush = 0;
     @(negedge hclk);
     hresetn = 1;
-    open_ports(start);
   endtask
 
   function automatic line_t pick_line(int bank, int set, int tag);
@@ -966,6 +970,69 @@ module boyle_dir_tb;
     end
   endtask
 
+  // MTIME written with enable 0 right after a core reset, one value after LTIME each time
+  task automatic run_mtime_write();
+    stamp_t written[3];
+    logic [31:0] value;
+    int polls;
+    quiet_only = 1;
+    written = '{32'h3FFF_F000, 32'h4000_1000, 32'h7FFF_F000};
+    foreach (written[i]) begin
+      if (i == 0) begin
+        power_on_closed();
+      end else begin
+        assert_core_reset();
+        hclk_cycles(4);
+        release_core_reset();
+      end
+      polls = 0;
+      do begin
+        u_ahb.read_register(FABRIC_STATUS, value);
+        polls++;
+      end while (value[0] && polls < 50);
+      u_ahb.check_register(LTIME, 32'h0);
+
+      // the value reads back at once and again later, and LTIME follows it
+      write_mtime(written[i]);
+      u_ahb.read_register(MTIME, value);
+      expect_true(value == written[i], $sformatf("MTIME written %h with enable 0 reads %h", written[i], value));
+      u_ahb.read_register(LTIME, value);
+      expect_true(value == written[i], $sformatf("LTIME %h after MTIME %h was written with enable 0", value,
+                                                 written[i]));
+      core_cycles(40);
+      u_ahb.read_register(MTIME, value);
+      expect_true(value == written[i], $sformatf("MTIME written %h with enable 0 reads %h 40 cycles later",
+                                                 written[i], value));
+
+      // the banks take it as base and mts at enable, so every first fill is at the value
+      polls = 0;
+      do begin
+        u_ahb.read_register(STATUS, value);
+        polls++;
+      end while (!value[0] && polls < 400);
+      expect_true(value[0], "STATUS.clear_done never set");
+      write_control(32'h1);
+      polls = 0;
+      do begin
+        u_ahb.read_register(STATUS, value);
+        polls++;
+      end while (!value[2] && polls < 100);
+      expect_true(value[2], "STATUS shows the request ports closed after enable");
+      traffic(1);
+      for (int bank = 0; bank < 8; bank++)
+        act_at(i * 8 + bank, ACT_LOAD, pick_line(bank, 30 + i, 'hB80), written[i] + 32'h10);
+      wait_idle();
+      for (int bank = 0; bank < 8; bank++) begin
+        line_t line;
+        line = pick_line(bank, 30 + i, 'hB80);
+        expect_true(cores[i * 8 + bank].cache.exists(line) && cores[i * 8 + bank].cache[line].wts == written[i],
+                    $sformatf("bank %0d: the first fill after MTIME %h was written is not at that time", bank,
+                              written[i]));
+      end
+      check_counters();
+    end
+  endtask
+
   task automatic run_review_cases();
     line_t line;
     quiet_only = 0;
@@ -1549,6 +1616,7 @@ module boyle_dir_tb;
       "misses": run_misses();
       "owned_writes": run_owned_writes();
       "resets": run_resets();
+      "mtime_write": run_mtime_write();
       "backpressure": run_backpressure();
       "registers": run_registers();
       "review_cases": run_review_cases();
