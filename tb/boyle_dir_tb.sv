@@ -1119,6 +1119,7 @@ module boyle_dir_tb;
     fill_recall_buffers();
     recall_and_flush(0);
     recall_and_flush(1);
+    replays_park_again();
 
     // a lease of 0x400 keeps the low seven bits of every lease end in the victim sets at zero
     write_lease(32'h400);
@@ -1310,6 +1311,39 @@ module boyle_dir_tb;
       expect_true(model.lines[missed[bank]].way == 0,
                   $sformatf("bank %0d: the miss behind a FLUSH filled way %0d", bank, model.lines[missed[bank]].way));
     end
+  endtask
+
+  // two writes and three reads parked in turn on an owned line in every bank: each read that replays
+  // behind a write finds the line owned again, parks in its own entry and sends one RECALL
+  task automatic replays_park_again();
+    int queue[5];
+    int recalls;
+    int loads[5];
+    int stores[5];
+    queue = '{1, 3, 5, 7, 9};
+    for (int bank = 0; bank < 8; bank++)
+      act(0, ACT_STORE, pick_line(bank, 180, 'hD40));
+    wait_idle();
+    recalls = model.recalls;
+    foreach (queue[i]) begin
+      loads[i] = cores[queue[i]].loads;
+      stores[i] = cores[queue[i]].stores;
+    end
+    recall_hold = 1;
+    foreach (queue[i]) begin
+      for (int bank = 0; bank < 8; bank++)
+        act(queue[i], i % 3 == 0 ? ACT_STORE : ACT_LOAD, pick_line(bank, 180, 'hD40));
+      core_cycles(8);
+    end
+    core_cycles(40);
+    recall_hold = 0;
+    wait_idle();
+    expect_true(model.recalls == recalls + 24,
+                $sformatf("%0d RECALLs for two writes and three reads parked in every bank, expected 24",
+                          model.recalls - recalls));
+    foreach (queue[i])
+      expect_true(i % 3 == 0 ? cores[queue[i]].stores == stores[i] + 8 : cores[queue[i]].loads == loads[i] + 8,
+                  $sformatf("core %0d did not complete its parked request in every bank", cores[queue[i]].id));
   endtask
 
   // responses waiting in every bank leave a channel round robin
