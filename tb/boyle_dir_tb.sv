@@ -1571,6 +1571,111 @@ module boyle_dir_tb;
                     cores[8 + way].cache[line].rts == now + 32'h3100 + 32'(model.lease),
                     $sformatf("%s: renewal after a walk does not keep wts %h", line_name(line), now + 32'h3000));
       end
+    walk_cases();
+  endtask
+
+  // after a core reset every bank base is the MTIME written at enable, so a walk's base is known exactly
+  task automatic walk_cases();
+    stamp_t base;
+    stamp_t trigger;
+    line_t kept;
+    int lowest[8];
+    stamp_t least[8];
+    logic [31:0] value;
+    stop_random();
+    wait_idle();
+    assert_core_reset();
+    hclk_cycles(4);
+    release_core_reset();
+    base = latest_lease() + 32'h0002_0000;
+
+    // MTIME goes up in two writes, each less than 2^30 after LTIME, to keep clear of the MTIME write miss
+    do
+      u_ahb.read_register(FABRIC_STATUS, value);
+    while (value[0]);
+    write_mtime(base - 32'h2000_0000);
+    open_ports(base);
+    write_lease(32'h4000);
+
+    // a line written back 0x20 above the coming walk's base
+    for (int bank = 0; bank < 8; bank++)
+      act_at(0, ACT_STORE, pick_line(bank, 3, 'hAE0), base + 32'h4120);
+    wait_idle();
+    for (int bank = 0; bank < 8; bank++)
+      act(0, ACT_EVICT, pick_line(bank, 3, 'hAE0));
+    for (int bank = 0; bank < 8; bank++)
+      act_at(18, ACT_LOAD, pick_line(bank, 2, 'hAE8), base + 32'h100);
+    wait_idle();
+
+    // eight owned ways, and with recalls held a miss that flushes way 0 and a read of way 0's line behind it
+    for (int way = 0; way < 8; way++) begin
+      for (int bank = 0; bank < 8; bank++)
+        act_at(way, ACT_STORE, pick_line(bank, 1, 'hAF0 + way), base + 32'h4140 + 32'(way == 0 ? 16 : way));
+      wait_idle();
+    end
+    recall_hold = 1;
+    for (int bank = 0; bank < 8; bank++)
+      act_at(16, ACT_LOAD, pick_line(bank, 1, 'hAF8), base + 32'h4400);
+    core_cycles(20);
+
+    // ways 1 to 7 written back and read again, so each holds a live lease, the lowest in way 5
+    for (int way = 1; way < 8; way++)
+      for (int bank = 0; bank < 8; bank++)
+        act(way, ACT_EVICT, pick_line(bank, 1, 'hAF0 + way));
+    core_cycles(150);
+    for (int way = 1; way < 8; way++)
+      for (int bank = 0; bank < 8; bank++)
+        act_at(8 + way, ACT_LOAD, pick_line(bank, 1, 'hAF0 + way), base + 32'h4300 + 32'(4 * ((way + 2) % 7)));
+    core_cycles(200);
+    for (int bank = 0; bank < 8; bank++)
+      act_at(17, ACT_LOAD, pick_line(bank, 1, 'hAF0), base + 32'h4400);
+    core_cycles(20);
+    for (int bank = 0; bank < 8; bank++) begin
+      lowest[bank] = -1;
+      for (int way = 1; way < 8; way++) begin
+        line_record record;
+        record = model.way_record(bank, 1, way);
+        if (lowest[bank] < 0 || is_after(least[bank], record.rts)) begin
+          lowest[bank] = way;
+          least[bank] = record.rts;
+        end
+      end
+    end
+
+    // a hit whose rts offset becomes 0xC100 starts a walk to base + 0x4100, and LTIME stays at 0x8100
+    trigger = base + 32'h8100;
+    for (int bank = 0; bank < 8; bank++)
+      act_at(19, ACT_LOAD, pick_line(bank, 2, 'hAE8), trigger);
+    core_cycles(60);
+
+    // the writeback and both replays come during the walk, behind its pointer; the read of the flushed
+    // line then misses over eight live leases, and the lowest rts goes
+    recall_hold = 0;
+    wait_idle();
+    for (int bank = 0; bank < 8; bank++) begin
+      expect_true(lowest[bank] == 5 && is_after(least[bank], trigger),
+                  $sformatf("bank %0d: way %0d has the lowest rts %h", bank, lowest[bank], least[bank]));
+      expect_true(model.lines[pick_line(bank, 1, 'hAF8)].way == 0,
+                  $sformatf("bank %0d: the miss behind a FLUSH filled way %0d", bank,
+                            model.lines[pick_line(bank, 1, 'hAF8)].way));
+      expect_true(model.lines[pick_line(bank, 1, 'hAF0)].way == lowest[bank],
+                  $sformatf("bank %0d: a miss during a walk took way %0d, but way %0d has the lowest rts %h", bank,
+                            model.lines[pick_line(bank, 1, 'hAF0)].way, lowest[bank], least[bank]));
+    end
+
+    // the line above the walk's base keeps its wts, so its renewal confirms the version
+    core_cycles(800);
+    for (int bank = 0; bank < 8; bank++)
+      act_at(0, ACT_LOAD, pick_line(bank, 3, 'hAE0), base + 32'h4180);
+    wait_idle();
+    for (int bank = 0; bank < 8; bank++) begin
+      kept = pick_line(bank, 3, 'hAE0);
+      expect_true(cores[0].cache.exists(kept) && cores[0].cache[kept].wts == base + 32'h4120,
+                  $sformatf("%s: renewal after a walk to %h does not keep wts %h", line_name(kept), base + 32'h4100,
+                            base + 32'h4120));
+    end
+    write_lease(10);
+    check_counters();
   endtask
 
   task automatic run_counterexamples();
