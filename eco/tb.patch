@@ -1,22 +1,22 @@
 diff --git a/design.json b/design.json
-index 657cbf4..e3aa77a 100644
+index e4ea35a..882982e 100644
 --- a/design.json
 +++ b/design.json
 @@ -73,7 +73,8 @@
-       "+test=registers",
        "+test=review_cases",
        "+test=times",
--      "+test=counterexamples"
-+      "+test=counterexamples",
+       "+test=counterexamples",
+-      "+test=mtime_write"
++      "+test=mtime_write",
 +      "+test=recall_count"
      ]
    },
    "spec": "doc/specification.rst",
 diff --git a/designs/dir_bank.json b/designs/dir_bank.json
-index 5314afc..e15f858 100644
+index 83be95e..b7db2c2 100644
 --- a/designs/dir_bank.json
 +++ b/designs/dir_bank.json
-@@ -67,7 +67,8 @@
+@@ -66,7 +66,8 @@
        "+test=registers",
        "+test=review_cases",
        "+test=times",
@@ -27,7 +27,7 @@ index 5314afc..e15f858 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/boyle_dir_tb.sv b/tb/boyle_dir_tb.sv
-index 2a8c6e0..1b50542 100644
+index 05a0d01..b3bc718 100644
 --- a/tb/boyle_dir_tb.sv
 +++ b/tb/boyle_dir_tb.sv
 @@ -16,6 +16,7 @@ module boyle_dir_tb;
@@ -38,7 +38,7 @@ index 2a8c6e0..1b50542 100644
    localparam int RECALL_DEPTH = 20;
    localparam logic [31:0] IDENTITY = {8'd0, 8'(RECALL_DEPTH), 8'd8, 4'd0, SLICE};
  
-@@ -401,6 +402,7 @@ module boyle_dir_tb;
+@@ -405,6 +406,7 @@ module boyle_dir_tb;
      expect_true(not_before(value, model.mtime), $sformatf("MTIME %h below the value written %h", value, model.mtime));
      u_ahb.read_register(PARITY_ERRORS, value);
      expect_true(value == 0, $sformatf("PARITY_ERRORS %0d without a parity fault", value));
@@ -46,7 +46,7 @@ index 2a8c6e0..1b50542 100644
    endtask
  
    task automatic finish_run();
-@@ -838,9 +840,10 @@ module boyle_dir_tb;
+@@ -846,9 +848,10 @@ module boyle_dir_tb;
      u_ahb.check_register(REQUEST_COUNT, 32'h0);
      u_ahb.check_register(RETRY_COUNT, 32'h0);
      u_ahb.check_register(PARITY_ERRORS, 32'h0);
@@ -58,7 +58,7 @@ index 2a8c6e0..1b50542 100644
      foreach (unmapped[i]) begin
        u_ahb.read_register(unmapped[i], value, 1);
        u_ahb.write_register(unmapped[i], 32'h1, 1);
-@@ -865,11 +868,13 @@ module boyle_dir_tb;
+@@ -873,11 +876,13 @@ module boyle_dir_tb;
      u_ahb.write_register(STATUS, 32'hFFFF_FFFF);
      u_ahb.write_register(REQUEST_COUNT, 32'h99);
      u_ahb.write_register(RETRY_COUNT, 32'h99);
@@ -72,7 +72,7 @@ index 2a8c6e0..1b50542 100644
  
      // writable registers
      u_ahb.write_register(LEASE, 32'hABCD_0014);
-@@ -1527,6 +1532,150 @@ module boyle_dir_tb;
+@@ -1737,6 +1742,150 @@ module boyle_dir_tb;
      check_counters();
    endtask
  
@@ -223,7 +223,7 @@ index 2a8c6e0..1b50542 100644
    initial begin
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1551,6 +1700,7 @@ module boyle_dir_tb;
+@@ -1761,6 +1910,7 @@ module boyle_dir_tb;
        "review_cases": run_review_cases();
        "times": run_times();
        "counterexamples": run_counterexamples();
