@@ -218,18 +218,17 @@ and command of set ``N`` (bank times 256 plus set).
        Last, 3,000 cycles of writes to 64 lines that every core writes. Prints
        ``owned_writes_per_kcycle``.
      - R3, R5, recall buffer depth
-   * - ``core_reset``
+   * - ``resets``
      - a long lease held by one core, mixed traffic, a core-side register read in
        flight, ``core_rst_n`` asserted between edges, register access during the reset,
        a write to the leased line offered before the release, then the software step
-       with an MTIME 0x2_0000 past every lease, and traffic again
-     - R7, S2, S5, Resets
-   * - ``fabric_reset``
-     - mixed traffic, an MTIME write in flight when ``hresetn`` falls, a transfer offered
-       during the reset, an access in the first cycle after it, then the registers on
-       both sides. Last, eight fabric resets that cut a LEASE read or write at phases
-       two core cycles apart, each followed by a LEASE read in the first cycle after it.
-     - Resets, Registers
+       with an MTIME 0x2_0000 past every lease, and traffic again. Then, on the same
+       traffic with LEASE at 16, an MTIME write in flight when ``hresetn`` falls, a
+       transfer offered during the fabric reset, an access in the first cycle after it,
+       and the registers on both sides. Last, eight fabric resets that cut a LEASE read
+       or write at phases two core cycles apart, each followed by a LEASE read in the
+       first cycle after it.
+     - R7, S2, S5, Resets, Registers
    * - ``backpressure``
      - mixed traffic with responses, commands and recalls held off at random, late
        fills, reads and writebacks, delayed recalls, and 40 cycles with all three held
@@ -260,8 +259,10 @@ and command of set ``N`` (bank times 256 plus set).
        owner writes the line back and the read is served. A read of another owned line
        and a miss into a set of eight owned lines then park together behind that
        recall, the miss first in the first pass and the read first in the second, and
-       each must get its own RECALL or FLUSH once the recalls flow. Last,
-       with LEASE at 0x400, victim choice in every bank: the lowest ``rts`` while no
+       each must get its own RECALL or FLUSH once the recalls flow. Then, in every
+       bank, a write, two reads, a write and a read park in turn on an owned line. Each
+       read that replays behind a write finds the line owned again and parks once more,
+       so exactly three RECALLs go out for the line. Last, with LEASE at 0x400, victim choice in every bank: the lowest ``rts`` while no
        lease has ended, the lowest way once all have, and eight misses into a set
        whose leases lie a few units apart in shuffled order.
      - R1, S1, R4, R3, R5, Request outcomes, Where requests meet
@@ -275,13 +276,27 @@ and command of set ``N`` (bank times 256 plus set).
        cycle with eight reads behind them. Times are held to bounds, since walks
        raise them. Last, eight lines in every bank are written back at 0xB000 past a
        known base, a walk of 0x8106 follows, and each renewal must keep its exact
-       ``wts``.
+       ``wts``. Then walk cases from a known base after a core reset, with LEASE at
+       0x4000, in every bank. A read hit whose ``rts`` offset becomes 0xC100 starts a walk
+       whose new base must be exactly 0x4100 above the old one, so a line written back
+       at 0x4120 keeps its ``wts`` (checked by its renewal). During that walk the
+       writeback that answers a FLUSH frees way 0 for the miss that caused it, and the
+       read of the flushed line, parked behind that miss, replays as a miss over eight
+       live leases. It must
+       evict the way with the lowest ``rts``, not way 0.
      - R6, S3, S4, R8
    * - ``counterexamples``
      - the three cases of ``tests/cases/model_counterexamples.txt``: a recall that meets
        an outstanding write, a writeback behind a full recall buffer with recalls and
        responses held off, and a grant whose lease passed before it arrived
      - R4, R3, Protocol models decision 8
+   * - ``mtime_write``
+     - top only. Three times from a core reset (``LTIME`` 0), MTIME is written with
+       enable 0 (0x3FFF_F000, 0x4000_1000 and 0x7FFF_F000). It must read back as
+       written at once and 40 cycles later, ``LTIME`` must follow it, and after enable
+       the first read miss in every bank must fill at exactly that time. It fails on
+       the release RTL (section "Known misses").
+     - Registers, Resets
 
 Results
 -------
@@ -297,6 +312,13 @@ In the whole sign-off runs of release 1.1 (dir_bank-r7 and boyle_dir-r16) every 
 both levels with the same figures, and the command counted 11.9 s of simulation at the partition and
 11.6 s at the top. The release 1.2 runs (dir_bank-r7 and boyle_dir-r17) gave the same results and
 figures, with 7.6 s and 7.9 s of simulation.
+
+The table keeps the run names of those releases. Since then ``core_reset`` and
+``fabric_reset`` have been merged into ``resets``, and the top has the run ``mtime_write``. With
+the bench of commit 83945e7 on the release RTL (``--only bench,coverage,mutants``), all ten runs
+pass at the partition, with the figures below and 6.6 s of simulation. At the top every run
+passes but ``mtime_write`` (section "Known misses"). ``resets`` takes 0.6 s and 5,268 cycles,
+``review_cases`` 1.9 s and 24,080 cycles, and ``times`` 1.1 s and 17,648 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +403,11 @@ the top and for bank 0 alone at the partition. Its limit is 90% of each.
    * - ``dir_bank`` (bank 0)
      - 97.8 % (702 of 718)
      - 97.4 % (304 of 312)
-     - sign-off on dir_bank-r7
+     - sign-off on dir_bank-r7, and again with the bench of commit 83945e7
+   * - ``boyle_dir``
+     - 98.6 % (1,139 of 1,155)
+     - 98.1 % (470 of 479)
+     - bench of commit 83945e7 without ``mtime_write`` (section "Mutants")
 
 These eight branches of bank 0 are not reached:
 
@@ -428,6 +454,31 @@ counted. Its limits are 85% of all mutants and 70% of control mutants caught.
      - 26 of 30 (87%)
      - 18 of 20 (90%), two more proved equivalent
      - sign-off on dir_bank-r7 in the release 1.1 and 1.2 runs, same RTL and bench
+   * - ``boyle_dir``
+     - 29 of 30 (97%)
+     - 19 of 20 (95%)
+     - ``--only bench,coverage,mutants`` on the release RTL, bench of commit 83945e7 with
+       ``mtime_write`` left out of a scratch copy of ``design.json``
+   * - ``dir_bank``
+     - 27 of 30 (90%), one more proved equivalent
+     - 18 of 20 (90%), two more proved equivalent
+     - ``--only bench,coverage,mutants`` on the release RTL, bench of commit 83945e7
+
+With the bench of commit 83945e7 the partition's survivors are ``beat_valid`` in the
+``LTIME`` load, bit 10 of the serial compare in the walk's ``mts``, the walk's fold base,
+bit 4 of ``older[i]`` and the accept clearing the recall due flag, all in the table below.
+The own-entry compare of the recall-buffer search was drawn again, and this time the proof
+showed it equivalent, so it was replaced and not counted. The release 1.1 and 1.2 runs had
+left it a survivor on the same RTL, so its verdict depends on how far the proof gets within
+its time limit. At the top the two clamp and hit ``rts`` mutants of banks 5 and 6 were drawn
+again and ``times`` caught both. The survivors there are the cleared-bank mask and the
+parity report, and no mutant was proved equivalent.
+
+The top's own sign-off configuration cannot give mutant figures while ``mtime_write``
+fails, because the mutant check first runs every run with no mutant on and stops with an
+error when one fails (``with no mutant on, run test=mtime_write of boyle_dir_tb does not
+pass``). Coverage stops in the same way. The top's figures above therefore come from a
+scratch copy of ``design.json`` without ``mtime_write``, used for that measurement alone.
 
 Against earlier versions of the bench most survivors sat in a bank that the
 directed cases never reached, or in a recall-buffer entry that was never used. The
@@ -437,82 +488,132 @@ and channel, the FLUSH owner and the victim way, round-robin order of held
 responses, reads of other lines served while recalls are held, RECALL never sent for
 a miss over an owned victim, the opcode of every recall against its cause, grants
 after LEASE is raised under traffic, no RETRY after a bank has walked to a far
-``LTIME``, and ``wts`` kept exactly across a walk.
+``LTIME``, ``wts`` kept exactly across a walk, the exact base of a walk, and the
+victim of a miss replayed during a walk.
 
-The partition's survivors on dir_bank-r7 are listed below. The top's four
-survivors on boyle_dir-r11 are those of its run on boyle_dir-r8, on the same RTL, and are the rows
-for ``boyle_dir``; the release 1.1 run on boyle_dir-r16 and the release 1.2 run on boyle_dir-r17 left
-the same four. In the release 1.1 run
-the partition's draw of all modules held one mutant that no earlier recorded run lists, the own-entry
-exclusion of the recall-buffer search, and it survived (the row below). It was drawn on the same RTL
-and bench as release 1.0, and the release 1.2 run drew it again with the same result. The bench is
-locked for releases 1.1 and 1.2, so no test was added for it. All
-but the last row change no port in a way that the specification fixes.
+The table lists every survivor of the recorded runs up to release 1.2, with the test that
+now catches it or, where no port can show it, the reason and the test that comes nearest.
+A mutant that a test catches was also put by hand into a private copy of the RTL, in every
+bank, and that run was seen to fail. Such a copy is a check of the test, not a sign-off
+figure.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 34 66
 
    * - surviving mutant
-     - why no port shows it
+     - test, or why no port shows it
    * - ``boyle_dir``: bit 22 of the clamped ``LTIME`` offset stuck at 1
        (``bank_issue.sv`` line 80, bank 5)
-     - The main clamp is caught by the victim cases, so this is the clamp against the
-       new base, which is used only while the bank walks. It makes every shared way
-       look expired for a miss taken during a walk. The order of a walk and requests
-       is free, and the bank's copy of ``LTIME`` cannot be seen, so no exact victim
-       can be expected there.
+     - Caught by ``times``. This is the clamp of ``LTIME`` against the new base, which a
+       lookup uses only during a walk in a set behind the pointer. New requests wait
+       for the walk, but writebacks and replays do not. In the walk cases the read of a
+       flushed line replays as a miss during the walk, over eight shared ways whose
+       leases all end after ``LTIME``. With the bit stuck every lease looks ended and
+       way 0 is evicted in place of the lowest ``rts``. The copy failed in every bank
+       (16 errors).
    * - ``boyle_dir``: bit 6 of the cleared-bank mask stuck at 1 (``request_gate.sv``
        line 31)
-     - The eight first ``mts`` reports after a reset arrive together and leave in
-       bank order, so bank 7 always ends the count and STATUS.clear_done rises at the
-       same edge with or without bank 6.
+     - No port shows it. Every bank is reset by the same synchronized core reset and
+       clears its 256 sets before its first ``mts`` report (Specification,
+       sections "Rebase walk" and "Resets"), and no request is taken before the ports
+       open, so the eight first reports arrive together. They leave the return buffers
+       in bank order, so bank 7 always ends the count and STATUS.clear_done rises at
+       the same edge with or without bank 6. Nearest test: every run polls
+       STATUS.clear_done, and the monitors check that the request ports stay closed
+       until enable, also after the core reset under traffic in ``resets``.
    * - ``boyle_dir``: bit 6 of the hit ``rts`` stuck at 1 (``bank_update.sv`` line
        197, bank 6)
-     - The stored ``rts`` and the response take their own per-way values. This value
-       feeds only the walk trigger above 0xC000 and the start of that walk, which it
-       moves by 64, so only times inside those 64 units could be raised.
+     - Caught by ``times``. This value feeds only the walk trigger above 0xC000 and
+       the start of that walk. In the walk cases a read hit whose ``rts`` offset is
+       0xC100 starts a walk to 0x4100 above the base, and a line written back at 0x4120
+       must keep its ``wts``. With the bit stuck the walk starts at 0x4140, the line's
+       ``wts`` is raised and its renewal gets data. The copy failed in every bank (8
+       errors).
    * - ``boyle_dir``: parity report condition inverted (``bank_result.sv`` line
        191, bank 4)
-     - It needs a tag entry with odd parity, which the ports cannot make.
+     - No port shows it. The inverted condition loads the set, way and tag of a report
+       in the wrong cycles, and a report is sent only for a tag entry with odd parity.
+       Every entry is written with even parity or as read, and the clear writes zeros
+       (Specification, sections "Lookup" and "Rebase walk"), so the ports cannot make
+       one. Nearest test: every run that ends with the counter checks reads
+       PARITY_ERRORS as 0.
    * - ``dir_bank``: the replay's own-entry compare stuck at 0 in the recall-buffer
        search (``bank_recall_buffer.sv`` line 113), release 1.1 run
-     - A replayed request then matches its own entry. The search's results for a
-       replay are not read: the update stage ignores ``line_parked`` for a replay,
-       ``line_ready`` only marks a new park behind the line and ``line_flush`` only
-       a writeback, and ``line_match`` clears flags only on a writeback's accept or on
-       a replay's hold, where the same replay writes its own entry again in that
-       cycle and so overrides the clear. This is a reading of the RTL, not a proof;
-       the command did not prove the mutant equivalent.
+     - No port shows it. A replay is treated exactly as a new request, ahead of every
+       later request for the line, and the requests parked for the line before it have
+       replayed already (Interface, section "Request outcomes"). Its outcome therefore
+       follows from the line's state alone, and the line compare can only find its own
+       entry, which the replay does not read. The buffer acts on the compare only at a
+       writeback's accept and at a replay that parks again, and such a replay keeps its
+       entry and rewrites its flags (Specification, section "Recall buffer"), so the
+       entry ends the same whether the compare found it or not. This is an argument, not
+       a proof. Nearest test: ``review_cases`` parks a write, two reads, a write and a read
+       on an owned line in every bank, so that two reads replay into an owned line and
+       park again while other entries of the line wait. The copy passed
+       ``review_cases``, as the argument says it must.
    * - ``dir_bank``: ``beat_valid`` stuck at 1 in the ``LTIME`` load
        (``bank_ingress.sv`` line 61)
-     - An idle request link carries the current ``LTIME`` in its update field, so
-       the bank only takes ``LTIME`` sooner. Interface lets the bank's copy lag and
-       fixes the victim class, not its timing.
+     - No port shows it. An idle request link carries the current ``LTIME`` in its
+       update field, so the bank only takes ``LTIME`` sooner. Interface lets the bank's
+       copy lag and fixes the victim class, not its timing (section "Request
+       outcomes"). Nearest test: the victim cases of ``review_cases``, which judge the
+       class with leases well clear of ``LTIME``.
    * - ``dir_bank``: bit 10 of ``a - b`` stuck at 1 in the serial compare
        (``boyle_pkg.sv`` line 215, in the walk's ``mts``), and the whole
        ``difference != 0`` stuck at 1 (the walk's fold base)
-     - Both make two equal times compare as later, so the maximum takes the other of
-       two equal values and the result is the same.
+     - No port shows them. Both make two equal times compare as later, so the maximum
+       takes the other of two equal values (Interface, section "Times") and the result
+       is the same. Nearest test: the walk cases of ``times``, whose walk bases and kept
+       ``wts`` are exact.
    * - ``dir_bank``: bit 4 of ``older[i]`` stuck at 1 in the replay pick
        (``bank_recall_buffer.sv`` line 267)
-     - It can add a pick of an entry below 4 while entry 4 is picked. The highest
-       picked entry is replayed, and an older lower entry still blocks the added
-       one, so the same entry replays.
+     - No port shows it. It can add a pick of an entry below 4 while entry 4 is picked.
+       The highest picked entry is replayed, and an older lower entry still blocks the
+       added one, so the same entry replays in arrival order. Nearest test:
+       ``review_cases``, whose freed entries are reused by readers of another line that
+       must replay last.
    * - ``dir_bank``: accept clearing the recall due flag stuck at 0
        (``bank_recall_buffer.sv`` line 180)
-     - The recall is still sent after the writeback has been accepted. The core
-       finds no owned line and drops it, which Where requests meet allows.
+     - No port shows it. The recall is still sent after the writeback has been accepted.
+       The core finds no owned line and drops it, and Interface, section "Where requests
+       meet", leaves free whether that RECALL is sent. Nearest test: ``review_cases``,
+       where a read parks, its recall is held, and the owner writes the line back before
+       it.
    * - ``dir_bank``: entry write stuck at 1 for the flush flag
        (``bank_recall_buffer.sv`` line 189)
-     - It lets one entry take the flush flag of every lookup, not only of its own
-       park, so a FLUSH that waits for the recall credit goes out as RECALL. The bench
-       of this run never parked a RECALL and a FLUSH in one bank at once.
-       ``review_cases`` now does so in every bank and checks the opcode of each recall
-       against its cause. On a private copy of the RTL that lets entry 0 take the flag
-       on every cycle, the miss parked first gets RECALL where its park needs FLUSH, in
-       banks 2 to 7. A copy that lets every entry take the flag fails earlier, on the
-       RECALLs sent for misses over owned lines.
+     - Caught by ``review_cases``, which parks a RECALL and a FLUSH in one bank at once
+       in every bank and checks the opcode of each recall against its cause. On a
+       private copy of the RTL that lets entry 0 take the flag on every cycle, the miss
+       parked first gets RECALL where its park needs FLUSH, in banks 2 to 7. A copy that
+       lets every entry take the flag fails earlier, on the RECALLs sent for misses over
+       owned lines.
+
+Known misses
+------------
+
+One run fails on the release RTL and stays in the top's list as a listed miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - run
+     - first messages
+     - cause
+   * - ``mtime_write``
+     - ``MTIME written 40001000 with enable 0 reads c0000000``, then ``LTIME 00000000
+       after MTIME 40001000 was written with enable 0``, and ``BENCH FAIL 56 errors``
+     - ``slice_time`` lets the floor ``LTIME`` - 2^30 (0xC000_0000 after a core reset)
+       win over a value written while enable is 0, so every value from 0x4000_0000 on
+       is lost.
+
+The control value 0x3FFF_F000 passes, since the floor is not later than it. Interface,
+section "Registers", has such a write load the value as written. The fix of the RTL is part
+of ECO 1, and the run stays in the list of the ECO copy, where it fails until that fix lands.
+The top's bench check is on the pending list of sign-off for this run. The walk cases of
+``times`` raise MTIME in two writes after their core reset, each less than 2^30 after
+``LTIME``, so that they do not meet this fault.
 
 Open questions
 --------------
