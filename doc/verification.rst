@@ -667,6 +667,11 @@ ECO 1 adds the core-side register RECALL_COUNT (Interface, section "Registers").
 change is kept as ``eco/tb.patch``, which applies with ``git apply`` after ``eco/rtl.patch`` to a copy
 of the repository, so the release testbench still runs the release RTL. The patch touches only the
 testbench, the reference model and the run lists of ``design.json`` and ``designs/dir_bank.json``.
+On the bench of commit 83945e7 the copy's lists hold 12 runs at the top and 11 at the partition, and
+``mtime_write`` stays in the top's list. In the copy made by ``make eco.src`` from that bench, the
+simulator passes ``recall_count``, ``registers``, ``resets``, ``review_cases`` and ``times``, and
+``mtime_write`` fails as on the release RTL, since the patch of the RTL does not yet hold its fix.
+Sign-off's design check of the copy passes with 12 runs against its limit of 12.
 
 Model and register checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
