@@ -551,7 +551,9 @@ figure.
        a proof. Nearest test: ``review_cases`` parks a write, two reads, a write and a read
        on an owned line in every bank, so that two reads replay into an owned line and
        park again while other entries of the line wait. The copy passed
-       ``review_cases``, as the argument says it must.
+       ``review_cases``, as the argument says it must. The same case fails on a copy in
+       which a replay that parks again leaves the other entries of its line ready (48
+       RECALLs against 24).
    * - ``dir_bank``: ``beat_valid`` stuck at 1 in the ``LTIME`` load
        (``bank_ingress.sv`` line 61)
      - No port shows it. An idle request link carries the current ``LTIME`` in its
