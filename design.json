@@ -67,13 +67,13 @@
       "+test=latency",
       "+test=misses",
       "+test=owned_writes",
-      "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=resets",
       "+test=backpressure",
       "+test=registers",
       "+test=review_cases",
       "+test=times",
-      "+test=counterexamples"
+      "+test=counterexamples",
+      "+test=mtime_write"
     ]
   },
   "spec": "doc/specification.rst",

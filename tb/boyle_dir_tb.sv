@@ -357,6 +357,11 @@ module boyle_dir_tb;
   endtask
 
   task automatic power_on(stamp_t start);
+    power_on_closed();
+    open_ports(start);
+  endtask
+
+  task automatic power_on_closed();
     core_rst_n = 0;
     hresetn = 0;
     flush = 1;
@@ -369,7 +374,6 @@ module boyle_dir_tb;
     flush = 0;
     @(negedge hclk);
     hresetn = 1;
-    open_ports(start);
   endtask
 
   function automatic line_t pick_line(int bank, int set, int tag);
@@ -719,12 +723,16 @@ module boyle_dir_tb;
     check_counters();
   endtask
 
-  task automatic run_fabric_reset();
+  // a fabric reset follows on the traffic that the core reset left running
+  task automatic run_resets();
+    run_core_reset();
+    fabric_reset_cases();
+  endtask
+
+  task automatic fabric_reset_cases();
     logic [31:0] value;
     int start_completed;
     stamp_t raised;
-    quiet_only = 0;
-    power_on(32'h0000_6000);
     write_lease(16);
     traffic(1);
     spread_pool(0, CORES - 1, 32, 16, 'h600);
@@ -732,7 +740,7 @@ module boyle_dir_tb;
     core_cycles(500);
 
     // a core-side write in flight when the fabric reset arrives still lands
-    raised = 32'h0000_6800;
+    raised = later_of(model.mtime, model.ltime) + 32'h0000_0800;
     @(negedge hclk);
     start_background(1, MTIME, raised);
     hclk_cycles(3);
@@ -962,6 +970,69 @@ module boyle_dir_tb;
     end
   endtask
 
+  // MTIME written with enable 0 right after a core reset, one value after LTIME each time
+  task automatic run_mtime_write();
+    stamp_t written[3];
+    logic [31:0] value;
+    int polls;
+    quiet_only = 1;
+    written = '{32'h3FFF_F000, 32'h4000_1000, 32'h7FFF_F000};
+    foreach (written[i]) begin
+      if (i == 0) begin
+        power_on_closed();
+      end else begin
+        assert_core_reset();
+        hclk_cycles(4);
+        release_core_reset();
+      end
+      polls = 0;
+      do begin
+        u_ahb.read_register(FABRIC_STATUS, value);
+        polls++;
+      end while (value[0] && polls < 50);
+      u_ahb.check_register(LTIME, 32'h0);
+
+      // the value reads back at once and again later, and LTIME follows it
+      write_mtime(written[i]);
+      u_ahb.read_register(MTIME, value);
+      expect_true(value == written[i], $sformatf("MTIME written %h with enable 0 reads %h", written[i], value));
+      u_ahb.read_register(LTIME, value);
+      expect_true(value == written[i], $sformatf("LTIME %h after MTIME %h was written with enable 0", value,
+                                                 written[i]));
+      core_cycles(40);
+      u_ahb.read_register(MTIME, value);
+      expect_true(value == written[i], $sformatf("MTIME written %h with enable 0 reads %h 40 cycles later",
+                                                 written[i], value));
+
+      // the banks take it as base and mts at enable, so every first fill is at the value
+      polls = 0;
+      do begin
+        u_ahb.read_register(STATUS, value);
+        polls++;
+      end while (!value[0] && polls < 400);
+      expect_true(value[0], "STATUS.clear_done never set");
+      write_control(32'h1);
+      polls = 0;
+      do begin
+        u_ahb.read_register(STATUS, value);
+        polls++;
+      end while (!value[2] && polls < 100);
+      expect_true(value[2], "STATUS shows the request ports closed after enable");
+      traffic(1);
+      for (int bank = 0; bank < 8; bank++)
+        act_at(i * 8 + bank, ACT_LOAD, pick_line(bank, 30 + i, 'hB80), written[i] + 32'h10);
+      wait_idle();
+      for (int bank = 0; bank < 8; bank++) begin
+        line_t line;
+        line = pick_line(bank, 30 + i, 'hB80);
+        expect_true(cores[i * 8 + bank].cache.exists(line) && cores[i * 8 + bank].cache[line].wts == written[i],
+                    $sformatf("bank %0d: the first fill after MTIME %h was written is not at that time", bank,
+                              written[i]));
+      end
+      check_counters();
+    end
+  endtask
+
   task automatic run_review_cases();
     line_t line;
     quiet_only = 0;
@@ -1048,6 +1119,7 @@ module boyle_dir_tb;
     fill_recall_buffers();
     recall_and_flush(0);
     recall_and_flush(1);
+    replays_park_again();
 
     // a lease of 0x400 keeps the low seven bits of every lease end in the victim sets at zero
     write_lease(32'h400);
@@ -1239,6 +1311,39 @@ module boyle_dir_tb;
       expect_true(model.lines[missed[bank]].way == 0,
                   $sformatf("bank %0d: the miss behind a FLUSH filled way %0d", bank, model.lines[missed[bank]].way));
     end
+  endtask
+
+  // two writes and three reads parked in turn on an owned line in every bank: each read that replays
+  // behind a write finds the line owned again, parks in its own entry and sends one RECALL
+  task automatic replays_park_again();
+    int queue[5];
+    int recalls;
+    int loads[5];
+    int stores[5];
+    queue = '{1, 3, 5, 7, 9};
+    for (int bank = 0; bank < 8; bank++)
+      act(0, ACT_STORE, pick_line(bank, 180, 'hD40));
+    wait_idle();
+    recalls = model.recalls;
+    foreach (queue[i]) begin
+      loads[i] = cores[queue[i]].loads;
+      stores[i] = cores[queue[i]].stores;
+    end
+    recall_hold = 1;
+    foreach (queue[i]) begin
+      for (int bank = 0; bank < 8; bank++)
+        act(queue[i], i % 3 == 0 ? ACT_STORE : ACT_LOAD, pick_line(bank, 180, 'hD40));
+      core_cycles(8);
+    end
+    core_cycles(40);
+    recall_hold = 0;
+    wait_idle();
+    expect_true(model.recalls == recalls + 24,
+                $sformatf("%0d RECALLs for two writes and three reads parked in every bank, expected 24",
+                          model.recalls - recalls));
+    foreach (queue[i])
+      expect_true(i % 3 == 0 ? cores[queue[i]].stores == stores[i] + 8 : cores[queue[i]].loads == loads[i] + 8,
+                  $sformatf("core %0d did not complete its parked request in every bank", cores[queue[i]].id));
   endtask
 
   // responses waiting in every bank leave a channel round robin
@@ -1466,6 +1571,111 @@ module boyle_dir_tb;
                     cores[8 + way].cache[line].rts == now + 32'h3100 + 32'(model.lease),
                     $sformatf("%s: renewal after a walk does not keep wts %h", line_name(line), now + 32'h3000));
       end
+    walk_cases();
+  endtask
+
+  // after a core reset every bank base is the MTIME written at enable, so a walk's base is known exactly
+  task automatic walk_cases();
+    stamp_t base;
+    stamp_t trigger;
+    line_t kept;
+    int lowest[8];
+    stamp_t least[8];
+    logic [31:0] value;
+    stop_random();
+    wait_idle();
+    assert_core_reset();
+    hclk_cycles(4);
+    release_core_reset();
+    base = latest_lease() + 32'h0002_0000;
+
+    // MTIME goes up in two writes, each less than 2^30 after LTIME, to keep clear of the MTIME write miss
+    do
+      u_ahb.read_register(FABRIC_STATUS, value);
+    while (value[0]);
+    write_mtime(base - 32'h2000_0000);
+    open_ports(base);
+    write_lease(32'h4000);
+
+    // a line written back 0x20 above the coming walk's base
+    for (int bank = 0; bank < 8; bank++)
+      act_at(0, ACT_STORE, pick_line(bank, 3, 'hAE0), base + 32'h4120);
+    wait_idle();
+    for (int bank = 0; bank < 8; bank++)
+      act(0, ACT_EVICT, pick_line(bank, 3, 'hAE0));
+    for (int bank = 0; bank < 8; bank++)
+      act_at(18, ACT_LOAD, pick_line(bank, 2, 'hAE8), base + 32'h100);
+    wait_idle();
+
+    // eight owned ways, and with recalls held a miss that flushes way 0 and a read of way 0's line behind it
+    for (int way = 0; way < 8; way++) begin
+      for (int bank = 0; bank < 8; bank++)
+        act_at(way, ACT_STORE, pick_line(bank, 1, 'hAF0 + way), base + 32'h4140 + 32'(way == 0 ? 16 : way));
+      wait_idle();
+    end
+    recall_hold = 1;
+    for (int bank = 0; bank < 8; bank++)
+      act_at(16, ACT_LOAD, pick_line(bank, 1, 'hAF8), base + 32'h4400);
+    core_cycles(20);
+
+    // ways 1 to 7 written back and read again, so each holds a live lease, the lowest in way 5
+    for (int way = 1; way < 8; way++)
+      for (int bank = 0; bank < 8; bank++)
+        act(way, ACT_EVICT, pick_line(bank, 1, 'hAF0 + way));
+    core_cycles(150);
+    for (int way = 1; way < 8; way++)
+      for (int bank = 0; bank < 8; bank++)
+        act_at(8 + way, ACT_LOAD, pick_line(bank, 1, 'hAF0 + way), base + 32'h4300 + 32'(4 * ((way + 2) % 7)));
+    core_cycles(200);
+    for (int bank = 0; bank < 8; bank++)
+      act_at(17, ACT_LOAD, pick_line(bank, 1, 'hAF0), base + 32'h4400);
+    core_cycles(20);
+    for (int bank = 0; bank < 8; bank++) begin
+      lowest[bank] = -1;
+      for (int way = 1; way < 8; way++) begin
+        line_record record;
+        record = model.way_record(bank, 1, way);
+        if (lowest[bank] < 0 || is_after(least[bank], record.rts)) begin
+          lowest[bank] = way;
+          least[bank] = record.rts;
+        end
+      end
+    end
+
+    // a hit whose rts offset becomes 0xC100 starts a walk to base + 0x4100, and LTIME stays at 0x8100
+    trigger = base + 32'h8100;
+    for (int bank = 0; bank < 8; bank++)
+      act_at(19, ACT_LOAD, pick_line(bank, 2, 'hAE8), trigger);
+    core_cycles(60);
+
+    // the writeback and both replays come during the walk, behind its pointer; the read of the flushed
+    // line then misses over eight live leases, and the lowest rts goes
+    recall_hold = 0;
+    wait_idle();
+    for (int bank = 0; bank < 8; bank++) begin
+      expect_true(lowest[bank] == 5 && is_after(least[bank], trigger),
+                  $sformatf("bank %0d: way %0d has the lowest rts %h", bank, lowest[bank], least[bank]));
+      expect_true(model.lines[pick_line(bank, 1, 'hAF8)].way == 0,
+                  $sformatf("bank %0d: the miss behind a FLUSH filled way %0d", bank,
+                            model.lines[pick_line(bank, 1, 'hAF8)].way));
+      expect_true(model.lines[pick_line(bank, 1, 'hAF0)].way == lowest[bank],
+                  $sformatf("bank %0d: a miss during a walk took way %0d, but way %0d has the lowest rts %h", bank,
+                            model.lines[pick_line(bank, 1, 'hAF0)].way, lowest[bank], least[bank]));
+    end
+
+    // the line above the walk's base keeps its wts, so its renewal confirms the version
+    core_cycles(800);
+    for (int bank = 0; bank < 8; bank++)
+      act_at(0, ACT_LOAD, pick_line(bank, 3, 'hAE0), base + 32'h4180);
+    wait_idle();
+    for (int bank = 0; bank < 8; bank++) begin
+      kept = pick_line(bank, 3, 'hAE0);
+      expect_true(cores[0].cache.exists(kept) && cores[0].cache[kept].wts == base + 32'h4120,
+                  $sformatf("%s: renewal after a walk to %h does not keep wts %h", line_name(kept), base + 32'h4100,
+                            base + 32'h4120));
+    end
+    write_lease(10);
+    check_counters();
   endtask
 
   task automatic run_counterexamples();
@@ -1544,8 +1754,8 @@ module boyle_dir_tb;
       "latency": run_latency();
       "misses": run_misses();
       "owned_writes": run_owned_writes();
-      "core_reset": run_core_reset();
-      "fabric_reset": run_fabric_reset();
+      "resets": run_resets();
+      "mtime_write": run_mtime_write();
       "backpressure": run_backpressure();
       "registers": run_registers();
       "review_cases": run_review_cases();
