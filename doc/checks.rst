@@ -30,6 +30,9 @@ Target                           Measures                                       
                                  sign-off's 50 worst endpoints at FF             sign-off's ``sta.tsv``
 ``checks.partition_inputs``      The partition's slack with the slews that the   ``6_final.odb`` of both levels and
                                  top delivers at its inputs, at SS, TT and FF    sign-off's SPEF of each corner
+``checks.frozen_list``           The ECO's list of removed and added cells       ``7_eco.odb`` reports of ECO 1
+                                 against the [frozen] except list
+``eco.equiv``                    ECO 1's final netlist against the patched RTL   ``build/boyle_dir_eco/6_final.v``
 ``checks.ci``                    The partition's floorplan check                 as above
 ``checks``                       All of the above
 ===============================  ==============================================  ================================

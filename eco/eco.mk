@@ -110,7 +110,7 @@ $(addprefix $(ECO_SRC)/,$(filter-out $(BOYLE_DIR_RTL),$(DIR_BANK_RTL))): $(ECO_S
 
 # the floorplan check on the ECO's final database, whose chains the scan shift run follows
 BOYLE_DIR_SCAN_CHAINS = $(CHECKS_BUILD)/boyle_dir_eco/chains.txt
-CHECKS_TOP_FINAL := checks.floorplan.eco checks.frozen_list
+CHECKS_TOP_FINAL := checks.floorplan.eco checks.frozen_list eco.equiv
 
 checks.floorplan.eco: $(TOP_BUILD)/6_final.odb FORCE
 	@mkdir -p $(CHECKS_BUILD)/boyle_dir_eco
