@@ -10,6 +10,11 @@ TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 # $(call synthesize,LOG)
 synthesize = $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl > $(1) 2>&1 || { tail -40 $(1); exit 1; }
 
+# as synthesize, and also reads SYNTH_LIKE (choices of an earlier run to follow) and SYNTH_CHOICES
+# (where to write this run's own)
+# $(call synthesize_like,LOG)
+synthesize_like = $(SYNTH_TOOL) $(TOOLS_DIR)/synth_eco.tcl > $(1) 2>&1 || { tail -40 $(1); exit 1; }
+
 # options of the router that OpenROAD lacks, sourced by the flow library
 export LAYOUT_HOOKS := $(abspath $(TOOLS_DIR)/layout_hooks.tcl)
 
