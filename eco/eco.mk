@@ -24,16 +24,36 @@ $(TOP_BUILD)/design.json: $(ECO_SRC)/design.json $(ECO_DIR)/design.py
 
 eco.src: $(TOP_BUILD)/design.json
 
-# synthesis of the patched RTL, with the release's script and constraints
-$(TOP_SUMS)/1_synth.sum: $(ECO_SRC_FILES) $(BOYLE_DIR_SDC) $(TOOLS_DIR)/synth.tcl $(KIT)
+# The release's synthesis is run again to write the forms that it chose for its operators, and must
+# give the release's netlist, or those forms are not the release's.
+ECO_RELEASE := $(TOP_BUILD)/release
+$(TOP_SUMS)/choices.sum: $(BOYLE_DIR_RTL) $(BOYLE_DIR_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/synth_eco.tcl $(KIT) \
+  $(BOYLE_DIR_BUILD)/1_synth.v
+
+$(ECO_RELEASE)/choices.txt: $(TOP_SUMS)/choices.sum
+	@mkdir -p $(ECO_RELEASE) $(TOP_LOGS)
+	printf '%s\n' $(BOYLE_DIR_RTL) > $(ECO_RELEASE)/rtl.f
+	rm -rf $(ECO_RELEASE)/1_synth_stages $@
+	env SYNTH_TOP=boyle_dir SYNTH_RTL=$(ECO_RELEASE)/rtl.f SYNTH_SDC=$(BOYLE_DIR_SDC) SYNTH_NETLIST=$(ECO_RELEASE)/1_synth.v \
+	  SYNTH_BLACKBOX=dir_bank SYNTH_STAGES=$(ECO_RELEASE)/1_synth_stages SYNTH_CHOICES=$@.new \
+	  $(call synthesize_like,$(TOP_LOGS)/1_synth_release.log)
+	cmp -s $(ECO_RELEASE)/1_synth.v $(BOYLE_DIR_BUILD)/1_synth.v \
+	  || { echo "eco: synthesis run again differs from $(BOYLE_DIR_BUILD)/1_synth.v"; exit 1; }
+	mv $@.new $@
+
+# Synthesis of the patched RTL, with the release's script and constraints, builds its operators in the
+# release's forms. Without them the patch of slice_time moved synthesis to another build of the whole
+# top, whose counters became ripple chains that the ECO's repair could not close.
+$(TOP_SUMS)/1_synth.sum: $(ECO_SRC_FILES) $(BOYLE_DIR_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/synth_eco.tcl $(KIT) \
+  $(ECO_RELEASE)/choices.txt
 
 $(TOP_BUILD)/1_synth.v: $(TOP_SUMS)/1_synth.sum
 	@mkdir -p $(TOP_LOGS)
 	printf '%s\n' $(ECO_SRC_FILES) > $(TOP_BUILD)/rtl.f
 	rm -rf $(TOP_BUILD)/1_synth_stages
 	env SYNTH_TOP=boyle_dir SYNTH_RTL=$(TOP_BUILD)/rtl.f SYNTH_SDC=$(BOYLE_DIR_SDC) SYNTH_NETLIST=$@ \
-	  SYNTH_BLACKBOX=dir_bank SYNTH_STAGES=$(TOP_BUILD)/1_synth_stages \
-	  $(call synthesize,$(TOP_LOGS)/1_synth.log)
+	  SYNTH_BLACKBOX=dir_bank SYNTH_STAGES=$(TOP_BUILD)/1_synth_stages SYNTH_LIKE=$(ECO_RELEASE)/choices.txt \
+	  $(call synthesize_like,$(TOP_LOGS)/1_synth.log)
 
 # registers that the change reaches, and their cones
 ECO_LIBS = $(wildcard $(KIT_DIR)/lib/ss/*.lib) $(BOYLE_DIR_BANK_LIB)
