@@ -7,6 +7,14 @@ bit-parallel on the same random values of register outputs, macro outputs and po
 matched by name, in rounds of different bias. A difference that no round excites is missed, which the
 equivalence proofs of the finished layout then find. The cones of the changed registers are written as a Tcl file of
 cells, nets and pin connections for the layout stage.
+
+A net of a new cone whose values equal those of a combinational net of the released netlist in every
+round, or their complement, is taken from the released logic (through a new inverter for the
+complement), and its cone is not walked further. The layout stage looks up the released net by its
+driving cell and pin, since repair renames nets but keeps cell names, and copies the new net's own cone
+where the database no longer has that cell. A net that is nearly constant in some round says little
+about its function, so only nets that take both values in at least --lanes lanes of every biased round
+may match. The equivalence proofs of the finished layout are the check of every match.
 """
 
 import argparse
@@ -17,6 +25,8 @@ import sys
 from pathlib import Path
 
 FUNCTION = re.compile(r"(x\d+(p\d+)?f?)?_ASAP7_75t_\w+$")
+STEM = re.compile(r"x[p0-9]+f?_ASAP7_75t_\w+$")
+INVERTER = "INVx1_ASAP7_75t_R"
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC|DHL|DLL|ICG|fakeram|dir_bank)")
 
 
@@ -130,6 +140,7 @@ class Netlist:
         self.memo = {}
         self.memos = {}
         self.compiled = {}
+        self.depths = {}
 
     def round_memo(self, leaves):
         """Net values of one round, kept between calls."""
@@ -182,12 +193,35 @@ class Netlist:
             self.memo[current] = eval(self.compiled[function], {}, scope)
         return self.memo[net]
 
-    def cone(self, net, cells):
-        """Combinational cells of the cone that drives a net, added to a set."""
+    def depth(self, net):
+        """Gates between a net and its leaves, on the longest path."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.depths:
+                stack.pop()
+                continue
+            if self.leaf(current):
+                self.depths[current] = 0
+                stack.pop()
+                continue
+            master, pins = self.cells[self.driver[current][0]]
+            inputs = [n for p, n in pins.items() if not self.output(master, p)]
+            waiting = [n for n in inputs if n not in self.depths]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            self.depths[current] = 1 + max((self.depths[n] for n in inputs), default=0)
+            stack.pop()
+        return self.depths[net]
+
+    def cone(self, net, cells, stop=lambda net: False):
+        """Combinational cells of the cone that drives a net, added to a set, short of the nets that stop
+        returns true for."""
         stack = [net]
         while stack:
             current = stack.pop()
-            if self.leaf(current):
+            if self.leaf(current) or stop(current):
                 continue
             name, _ = self.driver[current]
             if name in cells:
@@ -227,6 +261,9 @@ def main():
     parser.add_argument("--prefix", default="eco1_", help="prefix of new cell and net names")
     parser.add_argument("--tcl", required=True, help="cones for the layout stage")
     parser.add_argument("--report", required=True, help="changed registers and cone sizes")
+    parser.add_argument("--lanes", type=int, default=256,
+                        help="lanes of each value that a net must take in every biased round to be reused")
+    parser.add_argument("--copy-all", action="store_true", help="copy the whole cones, reusing no released net")
     args = parser.parse_args()
 
     directions = read_library(args.lib)
@@ -256,6 +293,7 @@ def main():
             return values[leaf]
         rounds.append(leaves)
 
+    biased = list(rounds)
     events = {}
 
     def differs(new_net, old_net, module=""):
@@ -321,28 +359,108 @@ def main():
     if other:
         sys.exit("cones: the change reaches more than register inputs:\n  " + "\n  ".join(other))
 
-    # cones of the changed and added registers
+    every_round = biased + rounds
+
+    def value(netlist, net, leaves):
+        netlist.memo = netlist.round_memo(leaves)
+        return netlist.values(net, leaves, mask)
+
+    def varied(netlist, net):
+        for leaves in biased:
+            ones = value(netlist, net, leaves).bit_count()
+            if min(ones, lanes - ones) < args.lanes:
+                return False
+        return True
+
+    # combinational nets of the released netlist by their values in the biased rounds
+    released = {}
+    if not args.copy_all:
+        for net, (name, pin) in old.driver.items():
+            if not old.sequential(name) and varied(old, net):
+                key = tuple(hash(value(old, net, leaves)) for leaves in biased)
+                released.setdefault(key, []).append(net)
+
+    # released nets equal to a new one, or to its complement, in every round, those nearest the leaves first
+    matches = {}
+    inverted = set()
+
+    def equal(net, flip):
+        key = tuple(hash(value(new, net, leaves) ^ flip) for leaves in biased)
+        return [candidate for candidate in released.get(key, [])
+                if all(value(new, net, leaves) ^ flip == value(old, candidate, leaves) for leaves in every_round)]
+
+    def match(net):
+        if net not in matches:
+            found = []
+            if released and varied(new, net):
+                found = equal(net, 0)
+                if not found:
+                    found = equal(net, mask)
+                    if found:
+                        inverted.add(net)
+            found.sort(key=lambda candidate: (old.depth(candidate), candidate))
+            matches[net] = found[:4]
+        return matches[net]
+
+    # cones of the changed and added registers, short of the nets that are reused
     cone = set()
     roots = changed + added
     for cell in roots:
         for pin, net in new.cells[cell][1].items():
             if pin != "CLK" and not new.output(new.cells[cell][0], pin):
-                new.cone(net, cone)
+                new.cone(net, cone, match)
 
-    def reference(net):
+    # every reused net with its own cone, for a copy where the database lacks the released cells
+    reused = {}
+    pending = [net for name in sorted(cone) for pin, net in new.cells[name][1].items()
+               if not new.output(new.cells[name][0], pin)]
+    pending += [net for name in roots for pin, net in new.cells[name][1].items() if pin != "CLK"]
+    while pending:
+        net = pending.pop()
+        if net in reused or new.leaf(net) or not match(net):
+            continue
+        cells = {new.driver[net][0]}
+        master, pins = new.cells[new.driver[net][0]]
+        for pin, source in pins.items():
+            if not new.output(master, pin):
+                new.cone(source, cells, match)
+        reused[net] = sorted(cells)
+        pending += [source for name in cells for pin, source in new.cells[name][1].items()
+                    if not new.output(new.cells[name][0], pin)]
+
+    def reference(net, output=False):
         leaf = new.leaf(net)
         if leaf and leaf[0] == "port":
             return f"port {tcl_word(net)}"
         if leaf:
             return f"register {tcl_word(leaf[1])} {leaf[2]}"
+        if net in reused and not output:
+            return f"reuse {tcl_word(net)}"
         return f"net {tcl_word(args.prefix + net)}"
+
+    def cell_line(name):
+        master, pins = new.cells[name]
+        connections = " ".join(f"{{{pin} {reference(net, new.output(master, pin))}}}"
+                               for pin, net in sorted(pins.items()))
+        return f"{{{args.prefix}{name} {master} {{{connections}}}}}"
 
     lines = [f"# generated by eco/cones.py from {args.new} against {args.old}"]
     lines.append("set eco_cells {")
     for name in sorted(cone):
-        master, pins = new.cells[name]
-        connections = " ".join(f"{{{pin} {reference(net)}}}" for pin, net in sorted(pins.items()))
-        lines.append(f"    {{{args.prefix}{name} {master} {{{connections}}}}}")
+        lines.append(f"    {cell_line(name)}")
+    lines.append("}")
+    # a reused net, the name of its copy, its released drivers as cell, pin and cell kind, whether it is
+    # their complement, and the cells of its copy
+    if INVERTER not in directions:
+        sys.exit(f"cones: no Liberty view of {INVERTER}")
+    lines.append(f"set eco_inverter {INVERTER}")
+    lines.append("set eco_reused {")
+    for net in sorted(reused):
+        drivers = " ".join(f"{{{tcl_word(old.driver[candidate][0])} {old.driver[candidate][1]} "
+                           f"{STEM.sub('', old.cells[old.driver[candidate][0]][0])}}}"
+                           for candidate in matches[net])
+        copy = " ".join(cell_line(name) for name in reused[net])
+        lines.append(f"    {{{tcl_word(net)} {tcl_word(args.prefix + net)} {{{drivers}}} {int(net in inverted)} {{{copy}}}}}")
     lines.append("}")
     lines.append("set eco_registers {")
     for name in added:
@@ -362,12 +480,17 @@ def main():
     masters = {}
     for name in cone:
         masters[new.cells[name][0]] = masters.get(new.cells[name][0], 0) + 1
-    report = [f"registers added {len(added)}", f"registers changed {len(changed)}", f"cone cells {len(cone)}"]
+    spare = set().union(*reused.values()) - cone if reused else set()
+    report = [f"registers added {len(added)}", f"registers changed {len(changed)}", f"cone cells {len(cone)}",
+              f"reused nets {len(reused)}", f"reused complements {len(inverted & set(reused))}",
+              f"copy cells {len(spare)}"]
     report += [f"added {name}" for name in added]
     report += [f"changed {name}" for name in changed]
+    report += [f"reused {net} {'~' if net in inverted else ''}"
+               f"{' '.join('/'.join(old.driver[candidate]) for candidate in matches[net])}" for net in sorted(reused)]
     report += [f"cell {master} {count}" for master, count in sorted(masters.items())]
     Path(args.report).write_text("\n".join(report) + "\n")
-    print("\n".join(report[:3]))
+    print("\n".join(report[:6]))
 
 
 if __name__ == "__main__":

@@ -3,8 +3,8 @@ proc db_name {name} {
     return [string map {[ \\[ ] \\]} $name]
 }
 
-# A reference of the cone file names a port, a register pin or a new net. A port stands for the net
-# behind its input buffers, so the new gates load the same net as the released logic.
+# A reference of the cone file names a port, a register pin, a new net or a reused one. A port stands
+# for the net behind its input buffers, so the new gates load the same net as the released logic.
 proc resolve {reference} {
     set block [ord::get_db_block]
     lassign $reference kind name pin
@@ -28,12 +28,42 @@ proc resolve {reference} {
             return [$iterm getNet]
         }
         net {
-            set net [$block findNet $name]
+            set net [$block findNet [db_name $name]]
             if {$net eq "NULL"} { set net [odb::dbNet_create $block [db_name $name]] }
             return $net
         }
+        reuse {
+            if {![dict exists $::eco_reused $name]} { error "eco: reused net $name was not looked up" }
+            return [dict get $::eco_reused $name]
+        }
     }
     error "eco: unknown reference $reference"
+}
+
+proc cell_stem {master} {
+    regsub {x[p0-9]+f?_ASAP7_75t_\w+$} $master "" stem
+    return $stem
+}
+
+# the first released driver that the database still has as the same kind of cell, or nothing
+proc released_net {drivers} {
+    set block [ord::get_db_block]
+    foreach driver $drivers {
+        lassign $driver name pin stem
+        set inst [$block findInst [db_name $name]]
+        if {$inst eq "NULL" || [cell_stem [[$inst getMaster] getName]] ne $stem} continue
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return ""
+}
+
+proc reused_references {connections} {
+    set names {}
+    foreach connection $connections {
+        if {[lindex $connection 1] eq "reuse"} { lappend names [lindex $connection 2] }
+    }
+    return $names
 }
 
 # A held net (test_mode, the clock tree) is freed for the new pin alone.
@@ -44,19 +74,72 @@ proc join_net {iterm net} {
     $net setDoNotTouch $held
 }
 
-# new registers are scan flops from the start and get their clock, enable and chain afterwards
-proc create_cones {cells registers} {
+# Every reused net that the new cells reach is looked up before any pin is joined. One whose released
+# drivers are all gone brings the cells of its copy, which can reach further reused nets. A reused
+# complement gets its own inverter. New registers are scan flops from the start and get their clock,
+# enable and chain afterwards.
+proc create_cones {cells registers changed reused inverter} {
     set db [ord::get_db]
     set block [ord::get_db_block]
+    set entries {}
+    foreach entry $reused {
+        dict set entries [lindex $entry 0] [lrange $entry 1 end]
+    }
+    set queue {}
+    foreach cell $cells {
+        lappend queue {*}[reused_references [lindex $cell 2]]
+    }
+    foreach register $registers {
+        lappend queue {*}[reused_references [lindex $register 3]]
+    }
+    foreach entry $changed {
+        lappend queue {*}[reused_references [list $entry]]
+    }
+
+    set ::eco_reused {}
     set gates {}
-    set flops {}
     set pending {}
+    set taken 0
+    set complements 0
+    set copied 0
+    while {[llength $queue]} {
+        set name [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $::eco_reused $name]} continue
+        lassign [dict get $entries $name] copy_net drivers complement copy
+        set source [released_net $drivers]
+        if {$source eq ""} {
+            incr copied
+            lappend cells {*}$copy
+            foreach cell $copy {
+                lappend queue {*}[reused_references [lindex $cell 2]]
+            }
+            dict set ::eco_reused $name [resolve [list net $copy_net]]
+        } elseif {$complement} {
+            incr complements
+            set inst [odb::dbInst_create $block [$db findMaster $inverter] [db_name ${copy_net}_inverse]]
+            lappend gates $inst
+            set net [resolve [list net $copy_net]]
+            join_net [$inst findITerm A] $source
+            join_net [$inst findITerm Y] $net
+            dict set ::eco_reused $name $net
+        } else {
+            incr taken
+            dict set ::eco_reused $name $source
+        }
+    }
+    puts "eco: $taken reused nets taken from the release, $complements through an inverter, $copied copied"
+
+    set made {}
     foreach cell $cells {
         lassign $cell name master connections
+        if {[dict exists $made $name]} continue
+        dict set made $name 1
         set inst [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
         lappend gates $inst
         lappend pending $inst $connections
     }
+    set flops {}
     foreach register $registers {
         lassign $register name master clock connections
         set inst [odb::dbInst_create $block [$db findMaster [scan_master $master]] [db_name $name]]
@@ -120,14 +203,28 @@ proc sweep {names} {
     return $removed
 }
 
-proc move_register_inputs {changed} {
+# A new gate that drives a register's D takes the place of the released gate that drove it, beside the
+# register, where the full flow put it.
+proc move_register_inputs {changed gates} {
     set block [ord::get_db_block]
+    set new {}
+    foreach inst $gates {
+        dict set new $inst 1
+    }
     set old {}
+    set ::eco_anchors {}
     foreach entry $changed {
         set iterm [[$block findInst [lindex $entry 0]] findITerm D]
+        set released [[$iterm getNet] getFirstOutput]
         lappend old [[$iterm getNet] getName]
         $iterm disconnect
-        join_net $iterm [resolve [lrange $entry 1 end]]
+        set net [resolve [lrange $entry 1 end]]
+        join_net $iterm $net
+        set driver [$net getFirstOutput]
+        if {$released ne "NULL" && $driver ne "NULL" && [dict exists $new [$driver getInst]]
+            && ![dict exists $::eco_anchors [$driver getInst]]} {
+            dict set ::eco_anchors [$driver getInst] [[$released getInst] getLocation]
+        }
     }
     return [sweep $old]
 }
@@ -139,7 +236,7 @@ proc changed_registers {changed} {
 # Each new cell starts at the mean of the placed pins that it connects to. Cells that reach only other
 # new cells take their places from those in the next pass. Clock and enable trees are left out.
 proc place_near_pins {insts} {
-    set placed {}
+    set placed $::eco_anchors
     for {set pass 0} {$pass < 8} {incr pass} {
         foreach inst $insts {
             if {[dict exists $placed $inst]} continue
@@ -174,6 +271,52 @@ proc place_near_pins {insts} {
     }
     foreach inst $insts {
         if {![dict exists $placed $inst]} { error "eco: no placed pin near [$inst getName]" }
+    }
+
+    # The first places hang each cell off the neighbours placed before it, which strings a chain of new
+    # cells (a counter's carry) out along its registers. Moving every cell to the mean of its nets'
+    # centres, the new cells where they stand, pulls such chains together. A net weighs one over its
+    # other pins, so that a select line to a whole word does not draw each bit's gate from its flop.
+    for {set pass 0} {$pass < 30} {incr pass} {
+        foreach inst $insts {
+            if {[dict exists $::eco_anchors $inst]} continue
+            set x_sum 0.0
+            set y_sum 0.0
+            set weights 0.0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
+                set nxs {}
+                set nys {}
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $inst} continue
+                    if {[dict exists $placed $neighbour]} {
+                        lassign [dict get $placed $neighbour] x y
+                    } else {
+                        lassign [$neighbour getLocation] x y
+                    }
+                    lappend nxs $x
+                    lappend nys $y
+                }
+                foreach bterm [$net getBTerms] {
+                    set box [$bterm getBBox]
+                    lappend nxs [$box xMin]
+                    lappend nys [$box yMin]
+                }
+                if {[llength $nxs]} {
+                    set weight [expr {1.0 / [llength $nxs]}]
+                    set x_sum [expr {$x_sum + $weight * [mean $nxs]}]
+                    set y_sum [expr {$y_sum + $weight * [mean $nys]}]
+                    set weights [expr {$weights + $weight}]
+                }
+            }
+            if {$weights > 0} {
+                dict set placed $inst [list [expr {round($x_sum / $weights)}] [expr {round($y_sum / $weights)}]]
+            }
+        }
+    }
+    foreach inst $insts {
         $inst setLocation {*}[dict get $placed $inst]
         $inst setPlacementStatus PLACED
     }

@@ -24,8 +24,8 @@ global_route -start_incremental
 
 # new cones from the resynthesized netlist
 source $::env(ECO_CONES)
-lassign [create_cones $eco_cells $eco_registers] added registers
-set removed [move_register_inputs $eco_changed]
+lassign [create_cones $eco_cells $eco_registers $eco_changed $eco_reused $eco_inverter] added registers
+set removed [move_register_inputs $eco_changed $added]
 puts "eco: [llength $added] gates and [llength $registers] registers added, [llength $removed] gates removed"
 
 # new cells near their pins, every released cell locked
