@@ -699,23 +699,42 @@ rebuilds that database first.
 Netlist
 ~~~~~~~
 
-The patched RTL is synthesized with the release's script and constraints. A register is changed
-when its input cone in the new netlist differs from the cone of the register of the same name in the
-release netlist, or when the release has no register of that name. Each changed register's input
-cone is copied into the database, from its D pin back to register outputs, ports and tie cells,
-which are matched by name. Gates of the old cones that then drive nothing are removed. The change
-reaches the 33 new registers (``recall_seen`` and the 32 count bits), the 32 bits of
-``response_data`` behind the read multiplexer, and the decode of the register port (its state,
-``hreadyout``, ``hresp``, ``request_index`` and ``request_write``). Equivalence of the final netlist
-with the new netlist is proved by sign-off and by the equivalence tool.
+The patched RTL is synthesized with the release's script and constraints, and builds its operators
+in the forms that the release's synthesis chose, which that synthesis writes when it is run again
+and must then give the release's netlist unchanged. Without them the change of ``slice_time`` moved
+synthesis to another build of the whole top, and the RECALL_COUNT counter became a ripple chain
+that missed setup by 891.9 ps after the ECO's repair.
+
+A register is changed when its input cone in the new netlist differs from the cone of the register
+of the same name in the release netlist, or when the release has no register of that name. Each
+changed register's input cone is walked from its D pin back to register outputs, ports and tie
+cells, which are matched by name. A net of the cone whose simulated values equal those of a
+release net, or their complement, in every round of the search is taken from the released logic
+and ends the walk there. Its released driver is looked up by cell name, and a complement gets a new
+inverter. Where the release's repair removed that cell, the net's own cone is copied instead. Only
+nets that take both values in at least 256 of the 131,072 lanes of every biased round may match,
+and the equivalence proofs of the final netlist are the check of every match. Gates of the old
+cones that then drive nothing are removed, and a released gate that now drives new logic stays.
+
+The change reaches the 34 new registers (``recall_seen``, the 32 count bits and ``write_loaded``),
+the 32 bits of ``response_data`` behind the read multiplexer, the decode of the register port (its
+state, ``hreadyout``, ``hresp``, ``request_index`` and ``request_write``), and the 32 bits of
+``mtime`` with ``mtime_send``. The cone of ``mtime`` and ``mtime_send`` keeps 104 new gates, 66 of
+them the choice of the new value for each bit, where a copy of the whole cone takes 709.
+Equivalence of the final netlist with the new netlist is proved by sign-off and by the equivalence
+tool.
 
 Placement
 ~~~~~~~~~
 
 The register file stands in the spine beside the clock root (mean at x = 6.5, y = 98.6 um, the
 clock port at y = 103.7 um), and the register port at its south end. Fill is removed, every cell of
-the release is locked, and each new cell starts at the mean of the pins it connects to and is
-legalized into the nearest free sites. Fill is then inserted again. The new cells draw a few
+the release is locked, and each new cell starts at the mean of the pins it connects to. A new gate
+that drives a changed register's D pin takes the place of the released gate that drove it, beside
+the register. The other new cells are then moved, in 30 passes, to the mean of their nets'
+centres, each net weighed by one over its other pins, so that a chain of new gates (a counter's
+carry) draws together and a select line to a whole word does not pull each bit's gate away from its
+flop. The cells are legalized into the nearest free sites. Fill is then inserted again. The new cells draw a few
 hundred microwatts at most, beside the VSS drop of 1.91% of release 1.3 at a bank trunk's first
 stage, so both rails and the worst instance are reported after the change.
 
@@ -726,7 +745,7 @@ Each new register joins the leaf net of the core tree whose buffer is nearest, w
 sinks on a leaf, and no clock buffer is added or moved. The new registers are swapped to scan flops
 like the others, take ``scan_en`` from the nearest net of its tree, and are stitched into the core
 chain that holds the register file's counters, between two flops that already follow each other,
-in the order of a nearest-neighbour walk. That chain grows by 33 flops, and the shift test runs on
+in the order of a nearest-neighbour walk. That chain grows by 34 flops, and the shift test runs on
 the new netlist.
 
 Routing and repair

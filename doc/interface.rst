@@ -418,8 +418,18 @@ All live times must lie within 2^31 of ``LTIME``.
      - max of its value, the ``pts`` of every accepted READ, WRITE and WRITEBACK,
        and ``MTIME``
    * - ``MTIME``
-     - max of its value, every ``mts`` a bank reports, every value software writes,
-       and ``LTIME - 2^30``
+     - max of its value, every ``mts`` a bank reports, every value software writes
+       while CONTROL.enable is 1, and ``LTIME - 2^30``. A write while enable is 0
+       replaces its value, and ``LTIME - 2^30`` takes no part in the cycle of that
+       write and the next one. Changed by ECO 1.
+
+A value that software loads while enable is 0 is kept as written when it is after
+``LTIME``, because ``LTIME`` follows it in the next cycle and the floor acts again
+only in the cycle after that. Release 1.3 let the floor win in the cycle of the
+load, so after a core reset a load of 0x4000_1000 read back as 0xC000_0000. A
+loaded value that is not after ``LTIME`` (0x9000_0000 after a core reset) is raised
+to ``LTIME - 2^30`` two cycles after the write. A bank report in the cycle of the
+load still takes part in the max.
 
 ``lease`` is the LEASE register, 10 after reset. Inside a bank a time is held as a
 16-bit offset from the bank's 32-bit base. A time before the base is held as the
@@ -704,7 +714,8 @@ read-only register is ignored with OKAY. Unused bits read as zero.
      - RW
      - 0
      - read gives ``MTIME``. While CONTROL.enable is 0 a write loads the value
-       as written. While it is 1 a write raises ``MTIME`` to the value if it is
+       as written, and a value that is not after ``LTIME`` is raised later
+       (`Times`_). While it is 1 a write raises ``MTIME`` to the value if it is
        later, and leaves it otherwise.
    * - 0x020
      - STATUS

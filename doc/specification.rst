@@ -839,6 +839,14 @@ ECO 1 adds the core-side register RECALL_COUNT at offset 0x030 (Interface, secti
 "Registers"). ``register_file`` takes the handshake of ``orc_valid`` and
 ``orc_ready`` into a flop and adds it to a 32-bit count in the next cycle, like
 its other counters, and the register port serves words 4 to 12 on the core side.
+ECO 1 also mends the load of ``MTIME`` while CONTROL.enable is 0 (Interface,
+section "Times"). In release 1.3 the floor ``LTIME - 2^30`` competes with the
+loaded value, so a load more than 2^30 after ``LTIME`` reads back as the floor.
+``slice_time`` now drops the floor from the choice of ``MTIME`` in the cycle of
+the load and in the next one, which a one-bit register ``write_loaded`` marks. In
+that next cycle ``LTIME`` follows a loaded value that is after it, so the floor
+that acts again in the cycle after lies 2^30 below the value.
+
 The change is made on the routed top of release 1.3 (Top floorplan, section
 "ECO 1"). The RTL of the release stays as it is, and the change is kept as a
 patch with its testbench cases, so both versions can be rebuilt.
