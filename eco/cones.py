@@ -27,6 +27,7 @@ from pathlib import Path
 FUNCTION = re.compile(r"(x\d+(p\d+)?f?)?_ASAP7_75t_\w+$")
 STEM = re.compile(r"x[p0-9]+f?_ASAP7_75t_\w+$")
 INVERTER = "INVx1_ASAP7_75t_R"
+PASSING = re.compile(r"^(INV|BUF)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC|DHL|DLL|ICG|fakeram|dir_bank)")
 
 
@@ -372,11 +373,13 @@ def main():
                 return False
         return True
 
-    # combinational nets of the released netlist by their values in the biased rounds
+    # Combinational nets of the released netlist by their values in the biased rounds. Nets that an
+    # inverter or buffer drives are left out, because the release's flow rewires these cells and some
+    # that keep their names drive the other polarity in the database; their sources stand in for them.
     released = {}
     if not args.copy_all:
         for net, (name, pin) in old.driver.items():
-            if not old.sequential(name) and varied(old, net):
+            if not old.sequential(name) and not PASSING.match(old.cells[name][0]) and varied(old, net):
                 key = tuple(hash(value(old, net, leaves)) for leaves in biased)
                 released.setdefault(key, []).append(net)
 
