@@ -373,13 +373,14 @@ def main():
                 return False
         return True
 
-    # Combinational nets of the released netlist by their values in the biased rounds. Nets that an
-    # inverter or buffer drives are left out, because the release's flow rewires these cells and some
-    # that keep their names drive the other polarity in the database; their sources stand in for them.
+    # Combinational nets of the released netlist by their values in the biased rounds. The release's
+    # flow rewires inverters and buffers, and some that keep their names drive the other polarity in
+    # the database, so such a driver is offered with the source of its input, which the layout stage
+    # checks.
     released = {}
     if not args.copy_all:
         for net, (name, pin) in old.driver.items():
-            if not old.sequential(name) and not PASSING.match(old.cells[name][0]) and varied(old, net):
+            if not old.sequential(name) and varied(old, net):
                 key = tuple(hash(value(old, net, leaves)) for leaves in biased)
                 released.setdefault(key, []).append(net)
 
@@ -452,15 +453,28 @@ def main():
     for name in sorted(cone):
         lines.append(f"    {cell_line(name)}")
     lines.append("}")
-    # a reused net, the name of its copy, its released drivers as cell, pin and cell kind, whether it is
-    # their complement, and the cells of its copy
+    # a reused net, the name of its copy, its released drivers as cell, pin, cell kind and the source of
+    # an inverter's or buffer's input, whether it is their complement, and the cells of its copy
     if INVERTER not in directions:
         sys.exit(f"cones: no Liberty view of {INVERTER}")
     lines.append(f"set eco_inverter {INVERTER}")
+    def source(cell):
+        master, pins = old.cells[cell]
+        if not PASSING.match(master):
+            return "{}"
+        net = pins["A"]
+        leaf = old.leaf(net)
+        if leaf and leaf[0] == "port":
+            return f"{{port {tcl_word(net)}}}"
+        if leaf:
+            return f"{{{tcl_word(leaf[1])} {leaf[2]}}}"
+        return f"{{{tcl_word(old.driver[net][0])} {old.driver[net][1]}}}"
+
     lines.append("set eco_reused {")
     for net in sorted(reused):
         drivers = " ".join(f"{{{tcl_word(old.driver[candidate][0])} {old.driver[candidate][1]} "
-                           f"{STEM.sub('', old.cells[old.driver[candidate][0]][0])}}}"
+                           f"{STEM.sub('', old.cells[old.driver[candidate][0]][0])} "
+                           f"{source(old.driver[candidate][0])}}}"
                            for candidate in matches[net])
         copy = " ".join(cell_line(name) for name in reused[net])
         lines.append(f"    {{{tcl_word(net)} {tcl_word(args.prefix + net)} {{{drivers}}} {int(net in inverted)} {{{copy}}}}}")

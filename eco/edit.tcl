@@ -45,13 +45,38 @@ proc cell_stem {master} {
     return $stem
 }
 
-# the first released driver that the database still has as the same kind of cell, or nothing
+# whether a net carries a source, a cell pin or a port, directly or through buffers
+proc carries {net source} {
+    set block [ord::get_db_block]
+    lassign $source name pin
+    for {set hops 0} {$net ne "NULL" && $hops < 8} {incr hops} {
+        if {$name eq "port"} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq $pin} { return 1 }
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+        if {[$inst getName] eq [db_name $name] && [$driver getMTerm] ne "NULL"
+            && [[$driver getMTerm] getName] eq $pin} {
+            return 1
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
+# The first released driver that the database still has as the same kind of cell, or nothing. An
+# inverter or buffer counts only while its input still carries the source that it had in synthesis.
 proc released_net {drivers} {
     set block [ord::get_db_block]
     foreach driver $drivers {
-        lassign $driver name pin stem
+        lassign $driver name pin stem source
         set inst [$block findInst [db_name $name]]
         if {$inst eq "NULL" || [cell_stem [[$inst getMaster] getName]] ne $stem} continue
+        if {[llength $source] && ![carries [[$inst findITerm A] getNet] $source]} continue
         set iterm [$inst findITerm $pin]
         if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
     }
