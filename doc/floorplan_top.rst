@@ -711,7 +711,9 @@ changed register's input cone is walked from its D pin back to register outputs,
 cells, which are matched by name. A net of the cone whose simulated values equal those of a
 release net, or their complement, in every round of the search is taken from the released logic
 and ends the walk there. Its released driver is looked up by cell name, and a complement gets a new
-inverter. Where the release's repair removed that cell, the net's own cone is copied instead. Only
+inverter. The release's flow rewires inverters and buffers, and some that keep their names drive the
+other polarity, so such a cell is taken only while its input still carries the source that it had in
+synthesis. Where the cell is gone or fails that test, the net's own cone is copied instead. Only
 nets that take both values in at least 256 of the 131,072 lanes of every biased round may match,
 and the equivalence proofs of the final netlist are the check of every match. Gates of the old
 cones that then drive nothing are removed, and a released gate that now drives new logic stays.
@@ -719,8 +721,9 @@ cones that then drive nothing are removed, and a released gate that now drives n
 The change reaches the 34 new registers (``recall_seen``, the 32 count bits and ``write_loaded``),
 the 32 bits of ``response_data`` behind the read multiplexer, the decode of the register port (its
 state, ``hreadyout``, ``hresp``, ``request_index`` and ``request_write``), and the 32 bits of
-``mtime`` with ``mtime_send``. The cone of ``mtime`` and ``mtime_send`` keeps 104 new gates, 66 of
-them the choice of the new value for each bit, where a copy of the whole cone takes 709.
+``mtime`` with ``mtime_send``. The cone search leaves 104 new gates behind ``mtime`` and ``mtime_send``, 66 of
+them the choice of the new value for each bit, where a copy of the whole cone takes 709. Copies of
+released inverters that fail the test above come on top.
 Equivalence of the final netlist with the new netlist is proved by sign-off and by the equivalence
 tool.
 
