@@ -63,8 +63,10 @@ $(TOP_BUILD)/cones.tcl: $(TOP_SUMS)/cones.sum
 	python3 $(ECO_DIR)/cones.py --old $(BOYLE_DIR_BUILD)/1_synth.v --new $(TOP_BUILD)/1_synth.v \
 	  --lib $(ECO_LIBS) --tcl $@ --report $(TOP_BUILD)/cones.txt
 
-# the change on the routed and filled top of the release
-$(TOP_SUMS)/7_eco.sum: $(BOYLE_DIR_BUILD)/6_final.odb $(TOP_BUILD)/cones.tcl $(BOYLE_DIR_SDC) $(BOYLE_DIR_SETUP) \
+# the change on the routed and filled top of the release, whose extraction gives the hold to keep
+$(foreach corner,ss tt ff,$(BOYLE_DIR_BUILD)/6_final_$(corner).spef): $(BOYLE_DIR_BUILD)/6_final.odb ;
+$(TOP_SUMS)/7_eco.sum: $(BOYLE_DIR_BUILD)/6_final.odb $(foreach corner,ss tt ff,$(BOYLE_DIR_BUILD)/6_final_$(corner).spef) \
+  $(TOP_BUILD)/cones.tcl $(BOYLE_DIR_SDC) $(BOYLE_DIR_SETUP) \
   $(BOYLE_DIR_SCRIPTS)/wire_plan.tcl $(ECO_DIR)/recall_count.tcl $(ECO_DIR)/edit.tcl $(BOYLE_DIR_BANK_LIB) \
   $(BOYLE_DIR_BANK_LIB_FF) $(BOYLE_DIR_BANK_LIB_TT)
 

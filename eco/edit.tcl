@@ -524,6 +524,45 @@ proc hold_all_but {free} {
     return $held
 }
 
+# hold slack at the fast corner of every endpoint under a limit, by pin name
+proc hold_slacks {limit} {
+    set slacks {}
+    foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $limit] {
+        dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    return $slacks
+}
+
+# A released endpoint whose hold slack the change took down, by wires run beside its clock or data, gets
+# a delay cell at its pin, so that the change leaves it no worse than the release had it. Endpoints with
+# less than setup_floor of setup at the slow corner are left and reported.
+proc mend_hold_losses {before released limit loss setup_floor cell} {
+    set block [ord::get_db_block]
+    set added {}
+    dict for {pin slack} [hold_slacks $limit] {
+        set was [expr {[dict exists $before $pin] ? [dict get $before $pin] : 2 * $limit}]
+        set pin [string map {\\ ""} $pin]
+        set inst [db_name [file dirname $pin]]
+        if {![dict exists $released $inst] || $was - $slack < $loss} { continue }
+        set setup_path [lindex [find_timing_paths -path_delay max -corner ss -to [get_pins $pin]] 0]
+        set setup [expr {$setup_path eq "" ? 0 : [get_property $setup_path slack]}]
+        if {$setup < $setup_floor} {
+            puts "eco: hold at $pin fell from [format %.1f $was] to [format %.1f $slack] ps, left for its setup slack of [format %.1f $setup] ps"
+            continue
+        }
+        set iterm [$block findITerm [db_name $pin]]
+        set location [$iterm getAvgXY]
+        set x [ord::dbu_to_microns [lindex $location 1]]
+        set y [ord::dbu_to_microns [lindex $location 2]]
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [list $x $y] \
+                        -buffer_name eco1_hold -net_name eco1_hold_net]
+        lappend added [sta::sta_to_db_inst $buffer]
+        puts "eco: hold at $pin fell from [format %.1f $was] to [format %.1f $slack] ps, $cell added"
+    }
+    return $added
+}
+
 proc release_nets {held} {
     foreach object $held {
         $object setDoNotTouch 0

@@ -18,6 +18,13 @@ foreach inst [$block getInsts] {
     dict set released [$inst getName] [$inst getLocation]
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# hold of the release on its own extraction, to compare after the change
+foreach corner [kit_corners] {
+    read_spef -corner $corner [file rootname $::env(ECO_START)]_$corner.spef
+}
+set hold_limit 40
+set released_hold [hold_slacks $hold_limit]
 remove_fillers
 
 global_route -start_incremental
@@ -56,8 +63,12 @@ write_spef $build_dir/7_eco_before.spef
 foreach corner [kit_corners] {
     read_spef -corner $corner $build_dir/7_eco_before.spef
 }
-set free [concat $added $registers [changed_registers $eco_changed]]
-set eco_setup_margin 50
+# released endpoints that lost hold to the change
+hold_cells 1
+set mended [mend_hold_losses $released_hold $released 25 0.3 100 HB1xp67_ASAP7_75t_R]
+hold_cells 0
+set free [concat $added $registers [changed_registers $eco_changed] $mended]
+set eco_setup_margin 70
 set held_nets [hold_all_but $free]
 global_route -start_incremental
 set held [lock_released $released]
@@ -66,8 +77,10 @@ set held [lock_released $released]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-# The new paths are held to the margin by which the release's worst setup path passed sign-off, so
-# that the change leaves the top's worst slack where it was.
+# The new paths are held to the margin by which the release's worst setup path passed sign-off
+# (47.6 ps), and the 17 ps that sign-off read below this stage on the MTIME paths of a first build
+# (routing 2.7 ps, extraction 14 ps) come on top, so that the change leaves the top's worst slack
+# where it was.
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 hold_cells 1
 repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_limits]
