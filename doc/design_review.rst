@@ -569,7 +569,7 @@ level).
        same clock.
      - scan shift run through every chain on the ECO netlist
        (``make checks.scan``)
-     - fixed in the stage, shift run not yet made on the ECO netlist
+     - fixed, shift run passes on the ECO netlist of the release 1.4 run
    * - E4
      - A new flop on a gated leaf of the core tree stops counting while its gate is
        closed.
@@ -608,6 +608,7 @@ level).
      - Changed registers are found by simulating both netlists, new instances take
        the ``eco1_`` prefix, and the final netlist is proved against the patched RTL.
      - sign-off ``equivalence`` on run boyle_dir-eco1 and ``make eco.equiv``
+       (both pass)
      - fixed
    * - E9
      - The chain that takes the new flops grows past its planned length and its
@@ -615,8 +616,8 @@ level).
      - minor
      - The chain takes the new flops and stays under 800 flops, and the shift run
        uses the ECO netlist.
-     - ``make checks.scan`` on the ECO netlist
-     - fixed in the stage, shift run not yet made on the ECO netlist
+     - ``make checks.scan`` on the ECO netlist (longest chain 683 flops)
+     - fixed, shift run passes on the ECO netlist of the release 1.4 run
    * - E10
      - Interface gave the lag of RECALL_COUNT in cycles but not from which edge.
      - minor

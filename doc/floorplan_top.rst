@@ -755,7 +755,19 @@ Routing and repair
 ~~~~~~~~~~~~~~~~~~
 
 The nets whose pins changed lose their wires and are routed again by an incremental global route
-and a detailed route. Hold and setup are repaired on the new and changed nets only, every other net
-and cell being held, and with the release's hold margin of 13 ps. The link pin that the release's
-wire-plan check found over 150 ps (``rebuffer5600/A``, bank 3) is mended in the same round. Wires
-on M8 and M9 carry only the power grid and are kept.
+and a detailed route. Setup and hold are then repaired on the new and changed nets only, every other
+net and cell being held. Hold repair keeps the release's margin of 13 ps. Setup repair aims at 70 ps
+on the new paths: 47.6 ps, by which the release's worst path passed sign-off, and 17 ps more, by
+which sign-off read the MTIME paths of a first build below this stage (2.7 ps lost in routing and
+14 ps to sign-off's extraction), so that the change does not become the top's worst path.
+
+New wires beside released nets add coupling, and on a first build sign-off's hold at FF fell from
++10.9 ps to +7.8 ps on a released scan hop (``reported_mts[6]``), whose capture clock arrived 3 ps
+later. The stage therefore times the release's hold at FF on the release's own extraction before
+the change, and again on the first extraction after it. Every released endpoint under 25 ps that
+lost 0.3 ps or more gets a delay cell (HB1xp67) at its pin, where its setup at SS leaves at least
+100 ps. Setup is not kept in the same way, since that would resize released cells.
+
+The link pin that the release's wire-plan check found over 150 ps (``rebuffer5600/A``, bank 3) is
+mended in the same round, by routing its net again on the link's planned layers. Wires on M8 and
+M9 carry only the power grid and are kept.

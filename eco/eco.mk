@@ -114,7 +114,7 @@ checks.frozen_list: $(TOP_BUILD)/7_eco.odb FORCE
 
 # the project's checks read the shipped top, which is the ECO's
 BOYLE_DIR_CHECK_NETLIST := $(TOP_BUILD)/6_final.v
-BOYLE_DIR_SYNTH_NETLIST := $(TOP_BUILD)/1_synth.v
+BOYLE_DIR_SYNTH_NETLIST := $(BOYLE_DIR_BUILD)/1_synth.v $(TOP_BUILD)/1_synth.v
 BOYLE_DIR_CHECK_LAYOUT := $(TOP_BUILD)/6_final.def
 BOYLE_DIR_SCAN_NETLIST := $(TOP_BUILD)/6_final.v
 BOYLE_DIR_TIMING_NETLIST := $(TOP_BUILD)/6_final.v

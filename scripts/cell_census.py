@@ -10,7 +10,7 @@ from netlist import FLAVOUR, PHYSICAL, read_instances, read_sizes
 
 FLOP = re.compile(r"^(DFF|ASYNC_DFF|DHL|DLL)")
 SCAN_FLOP = re.compile(r"^SDF")
-HOLD = re.compile(r"hold\d+")
+HOLD = re.compile(r"(eco1_)?hold\d+")
 SPLIT = re.compile(r"(.*)_split\d+")
 PORT_BUFFER = re.compile(r"(input|output)\d+")
 REPAIR = re.compile(r"(rebuffer|load_slew|max_length|fanout|max_cap|split|wire)\d+")
@@ -19,7 +19,8 @@ PAD = re.compile(r"_pad\d+_\d+$")
 TREE_MASTER = re.compile(r"^(BUF|INV|CKINV)")
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--synth", required=True, help="synthesized netlist of the top")
+parser.add_argument("--synth", required=True, nargs="+",
+                    help="synthesized netlists of the top (the release's and an ECO's, whose names the layout mixes)")
 parser.add_argument("--final", required=True, help="final netlist of the top")
 parser.add_argument("--lef", nargs="*", default=[], help="cell LEFs")
 parser.add_argument("--def", dest="layout", help="final DEF, for the physical-only cells left out of the netlist")
@@ -105,11 +106,13 @@ try:
     sizes = read_sizes(arguments.lef)
 except (OSError, UnicodeDecodeError, ValueError) as error:
     fail(f"cannot read the cell LEFs: {error}")
-_, synthesized = instances_of(arguments.synth, arguments.top)
+synthesized_names = set()
+for path in arguments.synth:
+    _, synthesized = instances_of(path, arguments.top)
+    if not synthesized:
+        fail(f"{path} has no instances")
+    synthesized_names |= {name for _, name in synthesized}
 body, final = instances_of(arguments.final, arguments.top)
-synthesized_names = {name for _, name in synthesized}
-if not synthesized_names:
-    fail(f"{arguments.synth} has no instances")
 
 # design repair names the test trees' buffers like any others, so the trees are traced from their ports
 pins = buffer_pins(body)
@@ -127,8 +130,9 @@ CLASSES = [
     ("cts", "clock tree builder", "name clkbuf_*"),
     ("gates", "clock gate copies", "master ICG*, name of a synthesized gate and _split<digits>"),
     ("ports", "port buffers", "name input<digits> or output<digits>"),
-    ("hold", "hold buffers", "name hold<digits>"),
+    ("hold", "hold buffers", "name hold<digits> or eco1_hold<digits>"),
     ("repeaters", "planned repeaters", "name repeater_<bank>_<net>_<stage>, placed by the wire plan"),
+    ("eco", "ECO 1 cells", "name eco1_*, copied from the patched synthesis or added by the ECO stage"),
 ] + [
     (f"tree {port}", f"{port} buffer tree", f"added buffer or inverter driven from the {port} port through buffers and inverters")
     for port in arguments.test_ports
@@ -159,6 +163,8 @@ def origin(master, name):
         return "ports"
     if HOLD.fullmatch(bare):
         return "hold"
+    if bare.startswith("eco1_"):
+        return "eco"
     if REPEATER.fullmatch(bare):
         return "repeaters"
     for port, tree in trees.items():
