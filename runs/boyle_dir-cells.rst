@@ -1,6 +1,31 @@
 The top's cells by origin
 =========================
 
+The top of ECO 1 (run boyle_dir-eco1, release 1.4 run of commit 4f39e9c) holds 26,520 standard cells
+(3,891 um2). Its census reads both the release's and the ECO's synthesized netlists, whose names the
+layout mixes, and leaves no cell unclassified:
+
+==========================  ======  ==========  ==============================================
+Class                       Cells   Area (um2)  Names
+==========================  ======  ==========  ==============================================
+synthesized logic           10,293  1,005.4
+synthesized scan flops      4,677   1,725.2     SDFH, 34 of them added by ECO 1
+synthesized plain flops     10      3.6         DFFASRHQN 8, DFFHQN 2
+clock trunk and pads        757     242.8       pad 622, trunk 135
+clock tree builder          390     84.9        clkbuf_leaf 314, clkbuf 76
+clock gate copies           26      6.8
+port buffers                672     50.4        output 376, input 296
+hold buffers                792     59.8        hold 675, eco1_hold 117 (delay cells of ECO 1)
+planned repeaters           1,530   178.5
+ECO 1 cells                 532     53.7        eco1_ gates copied from the patched synthesis
+scan_en and test_mode tree  372     27.8
+timing and design repair    6,420   450.0       rebuffer, load_slew, fanout
+tie cells split per load    49      2.1
+total                       26,520  3,891.0
+==========================  ======  ==========  ==============================================
+
+The rest of this record gives the census of release 1.3.
+
 The specification estimated about 16,000 cells at the top. The final netlist of run boyle_dir-r19
 (release 1.3) holds 26,113 standard cells (3,850 um2). The table comes from the project's cell census
 (``make checks.cells``, ``scripts/cell_census.py``), which sorts every instance of the final netlist by

@@ -67,3 +67,5 @@ boyle_dir-r19,boyle_dir,43ff2be,3_place,-105.5,-231.1,12.0,681,,3322.9,23571,11.
 boyle_dir-r19,boyle_dir,43ff2be,4_cts,37.0,0.0,13.1,,,3715.0,25337,13.2,12.9
 boyle_dir-r19,boyle_dir,43ff2be,5_route,-72.7,-148.6,13.4,571,0,3765.8,25367,13.3,12.4
 boyle_dir-r19,boyle_dir,43ff2be,6_final,57.6,0.0,13.1,,0,3850.3,26113,13.6,12.0
+boyle_dir-eco1,boyle_dir,43ff2be+eco1,7_eco,57.2,0.0,13.0,,0,3891.0,26520,13.8,11.9
+boyle_dir-eco1,boyle_dir,43ff2be+eco1,6_final,57.0,0.0,13.0,,0,3891.0,26520,13.8,11.9

@@ -22,19 +22,19 @@ boyle_dir_eco,bench_miss_requests_per_kcycle,1011
 boyle_dir_eco,bench_owned_writes_per_kcycle,408
 boyle_dir_eco,bench_random_bank_requests_per_kcycle,1836
 boyle_dir_eco,bench_requests_per_kcycle,2000
-boyle_dir_eco,cell_area_um2,3877.83
+boyle_dir_eco,cell_area_um2,3890.95
 boyle_dir_eco,core_area_um2,197517
 boyle_dir_eco,die_area_um2,198504
 boyle_dir_eco,excepted_endpoints,3121
 boyle_dir_eco,exceptions,22
-boyle_dir_eco,hold_slack_ns,0.010955
+boyle_dir_eco,hold_slack_ns,0.012865
 boyle_dir_eco,max_delays_ns,12.7725
 boyle_dir_eco,period_ns,1.25
-boyle_dir_eco,power_mw,248.478
-boyle_dir_eco,setup_slack_ns,0.046565
-boyle_dir_eco,synth_cells,15705
-boyle_dir_eco,timed_endpoints,21131
-boyle_dir_eco,wire_length_um,620863
+boyle_dir_eco,power_mw,248.489
+boyle_dir_eco,setup_slack_ns,0.045667
+boyle_dir_eco,synth_cells,15771
+boyle_dir_eco,timed_endpoints,21135
+boyle_dir_eco,wire_length_um,621674
 dir_bank,bench_hit_latency_cycles,7
 dir_bank,bench_miss_requests_per_kcycle,1011
 dir_bank,bench_owned_writes_per_kcycle,408

@@ -5,6 +5,128 @@ Each whole run of the sign-off command is listed with the commit whose RTL, benc
 flow it read, the latest first. ``signoff.csv`` beside this record holds the main figures of the last recorded run of
 each level, written by the command's ``--record`` option.
 
+Release 1.4
+-----------
+
+``make signoff`` from a clean checkout of commit 4f39e9c (``build/`` empty) rebuilt the partition and
+the release 1.3 top, made ECO 1 on that top, and ran ``signoff run signoff/NAME.toml -j 8 --record``
+on the partition and on the ECO top (``signoff/boyle_dir_eco.toml``), partition first, with sign-off
+command 1.6d. The layouts are those of runs dir_bank-r7 and boyle_dir-eco1. Both levels give SIGNOFF
+PASS. The top's DRC deck took 69 minutes of the run. The clone stood outside the workspace that holds
+the lock, so ``lock`` was not applicable; runs of ``--only lock`` on every configuration from a clone
+of the same commit inside it passed.
+
+dir_bank::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 21 s
+    PASS  grid         7 of 7 items passed, 26 s
+    PASS  macros       7 of 7 items passed, 38 s
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  structure    6 of 6 items passed, 44 s
+    PASS  design       14 of 14 items passed, 92 s
+    PASS  parasitics   3 of 3 items passed, 165 s
+    PASS  electrical   13 of 13 items passed, 166 s
+    PASS  slack        36 of 36 items passed, 167 s
+    PASS  corners      11 of 11 items passed, 167 s
+    PASS  lvs          7 of 7 items passed, 190 s
+    PASS  crossings    2 of 2 items passed, 254 s
+    PASS  rtl          6 of 6 items passed, 353 s
+    PASS  exceptions   3 of 3 items passed, 538 s
+    PASS  constrained  19 of 19 items passed, 538 s
+    PASS  clocks       10 of 10 items passed, 538 s
+    PASS  sdc          20 of 20 items passed, 539 s
+    PASS  equiv        6 of 6 items passed, 541 s
+    PASS  routing      6 of 6 items passed, 656 s
+    PASS  coverage     3 of 3 items passed, 764 s
+    PASS  bench        13 of 13 items passed, 824 s
+    PASS  gatesim      20 of 20 items passed, 1003 s
+    PASS  drc          3 of 3 items passed, 1013 s
+    PASS  power        3 of 3 items passed, 1122 s
+    PASS  mutants      2 of 2 items passed, 1168 s
+    PASS  ir           2 of 2 items passed, 1184 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dir_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+boyle_dir_eco::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 73 s
+    PASS  size         2 of 2 items passed, 86 s
+    PASS  structure    7 of 7 items passed, 94 s
+    PASS  design       14 of 14 items passed, 139 s
+    PASS  electrical   13 of 13 items passed, 208 s
+    PASS  parasitics   3 of 3 items passed, 209 s
+    PASS  slack        42 of 42 items passed, 219 s
+    PASS  corners      11 of 11 items passed, 221 s
+    PASS  frozen       10 of 10 items passed, 257 s
+    PASS  grid         7 of 7 items passed, 270 s
+    PASS  crossings    9 of 9 items passed, 272 s
+    PASS  equiv        6 of 6 items passed, 287 s
+    PASS  rtl          6 of 6 items passed, 368 s
+    PASS  macros       7 of 7 items passed, 369 s
+    PASS  bench        16 of 16 items passed, 413 s
+    PASS  constrained  19 of 19 items passed, 714 s
+    PASS  clocks       16 of 16 items passed, 714 s
+    PASS  exceptions   3 of 3 items passed, 715 s
+    PASS  sdc          21 of 21 items passed, 718 s
+    PASS  coverage     3 of 3 items passed, 739 s
+    PASS  gatesim      24 of 24 items passed, 764 s
+    PASS  power        4 of 4 items passed, 814 s
+    PASS  routing      6 of 6 items passed, 905 s
+    PASS  lvs          7 of 7 items passed, 1042 s
+    PASS  ir           2 of 2 items passed, 1194 s
+    PASS  mutants      2 of 2 items passed, 2128 s
+    PASS  drc          3 of 3 items passed, 4162 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS boyle_dir_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The frozen check allowed the 329 removed cells and the 34 new clock sinks that the except list names.
+Figures of the two runs, from the command's report (the rest are in ``signoff.csv``, which the run
+rewrote), with the top of release 1.3 beside them:
+
+==========================  ==============  ==============  ==============
+Figure                      dir_bank        boyle_dir_eco   boyle_dir 1.3
+==========================  ==============  ==============  ==============
+Setup slack, SS             +32.9 ps        +45.7 ps        +47.6 ps
+Hold slack, FF              +11.7 ps        +12.9 ps        +10.9 ps
+Hold slack, TT              +19.4 ps        +21.2 ps        +21.1 ps
+Hold slack, SS              +28.4 ps        +35.0 ps        +35.0 ps
+Port-register skew, SS      11.2 ps         36.8 ps         36.6 ps
+Static drop, VDD / VSS      0.29% / 0.28%   1.62% / 1.93%   1.62% / 1.91%
+Power                       29.4 mW         248.5 mW        248.4 mW
+Top cells' power            -               13.51 mW        13.45 mW
+Die area                    13,412 um2      198,504 um2     198,504 um2
+Cell area                   3,826 um2       3,891 um2       3,850 um2
+Placed cells                24,368          26,520          26,113
+Mutants, all                26 of 30        29 of 30        27 of 30
+Mutants, control            18 of 20        19 of 20        19 of 20
+Coverage, lines / branches  97.8 / 97.4%    98.6 / 98.1%    -
+DRC beyond stock classes    0               0               0
+Frozen: added / removed     -               736 / 329       -
+Frozen: resized / moved     -               0 / 0           -
+Nets rerouted               -               2,182           -
+==========================  ==============  ==============  ==============
+
+The top's own cells draw 9.57 mW internal, 3.85 mW switching and 0.09 mW leakage power at TT on the
+bench's workload, against 9.54, 3.82 and 0.09 mW on release 1.3. The worst setup path is a result
+link of bank 3, as on release 1.3, 1.9 ps worse beside a new wire (run boyle_dir-eco1). The worst
+hold at FF is a released register path (``u_command.out_data[2]``), and the scan input that was
+worst on release 1.3 (``u_slice_time.reported_mts[6]``) took a delay cell. The drop on VSS is
+1.93% at the same bank clock stage (``clock_gates_3_1``, 12.3, 103.7 um), within the top's 2%
+share, and VDD 1.62% at ``u_bank3``.
+
 Release 1.3
 -----------
 

@@ -10,9 +10,9 @@
    * - ``core_clk``
      - top
      - flops
-     - 4555
-     - 380, 428, 416
-     - 250, 288, 274
+     - 4589
+     - 381, 429, 418
+     - 251, 289, 275
    * - ``core_clk``
      - u_bank0
      - port
@@ -23,8 +23,8 @@
      - u_bank0
      - flops
      - 4667
-     - 388, 413, 400
-     - 259, 281, 269
+     - 388, 414, 401
+     - 259, 281, 270
    * - ``core_clk``
      - u_bank0
      - sram
@@ -35,20 +35,20 @@
      - u_bank1
      - port
      - 1
-     - 198, 198, 198
-     - 136, 136, 136
+     - 199, 199, 199
+     - 137, 137, 137
    * - ``core_clk``
      - u_bank1
      - flops
      - 4667
-     - 381, 406, 394
-     - 257, 280, 268
+     - 382, 407, 395
+     - 258, 280, 268
    * - ``core_clk``
      - u_bank1
      - sram
      - 4
-     - 363, 367, 366
-     - 247, 252, 250
+     - 364, 368, 367
+     - 248, 253, 251
    * - ``core_clk``
      - u_bank2
      - port
@@ -59,14 +59,14 @@
      - u_bank2
      - flops
      - 4667
-     - 393, 418, 406
-     - 268, 291, 279
+     - 393, 419, 406
+     - 269, 291, 279
    * - ``core_clk``
      - u_bank2
      - sram
      - 4
      - 375, 379, 378
-     - 259, 264, 261
+     - 259, 264, 262
    * - ``core_clk``
      - u_bank3
      - port
@@ -77,86 +77,86 @@
      - u_bank3
      - flops
      - 4667
-     - 393, 418, 406
-     - 270, 292, 281
+     - 393, 419, 406
+     - 270, 293, 281
    * - ``core_clk``
      - u_bank3
      - sram
      - 4
      - 375, 379, 378
-     - 260, 265, 263
+     - 260, 266, 263
    * - ``core_clk``
      - u_bank4
      - port
      - 1
-     - 197, 197, 197
-     - 131, 131, 131
+     - 198, 198, 198
+     - 132, 132, 132
    * - ``core_clk``
      - u_bank4
      - flops
      - 4667
-     - 379, 404, 392
-     - 252, 274, 262
+     - 379, 405, 392
+     - 252, 274, 263
    * - ``core_clk``
      - u_bank4
      - sram
      - 4
-     - 361, 365, 364
+     - 362, 365, 364
      - 242, 247, 245
    * - ``core_clk``
      - u_bank5
      - port
      - 1
-     - 208, 208, 208
-     - 147, 147, 147
+     - 210, 210, 210
+     - 148, 148, 148
    * - ``core_clk``
      - u_bank5
      - flops
      - 4667
-     - 391, 416, 404
-     - 268, 291, 279
+     - 392, 418, 405
+     - 269, 292, 280
    * - ``core_clk``
      - u_bank5
      - sram
      - 4
-     - 373, 377, 376
-     - 258, 264, 261
+     - 374, 378, 377
+     - 260, 265, 262
    * - ``core_clk``
      - u_bank6
      - port
      - 1
-     - 208, 208, 208
-     - 145, 145, 145
+     - 210, 210, 210
+     - 146, 146, 146
    * - ``core_clk``
      - u_bank6
      - flops
      - 4667
-     - 391, 416, 403
-     - 266, 288, 277
-   * - ``core_clk``
-     - u_bank6
-     - sram
-     - 4
-     - 373, 377, 376
-     - 256, 261, 259
-   * - ``core_clk``
-     - u_bank7
-     - port
-     - 1
-     - 208, 208, 208
-     - 147, 147, 147
-   * - ``core_clk``
-     - u_bank7
-     - flops
-     - 4667
-     - 391, 417, 404
+     - 393, 418, 405
      - 268, 290, 278
    * - ``core_clk``
+     - u_bank6
+     - sram
+     - 4
+     - 375, 379, 378
+     - 258, 263, 261
+   * - ``core_clk``
+     - u_bank7
+     - port
+     - 1
+     - 210, 210, 210
+     - 148, 148, 148
+   * - ``core_clk``
+     - u_bank7
+     - flops
+     - 4667
+     - 393, 418, 405
+     - 269, 291, 279
+   * - ``core_clk``
      - u_bank7
      - sram
      - 4
-     - 373, 377, 376
-     - 258, 263, 261
+     - 375, 378, 377
+     - 259, 264, 262
    * - ``hclk``
      - top
      - flops
