@@ -616,7 +616,7 @@ level).
      - minor
      - The chain takes the new flops and stays under 800 flops, and the shift run
        uses the ECO netlist.
-     - ``make checks.scan`` on the ECO netlist (longest chain 683 flops)
+     - ``make checks.scan`` on the ECO netlist (longest chain 684 flops)
      - fixed, shift run passes on the ECO netlist of the release 1.4 run
    * - E10
      - Interface gave the lag of RECALL_COUNT in cycles but not from which edge.

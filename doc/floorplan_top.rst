@@ -401,8 +401,8 @@ wires need the rest. The routed layout of run boyle_dir-r19 has no router marker
 .. figure:: images/boyle_dir_routed.png
    :width: 320
 
-   The final layout of run boyle_dir-r19, drawn by ``make boyle_dir.pictures`` from its final DEF
-   without M8 and M9.
+   The final layout of run boyle_dir-eco1, the top of ECO 1 on run boyle_dir-r19, drawn by ``make
+   eco.pictures`` from its final DEF without M8 and M9.
 
 Wire plan
 ---------
@@ -771,3 +771,9 @@ lost 0.3 ps or more gets a delay cell (HB1xp67) at its pin, where its setup at S
 The link pin that the release's wire-plan check found over 150 ps (``rebuffer5600/A``, bank 3) is
 mended in the same round, by routing its net again on the link's planned layers. Wires on M8 and
 M9 carry only the power grid and are kept.
+
+.. figure:: images/boyle_dir_eco_cells.png
+   :width: 300
+
+   The spine beside the clock root on run boyle_dir-eco1 (x 0 to 40 um, y 40 to 140 um), with the
+   cells of ECO 1 highlighted, drawn by ``make eco.pictures``.

@@ -463,6 +463,15 @@ counted. Its limits are 85% of all mutants and 70% of control mutants caught.
      - 27 of 30 (90%), one more proved equivalent
      - 18 of 20 (90%), two more proved equivalent
      - ``--only bench,coverage,mutants`` on the release RTL, bench of commit 83945e7
+   * - ``dir_bank``
+     - 26 of 30 (87%)
+     - 18 of 20 (90%), two more proved equivalent
+     - sign-off on dir_bank-r7 in the release 1.4 run, bench of commit 4f39e9c
+   * - ``boyle_dir`` (ECO 1)
+     - 29 of 30 (97%)
+     - 19 of 20 (95%)
+     - sign-off of ``signoff/boyle_dir_eco.toml`` on boyle_dir-eco1 in the release 1.4 run,
+       patched bench of commit 4f39e9c
 
 With the bench of commit 83945e7 the partition's survivors are ``beat_valid`` in the
 ``LTIME`` load, bit 10 of the serial compare in the walk's ``mts``, the walk's fold base,
@@ -470,9 +479,11 @@ bit 4 of ``older[i]`` and the accept clearing the recall due flag, all in the ta
 The own-entry compare of the recall-buffer search was drawn again, and this time the proof
 showed it equivalent, so it was replaced and not counted. The release 1.1 and 1.2 runs had
 left it a survivor on the same RTL, so its verdict depends on how far the proof gets within
-its time limit. At the top the two clamp and hit ``rts`` mutants of banks 5 and 6 were drawn
+its time limit. In the release 1.4 run it was drawn once more and survived, with the five others named
+above, on the same RTL and bench. At the top the two clamp and hit ``rts`` mutants of banks 5 and 6 were drawn
 again and ``times`` caught both. The survivors there are the cleared-bank mask and the
-parity report, and no mutant was proved equivalent.
+parity report, and no mutant was proved equivalent. The ECO copy's sign-off in the release 1.4
+run, with every run passing, left the same two survivors at the top.
 
 The top's own sign-off configuration cannot give mutant figures while ``mtime_write``
 fails, because the mutant check first runs every run with no mutant on and stops with an
@@ -612,8 +623,8 @@ One run fails on the release RTL and stays in the top's list as a listed miss.
 
 The control value 0x3FFF_F000 passes, since the floor is not later than it. Interface,
 section "Registers", has such a write load the value as written. The fix of the RTL is part
-of ECO 1, and the run stays in the list of the ECO copy, where it fails until that fix lands.
-The top's bench check is on the pending list of sign-off for this run. The walk cases of
+of ECO 1 (Interface, section "Times"), and the run stays in the list of the ECO copy, where it
+passes. The top's bench check is on the pending list of sign-off for this run. The walk cases of
 ``times`` raise MTIME in two writes after their core reset, each less than 2^30 after
 ``LTIME``, so that they do not meet this fault.
 
@@ -670,10 +681,11 @@ change is kept as ``eco/tb.patch``, which applies with ``git apply`` after ``eco
 of the repository, so the release testbench still runs the release RTL. The patch touches only the
 testbench, the reference model and the run lists of ``design.json`` and ``designs/dir_bank.json``.
 On the bench of commit 83945e7 the copy's lists hold 12 runs at the top and 11 at the partition, and
-``mtime_write`` stays in the top's list. In the copy made by ``make eco.src`` from that bench, the
-simulator passes ``recall_count``, ``registers``, ``resets``, ``review_cases`` and ``times``, and
-``mtime_write`` fails as on the release RTL, since the patch of the RTL does not yet hold its fix.
-Sign-off's design check of the copy passes with 12 runs against its limit of 12.
+``mtime_write`` stays in the top's list. The patch of the RTL also holds the MTIME fix of
+``slice_time``, and in the copy made by ``make eco.src`` at commit 1ee2610 sign-off's function
+checks (``make signoff.function.boyle_dir_eco``) pass all 12 runs, ``mtime_write`` among them, with
+98.6% of lines and 98.1% of branches covered. Sign-off's design check of the copy passes with 12 runs
+against its limit of 12.
 
 Model and register checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
