@@ -313,6 +313,12 @@ both levels with the same figures, and the command counted 11.9 s of simulation 
 11.6 s at the top. The release 1.2 runs (dir_bank-r7 and boyle_dir-r17) gave the same results and
 figures, with 7.6 s and 7.9 s of simulation.
 
+Since release 1.4 the bench holds ten runs at the partition and eleven at the top, where
+``core_reset`` and ``fabric_reset`` became ``resets`` and the top gained ``mtime_write`` (section
+"Known misses"). In the release 1.4 run the partition's sign-off passed all ten runs (13 of 13 bench
+items) and its 20 gate-level items, and the ECO copy's sign-off passed its twelve runs (16 of 16 bench
+items, ``recall_count`` and ``mtime_write`` among them) and its 24 gate-level items.
+
 The table keeps the run names of those releases. Since then ``core_reset`` and
 ``fabric_reset`` have been merged into ``resets``, and the top has the run ``mtime_write``. With
 the bench of commit 83945e7 on the release RTL (``--only bench,coverage,mutants``), all ten runs
