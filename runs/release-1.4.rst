@@ -102,3 +102,10 @@ The sign-off command's DRC deck ran on a sample of each level's windows. Flat ti
 FF, not TT. ``make model`` (the protocol models) and the sign-off of ``signoff/boyle_dir.toml`` were
 not part of the release run. The preset wrap case of RECALL_COUNT is built only on request and was
 not run. The hand-off views were not read by a chip-level router. No crosstalk analysis was run.
+
+CI
+--
+
+``.ci/run`` with an empty home folder, in a fresh clone of commit 46cda9b (the release run's commit
+with the records and documents of this release), passed with 9 steps passed and none failed in 529 s.
+The ECO copy's lock, design, bench and coverage checks ran beside the others in 255 s.
