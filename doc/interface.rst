@@ -756,6 +756,37 @@ clock phases and is not fixed. While the core domain is in reset, an access to a
 core-side register gets ERROR, and an access in flight when the core reset
 arrives also ends with ERROR.
 
+ECO 2 changes how the port sees the core reset. The port reads the core domain's
+reset state through a two-flop synchronizer on ``hclk``, and answers a core-side
+access three ``hclk`` edges after the edge at which it takes the synchronized
+acknowledge and the read data, so such an access has three more wait states than
+in release 1.4. In the table, edge 1 is the first rising edge of ``hclk`` after the
+event, and A is the edge at which the port would answer OKAY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event
+     - outcome with ECO 2
+   * - ``core_rst_n`` asserted
+     - FABRIC_STATUS[0] reads 1, and a core-side access whose address phase is
+       taken, gets ERROR from edge 4 on (from edge 3 at the earliest)
+   * - ``core_rst_n`` released
+     - FABRIC_STATUS[0] reads 0, and core-side accesses are served, for address
+       phases taken from edge 6 on (from edge 5 at the earliest)
+   * - ``core_rst_n`` asserted before edge A-3 of an access
+     - ERROR
+   * - ``core_rst_n`` asserted after edge A-3 and before edge A-2
+     - ERROR, or OKAY with the value that the core side read before the reset
+   * - ``core_rst_n`` asserted after edge A-2
+     - OKAY with the value that the core side read before the reset
+
+An access never ends with OKAY and data that the core reset cleared, and never
+waits for an acknowledge that will not come. A write answered OKAY took effect
+before the reset, which then returns the register to its reset value. A write
+answered ERROR may have taken effect before the reset.
+
 Setting enable opens the request ports once the clear after a core reset has
 finished, and only after ``MTIME`` has been sent to every bank. Clearing enable
 closes them. Requests already taken are still answered. A LEASE or MTIME write
@@ -795,7 +826,8 @@ queues and the crossbar's pairing state must be reset together with
 data stays wrong from then on. The core-side registers return to their reset
 values. The register port sees the core reset through a synchronizer, so a
 core-side access in the first ``hclk`` cycles after ``core_rst_n`` is released
-can still get ERROR. Software waits until FABRIC_STATUS[0] reads 0.
+can still get ERROR (with ECO 2, up to edge 5, as given in `Registers`_). Software
+waits until FABRIC_STATUS[0] reads 0.
 
 After a core reset every bank clears its 256 sets. The ports reopen when all of
 these have happened, in this order:
@@ -817,7 +849,11 @@ hclk-side logic returns to its defaults. While ``hresetn`` is low the port keeps
 access is in flight from the first ``hclk`` edge of its data phase, where the
 port takes the write data and raises its request to the core side. An access in
 flight when the fabric reset arrives completes on the core side, and its answer
-is dropped. One whose data phase has not begun is abandoned with the bus. A transfer whose address phase comes in the first cycle
+is dropped. With ECO 2 the fabric reset drops only the request level and keeps
+the index, the write flag and the write data, so the core side completes the
+access that was asked for whatever the ratio of the two clocks. In release 1.4 the
+reset also cleared them, so a core side that had not yet taken the request could
+complete another access (design review, row E11). One whose data phase has not begun is abandoned with the bus. A transfer whose address phase comes in the first cycle
 after ``hresetn`` is released is served normally, with ``ahb_hreadyout`` held low
 in its data phase until the port's own reset has ended.
 

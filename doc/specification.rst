@@ -850,3 +850,37 @@ that acts again in the cycle after lies 2^30 below the value.
 The change is made on the routed top of release 1.3 (Top floorplan, section
 "ECO 1"). The RTL of the release stays as it is, and the change is kept as a
 patch with its testbench cases, so both versions can be rebuilt.
+
+ECO 2
+-----
+
+ECO 2 mends the register port's view of the core reset (design review, rows E2
+and E11), on the routed top of ECO 1. ``u_core_reset_hclk`` asserts its output
+without a clock edge, and in release 1.4 that output entered the port's state
+machine and FABRIC_STATUS[0] directly, so an access that met the assertion could
+take two decisions in one cycle and wait for an acknowledge that never comes. The
+port now reads it through a two-flop synchronizer on ``hclk``
+(``u_register_port.u_core_reset``), and no asynchronous path enters its state
+machine.
+
+The synchronizer delays the port's view of the reset by two edges, while the core
+side clears its read data at its next ``core_clk`` edge. The port therefore takes
+the read data on the edge at which it sees the synchronized acknowledge and answers
+three edges later, counted by a two-bit register ``settle``, and ends the access
+with ERROR if the synchronized reset rises meanwhile. A reset that could have
+cleared the data was asserted before that edge, so it has reached the state machine
+by the third edge after it. Interface, section "Registers", gives the latencies
+and the outcome of an access at each edge of the reset.
+
+A fabric reset now drops only the request level. ``request_index``,
+``request_write`` and ``request_wdata`` keep their values, since the core side can
+still take a request that rose in the last ``hclk`` cycle before the reset. With
+``core_clk`` at 800 MHz and ``hclk`` at 200 MHz the core side takes a request up
+to four ``core_clk`` edges after it rises, one of them for the synchronizer's
+metastability, which is a whole ``hclk`` period, so the release's clear of those
+registers could change an access while it was taken.
+
+The change adds four flops on ``hclk``: the synchronizer's two stages and
+``settle``. ECO 1's patched copy stays as it is, and ECO 2 is a patch on top of it
+with its testbench cases (Top floorplan, section "ECO 2").
+
