@@ -55,6 +55,9 @@ include flow/dir_bank/block.mk
 # ECO 1 on the routed top
 include eco/eco.mk
 
+# ECO 2 on the routed top of ECO 1, which is the shipped top
+include eco/eco2/eco2.mk
+
 # protocol models
 -include model/model.mk
 

@@ -94,7 +94,8 @@ $(TOP_BUILD)/boyle_dir_routed.png: $(TOP_BUILD)/6_final.odb $(BOYLE_DIR_SCRIPTS)
 # The highlights need the viewer's own session, so the picture runs it without a screen.
 $(TOP_BUILD)/boyle_dir_eco_cells.png: $(TOP_BUILD)/6_final.odb $(ECO_DIR)/picture.tcl
 	QT_QPA_PLATFORM=offscreen KIT_DIR=$(KIT_DIR) EXTRA_LEFS=$(BOYLE_DIR_BANK_LEF) DEF_FILE=$(TOP_BUILD)/6_final.def \
-	  IMAGE=$@ IMAGE_WIDTH=600 IMAGE_AREA="0 40 40 140" \
+	  IMAGE=$@ IMAGE_WIDTH=600 IMAGE_AREA="0 40 40 140" HIGHLIGHT_GATES='eco1_*' \
+	  HIGHLIGHT_FLOPS='u_register_file.recall*' \
 	  openroad -gui -no_init -no_splash $(ECO_DIR)/picture.tcl > $(TOP_LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
 

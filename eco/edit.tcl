@@ -1,3 +1,6 @@
+# prefix of the names that the change gives its nets and cells
+if {![info exists ::eco_prefix]} { set ::eco_prefix eco1_ }
+
 # The database keeps the bus brackets of a flat name escaped, as reading the netlist left them.
 proc db_name {name} {
     return [string map {[ \\[ ] \\]} $name]
@@ -23,7 +26,7 @@ proc resolve {reference} {
             if {$inst eq "NULL"} { error "eco: register $name is not in the database" }
             set iterm [$inst findITerm $pin]
             if {[$iterm getNet] eq "NULL"} {
-                $iterm connect [odb::dbNet_create $block "eco1_[$inst getName]_$pin"]
+                $iterm connect [odb::dbNet_create $block "$::eco_prefix[$inst getName]_$pin"]
             }
             return [$iterm getNet]
         }
@@ -556,7 +559,7 @@ proc mend_hold_losses {before released limit loss setup_floor cell} {
         set x [ord::dbu_to_microns [lindex $location 1]]
         set y [ord::dbu_to_microns [lindex $location 2]]
         set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [list $x $y] \
-                        -buffer_name eco1_hold -net_name eco1_hold_net]
+                        -buffer_name ${::eco_prefix}hold -net_name ${::eco_prefix}hold_net]
         lappend added [sta::sta_to_db_inst $buffer]
         puts "eco: hold at $pin fell from [format %.1f $was] to [format %.1f $slack] ps, $cell added"
     }

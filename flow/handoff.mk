@@ -1,4 +1,4 @@
-# hand-off views of both levels, the top's from the ECO
+# hand-off views of both levels, the top's from the shipped ECO
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
@@ -7,8 +7,8 @@ HANDOFF_MODES := func shift
 # The kit has one set of extraction rules, so the final stages write the same parasitics for every corner.
 $(DIR_BANK_BUILD)/6_final.v $(foreach corner,$(HANDOFF_CORNERS),$(DIR_BANK_BUILD)/6_final_$(corner).spef): \
   $(DIR_BANK_BUILD)/6_final.odb ;
-$(TOP_BUILD)/6_final.v $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BUILD)/6_final_$(corner).spef): \
-  $(TOP_BUILD)/6_final.odb ;
+$(SHIPPED_BUILD)/6_final.v $(foreach corner,$(HANDOFF_CORNERS),$(SHIPPED_BUILD)/6_final_$(corner).spef): \
+  $(SHIPPED_BUILD)/6_final.odb ;
 
 # partition views, one session after the other
 # The sessions run in turn so that they stay within the thread limit and write the abstract one at a time.
@@ -21,24 +21,24 @@ $(DIR_BANK_BUILD)/views/dir_bank.lef: $(DIR_BANK_BUILD)/views/dir_bank_ss.lib ;
 BOYLE_DIR_BANK_LIB_SS = $(BOYLE_DIR_BANK_LIB)
 
 define boyle_dir_views
-$$(TOP_SUMS)/views_$(1).sum: $$(TOP_BUILD)/6_final.odb $$(TOP_BUILD)/6_final_$(1).spef \
+$$(SHIPPED_SUMS)/views_$(1).sum: $$(SHIPPED_BUILD)/6_final.odb $$(SHIPPED_BUILD)/6_final_$(1).spef \
   constraints/boyle_dir.views.sdc $$(BOYLE_DIR_SDC) $$(FLOW_LIB) flow/lib/views.tcl \
   $$(BOYLE_DIR_BANK_LEF) $$(BOYLE_DIR_BANK_LIB_$(2))
 
-$$(TOP_BUILD)/views/boyle_dir_$(1).lib: $$(TOP_SUMS)/views_$(1).sum
-	@mkdir -p $$(@D) $$(TOP_LOGS)
-	$$(top_env) EXTRA_LIBS_$(2)=$$(BOYLE_DIR_BANK_LIB_$(2)) SDC_FILE=constraints/boyle_dir.views.sdc \
-	  CORNERS=$(1) VIEW_FROM=6_final $$(call pnr,flow/lib/views.tcl,$$(TOP_LOGS)/views_$(1).log)
+$$(SHIPPED_BUILD)/views/boyle_dir_$(1).lib: $$(SHIPPED_SUMS)/views_$(1).sum
+	@mkdir -p $$(@D) $$(SHIPPED_LOGS)
+	$$(shipped_env) EXTRA_LIBS_$(2)=$$(BOYLE_DIR_BANK_LIB_$(2)) SDC_FILE=constraints/boyle_dir.views.sdc \
+	  CORNERS=$(1) VIEW_FROM=6_final $$(call pnr,flow/lib/views.tcl,$$(SHIPPED_LOGS)/views_$(1).log)
 endef
 $(eval $(call boyle_dir_views,ss,SS))
 $(eval $(call boyle_dir_views,tt,TT))
 $(eval $(call boyle_dir_views,ff,FF))
 
-$(TOP_BUILD)/views/boyle_dir_tt.lib: | $(TOP_BUILD)/views/boyle_dir_ss.lib
-$(TOP_BUILD)/views/boyle_dir_ff.lib: | $(TOP_BUILD)/views/boyle_dir_tt.lib
-$(TOP_BUILD)/views/boyle_dir.lef: $(TOP_BUILD)/views/boyle_dir_ss.lib ;
+$(SHIPPED_BUILD)/views/boyle_dir_tt.lib: | $(SHIPPED_BUILD)/views/boyle_dir_ss.lib
+$(SHIPPED_BUILD)/views/boyle_dir_ff.lib: | $(SHIPPED_BUILD)/views/boyle_dir_tt.lib
+$(SHIPPED_BUILD)/views/boyle_dir.lef: $(SHIPPED_BUILD)/views/boyle_dir_ss.lib ;
 
-boyle_dir.views: $(TOP_BUILD)/views/boyle_dir_$(CORNER).lib
+boyle_dir.views: $(SHIPPED_BUILD)/views/boyle_dir_$(CORNER).lib
 
 # hand-off folder
 # $(call handoff_copy,FROM,TO)
@@ -53,14 +53,14 @@ $(eval $(call handoff_copy,$(DIR_BANK_BUILD)/6_final.gds,dir_bank/dir_bank.gds))
 $(eval $(call handoff_copy,$(DIR_BANK_BUILD)/views/dir_bank.lef,dir_bank/dir_bank.lef))
 $(eval $(call handoff_copy,$(DIR_BANK_BUILD)/6_final.v,dir_bank/dir_bank.v))
 $(eval $(call handoff_copy,doc/budgets.rst,dir_bank/budgets.rst))
-$(eval $(call handoff_copy,$(TOP_BUILD)/6_final.gds,boyle_dir/boyle_dir.gds))
-$(eval $(call handoff_copy,$(TOP_BUILD)/views/boyle_dir.lef,boyle_dir/boyle_dir.lef))
-$(eval $(call handoff_copy,$(TOP_BUILD)/6_final.v,boyle_dir/boyle_dir.v))
+$(eval $(call handoff_copy,$(SHIPPED_BUILD)/6_final.gds,boyle_dir/boyle_dir.gds))
+$(eval $(call handoff_copy,$(SHIPPED_BUILD)/views/boyle_dir.lef,boyle_dir/boyle_dir.lef))
+$(eval $(call handoff_copy,$(SHIPPED_BUILD)/6_final.v,boyle_dir/boyle_dir.v))
 $(foreach corner,$(HANDOFF_CORNERS), \
   $(eval $(call handoff_copy,$(DIR_BANK_BUILD)/views/dir_bank_$(corner).lib,dir_bank/dir_bank_$(corner).lib)) \
   $(eval $(call handoff_copy,$(DIR_BANK_BUILD)/6_final_$(corner).spef,dir_bank/dir_bank_$(corner).spef)) \
-  $(eval $(call handoff_copy,$(TOP_BUILD)/views/boyle_dir_$(corner).lib,boyle_dir/boyle_dir_$(corner).lib)) \
-  $(eval $(call handoff_copy,$(TOP_BUILD)/6_final_$(corner).spef,boyle_dir/boyle_dir_$(corner).spef)))
+  $(eval $(call handoff_copy,$(SHIPPED_BUILD)/views/boyle_dir_$(corner).lib,boyle_dir/boyle_dir_$(corner).lib)) \
+  $(eval $(call handoff_copy,$(SHIPPED_BUILD)/6_final_$(corner).spef,boyle_dir/boyle_dir_$(corner).spef)))
 
 # constraints as the timer holds them on the final layout, one session a level, mode and corner
 # Each port delay counts from the register that the sign-off command's helper finds nearest the mean
@@ -78,12 +78,12 @@ endef
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
   $(eval $(call handoff_sdc,dir_bank,DIR_BANK,$(mode),$(corner),constraints/dir_bank.ports.tcl,dir_bank_env)) \
-  $(eval $(call handoff_sdc,boyle_dir,TOP,$(mode),$(corner), \
-    $(BOYLE_DIR_BANK_LEF) $(BOYLE_DIR_BANK_LIB) $(BOYLE_DIR_BANK_LIB_TT) $(BOYLE_DIR_BANK_LIB_FF),top_env))))
+  $(eval $(call handoff_sdc,boyle_dir,SHIPPED,$(mode),$(corner), \
+    $(BOYLE_DIR_BANK_LEF) $(BOYLE_DIR_BANK_LIB) $(BOYLE_DIR_BANK_LIB_TT) $(BOYLE_DIR_BANK_LIB_FF),shipped_env))))
 
 # every corner's session writes the abstract again, so it is copied after the last one
 $(HANDOFF)/dir_bank/dir_bank.lef: $(DIR_BANK_BUILD)/views/dir_bank_ff.lib
-$(HANDOFF)/boyle_dir/boyle_dir.lef: $(TOP_BUILD)/views/boyle_dir_ff.lib
+$(HANDOFF)/boyle_dir/boyle_dir.lef: $(SHIPPED_BUILD)/views/boyle_dir_ff.lib
 
 # files of an earlier hand-off that this one no longer makes are removed, so that none is taken for current
 handoff: $(HANDOFF_FILES)

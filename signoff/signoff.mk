@@ -24,9 +24,10 @@ signoff.full.%: FORCE
 
 # the ECO's configuration reads the bench and RTL of the patched copy
 signoff.function.boyle_dir_eco signoff.mutants.boyle_dir_eco signoff.full.boyle_dir_eco: eco.src
+signoff.function.boyle_dir_eco2 signoff.mutants.boyle_dir_eco2 signoff.full.boyle_dir_eco2: eco2.src
 
 # landing gate: every step runs, and the count of passed and failed steps closes the log
-CI_STEPS := $(addprefix signoff.function.,$(LEVELS) boyle_dir_eco) dir_bank.ci checks.ci \
+CI_STEPS := $(addprefix signoff.function.,$(LEVELS) boyle_dir_eco boyle_dir_eco2) dir_bank.ci checks.ci \
   $(addprefix signoff.early.,$(LEVELS)) $(addprefix signoff.mutants.,$(LEVELS))
 CI_LOGS := $(BUILD)/ci
 
@@ -35,6 +36,7 @@ CI_LOGS := $(BUILD)/ci
 CI_JOBS.signoff.function.dir_bank := 2
 CI_JOBS.signoff.function.boyle_dir := 2
 CI_JOBS.signoff.function.boyle_dir_eco := 2
+CI_JOBS.signoff.function.boyle_dir_eco2 := 2
 CI_JOBS.signoff.mutants.dir_bank := 4
 CI_JOBS.signoff.mutants.boyle_dir := 8
 CI_JOBS.signoff.early.dir_bank := 3
@@ -75,7 +77,7 @@ ci:
 
 # both levels from a clean checkout to GDS, the ECO on the top, then the command at each shipped level
 # and the project checks
-SIGNOFF_STEPS := signoff.full.dir_bank signoff.full.boyle_dir_eco handoff.check checks
+SIGNOFF_STEPS := signoff.full.dir_bank signoff.full.boyle_dir_eco2 signoff.function.boyle_dir_eco handoff.check checks
 
 signoff: handoff
 	@passed=0; failed=0; \
