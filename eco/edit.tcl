@@ -221,6 +221,15 @@ proc sweep {names} {
             }
             if {$live} continue
             lappend removed [$inst getName]
+            # a dead gate can still load a held net, such as the test_mode tree, which refuses the
+            # disconnect that the destroy makes
+            foreach pin [$inst getITerms] {
+                set held_net [$pin getNet]
+                if {$held_net eq "NULL" || ![$held_net isDoNotTouch]} continue
+                $held_net setDoNotTouch 0
+                $pin disconnect
+                $held_net setDoNotTouch 1
+            }
             odb::dbInst_destroy $inst
             lappend names {*}$inputs
         }
