@@ -96,6 +96,29 @@ checks.scan.%: $(CELL_MODELS) FORCE
 
 .PHONY: checks.four_state
 
+# RECALL_COUNT across 2^32 on the copies of both ECOs, whose benches carry the wrap case
+# The case writes the count inside the design, so it is compiled only with RECALL_COUNT_PRESET, which
+# sign-off never sets.
+RECALL_WRAP_BUILD := $(CHECKS_BUILD)/recall_wrap
+
+checks.recall_wrap.eco: RECALL_WRAP_SRC = $(ECO_SRC)
+checks.recall_wrap.eco: RECALL_WRAP_COPY = ECO 1's copy
+checks.recall_wrap.eco: eco.src
+checks.recall_wrap.eco2: RECALL_WRAP_SRC = $(ECO2_SRC)
+checks.recall_wrap.eco2: RECALL_WRAP_COPY = ECO 2's copy
+checks.recall_wrap.eco2: eco2.src
+
+checks.recall_wrap.%: $(CHECKS_DIR)/recall_wrap.py FORCE
+	@mkdir -p $(RECALL_WRAP_BUILD)/$*
+	@sed 's|^|$(abspath $(RECALL_WRAP_SRC))/|' $(RECALL_WRAP_SRC)/tb/bench.f > $(RECALL_WRAP_BUILD)/$*/files.f
+	@$(call check_report,$(call simulate_bench,$(RECALL_WRAP_BUILD)/$*/files.f,boyle_dir_tb,1,RECALL_COUNT_PRESET,test=recall_count,$(RECALL_WRAP_BUILD)/$*/sim.log); \
+	  python3 $(CHECKS_DIR)/recall_wrap.py --status $$? --copy "$(RECALL_WRAP_COPY)" --log $(RECALL_WRAP_BUILD)/$*/sim.log \
+	  --report $(RECALL_WRAP_BUILD)/$*/report.txt,$(RECALL_WRAP_BUILD)/$*/report.txt,$(RECALL_WRAP_BUILD)/$*/sim.log)
+
+checks.recall_wrap: checks.recall_wrap.eco2 checks.recall_wrap.eco
+
+.PHONY: checks.recall_wrap
+
 # flat timing over both levels, one corner a session, and the clock arrival table
 # A SPEF name holds % in place of the corner.
 FLAT_BUILD := $(CHECKS_BUILD)/flat_timing
@@ -136,8 +159,8 @@ checks.notch_trial: $(NOTCH_TRIAL_ABSTRACT) $(KIT) FORCE
 .PHONY: checks.notch_trial
 
 checks: checks.floorplan.dir_bank checks.floorplan.boyle_dir $(CHECKS_TOP_FINAL) checks.vt_share checks.hold_buffers checks.four_state \
-  checks.scan.dir_bank checks.scan.boyle_dir checks.flat_timing checks.cells checks.notch_trial checks.wire_plan \
-  checks.hold_gap checks.partition_inputs
+  checks.recall_wrap checks.scan.dir_bank checks.scan.boyle_dir checks.flat_timing checks.cells checks.notch_trial \
+  checks.wire_plan checks.hold_gap checks.partition_inputs
 
 .PHONY: checks
 
