@@ -28,7 +28,7 @@ signoff.function.boyle_dir_eco2 signoff.mutants.boyle_dir_eco2 signoff.full.boyl
 
 # landing gate: every step runs, and the count of passed and failed steps closes the log
 CI_STEPS := $(addprefix signoff.function.,$(LEVELS) boyle_dir_eco boyle_dir_eco2) dir_bank.ci checks.ci \
-  $(addprefix signoff.early.,$(LEVELS)) $(addprefix signoff.mutants.,$(LEVELS))
+  $(addprefix signoff.early.,$(LEVELS)) $(addprefix signoff.mutants.,$(LEVELS)) checks.recall_wrap
 CI_LOGS := $(BUILD)/ci
 
 # sign-off jobs of each step while the steps run side by side
@@ -47,6 +47,10 @@ CI_JOBS.signoff.early.boyle_dir := 3
 ci.step.checks.ci: | ci.step.dir_bank.ci
 ci.step.signoff.early.dir_bank: | ci.step.checks.ci
 ci.step.signoff.early.boyle_dir: | ci.step.signoff.early.dir_bank
+
+# Both ECO copies are deleted and extracted again at every call, so the wrap check waits for the
+# function checks that read them.
+ci.step.checks.recall_wrap: | ci.step.signoff.function.boyle_dir_eco ci.step.signoff.function.boyle_dir_eco2
 
 # Each step's own make is kept off the jobserver, so that it runs serially and its log reads in order.
 ci.step.%: FORCE
