@@ -18,6 +18,8 @@ Target                           Measures                                       
 ``checks.vt_share``              SLVT share of cells                             ``5_route.v`` of both levels
 ``checks.hold_buffers``          Hold-buffer share of cell area                  ``5_route.v`` of both levels
 ``checks.four_state``            Unknown controls after reset                    RTL of both levels
+``checks.recall_wrap``           RECALL_COUNT across 2^32 (Verification,         benches of the copies of ECO 2
+                                 section "Run recall_count")                     and ECO 1
 ``checks.scan.dir_bank``         Shift through every partition chain             ``build/dir_bank/3_place.v``
 ``checks.scan.boyle_dir``        Shift through every chain of the block          ``3_place.v`` of both levels
 ``checks.flat_timing``           Flat timing, insertion, skew, arrival table     ``5_route.v`` and SPEF

@@ -737,8 +737,8 @@ Throughout the run ``orc_ready`` is held off at random (``recall_stall`` 30), so
      - recalls are sent during the reset, the first read gets OKAY within bounds, and the count
        after the traffic is exact, so it includes every recall since the core reset
    * - wrap
-     - only in a bench built with ``RECALL_COUNT_PRESET``: the counter is preset to 0xFFFF_FFF0,
-       then 300 cycles of traffic
+     - only in a bench built with ``RECALL_COUNT_PRESET`` (``checks.recall_wrap``). The counter is
+       preset to 0xFFFF_FFF0, then 300 cycles of traffic follow
      - a read within bounds across 2^32 and the exact wrapped count after the traffic
 
 Interface, section "Resets", sets what a read in the first cycle after a reset may return, and the
@@ -759,11 +759,32 @@ does, so it is compiled only when the bench is built with ``+define+RECALL_COUNT
 never sets the define, so its RTL, mutant and netlist runs of ``recall_count`` leave the case out
 and print a line that says so, and its design check finds no reach inside the design.
 
-.. code-block:: sh
+The project check ``checks.recall_wrap`` runs the case on the copies of ECO 2, which is shipped,
+and of ECO 1. It makes each copy as ``make eco2.src`` and ``make eco.src`` do, builds the copy's
+bench in the simulator with the define, and runs ``+test=recall_count`` with seed 1 and the default
+clock periods. A copy passes only when all of the following hold.
 
-   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module boyle_dir_tb \
-       +define+RECALL_COUNT_PRESET -f tb/bench.f -Mdir build/preset/obj
-   build/preset/obj/Vboyle_dir_tb +test=recall_count +period_ns=1.25
+* The simulator exits 0, so a build that fails also fails the check.
+* The log has the summary line of ``recall_count``, no ``BENCH FAIL`` line and exactly one
+  ``BENCH PASS`` line.
+* The log has no line saying that the case was not compiled in.
+* Exactly one line reads ``recall_count: wrapped to N``, with N a decimal number below 2^16, which
+  is the bench's own bound after the wrap.
+
+Note that the simulator exits 0 after ``BENCH FAIL`` lines, because the bench prints them with
+``$display``, so the verdict is read from the log. The check is in the ``checks`` list of the
+release run and is a CI step of its own. In CI it waits for the function checks of both copies,
+because every call deletes and extracts the copies again. The step took 6 s for both copies in a
+fresh clone.
+
+.. code-block:: text
+
+   PASS recall_count wrap on ECO 2's copy: the count wrapped to 129, BENCH PASS
+   PASS recall_count wrap on ECO 1's copy: the count wrapped to 118, BENCH PASS
+
+The simulator warns that the bench writes ``recall_count``, which an ``always_ff`` block also
+drives. The write still takes hold, since the exact read right after it caught a fault of the read
+path (section "Failure on faulty RTL").
 
 FLUSH is sent only by the directed cases. A mix with ten lines in one set of each bank and half of
 the requests writes, which sends a FLUSH every few dozen cycles, made the testbench report answers
@@ -790,6 +811,35 @@ and failed on both.
      - BENCH FAIL with 3 errors, first ``just after the fabric reset: RECALL_COUNT 5 outside 385 to
        394``, then the exact checks after the traffic (121 against 504). ``fabric_reset`` fails on
        the same copy (85 against 117).
+
+``checks.recall_wrap`` failed on every bad input below. Each faulty copy was made by editing ECO 2's
+copy after ``make eco2.src`` and was checked with ``make checks.recall_wrap.eco2 -o eco2.src``,
+which keeps make from extracting the copy again. The two faulty logs were edited from the passing
+log of ECO 2's copy and given to ``scripts/recall_wrap.py`` with exit status 0. The last row sets
+``SIM_TOOL`` to a path that does not exist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - bad input
+     - report
+   * - the bench and the model preset to 0x0000_FFF0
+     - FAIL, the count ended at 65665 without passing 2^32, and 2 ``BENCH FAIL`` lines, first ``the
+       count did not pass 2^32``
+   * - the case's ``ifdef`` renamed, so the define does not reach it
+     - FAIL, the bench was built without RECALL_COUNT_PRESET and no line shows the wrap
+   * - bit 31 of the RECALL_COUNT read value tied to 0
+     - FAIL, 2 ``BENCH FAIL`` lines, first ``RECALL_COUNT 2147483632, recalls sent 4294967280``
+       right after the preset
+   * - bit 20 of the count stuck at 0
+     - FAIL, 5 ``BENCH FAIL`` lines, first ``RECALL_COUNT 4293918704, recalls sent 4294967280``
+   * - the passing log without its wrap line
+     - FAIL, no line shows the wrap
+   * - the passing log with the count printed as ``0x81``
+     - FAIL, unparsed line
+   * - no simulator
+     - FAIL, exit status 127, then no summary line, no wrap line and no ``BENCH PASS`` line
 
 Sign-off of the copy
 ~~~~~~~~~~~~~~~~~~~~
@@ -827,7 +877,8 @@ caught: a count bit stuck at 1, the count's event flop stuck at 1, a lost reset 
 read index of RECALL_COUNT changed to 13 or to 8, and the last core-side word changed to 13, 14 or
 8. A high bit of the count stuck at 0 (bit 20 was tried) passes ``registers``, ``recall_count`` and
 ``workload``, and no run of sign-off reaches bit 11, since none counts more than about 1,500
-recalls. The wrap case catches it in a bench built with ``RECALL_COUNT_PRESET``.
+recalls. The wrap case catches it, and ``checks.recall_wrap`` failed with bit 20 stuck at 0 in
+ECO 2's copy (section "Failure on faulty RTL").
 
 The partition's design and bench checks, with ``recall_count`` in its list too, passed on the same
 copy (``--only design,bench -j 4``, all 12 runs). Its coverage and mutants were not run. No netlist run was made, since sign-off's gate-level check
