@@ -18,7 +18,10 @@ before it was built, which worked cases through the specification and the plan.
 Rows E1 to E11 come from the review of ECO 1 (Specification, section "ECO 1", and
 Top floorplan, section "ECO 1") before it was built, which tried to break its
 crossing, reset, scan, clock attach, placement and power grid against the
-specification. Every other fix is part of the specification.
+specification. Rows G1 to G5 come from a review of ECO 2 (Specification, section
+"ECO 2") before its sign-off, which tried to break it against the specification
+on its patched RTL and on the first build of its layout. Every other fix is part
+of the specification.
 
 Status is given for the layouts of release 1.2, run dir_bank-r7 for the partition and
 run boyle_dir-r17 for the top, on the frozen RTL of commit 43ff2be (the partition's
@@ -630,4 +633,77 @@ level).
      - minor
      - None. The behaviour is that of the release, and ECO 1 does not touch it.
      - ``+test=recall_count`` resets the fabric alone under traffic
+     - open
+   * - G1
+     - The ECO stage makes every new register a scan flop and stitches it, so the
+       first stage of the new synchronizer, ``u_register_port.u_core_reset.first_stage``,
+       is a scan flop on chain 7 (``request_write``, ``settle[0]``, ``settle[1]``,
+       ``u_core_reset.q``, ``u_core_reset.first_stage``, ``request_wdata[16]``). Its
+       output also drives the scan input of ``request_wdata[16]``, where the crossing
+       rule lets a first stage feed only its second stage. Specification, section
+       "Scan", keeps every synchronizer first stage off the chains.
+     - serious
+     - The stage leaves a new register that the scan flow exempts as a plain flop
+       and stitches only the others.
+     - The floorplan check on the final database of ECO 2 (as ``make
+       checks.floorplan.eco2`` runs it) fails "scan synchronizers" on this flop.
+       Sign-off's crossing check was not run.
+     - open
+   * - G2
+     - A fabric reset keeps index and data, but the core side completes the cut
+       access only if ``core_clk`` samples the request before the port drops it.
+       With ``hclk`` at 200 MHz (rising edges at 2.5 + 5k ns) and ``core_clk`` at
+       80 MHz (6.25 + 12.5k ns), a LEASE write of 0x1235 raises the request at
+       72.5 ns, ``hresetn`` is low from 73.5 to 83.5 ns and the port drops the
+       request at 77.5 ns. No ``core_clk`` edge falls in between, so LEASE still
+       reads 0x0000_000A, although Interface, section "Resets", says that the
+       access completes whatever the ratio of the two clocks. At 57 MHz the LEASE
+       write is lost at every phase, and at some phases the CONTROL write that
+       follows the reset is taken twice, first on the stale LEASE level and then
+       on its own. The second acknowledge comes while the port is idle, and an
+       access that starts in the next few ``hclk`` cycles takes it as its own.
+       At 800 MHz the request stays up for four ``core_clk`` edges and the access
+       completes.
+     - minor
+     - Interface, section "Resets", and Specification, section "ECO 2", limit the
+       claim to a ``core_clk`` of at least twice ``hclk``.
+     - none. A bench of the port and the register file alone, run for this review
+       and not kept, shows both cases. The project's bench runs at 800 and 200 MHz
+       only.
+     - open
+   * - G3
+     - The ECO stage of ECO 2 stopped in its first build when the sweep of dead
+       gates removed a gate on the held ``test_mode`` net, which refuses the
+       disconnect. The sweep is shared with ECO 1, so a change to it also rebuilds
+       ECO 1's layout, which release 1.4 signed off and which ECO 2 starts from.
+     - serious
+     - The sweep frees a held net for the disconnect and holds it again. ECO 1's
+       rebuilt layout is compared with the signed-off one, or signed off again.
+     - ``make eco2.edit``
+     - open
+   * - G4
+     - ECO 2's sign-off configuration includes the list of removed cells, which
+       ``make eco2.frozen`` writes after the stage and which is not committed, so
+       the configuration cannot be read and CI's function step for ECO 2 stops with
+       SIGNOFF ERROR.
+     - serious
+     - The list that ``make eco2.frozen`` writes from the built stage is committed
+       with its generator.
+     - ``signoff validate`` on ECO 2's configuration (fails), and
+       ``make checks.frozen_list.eco2``
+     - open
+   * - G5
+     - No bench case checks ECO 2. The Specification refers to ECO 2's testbench
+       cases and to Top floorplan, section "ECO 2", and neither exists. Nothing
+       checks the edges of the table in Interface, section "Registers" (ERROR from
+       edge 3 or 4, service from edge 5 or 6, the windows at A-3 and A-2), the three
+       added wait states, FABRIC_STATUS through the synchronizer or the kept index
+       and data. ECO 1's cases cut an access at core-clock steps of 2.5 ns and do
+       not place a reset at a given ``hclk`` edge, so mutants of the ``settle``
+       count and of its reset check may survive. No mutant run of ECO 2 was made.
+     - minor
+     - Cases that place ``core_rst_n`` and ``hresetn`` at each ``hclk`` edge around
+       an access and check the outcome that the table gives, with the Top
+       floorplan section written for ECO 2.
+     - none
      - open
