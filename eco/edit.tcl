@@ -104,8 +104,8 @@ proc join_net {iterm net} {
 
 # Every reused net that the new cells reach is looked up before any pin is joined. One whose released
 # drivers are all gone brings the cells of its copy, which can reach further reused nets. A reused
-# complement gets its own inverter. New registers are scan flops from the start and get their clock,
-# enable and chain afterwards.
+# complement gets its own inverter. New registers are scan flops from the start, but for synchronizer
+# first stages, and get their clock, enable and chain afterwards.
 proc create_cones {cells registers changed reused inverter} {
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -170,7 +170,10 @@ proc create_cones {cells registers changed reused inverter} {
     set flops {}
     foreach register $registers {
         lassign $register name master clock connections
-        set inst [odb::dbInst_create $block [$db findMaster [scan_master $master]] [db_name $name]]
+        # a synchronizer's first stage stays a plain flop, off the chains, as the scan swap leaves it
+        set cell [scan_master $master]
+        if {[string match *first_stage* $name]} { set cell $master }
+        set inst [odb::dbInst_create $block [$db findMaster $cell] [db_name $name]]
         lappend flops $inst
         lappend pending $inst $connections
     }
@@ -421,6 +424,7 @@ proc join_clock_leaves {registers port most} {
 # on its chain, in the order of a nearest-neighbour walk, and each takes its enable from the nearest
 # released scan flop of that clock, whose enable has the flops' polarity.
 proc stitch_into_chain {registers port} {
+    set registers [lmap inst $registers { expr {[scan_exempt $inst] ? [continue] : $inst} }]
     set root [[[ord::get_db_block] findBTerm $port] getNet]
     set others {}
     set ungated {}

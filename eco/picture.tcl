@@ -13,6 +13,8 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options -display_option [list Layers/$layer false]
 }
 select -type Inst -name $::env(HIGHLIGHT_GATES) -highlight 2
-select -type Inst -name $::env(HIGHLIGHT_FLOPS) -highlight 0
+foreach pattern $::env(HIGHLIGHT_FLOPS) {
+    select -type Inst -name $pattern -highlight 0
+}
 save_image {*}$options -area $::env(IMAGE_AREA) -width $::env(IMAGE_WIDTH) $::env(IMAGE)
 exit

@@ -1,5 +1,6 @@
 ECO2_DIR := eco/eco2
 ECO2_BUILD := $(BUILD)/boyle_dir_eco2
+ECO2_PICTURE_AREA := 0 0 70 100
 ECO2_LOGS := $(ECO2_BUILD)/logs
 ECO2_SUMS := $(ECO2_BUILD)/sums
 ECO2_SRC := $(ECO2_BUILD)/src
