@@ -777,3 +777,26 @@ M9 carry only the power grid and are kept.
 
    The spine beside the clock root on run boyle_dir-eco1 (x 0 to 40 um, y 40 to 140 um), with the
    cells of ECO 1 highlighted, drawn by ``make eco.pictures``.
+
+ECO 2
+-----
+
+ECO 2 (Specification, section "ECO 2") is made on the final top of ECO 1, run boyle_dir-eco1,
+by the method of ECO 1 and the same procedures (``eco/edit.tcl``), and make rebuilds the release and
+ECO 1 first. Its own stage is ``eco/eco2/register_port.tcl``.
+
+The twice-patched RTL is synthesized in the release's forms, and its registers are compared with
+those of ECO 1's synthesis. The change reaches 74 registers of the register port (the state,
+``hreadyout``, ``hresp``, ``request``, the 32 bits of ``ahb_hrdata``, ``request_index``,
+``request_write`` and the 32 bits of ``request_wdata``) and adds four. Their cones are copied whole,
+279 gates, because ECO 1's database keeps the release's cell names, which ECO 1's synthesis does not
+share, so a released net cannot be found by its driver's name. The port runs on ``hclk`` at 200 MHz,
+whose paths have nanoseconds to spare, so reusing released logic would gain nothing there.
+
+The register port stands at the south end of the spine, above the AHB-Lite pins (x 8.8 to 21.2 um on
+the south edge), and the new cells are placed near their pins with every cell of ECO 1 locked, as in
+ECO 1. The four new flops join the two nearest ungated leaves of the ``hclk`` tree, two on each. The
+synchronizer's first stage stays a plain flop and off the chains, as the scan swap leaves every
+synchronizer first stage, and the other three are stitched into an ``hclk`` chain of the register
+port. Routing, repair and the comparison of hold at FF against ECO 1's own extraction are those of
+ECO 1, with the same 70 ps setup margin on the new paths.

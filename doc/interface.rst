@@ -851,7 +851,9 @@ port takes the write data and raises its request to the core side. An access in
 flight when the fabric reset arrives completes on the core side, and its answer
 is dropped. With ECO 2 the fabric reset drops only the request level and keeps
 the index, the write flag and the write data, so the core side completes the
-access that was asked for whatever the ratio of the two clocks. In release 1.4 the
+access that was asked for. This needs ``core_clk`` at least twice ``hclk``, as at
+the specified 800 and 200 MHz, so that the request, which is up for at least one
+``hclk`` cycle, reaches the core side before the reset drops it. In release 1.4 the
 reset also cleared them, so a core side that had not yet taken the request could
 complete another access (design review, row E11). One whose data phase has not begun is abandoned with the bus. A transfer whose address phase comes in the first cycle
 after ``hresetn`` is released is served normally, with ``ahb_hreadyout`` held low
