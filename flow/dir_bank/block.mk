@@ -37,7 +37,7 @@ $(DIR_BANK_BUILD)/3_place.odb: $(DIR_BANK_SUMS)/3_place.sum
 	$(dir_bank_env) $(call pnr,$(DIR_BANK_SCRIPTS)/3_place.tcl,$(DIR_BANK_LOGS)/3_place.log)
 
 # clock tree
-$(DIR_BANK_SUMS)/4_cts.sum: $(DIR_BANK_BUILD)/3_place.odb $(DIR_BANK_SDC_FILES) $(FLOW_LIB) $(LAYOUT_HOOKS) \
+$(DIR_BANK_SUMS)/4_cts.sum: $(DIR_BANK_BUILD)/3_place.odb $(DIR_BANK_SDC_FILES) $(FLOW_LIB) $(TOOLS_DIR)/layout_hooks.tcl \
   $(DIR_BANK_SETUP) $(DIR_BANK_SCRIPTS)/4_cts.tcl
 
 $(DIR_BANK_BUILD)/4_cts.odb: $(DIR_BANK_SUMS)/4_cts.sum
