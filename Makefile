@@ -64,6 +64,9 @@ include eco/eco2/eco2.mk
 # project checks
 include scripts/checks.mk
 
+# timed runs of the routed tops
+include tests/gls/gls.mk
+
 # sign-off runs and the landing gate
 include signoff/signoff.mk
 
