@@ -832,3 +832,159 @@ recalls. The wrap case catches it in a bench built with ``RECALL_COUNT_PRESET``.
 The partition's design and bench checks, with ``recall_count`` in its list too, passed on the same
 copy (``--only design,bench -j 4``, all 12 runs). Its coverage and mutants were not run. No netlist run was made, since sign-off's gate-level check
 needs the layouts of ECO 1.
+
+Reset edge on the routed tops
+-----------------------------
+
+Row E2 of the design review is shown on the routed netlists in timed runs. The run asserts
+``core_rst_n`` at many points just before an ``hclk`` edge of a core-side read, and checks that
+the flops of the register port take one decision together and that the read and the next one
+end. The testbench is ``tests/gls/reset_edge_tb.sv``, and ``make gls.reset_edge.eco1`` and
+``make gls.reset_edge.eco2`` run it on the final netlists of ECO 1 and ECO 2 with their
+extractions. These targets read the netlists, extractions and partition views where their stages
+left them and never rebuild them. With ``-j 3`` a target took 8 minutes for ECO 1 and 6.5 minutes
+for ECO 2, each simulation on one thread.
+
+Delays
+~~~~~~
+
+OpenSTA writes one SDF for each corner from the netlist, the extraction, the kit's libraries
+of that corner and the partition's timing view. It reads no constraints, so every pin takes the
+slew its drivers give, in the clock trees too. The set and clear arcs are turned on first,
+because OpenSTA otherwise writes the reset synchronizers' RESETN to QN delay as 0 ps where its
+own delay calculation gives about 100 ps at SS. The SS run takes the maximum of each triple and
+the FF run the minimum. The cell models are the kit's, with their timing paths, built by
+``scripts/cell_models.py --timed`` at a precision of 1 ps. Every cell instance of the netlist
+was found in the SDF.
+The eight partitions are stubs that hold their outputs low, since a register access does not
+pass through them, and the SDF entries for their pins have nowhere to go.
+
+Timing checks are reported and do not turn a flop to X. A flop whose input changes inside its
+setup or hold window takes the value it sampled, so a run shows the split decisions that the
+silicon can make, and the report names the trials in which such a window was met.
+
+Trials
+~~~~~~
+
+``hclk`` runs at 5 ns and ``core_clk`` at 1.25 ns, offset by 400 ps. Each trial resets both sides,
+waits six ``hclk`` edges and reads LEASE (0x014) on the AHB pins, with ``ahb_hready`` taken from
+``ahb_hreadyout``. The edge that takes the address phase is edge 0. ``core_rst_n`` falls at an
+offset before edge 0 (phase ``address``), edge 1, where the port is in START (phase ``start``), or
+edge 2, the first in WAIT (phase ``wait``), and rises 20 ns later. Seven edges after it rises a
+second LEASE read starts. The offsets run from -2,400 ps to -1 ps in steps of 1 ps, measured
+at the pins, so each run holds 2,400 trials. A first read without a reset must end OKAY with the
+port in the expected state before the edge, or the run stops.
+
+A trial fails when any of these is seen:
+
+* at the falling edge of ``hclk``, after any edge from the first read to the end of the second,
+  the state decoded from ``state[1:0]`` does not agree with the flops it sets (table below),
+* the first read does not end within 32 edges of its address phase,
+* the second read does not end within 32 edges, or ends with ERROR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - state
+     - ``request``
+     - ``hreadyout``
+     - ``hresp``
+     - ``settle``
+   * - IDLE
+     - 0
+     - 1
+     - any
+     - 0
+   * - START
+     - 0
+     - 0
+     - 0
+     - 0
+   * - WAIT
+     - 1 while ``settle`` is 0, else 0
+     - 0
+     - 0
+     - any
+   * - ERROR
+     - 0
+     - 0
+     - 1
+     - 0
+
+``settle`` exists only in ECO 2 and reads as 0 on ECO 1. The testbench finds the port's flops in
+the netlist by their register names (``tests/gls/port_flops.py``).
+
+Results
+~~~~~~~
+
+The figures are from one run of each target, on the final netlists of ECO 1 and ECO 2 that the
+build folder held at the time. Offsets are given in ps before the edge of the phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 10 10 62
+
+   * - top
+     - corner
+     - phase
+     - failed
+     - what was seen
+   * - ECO 1
+     - SS
+     - address
+     - 3
+     - -415 to -413: START with ``hresp`` 1, which then ends ERROR
+   * - ECO 1
+     - SS
+     - start
+     - 185
+     - -496 to -401 (96 trials): ERROR with ``request`` 1, and the next read hangs. -400 to -312:
+       WAIT with ``hresp`` 1, which ends ERROR on the next edge
+   * - ECO 1
+     - SS
+     - wait
+     - 58
+     - -353 to -296: WAIT with ``request`` 0, left on the next edge to ERROR
+   * - ECO 1
+     - FF
+     - address
+     - 1
+     - -182: ERROR with ``hresp`` 0, and the read ends OKAY
+   * - ECO 1
+     - FF
+     - start
+     - 80
+     - -214 to -169 (46 trials): ERROR with ``request`` 1, and the next read hangs. -168 to
+       -135: WAIT with ``hresp`` 1
+   * - ECO 1
+     - FF
+     - wait
+     - 26
+     - -149 and -148: ERROR with ``hresp`` 0, and the read ends OKAY. -147 to -124: WAIT with
+       ``request`` 0
+   * - ECO 2
+     - SS and FF
+     - all three
+     - 0
+     - every read ends ERROR and every next read OKAY
+
+On ECO 1 the read that meets the edge always ends, but 142 of its 14,400 trials leave
+``request`` up in ERROR. The core side does not serve a request that was up across its reset,
+so its acknowledge never comes and the next core-side read waits in WAIT for good. Three trials
+at FF answer OKAY for a read that the reset ended. Each failing range starts and ends within a few
+ps of the trials in which a port flop met a timing check, 49 to 68 of each run at SS and 20 to 35
+at FF.
+
+On ECO 2 the only flop that met a timing check is the first stage of
+``u_register_port.u_core_reset``, in 9 trials of each SS run (-195 to -187) and 4 of each FF
+run (-81 to -78), and no port flop disagreed. ``make gls.reset_edge.eco1`` fails with the fault
+and stays failing, which also shows that the check can fail. A truncated or missing log
+fails the report.
+
+Not run
+~~~~~~~
+
+The TT corner, writes, the rising edge of ``core_rst_n``, ``hresetn``, other phases of
+``core_clk`` against ``hclk``, and offsets at or after the edge were not run. A flop that met a
+timing check was given a clean value, so metastability itself is not modelled.
