@@ -861,7 +861,9 @@ pass through them, and the SDF entries for their pins have nowhere to go.
 
 Timing checks are reported and do not turn a flop to X. A flop whose input changes inside its
 setup or hold window takes the value it sampled, so a run shows the split decisions that the
-silicon can make, and the report names the trials in which such a window was met.
+silicon can make, and the report names the trials in which such a window was met. The runs also
+report violations on the core side, most of them on the hold checks of the core reset
+synchronizers as ``core_rst_n`` moves, and these were not judged.
 
 Trials
 ~~~~~~
