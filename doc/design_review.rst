@@ -562,9 +562,14 @@ level).
        without a synchronizer, so an access that meets the edge of the reset can
        see two values in one cycle and wait for an acknowledge that never comes.
      - serious
-     - None. The fault is in the release RTL and ECO 1 does not touch that path.
-     - none
-     - open
+     - ECO 2 reads the view through a two-flop synchronizer on ``hclk`` and answers
+       three edges after taking the acknowledge (Specification, section "ECO 2").
+     - ``make gls.reset_edge.eco1`` and ``make gls.reset_edge.eco2`` (Verification,
+       section "Reset edge on the routed tops"): timed runs of the routed netlists
+       with extracted delays at SS and FF, 14,400 trials each. On ECO 1, 353 trials
+       leave the port's flops disagreeing, 142 of them hang the next read and three
+       answer OKAY for a read that the reset cut off. On ECO 2 none fails.
+     - fixed in ECO 2, shown on ECO 1 by a timed run
    * - E3
      - A new scan flop could take a scan enable of the wrong tree or polarity.
      - minor
