@@ -72,8 +72,8 @@
       "+test=registers",
       "+test=review_cases",
       "+test=times",
-      "+test=counterexamples",
-      "+test=mtime_write"
+      "+test=mtime_write",
+      "+test=reset_window"
     ]
   },
   "spec": "doc/specification.rst",

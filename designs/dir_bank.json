@@ -65,8 +65,7 @@
       "+test=backpressure",
       "+test=registers",
       "+test=review_cases",
-      "+test=times",
-      "+test=counterexamples"
+      "+test=times"
     ]
   },
   "spec": "doc/specification.rst",

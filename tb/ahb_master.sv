@@ -18,6 +18,14 @@ module ahb_master (
   int transfers = 0;
   int errors_seen = 0;
 
+  // edges of the last access: the one that took its address phase and the one that answered it
+  realtime rise_time;
+  realtime address_rise;
+  realtime answer_rise;
+
+  always @(posedge hclk)
+    rise_time = $realtime;
+
   initial begin
     hsel = 0;
     haddr = '0;
@@ -45,6 +53,7 @@ module ahb_master (
     htrans = 2'b00;
     hwrite = 0;
     hwdata = write_data;
+    address_rise = rise_time;
     error_first = 0;
     waits = 0;
     while (!hreadyout) begin
@@ -56,6 +65,7 @@ module ahb_master (
         break;
       end
     end
+    answer_rise = rise_time;
     read_data = hrdata;
     error = hresp;
     if (error)

@@ -17,6 +17,9 @@ module boyle_dir_tb;
   localparam logic [11:0] RETRY_COUNT = 12'h028;
   localparam logic [11:0] PARITY_ERRORS = 12'h02C;
   localparam int RECALL_DEPTH = 20;
+
+  // hclk edges from the one at which the register port sees the synchronized acknowledge to its answer
+  localparam int ANSWER_DELAY = 0;
   localparam logic [31:0] IDENTITY = {8'd0, 8'(RECALL_DEPTH), 8'd8, 4'd0, SLICE};
 
   real period_ns;
@@ -187,6 +190,7 @@ module boyle_dir_tb;
   bit control_enable = 0;
   bit fabric_reset_active = 0;
   int closed_violations = 0;
+  realtime core_reset_time;
 
   always @(negedge core_clk) begin
     #0.03;
@@ -336,6 +340,7 @@ module boyle_dir_tb;
     @(posedge core_clk);
     #(period_ns * 0.3);
     core_rst_n = 0;
+    core_reset_time = $realtime;
     flush = 1;
     ports_closed = 1;
     enable_written = 0;
@@ -519,6 +524,11 @@ module boyle_dir_tb;
     end
     check_counters();
     $display("FIGURE hit_latency_cycles %0d", worst);
+
+    // the cases of the model's counterexamples follow with every core free again
+    for (int i = 0; i < 4; i++)
+      cores[i].max_outstanding = 8;
+    counterexamples();
   endtask
 
   task automatic run_misses();
@@ -968,6 +978,175 @@ module boyle_dir_tb;
       end while (value[0] && waits < 50);
       u_ahb.check_register(LEASE, 32'h0000_000A);
     end
+  endtask
+
+  // core reset stepped across core-side accesses
+  int window_accesses = 0;
+  int window_hits = 0;
+  int window_errors = 0;
+
+  // requests taken after the ports open, for the counters
+  task automatic window_traffic();
+    act(0, ACT_LOAD, pick_line(1, 5, 'hE00), 1);
+    act(17, ACT_LOAD, pick_line(2, 6, 'hE01), 1);
+    wait_idle();
+  endtask
+
+  task automatic wait_core_domain();
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      u_ahb.read_register(FABRIC_STATUS, value);
+      polls++;
+    end while (value[0] && polls < 50);
+    expect_true(!value[0], "FABRIC_STATUS still shows the core domain in reset");
+  endtask
+
+  // gives a register a value other than 0 and its reset value, after a core reset
+  task automatic window_prepare(logic [11:0] address, output logic [31:0] expected);
+    logic [31:0] value;
+    bit error;
+    int polls;
+    model.lease = 10;
+    case (address)
+      CONTROL: begin
+        write_control(32'h1);
+        expected = 32'h1;
+      end
+      LEASE: begin
+        u_ahb.write_register(LEASE, 32'h0000_1234);
+        expected = 32'h0000_1234;
+      end
+      LTIME, MTIME: begin
+        write_mtime(32'h0012_3450);
+        expected = 32'h0012_3450;
+      end
+      STATUS: begin
+        polls = 0;
+        do begin
+          u_ahb.access(0, STATUS, 3'b010, '0, value, error);
+          polls++;
+        end while (!(value[0] && !error) && polls < 400);
+        expect_true(value[0], "STATUS.clear_done never set");
+        expected = 32'h1;
+      end
+      default: begin
+        open_ports(latest_lease() + 32'h100);
+        window_traffic();
+        expected = 32'(model.taken);
+      end
+    endcase
+  endtask
+
+  function automatic logic [31:0] window_written(logic [11:0] address);
+    case (address)
+      CONTROL: return 32'h1;
+      LEASE: return 32'h0000_1234;
+      MTIME: return 32'h0012_3450;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  function automatic bit window_writable(logic [11:0] address);
+    return address == CONTROL || address == LEASE || address == MTIME || address == PARITY_ERRORS;
+  endfunction
+
+  // the reset falls at the given core_clk edge after the address phase starts, 0.3 of a period after it
+  task automatic window_step(bit write, logic [11:0] address, int step, realtime answer_offset,
+                             logic [31:0] expected);
+    logic [31:0] data;
+    bit error;
+    realtime answer;
+    realtime crossed;
+    string name;
+    fork
+      u_ahb.access(write, address, 3'b010, expected, data, error);
+      begin
+        @(posedge ahb_hsel);
+        repeat (step) @(posedge core_clk);
+        assert_core_reset();
+      end
+    join
+    answer = u_ahb.address_rise + answer_offset;
+    crossed = answer - (2 + ANSWER_DELAY) * hclk_period_ns;
+    name = $sformatf("%s of %h with the core reset %0d core cycles into the access: %s, %h",
+                     write ? "write" : "read", address, step, error ? "ERROR" : "OKAY", data);
+    window_accesses++;
+    if (error)
+      window_errors++;
+    expect_true(u_ahb.answer_rise < answer + 4 * hclk_period_ns, {name, ", answered more than four cycles late"});
+    if (core_reset_time > crossed && core_reset_time < answer)
+      window_hits++;
+    if (core_reset_time > answer)
+      expect_true(!error && (write || data == expected), {name, ", reset after the answer"});
+    else if (core_reset_time < crossed - period_ns)
+      expect_true(error, {name, ", reset before the acknowledge crossed"});
+    else
+      expect_true(error || write || data == expected, {name, $sformatf(", expected ERROR or OKAY with %h", expected)});
+
+    // back out of reset, where a write never lands late
+    core_cycles(2);
+    release_core_reset();
+    wait_core_domain();
+    if (write && window_writable(address))
+      u_ahb.check_register(address, address == LEASE ? 32'h0000_000A : 32'h0);
+  endtask
+
+  // one access without reset gives the answer edge, then the reset is stepped across it
+  task automatic window_sweep(bit write, logic [11:0] address);
+    logic [31:0] expected;
+    logic [31:0] data;
+    bit error;
+    realtime crossed;
+    realtime answer_offset;
+    int steps;
+    if (write)
+      expected = window_written(address);
+    else
+      window_prepare(address, expected);
+    fork
+      u_ahb.access(write, address, 3'b010, expected, data, error);
+      begin
+        @(posedge ahb_hsel);
+        repeat (2) @(posedge hclk);
+        repeat (3) @(posedge core_clk);
+        @(posedge hclk);
+        crossed = $realtime;
+      end
+    join
+    expect_true(!error && (write || data == expected),
+                $sformatf("%s of %h without reset: %s, %h, expected %h", write ? "write" : "read", address,
+                          error ? "ERROR" : "OKAY", data, expected));
+    expect_true(u_ahb.answer_rise > crossed + (1.5 + ANSWER_DELAY) * hclk_period_ns &&
+                u_ahb.answer_rise < crossed + (2.5 + ANSWER_DELAY) * hclk_period_ns,
+                $sformatf("access to %h answered %.2f ns after the acknowledge crossed, expected %0d hclk cycles",
+                          address, u_ahb.answer_rise - crossed, 2 + ANSWER_DELAY));
+    answer_offset = u_ahb.answer_rise - u_ahb.address_rise;
+    steps = int'($ceil((answer_offset + hclk_period_ns / 2.0) / period_ns)) + 1;
+    for (int step = 0; step <= steps; step++) begin
+      if (step > 0 && !write)
+        window_prepare(address, expected);
+      window_step(write, address, step, answer_offset, expected);
+    end
+  endtask
+
+  task automatic run_reset_window();
+    logic [11:0] reads[$];
+    logic [11:0] writes[$];
+    quiet_only = 1;
+    reads = '{CONTROL, LEASE, LTIME, MTIME, STATUS, REQUEST_COUNT};
+    writes = '{CONTROL, LEASE, LTIME, MTIME, STATUS, REQUEST_COUNT, PARITY_ERRORS};
+    power_on_closed();
+    wait_core_domain();
+    traffic(1);
+    foreach (reads[i])
+      window_sweep(0, reads[i]);
+    foreach (writes[i])
+      window_sweep(1, writes[i]);
+    $display("reset_window: %0d accesses cut by a core reset, %0d with the reset inside the window, %0d ERROR",
+             window_accesses, window_hits, window_errors);
+    expect_true(window_hits > 0, "no core reset fell between the acknowledge crossing and the answer");
   endtask
 
   // MTIME written with enable 0 right after a core reset, one value after LTIME each time
@@ -1678,12 +1857,15 @@ module boyle_dir_tb;
     check_counters();
   endtask
 
-  task automatic run_counterexamples();
+  task automatic counterexamples();
     line_t line;
     line_t other;
     quiet_only = 0;
-    power_on(32'h0000_9000);
-    traffic(1);
+    foreach (cores[i]) begin
+      cores[i].loads = 0;
+      cores[i].renewals = 0;
+      cores[i].recalls_held = 0;
+    end
 
     // recall_meets_outstanding_write
     line = pick_line(3, 44, 'hB00);
@@ -1756,11 +1938,11 @@ module boyle_dir_tb;
       "owned_writes": run_owned_writes();
       "resets": run_resets();
       "mtime_write": run_mtime_write();
+      "reset_window": run_reset_window();
       "backpressure": run_backpressure();
       "registers": run_registers();
       "review_cases": run_review_cases();
       "times": run_times();
-      "counterexamples": run_counterexamples();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
