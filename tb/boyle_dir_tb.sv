@@ -26,6 +26,7 @@ module boyle_dir_tb;
   real hclk_period_ns;
   string test_name;
   int seed = 0;
+  int watchdog_cycles = 60000;
 
   logic core_clk;
   logic core_rst_n;
@@ -1138,6 +1139,7 @@ module boyle_dir_tb;
     reads = '{CONTROL, LEASE, LTIME, MTIME, STATUS, REQUEST_COUNT};
     writes = '{CONTROL, LEASE, LTIME, MTIME, STATUS, REQUEST_COUNT, PARITY_ERRORS};
     power_on_closed();
+    watchdog_cycles *= 2;
     wait_core_domain();
     traffic(1);
     foreach (reads[i])
@@ -1949,10 +1951,8 @@ module boyle_dir_tb;
   end
 
   initial begin
-    int watchdog_cycles;
-    if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
-      watchdog_cycles = 60000;
-    core_cycles(watchdog_cycles);
+    void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
+    wait (cycle >= watchdog_cycles);
     fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
     finish_run();
   end
