@@ -799,6 +799,30 @@ module boyle_dir_tb;
       u_ahb.check_register(LEASE, 32'd16);
     end
     u_ahb.check_register(CONTROL, 32'h1);
+    fabric_reset_write(32'h0000_0021);
+  endtask
+
+  // a fabric reset just after the first edge of a LEASE write's data phase, which raised the request
+  task automatic fabric_reset_write(logic [31:0] value);
+    logic [31:0] data;
+    bit error;
+    fork
+      u_ahb.access(1, LEASE, 3'b010, value, data, error);
+      begin
+        @(posedge ahb_hsel);
+        repeat (2) @(posedge hclk);
+        #(hclk_period_ns * 0.1);
+        hresetn = 0;
+      end
+    join
+    hclk_cycles(1);
+    fabric_reset_active = 1;
+    hclk_cycles(4);
+    @(negedge hclk);
+    hresetn = 1;
+    fabric_reset_active = 0;
+    u_ahb.check_register(LEASE, value);
+    write_lease(16);
   endtask
 
   task automatic run_backpressure();
