@@ -1,33 +1,33 @@
 diff --git a/design.json b/design.json
-index e4ea35a..882982e 100644
+index 91cba12..afc2abe 100644
 --- a/design.json
 +++ b/design.json
 @@ -73,7 +73,8 @@
        "+test=review_cases",
        "+test=times",
-       "+test=counterexamples",
--      "+test=mtime_write"
-+      "+test=mtime_write",
+       "+test=mtime_write",
+-      "+test=reset_window"
++      "+test=reset_window",
 +      "+test=recall_count"
      ]
    },
    "spec": "doc/specification.rst",
 diff --git a/designs/dir_bank.json b/designs/dir_bank.json
-index 83be95e..b7db2c2 100644
+index 4bc6d60..8e8127e 100644
 --- a/designs/dir_bank.json
 +++ b/designs/dir_bank.json
-@@ -66,7 +66,8 @@
+@@ -65,7 +65,8 @@
+       "+test=backpressure",
        "+test=registers",
        "+test=review_cases",
-       "+test=times",
--      "+test=counterexamples"
-+      "+test=counterexamples",
+-      "+test=times"
++      "+test=times",
 +      "+test=recall_count"
      ]
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/boyle_dir_tb.sv b/tb/boyle_dir_tb.sv
-index 05a0d01..b3bc718 100644
+index cb778b7..8ef9597 100644
 --- a/tb/boyle_dir_tb.sv
 +++ b/tb/boyle_dir_tb.sv
 @@ -16,6 +16,7 @@ module boyle_dir_tb;
@@ -36,9 +36,9 @@ index 05a0d01..b3bc718 100644
    localparam logic [11:0] PARITY_ERRORS = 12'h02C;
 +  localparam logic [11:0] RECALL_COUNT = 12'h030;
    localparam int RECALL_DEPTH = 20;
-   localparam logic [31:0] IDENTITY = {8'd0, 8'(RECALL_DEPTH), 8'd8, 4'd0, SLICE};
  
-@@ -405,6 +406,7 @@ module boyle_dir_tb;
+   // hclk edges from the one at which the register port sees the synchronized acknowledge to its answer
+@@ -411,6 +412,7 @@ module boyle_dir_tb;
      expect_true(not_before(value, model.mtime), $sformatf("MTIME %h below the value written %h", value, model.mtime));
      u_ahb.read_register(PARITY_ERRORS, value);
      expect_true(value == 0, $sformatf("PARITY_ERRORS %0d without a parity fault", value));
@@ -46,7 +46,7 @@ index 05a0d01..b3bc718 100644
    endtask
  
    task automatic finish_run();
-@@ -846,9 +848,10 @@ module boyle_dir_tb;
+@@ -881,9 +883,10 @@ module boyle_dir_tb;
      u_ahb.check_register(REQUEST_COUNT, 32'h0);
      u_ahb.check_register(RETRY_COUNT, 32'h0);
      u_ahb.check_register(PARITY_ERRORS, 32'h0);
@@ -58,7 +58,7 @@ index 05a0d01..b3bc718 100644
      foreach (unmapped[i]) begin
        u_ahb.read_register(unmapped[i], value, 1);
        u_ahb.write_register(unmapped[i], 32'h1, 1);
-@@ -873,11 +876,13 @@ module boyle_dir_tb;
+@@ -908,11 +911,13 @@ module boyle_dir_tb;
      u_ahb.write_register(STATUS, 32'hFFFF_FFFF);
      u_ahb.write_register(REQUEST_COUNT, 32'h99);
      u_ahb.write_register(RETRY_COUNT, 32'h99);
@@ -72,7 +72,37 @@ index 05a0d01..b3bc718 100644
  
      // writable registers
      u_ahb.write_register(LEASE, 32'hABCD_0014);
-@@ -1737,6 +1742,150 @@ module boyle_dir_tb;
+@@ -1014,6 +1019,9 @@ module boyle_dir_tb;
+   task automatic window_traffic();
+     act(0, ACT_LOAD, pick_line(1, 5, 'hE00), 1);
+     act(17, ACT_LOAD, pick_line(2, 6, 'hE01), 1);
++    act(1, ACT_STORE, pick_line(3, 7, 'hE02), 1);
++    wait_idle();
++    act(18, ACT_LOAD, pick_line(3, 7, 'hE02), 1);
+     wait_idle();
+   endtask
+ 
+@@ -1059,7 +1067,7 @@ module boyle_dir_tb;
+       default: begin
+         open_ports(latest_lease() + 32'h100);
+         window_traffic();
+-        expected = 32'(model.taken);
++        expected = address == RECALL_COUNT ? model.recall_handshakes : 32'(model.taken);
+       end
+     endcase
+   endtask
+@@ -1160,8 +1168,8 @@ module boyle_dir_tb;
+     logic [11:0] reads[$];
+     logic [11:0] writes[$];
+     quiet_only = 1;
+-    reads = '{CONTROL, LEASE, LTIME, MTIME, STATUS, REQUEST_COUNT};
+-    writes = '{CONTROL, LEASE, LTIME, MTIME, STATUS, REQUEST_COUNT, PARITY_ERRORS};
++    reads = '{CONTROL, LEASE, LTIME, MTIME, STATUS, REQUEST_COUNT, RECALL_COUNT};
++    writes = '{CONTROL, LEASE, LTIME, MTIME, STATUS, REQUEST_COUNT, PARITY_ERRORS, RECALL_COUNT};
+     power_on_closed();
+     watchdog_cycles *= 2;
+     wait_core_domain();
+@@ -1945,6 +1953,150 @@ module boyle_dir_tb;
      check_counters();
    endtask
  
@@ -223,14 +253,14 @@ index 05a0d01..b3bc718 100644
    initial begin
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1761,6 +1910,7 @@ module boyle_dir_tb;
-       "review_cases": run_review_cases();
-       "times": run_times();
-       "counterexamples": run_counterexamples();
+@@ -1965,6 +2117,7 @@ module boyle_dir_tb;
+       "resets": run_resets();
+       "mtime_write": run_mtime_write();
+       "reset_window": run_reset_window();
 +      "recall_count": run_recall_count();
-       default: fail({"unknown test ", test_name});
-     endcase
-     finish_run();
+       "backpressure": run_backpressure();
+       "registers": run_registers();
+       "review_cases": run_review_cases();
 diff --git a/tb/directory_model.sv b/tb/directory_model.sv
 index 30ff93e..335e011 100644
 --- a/tb/directory_model.sv
