@@ -1094,7 +1094,7 @@ module boyle_dir_tb;
       end
     join
     answer = u_ahb.address_rise + answer_offset;
-    crossed = answer - (2 + ANSWER_DELAY) * hclk_period_ns;
+    crossed = answer - (1 + ANSWER_DELAY) * hclk_period_ns;
     name = $sformatf("%s of %h with the core reset %0d core cycles into the access: %s, %h",
                      write ? "write" : "read", address, step, error ? "ERROR" : "OKAY", data);
     window_accesses++;
@@ -1136,17 +1136,17 @@ module boyle_dir_tb;
         @(posedge ahb_hsel);
         repeat (2) @(posedge hclk);
         repeat (3) @(posedge core_clk);
-        @(posedge hclk);
+        repeat (2) @(posedge hclk);
         crossed = $realtime;
       end
     join
     expect_true(!error && (write || data == expected),
                 $sformatf("%s of %h without reset: %s, %h, expected %h", write ? "write" : "read", address,
                           error ? "ERROR" : "OKAY", data, expected));
-    expect_true(u_ahb.answer_rise > crossed + (1.5 + ANSWER_DELAY) * hclk_period_ns &&
-                u_ahb.answer_rise < crossed + (2.5 + ANSWER_DELAY) * hclk_period_ns,
+    expect_true(u_ahb.answer_rise > crossed + (0.5 + ANSWER_DELAY) * hclk_period_ns &&
+                u_ahb.answer_rise < crossed + (1.5 + ANSWER_DELAY) * hclk_period_ns,
                 $sformatf("access to %h answered %.2f ns after the acknowledge crossed, expected %0d hclk cycles",
-                          address, u_ahb.answer_rise - crossed, 2 + ANSWER_DELAY));
+                          address, u_ahb.answer_rise - crossed, 1 + ANSWER_DELAY));
     answer_offset = u_ahb.answer_rise - u_ahb.address_rise;
     steps = int'($ceil((answer_offset + hclk_period_ns / 2.0) / period_ns)) + 1;
     for (int step = 0; step <= steps; step++) begin
