@@ -1,5 +1,5 @@
 diff --git a/tb/boyle_dir_tb.sv b/tb/boyle_dir_tb.sv
-index 8ef9597..8c07b0d 100644
+index 2310a85..ae00f48 100644
 --- a/tb/boyle_dir_tb.sv
 +++ b/tb/boyle_dir_tb.sv
 @@ -20,7 +20,7 @@ module boyle_dir_tb;
@@ -11,7 +11,7 @@ index 8ef9597..8c07b0d 100644
    localparam logic [31:0] IDENTITY = {8'd0, 8'(RECALL_DEPTH), 8'd8, 4'd0, SLICE};
  
    real period_ns;
-@@ -802,6 +802,13 @@ module boyle_dir_tb;
+@@ -802,6 +802,35 @@ module boyle_dir_tb;
      end
      u_ahb.check_register(CONTROL, 32'h1);
      fabric_reset_write(32'h0000_0021);
@@ -22,10 +22,32 @@ index 8ef9597..8c07b0d 100644
 +    fabric_reset_write(32'h0000_0022);
 +    period_ns = 1.25;
 +    core_cycles(4);
++    both_resets();
++  endtask
++
++  // both resets fall during a LEASE read and rise on one hclk edge, and the first access after each
++  task automatic both_resets();
++    @(negedge hclk);
++    start_background(0, LEASE, '0);
++    hclk_cycles(1);
++    hresetn = 0;
++    assert_core_reset();
++    wait (background_done);
++    hclk_cycles(1);
++    fabric_reset_active = 1;
++    hclk_cycles(4);
++    @(negedge hclk);
++    hresetn = 1;
++    fabric_reset_active = 0;
++    release_core_reset();
++    u_ahb.check_register(FABRIC_STATUS, 32'h1);
++    wait_core_domain();
++    u_ahb.check_register(LEASE, 32'h0000_000A);
++    u_ahb.check_register(CONTROL, 32'h0);
    endtask
  
    // a fabric reset just after the first edge of a LEASE write's data phase, which raised the request
-@@ -1115,6 +1122,10 @@ module boyle_dir_tb;
+@@ -1115,6 +1144,10 @@ module boyle_dir_tb;
        expect_true(!error && (write || data == expected), {name, ", reset after the answer"});
      else if (core_reset_time < crossed - period_ns)
        expect_true(error, {name, ", reset before the acknowledge crossed"});
@@ -36,7 +58,7 @@ index 8ef9597..8c07b0d 100644
      else
        expect_true(error || write || data == expected, {name, $sformatf(", expected ERROR or OKAY with %h", expected)});
  
-@@ -1164,6 +1175,62 @@ module boyle_dir_tb;
+@@ -1164,6 +1197,62 @@ module boyle_dir_tb;
      end
    endtask
  
@@ -99,7 +121,7 @@ index 8ef9597..8c07b0d 100644
    task automatic run_reset_window();
      logic [11:0] reads[$];
      logic [11:0] writes[$];
-@@ -1180,6 +1247,7 @@ module boyle_dir_tb;
+@@ -1180,6 +1269,7 @@ module boyle_dir_tb;
        window_sweep(1, writes[i]);
      $display("reset_window: %0d accesses cut by a core reset, %0d with the reset inside the window, %0d ERROR",
               window_accesses, window_hits, window_errors);
