@@ -550,10 +550,11 @@ level).
      - serious
      - The port's wait state serves the core reset ahead of the acknowledge
        (Specification, section "ECO 1"). The release RTL keeps the fault.
-     - ``+test=registers`` cuts a LEASE access with a core reset at eight phases,
-       two core cycles apart, and accepts ERROR or OKAY with the right value. No
-       run is known to reach the window, so no test shows the fault.
-     - fixed in ECO 1, not shown by a test
+     - ``+test=reset_window`` steps the core reset by one core cycle across reads
+       and writes of every core-side register kind and counts the resets that fall
+       inside the window. On the release RTL 52 do, and 18 reads end with OKAY and
+       the cleared data. The run passes on both ECO copies.
+     - fixed in ECO 1, shown by ``reset_window``
    * - E2
      - ``core_in_reset`` enters the ``hclk`` state machine of the register port
        without a synchronizer, so an access that meets the edge of the reset can
@@ -629,5 +630,8 @@ level).
        acknowledge is used, which relies on the ratio of the two clocks.
      - minor
      - None. The behaviour is that of the release, and ECO 1 does not touch it.
-     - ``+test=recall_count`` resets the fabric alone under traffic
+     - ``+test=recall_count`` resets the fabric alone under traffic. ``resets`` asserts
+       ``hresetn`` just after a LEASE write's request rises and reads the value back,
+       and ECO 2's bench repeats that with ``core_clk`` at half the ``hclk`` period,
+       where ECO 1's copy loses the write.
      - open

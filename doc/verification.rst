@@ -44,7 +44,7 @@ and ready are both high. ``core_clk`` runs at the period given by ``+period_ns``
 (1.25 ns by default) and ``hclk`` at ``+hclk_period_ns`` (5.0 ns by default), with an
 offset, so the two clocks have no fixed phase. A run ends
 with a short summary and ``BENCH PASS``, or with ``BENCH FAIL`` and the count of
-errors. A watchdog ends a run after 60,000 core cycles.
+errors. A watchdog ends a run after 60,000 core cycles, and ``reset_window`` doubles that limit.
 
 Cores
 ~~~~~
@@ -202,8 +202,12 @@ and command of set ``N`` (bank times 256 plus set).
      - one request at a time: read miss, hit with data, renewal, upgrade, write hit,
        write miss, owner writeback, NACK and 16 more misses and hits. Hits, renewals,
        upgrades and NACK must answer in 7 edges and misses in 8, from request
-       handshake to response handshake. Prints ``hit_latency_cycles``.
-     - Latency and throughput
+       handshake to response handshake. Prints ``hit_latency_cycles``. Then, with every
+       core free again, the three cases of ``tests/cases/model_counterexamples.txt``: a
+       recall that meets an outstanding write, a writeback behind a full recall buffer
+       with recalls and responses held off, and a grant whose lease passed before it
+       arrived.
+     - Latency and throughput, R4, R3, Protocol models decision 8
    * - ``misses``
      - a set of leased shared lines with one evicted and written back to back from the
        other channel, nine owned lines in one set, then 3,000 cycles of mixed reads,
@@ -225,9 +229,11 @@ and command of set ``N`` (bank times 256 plus set).
        with an MTIME 0x2_0000 past every lease, and traffic again. Then, on the same
        traffic with LEASE at 16, an MTIME write in flight when ``hresetn`` falls, a
        transfer offered during the fabric reset, an access in the first cycle after it,
-       and the registers on both sides. Last, eight fabric resets that cut a LEASE read
+       and the registers on both sides. Then eight fabric resets that cut a LEASE read
        or write at phases two core cycles apart, each followed by a LEASE read in the
-       first cycle after it.
+       first cycle after it. Last, ``hresetn`` falls 0.1 of an ``hclk`` cycle after the
+       first edge of the data phase of a LEASE write of 0x21, and LEASE must then read
+       0x21 (review row E11).
      - R7, S2, S5, Resets, Registers
    * - ``backpressure``
      - mixed traffic with responses, commands and recalls held off at random, late
@@ -285,11 +291,6 @@ and command of set ``N`` (bank times 256 plus set).
        live leases. It must
        evict the way with the lowest ``rts``, not way 0.
      - R6, S3, S4, R8
-   * - ``counterexamples``
-     - the three cases of ``tests/cases/model_counterexamples.txt``: a recall that meets
-       an outstanding write, a writeback behind a full recall buffer with recalls and
-       responses held off, and a grant whose lease passed before it arrived
-     - R4, R3, Protocol models decision 8
    * - ``mtime_write``
      - top only. Three times from a core reset (``LTIME`` 0), MTIME is written with
        enable 0 (0x3FFF_F000, 0x4000_1000 and 0x7FFF_F000). It must read back as
@@ -297,6 +298,26 @@ and command of set ``N`` (bank times 256 plus set).
        the first read miss in every bank must fill at exactly that time. It fails on
        the release RTL (section "Known misses").
      - Registers, Resets
+   * - ``reset_window``
+     - top only. ``core_rst_n`` falls 0.3 of a core cycle after each ``core_clk`` edge
+       from the start of the address phase of a core-side access until after its
+       answer, one reset for each access, for reads of CONTROL, LEASE, LTIME, MTIME,
+       STATUS and REQUEST_COUNT and writes of these and PARITY_ERRORS. Before each read
+       the register is given a value other than 0 and its reset value (CONTROL 1, LEASE
+       0x1234, MTIME and LTIME 0x12_3450, STATUS 0x1 once the clear is done,
+       REQUEST_COUNT 2 after two reads). The same access without reset gives the answer
+       edge, which must be the edge after the one at which the synchronized acknowledge
+       rises. The bench finds that edge from the handshake's timing: the request rises
+       at the first edge of the data phase, the core side takes it on its third edge
+       after that, and the acknowledge passes two ``hclk`` flops. A reset after the
+       answer must leave OKAY with the right value, one more than a core cycle before
+       the acknowledge crossed must give ERROR, and one between them ERROR or OKAY with
+       the value held before the reset. No access may end more than four ``hclk``
+       cycles after its answer edge, and a written register must read its reset value
+       after the reset. The run counts the resets between the crossing and the answer,
+       which must be more than zero. It fails on the release RTL (section "Known
+       misses").
+     - Registers, Resets, review row E1
 
 Results
 -------
@@ -318,6 +339,33 @@ Since release 1.4 the bench holds ten runs at the partition and eleven at the to
 "Known misses"). In the release 1.4 run the partition's sign-off passed all ten runs (13 of 13 bench
 items) and its 20 gate-level items, and the ECO copy's sign-off passed its twelve runs (16 of 16 bench
 items, ``recall_count`` and ``mtime_write`` among them) and its 24 gate-level items.
+
+With the bench of commit f74df73, where ``counterexamples`` has joined ``latency`` (nine runs at the partition)
+and the top has ``reset_window``, sign-off's bench check (``--only bench -j 2``) gives these results at the top.
+The figures of the other runs are those of the table below, except ``miss_requests_per_kcycle``,
+which is 1006 on ECO 2's copy. The partition's bench was not run with these lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 30 34
+
+   * - RTL
+     - runs
+     - result
+     - ``reset_window``
+   * - release 1.4
+     - 11
+     - OPEN, 9 pass, ``mtime_write`` and ``reset_window`` fail as listed misses, 10.2 s of
+       simulation
+     - 2.3 s, 52 resets inside the window, 18 failing reads
+   * - ECO 1 copy
+     - 12
+     - pass, 16 of 16 items, 11.6 s
+     - 3.3 s, 60 resets inside the window
+   * - ECO 2 copy
+     - 12
+     - pass, 16 of 16 items, 15.1 s
+     - 6.1 s and 85,492 cycles, 240 resets inside the window
 
 The table keeps the run names of those releases. Since then ``core_reset`` and
 ``fabric_reset`` have been merged into ``resets``, and the top has the run ``mtime_write``. With
@@ -611,7 +659,7 @@ figure.
 Known misses
 ------------
 
-One run fails on the release RTL and stays in the top's list as a listed miss.
+Two runs fail on the release RTL and stay in the top's list as listed misses.
 
 .. list-table::
    :header-rows: 1
@@ -626,6 +674,19 @@ One run fails on the release RTL and stays in the top's list as a listed miss.
      - ``slice_time`` lets the floor ``LTIME`` - 2^30 (0xC000_0000 after a core reset)
        win over a value written while enable is 0, so every value from 0x4000_0000 on
        is lost.
+   * - ``reset_window``
+     - ``read of 010 with the core reset 14 core cycles into the access: OKAY,
+       00000000, expected ERROR or OKAY with 00000001``, the same at 15 and 16 core
+       cycles for each of the six reads, and ``BENCH FAIL 18 errors``
+     - The wait state of ``register_port`` takes the synchronized acknowledge ahead
+       of the core reset. A reset after the acknowledge has crossed, with a
+       ``core_clk`` edge before the answer, clears the read data, and the port still
+       answers OKAY with it (review row E1).
+
+In ``reset_window`` 52 resets fall inside the window on the release RTL, four for each
+access, and the three of each read that leave a ``core_clk`` edge before the answer fail.
+The writes pass, since a write takes effect before the acknowledge rises. ECO 1 and ECO 2
+serve the core reset first, and the run passes on both copies (section "ECO 2").
 
 The control value 0x3FFF_F000 passes, since the floor is not later than it. Interface,
 section "Registers", has such a write load the value as written. The fix of the RTL is part
@@ -692,6 +753,11 @@ On the bench of commit 83945e7 the copy's lists hold 12 runs at the top and 11 a
 checks (``make signoff.function.boyle_dir_eco``) pass all 12 runs, ``mtime_write`` among them, with
 98.6% of lines and 98.1% of branches covered. Sign-off's design check of the copy passes with 12 runs
 against its limit of 12.
+
+Since ``counterexamples`` joined ``latency`` and the top gained ``reset_window``, the patch gives 12
+runs at the top and 10 at the partition. It also adds RECALL_COUNT to the reads and writes of
+``reset_window``, and the traffic that loads the counters before each stepped read then includes a
+store and a read of one line, which sends one RECALL.
 
 Model and register checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -832,3 +898,60 @@ recalls. The wrap case catches it in a bench built with ``RECALL_COUNT_PRESET``.
 The partition's design and bench checks, with ``recall_count`` in its list too, passed on the same
 copy (``--only design,bench -j 4``, all 12 runs). Its coverage and mutants were not run. No netlist run was made, since sign-off's gate-level check
 needs the layouts of ECO 1.
+
+ECO 2
+-----
+
+The testbench change of ECO 2 is kept as ``eco/eco2/tb.patch``, which applies after
+``eco/eco2/rtl.patch`` to ECO 1's patched copy (``make eco2.src``). It adds no run, so the lists
+stay at 12 at the top and 10 at the partition, and it changes three places.
+
+* ``reset_window`` expects the answer three ``hclk`` edges after the synchronized acknowledge, and
+  judges each access by the table of Interface, section "Registers": ERROR for a reset before edge
+  A-3, OKAY with the value read before the reset for one after edge A-2, and either between. The
+  window then spans four ``hclk`` cycles, 16 resets for each access.
+* ``reset_window`` also reads FABRIC_STATUS and LEASE with the address phase taken at each of the
+  edges 1 to 7 after ``core_rst_n`` falls and after it rises, with the change 0.3 of an ``hclk``
+  cycle after an edge. After the fall FABRIC_STATUS[0] must read 0 at edges 1 and 2 and 1 from
+  edge 4, and LEASE must get ERROR. After the rise FABRIC_STATUS[0] must read 1 up to edge 4 and 0
+  from edge 6, and LEASE must get ERROR up to edge 4 and OKAY with 0xA from edge 6. Edges 3 and 5
+  may give either.
+* ``resets`` repeats the fabric reset during a LEASE write with ``core_clk`` at half the ``hclk``
+  period, where the core side takes the request after the first ``hclk`` edge of the reset (review
+  row E11). Then both resets fall during a LEASE read and rise on one ``hclk`` edge. The first
+  access, in the first cycle after the rise, must read FABRIC_STATUS[0] as 1 with OKAY, and once
+  the core domain is back LEASE and CONTROL must read their reset values.
+
+The patched bench was run in the simulator on ECO 1's copy, and it fails all three. ``reset_window``
+gives 141 errors, the first ``access to 010 answered 5.00 ns after the acknowledge crossed,
+expected 4 hclk cycles`` and then ERROR where a reset after edge A-2 needs OKAY. ``resets`` gives
+``register 014 reads 00000010, expected 00000022`` and ``register 004 reads 00000000, expected
+00000001``.
+
+Sign-off of ECO 2's copy with the patch of commit f74df73 (``--only bench,coverage,mutants -j 2``),
+which has the first two changes and the slow ``core_clk`` case, gave these figures. Every check that
+ran passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - check
+     - result
+     - figures
+   * - bench
+     - pass
+     - all 12 runs, 13.7 s of simulation
+   * - coverage
+     - pass
+     - lines 98.6 % (1,149 of 1,165), branches 98.1 % (474 of 483). The branch of the register
+       port that is not reached is the one of the release, START with the acknowledge still high
+       (``register_port.sv`` line 149 in the copy).
+   * - mutants
+     - pass
+     - all 29 of 30 (97%), control 19 of 20 (95%), 1,635 s. The survivors are the cleared-bank mask
+       and the parity report of section "Mutants". Five mutants fell in the register port and its
+       synchronizers (``core_reset_sync`` stuck at 1 and its constant, ``core_in_reset`` inverted,
+       the acknowledge's first stage stuck at 0, ``!hresetn`` stuck at 1 in ``ahb_hreadyout``),
+       and ``latency`` caught each.
+
