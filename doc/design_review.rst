@@ -68,7 +68,7 @@ level).
      - RETRY when the buffer is full, a writeback queue with its own credits and
        first priority, recalls sent only against a recall credit.
      - ``+test=owned_writes`` with 25 readers and ``orc_ready`` held low for 600
-       cycles, ``+test=counterexamples`` (writeback behind a full recall buffer),
+       cycles, ``+test=latency`` (writeback behind a full recall buffer),
        and the pipeline model in Protocol models
      - passes, and the pipeline model passes at depths 1 and 2
    * - R4
@@ -79,7 +79,7 @@ level).
      - A core holds a recall for a line with a request outstanding until the grant
        has arrived and its store is done.
      - message model in Protocol models, ``+test=review_cases`` with a delayed
-       grant, ``+test=counterexamples`` (recall that meets an outstanding write)
+       grant, ``+test=latency`` (recall that meets an outstanding write)
      - passes
    * - R5
      - All eight ways of a set are owned and a read miss overwrites one whose owner
