@@ -928,7 +928,9 @@ expected 4 hclk cycles`` and then ERROR where a reset after edge A-2 needs OKAY.
 ``register 014 reads 00000010, expected 00000022`` and ``register 004 reads 00000000, expected
 00000001``.
 
-Sign-off of ECO 2's copy with the patch of commit f74df73 (``--only bench,coverage,mutants -j 2``),
+With the patch of commit aa1e351, which adds the case of both resets, sign-off's bench check of
+ECO 2's copy passes all 12 runs again (16 of 16 items, ``--only bench -j 2``). Sign-off of ECO 2's
+copy with the patch of commit f74df73 (``--only bench,coverage,mutants -j 2``),
 which has the first two changes and the slow ``core_clk`` case, gave these figures. Every check that
 ran passed.
 
