@@ -71,7 +71,7 @@ level).
      - RETRY when the buffer is full, a writeback queue with its own credits and
        first priority, recalls sent only against a recall credit.
      - ``+test=owned_writes`` with 25 readers and ``orc_ready`` held low for 600
-       cycles, ``+test=counterexamples`` (writeback behind a full recall buffer),
+       cycles, ``+test=latency`` (writeback behind a full recall buffer),
        and the pipeline model in Protocol models
      - passes, and the pipeline model passes at depths 1 and 2
    * - R4
@@ -82,7 +82,7 @@ level).
      - A core holds a recall for a line with a request outstanding until the grant
        has arrived and its store is done.
      - message model in Protocol models, ``+test=review_cases`` with a delayed
-       grant, ``+test=counterexamples`` (recall that meets an outstanding write)
+       grant, ``+test=latency`` (recall that meets an outstanding write)
      - passes
    * - R5
      - All eight ways of a set are owned and a read miss overwrites one whose owner
@@ -553,10 +553,11 @@ level).
      - serious
      - The port's wait state serves the core reset ahead of the acknowledge
        (Specification, section "ECO 1"). The release RTL keeps the fault.
-     - ``+test=registers`` cuts a LEASE access with a core reset at eight phases,
-       two core cycles apart, and accepts ERROR or OKAY with the right value. No
-       run is known to reach the window, so no test shows the fault.
-     - fixed in ECO 1, not shown by a test
+     - ``+test=reset_window`` steps the core reset by one core cycle across reads
+       and writes of every core-side register kind and counts the resets that fall
+       inside the window. On the release RTL 52 do, and 18 reads end with OKAY and
+       the cleared data. The run passes on both ECO copies.
+     - fixed in ECO 1, shown by ``reset_window``
    * - E2
      - ``core_in_reset`` enters the ``hclk`` state machine of the register port
        without a synchronizer, so an access that meets the edge of the reset can
@@ -637,7 +638,10 @@ level).
        acknowledge is used, which relies on the ratio of the two clocks.
      - minor
      - None. The behaviour is that of the release, and ECO 1 does not touch it.
-     - ``+test=recall_count`` resets the fabric alone under traffic
+     - ``+test=recall_count`` resets the fabric alone under traffic. ``resets`` asserts
+       ``hresetn`` just after a LEASE write's request rises and reads the value back,
+       and ECO 2's bench repeats that with ``core_clk`` at half the ``hclk`` period,
+       where ECO 1's copy loses the write.
      - open
    * - G1
      - The ECO stage makes every new register a scan flop and stitches it, so the
