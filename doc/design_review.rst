@@ -637,12 +637,15 @@ level).
      - A fabric reset clears ``request_index`` and the read data before the
        acknowledge is used, which relies on the ratio of the two clocks.
      - minor
-     - None. The behaviour is that of the release, and ECO 1 does not touch it.
+     - ECO 2 keeps ``request_index``, ``request_write`` and ``request_wdata`` through
+       a fabric reset, which drops only the request level, so the core side completes
+       the access that was asked for with ``core_clk`` at least twice ``hclk``
+       (Specification, section "ECO 2").
      - ``+test=recall_count`` resets the fabric alone under traffic. ``resets`` asserts
        ``hresetn`` just after a LEASE write's request rises and reads the value back,
        and ECO 2's bench repeats that with ``core_clk`` at half the ``hclk`` period,
        where ECO 1's copy loses the write.
-     - open
+     - fixed in ECO 2
    * - G1
      - The ECO stage makes every new register a scan flop and stitches it, so the
        first stage of the new synchronizer, ``u_register_port.u_core_reset.first_stage``,
@@ -714,5 +717,9 @@ level).
      - Cases that place ``core_rst_n`` and ``hresetn`` at each ``hclk`` edge around
        an access and check the outcome that the table gives, with the Top
        floorplan section written for ECO 2.
-     - none
-     - open
+     - ECO 2's bench patch (Verification, section "ECO 2"): ``reset_window`` judges
+       every access by the table, ``resets`` reads FABRIC_STATUS and LEASE at edges 1
+       to 7 after each edge of ``core_rst_n``, repeats the E11 write, and covers both
+       resets together and the first access after them. The Top floorplan section
+       is written.
+     - fixed
