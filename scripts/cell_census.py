@@ -10,7 +10,7 @@ from netlist import FLAVOUR, PHYSICAL, read_instances, read_sizes
 
 FLOP = re.compile(r"^(DFF|ASYNC_DFF|DHL|DLL)")
 SCAN_FLOP = re.compile(r"^SDF")
-HOLD = re.compile(r"(eco1_)?hold\d+")
+HOLD = re.compile(r"(eco\d_)?hold\d+")
 SPLIT = re.compile(r"(.*)_split\d+")
 PORT_BUFFER = re.compile(r"(input|output)\d+")
 REPAIR = re.compile(r"(rebuffer|load_slew|max_length|fanout|max_cap|split|wire)\d+")
@@ -130,9 +130,9 @@ CLASSES = [
     ("cts", "clock tree builder", "name clkbuf_*"),
     ("gates", "clock gate copies", "master ICG*, name of a synthesized gate and _split<digits>"),
     ("ports", "port buffers", "name input<digits> or output<digits>"),
-    ("hold", "hold buffers", "name hold<digits> or eco1_hold<digits>"),
+    ("hold", "hold buffers", "name hold<digits>, eco1_hold<digits> or eco2_hold<digits>"),
     ("repeaters", "planned repeaters", "name repeater_<bank>_<net>_<stage>, placed by the wire plan"),
-    ("eco", "ECO 1 cells", "name eco1_*, copied from the patched synthesis or added by the ECO stage"),
+    ("eco", "ECO cells", "name eco1_* or eco2_*, copied from the patched synthesis or added by an ECO stage"),
 ] + [
     (f"tree {port}", f"{port} buffer tree", f"added buffer or inverter driven from the {port} port through buffers and inverters")
     for port in arguments.test_ports
@@ -163,7 +163,7 @@ def origin(master, name):
         return "ports"
     if HOLD.fullmatch(bare):
         return "hold"
-    if bare.startswith("eco1_"):
+    if re.match(r"eco\d_", bare):
         return "eco"
     if REPEATER.fullmatch(bare):
         return "repeaters"

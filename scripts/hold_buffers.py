@@ -11,8 +11,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--bank", required=True, help="partition netlist")
 parser.add_argument("--top", required=True, help="top netlist")
 parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs")
-parser.add_argument("--pattern", default=r"(eco1_)?hold\d+",
-                    help="names that hold repair and the ECO stage give their delay cells")
+parser.add_argument("--pattern", default=r"(eco\d_)?hold\d+",
+                    help="names that hold repair and the ECO stages give their delay cells")
 parser.add_argument("--report", required=True)
 arguments = parser.parse_args()
 
