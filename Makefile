@@ -64,6 +64,9 @@ include eco/eco2/eco2.mk
 # project checks
 include scripts/checks.mk
 
+# sequential equivalence proofs of mutants
+include tests/formal/mutants.mk
+
 # sign-off runs and the landing gate
 include signoff/signoff.mk
 
