@@ -483,10 +483,12 @@ With the bench of commit 83945e7 the partition's survivors are ``beat_valid`` in
 ``LTIME`` load, bit 10 of the serial compare in the walk's ``mts``, the walk's fold base,
 bit 4 of ``older[i]`` and the accept clearing the recall due flag, all in the table below.
 The own-entry compare of the recall-buffer search was drawn again, and this time the proof
-showed it equivalent, so it was replaced and not counted. The release 1.1 and 1.2 runs had
-left it a survivor on the same RTL, so its verdict depends on how far the proof gets within
-its time limit. In the release 1.4 run it was drawn once more and survived, with the five others named
-above, on the same RTL and bench. At the top the two clamp and hit ``rts`` mutants of banks 5 and 6 were drawn
+showed it equivalent, so it was replaced and not counted. The release 1.1, 1.2 and 1.4 runs
+left it a survivor on the same RTL and bench, because sign-off gives each proof about a minute
+and counts one that is still undecided as a survivor. The partition's figures therefore move by
+one mutant between runs. The project's own proof settles the mutant as equivalent at the
+partition's ports (section "Mutant proofs"), so it is not a gap in the bench. In the release
+1.4 run the five others named above survived with it. At the top the two clamp and hit ``rts`` mutants of banks 5 and 6 were drawn
 again and ``times`` caught both. The survivors there are the cleared-bank mask and the
 parity report, and no mutant was proved equivalent. The ECO copy's sign-off in the release 1.4
 run, with every run passing, left the same two survivors at the top.
@@ -509,7 +511,8 @@ after LEASE is raised under traffic, no RETRY after a bank has walked to a far
 victim of a miss replayed during a walk.
 
 The table lists every survivor of the recorded runs up to release 1.2, with the test that
-now catches it or, where no port can show it, the reason and the test that comes nearest.
+now catches it, the proof that shows it equivalent, or, where no port can show it, the reason
+and the test that comes nearest.
 A mutant that a test catches was also put by hand into a private copy of the RTL, in every
 bank, and that run was seen to fail. Such a copy is a check of the test, not a sign-off
 figure.
@@ -556,21 +559,23 @@ figure.
        one. Nearest test: every run that ends with the counter checks reads
        PARITY_ERRORS as 0.
    * - ``dir_bank``: the replay's own-entry compare stuck at 0 in the recall-buffer
-       search (``bank_recall_buffer.sv`` line 113), release 1.1 run
-     - No port shows it. A replay is treated exactly as a new request, ahead of every
-       later request for the line, and the requests parked for the line before it have
-       replayed already (Interface, section "Request outcomes"). Its outcome therefore
-       follows from the line's state alone, and the line compare can only find its own
-       entry, which the replay does not read. The buffer acts on the compare only at a
-       writeback's accept and at a replay that parks again, and such a replay keeps its
-       entry and rewrites its flags (Specification, section "Recall buffer"), so the
-       entry ends the same whether the compare found it or not. This is an argument, not
-       a proof. Nearest test: ``review_cases`` parks a write, two reads, a write and a read
-       on an owned line in every bank, so that two reads replay into an owned line and
-       park again while other entries of the line wait. The copy passed
-       ``review_cases``, as the argument says it must. The same case fails on a copy in
-       which a replay that parks again leaves the other entries of its line ready (48
-       RECALLs against 24).
+       search (``bank_recall_buffer.sv`` line 113, entry 13), release 1.1, 1.2 and 1.4 runs
+     - Proved equivalent by ``make formal.own_entry`` (section "Mutant proofs"): no
+       difference in 6 cycles from reset (ABC ``bmc3``), and 3-step induction (ABC
+       ``ind``) closes, in 87 to 111 s of proof in four runs and about 3 minutes in all.
+       The same proof holds with the compare stuck in every entry. The reason is that a
+       replay is treated exactly as a new request, ahead of every later request for the
+       line, and the requests parked for the line before it have replayed already
+       (Interface, section "Request outcomes"). Its outcome follows from the line's state alone, and the line compare
+       can only find its own entry, which the replay does not read. The buffer acts on
+       the compare only at a writeback's accept and at a replay that parks again, and such
+       a replay keeps its entry and rewrites its flags (Specification, section "Recall
+       buffer"), so the entry ends the same whether the compare found it or not. Nearest
+       test: ``review_cases`` parks a write, two reads, a write and a read on an owned
+       line in every bank, so that two reads replay into an owned line and park again
+       while other entries of the line wait. The copy passed ``review_cases``. The same
+       case fails on a copy in which a replay that parks again leaves the other entries
+       of its line ready (48 RECALLs against 24).
    * - ``dir_bank``: ``beat_valid`` stuck at 1 in the ``LTIME`` load
        (``bank_ingress.sv`` line 61)
      - No port shows it. An idle request link carries the current ``LTIME`` in its
@@ -607,6 +612,69 @@ figure.
        parked first gets RECALL where its park needs FLUSH, in banks 2 to 7. A copy that
        lets every entry take the flag fails earlier, on the RECALLs sent for misses over
        owned lines.
+
+Mutant proofs
+~~~~~~~~~~~~~
+
+A mutant that sign-off leaves undecided can be proved equivalent at the partition's ports
+with ``make formal.NAME``, where ``NAME`` is one of the mutants listed in
+``tests/formal/mutants.mk``. The proof compares the RTL of ``dir_bank`` with a copy in which
+``tests/formal/mutate.py`` has written the mutant, and it never edits ``rtl/``. Both are read
+by Yosys (``read_slang``) and flattened, with the SRAM macros and the clock gate cell as
+boxes. Each SRAM is then cut at its pins, so its read data is an input that both sides
+share and its other pins are outputs that are compared. Each clock gate becomes the enable
+of the flops it clocks (ENA or SE, as sampled at the rising edge), which is what the
+latch-based cell does, so every flop runs on ``core_clk``.
+
+The two netlists share their state. Every register is held once and loaded from the RTL's
+next value, except the registers that the mutant may change, which each side keeps for
+itself (the search results ``line_parked``, ``line_ready``, ``line_flush`` and
+``line_match`` of the recall buffer). The miter fails when any output differs or when the
+two sides compute a different next value for any shared register. If it never fails, the
+two designs hold the same shared registers and drive the same outputs in every cycle, by
+induction on the cycles, so the proof holds for the designs themselves.
+
+Every register starts at zero, as in sign-off's own proof, and every input, ``rst_n`` and
+the SRAM read data included, is free in every cycle. The proof takes no assumption about
+the environment, so it covers every sequence at the ports, also those that the interface
+does not allow. Constant unknowns of the RTL are set to zero on both sides. ABC then runs a
+bounded check of 6 cycles from the zero start (``bmc3``) and k-step induction of up to 4
+cycles (``ind``). ``tests/formal/verdict.py`` passes only when the bounded check finds no
+difference, the induction closes, and the bound is longer than the induction. A difference
+found by the bounded check fails a mutant expected to be equivalent, and anything else,
+including a time-out after 30 minutes, is undecided and fails. The proof runs on one thread
+and writes ``build/formal/NAME/proof.log``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 22 18
+
+   * - target
+     - mutant
+     - verdict
+     - time
+   * - ``formal.own_entry``
+     - own-entry compare stuck at 0 in entry 13, as sign-off draws it
+     - equivalent, 3-step induction
+     - 87 to 111 s of proof, 3 min 11 s in all
+   * - ``formal.own_entry_all``
+     - the same compare stuck at 0 in every entry
+     - equivalent, 3-step induction
+     - 117 s of proof, 3 min 14 s in all
+   * - ``formal.mtime_load``
+     - ``if (mtime_load)`` inverted in ``bank_walk.sv`` (caught by ``latency`` in the
+       release 1.4 run)
+     - different in cycle 1, as expected
+     - under 2 min in all
+
+The induction closes at 3 cycles because a lookup's search, its write cycle and the
+buffer's update follow one another with no other lookup in between (Specification, section
+"Recall buffer"), so a search result that differs is used only by its own lookup. The
+``mtime_load`` run shows that the same script finds a difference for a mutant that the bench
+catches. A run by hand with the key-tag compare of entry 13 stuck at 1, which the bench also
+catches, ended undecided (no difference in 6 cycles, induction open), and the target failed
+as it must. Its difference needs 14 parked requests after the 256-cycle clear, far beyond
+the bounded check. The proof targets are not part of ``make checks`` or of CI.
 
 Known misses
 ------------
