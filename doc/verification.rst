@@ -660,7 +660,7 @@ and writes ``build/formal/NAME/proof.log``.
    * - ``formal.own_entry_all``
      - the same compare stuck at 0 in every entry
      - equivalent, 3-step induction
-     - 117 s of proof, 3 min 14 s in all
+     - 117 to 137 s of proof in two runs, under 4 min in all
    * - ``formal.mtime_load``
      - ``if (mtime_load)`` inverted in ``bank_walk.sv`` (caught by ``latency`` in the
        release 1.4 run)
