@@ -67,6 +67,9 @@ include scripts/checks.mk
 # timed runs of the routed tops
 include tests/gls/gls.mk
 
+# sequential equivalence proofs of mutants
+include tests/formal/mutants.mk
+
 # sign-off runs and the landing gate
 include signoff/signoff.mk
 
