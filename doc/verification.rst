@@ -722,7 +722,7 @@ buffer's update follow one another with no other lookup in between (Specificatio
 catches. A run by hand with the key-tag compare of entry 13 stuck at 1, which the bench also
 catches, ended undecided (no difference in 6 cycles, induction open), and the target failed
 as it must. Its difference needs 14 parked requests after the 256-cycle clear, far beyond
-the bounded check. The proof targets are not part of ``make checks`` or of CI.
+the bounded check. ``make checks``, and so the release run, runs ``make formal`` (the own-entry proof and the mutant that must differ). CI does not run it.
 
 Known misses
 ------------

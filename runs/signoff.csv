@@ -35,6 +35,24 @@ boyle_dir_eco,setup_slack_ns,0.045667
 boyle_dir_eco,synth_cells,15771
 boyle_dir_eco,timed_endpoints,21135
 boyle_dir_eco,wire_length_um,621674
+boyle_dir_eco2,bench_hit_latency_cycles,7
+boyle_dir_eco2,bench_miss_requests_per_kcycle,1006
+boyle_dir_eco2,bench_owned_writes_per_kcycle,408
+boyle_dir_eco2,bench_random_bank_requests_per_kcycle,1836
+boyle_dir_eco2,bench_requests_per_kcycle,2000
+boyle_dir_eco2,cell_area_um2,3894.73
+boyle_dir_eco2,core_area_um2,197517
+boyle_dir_eco2,die_area_um2,198504
+boyle_dir_eco2,excepted_endpoints,3121
+boyle_dir_eco2,exceptions,22
+boyle_dir_eco2,hold_slack_ns,0.012865
+boyle_dir_eco2,max_delays_ns,12.7725
+boyle_dir_eco2,period_ns,1.25
+boyle_dir_eco2,power_mw,13.4883
+boyle_dir_eco2,setup_slack_ns,0.04567
+boyle_dir_eco2,synth_cells,15758
+boyle_dir_eco2,timed_endpoints,21148
+boyle_dir_eco2,wire_length_um,621909
 dir_bank,bench_hit_latency_cycles,7
 dir_bank,bench_miss_requests_per_kcycle,1011
 dir_bank,bench_owned_writes_per_kcycle,408

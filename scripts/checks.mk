@@ -160,7 +160,7 @@ checks.notch_trial: $(NOTCH_TRIAL_ABSTRACT) $(KIT) FORCE
 
 checks: checks.floorplan.dir_bank checks.floorplan.boyle_dir $(CHECKS_TOP_FINAL) checks.vt_share checks.hold_buffers checks.four_state \
   checks.recall_wrap checks.scan.dir_bank checks.scan.boyle_dir checks.flat_timing checks.cells checks.notch_trial \
-  checks.wire_plan checks.hold_gap checks.partition_inputs
+  checks.wire_plan checks.hold_gap checks.partition_inputs formal
 
 .PHONY: checks
 
