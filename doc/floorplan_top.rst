@@ -401,8 +401,8 @@ wires need the rest. The routed layout of run boyle_dir-r19 has no router marker
 .. figure:: images/boyle_dir_routed.png
    :width: 320
 
-   The final layout of run boyle_dir-eco1, the top of ECO 1 on run boyle_dir-r19, drawn by ``make
-   eco.pictures`` from its final DEF without M8 and M9.
+   The final layout of run boyle_dir-eco2, the top of ECO 2 on ECO 1's top of run boyle_dir-r19,
+   drawn by ``make eco2.pictures`` from its final DEF without M8 and M9.
 
 Wire plan
 ---------
@@ -800,3 +800,9 @@ synchronizer's first stage stays a plain flop and off the chains, as the scan sw
 synchronizer first stage, and the other three are stitched into an ``hclk`` chain of the register
 port. Routing, repair and the comparison of hold at FF against ECO 1's own extraction are those of
 ECO 1, with the same 70 ps setup margin on the new paths.
+
+.. figure:: images/boyle_dir_eco2_cells.png
+   :width: 300
+
+   The south end of the spine on run boyle_dir-eco2 (x 0 to 70 um, y 0 to 100 um), with the cells of
+   ECO 2 highlighted and the AHB-Lite pins at the bottom edge, drawn by ``make eco2.pictures``.
