@@ -104,5 +104,7 @@ Results
 The partition met every budget in its sign-off run on dir_bank-r7, with a setup slack of 32.9 ps at
 SS and a hold slack of 11.7 ps at FF. Over both levels, with the top's constraints and the
 partition's final netlist and parasitics under each instance, the flat timing check on run
-boyle_dir-r17 with dir_bank-r7 met setup by 20.0 ps at SS and hold by 11.8 ps at FF, so the two
-shares fit the cycle together on the final layouts.
+boyle_dir-eco2 (the top of ECO 2) with dir_bank-r7 met setup by 20.0 ps at SS and hold by 11.8 ps
+at FF, so the two shares fit the cycle together on the final layouts. Sign-off of that top finds its
+port registers within 36.8 ps of their mean clock arrival at SS, against a limit of 5% of the period
+(62.5 ps).
