@@ -5,8 +5,10 @@ Boyle-DIR is a hard block for one L2 slice, placed once per slice. It is an L wh
 notch is left to the slice's data array, and its pins face the crossbar on the west edge, the data
 array on the two notch edges and the network, register fabric and tester on the south edge. The
 block's behaviour at its ports is given in Interface and its design in Specification. The figures
-below are those of the final layouts, run boyle_dir-eco1 (the top of ECO 1) for the top and run
-dir_bank-r7 for the partition, from the release 1.4 run, except where a section names another run.
+below are those of the final layouts, run boyle_dir-eco2 (the top of ECO 2, made on ECO 1's top of
+run boyle_dir-eco1) for the top and run dir_bank-r7 for the partition, except where a section names
+another run. ECO 2 left the outline, the pins and the partitions as they were on ECO 1, which
+sign-off's frozen check confirms on boyle_dir-eco2.
 
 Outline
 -------
@@ -77,6 +79,8 @@ release 1.0 (run boyle_dir-r11)    0.1 um short of the  104 shorts   42 of 42 wi
                                                         obstruction
 run boyle_dir-r17                  on the edge, cut     0            42 of 42 routed, 10.334 um     PASS
                                    over each pin
+run boyle_dir-eco2                 on the edge, cut     0            42 of 42 routed, 10.334 um     PASS
+                                   over each pin
 =================================  ===================  ===========  =============================  ======
 
 On the release 1.0 abstract the router took the wires to the west pins through M2 and M3 and to the
@@ -107,59 +111,61 @@ south-west corner and is not balanced with ``core_clk``.
 
 Insertion from the ``core_clk`` port to every flop and SRAM clock pin must be at most 595 ps at SS
 with the 5% late derate, and the spread of arrival over every such pin of both levels at most
-100 ps. The flat timing check over both levels (run boyle_dir-eco1 with dir_bank-r7) gives:
+100 ps. The flat timing check over both levels (run boyle_dir-eco2 with dir_bank-r7) gives:
 
 ==========  ===========================  ================  ================  ================
 Corner      Insertion, latest, derated   Skew              Setup             Hold
 ==========  ===========================  ================  ================  ================
 SS          450.2 ps                     67.3 ps           +20.0 ps          +29.0 ps
-FF          307.2 ps                     50.3 ps           +267.2 ps         +11.4 ps
+FF          307.2 ps                     50.3 ps           +267.8 ps         +11.8 ps
 ==========  ===========================  ================  ================  ================
 
 Sign-off of the top on its own, with the partition's Liberty views, reads a hold slack of +12.9 ps
-at FF (release 1.4 run), on a register path of the command queue. Release 1.3 read +10.9 ps on a scan
-input of the slice time's reported ``mts``, which ECO 1 gave a delay cell. The flow repairs hold
-on the layout tool's parasitics to a margin of 13 ps, and the sign-off command's extraction reads the
-50 worst endpoints 0.5 ps less in the median, 1.8 ps less at the 90th percentile and up to 10.1 ps
-less on release 1.3, and 0.5 ps, 1.4 ps and up to 5.2 ps on the ECO top (Top floorplan, section
-"Clock", subsection "Hold margin"). The flow's final stage reads +13.0 ps, and flat timing +11.4 ps as
-the worst of both levels, on an output port of the top (``xrs0_data[25]``).
+at FF on run boyle_dir-eco2, on a register path of the command queue (``u_command.skid_data[2]`` to
+``u_command.out_data[2]``). Release 1.3 read +10.9 ps on a scan input of the slice time's reported
+``mts``, which ECO 1 gave a delay cell. The flow repairs hold on the layout tool's parasitics to a
+margin of 13 ps (Top floorplan, section "Clock", subsection "Hold margin"). At the 50 worst endpoints
+the sign-off command's extraction reads 0.5 ps less in the median, 1.8 ps less at the 90th
+percentile and up to 10.1 ps less on release 1.3, and 0.5 ps, 1.4 ps and up to 5.1 ps less on
+boyle_dir-eco2. The flow's final stage reads +13.0 ps. Flat timing reads +11.8 ps as the worst of both
+levels, on a scan input of every partition (``u_ingress.beat[50]``, where the partition's own
+sign-off reads +11.7 ps), and +12.0 ps as the worst of the top, on an output port
+(``xrs0_data[25]``).
 
 The chip's slice root must account for this insertion when it balances the crossbar, the data array
 and the network against the block.
 
 The latency to expect at each partition clock port, and at the sinks behind it, is given below as
 propagated arrival from the ``core_clk`` port without derate. It comes from the clock arrival table
-of run boyle_dir-eco1 (flat timing over both levels with dir_bank-r7), which lists every partition
+of run boyle_dir-eco2 (flat timing over both levels with dir_bank-r7), which lists every partition
 clock port, flop group and SRAM clock pin by instance at SS and FF.
 
 =============  ============  ============  ===============  ===============  ===============  ===============
 Instance       Port SS (ps)  Port FF (ps)  Flops SS (ps)    Flops FF (ps)    SRAMs SS (ps)    SRAMs FF (ps)
 =============  ============  ============  ===============  ===============  ===============  ===============
-``u_bank0``    206.1         138.2         388.3 to 413.8   259.0 to 281.3   370.5 to 374.3   249.3 to 254.2
-``u_bank1``    199.2         136.6         382.0 to 407.4   257.9 to 280.2   364.1 to 367.9   248.1 to 253.1
-``u_bank2``    209.2         146.7         393.1 to 418.6   268.6 to 290.9   375.3 to 379.1   258.8 to 263.7
-``u_bank3``    210.4         149.1         393.3 to 418.7   270.3 to 292.6   375.4 to 379.2   260.5 to 265.5
-``u_bank4``    197.6         131.6         379.3 to 404.8   252.1 to 274.4   361.5 to 365.3   242.3 to 247.3
-``u_bank5``    209.8         148.4         392.3 to 417.8   269.4 to 291.7   374.5 to 378.3   259.6 to 264.6
-``u_bank6``    209.6         146.2         392.6 to 418.1   267.6 to 289.9   374.8 to 378.6   257.8 to 262.8
-``u_bank7``    209.7         147.6         392.6 to 418.0   268.8 to 291.1   374.7 to 378.5   259.0 to 263.9
+``u_bank0``    206.1         138.2         388.3 to 413.7   259.0 to 281.3   370.4 to 374.2   249.3 to 254.2
+``u_bank1``    199.1         136.6         381.9 to 407.4   257.9 to 280.2   364.1 to 367.9   248.1 to 253.0
+``u_bank2``    209.3         146.8         393.2 to 418.6   268.6 to 290.9   375.3 to 379.1   258.9 to 263.8
+``u_bank3``    210.3         149.1         393.2 to 418.7   270.3 to 292.6   375.4 to 379.2   260.5 to 265.4
+``u_bank4``    197.6         131.6         379.3 to 404.8   252.1 to 274.4   361.5 to 365.3   242.3 to 247.2
+``u_bank5``    209.7         148.4         392.3 to 417.8   269.4 to 291.7   374.5 to 378.3   259.6 to 264.6
+``u_bank6``    209.5         146.2         392.6 to 418.0   267.6 to 289.9   374.7 to 378.5   257.8 to 262.7
+``u_bank7``    209.6         147.6         392.5 to 418.0   268.8 to 291.1   374.7 to 378.5   259.0 to 263.9
 =============  ============  ============  ===============  ===============  ===============  ===============
 
-The top's 4,589 ``core_clk`` flops lie between 381.0 and 428.8 ps at SS (mean 417.6 ps) and between
-251.0 and 289.4 ps at FF (mean 275.2 ps). Its 98 ``hclk`` flops lie between 78.0 and 79.2 ps at SS
-and between 46.6 and 48.1 ps at FF. The Liberty views of the top carry the latency of each clock port
-as clock-tree arcs.
+The top's 4,589 ``core_clk`` flops lie between 381.0 and 428.7 ps at SS (mean 417.5 ps) and between
+250.9 and 289.4 ps at FF (mean 275.2 ps). Its 102 ``hclk`` flops, four more than on ECO 1, lie
+between 78.0 and 79.5 ps at SS and between 47.0 and 48.2 ps at FF. The Liberty views of the top carry
+the latency of each clock port as clock-tree arcs.
 
 Port timing
 -----------
 
 The port budgets at SS are listed in Interface, section "Ports". Each input and output delay counts
 from the mean clock arrival of the top level's own registers, not from the clock port. For
-``core_clk`` that mean is 417.6 ps after the port at SS and 275.2 ps at FF on the ECO top (424.0 and
-280.7 ps on release 1.2). The
-budgets assume a BUFx4 driver on every input and 5 fF on every output, at SS (0.63 V, 100 C) with 5%
-on-chip variation. Every minimum delay is 0.
+``core_clk`` that mean is 417.5 ps after the port at SS and 275.2 ps at FF on run boyle_dir-eco2
+(424.0 and 280.7 ps on release 1.2). The budgets assume a BUFx4 driver on every input and 5 fF on
+every output, at SS (0.63 V, 100 C) with 5% on-chip variation. Every minimum delay is 0.
 
 Timing exceptions
 -----------------
