@@ -274,14 +274,21 @@ straps when the grid changes. The drop figures below take the supply at these po
 Static IR drop inside the block is at most 3% of the supply, 1% in the partitions and 2% at the top,
 counted from the bumps with 4 mW for each of the 32 SRAMs. The chip's own drop above the bumps is
 outside this share. In the sign-off run on dir_bank-r7 the partition's own drop is 0.29% of the
-supply (2.0 mV), and in the sign-off run on boyle_dir-r17 the top's drop is 1.86% (13.0 mV, VDD;
-VSS 1.71%, 12.0 mV), both from the release 1.2 run of both levels.
+supply (2.0 mV).
+
+The top's drop was last measured with the partitions' power on run boyle_dir-eco1 (release 1.4),
+at 1.62% of the supply on VDD (11.4 mV) and 1.93% on VSS (13.5 mV, at a clock gate beside the clock
+root). It has not been measured on boyle_dir-eco2. The sign-off run on that top counted each
+partition only at the power that its Liberty view states, where ECO 1's took the 29.37 mW of the
+partition's own run, so it put the block at 13.5 mW against 248.5 mW on ECO 1. The drop that it read
+(VDD 1.30%, VSS 1.64%) therefore leaves out the partitions' current and is not taken as the top's.
 
 Scan
 ----
 
-The block has 56 chains. On run boyle_dir-r17 chains 0 to 6 hold the top's ``core_clk`` flops (650
-each) and chain 7 its 93 ``hclk`` flops, and chains ``8 + 6b`` to ``13 + 6b`` run through bank ``b``.
+The block has 56 chains. On run boyle_dir-eco2 chains 0 to 6 hold the top's ``core_clk`` flops (650
+each, and 684 on chain 5, which took ECO 1's registers) and chain 7 its 96 ``hclk`` flops, and chains
+``8 + 6b`` to ``13 + 6b`` run through bank ``b`` (777 or 778 flops each).
 No chain mixes clocks. In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 100 MHz from the tester. ``test_mode`` must be 1 throughout scan so that the reset synchronizers
 stay released.
