@@ -329,16 +329,16 @@ Hand-off views
        the partition's constraint files.
 
 The project's constraints set each port delay against the clock pin of the register nearest the
-mean clock arrival, which is found on the layout. The handed constraint files of runs dir_bank-r7
-and boyle_dir-r17 were written by the timer (``write_sdc``) after it read those constraints, in one
-session a level, mode and corner, on the final database with its SPEF and the Liberty of that
-corner. The top's sessions took the partition's view of the same corner. Compared between corners,
-the files of a mode hold the same delay figures and differ only in their reference pins, because a
-different register lies nearest the mean at each corner, so each corner has a file of its own. The
-files propagate the clocks and hold the case analysis, derates and exceptions of the project's
-constraints without their comments. The reasons are given in section "Timing exceptions" above. The
-top's files hold about 0.95 MB each, since the timer writes every register of ``all_registers`` out
-by name.
+mean clock arrival, which is found on the layout. The handed constraint files of release 1.4 (runs
+dir_bank-r7 and boyle_dir-eco1) were written by the timer (``write_sdc``) after it read those
+constraints, in one session a level, mode and corner, on the final database with its SPEF and the
+Liberty of that corner. The top's sessions took the partition's view of the same corner. Compared
+between corners, the files of a mode hold the same delay figures and differ only in their reference
+pins, because a different register lies nearest the mean at each corner, so each corner has a file of
+its own. The files propagate the clocks and hold the case analysis, derates and exceptions of the
+project's constraints without their comments. The reasons are given in section "Timing exceptions"
+above. The top's files hold about 0.95 MB each, since the timer writes every register of
+``all_registers`` out by name.
 
 ``make handoff.check`` reads the folder back, one session a level and one for each constraint file.
 It checks that every file is there and not empty, the SPEF headers and the GDS structures, and that
@@ -349,8 +349,9 @@ abstract and the netlist, and clock-tree latency arcs on every clock port. It fa
 file in the folder that sources a file, names the sign-off command's helper or the checkout's
 ``constraints`` folder, or holds a port delay without a reference pin. Each constraint file is read
 in its own session with the level's netlist and the Liberty and SPEF of its corner, with no SPEF net
-unmatched and no object query left empty. Any failed item fails the target. On the views of runs
-boyle_dir-r17 and dir_bank-r7 all 126 items pass, 65 for the top and 61 for the partition.
+unmatched and no object query left empty. Any failed item fails the target. On the views of release
+1.4 (runs boyle_dir-eco1 and dir_bank-r7) all 126 items pass, 65 for the top and 61 for the
+partition. The read-back of ECO 2's views (run boyle_dir-eco2) comes from the release 1.5 run.
 
 Not checked
 -----------
@@ -359,8 +360,10 @@ Not checked
   route on M1 to M7 in any placement that was tried (runs boyle_dir-r9, boyle_dir-r12 and, with
   two-beat links, boyle_dir-r18), so this miss is open and is listed among the pending items, not
   met. Every other channel is within the limit.
-* The sign-off command's DRC deck ran on 404 of the top's 2,016 windows and 36 of the partition's 144
-  in the release 1.2 run, as it samples them. The other windows were not run.
+* The sign-off command's DRC deck ran on 404 of the top's 2,016 windows (run boyle_dir-eco2) and 36
+  of the partition's 144 (run dir_bank-r7), as it samples them. The other windows were not run.
+* The top's static drop with the partitions' power counted has not been measured on run
+  boyle_dir-eco2 (section "Power").
 * On run boyle_dir-r17, whose tree stage builds the tree of r16 from the same placement before its
   repair, the early tap of the output registers without a clock gate stands on the tree's target
   (401.2 ps at SS, placement parasitics) rather than 25 ps below it, because its
