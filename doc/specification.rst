@@ -722,9 +722,9 @@ level is described in Top floorplan and Partition floorplan, sections "Clock" an
 Insertion was planned as 260 ps in the top tree and 220 ps in the partition,
 480 ps at SS, 504 ps with 5% late derate and about 530 ps at the worst sink,
 under the 595 ps limit. On the final layouts (flat timing over both levels, run
-boyle_dir-r17 with dir_bank-r7) the partition clock ports are reached at 207.0 to
-216.2 ps at SS, the partition's own tree takes 201.7 ps in its SS view, and the
-latest sink stands at 460.6 ps derated. At FF the latest sink is at 310.2 ps.
+boyle_dir-eco2 with dir_bank-r7) the partition clock ports are reached at 197.6 to
+210.3 ps at SS, the partition's own tree takes 201.7 ps in its SS view, and the
+latest sink stands at 450.2 ps derated. At FF the latest sink is at 307.2 ps.
 
 The response outputs fix the clock of the output registers. A response leaves
 with a 625 ps output delay, so 1,250 - 625 - 40 = 585 ps remain from the clock
@@ -748,7 +748,7 @@ The 100 ps was planned as follows.
      - final, SS
    * - between partition clock ports
      - 15 ps
-     - 9.2 ps
+     - 12.7 ps
    * - inside a partition, flop to flop
      - 25 ps
      - 25.5 ps
@@ -763,15 +763,15 @@ The 100 ps was planned as follows.
      - 
    * - total
      - 100 ps
-     - 68.2 ps
+     - 67.3 ps
 
-The final figures are those of the clock arrival table of run boyle_dir-r17 with
-dir_bank-r7. The flops of both levels lie in a 50.3 ps window (388.4 to 438.7 ps
+The final figures are those of the clock arrival table of run boyle_dir-eco2 with
+dir_bank-r7. The flops of both levels lie in a 49.4 ps window (379.3 to 428.7 ps
 at SS), against the 50 ps planned. The SRAM clock pins are tapped about 35 ps
 earlier than the flops beside them, which covers the SRAMs' 50 ps hold at FF and
 gives the reads time. On dir_bank-r7 they lead their nearest flops by 27.5 to
-32.6 ps. The spread over every sink runs from an SRAM pin of ``u_bank3`` at
-370.5 ps to a top flop at 438.7 ps. At FF it is 44.2 ps. The paths into the
+32.6 ps. The spread over every sink runs from an SRAM pin of ``u_bank4`` at
+361.5 ps to a top flop at 428.7 ps. At FF it is 50.3 ps. The paths into the
 output registers, from the return buffers through the beat decision, lose the
 offset of the early tap in setup and have the cycle to absorb it.
 
@@ -818,11 +818,11 @@ clocked through ICG cells whose test enable is tied to ``scan_en``. Chains are s
    * - top, ``core_clk``
      - 7 (chains 0 to 6)
      - 
-     - 4,550, 650 a chain
+     - 4,584, 650 a chain and 684 on chain 5
    * - top, ``hclk``
      - 1 (chain 7)
      - 
-     - 93
+     - 96
    * - top ports
      - 56
      - 8 own, 8 x 6 bank
@@ -830,7 +830,7 @@ clocked through ICG cells whose test enable is tied to ``scan_en``. Chains are s
 
 The target is at most about 800 flops a chain. The bank meets it at the recall depth of 20 with six
 chains, since each recall entry adds about 130 flops. The chain lengths are those that the floorplan
-check traces on runs dir_bank-r7 and boyle_dir-r17.
+check traces on runs dir_bank-r7 and boyle_dir-eco2.
 
 ECO 1
 -----
