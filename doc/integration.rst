@@ -5,8 +5,10 @@ Boyle-DIR is a hard block for one L2 slice, placed once per slice. It is an L wh
 notch is left to the slice's data array, and its pins face the crossbar on the west edge, the data
 array on the two notch edges and the network, register fabric and tester on the south edge. The
 block's behaviour at its ports is given in Interface and its design in Specification. The figures
-below are those of the final layouts, run boyle_dir-eco1 (the top of ECO 1) for the top and run
-dir_bank-r7 for the partition, from the release 1.4 run, except where a section names another run.
+below are those of the final layouts, run boyle_dir-eco2 (the top of ECO 2, made on ECO 1's top of
+run boyle_dir-eco1) for the top and run dir_bank-r7 for the partition, except where a section names
+another run. ECO 2 left the outline, the pins and the partitions as they were on ECO 1, which
+sign-off's frozen check confirms on boyle_dir-eco2.
 
 Outline
 -------
@@ -77,6 +79,8 @@ release 1.0 (run boyle_dir-r11)    0.1 um short of the  104 shorts   42 of 42 wi
                                                         obstruction
 run boyle_dir-r17                  on the edge, cut     0            42 of 42 routed, 10.334 um     PASS
                                    over each pin
+run boyle_dir-eco2                 on the edge, cut     0            42 of 42 routed, 10.334 um     PASS
+                                   over each pin
 =================================  ===================  ===========  =============================  ======
 
 On the release 1.0 abstract the router took the wires to the west pins through M2 and M3 and to the
@@ -107,59 +111,61 @@ south-west corner and is not balanced with ``core_clk``.
 
 Insertion from the ``core_clk`` port to every flop and SRAM clock pin must be at most 595 ps at SS
 with the 5% late derate, and the spread of arrival over every such pin of both levels at most
-100 ps. The flat timing check over both levels (run boyle_dir-eco1 with dir_bank-r7) gives:
+100 ps. The flat timing check over both levels (run boyle_dir-eco2 with dir_bank-r7) gives:
 
 ==========  ===========================  ================  ================  ================
 Corner      Insertion, latest, derated   Skew              Setup             Hold
 ==========  ===========================  ================  ================  ================
 SS          450.2 ps                     67.3 ps           +20.0 ps          +29.0 ps
-FF          307.2 ps                     50.3 ps           +267.2 ps         +11.4 ps
+FF          307.2 ps                     50.3 ps           +267.8 ps         +11.8 ps
 ==========  ===========================  ================  ================  ================
 
 Sign-off of the top on its own, with the partition's Liberty views, reads a hold slack of +12.9 ps
-at FF (release 1.4 run), on a register path of the command queue. Release 1.3 read +10.9 ps on a scan
-input of the slice time's reported ``mts``, which ECO 1 gave a delay cell. The flow repairs hold
-on the layout tool's parasitics to a margin of 13 ps, and the sign-off command's extraction reads the
-50 worst endpoints 0.5 ps less in the median, 1.8 ps less at the 90th percentile and up to 10.1 ps
-less on release 1.3, and 0.5 ps, 1.4 ps and up to 5.2 ps on the ECO top (Top floorplan, section
-"Clock", subsection "Hold margin"). The flow's final stage reads +13.0 ps, and flat timing +11.4 ps as
-the worst of both levels, on an output port of the top (``xrs0_data[25]``).
+at FF on run boyle_dir-eco2, on a register path of the command queue (``u_command.skid_data[2]`` to
+``u_command.out_data[2]``). Release 1.3 read +10.9 ps on a scan input of the slice time's reported
+``mts``, which ECO 1 gave a delay cell. The flow repairs hold on the layout tool's parasitics to a
+margin of 13 ps (Top floorplan, section "Clock", subsection "Hold margin"). At the 50 worst endpoints
+the sign-off command's extraction reads 0.5 ps less in the median, 1.8 ps less at the 90th
+percentile and up to 10.1 ps less on release 1.3, and 0.5 ps, 1.4 ps and up to 5.1 ps less on
+boyle_dir-eco2. The flow's final stage reads +13.0 ps. Flat timing reads +11.8 ps as the worst of both
+levels, on a scan input of every partition (``u_ingress.beat[50]``, where the partition's own
+sign-off reads +11.7 ps), and +12.0 ps as the worst of the top, on an output port
+(``xrs0_data[25]``).
 
 The chip's slice root must account for this insertion when it balances the crossbar, the data array
 and the network against the block.
 
 The latency to expect at each partition clock port, and at the sinks behind it, is given below as
 propagated arrival from the ``core_clk`` port without derate. It comes from the clock arrival table
-of run boyle_dir-eco1 (flat timing over both levels with dir_bank-r7), which lists every partition
+of run boyle_dir-eco2 (flat timing over both levels with dir_bank-r7), which lists every partition
 clock port, flop group and SRAM clock pin by instance at SS and FF.
 
 =============  ============  ============  ===============  ===============  ===============  ===============
 Instance       Port SS (ps)  Port FF (ps)  Flops SS (ps)    Flops FF (ps)    SRAMs SS (ps)    SRAMs FF (ps)
 =============  ============  ============  ===============  ===============  ===============  ===============
-``u_bank0``    206.1         138.2         388.3 to 413.8   259.0 to 281.3   370.5 to 374.3   249.3 to 254.2
-``u_bank1``    199.2         136.6         382.0 to 407.4   257.9 to 280.2   364.1 to 367.9   248.1 to 253.1
-``u_bank2``    209.2         146.7         393.1 to 418.6   268.6 to 290.9   375.3 to 379.1   258.8 to 263.7
-``u_bank3``    210.4         149.1         393.3 to 418.7   270.3 to 292.6   375.4 to 379.2   260.5 to 265.5
-``u_bank4``    197.6         131.6         379.3 to 404.8   252.1 to 274.4   361.5 to 365.3   242.3 to 247.3
-``u_bank5``    209.8         148.4         392.3 to 417.8   269.4 to 291.7   374.5 to 378.3   259.6 to 264.6
-``u_bank6``    209.6         146.2         392.6 to 418.1   267.6 to 289.9   374.8 to 378.6   257.8 to 262.8
-``u_bank7``    209.7         147.6         392.6 to 418.0   268.8 to 291.1   374.7 to 378.5   259.0 to 263.9
+``u_bank0``    206.1         138.2         388.3 to 413.7   259.0 to 281.3   370.4 to 374.2   249.3 to 254.2
+``u_bank1``    199.1         136.6         381.9 to 407.4   257.9 to 280.2   364.1 to 367.9   248.1 to 253.0
+``u_bank2``    209.3         146.8         393.2 to 418.6   268.6 to 290.9   375.3 to 379.1   258.9 to 263.8
+``u_bank3``    210.3         149.1         393.2 to 418.7   270.3 to 292.6   375.4 to 379.2   260.5 to 265.4
+``u_bank4``    197.6         131.6         379.3 to 404.8   252.1 to 274.4   361.5 to 365.3   242.3 to 247.2
+``u_bank5``    209.7         148.4         392.3 to 417.8   269.4 to 291.7   374.5 to 378.3   259.6 to 264.6
+``u_bank6``    209.5         146.2         392.6 to 418.0   267.6 to 289.9   374.7 to 378.5   257.8 to 262.7
+``u_bank7``    209.6         147.6         392.5 to 418.0   268.8 to 291.1   374.7 to 378.5   259.0 to 263.9
 =============  ============  ============  ===============  ===============  ===============  ===============
 
-The top's 4,589 ``core_clk`` flops lie between 381.0 and 428.8 ps at SS (mean 417.6 ps) and between
-251.0 and 289.4 ps at FF (mean 275.2 ps). Its 98 ``hclk`` flops lie between 78.0 and 79.2 ps at SS
-and between 46.6 and 48.1 ps at FF. The Liberty views of the top carry the latency of each clock port
-as clock-tree arcs.
+The top's 4,589 ``core_clk`` flops lie between 381.0 and 428.7 ps at SS (mean 417.5 ps) and between
+250.9 and 289.4 ps at FF (mean 275.2 ps). Its 102 ``hclk`` flops, four more than on ECO 1, lie
+between 78.0 and 79.5 ps at SS and between 47.0 and 48.2 ps at FF. The Liberty views of the top carry
+the latency of each clock port as clock-tree arcs.
 
 Port timing
 -----------
 
 The port budgets at SS are listed in Interface, section "Ports". Each input and output delay counts
 from the mean clock arrival of the top level's own registers, not from the clock port. For
-``core_clk`` that mean is 417.6 ps after the port at SS and 275.2 ps at FF on the ECO top (424.0 and
-280.7 ps on release 1.2). The
-budgets assume a BUFx4 driver on every input and 5 fF on every output, at SS (0.63 V, 100 C) with 5%
-on-chip variation. Every minimum delay is 0.
+``core_clk`` that mean is 417.5 ps after the port at SS and 275.2 ps at FF on run boyle_dir-eco2
+(424.0 and 280.7 ps on release 1.2). The budgets assume a BUFx4 driver on every input and 5 fF on
+every output, at SS (0.63 V, 100 C) with 5% on-chip variation. Every minimum delay is 0.
 
 Timing exceptions
 -----------------
@@ -268,14 +274,21 @@ straps when the grid changes. The drop figures below take the supply at these po
 Static IR drop inside the block is at most 3% of the supply, 1% in the partitions and 2% at the top,
 counted from the bumps with 4 mW for each of the 32 SRAMs. The chip's own drop above the bumps is
 outside this share. In the sign-off run on dir_bank-r7 the partition's own drop is 0.29% of the
-supply (2.0 mV), and in the sign-off run on boyle_dir-r17 the top's drop is 1.86% (13.0 mV, VDD;
-VSS 1.71%, 12.0 mV), both from the release 1.2 run of both levels.
+supply (2.0 mV).
+
+The top's drop was last measured with the partitions' power on run boyle_dir-eco1 (release 1.4),
+at 1.62% of the supply on VDD (11.4 mV) and 1.93% on VSS (13.5 mV, at a clock gate beside the clock
+root). It has not been measured on boyle_dir-eco2. The sign-off run on that top counted each
+partition only at the power that its Liberty view states, where ECO 1's took the 29.37 mW of the
+partition's own run, so it put the block at 13.5 mW against 248.5 mW on ECO 1. The drop that it read
+(VDD 1.30%, VSS 1.64%) therefore leaves out the partitions' current and is not taken as the top's.
 
 Scan
 ----
 
-The block has 56 chains. On run boyle_dir-r17 chains 0 to 6 hold the top's ``core_clk`` flops (650
-each) and chain 7 its 93 ``hclk`` flops, and chains ``8 + 6b`` to ``13 + 6b`` run through bank ``b``.
+The block has 56 chains. On run boyle_dir-eco2 chains 0 to 6 hold the top's ``core_clk`` flops (650
+each, and 684 on chain 5, which took ECO 1's registers) and chain 7 its 96 ``hclk`` flops, and chains
+``8 + 6b`` to ``13 + 6b`` run through bank ``b`` (777 or 778 flops each).
 No chain mixes clocks. In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 100 MHz from the tester. ``test_mode`` must be 1 throughout scan so that the reset synchronizers
 stay released.
@@ -316,16 +329,16 @@ Hand-off views
        the partition's constraint files.
 
 The project's constraints set each port delay against the clock pin of the register nearest the
-mean clock arrival, which is found on the layout. The handed constraint files of runs dir_bank-r7
-and boyle_dir-r17 were written by the timer (``write_sdc``) after it read those constraints, in one
-session a level, mode and corner, on the final database with its SPEF and the Liberty of that
-corner. The top's sessions took the partition's view of the same corner. Compared between corners,
-the files of a mode hold the same delay figures and differ only in their reference pins, because a
-different register lies nearest the mean at each corner, so each corner has a file of its own. The
-files propagate the clocks and hold the case analysis, derates and exceptions of the project's
-constraints without their comments. The reasons are given in section "Timing exceptions" above. The
-top's files hold about 0.95 MB each, since the timer writes every register of ``all_registers`` out
-by name.
+mean clock arrival, which is found on the layout. The handed constraint files of release 1.4 (runs
+dir_bank-r7 and boyle_dir-eco1) were written by the timer (``write_sdc``) after it read those
+constraints, in one session a level, mode and corner, on the final database with its SPEF and the
+Liberty of that corner. The top's sessions took the partition's view of the same corner. Compared
+between corners, the files of a mode hold the same delay figures and differ only in their reference
+pins, because a different register lies nearest the mean at each corner, so each corner has a file of
+its own. The files propagate the clocks and hold the case analysis, derates and exceptions of the
+project's constraints without their comments. The reasons are given in section "Timing exceptions"
+above. The top's files hold about 0.95 MB each, since the timer writes every register of
+``all_registers`` out by name.
 
 ``make handoff.check`` reads the folder back, one session a level and one for each constraint file.
 It checks that every file is there and not empty, the SPEF headers and the GDS structures, and that
@@ -336,8 +349,9 @@ abstract and the netlist, and clock-tree latency arcs on every clock port. It fa
 file in the folder that sources a file, names the sign-off command's helper or the checkout's
 ``constraints`` folder, or holds a port delay without a reference pin. Each constraint file is read
 in its own session with the level's netlist and the Liberty and SPEF of its corner, with no SPEF net
-unmatched and no object query left empty. Any failed item fails the target. On the views of runs
-boyle_dir-r17 and dir_bank-r7 all 126 items pass, 65 for the top and 61 for the partition.
+unmatched and no object query left empty. Any failed item fails the target. On the views of release
+1.4 (runs boyle_dir-eco1 and dir_bank-r7) all 126 items pass, 65 for the top and 61 for the
+partition. The read-back of ECO 2's views (run boyle_dir-eco2) comes from the release 1.5 run.
 
 Not checked
 -----------
@@ -346,8 +360,10 @@ Not checked
   route on M1 to M7 in any placement that was tried (runs boyle_dir-r9, boyle_dir-r12 and, with
   two-beat links, boyle_dir-r18), so this miss is open and is listed among the pending items, not
   met. Every other channel is within the limit.
-* The sign-off command's DRC deck ran on 404 of the top's 2,016 windows and 36 of the partition's 144
-  in the release 1.2 run, as it samples them. The other windows were not run.
+* The sign-off command's DRC deck ran on 404 of the top's 2,016 windows (run boyle_dir-eco2) and 36
+  of the partition's 144 (run dir_bank-r7), as it samples them. The other windows were not run.
+* The top's static drop with the partitions' power counted has not been measured on run
+  boyle_dir-eco2 (section "Power").
 * On run boyle_dir-r17, whose tree stage builds the tree of r16 from the same placement before its
   repair, the early tap of the output registers without a clock gate stands on the tree's target
   (401.2 ps at SS, placement parasitics) rather than 25 ps below it, because its
