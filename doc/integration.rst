@@ -276,12 +276,12 @@ counted from the bumps with 4 mW for each of the 32 SRAMs. The chip's own drop a
 outside this share. In the sign-off run on dir_bank-r7 the partition's own drop is 0.29% of the
 supply (2.0 mV).
 
-The top's drop was last measured with the partitions' power on run boyle_dir-eco1 (release 1.4),
-at 1.62% of the supply on VDD (11.4 mV) and 1.93% on VSS (13.5 mV, at a clock gate beside the clock
-root). It has not been measured on boyle_dir-eco2. The sign-off run on that top counted each
-partition only at the power that its Liberty view states, where ECO 1's took the 29.37 mW of the
-partition's own run, so it put the block at 13.5 mW against 248.5 mW on ECO 1. The drop that it read
-(VDD 1.30%, VSS 1.64%) therefore leaves out the partitions' current and is not taken as the top's.
+In the sign-off run on boyle_dir-eco2 (release 1.5 run), with each partition at the 29.37 mW of
+its own run, the top's drop is 1.62% of the supply on VDD (11.4 mV, at ``u_bank3``) and 1.92% on VSS
+(13.5 mV, at the bank clock stage ``clock_gates_3_1`` beside the clock root). A sign-off run whose
+partition had not been judged by a run of its own counts the partitions only at the power that their
+Liberty view states, 13.5 mW for the whole block, and reads a drop that leaves out their current, so
+the partition is signed off first.
 
 Scan
 ----
@@ -329,8 +329,8 @@ Hand-off views
        the partition's constraint files.
 
 The project's constraints set each port delay against the clock pin of the register nearest the
-mean clock arrival, which is found on the layout. The handed constraint files of release 1.4 (runs
-dir_bank-r7 and boyle_dir-eco1) were written by the timer (``write_sdc``) after it read those
+mean clock arrival, which is found on the layout. The handed constraint files of release 1.5 (runs
+dir_bank-r7 and boyle_dir-eco2) were written by the timer (``write_sdc``) after it read those
 constraints, in one session a level, mode and corner, on the final database with its SPEF and the
 Liberty of that corner. The top's sessions took the partition's view of the same corner. Compared
 between corners, the files of a mode hold the same delay figures and differ only in their reference
@@ -350,8 +350,8 @@ file in the folder that sources a file, names the sign-off command's helper or t
 ``constraints`` folder, or holds a port delay without a reference pin. Each constraint file is read
 in its own session with the level's netlist and the Liberty and SPEF of its corner, with no SPEF net
 unmatched and no object query left empty. Any failed item fails the target. On the views of release
-1.4 (runs boyle_dir-eco1 and dir_bank-r7) all 126 items pass, 65 for the top and 61 for the
-partition. The read-back of ECO 2's views (run boyle_dir-eco2) comes from the release 1.5 run.
+1.5 (runs boyle_dir-eco2 and dir_bank-r7, release 1.5 run) all 126 items pass, 65 for the top and
+61 for the partition.
 
 Not checked
 -----------
@@ -362,8 +362,6 @@ Not checked
   met. Every other channel is within the limit.
 * The sign-off command's DRC deck ran on 404 of the top's 2,016 windows (run boyle_dir-eco2) and 36
   of the partition's 144 (run dir_bank-r7), as it samples them. The other windows were not run.
-* The top's static drop with the partitions' power counted has not been measured on run
-  boyle_dir-eco2 (section "Power").
 * On run boyle_dir-r17, whose tree stage builds the tree of r16 from the same placement before its
   repair, the early tap of the output registers without a clock gate stands on the tree's target
   (401.2 ps at SS, placement parasitics) rather than 25 ps below it, because its

@@ -526,6 +526,15 @@ counted. Its limits are 85% of all mutants and 70% of control mutants caught.
      - 19 of 20 (95%)
      - sign-off of ``signoff/boyle_dir_eco.toml`` on boyle_dir-eco1 in the release 1.4 run,
        patched bench of commit 4f39e9c
+   * - ``dir_bank``
+     - 27 of 30 (90%), one more proved equivalent
+     - 18 of 20 (90%), two more proved equivalent
+     - sign-off on dir_bank-r7 in the release 1.5 run, bench of commit a392cde
+   * - ``boyle_dir`` (ECO 2)
+     - 29 of 30 (97%)
+     - 19 of 20 (95%)
+     - sign-off of ``signoff/boyle_dir_eco2.toml`` on boyle_dir-eco2 in the release 1.5 run,
+       twice-patched bench of commit a392cde
 
 With the bench of commit 83945e7 the partition's survivors are ``beat_valid`` in the
 ``LTIME`` load, bit 10 of the serial compare in the walk's ``mts``, the walk's fold base,
@@ -539,7 +548,11 @@ partition's ports (section "Mutant proofs"), so it is not a gap in the bench. In
 1.4 run the five others named above survived with it. At the top the two clamp and hit ``rts`` mutants of banks 5 and 6 were drawn
 again and ``times`` caught both. The survivors there are the cleared-bank mask and the
 parity report, and no mutant was proved equivalent. The ECO copy's sign-off in the release 1.4
-run, with every run passing, left the same two survivors at the top.
+run, with every run passing, left the same two survivors at the top. In the release 1.5 run, with
+the bench of commit a392cde, the partition's sign-off proved the own-entry mutant equivalent
+within its time limit and left the five others, and the sign-off of ECO 2's copy left the same two
+survivors at the top. Coverage of ECO 2's copy is 98.6% of lines and 98.1% of branches, and the
+partition's 97.8% and 97.4%, in the same run.
 
 The top's own sign-off configuration cannot give mutant figures while ``mtime_write``
 fails, because the mutant check first runs every run with no mutant on and stops with an

@@ -69,3 +69,5 @@ boyle_dir-r19,boyle_dir,43ff2be,5_route,-72.7,-148.6,13.4,571,0,3765.8,25367,13.
 boyle_dir-r19,boyle_dir,43ff2be,6_final,57.6,0.0,13.1,,0,3850.3,26113,13.6,12.0
 boyle_dir-eco1,boyle_dir,43ff2be+eco1,7_eco,57.2,0.0,13.0,,0,3891.0,26520,13.8,11.9
 boyle_dir-eco1,boyle_dir,43ff2be+eco1,6_final,57.0,0.0,13.0,,0,3891.0,26520,13.8,11.9
+boyle_dir-eco2,boyle_dir,43ff2be+eco1+eco2,7_eco,57.2,0.0,13.0,,0,3894.7,26577,13.8,11.9
+boyle_dir-eco2,boyle_dir,43ff2be+eco1+eco2,6_final,57.0,0.0,13.0,,0,3894.7,26577,13.8,11.9

@@ -48,7 +48,7 @@ boyle_dir_eco2,exceptions,22
 boyle_dir_eco2,hold_slack_ns,0.012865
 boyle_dir_eco2,max_delays_ns,12.7725
 boyle_dir_eco2,period_ns,1.25
-boyle_dir_eco2,power_mw,13.4883
+boyle_dir_eco2,power_mw,248.465
 boyle_dir_eco2,setup_slack_ns,0.04567
 boyle_dir_eco2,synth_cells,15758
 boyle_dir_eco2,timed_endpoints,21148

@@ -5,6 +5,125 @@ Each whole run of the sign-off command is listed with the commit whose RTL, benc
 flow it read, the latest first. ``signoff.csv`` beside this record holds the main figures of the last recorded run of
 each level, written by the command's ``--record`` option.
 
+Release 1.5
+-----------
+
+``make signoff`` from a clean checkout of commit a392cde (``build/`` empty) rebuilt the partition,
+the release 1.3 top and ECO 1, made ECO 2 on ECO 1's top, and ran ``signoff run signoff/NAME.toml
+-j 8 --record`` on the partition and on the ECO 2 top (``signoff/boyle_dir_eco2.toml``), partition
+first, with sign-off command 1.6d. The layouts are those of runs dir_bank-r7 and boyle_dir-eco2.
+Both levels give SIGNOFF PASS. The top's DRC deck took 67 minutes of the run. The clone stood
+outside the workspace that holds the lock, so ``lock`` was not applicable. Runs of ``--only lock``
+on every configuration from a clone of the same commit inside it passed, as did ``signoff lock``.
+
+dir_bank::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 30 s
+    PASS  grid         7 of 7 items passed, 32 s
+    PASS  macros       7 of 7 items passed, 54 s
+    PASS  size         2 of 2 items passed, 60 s
+    PASS  structure    6 of 6 items passed, 66 s
+    PASS  design       14 of 14 items passed, 79 s
+    PASS  lvs          7 of 7 items passed, 175 s
+    PASS  parasitics   3 of 3 items passed, 188 s
+    PASS  electrical   13 of 13 items passed, 189 s
+    PASS  slack        36 of 36 items passed, 189 s
+    PASS  corners      11 of 11 items passed, 189 s
+    PASS  crossings    2 of 2 items passed, 392 s
+    PASS  equiv        6 of 6 items passed, 396 s
+    PASS  routing      6 of 6 items passed, 504 s
+    PASS  rtl          6 of 6 items passed, 509 s
+    PASS  coverage     3 of 3 items passed, 831 s
+    PASS  bench        12 of 12 items passed, 874 s
+    PASS  exceptions   3 of 3 items passed, 898 s
+    PASS  clocks       10 of 10 items passed, 898 s
+    PASS  constrained  19 of 19 items passed, 898 s
+    PASS  sdc          20 of 20 items passed, 898 s
+    PASS  drc          3 of 3 items passed, 914 s
+    PASS  gatesim      18 of 18 items passed, 929 s
+    PASS  power        3 of 3 items passed, 963 s
+    PASS  ir           2 of 2 items passed, 1005 s
+    PASS  mutants      2 of 2 items passed, 1066 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dir_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+boyle_dir_eco2::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 74 s
+    PASS  size         2 of 2 items passed, 93 s
+    PASS  structure    7 of 7 items passed, 105 s
+    PASS  design       14 of 14 items passed, 147 s
+    PASS  equiv        6 of 6 items passed, 203 s
+    PASS  parasitics   3 of 3 items passed, 213 s
+    PASS  electrical   13 of 13 items passed, 213 s
+    PASS  slack        42 of 42 items passed, 216 s
+    PASS  corners      11 of 11 items passed, 219 s
+    PASS  frozen       10 of 10 items passed, 235 s
+    PASS  crossings    9 of 9 items passed, 240 s
+    PASS  grid         7 of 7 items passed, 274 s
+    PASS  rtl          6 of 6 items passed, 292 s
+    PASS  macros       7 of 7 items passed, 466 s
+    PASS  bench        16 of 16 items passed, 500 s
+    PASS  clocks       16 of 16 items passed, 688 s
+    PASS  constrained  19 of 19 items passed, 688 s
+    PASS  exceptions   3 of 3 items passed, 689 s
+    PASS  sdc          21 of 21 items passed, 693 s
+    PASS  routing      6 of 6 items passed, 752 s
+    PASS  coverage     3 of 3 items passed, 766 s
+    PASS  gatesim      24 of 24 items passed, 806 s
+    PASS  power        4 of 4 items passed, 846 s
+    PASS  lvs          7 of 7 items passed, 1061 s
+    PASS  ir           2 of 2 items passed, 1162 s
+    PASS  mutants      2 of 2 items passed, 2294 s
+    PASS  drc          3 of 3 items passed, 4014 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS boyle_dir_eco2: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The frozen check allowed the 250 removed cells and the 4 new clock sinks that the except list names.
+Figures of the two runs, from the command's report (the rest are in ``signoff.csv``, which the run
+rewrote), with the top of ECO 1 (release 1.4) beside them:
+
+==========================  ==============  ==============  ==============
+Figure                      dir_bank        boyle_dir_eco2  boyle_dir_eco
+==========================  ==============  ==============  ==============
+Setup slack, SS             +32.9 ps        +45.7 ps        +45.7 ps
+Hold slack, FF              +11.7 ps        +12.9 ps        +12.9 ps
+Hold slack, TT              +19.4 ps        +21.2 ps        +21.2 ps
+Hold slack, SS              +28.4 ps        +35.0 ps        +35.0 ps
+Port-register skew, SS      11.2 ps         36.8 ps         36.8 ps
+Static drop, VDD / VSS      0.29% / 0.28%   1.62% / 1.92%   1.62% / 1.93%
+Power                       29.4 mW         248.5 mW        248.5 mW
+Top cells' power            -               13.49 mW        13.51 mW
+Die area                    13,412 um2      198,504 um2     198,504 um2
+Cell area                   3,826 um2       3,895 um2       3,891 um2
+Placed cells                24,368          26,577          26,520
+Mutants, all                27 of 30        29 of 30        29 of 30
+Mutants, control            18 of 20        19 of 20        19 of 20
+Coverage, lines / branches  97.8 / 97.4%    98.6 / 98.1%    98.6 / 98.1%
+DRC beyond stock classes    0               0               0
+Frozen: added / removed     -               307 / 250       736 / 329
+Frozen: resized / moved     -               0 / 0           0 / 0
+Nets rerouted               -               815             2,182
+==========================  ==============  ==============  ==============
+
+Setup at SS reads 45.670 ps against 45.667 ps on ECO 1, and hold at FF 12.865 ps on both, on the
+same released paths. The drop on VSS is 1.924% at the bank clock stage ``clock_gates_3_1``, against
+1.927% on ECO 1. The partition's mutant run replaced the own-entry mutant as proved equivalent this
+time, and the project's own proof of it passed in the checks of the same run (``make formal``).
+
 Release 1.4
 -----------
 
