@@ -94,7 +94,8 @@ CI
 
 ``.ci/run`` with an empty home folder, in a fresh clone of commit a392cde, passed 11 steps and
 failed none in 562 s. The longest steps were the partition's mutants (416 s) and the release top's
-(358 s). The function checks of ECO 2's copy took 311 s, and the wrap case 6 s.
+(358 s). The function checks of ECO 2's copy took 311 s, and the wrap case 6 s. A second run, on commit
+fcde3be, which changes only documents and records, passed 11 steps and failed none in 445 s.
 
 What is open
 ------------
