@@ -46,17 +46,31 @@ $(BUILD)/%.sum: FORCE
 # the picture and the views scripts feed no layout stage
 FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/views.tcl,$(wildcard flow/lib/*.tcl))
 
+# the 900 MHz grade's settings, with GRADE=900 (grade900/targets.mk gives the targets that set it)
+GRADE ?=
+ifneq ($(GRADE),)
+include grade$(GRADE)/settings.mk
+endif
+
 # partition's stages
 include flow/dir_bank/block.mk
 
 # top level's stages
 -include flow/boyle_dir/block.mk
 
+ifeq ($(GRADE),)
 # ECO 1 on the routed top
 include eco/eco.mk
 
 # ECO 2 on the routed top of ECO 1, which is the shipped top
 include eco/eco2/eco2.mk
+
+# the 900 MHz grade, made by make with GRADE=900
+include grade900/targets.mk
+else
+# the grade's copy of the RTL and its shipped top
+include grade$(GRADE)/grade.mk
+endif
 
 # protocol models
 -include model/model.mk

@@ -27,7 +27,7 @@ eco.src: $(TOP_BUILD)/design.json
 # The release's synthesis is run again to write the forms that it chose for its operators, and must
 # give the release's netlist, or those forms are not the release's.
 ECO_RELEASE := $(TOP_BUILD)/release
-$(TOP_SUMS)/choices.sum: $(BOYLE_DIR_RTL) $(BOYLE_DIR_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/synth_eco.tcl $(KIT) \
+$(TOP_SUMS)/choices.sum: $(BOYLE_DIR_RTL) $(BOYLE_DIR_SDC_FILES) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/synth_eco.tcl $(KIT) \
   $(BOYLE_DIR_BUILD)/1_synth.v
 
 $(ECO_RELEASE)/choices.txt: $(TOP_SUMS)/choices.sum
@@ -44,7 +44,7 @@ $(ECO_RELEASE)/choices.txt: $(TOP_SUMS)/choices.sum
 # Synthesis of the patched RTL, with the release's script and constraints, builds its operators in the
 # release's forms. Without them the patch of slice_time moved synthesis to another build of the whole
 # top, whose counters became ripple chains that the ECO's repair could not close.
-$(TOP_SUMS)/1_synth.sum: $(ECO_SRC_FILES) $(BOYLE_DIR_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/synth_eco.tcl $(KIT) \
+$(TOP_SUMS)/1_synth.sum: $(ECO_SRC_FILES) $(BOYLE_DIR_SDC_FILES) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/synth_eco.tcl $(KIT) \
   $(ECO_RELEASE)/choices.txt
 
 $(TOP_BUILD)/1_synth.v: $(TOP_SUMS)/1_synth.sum
@@ -66,7 +66,7 @@ $(TOP_BUILD)/cones.tcl: $(TOP_SUMS)/cones.sum
 # the change on the routed and filled top of the release, whose extraction gives the hold to keep
 $(foreach corner,ss tt ff,$(BOYLE_DIR_BUILD)/6_final_$(corner).spef): $(BOYLE_DIR_BUILD)/6_final.odb ;
 $(TOP_SUMS)/7_eco.sum: $(BOYLE_DIR_BUILD)/6_final.odb $(foreach corner,ss tt ff,$(BOYLE_DIR_BUILD)/6_final_$(corner).spef) \
-  $(TOP_BUILD)/cones.tcl $(BOYLE_DIR_SDC) $(BOYLE_DIR_SETUP) \
+  $(TOP_BUILD)/cones.tcl $(BOYLE_DIR_SDC_FILES) $(BOYLE_DIR_SETUP) \
   $(BOYLE_DIR_SCRIPTS)/wire_plan.tcl $(ECO_DIR)/recall_count.tcl $(ECO_DIR)/edit.tcl $(BOYLE_DIR_BANK_LIB) \
   $(BOYLE_DIR_BANK_LIB_FF) $(BOYLE_DIR_BANK_LIB_TT)
 
@@ -76,7 +76,7 @@ $(TOP_BUILD)/7_eco.odb: $(TOP_SUMS)/7_eco.sum
 	  $(call pnr,$(ECO_DIR)/recall_count.tcl,$(TOP_LOGS)/7_eco.log)
 
 # fill, final database, parasitics and drop, by the top's own final stage
-$(TOP_SUMS)/6_final.sum: $(TOP_BUILD)/7_eco.odb $(BOYLE_DIR_SDC) $(BOYLE_DIR_SETUP) $(BOYLE_DIR_SCRIPTS)/6_final.tcl
+$(TOP_SUMS)/6_final.sum: $(TOP_BUILD)/7_eco.odb $(BOYLE_DIR_SDC_FILES) $(BOYLE_DIR_SETUP) $(BOYLE_DIR_SCRIPTS)/6_final.tcl
 
 $(TOP_BUILD)/6_final.odb: $(TOP_SUMS)/6_final.sum
 	$(top_env) CORNERS="ss tt ff" FINAL_FROM=7_eco \
@@ -145,3 +145,4 @@ checks.floorplan.eco: $(TOP_BUILD)/6_final.odb FORCE
 
 # equivalence with the patched RTL
 include $(ECO_DIR)/equiv.mk
+$(eval $(call eco_equiv,eco.equiv,$(TOP_BUILD),$(ECO_SRC_FILES)))

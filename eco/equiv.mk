@@ -30,5 +30,3 @@ $(1): $(1).rtl $(1).final
 
 .PHONY: $(1) $(1).rtl $(1).final
 endef
-
-$(eval $(call eco_equiv,eco.equiv,$(TOP_BUILD),$(ECO_SRC_FILES)))

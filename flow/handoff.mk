@@ -1,5 +1,5 @@
 # hand-off views of both levels, the top's from the shipped ECO
-HANDOFF := $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 
@@ -22,12 +22,12 @@ BOYLE_DIR_BANK_LIB_SS = $(BOYLE_DIR_BANK_LIB)
 
 define boyle_dir_views
 $$(SHIPPED_SUMS)/views_$(1).sum: $$(SHIPPED_BUILD)/6_final.odb $$(SHIPPED_BUILD)/6_final_$(1).spef \
-  constraints/boyle_dir.views.sdc $$(BOYLE_DIR_SDC) $$(FLOW_LIB) flow/lib/views.tcl \
+  $$(BOYLE_DIR_VIEWS_SDC) $$(BOYLE_DIR_SDC_FILES) $$(FLOW_LIB) flow/lib/views.tcl \
   $$(BOYLE_DIR_BANK_LEF) $$(BOYLE_DIR_BANK_LIB_$(2))
 
 $$(SHIPPED_BUILD)/views/boyle_dir_$(1).lib: $$(SHIPPED_SUMS)/views_$(1).sum
 	@mkdir -p $$(@D) $$(SHIPPED_LOGS)
-	$$(shipped_env) EXTRA_LIBS_$(2)=$$(BOYLE_DIR_BANK_LIB_$(2)) SDC_FILE=constraints/boyle_dir.views.sdc \
+	$$(shipped_env) EXTRA_LIBS_$(2)=$$(BOYLE_DIR_BANK_LIB_$(2)) SDC_FILE=$$(BOYLE_DIR_VIEWS_SDC) \
 	  CORNERS=$(1) VIEW_FROM=6_final $$(call pnr,flow/lib/views.tcl,$$(SHIPPED_LOGS)/views_$(1).log)
 endef
 $(eval $(call boyle_dir_views,ss,SS))
@@ -66,20 +66,23 @@ $(foreach corner,$(HANDOFF_CORNERS), \
 # Each port delay counts from the register that the sign-off command's helper finds nearest the mean
 # clock arrival. The written files name its clock pin and source nothing. That register differs
 # between corners, so each corner has a file of its own.
-# $(call handoff_sdc,LEVEL,PREFIX,MODE,CORNER,INPUTS,ENV)
+# $(call handoff_sdc,LEVEL,PREFIX,MODE,CORNER,INPUTS,ENV,SDC)
 define handoff_sdc
 $(HANDOFF)/$(1)/$(1).$(3).$(4).sdc: $$($(2)_BUILD)/6_final.odb $$($(2)_BUILD)/6_final_$(4).spef \
-  constraints/$(1).$(3).sdc $(5) /opt/signoff/sdc.tcl $$(FLOW_LIB) scripts/handoff_sdc.tcl
+  $(7) $(5) /opt/signoff/sdc.tcl $$(FLOW_LIB) scripts/handoff_sdc.tcl
 	@mkdir -p $$(@D) $$($(2)_LOGS)
-	$$($(6)) SDC_FILE=constraints/$(1).$(3).sdc CORNERS=$(4) HANDOFF_MODE=$(3) HANDOFF_SDC=$$@ \
+	$$($(6)) SDC_FILE=$(7) CORNERS=$(4) HANDOFF_MODE=$(3) HANDOFF_SDC=$$@ \
 	  $$(call pnr,scripts/handoff_sdc.tcl,$$($(2)_LOGS)/handoff_$(3)_$(4).log)
 HANDOFF_FILES += $(HANDOFF)/$(1)/$(1).$(3).$(4).sdc
 endef
 
+mode_sdc = $(if $(filter func,$(2)),$($(1)_SDC),$($(1)_SHIFT_SDC))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-  $(eval $(call handoff_sdc,dir_bank,DIR_BANK,$(mode),$(corner),constraints/dir_bank.ports.tcl,dir_bank_env)) \
-  $(eval $(call handoff_sdc,boyle_dir,SHIPPED,$(mode),$(corner), \
-    $(BOYLE_DIR_BANK_LEF) $(BOYLE_DIR_BANK_LIB) $(BOYLE_DIR_BANK_LIB_TT) $(BOYLE_DIR_BANK_LIB_FF),shipped_env))))
+  $(eval $(call handoff_sdc,dir_bank,DIR_BANK,$(mode),$(corner),constraints/dir_bank.ports.tcl,dir_bank_env, \
+    $(call mode_sdc,DIR_BANK,$(mode)))) \
+  $(eval $(call handoff_sdc,boyle_dir,SHIPPED,$(mode),$(corner),constraints/boyle_dir.ports.tcl \
+    $(BOYLE_DIR_BANK_LEF) $(BOYLE_DIR_BANK_LIB) $(BOYLE_DIR_BANK_LIB_TT) $(BOYLE_DIR_BANK_LIB_FF),shipped_env, \
+    $(call mode_sdc,BOYLE_DIR,$(mode))))))
 
 # every corner's session writes the abstract again, so it is copied after the last one
 $(HANDOFF)/dir_bank/dir_bank.lef: $(DIR_BANK_BUILD)/views/dir_bank_ff.lib

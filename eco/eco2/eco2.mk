@@ -24,7 +24,7 @@ $(ECO2_BUILD)/design.json: $(ECO2_SRC)/design.json $(ECO_DIR)/design.py
 eco2.src: $(ECO2_BUILD)/design.json
 
 # synthesis of the twice-patched RTL in the release's forms
-$(ECO2_SUMS)/1_synth.sum: $(ECO2_SRC_FILES) $(BOYLE_DIR_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/synth_eco.tcl $(KIT) \
+$(ECO2_SUMS)/1_synth.sum: $(ECO2_SRC_FILES) $(BOYLE_DIR_SDC_FILES) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/synth_eco.tcl $(KIT) \
   $(ECO_RELEASE)/choices.txt
 
 $(ECO2_BUILD)/1_synth.v: $(ECO2_SUMS)/1_synth.sum
@@ -46,7 +46,7 @@ $(ECO2_BUILD)/cones.tcl: $(ECO2_SUMS)/cones.sum
 # the change on ECO 1's final top, whose extraction gives the hold to keep
 $(foreach corner,ss tt ff,$(TOP_BUILD)/6_final_$(corner).spef) $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb ;
 $(ECO2_SUMS)/7_eco.sum: $(TOP_BUILD)/6_final.odb $(foreach corner,ss tt ff,$(TOP_BUILD)/6_final_$(corner).spef) \
-  $(ECO2_BUILD)/cones.tcl $(BOYLE_DIR_SDC) $(BOYLE_DIR_SETUP) $(BOYLE_DIR_SCRIPTS)/wire_plan.tcl \
+  $(ECO2_BUILD)/cones.tcl $(BOYLE_DIR_SDC_FILES) $(BOYLE_DIR_SETUP) $(BOYLE_DIR_SCRIPTS)/wire_plan.tcl \
   $(ECO2_DIR)/register_port.tcl $(ECO_DIR)/edit.tcl $(BOYLE_DIR_BANK_LIB) $(BOYLE_DIR_BANK_LIB_FF) $(BOYLE_DIR_BANK_LIB_TT)
 
 $(ECO2_BUILD)/7_eco.odb: $(ECO2_SUMS)/7_eco.sum
@@ -55,7 +55,7 @@ $(ECO2_BUILD)/7_eco.odb: $(ECO2_SUMS)/7_eco.sum
 	  $(call pnr,$(ECO2_DIR)/register_port.tcl,$(ECO2_LOGS)/7_eco.log)
 
 # fill, final database, parasitics and drop, by the top's own final stage
-$(ECO2_SUMS)/6_final.sum: $(ECO2_BUILD)/7_eco.odb $(BOYLE_DIR_SDC) $(BOYLE_DIR_SETUP) $(BOYLE_DIR_SCRIPTS)/6_final.tcl
+$(ECO2_SUMS)/6_final.sum: $(ECO2_BUILD)/7_eco.odb $(BOYLE_DIR_SDC_FILES) $(BOYLE_DIR_SETUP) $(BOYLE_DIR_SCRIPTS)/6_final.tcl
 
 $(ECO2_BUILD)/6_final.odb: $(ECO2_SUMS)/6_final.sum
 	$(eco2_env) CORNERS="ss tt ff" FINAL_FROM=7_eco \

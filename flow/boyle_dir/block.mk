@@ -1,7 +1,11 @@
 BOYLE_DIR_BUILD ?= $(BUILD)/boyle_dir
-BOYLE_DIR_RTL ?= rtl/boyle_pkg.sv $(sort $(wildcard rtl/top/*.sv)) rtl/clock_gate.sv rtl/sync_2ff.sv \
-                 rtl/reset_sync.sv rtl/dir_bank.sv rtl/boyle_dir.sv
-BOYLE_DIR_SDC := constraints/boyle_dir.func.sdc
+BOYLE_DIR_SOURCE ?=
+BOYLE_DIR_RTL ?= $(addprefix $(BOYLE_DIR_SOURCE),rtl/boyle_pkg.sv $(sort $(wildcard rtl/top/*.sv)) rtl/clock_gate.sv \
+                 rtl/sync_2ff.sv rtl/reset_sync.sv rtl/dir_bank.sv rtl/boyle_dir.sv)
+BOYLE_DIR_SDC ?= constraints/boyle_dir.func.sdc
+BOYLE_DIR_SHIFT_SDC ?= constraints/boyle_dir.shift.sdc
+BOYLE_DIR_VIEWS_SDC ?= constraints/boyle_dir.views.sdc
+BOYLE_DIR_SDC_FILES := $(BOYLE_DIR_SDC) constraints/boyle_dir.ports.tcl
 BOYLE_DIR_SCRIPTS := flow/boyle_dir
 BOYLE_DIR_LOGS := $(BOYLE_DIR_BUILD)/logs
 BOYLE_DIR_SUMS := $(BOYLE_DIR_BUILD)/sums
@@ -20,7 +24,7 @@ boyle_dir_env = LEVEL=boyle_dir BUILD_DIR=$(BOYLE_DIR_BUILD) SDC_FILE=$(BOYLE_DI
   EXTRA_LIBS_TT=$(BOYLE_DIR_BANK_LIB_TT)
 
 # synthesis, partitions as black boxes
-$(BOYLE_DIR_SUMS)/1_synth.sum: $(BOYLE_DIR_RTL) $(BOYLE_DIR_SDC) $(TOOLS_DIR)/synth.tcl $(KIT)
+$(BOYLE_DIR_SUMS)/1_synth.sum: $(BOYLE_DIR_RTL) $(BOYLE_DIR_SDC_FILES) $(TOOLS_DIR)/synth.tcl $(KIT)
 
 $(BOYLE_DIR_BUILD)/1_synth.v: $(BOYLE_DIR_SUMS)/1_synth.sum
 	@mkdir -p $(BOYLE_DIR_LOGS)
@@ -31,7 +35,7 @@ $(BOYLE_DIR_BUILD)/1_synth.v: $(BOYLE_DIR_SUMS)/1_synth.sum
 	  $(call synthesize,$(BOYLE_DIR_LOGS)/1_synth.log)
 
 # floorplan, partitions, pins, taps and power grid
-$(BOYLE_DIR_SUMS)/2_floorplan.sum: $(BOYLE_DIR_BUILD)/1_synth.v $(BOYLE_DIR_SDC) $(BOYLE_DIR_SETUP) \
+$(BOYLE_DIR_SUMS)/2_floorplan.sum: $(BOYLE_DIR_BUILD)/1_synth.v $(BOYLE_DIR_SDC_FILES) $(BOYLE_DIR_SETUP) \
   $(BOYLE_DIR_BANK_LEF) $(BOYLE_DIR_SCRIPTS)/2_floorplan.tcl $(BOYLE_DIR_SCRIPTS)/pdn.tcl
 
 $(BOYLE_DIR_BUILD)/2_floorplan.odb: $(BOYLE_DIR_SUMS)/2_floorplan.sum
@@ -39,7 +43,7 @@ $(BOYLE_DIR_BUILD)/2_floorplan.odb: $(BOYLE_DIR_SUMS)/2_floorplan.sum
 	$(boyle_dir_env) $(call pnr,$(BOYLE_DIR_SCRIPTS)/2_floorplan.tcl,$(BOYLE_DIR_LOGS)/2_floorplan.log)
 
 # placement and channel congestion
-$(BOYLE_DIR_SUMS)/3_place.sum: $(BOYLE_DIR_BUILD)/2_floorplan.odb $(BOYLE_DIR_SDC) $(BOYLE_DIR_SETUP) \
+$(BOYLE_DIR_SUMS)/3_place.sum: $(BOYLE_DIR_BUILD)/2_floorplan.odb $(BOYLE_DIR_SDC_FILES) $(BOYLE_DIR_SETUP) \
   $(BOYLE_DIR_BANK_LIB) $(BOYLE_DIR_BANK_LIB_FF) $(BOYLE_DIR_BANK_LIB_TT) $(BOYLE_DIR_SCRIPTS)/3_place.tcl \
   $(BOYLE_DIR_SCRIPTS)/wire_plan.tcl
 
@@ -47,14 +51,14 @@ $(BOYLE_DIR_BUILD)/3_place.odb: $(BOYLE_DIR_SUMS)/3_place.sum
 	$(boyle_dir_env) CORNERS="ss ff" $(call pnr,$(BOYLE_DIR_SCRIPTS)/3_place.tcl,$(BOYLE_DIR_LOGS)/3_place.log)
 
 # clock tree
-$(BOYLE_DIR_SUMS)/4_cts.sum: $(BOYLE_DIR_BUILD)/3_place.odb $(BOYLE_DIR_SDC) $(BOYLE_DIR_SETUP) \
+$(BOYLE_DIR_SUMS)/4_cts.sum: $(BOYLE_DIR_BUILD)/3_place.odb $(BOYLE_DIR_SDC_FILES) $(BOYLE_DIR_SETUP) \
   $(BOYLE_DIR_SCRIPTS)/4_cts.tcl
 
 $(BOYLE_DIR_BUILD)/4_cts.odb: $(BOYLE_DIR_SUMS)/4_cts.sum
 	$(boyle_dir_env) CORNERS="ss ff" $(call pnr,$(BOYLE_DIR_SCRIPTS)/4_cts.tcl,$(BOYLE_DIR_LOGS)/4_cts.log)
 
 # routing
-$(BOYLE_DIR_SUMS)/5_route.sum: $(BOYLE_DIR_BUILD)/4_cts.odb $(BOYLE_DIR_SDC) $(BOYLE_DIR_SETUP) \
+$(BOYLE_DIR_SUMS)/5_route.sum: $(BOYLE_DIR_BUILD)/4_cts.odb $(BOYLE_DIR_SDC_FILES) $(BOYLE_DIR_SETUP) \
   $(BOYLE_DIR_SCRIPTS)/5_route.tcl
 
 $(BOYLE_DIR_BUILD)/5_route.odb: $(BOYLE_DIR_SUMS)/5_route.sum
@@ -64,7 +68,7 @@ $(BOYLE_DIR_BUILD)/5_route.odb: $(BOYLE_DIR_SUMS)/5_route.sum
 # The routed stage met hold at FF on its estimates but missed it by 3.6 ps after extraction, so the
 # final stage reads the repair round.
 BOYLE_DIR_FINAL_FROM ?= 6_eco
-$(BOYLE_DIR_SUMS)/6_final.sum: $(BOYLE_DIR_BUILD)/$(BOYLE_DIR_FINAL_FROM).odb $(BOYLE_DIR_SDC) $(BOYLE_DIR_SETUP) \
+$(BOYLE_DIR_SUMS)/6_final.sum: $(BOYLE_DIR_BUILD)/$(BOYLE_DIR_FINAL_FROM).odb $(BOYLE_DIR_SDC_FILES) $(BOYLE_DIR_SETUP) \
   $(BOYLE_DIR_SCRIPTS)/6_final.tcl
 
 $(BOYLE_DIR_BUILD)/6_final.odb: $(BOYLE_DIR_SUMS)/6_final.sum
@@ -80,7 +84,7 @@ $(BOYLE_DIR_BUILD)/6_final.gds: $(BOYLE_DIR_BUILD)/6_final.odb $(BOYLE_DIR_BANK_
 	  > $(BOYLE_DIR_LOGS)/6_gds.log 2>&1 || { tail -20 $(BOYLE_DIR_LOGS)/6_gds.log; exit 1; }
 
 # timing repair round on the routed layout, with its own extracted parasitics
-$(BOYLE_DIR_SUMS)/6_eco.sum: $(BOYLE_DIR_BUILD)/5_route.odb $(BOYLE_DIR_SDC) $(BOYLE_DIR_SETUP) \
+$(BOYLE_DIR_SUMS)/6_eco.sum: $(BOYLE_DIR_BUILD)/5_route.odb $(BOYLE_DIR_SDC_FILES) $(BOYLE_DIR_SETUP) \
   $(BOYLE_DIR_BANK_LIB_TT) $(BOYLE_DIR_SCRIPTS)/eco.tcl $(BOYLE_DIR_SCRIPTS)/wire_plan.tcl
 
 $(BOYLE_DIR_BUILD)/6_eco.odb: $(BOYLE_DIR_SUMS)/6_eco.sum

@@ -1,7 +1,10 @@
 DIR_BANK_BUILD ?= $(BUILD)/dir_bank
-DIR_BANK_RTL ?= rtl/boyle_pkg.sv $(sort $(wildcard rtl/bank/*.sv)) rtl/sram_256x128.sv rtl/clock_gate.sv \
-                rtl/sync_2ff.sv rtl/dir_bank.sv
-DIR_BANK_SDC := constraints/dir_bank.func.sdc
+DIR_BANK_SOURCE ?=
+DIR_BANK_RTL ?= $(addprefix $(DIR_BANK_SOURCE),rtl/boyle_pkg.sv $(sort $(wildcard rtl/bank/*.sv)) rtl/sram_256x128.sv \
+                rtl/clock_gate.sv rtl/sync_2ff.sv rtl/dir_bank.sv)
+DIR_BANK_SDC ?= constraints/dir_bank.func.sdc
+DIR_BANK_SHIFT_SDC ?= constraints/dir_bank.shift.sdc
+DIR_BANK_VIEWS_SDC ?= constraints/dir_bank.views.sdc
 DIR_BANK_SDC_FILES := $(DIR_BANK_SDC) constraints/dir_bank.ports.tcl
 DIR_BANK_SCRIPTS := flow/dir_bank
 DIR_BANK_LOGS := $(DIR_BANK_BUILD)/logs
@@ -81,12 +84,12 @@ $(DIR_BANK_BUILD)/6_final.gds: $(DIR_BANK_BUILD)/6_final.odb flow/lib/gds_merge.
 DIR_BANK_VIEW_FROM ?= 6_final
 CORNER ?= ss
 define dir_bank_views
-$$(DIR_BANK_SUMS)/views_$(1).sum: $$(DIR_BANK_BUILD)/$$(DIR_BANK_VIEW_FROM).odb constraints/dir_bank.views.sdc \
+$$(DIR_BANK_SUMS)/views_$(1).sum: $$(DIR_BANK_BUILD)/$$(DIR_BANK_VIEW_FROM).odb $$(DIR_BANK_VIEWS_SDC) \
   $$(DIR_BANK_SDC_FILES) $$(FLOW_LIB) flow/lib/views.tcl
 
 $$(DIR_BANK_BUILD)/views/dir_bank_$(1).lib: $$(DIR_BANK_SUMS)/views_$(1).sum
 	@mkdir -p $$(@D)
-	$$(dir_bank_env) SDC_FILE=constraints/dir_bank.views.sdc CORNERS=$(1) VIEW_FROM=$$(DIR_BANK_VIEW_FROM) \
+	$$(dir_bank_env) SDC_FILE=$$(DIR_BANK_VIEWS_SDC) CORNERS=$(1) VIEW_FROM=$$(DIR_BANK_VIEW_FROM) \
 	  $$(call pnr,flow/lib/views.tcl,$$(DIR_BANK_LOGS)/views_$(1).log)
 endef
 $(foreach corner,ss ff tt,$(eval $(call dir_bank_views,$(corner))))

@@ -1,0 +1,4 @@
+# the functional constraints without their driving cell, so that the written arcs carry no driver delay
+# on the clock ports
+set without_driving_cell 1
+source constraints/boyle_dir_900.func.sdc

@@ -1,0 +1,1 @@
+# top settings of the 900 MHz grade, read after the 800 MHz ones
