@@ -1,13 +1,12 @@
 # copy of the committed files with the patches of both ECOs and of the grade applied, in order
 # The copy is extracted beside the last one and synchronized by content, so that files whose text is
-# unchanged stay in place for a run that reads them.
+# unchanged stay in place for a run that reads them, and one make call at a time writes it.
 $(GRADE_SRC)/design.json: $(GRADE_PATCHES) FORCE
-	rm -rf $(GRADE_SRC).new && mkdir -p $(GRADE_SRC).new $(GRADE_SRC)
-	git archive --format=tar HEAD | tar -x -C $(GRADE_SRC).new
-	cd $(GRADE_SRC).new && GIT_CEILING_DIRECTORIES=$$(cd .. && pwd -P) \
-	  git apply --verbose $(addprefix $(CURDIR)/,$(GRADE_PATCHES))
-	rsync -rc --delete $(GRADE_SRC).new/ $(GRADE_SRC)/
-	rm -rf $(GRADE_SRC).new
+	@mkdir -p $(GRADE_SRC)
+	flock $(GRADE_SRC).lock sh -c 'set -e; copy=$$(mktemp -d $(GRADE_SRC).XXXXXX); \
+	  git archive --format=tar HEAD | tar -x -C $$copy; \
+	  cd $$copy && GIT_CEILING_DIRECTORIES=$$(cd .. && pwd -P) git apply $(addprefix $(CURDIR)/,$(GRADE_PATCHES)); \
+	  cd $(CURDIR) && rsync -rc --delete $$copy/ $(GRADE_SRC)/ && rm -rf $$copy'
 $(sort $(DIR_BANK_RTL) $(BOYLE_DIR_RTL)): $(GRADE_SRC)/design.json ;
 
 # the copy's design files for the sign-off command, whose paths count from the project's root
@@ -35,3 +34,12 @@ include eco/equiv.mk
 $(eval $(call eco_equiv,grade.equiv,$(BOYLE_DIR_BUILD),$(BOYLE_DIR_RTL)))
 
 .PHONY: grade.src
+
+# the project's checks of the grade
+# The wrap case and the mutant proofs read RTL that the grade shares with ECO 2's copy and the release,
+# and run with the 800 MHz product's checks.
+grade.checks: checks.floorplan.dir_bank checks.floorplan.boyle_dir dir_bank.equiv grade.equiv checks.vt_share \
+  checks.hold_buffers checks.four_state checks.scan.dir_bank checks.scan.boyle_dir checks.flat_timing checks.cells \
+  checks.notch_trial checks.wire_plan checks.hold_gap checks.partition_inputs
+
+.PHONY: grade.checks

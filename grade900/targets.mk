@@ -18,3 +18,7 @@ baseline.900: $(DIR_BANK_BUILD)/6_final.odb $(ECO2_BUILD)/6_final.odb FORCE
 	cat $(GRADE_BASELINE)/dir_bank.txt $(GRADE_BASELINE)/flat.txt
 
 .PHONY: baseline.900
+
+# the grade's design files, which the sign-off targets read
+$(BUILD)/grade900/design.json $(BUILD)/grade900/dir_bank.json: FORCE
+	$(MAKE) --no-print-directory GRADE=900 $@

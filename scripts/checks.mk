@@ -1,4 +1,5 @@
-CHECKS_BUILD := $(BUILD)/checks
+CHECKS_BUILD ?= $(BUILD)/checks
+CORE_PERIOD_PS ?= 1250
 CHECKS_DIR := scripts
 
 # placed databases for the floorplan check, netlists for the cell counts
@@ -134,7 +135,7 @@ checks.flat_timing: FORCE
 	for mode in func shift; do \
 	  for corner in ss ff; do \
 	    name=$$( [ $$mode = func ] && echo $$corner || echo $${mode}_$$corner ); \
-	    ( $(call check_report,TIMING_CORNER=$$corner TIMING_MODE=$$mode SDC_FILE=constraints/boyle_dir.$$mode.sdc \
+	    ( $(call check_report,TIMING_CORNER=$$corner TIMING_MODE=$$mode CORE_PERIOD_PS=$(CORE_PERIOD_PS) SDC_FILE=$$( [ $$mode = func ] && echo $(BOYLE_DIR_SDC) || echo $(BOYLE_DIR_SHIFT_SDC) ) \
 	      TOP_NETLIST=$(BOYLE_DIR_TIMING_NETLIST) BANK_NETLIST=$(DIR_BANK_TIMING_NETLIST) \
 	      TOP_SPEF=$(subst %,$$corner,$(BOYLE_DIR_SPEF)) BANK_SPEF=$(subst %,$$corner,$(DIR_BANK_SPEF)) \
 	      CHECK_REPORT=$(FLAT_BUILD)/$$name.txt ARRIVAL_CSV=$(FLAT_BUILD)/arrival_$$name.csv \
@@ -172,7 +173,7 @@ checks.hold_gap: FORCE
 	@mkdir -p $(CHECKS_BUILD)/hold_gap
 	@status=0; \
 	for mode in func shift; do \
-	  ( $(call check_report,TIMING_CORNER=ff TIMING_MODE=$$mode SDC_FILE=constraints/boyle_dir.$$mode.sdc \
+	  ( $(call check_report,TIMING_CORNER=ff TIMING_MODE=$$mode SDC_FILE=$$( [ $$mode = func ] && echo $(BOYLE_DIR_SDC) || echo $(BOYLE_DIR_SHIFT_SDC) ) \
 	    SIGNOFF_TABLE=$(HOLD_GAP_SIGNOFF)/$$mode/FF/sta.tsv LAYOUT_DB=$(HOLD_GAP_BUILD)/6_final.odb \
 	    FLOW_SPEF=$(HOLD_GAP_BUILD)/6_final_ff.spef EXTRA_LIBS="$(BOYLE_DIR_BANK_LIB_FF)" \
 	    CHECK_REPORT=$(CHECKS_BUILD)/hold_gap/$$mode.txt \
@@ -189,7 +190,7 @@ WIRE_PLAN_SLEW ?= 150
 
 checks.wire_plan: FORCE
 	@mkdir -p $(CHECKS_BUILD)
-	@$(call check_report,SLEW_LIMIT=$(WIRE_PLAN_SLEW) SDC_FILE=constraints/boyle_dir.func.sdc \
+	@$(call check_report,SLEW_LIMIT=$(WIRE_PLAN_SLEW) SDC_FILE=$(BOYLE_DIR_SDC) \
 	  LAYOUT_DB=$(HOLD_GAP_BUILD)/6_final.odb SPEF=$(WIRE_PLAN_SPEF) EXTRA_LIBS="$(BOYLE_DIR_BANK_LIB)" \
 	  CHECK_REPORT=$(CHECKS_BUILD)/wire_plan.txt \
 	  $(call pnr,$(CHECKS_DIR)/wire_plan_check.tcl,$(CHECKS_BUILD)/wire_plan.log),$(CHECKS_BUILD)/wire_plan.txt,$(CHECKS_BUILD)/wire_plan.log)
@@ -226,12 +227,12 @@ checks.partition_inputs: FORCE
 	for corner in $(PARTITION_INPUTS_CORNERS); do \
 	  extraction=$${corner^^}.spef; \
 	  plan=$$( [ $$corner = ss ] && echo $(PARTITION_INPUTS_PLAN_SLEW) ); \
-	  ( $(call check_report,CHECK_LEVEL=boyle_dir TIMING_CORNER=$$corner SDC_FILE=constraints/boyle_dir.func.sdc \
+	  ( $(call check_report,CHECK_LEVEL=boyle_dir TIMING_CORNER=$$corner SDC_FILE=$(BOYLE_DIR_SDC) \
 	    LAYOUT_DB=$(PARTITION_INPUTS_TOP) SPEF=$(PARTITION_INPUTS_TOP_SIGNOFF)/parasitics/$$extraction \
 	    EXTRA_LIBS=$(subst %,$$corner,$(PARTITION_INPUTS_BANK_LIB)) SLEW_FILE=$(PARTITION_INPUTS_BUILD)/slew_$$corner.txt \
 	    CHECK_REPORT=$(PARTITION_INPUTS_BUILD)/top_$$corner.txt \
 	    $(call pnr,$(CHECKS_DIR)/partition_inputs.tcl,$(PARTITION_INPUTS_BUILD)/top_$$corner.log),$(PARTITION_INPUTS_BUILD)/top_$$corner.txt,$(PARTITION_INPUTS_BUILD)/top_$$corner.log) ) \
-	  && ( $(call check_report,CHECK_LEVEL=dir_bank TIMING_CORNER=$$corner SDC_FILE=constraints/dir_bank.func.sdc \
+	  && ( $(call check_report,CHECK_LEVEL=dir_bank TIMING_CORNER=$$corner SDC_FILE=$(DIR_BANK_SDC) \
 	    LAYOUT_DB=$(PARTITION_INPUTS_DESIGN) SPEF=$(PARTITION_INPUTS_SIGNOFF)/parasitics/$$extraction \
 	    EXTRA_LIBS= PLAN_SLEW=$$plan SLEW_FILE=$(PARTITION_INPUTS_BUILD)/slew_$$corner.txt \
 	    CHECK_REPORT=$(PARTITION_INPUTS_BUILD)/$$corner.txt \

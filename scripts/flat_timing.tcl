@@ -87,7 +87,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set period [get_property [get_clocks core_clk] period]
-set expected [dict get {func 1250.0 shift 10000.0} $mode]
+set expected [expr {$mode eq "func" ? double($::env(CORE_PERIOD_PS)) : 10000.0}]
 if {abs($period - $expected) > 0.01} {
     result FAIL input "core_clk period reads $period, $expected ps expected"
     finish

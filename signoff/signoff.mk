@@ -1,6 +1,7 @@
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS := 8
 LEVELS := dir_bank boyle_dir
+GRADE_LEVELS := dir_bank_900 boyle_dir_900
 
 # function checks of one level, each with its own output folder
 signoff.function.%: FORCE
@@ -18,17 +19,50 @@ signoff.early.boyle_dir: $(BOYLE_DIR_BUILD)/1_synth.v
 	signoff run signoff/boyle_dir.toml --early $(BOYLE_DIR_BUILD)/1_synth.v -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/early_boyle_dir
 
-# whole runs, partition first, each writing its figures to runs/signoff.csv
+# whole runs, each writing its figures to runs/signoff.csv
 signoff.full.%: FORCE
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/$*
+
+# A top's run counts each partition at the power and drop of the partition's own run, so it waits for
+# that run's report on the same partition build. The partition's run is redone whenever its layout,
+# views, netlist, configuration or design file change.
+# $(call partition_signoff,LEVEL,BUILD,DESIGN FILE)
+define partition_signoff
+$$(BUILD)/signoff_sums/$(1).sum: $(2)/6_final.def $(2)/6_final.gds $(2)/6_final.v $(2)/1_synth.v $(2)/views/dir_bank.lef \
+  $(foreach corner,ss tt ff,$(2)/views/dir_bank_$(corner).lib) signoff/$(1).toml signoff/$(1).limits.toml $(3)
+
+$$(SIGNOFF_OUT)/$(1)/report.json: $$(BUILD)/signoff_sums/$(1).sum
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) --record --out $$(SIGNOFF_OUT)/$(1)
+
+signoff.full.$(1): $$(SIGNOFF_OUT)/$(1)/report.json ;
+endef
+$(eval $(call partition_signoff,dir_bank,$(DIR_BANK_BUILD),designs/dir_bank.json))
+$(eval $(call partition_signoff,dir_bank_900,$(BUILD)/dir_bank_900,$(BUILD)/grade900/dir_bank.json))
+
+signoff.full.boyle_dir signoff.full.boyle_dir_eco signoff.full.boyle_dir_eco2: $(SIGNOFF_OUT)/dir_bank/report.json
+signoff.full.boyle_dir_900: $(SIGNOFF_OUT)/dir_bank_900/report.json
 
 # the ECO's configuration reads the bench and RTL of the patched copy
 signoff.function.boyle_dir_eco signoff.mutants.boyle_dir_eco signoff.full.boyle_dir_eco: eco.src
 signoff.function.boyle_dir_eco2 signoff.mutants.boyle_dir_eco2 signoff.full.boyle_dir_eco2: eco2.src
 
+# the grade's configurations read the bench and RTL of its copy, and their layouts from its own make
+signoff.function.dir_bank_900 signoff.function.boyle_dir_900 signoff.mutants.dir_bank_900 \
+  signoff.mutants.boyle_dir_900: grade900.grade.src
+signoff.full.boyle_dir_900: grade900.grade.src
+
+signoff.early.dir_bank_900: grade900.dir_bank.place
+	signoff run signoff/dir_bank_900.toml --early $(BUILD)/dir_bank_900/3_place.def -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/early_dir_bank_900
+
+signoff.early.boyle_dir_900: grade900.boyle_dir.synth
+	signoff run signoff/boyle_dir_900.toml --early $(BUILD)/boyle_dir_900/1_synth.v -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/early_boyle_dir_900
+
 # landing gate: every step runs, and the count of passed and failed steps closes the log
 CI_STEPS := $(addprefix signoff.function.,$(LEVELS) boyle_dir_eco boyle_dir_eco2) dir_bank.ci checks.ci \
-  $(addprefix signoff.early.,$(LEVELS)) $(addprefix signoff.mutants.,$(LEVELS)) checks.recall_wrap
+  $(addprefix signoff.early.,$(LEVELS)) $(addprefix signoff.mutants.,$(LEVELS)) checks.recall_wrap \
+  $(addprefix signoff.function.,$(GRADE_LEVELS)) grade900.dir_bank.ci $(addprefix signoff.early.,$(GRADE_LEVELS))
 CI_LOGS := $(BUILD)/ci
 
 # sign-off jobs of each step while the steps run side by side
@@ -41,12 +75,21 @@ CI_JOBS.signoff.mutants.dir_bank := 4
 CI_JOBS.signoff.mutants.boyle_dir := 8
 CI_JOBS.signoff.early.dir_bank := 3
 CI_JOBS.signoff.early.boyle_dir := 3
+CI_JOBS.signoff.function.dir_bank_900 := 2
+CI_JOBS.signoff.function.boyle_dir_900 := 2
+CI_JOBS.signoff.early.dir_bank_900 := 3
+CI_JOBS.signoff.early.boyle_dir_900 := 3
 
 # The partition's flow, the floorplan check and the early runs share the kit, the netlists and the
 # placement, so they run one after another in their old order.
 ci.step.checks.ci: | ci.step.dir_bank.ci
 ci.step.signoff.early.dir_bank: | ci.step.checks.ci
 ci.step.signoff.early.boyle_dir: | ci.step.signoff.early.dir_bank
+
+# The grade's partition flow starts once the kit is in place, and its early runs follow it in turn.
+ci.step.grade900.dir_bank.ci: | ci.step.dir_bank.ci
+ci.step.signoff.early.dir_bank_900: | ci.step.grade900.dir_bank.ci
+ci.step.signoff.early.boyle_dir_900: | ci.step.signoff.early.dir_bank_900
 
 # Both ECO copies are deleted and extracted again at every call, so the wrap check waits for the
 # function checks that read them.
@@ -79,18 +122,39 @@ ci:
 
 .PHONY: ci
 
-# both levels from a clean checkout to GDS, the ECO on the top, then the command at each shipped level
-# and the project checks
-SIGNOFF_STEPS := signoff.full.dir_bank signoff.full.boyle_dir_eco2 signoff.function.boyle_dir_eco handoff.check checks
+# Both products from a clean checkout: the 800 MHz levels to GDS with ECO 1 and ECO 2 on the top, and the
+# 900 MHz grade's levels, each with its hand-off views, then the command at each shipped level and the
+# project checks. The products run side by side after the kit is copied, each with half the sign-off
+# jobs and its steps in order, and each writes its own log.
+SIGNOFF_STEPS.800 := handoff signoff.full.dir_bank signoff.full.boyle_dir_eco2 signoff.function.boyle_dir_eco \
+  handoff.check checks
+SIGNOFF_STEPS.900 := grade900.handoff signoff.full.dir_bank_900 signoff.full.boyle_dir_900 grade900.handoff.check \
+  grade900.grade.checks
+SIGNOFF_PRODUCT_JOBS := 7
 
-signoff: handoff
+signoff.product.%: FORCE
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  if $(MAKE) -k --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	for step in $(SIGNOFF_STEPS.$*); do \
+	  echo "signoff $*: $$step"; \
+	  if $(MAKE) -k --no-print-directory $$step SIGNOFF_JOBS=$(SIGNOFF_PRODUCT_JOBS); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff $*: $$step FAILED"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "signoff $*: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: signoff
+signoff: kit
+	@mkdir -p $(BUILD)/signoff_logs
+	@status=0; \
+	for product in 800 900; do \
+	  ( MAKEFLAGS='$(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))' $(MAKE) --no-print-directory signoff.product.$$product \
+	    > $(BUILD)/signoff_logs/$$product.log 2>&1; echo $$? > $(BUILD)/signoff_logs/$$product.status ) & \
+	done; \
+	wait; \
+	for product in 800 900; do \
+	  echo "signoff: product $$product"; cat $(BUILD)/signoff_logs/$$product.log; \
+	  [ "$$(cat $(BUILD)/signoff_logs/$$product.status)" = 0 ] || status=1; \
+	done; \
+	grep -h '^signoff [0-9]*: [0-9]* passed' $(BUILD)/signoff_logs/800.log $(BUILD)/signoff_logs/900.log; \
+	exit $$status
+
+.PHONY: signoff kit
