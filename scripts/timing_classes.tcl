@@ -3,7 +3,7 @@
 # and writes a table of classes (endpoints that miss, worst slack, total) with the worst path of each.
 #
 # Environment: TIMING_CORNER, KIT_DIR, SDC_FILE, CLASS_TOP (dir_bank or boyle_dir), TOP_NETLIST,
-# TOP_SPEF, for a flat run also BANK_NETLIST and BANK_SPEF, and CLASS_REPORT.
+# TOP_SPEF, for a flat run also BANK_NETLIST and BANK_SPEF, for a top alone CLASS_LIBS, and CLASS_REPORT.
 set corner $::env(TIMING_CORNER)
 set kit_dir $::env(KIT_DIR)
 set top $::env(CLASS_TOP)
@@ -24,6 +24,8 @@ set libraries [lsort [glob -nocomplain $kit_dir/lib/$corner/asap7sc7p5t_*.lib]]
 if {[llength $libraries] == 0} { fail "no Liberty in $kit_dir/lib/$corner" }
 foreach library $libraries { read_liberty $library }
 read_liberty $kit_dir/lib/$corner/fakeram_256x128.lib
+# a top timed alone reads its partitions' timing views from CLASS_LIBS
+foreach library [expr {[info exists ::env(CLASS_LIBS)] ? $::env(CLASS_LIBS) : ""}] { read_liberty $library }
 if {$flat} { read_verilog $::env(BANK_NETLIST) }
 read_verilog $::env(TOP_NETLIST)
 link_design $top
@@ -67,6 +69,8 @@ proc classify {start end} {
         if {$::top eq "dir_bank"} { return "partition port" }
         return "top port"
     }
+    if {$end_ref eq "dir_bank"} { return "partition link, request, [get_full_name [get_cells -of_objects $end]]" }
+    if {$start_ref eq "dir_bank"} { return "partition link, result, [get_full_name [get_cells -of_objects $start]]" }
     if {$::flat && $start_bank ne $end_bank} {
         set bank [expr {$start_bank ne "" ? $start_bank : $end_bank}]
         set way [expr {$start_bank eq "" ? "request" : "result"}]
@@ -81,8 +85,10 @@ proc classify {start end} {
     return [expr {$::top eq "dir_bank" ? "other" : "top, other"}]
 }
 
+# CLASS_SLACK_MAX (ps) widens the table from the misses to every endpoint below that slack
+set slack_max [expr {[info exists ::env(CLASS_SLACK_MAX)] ? $::env(CLASS_SLACK_MAX) : 0.0}]
 set ends [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 \
-    -slack_max 0.0 -sort_by_slack]
+    -slack_max $slack_max -sort_by_slack]
 set classes [dict create]
 foreach path_end $ends {
     set class [classify [get_property $path_end startpoint] [get_property $path_end endpoint]]
@@ -92,7 +98,7 @@ foreach path_end $ends {
     }
     dict with classes $class {
         incr count
-        set total [expr {$total + $slack}]
+        if {$slack < 0} { set total [expr {$total + $slack}] }
         if {$slack < $worst} {
             set worst $slack
             set path $path_end
@@ -103,8 +109,8 @@ foreach path_end $ends {
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
 set worst_all [worst_slack -max]
-puts $report "setup at $corner, [llength $ends] endpoints with negative slack, WNS [format %.1f $worst_all] ps"
-puts $report [format "%-40s %9s %10s %12s  %s" class endpoints "worst ps" "total ps" "worst path"]
+puts $report "setup at $corner, [llength $ends] endpoints with slack below [format %.1f $slack_max] ps, WNS [format %.1f $worst_all] ps"
+puts $report [format "%-40s %9s %10s %12s  %s" class endpoints "worst ps" "TNS ps" "worst path"]
 set order [lsort -real -index 1 [lmap {class data} $classes { list $class [dict get $data worst] }]]
 foreach entry $order {
     set class [lindex $entry 0]

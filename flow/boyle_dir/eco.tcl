@@ -68,6 +68,11 @@ foreach inst $repeaters {
     $inst setDoNotTouch 1
 }
 repair_timing -setup -skip_pin_swap
+
+# a grade's own port repairs, from its settings
+if {[llength [info procs repair_ports]]} {
+    repair_ports
+}
 hold_cells 1
 repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_limits]
 hold_cells 0
