@@ -108,3 +108,131 @@ boyle_dir-eco2 (the top of ECO 2) with dir_bank-r7 met setup by 20.0 ps at SS an
 at FF, so the two shares fit the cycle together on the final layouts. Sign-off of that top finds its
 port registers within 36.8 ps of their mean clock arrival at SS, against a limit of 5% of the period
 (62.5 ps).
+
+900 MHz grade
+-------------
+
+The grade runs ``core_clk`` at 1,111 ps with the same uncertainty (40 ps setup, 10 ps hold) and
+5% OCV, and the neighbours keep their port budgets in absolute time, so each port path of the top
+loses the whole 139 ps. The request and result links are split again between the top and the
+partition inside 1,111 - 40 = 1,071 ps.
+
+Link split
+~~~~~~~~~~
+
+The grade keeps the shares of 60% and 65%. Both levels have room on each side of the split at the
+shorter cycle, so moving it would only take margin from one side to give it to the other.
+
+==================================  =====================  =====================
+Figure                              Request link           Result link
+==================================  =====================  =====================
+Partition budget (share)            666.6 ps (60%)         722.15 ps (65%)
+Partition's own share               1,111 - 666.6 - 40     1,111 - 722.15 - 40
+                                    = 404.4 ps             = 348.85 ps
+Top's bound at the pin              666.6 ps to the pin    722.2 - 40 = 682.2 ps
+                                                           from the pin
+Estimate at the top (800 MHz        413 ps                 440 ps
+derivation above)
+==================================  =====================  =====================
+
+Counted as above, the request link needs about 413 ps of the top's 666.6 ps and the result link
+about 440 ps of its 682.2 ps. Inside the partition every input is taken into a flop at the east
+strip and every output leaves a flop there, so the 404.4 and 348.85 ps hold the clock to output,
+a few gates and the pin buffer with room.
+
+Measured on the layouts of the grade at SS with the flow's extraction (timing classes of runs
+dir_bank_900-r2 and boyle_dir_900-r3), the partition's ports keep at least 72.6 ps, and the
+top's links to the far bank ``u_bank3`` at the end of the short leg keep 94.3 ps on the request
+side and 43.1 ps on the result side, the least of the eight banks.
+
+Budgets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+=================================================  ========  ======================  ===========
+Ports                                              Share     func (ps)               shift (ps)
+=================================================  ========  ======================  ===========
+``req_valid``, ``req_data``, ``res_credit``,       60%       666.6                   6,000
+``recall_credit``, ``rst_n``
+``res_valid``, ``res_data``, ``req_credit``,       65%       722.15                  6,500
+``wb_credit``
+``scan_in``, ``scan_out``                          50%       555.5                   5,000
+=================================================  ========  ======================  ===========
+
+The shift budgets are the 800 MHz ones, since shift runs at 10 ns in both grades, and the grade
+reads the same shift constraints. The grade's partition constraints
+(``constraints/dir_bank_900.func.sdc``), its sign-off port budgets (``signoff/dir_bank_900.toml``)
+and the top's bounds (``constraints/boyle_dir_900.func.sdc``, ``request_link`` and
+``result_link``) carry the same figures.
+
+SRAM path and early tap
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The lookup's update reads a time or tag SRAM and writes the other arrays in the same cycle. Its
+budget is 1,111 - 218 - 50 - 40 = 803 ps before OCV for the compare, the update and the wires,
+against 942 ps at 800 MHz. With the SRAMs' 10% late derate on the 218 ps read, 781 ps remain. The
+SRAM views are typical only, so the figure is an estimate.
+
+The SRAM clock pins keep their early tap of 35 ps. The tap moves time from the paths into the
+SRAMs to the paths out of them. On run dir_bank_900-r2 the reads into registers keep 30.7 ps and
+the writes from registers 36.8 ps, so a later tap would take time from the reads, the tighter
+side, and an earlier one would gain the reads at most 3 ps before the writes became the tighter
+side. An SRAM-to-SRAM path is launched and captured on the same tap and keeps 25.0 ps. The tap
+also covers the SRAMs' 50 ps hold at FF, which does not depend on the period.
+
+Top ports
+~~~~~~~~~
+
+Counted from the top's mean clock arrival M, the grade leaves each input 1,071 - D after its
+budget D and each output the same before it:
+
+===================================  ========  ====================
+Ports                                D (ps)    Left to the top (ps)
+===================================  ========  ====================
+crossbar requests and ready inputs   680       391
+crossbar outputs                     625       446
+data-array commands                  440       631
+owner recall                         560       511
+AHB-Lite (``hclk``, 5 ns)            2,000     2,960
+===================================  ========  ====================
+
+Every input is taken into a flop next to the spine and every output leaves one, so the 391 ps of
+the crossbar inputs are the binding figure. The ready inputs of the response channels also reach the
+clock gate of the response head, whose enable must settle before the gate's own setup, and this is
+the worst path of the grade's top: on run boyle_dir_900-r3 it keeps 11.9 ps with the flow's
+extraction and 3.7 ps in sign-off (``xrs1_ready`` to ``u_response1.u_head_gate``). The scan chain
+ends keep the 125 ps budget of the 800 MHz grade in functional mode, where they carry nothing.
+
+Hold between the trees
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's tree and each partition's tree are built apart and meet at the partition clock ports, so
+the hold of every link depends on how the two line up at FF. The grade keeps the 800 MHz hold margin
+of the top's repair (13 ps) and of the partition's (10 ps). The link paths leave and enter flops at
+both ends, so a link has at least a register's clock to output and its wire against the difference
+of the two trees. Flat timing over both levels is the check, since neither level's own sign-off
+sees the other's tree. On runs boyle_dir_900-r3 and dir_bank_900-r2 it reads hold +12.8 ps at FF,
+inside every partition (``u_walk.fill_time`` to ``u_issue.stage_base``), with the flops of both
+levels between 242.2 and 295.9 ps.
+
+Flat timing counts the top's port budgets from the mean arrival of every flop, the partitions'
+included, which at FF lies some 15 ps after the mean of the top's own flops that the top's sign-off
+takes. The top's output ports therefore hold to a minimum output delay of -15 ps in the top's repair
+round, which brought the flat hold of ``xrs0_data[89]`` from -1.1 ps (run boyle_dir_900-r2) to
+more than the margin.
+
+Clock-gate enables
+~~~~~~~~~~~~~~~~~~
+
+A clock gate's enable is captured on the gate's own clock pin, which the tree reaches earlier than
+the flops that the gate drives, so an enable has the cycle less the gate's insertion below those
+flops and its setup. The response heads' gates are the tightest (above). Every other gate at the top
+keeps at least 80.8 ps on run boyle_dir_900-r3 (flow's extraction), and no gate inside the partition
+is among the paths with less than 150 ps on run dir_bank_900-r2.
+
+Static drop
+~~~~~~~~~~~
+
+The 3% of each rail is shared as 0.6% in the partition and 2.4% at the top, with each SRAM at
+4.5 mW, its 4 mW at 800 MHz scaled with the clock. The partition's drop grows with its current, so
+the 0.29% that it read at 800 MHz becomes about 0.33% at 1.111 ns. Sign-off of run dir_bank_900-r2
+reads VDD 0.36% and VSS 0.33%, both at the clock buffer beside the SRAMs' column.
