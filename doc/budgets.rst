@@ -215,10 +215,10 @@ inside every partition (``u_walk.fill_time`` to ``u_issue.stage_base``), with th
 levels between 242.2 and 295.9 ps.
 
 Flat timing counts the top's port budgets from the mean arrival of every flop, the partitions'
-included, which at FF lies some 15 ps after the mean of the top's own flops that the top's sign-off
-takes. The top's output ports therefore hold to a minimum output delay of -15 ps in the top's repair
-round, which brought the flat hold of ``xrs0_data[89]`` from -1.1 ps (run boyle_dir_900-r2) to
-more than the margin.
+included. At FF that reference lies about 17 ps after the top's own flops (287.1 ps against about
+270 ps on run boyle_dir_900-r3), which the top's sign-off takes. The top's output ports therefore
+hold to a minimum output delay of -15 ps in the top's repair round, on top of its 13 ps margin, which
+brought the flat hold of ``xrs0_data[89]`` from -1.1 ps (run boyle_dir_900-r2) to a pass.
 
 Clock-gate enables
 ~~~~~~~~~~~~~~~~~~

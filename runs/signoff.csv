@@ -70,3 +70,20 @@ dir_bank,setup_slack_ns,0.032884
 dir_bank,synth_cells,19686
 dir_bank,timed_endpoints,20016
 dir_bank,wire_length_um,258978
+dir_bank_900,bench_hit_latency_cycles,7
+dir_bank_900,bench_miss_requests_per_kcycle,1007
+dir_bank_900,bench_owned_writes_per_kcycle,408
+dir_bank_900,bench_random_bank_requests_per_kcycle,1836
+dir_bank_900,bench_requests_per_kcycle,2000
+dir_bank_900,cell_area_um2,3900.35
+dir_bank_900,core_area_um2,10248.9
+dir_bank_900,die_area_um2,13411.9
+dir_bank_900,excepted_endpoints,0
+dir_bank_900,exceptions,1
+dir_bank_900,hold_slack_ns,0.011704
+dir_bank_900,period_ns,1.111
+dir_bank_900,power_mw,32.9291
+dir_bank_900,setup_slack_ns,0.028718
+dir_bank_900,synth_cells,20734
+dir_bank_900,timed_endpoints,20016
+dir_bank_900,wire_length_um,246410
