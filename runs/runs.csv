@@ -71,3 +71,14 @@ boyle_dir-eco1,boyle_dir,43ff2be+eco1,7_eco,57.2,0.0,13.0,,0,3891.0,26520,13.8,1
 boyle_dir-eco1,boyle_dir,43ff2be+eco1,6_final,57.0,0.0,13.0,,0,3891.0,26520,13.8,11.9
 boyle_dir-eco2,boyle_dir,43ff2be+eco1+eco2,7_eco,57.2,0.0,13.0,,0,3894.7,26577,13.8,11.9
 boyle_dir-eco2,boyle_dir,43ff2be+eco1+eco2,6_final,57.0,0.0,13.0,,0,3894.7,26577,13.8,11.9
+dir_bank_900-r1,dir_bank,38743d3,6_final,-119.0,-46966.0,,,,3826.2,24368,54.5,21.0
+boyle_dir_900-r1,boyle_dir,43ff2be+eco1+eco2,6_final,-119.0,-325795.3,,,,3894.7,26577,13.8,11.9
+dir_bank_900-r2,dir_bank,38743d3,3_place,36.4,0.0,14.5,,,3844.7,24836,54.7,24.4
+dir_bank_900-r2,dir_bank,38743d3,4_cts,10.8,0.0,10.0,,,3888.9,25046,55.3,19.9
+dir_bank_900-r2,dir_bank,38743d3,5_route,14.9,0.0,10.0,49,0,3890.6,25086,55.4,19.8
+dir_bank_900-r2,dir_bank,38743d3,6_final,25.0,0.0,12.8,49,0,3900.4,25220,55.5,19.7
+boyle_dir_900-r2,boyle_dir,43ff2be+eco1+eco2,3_place,67.6,0.0,9.7,,,3336.1,23491,11.8,7.3
+boyle_dir_900-r2,boyle_dir,43ff2be+eco1+eco2,4_cts,-22.2,-22.2,13.0,,,3725.7,25071,13.2,12.9
+boyle_dir_900-r2,boyle_dir,43ff2be+eco1+eco2,5_route,-22.0,-22.0,12.9,1213,0,3735.6,25119,13.2,14.9
+boyle_dir_900-r2,boyle_dir,43ff2be+eco1+eco2,6_final,8.9,0.0,12.5,,0,3814.7,25802,13.5,14.5
+boyle_dir_900-r3,boyle_dir,43ff2be+eco1+eco2,6_final,8.3,0.0,13.0,,0,3816.7,25834,13.5,14.5
