@@ -884,3 +884,77 @@ The change adds four flops on ``hclk``: the synchronizer's two stages and
 ``settle``. ECO 1's patched copy stays as it is, and ECO 2 is a patch on top of it
 with its testbench cases (Top floorplan, section "ECO 2").
 
+900 MHz grade
+-------------
+
+The 900 MHz grade is a second product of the block. It holds the shipped function, the release RTL
+with the patches of ECO 1 and ECO 2, and runs ``core_clk`` at 1.111 ns in functional mode. Its two
+levels are built as ``dir_bank_900`` and ``boyle_dir_900`` from the same modules, ``dir_bank`` and
+``boyle_dir``.
+
+The function is the same cycle for cycle. A hit is still answered 7 edges after acceptance (7.8 ns at
+the grade's clock) and a miss at edge 8. The top's outline, the partition's outline and SRAM places,
+the ports, the pin sides, both clocks and both modes are those of the 800 MHz block. ``hclk`` stays at
+5 ns, and shift mode runs both clocks at 10 ns with the 800 MHz shift constraints. The uncertainty
+(40 ps setup, 10 ps hold) and the 5% on-chip variation do not change.
+
+The crossbar, the data array, the recall network and the register fabric keep their port budgets in
+absolute time (Interface, section "Ports"), so every port path of the top loses the whole 139 ps of
+the shorter cycle. The two links between the levels keep the shares of 60% and 65%, which gives the
+partition input budgets of 666.6 ps and output budgets of 722.15 ps. The SRAM clock pins keep their
+early tap of 35 ps, which still covers the SRAMs' 50 ps hold at FF, and the reads into registers stay
+the tighter side of the tap. The split, the top's share of each link and the tap are derived in
+Partition port budgets, section "900 MHz grade".
+
+The shipped databases timed at 1.111 ns missed setup by up to 119.0 ps (runs dir_bank_900-r1 and
+boyle_dir_900-r1), on the walk's chain of maxima, the adders behind the time SRAM's read and the
+lookup's SRAM-to-SRAM update. Synthesis had built these for the 1,250 ps clock. Synthesis at the
+grade's clock builds them for the shorter cycle with 5% more cells in the partition, and no RTL change
+was needed, so the grade has no RTL patch of its own. Both levels were synthesized and laid out again
+with the grade's constraints and the 800 MHz layout settings. The partition's settings add nothing.
+The top's routed repair round adds two port repairs, which buffer again any input port whose net
+reaches logic and hold the output ports to a minimum output delay of -15 ps (Top floorplan, section
+"900 MHz grade"). ECO 1 and ECO 2 were edits of the routed 800 MHz top, whereas the grade's top is one
+full build of the patched RTL and has no frozen list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 800 MHz (dir_bank-r7, boyle_dir-eco2)
+     - 900 MHz (dir_bank_900-r2, boyle_dir_900-r3)
+   * - ``core_clk`` period
+     - 1,250 ps
+     - 1,111 ps
+   * - partition sign-off, setup at SS and hold at FF
+     - +32.9 ps, +11.7 ps
+     - +28.7 ps, +11.7 ps
+   * - top sign-off, setup at SS and hold at FF
+     - +45.7 ps, +12.9 ps
+     - +3.7 ps, +7.1 ps
+   * - flat timing over both levels, setup at SS and hold at FF
+     - +20.0 ps, +11.8 ps
+     - +18.7 ps, +12.8 ps
+   * - latest sink at SS derated, skew at SS
+     - 450.2 ps, 67.3 ps
+     - 439.3 ps, 56.5 ps
+   * - partition cells and cell area, final
+     - 24,368, 3,826 um2
+     - 25,220, 3,900 um2
+   * - top cells and cell area, final
+     - 26,577, 3,895 um2
+     - 25,834, 3,817 um2
+   * - partition power (TT, workload)
+     - 29.37 mW
+     - 32.93 mW
+   * - block power (TT, workload)
+     - 248.5 mW
+     - [[FILL: power_mw of the top's whole sign-off run on boyle_dir_900-r3]]
+   * - hit latency
+     - 7 edges
+     - 7 edges
+
+The grade's top sign-off figures come from its ``slack``, ``electrical`` and ``clocks`` checks.
+Integration, section "900 MHz grade", gives the clocks, the arrival table and the hand-off views of
+the grade, and Verification, section "900 MHz grade", its bench, mutant and equivalence runs.
