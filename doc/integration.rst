@@ -375,3 +375,143 @@ Not checked
   Liberty views have not been compared with the clock arrival table.
 * The SRAM has a typical-only timing view, so SRAM timing at SS and FF, in the Liberty views and in
   every figure above, is an estimate.
+
+900 MHz grade
+-------------
+
+The 900 MHz grade (Specification, section "900 MHz grade") is placed in the same way as the 800 MHz
+block. Its outline, pins, resets and rules for the neighbours are those of the sections above, and
+its power grid is built by the same settings. The figures below are those of run boyle_dir_900-r3 for
+the top and run dir_bank_900-r2 for the partition.
+
+The timing exceptions are those of section "Timing exceptions" at the grade's period. The bounds of
+one core period are 1,111 ps, the request link must reach each partition pin within 666.6 ps, and the
+result link has 682.2 ps from the partition pin.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - clock
+     - source
+     - frequency
+   * - ``core_clk``
+     - slice clock root
+     - 900 MHz (1.111 ns) in functional mode, 100 MHz in shift
+   * - ``hclk``
+     - fabric clock
+     - 200 MHz in functional mode, asynchronous to ``core_clk``, 100 MHz in shift
+
+The partition's own tree takes 181.9 ps in its SS view, 147.5 ps at TT and 129.9 ps at FF. The
+limits of 595 ps of insertion and 100 ps of skew are those of the 800 MHz block. The flat timing
+check over both levels (run boyle_dir_900-r3 with dir_bank_900-r2) gives:
+
+==========  ===========================  ================  ================  ================
+Corner      Insertion, latest, derated   Skew              Setup             Hold
+==========  ===========================  ================  ================  ================
+SS          439.3 ps                     56.5 ps           +18.7 ps          +29.4 ps
+FF          310.7 ps                     53.6 ps           +156.4 ps         +12.8 ps
+==========  ===========================  ================  ================  ================
+
+The worst setup path at SS runs from the head of bank 3's return buffer into a response output
+register (``g_link[3].u_return.head_data[36]`` to ``u_response0.out_data[45]``), which is tapped
+early and loses that advance in setup. The worst hold at FF lies inside every partition
+(``u_walk.fill_time[17]`` to ``u_issue.stage_base[15]``), and the worst hold of the top is +13.0 ps
+on the command queue (``u_command.skid_data[8]`` to ``u_command.out_data[8]``). In shift mode the
+check passes with the same insertion, skew and hold.
+
+Sign-off of the top on its own, with the partition's Liberty views, reads a setup slack of +3.7 ps at
+SS from ``xrs1_ready`` to the clock gate of the response head (``u_response1.u_head_gate``) and a hold
+slack of +7.1 ps at FF on a return buffer (``g_link[3].u_return.older[72]`` to
+``g_link[3].u_return.head_data[72]``). The flow's final stage reads +8.3 ps and +13.0 ps, and flat
+timing reads +13.1 ps of hold on the same return-buffer path. Those sign-off figures come from its
+``slack``, ``electrical`` and ``clocks`` checks, which all pass.
+
+The propagated arrival from the ``core_clk`` port without derate comes from the clock arrival table
+of run boyle_dir_900-r3 (flat timing over both levels with dir_bank_900-r2).
+
+=============  ============  ============  ===============  ===============  ===============  ===============
+Instance       Port SS (ps)  Port FF (ps)  Flops SS (ps)    Flops FF (ps)    SRAMs SS (ps)    SRAMs FF (ps)
+=============  ============  ============  ===============  ===============  ===============  ===============
+``u_bank0``    220.1         147.1         382.4 to 407.6   253.9 to 280.4   367.7 to 370.2   251.3 to 258.0
+``u_bank1``    213.9         145.4         376.5 to 401.7   252.3 to 278.9   361.8 to 364.3   249.8 to 256.5
+``u_bank2``    221.6         154.3         386.2 to 411.5   262.4 to 289.0   371.5 to 374.1   259.9 to 266.6
+``u_bank3``    219.7         154.1         382.5 to 407.7   261.1 to 287.6   367.8 to 370.4   258.5 to 265.2
+``u_bank4``    217.6         146.6         380.1 to 405.4   253.4 to 279.9   365.4 to 368.0   250.8 to 257.5
+``u_bank5``    217.9         156.0         382.1 to 407.3   263.7 to 290.2   367.4 to 369.9   261.1 to 267.8
+``u_bank6``    213.6         150.0         377.1 to 402.3   257.3 to 283.8   362.4 to 364.9   254.7 to 261.4
+``u_bank7``    224.8         161.6         389.0 to 414.2   269.3 to 295.9   374.3 to 376.9   266.8 to 273.5
+=============  ============  ============  ===============  ===============  ===============  ===============
+
+The top's 4,589 ``core_clk`` flops lie between 370.2 and 418.3 ps at SS (mean 403.0 ps) and between
+242.2 and 283.2 ps at FF (mean 266.3 ps). The earliest are the response output registers on their
+early tap. Its 102 ``hclk`` flops lie between 71.6 and 72.9 ps at SS and between 43.9 and 45.2 ps at
+FF.
+
+Port timing
+~~~~~~~~~~~
+
+The grade keeps the port budgets of Interface, section "Ports", in picoseconds, so at 1.111 ns each
+input and output has 139 ps less of the cycle than in the 800 MHz block. Each delay counts from the
+mean clock arrival of the top's own registers, 403.0 ps after the port at SS and 266.3 ps at FF in the
+arrival table above. Sign-off of the top takes its reference at 396.3 ps at SS and 264.7 ps at FF,
+and finds every one of the 688 port registers within 31.1 ps of it at SS, against 5% of the period
+(55.6 ps). Every minimum delay in the constraints is 0.
+
+The layout repairs the hold of the output ports against a minimum output delay of -15 ps, because
+flat timing counts the budgets from the mean arrival of every flop of both levels, which lies about
+17 ps later at FF (Partition port budgets, section "Hold between the trees"). The handed constraints
+keep the minimum of 0.
+
+Power
+~~~~~
+
+The partition's sign-off on dir_bank_900-r2 reads 32.93 mW at TT on the workload run, against 29.37 mW at
+800 MHz. Its drop is 0.36% of the supply on VDD (2.5 mV) and 0.33% on VSS (2.29 mV), both at the clock
+buffer beside the SRAMs' column, within its share of 0.6% (Partition port budgets, section "Static
+drop").
+
+The top's sign-off counts each partition at the power of that run. It reads [[FILL: power_mw of the
+top's whole sign-off run on boyle_dir_900-r3]] for the block, and a drop of [[FILL: ir_drop VDD
+percent, mV and place]] on VDD and [[FILL: ir_drop VSS percent, mV and place]] on VSS, within the
+top's share of 2.4%.
+
+Scan
+~~~~
+
+The grade has the 56 chains of the 800 MHz block. Chains 0 to 6 hold the top's ``core_clk`` flops
+(654 on chain 0 and 655 on each of the others), chain 7 its 96 ``hclk`` flops, and chains ``8 + 6b``
+to ``13 + 6b`` run through bank ``b`` (777 or 778 flops each). Shift mode is that of section "Scan".
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make grade900.handoff`` builds the views of both levels of the grade from its final databases into
+``build/handoff_900/dir_bank`` and ``build/handoff_900/boyle_dir``. The views, their names and the way
+the constraint files are written are those of section "Hand-off views", with the grade's constraints
+at 1.111 ns. The partition's budgets document is Partition port budgets, whose section "900 MHz grade"
+holds the grade's figures.
+
+``make grade900.handoff.check`` reads the folder back with the items of section "Hand-off views".
+On the views of runs boyle_dir_900-r3 and dir_bank_900-r2 [[FILL: items passed of the total, for the
+top and for the partition, from make grade900.handoff.check]].
+
+Not checked
+~~~~~~~~~~~
+
+* The spine is 24 um wide, as in the 800 MHz block, and the grade's floorplan check fails on it too.
+* The DRC deck ran on 36 of the partition's 144 windows (run dir_bank_900-r2) and on [[FILL: windows
+  run and windows in all, from the top's whole sign-off run]] of the top's. The other windows were not
+  run.
+* The notch trial's limits of section "Not checked" hold for the grade, and flat timing covers SS and
+  FF only.
+* The SRAM's timing view is typical only, and the grade's SRAM-to-SRAM update keeps 25.0 ps on the
+  flow's extraction, so that margin is an estimate.
+* The gap between the flow's hold and sign-off's at the top's worst endpoints is [[FILL: least,
+  median, 90th percentile and largest gap of make grade900.checks.hold_gap]]. The top's repair keeps
+  the 800 MHz margin of 13 ps, which was chosen from the gaps of the 800 MHz layouts.
+* The timed reset-edge runs of Verification, section "Reset edge on the routed tops", were made on
+  the routed tops of ECO 1 and ECO 2 only, not on the grade's top.
