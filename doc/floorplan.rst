@@ -134,3 +134,42 @@ ASAP7 needs a tap within 30 um of every cell along the row. Every row segment st
 with a tap cell, and taps are placed at most 25 um apart. The longest segment is the east strip
 at 24.1 um, so run dir_bank-r7 needs no tap inside a segment and every cell lies within about
 12 um of a tap.
+
+900 MHz grade
+-------------
+
+The partition of the 900 MHz grade (Specification, section "900 MHz grade") has the floorplan above.
+Its outline, array places and orientations, halos, east strip, pin band, clock tree method, power
+grid and taps come from the 800 MHz settings, and the grade's own partition settings
+(``grade900/dir_bank.tcl``) change nothing. The figures are those of run dir_bank_900-r2, which
+synthesized the same RTL at 1.111 ns. The floorplan check passes all 22 items on its placed database.
+
+Synthesis at the shorter clock gave about 5% more cells, and the rows run at 55.5% after routing,
+1.5 points above the target and inside the band of 50 to 58% that the outline takes without resizing
+(Project checks, section "Floorplan and scan").
+
+============================  ======  ===============  ===========  ========  =========
+Stage (run dir_bank_900-r2)   Cells   Cell area (um2)  Utilization  WNS (ps)  Hold (ps)
+============================  ======  ===============  ===========  ========  =========
+Placed and repaired           24,836  3,845            54.7%        36.4      14.5
+Clock tree and repair         25,046  3,889            55.3%        10.8      10.0
+Routed                        25,086  3,891            55.4%        14.9      10.0
+Final, after hold repair      25,220  3,900            55.5%        25.0      12.8
+============================  ======  ===============  ===========  ========  =========
+
+Setup is taken at SS and hold at FF, on the flow's estimates before the final stage and on its
+extraction there. The cells are 19.7% SLVT, and hold repair added 453 buffers (0.97% of the cell
+area), against 669 on run dir_bank-r7.
+
+The tree is built by the same settings and comes out about 20 ps shorter than on run dir_bank-r7.
+
+=======  ==================================  ==================================
+Corner   Insertion in the view, latest (ps)  Insertion in the view, earliest (ps)
+=======  ==================================  ==================================
+SS       181.9                               134.0
+TT       147.5                               110.5
+FF       129.9                               96.5
+=======  ==================================  ==================================
+
+On the final layout the flops span 156.7 to 181.9 ps at SS and the arrays 141.9 to 144.5 ps, so the
+arrays lead their 24 nearest flops by 33.9 to 38.7 ps, around the planned 35 ps.
