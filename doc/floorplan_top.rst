@@ -806,3 +806,60 @@ ECO 1, with the same 70 ps setup margin on the new paths.
 
    The south end of the spine on run boyle_dir-eco2 (x 0 to 70 um, y 0 to 100 um), with the cells of
    ECO 2 highlighted and the AHB-Lite pins at the bottom edge, drawn by ``make eco2.pictures``.
+
+900 MHz grade
+-------------
+
+The top of the 900 MHz grade (Specification, section "900 MHz grade") has the floorplan of this
+document. Its outline, spine, channels, partition places and orientations, pins, power grid, wire
+plan and clock tree come from the 800 MHz top settings, on the partition of run dir_bank_900-r2. The
+floorplan check finds the eight partitions at their planned places and the 395 west, 42 notch and 255
+south pins on their edges, and fails only on the 24 um spine, as on the 800 MHz top. The grade's top
+is one build of the patched RTL from synthesis at 1.111 ns to GDS, not an edit of a routed database,
+so neither ECO's procedures are used. The figures are those of run boyle_dir_900-r3.
+
+Port repairs
+~~~~~~~~~~~~
+
+The grade's top settings (``grade900/boyle_dir.tcl``) give the routed repair round a procedure
+``repair_ports``, and add nothing else.
+
+* Setup repair in the later stages can move loads of a static input from its port buffer onto the
+  port's own net, which sign-off's port check fails. On run boyle_dir_900-r2 this left ``slice_id[0]``
+  and ``slice_id[3]`` driving gates directly. The round therefore inserts a BUFx2 (RVT) on every input
+  port whose net reaches a cell other than a buffer, an inverter or a delay cell. On run
+  boyle_dir_900-r3 it inserted two, and sign-off's port check passes.
+* The output ports (``xrq*_ready``, ``xrs*``, ``dac_*`` and ``orc_*``) are given a minimum output
+  delay of -15 ps from the mean arrival for the round's hold repair, on top of the 13 ps margin.
+  Flat timing counts the budgets from the mean arrival of every flop of both levels, which lies about
+  17 ps after the top's own at FF, and on run boyle_dir_900-r2 it found ``xrs0_data[89]`` 1.1 ps short
+  of hold.
+
+Stages
+~~~~~~
+
+Setup is taken at SS and hold at FF, with the flow's estimates up to the repair round and its
+extraction at the final stage. The stages up to routing are those of run boyle_dir_900-r2.
+
+==============  ========  ========  =========  =======  ==============
+Stage           WNS (ps)  TNS (ps)  Hold (ps)  Cells    Cell area (um2)
+==============  ========  ========  =========  =======  ==============
+3_place         67.6      0.0       9.7        23,491   3,336.1
+4_cts           -22.2     -22.2     13.0       25,071   3,725.7
+5_route         -22.0     -22.0     12.9       25,119   3,735.6
+6_eco           -19.5     -45.2     3.6        25,834   3,816.7
+6_final         8.3       0.0       13.0       25,834   3,816.7
+==============  ========  ========  =========  =======  ==============
+
+The setup misses of the tree, routed and repair stages are the path from ``xrs1_ready`` to the clock
+gate of the response head (``u_response1.u_head_gate``), which the final extraction meets by 8.3 ps.
+That path stays the worst of the top (Partition port budgets, section "Top ports"). In the repair
+round the result link of bank 1 also misses by up to 13.6 ps on the estimates, and the final stage
+meets it. The hold figure of the repair round is that of ``xrs1_data[84]`` against the -15 ps minimum,
+so the repair did not reach its 13 ps margin on that port. With the constraints' minimum of 0 the
+final stage reads +13.0 ps, and flat timing over both levels passes hold at FF by 12.8 ps
+(Integration, section "900 MHz grade").
+
+Against run boyle_dir_900-r2 the repairs added 32 cells and 2.0 um2. The top has 590 hold buffers
+(1.21% of its cell area), 1,489 planned repeaters and 14.5% SLVT cells, and the router left no
+marker.
