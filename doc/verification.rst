@@ -1247,3 +1247,130 @@ ran passed.
        the acknowledge's first stage stuck at 0, ``!hresetn`` stuck at 1 in ``ahb_hreadyout``),
        and ``latency`` caught each.
 
+900 MHz grade
+-------------
+
+The 900 MHz grade (Specification, section "900 MHz grade") has the shipped function, so it is
+verified with the twice-patched bench of ECO 2. ``make grade900.grade.src`` makes its copy of the
+repository with the patches of ECO 1 and ECO 2 and the grade's design patch, which sets the
+``core_clk`` period to 1.111 ns and names the grade's constraints in the design files. No RTL or bench
+file changes. Sign-off's lock check of the copy finds none of the 16 locked files missing or changed,
+and every run is given ``+period_ns=1.111``. The copy's partition files (``rtl/bank``,
+``dir_bank.sv`` and ``boyle_pkg.sv``) were compared with the release's and are the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - check
+     - partition, sign-off on run dir_bank_900-r2
+     - top, sign-off on run boyle_dir_900-r3
+   * - design
+     - pass, 14 of 14 items, 10 runs, no reach inside the design
+     - [[FILL: result, items and runs of the design check]]
+   * - bench
+     - pass, all 10 runs, 8.0 s of simulation. ``requests_per_kcycle`` 2000,
+       ``random_bank_requests_per_kcycle`` 1836, ``hit_latency_cycles`` 7,
+       ``miss_requests_per_kcycle`` 1007, ``owned_writes_per_kcycle`` 408
+     - [[FILL: result, runs passed and seconds of simulation of the bench check]]
+   * - gate-level runs
+     - pass, 20 items, every run on the synthesized and final netlists from four start states
+     - [[FILL: result and items of the gate-level check]]
+   * - coverage
+     - pass, lines 97.8 % (702 of 718), branches 97.4 % (304 of 312). The branches not reached
+       are the eight of bank 0 listed in section "Coverage".
+     - [[FILL: lines and branches covered of the whole block]]
+   * - mutants
+     - pass, all 26 of 30 (87%), control 18 of 20 (90%) with two more proved equivalent
+     - [[FILL: mutants caught of 30 and control mutants of 20, with the survivors]]
+
+The two control mutants that sign-off proved equivalent are the walk request stuck at 1 as the
+condition of the walk's request offset (``bank_walk.sv`` line 121) and the parity report stuck at 1
+as the condition of the report's set (``bank_result.sv`` line 191). The partition's survivors, in
+``mutants/mutants.csv`` of its sign-off folder, are all in the table of section "Mutants", which
+gives the full argument. The release 1.5 run on dir_bank-r7 proved the own-entry mutant equivalent
+within its time limit and drew another in its place, and caught 27 of 30.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - number
+     - surviving mutant
+     - why no port shows it
+   * - 5
+     - ``beat_valid`` stuck at 1 in the ``LTIME`` load (``bank_ingress.sv`` line 61)
+     - The bank takes ``LTIME`` sooner, which Interface allows.
+   * - 7
+     - bit 10 of ``a - b`` stuck at 1 in the serial compare (``boyle_pkg.sv`` line 215, the walk's
+       ``mts``)
+     - Two equal times compare as later, and the maximum then takes the other of two equal values.
+   * - 15
+     - the replay's own-entry compare stuck at 0 in the recall-buffer search
+       (``bank_recall_buffer.sv`` line 113)
+     - Proved equivalent in every entry by ``make formal.own_entry_all`` (section "Mutant proofs"),
+       which sign-off left a survivor as in the release 1.1, 1.2 and 1.4 runs.
+   * - 19
+     - bit 4 of ``older[i]`` stuck at 1 in the replay pick (``bank_recall_buffer.sv`` line 267)
+     - An older lower entry still blocks the added pick, so the same entry replays.
+   * - 94
+     - ``difference != 0`` stuck at 1 (``boyle_pkg.sv`` line 215, the walk's fold base)
+     - As for number 7.
+   * - 104
+     - the accept clearing the recall due flag stuck at 0 (``bank_recall_buffer.sv`` line 180)
+     - The RECALL is still sent after the writeback was accepted, which Interface leaves free.
+
+Four-state and scan runs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's four-state run (Project checks, section "Four-state run") on the RTL of the grade's copy
+finds every control known after reset, in 2,512 ``core_clk`` cycles and 631 ``hclk`` cycles, with 144
+of 146 offered requests taken. The shift runs pass on the placed netlists of both levels, through the
+six partition chains of 777 or 778 flops and through all 56 chains of the block (Integration,
+section "900 MHz grade", subsection "Scan").
+
+Equivalence
+~~~~~~~~~~~
+
+``make GRADE=900 dir_bank.equiv grade.equiv`` runs the partition's equivalence check and the two
+steps of the top's (Project checks, section "ECO equivalence") on the grade's builds. The rule of the
+top's steps is ECO 1's, which was seen to fail on a faulty netlist. Each step passes only when the
+equivalence tool exits with 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 22 12
+
+   * - target
+     - compares
+     - result
+     - time
+   * - ``dir_bank.equiv``
+     - the copy's RTL of ``dir_bank`` against the placed netlist of dir_bank_900-r2, registers free,
+       ``scan_en`` at 0 and ``scan_out`` left out, the four SRAMs as boxes
+     - equivalent, 90 outputs and 556 SRAM pins compared
+     - 12.2 s
+   * - ``grade.equiv``, step 1
+     - the copy's RTL of ``boyle_dir`` against the synthesized netlist of boyle_dir_900-r3, registers
+       free, the eight partitions as boxes
+     - equivalent, 376 outputs and 824 partition pins compared
+     - 4.7 s
+   * - ``grade.equiv``, step 2
+     - the synthesized netlist against the final one, register by register, ``scan_en`` at 0 and
+       ``scan_out`` left out, clock gates read as the enables of their flops
+     - equivalent, 320 outputs and 824 partition pins compared
+     - 2.7 s
+
+The logs are ``build/dir_bank_900/equiv/equiv.log`` and ``build/boyle_dir_900/equiv/rtl/equiv.log``
+and ``final/equiv.log``, and the times are the tool's wall time on four threads. As for ECO 1, the
+top's steps leave glitches on clocks and resets and the crossings between the clocks unchecked.
+Sign-off's own proofs of the partition pass as well, with 90 outputs, 4,667 registers and 556 SRAM
+inputs proved equal to the RTL and to the synthesized netlist at ``scan_en`` 0.
+
+Not run
+~~~~~~~
+
+The wrap case of ``recall_count`` and the mutant proofs are not run on the grade's copy. They read
+the RTL and bench of ECO 2's copy and of the release, which the grade's copy holds unchanged, and
+run with the 800 MHz checks. The timed reset-edge runs (section "Reset edge on the routed tops") were
+not made on the grade's routed top.
