@@ -314,3 +314,47 @@ replaced by an AO332x1 on the same nets. Step 2 then exited with 1 after 3.7 s a
 ``u_register_file.response_data[5]`` as the point that differs, with the changed gate as the first
 suspect. The same change in a copy of ``1_synth.v`` (gate ``_19234_``) made step 1 exit with 1 after
 45 s, at ``ahb_hrdata[5]``. Neither copy is kept in the repository.
+
+900 MHz grade
+-------------
+
+``make grade900.grade.checks`` runs the checks of the 900 MHz grade (Specification, section "900 MHz
+grade"). It calls make with ``GRADE=900``, which reads the grade's settings, and makes ``grade.checks``.
+That target holds the checks of the table above except the wrap case of ``recall_count`` and the
+mutant proofs, which read RTL that the grade shares with ECO 2's copy and the release and run with the
+800 MHz checks. The ECOs' floorplan, frozen-list and equivalence checks give way to ``grade.equiv``,
+the two steps of ``eco.equiv`` on the grade's top, and the partition's ``dir_bank.equiv`` is added
+(Verification, section "900 MHz grade"). ``make signoff`` runs the target as the last step of the
+grade's product.
+
+The grade's settings give every check its inputs. The databases and netlists come from
+``build/dir_bank_900`` and ``build/boyle_dir_900``, the functional constraints are
+``constraints/dir_bank_900.func.sdc`` and ``constraints/boyle_dir_900.func.sdc``, and shift mode reads
+the 800 MHz shift constraints. ``CORE_PERIOD_PS`` is 1111, and flat timing fails when the ``core_clk``
+period of the constraints it reads differs from it (10,000 ps in shift). The checks that read
+sign-off's extraction or timing tables take them from ``build/signoff/dir_bank_900`` and
+``build/signoff/boyle_dir_900``, and the notch trial reads the grade's abstract. Outputs go to
+``build/checks_900``.
+
+==============================  ================================================================================
+Target                          Result on runs dir_bank_900-r2 and boyle_dir_900-r3
+==============================  ================================================================================
+``checks.floorplan.dir_bank``   PASS, 22 items
+``checks.floorplan.boyle_dir``  FAIL, 1 of 31 items, the 24 um spine (section "Floorplan and scan")
+``dir_bank.equiv``              PASS, equivalent
+``grade.equiv``                 PASS, both steps equivalent
+``checks.vt_share``             PASS, 19.7% SLVT in the partition, 14.5% at the top, 19.1% over both
+``checks.hold_buffers``         PASS, 0.97% of the cell area in the partition, 1.21% at the top, 0.99% over both
+``checks.four_state``           PASS
+``checks.scan.dir_bank``        PASS, 6 chains
+``checks.scan.boyle_dir``       PASS, 56 chains
+``checks.flat_timing``          PASS at SS and FF in both modes, 5 items each
+``checks.cells``                written, 25,834 cells of the top by origin
+``checks.notch_trial``          [[FILL: result of the notch trial on the grade's abstract]]
+``checks.wire_plan``            [[FILL: result and worst slew of the wire plan check]]
+``checks.hold_gap``             [[FILL: result of the hold gap check]]
+``checks.partition_inputs``     [[FILL: result of the partition input edges at SS, TT and FF]]
+==============================  ================================================================================
+
+The last four read the top's abstract or sign-off's extraction of the top, which the grade's hand-off
+and the top's whole sign-off run write.
