@@ -69,9 +69,9 @@ $(foreach corner,$(HANDOFF_CORNERS), \
 # $(call handoff_sdc,LEVEL,PREFIX,MODE,CORNER,INPUTS,ENV,SDC)
 define handoff_sdc
 $(HANDOFF)/$(1)/$(1).$(3).$(4).sdc: $$($(2)_BUILD)/6_final.odb $$($(2)_BUILD)/6_final_$(4).spef \
-  $(7) $(5) /opt/signoff/sdc.tcl $$(FLOW_LIB) scripts/handoff_sdc.tcl
+  $(strip $(7)) $(5) /opt/signoff/sdc.tcl $$(FLOW_LIB) scripts/handoff_sdc.tcl
 	@mkdir -p $$(@D) $$($(2)_LOGS)
-	$$($(6)) SDC_FILE=$(7) CORNERS=$(4) HANDOFF_MODE=$(3) HANDOFF_SDC=$$@ \
+	$$($(6)) SDC_FILE=$(strip $(7)) CORNERS=$(4) HANDOFF_MODE=$(3) HANDOFF_SDC=$$@ \
 	  $$(call pnr,scripts/handoff_sdc.tcl,$$($(2)_LOGS)/handoff_$(3)_$(4).log)
 HANDOFF_FILES += $(HANDOFF)/$(1)/$(1).$(3).$(4).sdc
 endef
