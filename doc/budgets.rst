@@ -198,8 +198,9 @@ AHB-Lite (``hclk``, 5 ns)            2,000     2,960
 Every input is taken into a flop next to the spine and every output leaves one, so the 391 ps of
 the crossbar inputs are the binding figure. The ready inputs of the response channels also reach the
 clock gate of the response head, whose enable must settle before the gate's own setup, and this is
-the worst path of the grade's top: on run boyle_dir_900-r3 it keeps 11.9 ps with the flow's
-extraction and 3.7 ps in sign-off (``xrs1_ready`` to ``u_response1.u_head_gate``). The scan chain
+the worst path of the grade's top: on run boyle_dir_900-r3 it keeps 8.3 ps in the flow's final
+stage, 18.9 ps in flat timing and 3.7 ps in the top's sign-off (``xrs1_ready`` to
+``u_response1.u_head_gate``). The scan chain
 ends keep the 125 ps budget of the 800 MHz grade in functional mode, where they carry nothing.
 
 Hold between the trees

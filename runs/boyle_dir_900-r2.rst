@@ -23,8 +23,9 @@ Stage           WNS (ps)  TNS (ps)  Hold (ps)  Cells    Cell area (um2)
 6_final         8.9       0.0       12.5       25,802   3,814.7
 ==============  ========  ========  =========  =======  ==============
 
-The misses of the tree and routed stages are the scan chain end ``scan_in[49]`` to ``u_bank6`` on
-the flow's estimates, which the final extraction meets. The router left no marker.
+The misses of the tree and routed stages are the crossbar's ready input ``xrs1_ready`` into the
+clock gate of the response head (``u_response1.u_head_gate``) on the flow's estimates, which the final
+extraction meets. The router left no marker.
 
 Sign-off of ``slack`` and ``electrical`` (``--only``) and flat timing::
 
