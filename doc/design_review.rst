@@ -20,8 +20,11 @@ Top floorplan, section "ECO 1") before it was built, which tried to break its
 crossing, reset, scan, clock attach, placement and power grid against the
 specification. Rows G1 to G5 come from a review of ECO 2 (Specification, section
 "ECO 2") before its sign-off, which tried to break it against the specification
-on its patched RTL and on the first build of its layout. Every other fix is part
-of the specification.
+on its patched RTL and on the first build of its layout. Rows H1 to H8 come from a
+review of the 900 MHz grade's budgets (Partition port budgets, section "900 MHz
+grade"), which recomputed them from the specification, the budgets and the
+floorplan and timed the grade's layouts of runs dir_bank_900-r2 and boyle_dir_900-r3
+again. Every other fix is part of the specification.
 
 Status is given for the layouts of release 1.2, run dir_bank-r7 for the partition and
 run boyle_dir-r17 for the top, on the frozen RTL of commit 43ff2be (the partition's
@@ -723,3 +726,134 @@ level).
        resets together and the first access after them. The Top floorplan section
        is written.
      - fixed
+   * - H1
+     - The far bank's links at SS were recomputed. The shares give 0.60 x 1,111 =
+       666.6 ps and 0.65 x 1,111 = 722.15 ps, which leave the partition 404.4 ps
+       after an input pin and 348.85 ps before an output pin, and the top 666.6 ps to
+       the pins of ``u_bank3`` and 682.2 ps from them. Timed again with the flow's
+       extraction, the top alone with the partition's views keeps 94.9 ps on the
+       request link of ``u_bank3`` (``u_dispatch.link_data[274]`` to ``req_data[1]``)
+       and 44.3 ps on its result link (``res_data[65]`` to
+       ``g_link[3].u_return.head_data[65]``), the least of the eight banks. The
+       partition alone keeps 72.6 ps at its ports, the least at ``res_data[70]``.
+       Over both levels the bounds at the pins do not apply, and the paths through
+       the pins of ``u_bank3`` keep 276.4 ps (request) and 175.5 ps (result). The
+       split of 60% and 65% holds at 1.111 ns, since every side keeps a margin.
+     - none
+     - none
+     - timing classes of runs dir_bank_900-r2 and boyle_dir_900-r3 at SS, and flat
+       timing of the grade at SS
+     - open
+   * - H2
+     - The SRAM path was recomputed. 1,111 - 218 - 50 - 40 = 803 ps, and 781 ps
+       remain after the 10% late derate on the read. The grade's constraints derate
+       cell delays only, so the 50 ps setup carries no derate, where Specification,
+       section "Port budgets", counts 55 ps. On run dir_bank_900-r2 at SS the
+       SRAM-to-SRAM update keeps 25.0 ps, the reads into registers 29.1 ps (into
+       ``u_walk.request_offset_q[7]``, classed as rebase walk) and 30.7 ps (into
+       ``u_result``), and the writes from registers 36.8 ps. The SRAM clock pins
+       stand 25 to 28 ps before the mean of the partition's flops at SS. At FF the
+       writes hold by 27.2 ps against the SRAMs' 50 ps hold and the 10 ps
+       uncertainty (``u_walk.delta_negated[1]`` to ``wd_in[113]`` of a time SRAM),
+       and the reads by 176.9 ps. The budget and the tap hold.
+     - none
+     - none
+     - timing classes of run dir_bank_900-r2 at SS, and the partition timed at FF
+       with the flow's extraction
+     - open
+   * - H3
+     - Hold at FF between the top's tree and each partition's tree was recomputed
+       from the flat arrivals. Flat timing of runs boyle_dir_900-r3 and
+       dir_bank_900-r2 reads +12.8 ps inside ``u_bank0`` (``u_walk.fill_time[17]`` to
+       ``u_issue.stage_base[15]``), with the flops of both levels between 242.2 and
+       295.9 ps. The paths through the request pins of banks 0 to 7 hold by 48.0,
+       92.5, 162.5, 188.0, 38.0, 89.1, 52.6 and 82.5 ps, and those through the result
+       and credit pins by 34.5, 98.4, 148.4, 172.7, 51.1, 102.9, 22.2 and 125.7 ps,
+       the least from ``u_bank6/res_data[17]`` to ``g_link[6].u_return.newest[17]``.
+       The top's sign-off reads 7.1 ps at FF inside the top. At SS the latest sink is
+       at 439.3 ps derated and the skew is 56.5 ps, against 595 ps and 100 ps. The
+       hold margins hold.
+     - none
+     - none
+     - flat timing of the grade at FF and SS, and sign-off of slack of run
+       boyle_dir_900-r3
+     - open
+   * - H4
+     - The clock-gate enables of both levels were recomputed. The worst is
+       ``xrs1_ready`` to ``u_response1.u_head_gate``. The gate's clock pin is reached
+       at 264.0 ps at SS, 159.1 ps before the reference register of the input delay
+       (423.1 ps), and the ICGx1 takes 62.7 ps of setup, so the enable has
+       1,111 - 40 - 680 - 159.1 - 62.7 = 169.2 ps for its 157.3 ps path and keeps
+       11.9 ps. It keeps 18.6 ps over both levels and 3.7 ps in sign-off. In the
+       stage's final report ``xrs0_ready`` to ``u_response0.u_head_gate`` keeps
+       21.6 ps, and every other gate of the top keeps at least 80.8 ps. Inside the partition the worst enable
+       keeps 508.8 ps at SS (``u_walk.walking`` to the gate of request queue entry 3)
+       and holds by 93.7 ps at FF. The enables hold, and the response heads' gates
+       are the least margin of the grade's top.
+     - none
+     - none
+     - timing classes of run boyle_dir_900-r3 at SS, flat timing of the grade, and
+       sign-off of slack of run boyle_dir_900-r3
+     - open
+   * - H5
+     - The static drop shares were recomputed. Sign-off of run dir_bank_900-r2 reads
+       0.357% on VDD (2.50 mV at ``clock_array_0``) and 0.327% on VSS (2.29 mV)
+       against 0.6%. The analysis gives each SRAM 7.11 to 7.16 mW, the 4.5 mW of the
+       configuration added to the 2.6 mW that its Liberty view gives for the
+       workload, so the figure is on the safe side (6.35 mW in the same way at
+       800 MHz). The percentages are taken of 0.7 V, while Specification, section
+       "Power grid", gives the shares in mV at 0.63 V, where the partition's drop is
+       0.40%. No sign-off of the static drop of the grade's top is on record (its
+       sign-off of slack ran slack, clocks and electrical only), so the 2.4% share is
+       unchecked. The drop
+       of run boyle_dir-eco2 (11.4 mV on VDD and 13.5 mV on VSS, with each partition
+       at 29.37 mW), scaled to the grade's 32.93 mW, gives about 12.8 and 15.1 mV,
+       1.8% and 2.2% of 0.7 V. At 0.63 V the VSS figure reaches the 2.4% share.
+     - minor
+     - Sign-off of the static drop runs on the grade's top with the partition's own
+       sign-off report, and the section gives its figures and the voltage that the
+       percentages are taken of.
+     - sign-off (ir) of run dir_bank_900-r2. No run covers the top.
+     - open
+   * - H6
+     - The top's bound on the result link is ``result_link`` 722.2 ps less 40 ps
+       (682.2 ps), while the partition's output budget is 722.15 ps in its
+       constraints and 0.72215 ns in its sign-off port budgets. The top may use
+       0.05 ps that the partition also counts on, and the section's statement that
+       the three places carry the same figures is not exact.
+     - minor
+     - The top's constraints take 722.15 ps, or derive it from the period and the
+       65% share, and the section gives 682.15 ps.
+     - timing classes of run boyle_dir_900-r3 (no result path comes within 44 ps of
+       the bound)
+     - open
+   * - H7
+     - The link split table keeps the 800 MHz estimates of 413 ps and 440 ps at the
+       top, and the section says that the result link needs about 440 ps of its
+       682.2 ps. On run boyle_dir_900-r3 the result link of ``u_bank3`` takes
+       605.4 ps to the return register and 32.6 ps of setup, 638 ps in all: 309 ps
+       through the channel's repeaters, 258 ps in the return select (a BUFx4 of
+       123.2 ps and an AO332x1 of 134.5 ps), 38 ps in a hold buffer and the scan
+       flop's setup. The request link takes about 572 ps. The estimates understate
+       the top's part by about 160 ps on the request link and 200 ps on the result
+       link, so only the measured margins show room on the top's side.
+     - minor
+     - The section gives the measured make-up of both links of ``u_bank3`` in place
+       of the 800 MHz estimates, and its claim of room rests on those.
+     - timing classes of run boyle_dir_900-r3 at SS
+     - open
+   * - H8
+     - Some figures of the section differ from the runs. Timed again on the same
+       databases, the top keeps 94.9 ps on the request link of ``u_bank3`` and
+       44.3 ps on its result link, where the section gives 94.3 and 43.1 ps. The
+       11.9 ps of ``u_response1.u_head_gate`` is the figure of the timing classes,
+       and the stage's final report reads 8.3 ps on the same extraction. Counting the walk's read at 29.1 ps, an earlier SRAM
+       tap would gain the reads about 4 ps before the writes became tighter, not
+       3 ps. The partition's drop was estimated at about 0.33% and reads 0.357% on
+       VDD. The FF references of 287.1 ps and about 270 ps and the -1.1 ps of run
+       boyle_dir_900-r2 were not checked, since that run's top is not among the kept
+       builds.
+     - minor
+     - The section takes each figure from the run and report that it names.
+     - timing classes of runs dir_bank_900-r2 and boyle_dir_900-r3 at SS
+     - open
