@@ -120,7 +120,7 @@ partition inside 1,111 - 40 = 1,071 ps.
 Link split
 ~~~~~~~~~~
 
-The grade keeps the shares of 60% and 65%. Both levels have room on each side of the split at the
+The grade keeps the shares of 60% and 65%. Both levels keep room on each side of the split at the
 shorter cycle, so moving it would only take margin from one side to give it to the other.
 
 ==================================  =====================  =====================
@@ -129,21 +129,24 @@ Figure                              Request link           Result link
 Partition budget (share)            666.6 ps (60%)         722.15 ps (65%)
 Partition's own share               1,111 - 666.6 - 40     1,111 - 722.15 - 40
                                     = 404.4 ps             = 348.85 ps
-Top's bound at the pin              666.6 ps to the pin    722.2 - 40 = 682.2 ps
+Top's bound at the pin              666.6 ps to the pin    722.15 - 40 = 682.15 ps
                                                            from the pin
-Estimate at the top (800 MHz        413 ps                 440 ps
-derivation above)
+Top's far bank ``u_bank3``, SS      589.7 ps               628.2 ps to the register,
+                                                           26.4 ps left
+Partition's least margin, SS        72.6 ps                72.6 ps
 ==================================  =====================  =====================
 
-Counted as above, the request link needs about 413 ps of the top's 666.6 ps and the result link
-about 440 ps of its 682.2 ps. Inside the partition every input is taken into a flop at the east
-strip and every output leaves a flop there, so the 404.4 and 348.85 ps hold the clock to output,
-a few gates and the pin buffer with room.
+The estimates of the 800 MHz derivation above (413 and 440 ps) leave out the repair's slew buffers,
+the hold buffers and the return select's real depth, and the grade's layouts take more. On run
+boyle_dir_900-r4 the result link of ``u_bank3`` takes 390 ps through the channel's repeaters and
+slew buffers, 169 ps in the return select (a BUFx2 and an AO332x1) and 69 ps in a hold buffer before
+the return register, and the request link about 590 ps. Inside the partition every input is taken
+into a flop at the east strip and every output leaves a flop there, so the 404.4 and 348.85 ps hold
+the clock to output, a few gates and the pin buffer with room.
 
-Measured on the layouts of the grade at SS with the flow's extraction (timing classes of runs
-dir_bank_900-r2 and boyle_dir_900-r3), the partition's ports keep at least 72.6 ps, and the
-top's links to the far bank ``u_bank3`` at the end of the short leg keep 94.3 ps on the request
-side and 43.1 ps on the result side, the least of the eight banks.
+The figures are the timing classes of the top alone with the partition's views and of the
+partition alone, at SS with the flow's extraction (runs boyle_dir_900-r4 and dir_bank_900-r2). The
+far bank at the end of the short leg keeps the least of the eight banks on both links.
 
 Budgets of the grade
 ~~~~~~~~~~~~~~~~~~~~
@@ -173,10 +176,10 @@ against 942 ps at 800 MHz. With the SRAMs' 10% late derate on the 218 ps read, 7
 SRAM views are typical only, so the figure is an estimate.
 
 The SRAM clock pins keep their early tap of 35 ps. The tap moves time from the paths into the
-SRAMs to the paths out of them. On run dir_bank_900-r2 the reads into registers keep 30.7 ps and
-the writes from registers 36.8 ps, so a later tap would take time from the reads, the tighter
-side, and an earlier one would gain the reads at most 3 ps before the writes became the tighter
-side. An SRAM-to-SRAM path is launched and captured on the same tap and keeps 25.0 ps. The tap
+SRAMs to the paths out of them. On run dir_bank_900-r2 the reads into registers keep 29.1 ps (into
+the walk) and 30.7 ps (into the result), and the writes from registers 36.8 ps, so a later tap would
+take time from the reads, the tighter side, and an earlier one would gain the reads about 4 ps
+before the writes became the tighter side. An SRAM-to-SRAM path is launched and captured on the same tap and keeps 25.0 ps. The tap
 also covers the SRAMs' 50 ps hold at FF, which does not depend on the period.
 
 Top ports
@@ -198,8 +201,8 @@ AHB-Lite (``hclk``, 5 ns)            2,000     2,960
 Every input is taken into a flop next to the spine and every output leaves one, so the 391 ps of
 the crossbar inputs are the binding figure. The ready inputs of the response channels also reach the
 clock gate of the response head, whose enable must settle before the gate's own setup, and this is
-the worst path of the grade's top: on run boyle_dir_900-r3 it keeps 8.3 ps in the flow's final
-stage, 18.9 ps in flat timing and 3.7 ps in the top's sign-off (``xrs1_ready`` to
+the worst path of the grade's top: on run boyle_dir_900-r4 it keeps 12.2 ps in the flow's final
+stage, 20.2 ps in flat timing and 6.8 ps in the top's sign-off (``xrs1_ready`` to
 ``u_response1.u_head_gate``). The scan chain
 ends keep the 125 ps budget of the 800 MHz grade in functional mode, where they carry nothing.
 
@@ -211,13 +214,14 @@ the hold of every link depends on how the two line up at FF. The grade keeps the
 of the top's repair (13 ps) and of the partition's (10 ps). The link paths leave and enter flops at
 both ends, so a link has at least a register's clock to output and its wire against the difference
 of the two trees. Flat timing over both levels is the check, since neither level's own sign-off
-sees the other's tree. On runs boyle_dir_900-r3 and dir_bank_900-r2 it reads hold +12.8 ps at FF,
-inside every partition (``u_walk.fill_time`` to ``u_issue.stage_base``), with the flops of both
-levels between 242.2 and 295.9 ps.
+sees the other's tree. On runs boyle_dir_900-r4 and dir_bank_900-r2 it reads hold +12.8 ps at FF,
+inside every partition (``u_walk.fill_time`` to ``u_issue.stage_base``), with the sinks of both
+levels between 243.3 and 286.9 ps.
 
 Flat timing counts the top's port budgets from the mean arrival of every flop, the partitions'
-included. At FF that reference lies about 17 ps after the top's own flops (287.1 ps against about
-270 ps on run boyle_dir_900-r3), which the top's sign-off takes. The top's output ports therefore
+included. At FF that reference lay about 17 ps after the top's own flops (287.1 ps against about
+270 ps on run boyle_dir_900-r2, whose tree run boyle_dir_900-r3 kept), which the top's sign-off
+takes. The top's output ports therefore
 hold to a minimum output delay of -15 ps in the top's repair round, on top of its 13 ps margin, which
 brought the flat hold of ``xrs0_data[89]`` from -1.1 ps (run boyle_dir_900-r2) to a pass.
 
@@ -227,13 +231,14 @@ Clock-gate enables
 A clock gate's enable is captured on the gate's own clock pin, which the tree reaches earlier than
 the flops that the gate drives, so an enable has the cycle less the gate's insertion below those
 flops and its setup. The response heads' gates are the tightest (above). Every other gate at the top
-keeps at least 80.8 ps on run boyle_dir_900-r3 (flow's extraction), and no gate inside the partition
-is among the paths with less than 150 ps on run dir_bank_900-r2.
+keeps at least 41.6 ps on run boyle_dir_900-r4 (flow's extraction), and the tightest enable inside
+the partition keeps 508.8 ps on run dir_bank_900-r2 (review row H4).
 
 Static drop
 ~~~~~~~~~~~
 
 The 3% of each rail is shared as 0.6% in the partition and 2.4% at the top, with each SRAM at
-4.5 mW, its 4 mW at 800 MHz scaled with the clock. The partition's drop grows with its current, so
-the 0.29% that it read at 800 MHz becomes about 0.33% at 1.111 ns. Sign-off of run dir_bank_900-r2
-reads VDD 0.36% and VSS 0.33%, both at the clock buffer beside the SRAMs' column.
+4.5 mW, its 4 mW at 800 MHz scaled with the clock. Sign-off's analysis adds each SRAM's own
+Liberty power for the workload to that figure (about 7.1 mW an SRAM in all), and it gives the drop
+as a share of the nominal 0.7 V. Sign-off of run dir_bank_900-r2 reads VDD 0.36% and VSS 0.33%,
+both at the clock buffer beside the SRAMs' column, against 0.29% at 800 MHz.

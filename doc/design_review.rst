@@ -24,7 +24,8 @@ on its patched RTL and on the first build of its layout. Rows H1 to H8 come from
 review of the 900 MHz grade's budgets (Partition port budgets, section "900 MHz
 grade"), which recomputed them from the specification, the budgets and the
 floorplan and timed the grade's layouts of runs dir_bank_900-r2 and boyle_dir_900-r3
-again. Every other fix is part of the specification.
+again. Their status is that of runs dir_bank_900-r2 and boyle_dir_900-r4, which takes
+the fix of row H6. Every other fix is part of the specification.
 
 Status is given for the layouts of release 1.2, run dir_bank-r7 for the partition and
 run boyle_dir-r17 for the top, on the frozen RTL of commit 43ff2be (the partition's
@@ -743,7 +744,7 @@ level).
      - none
      - timing classes of runs dir_bank_900-r2 and boyle_dir_900-r3 at SS, and flat
        timing of the grade at SS
-     - open
+     - passes
    * - H2
      - The SRAM path was recomputed. 1,111 - 218 - 50 - 40 = 803 ps, and 781 ps
        remain after the 10% late derate on the read. The grade's constraints derate
@@ -760,7 +761,7 @@ level).
      - none
      - timing classes of run dir_bank_900-r2 at SS, and the partition timed at FF
        with the flow's extraction
-     - open
+     - passes
    * - H3
      - Hold at FF between the top's tree and each partition's tree was recomputed
        from the flat arrivals. Flat timing of runs boyle_dir_900-r3 and
@@ -777,7 +778,7 @@ level).
      - none
      - flat timing of the grade at FF and SS, and sign-off of slack of run
        boyle_dir_900-r3
-     - open
+     - passes
    * - H4
      - The clock-gate enables of both levels were recomputed. The worst is
        ``xrs1_ready`` to ``u_response1.u_head_gate``. The gate's clock pin is reached
@@ -794,7 +795,7 @@ level).
      - none
      - timing classes of run boyle_dir_900-r3 at SS, flat timing of the grade, and
        sign-off of slack of run boyle_dir_900-r3
-     - open
+     - passes
    * - H5
      - The static drop shares were recomputed. Sign-off of run dir_bank_900-r2 reads
        0.357% on VDD (2.50 mV at ``clock_array_0``) and 0.327% on VSS (2.29 mV)
@@ -813,8 +814,10 @@ level).
      - Sign-off of the static drop runs on the grade's top with the partition's own
        sign-off report, and the section gives its figures and the voltage that the
        percentages are taken of.
-     - sign-off (ir) of run dir_bank_900-r2. No run covers the top.
-     - open
+     - sign-off (ir) of run dir_bank_900-r2, and of the top on run boyle_dir_900-r3 with
+       that run's report: VDD 12.7 mV (1.81%) and VSS 14.8 mV (2.11%) of 0.7 V against
+       the 2.4% share
+     - passes
    * - H6
      - The top's bound on the result link is ``result_link`` 722.2 ps less 40 ps
        (682.2 ps), while the partition's output budget is 722.15 ps in its
@@ -824,9 +827,9 @@ level).
      - minor
      - The top's constraints take 722.15 ps, or derive it from the period and the
        65% share, and the section gives 682.15 ps.
-     - timing classes of run boyle_dir_900-r3 (no result path comes within 44 ps of
-       the bound)
-     - open
+     - ``constraints/boyle_dir_900.func.sdc`` takes 722.15 ps from run boyle_dir_900-r4
+       on, and the section gives 682.15 ps
+     - fixed
    * - H7
      - The link split table keeps the 800 MHz estimates of 413 ps and 440 ps at the
        top, and the section says that the result link needs about 440 ps of its
@@ -841,7 +844,7 @@ level).
      - The section gives the measured make-up of both links of ``u_bank3`` in place
        of the 800 MHz estimates, and its claim of room rests on those.
      - timing classes of run boyle_dir_900-r3 at SS
-     - open
+     - fixed in the documents
    * - H8
      - Some figures of the section differ from the runs. Timed again on the same
        databases, the top keeps 94.9 ps on the request link of ``u_bank3`` and
@@ -856,4 +859,4 @@ level).
      - minor
      - The section takes each figure from the run and report that it names.
      - timing classes of runs dir_bank_900-r2 and boyle_dir_900-r3 at SS
-     - open
+     - fixed in the documents
