@@ -82,3 +82,7 @@ boyle_dir_900-r2,boyle_dir,43ff2be+eco1+eco2,4_cts,-22.2,-22.2,13.0,,,3725.7,250
 boyle_dir_900-r2,boyle_dir,43ff2be+eco1+eco2,5_route,-22.0,-22.0,12.9,1213,0,3735.6,25119,13.2,14.9
 boyle_dir_900-r2,boyle_dir,43ff2be+eco1+eco2,6_final,8.9,0.0,12.5,,0,3814.7,25802,13.5,14.5
 boyle_dir_900-r3,boyle_dir,43ff2be+eco1+eco2,6_final,8.3,0.0,13.0,,0,3816.7,25834,13.5,14.5
+boyle_dir_900-r4,boyle_dir,43ff2be+eco1+eco2,3_place,38.1,0.0,9.6,,,3330.7,23374,11.8,6.7
+boyle_dir_900-r4,boyle_dir,43ff2be+eco1+eco2,4_cts,-16.4,-16.4,13.1,,,3691.0,25135,13.1,12.9
+boyle_dir_900-r4,boyle_dir,43ff2be+eco1+eco2,5_route,-124.1,-223.3,12.9,1340,0,3709.8,25162,13.1,15.2
+boyle_dir_900-r4,boyle_dir,43ff2be+eco1+eco2,6_final,12.2,0.0,13.2,,0,3789.7,25882,13.4,14.8
