@@ -26,11 +26,18 @@ Flat timing over both levels with dir_bank_900-r2::
     PASS hold ff                WNS 12.8 ps, TNS 0.0 ps
     PASS skew ff                53.6 ps from 242.2 to 295.9 ps over both levels, limit 100 ps
 
-The whole sign-off run (``make signoff.full.boyle_dir_900``, after the partition's own run) passed
-every check that had ended when it was read, ``slack`` (setup +3.7 ps at SS on ``xrs1_ready`` into
-the response head's clock gate, hold +7.1 ps at FF), ``electrical``, ``clocks``, ``ir`` (VDD 12.7 mV
-or 1.81%, VSS 14.8 mV or 2.11% of 0.7 V, against 2.4%), ``bench``, ``coverage``, ``gatesim``,
-``equiv`` and ``mutants`` among them; see the end of this record for ``drc``.
+The whole sign-off run (``make signoff.full.boyle_dir_900``, 60 minutes at 8 cores, after the
+partition's own run) ended in SIGNOFF PASS. Setup is +3.7 ps at SS on ``xrs1_ready`` into the
+response head's clock gate, hold +7.1 ps at FF, and the drop VDD 12.7 mV (1.81%) and VSS 14.8 mV
+(2.11%) of 0.7 V against 2.4%, with each partition counted at the 32.93 mW of its own run::
+
+    PASS  bench        16 of 16 items passed, 522 s
+    PASS  clocks       16 of 16 items passed, 598 s
+    PASS  ir           2 of 2 items passed, 912 s
+    PASS  mutants      2 of 2 items passed, 2056 s
+    figures: ... cell_area_um2=3816.7 power_mw=277.85 period_ns=1.111 setup_slack_ns=0.003741
+      hold_slack_ns=0.007099 ...
+    SIGNOFF PASS boyle_dir_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The review of the grade's budgets (review rows H1 to H8) found the top's result bound at 722.2 ps
 less the uncertainty, 0.05 ps above the partition's output budget of 722.15 ps (row H6). The fix is
