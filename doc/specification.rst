@@ -914,8 +914,10 @@ was needed, so the grade has no RTL patch of its own. Both levels were synthesiz
 with the grade's constraints and the 800 MHz layout settings. The partition's settings add nothing.
 The top's routed repair round adds two port repairs, which buffer again any input port whose net
 reaches logic and hold the output ports to a minimum output delay of -15 ps (Top floorplan, section
-"900 MHz grade"). ECO 1 and ECO 2 were edits of the routed 800 MHz top, whereas the grade's top is one
-full build of the patched RTL and has no frozen list.
+"900 MHz grade"). The top bounds the result link at 682.15 ps, which is the partition's output budget
+less the uncertainty. The shipped top is run boyle_dir_900-r4, laid out again with that bound. ECO 1
+and ECO 2 were edits of the routed 800 MHz top, whereas the grade's top is one full build of the
+patched RTL and has no frozen list.
 
 .. list-table::
    :header-rows: 1
@@ -923,7 +925,7 @@ full build of the patched RTL and has no frozen list.
 
    * - figure
      - 800 MHz (dir_bank-r7, boyle_dir-eco2)
-     - 900 MHz (dir_bank_900-r2, boyle_dir_900-r3)
+     - 900 MHz (dir_bank_900-r2, boyle_dir_900-r4)
    * - ``core_clk`` period
      - 1,250 ps
      - 1,111 ps
@@ -932,29 +934,30 @@ full build of the patched RTL and has no frozen list.
      - +28.7 ps, +11.7 ps
    * - top sign-off, setup at SS and hold at FF
      - +45.7 ps, +12.9 ps
-     - +3.7 ps, +7.1 ps
+     - +6.8 ps, +6.1 ps
    * - flat timing over both levels, setup at SS and hold at FF
      - +20.0 ps, +11.8 ps
-     - +18.7 ps, +12.8 ps
+     - +15.9 ps, +12.8 ps
    * - latest sink at SS derated, skew at SS
      - 450.2 ps, 67.3 ps
-     - 439.3 ps, 56.5 ps
+     - 439.7 ps, 64.4 ps
    * - partition cells and cell area, final
      - 24,368, 3,826 um2
      - 25,220, 3,900 um2
    * - top cells and cell area, final
      - 26,577, 3,895 um2
-     - 25,834, 3,817 um2
+     - 25,882, 3,790 um2
    * - partition power (TT, workload)
      - 29.37 mW
      - 32.93 mW
    * - block power (TT, workload)
      - 248.5 mW
-     - [[FILL: power_mw of the top's whole sign-off run on boyle_dir_900-r3]]
+     - [[FILL: power_mw of the top's whole sign-off run on boyle_dir_900-r4]]
    * - hit latency
      - 7 edges
      - 7 edges
 
-The grade's top sign-off figures come from its ``slack``, ``electrical`` and ``clocks`` checks.
+The grade's top sign-off figures come from the ``slack``, ``electrical`` and ``clocks`` checks of
+run boyle_dir_900-r4.
 Integration, section "900 MHz grade", gives the clocks, the arrival table and the hand-off views of
 the grade, and Verification, section "900 MHz grade", its bench, mutant and equivalence runs.
