@@ -381,12 +381,12 @@ Not checked
 
 The 900 MHz grade (Specification, section "900 MHz grade") is placed in the same way as the 800 MHz
 block. Its outline, pins, resets and rules for the neighbours are those of the sections above, and
-its power grid is built by the same settings. The figures below are those of run boyle_dir_900-r3 for
-the top and run dir_bank_900-r2 for the partition.
+its power grid is built by the same settings. The figures below are those of run boyle_dir_900-r4, the
+shipped top, and run dir_bank_900-r2 for the partition.
 
 The timing exceptions are those of section "Timing exceptions" at the grade's period. The bounds of
 one core period are 1,111 ps, the request link must reach each partition pin within 666.6 ps, and the
-result link has 682.2 ps from the partition pin.
+result link has 682.15 ps from the partition pin.
 
 Clocks
 ~~~~~~
@@ -407,48 +407,48 @@ Clocks
 
 The partition's own tree takes 181.9 ps in its SS view, 147.5 ps at TT and 129.9 ps at FF. The
 limits of 595 ps of insertion and 100 ps of skew are those of the 800 MHz block. The flat timing
-check over both levels (run boyle_dir_900-r3 with dir_bank_900-r2) gives:
+check over both levels (run boyle_dir_900-r4 with dir_bank_900-r2) gives:
 
 ==========  ===========================  ================  ================  ================
 Corner      Insertion, latest, derated   Skew              Setup             Hold
 ==========  ===========================  ================  ================  ================
-SS          439.3 ps                     56.5 ps           +18.7 ps          +29.4 ps
-FF          310.7 ps                     53.6 ps           +156.4 ps         +12.8 ps
+SS          439.7 ps                     64.4 ps           +15.9 ps          +32.5 ps
+FF          301.3 ps                     43.6 ps           +157.1 ps         +12.8 ps
 ==========  ===========================  ================  ================  ================
 
 The worst setup path at SS runs from the head of bank 3's return buffer into a response output
-register (``g_link[3].u_return.head_data[36]`` to ``u_response0.out_data[45]``), which is tapped
+register (``g_link[3].u_return.head_data[35]`` to ``u_response1.out_data[44]``), which is tapped
 early and loses that advance in setup. The worst hold at FF lies inside every partition
-(``u_walk.fill_time[17]`` to ``u_issue.stage_base[15]``), and the worst hold of the top is +13.0 ps
-on the command queue (``u_command.skid_data[8]`` to ``u_command.out_data[8]``). In shift mode the
-check passes with the same insertion, skew and hold.
+(``u_walk.fill_time[17]`` to ``u_issue.stage_base[15]``). The report lists the 20 worst
+``core_clk`` hold paths, and all of them lie inside the partitions (12.8 to 13.2 ps). In shift mode the check passes with the same insertion and skew, and hold is +30.5 ps at SS and
++12.8 ps at FF.
 
-Sign-off of the top on its own, with the partition's Liberty views, reads a setup slack of +3.7 ps at
+Sign-off of the top on its own, with the partition's Liberty views, reads a setup slack of +6.8 ps at
 SS from ``xrs1_ready`` to the clock gate of the response head (``u_response1.u_head_gate``) and a hold
-slack of +7.1 ps at FF on a return buffer (``g_link[3].u_return.older[72]`` to
-``g_link[3].u_return.head_data[72]``). The flow's final stage reads +8.3 ps and +13.0 ps, and flat
-timing reads +13.1 ps of hold on the same return-buffer path. Those sign-off figures come from its
-``slack``, ``electrical`` and ``clocks`` checks, which all pass.
+slack of +6.1 ps at FF on a return buffer (``g_link[3].u_return.older[62]`` to
+``g_link[3].u_return.head_data[62]``). The flow's final stage reads +12.2 ps on the same setup path
+and +13.2 ps of hold on another path of that buffer (``older[14]`` to ``head_data[14]``). Those
+sign-off figures come from its ``slack``, ``electrical`` and ``clocks`` checks, which all pass.
 
 The propagated arrival from the ``core_clk`` port without derate comes from the clock arrival table
-of run boyle_dir_900-r3 (flat timing over both levels with dir_bank_900-r2).
+of run boyle_dir_900-r4 (flat timing over both levels with dir_bank_900-r2).
 
 =============  ============  ============  ===============  ===============  ===============  ===============
 Instance       Port SS (ps)  Port FF (ps)  Flops SS (ps)    Flops FF (ps)    SRAMs SS (ps)    SRAMs FF (ps)
 =============  ============  ============  ===============  ===============  ===============  ===============
-``u_bank0``    220.1         147.1         382.4 to 407.6   253.9 to 280.4   367.7 to 370.2   251.3 to 258.0
-``u_bank1``    213.9         145.4         376.5 to 401.7   252.3 to 278.9   361.8 to 364.3   249.8 to 256.5
-``u_bank2``    221.6         154.3         386.2 to 411.5   262.4 to 289.0   371.5 to 374.1   259.9 to 266.6
-``u_bank3``    219.7         154.1         382.5 to 407.7   261.1 to 287.6   367.8 to 370.4   258.5 to 265.2
-``u_bank4``    217.6         146.6         380.1 to 405.4   253.4 to 279.9   365.4 to 368.0   250.8 to 257.5
-``u_bank5``    217.9         156.0         382.1 to 407.3   263.7 to 290.2   367.4 to 369.9   261.1 to 267.8
-``u_bank6``    213.6         150.0         377.1 to 402.3   257.3 to 283.8   362.4 to 364.9   254.7 to 261.4
-``u_bank7``    224.8         161.6         389.0 to 414.2   269.3 to 295.9   374.3 to 376.9   266.8 to 273.5
+``u_bank0``    206.9         138.8         369.8 to 395.1   245.9 to 272.4   355.1 to 357.7   243.3 to 250.0
+``u_bank1``    215.4         146.9         377.9 to 403.2   253.8 to 280.3   363.2 to 365.8   251.2 to 257.9
+``u_bank2``    205.8         142.8         369.1 to 394.3   250.0 to 276.5   354.4 to 357.0   247.4 to 254.1
+``u_bank3``    208.1         146.7         371.4 to 396.6   254.0 to 280.5   356.6 to 359.2   251.4 to 258.1
+``u_bank4``    220.0         148.6         382.8 to 408.0   255.5 to 282.1   368.1 to 370.6   253.0 to 259.7
+``u_bank5``    215.6         153.0         379.1 to 404.3   260.4 to 286.9   364.4 to 366.9   257.8 to 264.5
+``u_bank6``    211.5         147.7         374.6 to 399.8   254.9 to 281.4   359.9 to 362.4   252.3 to 259.0
+``u_bank7``    214.7         152.8         378.0 to 403.2   260.0 to 286.6   363.3 to 365.8   257.5 to 264.2
 =============  ============  ============  ===============  ===============  ===============  ===============
 
-The top's 4,589 ``core_clk`` flops lie between 370.2 and 418.3 ps at SS (mean 403.0 ps) and between
-242.2 and 283.2 ps at FF (mean 266.3 ps). The earliest are the response output registers on their
-early tap. Its 102 ``hclk`` flops lie between 71.6 and 72.9 ps at SS and between 43.9 and 45.2 ps at
+The top's 4,589 ``core_clk`` flops lie between 371.9 and 418.8 ps at SS (mean 401.7 ps) and between
+244.6 and 277.9 ps at FF (mean 264.7 ps). The earliest are the response output registers on their
+early tap. Its 102 ``hclk`` flops lie between 73.7 and 74.9 ps at SS and between 45.0 and 46.0 ps at
 FF.
 
 Port timing
@@ -456,9 +456,9 @@ Port timing
 
 The grade keeps the port budgets of Interface, section "Ports", in picoseconds, so at 1.111 ns each
 input and output has 139 ps less of the cycle than in the 800 MHz block. Each delay counts from the
-mean clock arrival of the top's own registers, 403.0 ps after the port at SS and 266.3 ps at FF in the
-arrival table above. Sign-off of the top takes its reference at 396.3 ps at SS and 264.7 ps at FF,
-and finds every one of the 688 port registers within 31.1 ps of it at SS, against 5% of the period
+mean clock arrival of the top's own registers, 401.7 ps after the port at SS and 264.7 ps at FF in the
+arrival table above. Sign-off of the top takes its reference at 396.0 ps at SS and 263.9 ps at FF,
+and finds every one of the 688 port registers within 28.0 ps of it at SS, against 5% of the period
 (55.6 ps). Every minimum delay in the constraints is 0.
 
 The layout repairs the hold of the output ports against a minimum output delay of -15 ps, because
@@ -474,10 +474,12 @@ The partition's sign-off on dir_bank_900-r2 reads 32.93 mW at TT on the workload
 buffer beside the SRAMs' column, within its share of 0.6% (Partition port budgets, section "Static
 drop").
 
-The top's sign-off counts each partition at the power of that run. It reads [[FILL: power_mw of the
-top's whole sign-off run on boyle_dir_900-r3]] for the block, and a drop of [[FILL: ir_drop VDD
-percent, mV and place]] on VDD and [[FILL: ir_drop VSS percent, mV and place]] on VSS, within the
-top's share of 2.4%.
+The top's sign-off counts each partition at the power of that run. On run boyle_dir_900-r4 it reads
+[[FILL: power_mw of the top's whole sign-off run on boyle_dir_900-r4]] for the block, and a drop of
+[[FILL: ir_drop VDD percent, mV and place on boyle_dir_900-r4]] on VDD and [[FILL: ir_drop VSS
+percent, mV and place on boyle_dir_900-r4]] on VSS, against the top's share of 2.4%. The whole
+sign-off of run boyle_dir_900-r3 read 277.8 mW for the block and a drop of 1.81% (12.7 mV) on VDD
+in ``u_bank3`` and 2.11% (14.8 mV) on VSS beside the recall clock gate of bank 7, both of 0.7 V.
 
 Scan
 ~~~~
@@ -496,22 +498,23 @@ at 1.111 ns. The partition's budgets document is Partition port budgets, whose s
 holds the grade's figures.
 
 ``make grade900.handoff.check`` reads the folder back with the items of section "Hand-off views".
-On the views of runs boyle_dir_900-r3 and dir_bank_900-r2 [[FILL: items passed of the total, for the
-top and for the partition, from make grade900.handoff.check]].
+On the views of runs boyle_dir_900-r4 and dir_bank_900-r2 [[FILL: items passed of the total, for the
+top and for the partition, from make grade900.handoff.check on the release run]]. On the views of
+run boyle_dir_900-r3 all 126 items passed, 65 for the top and 61 for the partition.
 
 Not checked
 ~~~~~~~~~~~
 
 * The spine is 24 um wide, as in the 800 MHz block, and the grade's floorplan check fails on it too.
 * The DRC deck ran on 36 of the partition's 144 windows (run dir_bank_900-r2) and on [[FILL: windows
-  run and windows in all, from the top's whole sign-off run]] of the top's. The other windows were not
-  run.
+  run and windows in all, from the whole sign-off of boyle_dir_900-r4]] of the top's. The other
+  windows were not run. The whole sign-off of run boyle_dir_900-r3 ran it on 404 of 2,016 windows.
 * The notch trial's limits of section "Not checked" hold for the grade, and flat timing covers SS and
   FF only.
 * The SRAM's timing view is typical only, and the grade's SRAM-to-SRAM update keeps 25.0 ps on the
   flow's extraction, so that margin is an estimate.
 * The gap between the flow's hold and sign-off's at the top's worst endpoints is [[FILL: least,
-  median, 90th percentile and largest gap of make grade900.checks.hold_gap]]. The top's repair keeps
+  median, 90th percentile and largest gap of make grade900.checks.hold_gap on boyle_dir_900-r4]]. The top's repair keeps
   the 800 MHz margin of 13 ps, which was chosen from the gaps of the 800 MHz layouts.
 * The timed reset-edge runs of Verification, section "Reset edge on the routed tops", were made on
   the routed tops of ECO 1 and ECO 2 only, not on the grade's top.
