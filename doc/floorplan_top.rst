@@ -816,7 +816,8 @@ plan and clock tree come from the 800 MHz top settings, on the partition of run 
 floorplan check finds the eight partitions at their planned places and the 395 west, 42 notch and 255
 south pins on their edges, and fails only on the 24 um spine, as on the 800 MHz top. The grade's top
 is one build of the patched RTL from synthesis at 1.111 ns to GDS, not an edit of a routed database,
-so neither ECO's procedures are used. The figures are those of run boyle_dir_900-r3.
+so neither ECO's procedures are used. The figures are those of run boyle_dir_900-r4, the shipped
+top, which bounds the result link at 682.15 ps (Partition port budgets, section "900 MHz grade").
 
 Port repairs
 ~~~~~~~~~~~~
@@ -828,7 +829,8 @@ The grade's top settings (``grade900/boyle_dir.tcl``) give the routed repair rou
   port's own net, which sign-off's port check fails. On run boyle_dir_900-r2 this left ``slice_id[0]``
   and ``slice_id[3]`` driving gates directly. The round therefore inserts a BUFx2 (RVT) on every input
   port whose net reaches a cell other than a buffer, an inverter or a delay cell. On run
-  boyle_dir_900-r3 it inserted two, and sign-off's port check passes.
+  boyle_dir_900-r3, where the round was added, it inserted two. On run boyle_dir_900-r4 it inserted
+  one, on ``slice_id[0]``, and sign-off's port check passes.
 * The output ports (``xrq*_ready``, ``xrs*``, ``dac_*`` and ``orc_*``) are given a minimum output
   delay of -15 ps from the mean arrival for the round's hold repair, on top of the 13 ps margin.
   Flat timing counts the budgets from the mean arrival of every flop of both levels, which lies about
@@ -839,27 +841,31 @@ Stages
 ~~~~~~
 
 Setup is taken at SS and hold at FF, with the flow's estimates up to the repair round and its
-extraction at the final stage. The stages up to routing are those of run boyle_dir_900-r2.
+extraction at the final stage. The bound of 682.15 ps enters the timing of every stage, so run
+boyle_dir_900-r4 was laid out again. The change moved the timing-driven placement, and the layout
+differs from r3's throughout.
 
 ==============  ========  ========  =========  =======  ==============
 Stage           WNS (ps)  TNS (ps)  Hold (ps)  Cells    Cell area (um2)
 ==============  ========  ========  =========  =======  ==============
-3_place         67.6      0.0       9.7        23,491   3,336.1
-4_cts           -22.2     -22.2     13.0       25,071   3,725.7
-5_route         -22.0     -22.0     12.9       25,119   3,735.6
-6_eco           -19.5     -45.2     3.6        25,834   3,816.7
-6_final         8.3       0.0       13.0       25,834   3,816.7
+3_place         38.1      0.0       9.6        23,374   3,330.7
+4_cts           -16.4     -16.4     13.1       25,135   3,691.0
+5_route         -124.1    -223.3    12.9       25,162   3,709.8
+6_eco           -141.5    -263.9    10.3       25,882   3,789.7
+6_final         12.2      0.0       13.2       25,882   3,789.7
 ==============  ========  ========  =========  =======  ==============
 
-The setup misses of the tree, routed and repair stages are the path from ``xrs1_ready`` to the clock
-gate of the response head (``u_response1.u_head_gate``), which the final extraction meets by 8.3 ps.
-That path stays the worst of the top (Partition port budgets, section "Top ports"). In the repair
-round the result link of bank 1 also misses by up to 13.6 ps on the estimates, and the final stage
-meets it. The hold figure of the repair round is that of ``xrs1_data[84]`` against the -15 ps minimum,
-so the repair did not reach its 13 ps margin on that port. With the constraints' minimum of 0 the
-final stage reads +13.0 ps, and flat timing over both levels passes hold at FF by 12.8 ps
+The tree stage misses only on the path from ``xrs1_ready`` to the clock gate of the response head
+(``u_response1.u_head_gate``), which the final extraction meets by 12.2 ps. That path stays the
+worst of the top (Partition port budgets, section "Top ports"). The routed and repair stages also
+miss on the result link of bank 1 on the router's estimates, by up to 141.5 ps from
+``u_bank1/res_data[19]`` to ``g_link[1].u_return.head_data[19]``, and the repair stage by up to
+8.2 ps on two result bits of bank 3. The final stage meets every result link, the least being
+bank 3's at 26.4 ps (``res_data[83]``). The hold figure of the repair round is that of ``orc_ready``
+into ``u_register_file.recall_seen`` after the round routed its changes, 2.7 ps short of the 13 ps
+margin on the estimates. The final stage reads +13.2 ps, and flat timing over both levels passes hold at FF by 12.8 ps
 (Integration, section "900 MHz grade").
 
-Against run boyle_dir_900-r2 the repairs added 32 cells and 2.0 um2. The top has 590 hold buffers
-(1.21% of its cell area), 1,489 planned repeaters and 14.5% SLVT cells, and the router left no
-marker.
+The repair round added 720 cells: 640 buffers for slew, the port buffer and 79 hold buffers. The top
+has 580 hold buffers (1.19% of its cell area), 1,513 planned repeaters and 14.8% SLVT cells, and the
+router left no marker.
