@@ -1264,25 +1264,30 @@ and every run is given ``+period_ns=1.111``. The copy's partition files (``rtl/b
 
    * - check
      - partition, sign-off on run dir_bank_900-r2
-     - top, sign-off on run boyle_dir_900-r3
+     - top, sign-off of run boyle_dir_900-r3, whose RTL and bench r4 shares
    * - design
      - pass, 14 of 14 items, 10 runs, no reach inside the design
-     - [[FILL: result, items and runs of the design check]]
+     - pass, 14 of 14 items, 12 runs, no reach inside the design
    * - bench
      - pass, all 10 runs, 8.0 s of simulation. ``requests_per_kcycle`` 2000,
        ``random_bank_requests_per_kcycle`` 1836, ``hit_latency_cycles`` 7,
        ``miss_requests_per_kcycle`` 1007, ``owned_writes_per_kcycle`` 408
-     - [[FILL: result, runs passed and seconds of simulation of the bench check]]
+     - pass, all 12 runs (16 of 16 items), 11.9 s of simulation, and the same five figures as the
+       partition
    * - gate-level runs
      - pass, 20 items, every run on the synthesized and final netlists from four start states
-     - [[FILL: result and items of the gate-level check]]
+     - pass, 24 items, every run from four start states on the synthesized netlist, which r4
+       shares, and on r3's final netlist. On r4's final netlist [[FILL: result and items of the
+       gate-level check on boyle_dir_900-r4]]
    * - coverage
      - pass, lines 97.8 % (702 of 718), branches 97.4 % (304 of 312). The branches not reached
        are the eight of bank 0 listed in section "Coverage".
-     - [[FILL: lines and branches covered of the whole block]]
+     - pass, lines 98.6 % (1,149 of 1,165), branches 98.1 % (474 of 483). The branches not reached
+       are the eight of the banks and the one of the register port that ECO 2's copy leaves
+       (section "ECO 2").
    * - mutants
      - pass, all 26 of 30 (87%), control 18 of 20 (90%) with two more proved equivalent
-     - [[FILL: mutants caught of 30 and control mutants of 20, with the survivors]]
+     - pass, 29 of 30 (97%), control 19 of 20 (95%), none proved equivalent, 2,056 s
 
 The two control mutants that sign-off proved equivalent are the walk request stuck at 1 as the
 condition of the walk's request offset (``bank_walk.sv`` line 121) and the parity report stuck at 1
@@ -1320,13 +1325,32 @@ within its time limit and drew another in its place, and caught 27 of 30.
      - the accept clearing the recall due flag stuck at 0 (``bank_recall_buffer.sv`` line 180)
      - The RECALL is still sent after the writeback was accepted, which Interface leaves free.
 
+The top's survivors, in ``mutants/mutants.csv`` of the sign-off of run boyle_dir_900-r3, are the two
+of the 800 MHz top and of ECO 2's copy, and section "Mutants" gives the full argument for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - number
+     - surviving mutant
+     - why no port shows it
+   * - 24
+     - bit 6 of the cleared-bank mask stuck at 1 (``request_gate.sv`` line 31)
+     - The eight banks clear their sets after the same core reset and report in bank order, so
+       bank 7 always ends the count and STATUS.clear_done rises at the same edge.
+   * - 90
+     - the parity report condition inverted in bank 4 (``bank_result.sv`` line 191), control draw
+     - A report needs a tag entry with odd parity, which the ports cannot write.
+
 Four-state and scan runs
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The project's four-state run (Project checks, section "Four-state run") on the RTL of the grade's copy
 finds every control known after reset, in 2,512 ``core_clk`` cycles and 631 ``hclk`` cycles, with 144
-of 146 offered requests taken. The shift runs pass on the placed netlists of both levels, through the
-six partition chains of 777 or 778 flops and through all 56 chains of the block (Integration,
+of 146 offered requests taken. The shift runs pass on the placed netlists of runs dir_bank_900-r2 and
+boyle_dir_900-r4, through the six partition chains of 777 or 778 flops and through all 56 chains of
+the block (Integration,
 section "900 MHz grade", subsection "Scan").
 
 Equivalence
@@ -1351,21 +1375,27 @@ equivalence tool exits with 0.
      - equivalent, 90 outputs and 556 SRAM pins compared
      - 12.2 s
    * - ``grade.equiv``, step 1
-     - the copy's RTL of ``boyle_dir`` against the synthesized netlist of boyle_dir_900-r3, registers
-       free, the eight partitions as boxes
+     - the copy's RTL of ``boyle_dir`` against the synthesized netlist of boyle_dir_900-r3, which
+       is the same file as r4's, registers free, the eight partitions as boxes
      - equivalent, 376 outputs and 824 partition pins compared
      - 4.7 s
    * - ``grade.equiv``, step 2
-     - the synthesized netlist against the final one, register by register, ``scan_en`` at 0 and
-       ``scan_out`` left out, clock gates read as the enables of their flops
+     - the synthesized netlist against the final one of boyle_dir_900-r3, register by register,
+       ``scan_en`` at 0 and ``scan_out`` left out, clock gates read as the enables of their flops
      - equivalent, 320 outputs and 824 partition pins compared
      - 2.7 s
+   * - ``grade.equiv``, step 2
+     - the same on the final netlist of boyle_dir_900-r4
+     - [[FILL: result of step 2 on boyle_dir_900-r4]]
+     - [[FILL: time]]
 
 The logs are ``build/dir_bank_900/equiv/equiv.log`` and ``build/boyle_dir_900/equiv/rtl/equiv.log``
 and ``final/equiv.log``, and the times are the tool's wall time on four threads. As for ECO 1, the
 top's steps leave glitches on clocks and resets and the crossings between the clocks unchecked.
 Sign-off's own proofs of the partition pass as well, with 90 outputs, 4,667 registers and 556 SRAM
-inputs proved equal to the RTL and to the synthesized netlist at ``scan_en`` 0.
+inputs proved equal to the RTL and to the synthesized netlist at ``scan_en`` 0. The whole sign-off of
+run boyle_dir_900-r3 proved the top's 320 outputs, 4,691 registers and 824 partition inputs equal to
+the RTL and to the synthesized netlist in the same way.
 
 Not run
 ~~~~~~~
