@@ -1350,8 +1350,7 @@ The project's four-state run (Project checks, section "Four-state run") on the R
 finds every control known after reset, in 2,512 ``core_clk`` cycles and 631 ``hclk`` cycles, with 144
 of 146 offered requests taken. The shift runs pass on the placed netlists of runs dir_bank_900-r2 and
 boyle_dir_900-r4, through the six partition chains of 777 or 778 flops and through all 56 chains of
-the block (Integration,
-section "900 MHz grade", subsection "Scan").
+the block (Integration, section "900 MHz grade", subsection "Scan").
 
 Equivalence
 ~~~~~~~~~~~
