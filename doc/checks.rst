@@ -337,24 +337,26 @@ sign-off's extraction or timing tables take them from ``build/signoff/dir_bank_9
 ``build/checks_900``.
 
 ==============================  ================================================================================
-Target                          Result on runs dir_bank_900-r2 and boyle_dir_900-r3
+Target                          Result on runs dir_bank_900-r2 and boyle_dir_900-r4
 ==============================  ================================================================================
 ``checks.floorplan.dir_bank``   PASS, 22 items
 ``checks.floorplan.boyle_dir``  FAIL, 1 of 31 items, the 24 um spine (section "Floorplan and scan")
 ``dir_bank.equiv``              PASS, equivalent
-``grade.equiv``                 PASS, both steps equivalent
-``checks.vt_share``             PASS, 19.7% SLVT in the partition, 14.5% at the top, 19.1% over both
-``checks.hold_buffers``         PASS, 0.97% of the cell area in the partition, 1.21% at the top, 0.99% over both
+``grade.equiv``                 PASS on r3, both steps equivalent. Step 2 on r4: [[FILL: result of step 2]]
+``checks.vt_share``             PASS, 19.7% SLVT in the partition, 14.8% at the top, 19.1% over both
+``checks.hold_buffers``         PASS, 0.97% of the cell area in the partition, 1.19% at the top, 0.99% over both
 ``checks.four_state``           PASS
 ``checks.scan.dir_bank``        PASS, 6 chains
 ``checks.scan.boyle_dir``       PASS, 56 chains
 ``checks.flat_timing``          PASS at SS and FF in both modes, 5 items each
-``checks.cells``                written, 25,834 cells of the top by origin
-``checks.notch_trial``          [[FILL: result of the notch trial on the grade's abstract]]
-``checks.wire_plan``            [[FILL: result and worst slew of the wire plan check]]
-``checks.hold_gap``             [[FILL: result of the hold gap check]]
-``checks.partition_inputs``     [[FILL: result of the partition input edges at SS, TT and FF]]
+``checks.cells``                written, 25,882 cells of the top by origin
+``checks.notch_trial``          PASS on r3's abstract, 42 of 42 nets routed. On r4: [[FILL: result]]
+``checks.wire_plan``            [[FILL: result and worst slew of the wire plan check on r4]]
+``checks.hold_gap``             [[FILL: result of the hold gap check on r4]]
+``checks.partition_inputs``     [[FILL: result of the partition input edges at SS, TT and FF on r4]]
 ==============================  ================================================================================
 
-The last four read the top's abstract or sign-off's extraction of the top, which the grade's hand-off
-and the top's whole sign-off run write.
+Step 1 of ``grade.equiv`` and the four-state run read only the synthesized netlist and the RTL, which
+r3 and r4 share. Step 2 and the notch trial were run on r3 alone. The notch trial and the last three
+read the top's abstract or sign-off's extraction of the top, which the grade's hand-off and the top's
+whole sign-off run write.
