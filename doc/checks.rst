@@ -342,7 +342,7 @@ Target                          Result on runs dir_bank_900-r2 and boyle_dir_900
 ``checks.floorplan.dir_bank``   PASS, 22 items
 ``checks.floorplan.boyle_dir``  FAIL, 1 of 31 items, the 24 um spine (section "Floorplan and scan")
 ``dir_bank.equiv``              PASS, equivalent
-``grade.equiv``                 PASS on r3, both steps equivalent. Step 2 on r4: [[FILL: result of step 2]]
+``grade.equiv``                 PASS on r3, both steps equivalent. Step 2 on r4: equivalent (release 1.6 run)
 ``checks.vt_share``             PASS, 19.7% SLVT in the partition, 14.8% at the top, 19.1% over both
 ``checks.hold_buffers``         PASS, 0.97% of the cell area in the partition, 1.19% at the top, 0.99% over both
 ``checks.four_state``           PASS
@@ -350,10 +350,10 @@ Target                          Result on runs dir_bank_900-r2 and boyle_dir_900
 ``checks.scan.boyle_dir``       PASS, 56 chains
 ``checks.flat_timing``          PASS at SS and FF in both modes, 5 items each
 ``checks.cells``                written, 25,882 cells of the top by origin
-``checks.notch_trial``          PASS on r3's abstract, 42 of 42 nets routed. On r4: [[FILL: result]]
-``checks.wire_plan``            [[FILL: result and worst slew of the wire plan check on r4]]
-``checks.hold_gap``             [[FILL: result of the hold gap check on r4]]
-``checks.partition_inputs``     [[FILL: result of the partition input edges at SS, TT and FF on r4]]
+``checks.notch_trial``          PASS on r3's abstract, 42 of 42 nets routed. On r4's abstract: PASS, 42 of 42 (release 1.6 run)
+``checks.wire_plan``            FAIL on r4 (release 1.6 run): one planned link pin, ``repeater_u_bank6_12_2/A``, at 155.1 ps against 150 ps on sign-off's SS extraction, a listed miss
+``checks.hold_gap``             PASS on r4: gap over the 50 worst sign-off endpoints at most 8.6 ps, median 4.8 ps
+``checks.partition_inputs``     PASS on r4 at SS, TT and FF, the least 11.7 ps at FF
 ==============================  ================================================================================
 
 Step 1 of ``grade.equiv`` and the four-state run read only the synthesized netlist and the RTL, which

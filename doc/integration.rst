@@ -475,9 +475,9 @@ buffer beside the SRAMs' column, within its share of 0.6% (Partition port budget
 drop").
 
 The top's sign-off counts each partition at the power of that run. On run boyle_dir_900-r4 it reads
-[[FILL: power_mw of the top's whole sign-off run on boyle_dir_900-r4]] for the block, and a drop of
-[[FILL: ir_drop VDD percent, mV and place on boyle_dir_900-r4]] on VDD and [[FILL: ir_drop VSS
-percent, mV and place on boyle_dir_900-r4]] on VSS, against the top's share of 2.4%. The whole
+277.7 mW for the block, and a drop of
+1.99% (13.9 mV, at a pad buffer of the clock trunk to ``u_bank2``) on VDD and 1.98%
+(13.9 mV, at a clock gate of the spine) on VSS, against the top's share of 2.4%. The whole
 sign-off of run boyle_dir_900-r3 read 277.8 mW for the block and a drop of 1.81% (12.7 mV) on VDD
 in ``u_bank3`` and 2.11% (14.8 mV) on VSS beside the recall clock gate of bank 7, both of 0.7 V.
 
@@ -498,23 +498,22 @@ at 1.111 ns. The partition's budgets document is Partition port budgets, whose s
 holds the grade's figures.
 
 ``make grade900.handoff.check`` reads the folder back with the items of section "Hand-off views".
-On the views of runs boyle_dir_900-r4 and dir_bank_900-r2 [[FILL: items passed of the total, for the
-top and for the partition, from make grade900.handoff.check on the release run]]. On the views of
+On the views of runs boyle_dir_900-r4 and dir_bank_900-r2 all 126 items passed in the release 1.6 run, 65 for the top and
+61 for the partition. On the views of
 run boyle_dir_900-r3 all 126 items passed, 65 for the top and 61 for the partition.
 
 Not checked
 ~~~~~~~~~~~
 
 * The spine is 24 um wide, as in the 800 MHz block, and the grade's floorplan check fails on it too.
-* The DRC deck ran on 36 of the partition's 144 windows (run dir_bank_900-r2) and on [[FILL: windows
-  run and windows in all, from the whole sign-off of boyle_dir_900-r4]] of the top's. The other
+* The DRC deck ran on 36 of the partition's 144 windows (run dir_bank_900-r2) and on 404 of the top's 2,016 windows (release 1.6 run, boyle_dir_900-r4). The other
   windows were not run. The whole sign-off of run boyle_dir_900-r3 ran it on 404 of 2,016 windows.
 * The notch trial's limits of section "Not checked" hold for the grade, and flat timing covers SS and
   FF only.
 * The SRAM's timing view is typical only, and the grade's SRAM-to-SRAM update keeps 25.0 ps on the
   flow's extraction, so that margin is an estimate.
-* The gap between the flow's hold and sign-off's at the top's worst endpoints is [[FILL: least,
-  median, 90th percentile and largest gap of make grade900.checks.hold_gap on boyle_dir_900-r4]]. The top's repair keeps
+* The gap between the flow's hold and sign-off's at the top's worst endpoints is 0.0 ps at
+  least, 4.8 ps in the median, 7.9 ps at the 90th percentile and 8.6 ps at most on run boyle_dir_900-r4. The top's repair keeps
   the 800 MHz margin of 13 ps, which was chosen from the gaps of the 800 MHz layouts.
 * The timed reset-edge runs of Verification, section "Reset edge on the routed tops", were made on
   the routed tops of ECO 1 and ECO 2 only, not on the grade's top.

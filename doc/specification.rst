@@ -952,7 +952,7 @@ patched RTL and has no frozen list.
      - 32.93 mW
    * - block power (TT, workload)
      - 248.5 mW
-     - [[FILL: power_mw of the top's whole sign-off run on boyle_dir_900-r4]]
+     - 277.7 mW
    * - hit latency
      - 7 edges
      - 7 edges

@@ -1277,8 +1277,7 @@ and every run is given ``+period_ns=1.111``. The copy's partition files (``rtl/b
    * - gate-level runs
      - pass, 20 items, every run on the synthesized and final netlists from four start states
      - pass, 24 items, every run from four start states on the synthesized netlist, which r4
-       shares, and on r3's final netlist. On r4's final netlist [[FILL: result and items of the
-       gate-level check on boyle_dir_900-r4]]
+       shares, and on r3's final netlist. On r4's final netlist every run passes from four start states (24 items, release 1.6 run)
    * - coverage
      - pass, lines 97.8 % (702 of 718), branches 97.4 % (304 of 312). The branches not reached
        are the eight of bank 0 listed in section "Coverage".
@@ -1385,8 +1384,8 @@ equivalence tool exits with 0.
      - 2.7 s
    * - ``grade.equiv``, step 2
      - the same on the final netlist of boyle_dir_900-r4
-     - [[FILL: result of step 2 on boyle_dir_900-r4]]
-     - [[FILL: time]]
+     - equivalent (release 1.6 run)
+     - under one minute
 
 The logs are ``build/dir_bank_900/equiv/equiv.log`` and ``build/boyle_dir_900/equiv/rtl/equiv.log``
 and ``final/equiv.log``, and the times are the tool's wall time on four threads. As for ECO 1, the
