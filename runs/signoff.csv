@@ -17,6 +17,24 @@ boyle_dir,setup_slack_ns,0.047572
 boyle_dir,synth_cells,15544
 boyle_dir,timed_endpoints,20999
 boyle_dir,wire_length_um,611183
+boyle_dir_900,bench_hit_latency_cycles,7
+boyle_dir_900,bench_miss_requests_per_kcycle,1007
+boyle_dir_900,bench_owned_writes_per_kcycle,408
+boyle_dir_900,bench_random_bank_requests_per_kcycle,1836
+boyle_dir_900,bench_requests_per_kcycle,2000
+boyle_dir_900,cell_area_um2,3789.66
+boyle_dir_900,core_area_um2,197517
+boyle_dir_900,die_area_um2,198504
+boyle_dir_900,excepted_endpoints,3121
+boyle_dir_900,exceptions,22
+boyle_dir_900,hold_slack_ns,0.006064
+boyle_dir_900,max_delays_ns,12.4598
+boyle_dir_900,period_ns,1.111
+boyle_dir_900,power_mw,277.708
+boyle_dir_900,setup_slack_ns,0.006789
+boyle_dir_900,synth_cells,15753
+boyle_dir_900,timed_endpoints,21148
+boyle_dir_900,wire_length_um,606344
 boyle_dir_eco,bench_hit_latency_cycles,7
 boyle_dir_eco,bench_miss_requests_per_kcycle,1011
 boyle_dir_eco,bench_owned_writes_per_kcycle,408
