@@ -5,6 +5,10 @@ cells = 32000
 [limits]
 ir_drop_pct = 2.0
 
+# every target, the static drop included, is judged at SS (0.63 V, 100 C)
+[power]
+corner = "SS"
+
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"

@@ -10,6 +10,7 @@ top_layer = "M6"
 top_supply_layer = "M6"
 
 [power]
+corner = "SS"
 macro_mw.fakeram_256x128 = 4.0
 
 [[timing.clock]]

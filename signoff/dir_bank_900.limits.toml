@@ -14,6 +14,7 @@ top_supply_layer = "M6"
 
 # 4 mW per SRAM at 800 MHz, scaled with the clock
 [power]
+corner = "SS"
 macro_mw.fakeram_256x128 = 4.5
 
 [[timing.clock]]
