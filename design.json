@@ -73,7 +73,8 @@
       "+test=review_cases",
       "+test=times",
       "+test=mtime_write",
-      "+test=reset_window"
+      "+test=reset_window",
+      "+test=recall_count"
     ]
   },
   "spec": "doc/specification.rst",

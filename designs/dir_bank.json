@@ -65,7 +65,8 @@
       "+test=backpressure",
       "+test=registers",
       "+test=review_cases",
-      "+test=times"
+      "+test=times",
+      "+test=recall_count"
     ]
   },
   "spec": "doc/specification.rst",

@@ -440,6 +440,7 @@ module boyle_dir
     .request_accepted (ports_accepted),
     .retry_sent       (retry_sent),
     .parity_seen      (parity_seen),
+    .recall_sent      (orc_valid && orc_ready),
     .enable           (enable),
     .lease            (lease),
     .lease_send       (lease_send),

@@ -105,6 +105,7 @@ package directory_model_pkg;
     int fills;
     int recalls;
     int flushes;
+    bit [31:0] recall_handshakes;
     int exact_checks;
 
     function new();
@@ -579,6 +580,7 @@ package directory_model_pkg;
       string name;
       record = get(line);
       name = $sformatf("recall op %0d to core %0d for %s", op, owner, line_name(line));
+      recall_handshakes++;
       expect_true(op == RECALL || op == FLUSH, {name, ": bad opcode"});
       expect_true(zero == 0 && line[3:0] == SLICE, {name, ": slice or zero field"});
       expect_true(record.owners_seen[owner] || record.in_flight > 0,
@@ -741,6 +743,7 @@ package directory_model_pkg;
       times_valid = 0;
       taken = 0;
       retries = 0;
+      recall_handshakes = 0;
     endfunction
   endclass
 

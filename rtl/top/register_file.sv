@@ -19,6 +19,7 @@ module register_file
   input  logic [1:0]          request_accepted,
   input  logic [1:0]          retry_sent,
   input  logic                parity_seen,
+  input  logic                recall_sent,
 
   output logic                enable,
   output logic [OFFSET_W-1:0] lease,
@@ -35,6 +36,7 @@ module register_file
   localparam logic [3:0] INDEX_REQUEST_COUNT = 4'd9;
   localparam logic [3:0] INDEX_RETRY_COUNT = 4'd10;
   localparam logic [3:0] INDEX_PARITY_ERRORS = 4'd11;
+  localparam logic [3:0] INDEX_RECALL_COUNT = 4'd12;
 
   logic        request_sync;
   logic        armed;
@@ -44,9 +46,11 @@ module register_file
   logic [31:0] request_count;
   logic [31:0] retry_count;
   logic [31:0] parity_errors;
+  logic [31:0] recall_count;
   logic [1:0]  accepted_seen;
   logic [1:0]  retry_seen;
   logic        parity_error_seen;
+  logic        recall_seen;
 
   sync_2ff u_request (
     .clk (clk),
@@ -82,6 +86,7 @@ module register_file
       INDEX_REQUEST_COUNT: read_value = request_count;
       INDEX_RETRY_COUNT:   read_value = retry_count;
       INDEX_PARITY_ERRORS: read_value = parity_errors;
+      INDEX_RECALL_COUNT:  read_value = recall_count;
       default:             read_value = '0;
     endcase
   end
@@ -123,15 +128,19 @@ module register_file
       accepted_seen <= '0;
       retry_seen <= '0;
       parity_error_seen <= 1'b0;
+      recall_seen <= 1'b0;
       request_count <= '0;
       retry_count <= '0;
       parity_errors <= '0;
+      recall_count <= '0;
     end else begin
       accepted_seen <= request_accepted;
       retry_seen <= retry_sent;
       parity_error_seen <= parity_seen;
+      recall_seen <= recall_sent;
       request_count <= request_count + 32'(accepted_seen[0]) + 32'(accepted_seen[1]);
       retry_count <= retry_count + 32'(retry_seen[0]) + 32'(retry_seen[1]);
+      recall_count <= recall_count + 32'(recall_seen);
       if (write && (request_index == INDEX_PARITY_ERRORS)) begin
         parity_errors <= '0;
       end else begin

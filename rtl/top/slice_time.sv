@@ -33,6 +33,7 @@ module slice_time
   logic                  mtime_moves;
   logic [TIME_W-1:0]     floor;
   logic                  write_load;
+  logic                  write_loaded;
   logic [TIME_W-1:0]     mtime_held;
   logic                  ltime_dirty;
   logic [INTERVAL_W-1:0] interval;
@@ -96,7 +97,10 @@ module slice_time
 
   // the held value is candidate 0, so it changes only when another one is strictly later
   assign mtime_candidates = {reported_mts, write_time, floor, mtime_held};
-  assign mtime_wins = latest({reported_valid, write_valid && enable, 1'b1, 1'b1}, mtime_candidates);
+  // The floor is off in the cycle of a load and the next one, until LTIME has followed the loaded
+  // value, or a value more than 2^30 after LTIME would be lost.
+  assign mtime_wins = latest({reported_valid, write_valid && enable, !write_load && !write_loaded, 1'b1},
+                             mtime_candidates);
   assign mtime_moves = !mtime_wins[0] || write_load;
   assign ltime_candidates = {TIME_W'(0), best_pts, mtime, ltime};
   assign ltime_wins = latest({1'b0, best_valid, 1'b1, 1'b1}, ltime_candidates);
@@ -107,6 +111,7 @@ module slice_time
       ltime <= '0;
       mtime <= '0;
       mtime_send <= 1'b0;
+      write_loaded <= 1'b0;
       ltime_send <= 1'b0;
       ltime_dirty <= 1'b0;
       interval <= '0;
@@ -114,6 +119,7 @@ module slice_time
       ltime <= pick(ltime_wins, ltime_candidates);
       mtime <= pick(mtime_wins, mtime_candidates);
       mtime_send <= mtime_moves;
+      write_loaded <= write_load;
       interval <= interval + 1'b1;
       ltime_send <= (interval == '0) && (ltime_dirty || ltime_moves);
       if (interval == '0) begin
