@@ -58,17 +58,14 @@ include flow/dir_bank/block.mk
 # top level's stages
 -include flow/boyle_dir/block.mk
 
+# the shipped top and its equivalence check
+include flow/shipped.mk
+
 ifeq ($(GRADE),)
-# ECO 1 on the routed top
-include eco/eco.mk
-
-# ECO 2 on the routed top of ECO 1, which is the shipped top
-include eco/eco2/eco2.mk
-
 # the 900 MHz grade, made by make with GRADE=900
 include grade900/targets.mk
 else
-# the grade's copy of the RTL and its shipped top
+# the grade's copy of the RTL
 include grade$(GRADE)/grade.mk
 endif
 

@@ -1,10 +1,9 @@
-# The 900 MHz grade builds the shipped function, the RTL with both ECOs' patches and the grade's own, by
+# The 900 MHz grade builds the shipped function, the RTL with the grade's own patch, by
 # the same rules as the 800 MHz levels, in folders of its own and from its own constraints and layout
-# settings. It is read in place of the ECO rules when make runs with GRADE=900.
+# settings. It is read when make runs with GRADE=900.
 GRADE_DIR := grade900
 GRADE_SRC := $(BUILD)/grade900/src
-GRADE_PATCHES := eco/rtl.patch eco/tb.patch eco/eco2/rtl.patch eco/eco2/tb.patch $(GRADE_DIR)/design.patch \
-  $(wildcard $(GRADE_DIR)/rtl.patch)
+GRADE_PATCHES := $(GRADE_DIR)/design.patch $(wildcard $(GRADE_DIR)/rtl.patch)
 
 DIR_BANK_BUILD := $(BUILD)/dir_bank_900
 DIR_BANK_SOURCE := $(GRADE_SRC)/

@@ -72,6 +72,8 @@ CELL_MODELS := $(CHECKS_BUILD)/cells/asap7_cells.v
 SCAN_CELL_SOURCE ?= $(PLATFORM_DIR)/verilog/stdcell
 DIR_BANK_SCAN_NETLIST ?= $(DIR_BANK_BUILD)/3_place.v
 BOYLE_DIR_SCAN_NETLIST ?= $(BOYLE_DIR_BUILD)/3_place.v
+$(DIR_BANK_BUILD)/3_place.v: $(DIR_BANK_BUILD)/3_place.odb ;
+$(BOYLE_DIR_BUILD)/3_place.v: $(BOYLE_DIR_BUILD)/3_place.odb ;
 
 $(CELL_MODELS): $(CHECKS_DIR)/cell_models.py
 	@mkdir -p $(@D)
@@ -97,26 +99,17 @@ checks.scan.%: $(CELL_MODELS) FORCE
 
 .PHONY: checks.four_state
 
-# RECALL_COUNT across 2^32 on the copies of both ECOs, whose benches carry the wrap case
+# RECALL_COUNT across 2^32
 # The case writes the count inside the design, so it is compiled only with RECALL_COUNT_PRESET, which
 # sign-off never sets.
 RECALL_WRAP_BUILD := $(CHECKS_BUILD)/recall_wrap
 
-checks.recall_wrap.eco: RECALL_WRAP_SRC = $(ECO_SRC)
-checks.recall_wrap.eco: RECALL_WRAP_COPY = ECO 1's copy
-checks.recall_wrap.eco: eco.src
-checks.recall_wrap.eco2: RECALL_WRAP_SRC = $(ECO2_SRC)
-checks.recall_wrap.eco2: RECALL_WRAP_COPY = ECO 2's copy
-checks.recall_wrap.eco2: eco2.src
-
-checks.recall_wrap.%: $(CHECKS_DIR)/recall_wrap.py FORCE
-	@mkdir -p $(RECALL_WRAP_BUILD)/$*
-	@sed 's|^|$(abspath $(RECALL_WRAP_SRC))/|' $(RECALL_WRAP_SRC)/tb/bench.f > $(RECALL_WRAP_BUILD)/$*/files.f
-	@$(call check_report,$(call simulate_bench,$(RECALL_WRAP_BUILD)/$*/files.f,boyle_dir_tb,1,RECALL_COUNT_PRESET,test=recall_count,$(RECALL_WRAP_BUILD)/$*/sim.log); \
-	  python3 $(CHECKS_DIR)/recall_wrap.py --status $$? --copy "$(RECALL_WRAP_COPY)" --log $(RECALL_WRAP_BUILD)/$*/sim.log \
-	  --report $(RECALL_WRAP_BUILD)/$*/report.txt,$(RECALL_WRAP_BUILD)/$*/report.txt,$(RECALL_WRAP_BUILD)/$*/sim.log)
-
-checks.recall_wrap: checks.recall_wrap.eco2 checks.recall_wrap.eco
+checks.recall_wrap: $(CHECKS_DIR)/recall_wrap.py tb/bench.f FORCE
+	@mkdir -p $(RECALL_WRAP_BUILD)
+	@sed 's|^|$(CURDIR)/|' tb/bench.f > $(RECALL_WRAP_BUILD)/files.f
+	@$(call check_report,$(call simulate_bench,$(RECALL_WRAP_BUILD)/files.f,boyle_dir_tb,1,RECALL_COUNT_PRESET,test=recall_count,$(RECALL_WRAP_BUILD)/sim.log); \
+	  python3 $(CHECKS_DIR)/recall_wrap.py --status $$? --copy "the RTL" --log $(RECALL_WRAP_BUILD)/sim.log \
+	  --report $(RECALL_WRAP_BUILD)/report.txt,$(RECALL_WRAP_BUILD)/report.txt,$(RECALL_WRAP_BUILD)/sim.log)
 
 .PHONY: checks.recall_wrap
 

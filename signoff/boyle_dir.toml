@@ -18,6 +18,10 @@ sdc = ["constraints/boyle_dir.func.sdc"]
 name = "shift"
 sdc = ["constraints/boyle_dir.shift.sdc"]
 
+# The wrap case of RECALL_COUNT (the bench built with RECALL_COUNT_PRESET) is not a bench of its own
+# here, because its preset reaches into the design by name and the mutant runs cannot build it. It runs
+# as a project check.
+
 [[macro]]
 name = "fakeram_256x128"
 
@@ -77,18 +81,18 @@ reason = "four-phase request and acknowledge of the register port's handshake, e
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_port.request_index", "u_register_port.request_write", "u_register_port.request_wdata"]
-reason = "held from before the request rises until the acknowledge has been seen, and used only on the synchronized request"
+reason = "held from before the request rises until the acknowledge has been seen, also through a fabric reset, and used only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_file.response_data"]
-reason = "loaded on the edge that raises the acknowledge and held until the request falls, and taken only on the synchronized acknowledge"
+reason = "loaded on the edge that raises the acknowledge and held until the request falls, and taken only on the synchronized acknowledge, three hclk edges before the answer"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset.first_stage", "u_core_reset.second_stage", "u_core_reset_hclk.first_stage", "u_core_reset_hclk.second_stage", "u_port_reset.first_stage", "u_port_reset.second_stage"]
-reason = "the core reset is synchronized for the core logic, for the port gates and for the register port's view of the core domain"
+reason = "the core reset is synchronized for the core logic, for the port gates and for the register port's view of the core domain; that view asserts without a clock edge, so the register port reads it through a two-flop synchronizer on hclk (u_register_port.u_core_reset), which the command sees as hclk to hclk"
 
 [[crossing]]
 scheme = "reset"

@@ -39,12 +39,8 @@ endef
 $(eval $(call partition_signoff,dir_bank,$(DIR_BANK_BUILD),designs/dir_bank.json))
 $(eval $(call partition_signoff,dir_bank_900,$(BUILD)/dir_bank_900,$(BUILD)/grade900/dir_bank.json))
 
-signoff.full.boyle_dir signoff.full.boyle_dir_eco signoff.full.boyle_dir_eco2: $(SIGNOFF_OUT)/dir_bank/report.json
+signoff.full.boyle_dir: $(SIGNOFF_OUT)/dir_bank/report.json
 signoff.full.boyle_dir_900: $(SIGNOFF_OUT)/dir_bank_900/report.json
-
-# the ECO's configuration reads the bench and RTL of the patched copy
-signoff.function.boyle_dir_eco signoff.mutants.boyle_dir_eco signoff.full.boyle_dir_eco: eco.src
-signoff.function.boyle_dir_eco2 signoff.mutants.boyle_dir_eco2 signoff.full.boyle_dir_eco2: eco2.src
 
 # the grade's configurations read the bench and RTL of its copy, and their layouts from its own make
 signoff.function.dir_bank_900 signoff.function.boyle_dir_900 signoff.mutants.dir_bank_900 \
@@ -60,19 +56,19 @@ signoff.early.boyle_dir_900: grade900.boyle_dir.synth
 	  --out $(SIGNOFF_OUT)/early_boyle_dir_900
 
 # landing gate: every step runs, and the count of passed and failed steps closes the log
-CI_STEPS := $(addprefix signoff.function.,$(LEVELS) boyle_dir_eco boyle_dir_eco2) dir_bank.ci checks.ci \
-  $(addprefix signoff.early.,$(LEVELS)) $(addprefix signoff.mutants.,$(LEVELS)) checks.recall_wrap \
-  $(addprefix signoff.function.,$(GRADE_LEVELS)) grade900.dir_bank.ci $(addprefix signoff.early.,$(GRADE_LEVELS))
+CI_STEPS := $(addprefix signoff.function.,$(LEVELS)) dir_bank.ci checks.ci $(addprefix signoff.early.,$(LEVELS)) \
+  $(addprefix signoff.mutants.,$(LEVELS) $(GRADE_LEVELS)) checks.recall_wrap $(addprefix signoff.function.,$(GRADE_LEVELS)) \
+  grade900.dir_bank.ci $(addprefix signoff.early.,$(GRADE_LEVELS))
 CI_LOGS := $(BUILD)/ci
 
 # sign-off jobs of each step while the steps run side by side
-# The mutant runs of the top are the longest step, so they keep the full count.
+# The mutant runs of the tops are the longest steps, so they keep the most.
 CI_JOBS.signoff.function.dir_bank := 2
 CI_JOBS.signoff.function.boyle_dir := 2
-CI_JOBS.signoff.function.boyle_dir_eco := 2
-CI_JOBS.signoff.function.boyle_dir_eco2 := 2
-CI_JOBS.signoff.mutants.dir_bank := 4
-CI_JOBS.signoff.mutants.boyle_dir := 8
+CI_JOBS.signoff.mutants.dir_bank := 3
+CI_JOBS.signoff.mutants.boyle_dir := 5
+CI_JOBS.signoff.mutants.dir_bank_900 := 3
+CI_JOBS.signoff.mutants.boyle_dir_900 := 5
 CI_JOBS.signoff.early.dir_bank := 3
 CI_JOBS.signoff.early.boyle_dir := 3
 CI_JOBS.signoff.function.dir_bank_900 := 2
@@ -90,10 +86,6 @@ ci.step.signoff.early.boyle_dir: | ci.step.signoff.early.dir_bank
 ci.step.grade900.dir_bank.ci: | ci.step.dir_bank.ci
 ci.step.signoff.early.dir_bank_900: | ci.step.grade900.dir_bank.ci
 ci.step.signoff.early.boyle_dir_900: | ci.step.signoff.early.dir_bank_900
-
-# Both ECO copies are deleted and extracted again at every call, so the wrap check waits for the
-# function checks that read them.
-ci.step.checks.recall_wrap: | ci.step.signoff.function.boyle_dir_eco ci.step.signoff.function.boyle_dir_eco2
 
 # Each step's own make is kept off the jobserver, so that it runs serially and its log reads in order.
 ci.step.%: FORCE
@@ -122,12 +114,10 @@ ci:
 
 .PHONY: ci
 
-# Both products from a clean checkout: the 800 MHz levels to GDS with ECO 1 and ECO 2 on the top, and the
-# 900 MHz grade's levels, each with its hand-off views, then the command at each shipped level and the
-# project checks. The products run side by side after the kit is copied, each with half the sign-off
+# Both products from a clean checkout: the 800 MHz levels and the 900 MHz grade's levels to GDS, each
+# with its hand-off views, then the command at each shipped level and the project checks. The products run side by side after the kit is copied, each with half the sign-off
 # jobs and its steps in order, and each writes its own log.
-SIGNOFF_STEPS.800 := handoff signoff.full.dir_bank signoff.full.boyle_dir_eco2 signoff.function.boyle_dir_eco \
-  handoff.check checks
+SIGNOFF_STEPS.800 := handoff signoff.full.dir_bank signoff.full.boyle_dir handoff.check checks
 SIGNOFF_STEPS.900 := grade900.handoff signoff.full.dir_bank_900 signoff.full.boyle_dir_900 grade900.handoff.check \
   grade900.grade.checks
 SIGNOFF_PRODUCT_JOBS := 7

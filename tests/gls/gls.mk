@@ -11,8 +11,7 @@ GLS_TRIPLE_ss := max
 GLS_TRIPLE_ff := min
 
 # routed tops under test, read where their stages left them and never rebuilt from here
-GLS_NETLIST_eco1 ?= $(TOP_BUILD)/6_final.v
-GLS_NETLIST_eco2 ?= $(ECO2_BUILD)/6_final.v
+GLS_NETLIST_top ?= $(SHIPPED_BUILD)/6_final.v
 GLS_BANK_VIEWS ?= $(DIR_BANK_BUILD)/views
 gls_spef = $(dir $(GLS_NETLIST_$(1)))6_final_$(2).spef
 gls_inputs = $(GLS_NETLIST_$(1)) $(foreach corner,$(GLS_CORNERS),$(call gls_spef,$(1),$(corner)) \
@@ -58,7 +57,7 @@ $(GLS_BUILD)/$(1)/$(2)/%.log: $(GLS_BUILD)/$(1)/$(2)/boyle_dir.sdf $(GLS_BUILD)/
 	  echo "exit status $$$$?" >> $$@.tmp
 	mv $$@.tmp $$@
 endef
-$(foreach top,eco1 eco2,$(foreach corner,$(GLS_CORNERS),$(eval $(call gls_corner,$(top),$(corner)))))
+$(foreach top,top,$(foreach corner,$(GLS_CORNERS),$(eval $(call gls_corner,$(top),$(corner)))))
 
 # reset edge trials on a routed top, every corner and phase
 gls.reset_edge.%: FORCE
