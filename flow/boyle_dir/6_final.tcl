@@ -39,10 +39,10 @@ foreach corner [kit_corners] {
 
 # supply drop from the bumps
 # The kit gives M8 and M9 no resistance, which stops the analysis, so they take the extraction rules'
-# values. Every feed point in bumps.toml is a source of its net.
+# values. Every feed point in bumps.toml is a source of its net, held at the SS supply.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-set supply 0.7
+set supply 0.63
 set points {VDD {} VSS {}}
 set file [open [file dirname [info script]]/bumps.toml]
 while {[gets $file line] >= 0} {
