@@ -373,9 +373,11 @@ rather than its exact way when a shared ``rts`` lies close to ``LTIME``.
 
 A parked request replays once the line's writeback has been accepted, and is then
 treated exactly as a new request, ahead of every later request for the line.
-Requests parked for one line replay in arrival order. A replay that finds the line
-exclusive again (an earlier replay was a write) stays parked, and one RECALL goes
-to the new owner. One recall is outstanding for a line at a time.
+Requests parked for one line replay in arrival order. A miss parked under a
+victim's line is also parked for its own line, so a later request for the missing
+line parks behind it with no message and is served after it. A replay that finds
+the line exclusive again (an earlier replay was a write) stays parked, and one
+RECALL goes to the new owner. One recall is outstanding for a line at a time.
 
 RETRY is sent, with no change of state and no command, in these cases:
 

@@ -304,15 +304,19 @@ Recall buffer
 The buffer holds ``RECALL_DEPTH`` parked requests. The parameter of ``dir_bank``
 defaults to the package's ``RECALL_DEPTH`` (20), and values from 8 to 24 are
 accepted. Each entry keeps the request, the line it waits on (its own, or the
-victim's for a flush), and flags for recall due, flush and replay ready. Every
-lookup compares its line with every entry in its read cycle. A request whose line
-matches an entry, or whose line is exclusive, parks. The first entry for an
-exclusive line sends the RECALL, or the FLUSH for a victim, as soon as the bank
-holds a recall credit and no lookup is in its write cycle. A writeback for the
-line marks its entries ready, and they replay in arrival order. An entry leaves
-the buffer only when its replay completes without parking again. A replay that
-parks again keeps its entry and its place in the arrival order. The ID register
-reports the depth.
+victim's for a flush), the way that line holds, and flags for recall due, flush
+and replay ready. Every lookup compares its line in its read cycle with the line
+that every entry waits on and, for an entry parked under a flush, with the entry's
+own line too. A request that matches an entry, or whose line is exclusive, parks.
+A request parked behind a miss for its own absent line holds no way, and only
+entries that hold a way and are not ready mark their way as pending. The first
+entry for an exclusive line sends the RECALL, or the FLUSH for a victim, as soon
+as the bank holds a recall credit and no lookup is in its write cycle. A writeback
+for the line marks its entries ready, and they replay in arrival order. An entry
+leaves the buffer only when its replay completes without parking again. A replay
+that parks again keeps its entry and its place in the arrival order, and holds the
+other entries for its line until its next replay completes, which marks them ready
+again. The ID register reports the depth.
 
 The buffer takes the update of a lookup into registers at edge 5 and applies it
 at the next edge, because the update comes late from the SRAM data and the

@@ -114,6 +114,7 @@ module dir_bank
   logic                park_replay;
   logic [TAG_W-1:0]    park_key_tag;
   logic [WAY_W-1:0]    park_way;
+  logic                park_way_valid;
   logic [CORE_W-1:0]   park_owner;
   logic                park_flush;
   logic                park_recall;
@@ -262,6 +263,7 @@ module dir_bank
     .park_index     (stage_replay_index),
     .park_key_tag   (park_key_tag),
     .park_way       (park_way),
+    .park_way_valid (park_way_valid),
     .park_owner     (park_owner),
     .park_flush     (park_flush),
     .park_recall    (park_recall),
@@ -345,6 +347,7 @@ module dir_bank
     .park_replay         (park_replay),
     .park_key_tag        (park_key_tag),
     .park_way            (park_way),
+    .park_way_valid      (park_way_valid),
     .park_owner          (park_owner),
     .park_flush          (park_flush),
     .park_recall         (park_recall),

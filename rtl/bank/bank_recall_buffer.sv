@@ -26,6 +26,7 @@ module bank_recall_buffer
   input  logic [INDEX_W-1:0]  park_index,
   input  logic [TAG_W-1:0]    park_key_tag,
   input  logic [WAY_W-1:0]    park_way,
+  input  logic                park_way_valid,
   input  logic [CORE_W-1:0]   park_owner,
   input  logic                park_flush,
   input  logic                park_recall,
@@ -67,6 +68,7 @@ module bank_recall_buffer
   typedef struct packed {
     logic [TAG_W-1:0]  key_tag;
     logic [WAY_W-1:0]  way;
+    logic              way_valid;
     logic [CORE_W-1:0] owner;
     parked_t           request;
   } contents_t;
@@ -79,6 +81,7 @@ module bank_recall_buffer
   logic [DEPTH-1:0]   line_match;
   logic [INDEX_W-1:0] free_index;
   logic [DEPTH-1:0]   match_now;
+  logic [DEPTH-1:0]   miss_match_now;
   logic [DEPTH-1:0]   set_match_now;
   logic [WAYS-1:0]    pending_now;
   logic [INDEX_W-1:0] free_now;
@@ -92,6 +95,7 @@ module bank_recall_buffer
   logic               hold_q;
   logic [TAG_W-1:0]   key_tag_q;
   logic [WAY_W-1:0]   way_q;
+  logic               way_valid_q;
   logic [CORE_W-1:0]  owner_q;
   logic               flush_q;
   logic               recall_q;
@@ -105,13 +109,16 @@ module bank_recall_buffer
   logic [INDEX_W-1:0] write_index;
   logic               write_entry;
 
-  // search
+  // search by the line each entry waits on, and for a miss parked under a flush also by its own line
   always_comb begin
     pending_now = '0;
     for (int i = 0; i < DEPTH; i++) begin
+      logic other;
+      other = !(search_replay && search_index == INDEX_W'(i));
       set_match_now[i] = entry_valid[i] && entry[i].request.set == search_set;
-      match_now[i] = set_match_now[i] && entry[i].key_tag == search_tag && !(search_replay && search_index == INDEX_W'(i));
-      if (set_match_now[i] && !entry_ready[i]) begin
+      match_now[i] = set_match_now[i] && entry[i].key_tag == search_tag && other;
+      miss_match_now[i] = set_match_now[i] && entry_flush[i] && entry[i].request.tag == search_tag && other;
+      if (set_match_now[i] && !entry_ready[i] && entry[i].way_valid) begin
         pending_now[entry[i].way] = 1'b1;
       end
     end
@@ -129,8 +136,8 @@ module bank_recall_buffer
   always_ff @(posedge clk) begin
     if (search) begin
       line_match <= match_now;
-      line_parked <= |match_now;
-      line_ready <= |(match_now & entry_ready);
+      line_parked <= |(match_now | miss_match_now);
+      line_ready <= |((match_now | miss_match_now) & entry_ready);
       line_flush <= |(match_now & entry_flush & ~entry_ready);
       pending_ways <= pending_now;
       full <= &entry_valid;
@@ -159,6 +166,7 @@ module bank_recall_buffer
   always_ff @(posedge clk) begin
     key_tag_q <= park_key_tag;
     way_q <= park_way;
+    way_valid_q <= park_way_valid;
     owner_q <= park_owner;
     flush_q <= park_flush;
     recall_q <= park_recall;
@@ -167,7 +175,7 @@ module bank_recall_buffer
 
   assign busy = park_q || park_replay_q || release_q || accept_q || hold_q;
 
-  // entry flags
+  // entry flags; a replay that completes wakes the requests parked behind it for its line
   assign write_entry = park_q || park_replay_q;
   assign write_index = park_replay_q ? park_index : free_index;
 
@@ -180,6 +188,8 @@ module bank_recall_buffer
       if (accept_q && line_match[i]) begin
         ready_next[i] = 1'b1;
         due_next[i] = 1'b0;
+      end else if (release_q && line_match[i]) begin
+        ready_next[i] = 1'b1;
       end else if (hold_q && line_match[i]) begin
         ready_next[i] = 1'b0;
       end
@@ -230,6 +240,7 @@ module bank_recall_buffer
     always_ff @(posedge entry_clk) begin
       stored.key_tag <= key_tag_q;
       stored.way <= way_q;
+      stored.way_valid <= way_valid_q;
       stored.owner <= owner_q;
       stored.request <= park_request;
     end

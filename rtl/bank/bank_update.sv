@@ -56,6 +56,7 @@ module bank_update
   output logic                  park_replay,
   output logic [TAG_W-1:0]      park_key_tag,
   output logic [WAY_W-1:0]      park_way,
+  output logic                  park_way_valid,
   output logic [CORE_W-1:0]     park_owner,
   output logic                  park_flush,
   output logic                  park_recall,
@@ -496,11 +497,13 @@ module bank_update
   assign park_replay = stage_replay && (outcome == OUT_PARK_OWNED || outcome == OUT_PARK_VICTIM);
   assign release_entry = stage_valid && stage_replay && !park_replay;
   assign line_accept = outcome == OUT_WB_ACCEPT || outcome == OUT_WB_FLUSH;
-  assign line_hold = stage_replay && outcome == OUT_PARK_OWNED;
+  // a replay that parks again holds the requests parked behind it for its line until it completes
+  assign line_hold = stage_replay && (outcome == OUT_PARK_OWNED || outcome == OUT_PARK_VICTIM);
 
   always_comb begin
     park_key_tag = stage_request.tag;
     park_way = hit_index;
+    park_way_valid = hit;
     park_owner = hit_owner;
     park_flush = 1'b0;
     park_recall = 1'b0;
@@ -515,6 +518,7 @@ module bank_update
       OUT_PARK_VICTIM: begin
         park_key_tag = victim_tag.tag;
         park_way = victim_index;
+        park_way_valid = 1'b1;
         park_owner = victim_tag.owner;
         park_flush = 1'b1;
         park_recall = 1'b1;
