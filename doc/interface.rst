@@ -365,9 +365,12 @@ version before the bank base never matches, so data is sent.
 ``F``, the fill time, is the larger of the bank's ``mts`` and ``MTIME``. A miss
 takes a victim way in this order: an invalid way, then a shared way whose ``rts``
 is before ``LTIME``, then the shared way with the lowest ``rts``, then an owned
-way. Ties go to the lowest way number. A way with a recall pending is never a
-victim. Evicting a shared line sets the bank ``mts`` to max(``mts``, victim
-``rts``) and sends no message to any core. The bank's copy of ``LTIME`` can lag
+way. Ties go to the lowest way number. A line that left the bank by a flush
+writeback is the exception. While no FILL has reused the way it left, a miss for
+it takes that way ahead of any lower invalid way, because the line's latest data
+stands there and not in memory. A way with a recall pending is never a victim.
+Evicting a shared line sets the bank ``mts`` to max(``mts``, victim ``rts``) and
+sends no message to any core. The bank's copy of ``LTIME`` can lag
 the register by a few cycles, so a testbench should check the victim's class
 rather than its exact way when a shared ``rts`` lies close to ``LTIME``.
 

@@ -98,7 +98,8 @@ Units
      - SRAM read, way compare, time update and SRAM write in one cycle
    * - bank
      - victim choice
-     - invalid, then shared and expired, then lowest ``rts``, then owned
+     - the line's own flushed way, then invalid, then shared and expired, then
+       lowest ``rts``, then owned
    * - bank
      - recall buffer
      - ``RECALL_DEPTH`` entries of parked requests, matched by line
@@ -272,8 +273,12 @@ comes last.
 
 Tag SRAM 0 holds ways 0 to 3 and tag SRAM 1 ways 4 to 7, way ``w`` in bits
 ``[32(w mod 4) + 31 : 32(w mod 4)]``. Each entry is tag [31:10], state [9:8],
-owner [7:1] and parity [0], with even parity over all 32 bits. Time SRAMs 0 and 1
-hold the same ways, each entry ``wts`` offset [31:16] and ``rts`` offset [15:0].
+owner [7:1] and parity [0], with even parity over all 32 bits. The states are
+invalid 0, shared 1, exclusive 2 and flushed 3. A flush writeback leaves its way
+flushed with the line's tag, and only a FILL changes a way's tag, so a flushed
+way names the line whose written-back data the data array still keeps there. The
+clear after reset writes state invalid. Time SRAMs 0 and 1 hold the same ways,
+each entry ``wts`` offset [31:16] and ``rts`` offset [15:0].
 A lookup writes every word that it reads. Entries it does not change are written
 as read, with their stored parity bit.
 
@@ -294,9 +299,16 @@ Victim choice
 
 A miss takes the first class that has a way: an invalid way, a shared way whose
 ``rts`` is before the bank's ``LTIME``, the shared way with the lowest ``rts``, an
-owned way. Ties go to the lowest way number. Ways with a recall pending are
+owned way. Ties go to the lowest way number. Valid ways with a recall pending are
 excluded. An owned victim gets a FLUSH and the miss parks under the victim's line.
 When no way qualifies, the miss gets RETRY.
+
+Among invalid ways, a flushed way whose tag is the miss's own comes first. Memory
+holds that line's latest data only after a FILL has reused the way, so a fill
+into any other way would load stale data. The compare shares the hit compare's
+tag match and, like it, ignores parity. A recall is never pending on an invalid
+way, so the buffer's pending marks are not read for invalid ways, and a stale
+mark cannot push a miss off its own flushed way.
 
 Recall buffer
 ~~~~~~~~~~~~~

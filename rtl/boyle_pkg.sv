@@ -179,10 +179,11 @@ package boyle_pkg;
     logic [50:0] zero;
   } link_mts_t;
 
-  // tag array way entry (four to a word)
+  // tag array way entry (four to a word); FLUSHED is invalid with the flushed line's data left in the way
   localparam logic [1:0] ST_INVALID = 2'd0;
   localparam logic [1:0] ST_SHARED = 2'd1;
   localparam logic [1:0] ST_EXCLUSIVE = 2'd2;
+  localparam logic [1:0] ST_FLUSHED = 2'd3;
 
   typedef struct packed {
     logic [TAG_W-1:0] tag;

@@ -99,7 +99,9 @@ module bank_update
   logic                is_illegal;
   logic                read_done;
 
+  logic [WAYS-1:0]     tag_equal;
   logic [WAYS-1:0]     hit_way;
+  logic [WAYS-1:0]     flushed_way;
   logic [WAYS-1:0]     bad_way;
   logic                hit;
   logic [WAY_W-1:0]    hit_index;
@@ -151,7 +153,9 @@ module bank_update
   // way compare and parity
   always_comb begin
     for (int i = 0; i < WAYS; i++) begin
-      hit_way[i] = (tags[i].state == ST_SHARED || tags[i].state == ST_EXCLUSIVE) && tags[i].tag == stage_request.tag;
+      tag_equal[i] = tags[i].tag == stage_request.tag;
+      hit_way[i] = (tags[i].state == ST_SHARED || tags[i].state == ST_EXCLUSIVE) && tag_equal[i];
+      flushed_way[i] = tags[i].state == ST_FLUSHED && tag_equal[i];
       bad_way[i] = ^tags[i];
     end
   end
@@ -218,6 +222,7 @@ module bank_update
     .tags          (tags),
     .times         (times),
     .pending_ways  (pending_ways),
+    .flushed_ways  (flushed_way),
     .ltime_offset  (ltime_offset),
     .victim        (victim),
     .victim_found  (victim_found),
@@ -348,7 +353,7 @@ module bank_update
     new_entry = '0;
     new_entry.tag = stage_request.tag;
     if (is_writeback) begin
-      new_entry.state = line_flush ? ST_INVALID : ST_SHARED;
+      new_entry.state = line_flush ? ST_FLUSHED : ST_SHARED;
     end else if (is_read) begin
       new_entry.state = ST_SHARED;
     end else begin
