@@ -365,17 +365,22 @@ version before the bank base never matches, so data is sent.
 ``F``, the fill time, is the larger of the bank's ``mts`` and ``MTIME``. A miss
 takes a victim way in this order: an invalid way, then a shared way whose ``rts``
 is before ``LTIME``, then the shared way with the lowest ``rts``, then an owned
-way. Ties go to the lowest way number. A way with a recall pending is never a
-victim. Evicting a shared line sets the bank ``mts`` to max(``mts``, victim
-``rts``) and sends no message to any core. The bank's copy of ``LTIME`` can lag
+way. Ties go to the lowest way number. A line that left the bank by a flush
+writeback is the exception. While no FILL has reused the way it left, a miss for
+it takes that way ahead of any lower invalid way, because the line's latest data
+stands there and not in memory. A way with a recall pending is never a victim.
+Evicting a shared line sets the bank ``mts`` to max(``mts``, victim ``rts``) and
+sends no message to any core. The bank's copy of ``LTIME`` can lag
 the register by a few cycles, so a testbench should check the victim's class
 rather than its exact way when a shared ``rts`` lies close to ``LTIME``.
 
 A parked request replays once the line's writeback has been accepted, and is then
 treated exactly as a new request, ahead of every later request for the line.
-Requests parked for one line replay in arrival order. A replay that finds the line
-exclusive again (an earlier replay was a write) stays parked, and one RECALL goes
-to the new owner. One recall is outstanding for a line at a time.
+Requests parked for one line replay in arrival order. A miss parked under a
+victim's line is also parked for its own line, so a later request for the missing
+line parks behind it with no message and is served after it. A replay that finds
+the line exclusive again (an earlier replay was a write) stays parked, and one
+RECALL goes to the new owner. One recall is outstanding for a line at a time.
 
 RETRY is sent, with no change of state and no command, in these cases:
 

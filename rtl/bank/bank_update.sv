@@ -56,6 +56,7 @@ module bank_update
   output logic                  park_replay,
   output logic [TAG_W-1:0]      park_key_tag,
   output logic [WAY_W-1:0]      park_way,
+  output logic                  park_way_valid,
   output logic [CORE_W-1:0]     park_owner,
   output logic                  park_flush,
   output logic                  park_recall,
@@ -98,7 +99,9 @@ module bank_update
   logic                is_illegal;
   logic                read_done;
 
+  logic [WAYS-1:0]     tag_equal;
   logic [WAYS-1:0]     hit_way;
+  logic [WAYS-1:0]     flushed_way;
   logic [WAYS-1:0]     bad_way;
   logic                hit;
   logic [WAY_W-1:0]    hit_index;
@@ -150,7 +153,9 @@ module bank_update
   // way compare and parity
   always_comb begin
     for (int i = 0; i < WAYS; i++) begin
-      hit_way[i] = (tags[i].state == ST_SHARED || tags[i].state == ST_EXCLUSIVE) && tags[i].tag == stage_request.tag;
+      tag_equal[i] = tags[i].tag == stage_request.tag;
+      hit_way[i] = (tags[i].state == ST_SHARED || tags[i].state == ST_EXCLUSIVE) && tag_equal[i];
+      flushed_way[i] = tags[i].state == ST_FLUSHED && tag_equal[i];
       bad_way[i] = ^tags[i];
     end
   end
@@ -217,6 +222,7 @@ module bank_update
     .tags          (tags),
     .times         (times),
     .pending_ways  (pending_ways),
+    .flushed_ways  (flushed_way),
     .ltime_offset  (ltime_offset),
     .victim        (victim),
     .victim_found  (victim_found),
@@ -347,7 +353,7 @@ module bank_update
     new_entry = '0;
     new_entry.tag = stage_request.tag;
     if (is_writeback) begin
-      new_entry.state = line_flush ? ST_INVALID : ST_SHARED;
+      new_entry.state = line_flush ? ST_FLUSHED : ST_SHARED;
     end else if (is_read) begin
       new_entry.state = ST_SHARED;
     end else begin
@@ -496,11 +502,13 @@ module bank_update
   assign park_replay = stage_replay && (outcome == OUT_PARK_OWNED || outcome == OUT_PARK_VICTIM);
   assign release_entry = stage_valid && stage_replay && !park_replay;
   assign line_accept = outcome == OUT_WB_ACCEPT || outcome == OUT_WB_FLUSH;
-  assign line_hold = stage_replay && outcome == OUT_PARK_OWNED;
+  // a replay that parks again holds the requests parked behind it for its line until it completes
+  assign line_hold = stage_replay && (outcome == OUT_PARK_OWNED || outcome == OUT_PARK_VICTIM);
 
   always_comb begin
     park_key_tag = stage_request.tag;
     park_way = hit_index;
+    park_way_valid = hit;
     park_owner = hit_owner;
     park_flush = 1'b0;
     park_recall = 1'b0;
@@ -515,6 +523,7 @@ module bank_update
       OUT_PARK_VICTIM: begin
         park_key_tag = victim_tag.tag;
         park_way = victim_index;
+        park_way_valid = 1'b1;
         park_owner = victim_tag.owner;
         park_flush = 1'b1;
         park_recall = 1'b1;
