@@ -601,6 +601,9 @@ The crossbar:
   to the data array on slot ``s``, in WB_ACK order. It drops the data of a
   WRITEBACK answered with WB_ACK ``data`` 0 or with RETRY.
 * Its pairing state is reset together with ``core_rst_n``.
+* It delivers writebacks while CONTROL.enable is 0. The closed ports take no
+  READ or WRITE, and a channel holds an offered request until it is taken, so a
+  writeback must not wait behind such a request on its channel.
 
 The data array:
 
@@ -789,7 +792,13 @@ answered ERROR may have taken effect before the reset.
 
 Setting enable opens the request ports once the clear after a core reset has
 finished, and only after ``MTIME`` has been sent to every bank. Clearing enable
-closes them. Requests already taken are still answered. A LEASE or MTIME write
+closes them to READ and WRITE requests. Requests already taken are still
+answered, and the ports still take WRITEBACK requests, because a request parked
+on an owned line is released only by the owner's writeback. A closed port
+decodes the request offered at one edge and raises ready for the next, so it
+takes a WRITEBACK at the second edge of its offer at the earliest, and never at
+the edge after a transfer. From a core reset until the first opening after it
+the ports take no request at all (`Resets`_). A LEASE or MTIME write
 reaches the banks a few cycles after its OKAY, and its order against requests
 in flight is free.
 

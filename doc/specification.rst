@@ -394,8 +394,11 @@ Top
 ---
 
 Each request port has a two-entry skid register, so ``xrq*_ready`` comes from a
-register and the port takes one request a cycle. Dispatch decodes the opcode
-(reserved values go to the bank as op ILLEGAL, which answers NACK), hashes the
+register and the port takes one request a cycle. Once the ports have opened after
+a core reset, a closed port sets ready for one cycle when the request offered at
+the previous edge is a WRITEBACK that was not taken at that edge, so owners'
+writebacks still reach the banks while CONTROL.enable is 0. Dispatch decodes the
+opcode (reserved values go to the bank as op ILLEGAL, which answers NACK), hashes the
 line to a bank and checks that bank's credit. When both ingress registers target
 one bank, one priority bit for the whole top chooses: channel 0 at the first such
 conflict after reset, then the loser of the previous one. A request whose bank

@@ -126,6 +126,7 @@ module boyle_dir
   logic                              clear_done;
   logic                              broadcast;
   logic                              ports_open;
+  logic                              writebacks_open;
   logic                              register_request;
   logic [3:0]                        register_index;
   logic                              register_write;
@@ -173,6 +174,7 @@ module boyle_dir
     .rst_n      (core_rst_n_sync),
     .port_enable (port_rst_n),
     .open       (ports_open),
+    .writebacks_open (writebacks_open),
     .port_valid (xrq0_valid),
     .port_ready (xrq0_ready),
     .port_data  (xrq0_data),
@@ -187,6 +189,7 @@ module boyle_dir
     .rst_n      (core_rst_n_sync),
     .port_enable (port_rst_n),
     .open       (ports_open),
+    .writebacks_open (writebacks_open),
     .port_valid (xrq1_valid),
     .port_ready (xrq1_ready),
     .port_data  (xrq1_data),
@@ -393,7 +396,8 @@ module boyle_dir
     .updates_idle (updates_idle),
     .clear_done   (clear_done),
     .broadcast    (broadcast),
-    .ports_open   (ports_open)
+    .ports_open   (ports_open),
+    .writebacks_open (writebacks_open)
   );
 
   // register port

@@ -8,12 +8,14 @@ module request_gate #(
   input  logic             updates_idle,
   output logic             clear_done,
   output logic             broadcast,
-  output logic             ports_open
+  output logic             ports_open,
+  output logic             writebacks_open
 );
 
   logic [BANKS-1:0] cleared;
   logic             opening;
   logic             started;
+  logic             opened;
 
   // the first mts beat of each bank after reset marks the end of its clear
   assign clear_done = &cleared;
@@ -22,15 +24,21 @@ module request_gate #(
   // MTIME and LEASE reach every bank before the ports open
   assign broadcast = opening && !started;
 
+  // Once the ports have opened after a reset, closing them still lets writebacks in, because the
+  // owner's writeback is what releases the requests parked behind its line.
+  assign writebacks_open = opened && !ports_open;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cleared <= '0;
       started <= 1'b0;
       ports_open <= 1'b0;
+      opened <= 1'b0;
     end else begin
       cleared <= cleared | mts_bank;
       started <= opening;
       ports_open <= opening && (ports_open || (started && !broadcast && updates_idle));
+      opened <= opened || ports_open;
     end
   end
 

@@ -5,6 +5,7 @@ module request_ingress
   input  logic             rst_n,
   input  logic             port_enable,
   input  logic             open,
+  input  logic             writebacks_open,
 
   input  logic             port_valid,
   output logic             port_ready,
@@ -21,6 +22,7 @@ module request_ingress
   logic [REQ_W-1:0] skid_data;
   logic             advance;
   logic             skid_next;
+  logic             writeback_offered;
 
   // ready drops with the reset itself, before the next edge
   assign port_ready = ready && port_enable;
@@ -29,6 +31,10 @@ module request_ingress
 
   // ready is granted only while the skid entry is empty, so a held head never loses a request
   assign skid_next = advance ? 1'b0 : (skid_valid || accepted);
+
+  // A closed port looks at the offered opcode for one cycle and takes a WRITEBACK at the next edge,
+  // which the sender still holds. A request taken at this edge says nothing about the next offer.
+  assign writeback_offered = port_valid && !accepted && (port_data[REQ_W-1 -: 3] == XOP_WRITEBACK);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -40,7 +46,7 @@ module request_ingress
         head_valid <= skid_valid || accepted;
       end
       skid_valid <= skid_next;
-      ready <= open && !skid_next;
+      ready <= !skid_next && (open || (writebacks_open && writeback_offered));
     end
   end
 
