@@ -183,8 +183,8 @@ block and need no action from the chip.
    * - ``hclk`` to ``core_clk`` and back
      - at most one core period (1,250 ps, 10 ns in shift) without clock latency, no hold check
      - The clocks are asynchronous. The register port crosses by a request and acknowledge
-       handshake through two-flop synchronizers, and the held data must settle before the
-       synchronized request reaches it.
+       handshake, and after a core reset by a handshake of two flags, through two-flop
+       synchronizers. The held data must settle before the synchronized request reaches it.
    * - ``core_rst_n`` and ``hresetn`` to every register
      - at most one core period without clock latency, no hold check
      - Both resets are asserted asynchronously and released through their own synchronizers.
@@ -228,8 +228,9 @@ the slice and of the cores' private caches. The sequence is:
    of the crossbar's pairing state for this slice. These must be released before the block's
    request ports reopen, or the pairing of responses with data stays wrong.
 #. Release ``core_rst_n``. Every bank clears its 256 sets.
-#. Wait until FABRIC_STATUS[0] reads 0 before any core-side register access, since the register port
-   sees the core reset through a synchronizer and answers core-side accesses with ERROR until then.
+#. Wait until FABRIC_STATUS[0] reads 0 before any core-side register access. The register port
+   sees the core reset through a synchronizer and a handshake with the core side, and answers
+   core-side accesses with ERROR until then.
 #. Poll STATUS until clear_done reads 1.
 #. Write MTIME with a time after every lease that any core may still hold.
 #. Set CONTROL.enable. The block sends MTIME to the banks and then opens its request ports.

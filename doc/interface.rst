@@ -692,7 +692,8 @@ read-only register is ignored with OKAY. Unused bits read as zero.
      - hclk
      - RO
      - 
-     - [0] core domain in reset
+     - [0] core domain in reset, or not yet serving core-side accesses after a
+       core reset
    * - 0x010
      - CONTROL
      - core
@@ -777,7 +778,9 @@ event, and A is the edge at which the port would answer OKAY.
        taken, gets ERROR from edge 4 on (from edge 3 at the earliest)
    * - ``core_rst_n`` released
      - FABRIC_STATUS[0] reads 0, and core-side accesses are served, for address
-       phases taken from edge 6 on (from edge 5 at the earliest)
+       phases taken from edge 6 on (from edge 5 at the earliest). After a short
+       reset this can wait for the reset handshake below, until edge 10 after
+       the assertion (edge 8 when no synchronizer resolves late).
    * - ``core_rst_n`` asserted before edge A-3 of an access
      - ERROR
    * - ``core_rst_n`` asserted after edge A-3 and before edge A-2
@@ -788,7 +791,18 @@ event, and A is the edge at which the port would answer OKAY.
 An access never ends with OKAY and data that the core reset cleared, and never
 waits for an acknowledge that will not come. A write answered OKAY took effect
 before the reset, which then returns the register to its reset value. A write
-answered ERROR may have taken effect before the reset.
+answered ERROR may have taken effect before the reset, and never takes effect
+after it.
+
+The port can see a core reset several ``hclk`` edges after the core side has left
+it, so the core side serves no access after a core reset until the port has
+shown that it has seen that reset. The reset sets a flag on the core side, which
+reaches the port through a two-flop synchronizer. At the edge at which the port
+sees the flag it ends any access in flight with ERROR, drops its request and
+answers with a flag of its own. The core side then clears its flag, and accepts
+a request only once it has seen the request low after that. The port serves
+core-side accesses again when it has seen the core flag fall, and
+FABRIC_STATUS[0] reads 1 until then.
 
 Setting enable opens the request ports once the clear after a core reset has
 finished, and only after ``MTIME`` has been sent to every bank. Clearing enable
@@ -833,10 +847,10 @@ receiver had not yet taken is withdrawn. The data array's command and return
 queues and the crossbar's pairing state must be reset together with
 ``core_rst_n``, before the request ports reopen, or the pairing of responses with
 data stays wrong from then on. The core-side registers return to their reset
-values. The register port sees the core reset through a synchronizer, so a
-core-side access in the first ``hclk`` cycles after ``core_rst_n`` is released
-can still get ERROR (with ECO 2, up to edge 5, as given in `Registers`_). Software
-waits until FABRIC_STATUS[0] reads 0.
+values. The register port sees the core reset through a synchronizer and a handshake
+with the core side, so a core-side access in the first ``hclk`` cycles after
+``core_rst_n`` is released can still get ERROR (`Registers`_). Software waits
+until FABRIC_STATUS[0] reads 0.
 
 After a core reset every bank clears its 256 sets. The ports reopen when all of
 these have happened, in this order:

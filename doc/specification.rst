@@ -467,6 +467,20 @@ synchronizers in each direction, with address, write data and read data held
 stable across it. While the hclk side sees the core domain in reset it answers
 core-side accesses with ERROR and ends an access in flight with ERROR.
 
+A core reset sets ``reset_pending`` in ``register_file``, which then refuses every
+request. The port takes it through a two-flop synchronizer and copies it into
+``core_reset_seen`` at the edge at which it drops its request and ends any access
+with ERROR. The core side clears ``reset_pending`` when the synchronized
+``core_reset_seen`` arrives, and arms again only after it has seen the request
+low. The port serves no core-side access while its view of the core reset, the
+synchronized ``reset_pending`` or ``core_reset_seen`` is set, and FABRIC_STATUS[0]
+is the OR of the three. A request that the port raised before it saw the reset
+has therefore fallen, and reached the core side low, before the core side serves
+again. A second core reset that arrives while ``core_reset_seen`` is still set
+finds the request held low, and with the minimum reset of two ``core_clk`` cycles
+the port sees the new reset through its own synchronizer before it can raise a
+request again.
+
 Resets
 ------
 
@@ -474,9 +488,9 @@ Resets
 domain. These are the only asynchronous-reset flops, and ``test_mode`` holds their
 outputs released. All other logic has a synchronous active-low reset. The core
 synchronizer's output resets the top's core side and, as ``rst_n``, every bank.
-A second synchronizer on ``hclk`` turns ``core_rst_n`` into FABRIC_STATUS[0]. The
-ready and valid outputs of the core-side ports are gated with the synchronizer's
-output, which falls with ``core_rst_n`` without a clock edge.
+A second synchronizer on ``hclk`` gives the register port its view of
+``core_rst_n``. The ready and valid outputs of the core-side ports are gated with
+the synchronizer's output, which falls with ``core_rst_n`` without a clock edge.
 
 What each reset alone does at the ports, and what the neighbours must reset with
 the core domain, is in Interface, section "Resets".

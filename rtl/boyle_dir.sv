@@ -133,6 +133,8 @@ module boyle_dir
   logic [31:0]                       register_wdata;
   logic                              register_acknowledge;
   logic [31:0]                       register_rdata;
+  logic                              register_reset_pending;
+  logic                              register_reset_seen;
 
   // the top's own chains are stitched after placement
   assign scan_out[TOP_SCAN_CHAINS-1:0] = '0;
@@ -424,7 +426,9 @@ module boyle_dir
     .request_write (register_write),
     .request_wdata (register_wdata),
     .acknowledge   (register_acknowledge),
-    .response_data (register_rdata)
+    .response_data (register_rdata),
+    .core_reset_pending (register_reset_pending),
+    .core_reset_seen    (register_reset_seen)
   );
 
   register_file u_register_file (
@@ -436,6 +440,8 @@ module boyle_dir
     .request_wdata    (register_wdata),
     .acknowledge      (register_acknowledge),
     .response_data    (register_rdata),
+    .reset_pending    (register_reset_pending),
+    .reset_seen       (register_reset_seen),
     .ltime            (ltime),
     .mtime            (mtime),
     .clear_done       (clear_done),

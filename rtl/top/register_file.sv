@@ -10,6 +10,8 @@ module register_file
   input  logic [31:0]         request_wdata,
   output logic                acknowledge,
   output logic [31:0]         response_data,
+  output logic                reset_pending,
+  input  logic                reset_seen,
 
   input  logic [TIME_W-1:0]   ltime,
   input  logic [TIME_W-1:0]   mtime,
@@ -39,6 +41,7 @@ module register_file
   localparam logic [3:0] INDEX_RECALL_COUNT = 4'd12;
 
   logic        request_sync;
+  logic        reset_seen_sync;
   logic        armed;
   logic        access;
   logic        write;
@@ -58,17 +61,29 @@ module register_file
     .q   (request_sync)
   );
 
-  // a request still up from before a core reset is never served
+  sync_2ff u_reset_seen (
+    .clk (clk),
+    .d   (reset_seen),
+    .q   (reset_seen_sync)
+  );
+
+  // A request still up from before a core reset is never served. The hclk side sees the reset some
+  // edges after this side has left it, and may raise a request meanwhile, so every request waits
+  // until the hclk side has answered reset_pending and has held its request low since.
   assign access = armed && request_sync && !acknowledge;
   assign write = access && request_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      reset_pending <= 1'b1;
       armed <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
+      if (reset_seen_sync) begin
+        reset_pending <= 1'b0;
+      end
       if (!request_sync) begin
-        armed <= 1'b1;
+        armed <= !reset_pending;
         acknowledge <= 1'b0;
       end else if (access) begin
         acknowledge <= 1'b1;

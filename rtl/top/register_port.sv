@@ -23,7 +23,9 @@ module register_port #(
   output logic        request_write,
   output logic [31:0] request_wdata,
   input  logic        acknowledge,
-  input  logic [31:0] response_data
+  input  logic [31:0] response_data,
+  input  logic        core_reset_pending,
+  output logic        core_reset_seen
 );
 
   typedef enum logic [1:0] {
@@ -44,6 +46,8 @@ module register_port #(
   logic        hresp;
   logic        acknowledge_sync;
   logic        core_reset_sync;
+  logic        core_reset_pending_sync;
+  logic        core_blocked;
   logic [1:0]  settle;
   logic        accept;
   logic        held;
@@ -72,6 +76,17 @@ module register_port #(
     .d   (core_in_reset),
     .q   (core_reset_sync)
   );
+
+  sync_2ff u_core_reset_pending (
+    .clk (hclk),
+    .d   (core_reset_pending),
+    .q   (core_reset_pending_sync)
+  );
+
+  // The core side serves no request after its reset until core_reset_seen answers its pending flag,
+  // and the port raises no request from the edge that sets core_reset_seen until the flag has been
+  // seen low and core_reset_seen has fallen again.
+  assign core_blocked = core_reset_sync || core_reset_pending_sync || core_reset_seen;
 
   // outputs follow hresetn at once, and wait states cover the end of the port's own reset
   assign ahb_hreadyout = !hresetn || (rst_n && hreadyout);
@@ -103,7 +118,7 @@ module register_port #(
     if (!write && (word == WORD_ID)) begin
       fabric_data = {8'd0, 8'(RECALL_DEPTH), 8'd8, 4'd0, slice_id};
     end else if (!write && (word == WORD_FABRIC_STATUS)) begin
-      fabric_data = {31'd0, core_reset_sync};
+      fabric_data = {31'd0, core_blocked};
     end
   end
 
@@ -119,14 +134,16 @@ module register_port #(
       ahb_hrdata <= '0;
       request <= 1'b0;
       settle <= '0;
+      core_reset_seen <= 1'b0;
     end else begin
       started <= 1'b1;
+      core_reset_seen <= core_reset_pending_sync;
       case (state)
         IDLE: begin
           hreadyout <= 1'b1;
           hresp <= 1'b0;
           if (accept) begin
-            if (!word_access || !(fabric_register || (core_register && !core_reset_sync))) begin
+            if (!word_access || !(fabric_register || (core_register && !core_blocked))) begin
               hreadyout <= 1'b0;
               hresp <= 1'b1;
               state <= ERROR;
@@ -143,7 +160,7 @@ module register_port #(
 
         // write data is valid in the first data-phase cycle
         START: begin
-          if (core_reset_sync) begin
+          if (core_blocked) begin
             hresp <= 1'b1;
             state <= ERROR;
           end else if (!acknowledge_sync) begin
@@ -157,7 +174,7 @@ module register_port #(
         // data is taken with the acknowledge and answered three edges later, by when a core reset that
         // could have cleared it has come through the synchronizer.
         WAIT: begin
-          if (core_reset_sync) begin
+          if (core_blocked) begin
             request <= 1'b0;
             hresp <= 1'b1;
             settle <= '0;
