@@ -126,12 +126,15 @@ module boyle_dir
   logic                              clear_done;
   logic                              broadcast;
   logic                              ports_open;
+  logic                              writebacks_open;
   logic                              register_request;
   logic [3:0]                        register_index;
   logic                              register_write;
   logic [31:0]                       register_wdata;
   logic                              register_acknowledge;
   logic [31:0]                       register_rdata;
+  logic                              register_reset_pending;
+  logic                              register_reset_seen;
 
   // the top's own chains are stitched after placement
   assign scan_out[TOP_SCAN_CHAINS-1:0] = '0;
@@ -173,6 +176,7 @@ module boyle_dir
     .rst_n      (core_rst_n_sync),
     .port_enable (port_rst_n),
     .open       (ports_open),
+    .writebacks_open (writebacks_open),
     .port_valid (xrq0_valid),
     .port_ready (xrq0_ready),
     .port_data  (xrq0_data),
@@ -187,6 +191,7 @@ module boyle_dir
     .rst_n      (core_rst_n_sync),
     .port_enable (port_rst_n),
     .open       (ports_open),
+    .writebacks_open (writebacks_open),
     .port_valid (xrq1_valid),
     .port_ready (xrq1_ready),
     .port_data  (xrq1_data),
@@ -393,7 +398,8 @@ module boyle_dir
     .updates_idle (updates_idle),
     .clear_done   (clear_done),
     .broadcast    (broadcast),
-    .ports_open   (ports_open)
+    .ports_open   (ports_open),
+    .writebacks_open (writebacks_open)
   );
 
   // register port
@@ -420,7 +426,9 @@ module boyle_dir
     .request_write (register_write),
     .request_wdata (register_wdata),
     .acknowledge   (register_acknowledge),
-    .response_data (register_rdata)
+    .response_data (register_rdata),
+    .core_reset_pending (register_reset_pending),
+    .core_reset_seen    (register_reset_seen)
   );
 
   register_file u_register_file (
@@ -432,6 +440,8 @@ module boyle_dir
     .request_wdata    (register_wdata),
     .acknowledge      (register_acknowledge),
     .response_data    (register_rdata),
+    .reset_pending    (register_reset_pending),
+    .reset_seen       (register_reset_seen),
     .ltime            (ltime),
     .mtime            (mtime),
     .clear_done       (clear_done),
