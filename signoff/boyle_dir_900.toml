@@ -79,9 +79,19 @@ from = ["u_register_file.acknowledge", "u_register_port.request"]
 reason = "four-phase request and acknowledge of the register port's handshake, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.reset_pending", "u_register_port.core_reset_seen"]
+reason = "handshake by which the register port acknowledges each core reset before the core side serves it again, each flag through a two-flop synchronizer"
+
+[[crossing]]
 scheme = "qualified"
-from = ["u_register_port.request_index", "u_register_port.request_write", "u_register_port.request_wdata"]
-reason = "held from before the request rises until the acknowledge has been seen, also through a fabric reset, and used only on the synchronized request"
+from = ["u_register_port.request_index", "u_register_port.request_write"]
+reason = "loaded one hclk edge before the request rises and held until the next access, also through a fabric reset, and used only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.request_wdata"]
+reason = "loaded on the hclk edge that raises the request and held until the next access; the core side uses it only after the request has passed its two-flop synchronizer, at least two core edges later, and the constraints bound every hclk to core_clk path to one core period"
 
 [[crossing]]
 scheme = "qualified"
