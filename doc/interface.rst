@@ -368,7 +368,8 @@ is before ``LTIME``, then the shared way with the lowest ``rts``, then an owned
 way. Ties go to the lowest way number. A line that left the bank by a flush
 writeback is the exception. While no FILL has reused the way it left, a miss for
 it takes that way ahead of any lower invalid way, because the line's latest data
-stands there and not in memory. A way with a recall pending is never a victim.
+stands there and not in memory. A way whose line has requests parked for it,
+ready to replay or not, is never a victim.
 Evicting a shared line sets the bank ``mts`` to max(``mts``, victim ``rts``) and
 sends no message to any core. The bank's copy of ``LTIME`` can lag
 the register by a few cycles, so a testbench should check the victim's class
@@ -386,7 +387,7 @@ RETRY is sent, with no change of state and no command, in these cases:
 
 * the request must park (any of the parked cases above) and every recall-buffer
   entry of the bank is in use,
-* a miss finds every way of its set with a recall pending,
+* a miss finds every way of its set holding a line with requests parked for it,
 * a time that the request would store cannot be held by the bank (`Times`_). The
   bank then starts a rebase walk, and a resent request succeeds once the walk has
   passed its set.
@@ -649,9 +650,10 @@ Where requests meet
      - Free. A walk step only raises times below the new base (`Times`_), and a
        request to a set not yet walked may get RETRY.
    * - recall and eviction
-     - A line with a recall pending is never a victim. A request for a line under
-       FLUSH parks behind the miss that evicts it, and after the writeback it
-       misses and fills at a time no earlier than the returned ``rts``.
+     - A line with requests parked for it, ready or not, is never a victim. A
+       request for a line under FLUSH parks behind the miss that evicts it, and
+       after the writeback it misses and fills at a time no earlier than the
+       returned ``rts``.
    * - writeback racing a recall
      - The writeback is accepted, the recall finds no line and is dropped by the
        core. If the core has meanwhile requested the line again it holds the

@@ -299,16 +299,15 @@ Victim choice
 
 A miss takes the first class that has a way: an invalid way, a shared way whose
 ``rts`` is before the bank's ``LTIME``, the shared way with the lowest ``rts``, an
-owned way. Ties go to the lowest way number. Valid ways with a recall pending are
-excluded. An owned victim gets a FLUSH and the miss parks under the victim's line.
-When no way qualifies, the miss gets RETRY.
+owned way. Ties go to the lowest way number. Valid ways marked pending by the
+recall buffer are excluded. An owned victim gets a FLUSH and the miss parks under
+the victim's line. When no way qualifies, the miss gets RETRY.
 
 Among invalid ways, a flushed way whose tag is the miss's own comes first. Memory
 holds that line's latest data only after a FILL has reused the way, so a fill
 into any other way would load stale data. The compare shares the hit compare's
-tag match and, like it, ignores parity. A recall is never pending on an invalid
-way, so the buffer's pending marks are not read for invalid ways, and a stale
-mark cannot push a miss off its own flushed way.
+tag match and, like it, ignores parity. The pending marks are not read for
+invalid ways, so no mark can push a miss off its own flushed way.
 
 Recall buffer
 ~~~~~~~~~~~~~
@@ -320,8 +319,13 @@ victim's for a flush), the way that line holds, and flags for recall due, flush
 and replay ready. Every lookup compares its line in its read cycle with the line
 that every entry waits on and, for an entry parked under a flush, with the entry's
 own line too. A request that matches an entry, or whose line is exclusive, parks.
-A request parked behind a miss for its own absent line holds no way, and only
-entries that hold a way and are not ready mark their way as pending. The first
+Every entry marks as pending the way its line holds, ready or not, until it
+leaves the buffer. An entry parked for an absent line marks none. Each lookup
+that changes the entries of a line (writeback accept, release or re-park) also
+writes them the way the line holds after that lookup: the hit way, the way a
+FILL took, or none after a flush writeback or a re-park under a new victim. The
+marks therefore follow the line, and a line with parked requests is neither a
+victim nor sent a second recall until they have replayed. The first
 entry for an exclusive line sends the RECALL, or the FLUSH for a victim, as soon
 as the bank holds a recall credit and no lookup is in its write cycle. A writeback
 for the line marks its entries ready, and they replay in arrival order. An entry

@@ -67,13 +67,13 @@ module bank_recall_buffer
   logic [DEPTH-1:0]   entry_flush;
   typedef struct packed {
     logic [TAG_W-1:0]  key_tag;
-    logic [WAY_W-1:0]  way;
-    logic              way_valid;
     logic [CORE_W-1:0] owner;
     parked_t           request;
   } contents_t;
 
   contents_t          entry [DEPTH];
+  logic [WAY_W-1:0]   entry_way [DEPTH];
+  logic [DEPTH-1:0]   entry_holds;
 
   // older[i][j], i < j, is set when entry i came before entry j
   logic [DEPTH-1:0]   older [DEPTH];
@@ -118,8 +118,8 @@ module bank_recall_buffer
       set_match_now[i] = entry_valid[i] && entry[i].request.set == search_set;
       match_now[i] = set_match_now[i] && entry[i].key_tag == search_tag && other;
       miss_match_now[i] = set_match_now[i] && entry_flush[i] && entry[i].request.tag == search_tag && other;
-      if (set_match_now[i] && !entry_ready[i] && entry[i].way_valid) begin
-        pending_now[entry[i].way] = 1'b1;
+      if (set_match_now[i] && entry_holds[i]) begin
+        pending_now[entry_way[i]] = 1'b1;
       end
     end
   end
@@ -224,6 +224,20 @@ module bank_recall_buffer
     end
   end
 
+  // way held by each entry's line, rewritten by every lookup that changes the line's entries.
+  // a re-park under a new victim leaves the held entries waiting on its own line, which is absent.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (write_entry && write_index == INDEX_W'(i)) begin
+        entry_way[i] <= way_q;
+        entry_holds[i] <= way_valid_q;
+      end else if ((accept_q || release_q || hold_q) && line_match[i]) begin
+        entry_way[i] <= way_q;
+        entry_holds[i] <= way_valid_q && !(hold_q && flush_q);
+      end
+    end
+  end
+
   // entry contents, each behind its own clock gate
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clk;
@@ -239,8 +253,6 @@ module bank_recall_buffer
 
     always_ff @(posedge entry_clk) begin
       stored.key_tag <= key_tag_q;
-      stored.way <= way_q;
-      stored.way_valid <= way_valid_q;
       stored.owner <= owner_q;
       stored.request <= park_request;
     end

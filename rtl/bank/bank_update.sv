@@ -505,6 +505,7 @@ module bank_update
   // a replay that parks again holds the requests parked behind it for its line until it completes
   assign line_hold = stage_replay && (outcome == OUT_PARK_OWNED || outcome == OUT_PARK_VICTIM);
 
+  // the way also goes to the entries waiting on the line, so that their marks follow it
   always_comb begin
     park_key_tag = stage_request.tag;
     park_way = hit_index;
@@ -527,6 +528,13 @@ module bank_update
         park_owner = victim_tag.owner;
         park_flush = 1'b1;
         park_recall = 1'b1;
+      end
+      OUT_FILL: begin
+        park_way = victim_index;
+        park_way_valid = 1'b1;
+      end
+      OUT_WB_FLUSH: begin
+        park_way_valid = 1'b0;
       end
       default: begin
       end
