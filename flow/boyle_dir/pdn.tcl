@@ -23,8 +23,15 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.456 -pitch $m7_pitch 
 add_pdn_stripe -grid top -layer M7 -width 0.288 -pitch $m7_pitch -offset 1.5 -number_of_straps 1 -nets VDD
 add_pdn_stripe -grid top -layer M7 -width 0.288 -pitch $m7_pitch -offset 5.0 -number_of_straps 1 -nets VSS
 add_pdn_stripe -grid top -layer M7 -width 0.288 -pitch $m7_pitch -offset 9.0 -number_of_straps 1 -nets VDD
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+# The spine's clock gates and link heads hung up to 6 um of rail off the nearest strap between these and
+# the pair, and dropped 14.2 mV on VSS and 10.2 mV on VDD at SS, so one more narrow strap of each net
+# halves those spans.
+add_pdn_stripe -grid top -layer M7 -width 0.288 -pitch $m7_pitch -offset 11.5 -number_of_straps 1 -nets VSS
+add_pdn_stripe -grid top -layer M7 -width 0.288 -pitch $m7_pitch -offset 14.5 -number_of_straps 1 -nets VDD
+# M8 and M9 carry every partition's current from the bumps, and at SS with 1.6 um straps they left the
+# partition pins 12.5 mV down, so both take the widest strap that the layers allow.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 # pdngen packs M6 to M7 cuts 34 nm apart where the rules want 45, so the pitch is given here and in
