@@ -23,13 +23,9 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.456 -pitch $m7_pitch 
 add_pdn_stripe -grid top -layer M7 -width 0.288 -pitch $m7_pitch -offset 1.5 -number_of_straps 1 -nets VDD
 add_pdn_stripe -grid top -layer M7 -width 0.288 -pitch $m7_pitch -offset 5.0 -number_of_straps 1 -nets VSS
 add_pdn_stripe -grid top -layer M7 -width 0.288 -pitch $m7_pitch -offset 9.0 -number_of_straps 1 -nets VDD
-# The spine's clock gates and link heads hung up to 6 um of rail off the nearest strap between these and
-# the pair, and dropped 14.2 mV on VSS and 10.2 mV on VDD at SS, so one more narrow strap of each net
-# halves those spans.
-add_pdn_stripe -grid top -layer M7 -width 0.288 -pitch $m7_pitch -offset 11.5 -number_of_straps 1 -nets VSS
-add_pdn_stripe -grid top -layer M7 -width 0.288 -pitch $m7_pitch -offset 14.5 -number_of_straps 1 -nets VDD
-# M8 and M9 carry every partition's current from the bumps, and at SS with 1.6 um straps they left the
-# partition pins 12.5 mV down, so both take the widest strap that the layers allow.
+# M8 and M9 carry every partition's current from the bumps. With 1.6 um straps the top dropped 16 mV at
+# SS, so both take the widest strap that the layers allow. More M7 in the spine would help its rails
+# too, but one more strap there already overflowed the router in the spine's north half.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
 
