@@ -572,6 +572,7 @@ module boyle_dir_tb;
     act(21, ACT_LOAD, owned_set[0], 40);
     act(22, ACT_LOAD, owned_set[1], 40);
     wait_idle();
+    refill_after_flush(4, 8);
 
     // a mix with misses, owned lines and evictions
     quiet_only = 0;
@@ -587,7 +588,109 @@ module boyle_dir_tb;
              completed() - start_completed);
     stop_random();
     wait_idle();
+    owned_mix(3000);
+    $display("misses: %0d FLUSHes and %0d RECALLs in all", model.flushes, model.recalls);
     check_counters();
+  endtask
+
+  // a line flushed out of way 2 and written back is refilled by the read parked behind the miss, while other
+  // flushes free ways 0 and 1 in the same cycles, and its grant must bring the written-back data. Owners keep
+  // their recalls until the step that answers them.
+  task automatic refill_after_flush(int bank, int set);
+    line_t owned[8];
+    line_t absent[3];
+    int recalls;
+    int flushes;
+    int version;
+    for (int way = 0; way < 8; way++)
+      owned[way] = pick_line(bank, set, 'h3A0 + way);
+    for (int way = 0; way < 3; way++)
+      absent[way] = pick_line(bank, set, 'h3B0 + way);
+    for (int core = 17; core < 26; core++) begin
+      cores[core].loads = 0;
+      cores[core].stores = 0;
+    end
+
+    // eight owners fill the set in way order
+    for (int way = 0; way < 8; way++) begin
+      cores[9 + way].keep_recalls = 1;
+      act(9 + way, ACT_STORE, owned[way]);
+      wait_idle();
+    end
+    for (int way = 0; way < 8; way++)
+      expect_true(model.lines[owned[way]].way == way,
+                  $sformatf("%s filled way %0d, expected way %0d", line_name(owned[way]), model.lines[owned[way]].way,
+                            way));
+    recalls = model.recalls;
+    flushes = model.flushes;
+
+    // reads of ways 0 and 1 park on their RECALLs
+    act(17, ACT_LOAD, owned[0]);
+    act(18, ACT_LOAD, owned[1]);
+    core_cycles(60);
+    expect_true(model.recalls == recalls + 2, $sformatf("%0d RECALLs for reads of two owned lines",
+                                                        model.recalls - recalls));
+
+    // a miss skips the ways with a recall pending and flushes way 2, and a read of way 2's line parks behind it
+    act(19, ACT_LOAD, absent[2]);
+    core_cycles(60);
+    expect_true(model.flushes == flushes + 1 && model.flush_line[bank] == owned[2],
+                $sformatf("%0d FLUSHes, the last for %h, expected one for %h in way 2", model.flushes - flushes,
+                          model.flush_line[bank], owned[2]));
+    act(20, ACT_LOAD, owned[2]);
+    core_cycles(60);
+    expect_true(model.recalls == recalls + 2 && model.flushes == flushes + 1,
+                "a read of a line under FLUSH sent a recall");
+
+    // ways 0 and 1 come back shared and are written by two new owners
+    cores[9].answer_kept();
+    cores[10].answer_kept();
+    core_cycles(80);
+    expect_true(cores[17].loads == 1 && cores[18].loads == 1, "the reads of ways 0 and 1 were not served");
+    cores[22].keep_recalls = 1;
+    cores[23].keep_recalls = 1;
+    act(22, ACT_STORE, owned[0]);
+    act(23, ACT_STORE, owned[1]);
+    core_cycles(60);
+    expect_true(cores[22].stores == 1 && cores[23].stores == 1, "the writes of ways 0 and 1 were not granted");
+
+    // two more misses flush ways 0 and 1
+    act(24, ACT_LOAD, absent[0]);
+    core_cycles(30);
+    act(25, ACT_LOAD, absent[1]);
+    core_cycles(60);
+    expect_true(model.flushes == flushes + 3, $sformatf("%0d FLUSHes for three misses into a set of owned lines",
+                                                        model.flushes - flushes));
+
+    // writebacks of ways 0 and 2 are taken in one cycle, way 1's in the next
+    @(posedge core_clk);
+    #0.1;
+    cores[22].answer_kept();
+    cores[11].answer_kept();
+    @(posedge core_clk);
+    #0.1;
+    cores[23].answer_kept();
+    for (int way = 0; way < 8; way++)
+      cores[9 + way].answer_kept();
+    wait_idle();
+    version = version_of_value(model.current_value(owned[2]));
+    expect_true(cores[20].cache.exists(owned[2]) && cores[20].cache[owned[2]].value == model.current_value(owned[2]),
+                $sformatf("%s refilled after its FLUSH: the read parked behind the miss got version %0d, expected %0d",
+                          line_name(owned[2]), cores[20].cache.exists(owned[2]) ?
+                          version_of_value(cores[20].cache[owned[2]].value) : -1, version));
+    expect_true(cores[24].loads == 1 && cores[25].loads == 1 && cores[19].loads == 1,
+                "a miss parked under a FLUSH was not served");
+  endtask
+
+  // twelve lines for each set, written often and recalled late, so misses meet owned ways with recalls pending
+  task automatic owned_mix(int cycles);
+    spread_pool(0, CORES - 1, 24, 2, 'h3C0);
+    random_traffic(0, CORES - 1, 40, 5, 2, 4);
+    recall_delay = 20;
+    core_cycles(cycles);
+    stop_random();
+    wait_idle();
+    recall_delay = 0;
   endtask
 
   task automatic run_owned_writes();

@@ -52,6 +52,8 @@ package core_agent_pkg;
     int resend_at[$];
     request_t urgent[$];
     line_t held[$];
+    bit keep_recalls;
+    line_t kept[$];
     action_t script[$];
     int next_txn;
 
@@ -91,12 +93,15 @@ package core_agent_pkg;
       resend_at.delete();
       urgent.delete();
       held.delete();
+      keep_recalls = 0;
+      kept.delete();
       script.delete();
       random_traffic = 0;
     endfunction
 
     function bit idle();
-      return outstanding.size() == 0 && script.size() == 0 && urgent.size() == 0 && held.size() == 0;
+      return outstanding.size() == 0 && script.size() == 0 && urgent.size() == 0 && held.size() == 0 &&
+             kept.size() == 0;
     endfunction
 
     function int take_txn();
@@ -305,6 +310,10 @@ package core_agent_pkg;
     endfunction
 
     function void recall(int op, line_t line);
+      if (keep_recalls) begin
+        kept.push_back(line);
+        return;
+      end
       if (busy.exists(line)) begin
         held.push_back(line);
         recalls_held++;
@@ -314,6 +323,13 @@ package core_agent_pkg;
         urgent.push_back(make_writeback(line));
       else
         recalls_dropped++;
+    endfunction
+
+    // recalls kept back by a directed case are answered as if they had just arrived
+    function void answer_kept();
+      keep_recalls = 0;
+      while (kept.size() > 0)
+        recall(RECALL, kept.pop_front());
     endfunction
 
     function void release_held(line_t line);
