@@ -1526,6 +1526,7 @@ module boyle_dir_tb;
     recall_and_flush(0);
     recall_and_flush(1);
     replays_park_again();
+    second_miss_parks(5, 200);
 
     // a lease of 0x400 keeps the low seven bits of every lease end in the victim sets at zero
     write_lease(32'h400);
@@ -1750,6 +1751,62 @@ module boyle_dir_tb;
     foreach (queue[i])
       expect_true(i % 3 == 0 ? cores[queue[i]].stores == stores[i] + 8 : cores[queue[i]].loads == loads[i] + 8,
                   $sformatf("core %0d did not complete its parked request in every bank", cores[queue[i]].id));
+  endtask
+
+  function automatic int answered_at(int core, line_t line);
+    logic [43:0] key;
+    key = {7'(cores[core].id), line};
+    return model.answer_cycle.exists(key) ? model.answer_cycle[key] : -1;
+  endfunction
+
+  // a second read of a line whose miss waits on a FLUSH parks behind the first, with no message of its own
+  task automatic second_miss_parks(int bank, int set);
+    line_t absent;
+    int recalls;
+    int flushes;
+    int first;
+    int second;
+    for (int way = 0; way < 8; way++) begin
+      cores[way].keep_recalls = 1;
+      act(way, ACT_STORE, pick_line(bank, set, 'hE40 + way));
+      wait_idle();
+    end
+    absent = pick_line(bank, set, 'hE48);
+    recalls = model.recalls;
+    flushes = model.flushes;
+
+    // channel 0 misses and flushes way 0, then channel 1 reads the same line with the writeback held
+    act(16, ACT_LOAD, absent);
+    for (int wait_cycles = 0; wait_cycles < 100 && model.flushes == flushes; wait_cycles++)
+      core_cycles(1);
+    expect_true(model.flushes == flushes + 1 && model.flush_owner[bank] == cores[0].id,
+                $sformatf("bank %0d: a miss into a set of owned lines sent %0d FLUSHes, the last to core %0d", bank,
+                          model.flushes - flushes, model.flush_owner[bank]));
+    core_cycles(4);
+    act(17, ACT_LOAD, absent);
+    core_cycles(80);
+    expect_true(model.flushes == flushes + 1 && model.recalls == recalls,
+                $sformatf("bank %0d: a second read of a line under a miss's FLUSH sent %0d more FLUSHes %s%0d RECALLs",
+                          bank, model.flushes - flushes - 1, model.flushes > flushes + 1 ?
+                          $sformatf("(the last to core %0d for %h) and ", model.flush_owner[bank],
+                                    model.flush_line[bank]) : "and ", model.recalls - recalls));
+
+    // the writeback frees way 0, and the first read fills it before the second is served
+    cores[0].answer_kept();
+    core_cycles(200);
+    for (int way = 1; way < 8; way++)
+      cores[way].answer_kept();
+    wait_idle();
+    first = answered_at(16, absent);
+    second = answered_at(17, absent);
+    expect_true(cores[16].cache.exists(absent) && cores[17].cache.exists(absent),
+                $sformatf("bank %0d: the two reads parked on one miss were not both granted", bank));
+    expect_true(model.fill_slot.exists(absent) && model.fill_slot[absent] == 0 && model.lines[absent].way == 0,
+                $sformatf("bank %0d: the line missed first on channel 0 was filled from slot %0d into way %0d", bank,
+                          model.fill_slot.exists(absent) ? model.fill_slot[absent] : -1, model.lines[absent].way));
+    expect_true(first >= 0 && second >= first,
+                $sformatf("bank %0d: the second read was answered at cycle %0d, ahead of the first at %0d", bank,
+                          second, first));
   endtask
 
   // responses waiting in every bank leave a channel round robin

@@ -96,6 +96,10 @@ package directory_model_pkg;
     int flush_owner[8];
     line_t flush_line[8];
 
+    // slot of each line's last FILL, and cycle of each core's last answer for a line
+    int fill_slot[line_t];
+    int answer_cycle[logic [43:0]];
+
     // counters
     int taken;
     int retries;
@@ -400,6 +404,7 @@ package directory_model_pkg;
       end
       snapshot = snapshots[key];
       snapshots.delete(key);
+      answer_cycle[{7'(request.core), request.line}] = cycle;
       set_busy[set_key(request.line)]--;
       if (set_busy[set_key(request.line)] == 0)
         set_busy.delete(set_key(request.line));
@@ -539,6 +544,7 @@ package directory_model_pkg;
       place_line[place] = line;
       record.present = 1;
       record.way = way;
+      fill_slot[line] = slot;
       count_owed(line, slot, -1);
     endfunction
 
