@@ -1102,6 +1102,7 @@ module boyle_dir_tb;
     u_ahb.check_register(STATUS, 32'h5, 32'h7);
     wait_idle(2000);
     expect_true(model.taken == 7, "the waiting request was not taken after enable");
+    parked_while_closed();
 
     // core-side registers during a core reset
     assert_core_reset();
@@ -1140,6 +1141,47 @@ module boyle_dir_tb;
       end while (value[0] && waits < 50);
       u_ahb.check_register(LEASE, 32'h0000_000A);
     end
+  endtask
+
+  // a read parked on an owned line when enable is cleared is still answered while the ports stay closed, and the
+  // owner offers its writeback until the block takes it
+  task automatic parked_while_closed();
+    line_t line;
+    int recalls;
+    int loads;
+    int waited;
+    line = pick_line(2, 44, 'h910);
+    act(1, ACT_STORE, line, 3);
+    wait_idle();
+    cores[1].keep_recalls = 1;
+    recalls = model.recalls;
+    loads = cores[2].loads;
+    act(2, ACT_LOAD, line, 3);
+    core_cycles(40);
+    expect_true(model.recalls == recalls + 1, "a read of an owned line sent no RECALL");
+
+    write_control(32'h0);
+    core_cycles(10);
+    expect_true(!xrq0_ready && !xrq1_ready, "request ready still high after enable was cleared");
+    cores[1].answer_kept();
+    waited = 0;
+    while (cores[2].busy.exists(line) && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    expect_true(!cores[2].busy.exists(line),
+                $sformatf("a read taken before enable was cleared is unanswered %0d cycles later with the ports closed",
+                          waited));
+    if (!cores[2].busy.exists(line)) begin
+      expect_true(cores[2].loads == loads + 1 && cores[2].cache.exists(line) &&
+                  cores[2].cache[line].value == model.current_value(line),
+                  "the read answered with the ports closed did not get the owner's data");
+      u_ahb.check_register(CONTROL, 32'h0);
+      u_ahb.check_register(STATUS, 32'h1, 32'h5);
+    end
+    $display("registers: read parked at the close answered after %0d cycles", waited);
+    write_control(32'h1);
+    wait_idle(2000);
   endtask
 
   // core reset stepped across core-side accesses
