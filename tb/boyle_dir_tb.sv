@@ -1405,7 +1405,7 @@ module boyle_dir_tb;
     reads = '{CONTROL, LEASE, LTIME, MTIME, STATUS, REQUEST_COUNT, RECALL_COUNT};
     writes = '{CONTROL, LEASE, LTIME, MTIME, STATUS, REQUEST_COUNT, PARITY_ERRORS, RECALL_COUNT};
     power_on_closed();
-    watchdog_cycles *= 2;
+    watchdog_cycles *= 3;
     wait_core_domain();
     traffic(1);
     foreach (reads[i])
@@ -1416,6 +1416,94 @@ module boyle_dir_tb;
              window_accesses, window_hits, window_errors);
     reset_edges();
     expect_true(window_hits > 0, "no core reset fell between the acknowledge crossing and the answer");
+    cut_write_sweep();
+  endtask
+
+  // after a core reset the ports stay closed until MTIME and enable are written, also when a short core reset
+  // cuts one of those writes
+  int cut_errors = 0;
+
+  task automatic wait_clear_done();
+    logic [31:0] value;
+    bit error;
+    int polls;
+    polls = 0;
+    do begin
+      u_ahb.access(0, STATUS, 3'b010, '0, value, error);
+      polls++;
+    end while (!(value[0] && !error) && polls < 400);
+    expect_true(value[0] && !error, "STATUS.clear_done never set");
+  endtask
+
+  task automatic cut_write(logic [11:0] address, realtime start, realtime width);
+    logic [31:0] data;
+    logic [31:0] value;
+    bit error;
+    string name;
+    int failed;
+    wait_clear_done();
+    fork
+      u_ahb.access(1, address, 3'b010, window_written(address), data, error);
+      begin
+        @(posedge ahb_hsel);
+        @(posedge hclk);
+        #(start);
+        core_rst_n = 0;
+        core_reset_time = $realtime;
+        flush = 1;
+        ports_closed = 1;
+        enable_written = 0;
+        control_enable = 0;
+        model.core_reset();
+        foreach (cores[i])
+          cores[i].reset();
+        #(width);
+        core_rst_n = 1;
+        flush = 0;
+      end
+    join
+    name = $sformatf("write of %h to %h cut by a core reset %.3f ns after its address edge and %.3f ns long (%s)",
+                     window_written(address), address, start, width, error ? "ERROR" : "OKAY");
+    if (error)
+      cut_errors++;
+    failed = error_count;
+    wait_core_domain();
+    wait_clear_done();
+    u_ahb.read_register(CONTROL, value);
+    expect_true(value == 32'h0, $sformatf("%s: CONTROL reads %h", name, value));
+    u_ahb.read_register(LEASE, value);
+    expect_true(value == 32'h0000_000A, $sformatf("%s: LEASE reads %h", name, value));
+    u_ahb.read_register(MTIME, value);
+    expect_true(value == 32'h0, $sformatf("%s: MTIME reads %h", name, value));
+    u_ahb.read_register(LTIME, value);
+    expect_true(value == 32'h0, $sformatf("%s: LTIME reads %h", name, value));
+    u_ahb.read_register(STATUS, value);
+    expect_true(value[2] == 0, $sformatf("%s: STATUS reads %h, the request ports are open", name, value));
+    core_cycles(60);
+    expect_true(!xrq0_ready && !xrq1_ready, {name, ": request ready high before MTIME and enable were written"});
+    $display("reset_window: %s, %0d failing checks", name, error_count - failed);
+  endtask
+
+  task automatic cut_write_sweep();
+    realtime starts[$];
+    realtime widths[$];
+    int earlier_errors;
+    starts = '{0.2, 0.429, 1.1, 1.7, 3.0};
+    widths = '{2.6, 2.835, 3.3, 4.0};
+    earlier_errors = error_count;
+    foreach (starts[i])
+      foreach (widths[j])
+        cut_write(CONTROL, starts[i], widths[j]);
+    for (int i = 1; i < 4; i += 2)
+      for (int j = 1; j < 4; j += 2) begin
+        cut_write(LEASE, starts[i], widths[j]);
+        cut_write(MTIME, starts[i], widths[j]);
+      end
+    $display("reset_window: %0d register writes cut by a short core reset, %0d answered ERROR, %0d failing checks",
+             starts.size() * widths.size() + 8, cut_errors, error_count - earlier_errors);
+
+    // the ports open once both writes follow the clear
+    open_ports(32'h0000_1000);
   endtask
 
   // MTIME written with enable 0 right after a core reset, one value after LTIME each time
