@@ -44,7 +44,7 @@ and ready are both high. ``core_clk`` runs at the period given by ``+period_ns``
 (1.25 ns by default) and ``hclk`` at ``+hclk_period_ns`` (5.0 ns by default), with an
 offset, so the two clocks have no fixed phase. A run ends
 with a short summary and ``BENCH PASS``, or with ``BENCH FAIL`` and the count of
-errors. A watchdog ends a run after 60,000 core cycles, and ``reset_window`` doubles that limit.
+errors. A watchdog ends a run after 60,000 core cycles, and ``reset_window`` triples that limit.
 
 Cores
 ~~~~~
@@ -66,6 +66,9 @@ crossbar and data array", and the decisions of Protocol models:
 * a request that gets RETRY is resent after one to four cycles,
 * a grant whose ``rts`` is below the core's ``pts`` on arrival is kept but serves no
   load.
+
+A directed case can also have a core keep the recalls it receives and answer them at a
+step of the case, as if they arrived then. This places writebacks in chosen cycles.
 
 Crossbar and data array
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -210,10 +213,17 @@ and command of set ``N`` (bank times 256 plus set).
      - Latency and throughput, R4, R3, Protocol models decision 8
    * - ``misses``
      - a set of leased shared lines with one evicted and written back to back from the
-       other channel, nine owned lines in one set, then 3,000 cycles of mixed reads,
-       writes and evictions with 12 lines for each 8-way set. Prints
-       ``miss_requests_per_kcycle``.
-     - R2, R5, R12
+       other channel, nine owned lines in one set, then a flushed line refilled into
+       another way. In bank 4 set 8 reads of ways 0 and 1 park on their RECALLs, a miss
+       must flush way 2 and a read of way 2's line parks behind it. Ways 0 and 1 are
+       written back, owned by two new writers and flushed by two more misses, and the
+       writebacks of ways 0 and 2 are taken in one cycle and way 1's in the next. The
+       read parked behind the miss must get the data that way 2's owner wrote back.
+       Then 3,000 cycles of mixed reads, writes and evictions with 12 lines for each
+       8-way set, which print ``miss_requests_per_kcycle``. Last, 3,000 cycles of
+       owned-line traffic with 12 lines in each of two sets per bank, 40% writes and
+       recalls delivered up to 20 cycles late.
+     - R2, R5, R12, Data-array commands
    * - ``owned_writes``
      - 25 readers of one owned line with ``orc_ready`` low for 600 cycles while other
        lines of the bank are read. Then, with ``orc_ready`` low again, reads of 20 owned
@@ -244,9 +254,12 @@ and command of set ``N`` (bank times 256 plus set).
      - reset values, ERROR for unmapped offsets, unaligned addresses and every size but
        a word, writes to read-only registers, LEASE, MTIME loaded as written (also
        lower) while enable is 0 and only raised while it is 1, PARITY_ERRORS clear,
-       enable set, cleared and set again, counters after traffic, ERROR during a core
-       reset, and eight core resets that cut a LEASE access at phases two core cycles
-       apart (ERROR, or OKAY with the right value)
+       enable set, cleared and set again, counters after traffic, a read parked on an
+       owned line when enable is cleared (its owner then offers the writeback until it
+       is taken, and the read must be answered with the owner's data within 2,000 cycles
+       while enable stays 0), ERROR during a core reset, and eight core resets that cut
+       a LEASE access at phases two core cycles apart (ERROR, or OKAY with the right
+       value)
      - Registers, Resets
    * - ``review_cases``
      - a fill on one slot with a read of its way on the other, under 60-cycle fill and
@@ -268,7 +281,11 @@ and command of set ``N`` (bank times 256 plus set).
        each must get its own RECALL or FLUSH once the recalls flow. Then, in every
        bank, a write, two reads, a write and a read park in turn on an owned line. Each
        read that replays behind a write finds the line owned again and parks once more,
-       so exactly three RECALLs go out for the line. Last, with LEASE at 0x400, victim choice in every bank: the lowest ``rts`` while no
+       so exactly three RECALLs go out for the line. In bank 5 a read on channel 0 misses
+       into a set of eight owned lines and flushes way 0, and a second read of the same
+       line on channel 1 must park behind it with no FLUSH or RECALL of its own. After
+       the writeback the first read must fill way 0 from slot 0 and be answered no later
+       than the second. Last, with LEASE at 0x400, victim choice in every bank: the lowest ``rts`` while no
        lease has ended, the lowest way once all have, and eight misses into a set
        whose leases lie a few units apart in shuffled order.
      - R1, S1, R4, R3, R5, Request outcomes, Where requests meet
@@ -295,8 +312,7 @@ and command of set ``N`` (bank times 256 plus set).
      - top only. Three times from a core reset (``LTIME`` 0), MTIME is written with
        enable 0 (0x3FFF_F000, 0x4000_1000 and 0x7FFF_F000). It must read back as
        written at once and 40 cycles later, ``LTIME`` must follow it, and after enable
-       the first read miss in every bank must fill at exactly that time. It fails on
-       the release RTL (section "Known misses").
+       the first read miss in every bank must fill at exactly that time.
      - Registers, Resets
    * - ``reset_window``
      - top only. ``core_rst_n`` falls 0.3 of a core cycle after each ``core_clk`` edge
@@ -315,8 +331,12 @@ and command of set ``N`` (bank times 256 plus set).
        the value held before the reset. No access may end more than four ``hclk``
        cycles after its answer edge, and a written register must read its reset value
        after the reset. The run counts the resets between the crossing and the answer,
-       which must be more than zero. It fails on the release RTL (section "Known
-       misses").
+       which must be more than zero. Last, 28 writes made after the clear (CONTROL = 1
+       at five starts and four widths, LEASE and MTIME at two of each) are cut by a
+       core reset that falls 0.2 to 3.0 ns after the write's address edge and lasts
+       2.6 to 4.0 ns. After each, CONTROL, LEASE, MTIME and LTIME must read their reset
+       values, STATUS must show the ports closed and the ready outputs must stay low
+       until MTIME and enable are written.
      - Registers, Resets, review row E1
 
 Results
@@ -740,7 +760,10 @@ the bounded check. ``make checks``, and so the release run, runs ``make formal``
 Known misses
 ------------
 
-Two runs fail on the release RTL and stay in the top's list as listed misses.
+Four runs fail on the current RTL, each on a case that Interface requires. The partition's
+bench fails in ``misses``, ``registers`` and ``review_cases`` with the same messages, because
+it runs the whole top. Sign-off's bench check gives 64.7 s at the top and 73.5 s at the
+partition, with 8.2 s and 5.0 s of simulation. No run takes more than 3.6 s.
 
 .. list-table::
    :header-rows: 1
@@ -749,32 +772,36 @@ Two runs fail on the release RTL and stay in the top's list as listed misses.
    * - run
      - first messages
      - cause
-   * - ``mtime_write``
-     - ``MTIME written 40001000 with enable 0 reads c0000000``, then ``LTIME 00000000
-       after MTIME 40001000 was written with enable 0``, and ``BENCH FAIL 56 errors``
-     - ``slice_time`` lets the floor ``LTIME`` - 2^30 (0xC000_0000 after a core reset)
-       win over a value written while enable is 0, so every value from 0x4000_0000 on
-       is lost.
+   * - ``misses``
+     - ``core 80 read of line 0001d10445 (bank 4 set 8) at 00003202: returns version 0,
+       but version 1 was written at 000031f7``, then ``refilled after its FLUSH: the
+       read parked behind the miss got version 0, expected 1``. The owned-line traffic
+       then breaks the answer order of one line twice.
+     - The read parked behind the miss replays as a miss and fills way 1 while the
+       written-back data of its line is still in way 2, so the data array loads the
+       line from memory (Interface, section "Data-array commands").
+   * - ``review_cases``
+     - ``bank 5: a second read of a line under a miss's FLUSH sent 1 more FLUSHes (the
+       last to core 5 for 000720e435) and 0 RECALLs``
+     - The second read is not parked behind the miss and flushes way 1 (Interface,
+       section "Request outcomes").
+   * - ``registers``
+     - ``a read taken before enable was cleared is unanswered 2000 cycles later with
+       the ports closed``
+     - The closed ports never take the owner's writeback, so the parked read is not
+       answered (Interface, section "Registers").
    * - ``reset_window``
-     - ``read of 010 with the core reset 14 core cycles into the access: OKAY,
-       00000000, expected ERROR or OKAY with 00000001``, the same at 15 and 16 core
-       cycles for each of the six reads, and ``BENCH FAIL 18 errors``
-     - The wait state of ``register_port`` takes the synchronized acknowledge ahead
-       of the core reset. A reset after the acknowledge has crossed, with a
-       ``core_clk`` edge before the answer, clears the read data, and the port still
-       answers OKAY with it (review row E1).
+     - ``request ready before CONTROL.enable is set``, then ``write of 00000001 to 010
+       cut by a core reset 0.429 ns after its address edge and 2.835 ns long (ERROR):
+       CONTROL reads 00000001``
+     - A write cut by a core reset of 2.6 to 3.3 ns that falls 0.2 to 1.1 ns after
+       the address edge lands after the reset, so CONTROL reads 1 and the ports open
+       after the clear without MTIME or enable written (Interface, section "Resets").
+       LEASE and MTIME writes are kept the same way at 0.429 ns and 2.835 ns.
 
-In ``reset_window`` 52 resets fall inside the window on the release RTL, four for each
-access, and the three of each read that leave a ``core_clk`` edge before the answer fail.
-The writes pass, since a write takes effect before the acknowledge rises. ECO 1 and ECO 2
-serve the core reset first, and the run passes on both copies (section "ECO 2").
-
-The control value 0x3FFF_F000 passes, since the floor is not later than it. Interface,
-section "Registers", has such a write load the value as written. The fix of the RTL is part
-of ECO 1 (Interface, section "Times"), and the run stays in the list of the ECO copy, where it
-passes. The top's bench check is on the pending list of sign-off for this run. The walk cases of
-``times`` raise MTIME in two writes after their core reset, each less than 2^30 after
-``LTIME``, so that they do not meet this fault.
+Every cut write of ``reset_window`` is answered ERROR, which Interface allows. The faults
+of ``mtime_write`` and of the stepped reads of ``reset_window`` that the release RTL showed
+are mended in the current RTL, and those cases pass.
 
 Open questions
 --------------
