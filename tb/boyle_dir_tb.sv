@@ -572,6 +572,7 @@ module boyle_dir_tb;
     act(21, ACT_LOAD, owned_set[0], 40);
     act(22, ACT_LOAD, owned_set[1], 40);
     wait_idle();
+    refill_after_flush(4, 8);
 
     // a mix with misses, owned lines and evictions
     quiet_only = 0;
@@ -587,7 +588,109 @@ module boyle_dir_tb;
              completed() - start_completed);
     stop_random();
     wait_idle();
+    owned_mix(3000);
+    $display("misses: %0d FLUSHes and %0d RECALLs in all", model.flushes, model.recalls);
     check_counters();
+  endtask
+
+  // a line flushed out of way 2 and written back is refilled by the read parked behind the miss, while other
+  // flushes free ways 0 and 1 in the same cycles, and its grant must bring the written-back data. Owners keep
+  // their recalls until the step that answers them.
+  task automatic refill_after_flush(int bank, int set);
+    line_t owned[8];
+    line_t absent[3];
+    int recalls;
+    int flushes;
+    int version;
+    for (int way = 0; way < 8; way++)
+      owned[way] = pick_line(bank, set, 'h3A0 + way);
+    for (int way = 0; way < 3; way++)
+      absent[way] = pick_line(bank, set, 'h3B0 + way);
+    for (int core = 17; core < 26; core++) begin
+      cores[core].loads = 0;
+      cores[core].stores = 0;
+    end
+
+    // eight owners fill the set in way order
+    for (int way = 0; way < 8; way++) begin
+      cores[9 + way].keep_recalls = 1;
+      act(9 + way, ACT_STORE, owned[way]);
+      wait_idle();
+    end
+    for (int way = 0; way < 8; way++)
+      expect_true(model.lines[owned[way]].way == way,
+                  $sformatf("%s filled way %0d, expected way %0d", line_name(owned[way]), model.lines[owned[way]].way,
+                            way));
+    recalls = model.recalls;
+    flushes = model.flushes;
+
+    // reads of ways 0 and 1 park on their RECALLs
+    act(17, ACT_LOAD, owned[0]);
+    act(18, ACT_LOAD, owned[1]);
+    core_cycles(60);
+    expect_true(model.recalls == recalls + 2, $sformatf("%0d RECALLs for reads of two owned lines",
+                                                        model.recalls - recalls));
+
+    // a miss skips the ways with a recall pending and flushes way 2, and a read of way 2's line parks behind it
+    act(19, ACT_LOAD, absent[2]);
+    core_cycles(60);
+    expect_true(model.flushes == flushes + 1 && model.flush_line[bank] == owned[2],
+                $sformatf("%0d FLUSHes, the last for %h, expected one for %h in way 2", model.flushes - flushes,
+                          model.flush_line[bank], owned[2]));
+    act(20, ACT_LOAD, owned[2]);
+    core_cycles(60);
+    expect_true(model.recalls == recalls + 2 && model.flushes == flushes + 1,
+                "a read of a line under FLUSH sent a recall");
+
+    // ways 0 and 1 come back shared and are written by two new owners
+    cores[9].answer_kept();
+    cores[10].answer_kept();
+    core_cycles(80);
+    expect_true(cores[17].loads == 1 && cores[18].loads == 1, "the reads of ways 0 and 1 were not served");
+    cores[22].keep_recalls = 1;
+    cores[23].keep_recalls = 1;
+    act(22, ACT_STORE, owned[0]);
+    act(23, ACT_STORE, owned[1]);
+    core_cycles(60);
+    expect_true(cores[22].stores == 1 && cores[23].stores == 1, "the writes of ways 0 and 1 were not granted");
+
+    // two more misses flush ways 0 and 1
+    act(24, ACT_LOAD, absent[0]);
+    core_cycles(30);
+    act(25, ACT_LOAD, absent[1]);
+    core_cycles(60);
+    expect_true(model.flushes == flushes + 3, $sformatf("%0d FLUSHes for three misses into a set of owned lines",
+                                                        model.flushes - flushes));
+
+    // writebacks of ways 0 and 2 are taken in one cycle, way 1's in the next
+    @(posedge core_clk);
+    #0.1;
+    cores[22].answer_kept();
+    cores[11].answer_kept();
+    @(posedge core_clk);
+    #0.1;
+    cores[23].answer_kept();
+    for (int way = 0; way < 8; way++)
+      cores[9 + way].answer_kept();
+    wait_idle();
+    version = version_of_value(model.current_value(owned[2]));
+    expect_true(cores[20].cache.exists(owned[2]) && cores[20].cache[owned[2]].value == model.current_value(owned[2]),
+                $sformatf("%s refilled after its FLUSH: the read parked behind the miss got version %0d, expected %0d",
+                          line_name(owned[2]), cores[20].cache.exists(owned[2]) ?
+                          version_of_value(cores[20].cache[owned[2]].value) : -1, version));
+    expect_true(cores[24].loads == 1 && cores[25].loads == 1 && cores[19].loads == 1,
+                "a miss parked under a FLUSH was not served");
+  endtask
+
+  // twelve lines for each set, written often and recalled late, so misses meet owned ways with recalls pending
+  task automatic owned_mix(int cycles);
+    spread_pool(0, CORES - 1, 24, 2, 'h3C0);
+    random_traffic(0, CORES - 1, 40, 5, 2, 4);
+    recall_delay = 20;
+    core_cycles(cycles);
+    stop_random();
+    wait_idle();
+    recall_delay = 0;
   endtask
 
   task automatic run_owned_writes();
@@ -999,6 +1102,7 @@ module boyle_dir_tb;
     u_ahb.check_register(STATUS, 32'h5, 32'h7);
     wait_idle(2000);
     expect_true(model.taken == 7, "the waiting request was not taken after enable");
+    parked_while_closed();
 
     // core-side registers during a core reset
     assert_core_reset();
@@ -1037,6 +1141,47 @@ module boyle_dir_tb;
       end while (value[0] && waits < 50);
       u_ahb.check_register(LEASE, 32'h0000_000A);
     end
+  endtask
+
+  // a read parked on an owned line when enable is cleared is still answered while the ports stay closed, and the
+  // owner offers its writeback until the block takes it
+  task automatic parked_while_closed();
+    line_t line;
+    int recalls;
+    int loads;
+    int waited;
+    line = pick_line(2, 44, 'h910);
+    act(1, ACT_STORE, line, 3);
+    wait_idle();
+    cores[1].keep_recalls = 1;
+    recalls = model.recalls;
+    loads = cores[2].loads;
+    act(2, ACT_LOAD, line, 3);
+    core_cycles(40);
+    expect_true(model.recalls == recalls + 1, "a read of an owned line sent no RECALL");
+
+    write_control(32'h0);
+    core_cycles(10);
+    expect_true(!xrq0_ready && !xrq1_ready, "request ready still high after enable was cleared");
+    cores[1].answer_kept();
+    waited = 0;
+    while (cores[2].busy.exists(line) && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    expect_true(!cores[2].busy.exists(line),
+                $sformatf("a read taken before enable was cleared is unanswered %0d cycles later with the ports closed",
+                          waited));
+    if (!cores[2].busy.exists(line)) begin
+      expect_true(cores[2].loads == loads + 1 && cores[2].cache.exists(line) &&
+                  cores[2].cache[line].value == model.current_value(line),
+                  "the read answered with the ports closed did not get the owner's data");
+      u_ahb.check_register(CONTROL, 32'h0);
+      u_ahb.check_register(STATUS, 32'h1, 32'h5);
+    end
+    $display("registers: read parked at the close answered after %0d cycles", waited);
+    write_control(32'h1);
+    wait_idle(2000);
   endtask
 
   // core reset stepped across core-side accesses
@@ -1260,7 +1405,7 @@ module boyle_dir_tb;
     reads = '{CONTROL, LEASE, LTIME, MTIME, STATUS, REQUEST_COUNT, RECALL_COUNT};
     writes = '{CONTROL, LEASE, LTIME, MTIME, STATUS, REQUEST_COUNT, PARITY_ERRORS, RECALL_COUNT};
     power_on_closed();
-    watchdog_cycles *= 2;
+    watchdog_cycles *= 3;
     wait_core_domain();
     traffic(1);
     foreach (reads[i])
@@ -1271,6 +1416,94 @@ module boyle_dir_tb;
              window_accesses, window_hits, window_errors);
     reset_edges();
     expect_true(window_hits > 0, "no core reset fell between the acknowledge crossing and the answer");
+    cut_write_sweep();
+  endtask
+
+  // after a core reset the ports stay closed until MTIME and enable are written, also when a short core reset
+  // cuts one of those writes
+  int cut_errors = 0;
+
+  task automatic wait_clear_done();
+    logic [31:0] value;
+    bit error;
+    int polls;
+    polls = 0;
+    do begin
+      u_ahb.access(0, STATUS, 3'b010, '0, value, error);
+      polls++;
+    end while (!(value[0] && !error) && polls < 400);
+    expect_true(value[0] && !error, "STATUS.clear_done never set");
+  endtask
+
+  task automatic cut_write(logic [11:0] address, realtime start, realtime width);
+    logic [31:0] data;
+    logic [31:0] value;
+    bit error;
+    string name;
+    int failed;
+    wait_clear_done();
+    fork
+      u_ahb.access(1, address, 3'b010, window_written(address), data, error);
+      begin
+        @(posedge ahb_hsel);
+        @(posedge hclk);
+        #(start);
+        core_rst_n = 0;
+        core_reset_time = $realtime;
+        flush = 1;
+        ports_closed = 1;
+        enable_written = 0;
+        control_enable = 0;
+        model.core_reset();
+        foreach (cores[i])
+          cores[i].reset();
+        #(width);
+        core_rst_n = 1;
+        flush = 0;
+      end
+    join
+    name = $sformatf("write of %h to %h cut by a core reset %.3f ns after its address edge and %.3f ns long (%s)",
+                     window_written(address), address, start, width, error ? "ERROR" : "OKAY");
+    if (error)
+      cut_errors++;
+    failed = error_count;
+    wait_core_domain();
+    wait_clear_done();
+    u_ahb.read_register(CONTROL, value);
+    expect_true(value == 32'h0, $sformatf("%s: CONTROL reads %h", name, value));
+    u_ahb.read_register(LEASE, value);
+    expect_true(value == 32'h0000_000A, $sformatf("%s: LEASE reads %h", name, value));
+    u_ahb.read_register(MTIME, value);
+    expect_true(value == 32'h0, $sformatf("%s: MTIME reads %h", name, value));
+    u_ahb.read_register(LTIME, value);
+    expect_true(value == 32'h0, $sformatf("%s: LTIME reads %h", name, value));
+    u_ahb.read_register(STATUS, value);
+    expect_true(value[2] == 0, $sformatf("%s: STATUS reads %h, the request ports are open", name, value));
+    core_cycles(60);
+    expect_true(!xrq0_ready && !xrq1_ready, {name, ": request ready high before MTIME and enable were written"});
+    $display("reset_window: %s, %0d failing checks", name, error_count - failed);
+  endtask
+
+  task automatic cut_write_sweep();
+    realtime starts[$];
+    realtime widths[$];
+    int earlier_errors;
+    starts = '{0.2, 0.429, 1.1, 1.7, 3.0};
+    widths = '{2.6, 2.835, 3.3, 4.0};
+    earlier_errors = error_count;
+    foreach (starts[i])
+      foreach (widths[j])
+        cut_write(CONTROL, starts[i], widths[j]);
+    for (int i = 1; i < 4; i += 2)
+      for (int j = 1; j < 4; j += 2) begin
+        cut_write(LEASE, starts[i], widths[j]);
+        cut_write(MTIME, starts[i], widths[j]);
+      end
+    $display("reset_window: %0d register writes cut by a short core reset, %0d answered ERROR, %0d failing checks",
+             starts.size() * widths.size() + 8, cut_errors, error_count - earlier_errors);
+
+    // the ports open once both writes follow the clear
+    open_ports(32'h0000_1000);
   endtask
 
   // MTIME written with enable 0 right after a core reset, one value after LTIME each time
@@ -1423,6 +1656,7 @@ module boyle_dir_tb;
     recall_and_flush(0);
     recall_and_flush(1);
     replays_park_again();
+    second_miss_parks(5, 200);
 
     // a lease of 0x400 keeps the low seven bits of every lease end in the victim sets at zero
     write_lease(32'h400);
@@ -1647,6 +1881,62 @@ module boyle_dir_tb;
     foreach (queue[i])
       expect_true(i % 3 == 0 ? cores[queue[i]].stores == stores[i] + 8 : cores[queue[i]].loads == loads[i] + 8,
                   $sformatf("core %0d did not complete its parked request in every bank", cores[queue[i]].id));
+  endtask
+
+  function automatic int answered_at(int core, line_t line);
+    logic [43:0] key;
+    key = {7'(cores[core].id), line};
+    return model.answer_cycle.exists(key) ? model.answer_cycle[key] : -1;
+  endfunction
+
+  // a second read of a line whose miss waits on a FLUSH parks behind the first, with no message of its own
+  task automatic second_miss_parks(int bank, int set);
+    line_t absent;
+    int recalls;
+    int flushes;
+    int first;
+    int second;
+    for (int way = 0; way < 8; way++) begin
+      cores[way].keep_recalls = 1;
+      act(way, ACT_STORE, pick_line(bank, set, 'hE40 + way));
+      wait_idle();
+    end
+    absent = pick_line(bank, set, 'hE48);
+    recalls = model.recalls;
+    flushes = model.flushes;
+
+    // channel 0 misses and flushes way 0, then channel 1 reads the same line with the writeback held
+    act(16, ACT_LOAD, absent);
+    for (int wait_cycles = 0; wait_cycles < 100 && model.flushes == flushes; wait_cycles++)
+      core_cycles(1);
+    expect_true(model.flushes == flushes + 1 && model.flush_owner[bank] == cores[0].id,
+                $sformatf("bank %0d: a miss into a set of owned lines sent %0d FLUSHes, the last to core %0d", bank,
+                          model.flushes - flushes, model.flush_owner[bank]));
+    core_cycles(4);
+    act(17, ACT_LOAD, absent);
+    core_cycles(80);
+    expect_true(model.flushes == flushes + 1 && model.recalls == recalls,
+                $sformatf("bank %0d: a second read of a line under a miss's FLUSH sent %0d more FLUSHes %s%0d RECALLs",
+                          bank, model.flushes - flushes - 1, model.flushes > flushes + 1 ?
+                          $sformatf("(the last to core %0d for %h) and ", model.flush_owner[bank],
+                                    model.flush_line[bank]) : "and ", model.recalls - recalls));
+
+    // the writeback frees way 0, and the first read fills it before the second is served
+    cores[0].answer_kept();
+    core_cycles(200);
+    for (int way = 1; way < 8; way++)
+      cores[way].answer_kept();
+    wait_idle();
+    first = answered_at(16, absent);
+    second = answered_at(17, absent);
+    expect_true(cores[16].cache.exists(absent) && cores[17].cache.exists(absent),
+                $sformatf("bank %0d: the two reads parked on one miss were not both granted", bank));
+    expect_true(model.fill_slot.exists(absent) && model.fill_slot[absent] == 0 && model.lines[absent].way == 0,
+                $sformatf("bank %0d: the line missed first on channel 0 was filled from slot %0d into way %0d", bank,
+                          model.fill_slot.exists(absent) ? model.fill_slot[absent] : -1, model.lines[absent].way));
+    expect_true(first >= 0 && second >= first,
+                $sformatf("bank %0d: the second read was answered at cycle %0d, ahead of the first at %0d", bank,
+                          second, first));
   endtask
 
   // responses waiting in every bank leave a channel round robin
