@@ -85,6 +85,7 @@ package directory_model_pkg;
     int set_busy[int];
     int set_owed[int];
     line_t place_line[int];
+    line_t place_flushed[int];
     stamp_t bank_mts[8];
     stamp_t mtime;
     stamp_t ltime;
@@ -522,8 +523,14 @@ package directory_model_pkg;
       for (int other = 7; other >= 0; other--)
         if (!way_valid(bank, set, other))
           lowest_invalid = other;
+      // a line that left by a flush writeback refills its own way while no fill has reused it
+      for (int other = 7; other >= 0; other--)
+        if (!way_valid(bank, set, other) && place_flushed.exists(place_of(bank, set, other)) &&
+            place_flushed[place_of(bank, set, other)] == line)
+          lowest_invalid = other;
       if (lowest_invalid >= 0)
         expect_true(way == lowest_invalid, $sformatf("%s: way %0d was free", name, lowest_invalid));
+      place_flushed.delete(place);
       if (way_valid(bank, set, way)) begin
         line_record victim;
         victim = way_record(bank, set, way);
@@ -575,6 +582,7 @@ package directory_model_pkg;
       check_command(record, slot, "WB_ACCEPT");
       count_owed(line, slot, -1);
       if (record.flush_pending) begin
+        place_flushed[place_of(bank, set, way)] = line;
         place_line.delete(place_of(bank, set, way));
         record.present = 0;
         record.way = -1;
@@ -742,6 +750,7 @@ package directory_model_pkg;
       set_busy.delete();
       set_owed.delete();
       place_line.delete();
+      place_flushed.delete();
       foreach (bank_mts[b])
         bank_mts[b] = '0;
       mtime = '0;
