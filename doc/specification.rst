@@ -45,7 +45,8 @@ ports are in Interface, section "Request outcomes" and "Times".
      - bank ``mts = max(mts, rts)``, no message
    * - eviction of an owned line
      - park the miss under the victim's line, FLUSH to its owner, on the writeback
-       ``mts = max(mts, rts)``, free the way and replay the miss
+       ``mts = max(mts, rts)``, leave the way flushed with its tag and replay
+       the miss
    * - buffer full, times that cannot be held, no victim
      - RETRY, and the request never holds the bank queue
 
@@ -707,13 +708,17 @@ run north-south, and M6 straps run east-west across the whole partition,
 including over the macros, whose supply pins are on M4. The M6 straps are the
 partition's supply pins. The top routes signals on M1 to M7, with M7 the only
 layer over the partitions, and carries power on M7, M8 and M9. M7 straps drop onto
-the partitions' M6, and M9 reaches bumps on a 40 um checkerboard, which gives 90 bump
-sites over the L (runs boyle_dir-r16 and r17).
+the partitions' M6. M8 and M9 carry every partition's current from the bumps, so
+both have straps 2.0 um wide on an 8 um pitch, the widest that the layers allow.
+The M9 straps are the block's supply pins, VSS centred at x = 2.54 um and every
+8 um after it and VDD 4 um east of each, and they reach bumps on a 40 um
+checkerboard, which gives 90 bump sites over the L.
 
-Static IR drop is shared as 1% of the supply in the partition and 2% at the top,
-3% in all, because the two drops add. At SS (0.63 V) that is 6.3 mV and 12.6 mV.
-The grid is checked with 4 mW for each SRAM (16 mW a partition, 128 mW for the
-block, about 200 mA) and the logic's power from the workload's activity.
+Static IR drop is judged at SS (0.63 V, 100 C) at both levels and shared as 1% of
+0.63 V in the partition (6.3 mV) and 2% at the top (12.6 mV), 3% in all, because
+the two drops add. The grid is checked with 4 mW for each SRAM (16 mW a partition,
+128 mW for the block, about 200 mA) and the logic's power from the workload's
+activity.
 
 Clocks and modes
 ----------------
@@ -758,7 +763,7 @@ level is described in Top floorplan and Partition floorplan, sections "Clock" an
 
 Insertion was planned as 260 ps in the top tree and 220 ps in the partition,
 480 ps at SS, 504 ps with 5% late derate and about 530 ps at the worst sink,
-under the 595 ps limit. On the final layouts (flat timing over both levels, run
+under the 595 ps limit. On the layouts of release 1.6 (flat timing over both levels, run
 boyle_dir-eco2 with dir_bank-r7) the partition clock ports are reached at 197.6 to
 210.3 ps at SS, the partition's own tree takes 201.7 ps in its SS view, and the
 latest sink stands at 450.2 ps derated. At FF the latest sink is at 307.2 ps.
@@ -782,7 +787,7 @@ The 100 ps was planned as follows.
 
    * - part
      - planned
-     - final, SS
+     - boyle_dir-eco2, SS
    * - between partition clock ports
      - 15 ps
      - 12.7 ps
@@ -802,7 +807,7 @@ The 100 ps was planned as follows.
      - 100 ps
      - 67.3 ps
 
-The final figures are those of the clock arrival table of run boyle_dir-eco2 with
+These figures are those of the clock arrival table of run boyle_dir-eco2 with
 dir_bank-r7. The flops of both levels lie in a 49.4 ps window (379.3 to 428.7 ps
 at SS), against the 50 ps planned. The SRAM clock pins are tapped about 35 ps
 earlier than the flops beside them, which covers the SRAMs' 50 ps hold at FF and
@@ -884,9 +889,9 @@ the load and in the next one, which a one-bit register ``write_loaded`` marks. I
 that next cycle ``LTIME`` follows a loaded value that is after it, so the floor
 that acts again in the cycle after lies 2^30 below the value.
 
-The change is made on the routed top of release 1.3 (Top floorplan, section
-"ECO 1"). The RTL of the release stays as it is, and the change is kept as a
-patch with its testbench cases, so both versions can be rebuilt.
+The RTL and the testbench carry the change. As ECO 1 it was made on the routed
+top of release 1.3 (Top floorplan, section "ECO 1"), and its patches and stages
+stay in ``eco/``, outside make and CI, to be run at commit 76ad1e2 (release 1.6).
 
 ECO 2
 -----
@@ -918,16 +923,17 @@ metastability, which is a whole ``hclk`` period, so the release's clear of those
 registers could change an access while it was taken.
 
 The change adds four flops on ``hclk``: the synchronizer's two stages and
-``settle``. ECO 1's patched copy stays as it is, and ECO 2 is a patch on top of it
-with its testbench cases (Top floorplan, section "ECO 2").
+``settle``. The RTL and the testbench carry it, together with the reset handshake
+of section "Top". As ECO 2 it was made on the routed top of ECO 1 (Top floorplan,
+section "ECO 2"), and it stays in ``eco/eco2/`` beside ECO 1, run at commit 76ad1e2.
 
 900 MHz grade
 -------------
 
-The 900 MHz grade is a second product of the block. It holds the shipped function, the release RTL
-with the patches of ECO 1 and ECO 2, and runs ``core_clk`` at 1.111 ns in functional mode. Its two
-levels are built as ``dir_bank_900`` and ``boyle_dir_900`` from the same modules, ``dir_bank`` and
-``boyle_dir``.
+The 900 MHz grade is a second product of the block. It holds the function of the RTL, and runs
+``core_clk`` at 1.111 ns in functional mode. Its copy of the checkout applies only the grade's design
+patch, which sets the period and names the grade's constraints. Its two levels are built as
+``dir_bank_900`` and ``boyle_dir_900`` from the same modules, ``dir_bank`` and ``boyle_dir``.
 
 The function is the same cycle for cycle. A hit is still answered 7 edges after acceptance (7.8 ns at
 the grade's clock) and a miss at edge 8. The top's outline, the partition's outline and SRAM places,
@@ -952,9 +958,8 @@ with the grade's constraints and the 800 MHz layout settings. The partition's se
 The top's routed repair round adds two port repairs, which buffer again any input port whose net
 reaches logic and hold the output ports to a minimum output delay of -15 ps (Top floorplan, section
 "900 MHz grade"). The top bounds the result link at 682.15 ps, which is the partition's output budget
-less the uncertainty. The shipped top is run boyle_dir_900-r4, laid out again with that bound. ECO 1
-and ECO 2 were edits of the routed 800 MHz top, whereas the grade's top is one full build of the
-patched RTL and has no frozen list.
+less the uncertainty. Run boyle_dir_900-r4, the grade's top of release 1.6, was laid out again with
+that bound. The grade's top is one full build of the RTL and has no frozen list.
 
 .. list-table::
    :header-rows: 1
