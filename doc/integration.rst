@@ -4,11 +4,13 @@ Integration
 Boyle-DIR is a hard block for one L2 slice, placed once per slice. It is an L whose north-east
 notch is left to the slice's data array, and its pins face the crossbar on the west edge, the data
 array on the two notch edges and the network, register fabric and tester on the south edge. The
-block's behaviour at its ports is given in Interface and its design in Specification. The figures
-below are those of the final layouts, run boyle_dir-eco2 (the top of ECO 2, made on ECO 1's top of
-run boyle_dir-eco1) for the top and run dir_bank-r7 for the partition, except where a section names
-another run. ECO 2 left the outline, the pins and the partitions as they were on ECO 1, which
-sign-off's frozen check confirms on boyle_dir-eco2.
+block's behaviour at its ports is given in Interface and its design in Specification. The shipped
+top is the top level's own build from the RTL (``build/boyle_dir``, sign-off configuration
+``signoff/boyle_dir.toml``). The figures below are those of the layouts of release 1.6, run
+boyle_dir-eco2 (the top of ECO 2, made on ECO 1's top of run boyle_dir-eco1) for the top and run
+dir_bank-r7 for the partition, except where a section names another run. ECO 2 left the outline, the
+pins and the partitions as they were on ECO 1, which sign-off's frozen check confirms on
+boyle_dir-eco2.
 
 Outline
 -------
@@ -253,6 +255,8 @@ section "Rules for the cores, crossbar and data array". Those that bear on integ
 * The crossbar always takes responses, with ``xrs0_ready`` and ``xrs1_ready`` low only for a bounded
   time. It pairs the k-th data-bearing grant of channel ``s`` with the k-th data returned on slot
   ``s``, and hands the data of each WB_ACK with data to slot ``s`` in WB_ACK order.
+* The crossbar delivers writebacks while CONTROL.enable is 0. The closed ports then take no READ or
+  WRITE, so a writeback must not wait behind one on its channel.
 * The data array's command and return queues and the crossbar's pairing state are reset together
   with ``core_rst_n``.
 * A core holds a recall while it has a request outstanding for the line.
@@ -260,10 +264,10 @@ section "Rules for the cores, crossbar and data array". Those that bear on integ
 Power
 -----
 
-The block has one supply, ``VDD``, and ground, ``VSS``. Its supply pins are the M9 straps, 1.6 um
+The block has one supply, ``VDD``, and ground, ``VSS``. Its supply pins are the M9 straps, 2.0 um
 wide on an 8 um pitch across the whole L (VSS centred at x = 2.54 um and every 8 um after it, VDD
-4 um east of each). The grid below them is M8 straps every 10 um, M7 straps that also feed the
-partitions' M6 supply pins, and the cell rails.
+4 um east of each). The grid below them is M8 straps of the same width and pitch, M7 straps that
+also feed the partitions' M6 supply pins, and the cell rails.
 
 The block is fed from 90 supply bumps on a 40 um checkerboard of 16 um pads, the first pad centred
 at (20, 20) um. A bump is VDD where its row and column numbers add up to an even number, and VSS
@@ -272,17 +276,18 @@ its net under the pad at three points, at its centre and 5 um to either side, wh
 points a net. The map is generated from the grid into the sign-off configuration, so it follows the
 straps when the grid changes. The drop figures below take the supply at these points.
 
-Static IR drop inside the block is at most 3% of the supply, 1% in the partitions and 2% at the top,
-counted from the bumps with 4 mW for each of the 32 SRAMs. The chip's own drop above the bumps is
-outside this share. In the sign-off run on dir_bank-r7 the partition's own drop is 0.29% of the
-supply (2.0 mV).
+Static IR drop is judged at SS (0.63 V, 100 C) and is at most 3% of that supply inside the block,
+1% (6.3 mV) in the partitions and 2% (12.6 mV) at the top, counted from the bumps with 4 mW for each
+of the 32 SRAMs. The chip's own drop above the bumps is outside this share.
 
-In the sign-off run on boyle_dir-eco2 (release 1.5 run), with each partition at the 29.37 mW of
-its own run, the top's drop is 1.62% of the supply on VDD (11.4 mV, at ``u_bank3``) and 1.92% on VSS
-(13.5 mV, at the bank clock stage ``clock_gates_3_1`` beside the clock root). A sign-off run whose
-partition had not been judged by a run of its own counts the partitions only at the power that their
-Liberty view states, 13.5 mW for the whole block, and reads a drop that leaves out their current, so
-the partition is signed off first.
+The drop figures of this section are those of layout trials of the top alone, with each partition
+taken at 29.2 mW, its power at SS, as an estimate. With M8 and M9 straps 1.6 um wide (M8 on a 10 um
+pitch) the top dropped 16.0 mV (2.54%) on VSS at the spine's clock gates. With the present grid it
+drops 10.4 mV (1.65%), on VSS at the clock root. One more narrow M7 strap of each net in the spine
+gave 10.9 mV with the wide M8 and M9 straps, but overflowed the router in the spine's north half. A
+sign-off run whose partition had not been judged by a run of its own counts the partitions only at
+the power that their Liberty view states, 13.5 mW for the whole block, and reads a drop that leaves
+out their current, so the partition is signed off first.
 
 Scan
 ----
@@ -376,14 +381,21 @@ Not checked
   Liberty views have not been compared with the clock arrival table.
 * The SRAM has a typical-only timing view, so SRAM timing at SS and FF, in the Liberty views and in
   every figure above, is an estimate.
+* A FILL can read memory before an earlier eviction of the same line from another place of the data
+  array has landed, because Interface orders the data array's commands only per place and the block
+  has no completion input. With a data array that delays fills, a line evicted moments before (after
+  a flush writeback, or as a shared line whose data was written back) can be refilled with stale data.
+  This is open. A mend needs either a data array that makes an evicted line's data visible to later
+  memory reads at once, which changes the data-array rules of Interface, or a completion input
+  (Verification, section "Known misses").
 
 900 MHz grade
 -------------
 
 The 900 MHz grade (Specification, section "900 MHz grade") is placed in the same way as the 800 MHz
 block. Its outline, pins, resets and rules for the neighbours are those of the sections above, and
-its power grid is built by the same settings. The figures below are those of run boyle_dir_900-r4, the
-shipped top, and run dir_bank_900-r2 for the partition.
+its power grid is built by the same settings. The figures below are those of the grade's layouts of
+release 1.6, run boyle_dir_900-r4 for the top and run dir_bank_900-r2 for the partition.
 
 The timing exceptions are those of section "Timing exceptions" at the grade's period. The bounds of
 one core period are 1,111 ps, the request link must reach each partition pin within 666.6 ps, and the
@@ -471,16 +483,11 @@ Power
 ~~~~~
 
 The partition's sign-off on dir_bank_900-r2 reads 32.93 mW at TT on the workload run, against 29.37 mW at
-800 MHz. Its drop is 0.36% of the supply on VDD (2.5 mV) and 0.33% on VSS (2.29 mV), both at the clock
-buffer beside the SRAMs' column, within its share of 0.6% (Partition port budgets, section "Static
-drop").
+800 MHz. The top's sign-off counts each partition at the power of that run, and on run
+boyle_dir_900-r4 it reads 277.7 mW for the block.
 
-The top's sign-off counts each partition at the power of that run. On run boyle_dir_900-r4 it reads
-277.7 mW for the block, and a drop of
-1.99% (13.9 mV, at a pad buffer of the clock trunk to ``u_bank2``) on VDD and 1.98%
-(13.9 mV, at a clock gate of the spine) on VSS, against the top's share of 2.4%. The whole
-sign-off of run boyle_dir_900-r3 read 277.8 mW for the block and a drop of 1.81% (12.7 mV) on VDD
-in ``u_bank3`` and 2.11% (14.8 mV) on VSS beside the recall clock gate of bank 7, both of 0.7 V.
+The grade's drop is judged at SS like the 800 MHz block's, with shares of 0.6% of 0.63 V (3.78 mV) in
+the partition and 2.4% (15.1 mV) at the top (Partition port budgets, section "Static drop").
 
 Scan
 ~~~~
@@ -516,5 +523,5 @@ Not checked
 * The gap between the flow's hold and sign-off's at the top's worst endpoints is 0.0 ps at
   least, 4.8 ps in the median, 7.9 ps at the 90th percentile and 8.6 ps at most on run boyle_dir_900-r4. The top's repair keeps
   the 800 MHz margin of 13 ps, which was chosen from the gaps of the 800 MHz layouts.
-* The timed reset-edge runs of Verification, section "Reset edge on the routed tops", were made on
-  the routed tops of ECO 1 and ECO 2 only, not on the grade's top.
+* The timed reset-edge runs of Verification, section "Reset edge on the routed tops", are on record
+  for the routed tops of ECO 1 and ECO 2 only, not for the grade's top.
