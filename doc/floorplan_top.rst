@@ -402,7 +402,7 @@ wires need the rest. The routed layout of run boyle_dir-r19 has no router marker
    :width: 320
 
    The final layout of run boyle_dir-eco2, the top of ECO 2 on ECO 1's top of run boyle_dir-r19,
-   drawn by ``make eco2.pictures`` from its final DEF without M8 and M9.
+   drawn by ``make eco2.pictures`` at commit 76ad1e2 from its final DEF without M8 and M9.
 
 Wire plan
 ---------
@@ -532,7 +532,7 @@ Power grid
 
 The standard cells in the spine and the channels take M1 and M2 rails. Straps run on M7, M8 and M9,
 and the M9 straps are the block's supply pins. Every partition brings VDD and VSS out on M6 straps,
-which the M7 straps cross and join by vias. Positions are strap centres on run boyle_dir-r16.
+which the M7 straps cross and join by vias. Positions are strap centres.
 
 =====  ==========  =========  ==========  ==================================================
 Layer  Direction   Width      Pitch       Placement
@@ -542,23 +542,23 @@ M7     vertical    0.544      21.492      VSS at x = 17.724 and every pitch afte
                                           5 um east of each
 M7     vertical    0.288      one strap   VDD at x = 2.04, VSS at x = 5.54 and VDD at
                                           x = 9.54, in the spine
-M8     horizontal  1.6        10.0        VSS at y = 2.54, VDD 5 um north of it
-M9     vertical    1.6        8.0         VSS at x = 2.54, VDD 4 um east of it
+M8     horizontal  2.0        8.0         VSS at y = 2.54, VDD 4 um north of it
+M9     vertical    2.0        8.0         VSS at x = 2.54, VDD 4 um east of it
 =====  ==========  =========  ==========  ==================================================
 
 The M7 pitch is a quarter of the column pitch (W + 8 um = 85.968 um), so sixteen pairs stand across
 the die. One lands in the spine (x = 17.7 and 22.7 um) and one in each vertical channel (1.74 and
 6.74 um east of its west edge), where they feed the rails of the channel, and three cross each
 partition column. The spine's rails reach 17 um west of its strap pair, and the rails west of it
-dropped up to 5.6% at the west edge on run boyle_dir-r10, so one more strap of each net stands
-between. Those left the westmost 6 um of the spine's cells 9 um of rail from VDD, where the drop
-read 2.22% on run boyle_dir-r14, so a third strap, of VDD, stands 1.5 um from the west edge
-(runs boyle_dir-r13 to r16). They are 0.288 um wide and stand clear of the pins, because the spine is short of vertical
-tracks there, and a pair of the full 0.544 um at x = 3.3 and 8.3 um failed global routing (run
-boyle_dir-r8). Rails reach M7 through via stacks. The grid generator packs M6 to M7 cuts 34 nm apart
-where the rules want 45 nm, so the cut pitch is given for the rail stacks and for the joins to the
-partitions (0.34 x 0.08 um). The M8 to M9 cuts stand at 0.114 um, because the default pitch breaks
-the stream's wire check. Every layer is obstructed in the notch, so no strap enters it.
+dropped most at the west edge (run boyle_dir-r10), so one more strap of each net stands between.
+Those left the westmost 6 um of the spine's cells 9 um of rail from VDD, where the drop peaked again
+(run boyle_dir-r14), so a third strap, of VDD, stands 1.5 um from the west edge. They are 0.288 um
+wide and stand clear of the pins, because the spine is short of vertical tracks there, and a pair of
+the full 0.544 um at x = 3.3 and 8.3 um failed global routing (run boyle_dir-r8). Rails reach M7
+through via stacks. The grid generator packs M6 to M7 cuts 34 nm apart where the rules want 45 nm,
+so the cut pitch is given for the rail stacks and for the joins to the partitions (0.34 x 0.08 um).
+The M8 to M9 cuts stand at 0.114 um, because the default pitch breaks the stream's wire check. Every
+layer is obstructed in the notch, so no strap enters it.
 
 The block is fed from supply bumps on a 40 um checkerboard of 16 um pads, the first centred at
 (20, 20) um, VDD where the bump's row and column numbers add up to an even number. Every pad that fits
@@ -566,15 +566,22 @@ inside the die stands, except those that would reach into the notch, which leave
 8 um puts two straps of each net under every pad, and each bump feeds its own net's straps at three
 points, at its centre and 5 um to either side, 270 points a net. The feed points are generated from
 the grid into the sign-off configuration's power sources. On run boyle_dir-r10 the map stopped a
-whole pitch short of the narrower die, so the east column of bank 3 had no bump and VDD dropped 2.71%
-there.
+whole pitch short of the narrower die, so the east column of bank 3 had no bump.
 
-The static drop at the top is limited to 2% of the supply, with 1% left to the partition, at 4 mW for
-each of the 32 SRAMs. The final stage runs its own static analysis at SS with the same feed points as
-sources and writes the voltage of every supply pin. It serves to compare layouts and is not the
-sign-off figure. On run boyle_dir-r17 it reads 2.17% on VDD and 1.89% on VSS (2.16% and 1.87% on r16,
-3.09% and 2.10% on run boyle_dir-r14, before the third VDD strap). Sign-off reads 1.86% and 1.71%
-(release 1.2 run).
+Sign-off judges the static drop at SS. The top's share is 2% of 0.63 V (12.6 mV), with 1% (6.3 mV)
+left to the partition, at 4 mW for each of the 32 SRAMs. The final stage runs its own static analysis
+at SS with the bumps held at 0.63 V and the same feed points as sources, and writes the voltage of
+every supply pin. Its figure is the flow's estimate, which serves to compare layouts, and not the
+judged one.
+
+M8 and M9 carry every partition's current from the bumps, so both take straps of 2.0 um, the widest
+that the layers allow. The figures of this paragraph are those of layout trials of the top alone, with
+sign-off's analysis at SS and each partition taken at 29.2 mW, its power at SS, as an estimate. With
+1.6 um straps (M8 on a 10 um pitch) the top dropped 16.0 mV (2.54%) on VSS at the spine's clock gates.
+With the wide straps and one more narrow M7 strap of each net in the spine it dropped 10.9 mV, but the
+extra straps overflowed the router in the spine's north half with the current RTL, so they are not
+used. The wide straps
+alone give 10.4 mV (1.65%), on VSS at the clock root.
 
 Clock
 -----
@@ -693,8 +700,9 @@ ECO 1
 
 ECO 1 (Specification, section "ECO 1") is made on the routed and filled top of release 1.3, run
 boyle_dir-r19, with the partitions, the outline, the pins, the power grid and the clock tree's cells
-left as they are. The stage is a script on the routed database, and the release's own flow still
-rebuilds that database first.
+left as they are. The stage is a script on the routed database. ECO 1 and ECO 2 stay in ``eco/``,
+outside make and CI, and are run at commit 76ad1e2 (release 1.6), where make rebuilds the release's
+database first. The shipped top is built from the RTL, which carries both changes.
 
 Netlist
 ~~~~~~~
@@ -738,8 +746,8 @@ the register. The other new cells are then moved, in 30 passes, to the mean of t
 centres, each net weighed by one over its other pins, so that a chain of new gates (a counter's
 carry) draws together and a select line to a whole word does not pull each bit's gate away from its
 flop. The cells are legalized into the nearest free sites. Fill is then inserted again. The new cells draw a few
-hundred microwatts at most, beside the VSS drop of 1.91% of release 1.3 at a bank trunk's first
-stage, so both rails and the worst instance are reported after the change.
+hundred microwatts at most, beside the worst VSS drop of release 1.3 at a bank trunk's first stage,
+so both rails and the worst instance are reported after the change.
 
 Clock and scan
 ~~~~~~~~~~~~~~
@@ -782,8 +790,8 @@ ECO 2
 -----
 
 ECO 2 (Specification, section "ECO 2") is made on the final top of ECO 1, run boyle_dir-eco1,
-by the method of ECO 1 and the same procedures (``eco/edit.tcl``), and make rebuilds the release and
-ECO 1 first. Its own stage is ``eco/eco2/register_port.tcl``.
+by the method of ECO 1 and the same procedures (``eco/edit.tcl``), and at commit 76ad1e2 make
+rebuilds the release and ECO 1 first. Its own stage is ``eco/eco2/register_port.tcl``.
 
 The twice-patched RTL is synthesized in the release's forms, and its registers are compared with
 those of ECO 1's synthesis. The change reaches 74 registers of the register port (the state,
@@ -813,11 +821,12 @@ ECO 1, with the same 70 ps setup margin on the new paths.
 The top of the 900 MHz grade (Specification, section "900 MHz grade") has the floorplan of this
 document. Its outline, spine, channels, partition places and orientations, pins, power grid, wire
 plan and clock tree come from the 800 MHz top settings, on the partition of run dir_bank_900-r2. The
-floorplan check finds the eight partitions at their planned places and the 395 west, 42 notch and 255
-south pins on their edges, and fails only on the 24 um spine, as on the 800 MHz top. The grade's top
-is one build of the patched RTL from synthesis at 1.111 ns to GDS, not an edit of a routed database,
-so neither ECO's procedures are used. The figures are those of run boyle_dir_900-r4, the shipped
-top, which bounds the result link at 682.15 ps (Partition port budgets, section "900 MHz grade").
+floorplan check finds the eight partitions at their planned places and the 395 west, 42 notch and
+255 south pins on their edges, and fails only on the 24 um spine, as on the 800 MHz top. The grade's
+top is one build of the RTL from synthesis at 1.111 ns to GDS, not an edit of a routed database, so
+neither ECO's procedures are used. The figures are those of run boyle_dir_900-r4, the grade's top of
+release 1.6, which bounds the result link at 682.15 ps (Partition port budgets, section "900 MHz
+grade").
 
 Port repairs
 ~~~~~~~~~~~~
