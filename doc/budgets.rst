@@ -104,10 +104,10 @@ Results
 The partition met every budget in its sign-off run on dir_bank-r7, with a setup slack of 32.9 ps at
 SS and a hold slack of 11.7 ps at FF. Over both levels, with the top's constraints and the
 partition's final netlist and parasitics under each instance, the flat timing check on run
-boyle_dir-eco2 (the top of ECO 2) with dir_bank-r7 met setup by 20.0 ps at SS and hold by 11.8 ps
-at FF, so the two shares fit the cycle together on the final layouts. Sign-off of that top finds its
-port registers within 36.8 ps of their mean clock arrival at SS, against a limit of 5% of the period
-(62.5 ps).
+boyle_dir-eco2 (the top of ECO 2) with dir_bank-r7 met setup by 20.0 ps at SS and hold by 11.8 ps at
+FF, so the two shares fit the cycle together on the layouts of release 1.6. Sign-off of that top
+finds its port registers within 36.8 ps of their mean clock arrival at SS, against a limit of 5% of
+the period (62.5 ps).
 
 900 MHz grade
 -------------
@@ -237,8 +237,8 @@ the partition keeps 508.8 ps on run dir_bank_900-r2 (review row H4).
 Static drop
 ~~~~~~~~~~~
 
-The 3% of each rail is shared as 0.6% in the partition and 2.4% at the top, with each SRAM at
-4.5 mW, its 4 mW at 800 MHz scaled with the clock. Sign-off's analysis adds each SRAM's own
-Liberty power for the workload to that figure (about 7.1 mW an SRAM in all), and it gives the drop
-as a share of the nominal 0.7 V. Sign-off of run dir_bank_900-r2 reads VDD 0.36% and VSS 0.33%,
-both at the clock buffer beside the SRAMs' column, against 0.29% at 800 MHz.
+Sign-off judges the drop of every level at SS (0.63 V, 100 C). The grade shares the 3% of each rail
+as 0.6% of 0.63 V (3.78 mV) in the partition and 2.4% (15.1 mV) at the top, where the 800 MHz block
+has 1% (6.3 mV) and 2% (12.6 mV). Each SRAM is taken at 4.5 mW, its 4 mW at 800 MHz scaled with the
+clock. Sign-off's analysis adds each SRAM's own Liberty power for the workload to that figure (about
+7.1 mW an SRAM in all).
