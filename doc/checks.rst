@@ -18,8 +18,8 @@ Target                           Measures                                       
 ``checks.vt_share``              SLVT share of cells                             ``5_route.v`` of both levels
 ``checks.hold_buffers``          Hold-buffer share of cell area                  ``5_route.v`` of both levels
 ``checks.four_state``            Unknown controls after reset                    RTL of both levels
-``checks.recall_wrap``           RECALL_COUNT across 2^32 (Verification,         benches of the copies of ECO 2
-                                 section "Run recall_count")                     and ECO 1
+``checks.recall_wrap``           RECALL_COUNT across 2^32 (Verification,         ``tb/bench.f``, the RTL and
+                                 section "Run recall_count")                     bench of the checkout
 ``checks.scan.dir_bank``         Shift through every partition chain             ``build/dir_bank/3_place.v``
 ``checks.scan.boyle_dir``        Shift through every chain of the block          ``3_place.v`` of both levels
 ``checks.flat_timing``           Flat timing, insertion, skew, arrival table     ``5_route.v`` and SPEF
@@ -32,11 +32,10 @@ Target                           Measures                                       
                                  sign-off's 50 worst endpoints at FF             sign-off's ``sta.tsv``
 ``checks.partition_inputs``      The partition's slack with the slews that the   ``6_final.odb`` of both levels and
                                  top delivers at its inputs, at SS, TT and FF    sign-off's SPEF of each corner
-``checks.frozen_list``           The ECO's list of removed and added cells       ``7_eco.odb`` reports of ECO 1
-                                 against the [frozen] except list
-``eco.equiv``                    ECO 1's final netlist against the patched RTL   ``build/boyle_dir_eco/6_final.v``
+``top.equiv``                    The top's final netlist against the RTL         ``build/boyle_dir/6_final.v``
 ``checks.ci``                    The partition's floorplan check                 as above
-``checks``                       All of the above
+``checks``                       All of the above but ``checks.ci``, and the
+                                 mutant proofs (``make formal``)
 ===============================  ==============================================  ================================
 
 Inputs are make variables and can be given on the command line, for example
@@ -270,46 +269,45 @@ sign-off command at both levels.
 The shift mode, setup at TT and FF, a slew for each pin of its own, rise and fall edges apart, the
 partition's slew limits under the slower edges, and noise are not covered.
 
-ECO equivalence
+Top equivalence
 ---------------
 
-``make eco.equiv`` proves the final netlist of ECO 1 (``build/boyle_dir_eco/6_final.v``) equal to
-the patched RTL in ``build/boyle_dir_eco/src`` (Top floorplan, section "ECO 1"). The proof goes
-through the ECO's synthesized netlist (``1_synth.v``) in two steps, because one proof of the routed
-top against the RTL did not finish within 610 s. The rule lies in ``eco/equiv.mk`` and writes each
-step's job, inputs and log to ``build/boyle_dir_eco/equiv/rtl`` and
-``build/boyle_dir_eco/equiv/final``. A step passes only when the equivalence tool exits with 0. Exit
-1 (not equivalent), 2 (no answer) and any other code fail, and step 2 runs only after step 1 has
-passed.
+``make top.equiv`` proves the final netlist of the shipped top (``build/boyle_dir/6_final.v``) equal
+to the RTL in ``rtl/``. The proof goes through the top's synthesized netlist (``1_synth.v``) in two
+steps, because one proof of the routed top against the RTL did not finish within 610 s. The rule lies
+in ``scripts/top_equiv.mk`` and writes each step's job, inputs and log to
+``build/boyle_dir/equiv/rtl`` and ``build/boyle_dir/equiv/final``. ``make GRADE=900 top.equiv`` runs
+the same steps on the grade's top (section "900 MHz grade"). A step passes only when the equivalence
+tool exits with 0. Exit 1 (not equivalent), 2 (no answer) and any other code fail, and step 2 runs only
+after step 1 has passed.
 
 =====  ==============================  ===============================================  ===========
 Step   Compares                        Registers                                        Run time
 =====  ==============================  ===============================================  ===========
-1      Patched RTL against             Free, guided by the synthesis stages. Every      6.9 s
-       ``1_synth.v``                   power-up state of the netlist must act as some
+1      RTL against ``1_synth.v``       Free, guided by the synthesis stages. Every      6.9 s
+                                       power-up state of the netlist must act as some
                                        power-up state of the RTL
 2      ``1_synth.v`` against           Paired one to one by name and compared from      5.5 s
        ``6_final.v``                   the first cycle, clock gates read as the
                                        enables of their flops
 =====  ==============================  ===============================================  ===========
 
-The run times are those of the build of f6f79d3 on four threads, and the whole target took 11 to
-15 s. Together the steps cover the new RECALL_COUNT registers, their read path and every other
-register and output of the top, ``scan_out`` aside. The eight ``dir_bank`` instances are boxes,
-compared at their pins alone, and the partition's placed netlist is checked by
-``make dir_bank.equiv``. In step 2 the layout's additions (clock tree buffers, the copies of clock
-gates that it splits off, hold and repair buffers) must keep the function, while fill and tap cells
-do not appear in the netlist. Step 2 holds ``scan_en`` at 0 and takes ``scan_out`` off both
-netlists, because the top's chains are stitched only in the layout. ``ECO_EQUIV_NETLIST`` names
-another netlist for step 2.
+The run times are those of the same two steps on ECO 1's top and patched RTL (build of f6f79d3) on
+four threads, where the whole target took 11 to 15 s. Together the steps cover every register and
+output of the top, ``scan_out`` aside. The eight ``dir_bank`` instances are boxes, compared at their
+pins alone, and the partition's placed netlist is checked by ``make dir_bank.equiv``. In step 2 the
+layout's additions (clock tree buffers, the copies of clock gates that it splits off, hold and repair
+buffers) must keep the function, while fill and tap cells do not appear in the netlist. Step 2 holds
+``scan_en`` at 0 and takes ``scan_out`` off both netlists, because the top's chains are stitched only
+in the layout.
 
 Both clocks (``core_clk`` and ``hclk``) are listed. With two clocks the tool's guard against pulses
 is turned off, since it gives no answer otherwise (exit 2 at either step), so glitches on clocks and
 resets and the crossings between ``core_clk`` and ``hclk`` are not checked by this target. Sign-off
 checks the crossings. The shift mode is not covered here (see section "Scan shift"), nor is timing.
 
-The check was seen to fail on a faulty netlist. In a copy of ``6_final.v``, the OA332x1 gate
-``eco1__19234_``, which brings bit 5 of RECALL_COUNT into the register file's read data, was
+The rule was seen to fail on a faulty netlist of ECO 1's top. In a copy of ``6_final.v``, the OA332x1
+gate ``eco1__19234_``, which brings bit 5 of RECALL_COUNT into the register file's read data, was
 replaced by an AO332x1 on the same nets. Step 2 then exited with 1 after 3.7 s and named
 ``u_register_file.response_data[5]`` as the point that differs, with the changed gate as the first
 suspect. The same change in a copy of ``1_synth.v`` (gate ``_19234_``) made step 1 exit with 1 after
@@ -321,9 +319,8 @@ suspect. The same change in a copy of ``1_synth.v`` (gate ``_19234_``) made step
 ``make grade900.grade.checks`` runs the checks of the 900 MHz grade (Specification, section "900 MHz
 grade"). It calls make with ``GRADE=900``, which reads the grade's settings, and makes ``grade.checks``.
 That target holds the checks of the table above except the wrap case of ``recall_count`` and the
-mutant proofs, which read RTL that the grade shares with ECO 2's copy and the release and run with the
-800 MHz checks. The ECOs' floorplan, frozen-list and equivalence checks give way to ``grade.equiv``,
-the two steps of ``eco.equiv`` on the grade's top, and the partition's ``dir_bank.equiv`` is added
+mutant proofs, which read RTL that the grade shares with the 800 MHz product and run with the 800 MHz
+checks. ``top.equiv`` runs on the grade's top, and the partition's ``dir_bank.equiv`` is added
 (Verification, section "900 MHz grade"). ``make signoff`` runs the target as the last step of the
 grade's product.
 
@@ -337,12 +334,12 @@ sign-off's extraction or timing tables take them from ``build/signoff/dir_bank_9
 ``build/checks_900``.
 
 ==============================  ================================================================================
-Target                          Result on runs dir_bank_900-r2 and boyle_dir_900-r4
+Target                          Result on runs dir_bank_900-r2 and boyle_dir_900-r4 of release 1.6
 ==============================  ================================================================================
 ``checks.floorplan.dir_bank``   PASS, 22 items
 ``checks.floorplan.boyle_dir``  FAIL, 1 of 31 items, the 24 um spine (section "Floorplan and scan")
 ``dir_bank.equiv``              PASS, equivalent
-``grade.equiv``                 PASS on r3, both steps equivalent. Step 2 on r4: equivalent (release 1.6 run)
+``top.equiv``                   PASS on r3, both steps equivalent. Step 2 on r4: equivalent (release 1.6 run)
 ``checks.vt_share``             PASS, 19.7% SLVT in the partition, 14.8% at the top, 19.1% over both
 ``checks.hold_buffers``         PASS, 0.97% of the cell area in the partition, 1.19% at the top, 0.99% over both
 ``checks.four_state``           PASS
@@ -356,7 +353,7 @@ Target                          Result on runs dir_bank_900-r2 and boyle_dir_900
 ``checks.partition_inputs``     PASS on r4 at SS, TT and FF, the least 11.7 ps at FF
 ==============================  ================================================================================
 
-Step 1 of ``grade.equiv`` and the four-state run read only the synthesized netlist and the RTL, which
+Step 1 of ``top.equiv`` and the four-state run read only the synthesized netlist and the RTL, which
 r3 and r4 share. Step 2 and the notch trial were run on r3 alone. The notch trial and the last three
 read the top's abstract or sign-off's extraction of the top, which the grade's hand-off and the top's
 whole sign-off run write.
