@@ -149,8 +149,9 @@ Every response is held to these rules.
    * - fill time
      - a fill is not before the bank's ``mts`` nor the MTIME that software wrote
    * - victim
-     - a FILL takes the lowest free way when there is one, never an owned way, and in
-       the directed runs not a way whose ``rts`` is after another shared way's
+     - a FILL takes the lowest free way when there is one, or the invalid way that its
+       line left by a flush writeback while no FILL has reused it, never an owned way,
+       and in the directed runs not a way whose ``rts`` is after another shared way's
    * - commands
      - every short READ names a way that holds a line with a request of its slot, every
        FILL and WB_ACCEPT a line with a request of its slot
@@ -354,11 +355,12 @@ both levels with the same figures, and the command counted 11.9 s of simulation 
 11.6 s at the top. The release 1.2 runs (dir_bank-r7 and boyle_dir-r17) gave the same results and
 figures, with 7.6 s and 7.9 s of simulation.
 
-Since release 1.4 the bench holds ten runs at the partition and eleven at the top, where
-``core_reset`` and ``fabric_reset`` became ``resets`` and the top gained ``mtime_write`` (section
-"Known misses"). In the release 1.4 run the partition's sign-off passed all ten runs (13 of 13 bench
-items) and its 20 gate-level items, and the ECO copy's sign-off passed its twelve runs (16 of 16 bench
-items, ``recall_count`` and ``mtime_write`` among them) and its 24 gate-level items.
+The lists hold ten runs at the partition and twelve at the top, ``recall_count`` among them (section
+"ECO 1"), and only the top runs ``mtime_write`` and ``reset_window``. Since release 1.4
+``core_reset`` and ``fabric_reset`` are ``resets``. In the release 1.4 run the partition's sign-off
+passed all ten runs (13 of 13 bench items) and its 20 gate-level items, and the ECO copy's sign-off
+passed its twelve runs (16 of 16 bench items, ``recall_count`` and ``mtime_write`` among them) and
+its 24 gate-level items.
 
 With the bench of commit f74df73, where ``counterexamples`` has joined ``latency`` (nine runs at the partition)
 and the top has ``reset_window``, sign-off's bench check (``--only bench -j 2``) gives these results at the top.
@@ -459,7 +461,7 @@ and 1.2 runs).
 Coverage
 ~~~~~~~~
 
-Sign-off counts line and branch coverage over all eleven runs, for the whole block at
+Sign-off counts line and branch coverage over every run of the level's list, for the whole block at
 the top and for bank 0 alone at the partition. Its limit is 90% of each.
 
 .. list-table::
@@ -574,11 +576,11 @@ within its time limit and left the five others, and the sign-off of ECO 2's copy
 survivors at the top. Coverage of ECO 2's copy is 98.6% of lines and 98.1% of branches, and the
 partition's 97.8% and 97.4%, in the same run.
 
-The top's own sign-off configuration cannot give mutant figures while ``mtime_write``
-fails, because the mutant check first runs every run with no mutant on and stops with an
-error when one fails (``with no mutant on, run test=mtime_write of boyle_dir_tb does not
-pass``). Coverage stops in the same way. The top's figures above therefore come from a
-scratch copy of ``design.json`` without ``mtime_write``, used for that measurement alone.
+The mutant check first runs every run with no mutant on and stops with an error when one
+fails (``with no mutant on, run test=mtime_write of boyle_dir_tb does not pass`` on the
+release RTL), and coverage stops in the same way. The top's figures of the release RTL above
+therefore come from a scratch copy of ``design.json`` without ``mtime_write``, used for that
+measurement alone.
 
 Against earlier versions of the bench most survivors sat in a bank that the
 directed cases never reached, or in a recall-buffer entry that was never used. The
@@ -760,36 +762,38 @@ the bounded check. ``make checks``, and so the release run, runs ``make formal``
 Known misses
 ------------
 
-Four runs fail on the current RTL, each on a case that Interface requires. The partition's
-bench fails in ``misses``, ``registers`` and ``review_cases`` with the same messages, because
-it runs the whole top. Sign-off's bench check gives 64.7 s at the top and 73.5 s at the
-partition, with 8.2 s and 5.0 s of simulation. No run takes more than 3.6 s.
+On the current RTL every run passes, and sign-off's bench check gives 16 of 16 items at the top
+and 13 of 13 at the partition. The cases below fail on the RTL of commit 5cbd996, each on a rule of
+Interface, and stay in the runs. There the partition's bench also fails ``misses``, ``registers``
+and ``review_cases`` with the same messages, because it runs the whole top. Sign-off's bench check
+took 64.7 s at the top and 73.5 s at the partition on that RTL, with 8.2 s and 5.0 s of simulation,
+and no run took more than 3.6 s.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 44 40
 
    * - run
-     - first messages
+     - first messages on the RTL of commit 5cbd996
      - cause
    * - ``misses``
      - ``core 80 read of line 0001d10445 (bank 4 set 8) at 00003202: returns version 0,
-       but version 1 was written at 000031f7``, then ``refilled after its FLUSH: the
-       read parked behind the miss got version 0, expected 1``. The owned-line traffic
-       then breaks the answer order of one line twice.
+       but version 1 was written at 000031f7``, then ``line 0001d10445 (bank 4 set 8)
+       refilled after its FLUSH: the read parked behind the miss got version 0, expected
+       1``. The owned-line traffic then breaks the answer order of one line twice.
      - The read parked behind the miss replays as a miss and fills way 1 while the
        written-back data of its line is still in way 2, so the data array loads the
-       line from memory (Interface, section "Data-array commands").
+       line from memory (Interface, section "Data-array commands"). Review row M1.
    * - ``review_cases``
      - ``bank 5: a second read of a line under a miss's FLUSH sent 1 more FLUSHes (the
        last to core 5 for 000720e435) and 0 RECALLs``
      - The second read is not parked behind the miss and flushes way 1 (Interface,
-       section "Request outcomes").
+       section "Request outcomes"). Review row M2.
    * - ``registers``
      - ``a read taken before enable was cleared is unanswered 2000 cycles later with
        the ports closed``
      - The closed ports never take the owner's writeback, so the parked read is not
-       answered (Interface, section "Registers").
+       answered (Interface, section "Registers"). Review row M3.
    * - ``reset_window``
      - ``request ready before CONTROL.enable is set``, then ``write of 00000001 to 010
        cut by a core reset 0.429 ns after its address edge and 2.835 ns long (ERROR):
@@ -797,11 +801,23 @@ partition, with 8.2 s and 5.0 s of simulation. No run takes more than 3.6 s.
      - A write cut by a core reset of 2.6 to 3.3 ns that falls 0.2 to 1.1 ns after
        the address edge lands after the reset, so CONTROL reads 1 and the ports open
        after the clear without MTIME or enable written (Interface, section "Resets").
-       LEASE and MTIME writes are kept the same way at 0.429 ns and 2.835 ns.
+       LEASE and MTIME writes are kept the same way at 0.429 ns and 2.835 ns. Review
+       row M4.
 
-Every cut write of ``reset_window`` is answered ERROR, which Interface allows. The faults
-of ``mtime_write`` and of the stepped reads of ``reset_window`` that the release RTL showed
-are mended in the current RTL, and those cases pass.
+Every cut write of ``reset_window`` is answered ERROR, which Interface allows.
+
+Open weakness
+~~~~~~~~~~~~~
+
+A FILL can read memory before an earlier eviction of the same line from another place has landed.
+Interface orders the data array's commands only per place, and the block has no completion input, so
+nothing holds the FILL back. With a data array that delays fills, a line evicted moments before,
+after a flush writeback or as a shared line whose data was written back, can be refilled with stale
+data. A probe bench showed such refills with the testbench's fill delay of 60 cycles and random
+traffic over few lines a set (10 of 32 sets tried), on the current RTL and on the RTL before its
+mends alike. No run of the list fails on it. A mend needs either a data array that makes an evicted
+line's data visible to later memory reads at once, which changes the data-array rules of Interface,
+or a completion input. The weakness is open (design review, row M7).
 
 Open questions
 --------------
@@ -851,21 +867,15 @@ the first read grant.
 ECO 1
 -----
 
-ECO 1 adds the core-side register RECALL_COUNT (Interface, section "Registers"). Its testbench
-change is kept as ``eco/tb.patch``, which applies with ``git apply`` after ``eco/rtl.patch`` to a copy
-of the repository, so the release testbench still runs the release RTL. The patch touches only the
-testbench, the reference model and the run lists of ``design.json`` and ``designs/dir_bank.json``.
-On the bench of commit 83945e7 the copy's lists hold 12 runs at the top and 11 at the partition, and
-``mtime_write`` stays in the top's list. The patch of the RTL also holds the MTIME fix of
-``slice_time``, and in the copy made by ``make eco.src`` at commit 1ee2610 sign-off's function
-checks (``make signoff.function.boyle_dir_eco``) pass all 12 runs, ``mtime_write`` among them, with
-98.6% of lines and 98.1% of branches covered. Sign-off's design check of the copy passes with 12 runs
-against its limit of 12.
-
-Since ``counterexamples`` joined ``latency`` and the top gained ``reset_window``, the patch gives 12
-runs at the top and 10 at the partition. It also adds RECALL_COUNT to the reads and writes of
-``reset_window``, and the traffic that loads the counters before each stepped read then includes a
-store and a read of one line, which sends one RECALL.
+ECO 1 adds the core-side register RECALL_COUNT (Interface, section "Registers"). The testbench
+carries its cases: the checks of the reference model and of ``registers`` below, the run
+``recall_count`` in the lists of both levels, and RECALL_COUNT among the reads and writes of
+``reset_window``, where the traffic that loads the counters before each stepped read includes a
+store and a read of one line, which sends one RECALL. Up to release 1.6 these cases were kept as
+``eco/tb.patch`` on a copy of the repository with ``eco/rtl.patch``, which also holds the MTIME fix
+of ``slice_time``. In the copy made at commit 1ee2610 sign-off's function checks passed all 12 runs
+of the top, ``mtime_write`` among them, with 98.6% of lines and 98.1% of branches covered, and its
+design check passed with 12 runs against its limit of 12.
 
 Model and register checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -919,8 +929,8 @@ Interface, section "Resets", sets what a read in the first cycle after a reset m
 run accepts the following.
 
 * After a core reset the read may get ERROR, because the register port sees the release through a
-  synchronizer. An OKAY must read 0, since the count was cleared and no recall can be sent before
-  the ports reopen. Every run so far has seen ERROR.
+  synchronizer and a handshake with the core side. An OKAY must read 0, since the count was cleared
+  and no recall can be sent before the ports reopen. Every run so far has seen ERROR.
 * After a fabric reset the read must get OKAY, because a transfer whose address phase comes in the
   first cycle after ``hresetn`` is released is served normally, with wait states until the port's
   own reset has ended. The lower bound is the model's count at the release, which includes the
@@ -933,10 +943,9 @@ does, so it is compiled only when the bench is built with ``+define+RECALL_COUNT
 never sets the define, so its RTL, mutant and netlist runs of ``recall_count`` leave the case out
 and print a line that says so, and its design check finds no reach inside the design.
 
-The project check ``checks.recall_wrap`` runs the case on the copies of ECO 2, which is shipped,
-and of ECO 1. It makes each copy as ``make eco2.src`` and ``make eco.src`` do, builds the copy's
-bench in the simulator with the define, and runs ``+test=recall_count`` with seed 1 and the default
-clock periods. A copy passes only when all of the following hold.
+The project check ``checks.recall_wrap`` runs the case on the checkout's RTL and bench. It builds
+the bench of ``tb/bench.f`` in the simulator with the define and runs ``+test=recall_count`` with
+seed 1 and the default clock periods. It passes only when all of the following hold.
 
 * The simulator exits 0, so a build that fails also fails the check.
 * The log has the summary line of ``recall_count``, no ``BENCH FAIL`` line and exactly one
@@ -947,9 +956,8 @@ clock periods. A copy passes only when all of the following hold.
 
 Note that the simulator exits 0 after ``BENCH FAIL`` lines, because the bench prints them with
 ``$display``, so the verdict is read from the log. The check is in the ``checks`` list of the
-release run and is a CI step of its own. In CI it waits for the function checks of both copies,
-because every call deletes and extracts the copies again. The step took 6 s for both copies in a
-fresh clone.
+release run and is a CI step of its own. At release 1.6 it ran on the copies of ECO 2 and ECO 1 and
+printed:
 
 .. code-block:: text
 
@@ -960,11 +968,12 @@ The simulator warns that the bench writes ``recall_count``, which an ``always_ff
 drives. The write still takes hold, since the exact read right after it caught a fault of the read
 path (section "Failure on faulty RTL").
 
-FLUSH is sent only by the directed cases. A mix with ten lines in one set of each bank and half of
-the requests writes, which sends a FLUSH every few dozen cycles, made the testbench report answers
-out of order per line and channel and a read that returned an old version (with the default seed
-and with seed 3, on the RTL of ECO 1, whose banks are those of the release). That is outside ECO 1
-and is not yet explained.
+``recall_count`` sends FLUSH only in its directed cases. A mix with ten lines in one set of each
+bank and half of the requests writes, which sends a FLUSH every few dozen cycles, made the testbench
+report answers out of order per line and channel and a read that returned an old version (with the
+default seed and with seed 3, on the RTL of ECO 1, whose banks are those of the release). That mix
+has not been run on the current RTL. The owned-line traffic of ``misses`` sends FLUSH under
+random traffic with its data checked (section "Runs").
 
 Failure on faulty RTL
 ~~~~~~~~~~~~~~~~~~~~~
@@ -986,11 +995,11 @@ and failed on both.
        394``, then the exact checks after the traffic (121 against 504). ``fabric_reset`` fails on
        the same copy (85 against 117).
 
-``checks.recall_wrap`` failed on every bad input below. Each faulty copy was made by editing ECO 2's
-copy after ``make eco2.src`` and was checked with ``make checks.recall_wrap.eco2 -o eco2.src``,
-which keeps make from extracting the copy again. The two faulty logs were edited from the passing
-log of ECO 2's copy and given to ``scripts/recall_wrap.py`` with exit status 0. The last row sets
-``SIM_TOOL`` to a path that does not exist.
+``checks.recall_wrap`` failed on every bad input below, at release 1.6. Each faulty copy was made by
+editing ECO 2's copy after ``make eco2.src`` and was checked with ``make checks.recall_wrap.eco2 -o
+eco2.src``, which kept make from extracting the copy again. The two faulty logs were edited from the
+passing log of ECO 2's copy and given to ``scripts/recall_wrap.py`` with exit status 0. The last row
+sets ``SIM_TOOL`` to a path that does not exist.
 
 .. list-table::
    :header-rows: 1
@@ -1064,11 +1073,12 @@ Reset edge on the routed tops
 Row E2 of the design review is shown on the routed netlists in timed runs. The run asserts
 ``core_rst_n`` at many points just before an ``hclk`` edge of a core-side read, and checks that
 the flops of the register port take one decision together and that the read and the next one
-end. The testbench is ``tests/gls/reset_edge_tb.sv``, and ``make gls.reset_edge.eco1`` and
-``make gls.reset_edge.eco2`` run it on the final netlists of ECO 1 and ECO 2 with their
-extractions. These targets read the netlists, extractions and partition views where their stages
-left them and never rebuild them. With ``-j 3`` a target took 8 minutes for ECO 1 and 6.5 minutes
-for ECO 2, each simulation on one thread.
+end. The testbench is ``tests/gls/reset_edge_tb.sv``, and ``make gls.reset_edge.top`` runs it on
+the final netlist of the shipped top (``build/boyle_dir/6_final.v``) with its extractions. The target
+reads the netlist, extractions and partition views where their stages left them and never rebuilds
+them. The results below are those of the same runs on the final netlists of ECO 1 and ECO 2, made
+at release 1.6. With ``-j 3`` a run took 8 minutes for ECO 1 and 6.5 minutes for ECO 2, each
+simulation on one thread.
 
 Delays
 ~~~~~~
@@ -1139,14 +1149,14 @@ A trial fails when any of these is seen:
      - 1
      - 0
 
-``settle`` exists only in ECO 2 and reads as 0 on ECO 1. The testbench finds the port's flops in
+``settle`` reads as 0 on a netlist without it (ECO 1). The testbench finds the port's flops in
 the netlist by their register names (``tests/gls/port_flops.py``).
 
 Results
 ~~~~~~~
 
-The figures are from one run of each target, on the final netlists of ECO 1 and ECO 2 that the
-build folder held at the time. Offsets are given in ps before the edge of the phase.
+The figures are from one run on each of the final netlists of ECO 1 and ECO 2 that the build
+folder held at the time. Offsets are given in ps before the edge of the phase.
 
 .. list-table::
    :header-rows: 1
@@ -1205,13 +1215,15 @@ at FF.
 
 On ECO 2 the only flop that met a timing check is the first stage of
 ``u_register_port.u_core_reset``, in 9 trials of each SS run (-195 to -187) and 4 of each FF
-run (-81 to -78), and no port flop disagreed. ``make gls.reset_edge.eco1`` fails with the fault
-and stays failing, which also shows that the check can fail. A truncated or missing log
+run (-81 to -78), and no port flop disagreed. The run on ECO 1 fails with the fault, which also
+shows that the check can fail. A truncated or missing log
 fails the report.
 
 Not run
 ~~~~~~~
 
+No run of a top built from the current RTL is on record, so the reset handshake's flops
+(``core_reset_seen`` and the synchronizer of ``reset_pending``) have not been through these trials.
 The TT corner, writes, the rising edge of ``core_rst_n``, ``hresetn``, other phases of
 ``core_clk`` against ``hclk``, and offsets at or after the edge were not run. A flop that met a
 timing check was given a clean value, so metastability itself is not modelled.
@@ -1219,9 +1231,8 @@ timing check was given a clean value, so metastability itself is not modelled.
 ECO 2
 -----
 
-The testbench change of ECO 2 is kept as ``eco/eco2/tb.patch``, which applies after
-``eco/eco2/rtl.patch`` to ECO 1's patched copy (``make eco2.src``). It adds no run, so the lists
-stay at 12 at the top and 10 at the partition, and it changes three places.
+The testbench carries the cases of ECO 2, kept up to release 1.6 as ``eco/eco2/tb.patch`` on ECO 1's
+patched copy. They add no run and change three places.
 
 * ``reset_window`` expects the answer three ``hclk`` edges after the synchronized acknowledge, and
   judges each access by the table of Interface, section "Registers": ERROR for a reset before edge
@@ -1239,7 +1250,7 @@ stay at 12 at the top and 10 at the partition, and it changes three places.
   access, in the first cycle after the rise, must read FABRIC_STATUS[0] as 1 with OKAY, and once
   the core domain is back LEASE and CONTROL must read their reset values.
 
-The patched bench was run in the simulator on ECO 1's copy, and it fails all three. ``reset_window``
+These cases were run in the simulator on ECO 1's copy, which fails all three. ``reset_window``
 gives 141 errors, the first ``access to 010 answered 5.00 ns after the acknowledge crossed,
 expected 4 hclk cycles`` and then ERROR where a reset after edge A-2 needs OKAY. ``resets`` gives
 ``register 014 reads 00000010, expected 00000022`` and ``register 004 reads 00000000, expected
@@ -1277,13 +1288,15 @@ ran passed.
 900 MHz grade
 -------------
 
-The 900 MHz grade (Specification, section "900 MHz grade") has the shipped function, so it is
-verified with the twice-patched bench of ECO 2. ``make grade900.grade.src`` makes its copy of the
-repository with the patches of ECO 1 and ECO 2 and the grade's design patch, which sets the
-``core_clk`` period to 1.111 ns and names the grade's constraints in the design files. No RTL or bench
-file changes. Sign-off's lock check of the copy finds none of the 16 locked files missing or changed,
-and every run is given ``+period_ns=1.111``. The copy's partition files (``rtl/bank``,
-``dir_bank.sv`` and ``boyle_pkg.sv``) were compared with the release's and are the same.
+The 900 MHz grade (Specification, section "900 MHz grade") has the function of the RTL, so it is
+verified with the same bench. ``make grade900.grade.src`` copies the committed files of HEAD and
+applies only the grade's design patch, which sets the ``core_clk`` period to 1.111 ns and names the
+grade's constraints in the design files. No RTL or bench file changes, and every run is given
+``+period_ns=1.111``.
+
+The figures below are those of release 1.6, whose copy of the grade carried the patches of ECO 1 and
+ECO 2 on the release RTL. Sign-off's lock check of that copy found none of the 16 locked files
+missing or changed.
 
 .. list-table::
    :header-rows: 1
@@ -1381,10 +1394,10 @@ the block (Integration, section "900 MHz grade", subsection "Scan").
 Equivalence
 ~~~~~~~~~~~
 
-``make GRADE=900 dir_bank.equiv grade.equiv`` runs the partition's equivalence check and the two
-steps of the top's (Project checks, section "ECO equivalence") on the grade's builds. The rule of the
-top's steps is ECO 1's, which was seen to fail on a faulty netlist. Each step passes only when the
-equivalence tool exits with 0.
+``make GRADE=900 dir_bank.equiv top.equiv`` runs the partition's equivalence check and the two
+steps of the top's (Project checks, section "Top equivalence") on the grade's builds. Each step passes
+only when the equivalence tool exits with 0. The results below are those of release 1.6, on the
+grade's copy of that release.
 
 .. list-table::
    :header-rows: 1
@@ -1399,17 +1412,17 @@ equivalence tool exits with 0.
        ``scan_en`` at 0 and ``scan_out`` left out, the four SRAMs as boxes
      - equivalent, 90 outputs and 556 SRAM pins compared
      - 12.2 s
-   * - ``grade.equiv``, step 1
+   * - ``top.equiv``, step 1
      - the copy's RTL of ``boyle_dir`` against the synthesized netlist of boyle_dir_900-r3, which
        is the same file as r4's, registers free, the eight partitions as boxes
      - equivalent, 376 outputs and 824 partition pins compared
      - 4.7 s
-   * - ``grade.equiv``, step 2
+   * - ``top.equiv``, step 2
      - the synthesized netlist against the final one of boyle_dir_900-r3, register by register,
        ``scan_en`` at 0 and ``scan_out`` left out, clock gates read as the enables of their flops
      - equivalent, 320 outputs and 824 partition pins compared
      - 2.7 s
-   * - ``grade.equiv``, step 2
+   * - ``top.equiv``, step 2
      - the same on the final netlist of boyle_dir_900-r4
      - equivalent (release 1.6 run)
      - under one minute
@@ -1426,6 +1439,6 @@ Not run
 ~~~~~~~
 
 The wrap case of ``recall_count`` and the mutant proofs are not run on the grade's copy. They read
-the RTL and bench of ECO 2's copy and of the release, which the grade's copy holds unchanged, and
-run with the 800 MHz checks. The timed reset-edge runs (section "Reset edge on the routed tops") were
-not made on the grade's routed top.
+the checkout's RTL and bench, which the grade's copy holds unchanged, and run with the 800 MHz checks.
+``make GRADE=900 gls.reset_edge.top`` reads the grade's routed top, but no such run is on record
+(section "Reset edge on the routed tops").
