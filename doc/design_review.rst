@@ -25,7 +25,12 @@ review of the 900 MHz grade's budgets (Partition port budgets, section "900 MHz
 grade"), which recomputed them from the specification, the budgets and the
 floorplan and timed the grade's layouts of runs dir_bank_900-r2 and boyle_dir_900-r3
 again. Their status is that of runs dir_bank_900-r2 and boyle_dir_900-r4, which takes
-the fix of row H6. Every other fix is part of the specification.
+the fix of row H6. Rows M1 to M4 are faults of the RTL of commit 5cbd996 that cases of
+Verification show, and rows M5 to M7 come from a review that tested the bank's mends of
+those faults with a probe bench. Their status is that of the current RTL, on which every
+run of Verification passes. Every other fix is part of the specification. The RTL
+carries ECO 1 and ECO 2, and the targets of their own stages and checks named in rows
+E1 to G5 are run at commit 76ad1e2.
 
 Status is given for the layouts of release 1.2, run dir_bank-r7 for the partition and
 run boyle_dir-r17 for the top, on the frozen RTL of commit 43ff2be (the partition's
@@ -92,8 +97,9 @@ level).
      - All eight ways of a set are owned and a read miss overwrites one whose owner
        still holds newer data.
      - serious
-     - An owned victim gets a FLUSH, the miss parks until the writeback, and ways
-       with a recall pending are never victims.
+     - An owned victim gets a FLUSH, the miss parks until the writeback, and a way
+       whose line has requests parked for it, ready to replay or not, is never a
+       victim.
      - ``+test=misses`` with nine owned lines in one set, ``+test=review_cases``
        with eight owned lines in one set of every bank
      - passes
@@ -369,8 +375,9 @@ level).
      - minor
      - The plan gives the sign-off figure of the release layout.
      - sign-off (ir) of boyle_dir-r17
-     - passes: VDD 1.86% and VSS 1.71% of the supply in sign-off of boyle_dir-r17
-       (release 1.2 run), against the 2% share
+     - passed in sign-off of boyle_dir-r17 (release 1.2 run), which judged the drop
+       at the nominal supply. The drop at SS is given in Top floorplan, section
+       "Power grid".
    * - N1
      - With one result place a bank at the top and no ready on the result link, the
        five-cycle credit round trip lets a bank send one result every five cycles
@@ -556,12 +563,12 @@ level).
        before the port answers, gives OKAY with the cleared data.
      - serious
      - The port's wait state serves the core reset ahead of the acknowledge
-       (Specification, section "ECO 1"). The release RTL keeps the fault.
+       (Specification, section "ECO 1"). The RTL carries the fix.
      - ``+test=reset_window`` steps the core reset by one core cycle across reads
        and writes of every core-side register kind and counts the resets that fall
        inside the window. On the release RTL 52 do, and 18 reads end with OKAY and
-       the cleared data. The run passes on both ECO copies.
-     - fixed in ECO 1, shown by ``reset_window``
+       the cleared data. The run passes on both ECO copies and on the current RTL.
+     - fixed in ECO 1 and in the RTL, shown by ``reset_window``
    * - E2
      - ``core_in_reset`` enters the ``hclk`` state machine of the register port
        without a synchronizer, so an access that meets the edge of the reset can
@@ -569,12 +576,14 @@ level).
      - serious
      - ECO 2 reads the view through a two-flop synchronizer on ``hclk`` and answers
        three edges after taking the acknowledge (Specification, section "ECO 2").
-     - ``make gls.reset_edge.eco1`` and ``make gls.reset_edge.eco2`` (Verification,
-       section "Reset edge on the routed tops"): timed runs of the routed netlists
-       with extracted delays at SS and FF, 14,400 trials each. On ECO 1, 353 trials
-       leave the port's flops disagreeing, 142 of them hang the next read and three
-       answer OKAY for a read that the reset cut off. On ECO 2 none fails.
-     - fixed in ECO 2, shown on ECO 1 by a timed run
+     - timed runs of the routed netlists of ECO 1 and ECO 2 (Verification,
+       section "Reset edge on the routed tops", ``make gls.reset_edge.top`` on the
+       shipped top) with extracted delays at SS and FF, 14,400 trials each. On
+       ECO 1, 353 trials leave the port's flops disagreeing, 142 of them hang the
+       next read and three answer OKAY for a read that the reset cut off. On ECO 2
+       none fails.
+     - fixed in ECO 2 and in the RTL, shown on ECO 1 by a timed run; no timed run
+       of a top built from the current RTL
    * - E3
      - A new scan flop could take a scan enable of the wrong tree or polarity.
      - minor
@@ -607,7 +616,7 @@ level).
      - ECO stage log of run boyle_dir-eco1
      - fixed
    * - E7
-     - The VSS drop of release 1.3 (1.91% of the 2% share) lies beside the clock root
+     - The VSS drop of release 1.3, close to its 2% share, lies beside the clock root
        where the new cells go, and the plan gave no criterion.
      - minor
      - The criterion is sign-off's share of 2% on each rail. Both rails and the
@@ -620,8 +629,8 @@ level).
      - minor
      - Changed registers are found by simulating both netlists, new instances take
        the ``eco1_`` prefix, and the final netlist is proved against the patched RTL.
-     - sign-off ``equivalence`` on run boyle_dir-eco1 and ``make eco.equiv``
-       (both pass)
+     - sign-off ``equivalence`` on run boyle_dir-eco1 and the two-step check of
+       Project checks, section "Top equivalence", on ECO 1's top (both pass)
      - fixed
    * - E9
      - The chain that takes the new flops grows past its planned length and its
@@ -797,27 +806,25 @@ level).
        sign-off of slack of run boyle_dir_900-r3
      - passes
    * - H5
-     - The static drop shares were recomputed. Sign-off of run dir_bank_900-r2 reads
-       0.357% on VDD (2.50 mV at ``clock_array_0``) and 0.327% on VSS (2.29 mV)
-       against 0.6%. The analysis gives each SRAM 7.11 to 7.16 mW, the 4.5 mW of the
-       configuration added to the 2.6 mW that its Liberty view gives for the
-       workload, so the figure is on the safe side (6.35 mW in the same way at
-       800 MHz). The percentages are taken of 0.7 V, while Specification, section
-       "Power grid", gives the shares in mV at 0.63 V, where the partition's drop is
-       0.40%. No sign-off of the static drop of the grade's top is on record (its
+     - The static drop shares were recomputed. Sign-off gave the drop as percentages of
+       the nominal supply, while Specification, section "Power grid", gives the shares
+       in mV at 0.63 V. The analysis gives each SRAM 7.11 to 7.16 mW, the 4.5 mW of the
+       configuration added to the 2.6 mW that its Liberty view gives for the workload,
+       so the partition's figure is on the safe side (6.35 mW in the same way at
+       800 MHz). No sign-off of the static drop of the grade's top is on record (its
        sign-off of slack ran slack, clocks and electrical only), so the 2.4% share is
-       unchecked. The drop
-       of run boyle_dir-eco2 (11.4 mV on VDD and 13.5 mV on VSS, with each partition
-       at 29.37 mW), scaled to the grade's 32.93 mW, gives about 12.8 and 15.1 mV,
-       1.8% and 2.2% of 0.7 V. At 0.63 V the VSS figure reaches the 2.4% share.
+       unchecked, and the drop of the 800 MHz top, scaled to the grade's partition
+       power of 32.93 mW, comes to about the share of 15.1 mV on VSS.
      - minor
-     - Sign-off of the static drop runs on the grade's top with the partition's own
-       sign-off report, and the section gives its figures and the voltage that the
-       percentages are taken of.
-     - sign-off (ir) of run dir_bank_900-r2, and of the top on run boyle_dir_900-r3 with
-       that run's report: VDD 12.7 mV (1.81%) and VSS 14.8 mV (2.11%) of 0.7 V against
-       the 2.4% share
-     - passes
+     - Sign-off judges the static drop of every level at SS (``[power] corner =
+       "SS"`` in the limits), so each share is one of 0.63 V: 0.6% (3.78 mV) in the
+       partition and 2.4% (15.1 mV) at the top. The top's grid has M8 and M9 straps
+       2.0 um wide on an 8 um pitch, which the grade's top shares.
+     - sign-off (ir) of both levels of the grade at SS, with the partition's own
+       sign-off report; layout trials of the 800 MHz top at SS (Top floorplan,
+       section "Power grid")
+     - fixed in the limits and the documents; no sign-off figure of the grade at SS
+       is on record
    * - H6
      - The top's bound on the result link is ``result_link`` 722.2 ps less 40 ps
        (682.2 ps), while the partition's output budget is 722.15 ps in its
@@ -852,11 +859,105 @@ level).
        11.9 ps of ``u_response1.u_head_gate`` is the figure of the timing classes,
        and the stage's final report reads 8.3 ps on the same extraction. Counting the walk's read at 29.1 ps, an earlier SRAM
        tap would gain the reads about 4 ps before the writes became tighter, not
-       3 ps. The partition's drop was estimated at about 0.33% and reads 0.357% on
-       VDD. The FF references of 287.1 ps and about 270 ps and the -1.1 ps of run
+       3 ps. The partition's drop figure differed from its run's report. The FF
+       references of 287.1 ps and about 270 ps and the -1.1 ps of run
        boyle_dir_900-r2 were not checked, since that run's top is not among the kept
        builds.
      - minor
      - The section takes each figure from the run and report that it names.
      - timing classes of runs dir_bank_900-r2 and boyle_dir_900-r3 at SS
      - fixed in the documents
+   * - M1
+     - In bank 4 set 8 reads of ways 0 and 1 park on their RECALLs, a miss flushes
+       way 2 and a read of way 2's line parks behind it. After the writebacks the
+       parked read replays as a miss and fills way 1 while its line's written-back
+       data still stands in way 2. The FILL reads memory, and the read gets version 0
+       where version 1 was written back.
+     - serious
+     - A flush writeback leaves its way flushed with the line's tag, and a miss that
+       finds its own tag in a flushed way takes that way ahead of any other invalid
+       way (Specification, sections "Lookup" and "Victim choice").
+     - ``+test=misses``, the refill after a FLUSH and the owned-line traffic with
+       its data checked, and the reference model's victim check
+     - passes
+   * - M2
+     - A request for a line whose miss waits on a FLUSH matches no recall-buffer
+       entry, because entries are compared by the line that they wait on, the
+       victim's. It is looked up as a new miss, and it flushes a further owned line
+       (bank 5: a second FLUSH, to core 5) or finds a free way and is answered ahead
+       of the earlier request.
+     - serious
+     - The search also matches an entry parked under a flush by its own line, so the
+       request parks behind the miss with no message and replays after it
+       (Specification, section "Recall buffer").
+     - ``+test=review_cases``, a second read under a miss's FLUSH in bank 5
+     - passes
+   * - M3
+     - A read parks on a line owned by another core, and software then clears
+       CONTROL.enable. The closed ports take no WRITEBACK, so the owner's writeback
+       never enters and the read is not answered while enable stays 0, although
+       requests already taken must be answered.
+     - serious
+     - Once the ports have opened after a core reset, a closed port still takes
+       WRITEBACK requests, and the crossbar must not hold a writeback behind a READ
+       or WRITE on its channel while the ports are closed (Specification, section
+       "Top", and Interface, section "Registers").
+     - ``+test=registers``, a read parked when enable is cleared must be answered
+       within 2,000 cycles with the owner's data while enable stays 0
+     - passes
+   * - M4
+     - A core reset 2,835 ps long falls 429 ps after the address edge of a CONTROL
+       write of 1. The register port sees the reset two or three ``hclk`` edges
+       late, the core side has left its reset by then, takes the request and
+       performs the write, and the port answers ERROR afterwards. CONTROL reads 1
+       after the reset, and the ports open after the clear without MTIME written.
+       LEASE and MTIME writes are kept in the same way.
+     - serious
+     - A handshake of two flags, ``reset_pending`` and ``core_reset_seen``, each
+       through a two-flop synchronizer. The core side serves no access after a core
+       reset until the port has shown that it saw that reset, and FABRIC_STATUS[0]
+       reads the OR of the port's reset flags (Specification, section "Top").
+     - ``+test=reset_window``, 28 writes of CONTROL, LEASE and MTIME cut by short
+       core resets
+     - passes; no timed gate-level run of a top built from the current RTL
+   * - M5
+     - A pending mark names a way that its line has left. After a flush writeback
+       and the refill of that way by another line, a re-park that makes the entry
+       unready again marks the new line's way, and a miss skips it (set 210: the
+       line in way 1 is marked, and the FLUSH goes to way 2).
+     - minor
+     - Each entry's way is written again by every lookup that changes its line's
+       entries, to the way that the line holds after that lookup, or none
+       (Specification, section "Recall buffer").
+     - the review's probe bench, which is not kept: no stale mark and no changed
+       victim, against 48 and 16 on the RTL of commit db46a66. No run of
+       Verification aims at this case.
+     - fixed
+   * - M6
+     - A writeback makes a line's entries ready, and the line's way loses its pending
+       mark before they replay. A miss takes the line as an owned victim and sends a
+       FLUSH, and a later replay for the line parks owned and sends a RECALL, two
+       recalls for one line with no writeback between them (set 200: FLUSH and then
+       RECALL of one line to core 10).
+     - serious
+     - Every entry that holds a way marks it, ready or not, until it leaves the buffer,
+       so a line with parked requests is never a victim (Specification, section
+       "Recall buffer").
+     - the review's probe bench, which is not kept: no second recall, against 8 on the
+       RTL of commit db46a66. No run of Verification aims at this case.
+     - fixed
+   * - M7
+     - A FILL can read memory before an earlier eviction of the same line from another
+       place has landed, because Interface orders the data array's commands only per
+       place and the block has no completion input. With a data array that delays
+       fills, a line evicted moments before (after a flush writeback, or as a shared
+       line whose data was written back) is refilled with stale data. The RTL before
+       the mends of rows M1 to M6 has the same weakness.
+     - serious
+     - None in the block. A mend needs either a data array that makes an evicted
+       line's data visible to later memory reads at once, which changes the
+       data-array rules of Interface, or a completion input.
+     - the review's probe bench, which is not kept, with the testbench's fill delay of
+       60 cycles and random traffic over few lines a set (10 of 32 sets tried). No run
+       of Verification fails on it (Verification, section "Known misses").
+     - open
