@@ -573,6 +573,7 @@ module boyle_dir_tb;
     act(22, ACT_LOAD, owned_set[1], 40);
     wait_idle();
     refill_after_flush(4, 8);
+    refill_after_flush(0, 8);
 
     // a mix with misses, owned lines and evictions
     quiet_only = 0;
@@ -1102,7 +1103,8 @@ module boyle_dir_tb;
     u_ahb.check_register(STATUS, 32'h5, 32'h7);
     wait_idle(2000);
     expect_true(model.taken == 7, "the waiting request was not taken after enable");
-    parked_while_closed();
+    parked_while_closed(2);
+    parked_while_closed(0);
 
     // core-side registers during a core reset
     assert_core_reset();
@@ -1145,12 +1147,12 @@ module boyle_dir_tb;
 
   // a read parked on an owned line when enable is cleared is still answered while the ports stay closed, and the
   // owner offers its writeback until the block takes it
-  task automatic parked_while_closed();
+  task automatic parked_while_closed(int bank);
     line_t line;
     int recalls;
     int loads;
     int waited;
-    line = pick_line(2, 44, 'h910);
+    line = pick_line(bank, 44, 'h910);
     act(1, ACT_STORE, line, 3);
     wait_idle();
     cores[1].keep_recalls = 1;
@@ -1179,7 +1181,7 @@ module boyle_dir_tb;
       u_ahb.check_register(CONTROL, 32'h0);
       u_ahb.check_register(STATUS, 32'h1, 32'h5);
     end
-    $display("registers: read parked at the close answered after %0d cycles", waited);
+    $display("registers: bank %0d read parked at the close answered after %0d cycles", bank, waited);
     write_control(32'h1);
     wait_idle(2000);
   endtask
@@ -1657,6 +1659,7 @@ module boyle_dir_tb;
     recall_and_flush(1);
     replays_park_again();
     second_miss_parks(5, 200);
+    second_miss_parks(0, 200);
 
     // a lease of 0x400 keeps the low seven bits of every lease end in the victim sets at zero
     write_lease(32'h400);
