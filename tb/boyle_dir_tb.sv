@@ -844,6 +844,28 @@ module boyle_dir_tb;
   task automatic run_resets();
     run_core_reset();
     fabric_reset_cases();
+    reload_below_held_time();
+  endtask
+
+  // neither the link register nor the bank's copy of its beat is reset, so a bank's last beat before a core
+  // reset, here LTIME 0x5000_0040, is still held after it; with no lease left, MTIME may then be loaded far
+  // below that time and must read back as loaded
+  task automatic reload_below_held_time();
+    stamp_t start;
+    start = 32'h0000_6000;
+    open_ports(32'h5000_0000);
+    write_lease(10);
+    act_at(2, ACT_LOAD, pick_line(3, 12, 'h620), 32'h5000_0040);
+    wait_idle();
+    u_ahb.check_register(LTIME, 32'h5000_0040);
+    core_cycles(100);
+    assert_core_reset();
+    core_cycles(10);
+    release_core_reset();
+    open_ports(start);
+    core_cycles(1500);
+    u_ahb.check_register(MTIME, start);
+    u_ahb.check_register(LTIME, start);
   endtask
 
   task automatic fabric_reset_cases();
