@@ -215,10 +215,11 @@ and command of set ``N`` (bank times 256 plus set).
    * - ``misses``
      - a set of leased shared lines with one evicted and written back to back from the
        other channel, nine owned lines in one set, then a flushed line refilled into
-       another way. In bank 4 set 8 reads of ways 0 and 1 park on their RECALLs, a miss
-       must flush way 2 and a read of way 2's line parks behind it. Ways 0 and 1 are
-       written back, owned by two new writers and flushed by two more misses, and the
-       writebacks of ways 0 and 2 are taken in one cycle and way 1's in the next. The
+       another way. In set 8 of bank 4, and then of bank 0, reads of ways 0 and 1 park
+       on their RECALLs, a miss must flush way 2 and a read of way 2's line parks
+       behind it. Ways 0 and 1 are written back, owned by two new writers and flushed
+       by two more misses, and the writebacks of ways 0 and 2 are taken in one cycle
+       and way 1's in the next. The
        read parked behind the miss must get the data that way 2's owner wrote back.
        Then 3,000 cycles of mixed reads, writes and evictions with 12 lines for each
        8-way set, which print ``miss_requests_per_kcycle``. Last, 3,000 cycles of
@@ -244,7 +245,9 @@ and command of set ``N`` (bank times 256 plus set).
        or write at phases two core cycles apart, each followed by a LEASE read in the
        first cycle after it. Last, ``hresetn`` falls 0.1 of an ``hclk`` cycle after the
        first edge of the data phase of a LEASE write of 0x21, and LEASE must then read
-       0x21 (review row E11).
+       0x21 (review row E11). The run ends with a read at 0x5000_0040, which leaves that
+       ``LTIME`` as the last beat of every bank, and a core reset, after which MTIME
+       loaded at 0x6000 must read back as 0x6000, with ``LTIME`` equal to it.
      - R7, S2, S5, Resets, Registers
    * - ``backpressure``
      - mixed traffic with responses, commands and recalls held off at random, late
@@ -256,10 +259,10 @@ and command of set ``N`` (bank times 256 plus set).
        a word, writes to read-only registers, LEASE, MTIME loaded as written (also
        lower) while enable is 0 and only raised while it is 1, PARITY_ERRORS clear,
        enable set, cleared and set again, counters after traffic, a read parked on an
-       owned line when enable is cleared (its owner then offers the writeback until it
-       is taken, and the read must be answered with the owner's data within 2,000 cycles
-       while enable stays 0), ERROR during a core reset, and eight core resets that cut
-       a LEASE access at phases two core cycles apart (ERROR, or OKAY with the right
+       owned line of bank 2, and then of bank 0, when enable is cleared (its owner then
+       offers the writeback until it is taken, and the read must be answered with the
+       owner's data within 2,000 cycles while enable stays 0), ERROR during a core
+       reset, and eight core resets that cut a LEASE access at phases two core cycles apart (ERROR, or OKAY with the right
        value)
      - Registers, Resets
    * - ``review_cases``
@@ -282,8 +285,8 @@ and command of set ``N`` (bank times 256 plus set).
        each must get its own RECALL or FLUSH once the recalls flow. Then, in every
        bank, a write, two reads, a write and a read park in turn on an owned line. Each
        read that replays behind a write finds the line owned again and parks once more,
-       so exactly three RECALLs go out for the line. In bank 5 a read on channel 0 misses
-       into a set of eight owned lines and flushes way 0, and a second read of the same
+       so exactly three RECALLs go out for the line. In bank 5, and then in bank 0, a
+       read on channel 0 misses into a set of eight owned lines and flushes way 0, and a second read of the same
        line on channel 1 must park behind it with no FLUSH or RECALL of its own. After
        the writeback the first read must fill way 0 from slot 0 and be answered no later
        than the second. Last, with LEASE at 0x400, victim choice in every bank: the lowest ``rts`` while no
@@ -576,6 +579,14 @@ within its time limit and left the five others, and the sign-off of ECO 2's copy
 survivors at the top. Coverage of ECO 2's copy is 98.6% of lines and 98.1% of branches, and the
 partition's 97.8% and 97.4%, in the same run.
 
+With the current bench the partition's sign-off catches 27 of 30 (90%) of the all draw and
+18 of 20 (90%) of the control draw, two more proved equivalent (``--only mutants`` on the
+current RTL, 276 s). ``misses`` catches the flushed-entry compare and ``resets`` the
+``LTIME`` load. The survivors are bit 10 of the serial compare, the own-entry compare
+(undecided by sign-off within its time limit) and bit 4 of ``older[i]`` in the all draw, and
+the fold base and the accept clearing the recall due flag in the control draw. Each has its
+argument in the table below.
+
 The mutant check first runs every run with no mutant on and stops with an error when one
 fails (``with no mutant on, run test=mtime_write of boyle_dir_tb does not pass`` on the
 release RTL), and coverage stops in the same way. The top's figures of the release RTL above
@@ -661,11 +672,12 @@ figure.
        of its line ready (48 RECALLs against 24).
    * - ``dir_bank``: ``beat_valid`` stuck at 1 in the ``LTIME`` load
        (``bank_ingress.sv`` line 61)
-     - No port shows it. An idle request link carries the current ``LTIME`` in its
-       update field, so the bank only takes ``LTIME`` sooner. Interface lets the bank's
-       copy lag and fixes the victim class, not its timing (section "Request
-       outcomes"). Nearest test: the victim cases of ``review_cases``, which judge the
-       class with leases well clear of ``LTIME``.
+     - Caught by ``resets``, where MTIME reads 0 after 0x6000 was loaded. The link register in front of each bank keeps its last beat while the
+       link is idle, so in normal operation the bank only loads the same ``LTIME``
+       again. Neither that register nor the bank's copy of the beat is reset, so after
+       a core reset the bank loads the held ``LTIME`` in place of 0. With that value
+       2^30 or more past the cleared base the bank walks after its clear and reports
+       an ``mts`` above the MTIME that software loads next.
    * - ``dir_bank``: bit 10 of ``a - b`` stuck at 1 in the serial compare
        (``boyle_pkg.sv`` line 215, in the walk's ``mts``), and the whole
        ``difference != 0`` stuck at 1 (the walk's fold base)
@@ -680,6 +692,12 @@ figure.
        added one, so the same entry replays in arrival order. Nearest test:
        ``review_cases``, whose freed entries are reused by readers of another line that
        must replay last.
+   * - ``dir_bank``: the flushed-entry compare stuck at 0 in the recall-buffer search
+       (``bank_recall_buffer.sv`` line 120)
+     - Caught by ``misses``. A second request for a line whose miss waits on a FLUSH
+       does not park behind the miss. The FLUSH cases of ``misses`` and ``review_cases``
+       run in bank 0 as well as in banks 4 and 5, because sign-off places the
+       partition's mutants in bank 0.
    * - ``dir_bank``: accept clearing the recall due flag stuck at 0
        (``bank_recall_buffer.sv`` line 180)
      - No port shows it. The recall is still sent after the writeback has been accepted.
