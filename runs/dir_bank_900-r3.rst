@@ -24,3 +24,14 @@ Router violations           0                 0
 
 Placement added about 2,000 cells over r2, most of them inverters and buffers of setup repair. Their
 cause was not traced.
+
+Sign-off
+--------
+
+``make GRADE=900 build/signoff/dir_bank_900/report.json`` at commit 74f8eb0, in the working build: SIGNOFF
+PASS dir_bank_900, 28 passed. Setup slack at SS +22.1 ps, hold at FF +12.3 ps, power 33.18 mW on the SS
+workload, static drop 0.38% of 0.63 V (2.4 mV, share 0.6%), mutants 26/30 and 18/20 with the bench of
+that commit. CI on commit bdfa261, whose bench adds the bank-0 cases, gives 27/30 and 18/20.
+
+The placed utilization of 57.7% fails the project's floorplan check (target 54% within one point) and
+stands in ``signoff/pending``.

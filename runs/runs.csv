@@ -86,3 +86,19 @@ boyle_dir_900-r4,boyle_dir,43ff2be+eco1+eco2,3_place,38.1,0.0,9.6,,,3330.7,23374
 boyle_dir_900-r4,boyle_dir,43ff2be+eco1+eco2,4_cts,-16.4,-16.4,13.1,,,3691.0,25135,13.1,12.9
 boyle_dir_900-r4,boyle_dir,43ff2be+eco1+eco2,5_route,-124.1,-223.3,12.9,1340,0,3709.8,25162,13.1,15.2
 boyle_dir_900-r4,boyle_dir,43ff2be+eco1+eco2,6_final,12.2,0.0,13.2,,0,3789.7,25882,13.4,14.8
+dir_bank-r8,dir_bank,6f24806,3_place,55.6,0.0,13.3,,,3833.8,24175,54.6,18.2
+dir_bank-r8,dir_bank,6f24806,4_cts,18.2,0.0,9.9,,,3899.8,24598,55.5,13.8
+dir_bank-r8,dir_bank,6f24806,5_route,11.4,0.0,10.3,0,0,3904.9,24669,55.6,13.0
+dir_bank-r8,dir_bank,6f24806,6_final,25.3,0.0,12.5,,0,3921.3,24895,55.8,12.9
+boyle_dir-r20,boyle_dir,6f24806,3_place,25.4,0.0,8.1,,,3380.3,23770,12.0,5.4
+boyle_dir-r20,boyle_dir,6f24806,4_cts,56.4,0.0,13.0,,,3722.7,25337,13.2,9.8
+boyle_dir-r20,boyle_dir,6f24806,5_route,-138.2,-310.6,13.0,6162,0,3801.5,25417,13.5,10.8
+boyle_dir-r20,boyle_dir,6f24806,6_final,26.1,0.0,13.3,,0,3890.9,26184,13.8,10.4
+dir_bank_900-r3,dir_bank,6f24806,3_place,43.4,0.0,16.6,,,4054.0,26542,57.7,30.2
+dir_bank_900-r3,dir_bank,6f24806,4_cts,25.1,0.0,10.1,,,4087.3,26927,58.2,24.9
+dir_bank_900-r3,dir_bank,6f24806,5_route,9.8,0.0,10.0,0,0,4090.1,26992,58.2,23.7
+dir_bank_900-r3,dir_bank,6f24806,6_final,20.0,0.0,11.4,,0,4107.0,27223,58.4,23.5
+boyle_dir_900-r5,boyle_dir,eb77f8d,3_place,-77.1,-1220.8,8.2,,,3426.9,24642,12.1,8.1
+boyle_dir_900-r5,boyle_dir,eb77f8d,4_cts,-9.8,-17.8,13.1,,,3735.5,26056,13.2,12.3
+boyle_dir_900-r5,boyle_dir,eb77f8d,5_route,-4.3,-4.9,13.2,50,0,3737.0,26010,13.2,12.6
+boyle_dir_900-r5,boyle_dir,eb77f8d,6_final,15.9,0.0,12.7,,0,3811.2,26664,13.5,12.3
