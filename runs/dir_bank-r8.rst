@@ -51,6 +51,6 @@ Static drop                 0.29% of 0.7 V  0.40% of 0.63 V (2.5 mV)
 Mutants caught              27/30, 18/20    27/30, 18/20
 ==========================  ==============  ==============
 
-A first whole run at commit 74f8eb0 failed the mutant check with 25 of 30: the new directed cases ran in
+A first whole run at commit 29ec4ba failed the mutant check with 25 of 30: the new directed cases ran in
 banks 4 and 5, never in bank 0, where the partition's mutants are placed. With those cases also in bank
 0 and a core reset after the last LTIME beat (commit 9fbe8ea) the same draw gives 27 of 30.

@@ -28,7 +28,7 @@ cause was not traced.
 Sign-off
 --------
 
-``make GRADE=900 build/signoff/dir_bank_900/report.json`` at commit 74f8eb0, in the working build: SIGNOFF
+``make GRADE=900 build/signoff/dir_bank_900/report.json`` at commit 29ec4ba, in the working build: SIGNOFF
 PASS dir_bank_900, 28 passed. Setup slack at SS +22.1 ps, hold at FF +12.3 ps, power 33.18 mW on the SS
 workload, static drop 0.38% of 0.63 V (2.4 mV, share 0.6%), mutants 26/30 and 18/20 with the bench of
 that commit. CI on commit bdfa261, whose bench adds the bank-0 cases, gives 27/30 and 18/20.
