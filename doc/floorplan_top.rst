@@ -571,17 +571,16 @@ whole pitch short of the narrower die, so the east column of bank 3 had no bump.
 Sign-off judges the static drop at SS. The top's share is 2% of 0.63 V (12.6 mV), with 1% (6.3 mV)
 left to the partition, at 4 mW for each of the 32 SRAMs. The final stage runs its own static analysis
 at SS with the bumps held at 0.63 V and the same feed points as sources, and writes the voltage of
-every supply pin. Its figure is the flow's estimate, which serves to compare layouts, and not the
-judged one.
+every supply pin. Its figure is the flow's estimate and not the judged one. On run boyle_dir-r20 it
+reads 3.20% on VDD and 4.99% on VSS against sign-off's 1.64% and 1.65%, and it rose where sign-off's
+fell when M8 and M9 were widened, so it does not rank grids either.
 
 M8 and M9 carry every partition's current from the bumps, so both take straps of 2.0 um, the widest
-that the layers allow. The figures of this paragraph are those of layout trials of the top alone, with
-sign-off's analysis at SS and each partition taken at 29.2 mW, its power at SS, as an estimate. With
-1.6 um straps (M8 on a 10 um pitch) the top dropped 16.0 mV (2.54%) on VSS at the spine's clock gates.
-With the wide straps and one more narrow M7 strap of each net in the spine it dropped 10.9 mV, but the
-extra straps overflowed the router in the spine's north half with the current RTL, so they are not
-used. The wide straps
-alone give 10.4 mV (1.65%), on VSS at the clock root.
+that the layers allow. In layout trials of the top alone (run boyle_dir-r20), with sign-off's
+analysis at SS and each partition taken at 29.2 mW, 1.6 um straps (M8 on a 10 um pitch) dropped
+16.0 mV (2.54%) on VSS at the spine's clock gates. One more narrow M7 strap of each net in the spine
+overflowed the router in the spine's north half, so it is not used. In sign-off of run boyle_dir-r20
+the top drops 10.3 mV (1.64%) on VDD and 10.4 mV (1.65%) on VSS, at the clock root.
 
 Clock
 -----

@@ -280,11 +280,9 @@ Static IR drop is judged at SS (0.63 V, 100 C) and is at most 3% of that supply 
 1% (6.3 mV) in the partitions and 2% (12.6 mV) at the top, counted from the bumps with 4 mW for each
 of the 32 SRAMs. The chip's own drop above the bumps is outside this share.
 
-The drop figures of this section are those of layout trials of the top alone, with each partition
-taken at 29.2 mW, its power at SS, as an estimate. With M8 and M9 straps 1.6 um wide (M8 on a 10 um
-pitch) the top dropped 16.0 mV (2.54%) on VSS at the spine's clock gates. With the present grid it
-drops 10.4 mV (1.65%), on VSS at the clock root. One more narrow M7 strap of each net in the spine
-gave 10.9 mV with the wide M8 and M9 straps, but overflowed the router in the spine's north half. A
+In the sign-off run on boyle_dir-r20, with each partition at the 29.04 mW of its own run
+(dir_bank-r8, SS workload), the top drops 10.3 mV (1.64%) on VDD at the clock stage of ``u_bank2``
+and 10.4 mV (1.65%) on VSS at the clock root. The partition's own drop in its run is 2.52 mV (0.40%). A
 sign-off run whose partition had not been judged by a run of its own counts the partitions only at
 the power that their Liberty view states, 13.5 mW for the whole block, and reads a drop that leaves
 out their current, so the partition is signed off first.
@@ -482,12 +480,14 @@ keep the minimum of 0.
 Power
 ~~~~~
 
-The partition's sign-off on dir_bank_900-r2 reads 32.93 mW at TT on the workload run, against 29.37 mW at
-800 MHz. The top's sign-off counts each partition at the power of that run, and on run
-boyle_dir_900-r4 it reads 277.7 mW for the block.
+The partition's sign-off on dir_bank_900-r3 reads 33.18 mW at SS on the workload run, against 29.04 mW
+at 800 MHz (dir_bank-r8). The top's sign-off counts each partition at the power of that run, and on run
+boyle_dir_900-r5 it reads 277.5 mW for the block.
 
 The grade's drop is judged at SS like the 800 MHz block's, with shares of 0.6% of 0.63 V (3.78 mV) in
-the partition and 2.4% (15.1 mV) at the top (Partition port budgets, section "Static drop").
+the partition and 2.4% (15.1 mV) at the top (Partition port budgets, section "Static drop"). In the
+sign-off runs on dir_bank_900-r3 and boyle_dir_900-r5 the partition drops 2.41 mV (0.38%), and the top,
+with each partition at 33.18 mW, 12.2 mV (1.94%) on VDD and 13.6 mV (2.16%) on VSS.
 
 Scan
 ~~~~
