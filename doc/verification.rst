@@ -289,8 +289,16 @@ and command of set ``N`` (bank times 256 plus set).
        read on channel 0 misses into a set of eight owned lines and flushes way 0, and a second read of the same
        line on channel 1 must park behind it with no FLUSH or RECALL of its own. After
        the writeback the first read must fill way 0 from slot 0 and be answered no later
-       than the second. Last, with LEASE at 0x400, victim choice in every bank: the lowest ``rts`` while no
-       lease has ended, the lowest way once all have, and eight misses into a set
+       than the second. In the same two banks, with every owner keeping its recalls
+       until the case answers them, a write parks on way 0 of a set of eight owned
+       lines, a miss flushes way 1 and two reads of the flushed line park behind it.
+       Once way 0 is granted to the writer and the miss has filled way 1, the first
+       read replays into the full set and must park again with one FLUSH of way 0,
+       while the second read stays parked and sends nothing. A later miss must then
+       flush way 1, the lowest owned way with no recall pending. Both reads must be
+       answered in arrival order with the line's last data, and no RECALL or FLUSH may
+       go out for a line whose earlier one has no accepted writeback. Last, with LEASE
+       at 0x400, victim choice in every bank: the lowest ``rts`` while no lease has ended, the lowest way once all have, and eight misses into a set
        whose leases lie a few units apart in shuffled order.
      - R1, S1, R4, R3, R5, Request outcomes, Where requests meet
    * - ``times``
@@ -587,6 +595,11 @@ current RTL, 276 s). ``misses`` catches the flushed-entry compare and ``resets``
 the fold base and the accept clearing the recall due flag in the control draw. Each has its
 argument in the table below.
 
+With the current bench the top's sign-off catches 30 of 30 (100%) of the all draw and 19 of 20
+(95%) of the control draw, none proved equivalent (``--only mutants`` on the current RTL, 534 s).
+``review_cases`` catches the hold of a replay that parks again under a victim in bank 5. The
+survivor is the parity report of bank 4 in the control draw.
+
 The mutant check first runs every run with no mutant on and stops with an error when one
 fails (``with no mutant on, run test=mtime_write of boyle_dir_tb does not pass`` on the
 release RTL), and coverage stops in the same way. The top's figures of the release RTL above
@@ -652,6 +665,15 @@ figure.
        (Specification, sections "Lookup" and "Rebase walk"), so the ports cannot make
        one. Nearest test: every run that ends with the counter checks reads
        PARITY_ERRORS as 0.
+   * - ``boyle_dir``: ``outcome == OUT_PARK_VICTIM`` stuck at 0 in ``line_hold``
+       (``bank_update.sv`` line 506, bank 5)
+     - Caught by ``review_cases``. A read of a flushed line that replays into a full set
+       parks again under a new victim, and the read parked behind it for the same line
+       must stay parked (Interface, sections "Request outcomes" and "Where requests
+       meet"). With the term stuck that read replays as well and flushes way 1, the
+       lowest owned way after way 0, so a third FLUSH goes out where two are expected,
+       and the next miss takes way 2 in place of way 1. The copy failed in banks 5 and 0
+       (6 errors).
    * - ``dir_bank``: the replay's own-entry compare stuck at 0 in the recall-buffer
        search (``bank_recall_buffer.sv`` line 113, entry 13), release 1.1, 1.2 and 1.4 runs
      - Proved equivalent by ``make formal.own_entry`` (section "Mutant proofs"): no

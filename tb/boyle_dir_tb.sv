@@ -1682,6 +1682,8 @@ module boyle_dir_tb;
     replays_park_again();
     second_miss_parks(5, 200);
     second_miss_parks(0, 200);
+    victim_replay_holds(5, 210);
+    victim_replay_holds(0, 210);
 
     // a lease of 0x400 keeps the low seven bits of every lease end in the victim sets at zero
     write_lease(32'h400);
@@ -1962,6 +1964,102 @@ module boyle_dir_tb;
     expect_true(first >= 0 && second >= first,
                 $sformatf("bank %0d: the second read was answered at cycle %0d, ahead of the first at %0d", bank,
                           second, first));
+  endtask
+
+  // a read of a flushed line replays into a full set and parks again under a new victim, and the read
+  // parked behind it for the same line must wait for it, not take a victim of its own
+  task automatic victim_replay_holds(int bank, int set);
+    line_t ways[8];
+    line_t kept;
+    line_t flushed;
+    line_t incoming;
+    line_t probe;
+    int recalls;
+    int flushes;
+    int repeats;
+    int first;
+    int second;
+    for (int way = 0; way < 8; way++) begin
+      ways[way] = pick_line(bank, set, 'hE50 + way);
+      act(16 + way, ACT_STORE, ways[way]);
+      wait_idle();
+    end
+    kept = ways[0];
+    flushed = ways[1];
+    incoming = pick_line(bank, set, 'hE58);
+    probe = pick_line(bank, set, 'hE59);
+    for (int way = 0; way < 8; way++)
+      cores[16 + way].keep_recalls = 1;
+    cores[3].keep_recalls = 1;
+    cores[5].keep_recalls = 1;
+    recalls = model.recalls;
+    flushes = model.flushes;
+    repeats = model.recall_repeats;
+
+    // a write parks on way 0, a miss flushes way 1, and two reads of the flushed line park behind it
+    act(3, ACT_STORE, kept);
+    core_cycles(20);
+    act(5, ACT_STORE, incoming);
+    core_cycles(20);
+    expect_true(model.recalls == recalls + 1 && model.flushes == flushes + 1 && model.flush_line[bank] == flushed &&
+                model.flush_owner[bank] == cores[17].id,
+                $sformatf("bank %0d: %0d RECALLs and %0d FLUSHes for a write of way 0 and a miss, the FLUSH for %h",
+                          bank, model.recalls - recalls, model.flushes - flushes, model.flush_line[bank]));
+    act(7, ACT_LOAD, flushed);
+    core_cycles(20);
+    act(9, ACT_LOAD, flushed);
+    core_cycles(20);
+
+    // way 0 goes to the writer, then the flush writeback lets the miss fill way 1 and wakes both reads
+    cores[16].answer_kept();
+    core_cycles(60);
+    expect_true(answered_at(3, kept) > 0,
+                $sformatf("bank %0d: the write parked on way 0 was not granted after its writeback", bank));
+    cores[17].answer_kept();
+    core_cycles(80);
+    expect_true(model.lines[incoming].present && model.lines[incoming].way == 1,
+                $sformatf("bank %0d: the miss behind the FLUSH of way 1 filled way %0d", bank,
+                          model.lines[incoming].way));
+
+    // the first read flushes way 0, and the second read stays parked behind it
+    expect_true(model.recalls == recalls + 1 && model.flushes == flushes + 2 && model.flush_line[bank] == kept &&
+                model.flush_owner[bank] == cores[3].id,
+                $sformatf("bank %0d: %0d FLUSHes after the reads of a flushed line replayed, expected 2, the last %s",
+                          bank, model.flushes - flushes,
+                          $sformatf("for %h to core %0d", model.flush_line[bank], model.flush_owner[bank])));
+    expect_true(!cores[7].cache.exists(flushed) && !cores[9].cache.exists(flushed),
+                $sformatf("bank %0d: a read of the flushed line was granted while way 0 was still owned", bank));
+
+    // only way 0 has a recall pending, so the next miss flushes way 1
+    act(11, ACT_LOAD, probe);
+    core_cycles(40);
+    expect_true(model.flushes == flushes + 3 && model.flush_line[bank] == incoming &&
+                model.flush_owner[bank] == cores[5].id,
+                $sformatf("bank %0d: a miss with a recall pending on way 0 sent FLUSH %0d for %h to core %0d, not way 1",
+                          bank, model.flushes - flushes, model.flush_line[bank], model.flush_owner[bank]));
+
+    // writebacks let both reads and the miss complete
+    cores[3].answer_kept();
+    core_cycles(60);
+    cores[5].answer_kept();
+    for (int way = 0; way < 8; way++)
+      cores[16 + way].answer_kept();
+    wait_idle();
+    first = answered_at(7, flushed);
+    second = answered_at(9, flushed);
+    expect_true(first >= 0 && second > first,
+                $sformatf("bank %0d: the reads parked on one line were answered at cycles %0d and %0d, out of order",
+                          bank, first, second));
+    expect_true(model.lines[flushed].way == 0 && model.lines[probe].way == 1,
+                $sformatf("bank %0d: the reads filled way %0d and the last miss way %0d, expected 0 and 1", bank,
+                          model.lines[flushed].way, model.lines[probe].way));
+    expect_true(cores[7].cache.exists(flushed) && cores[7].cache[flushed].value == model.current_value(flushed) &&
+                cores[9].cache.exists(flushed) && cores[9].cache[flushed].value == model.current_value(flushed) &&
+                cores[11].cache.exists(probe) && cores[11].cache[probe].value == model.current_value(probe),
+                $sformatf("bank %0d: a read granted after the flushes does not hold the line's last data", bank));
+    expect_true(model.recalls == recalls + 1 && model.flushes == flushes + 3 && model.recall_repeats == repeats,
+                $sformatf("bank %0d: %0d RECALLs and %0d FLUSHes, %0d sent while one for the line was outstanding",
+                          bank, model.recalls - recalls, model.flushes - flushes, model.recall_repeats - repeats));
   endtask
 
   // responses waiting in every bank leave a channel round robin

@@ -111,6 +111,8 @@ package directory_model_pkg;
     int recalls;
     int flushes;
     bit [31:0] recall_handshakes;
+    int recall_repeats;
+    bit recall_open[line_t];
     int exact_checks;
 
     function new();
@@ -476,6 +478,7 @@ package directory_model_pkg;
                       $sformatf("%s: writeback from a core that does not own the line answered with data 1", name));
           if (response.data) begin
             count_owed(request.line, channel, 1);
+            recall_open.delete(request.line);
             if (record.exclusive && record.owner == request.core) begin
               record.exclusive = 0;
               record.owner = -1;
@@ -600,6 +603,9 @@ package directory_model_pkg;
       expect_true(record.owners_seen[owner] || record.in_flight > 0,
                   {name, ": core never owned the line"});
       check_cause(op, owner, record, name);
+      if (recall_open.exists(line))
+        recall_repeats++;
+      recall_open[line] = 1;
       if (op == FLUSH) begin
         expect_true(record.present, {name, ": flush of a line not present"});
         flush_owner[bank_of(line)] = owner;
@@ -751,6 +757,7 @@ package directory_model_pkg;
       set_owed.delete();
       place_line.delete();
       place_flushed.delete();
+      recall_open.delete();
       foreach (bank_mts[b])
         bank_mts[b] = '0;
       mtime = '0;
