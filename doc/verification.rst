@@ -1195,8 +1195,14 @@ the netlist by their register names (``tests/gls/port_flops.py``).
 Results
 ~~~~~~~
 
-The figures are from one run on each of the final netlists of ECO 1 and ECO 2 that the build
-folder held at the time. Offsets are given in ps before the edge of the phase.
+On the final netlist of run boyle_dir-r20 the six runs (``make -j 6 gls.reset_edge.top``, 82 s) give
+14,400 trials and none fails. A timing check on a port flop is met in 9 trials of each phase at SS
+(-175 to -167 ps) and 5 at FF (-68 to -64 ps), and every one of them ends in one decision. These
+runs read LEASE with a 20 ns reset. A short reset that cuts a write is run only on the RTL (run
+``reset_window``), and no timed run was made on the grade's top.
+
+The table below is from one run on each of the final netlists of ECO 1 and ECO 2 that the build
+folder held at release 1.6. Offsets are given in ps before the edge of the phase.
 
 .. list-table::
    :header-rows: 1
