@@ -521,6 +521,12 @@ runs the testbench against each. At the partition level the drawn mutants lie in
 the banks. A mutant that sign-off proves equivalent is drawn again and is not
 counted. Its limits are 85% of all mutants and 70% of control mutants caught.
 
+``make ci`` runs the mutant check at the four shipped levels, ``dir_bank``, ``boyle_dir``,
+``dir_bank_900`` and ``boyle_dir_900``, side by side with the other steps. On commit 1dbd45a it caught
+27 of 30 and 18 of 20 at both partitions and 30 of 30 and 19 of 20 at both tops, and the four steps
+took 424 s, 664 s, 436 s and 663 s of a 664 s run. The grade's levels draw from the same RTL and bench
+through the grade's copy, so their draws and verdicts equal the 800 MHz ones.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 30 30 20
