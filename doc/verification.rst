@@ -524,8 +524,9 @@ counted. Its limits are 85% of all mutants and 70% of control mutants caught.
 ``make ci`` runs the mutant check at the four shipped levels, ``dir_bank``, ``boyle_dir``,
 ``dir_bank_900`` and ``boyle_dir_900``, side by side with the other steps. On commit 1dbd45a it caught
 27 of 30 and 18 of 20 at both partitions and 30 of 30 and 19 of 20 at both tops, and the four steps
-took 424 s, 664 s, 436 s and 663 s of a 664 s run. The grade's levels draw from the same RTL and bench
-through the grade's copy, so their draws and verdicts equal the 800 MHz ones.
+took 424 s, 664 s, 436 s and 663 s of a 664 s run. The grade's levels test the same RTL and bench through
+the grade's copy, whose paths differ, and their draws are not always the 800 MHz ones (at commit 29ec4ba
+the partitions caught 25 and 26 of 30).
 
 .. list-table::
    :header-rows: 1
