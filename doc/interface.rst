@@ -377,11 +377,12 @@ rather than its exact way when a shared ``rts`` lies close to ``LTIME``.
 
 A parked request replays once the line's writeback has been accepted, and is then
 treated exactly as a new request, ahead of every later request for the line.
-Requests parked for one line replay in arrival order. A miss parked under a
-victim's line is also parked for its own line, so a later request for the missing
-line parks behind it with no message and is served after it. A replay that finds
-the line exclusive again (an earlier replay was a write) stays parked, and one
-RECALL goes to the new owner. One recall is outstanding for a line at a time.
+Requests parked for one line replay in the order in which they parked. A miss
+parked under a victim's line is also parked for its own line, so a later request
+for the missing line parks behind it with no message and is served after it. A
+replay that finds the line exclusive again (an earlier replay was a write) stays
+parked, and one RECALL goes to the new owner. One recall is outstanding for a line
+at a time.
 
 RETRY is sent, with no change of state and no command, in these cases:
 
@@ -427,32 +428,35 @@ All live times must lie within 2^31 of ``LTIME``.
      - max of its value, every ``mts`` a bank reports, every value software writes
        while CONTROL.enable is 1, and ``LTIME - 2^30``. A write while enable is 0
        replaces its value, and ``LTIME - 2^30`` takes no part in the cycle of that
-       write and the next one. Changed by ECO 1.
+       write and the next one.
 
 A value that software loads while enable is 0 is kept as written when it is after
 ``LTIME``, because ``LTIME`` follows it in the next cycle and the floor acts again
-only in the cycle after that. Release 1.3 let the floor win in the cycle of the
-load, so after a core reset a load of 0x4000_1000 read back as 0xC000_0000. A
-loaded value that is not after ``LTIME`` (0x9000_0000 after a core reset) is raised
-to ``LTIME - 2^30`` two cycles after the write. A bank report in the cycle of the
-load still takes part in the max.
+only in the cycle after that. A loaded value that is not after ``LTIME``
+(0x9000_0000 after a core reset) is raised to ``LTIME - 2^30`` two cycles after
+the write. The banks take that value as their base, which is then 2^30 behind
+``LTIME``, so they walk, and MTIME reads ``LTIME - 0x8000`` (0xFFFF_8000 after a
+core reset) once the walks have reported. A bank report in the cycle of the load
+still takes part in the max.
 
 ``lease`` is the LEASE register, 10 after reset. Inside a bank a time is held as a
 16-bit offset from the bank's 32-bit base. A time before the base is held as the
 base. A time more than 0xFFFF after the base cannot be held, so the request gets
-RETRY and the bank starts a walk.
+RETRY and the bank starts a walk. While a bank has held no line since the clear,
+every MTIME update sets its base and ``mts``, so its first fill holds ``F``
+without a walk.
 
 A walk moves the bank base forward and subtracts the difference from every stored
 offset, saturating at zero. It therefore never lowers a time, but it can raise a
 line's ``wts`` and ``rts`` to the new base. A renewal of a version whose ``wts``
 was raised this way gets data. Each walk also raises the bank ``mts`` to at least
-its new base. A walk starts when a time cannot be held, when a stored offset passes
-0xC000, and when the bank's base or ``mts`` falls 2^30 behind ``LTIME``. Its new
-base is the time that started it less 0x8000 (``LTIME`` less 0x8000 for the last
-trigger). While no walk has raised a line's times, every time in a response is
-exactly as the table gives. A testbench that keeps every time between the
-``MTIME`` written at enable and 0xC000 after it sees no walk except the clear
-after reset.
+its new base. A walk starts when a time cannot be held, when a stored offset
+passes 0xC000, and when the bank's base or ``mts`` is 2^30 or more behind
+``LTIME``. Its new base is the latest time that the request would store, less
+0x8000 (``LTIME`` less 0x8000 for the last trigger). While no walk has raised a
+line's times, every time in a response is exactly as the table gives. A testbench
+that keeps every time between the ``MTIME`` written at enable and 0xC000 after it
+sees no walk except the clear after reset.
 
 Data-array commands
 -------------------
@@ -631,12 +635,18 @@ Where requests meet
 
    * - case
      - outcome
-   * - both channels, one bank, one cycle (same line, same set or neither)
+   * - both channels' oldest waiting requests for one bank, at dispatch in one
+       cycle (a request waits there behind its channel's earlier requests and
+       while the bank has no free queue entry, four for requests and two for
+       writebacks); any opcodes
      - The two are served in a fixed order: channel 0 first at the first such
        conflict after reset, then the channel that lost the previous conflict. A
        single priority bit serves all banks. The second request sees every
        effect of the first, including its ``rts``, its ownership and the way its
        fill took.
+   * - both channels, one bank, different cycles
+     - order free; a request can be looked up before one taken earlier on the
+       other channel
    * - both channels, same set number, different banks
      - independent
    * - two writers of one shared line
@@ -758,7 +768,7 @@ read-only register is ignored with OKAY. Unused bits read as zero.
      - RO
      - 0
      - recalls sent on ``orc_*``, RECALL and FLUSH alike, one for each cycle
-       with ``orc_valid`` and ``orc_ready`` high, wrapping. Added by ECO 1.
+       with ``orc_valid`` and ``orc_ready`` high, wrapping.
 
 The hclk-side registers answer with no wait state. An access to a core-side
 register crosses to ``core_clk`` and back through a request/acknowledge handshake,
@@ -767,19 +777,18 @@ clock phases and is not fixed. While the core domain is in reset, an access to a
 core-side register gets ERROR, and an access in flight when the core reset
 arrives also ends with ERROR.
 
-ECO 2 changes how the port sees the core reset. The port reads the core domain's
-reset state through a two-flop synchronizer on ``hclk``, and answers a core-side
-access three ``hclk`` edges after the edge at which it takes the synchronized
-acknowledge and the read data, so such an access has three more wait states than
-in release 1.4. In the table, edge 1 is the first rising edge of ``hclk`` after the
-event, and A is the edge at which the port would answer OKAY.
+The port reads the core domain's reset state through a two-flop synchronizer on
+``hclk``, and answers a core-side access three ``hclk`` edges after the edge at
+which it takes the synchronized acknowledge and the read data. In the table, edge
+1 is the first rising edge of ``hclk`` after the event, and A is the edge at which
+the port would answer OKAY.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - event
-     - outcome with ECO 2
+     - outcome
    * - ``core_rst_n`` asserted
      - FABRIC_STATUS[0] reads 1, and a core-side access whose address phase is
        taken, gets ERROR from edge 4 on (from edge 3 at the earliest)
@@ -821,15 +830,17 @@ takes a WRITEBACK at the second edge of its offer at the earliest, and never at
 the edge after a transfer. From a core reset until the first opening after it
 the ports take no request at all (`Resets`_). A LEASE or MTIME write
 reaches the banks a few cycles after its OKAY, and its order against requests
-in flight is free.
+in flight is free. A READ looked up while a LEASE write lands may add the old
+lease to ``p`` and the new one to ``wts``.
 
-The counters take their events into a flop and add them one cycle later. An
-event at a ``core_clk`` edge is therefore in the count from the second edge
-after it, and a read whose value the core side takes at that edge or later
-includes it, while one taken at the event's edge or the next does not. RECALL_COUNT, added by ECO 1, counts on the core side like
-REQUEST_COUNT and RETRY_COUNT. It is cleared by a core reset, keeps counting
-through a fabric reset, and is read through the same crossing, with ERROR while
-the core domain is in reset or when the core reset arrives during the access.
+The counters take their events into a flop and add them one cycle later. An event
+at a ``core_clk`` edge is therefore in the count from the second edge after it,
+and a read whose value the core side takes at that edge or later includes it,
+while one taken at the event's edge or the next does not. RECALL_COUNT counts on
+the core side like REQUEST_COUNT and RETRY_COUNT. It is cleared by a core reset,
+keeps counting through a fabric reset, and is read through the same crossing, with
+ERROR while the core domain is in reset or when the core reset arrives during the
+access.
 
 PARITY_ERRORS counts the lookups and walk steps that read at least one tag entry
 whose 32 bits have odd parity. The entry is used as stored and keeps its stored
@@ -866,7 +877,9 @@ these have happened, in this order:
 #. Software writes MTIME with a time after every lease that any core may still
    hold.
 #. Software sets CONTROL.enable. The block sends ``MTIME`` to the banks, which
-   take it as their base and ``mts``, and then raises the ready outputs.
+   take it as their base and ``mts``, and then raises the ready outputs. Enable
+   may also be set earlier; the ports then open once the clear has finished and
+   ``MTIME`` has been sent.
 
 A request offered in the first cycle after ``core_rst_n`` is released waits with
 ready low until then. The first request taken after the ports open is served
@@ -879,15 +892,15 @@ hclk-side logic returns to its defaults. While ``hresetn`` is low the port keeps
 access is in flight from the first ``hclk`` edge of its data phase, where the
 port takes the write data and raises its request to the core side. An access in
 flight when the fabric reset arrives completes on the core side, and its answer
-is dropped. With ECO 2 the fabric reset drops only the request level and keeps
-the index, the write flag and the write data, so the core side completes the
-access that was asked for. This needs ``core_clk`` at least twice ``hclk``, as at
-the specified 800 and 200 MHz, so that the request, which is up for at least one
-``hclk`` cycle, reaches the core side before the reset drops it. In release 1.4 the
-reset also cleared them, so a core side that had not yet taken the request could
-complete another access (design review, row E11). One whose data phase has not begun is abandoned with the bus. A transfer whose address phase comes in the first cycle
-after ``hresetn`` is released is served normally, with ``ahb_hreadyout`` held low
-in its data phase until the port's own reset has ended.
+is dropped. The fabric reset drops only the request level and keeps the index,
+the write flag and the write data, so the core side completes the access that was
+asked for. This needs ``core_clk`` at least twice ``hclk``, as at the specified
+800 and 200 MHz, so that the request, which is up for at least one ``hclk``
+cycle, reaches the core side before the reset drops it. An access whose data
+phase has not begun is abandoned with the bus. A transfer whose address phase
+comes in the first cycle after ``hresetn`` is released is served normally, with
+``ahb_hreadyout`` held low in its data phase until the port's own reset has
+ended.
 
 Latency and throughput
 ----------------------
@@ -906,6 +919,8 @@ of such commands the rate is at most ``2 / (1 + 2f - f^2)`` requests a cycle
 Writes to owned lines are limited per bank to ``RECALL_DEPTH`` divided by the
 recall round trip, from the RECALL to the accepted WRITEBACK, in cycles.
 ``RECALL_DEPTH`` is 20.
+
+These figures hold while no bank walks. Any LEASE from 0 to 0xFFFF is legal.
 
 Scan
 ----

@@ -12,7 +12,7 @@ Message model
 ``messages.m`` holds two cores with private caches and one directory way shared by two lines, so that every
 access to the other line evicts. Requests, responses and recalls travel on three unordered networks of four
 slots. The directory follows the protocol rules of the architecture: read lease, write grant with the current
-``rts``, parking and one recall per owned line, writeback accept with replay in arrival order, fill at ``mts``,
+``rts``, parking and one recall per owned line, writeback accept with replay in the order of parking, fill at ``mts``,
 silent eviction of a shared line (``mts`` takes its ``rts``), flush recall for an owned victim, and RETRY when
 the recall buffer (two entries) is full or a time does not fit.
 
@@ -118,7 +118,9 @@ The RTL and the bench's core model must keep these rules.
 #. A writeback for a line with no pending recall is accepted like any other writeback from the owner.
 #. A writeback from a core that is not the owner cannot occur. The model makes it an error and never reaches it.
    The bank answers it with WB_ACK and changes nothing, as a guard only.
-#. A miss whose victim already has a pending recall gets RETRY.
+#. A way whose line has a recall pending or requests parked for it is never a victim, and a miss gets RETRY
+   only when every way of its set holds such a line (Interface, section "Request outcomes"). The message model's
+   set has one way, so there a miss whose victim has a pending recall gets RETRY.
 #. When a writeback is accepted, only the entries parked at that moment replay. A replay that finds the line
    owned again parks at the tail of the buffer and its line sends one new recall.
 #. A grant whose ``rts`` is below the core's ``pts`` when it arrives is kept as a shared copy but serves no load,

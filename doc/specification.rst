@@ -38,7 +38,7 @@ ports are in Interface, section "Request outcomes" and "Times".
        requester is the owner)
    * - owner's writeback
      - take the owner's ``wts`` and ``rts``, state shared, replay the parked
-       requests for the line in arrival order
+       requests for the line in the order in which they parked
    * - miss
      - choose a victim, fill with ``wts = rts = max(mts, MTIME)``, apply the request
    * - eviction of a shared line
@@ -329,11 +329,11 @@ marks therefore follow the line, and a line with parked requests is neither a
 victim nor sent a second recall until they have replayed. The first
 entry for an exclusive line sends the RECALL, or the FLUSH for a victim, as soon
 as the bank holds a recall credit and no lookup is in its write cycle. A writeback
-for the line marks its entries ready, and they replay in arrival order. An entry
-leaves the buffer only when its replay completes without parking again. A replay
-that parks again keeps its entry and its place in the arrival order, and holds the
-other entries for its line until its next replay completes, which marks them ready
-again. The ID register reports the depth.
+for the line marks its entries ready, and they replay in the order in which they
+parked. An entry leaves the buffer only when its replay completes without parking
+again. A replay that parks again keeps its entry and its place in that order, and
+holds the other entries for its line until its next replay completes, which marks
+them ready again. The ID register reports the depth.
 
 The buffer takes the update of a lookup into registers at edge 5 and applies it
 at the next edge, because the update comes late from the SRAM data and the
@@ -360,10 +360,10 @@ base. When the last set is done ``B`` becomes the base.
    * - trigger
      - new base ``B``
    * - a time cannot be held (fill time, resulting ``rts``, writeback times)
-     - that time - 0x8000
+     - the latest time that the request would store - 0x8000
    * - a stored ``rts`` offset passes 0xC000
      - that time - 0x8000
-   * - base or ``mts`` falls 2^30 behind the bank's ``LTIME``
+   * - base or ``mts`` is 2^30 or more behind the bank's ``LTIME``
      - ``LTIME`` - 0x8000
 
 The new base never comes from the request's ``pts`` or from ``LTIME`` when a
@@ -421,7 +421,8 @@ the previous edge is a WRITEBACK that was not taken at that edge, so owners'
 writebacks still reach the banks while CONTROL.enable is 0. Dispatch decodes the
 opcode (reserved values go to the bank as op ILLEGAL, which answers NACK), hashes the
 line to a bank and checks that bank's credit. When both ingress registers target
-one bank, one priority bit for the whole top chooses: channel 0 at the first such
+one bank that has a credit of the kind each needs, whatever the opcodes, one
+priority bit for the whole top chooses: channel 0 at the first such
 conflict after reset, then the loser of the previous one. A request whose bank
 has no credit stays in its ingress register.
 
