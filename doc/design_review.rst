@@ -899,9 +899,9 @@ level).
        requests already taken must be answered.
      - serious
      - Once the ports have opened after a core reset, a closed port still takes
-       WRITEBACK requests, and the crossbar must not hold a writeback behind a READ
-       or WRITE on its channel while the ports are closed (Specification, section
-       "Top", and Interface, section "Registers").
+       every request and answers READ and WRITE with RETRY, so no offered request
+       holds a writeback back (Specification, section "Top", and Interface,
+       section "Registers").
      - ``+test=registers``, a read parked when enable is cleared must be answered
        within 2,000 cycles with the owner's data while enable stays 0
      - passes

@@ -251,12 +251,12 @@ section "Rules for the cores, crossbar and data array". Those that bear on integ
 * Commands to one (bank, set, way) take effect in command order on either slot. A read returns no
   data until every earlier FILL or WB_ACCEPT to its place has landed. The block has no completion
   input and relies on this order.
+* A FILL loads a line from memory only after every earlier command that evicted that line's data has
+  written it to memory, on either slot.
 * The data array returns the data of each slot in that slot's command order.
 * The crossbar always takes responses, with ``xrs0_ready`` and ``xrs1_ready`` low only for a bounded
   time. It pairs the k-th data-bearing grant of channel ``s`` with the k-th data returned on slot
   ``s``, and hands the data of each WB_ACK with data to slot ``s`` in WB_ACK order.
-* The crossbar delivers writebacks while CONTROL.enable is 0. The closed ports then take no READ or
-  WRITE, so a writeback must not wait behind one on its channel.
 * The data array's command and return queues and the crossbar's pairing state are reset together
   with ``core_rst_n``.
 * A core holds a recall while it has a request outstanding for the line.

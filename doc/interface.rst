@@ -386,6 +386,7 @@ at a time.
 
 RETRY is sent, with no change of state and no command, in these cases:
 
+* the request is a READ or WRITE taken while the ports are closed (`Registers`_),
 * the request must park (any of the parked cases above) and every recall-buffer
   entry of the bank is in use,
 * a miss finds every way of its set holding a line with requests parked for it,
@@ -422,8 +423,8 @@ All live times must lie within 2^31 of ``LTIME``.
    * - flush writeback
      - bank ``mts = max(mts, p)``
    * - ``LTIME``
-     - max of its value, the ``pts`` of every accepted READ, WRITE and WRITEBACK,
-       and ``MTIME``
+     - max of its value, the ``pts`` of every accepted READ, WRITE and WRITEBACK
+       (a READ or WRITE refused by the closed ports is not accepted), and ``MTIME``
    * - ``MTIME``
      - max of its value, every ``mts`` a bank reports, every value software writes
        while CONTROL.enable is 1, and ``LTIME - 2^30``. A write while enable is 0
@@ -611,9 +612,6 @@ The crossbar:
   to the data array on slot ``s``, in WB_ACK order. It drops the data of a
   WRITEBACK answered with WB_ACK ``data`` 0 or with RETRY.
 * Its pairing state is reset together with ``core_rst_n``.
-* It delivers writebacks while CONTROL.enable is 0. The closed ports take no
-  READ or WRITE, and a channel holds an offered request until it is taken, so a
-  writeback must not wait behind such a request on its channel.
 
 The data array:
 
@@ -621,6 +619,8 @@ The data array:
   for a bounded time that does not depend on the block's other ports.
 * It returns the data of each slot in that slot's command order.
 * It keeps the per-place command order given in `Data-array commands`_.
+* A FILL loads a line from memory only after every earlier command that evicted
+  that line's data has written it to memory, on either slot.
 * Its command and return queues are reset together with ``core_rst_n``.
 
 Under these rules every request leaves its bank's queue in bounded time, so
@@ -823,12 +823,13 @@ FABRIC_STATUS[0] reads 1 until then.
 Setting enable opens the request ports once the clear after a core reset has
 finished, and only after ``MTIME`` has been sent to every bank. Clearing enable
 closes them to READ and WRITE requests. Requests already taken are still
-answered, and the ports still take WRITEBACK requests, because a request parked
-on an owned line is released only by the owner's writeback. A closed port
-decodes the request offered at one edge and raises ready for the next, so it
-takes a WRITEBACK at the second edge of its offer at the earliest, and never at
-the edge after a transfer. From a core reset until the first opening after it
-the ports take no request at all (`Resets`_). A LEASE or MTIME write
+answered. A closed port still takes every request offered, one a cycle as when
+open, so a request parked on an owned line is released by the owner's writeback
+whatever the channel holds. It answers each READ and WRITE that it takes with
+RETRY, which reaches no bank and counts in REQUEST_COUNT and RETRY_COUNT, and
+serves every other request as an open port does. The ports are closed before
+the write that clears enable gets its OKAY. From a core reset until the first opening after it the ports take no
+request at all (`Resets`_). A LEASE or MTIME write
 reaches the banks a few cycles after its OKAY, and its order against requests
 in flight is free. A READ looked up while a LEASE write lands may add the old
 lease to ``p`` and the new one to ``wts``.

@@ -416,9 +416,11 @@ Top
 
 Each request port has a two-entry skid register, so ``xrq*_ready`` comes from a
 register and the port takes one request a cycle. Once the ports have opened after
-a core reset, a closed port sets ready for one cycle when the request offered at
-the previous edge is a WRITEBACK that was not taken at that edge, so owners'
-writebacks still reach the banks while CONTROL.enable is 0. Dispatch decodes the
+a core reset, a closed port takes requests as an open one does and marks each
+READ and WRITE as refused. A refused request leaves its ingress register for the
+return side, which answers it RETRY on its channel ahead of the banks' responses
+but never twice in a row, and it reaches no bank. Owners' writebacks therefore
+reach the banks while CONTROL.enable is 0, whatever the channels hold. Dispatch decodes the
 opcode (reserved values go to the bank as op ILLEGAL, which answers NACK), hashes the
 line to a bank and checks that bank's credit. When both ingress registers target
 one bank that has a credit of the kind each needs, whatever the opcodes, one

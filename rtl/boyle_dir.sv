@@ -73,6 +73,11 @@ module boyle_dir
   logic [1:0]                        head_valid;
   logic [1:0][REQ_W-1:0]             head_data;
   logic [1:0]                        head_taken;
+  logic [1:0]                        head_refused;
+  logic [1:0]                        dispatch_valid;
+  logic [1:0]                        dispatch_taken;
+  logic [1:0]                        refusal_valid;
+  logic [1:0]                        refusal_taken;
   logic [1:0]                        pts_valid;
   logic [1:0][TIME_W-1:0]            head_pts;
   logic                              updates_idle;
@@ -126,7 +131,7 @@ module boyle_dir
   logic                              clear_done;
   logic                              broadcast;
   logic                              ports_open;
-  logic                              writebacks_open;
+  logic                              refusing;
   logic                              register_request;
   logic [3:0]                        register_index;
   logic                              register_write;
@@ -176,13 +181,14 @@ module boyle_dir
     .rst_n      (core_rst_n_sync),
     .port_enable (port_rst_n),
     .open       (ports_open),
-    .writebacks_open (writebacks_open),
+    .refusing   (refusing),
     .port_valid (xrq0_valid),
     .port_ready (xrq0_ready),
     .port_data  (xrq0_data),
     .accepted   (ports_accepted[0]),
     .head_valid (head_valid[0]),
     .head_data  (head_data[0]),
+    .head_refused (head_refused[0]),
     .head_taken (head_taken[0])
   );
 
@@ -191,15 +197,21 @@ module boyle_dir
     .rst_n      (core_rst_n_sync),
     .port_enable (port_rst_n),
     .open       (ports_open),
-    .writebacks_open (writebacks_open),
+    .refusing   (refusing),
     .port_valid (xrq1_valid),
     .port_ready (xrq1_ready),
     .port_data  (xrq1_data),
     .accepted   (ports_accepted[1]),
     .head_valid (head_valid[1]),
     .head_data  (head_data[1]),
+    .head_refused (head_refused[1]),
     .head_taken (head_taken[1])
   );
+
+  // READ and WRITE taken on closed ports are answered RETRY at the return side, and reach no bank
+  assign dispatch_valid = head_valid & ~head_refused;
+  assign refusal_valid = head_valid & head_refused;
+  assign head_taken = dispatch_taken | refusal_taken;
 
   // dispatch
   request_dispatch #(
@@ -208,9 +220,9 @@ module boyle_dir
     .clk          (core_clk),
     .rst_n        (core_rst_n_sync),
     .scan_en      (scan_en),
-    .head_valid   (head_valid),
+    .head_valid   (dispatch_valid),
     .head_data    (head_data),
-    .head_taken   (head_taken),
+    .head_taken   (dispatch_taken),
     .pts_valid    (pts_valid),
     .pts          (head_pts),
     .ltime_send   (ltime_send),
@@ -266,6 +278,9 @@ module boyle_dir
     .response_data  (response_data),
     .response_tag   (response_tag),
     .retry_sent     (retry_sent),
+    .refusal_valid  (refusal_valid),
+    .refusal_data   (head_data),
+    .refusal_taken  (refusal_taken),
     .command_space  (command_space),
     .command_push   (command_push),
     .command_data   (command_data),
@@ -399,7 +414,7 @@ module boyle_dir
     .clear_done   (clear_done),
     .broadcast    (broadcast),
     .ports_open   (ports_open),
-    .writebacks_open (writebacks_open)
+    .refusing     (refusing)
   );
 
   // register port

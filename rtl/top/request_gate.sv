@@ -9,7 +9,7 @@ module request_gate #(
   output logic             clear_done,
   output logic             broadcast,
   output logic             ports_open,
-  output logic             writebacks_open
+  output logic             refusing
 );
 
   logic [BANKS-1:0] cleared;
@@ -24,9 +24,9 @@ module request_gate #(
   // MTIME and LEASE reach every bank before the ports open
   assign broadcast = opening && !started;
 
-  // Once the ports have opened after a reset, closing them still lets writebacks in, because the
-  // owner's writeback is what releases the requests parked behind its line.
-  assign writebacks_open = opened && !ports_open;
+  // Once the ports have opened after a reset, closed ports still take requests and refuse READ and
+  // WRITE, so that an offered request never holds back the writeback that releases a parked one.
+  assign refusing = opened && !ports_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -5,7 +5,7 @@ module request_ingress
   input  logic             rst_n,
   input  logic             port_enable,
   input  logic             open,
-  input  logic             writebacks_open,
+  input  logic             refusing,
 
   input  logic             port_valid,
   output logic             port_ready,
@@ -14,6 +14,7 @@ module request_ingress
 
   output logic             head_valid,
   output logic [REQ_W-1:0] head_data,
+  output logic             head_refused,
   input  logic             head_taken
 );
 
@@ -22,7 +23,9 @@ module request_ingress
   logic [REQ_W-1:0] skid_data;
   logic             advance;
   logic             skid_next;
-  logic             writeback_offered;
+  logic             closed;
+  logic             refuse;
+  logic             skid_refused;
 
   // ready drops with the reset itself, before the next edge
   assign port_ready = ready && port_enable;
@@ -32,21 +35,29 @@ module request_ingress
   // ready is granted only while the skid entry is empty, so a held head never loses a request
   assign skid_next = advance ? 1'b0 : (skid_valid || accepted);
 
-  // A closed port looks at the offered opcode for one cycle and takes a WRITEBACK at the next edge,
-  // which the sender still holds. A request taken at this edge says nothing about the next offer.
-  assign writeback_offered = port_valid && !accepted && (port_data[REQ_W-1 -: 3] == XOP_WRITEBACK);
+  // a closed port still takes every request, so that no offered READ or WRITE holds a writeback
+  // behind it, and marks each READ and WRITE for a RETRY
+  assign refuse = closed && ((port_data[REQ_W-1 -: 3] == XOP_READ) || (port_data[REQ_W-1 -: 3] == XOP_WRITE));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
+      head_refused <= 1'b0;
       skid_valid <= 1'b0;
+      skid_refused <= 1'b0;
       ready <= 1'b0;
+      closed <= 1'b0;
     end else begin
       if (advance) begin
         head_valid <= skid_valid || accepted;
+        head_refused <= skid_valid ? skid_refused : refuse;
+      end
+      if (!advance && !skid_valid) begin
+        skid_refused <= refuse;
       end
       skid_valid <= skid_next;
-      ready <= !skid_next && (open || (writebacks_open && writeback_offered));
+      ready <= !skid_next && (open || refusing);
+      closed <= !open;
     end
   end
 

@@ -17,6 +17,10 @@ module return_select
   output logic [1:0]                        response_tag,
   output logic [1:0]                        retry_sent,
 
+  input  logic [1:0]                        refusal_valid,
+  input  logic [1:0][REQ_W-1:0]             refusal_data,
+  output logic [1:0]                        refusal_taken,
+
   input  logic                              command_space,
   output logic                              command_push,
   output logic [39:0]                       command_data,
@@ -147,8 +151,14 @@ module return_select
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_response
     xrsp_t selected;
+    xreq_t refused;
+    logic  refused_last;
 
-    assign response_request[slot] = {BANKS{response_space[slot]}}
+    // a refused request goes ahead of the banks, but never twice in a row, so both keep moving
+    assign refused = refusal_data[slot];
+    assign refusal_taken[slot] = refusal_valid[slot] && response_space[slot] && !refused_last;
+
+    assign response_request[slot] = {BANKS{response_space[slot] && !refusal_taken[slot]}}
                                     & (plain[slot] | fill_reply[slot] | accept_reply[slot]
                                        | (short_read[slot] & {BANKS{command_space && !long_turn}}));
 
@@ -158,12 +168,17 @@ module return_select
       .clk     (clk),
       .rst_n   (rst_n),
       .request (response_request[slot]),
-      .advance (response_push[slot]),
+      .advance (|response_grant[slot]),
       .grant   (response_grant[slot])
     );
 
     always_comb begin
       selected = '0;
+      if (refusal_taken[slot]) begin
+        selected.op = XRS_RETRY;
+        selected.core = refused.core;
+        selected.txn = refused.txn;
+      end
       for (int bank = 0; bank < BANKS; bank++) begin
         if (response_grant[slot][bank]) begin
           selected.op |= response[bank].op;
@@ -176,11 +191,19 @@ module return_select
       end
     end
 
-    assign response_push[slot] = |response_grant[slot];
+    assign response_push[slot] = (|response_grant[slot]) || refusal_taken[slot];
     assign response_data[slot] = selected;
     assign response_tag[slot] = selected.data;
     assign retry_sent[slot] = response_push[slot] && (selected.op == XRS_RETRY);
     assign short_sent[slot] = |(response_grant[slot] & short_read[slot]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        refused_last <= 1'b0;
+      end else if (response_push[slot]) begin
+        refused_last <= refusal_taken[slot];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
