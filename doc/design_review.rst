@@ -15,11 +15,11 @@ boyle_dir-r18, which overflowed at placement, so it was not taken into the
 design; rows N1 to N10 give what the trial did about each finding. Rows W1 to
 W11 come from the review of the wire plan (Top floorplan, section "Wire plan")
 before it was built, which worked cases through the specification and the plan.
-Rows E1 to E11 come from the review of ECO 1 (Specification, section "ECO 1", and
+Rows E1 to E11 come from the review of ECO 1 (Specification, section "ECO stages", and
 Top floorplan, section "ECO 1") before it was built, which tried to break its
 crossing, reset, scan, clock attach, placement and power grid against the
 specification. Rows G1 to G5 come from a review of ECO 2 (Specification, section
-"ECO 2") before its sign-off, which tried to break it against the specification
+"ECO stages") before its sign-off, which tried to break it against the specification
 on its patched RTL and on the first build of its layout. Rows H1 to H8 come from a
 review of the 900 MHz grade's budgets (Partition port budgets, section "900 MHz
 grade"), which recomputed them from the specification, the budgets and the
@@ -563,7 +563,7 @@ level).
        before the port answers, gives OKAY with the cleared data.
      - serious
      - The port's wait state serves the core reset ahead of the acknowledge
-       (Specification, section "ECO 1"). The RTL carries the fix.
+       (Specification, section "Top"). The RTL carries the fix.
      - ``+test=reset_window`` steps the core reset by one core cycle across reads
        and writes of every core-side register kind and counts the resets that fall
        inside the window. On the release RTL 52 do, and 18 reads end with OKAY and
@@ -575,7 +575,7 @@ level).
        see two values in one cycle and wait for an acknowledge that never comes.
      - serious
      - ECO 2 reads the view through a two-flop synchronizer on ``hclk`` and answers
-       three edges after taking the acknowledge (Specification, section "ECO 2").
+       three edges after taking the acknowledge (Specification, section "Top").
      - timed runs of the routed netlists of ECO 1 and ECO 2 (Verification,
        section "Reset edge on the routed tops", ``make gls.reset_edge.top`` on the
        shipped top) with extracted delays at SS and FF, 14,400 trials each. On
@@ -653,7 +653,7 @@ level).
      - ECO 2 keeps ``request_index``, ``request_write`` and ``request_wdata`` through
        a fabric reset, which drops only the request level, so the core side completes
        the access that was asked for with ``core_clk`` at least twice ``hclk``
-       (Specification, section "ECO 2").
+       (Specification, section "Top").
      - ``+test=recall_count`` resets the fabric alone under traffic. ``resets`` asserts
        ``hresetn`` just after a LEASE write's request rises and reads the value back,
        and ECO 2's bench repeats that with ``core_clk`` at half the ``hclk`` period,
@@ -689,8 +689,8 @@ level).
        At 800 MHz the request stays up for four ``core_clk`` edges and the access
        completes.
      - minor
-     - Interface, section "Resets", and Specification, section "ECO 2", limit the
-       claim to a ``core_clk`` of at least twice ``hclk``.
+     - Interface, section "Resets", limits the claim to a ``core_clk`` of at least
+       twice ``hclk``.
      - none. A bench of the port and the register file alone, run for this review
        and not kept, shows both cases. The project's bench runs at 800 and 200 MHz
        only.

@@ -697,7 +697,7 @@ the clock 71 to 73 ps after the port at SS (flat timing).
 ECO 1
 -----
 
-ECO 1 (Specification, section "ECO 1") is made on the routed and filled top of release 1.3, run
+ECO 1 (Specification, section "ECO stages") is made on the routed and filled top of release 1.3, run
 boyle_dir-r19, with the partitions, the outline, the pins, the power grid and the clock tree's cells
 left as they are. The stage is a script on the routed database. ECO 1 and ECO 2 stay in ``eco/``,
 outside make and CI, and are run at commit 76ad1e2 (release 1.6), where make rebuilds the release's
@@ -788,7 +788,7 @@ M9 carry only the power grid and are kept.
 ECO 2
 -----
 
-ECO 2 (Specification, section "ECO 2") is made on the final top of ECO 1, run boyle_dir-eco1,
+ECO 2 (Specification, section "ECO stages") is made on the final top of ECO 1, run boyle_dir-eco1,
 by the method of ECO 1 and the same procedures (``eco/edit.tcl``), and at commit 76ad1e2 make
 rebuilds the release and ECO 1 first. Its own stage is ``eco/eco2/register_port.tcl``.
 

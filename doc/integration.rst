@@ -230,9 +230,10 @@ the slice and of the cores' private caches. The sequence is:
    of the crossbar's pairing state for this slice. These must be released before the block's
    request ports reopen, or the pairing of responses with data stays wrong.
 #. Release ``core_rst_n``. Every bank clears its 256 sets.
-#. Wait until FABRIC_STATUS[0] reads 0 before any core-side register access. The register port
-   sees the core reset through a synchronizer and a handshake with the core side, and answers
-   core-side accesses with ERROR until then.
+#. From the fourth ``hclk`` edge after ``core_rst_n`` fell, wait until FABRIC_STATUS[0] reads 0
+   before any core-side register access. The register port sees the core reset through a
+   synchronizer and a handshake with the core side, and answers core-side accesses with ERROR until
+   then.
 #. Poll STATUS until clear_done reads 1.
 #. Write MTIME with a time after every lease that any core may still hold.
 #. Set CONTROL.enable. The block sends MTIME to the banks and then opens its request ports.

@@ -868,8 +868,9 @@ queues and the crossbar's pairing state must be reset together with
 data stays wrong from then on. The core-side registers return to their reset
 values. The register port sees the core reset through a synchronizer and a handshake
 with the core side, so a core-side access in the first ``hclk`` cycles after
-``core_rst_n`` is released can still get ERROR (`Registers`_). Software waits
-until FABRIC_STATUS[0] reads 0.
+``core_rst_n`` is released can still get ERROR (`Registers`_). From the fourth
+``hclk`` edge after ``core_rst_n`` fell, wait until FABRIC_STATUS[0] reads 0
+before any core-side register access.
 
 After a core reset every bank clears its 256 sets. The ports reopen when all of
 these have happened, in this order:

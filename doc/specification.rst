@@ -433,9 +433,12 @@ sends any pending update beat: LEASE after a register write, MTIME after a rise
 or when enable is set, and LTIME after a rise.
 
 ``LTIME`` is the serial max of the ``pts`` of every accepted READ, WRITE and
-WRITEBACK and of ``MTIME``. ``MTIME`` is the serial max of every bank ``mts``
+WRITEBACK and of ``MTIME``. A READ or WRITE refused by the closed ports is not
+accepted. ``MTIME`` is the serial max of every bank ``mts``
 report, of software writes, and of ``LTIME - 2^30``, the last so that no bank's
-``mts`` and no fill time fall 2^31 behind.
+``mts`` and no fill time fall 2^31 behind. A write while enable is 0 loads its
+value, and a one-bit register ``write_loaded`` keeps the floor out of the choice
+in the cycle of the write and the next one.
 
 Each bank has a return buffer of ``RESULT_CREDITS`` (3) entries, one for each
 credit the bank starts with: a head register and two backing entries. A result
@@ -489,7 +492,13 @@ The register port holds ID and FABRIC_STATUS on ``hclk``. Core-side registers ar
 reached by a four-phase request/acknowledge handshake through two-flop
 synchronizers in each direction, with address, write data and read data held
 stable across it. While the hclk side sees the core domain in reset it answers
-core-side accesses with ERROR and ends an access in flight with ERROR.
+core-side accesses with ERROR and ends an access in flight with ERROR. It sees
+the core reset through a two-flop synchronizer on ``hclk``
+(``u_register_port.u_core_reset``), so no asynchronous path enters its state
+machine. It takes the read data at the edge at which it sees the synchronized
+acknowledge and answers three edges later, counted by the two-bit register
+``settle``, with ERROR if its view of the reset rises meanwhile. A fabric reset
+drops only the request level and keeps the index, write flag and write data.
 
 A core reset sets ``reset_pending`` in ``register_file``, which then refuses every
 request. The port takes it through a two-flop synchronizer and copies it into
@@ -877,58 +886,13 @@ The target is at most about 800 flops a chain. The bank meets it at the recall d
 chains, since each recall entry adds about 130 flops. The chain lengths are those that the floorplan
 check traces on runs dir_bank-r7 and boyle_dir-eco2.
 
-ECO 1
------
+ECO stages
+----------
 
-ECO 1 adds the core-side register RECALL_COUNT at offset 0x030 (Interface, section
-"Registers"). ``register_file`` takes the handshake of ``orc_valid`` and
-``orc_ready`` into a flop and adds it to a 32-bit count in the next cycle, like
-its other counters, and the register port serves words 4 to 12 on the core side.
-ECO 1 also mends the load of ``MTIME`` while CONTROL.enable is 0 (Interface,
-section "Times"). In release 1.3 the floor ``LTIME - 2^30`` competes with the
-loaded value, so a load more than 2^30 after ``LTIME`` reads back as the floor.
-``slice_time`` now drops the floor from the choice of ``MTIME`` in the cycle of
-the load and in the next one, which a one-bit register ``write_loaded`` marks. In
-that next cycle ``LTIME`` follows a loaded value that is after it, so the floor
-that acts again in the cycle after lies 2^30 below the value.
-
-The RTL and the testbench carry the change. As ECO 1 it was made on the routed
-top of release 1.3 (Top floorplan, section "ECO 1"), and its patches and stages
-stay in ``eco/``, outside make and CI, to be run at commit 76ad1e2 (release 1.6).
-
-ECO 2
------
-
-ECO 2 mends the register port's view of the core reset (design review, rows E2
-and E11), on the routed top of ECO 1. ``u_core_reset_hclk`` asserts its output
-without a clock edge, and in release 1.4 that output entered the port's state
-machine and FABRIC_STATUS[0] directly, so an access that met the assertion could
-take two decisions in one cycle and wait for an acknowledge that never comes. The
-port now reads it through a two-flop synchronizer on ``hclk``
-(``u_register_port.u_core_reset``), and no asynchronous path enters its state
-machine.
-
-The synchronizer delays the port's view of the reset by two edges, while the core
-side clears its read data at its next ``core_clk`` edge. The port therefore takes
-the read data on the edge at which it sees the synchronized acknowledge and answers
-three edges later, counted by a two-bit register ``settle``, and ends the access
-with ERROR if the synchronized reset rises meanwhile. A reset that could have
-cleared the data was asserted before that edge, so it has reached the state machine
-by the third edge after it. Interface, section "Registers", gives the latencies
-and the outcome of an access at each edge of the reset.
-
-A fabric reset now drops only the request level. ``request_index``,
-``request_write`` and ``request_wdata`` keep their values, since the core side can
-still take a request that rose in the last ``hclk`` cycle before the reset. With
-``core_clk`` at 800 MHz and ``hclk`` at 200 MHz the core side takes a request up
-to four ``core_clk`` edges after it rises, one of them for the synchronizer's
-metastability, which is a whole ``hclk`` period, so the release's clear of those
-registers could change an access while it was taken.
-
-The change adds four flops on ``hclk``: the synchronizer's two stages and
-``settle``. The RTL and the testbench carry it, together with the reset handshake
-of section "Top". As ECO 2 it was made on the routed top of ECO 1 (Top floorplan,
-section "ECO 2"), and it stays in ``eco/eco2/`` beside ECO 1, run at commit 76ad1e2.
+The stages of release 1.6's two ECOs stay in ``eco/``, outside make and CI, and run at commit 76ad1e2.
+The RTL carries what they added: RECALL_COUNT (Interface, section "Registers"), the load of ``MTIME``
+while CONTROL.enable is 0 (Interface, section "Times") and the register port's view of the core reset
+(section "Top", and Interface, sections "Registers" and "Resets").
 
 900 MHz grade
 -------------
