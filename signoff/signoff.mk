@@ -25,11 +25,12 @@ signoff.full.%: FORCE
 
 # A top's run counts each partition at the power and drop of the partition's own run, so it waits for
 # that run's report on the same partition build. The partition's run is redone whenever its layout,
-# views, netlist, configuration or design file change.
+# views, netlist, configuration, design file, RTL or bench change, since its bench runs the whole top.
 # $(call partition_signoff,LEVEL,BUILD,DESIGN FILE)
 define partition_signoff
 $$(BUILD)/signoff_sums/$(1).sum: $(2)/6_final.def $(2)/6_final.gds $(2)/6_final.v $(2)/1_synth.v $(2)/views/dir_bank.lef \
-  $(foreach corner,ss tt ff,$(2)/views/dir_bank_$(corner).lib) signoff/$(1).toml signoff/$(1).limits.toml $(3)
+  $(foreach corner,ss tt ff,$(2)/views/dir_bank_$(corner).lib) signoff/$(1).toml signoff/$(1).limits.toml $(3) \
+  $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv tb/*/*.sv)
 
 $$(SIGNOFF_OUT)/$(1)/report.json: $$(BUILD)/signoff_sums/$(1).sum
 	signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) --record --out $$(SIGNOFF_OUT)/$(1)
