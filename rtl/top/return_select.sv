@@ -154,7 +154,7 @@ module return_select
     xreq_t refused;
     logic  refused_last;
 
-    // a refused request goes ahead of the banks, but never twice in a row, so both keep moving
+    // a refused request goes ahead of the banks, but never in two cycles in a row, so both keep moving
     assign refused = refusal_data[slot];
     assign refusal_taken[slot] = refusal_valid[slot] && response_space[slot] && !refused_last;
 
@@ -200,7 +200,7 @@ module return_select
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         refused_last <= 1'b0;
-      end else if (response_push[slot]) begin
+      end else begin
         refused_last <= refusal_taken[slot];
       end
     end
