@@ -300,6 +300,22 @@ module boyle_dir_tb;
     control_enable = value[0];
   endtask
 
+  // the close reaches the ports some cycles after the OKAY, and STATUS[2] shows when it has
+  task automatic set_enable(bit enable);
+    logic [31:0] value;
+    int polls;
+    model.ports_switching = 1;
+    write_control(32'(enable));
+    polls = 0;
+    do begin
+      u_ahb.read_register(STATUS, value);
+      polls++;
+    end while (value[2] != enable && polls < 100);
+    expect_true(value[2] == enable, $sformatf("STATUS[2] reads %0d after enable was set to %0d", value[2], enable));
+    model.ports_refuse = !enable;
+    model.ports_switching = 0;
+  endtask
+
   task automatic write_lease(int value);
     u_ahb.write_register(LEASE, value);
     model.lease = value;
@@ -1014,6 +1030,8 @@ module boyle_dir_tb;
     logic [31:0] value;
     bit error;
     int waits;
+    int retried;
+    int fills;
     logic [11:0] unmapped[6];
     quiet_only = 1;
     core_rst_n = 0;
@@ -1112,19 +1130,20 @@ module boyle_dir_tb;
     u_ahb.check_register(RETRY_COUNT, 32'd0);
     check_counters();
 
-    // clearing enable closes the ports
-    write_control(32'h0);
-    core_cycles(20);
+    // clearing enable closes the ports, which refuse reads until enable is set again
+    set_enable(0);
     u_ahb.check_register(STATUS, 32'h1, 32'h7);
+    retried = cores[6].retried;
+    fills = model.fills;
     act(6, ACT_LOAD, pick_line(6, 40, 'h900), 3);
     core_cycles(100);
-    expect_true(cores[6].outstanding.size() == 0 && cores[6].script.size() == 1 || !xrq0_ready,
-                "a request was taken with enable clear");
-    expect_true(model.taken == 6, "a request was taken with enable clear");
-    write_control(32'h1);
-    u_ahb.check_register(STATUS, 32'h5, 32'h7);
+    expect_true(cores[6].retried >= retried + 2 && cores[6].busy.exists(pick_line(6, 40, 'h900)),
+                $sformatf("a read offered to the closed ports got %0d RETRYs in 100 cycles", cores[6].retried - retried));
+    expect_true(model.fills == fills, "a read taken with the ports closed filled its line");
+    set_enable(1);
     wait_idle(2000);
-    expect_true(model.taken == 7, "the waiting request was not taken after enable");
+    expect_true(cores[6].loads == 1, "the refused read was not served after enable");
+    check_counters();
     parked_while_closed(2);
     parked_while_closed(0);
 
@@ -1165,6 +1184,13 @@ module boyle_dir_tb;
       end while (value[0] && waits < 50);
       u_ahb.check_register(LEASE, 32'h0000_000A);
     end
+
+    // LTIME follows the leases from here, for the refused reads
+    open_ports(32'h0000_3000);
+    for (int channel = 0; channel < 2; channel++) begin
+      writeback_behind_refused(0, channel);
+      writeback_behind_refused(3, channel);
+    end
   endtask
 
   // a read parked on an owned line when enable is cleared is still answered while the ports stay closed, and the
@@ -1184,9 +1210,7 @@ module boyle_dir_tb;
     core_cycles(40);
     expect_true(model.recalls == recalls + 1, "a read of an owned line sent no RECALL");
 
-    write_control(32'h0);
-    core_cycles(10);
-    expect_true(!xrq0_ready && !xrq1_ready, "request ready still high after enable was cleared");
+    set_enable(0);
     cores[1].answer_kept();
     waited = 0;
     while (cores[2].busy.exists(line) && waited < 2000) begin
@@ -1204,8 +1228,96 @@ module boyle_dir_tb;
       u_ahb.check_register(STATUS, 32'h1, 32'h5);
     end
     $display("registers: bank %0d read parked at the close answered after %0d cycles", bank, waited);
-    write_control(32'h1);
+    set_enable(1);
     wait_idle(2000);
+  endtask
+
+  // Reads offered on both channels after the close are taken and refused, so the writeback that releases a read
+  // parked before the close can pass them on its channel. The refused reads carry a pts past every lease, so LTIME
+  // shows whether they took part in it.
+  task automatic writeback_behind_refused(int bank, int channel);
+    line_t line;
+    line_t refused[2];
+    int owner;
+    int reader;
+    int retried[2];
+    int recalls;
+    int flushes;
+    int fills;
+    int loads;
+    int waited;
+    stamp_t late;
+    logic [31:0] value;
+    owner = 8 + channel;
+    reader = 11;
+    line = pick_line(bank, 46, 'h920 + channel);
+    refused[0] = pick_line(bank, 47, 'h930 + channel);
+    refused[1] = pick_line(bank, 48, 'h940 + channel);
+
+    // a read parks on an owned line whose owner keeps the recall
+    act(owner, ACT_STORE, line, 3);
+    wait_idle();
+    cores[owner].keep_recalls = 1;
+    recalls = model.recalls;
+    flushes = model.flushes;
+    loads = cores[reader].loads;
+    act(reader, ACT_LOAD, line, 3);
+    core_cycles(40);
+    expect_true(model.recalls == recalls + 1, $sformatf("bank %0d: a read of an owned line sent no RECALL", bank));
+
+    // each channel holds a read offered to the closed port
+    set_enable(0);
+    fills = model.fills;
+    late = later_of(model.ltime, latest_lease()) + 32'h100;
+    for (int i = 0; i < 2; i++) begin
+      retried[i] = cores[12 + i].retried;
+      act_at(12 + i, ACT_LOAD, refused[i], late);
+    end
+    core_cycles(30);
+    for (int i = 0; i < 2; i++)
+      expect_true(cores[12 + i].retried > retried[i],
+                  $sformatf("bank %0d: a read offered on channel %0d to the closed port got no RETRY in 30 cycles",
+                            bank, i));
+
+    // the owner's writeback comes on the given channel behind the read offered there
+    cores[owner].answer_kept();
+    waited = 0;
+    while (cores[reader].busy.exists(line) && waited < 3000) begin
+      core_cycles(1);
+      waited++;
+    end
+    expect_true(!cores[reader].busy.exists(line),
+                $sformatf("bank %0d: a read parked before the close is unanswered after %0d cycles %s %0d", bank,
+                          waited, "with the ports closed and the owner's writeback offered on channel", channel));
+    expect_true(cores[reader].loads == loads + 1 && cores[reader].cache.exists(line) &&
+                cores[reader].cache[line].value == model.current_value(line),
+                $sformatf("bank %0d: the parked read answered with the ports closed did not get the owner's data", bank));
+    $display("registers: bank %0d, writeback on channel %0d, the parked read waited %0d cycles", bank, channel,
+             waited);
+
+    // the refused reads go on getting RETRY, with no command, recall or time of their own
+    core_cycles(100);
+    for (int i = 0; i < 2; i++)
+      expect_true(cores[12 + i].busy.exists(refused[i]) && cores[12 + i].retried >= retried[i] + 4,
+                  $sformatf("bank %0d: the read on channel %0d got %0d RETRYs while the ports were closed", bank, i,
+                            cores[12 + i].retried - retried[i]));
+    expect_true(model.fills == fills && model.recalls == recalls + 1 && model.flushes == flushes,
+                $sformatf("bank %0d: %0d FILLs, %0d RECALLs and %0d FLUSHes after the close", bank,
+                          model.fills - fills, model.recalls - recalls - 1, model.flushes - flushes));
+    u_ahb.read_register(LTIME, value);
+    expect_true(!is_after(value, later_of(model.ltime, latest_lease())) && is_after(late, value),
+                $sformatf("bank %0d: LTIME %h with the ports closed, refused reads at %h", bank, value, late));
+    u_ahb.check_register(CONTROL, 32'h0);
+    u_ahb.check_register(STATUS, 32'h1, 32'h5);
+
+    // after enable the refused reads are served
+    set_enable(1);
+    wait_idle(3000);
+    for (int i = 0; i < 2; i++)
+      expect_true(cores[12 + i].cache.exists(refused[i]) &&
+                  cores[12 + i].cache[refused[i]].value == model.current_value(refused[i]),
+                  $sformatf("bank %0d: the read refused on channel %0d was not served after enable", bank, i));
+    check_counters();
   endtask
 
   // core reset stepped across core-side accesses

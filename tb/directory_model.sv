@@ -65,6 +65,8 @@ package directory_model_pkg;
     bit owner;
     int lease;
     bit predicted;
+    bit refused;
+    bit time_later;
     bit park;
     bit miss;
     int op;
@@ -96,6 +98,10 @@ package directory_model_pkg;
     int answer_order[logic [37:0]][$];
     int flush_owner[8];
     line_t flush_line[8];
+
+    // closed ports answer READ and WRITE with RETRY, and around a CONTROL write either outcome is legal
+    bit ports_refuse;
+    bit ports_switching;
 
     // slot of each line's last FILL, and cycle of each core's last answer for a line
     int fill_slot[line_t];
@@ -251,6 +257,16 @@ package directory_model_pkg;
       snapshot.request = request;
       snapshot.channel = channel;
       snapshot.accepted = cycle;
+      taken++;
+
+      // refused with no trace in the set, the line or LTIME
+      if ((request.op == OP_READ || request.op == OP_WRITE) && ports_refuse && !ports_switching) begin
+        snapshot.refused = 1;
+        snapshot.predicted = 1;
+        snapshot.op = RETRY;
+        snapshots[request.core * 64 + request.txn] = snapshot;
+        return;
+      end
       snapshot.lease_seen = record.lease_seen;
       snapshot.max_lease = record.max_lease;
       snapshot.quiet = !set_busy.exists(key) && !set_owed.exists(key);
@@ -260,9 +276,9 @@ package directory_model_pkg;
       // requests for one set that meet in the block may be served in either order
       if (set_busy.exists(key))
         foreach (snapshots[other])
-          if (set_key(snapshots[other].request.line) == key)
+          if (set_key(snapshots[other].request.line) == key && !snapshots[other].refused)
             snapshots[other].predicted = 0;
-      if (snapshot.quiet && !lease_moving)
+      if (snapshot.quiet && !lease_moving && !ports_switching)
         predict(snapshot, record);
       if (request.op == OP_READ || request.op == OP_WRITE) begin
         note_causes(request, key);
@@ -272,8 +288,11 @@ package directory_model_pkg;
       set_busy[key] = set_busy.exists(key) ? set_busy[key] + 1 : 1;
       record.in_flight++;
       record.in_flight_channel[channel]++;
-      taken++;
-      if (request.op <= OP_WRITEBACK)
+
+      // a request that may yet be refused raises LTIME only when it is served
+      if (ports_switching && request.op <= OP_WRITE)
+        snapshot.time_later = 1;
+      else if (request.op <= OP_WRITEBACK)
         ltime = later_of(ltime, request.pts);
       if (request.op == OP_WRITEBACK && record.holder == request.core)
         record.holder = -1;
@@ -326,6 +345,11 @@ package directory_model_pkg;
         return;
       end
       exact_checks++;
+      if (snapshot.refused) begin
+        expect_true(response.op == RETRY,
+                    $sformatf("%s: taken with the ports closed, answered with op %0d", name, response.op));
+        return;
+      end
       if (response.op == RETRY && (walks_allowed || snapshot.request.op == OP_WRITEBACK && walks_allowed))
         return;
       expect_true(response.op == snapshot.op,
@@ -408,11 +432,15 @@ package directory_model_pkg;
       snapshot = snapshots[key];
       snapshots.delete(key);
       answer_cycle[{7'(request.core), request.line}] = cycle;
-      set_busy[set_key(request.line)]--;
-      if (set_busy[set_key(request.line)] == 0)
-        set_busy.delete(set_key(request.line));
-      record.in_flight--;
-      record.in_flight_channel[channel]--;
+      if (!snapshot.refused) begin
+        set_busy[set_key(request.line)]--;
+        if (set_busy[set_key(request.line)] == 0)
+          set_busy.delete(set_key(request.line));
+        record.in_flight--;
+        record.in_flight_channel[channel]--;
+      end
+      if (snapshot.time_later && response.op != RETRY)
+        ltime = later_of(ltime, request.pts);
       expect_true(snapshot.channel == channel, {"response on the other channel: ", name});
       if (request.op == OP_READ || request.op == OP_WRITE)
         check_order(request, response, channel, name);
@@ -763,6 +791,8 @@ package directory_model_pkg;
       mtime = '0;
       ltime = '0;
       times_valid = 0;
+      ports_refuse = 0;
+      ports_switching = 0;
       taken = 0;
       retries = 0;
       recall_handshakes = 0;
