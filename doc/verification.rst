@@ -853,6 +853,15 @@ and no run took more than 3.6 s.
 
 Every cut write of ``reset_window`` is answered ERROR, which Interface allows.
 
+``review_cases`` also fails on the current RTL, in its last case (a refill after an eviction, with
+slot-0 commands landing 60 cycles after their beat). Its first messages are ``core 111 read of line
+0007800b05 (bank 4 set 22) at 0001244a: returns version 0, but version 1 was written at 0001144a``
+and ``bank 4: the refill of a line evicted after a recall did not bring the written-back data``, and
+the same follow in bank 0 and after a flush writeback in both banks. The testbench's data array
+keeps only the per-place order of Interface, so the FILL of the line into way 1 on slot 1 reads
+memory before the FILL on slot 0 that evicts the line's written-back data from way 0 has landed
+(section "Open weakness").
+
 Open weakness
 ~~~~~~~~~~~~~
 

@@ -57,6 +57,7 @@ package bench_pkg;
   int fill_delay = 0;
   int read_delay = 0;
   int writeback_delay = 0;
+  int slot_delay[2] = '{0, 0};
   int recall_delay = 0;
   bit recall_delay_fixed = 0;
   int grant_delay = 0;

@@ -1802,7 +1802,134 @@ module boyle_dir_tb;
     for (int bank = 0; bank < 8; bank++)
       victim_order(bank, 32'h0000_9000 + 32'h1000 * bank);
     write_lease(10);
+    refill_after_eviction();
     check_counters();
+  endtask
+
+  function automatic bit holds_current(int core, line_t line);
+    return cores[core].cache.exists(line) && cores[core].cache[line].value == model.current_value(line);
+  endfunction
+
+  // Slot-0 commands land 60 cycles after their beat and slot-1 commands at once. A line whose written-back
+  // data sits in way 0 is evicted by a FILL on slot 0 and refilled into way 1 on slot 1 a few cycles later,
+  // and the refill must bring the written-back data.
+  task automatic refill_after_eviction();
+    int banks[2];
+    line_t written[2];
+    line_t shared[2][8];
+    stamp_t start;
+    stamp_t late;
+    banks = '{4, 0};
+    fill_delay = 0;
+    writeback_delay = 0;
+    read_delay = 0;
+    slot_delay = '{60, 0};
+
+    // the line is written on channel 0, recalled by a read on channel 1 and joined by a shared line in way 1
+    start = later_of(model.ltime, latest_lease()) + 32'h10;
+    foreach (banks[i]) begin
+      written[i] = pick_line(banks[i], 22, 'hF00);
+      for (int way = 1; way < 8; way++)
+        shared[i][way] = pick_line(banks[i], 22, 'hF00 + way);
+      act_at(16, ACT_STORE, written[i], start);
+      wait_idle();
+      act_at(17, ACT_LOAD, written[i], start + 32'h10);
+      wait_idle();
+      expect_true(holds_current(17, written[i]),
+                  $sformatf("bank %0d: the read that recalled the line did not get the owner's data", banks[i]));
+      act_at(18, ACT_LOAD, shared[i][1], start + 32'h20);
+      wait_idle();
+    end
+
+    // LTIME passes the leases of ways 0 and 1, and ways 2 to 7 take live leases
+    late = start + 32'h1000;
+    act_at(19, ACT_LOAD, pick_line(6, 22, 'hF10), late);
+    wait_idle();
+    foreach (banks[i])
+      for (int way = 2; way < 8; way++)
+        act_at(18 + way, ACT_LOAD, shared[i][way], late);
+    wait_idle();
+
+    // a miss on channel 0 evicts way 0, and a read of the evicted line on channel 1 refills it into way 1
+    foreach (banks[i]) begin
+      line_t incoming;
+      int waited;
+      incoming = pick_line(banks[i], 22, 'hF08);
+      act_at(26, ACT_LOAD, incoming, late);
+      waited = 0;
+      while (!model.get(incoming).present && waited < 100) begin
+        core_cycles(1);
+        waited++;
+      end
+      core_cycles(2);
+      act_at(27, ACT_LOAD, written[i], late);
+      wait_idle();
+      refill_checks(banks[i], "a recall", incoming, written[i], 26, 27);
+    end
+
+    foreach (banks[i])
+      refill_after_flush_writeback(banks[i], 24, start);
+    slot_delay = '{0, 0};
+    fill_delay = 60;
+    writeback_delay = 60;
+    read_delay = 1;
+  endtask
+
+  // the line leaves way 0 by a flush writeback, the miss that flushed it fills way 0 on slot 0, and the only
+  // shared way, way 1, takes the refill on slot 1
+  task automatic refill_after_flush_writeback(int bank, int set, stamp_t start);
+    line_t written;
+    line_t incoming;
+    line_t owned[8];
+    int flushes;
+    int waited;
+    for (int way = 0; way < 8; way++) begin
+      owned[way] = pick_line(bank, set, 'hF20 + way);
+      act_at(16 + way, ACT_STORE, owned[way], start + 32'h1100);
+      wait_idle();
+    end
+    written = owned[0];
+    incoming = pick_line(bank, set, 'hF28);
+    cores[16].keep_recalls = 1;
+    flushes = model.flushes;
+    act_at(26, ACT_LOAD, incoming, start + 32'h1110);
+    waited = 0;
+    while (model.flushes == flushes && waited < 100) begin
+      core_cycles(1);
+      waited++;
+    end
+    expect_true(model.flushes == flushes + 1 && model.flush_line[bank] == written,
+                $sformatf("bank %0d: a miss into a set of owned lines sent %0d FLUSHes, the last for %h", bank,
+                          model.flushes - flushes, model.flush_line[bank]));
+
+    // way 1 is written back by its owner and stays shared
+    act(17, ACT_EVICT, owned[1]);
+    core_cycles(40);
+    expect_true(!cores[17].writeback_busy.exists(owned[1]),
+                $sformatf("bank %0d: the writeback of way 1 was not answered", bank));
+
+    cores[16].answer_kept();
+    waited = 0;
+    while (!model.get(incoming).present && waited < 200) begin
+      core_cycles(1);
+      waited++;
+    end
+    core_cycles(2);
+    act_at(27, ACT_LOAD, written, start + 32'h1110);
+    wait_idle();
+    refill_checks(bank, "a flush writeback", incoming, written, 26, 27);
+  endtask
+
+  task automatic refill_checks(int bank, string cause, line_t incoming, line_t written, int miss, int refill);
+    expect_true(model.get(incoming).way == 0 && model.get(written).way == 1 &&
+                model.fill_slot.exists(incoming) && model.fill_slot[incoming] == 0 && model.fill_slot[written] == 1,
+                $sformatf("bank %0d: after %s the miss filled way %0d and the refill way %0d, expected 0 and 1",
+                          bank, cause, model.get(incoming).way, model.get(written).way));
+    expect_true(holds_current(miss, incoming),
+                $sformatf("bank %0d: the miss that evicted the line after %s did not get its data", bank, cause));
+    expect_true(holds_current(refill, written),
+                $sformatf("bank %0d: the refill of a line evicted after %s did not bring the written-back data",
+                          bank, cause));
   endtask
 
   task automatic bank_cases(int bank);
@@ -2129,9 +2256,9 @@ module boyle_dir_tb;
                 $sformatf("bank %0d: the write parked on way 0 was not granted after its writeback", bank));
     cores[17].answer_kept();
     core_cycles(80);
-    expect_true(model.lines[incoming].present && model.lines[incoming].way == 1,
+    expect_true(model.get(incoming).present && model.get(incoming).way == 1,
                 $sformatf("bank %0d: the miss behind the FLUSH of way 1 filled way %0d", bank,
-                          model.lines[incoming].way));
+                          model.get(incoming).way));
 
     // the first read flushes way 0, and the second read stays parked behind it
     expect_true(model.recalls == recalls + 1 && model.flushes == flushes + 2 && model.flush_line[bank] == kept &&
@@ -2259,9 +2386,9 @@ module boyle_dir_tb;
       incoming = pick_line(bank, 171, 'hC90 + miss);
       act_at(12 + miss, ACT_LOAD, incoming, start + 32'hC40);
       wait_idle();
-      expect_true(model.lines[incoming].way == lowest,
+      expect_true(model.get(incoming).way == lowest,
                   $sformatf("bank %0d: a miss took way %0d, but way %0d has the lowest rts %h", bank,
-                            model.lines[incoming].way, lowest, least));
+                            model.get(incoming).way, lowest, least));
     end
   endtask
 

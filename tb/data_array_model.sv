@@ -83,6 +83,7 @@ module data_array_model
       KIND_FILL: operation.due = cycle + 2 + (fill_delay > 0 ? $urandom_range(fill_delay) : 0);
       default: operation.due = cycle + 1 + (writeback_delay > 0 ? $urandom_range(writeback_delay) : 0);
     endcase
+    operation.due += slot_delay[slot];
     if (kind == KIND_WB) begin
       operation.position = writeback_taken[slot];
       writeback_taken[slot]++;
