@@ -82,7 +82,11 @@ The data array keeps one value per (bank, set, way) and a sparse memory of line
 values. Commands to one place take effect in command order whatever their slot, and
 each slot returns its data in command order. Fills and writeback accepts land after a
 random delay in the runs that ask for it, so a read on the other slot must wait
-behind them. A FILL first writes the way's old line to memory. A WB_ACCEPT takes the
+behind them. A run can also add a fixed delay to every command of one slot. A FILL
+first writes the way's old line to memory. A FILL of a line does not land while an
+earlier command at another place still has to write that line to memory (a FILL, or a
+WB_ACCEPT of another line, into a way that held it), which is the data array's rule in
+Interface, section "Rules for the cores, crossbar and data array". A WB_ACCEPT takes the
 next writeback data of its slot and checks that the data belongs to the line of the
 command. At a core reset the data array drops its queues and writes every line it
 holds to memory, and the crossbar drops its pairing state.
@@ -299,7 +303,16 @@ and command of set ``N`` (bank times 256 plus set).
        answered in arrival order with the line's last data, and no RECALL or FLUSH may
        go out for a line whose earlier one has no accepted writeback. Last, with LEASE
        at 0x400, victim choice in every bank: the lowest ``rts`` while no lease has ended, the lowest way once all have, and eight misses into a set
-       whose leases lie a few units apart in shuffled order.
+       whose leases lie a few units apart in shuffled order. Then, with slot-0 commands
+       landing 60 cycles after their beat and slot-1 commands at once, refills after an
+       eviction in set 22 of bank 4 and of bank 0. A line written on channel 0 is recalled
+       by a read on channel 1 and a shared line takes way 1. A read of another bank 0x1000
+       later ends both leases, and six reads at that time fill ways 2 to 7. A miss on
+       channel 0 must fill way 0 from slot 0, and a read of the evicted line on channel 1,
+       two cycles after that FILL, must fill way 1 from slot 1. In set 24 of both banks the
+       line leaves way 0 by a flush writeback instead, after the owner of way 1 has
+       written it back. The miss that flushed it fills way 0 on slot 0, and the refill
+       takes way 1 on slot 1. Every grant must carry the line's current data.
      - R1, S1, R4, R3, R5, Request outcomes, Where requests meet
    * - ``times``
      - reads far above the bank base, below it and near offset 0xFFFF, a renewal after a
@@ -853,27 +866,27 @@ and no run took more than 3.6 s.
 
 Every cut write of ``reset_window`` is answered ERROR, which Interface allows.
 
-``review_cases`` also fails on the current RTL, in its last case (a refill after an eviction, with
-slot-0 commands landing 60 cycles after their beat). Its first messages are ``core 111 read of line
-0007800b05 (bank 4 set 22) at 0001244a: returns version 0, but version 1 was written at 0001144a``
-and ``bank 4: the refill of a line evicted after a recall did not bring the written-back data``, and
-the same follow in bank 0 and after a flush writeback in both banks. The testbench's data array
-keeps only the per-place order of Interface, so the FILL of the line into way 1 on slot 1 reads
-memory before the FILL on slot 0 that evicts the line's written-back data from way 0 has landed
-(section "Open weakness").
+Refill after an eviction
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-Open weakness
-~~~~~~~~~~~~~
+The block has no completion input, so a FILL can be issued while an earlier command that evicts the
+same line from another place has not yet landed. The data array must then hold the FILL back until
+the evicted data is in memory, which is a rule of the data array and not of the block (design review,
+row M7). The last case of ``review_cases`` drives the refill with slot-0 commands 60 cycles late.
+With a data array that keeps only the per-place order (commit 941dc56), every refill of the four
+(a recall and a flush writeback, in banks 4 and 0) brings version 0, and the run fails 12 checks.
 
-A FILL can read memory before an earlier eviction of the same line from another place has landed.
-Interface orders the data array's commands only per place, and the block has no completion input, so
-nothing holds the FILL back. With a data array that delays fills, a line evicted moments before,
-after a flush writeback or as a shared line whose data was written back, can be refilled with stale
-data. A probe bench showed such refills with the testbench's fill delay of 60 cycles and random
-traffic over few lines a set (10 of 32 sets tried), on the current RTL and on the RTL before its
-mends alike. No run of the list fails on it. A mend needs either a data array that makes an evicted
-line's data visible to later memory reads at once, which changes the data-array rules of Interface,
-or a completion input. The weakness is open (design review, row M7).
+.. code-block:: text
+
+   BENCH FAIL cycle 28236: core 111 read of line 0007800b05 (bank 4 set 22) at 0001244a: returns
+     version 0, but version 1 was written at 0001144a
+   BENCH FAIL cycle 28291: bank 4: the refill of a line evicted after a recall did not bring the
+     written-back data
+   BENCH FAIL cycle 28867: bank 4: the refill of a line evicted after a flush writeback did not
+     bring the written-back data
+
+With the rule kept the run passes on the same RTL, and so do the runs with random fill, read and
+writeback delays.
 
 Open questions
 --------------

@@ -23,6 +23,9 @@ module data_array_model
     line_t line;
     int position;
     int due;
+    int number;
+    bit evicts;
+    line_t evicted;
   } operation_t;
 
   // each place takes its commands in command order, whatever the slot
@@ -30,6 +33,10 @@ module data_array_model
   int active[$];
   line_t place_line[int];
   longint place_value[int];
+
+  // a FILL of a line waits for every earlier command that writes that line's data to memory from another place
+  int evictions[line_t][$];
+  int enqueued = 0;
 
   // returns leave each slot in command order
   int issued[2] = '{0, 0};
@@ -59,6 +66,7 @@ module data_array_model
     place_value.delete();
     pending.delete();
     active.delete();
+    evictions.delete();
     issued = '{0, 0};
     returned = '{0, 0};
     finished[0].delete();
@@ -91,9 +99,44 @@ module data_array_model
       operation.position = issued[slot];
       issued[slot]++;
     end
+    operation.number = enqueued++;
+
+    // the line that the place holds when this command lands
+    operation.evicts = 0;
+    if (place_line.exists(operation.place)) begin
+      operation.evicts = 1;
+      operation.evicted = place_line[operation.place];
+    end
+    if (pending.exists(operation.place))
+      foreach (pending[operation.place][i])
+        if (pending[operation.place][i].kind != KIND_READ) begin
+          operation.evicts = 1;
+          operation.evicted = pending[operation.place][i].line;
+        end
+    if (kind == KIND_READ || kind == KIND_WB && operation.evicted == operation.line)
+      operation.evicts = 0;
+    if (operation.evicts)
+      evictions[operation.evicted].push_back(operation.number);
+
     if (!pending.exists(operation.place) || pending[operation.place].size() == 0)
       active.push_back(operation.place);
     pending[operation.place].push_back(operation);
+  endfunction
+
+  function automatic bit eviction_pending(operation_t operation);
+    return evictions.exists(operation.line) && evictions[operation.line][0] < operation.number;
+  endfunction
+
+  function automatic void eviction_landed(operation_t operation);
+    if (!operation.evicts)
+      return;
+    foreach (evictions[operation.evicted][i])
+      if (evictions[operation.evicted][i] == operation.number) begin
+        evictions[operation.evicted].delete(i);
+        break;
+      end
+    if (evictions[operation.evicted].size() == 0)
+      evictions.delete(operation.evicted);
   endfunction
 
   function automatic void command(logic [39:0] data);
@@ -146,7 +189,8 @@ module data_array_model
       place = active[i];
       operation = pending[place][0];
       if (operation.due > cycle ||
-          operation.kind == KIND_WB && !writeback_data[operation.slot].exists(operation.position)) begin
+          operation.kind == KIND_WB && !writeback_data[operation.slot].exists(operation.position) ||
+          operation.kind == KIND_FILL && eviction_pending(operation)) begin
         keep.push_back(place);
         continue;
       end
@@ -175,6 +219,7 @@ module data_array_model
           place_value[place] = value;
         end
       endcase
+      eviction_landed(operation);
       void'(pending[place].pop_front());
       if (pending[place].size() > 0)
         keep.push_back(place);
