@@ -115,6 +115,13 @@ Interface, section "Owner recalls": a RECALL needs a read or write of the line f
 another core, and a FLUSH a read or write of another line of its set, taken while
 the named core could own the line.
 
+While the ports are closed, every READ and WRITE taken is expected to get RETRY. It
+counts in REQUEST_COUNT and RETRY_COUNT but has no set state, command, recall or
+``LTIME`` of its own, so a command or recall that only such a request could explain
+fails. From a CONTROL write that changes enable until STATUS[2] shows the change, a
+READ or WRITE may be refused or served. It then gets no exact prediction, and it
+raises the model's ``LTIME`` only once it is served.
+
 Every response is held to these rules.
 
 .. list-table::
@@ -262,12 +269,22 @@ and command of set ``N`` (bank times 256 plus set).
      - reset values, ERROR for unmapped offsets, unaligned addresses and every size but
        a word, writes to read-only registers, LEASE, MTIME loaded as written (also
        lower) while enable is 0 and only raised while it is 1, PARITY_ERRORS clear,
-       enable set, cleared and set again, counters after traffic, a read parked on an
-       owned line of bank 2, and then of bank 0, when enable is cleared (its owner then
-       offers the writeback until it is taken, and the read must be answered with the
-       owner's data within 2,000 cycles while enable stays 0), ERROR during a core
-       reset, and eight core resets that cut a LEASE access at phases two core cycles apart (ERROR, or OKAY with the right
-       value)
+       enable set, cleared and set again (a read offered to the closed ports must get
+       RETRY at least twice in 100 cycles and be served after enable), counters after
+       traffic, a read parked on an owned line of bank 2, and then of bank 0, when enable
+       is cleared (the read must be answered with the owner's data within 2,000 cycles
+       while enable stays 0), ERROR during a core reset, and eight core resets that cut
+       a LEASE access at phases two core cycles apart (ERROR, or OKAY with the right
+       value). Last, with the ports opened again at MTIME 0x3000, four passes in banks
+       0 and 3, with the owner on channel 0 and then on channel 1. A read on channel 1
+       parks on an owned line whose owner keeps the recall, and enable is cleared. Each
+       channel is then offered a read of another line of the bank, with a ``pts`` 0x100
+       past every lease, and the owner answers the recall, so its writeback comes behind
+       the read offered on its channel. The parked read must get the owner's data within
+       3,000 cycles while the ports stay closed. The offered reads must get RETRY within
+       30 cycles and at least four times in all, with no FILL, RECALL or FLUSH after the
+       close and ``LTIME`` still before their ``pts``. After enable both must be served
+       with current data, and the counters must match the model.
      - Registers, Resets
    * - ``review_cases``
      - a fill on one slot with a read of its way on the other, under 60-cycle fill and
@@ -472,6 +489,41 @@ passes but ``mtime_write`` (section "Known misses"). ``resets`` takes 0.6 s and 
      - pass
      - 0.1
      - 
+
+Closed ports and refills
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's bench check (``--only bench -j 3``) was run at both levels on the bench of commit 37f37af,
+first on the RTL of commit 38d930b and then merged with the RTL whose closed ports take every
+request. The figures are the same in every run: ``requests_per_kcycle`` 2000,
+``random_bank_requests_per_kcycle`` 1836, ``hit_latency_cycles`` 7, ``miss_requests_per_kcycle`` 999
+and ``owned_writes_per_kcycle`` 408.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - RTL and bench
+     - top
+     - partition
+     - ``registers``
+   * - 38d930b, its own bench
+     - 16 of 16, 80 s
+     - not run
+     - pass
+   * - 38d930b, bench of 37f37af
+     - 15 of 16, 76 s
+     - 12 of 13, 85 s
+     - ``a read offered to the closed ports got 0 RETRYs in 100 cycles``, and the
+       parked read unanswered after 3,000 cycles in all four passes
+   * - merge 6f5febf
+     - 15 of 16, 87 s
+     - 12 of 13, 85 s
+     - ``got 1 RETRYs in 100 cycles``, then the watchdog (section "Known misses")
+
+The refill cases of ``review_cases`` pass in every run of the table, since the data array of
+commit 37f37af keeps the rule. With the data array of commit 941dc56 the run failed 12 checks in the
+simulator (section "Refill after an eviction").
 
 Gate-level runs
 ~~~~~~~~~~~~~~~
@@ -822,8 +874,26 @@ the bounded check. ``make checks``, and so the release run, runs ``make formal``
 Known misses
 ------------
 
-On the current RTL every run passes, and sign-off's bench check gives 16 of 16 items at the top
-and 13 of 13 at the partition. The cases below fail on the RTL of commit 5cbd996, each on a rule of
+On the current RTL every run passes but ``registers``, and sign-off's bench check gives 15 of 16
+items at the top and 12 of 13 at the partition. A closed port answers the first READ or WRITE that
+it takes on a channel with RETRY, and then takes the resent request and every later one on that
+channel without answering them. Each channel's refused requests then wait for ever, and the run
+ends at the watchdog.
+
+.. code-block:: text
+
+   BENCH FAIL cycle 2596: a read offered to the closed ports got 1 RETRYs in 100 cycles
+   BENCH FAIL cycle 4672: traffic did not drain in 2000 cycles
+   BENCH FAIL cycle 6528: channel 0: core 26 txn 1 line 0004801435 (bank 6 set 40) unanswered for
+     4027 cycles
+
+This breaks the rule that a closed port answers every READ and WRITE it takes with RETRY (Interface,
+section "Registers"). A refused request is held back after a refused one until a response has been
+sent on its channel (``refused_last`` in the response select), and with the ports closed a channel
+often has no bank response to send. In a local trial with that flag cleared at the next edge, every run of the
+list passed in the simulator, ``registers`` in 7,916 cycles.
+
+The cases below fail on the RTL of commit 5cbd996, each on a rule of
 Interface, and stay in the runs. There the partition's bench also fails ``misses``, ``registers``
 and ``review_cases`` with the same messages, because it runs the whole top. Sign-off's bench check
 took 64.7 s at the top and 73.5 s at the partition on that RTL, with 8.2 s and 5.0 s of simulation,
