@@ -2256,9 +2256,9 @@ module boyle_dir_tb;
                 $sformatf("bank %0d: the write parked on way 0 was not granted after its writeback", bank));
     cores[17].answer_kept();
     core_cycles(80);
-    expect_true(model.get(incoming).present && model.get(incoming).way == 1,
+    expect_true(model.lines[incoming].present && model.lines[incoming].way == 1,
                 $sformatf("bank %0d: the miss behind the FLUSH of way 1 filled way %0d", bank,
-                          model.get(incoming).way));
+                          model.lines[incoming].way));
 
     // the first read flushes way 0, and the second read stays parked behind it
     expect_true(model.recalls == recalls + 1 && model.flushes == flushes + 2 && model.flush_line[bank] == kept &&
@@ -2386,9 +2386,9 @@ module boyle_dir_tb;
       incoming = pick_line(bank, 171, 'hC90 + miss);
       act_at(12 + miss, ACT_LOAD, incoming, start + 32'hC40);
       wait_idle();
-      expect_true(model.get(incoming).way == lowest,
+      expect_true(model.lines[incoming].way == lowest,
                   $sformatf("bank %0d: a miss took way %0d, but way %0d has the lowest rts %h", bank,
-                            model.get(incoming).way, lowest, least));
+                            model.lines[incoming].way, lowest, least));
     end
   endtask
 
