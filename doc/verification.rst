@@ -269,8 +269,8 @@ and command of set ``N`` (bank times 256 plus set).
      - reset values, ERROR for unmapped offsets, unaligned addresses and every size but
        a word, writes to read-only registers, LEASE, MTIME loaded as written (also
        lower) while enable is 0 and only raised while it is 1, PARITY_ERRORS clear,
-       enable set, cleared and set again (a read offered to the closed ports must get
-       RETRY at least twice in 100 cycles and be served after enable), counters after
+       enable set, cleared and set again (a read and a write offered to the closed ports
+       must each get RETRY at least twice in 100 cycles and be served after enable), counters after
        traffic, a read parked on an owned line of bank 2, and then of bank 0, when enable
        is cleared (the read must be answered with the owner's data within 2,000 cycles
        while enable stays 0), ERROR during a core reset, and eight core resets that cut

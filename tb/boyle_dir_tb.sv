@@ -1030,7 +1030,8 @@ module boyle_dir_tb;
     logic [31:0] value;
     bit error;
     int waits;
-    int retried;
+    int read_retries;
+    int write_retries;
     int fills;
     logic [11:0] unmapped[6];
     quiet_only = 1;
@@ -1097,7 +1098,7 @@ module boyle_dir_tb;
     u_ahb.check_register(LEASE, 32'h0000_0014);
     u_ahb.write_register(LEASE, 32'h0000_000A);
 
-    // MTIME loads as written while the ports are closed
+    // MTIME loads as write_retries while the ports are closed
     write_mtime(32'h0000_8000);
     u_ahb.check_register(MTIME, 32'h0000_8000);
     write_mtime(32'h0010_0000);
@@ -1130,19 +1131,25 @@ module boyle_dir_tb;
     u_ahb.check_register(RETRY_COUNT, 32'd0);
     check_counters();
 
-    // clearing enable closes the ports, which refuse reads until enable is set again
+    // clearing enable closes the ports, which refuse reads and writes until enable is set again
     set_enable(0);
     u_ahb.check_register(STATUS, 32'h1, 32'h7);
-    retried = cores[6].retried;
+    read_retries = cores[6].retried;
+    write_retries = cores[7].retried;
     fills = model.fills;
     act(6, ACT_LOAD, pick_line(6, 40, 'h900), 3);
+    act(7, ACT_STORE, pick_line(5, 40, 'h900), 3);
     core_cycles(100);
-    expect_true(cores[6].retried >= retried + 2 && cores[6].busy.exists(pick_line(6, 40, 'h900)),
-                $sformatf("a read offered to the closed ports got %0d RETRYs in 100 cycles", cores[6].retried - retried));
-    expect_true(model.fills == fills, "a read taken with the ports closed filled its line");
+    expect_true(cores[6].retried >= read_retries + 2 && cores[6].busy.exists(pick_line(6, 40, 'h900)),
+                $sformatf("a read offered to the closed ports got %0d RETRYs in 100 cycles",
+                          cores[6].retried - read_retries));
+    expect_true(cores[7].retried >= write_retries + 2 && cores[7].busy.exists(pick_line(5, 40, 'h900)),
+                $sformatf("a write offered to the closed ports got %0d RETRYs in 100 cycles",
+                          cores[7].retried - write_retries));
+    expect_true(model.fills == fills, "a request taken with the ports closed filled its line");
     set_enable(1);
     wait_idle(2000);
-    expect_true(cores[6].loads == 1, "the refused read was not served after enable");
+    expect_true(cores[6].loads == 1 && cores[7].stores == 1, "the refused requests were not served after enable");
     check_counters();
     parked_while_closed(2);
     parked_while_closed(0);
