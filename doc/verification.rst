@@ -493,9 +493,9 @@ passes but ``mtime_write`` (section "Known misses"). ``resets`` takes 0.6 s and 
 Closed ports and refills
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's bench check (``--only bench -j 3``) was run at both levels on the bench of commit 37f37af,
-first on the RTL of commit 38d930b and then merged with the RTL whose closed ports take every
-request. The figures are the same in every run: ``requests_per_kcycle`` 2000,
+Sign-off's bench check (``--only bench -j 3``) was run at both levels with the new cases, first on
+the RTL of commit 38d930b and then merged with the RTL whose closed ports take every request. The
+figures are the same in every run: ``requests_per_kcycle`` 2000,
 ``random_bank_requests_per_kcycle`` 1836, ``hit_latency_cycles`` 7, ``miss_requests_per_kcycle`` 999
 and ``owned_writes_per_kcycle`` 408.
 
@@ -516,13 +516,14 @@ and ``owned_writes_per_kcycle`` 408.
      - 12 of 13, 85 s
      - ``a read offered to the closed ports got 0 RETRYs in 100 cycles``, and the
        parked read unanswered after 3,000 cycles in all four passes
-   * - merge 6f5febf
-     - 15 of 16, 87 s
-     - 12 of 13, 85 s
-     - ``got 1 RETRYs in 100 cycles``, then the watchdog (section "Known misses")
+   * - merge 6f5febf, bench of 3a6649d
+     - 15 of 16, 82 s
+     - 12 of 13, 80 s
+     - ``a read offered to the closed ports got 1 RETRYs in 100 cycles``, the same for
+       the write beside it, then the watchdog (section "Known misses")
 
-The refill cases of ``review_cases`` pass in every run of the table, since the data array of
-commit 37f37af keeps the rule. With the data array of commit 941dc56 the run failed 12 checks in the
+The refill cases of ``review_cases`` pass in the last two rows, since the data array of commit
+37f37af keeps the rule. With the data array of commit 941dc56 the run failed 12 checks in the
 simulator (section "Refill after an eviction").
 
 Gate-level runs
