@@ -884,9 +884,9 @@ ends at the watchdog.
 .. code-block:: text
 
    BENCH FAIL cycle 2596: a read offered to the closed ports got 1 RETRYs in 100 cycles
+   BENCH FAIL cycle 2596: a write offered to the closed ports got 1 RETRYs in 100 cycles
    BENCH FAIL cycle 4672: traffic did not drain in 2000 cycles
-   BENCH FAIL cycle 6528: channel 0: core 26 txn 1 line 0004801435 (bank 6 set 40) unanswered for
-     4027 cycles
+   BENCH FAIL cycle 4676: the refused requests were not served after enable
 
 This breaks the rule that a closed port answers every READ and WRITE it takes with RETRY (Interface,
 section "Registers"). A refused request is held back after a refused one until a response has been
