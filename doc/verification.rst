@@ -82,7 +82,11 @@ The data array keeps one value per (bank, set, way) and a sparse memory of line
 values. Commands to one place take effect in command order whatever their slot, and
 each slot returns its data in command order. Fills and writeback accepts land after a
 random delay in the runs that ask for it, so a read on the other slot must wait
-behind them. A FILL first writes the way's old line to memory. A WB_ACCEPT takes the
+behind them. A run can also add a fixed delay to every command of one slot. A FILL
+first writes the way's old line to memory. A FILL of a line does not land while an
+earlier command at another place still has to write that line to memory (a FILL, or a
+WB_ACCEPT of another line, into a way that held it), which is the data array's rule in
+Interface, section "Rules for the cores, crossbar and data array". A WB_ACCEPT takes the
 next writeback data of its slot and checks that the data belongs to the line of the
 command. At a core reset the data array drops its queues and writes every line it
 holds to memory, and the crossbar drops its pairing state.
@@ -110,6 +114,13 @@ owner of way 0. A recall without such a prediction is held to its cause in
 Interface, section "Owner recalls": a RECALL needs a read or write of the line from
 another core, and a FLUSH a read or write of another line of its set, taken while
 the named core could own the line.
+
+While the ports are closed, every READ and WRITE taken is expected to get RETRY. It
+counts in REQUEST_COUNT and RETRY_COUNT but has no set state, command, recall or
+``LTIME`` of its own, so a command or recall that only such a request could explain
+fails. From a CONTROL write that changes enable until STATUS[2] shows the change, a
+READ or WRITE may be refused or served. It then gets no exact prediction, and it
+raises the model's ``LTIME`` only once it is served.
 
 Every response is held to these rules.
 
@@ -258,12 +269,22 @@ and command of set ``N`` (bank times 256 plus set).
      - reset values, ERROR for unmapped offsets, unaligned addresses and every size but
        a word, writes to read-only registers, LEASE, MTIME loaded as written (also
        lower) while enable is 0 and only raised while it is 1, PARITY_ERRORS clear,
-       enable set, cleared and set again, counters after traffic, a read parked on an
-       owned line of bank 2, and then of bank 0, when enable is cleared (its owner then
-       offers the writeback until it is taken, and the read must be answered with the
-       owner's data within 2,000 cycles while enable stays 0), ERROR during a core
-       reset, and eight core resets that cut a LEASE access at phases two core cycles apart (ERROR, or OKAY with the right
-       value)
+       enable set, cleared and set again (a read and a write offered to the closed ports
+       must each get RETRY at least twice in 100 cycles and be served after enable), counters after
+       traffic, a read parked on an owned line of bank 2, and then of bank 0, when enable
+       is cleared (the read must be answered with the owner's data within 2,000 cycles
+       while enable stays 0), ERROR during a core reset, and eight core resets that cut
+       a LEASE access at phases two core cycles apart (ERROR, or OKAY with the right
+       value). Last, with the ports opened again at MTIME 0x3000, four passes in banks
+       0 and 3, with the owner on channel 0 and then on channel 1. A read on channel 1
+       parks on an owned line whose owner keeps the recall, and enable is cleared. Each
+       channel is then offered a read of another line of the bank, with a ``pts`` 0x100
+       past every lease, and the owner answers the recall, so its writeback comes behind
+       the read offered on its channel. The parked read must get the owner's data within
+       3,000 cycles while the ports stay closed. The offered reads must get RETRY within
+       30 cycles and at least four times in all, with no FILL, RECALL or FLUSH after the
+       close and ``LTIME`` still before their ``pts``. After enable both must be served
+       with current data, and the counters must match the model.
      - Registers, Resets
    * - ``review_cases``
      - a fill on one slot with a read of its way on the other, under 60-cycle fill and
@@ -299,7 +320,16 @@ and command of set ``N`` (bank times 256 plus set).
        answered in arrival order with the line's last data, and no RECALL or FLUSH may
        go out for a line whose earlier one has no accepted writeback. Last, with LEASE
        at 0x400, victim choice in every bank: the lowest ``rts`` while no lease has ended, the lowest way once all have, and eight misses into a set
-       whose leases lie a few units apart in shuffled order.
+       whose leases lie a few units apart in shuffled order. Then, with slot-0 commands
+       landing 60 cycles after their beat and slot-1 commands at once, refills after an
+       eviction in set 22 of bank 4 and of bank 0. A line written on channel 0 is recalled
+       by a read on channel 1 and a shared line takes way 1. A read of another bank 0x1000
+       later ends both leases, and six reads at that time fill ways 2 to 7. A miss on
+       channel 0 must fill way 0 from slot 0, and a read of the evicted line on channel 1,
+       two cycles after that FILL, must fill way 1 from slot 1. In set 24 of both banks the
+       line leaves way 0 by a flush writeback instead, after the owner of way 1 has
+       written it back. The miss that flushed it fills way 0 on slot 0, and the refill
+       takes way 1 on slot 1. Every grant must carry the line's current data.
      - R1, S1, R4, R3, R5, Request outcomes, Where requests meet
    * - ``times``
      - reads far above the bank base, below it and near offset 0xFFFF, a renewal after a
@@ -459,6 +489,42 @@ passes but ``mtime_write`` (section "Known misses"). ``resets`` takes 0.6 s and 
      - pass
      - 0.1
      - 
+
+Closed ports and refills
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's bench check (``--only bench -j 3``) was run at both levels with the new cases, first on
+the RTL of commit 38d930b and then merged with the RTL whose closed ports take every request. The
+figures are the same in every run: ``requests_per_kcycle`` 2000,
+``random_bank_requests_per_kcycle`` 1836, ``hit_latency_cycles`` 7, ``miss_requests_per_kcycle`` 999
+and ``owned_writes_per_kcycle`` 408.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - RTL and bench
+     - top
+     - partition
+     - ``registers``
+   * - 38d930b, its own bench
+     - 16 of 16, 80 s
+     - not run
+     - pass
+   * - 38d930b, bench of 37f37af
+     - 15 of 16, 76 s
+     - 12 of 13, 85 s
+     - ``a read offered to the closed ports got 0 RETRYs in 100 cycles``, and the
+       parked read unanswered after 3,000 cycles in all four passes
+   * - merge 6f5febf, bench of 3a6649d
+     - 15 of 16, 82 s
+     - 12 of 13, 80 s
+     - ``a read offered to the closed ports got 1 RETRYs in 100 cycles``, the same for
+       the write beside it, then the watchdog (section "Known misses")
+
+The refill cases of ``review_cases`` pass in the last two rows, since the data array of commit
+37f37af keeps the rule. With the data array of commit 941dc56 the run failed 12 checks in the
+simulator (section "Refill after an eviction").
 
 Gate-level runs
 ~~~~~~~~~~~~~~~
@@ -809,8 +875,26 @@ the bounded check. ``make checks``, and so the release run, runs ``make formal``
 Known misses
 ------------
 
-On the current RTL every run passes, and sign-off's bench check gives 16 of 16 items at the top
-and 13 of 13 at the partition. The cases below fail on the RTL of commit 5cbd996, each on a rule of
+On the current RTL every run passes but ``registers``, and sign-off's bench check gives 15 of 16
+items at the top and 12 of 13 at the partition. A closed port answers the first READ or WRITE that
+it takes on a channel with RETRY, and then takes the resent request and every later one on that
+channel without answering them. Each channel's refused requests then wait for ever, and the run
+ends at the watchdog.
+
+.. code-block:: text
+
+   BENCH FAIL cycle 2596: a read offered to the closed ports got 1 RETRYs in 100 cycles
+   BENCH FAIL cycle 2596: a write offered to the closed ports got 1 RETRYs in 100 cycles
+   BENCH FAIL cycle 4672: traffic did not drain in 2000 cycles
+   BENCH FAIL cycle 4676: the refused requests were not served after enable
+
+This breaks the rule that a closed port answers every READ and WRITE it takes with RETRY (Interface,
+section "Registers"). A refused request is held back after a refused one until a response has been
+sent on its channel (``refused_last`` in the response select), and with the ports closed a channel
+often has no bank response to send. In a local trial with that flag cleared at the next edge, every run of the
+list passed in the simulator, ``registers`` in 7,916 cycles.
+
+The cases below fail on the RTL of commit 5cbd996, each on a rule of
 Interface, and stay in the runs. There the partition's bench also fails ``misses``, ``registers``
 and ``review_cases`` with the same messages, because it runs the whole top. Sign-off's bench check
 took 64.7 s at the top and 73.5 s at the partition on that RTL, with 8.2 s and 5.0 s of simulation,
@@ -853,18 +937,27 @@ and no run took more than 3.6 s.
 
 Every cut write of ``reset_window`` is answered ERROR, which Interface allows.
 
-Open weakness
-~~~~~~~~~~~~~
+Refill after an eviction
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-A FILL can read memory before an earlier eviction of the same line from another place has landed.
-Interface orders the data array's commands only per place, and the block has no completion input, so
-nothing holds the FILL back. With a data array that delays fills, a line evicted moments before,
-after a flush writeback or as a shared line whose data was written back, can be refilled with stale
-data. A probe bench showed such refills with the testbench's fill delay of 60 cycles and random
-traffic over few lines a set (10 of 32 sets tried), on the current RTL and on the RTL before its
-mends alike. No run of the list fails on it. A mend needs either a data array that makes an evicted
-line's data visible to later memory reads at once, which changes the data-array rules of Interface,
-or a completion input. The weakness is open (design review, row M7).
+The block has no completion input, so a FILL can be issued while an earlier command that evicts the
+same line from another place has not yet landed. The data array must then hold the FILL back until
+the evicted data is in memory, which is a rule of the data array and not of the block (design review,
+row M7). The last case of ``review_cases`` drives the refill with slot-0 commands 60 cycles late.
+With a data array that keeps only the per-place order (commit 941dc56), every refill of the four
+(a recall and a flush writeback, in banks 4 and 0) brings version 0, and the run fails 12 checks.
+
+.. code-block:: text
+
+   BENCH FAIL cycle 28236: core 111 read of line 0007800b05 (bank 4 set 22) at 0001244a: returns
+     version 0, but version 1 was written at 0001144a
+   BENCH FAIL cycle 28291: bank 4: the refill of a line evicted after a recall did not bring the
+     written-back data
+   BENCH FAIL cycle 28867: bank 4: the refill of a line evicted after a flush writeback did not
+     bring the written-back data
+
+With the rule kept the run passes on the same RTL, and so do the runs with random fill, read and
+writeback delays.
 
 Open questions
 --------------

@@ -300,6 +300,22 @@ module boyle_dir_tb;
     control_enable = value[0];
   endtask
 
+  // the close reaches the ports some cycles after the OKAY, and STATUS[2] shows when it has
+  task automatic set_enable(bit enable);
+    logic [31:0] value;
+    int polls;
+    model.ports_switching = 1;
+    write_control(32'(enable));
+    polls = 0;
+    do begin
+      u_ahb.read_register(STATUS, value);
+      polls++;
+    end while (value[2] != enable && polls < 100);
+    expect_true(value[2] == enable, $sformatf("STATUS[2] reads %0d after enable was set to %0d", value[2], enable));
+    model.ports_refuse = !enable;
+    model.ports_switching = 0;
+  endtask
+
   task automatic write_lease(int value);
     u_ahb.write_register(LEASE, value);
     model.lease = value;
@@ -1014,6 +1030,9 @@ module boyle_dir_tb;
     logic [31:0] value;
     bit error;
     int waits;
+    int read_retries;
+    int write_retries;
+    int fills;
     logic [11:0] unmapped[6];
     quiet_only = 1;
     core_rst_n = 0;
@@ -1079,7 +1098,7 @@ module boyle_dir_tb;
     u_ahb.check_register(LEASE, 32'h0000_0014);
     u_ahb.write_register(LEASE, 32'h0000_000A);
 
-    // MTIME loads as written while the ports are closed
+    // MTIME loads as write_retries while the ports are closed
     write_mtime(32'h0000_8000);
     u_ahb.check_register(MTIME, 32'h0000_8000);
     write_mtime(32'h0010_0000);
@@ -1112,19 +1131,26 @@ module boyle_dir_tb;
     u_ahb.check_register(RETRY_COUNT, 32'd0);
     check_counters();
 
-    // clearing enable closes the ports
-    write_control(32'h0);
-    core_cycles(20);
+    // clearing enable closes the ports, which refuse reads and writes until enable is set again
+    set_enable(0);
     u_ahb.check_register(STATUS, 32'h1, 32'h7);
+    read_retries = cores[6].retried;
+    write_retries = cores[7].retried;
+    fills = model.fills;
     act(6, ACT_LOAD, pick_line(6, 40, 'h900), 3);
+    act(7, ACT_STORE, pick_line(5, 40, 'h900), 3);
     core_cycles(100);
-    expect_true(cores[6].outstanding.size() == 0 && cores[6].script.size() == 1 || !xrq0_ready,
-                "a request was taken with enable clear");
-    expect_true(model.taken == 6, "a request was taken with enable clear");
-    write_control(32'h1);
-    u_ahb.check_register(STATUS, 32'h5, 32'h7);
+    expect_true(cores[6].retried >= read_retries + 2 && cores[6].busy.exists(pick_line(6, 40, 'h900)),
+                $sformatf("a read offered to the closed ports got %0d RETRYs in 100 cycles",
+                          cores[6].retried - read_retries));
+    expect_true(cores[7].retried >= write_retries + 2 && cores[7].busy.exists(pick_line(5, 40, 'h900)),
+                $sformatf("a write offered to the closed ports got %0d RETRYs in 100 cycles",
+                          cores[7].retried - write_retries));
+    expect_true(model.fills == fills, "a request taken with the ports closed filled its line");
+    set_enable(1);
     wait_idle(2000);
-    expect_true(model.taken == 7, "the waiting request was not taken after enable");
+    expect_true(cores[6].loads == 1 && cores[7].stores == 1, "the refused requests were not served after enable");
+    check_counters();
     parked_while_closed(2);
     parked_while_closed(0);
 
@@ -1165,6 +1191,13 @@ module boyle_dir_tb;
       end while (value[0] && waits < 50);
       u_ahb.check_register(LEASE, 32'h0000_000A);
     end
+
+    // LTIME follows the leases from here, for the refused reads
+    open_ports(32'h0000_3000);
+    for (int channel = 0; channel < 2; channel++) begin
+      writeback_behind_refused(0, channel);
+      writeback_behind_refused(3, channel);
+    end
   endtask
 
   // a read parked on an owned line when enable is cleared is still answered while the ports stay closed, and the
@@ -1184,9 +1217,7 @@ module boyle_dir_tb;
     core_cycles(40);
     expect_true(model.recalls == recalls + 1, "a read of an owned line sent no RECALL");
 
-    write_control(32'h0);
-    core_cycles(10);
-    expect_true(!xrq0_ready && !xrq1_ready, "request ready still high after enable was cleared");
+    set_enable(0);
     cores[1].answer_kept();
     waited = 0;
     while (cores[2].busy.exists(line) && waited < 2000) begin
@@ -1204,8 +1235,96 @@ module boyle_dir_tb;
       u_ahb.check_register(STATUS, 32'h1, 32'h5);
     end
     $display("registers: bank %0d read parked at the close answered after %0d cycles", bank, waited);
-    write_control(32'h1);
+    set_enable(1);
     wait_idle(2000);
+  endtask
+
+  // Reads offered on both channels after the close are taken and refused, so the writeback that releases a read
+  // parked before the close can pass them on its channel. The refused reads carry a pts past every lease, so LTIME
+  // shows whether they took part in it.
+  task automatic writeback_behind_refused(int bank, int channel);
+    line_t line;
+    line_t refused[2];
+    int owner;
+    int reader;
+    int retried[2];
+    int recalls;
+    int flushes;
+    int fills;
+    int loads;
+    int waited;
+    stamp_t late;
+    logic [31:0] value;
+    owner = 8 + channel;
+    reader = 11;
+    line = pick_line(bank, 46, 'h920 + channel);
+    refused[0] = pick_line(bank, 47, 'h930 + channel);
+    refused[1] = pick_line(bank, 48, 'h940 + channel);
+
+    // a read parks on an owned line whose owner keeps the recall
+    act(owner, ACT_STORE, line, 3);
+    wait_idle();
+    cores[owner].keep_recalls = 1;
+    recalls = model.recalls;
+    flushes = model.flushes;
+    loads = cores[reader].loads;
+    act(reader, ACT_LOAD, line, 3);
+    core_cycles(40);
+    expect_true(model.recalls == recalls + 1, $sformatf("bank %0d: a read of an owned line sent no RECALL", bank));
+
+    // each channel holds a read offered to the closed port
+    set_enable(0);
+    fills = model.fills;
+    late = later_of(model.ltime, latest_lease()) + 32'h100;
+    for (int i = 0; i < 2; i++) begin
+      retried[i] = cores[12 + i].retried;
+      act_at(12 + i, ACT_LOAD, refused[i], late);
+    end
+    core_cycles(30);
+    for (int i = 0; i < 2; i++)
+      expect_true(cores[12 + i].retried > retried[i],
+                  $sformatf("bank %0d: a read offered on channel %0d to the closed port got no RETRY in 30 cycles",
+                            bank, i));
+
+    // the owner's writeback comes on the given channel behind the read offered there
+    cores[owner].answer_kept();
+    waited = 0;
+    while (cores[reader].busy.exists(line) && waited < 3000) begin
+      core_cycles(1);
+      waited++;
+    end
+    expect_true(!cores[reader].busy.exists(line),
+                $sformatf("bank %0d: a read parked before the close is unanswered after %0d cycles %s %0d", bank,
+                          waited, "with the ports closed and the owner's writeback offered on channel", channel));
+    expect_true(cores[reader].loads == loads + 1 && cores[reader].cache.exists(line) &&
+                cores[reader].cache[line].value == model.current_value(line),
+                $sformatf("bank %0d: the parked read answered with the ports closed did not get the owner's data", bank));
+    $display("registers: bank %0d, writeback on channel %0d, the parked read waited %0d cycles", bank, channel,
+             waited);
+
+    // the refused reads go on getting RETRY, with no command, recall or time of their own
+    core_cycles(100);
+    for (int i = 0; i < 2; i++)
+      expect_true(cores[12 + i].busy.exists(refused[i]) && cores[12 + i].retried >= retried[i] + 4,
+                  $sformatf("bank %0d: the read on channel %0d got %0d RETRYs while the ports were closed", bank, i,
+                            cores[12 + i].retried - retried[i]));
+    expect_true(model.fills == fills && model.recalls == recalls + 1 && model.flushes == flushes,
+                $sformatf("bank %0d: %0d FILLs, %0d RECALLs and %0d FLUSHes after the close", bank,
+                          model.fills - fills, model.recalls - recalls - 1, model.flushes - flushes));
+    u_ahb.read_register(LTIME, value);
+    expect_true(!is_after(value, later_of(model.ltime, latest_lease())) && is_after(late, value),
+                $sformatf("bank %0d: LTIME %h with the ports closed, refused reads at %h", bank, value, late));
+    u_ahb.check_register(CONTROL, 32'h0);
+    u_ahb.check_register(STATUS, 32'h1, 32'h5);
+
+    // after enable the refused reads are served
+    set_enable(1);
+    wait_idle(3000);
+    for (int i = 0; i < 2; i++)
+      expect_true(cores[12 + i].cache.exists(refused[i]) &&
+                  cores[12 + i].cache[refused[i]].value == model.current_value(refused[i]),
+                  $sformatf("bank %0d: the read refused on channel %0d was not served after enable", bank, i));
+    check_counters();
   endtask
 
   // core reset stepped across core-side accesses
@@ -1690,7 +1809,134 @@ module boyle_dir_tb;
     for (int bank = 0; bank < 8; bank++)
       victim_order(bank, 32'h0000_9000 + 32'h1000 * bank);
     write_lease(10);
+    refill_after_eviction();
     check_counters();
+  endtask
+
+  function automatic bit holds_current(int core, line_t line);
+    return cores[core].cache.exists(line) && cores[core].cache[line].value == model.current_value(line);
+  endfunction
+
+  // Slot-0 commands land 60 cycles after their beat and slot-1 commands at once. A line whose written-back
+  // data sits in way 0 is evicted by a FILL on slot 0 and refilled into way 1 on slot 1 a few cycles later,
+  // and the refill must bring the written-back data.
+  task automatic refill_after_eviction();
+    int banks[2];
+    line_t written[2];
+    line_t shared[2][8];
+    stamp_t start;
+    stamp_t late;
+    banks = '{4, 0};
+    fill_delay = 0;
+    writeback_delay = 0;
+    read_delay = 0;
+    slot_delay = '{60, 0};
+
+    // the line is written on channel 0, recalled by a read on channel 1 and joined by a shared line in way 1
+    start = later_of(model.ltime, latest_lease()) + 32'h10;
+    foreach (banks[i]) begin
+      written[i] = pick_line(banks[i], 22, 'hF00);
+      for (int way = 1; way < 8; way++)
+        shared[i][way] = pick_line(banks[i], 22, 'hF00 + way);
+      act_at(16, ACT_STORE, written[i], start);
+      wait_idle();
+      act_at(17, ACT_LOAD, written[i], start + 32'h10);
+      wait_idle();
+      expect_true(holds_current(17, written[i]),
+                  $sformatf("bank %0d: the read that recalled the line did not get the owner's data", banks[i]));
+      act_at(18, ACT_LOAD, shared[i][1], start + 32'h20);
+      wait_idle();
+    end
+
+    // LTIME passes the leases of ways 0 and 1, and ways 2 to 7 take live leases
+    late = start + 32'h1000;
+    act_at(19, ACT_LOAD, pick_line(6, 22, 'hF10), late);
+    wait_idle();
+    foreach (banks[i])
+      for (int way = 2; way < 8; way++)
+        act_at(18 + way, ACT_LOAD, shared[i][way], late);
+    wait_idle();
+
+    // a miss on channel 0 evicts way 0, and a read of the evicted line on channel 1 refills it into way 1
+    foreach (banks[i]) begin
+      line_t incoming;
+      int waited;
+      incoming = pick_line(banks[i], 22, 'hF08);
+      act_at(26, ACT_LOAD, incoming, late);
+      waited = 0;
+      while (!model.get(incoming).present && waited < 100) begin
+        core_cycles(1);
+        waited++;
+      end
+      core_cycles(2);
+      act_at(27, ACT_LOAD, written[i], late);
+      wait_idle();
+      refill_checks(banks[i], "a recall", incoming, written[i], 26, 27);
+    end
+
+    foreach (banks[i])
+      refill_after_flush_writeback(banks[i], 24, start);
+    slot_delay = '{0, 0};
+    fill_delay = 60;
+    writeback_delay = 60;
+    read_delay = 1;
+  endtask
+
+  // the line leaves way 0 by a flush writeback, the miss that flushed it fills way 0 on slot 0, and the only
+  // shared way, way 1, takes the refill on slot 1
+  task automatic refill_after_flush_writeback(int bank, int set, stamp_t start);
+    line_t written;
+    line_t incoming;
+    line_t owned[8];
+    int flushes;
+    int waited;
+    for (int way = 0; way < 8; way++) begin
+      owned[way] = pick_line(bank, set, 'hF20 + way);
+      act_at(16 + way, ACT_STORE, owned[way], start + 32'h1100);
+      wait_idle();
+    end
+    written = owned[0];
+    incoming = pick_line(bank, set, 'hF28);
+    cores[16].keep_recalls = 1;
+    flushes = model.flushes;
+    act_at(26, ACT_LOAD, incoming, start + 32'h1110);
+    waited = 0;
+    while (model.flushes == flushes && waited < 100) begin
+      core_cycles(1);
+      waited++;
+    end
+    expect_true(model.flushes == flushes + 1 && model.flush_line[bank] == written,
+                $sformatf("bank %0d: a miss into a set of owned lines sent %0d FLUSHes, the last for %h", bank,
+                          model.flushes - flushes, model.flush_line[bank]));
+
+    // way 1 is written back by its owner and stays shared
+    act(17, ACT_EVICT, owned[1]);
+    core_cycles(40);
+    expect_true(!cores[17].writeback_busy.exists(owned[1]),
+                $sformatf("bank %0d: the writeback of way 1 was not answered", bank));
+
+    cores[16].answer_kept();
+    waited = 0;
+    while (!model.get(incoming).present && waited < 200) begin
+      core_cycles(1);
+      waited++;
+    end
+    core_cycles(2);
+    act_at(27, ACT_LOAD, written, start + 32'h1110);
+    wait_idle();
+    refill_checks(bank, "a flush writeback", incoming, written, 26, 27);
+  endtask
+
+  task automatic refill_checks(int bank, string cause, line_t incoming, line_t written, int miss, int refill);
+    expect_true(model.get(incoming).way == 0 && model.get(written).way == 1 &&
+                model.fill_slot.exists(incoming) && model.fill_slot[incoming] == 0 && model.fill_slot[written] == 1,
+                $sformatf("bank %0d: after %s the miss filled way %0d and the refill way %0d, expected 0 and 1",
+                          bank, cause, model.get(incoming).way, model.get(written).way));
+    expect_true(holds_current(miss, incoming),
+                $sformatf("bank %0d: the miss that evicted the line after %s did not get its data", bank, cause));
+    expect_true(holds_current(refill, written),
+                $sformatf("bank %0d: the refill of a line evicted after %s did not bring the written-back data",
+                          bank, cause));
   endtask
 
   task automatic bank_cases(int bank);
