@@ -903,7 +903,9 @@ level).
        holds a writeback back (Specification, section "Top", and Interface,
        section "Registers").
      - ``+test=registers``, a read parked when enable is cleared must be answered
-       within 2,000 cycles with the owner's data while enable stays 0
+       with the owner's data while the ports stay closed, with a READ or WRITE
+       offered on each channel ahead of the owner's writeback (banks 0 and 3, the
+       writeback on either channel); the offered requests must get RETRY
      - passes
    * - M4
      - A core reset 2,835 ps long falls 429 ps after the address edge of a CONTROL
@@ -954,10 +956,10 @@ level).
        line whose data was written back) is refilled with stale data. The RTL before
        the mends of rows M1 to M6 has the same weakness.
      - serious
-     - None in the block. A mend needs either a data array that makes an evicted
-       line's data visible to later memory reads at once, which changes the
-       data-array rules of Interface, or a completion input.
-     - the review's probe bench, which is not kept, with the testbench's fill delay of
-       60 cycles and random traffic over few lines a set (10 of 32 sets tried). No run
-       of Verification fails on it (Verification, section "Known misses").
-     - open
+      - The block has no completion input, so the order is a rule of the data array:
+        a FILL loads a line from memory only after every earlier command that
+        evicted that line's data has written it to memory, on either slot
+        (Interface, section "Rules for the cores, crossbar and data array").
+      - ``+test=review_cases``, a refill of a line evicted after a recall and after a
+        flush writeback, with slot-0 commands 60 cycles late, in banks 4 and 0
+      - passes

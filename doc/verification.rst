@@ -875,24 +875,7 @@ the bounded check. ``make checks``, and so the release run, runs ``make formal``
 Known misses
 ------------
 
-On the current RTL every run passes but ``registers``, and sign-off's bench check gives 15 of 16
-items at the top and 12 of 13 at the partition. A closed port answers the first READ or WRITE that
-it takes on a channel with RETRY, and then takes the resent request and every later one on that
-channel without answering them. Each channel's refused requests then wait for ever, and the run
-ends at the watchdog.
-
-.. code-block:: text
-
-   BENCH FAIL cycle 2596: a read offered to the closed ports got 1 RETRYs in 100 cycles
-   BENCH FAIL cycle 2596: a write offered to the closed ports got 1 RETRYs in 100 cycles
-   BENCH FAIL cycle 4672: traffic did not drain in 2000 cycles
-   BENCH FAIL cycle 4676: the refused requests were not served after enable
-
-This breaks the rule that a closed port answers every READ and WRITE it takes with RETRY (Interface,
-section "Registers"). A refused request is held back after a refused one until a response has been
-sent on its channel (``refused_last`` in the response select), and with the ports closed a channel
-often has no bank response to send. In a local trial with that flag cleared at the next edge, every run of the
-list passed in the simulator, ``registers`` in 7,916 cycles.
+On the current RTL every run of the list passes in the simulator.
 
 The cases below fail on the RTL of commit 5cbd996, each on a rule of
 Interface, and stay in the runs. There the partition's bench also fails ``misses``, ``registers``
