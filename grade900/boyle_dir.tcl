@@ -7,11 +7,13 @@
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set port_hold_extra 15
 
-# The crossbar's ready reaches the response heads' clock gates, and a request's opcode the ingress ready
-# registers, with 680 ps of the 1,111 ps cycle gone. With the 800 MHz advance of the output registers
-# and their gates the routed repair left the first path 7 ps short (run boyle_dir_900-r5), and the grade's
-# output paths keep over 100 ps, so the grade taps those registers at the mean arrival.
+# The crossbar's ready reaches the response heads' clock gates with 680 ps of the 1,111 ps cycle gone.
+# With the 800 MHz advance of the output registers and their gates the routed repair left that path
+# 7 ps short (run boyle_dir_900-r5), and the grade's output paths keep over 100 ps, so the grade taps
+# those registers at the mean arrival. Each head gate also takes its own copy of the head-free gate
+# beside it (flow/boyle_dir/3_place.tcl), without which the path missed by 17.6 ps (run boyle_dir_900-r6).
 set output_clock_advance 0.0
+set head_gate_copies 1
 
 proc repair_ports {} {
     foreach bterm [[ord::get_db_block] getBTerms] {

@@ -27,6 +27,53 @@ plan_link_layers
 global_placement -timing_driven -density $place_density
 odb::dbBlockage_destroy $fence
 
+# response head gates
+# The crossbar's ready reaches the clock gate of its response head through the queue's head-free
+# gate, which the placer keeps beside the queue's state flops in the spine logic, while the clock
+# tree later puts the clock gate among its registers, up to 180 um away, so the late input crossed
+# that distance twice (run boyle_dir_900-r6). The clock gate takes a copy of the head-free gate of
+# its own, and both stand at the mean position of the gate's registers, on the ready input's way.
+if {$head_gate_copies} {
+    foreach name {u_response0.u_head_gate.u_icg u_response1.u_head_gate.u_icg} {
+        set gate [$block findInst $name]
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+        set x [expr {round($sum_x / $count)}]
+        set y [expr {round($sum_y / $count)}]
+
+        set enable [[$gate findITerm ENA] getNet]
+        set driver ""
+        foreach iterm [$enable getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_head"]
+        foreach iterm [$driver getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                set net [odb::dbNet_create $block "[$enable getName]_head"]
+                [$gate findITerm ENA] disconnect
+                [$gate findITerm ENA] connect $net
+            }
+            [$copy findITerm $pin] connect $net
+        }
+        foreach inst [list $gate $copy] {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+        }
+        puts "place: $name and a copy of [$driver getName] ([[$driver getMaster] getName]) at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+    }
+}
+
 # link repeaters
 plan_link_repeaters
 

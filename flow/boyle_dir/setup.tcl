@@ -59,6 +59,7 @@ set clock_stage_length 80.0
 set clock_stage_delay 15.0
 set clock_pad_rounds 3
 set output_clock_advance 25.0
+set head_gate_copies 0
 # The margin is release 1.2's sign-off hold at FF (10.5 ps) plus the gap within which sign-off's
 # extraction reads nine in ten of its 50 worst endpoints below the flow on release 1.3 (1.8 ps),
 # rounded up (Top floorplan, Hold margin).
