@@ -102,3 +102,12 @@ boyle_dir_900-r5,boyle_dir,eb77f8d,3_place,-77.1,-1220.8,8.2,,,3426.9,24642,12.1
 boyle_dir_900-r5,boyle_dir,eb77f8d,4_cts,-9.8,-17.8,13.1,,,3735.5,26056,13.2,12.3
 boyle_dir_900-r5,boyle_dir,eb77f8d,5_route,-4.3,-4.9,13.2,50,0,3737.0,26010,13.2,12.6
 boyle_dir_900-r5,boyle_dir,eb77f8d,6_final,15.9,0.0,12.7,,0,3811.2,26664,13.5,12.3
+boyle_dir-r21,boyle_dir,3bd4004,3_place,6.3,0.0,10.5,,,3437.3,24612,12.2,5.8
+boyle_dir-r21,boyle_dir,3bd4004,4_cts,39.4,0.0,13.1,,,3803.9,26332,13.5,9.4
+boyle_dir-r21,boyle_dir,3bd4004,5_route,-77.7,-77.7,11.6,2758,0,3863.2,26440,13.7,10.1
+boyle_dir-r21,boyle_dir,3bd4004,6_final,57.5,0.0,12.9,,0,3945.8,27215,14.0,9.9
+boyle_dir_900-r6,boyle_dir,2615164,6_final,-17.6,-17.6,13.0,,0,,27321,,12.8
+boyle_dir_900-r7,boyle_dir,3bd4004,3_place,-35.8,-46.7,8.7,,,3435.5,24370,12.2,6.2
+boyle_dir_900-r7,boyle_dir,3bd4004,4_cts,19.2,0.0,13.1,,,3740.4,25799,13.3,11.9
+boyle_dir_900-r7,boyle_dir,3bd4004,5_route,-157.2,-710.3,12.9,3941,0,3766.2,25731,13.3,11.5
+boyle_dir_900-r7,boyle_dir,3bd4004,6_final,38.2,0.0,13.1,,0,3831.4,26319,13.6,11.2

@@ -4,6 +4,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set trunk_master [[ord::get_db] findMaster $clock_root_buffer]
 
+# The padding stages ahead of a clock gate stand beside it, up to twelve abutting in one row, and on
+# run boyle_dir-r21 nine of them and the gate drew the VSS rail 13.5 mV (2.14%) down at one spot of
+# the spine. Every trunk buffer keeps half its width free on either side when legalized.
+set_placement_padding -masters $clock_root_buffer -left 11 -right 11
+
 proc clock_buffer {input x y name} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $::trunk_master $name]
