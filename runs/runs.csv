@@ -111,3 +111,11 @@ boyle_dir_900-r7,boyle_dir,3bd4004,3_place,-35.8,-46.7,8.7,,,3435.5,24370,12.2,6
 boyle_dir_900-r7,boyle_dir,3bd4004,4_cts,19.2,0.0,13.1,,,3740.4,25799,13.3,11.9
 boyle_dir_900-r7,boyle_dir,3bd4004,5_route,-157.2,-710.3,12.9,3941,0,3766.2,25731,13.3,11.5
 boyle_dir_900-r7,boyle_dir,3bd4004,6_final,38.2,0.0,13.1,,0,3831.4,26319,13.6,11.2
+boyle_dir-r22,boyle_dir,3bd4004,3_place,6.3,0.0,10.5,,,3437.3,24612,12.2,5.8
+boyle_dir-r22,boyle_dir,3bd4004,4_cts,42.1,0.0,13.1,,,3759.5,26141,13.3,12.1
+boyle_dir-r22,boyle_dir,3bd4004,5_route,-23.0,-23.0,12.9,3853,0,3801.8,26194,13.5,12.3
+boyle_dir-r22,boyle_dir,3bd4004,6_final,107.0,0.0,13.5,,0,3871.0,26797,13.7,12.0
+boyle_dir_900-r8,boyle_dir,3bd4004,3_place,-35.8,-46.7,8.7,,,3435.5,24370,12.2,6.2
+boyle_dir_900-r8,boyle_dir,3bd4004,4_cts,7.5,0.0,13.0,,,3790.9,26062,13.4,10.1
+boyle_dir_900-r8,boyle_dir,3bd4004,5_route,-175.5,-1656.5,12.9,1423,0,3806.0,26168,13.5,10.5
+boyle_dir_900-r8,boyle_dir,3bd4004,6_final,3.1,0.0,13.1,,0,3867.9,26700,13.7,10.3

@@ -4,37 +4,37 @@ boyle_dir,bench_miss_requests_per_kcycle,999
 boyle_dir,bench_owned_writes_per_kcycle,408
 boyle_dir,bench_random_bank_requests_per_kcycle,1836
 boyle_dir,bench_requests_per_kcycle,2000
-boyle_dir,cell_area_um2,3890.94
+boyle_dir,cell_area_um2,3871.05
 boyle_dir,core_area_um2,197517
 boyle_dir,die_area_um2,198504
 boyle_dir,excepted_endpoints,3126
 boyle_dir,exceptions,22
-boyle_dir,hold_slack_ns,0.012099
+boyle_dir,hold_slack_ns,0.009077
 boyle_dir,max_delays_ns,12.7725
 boyle_dir,period_ns,1.25
-boyle_dir,power_mw,243.547
-boyle_dir,setup_slack_ns,0.018041
-boyle_dir,synth_cells,15687
-boyle_dir,timed_endpoints,21170
-boyle_dir,wire_length_um,610665
+boyle_dir,power_mw,243.846
+boyle_dir,setup_slack_ns,0.114964
+boyle_dir,synth_cells,16133
+boyle_dir,timed_endpoints,21202
+boyle_dir,wire_length_um,626463
 boyle_dir_900,bench_hit_latency_cycles,7
 boyle_dir_900,bench_miss_requests_per_kcycle,1003
 boyle_dir_900,bench_owned_writes_per_kcycle,408
 boyle_dir_900,bench_random_bank_requests_per_kcycle,1836
 boyle_dir_900,bench_requests_per_kcycle,2000
-boyle_dir_900,cell_area_um2,3811.17
+boyle_dir_900,cell_area_um2,3867.91
 boyle_dir_900,core_area_um2,197517
 boyle_dir_900,die_area_um2,198504
-boyle_dir_900,excepted_endpoints,3128
+boyle_dir_900,excepted_endpoints,3132
 boyle_dir_900,exceptions,22
-boyle_dir_900,hold_slack_ns,0.005127
+boyle_dir_900,hold_slack_ns,0.010985
 boyle_dir_900,max_delays_ns,12.4598
 boyle_dir_900,period_ns,1.111
-boyle_dir_900,power_mw,277.515
-boyle_dir_900,setup_slack_ns,0.00454
-boyle_dir_900,synth_cells,16201
-boyle_dir_900,timed_endpoints,21170
-boyle_dir_900,wire_length_um,627959
+boyle_dir_900,power_mw,277.735
+boyle_dir_900,setup_slack_ns,0.006054
+boyle_dir_900,synth_cells,16303
+boyle_dir_900,timed_endpoints,21212
+boyle_dir_900,wire_length_um,619409
 boyle_dir_eco,bench_hit_latency_cycles,7
 boyle_dir_eco,bench_miss_requests_per_kcycle,1011
 boyle_dir_eco,bench_owned_writes_per_kcycle,408
@@ -89,7 +89,7 @@ dir_bank,synth_cells,20336
 dir_bank,timed_endpoints,20100
 dir_bank,wire_length_um,257389
 dir_bank_900,bench_hit_latency_cycles,7
-dir_bank_900,bench_miss_requests_per_kcycle,992
+dir_bank_900,bench_miss_requests_per_kcycle,1003
 dir_bank_900,bench_owned_writes_per_kcycle,408
 dir_bank_900,bench_random_bank_requests_per_kcycle,1836
 dir_bank_900,bench_requests_per_kcycle,2000
