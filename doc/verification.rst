@@ -1226,7 +1226,7 @@ synchronizers as ``core_rst_n`` moves, and these were not judged.
 Trials
 ~~~~~~
 
-``hclk`` runs at 5 ns and ``core_clk`` at 1.25 ns, offset by 400 ps. Each trial resets both sides,
+``hclk`` runs at 5 ns and ``core_clk`` at 1.25 ns (1.111 ns on the grade's top), offset by 400 ps. Each trial resets both sides,
 waits six ``hclk`` edges and reads LEASE (0x014) on the AHB pins, with ``ahb_hready`` taken from
 ``ahb_hreadyout``. The edge that takes the address phase is edge 0. ``core_rst_n`` falls at an
 offset before edge 0 (phase ``address``), edge 1, where the port is in START (phase ``start``), or
@@ -1278,11 +1278,19 @@ the netlist by their register names (``tests/gls/port_flops.py``).
 Results
 ~~~~~~~
 
-On the final netlist of run boyle_dir-r20 the six runs (``make -j 6 gls.reset_edge.top``, 82 s) give
+On the final netlist of run boyle_dir-r22 the six runs (``make -j 6 gls.reset_edge.top``, 92 s) give
 14,400 trials and none fails. A timing check on a port flop is met in 9 trials of each phase at SS
-(-175 to -167 ps) and 5 at FF (-68 to -64 ps), and every one of them ends in one decision. These
-runs read LEASE with a 20 ns reset. A short reset that cuts a write is run only on the RTL (run
-``reset_window``), and no timed run was made on the grade's top.
+(-134 to -126 ps) and 5 at FF (-54 to -50 ps), and every one of them ends in one decision.
+
+The grade's top runs the same trials with ``core_clk`` at 1,111 ps (``make -j 6 GRADE=900
+gls.reset_edge.top``, which passes the period to the testbench as ``+core_period``). On the final
+netlist of run boyle_dir_900-r8 none of the 14,400 trials fails. Because the two clocks no longer
+keep a fixed phase, the timing checks on port flops are met at scattered offsets, in 22, 22 and 53
+trials of the address, start and wait phases at SS and in 11, 11 and 16 at FF, and every one of
+those trials ends in one decision.
+
+These runs read LEASE with a 20 ns reset. A short reset that cuts a write is run only on the RTL
+(run ``reset_window``).
 
 The table below is from one run on each of the final netlists of ECO 1 and ECO 2 that the build
 folder held at release 1.6. Offsets are given in ps before the edge of the phase.

@@ -1,5 +1,5 @@
 GLS_DIR := tests/gls
-GLS_BUILD := $(BUILD)/gls
+GLS_BUILD := $(BUILD)/gls$(if $(GRADE),_$(GRADE))
 GLS_CORNERS := ss ff
 GLS_PHASES := address start wait
 GLS_FIRST ?= -2400
@@ -50,7 +50,8 @@ $(GLS_BUILD)/$(1)/$(2)/boyle_dir.sdf: $(GLS_BUILD)/$(1)/inputs.sum $(GLS_DIR)/wr
 	mv $$@.tmp $$@
 
 # The run's own exit status goes into its log, since a failed trial is a result and not a fault.
-$(GLS_BUILD)/$(1)/$(2)/%.log: GLS_PLUSARGS = +phase=$$* +first=$(GLS_FIRST) +last=$(GLS_LAST) +step=$(GLS_STEP)
+$(GLS_BUILD)/$(1)/$(2)/%.log: GLS_PLUSARGS = +phase=$$* +first=$(GLS_FIRST) +last=$(GLS_LAST) +step=$(GLS_STEP) \
+  +core_period=$(CORE_PERIOD_PS)
 $(GLS_BUILD)/$(1)/$(2)/%.log: $(GLS_BUILD)/$(1)/$(2)/boyle_dir.sdf $(GLS_BUILD)/$(1)/files.f \
   $(GLS_BUILD)/$(1)/port_flops.svh
 	$$(call simulate_timed,$(GLS_BUILD)/$(1)/files.f,reset_edge_tb,reset_edge_tb.dut,$$<,$(GLS_TRIPLE_$(2)),$$(@:.log=.tchk),$$(GLS_PLUSARGS),$$@.tmp); \

@@ -3,7 +3,6 @@
 module reset_edge_tb;
 
   localparam int HCLK_PERIOD = 5000;
-  localparam int CORE_PERIOD = 1250;
   localparam int CORE_PHASE = 400;
   localparam int RESET_LENGTH = 20000;
   localparam int SETTLE_CYCLES = 6;
@@ -39,9 +38,16 @@ module reset_edge_tb;
 
   always #(HCLK_PERIOD / 2) hclk = !hclk;
 
+  // core clock period in ps, 1250 unless +core_period= gives the product's own
+  int core_period = 1250;
+
   initial begin
+    void'($value$plusargs("core_period=%d", core_period));
     #CORE_PHASE;
-    forever #(CORE_PERIOD / 2) core_clk = !core_clk;
+    forever begin
+      #(core_period / 2) core_clk = 1'b1;
+      #(core_period - core_period / 2) core_clk = 1'b0;
+    end
   end
 
   // one subordinate on the bus, so its own hreadyout is the bus's hready
