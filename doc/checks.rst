@@ -334,26 +334,25 @@ sign-off's extraction or timing tables take them from ``build/signoff/dir_bank_9
 ``build/checks_900``.
 
 ==============================  ================================================================================
-Target                          Result on runs dir_bank_900-r2 and boyle_dir_900-r4 of release 1.6
+Target                          Result on runs dir_bank_900-r3 and boyle_dir_900-r8
 ==============================  ================================================================================
-``checks.floorplan.dir_bank``   PASS, 22 items
+``checks.floorplan.dir_bank``   FAIL, 1 of 22 items, the utilization of 57.7% (pending row)
 ``checks.floorplan.boyle_dir``  FAIL, 1 of 31 items, the 24 um spine (section "Floorplan and scan")
 ``dir_bank.equiv``              PASS, equivalent
-``top.equiv``                   PASS on r3, both steps equivalent. Step 2 on r4: equivalent (release 1.6 run)
-``checks.vt_share``             PASS, 19.7% SLVT in the partition, 14.8% at the top, 19.1% over both
-``checks.hold_buffers``         PASS, 0.97% of the cell area in the partition, 1.19% at the top, 0.99% over both
+``top.equiv``                   PASS, both steps equivalent
+``checks.vt_share``             PASS, 23.5% SLVT in the partition, 10.3% at the top, 22.1% over both
+``checks.hold_buffers``         PASS, 0.90% of the cell area in the partition, 1.46% at the top, 0.96% over both
 ``checks.four_state``           PASS
 ``checks.scan.dir_bank``        PASS, 6 chains
 ``checks.scan.boyle_dir``       PASS, 56 chains
 ``checks.flat_timing``          PASS at SS and FF in both modes, 5 items each
-``checks.cells``                written, 25,882 cells of the top by origin
-``checks.notch_trial``          PASS on r3's abstract, 42 of 42 nets routed. On r4's abstract: PASS, 42 of 42 (release 1.6 run)
-``checks.wire_plan``            FAIL on r4 (release 1.6 run): one planned link pin, ``repeater_u_bank6_12_2/A``, at 155.1 ps against 150 ps on sign-off's SS extraction, a listed miss
-``checks.hold_gap``             PASS on r4: gap over the 50 worst sign-off endpoints at most 8.6 ps, median 4.8 ps
-``checks.partition_inputs``     PASS on r4 at SS, TT and FF, the least 11.7 ps at FF
+``checks.cells``                written, 26,700 cells of the top by origin, 2 unclassified
+``checks.notch_trial``          PASS, 42 of 42 nets routed
+``checks.wire_plan``            PASS, no planned link pin over 150 ps at SS (worst load pin 279.9 ps)
+``checks.hold_gap``             PASS, gap over the 50 worst sign-off endpoints at most 17.3 ps, median 3.3 ps
+``checks.partition_inputs``     PASS at SS, TT and FF, the least 12.3 ps at FF
 ==============================  ================================================================================
 
-Step 1 of ``top.equiv`` and the four-state run read only the synthesized netlist and the RTL, which
-r3 and r4 share. Step 2 and the notch trial were run on r3 alone. The notch trial and the last three
-read the top's abstract or sign-off's extraction of the top, which the grade's hand-off and the top's
-whole sign-off run write.
+The two unclassified cells of the census are the copies of the head-free gate that the grade's
+response head gates take (Top floorplan, section "900 MHz grade"). The results come from one
+``make grade900.grade.checks`` in the working build at commit 2f1240c.

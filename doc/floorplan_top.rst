@@ -401,8 +401,8 @@ wires need the rest. The routed layout of run boyle_dir-r19 has no router marker
 .. figure:: images/boyle_dir_routed.png
    :width: 320
 
-   The final layout of run boyle_dir-eco2, the top of ECO 2 on ECO 1's top of run boyle_dir-r19,
-   drawn by ``make eco2.pictures`` at commit 76ad1e2 from its final DEF without M8 and M9.
+   The final layout of run boyle_dir-r22, drawn by ``make build/boyle_dir/boyle_dir_routed.png`` at
+   commit 2f1240c from its final DEF without M8 and M9.
 
 Wire plan
 ---------
@@ -571,16 +571,20 @@ whole pitch short of the narrower die, so the east column of bank 3 had no bump.
 Sign-off judges the static drop at SS. The top's share is 2% of 0.63 V (12.6 mV), with 1% (6.3 mV)
 left to the partition, at 4 mW for each of the 32 SRAMs. The final stage runs its own static analysis
 at SS with the bumps held at 0.63 V and the same feed points as sources, and writes the voltage of
-every supply pin. Its figure is the flow's estimate and not the judged one. On run boyle_dir-r20 it
-reads 3.20% on VDD and 4.99% on VSS against sign-off's 1.64% and 1.65%, and it rose where sign-off's
-fell when M8 and M9 were widened, so it does not rank grids either.
+every supply pin. Its figure is the flow's estimate and not the judged one. On run boyle_dir-r22 it
+reads 2.55% on VDD and 3.44% on VSS against sign-off's 1.57% and 1.53%, and on run boyle_dir-r20 it
+rose where sign-off's fell when M8 and M9 were widened, so it does not rank grids either.
 
 M8 and M9 carry every partition's current from the bumps, so both take straps of 2.0 um, the widest
 that the layers allow. In layout trials of the top alone (run boyle_dir-r20), with sign-off's
 analysis at SS and each partition taken at 29.2 mW, 1.6 um straps (M8 on a 10 um pitch) dropped
 16.0 mV (2.54%) on VSS at the spine's clock gates. One more narrow M7 strap of each net in the spine
-overflowed the router in the spine's north half, so it is not used. In sign-off of run boyle_dir-r20
-the top drops 10.3 mV (1.64%) on VDD and 10.4 mV (1.65%) on VSS, at the clock root.
+overflowed the router in the spine's north half, so it is not used. The clock tree's trunk buffers
+keep 11 sites of placement padding on either side (``flow/boyle_dir/4_cts.tcl``). Without it the
+nine padding stages of one dispatch clock gate stood abutting in one row of the spine, and sign-off
+read 13.5 mV (2.14%) on VSS there (run boyle_dir-r21). In sign-off of run boyle_dir-r22 the top drops
+9.89 mV (1.57%) on VDD and 9.65 mV (1.53%) on VSS, both inside partitions (``u_bank2`` and
+``u_bank3``).
 
 Clock
 -----
@@ -823,57 +827,64 @@ plan and clock tree come from the 800 MHz top settings, on the partition of run 
 floorplan check finds the eight partitions at their planned places and the 395 west, 42 notch and
 255 south pins on their edges, and fails only on the 24 um spine, as on the 800 MHz top. The grade's
 top is one build of the RTL from synthesis at 1.111 ns to GDS, not an edit of a routed database, so
-neither ECO's procedures are used. The figures are those of run boyle_dir_900-r4, the grade's top of
-release 1.6, which bounds the result link at 682.15 ps (Partition port budgets, section "900 MHz
-grade").
+neither ECO's procedures are used. The figures are those of run boyle_dir_900-r8, on the
+partition of run dir_bank_900-r3, with the result link bounded at 682.15 ps (Partition port budgets,
+section "900 MHz grade").
 
-Port repairs
-~~~~~~~~~~~~
+Grade settings
+~~~~~~~~~~~~~~
 
-The grade's top settings (``grade900/boyle_dir.tcl``) give the routed repair round a procedure
-``repair_ports``, and add nothing else.
+The grade's top settings (``grade900/boyle_dir.tcl``) change three things.
 
-* Setup repair in the later stages can move loads of a static input from its port buffer onto the
-  port's own net, which sign-off's port check fails. On run boyle_dir_900-r2 this left ``slice_id[0]``
-  and ``slice_id[3]`` driving gates directly. The round therefore inserts a BUFx2 (RVT) on every input
-  port whose net reaches a cell other than a buffer, an inverter or a delay cell. On run
-  boyle_dir_900-r3, where the round was added, it inserted two. On run boyle_dir_900-r4 it inserted
-  one, on ``slice_id[0]``, and sign-off's port check passes.
-* The output ports (``xrq*_ready``, ``xrs*``, ``dac_*`` and ``orc_*``) are given a minimum output
-  delay of -15 ps from the mean arrival for the round's hold repair, on top of the 13 ps margin.
-  Flat timing counts the budgets from the mean arrival of every flop of both levels, which lies about
-  17 ps after the top's own at FF, and on run boyle_dir_900-r2 it found ``xrs0_data[89]`` 1.1 ps short
-  of hold.
+* The output registers and their clock gates are tapped at the mean arrival, not 25 ps ahead of it.
+  The crossbar's ready reaches the response heads' clock gates with 680 ps of the 1,111 ps cycle
+  gone, and the earlier tap left that path 7 ps short after the routed repair (run
+  boyle_dir_900-r5), while the grade's
+  output paths keep over 100 ps.
+* Each response head's clock gate takes its own copy of the AO21 that forms the head-free term,
+  fed by the same nets and placed at the mean position of the gate's registers
+  (``flow/boyle_dir/3_place.tcl``). The shared gate stands beside the queue's state flops, 176 um
+  from the ready pin, and the path up the spine and back missed the gating check by 17.6 ps in the
+  flow's final stage (run boyle_dir_900-r6).
+* The routed repair round runs a procedure ``repair_ports``. Setup repair in the later stages can
+  move loads of a static input from its port buffer onto the port's own net, which sign-off's port
+  check fails, so the round inserts a BUFx2 (RVT) on every input port whose net reaches a cell other
+  than a buffer, an inverter or a delay cell. On run boyle_dir_900-r8 it inserted none. The round
+  also gives the output ports (``xrq*_ready``, ``xrs*``, ``dac_*`` and ``orc_*``) a minimum output
+  delay of -15 ps from the mean arrival for its hold repair, on top of the 13 ps margin. Flat timing
+  counts the budgets from the mean arrival of every flop of both levels, which lies about 17 ps
+  after the top's own at FF (run boyle_dir_900-r2).
 
 Stages
 ~~~~~~
 
 Setup is taken at SS and hold at FF, with the flow's estimates up to the repair round and its
-extraction at the final stage. The bound of 682.15 ps enters the timing of every stage, so run
-boyle_dir_900-r4 was laid out again. The change moved the timing-driven placement, and the layout
-differs from r3's throughout.
+extraction at the final stage.
 
-==============  ========  ========  =========  =======  ==============
-Stage           WNS (ps)  TNS (ps)  Hold (ps)  Cells    Cell area (um2)
-==============  ========  ========  =========  =======  ==============
-3_place         38.1      0.0       9.6        23,374   3,330.7
-4_cts           -16.4     -16.4     13.1       25,135   3,691.0
-5_route         -124.1    -223.3    12.9       25,162   3,709.8
-6_eco           -141.5    -263.9    10.3       25,882   3,789.7
-6_final         12.2      0.0       13.2       25,882   3,789.7
-==============  ========  ========  =========  =======  ==============
+.. figure:: images/boyle_dir_900_routed.png
+   :width: 320
 
-The tree stage misses only on the path from ``xrs1_ready`` to the clock gate of the response head
-(``u_response1.u_head_gate``), which the final extraction meets by 12.2 ps. That path stays the
-worst of the top (Partition port budgets, section "Top ports"). The routed and repair stages also
-miss on the result link of bank 1 on the router's estimates, by up to 141.5 ps from
-``u_bank1/res_data[19]`` to ``g_link[1].u_return.head_data[19]``, and the repair stage by up to
-8.2 ps on two result bits of bank 3. The final stage meets every result link, the least being
-bank 3's at 26.4 ps (``res_data[83]``). The hold figure of the repair round is that of ``orc_ready``
-into ``u_register_file.recall_seen`` after the round routed its changes, 2.7 ps short of the 13 ps
-margin on the estimates. The final stage reads +13.2 ps, and flat timing over both levels passes hold at FF by 12.8 ps
-(Integration, section "900 MHz grade").
+   The final layout of run boyle_dir_900-r8 without M8 and M9, drawn by ``make GRADE=900
+   build/boyle_dir_900/boyle_dir_routed.png`` at commit 2f1240c from its final DEF.
 
-The repair round added 720 cells: 640 buffers for slew, the port buffer and 79 hold buffers. The top
-has 580 hold buffers (1.19% of its cell area), 1,513 planned repeaters and 14.8% SLVT cells, and the
-router left no marker.
+==============  ========  =========  =========  =======  ==============
+Stage           WNS (ps)  TNS (ps)   Hold (ps)  Cells    Cell area (um2)
+==============  ========  =========  =========  =======  ==============
+3_place         -35.8     -46.7      8.7        24,370   3,435.5
+4_cts           7.5       0.0        13.0       26,062   3,790.9
+5_route         -175.5    -1,656.5   12.9       26,168   3,806.0
+6_eco           -183.6    -1,734.3   12.9       26,700   3,867.9
+6_final         3.1       0.0        13.1       26,700   3,867.9
+==============  ========  =========  =========  =======  ==============
+
+The routed and repair stages miss on the router's estimates, mostly from ``dac_ready`` into the
+command head's clock gate and the response heads' state flops (-183.6 ps at the repair round). The
+final extraction meets every path. Its least margin is bank 3's request link against the flow's
+link budget (3.1 ps, ``u_dispatch.link_data[350]`` to ``u_bank3``), and the least in ``core_clk``
+is 29.9 ps, from ``g_link[6].u_return.head_data[35]`` into ``u_response1.out_data[45]``. Sign-off
+reads +6.1 ps on the same link and +11.0 ps of hold at FF, and flat timing over both levels +20.6 ps
+and +11.9 ps (Integration, section "900 MHz grade").
+
+The repair round added 532 cells: 514 buffers for slew, 4 for design repair and 14 hold buffers.
+The top has 738 hold buffers (1.46% of its cell area), 1,425 planned repeaters and 10.3% SLVT cells,
+and the router left no marker.

@@ -6,11 +6,9 @@ notch is left to the slice's data array, and its pins face the crossbar on the w
 array on the two notch edges and the network, register fabric and tester on the south edge. The
 block's behaviour at its ports is given in Interface and its design in Specification. The shipped
 top is the top level's own build from the RTL (``build/boyle_dir``, sign-off configuration
-``signoff/boyle_dir.toml``). The figures below are those of the layouts of release 1.6, run
-boyle_dir-eco2 (the top of ECO 2, made on ECO 1's top of run boyle_dir-eco1) for the top and run
-dir_bank-r7 for the partition, except where a section names another run. ECO 2 left the outline, the
-pins and the partitions as they were on ECO 1, which sign-off's frozen check confirms on
-boyle_dir-eco2.
+``signoff/boyle_dir.toml``). The figures below are those of run boyle_dir-r22 for the top and run
+dir_bank-r8 for the partition, laid out at commit 2f1240c from the RTL of commit 3bd4004, except where
+a section names another run.
 
 Outline
 -------
@@ -39,8 +37,8 @@ Pins
 ----
 
 Signal pins are on M4 (west edge and notch west edge) and M5 (south edge and notch south edge),
-and both clocks are on M6. Pins of one edge stand at least 0.384 um apart, and each bus is in bit
-order.
+and both clocks are on M6. Pins placed in a region of their edge stand at least 0.384 um apart, the
+recall and register pins on the south edge 0.144 um, and each bus is in bit order.
 
 ======================================================  ============  =====  ==========================
 Ports                                                   Edge          Layer  Position (um)
@@ -81,7 +79,7 @@ release 1.0 (run boyle_dir-r11)    0.1 um short of the  104 shorts   42 of 42 wi
                                                         obstruction
 run boyle_dir-r17                  on the edge, cut     0            42 of 42 routed, 10.334 um     PASS
                                    over each pin
-run boyle_dir-eco2                 on the edge, cut     0            42 of 42 routed, 10.334 um     PASS
+run boyle_dir-r22                  on the edge, cut     0            42 of 42 routed, 10.334 um     PASS
                                    over each pin
 =================================  ===================  ===========  =============================  ======
 
@@ -107,67 +105,67 @@ Clocks
 
 The ``core_clk`` tree is balanced over both levels. From the port, a trunk of SLVT buffers runs
 along the spine and the channels to the clock port of each partition, and the partition's own tree
-(201.7 ps in its SS view, 159.5 ps at TT, 139.5 ps at FF) ends at its flops and SRAMs. The top's
+(164.6 ps in its SS view, 134.9 ps at TT, 120.1 ps at FF) ends at its flops and SRAMs. The top's
 own registers are padded to the same arrival. ``hclk`` has a short tree of its own in the
 south-west corner and is not balanced with ``core_clk``.
 
 Insertion from the ``core_clk`` port to every flop and SRAM clock pin must be at most 595 ps at SS
 with the 5% late derate, and the spread of arrival over every such pin of both levels at most
-100 ps. The flat timing check over both levels (run boyle_dir-eco2 with dir_bank-r7) gives:
+100 ps. The flat timing check over both levels (run boyle_dir-r22 with dir_bank-r8) gives:
 
 ==========  ===========================  ================  ================  ================
 Corner      Insertion, latest, derated   Skew              Setup             Hold
 ==========  ===========================  ================  ================  ================
-SS          450.2 ps                     67.3 ps           +20.0 ps          +29.0 ps
-FF          307.2 ps                     50.3 ps           +267.8 ps         +11.8 ps
+SS          435.0 ps                     68.8 ps           +36.2 ps          +29.1 ps
+FF          309.7 ps                     61.0 ps           +274.0 ps         +12.5 ps
 ==========  ===========================  ================  ================  ================
 
-Sign-off of the top on its own, with the partition's Liberty views, reads a hold slack of +12.9 ps
-at FF on run boyle_dir-eco2, on a register path of the command queue (``u_command.skid_data[2]`` to
-``u_command.out_data[2]``). Release 1.3 read +10.9 ps on a scan input of the slice time's reported
-``mts``, which ECO 1 gave a delay cell. The flow repairs hold on the layout tool's parasitics to a
-margin of 13 ps (Top floorplan, section "Clock", subsection "Hold margin"). At the 50 worst endpoints
-the sign-off command's extraction reads 0.5 ps less in the median, 1.8 ps less at the 90th
-percentile and up to 10.1 ps less on release 1.3, and 0.5 ps, 1.4 ps and up to 5.1 ps less on
-boyle_dir-eco2. The flow's final stage reads +13.0 ps. Flat timing reads +11.8 ps as the worst of both
-levels, on a scan input of every partition (``u_ingress.beat[50]``, where the partition's own
-sign-off reads +11.7 ps), and +12.0 ps as the worst of the top, on an output port
-(``xrs0_data[25]``).
+Sign-off of the top on its own, with the partition's Liberty views, reads a hold slack of +9.1 ps
+at FF on run boyle_dir-r22, on a scan input of the slice time's reported ``mts``
+(``g_link[3].u_return.head_valid`` to ``u_slice_time.reported_mts[14]``). The flow repairs hold on
+the layout tool's parasitics to a margin of 13 ps (Top floorplan, section "Clock", subsection "Hold
+margin"), and its final stage reads +13.5 ps. At the 50 worst endpoints the sign-off command's
+extraction reads 0.4 ps less in the median, 2.3 ps less at the 90th percentile and up to 11.1 ps
+less, and 8.6 ps less on that scan input. Flat timing reads +12.5 ps as the worst of both levels, on
+a scan input of every partition (``u_ingress.u_request_queue.entry_valid[0]``, where the partition's
+own sign-off reads +12.4 ps on the same path). Its report lists the 20 worst ``core_clk`` paths, all
+inside the partitions, so the top's worst is known only for run boyle_dir-eco2 (+12.0 ps, on the
+output port ``xrs0_data[25]``).
 
 The chip's slice root must account for this insertion when it balances the crossbar, the data array
 and the network against the block.
 
 The latency to expect at each partition clock port, and at the sinks behind it, is given below as
 propagated arrival from the ``core_clk`` port without derate. It comes from the clock arrival table
-of run boyle_dir-eco2 (flat timing over both levels with dir_bank-r7), which lists every partition
+of run boyle_dir-r22 (flat timing over both levels with dir_bank-r8), which lists every partition
 clock port, flop group and SRAM clock pin by instance at SS and FF.
 
 =============  ============  ============  ===============  ===============  ===============  ===============
 Instance       Port SS (ps)  Port FF (ps)  Flops SS (ps)    Flops FF (ps)    SRAMs SS (ps)    SRAMs FF (ps)
 =============  ============  ============  ===============  ===============  ===============  ===============
-``u_bank0``    206.1         138.2         388.3 to 413.7   259.0 to 281.3   370.4 to 374.2   249.3 to 254.2
-``u_bank1``    199.1         136.6         381.9 to 407.4   257.9 to 280.2   364.1 to 367.9   248.1 to 253.0
-``u_bank2``    209.3         146.8         393.2 to 418.6   268.6 to 290.9   375.3 to 379.1   258.9 to 263.8
-``u_bank3``    210.3         149.1         393.2 to 418.7   270.3 to 292.6   375.4 to 379.2   260.5 to 265.4
-``u_bank4``    197.6         131.6         379.3 to 404.8   252.1 to 274.4   361.5 to 365.3   242.3 to 247.2
-``u_bank5``    209.7         148.4         392.3 to 417.8   269.4 to 291.7   374.5 to 378.3   259.6 to 264.6
-``u_bank6``    209.5         146.2         392.6 to 418.0   267.6 to 289.9   374.7 to 378.5   257.8 to 262.7
-``u_bank7``    209.6         147.6         392.5 to 418.0   268.8 to 291.1   374.7 to 378.5   259.0 to 263.9
+``u_bank0``    228.9         159.2         370.9 to 395.5   249.1 to 276.8   346.0 to 357.1   234.0 to 251.9
+``u_bank1``    230.5         161.5         370.5 to 395.0   250.1 to 277.9   345.5 to 356.7   234.9 to 253.0
+``u_bank2``    247.6         177.3         389.7 to 414.3   267.3 to 294.9   364.8 to 375.9   252.1 to 270.0
+``u_bank3``    232.8         169.8         373.8 to 398.3   259.0 to 286.7   348.8 to 360.0   243.9 to 261.8
+``u_bank4``    236.9         164.3         376.9 to 401.4   253.0 to 280.7   351.9 to 363.1   237.8 to 255.8
+``u_bank5``    236.6         172.5         378.6 to 403.1   262.4 to 290.0   353.6 to 364.7   247.2 to 265.1
+``u_bank6``    235.6         169.6         376.6 to 401.1   258.9 to 286.6   351.6 to 362.7   243.7 to 261.7
+``u_bank7``    234.7         171.1         375.7 to 400.3   260.4 to 288.1   350.8 to 361.9   245.2 to 263.2
 =============  ============  ============  ===============  ===============  ===============  ===============
 
-The top's 4,589 ``core_clk`` flops lie between 381.0 and 428.7 ps at SS (mean 417.5 ps) and between
-250.9 and 289.4 ps at FF (mean 275.2 ps). Its 102 ``hclk`` flops, four more than on ECO 1, lie
-between 78.0 and 79.5 ps at SS and between 47.0 and 48.2 ps at FF. The Liberty views of the top carry
-the latency of each clock port as clock-tree arcs.
+The top's 4,601 ``core_clk`` flops lie between 367.8 and 411.0 ps at SS (mean 398.1 ps) and between
+243.5 and 274.1 ps at FF (mean 263.0 ps). Its 105 ``hclk`` flops lie between 84.7 and 87.6 ps at SS
+and between 50.5 and 53.5 ps at FF. The Liberty views of the top carry the latency of each clock
+port as clock-tree arcs.
 
 Port timing
 -----------
 
 The port budgets at SS are listed in Interface, section "Ports". Each input and output delay counts
 from the mean clock arrival of the top level's own registers, not from the clock port. For
-``core_clk`` that mean is 417.5 ps after the port at SS and 275.2 ps at FF on run boyle_dir-eco2
-(424.0 and 280.7 ps on release 1.2). The budgets assume a BUFx4 driver on every input and 5 fF on
-every output, at SS (0.63 V, 100 C) with 5% on-chip variation. Every minimum delay is 0.
+``core_clk`` that mean is 398.1 ps after the port at SS and 263.0 ps at FF on run boyle_dir-r22. The
+budgets assume a BUFx4 driver on every input and 5 fF on every output, at SS (0.63 V, 100 C) with 5%
+on-chip variation. Every minimum delay is 0.
 
 Timing exceptions
 -----------------
@@ -281,9 +279,9 @@ Static IR drop is judged at SS (0.63 V, 100 C) and is at most 3% of that supply 
 1% (6.3 mV) in the partitions and 2% (12.6 mV) at the top, counted from the bumps with 4 mW for each
 of the 32 SRAMs. The chip's own drop above the bumps is outside this share.
 
-In the sign-off run on boyle_dir-r20, with each partition at the 29.04 mW of its own run
-(dir_bank-r8, SS workload), the top drops 10.3 mV (1.64%) on VDD at the clock stage of ``u_bank2``
-and 10.4 mV (1.65%) on VSS at the clock root. The partition's own drop in its run is 2.52 mV (0.40%). A
+In the sign-off run on boyle_dir-r22, with each partition at the 29.04 mW of its own run
+(dir_bank-r8, SS workload), the top drops 9.89 mV (1.57%) on VDD at ``u_bank2`` and 9.65 mV (1.53%)
+on VSS at ``u_bank3``. The partition's own drop in its run is 2.52 mV (0.40%). A
 sign-off run whose partition had not been judged by a run of its own counts the partitions only at
 the power that their Liberty view states, 13.5 mW for the whole block, and reads a drop that leaves
 out their current, so the partition is signed off first.
@@ -291,9 +289,9 @@ out their current, so the partition is signed off first.
 Scan
 ----
 
-The block has 56 chains. On run boyle_dir-eco2 chains 0 to 6 hold the top's ``core_clk`` flops (650
-each, and 684 on chain 5, which took ECO 1's registers) and chain 7 its 96 ``hclk`` flops, and chains
-``8 + 6b`` to ``13 + 6b`` run through bank ``b`` (777 or 778 flops each).
+The block has 56 chains. On run boyle_dir-r22 chains 0 to 6 hold the top's ``core_clk`` flops (656
+or 657 each) and chain 7 its 98 ``hclk`` flops, and chains ``8 + 6b`` to ``13 + 6b`` run through bank
+``b`` (781 or 782 flops each).
 No chain mixes clocks. In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 100 MHz from the tester. ``test_mode`` must be 1 throughout scan so that the reset synchronizers
 stay released.
@@ -334,10 +332,10 @@ Hand-off views
        the partition's constraint files.
 
 The project's constraints set each port delay against the clock pin of the register nearest the
-mean clock arrival, which is found on the layout. The handed constraint files of release 1.5 (runs
-dir_bank-r7 and boyle_dir-eco2) were written by the timer (``write_sdc``) after it read those
-constraints, in one session a level, mode and corner, on the final database with its SPEF and the
-Liberty of that corner. The top's sessions took the partition's view of the same corner. Compared
+mean clock arrival, which is found on the layout. The handed constraint files (runs dir_bank-r8 and
+boyle_dir-r22) are written by the timer (``write_sdc``) after it reads those constraints, in one
+session a level, mode and corner, on the final database with its SPEF and the Liberty of that
+corner. The top's sessions take the partition's view of the same corner. Compared
 between corners, the files of a mode hold the same delay figures and differ only in their reference
 pins, because a different register lies nearest the mean at each corner, so each corner has a file of
 its own. The files propagate the clocks and hold the case analysis, derates and exceptions of the
@@ -354,9 +352,8 @@ abstract and the netlist, and clock-tree latency arcs on every clock port. It fa
 file in the folder that sources a file, names the sign-off command's helper or the checkout's
 ``constraints`` folder, or holds a port delay without a reference pin. Each constraint file is read
 in its own session with the level's netlist and the Liberty and SPEF of its corner, with no SPEF net
-unmatched and no object query left empty. Any failed item fails the target. On the views of release
-1.5 (runs boyle_dir-eco2 and dir_bank-r7, release 1.5 run) all 126 items pass, 65 for the top and
-61 for the partition.
+unmatched and no object query left empty. Any failed item fails the target. On the views of runs
+boyle_dir-r22 and dir_bank-r8 all 126 items pass, 65 for the top and 61 for the partition.
 
 Not checked
 -----------
@@ -365,14 +362,13 @@ Not checked
   route on M1 to M7 in any placement that was tried (runs boyle_dir-r9, boyle_dir-r12 and, with
   two-beat links, boyle_dir-r18), so this miss is open and is listed among the pending items, not
   met. Every other channel is within the limit.
-* The sign-off command's DRC deck ran on 404 of the top's 2,016 windows (run boyle_dir-eco2) and 36
-  of the partition's 144 (run dir_bank-r7), as it samples them. The other windows were not run.
-* On run boyle_dir-r17, whose tree stage builds the tree of r16 from the same placement before its
-  repair, the early tap of the output registers without a clock gate stands on the tree's target
-  (401.2 ps at SS, placement parasitics) rather than 25 ps below it, because its
-  padding stages gave more delay than the tree stage counted (Top floorplan, section "Output
-  registers"). Sign-off's port timing and port-register skew pass on that layout, so the budgets
-  hold, but the advance that the specification plans for those registers is not taken.
+* The sign-off command's DRC deck ran on 404 of the top's 2,016 windows (run boyle_dir-r22) and 36
+  of the partition's 144 (run dir_bank-r8), as it samples them. The other windows were not run.
+* On run boyle_dir-r22 the early tap of the output registers without a clock gate stands at
+  367.6 ps at SS after the tree stage's repair (placement parasitics), 10.6 ps below the tree's
+  target of 378.2 ps rather than 25 ps below it (Top floorplan, section "Output registers").
+  Sign-off's port timing and port-register skew pass on that layout, so the budgets hold, but only
+  part of the advance that the specification plans for those registers is taken.
 * The notch routing trial stands a rectangle with pins of its own choosing in for the data array,
   and routes the 42 notch nets alone. The data array's own abstract and its router have not been
   tried against the top.
@@ -393,8 +389,13 @@ Not checked
 
 The 900 MHz grade (Specification, section "900 MHz grade") is placed in the same way as the 800 MHz
 block. Its outline, pins, resets and rules for the neighbours are those of the sections above, and
-its power grid is built by the same settings. The figures below are those of the grade's layouts of
-release 1.6, run boyle_dir_900-r4 for the top and run dir_bank_900-r2 for the partition.
+its power grid is built by the same settings. The figures below are those of run boyle_dir_900-r8
+for the top and run dir_bank_900-r3 for the partition, from the same commits as the 800 MHz block.
+
+The pin placer orders the two slots of each crossbar channel on its own, and on run boyle_dir_900-r8
+it put slot 1 below slot 0, the reverse of run boyle_dir-r22: ``xrq1_*`` stand at y = 108.6 to
+145.9 um and ``xrq0_*`` at 146.3 to 183.5 um, ``xrs1_*`` at 195.8 to 233.1 um and ``xrs0_*`` at
+233.4 to 270.7 um. The ranges of the pin table hold for both products.
 
 The timing exceptions are those of section "Timing exceptions" at the grade's period. The bounds of
 one core period are 1,111 ps, the request link must reach each partition pin within 666.6 ps, and the
@@ -417,60 +418,60 @@ Clocks
      - fabric clock
      - 200 MHz in functional mode, asynchronous to ``core_clk``, 100 MHz in shift
 
-The partition's own tree takes 181.9 ps in its SS view, 147.5 ps at TT and 129.9 ps at FF. The
+The partition's own tree takes 152.5 ps in its SS view, 124.5 ps at TT and 110.3 ps at FF. The
 limits of 595 ps of insertion and 100 ps of skew are those of the 800 MHz block. The flat timing
-check over both levels (run boyle_dir_900-r4 with dir_bank_900-r2) gives:
+check over both levels (run boyle_dir_900-r8 with dir_bank_900-r3) gives:
 
 ==========  ===========================  ================  ================  ================
 Corner      Insertion, latest, derated   Skew              Setup             Hold
 ==========  ===========================  ================  ================  ================
-SS          439.7 ps                     64.4 ps           +15.9 ps          +32.5 ps
-FF          301.3 ps                     43.6 ps           +157.1 ps         +12.8 ps
+SS          408.2 ps                     61.2 ps           +20.6 ps          +32.8 ps
+FF          288.1 ps                     46.7 ps           +197.5 ps         +11.9 ps
 ==========  ===========================  ================  ================  ================
 
-The worst setup path at SS runs from the head of bank 3's return buffer into a response output
-register (``g_link[3].u_return.head_data[35]`` to ``u_response1.out_data[44]``), which is tapped
-early and loses that advance in setup. The worst hold at FF lies inside every partition
-(``u_walk.fill_time[17]`` to ``u_issue.stage_base[15]``). The report lists the 20 worst
-``core_clk`` hold paths, and all of them lie inside the partitions (12.8 to 13.2 ps). In shift mode the check passes with the same insertion and skew, and hold is +30.5 ps at SS and
-+12.8 ps at FF.
+The worst setup path at SS lies inside every partition (``u_walk.raise_offset_q[1]`` to
+``u_walk.fill_time[3]``). The worst hold at FF is on a response output (``u_response1.out_data[9]``
+to the port ``xrs1_data[9]``). Of the 20 worst ``core_clk`` hold paths in the report, seven run from
+``u_response1`` to ``xrs1_data`` ports (11.9 to 12.9 ps) and the others lie inside the partitions
+(12.5 to 13.0 ps). In shift mode the check passes with the same insertion and skew, and hold is
++32.8 ps at SS and +11.9 ps at FF.
 
-Sign-off of the top on its own, with the partition's Liberty views, reads a setup slack of +6.8 ps at
-SS from ``xrs1_ready`` to the clock gate of the response head (``u_response1.u_head_gate``) and a hold
-slack of +6.1 ps at FF on a return buffer (``g_link[3].u_return.older[62]`` to
-``g_link[3].u_return.head_data[62]``). The flow's final stage reads +12.2 ps on the same setup path
-and +13.2 ps of hold on another path of that buffer (``older[14]`` to ``head_data[14]``). Those
-sign-off figures come from its ``slack``, ``electrical`` and ``clocks`` checks, which all pass.
+Sign-off of the top on its own, with the partition's Liberty views, reads a setup slack of +6.1 ps at
+SS on bank 3's request link (``u_dispatch.link_data[350]`` to ``u_bank3/req_data[77]``) and a hold
+slack of +11.0 ps at FF on a return buffer (``g_link[0].u_return.older[42]`` to
+``g_link[0].u_return.head_data[42]``). The flow's final stage reads +3.1 ps on the same setup path
+and +13.1 ps of hold on another return buffer (``g_link[3].u_return.head_data[81]`` to
+``head_data[83]``). Those sign-off figures come from its ``slack``, ``electrical`` and ``clocks``
+checks, which all pass.
 
 The propagated arrival from the ``core_clk`` port without derate comes from the clock arrival table
-of run boyle_dir_900-r4 (flat timing over both levels with dir_bank_900-r2).
+of run boyle_dir_900-r8 (flat timing over both levels with dir_bank_900-r3).
 
 =============  ============  ============  ===============  ===============  ===============  ===============
 Instance       Port SS (ps)  Port FF (ps)  Flops SS (ps)    Flops FF (ps)    SRAMs SS (ps)    SRAMs FF (ps)
 =============  ============  ============  ===============  ===============  ===============  ===============
-``u_bank0``    206.9         138.8         369.8 to 395.1   245.9 to 272.4   355.1 to 357.7   243.3 to 250.0
-``u_bank1``    215.4         146.9         377.9 to 403.2   253.8 to 280.3   363.2 to 365.8   251.2 to 257.9
-``u_bank2``    205.8         142.8         369.1 to 394.3   250.0 to 276.5   354.4 to 357.0   247.4 to 254.1
-``u_bank3``    208.1         146.7         371.4 to 396.6   254.0 to 280.5   356.6 to 359.2   251.4 to 258.1
-``u_bank4``    220.0         148.6         382.8 to 408.0   255.5 to 282.1   368.1 to 370.6   253.0 to 259.7
-``u_bank5``    215.6         153.0         379.1 to 404.3   260.4 to 286.9   364.4 to 366.9   257.8 to 264.5
-``u_bank6``    211.5         147.7         374.6 to 399.8   254.9 to 281.4   359.9 to 362.4   252.3 to 259.0
-``u_bank7``    214.7         152.8         378.0 to 403.2   260.0 to 286.6   363.3 to 365.8   257.5 to 264.2
+``u_bank0``    216.0         147.6         354.0 to 373.8   236.3 to 259.4   335.1 to 339.6   227.7 to 238.8
+``u_bank1``    225.1         156.4         362.7 to 382.4   244.8 to 267.9   343.7 to 348.3   236.2 to 247.3
+``u_bank2``    229.9         162.4         368.5 to 388.2   251.3 to 274.4   349.5 to 354.0   242.8 to 253.8
+``u_bank3``    209.0         149.0         346.5 to 366.2   237.2 to 260.3   327.5 to 332.1   228.7 to 239.7
+``u_bank4``    224.8         153.9         361.6 to 381.3   241.7 to 264.9   342.6 to 347.2   233.2 to 244.3
+``u_bank5``    224.1         160.3         362.1 to 381.9   248.9 to 272.0   343.2 to 347.7   240.4 to 251.4
+``u_bank6``    222.6         158.1         360.6 to 380.3   246.7 to 269.8   341.6 to 346.1   238.1 to 249.2
+``u_bank7``    221.4         158.6         359.5 to 379.2   247.2 to 270.3   340.5 to 345.0   238.7 to 249.7
 =============  ============  ============  ===============  ===============  ===============  ===============
 
-The top's 4,589 ``core_clk`` flops lie between 371.9 and 418.8 ps at SS (mean 401.7 ps) and between
-244.6 and 277.9 ps at FF (mean 264.7 ps). The earliest are the response output registers on their
-early tap. Its 102 ``hclk`` flops lie between 73.7 and 74.9 ps at SS and between 45.0 and 46.0 ps at
-FF.
+The top's 4,601 ``core_clk`` flops lie between 363.6 and 388.7 ps at SS (mean 376.1 ps) and between
+238.7 and 264.0 ps at FF (mean 248.3 ps). Its 105 ``hclk`` flops lie between 74.8 and 76.8 ps at SS
+and between 45.5 and 47.3 ps at FF.
 
 Port timing
 ~~~~~~~~~~~
 
 The grade keeps the port budgets of Interface, section "Ports", in picoseconds, so at 1.111 ns each
 input and output has 139 ps less of the cycle than in the 800 MHz block. Each delay counts from the
-mean clock arrival of the top's own registers, 401.7 ps after the port at SS and 264.7 ps at FF in the
-arrival table above. Sign-off of the top takes its reference at 396.0 ps at SS and 263.9 ps at FF,
-and finds every one of the 688 port registers within 28.0 ps of it at SS, against 5% of the period
+mean clock arrival of the top's own registers, 376.1 ps after the port at SS and 248.3 ps at FF in the
+arrival table above. Sign-off of the top takes its reference at 371.4 ps at SS and 248.2 ps at FF,
+and finds every one of the 690 port registers within 15.5 ps of it at SS, against 5% of the period
 (55.6 ps). Every minimum delay in the constraints is 0.
 
 The layout repairs the hold of the output ports against a minimum output delay of -15 ps, because
@@ -483,19 +484,19 @@ Power
 
 The partition's sign-off on dir_bank_900-r3 reads 33.18 mW at SS on the workload run, against 29.04 mW
 at 800 MHz (dir_bank-r8). The top's sign-off counts each partition at the power of that run, and on run
-boyle_dir_900-r5 it reads 277.5 mW for the block.
+boyle_dir_900-r8 it reads 277.7 mW for the block.
 
 The grade's drop is judged at SS like the 800 MHz block's, with shares of 0.6% of 0.63 V (3.78 mV) in
 the partition and 2.4% (15.1 mV) at the top (Partition port budgets, section "Static drop"). In the
-sign-off runs on dir_bank_900-r3 and boyle_dir_900-r5 the partition drops 2.41 mV (0.38%), and the top,
-with each partition at 33.18 mW, 12.2 mV (1.94%) on VDD and 13.6 mV (2.16%) on VSS.
+sign-off runs on dir_bank_900-r3 and boyle_dir_900-r8 the partition drops 2.41 mV (0.38%), and the top,
+with each partition at 33.18 mW, 11.3 mV (1.79%) on VDD and 11.0 mV (1.75%) on VSS.
 
 Scan
 ~~~~
 
 The grade has the 56 chains of the 800 MHz block. Chains 0 to 6 hold the top's ``core_clk`` flops
-(654 on chain 0 and 655 on each of the others), chain 7 its 96 ``hclk`` flops, and chains ``8 + 6b``
-to ``13 + 6b`` run through bank ``b`` (777 or 778 flops each). Shift mode is that of section "Scan".
+(656 or 657 each), chain 7 its 98 ``hclk`` flops, and chains ``8 + 6b`` to ``13 + 6b`` run through
+bank ``b`` (781 or 782 flops each). Shift mode is that of section "Scan".
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -507,22 +508,22 @@ at 1.111 ns. The partition's budgets document is Partition port budgets, whose s
 holds the grade's figures.
 
 ``make grade900.handoff.check`` reads the folder back with the items of section "Hand-off views".
-On the views of runs boyle_dir_900-r4 and dir_bank_900-r2 all 126 items passed in the release 1.6 run, 65 for the top and
-61 for the partition. On the views of
-run boyle_dir_900-r3 all 126 items passed, 65 for the top and 61 for the partition.
+On the views of runs boyle_dir_900-r8 and dir_bank_900-r3 all 126 items pass, 65 for the top and
+61 for the partition.
 
 Not checked
 ~~~~~~~~~~~
 
 * The spine is 24 um wide, as in the 800 MHz block, and the grade's floorplan check fails on it too.
-* The DRC deck ran on 36 of the partition's 144 windows (run dir_bank_900-r2) and on 404 of the top's 2,016 windows (release 1.6 run, boyle_dir_900-r4). The other
-  windows were not run. The whole sign-off of run boyle_dir_900-r3 ran it on 404 of 2,016 windows.
+* The DRC deck ran on 36 of the partition's 144 windows (run dir_bank_900-r3) and on 404 of the
+  top's 2,016 windows (run boyle_dir_900-r8). The other windows were not run.
 * The notch trial's limits of section "Not checked" hold for the grade, and flat timing covers SS and
   FF only.
 * The SRAM's timing view is typical only, and the grade's SRAM-to-SRAM update keeps 25.0 ps on the
-  flow's extraction, so that margin is an estimate.
-* The gap between the flow's hold and sign-off's at the top's worst endpoints is 0.0 ps at
-  least, 4.8 ps in the median, 7.9 ps at the 90th percentile and 8.6 ps at most on run boyle_dir_900-r4. The top's repair keeps
-  the 800 MHz margin of 13 ps, which was chosen from the gaps of the 800 MHz layouts.
-* The timed reset-edge runs of Verification, section "Reset edge on the routed tops", are on record
-  for the routed tops of ECO 1 and ECO 2 only, not for the grade's top.
+  flow's extraction of run dir_bank_900-r2, so that margin is an estimate.
+* The gap between the flow's hold and sign-off's at the top's 50 worst endpoints is 0.1 ps at
+  least, 3.3 ps in the median, 5.3 ps at the 90th percentile and 17.3 ps at most on run
+  boyle_dir_900-r8. The top's repair keeps the 800 MHz margin of 13 ps, which was chosen from the
+  gaps of the 800 MHz layouts.
+* The timed reset-edge runs of Verification, section "Reset edge on the routed tops", read a
+  20 ns reset on reads only. A short reset that cuts a write was not run on the routed tops.

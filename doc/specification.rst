@@ -925,48 +925,52 @@ with the grade's constraints and the 800 MHz layout settings. The partition's se
 The top's routed repair round adds two port repairs, which buffer again any input port whose net
 reaches logic and hold the output ports to a minimum output delay of -15 ps (Top floorplan, section
 "900 MHz grade"). The top bounds the result link at 682.15 ps, which is the partition's output budget
-less the uncertainty. Run boyle_dir_900-r4, the grade's top of release 1.6, was laid out again with
-that bound. The grade's top is one full build of the RTL and has no frozen list.
+less the uncertainty. The grade taps the top's output registers and their clock gates at the mean
+arrival, and gives each response head's clock gate its own copy of the head-free gate (Top
+floorplan, section "900 MHz grade"). The grade's top is one full build of the RTL and has no frozen
+list.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
-     - 800 MHz (dir_bank-r7, boyle_dir-eco2)
-     - 900 MHz (dir_bank_900-r2, boyle_dir_900-r4)
+     - 800 MHz (dir_bank-r8, boyle_dir-r22)
+     - 900 MHz (dir_bank_900-r3, boyle_dir_900-r8)
    * - ``core_clk`` period
      - 1,250 ps
      - 1,111 ps
    * - partition sign-off, setup at SS and hold at FF
-     - +32.9 ps, +11.7 ps
-     - +28.7 ps, +11.7 ps
+     - +33.4 ps, +12.4 ps
+     - +22.1 ps, +12.3 ps
    * - top sign-off, setup at SS and hold at FF
-     - +45.7 ps, +12.9 ps
-     - +6.8 ps, +6.1 ps
+     - +115.0 ps, +9.1 ps
+     - +6.1 ps, +11.0 ps
    * - flat timing over both levels, setup at SS and hold at FF
-     - +20.0 ps, +11.8 ps
-     - +15.9 ps, +12.8 ps
+     - +36.2 ps, +12.5 ps
+     - +20.6 ps, +11.9 ps
    * - latest sink at SS derated, skew at SS
-     - 450.2 ps, 67.3 ps
-     - 439.7 ps, 64.4 ps
+     - 435.0 ps, 68.8 ps
+     - 408.2 ps, 61.2 ps
    * - partition cells and cell area, final
-     - 24,368, 3,826 um2
-     - 25,220, 3,900 um2
+     - 24,895, 3,921 um2
+     - 27,223, 4,107 um2
    * - top cells and cell area, final
-     - 26,577, 3,895 um2
-     - 25,882, 3,790 um2
-   * - partition power (TT, workload)
-     - 29.37 mW
-     - 32.93 mW
-   * - block power (TT, workload)
-     - 248.5 mW
+     - 26,797, 3,871 um2
+     - 26,700, 3,868 um2
+   * - partition power (SS, workload)
+     - 29.04 mW
+     - 33.18 mW
+   * - block power (SS, workload)
+     - 243.8 mW
      - 277.7 mW
    * - hit latency
      - 7 edges
      - 7 edges
 
-The grade's top sign-off figures come from the ``slack``, ``electrical`` and ``clocks`` checks of
-run boyle_dir_900-r4.
+Sign-off figures come from the ``slack``, ``power`` and ``clocks`` checks of each run, and flat
+timing from the project's flat timing check on the same layouts (commit 2f1240c). The grade's top
+setup margin is bank 3's request link, and the 800 MHz top's is the path from a bank's return head
+into the response register.
 Integration, section "900 MHz grade", gives the clocks, the arrival table and the hand-off views of
 the grade, and Verification, section "900 MHz grade", its bench, mutant and equivalence runs.
