@@ -101,13 +101,12 @@ full hold time itself and leaves the top's hold repair to its own side of the li
 Results
 -------
 
-The partition met every budget in its sign-off run on dir_bank-r7, with a setup slack of 32.9 ps at
-SS and a hold slack of 11.7 ps at FF. Over both levels, with the top's constraints and the
+The partition meets every budget in its sign-off run on dir_bank-r8, with a setup slack of 33.4 ps at
+SS and a hold slack of 12.4 ps at FF. Over both levels, with the top's constraints and the
 partition's final netlist and parasitics under each instance, the flat timing check on run
-boyle_dir-eco2 (the top of ECO 2) with dir_bank-r7 met setup by 20.0 ps at SS and hold by 11.8 ps at
-FF, so the two shares fit the cycle together on the layouts of release 1.6. Sign-off of that top
-finds its port registers within 36.8 ps of their mean clock arrival at SS, against a limit of 5% of
-the period (62.5 ps).
+boyle_dir-r22 with dir_bank-r8 meets setup by 36.2 ps at SS and hold by 12.5 ps at FF, so the two
+shares fit the cycle together. Sign-off of that top finds its port registers within 31.0 ps of their
+mean clock arrival at SS, against a limit of 5% of the period (62.5 ps).
 
 900 MHz grade
 -------------
@@ -131,22 +130,25 @@ Partition's own share               1,111 - 666.6 - 40     1,111 - 722.15 - 40
                                     = 404.4 ps             = 348.85 ps
 Top's bound at the pin              666.6 ps to the pin    722.15 - 40 = 682.15 ps
                                                            from the pin
-Top's far bank ``u_bank3``, SS      589.7 ps               628.2 ps to the register,
-                                                           26.4 ps left
-Partition's least margin, SS        72.6 ps                72.6 ps
+Top's far bank ``u_bank3``, SS      617.7 ps to the pin,   572.6 ps to the register,
+                                    3.1 ps left            48.6 ps left
+Partition's least margin, SS        176.6 ps               75.0 ps
 ==================================  =====================  =====================
 
 The estimates of the 800 MHz derivation above (413 and 440 ps) leave out the repair's slew buffers,
 the hold buffers and the return select's real depth, and the grade's layouts take more. On run
-boyle_dir_900-r4 the result link of ``u_bank3`` takes 390 ps through the channel's repeaters and
-slew buffers, 169 ps in the return select (a BUFx2 and an AO332x1) and 69 ps in a hold buffer before
-the return register, and the request link about 590 ps. Inside the partition every input is taken
-into a flop at the east strip and every output leaves a flop there, so the 404.4 and 348.85 ps hold
-the clock to output, a few gates and the pin buffer with room.
+boyle_dir_900-r8 the result link of ``u_bank3`` takes 393 ps through the channel's repeaters and
+slew buffers and 179 ps in the return select (an AO332x1) before the return register, and the
+request link 618 ps. Inside the partition every input is taken into a flop at the east strip and
+every output leaves a flop there, so the 404.4 and 348.85 ps hold the clock to output, a few gates
+and the pin buffer with room.
 
-The figures are the timing classes of the top alone with the partition's views and of the
-partition alone, at SS with the flow's extraction (runs boyle_dir_900-r4 and dir_bank_900-r2). The
-far bank at the end of the short leg keeps the least of the eight banks on both links.
+The top's figures are its worst link paths, timed alone with the partition's views in the flow's
+final stage (run boyle_dir_900-r8). The partition's figures are those of run dir_bank_900-r3, from
+its sign-off for the result link and from the partition inputs check with sign-off's driving cell
+for the request link. All are at SS. The far bank at the end of the short leg keeps the least of the
+eight banks on both links, and its request link is the worst path of the grade's top, with 6.1 ps in
+the top's sign-off.
 
 Budgets of the grade
 ~~~~~~~~~~~~~~~~~~~~
@@ -200,11 +202,10 @@ AHB-Lite (``hclk``, 5 ns)            2,000     2,960
 
 Every input is taken into a flop next to the spine and every output leaves one, so the 391 ps of
 the crossbar inputs are the binding figure. The ready inputs of the response channels also reach the
-clock gate of the response head, whose enable must settle before the gate's own setup, and this is
-the worst path of the grade's top: on run boyle_dir_900-r4 it keeps 12.2 ps in the flow's final
-stage, 20.2 ps in flat timing and 6.8 ps in the top's sign-off (``xrs1_ready`` to
-``u_response1.u_head_gate``). The scan chain
-ends keep the 125 ps budget of the 800 MHz grade in functional mode, where they carry nothing.
+clock gate of the response head, whose enable must settle before the gate's own setup. On run
+boyle_dir_900-r8 that enable keeps 64.4 ps in the flow's final stage
+(``u_response0.u_head_gate.u_icg_split1``). The scan chain ends keep the 125 ps budget of the
+800 MHz grade in functional mode, where they carry nothing.
 
 Hold between the trees
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -214,9 +215,10 @@ the hold of every link depends on how the two line up at FF. The grade keeps the
 of the top's repair (13 ps) and of the partition's (10 ps). The link paths leave and enter flops at
 both ends, so a link has at least a register's clock to output and its wire against the difference
 of the two trees. Flat timing over both levels is the check, since neither level's own sign-off
-sees the other's tree. On runs boyle_dir_900-r4 and dir_bank_900-r2 it reads hold +12.8 ps at FF,
-inside every partition (``u_walk.fill_time`` to ``u_issue.stage_base``), with the sinks of both
-levels between 243.3 and 286.9 ps.
+sees the other's tree. On runs boyle_dir_900-r8 and dir_bank_900-r3 it reads hold +11.9 ps at FF
+on the top's output ``xrs1_data[9]`` and +12.5 ps inside every partition
+(``u_ingress.u_request_queue.entry_valid[1]`` to ``read_index[0]``), with the sinks of both levels
+between 227.7 and 274.4 ps.
 
 Flat timing counts the top's port budgets from the mean arrival of every flop, the partitions'
 included. At FF that reference lay about 17 ps after the top's own flops (287.1 ps against about
@@ -230,9 +232,10 @@ Clock-gate enables
 
 A clock gate's enable is captured on the gate's own clock pin, which the tree reaches earlier than
 the flops that the gate drives, so an enable has the cycle less the gate's insertion below those
-flops and its setup. The response heads' gates are the tightest (above). Every other gate at the top
-keeps at least 41.6 ps on run boyle_dir_900-r4 (flow's extraction), and the tightest enable inside
-the partition keeps 508.8 ps on run dir_bank_900-r2 (review row H4).
+flops and its setup. On run boyle_dir_900-r8 (flow's extraction) the tightest gate at the top is
+bank 7's dispatch gate (``u_dispatch.g_bank[7].u_gate.u_icg_split1``) with 61.6 ps, and the response
+heads' gates keep at least 64.4 ps (above). The tightest enable inside the partition keeps 508.8 ps
+on run dir_bank_900-r2 (review row H4).
 
 Static drop
 ~~~~~~~~~~~

@@ -5,11 +5,11 @@ The ``dir_bank`` partition is 77.976 um wide and 172.0 um tall (13,412 um2). The
 one site (0.216 um) at the sides and one row (0.27 um) at the top and bottom, so it measures
 77.544 x 171.45 um (13,295 um2). The four ``fakeram_256x128`` arrays stand in two columns of two,
 and the standard cells fill a datapath column between the arrays and a strip on the east edge. The
-figures are those of run dir_bank-r7.
+figures are those of run dir_bank-r8.
 
 .. figure:: images/dir_bank_placed.png
 
-   The placed partition of run dir_bank-r7, drawn by ``make dir_bank.picture`` from its placed DEF.
+   The placed partition of run dir_bank-r8, drawn by ``make dir_bank.picture`` from its placed DEF.
 
 Arrays
 ------
@@ -54,12 +54,12 @@ area moves by about 70 um2 from run to run, and two narrower trials gave 53.1% a
 rows.
 
 ==========================  ======  ===============  ===========
-Stage (run dir_bank-r7)     Cells   Cell area (um2)  Utilization
+Stage (run dir_bank-r8)     Cells   Cell area (um2)  Utilization
 ==========================  ======  ===============  ===========
-Placed and repaired         23,502  3,744            53.3%
-Clock tree and repair       24,021  3,802            54.1%
-Routed                      24,124  3,808            54.2%
-Final, after hold repair    24,368  3,826            54.5%
+Placed and repaired         24,175  3,834            54.6%
+Clock tree and repair       24,598  3,900            55.5%
+Routed                      24,669  3,905            55.6%
+Final, after hold repair    24,895  3,921            55.8%
 ==========================  ======  ===============  ===========
 
 Ports
@@ -101,12 +101,12 @@ about 330 ps.
 =======  ==================================  ==================================
 Corner   Insertion in the view, latest (ps)  Insertion in the view, earliest (ps)
 =======  ==================================  ==================================
-SS       201.7                               152.9
-TT       159.5                               120.7
-FF       139.5                               103.9
+SS       164.6                               108.5
+TT       134.9                               85.8
+FF       120.1                               73.1
 =======  ==================================  ==================================
 
-The figures are the clock-tree arcs of the timing views of run dir_bank-r7, which the top reads to
+The figures are the clock-tree arcs of the timing views of run dir_bank-r8, which the top reads to
 match each bank's flops against its own registers.
 
 The arrays are taken off the tree before it is built, because the tree builder would give them a
@@ -115,8 +115,8 @@ sizes from SLVT BUFx4 to BUFx16f being tried on every level of the tree above it
 flop. The pair that brings the array clock closest to 35 ps ahead of its 24 nearest flops, at SS
 and without derates, is kept. The lead covers most of the arrays' input hold at FF and gives the
 read data that much more time to the flops. An array pin hung straight on a tree net would add its
-25 fF to that branch and delay every flop on it. On the final layout of run dir_bank-r7 the leads
-are 27.5 to 32.6 ps at SS, the flops span 176.2 to 201.7 ps and the arrays 158.4 to 162.2 ps.
+25 fF to that branch and delay every flop on it. On the final layout of run dir_bank-r8 the leads
+are 35.5 to 40.3 ps at SS, the flops span 140.2 to 164.6 ps and the arrays 115.1 to 126.3 ps.
 
 Power grid
 ----------
@@ -132,7 +132,7 @@ Taps
 
 ASAP7 needs a tap within 30 um of every cell along the row. Every row segment starts and ends
 with a tap cell, and taps are placed at most 25 um apart. The longest segment is the east strip
-at 24.1 um, so run dir_bank-r7 needs no tap inside a segment and every cell lies within about
+at 24.1 um, so run dir_bank-r8 needs no tap inside a segment and every cell lies within about
 12 um of a tap.
 
 900 MHz grade
@@ -141,35 +141,37 @@ at 24.1 um, so run dir_bank-r7 needs no tap inside a segment and every cell lies
 The partition of the 900 MHz grade (Specification, section "900 MHz grade") has the floorplan above.
 Its outline, array places and orientations, halos, east strip, pin band, clock tree method, power
 grid and taps come from the 800 MHz settings, and the grade's own partition settings
-(``grade900/dir_bank.tcl``) change nothing. The figures are those of run dir_bank_900-r2, which
-synthesized the same RTL at 1.111 ns. The floorplan check passes all 22 items on its placed database.
+(``grade900/dir_bank.tcl``) change nothing. The figures are those of run dir_bank_900-r3, which
+synthesized the same RTL at 1.111 ns. The floorplan check passes 21 of its 22 items on the placed
+database and fails the utilization, which is 57.7% against 54% within one point.
 
-Synthesis at the shorter clock gave about 5% more cells, and the rows run at 55.5% after routing,
-1.5 points above the target and inside the band of 50 to 58% that the outline takes without resizing
-(Project checks, section "Floorplan and scan").
+Synthesis at the shorter clock gives about 3% more cells (20,870 against 20,336), and setup repair
+at placement inserts most of the rest, so the final layout holds 9% more cells than run dir_bank-r8.
+The rows run at 58.4% after routing, 4.4 points above the target and just outside the band of 50
+to 58% that the outline takes without resizing (Project checks, section "Floorplan and scan").
 
 ============================  ======  ===============  ===========  ========  =========
-Stage (run dir_bank_900-r2)   Cells   Cell area (um2)  Utilization  WNS (ps)  Hold (ps)
+Stage (run dir_bank_900-r3)   Cells   Cell area (um2)  Utilization  WNS (ps)  Hold (ps)
 ============================  ======  ===============  ===========  ========  =========
-Placed and repaired           24,836  3,845            54.7%        36.4      14.5
-Clock tree and repair         25,046  3,889            55.3%        10.8      10.0
-Routed                        25,086  3,891            55.4%        14.9      10.0
-Final, after hold repair      25,220  3,900            55.5%        25.0      12.8
+Placed and repaired           26,542  4,054            57.7%        43.4      16.6
+Clock tree and repair         26,927  4,087            58.2%        25.1      10.1
+Routed                        26,992  4,090            58.2%        9.8       10.0
+Final, after hold repair      27,223  4,107            58.4%        20.0      11.4
 ============================  ======  ===============  ===========  ========  =========
 
 Setup is taken at SS and hold at FF, on the flow's estimates before the final stage and on its
-extraction there. The cells are 19.7% SLVT, and hold repair added 453 buffers (0.97% of the cell
-area), against 669 on run dir_bank-r7.
+extraction there. The cells are 23.5% SLVT, and hold repair added 482 buffers (0.90% of the cell
+area), against 529 on run dir_bank-r8.
 
-The tree is built by the same settings and comes out about 20 ps shorter than on run dir_bank-r7.
+The tree is built by the same settings and comes out about 10 ps shorter than on run dir_bank-r8.
 
 =======  ==================================  ==================================
 Corner   Insertion in the view, latest (ps)  Insertion in the view, earliest (ps)
 =======  ==================================  ==================================
-SS       181.9                               134.0
-TT       147.5                               110.5
-FF       129.9                               96.5
+SS       152.5                               108.1
+TT       124.5                               86.1
+FF       110.3                               74.6
 =======  ==================================  ==================================
 
-On the final layout the flops span 156.7 to 181.9 ps at SS and the arrays 141.9 to 144.5 ps, so the
-arrays lead their 24 nearest flops by 33.9 to 38.7 ps, around the planned 35 ps.
+On the final layout the flops span 132.5 to 152.5 ps at SS and the arrays 113.6 to 118.3 ps, so the
+arrays lead their 24 nearest flops by 32.7 to 35.6 ps, around the planned 35 ps.
