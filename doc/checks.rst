@@ -54,8 +54,8 @@ level's sign-off limits.
 ==================  ==========================================================  =================
 Item                Measure                                                     Limit
 ==================  ==========================================================  =================
-utilization         Logic cell area over row area, less hard blockages          50 to 58%
-                    (partition)
+utilization         Logic cell area over row area, less hard blockages          53 to 55%
+                    (partition, placed)
 keep-out            No placed cell inside a macro grown by the flow's halo      none inside
                     (``array_halo_x``, ``array_halo_y``) or inside a hard
                     blockage
