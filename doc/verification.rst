@@ -749,22 +749,23 @@ figure.
        (6 errors).
    * - ``dir_bank``: the replay's own-entry compare stuck at 0 in the recall-buffer
        search (``bank_recall_buffer.sv`` line 113, entry 13), release 1.1, 1.2 and 1.4 runs
-     - Proved equivalent by ``make formal.own_entry`` (section "Mutant proofs"): no
-       difference in 6 cycles from reset (ABC ``bmc3``), and 3-step induction (ABC
-       ``ind``) closes, in 87 to 111 s of proof in four runs and about 3 minutes in all.
-       The same proof holds with the compare stuck in every entry. The reason is that a
-       replay is treated exactly as a new request, ahead of every later request for the
-       line, and the requests parked for the line before it have replayed already
-       (Interface, section "Request outcomes"). Its outcome follows from the line's state alone, and the line compare
-       can only find its own entry, which the replay does not read. The buffer acts on
-       the compare only at a writeback's accept and at a replay that parks again, and such
-       a replay keeps its entry and rewrites its flags (Specification, section "Recall
-       buffer"), so the entry ends the same whether the compare found it or not. Nearest
-       test: ``review_cases`` parks a write, two reads, a write and a read on an owned
-       line in every bank, so that two reads replay into an owned line and park again
-       while other entries of the line wait. The copy passed ``review_cases``. The same
-       case fails on a copy in which a replay that parks again leaves the other entries
-       of its line ready (48 RECALLs against 24).
+     - No port shows it, by reading the RTL. ``make formal.own_entry`` proved it equivalent
+       up to commit db46a66 and is undecided on the current RTL (section "Mutant proofs").
+       With the compare stuck, a replay of entry 13 can find its own entry: by its key tag
+       when it waits on its own line, and as a miss parked under a FLUSH. A replay is
+       treated as a new request ahead of every later request for its line (Interface,
+       section "Request outcomes"), and its outcome reads neither the parked, ready nor
+       flush result of the search, which only a new request or a writeback reads. The
+       buffer acts on the line compare at a writeback's accept, which is no replay, at a
+       replay's release, which frees entry 13 in the same cycle, and at a replay that parks
+       again, which rewrites entry 13's flags, way and hold mark in the same cycle
+       (Specification, section "Recall buffer"). A freed entry's way and hold mark are read
+       only while the entry is valid and are loaded anew when it is written, so the entry
+       ends the same whether the compare found it or not. Nearest test: ``review_cases``
+       parks a write, two reads, a write and a read on an owned line in every bank, so that
+       two reads replay into an owned line and park again while other entries of the line
+       wait. The same case fails on a copy in which a replay that parks again leaves the
+       other entries of its line ready (48 RECALLs against 24).
    * - ``dir_bank``: ``beat_valid`` stuck at 1 in the ``LTIME`` load
        (``bank_ingress.sv`` line 61)
      - Caught by ``resets``, where MTIME reads 0 after 0x6000 was loaded. The link register in front of each bank keeps its last beat while the
@@ -851,21 +852,32 @@ and writes ``build/formal/NAME/proof.log``.
      - time
    * - ``formal.own_entry``
      - own-entry compare stuck at 0 in entry 13, as sign-off draws it
-     - equivalent, 3-step induction
-     - 87 to 111 s of proof, 3 min 11 s in all
+     - undecided: no difference in 6 cycles, induction open (fails)
+     - 23 s of proof
    * - ``formal.own_entry_all``
      - the same compare stuck at 0 in every entry
-     - equivalent, 3-step induction
-     - 117 to 137 s of proof in two runs, under 4 min in all
+     - undecided, as above (fails)
+     - 55 s of proof
    * - ``formal.mtime_load``
      - ``if (mtime_load)`` inverted in ``bank_walk.sv`` (caught by ``latency`` in the
        release 1.4 run)
      - different in cycle 1, as expected
      - under 2 min in all
 
-The induction closes at 3 cycles because a lookup's search, its write cycle and the
-buffer's update follow one another with no other lookup in between (Specification, section
-"Recall buffer"), so a search result that differs is used only by its own lookup. The
+Up to commit db46a66 the own-entry proof was equivalent with 3-step induction (83.5 s of
+proof at that commit), because a lookup's search, its write cycle and the buffer's update
+follow one another with no other lookup in between (Specification, section "Recall
+buffer"), so a search result that differs is used only by its own lookup. Commit 9c8f5ce
+lets the line compare also rewrite the way and hold mark of every matched entry at a
+writeback's accept, at a replay's release and at a replay that parks again. With the compare
+stuck, a replay of entry 13 that completes also matches itself and rewrites entry 13's way as
+the entry is freed. Those two registers are shared in the miter, so it counts the rewrite as
+a difference, although a freed entry's way is read only once the entry is written again,
+which loads it anew. The state that shows it needs 14 parked requests, beyond the bounded
+check, and induction does not close. By hand on the current RTL, induction of 6 and 8 steps
+(122 s and 313 s) and ABC's ``pdr`` (stopped at 1,700 s) left the proof open, and so did
+keeping the two registers apart in the miter. The target therefore fails, and the mutant's
+argument in section "Mutants" rests on reading the RTL. The
 ``mtime_load`` run shows that the same script finds a difference for a mutant that the bench
 catches. A run by hand with the key-tag compare of entry 13 stuck at 1, which the bench also
 catches, ended undecided (no difference in 6 cycles, induction open), and the target failed
@@ -1431,46 +1443,41 @@ applies only the grade's design patch, which sets the ``core_clk`` period to 1.1
 grade's constraints in the design files. No RTL or bench file changes, and every run is given
 ``+period_ns=1.111``.
 
-The figures below are those of release 1.6, whose copy of the grade carried the patches of ECO 1 and
-ECO 2 on the release RTL. Sign-off's lock check of that copy found none of the 16 locked files
-missing or changed.
+The figures below are those of the sign-off runs on dir_bank_900-r3 and boyle_dir_900-r8 in the
+working build at commit 2f1240c, whose copy of the grade holds the current RTL and bench. Sign-off's
+lock check of that copy found none of the locked files missing or changed.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 44 40
 
    * - check
-     - partition, sign-off on run dir_bank_900-r2
-     - top, sign-off of run boyle_dir_900-r3, whose RTL and bench r4 shares
+     - partition, sign-off on run dir_bank_900-r3
+     - top, sign-off on run boyle_dir_900-r8
    * - design
      - pass, 14 of 14 items, 10 runs, no reach inside the design
      - pass, 14 of 14 items, 12 runs, no reach inside the design
    * - bench
-     - pass, all 10 runs, 8.0 s of simulation. ``requests_per_kcycle`` 2000,
+     - pass, all 10 runs, 6.7 s of simulation. ``requests_per_kcycle`` 2000,
        ``random_bank_requests_per_kcycle`` 1836, ``hit_latency_cycles`` 7,
-       ``miss_requests_per_kcycle`` 1007, ``owned_writes_per_kcycle`` 408
-     - pass, all 12 runs (16 of 16 items), 11.9 s of simulation, and the same five figures as the
+       ``miss_requests_per_kcycle`` 1003, ``owned_writes_per_kcycle`` 408
+     - pass, all 12 runs (16 of 16 items), 11.2 s of simulation, and the same five figures as the
        partition
    * - gate-level runs
      - pass, 20 items, every run on the synthesized and final netlists from four start states
-     - pass, 24 items, every run from four start states on the synthesized netlist, which r4
-       shares, and on r3's final netlist. On r4's final netlist every run passes from four start states (24 items, release 1.6 run)
+     - pass, 24 items, every run on the synthesized and final netlists from four start states
    * - coverage
-     - pass, lines 97.8 % (702 of 718), branches 97.4 % (304 of 312). The branches not reached
-       are the eight of bank 0 listed in section "Coverage".
-     - pass, lines 98.6 % (1,149 of 1,165), branches 98.1 % (474 of 483). The branches not reached
-       are the eight of the banks and the one of the register port that ECO 2's copy leaves
-       (section "ECO 2").
+     - pass, lines 97.8 % (727 of 743), branches 97.5 % (314 of 322)
+     - pass, lines 98.7 % (1,197 of 1,213), branches 98.2 % (494 of 503)
    * - mutants
-     - pass, all 26 of 30 (87%), control 18 of 20 (90%) with two more proved equivalent
-     - pass, 29 of 30 (97%), control 19 of 20 (95%), none proved equivalent, 2,056 s
+     - pass, all 27 of 30 (90%), control 18 of 20 (90%) with two more proved equivalent, 856 s
+     - pass, 29 of 30 (97%), control 19 of 20 (95%), none proved equivalent, 1,642 s
 
 The two control mutants that sign-off proved equivalent are the walk request stuck at 1 as the
 condition of the walk's request offset (``bank_walk.sv`` line 121) and the parity report stuck at 1
 as the condition of the report's set (``bank_result.sv`` line 191). The partition's survivors, in
-``mutants/mutants.csv`` of its sign-off folder, are all in the table of section "Mutants", which
-gives the full argument. The release 1.5 run on dir_bank-r7 proved the own-entry mutant equivalent
-within its time limit and drew another in its place, and caught 27 of 30.
+``mutants/mutants.csv`` of its sign-off folder, are the five of the 800 MHz partition, and section
+"Mutants" gives the full argument for each.
 
 .. list-table::
    :header-rows: 1
@@ -1479,30 +1486,28 @@ within its time limit and drew another in its place, and caught 27 of 30.
    * - number
      - surviving mutant
      - why no port shows it
-   * - 5
-     - ``beat_valid`` stuck at 1 in the ``LTIME`` load (``bank_ingress.sv`` line 61)
-     - The bank takes ``LTIME`` sooner, which Interface allows.
    * - 7
-     - bit 10 of ``a - b`` stuck at 1 in the serial compare (``boyle_pkg.sv`` line 215, the walk's
+     - bit 10 of ``a - b`` stuck at 1 in the serial compare (``boyle_pkg.sv`` line 216, the walk's
        ``mts``)
      - Two equal times compare as later, and the maximum then takes the other of two equal values.
    * - 15
      - the replay's own-entry compare stuck at 0 in the recall-buffer search
-       (``bank_recall_buffer.sv`` line 113)
-     - Proved equivalent in every entry by ``make formal.own_entry_all`` (section "Mutant proofs"),
-       which sign-off left a survivor as in the release 1.1, 1.2 and 1.4 runs.
-   * - 19
-     - bit 4 of ``older[i]`` stuck at 1 in the replay pick (``bank_recall_buffer.sv`` line 267)
+       (``bank_recall_buffer.sv`` line 117)
+     - A replay's outcome reads no result of the search that its own entry can change, and the
+       buffer's updates of that entry are overwritten in the same cycle. The project's proof
+       showed it equivalent up to commit db46a66 and is undecided on the current RTL.
+   * - 20
+     - bit 4 of ``older[i]`` stuck at 1 in the replay pick (``bank_recall_buffer.sv`` line 290)
      - An older lower entry still blocks the added pick, so the same entry replays.
    * - 94
-     - ``difference != 0`` stuck at 1 (``boyle_pkg.sv`` line 215, the walk's fold base)
+     - ``difference != 0`` stuck at 1 (``boyle_pkg.sv`` line 216, the walk's fold base)
      - As for number 7.
    * - 104
-     - the accept clearing the recall due flag stuck at 0 (``bank_recall_buffer.sv`` line 180)
+     - the accept clearing the recall due flag stuck at 0 (``bank_recall_buffer.sv`` line 188)
      - The RECALL is still sent after the writeback was accepted, which Interface leaves free.
 
-The top's survivors, in ``mutants/mutants.csv`` of the sign-off of run boyle_dir_900-r3, are the two
-of the 800 MHz top and of ECO 2's copy, and section "Mutants" gives the full argument for each.
+The top's survivors, in ``mutants/mutants.csv`` of the sign-off on run boyle_dir_900-r8, are the two
+of the 800 MHz top, and section "Mutants" gives the full argument for each.
 
 .. list-table::
    :header-rows: 1
@@ -1512,7 +1517,7 @@ of the 800 MHz top and of ECO 2's copy, and section "Mutants" gives the full arg
      - surviving mutant
      - why no port shows it
    * - 24
-     - bit 6 of the cleared-bank mask stuck at 1 (``request_gate.sv`` line 31)
+     - bit 6 of the cleared-bank mask stuck at 1 (``request_gate.sv`` line 38)
      - The eight banks clear their sets after the same core reset and report in bank order, so
        bank 7 always ends the count and STATUS.clear_done rises at the same edge.
    * - 90
