@@ -384,58 +384,14 @@ and command of set ``N`` (bank times 256 plus set).
 Results
 -------
 
-The figures below are from the whole sign-off run on dir_bank-r7. Sign-off builds
-the testbench in Verilator with its own models of the SRAM and the clock gate and
-runs each test once with ``+period_ns=1.25``. All eleven runs pass, and sign-off
-counts 6.3 s of simulation for them. The time of each run is the wall time that the
-simulator printed. The
-top's sign-off on boyle_dir-r11 ran the same bench on the same RTL, with the same figures and all
-eleven runs passing (129.5 s of simulation with the check of each recall's cause, commit 14d4d98).
-In the whole sign-off runs of release 1.1 (dir_bank-r7 and boyle_dir-r16) every run passed again at
-both levels with the same figures, and the command counted 11.9 s of simulation at the partition and
-11.6 s at the top. The release 1.2 runs (dir_bank-r7 and boyle_dir-r17) gave the same results and
-figures, with 7.6 s and 7.9 s of simulation.
-
-The lists hold ten runs at the partition and twelve at the top, ``recall_count`` among them (section
-"ECO 1"), and only the top runs ``mtime_write`` and ``reset_window``. Since release 1.4
-``core_reset`` and ``fabric_reset`` are ``resets``. In the release 1.4 run the partition's sign-off
-passed all ten runs (13 of 13 bench items) and its 20 gate-level items, and the ECO copy's sign-off
-passed its twelve runs (16 of 16 bench items, ``recall_count`` and ``mtime_write`` among them) and
-its 24 gate-level items.
-
-With the bench of commit f74df73, where ``counterexamples`` has joined ``latency`` (nine runs at the partition)
-and the top has ``reset_window``, sign-off's bench check (``--only bench -j 2``) gives these results at the top.
-The figures of the other runs are those of the table below, except ``miss_requests_per_kcycle``,
-which is 1006 on ECO 2's copy. The partition's bench was not run with these lists.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 14 30 34
-
-   * - RTL
-     - runs
-     - result
-     - ``reset_window``
-   * - release 1.4
-     - 11
-     - OPEN, 9 pass, ``mtime_write`` and ``reset_window`` fail as listed misses, 10.2 s of
-       simulation
-     - 2.3 s, 52 resets inside the window, 18 failing reads
-   * - ECO 1 copy
-     - 12
-     - pass, 16 of 16 items, 11.6 s
-     - 3.3 s, 60 resets inside the window
-   * - ECO 2 copy
-     - 12
-     - pass, 16 of 16 items, 15.1 s
-     - 6.1 s and 85,492 cycles, 240 resets inside the window
-
-The table keeps the run names of those releases. Since then ``core_reset`` and
-``fabric_reset`` have been merged into ``resets``, and the top has the run ``mtime_write``. With
-the bench of commit 83945e7 on the release RTL (``--only bench,coverage,mutants``), all ten runs
-pass at the partition, with the figures below and 6.6 s of simulation. At the top every run
-passes but ``mtime_write`` (section "Known misses"). ``resets`` takes 0.6 s and 5,268 cycles,
-``review_cases`` 1.9 s and 24,080 cycles, and ``times`` 1.1 s and 17,648 cycles.
+The figures below are from the whole sign-off runs on dir_bank-r8 and boyle_dir-r22 in the working
+build, on the RTL and bench of commit 2f1240c. Sign-off builds the testbench in Verilator with its
+own models of the SRAM and the clock gate and runs each test once with ``+period_ns=1.25``. The
+partition's list holds ten runs and the top's twelve, ``recall_count`` among them (section "ECO
+1"), and only the top runs ``mtime_write`` and ``reset_window``. Every run passes at both levels
+(13 of 13 bench items at the partition and 16 of 16 at the top), with the same figures, and
+sign-off counts 5.4 s of simulation at the partition and 11.2 s at the top. The times in the table
+are the wall times that the simulator printed in the top's run.
 
 .. list-table::
    :header-rows: 1
@@ -447,48 +403,52 @@ passes but ``mtime_write`` (section "Known misses"). ``resets`` takes 0.6 s and 
      - figures
    * - ``workload``
      - pass
-     - 1.1
-     - ``requests_per_kcycle`` 2000, ``random_bank_requests_per_kcycle`` 1836
+     - 0.7
+     - ``requests_per_kcycle`` 2000, ``random_bank_requests_per_kcycle`` 1836, 10,224 cycles
    * - ``latency``
      - pass
      - 0.1
-     - ``hit_latency_cycles`` 7
+     - ``hit_latency_cycles`` 7, 1,936 cycles
    * - ``misses``
      - pass
-     - 0.5
-     - ``miss_requests_per_kcycle`` 1011
+     - 0.7
+     - ``miss_requests_per_kcycle`` 999, 8,456 cycles
    * - ``owned_writes``
      - pass
      - 0.6
-     - ``owned_writes_per_kcycle`` 408
-   * - ``core_reset``
+     - ``owned_writes_per_kcycle`` 408, 5,684 cycles
+   * - ``resets``
      - pass
-     - 0.3
-     - 
-   * - ``fabric_reset``
-     - pass
-     - 0.3
-     - 
+     - 0.4
+     - 8,778 cycles
    * - ``backpressure``
      - pass
      - 0.3
-     - 
+     - 3,908 cycles
    * - ``registers``
      - pass
-     - 0.2
-     - 
+     - 0.3
+     - 7,912 cycles
    * - ``review_cases``
      - pass
-     - 1.8
-     - 
+     - 1.2
+     - 28,936 cycles
    * - ``times``
      - pass
-     - 1.1
-     - 
-   * - ``counterexamples``
+     - 0.7
+     - 17,908 cycles
+   * - ``mtime_write``
      - pass
      - 0.1
-     - 
+     - 2,760 cycles, top only
+   * - ``reset_window``
+     - pass
+     - 5.5
+     - 103,128 cycles, 240 resets inside the window, 28 cut writes answered ERROR, top only
+   * - ``recall_count``
+     - pass
+     - 0.5
+     - 5,836 cycles, 1,168 recalls and 8 flushes
 
 Closed ports and refills
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -529,11 +489,9 @@ simulator (section "Refill after an eviction").
 Gate-level runs
 ~~~~~~~~~~~~~~~
 
-The same sign-off run ran all eleven runs on the partition's synthesized netlist and
-on its final netlist, each from four start states (three seeded and one of all ones).
-All 22 items pass. The top's sign-off ran them on its synthesized and final netlists in the same
-way, and its 22 items pass too (boyle_dir-r11, and again on boyle_dir-r16 and r17 in the release 1.1
-and 1.2 runs).
+The same sign-off runs ran every run of the level's list on its synthesized netlist and on its
+final netlist, each from four start states (three seeded and one of all ones). All 20 items pass
+on dir_bank-r8 and all 24 on boyle_dir-r22.
 
 Coverage
 ~~~~~~~~
@@ -550,17 +508,13 @@ the top and for bank 0 alone at the partition. Its limit is 90% of each.
      - branches
      - run
    * - ``boyle_dir``
-     - 98.6 % (1,139 of 1,155)
-     - 98.1 % (470 of 479)
-     - sign-off on boyle_dir-r11, r16 and r17
+     - 98.7 % (1,197 of 1,213)
+     - 98.2 % (494 of 503)
+     - sign-off on boyle_dir-r22
    * - ``dir_bank`` (bank 0)
-     - 97.8 % (702 of 718)
-     - 97.4 % (304 of 312)
-     - sign-off on dir_bank-r7, and again with the bench of commit 83945e7
-   * - ``boyle_dir``
-     - 98.6 % (1,139 of 1,155)
-     - 98.1 % (470 of 479)
-     - bench of commit 83945e7 without ``mtime_write`` (section "Mutants")
+     - 97.8 % (727 of 743)
+     - 97.5 % (314 of 322)
+     - sign-off on dir_bank-r8
 
 These eight branches of bank 0 are not reached:
 
@@ -569,15 +523,15 @@ These eight branches of bank 0 are not reached:
 * the walk step that is forced after 64 cycles without one (``bank_issue.sv`` line
   97 and ``bank_walk.sv`` line 198),
 * RETRY for a read hit whose lease end the bank cannot hold (``bank_update.sv`` line
-  280),
+  286),
 * the walk request of a write miss whose fill time the bank cannot hold
-  (``bank_update.sv`` line 313).
+  (``bank_update.sv`` line 319).
 
 A parity report needs a tag entry with odd parity. That cannot be made from the
 ports, and the testbench must not write inside the design. The other four branches
 need no access inside the design, but no run reaches them in bank 0. At the top the same
 eight branches of the banks are not reached, and one more, in the register port (``register_port.sv``
-line 140).
+line 166).
 
 Mutants
 ~~~~~~~
@@ -591,8 +545,11 @@ counted. Its limits are 85% of all mutants and 70% of control mutants caught.
 ``dir_bank_900`` and ``boyle_dir_900``, side by side with the other steps. On commit 1dbd45a it caught
 27 of 30 and 18 of 20 at both partitions and 30 of 30 and 19 of 20 at both tops, and the four steps
 took 424 s, 664 s, 436 s and 663 s of a 664 s run. The grade's levels test the same RTL and bench through
-the grade's copy, whose paths differ, and their draws are not always the 800 MHz ones (at commit 29ec4ba
-the partitions caught 25 and 26 of 30).
+the grade's copy, whose paths differ, so a draw there need not match the 800 MHz one. In the sign-off
+runs on dir_bank_900-r3 and boyle_dir_900-r8 each level drew the same mutants as its 800 MHz level.
+
+The figures below are from the whole sign-off runs on dir_bank-r8 and boyle_dir-r22, on the RTL and
+bench of commit 2f1240c.
 
 .. list-table::
    :header-rows: 1
@@ -603,81 +560,29 @@ the partitions caught 25 and 26 of 30).
      - control
      - run
    * - ``boyle_dir``
+     - 29 of 30 (97%)
+     - 19 of 20 (95%)
+     - sign-off on boyle_dir-r22, 1,830 s
+   * - ``dir_bank``
      - 27 of 30 (90%)
-     - 19 of 20 (95%)
-     - sign-off on boyle_dir-r11, r16 and r17, bench of commit 14d4d98
-   * - ``dir_bank``
-     - 27 of 30 (90%), one more proved equivalent
      - 18 of 20 (90%), two more proved equivalent
-     - sign-off on dir_bank-r7, bench of commit 14d4d98
-   * - ``dir_bank``
-     - 26 of 30 (87%)
-     - 18 of 20 (90%), two more proved equivalent
-     - sign-off on dir_bank-r7 in the release 1.1 and 1.2 runs, same RTL and bench
-   * - ``boyle_dir``
-     - 29 of 30 (97%)
-     - 19 of 20 (95%)
-     - ``--only bench,coverage,mutants`` on the release RTL, bench of commit 83945e7 with
-       ``mtime_write`` left out of a scratch copy of ``design.json``
-   * - ``dir_bank``
-     - 27 of 30 (90%), one more proved equivalent
-     - 18 of 20 (90%), two more proved equivalent
-     - ``--only bench,coverage,mutants`` on the release RTL, bench of commit 83945e7
-   * - ``dir_bank``
-     - 26 of 30 (87%)
-     - 18 of 20 (90%), two more proved equivalent
-     - sign-off on dir_bank-r7 in the release 1.4 run, bench of commit 4f39e9c
-   * - ``boyle_dir`` (ECO 1)
-     - 29 of 30 (97%)
-     - 19 of 20 (95%)
-     - sign-off of ``signoff/boyle_dir_eco.toml`` on boyle_dir-eco1 in the release 1.4 run,
-       patched bench of commit 4f39e9c
-   * - ``dir_bank``
-     - 27 of 30 (90%), one more proved equivalent
-     - 18 of 20 (90%), two more proved equivalent
-     - sign-off on dir_bank-r7 in the release 1.5 run, bench of commit a392cde
-   * - ``boyle_dir`` (ECO 2)
-     - 29 of 30 (97%)
-     - 19 of 20 (95%)
-     - sign-off of ``signoff/boyle_dir_eco2.toml`` on boyle_dir-eco2 in the release 1.5 run,
-       twice-patched bench of commit a392cde
+     - sign-off on dir_bank-r8, 893 s
 
-With the bench of commit 83945e7 the partition's survivors are ``beat_valid`` in the
-``LTIME`` load, bit 10 of the serial compare in the walk's ``mts``, the walk's fold base,
-bit 4 of ``older[i]`` and the accept clearing the recall due flag, all in the table below.
-The own-entry compare of the recall-buffer search was drawn again, and this time the proof
-showed it equivalent, so it was replaced and not counted. The release 1.1, 1.2 and 1.4 runs
-left it a survivor on the same RTL and bench, because sign-off gives each proof about a minute
-and counts one that is still undecided as a survivor. The partition's figures therefore move by
-one mutant between runs. The project's own proof settles the mutant as equivalent at the
-partition's ports (section "Mutant proofs"), so it is not a gap in the bench. In the release
-1.4 run the five others named above survived with it. At the top the two clamp and hit ``rts`` mutants of banks 5 and 6 were drawn
-again and ``times`` caught both. The survivors there are the cleared-bank mask and the
-parity report, and no mutant was proved equivalent. The ECO copy's sign-off in the release 1.4
-run, with every run passing, left the same two survivors at the top. In the release 1.5 run, with
-the bench of commit a392cde, the partition's sign-off proved the own-entry mutant equivalent
-within its time limit and left the five others, and the sign-off of ECO 2's copy left the same two
-survivors at the top. Coverage of ECO 2's copy is 98.6% of lines and 98.1% of branches, and the
-partition's 97.8% and 97.4%, in the same run.
+At the partition ``misses`` catches the flushed-entry compare and ``resets`` the ``LTIME`` load.
+The survivors are bit 10 of the serial compare, the own-entry compare (undecided by sign-off within
+its time limit) and bit 4 of ``older[i]`` in the all draw, and the fold base and the accept
+clearing the recall due flag in the control draw. Sign-off gives each proof about a minute and
+counts one that is still undecided as a survivor. The two control mutants that it proved
+equivalent are named in section "900 MHz grade", whose partition drew the same.
 
-With the current bench the partition's sign-off catches 27 of 30 (90%) of the all draw and
-18 of 20 (90%) of the control draw, two more proved equivalent (``--only mutants`` on the
-current RTL, 276 s). ``misses`` catches the flushed-entry compare and ``resets`` the
-``LTIME`` load. The survivors are bit 10 of the serial compare, the own-entry compare
-(undecided by sign-off within its time limit) and bit 4 of ``older[i]`` in the all draw, and
-the fold base and the accept clearing the recall due flag in the control draw. Each has its
-argument in the table below.
-
-With the current bench the top's sign-off catches 30 of 30 (100%) of the all draw and 19 of 20
-(95%) of the control draw, none proved equivalent (``--only mutants`` on the current RTL, 534 s).
-``review_cases`` catches the hold of a replay that parks again under a victim in bank 5. The
-survivor is the parity report of bank 4 in the control draw.
+At the top ``times`` catches the clamp and hit ``rts`` mutants of banks 5 and 6, and
+``review_cases`` the hold of a replay that parks again under a victim in bank 5. The survivors are
+the cleared-bank mask in the all draw and the parity report of bank 4 in the control draw, and no
+mutant was proved equivalent. Each survivor of both levels has its argument in the table below.
 
 The mutant check first runs every run with no mutant on and stops with an error when one
 fails (``with no mutant on, run test=mtime_write of boyle_dir_tb does not pass`` on the
-release RTL), and coverage stops in the same way. The top's figures of the release RTL above
-therefore come from a scratch copy of ``design.json`` without ``mtime_write``, used for that
-measurement alone.
+release RTL), and coverage stops in the same way.
 
 Against earlier versions of the bench most survivors sat in a bank that the
 directed cases never reached, or in a recall-buffer entry that was never used. The
@@ -690,9 +595,8 @@ after LEASE is raised under traffic, no RETRY after a bank has walked to a far
 ``LTIME``, ``wts`` kept exactly across a walk, the exact base of a walk, and the
 victim of a miss replayed during a walk.
 
-The table lists every survivor of the recorded runs up to release 1.2, with the test that
-now catches it, the proof that shows it equivalent, or, where no port can show it, the reason
-and the test that comes nearest.
+The table lists every survivor of the recorded sign-off runs, with the test that now catches
+it or, where no port can show it, the reason and the test that comes nearest.
 A mutant that a test catches was also put by hand into a private copy of the RTL, in every
 bank, and that run was seen to fail. Such a copy is a check of the test, not a sign-off
 figure.
@@ -713,7 +617,7 @@ figure.
        way 0 is evicted in place of the lowest ``rts``. The copy failed in every bank
        (16 errors).
    * - ``boyle_dir``: bit 6 of the cleared-bank mask stuck at 1 (``request_gate.sv``
-       line 31)
+       line 38)
      - No port shows it. Every bank is reset by the same synchronized core reset and
        clears its 256 sets before its first ``mts`` report (Specification,
        sections "Rebase walk" and "Resets"), and no request is taken before the ports
@@ -723,7 +627,7 @@ figure.
        STATUS.clear_done, and the monitors check that the request ports stay closed
        until enable, also after the core reset under traffic in ``resets``.
    * - ``boyle_dir``: bit 6 of the hit ``rts`` stuck at 1 (``bank_update.sv`` line
-       197, bank 6)
+       202, bank 6)
      - Caught by ``times``. This value feeds only the walk trigger above 0xC000 and
        the start of that walk. In the walk cases a read hit whose ``rts`` offset is
        0xC100 starts a walk to 0x4100 above the base, and a line written back at 0x4120
@@ -748,7 +652,7 @@ figure.
        and the next miss takes way 2 in place of way 1. The copy failed in banks 5 and 0
        (6 errors).
    * - ``dir_bank``: the replay's own-entry compare stuck at 0 in the recall-buffer
-       search (``bank_recall_buffer.sv`` line 113, entry 13), release 1.1, 1.2 and 1.4 runs
+       search (``bank_recall_buffer.sv`` line 117, entry 13)
      - No port shows it, by reading the RTL. ``make formal.own_entry`` proved it equivalent
        up to commit db46a66 and is undecided on the current RTL (section "Mutant proofs").
        With the compare stuck, a replay of entry 13 can find its own entry: by its key tag
@@ -775,14 +679,14 @@ figure.
        2^30 or more past the cleared base the bank walks after its clear and reports
        an ``mts`` above the MTIME that software loads next.
    * - ``dir_bank``: bit 10 of ``a - b`` stuck at 1 in the serial compare
-       (``boyle_pkg.sv`` line 215, in the walk's ``mts``), and the whole
+       (``boyle_pkg.sv`` line 216, in the walk's ``mts``), and the whole
        ``difference != 0`` stuck at 1 (the walk's fold base)
      - No port shows them. Both make two equal times compare as later, so the maximum
        takes the other of two equal values (Interface, section "Times") and the result
        is the same. Nearest test: the walk cases of ``times``, whose walk bases and kept
        ``wts`` are exact.
    * - ``dir_bank``: bit 4 of ``older[i]`` stuck at 1 in the replay pick
-       (``bank_recall_buffer.sv`` line 267)
+       (``bank_recall_buffer.sv`` line 290)
      - No port shows it. It can add a pick of an entry below 4 while entry 4 is picked.
        The highest picked entry is replayed, and an older lower entry still blocks the
        added one, so the same entry replays in arrival order. Nearest test:
@@ -795,16 +699,17 @@ figure.
        run in bank 0 as well as in banks 4 and 5, because sign-off places the
        partition's mutants in bank 0.
    * - ``dir_bank``: accept clearing the recall due flag stuck at 0
-       (``bank_recall_buffer.sv`` line 180)
+       (``bank_recall_buffer.sv`` line 188)
      - No port shows it. The recall is still sent after the writeback has been accepted.
        The core finds no owned line and drops it, and Interface, section "Where requests
        meet", leaves free whether that RECALL is sent. Nearest test: ``review_cases``,
        where a read parks, its recall is held, and the owner writes the line back before
        it.
    * - ``dir_bank``: entry write stuck at 1 for the flush flag
-       (``bank_recall_buffer.sv`` line 189)
-     - Caught by ``review_cases``, which parks a RECALL and a FLUSH in one bank at once
-       in every bank and checks the opcode of each recall against its cause. On a
+       (``bank_recall_buffer.sv`` line 199)
+     - Caught by ``recall_count``, the first run of the sign-off that fails on it, and by
+       ``review_cases``, which parks a RECALL and a FLUSH in one bank at once in every bank
+       and checks the opcode of each recall against its cause. On a
        private copy of the RTL that lets entry 0 take the flag on every cycle, the miss
        parked first gets RECALL where its park needs FLUSH, in banks 2 to 7. A copy that
        lets every entry take the flag fails earlier, on the RECALLs sent for misses over
@@ -1211,9 +1116,9 @@ the flops of the register port take one decision together and that the read and 
 end. The testbench is ``tests/gls/reset_edge_tb.sv``, and ``make gls.reset_edge.top`` runs it on
 the final netlist of the shipped top (``build/boyle_dir/6_final.v``) with its extractions. The target
 reads the netlist, extractions and partition views where their stages left them and never rebuilds
-them. The results below are those of the same runs on the final netlists of ECO 1 and ECO 2, made
-at release 1.6. With ``-j 3`` a run took 8 minutes for ECO 1 and 6.5 minutes for ECO 2, each
-simulation on one thread.
+them. The results below are those of the shipped tops, runs boyle_dir-r22 and boyle_dir_900-r8, and
+of the same runs on the final netlists of ECO 1 and ECO 2, made at release 1.6. With ``-j 3`` a run
+took 8 minutes for ECO 1 and 6.5 minutes for ECO 2, each simulation on one thread.
 
 Delays
 ~~~~~~
@@ -1371,11 +1276,12 @@ fails the report.
 Not run
 ~~~~~~~
 
-No run of a top built from the current RTL is on record, so the reset handshake's flops
-(``core_reset_seen`` and the synchronizer of ``reset_pending``) have not been through these trials.
-The TT corner, writes, the rising edge of ``core_rst_n``, ``hresetn``, other phases of
-``core_clk`` against ``hclk``, and offsets at or after the edge were not run. A flop that met a
-timing check was given a clean value, so metastability itself is not modelled.
+The reset handshake's flops (``core_reset_seen`` and the synchronizer of ``reset_pending``) are in
+the netlists of runs boyle_dir-r22 and boyle_dir_900-r8, but the trials judge them only through the
+two reads, since the state check covers the port's own flops. The TT corner, writes, the rising
+edge of ``core_rst_n``, ``hresetn``, other phases of ``core_clk`` against ``hclk``, and offsets at
+or after the edge were not run. A flop that met a timing check was given a clean value, so
+metastability itself is not modelled.
 
 ECO 2
 -----
@@ -1527,10 +1433,11 @@ of the 800 MHz top, and section "Mutants" gives the full argument for each.
 Four-state and scan runs
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The project's four-state run (Project checks, section "Four-state run") on the RTL of the grade's copy
-finds every control known after reset, in 2,512 ``core_clk`` cycles and 631 ``hclk`` cycles, with 144
-of 146 offered requests taken. The shift runs pass on the placed netlists of runs dir_bank_900-r2 and
-boyle_dir_900-r4, through the six partition chains of 777 or 778 flops and through all 56 chains of
+The grade's project checks at commit 2f1240c (``make grade900.grade.checks``) give these results. The
+four-state run (Project checks, section "Four-state run") on the RTL of the grade's copy finds every
+control known after reset, in 2,512 ``core_clk`` cycles and 631 ``hclk`` cycles, with 144 of 146
+offered requests taken. The shift runs pass on the placed netlists of runs dir_bank_900-r3 and
+boyle_dir_900-r8, through the six partition chains of 781 or 782 flops and through all 56 chains of
 the block (Integration, section "900 MHz grade", subsection "Scan").
 
 Equivalence
@@ -1538,8 +1445,9 @@ Equivalence
 
 ``make GRADE=900 dir_bank.equiv top.equiv`` runs the partition's equivalence check and the two
 steps of the top's (Project checks, section "Top equivalence") on the grade's builds. Each step passes
-only when the equivalence tool exits with 0. The results below are those of release 1.6, on the
-grade's copy of that release.
+only when the equivalence tool exits with 0. The results below are those of the same checks, on the
+grade's copy of commit 2f1240c. Their logs hold no run time, so the times given are those of the
+same steps at release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -1548,39 +1456,32 @@ grade's copy of that release.
    * - target
      - compares
      - result
-     - time
+     - time at release 1.6
    * - ``dir_bank.equiv``
-     - the copy's RTL of ``dir_bank`` against the placed netlist of dir_bank_900-r2, registers free,
+     - the copy's RTL of ``dir_bank`` against the placed netlist of dir_bank_900-r3, registers free,
        ``scan_en`` at 0 and ``scan_out`` left out, the four SRAMs as boxes
-     - equivalent, 90 outputs and 556 SRAM pins compared
+     - equivalent, no difference found
      - 12.2 s
    * - ``top.equiv``, step 1
-     - the copy's RTL of ``boyle_dir`` against the synthesized netlist of boyle_dir_900-r3, which
-       is the same file as r4's, registers free, the eight partitions as boxes
-     - equivalent, 376 outputs and 824 partition pins compared
+     - the copy's RTL of ``boyle_dir`` against the synthesized netlist of boyle_dir_900-r8,
+       registers free, the eight partitions as boxes
+     - equivalent, no difference found
      - 4.7 s
    * - ``top.equiv``, step 2
-     - the synthesized netlist against the final one of boyle_dir_900-r3, register by register,
+     - the synthesized netlist against the final one of boyle_dir_900-r8, register by register,
        ``scan_en`` at 0 and ``scan_out`` left out, clock gates read as the enables of their flops
-     - equivalent, 320 outputs and 824 partition pins compared
+     - equivalent, no difference found
      - 2.7 s
-   * - ``top.equiv``, step 2
-     - the same on the final netlist of boyle_dir_900-r4
-     - equivalent (release 1.6 run)
-     - under one minute
 
 The logs are ``build/dir_bank_900/equiv/equiv.log`` and ``build/boyle_dir_900/equiv/rtl/equiv.log``
-and ``final/equiv.log``, and the times are the tool's wall time on four threads. As for ECO 1, the
-top's steps leave glitches on clocks and resets and the crossings between the clocks unchecked.
-Sign-off's own proofs of the partition pass as well, with 90 outputs, 4,667 registers and 556 SRAM
-inputs proved equal to the RTL and to the synthesized netlist at ``scan_en`` 0. The whole sign-off of
-run boyle_dir_900-r3 proved the top's 320 outputs, 4,691 registers and 824 partition inputs equal to
-the RTL and to the synthesized netlist in the same way.
+and ``final/equiv.log``. As for ECO 1, the top's steps leave glitches on clocks and resets and the
+crossings between the clocks unchecked. Sign-off's own proofs pass as well. On run dir_bank_900-r3
+they prove the partition's 90 outputs, 4,688 registers and 556 SRAM inputs equal to the RTL and to
+the synthesized netlist at ``scan_en`` 0, and on run boyle_dir_900-r8 the top's 320 outputs, 4,706
+registers and 824 partition inputs in the same way.
 
 Not run
 ~~~~~~~
 
 The wrap case of ``recall_count`` and the mutant proofs are not run on the grade's copy. They read
 the checkout's RTL and bench, which the grade's copy holds unchanged, and run with the 800 MHz checks.
-``make GRADE=900 gls.reset_edge.top`` reads the grade's routed top, but no such run is on record
-(section "Reset edge on the routed tops").
