@@ -868,15 +868,15 @@ clocked through ICG cells whose test enable is tied to ``scan_en``. Chains are s
    * - bank
      - 6
      - 6 in, 6 out
-     - 4,667, 777 or 778 a chain
+     - 4,688, 781 or 782 a chain
    * - top, ``core_clk``
      - 7 (chains 0 to 6)
      - 
-     - 4,584, 650 a chain and 684 on chain 5
+     - 4,595, 656 or 657 a chain
    * - top, ``hclk``
      - 1 (chain 7)
      - 
-     - 96
+     - 98
    * - top ports
      - 56
      - 8 own, 8 x 6 bank
@@ -884,7 +884,7 @@ clocked through ICG cells whose test enable is tied to ``scan_en``. Chains are s
 
 The target is at most about 800 flops a chain. The bank meets it at the recall depth of 20 with six
 chains, since each recall entry adds about 130 flops. The chain lengths are those that the floorplan
-check traces on runs dir_bank-r7 and boyle_dir-eco2.
+check traces on runs dir_bank-r8 and boyle_dir-r22.
 
 ECO stages
 ----------
