@@ -322,14 +322,16 @@ and command of set ``N`` (bank times 256 plus set).
        at 0x400, victim choice in every bank: the lowest ``rts`` while no lease has ended, the lowest way once all have, and eight misses into a set
        whose leases lie a few units apart in shuffled order. Then, with slot-0 commands
        landing 60 cycles after their beat and slot-1 commands at once, refills after an
-       eviction in set 22 of bank 4 and of bank 0. A line written on channel 0 is recalled
-       by a read on channel 1 and a shared line takes way 1. A read of another bank 0x1000
-       later ends both leases, and six reads at that time fill ways 2 to 7. A miss on
-       channel 0 must fill way 0 from slot 0, and a read of the evicted line on channel 1,
-       two cycles after that FILL, must fill way 1 from slot 1. In set 24 of both banks the
-       line leaves way 0 by a flush writeback instead, after the owner of way 1 has
-       written it back. The miss that flushed it fills way 0 on slot 0, and the refill
-       takes way 1 on slot 1. Every grant must carry the line's current data.
+       eviction in banks 4 and 0, once for each gap of 2 to 7 cycles between the FILL and
+       the read that refills the line, each gap in a set of its own (224 to 229). A line
+       written on channel 0 is recalled by a read on channel 1 and a shared line takes
+       way 1. A read of another bank 0x1000 later ends both leases, and six reads at that
+       time fill ways 2 to 7. A miss on channel 0 must fill way 0 from slot 0, and a read
+       of the evicted line on channel 1, offered the gap after that FILL, must fill way 1
+       from slot 1. In sets 232 to 237 the line leaves way 0 by a flush writeback instead,
+       after the owner of way 1 has written it back. The miss that flushed it fills way 0
+       on slot 0, and the refill takes way 1 on slot 1 with the same gaps. Every grant
+       must carry the line's current data.
      - R1, S1, R4, R3, R5, Request outcomes, Where requests meet
    * - ``times``
      - reads far above the bank base, below it and near offset 0xFFFF, a renewal after a
@@ -844,17 +846,22 @@ The block has no completion input, so a FILL can be issued while an earlier comm
 same line from another place has not yet landed. The data array must then hold the FILL back until
 the evicted data is in memory, which is a rule of the data array and not of the block (design review,
 row M7). The last case of ``review_cases`` drives the refill with slot-0 commands 60 cycles late.
-With a data array that keeps only the per-place order (commit 941dc56), every refill of the four
-(a recall and a flush writeback, in banks 4 and 0) brings version 0, and the run fails 12 checks.
+The refill's FILL reaches the data array 10 to 15 cycles after the FILL that evicted the line, for
+read gaps of 2 to 7 cycles, so every refill is issued while the eviction is still pending. With the
+FILL rule taken out of the data array, which leaves only the per-place order of commit 941dc56,
+every one of the 24 refills (two causes, six gaps, two banks) brings version 0, and the run fails
+72 checks, three for each refill.
 
 .. code-block:: text
 
-   BENCH FAIL cycle 28236: core 111 read of line 0007800b05 (bank 4 set 22) at 0001244a: returns
+   BENCH FAIL cycle 28445: core 111 lease to 00012454 on line 0007807065 (bank 4 set 224) overlaps
+     version 1 written at 0001144a
+   BENCH FAIL cycle 28445: core 111 read of line 0007807065 (bank 4 set 224) at 0001244a: returns
      version 0, but version 1 was written at 0001144a
-   BENCH FAIL cycle 28291: bank 4: the refill of a line evicted after a recall did not bring the
-     written-back data
-   BENCH FAIL cycle 28867: bank 4: the refill of a line evicted after a flush writeback did not
-     bring the written-back data
+   BENCH FAIL cycle 28500: bank 4, gap 2: the refill of a line evicted after a recall did not bring
+     the written-back data
+   BENCH FAIL cycle 30529: bank 4, gap 2: the refill of a line evicted after a flush writeback did
+     not bring the written-back data
 
 With the rule kept the run passes on the same RTL, and so do the runs with random fill, read and
 writeback delays.

@@ -1818,12 +1818,12 @@ module boyle_dir_tb;
   endfunction
 
   // Slot-0 commands land 60 cycles after their beat and slot-1 commands at once. A line whose written-back
-  // data sits in way 0 is evicted by a FILL on slot 0 and refilled into way 1 on slot 1 a few cycles later,
-  // and the refill must bring the written-back data.
+  // data sits in way 0 is evicted by a FILL on slot 0, and a read of it offered 2 to 7 cycles after that FILL
+  // refills it into way 1 on slot 1. The refill must bring the written-back data. Each gap has sets of its own.
   task automatic refill_after_eviction();
     int banks[2];
-    line_t written[2];
-    line_t shared[2][8];
+    line_t written[2:7][2];
+    line_t shared[2:7][2][8];
     stamp_t start;
     stamp_t late;
     banks = '{4, 0};
@@ -1834,48 +1834,56 @@ module boyle_dir_tb;
 
     // the line is written on channel 0, recalled by a read on channel 1 and joined by a shared line in way 1
     start = later_of(model.ltime, latest_lease()) + 32'h10;
-    foreach (banks[i]) begin
-      written[i] = pick_line(banks[i], 22, 'hF00);
-      for (int way = 1; way < 8; way++)
-        shared[i][way] = pick_line(banks[i], 22, 'hF00 + way);
-      act_at(16, ACT_STORE, written[i], start);
-      wait_idle();
-      act_at(17, ACT_LOAD, written[i], start + 32'h10);
-      wait_idle();
-      expect_true(holds_current(17, written[i]),
-                  $sformatf("bank %0d: the read that recalled the line did not get the owner's data", banks[i]));
-      act_at(18, ACT_LOAD, shared[i][1], start + 32'h20);
-      wait_idle();
-    end
+    for (int gap = 2; gap <= 7; gap++)
+      foreach (banks[i]) begin
+        written[gap][i] = pick_line(banks[i], 222 + gap, 'hF00);
+        for (int way = 1; way < 8; way++)
+          shared[gap][i][way] = pick_line(banks[i], 222 + gap, 'hF00 + way);
+        act_at(16, ACT_STORE, written[gap][i], start);
+      end
+    wait_idle();
+    for (int gap = 2; gap <= 7; gap++)
+      foreach (banks[i])
+        act_at(17, ACT_LOAD, written[gap][i], start + 32'h10);
+    wait_idle();
+    for (int gap = 2; gap <= 7; gap++)
+      foreach (banks[i]) begin
+        expect_true(holds_current(17, written[gap][i]),
+                    $sformatf("bank %0d, gap %0d: the read that recalled the line did not get the owner's data",
+                              banks[i], gap));
+        act_at(18, ACT_LOAD, shared[gap][i][1], start + 32'h20);
+      end
+    wait_idle();
 
     // LTIME passes the leases of ways 0 and 1, and ways 2 to 7 take live leases
     late = start + 32'h1000;
     act_at(19, ACT_LOAD, pick_line(6, 22, 'hF10), late);
     wait_idle();
-    foreach (banks[i])
-      for (int way = 2; way < 8; way++)
-        act_at(18 + way, ACT_LOAD, shared[i][way], late);
+    for (int gap = 2; gap <= 7; gap++)
+      foreach (banks[i])
+        for (int way = 2; way < 8; way++)
+          act_at(18 + way, ACT_LOAD, shared[gap][i][way], late);
     wait_idle();
 
     // a miss on channel 0 evicts way 0, and a read of the evicted line on channel 1 refills it into way 1
-    foreach (banks[i]) begin
-      line_t incoming;
-      int waited;
-      incoming = pick_line(banks[i], 22, 'hF08);
-      act_at(26, ACT_LOAD, incoming, late);
-      waited = 0;
-      while (!model.get(incoming).present && waited < 100) begin
-        core_cycles(1);
-        waited++;
+    for (int gap = 2; gap <= 7; gap++)
+      foreach (banks[i]) begin
+        line_t incoming;
+        int waited;
+        incoming = pick_line(banks[i], 222 + gap, 'hF08);
+        act_at(26, ACT_LOAD, incoming, late);
+        waited = 0;
+        while (!model.get(incoming).present && waited < 100) begin
+          core_cycles(1);
+          waited++;
+        end
+        core_cycles(gap);
+        act_at(27, ACT_LOAD, written[gap][i], late);
+        wait_idle();
+        refill_checks(banks[i], gap, "a recall", incoming, written[gap][i], 26, 27);
       end
-      core_cycles(2);
-      act_at(27, ACT_LOAD, written[i], late);
-      wait_idle();
-      refill_checks(banks[i], "a recall", incoming, written[i], 26, 27);
-    end
 
-    foreach (banks[i])
-      refill_after_flush_writeback(banks[i], 24, start);
+    refill_after_flush_writeback(banks, start);
     slot_delay = '{0, 0};
     fill_delay = 60;
     writeback_delay = 60;
@@ -1884,59 +1892,70 @@ module boyle_dir_tb;
 
   // the line leaves way 0 by a flush writeback, the miss that flushed it fills way 0 on slot 0, and the only
   // shared way, way 1, takes the refill on slot 1
-  task automatic refill_after_flush_writeback(int bank, int set, stamp_t start);
-    line_t written;
-    line_t incoming;
-    line_t owned[8];
-    int flushes;
-    int waited;
+  task automatic refill_after_flush_writeback(int banks[2], stamp_t start);
+    line_t owned[2:7][2][8];
     for (int way = 0; way < 8; way++) begin
-      owned[way] = pick_line(bank, set, 'hF20 + way);
-      act_at(16 + way, ACT_STORE, owned[way], start + 32'h1100);
+      for (int gap = 2; gap <= 7; gap++)
+        foreach (banks[i]) begin
+          owned[gap][i][way] = pick_line(banks[i], 230 + gap, 'hF20 + way);
+          act_at(16 + way, ACT_STORE, owned[gap][i][way], start + 32'h1100);
+        end
       wait_idle();
     end
-    written = owned[0];
-    incoming = pick_line(bank, set, 'hF28);
-    cores[16].keep_recalls = 1;
-    flushes = model.flushes;
-    act_at(26, ACT_LOAD, incoming, start + 32'h1110);
-    waited = 0;
-    while (model.flushes == flushes && waited < 100) begin
-      core_cycles(1);
-      waited++;
-    end
-    expect_true(model.flushes == flushes + 1 && model.flush_line[bank] == written,
-                $sformatf("bank %0d: a miss into a set of owned lines sent %0d FLUSHes, the last for %h", bank,
-                          model.flushes - flushes, model.flush_line[bank]));
 
-    // way 1 is written back by its owner and stays shared
-    act(17, ACT_EVICT, owned[1]);
-    core_cycles(40);
-    expect_true(!cores[17].writeback_busy.exists(owned[1]),
-                $sformatf("bank %0d: the writeback of way 1 was not answered", bank));
+    for (int gap = 2; gap <= 7; gap++)
+      foreach (banks[i]) begin
+        line_t written;
+        line_t incoming;
+        int bank;
+        int flushes;
+        int waited;
+        bank = banks[i];
+        written = owned[gap][i][0];
+        incoming = pick_line(bank, 230 + gap, 'hF28);
+        cores[16].keep_recalls = 1;
+        flushes = model.flushes;
+        act_at(26, ACT_LOAD, incoming, start + 32'h1110);
+        waited = 0;
+        while (model.flushes == flushes && waited < 100) begin
+          core_cycles(1);
+          waited++;
+        end
+        expect_true(model.flushes == flushes + 1 && model.flush_line[bank] == written,
+                    $sformatf("bank %0d, gap %0d: a miss into a set of owned lines sent %0d FLUSHes, the last for %h",
+                              bank, gap, model.flushes - flushes, model.flush_line[bank]));
 
-    cores[16].answer_kept();
-    waited = 0;
-    while (!model.get(incoming).present && waited < 200) begin
-      core_cycles(1);
-      waited++;
-    end
-    core_cycles(2);
-    act_at(27, ACT_LOAD, written, start + 32'h1110);
-    wait_idle();
-    refill_checks(bank, "a flush writeback", incoming, written, 26, 27);
+        // way 1 is written back by its owner and stays shared
+        act(17, ACT_EVICT, owned[gap][i][1]);
+        core_cycles(40);
+        expect_true(!cores[17].writeback_busy.exists(owned[gap][i][1]),
+                    $sformatf("bank %0d, gap %0d: the writeback of way 1 was not answered", bank, gap));
+
+        cores[16].answer_kept();
+        waited = 0;
+        while (!model.get(incoming).present && waited < 200) begin
+          core_cycles(1);
+          waited++;
+        end
+        core_cycles(gap);
+        act_at(27, ACT_LOAD, written, start + 32'h1110);
+        wait_idle();
+        refill_checks(bank, gap, "a flush writeback", incoming, written, 26, 27);
+      end
   endtask
 
-  task automatic refill_checks(int bank, string cause, line_t incoming, line_t written, int miss, int refill);
+  task automatic refill_checks(int bank, int gap, string cause, line_t incoming, line_t written, int miss,
+                               int refill);
     expect_true(model.get(incoming).way == 0 && model.get(written).way == 1 &&
                 model.fill_slot.exists(incoming) && model.fill_slot[incoming] == 0 && model.fill_slot[written] == 1,
-                $sformatf("bank %0d: after %s the miss filled way %0d and the refill way %0d, expected 0 and 1",
-                          bank, cause, model.get(incoming).way, model.get(written).way));
+                $sformatf("bank %0d, gap %0d: after %s the miss filled way %0d and the refill way %0d, expected 0 and 1",
+                          bank, gap, cause, model.get(incoming).way, model.get(written).way));
     expect_true(holds_current(miss, incoming),
-                $sformatf("bank %0d: the miss that evicted the line after %s did not get its data", bank, cause));
+                $sformatf("bank %0d, gap %0d: the miss that evicted the line after %s did not get its data", bank,
+                          gap, cause));
     expect_true(holds_current(refill, written),
-                $sformatf("bank %0d: the refill of a line evicted after %s did not bring the written-back data",
-                          bank, cause));
+                $sformatf("bank %0d, gap %0d: the refill of a line evicted after %s did not bring the written-back data",
+                          bank, gap, cause));
   endtask
 
   task automatic bank_cases(int bank);
