@@ -386,13 +386,13 @@ and command of set ``N`` (bank times 256 plus set).
 Results
 -------
 
-The figures below are from the whole sign-off runs on dir_bank-r8 and boyle_dir-r22 in the working
-build, on the RTL and bench of commit 2f1240c. Sign-off builds the testbench in Verilator with its
+The figures below are from the sign-off runs of release 1.7 (layouts of runs dir_bank-r8 and
+boyle_dir-r22, RTL and bench of commit 5b1bdc1). Sign-off builds the testbench in Verilator with its
 own models of the SRAM and the clock gate and runs each test once with ``+period_ns=1.25``. The
 partition's list holds ten runs and the top's twelve, ``recall_count`` among them (section "ECO
 1"), and only the top runs ``mtime_write`` and ``reset_window``. Every run passes at both levels
 (13 of 13 bench items at the partition and 16 of 16 at the top), with the same figures, and
-sign-off counts 5.4 s of simulation at the partition and 11.2 s at the top. The times in the table
+sign-off counts 6.6 s of simulation at the partition and 11.4 s at the top. The times in the table
 are the wall times that the simulator printed in the top's run.
 
 .. list-table::
@@ -405,7 +405,7 @@ are the wall times that the simulator printed in the top's run.
      - figures
    * - ``workload``
      - pass
-     - 0.7
+     - 0.8
      - ``requests_per_kcycle`` 2000, ``random_bank_requests_per_kcycle`` 1836, 10,224 cycles
    * - ``latency``
      - pass
@@ -413,15 +413,15 @@ are the wall times that the simulator printed in the top's run.
      - ``hit_latency_cycles`` 7, 1,936 cycles
    * - ``misses``
      - pass
-     - 0.7
+     - 0.9
      - ``miss_requests_per_kcycle`` 999, 8,456 cycles
    * - ``owned_writes``
      - pass
-     - 0.6
+     - 0.5
      - ``owned_writes_per_kcycle`` 408, 5,684 cycles
    * - ``resets``
      - pass
-     - 0.4
+     - 0.6
      - 8,778 cycles
    * - ``backpressure``
      - pass
@@ -429,15 +429,15 @@ are the wall times that the simulator printed in the top's run.
      - 3,908 cycles
    * - ``registers``
      - pass
-     - 0.3
+     - 0.6
      - 7,912 cycles
    * - ``review_cases``
      - pass
-     - 1.2
-     - 28,936 cycles
+     - 1.5
+     - 31,500 cycles
    * - ``times``
      - pass
-     - 0.7
+     - 0.9
      - 17,908 cycles
    * - ``mtime_write``
      - pass
@@ -445,11 +445,11 @@ are the wall times that the simulator printed in the top's run.
      - 2,760 cycles, top only
    * - ``reset_window``
      - pass
-     - 5.5
+     - 5.2
      - 103,128 cycles, 240 resets inside the window, 28 cut writes answered ERROR, top only
    * - ``recall_count``
      - pass
-     - 0.5
+     - 0.4
      - 5,836 cycles, 1,168 recalls and 8 flushes
 
 Closed ports and refills
@@ -550,8 +550,8 @@ took 424 s, 664 s, 436 s and 663 s of a 664 s run. The grade's levels test the s
 the grade's copy, whose paths differ, so a draw there need not match the 800 MHz one. In the sign-off
 runs on dir_bank_900-r3 and boyle_dir_900-r8 each level drew the same mutants as its 800 MHz level.
 
-The figures below are from the whole sign-off runs on dir_bank-r8 and boyle_dir-r22, on the RTL and
-bench of commit 2f1240c.
+The figures below are from the sign-off runs of release 1.7 on dir_bank-r8 and boyle_dir-r22, with
+the RTL and bench of commit 5b1bdc1.
 
 .. list-table::
    :header-rows: 1
@@ -564,11 +564,11 @@ bench of commit 2f1240c.
    * - ``boyle_dir``
      - 29 of 30 (97%)
      - 19 of 20 (95%)
-     - sign-off on boyle_dir-r22, 1,830 s
+     - sign-off on boyle_dir-r22, release 1.7, 2,021 s
    * - ``dir_bank``
      - 27 of 30 (90%)
      - 18 of 20 (90%), two more proved equivalent
-     - sign-off on dir_bank-r8, 893 s
+     - sign-off on dir_bank-r8, release 1.7, 962 s
 
 At the partition ``misses`` catches the flushed-entry compare and ``resets`` the ``LTIME`` load.
 The survivors are bit 10 of the serial compare, the own-entry compare (undecided by sign-off within
@@ -1356,8 +1356,8 @@ applies only the grade's design patch, which sets the ``core_clk`` period to 1.1
 grade's constraints in the design files. No RTL or bench file changes, and every run is given
 ``+period_ns=1.111``.
 
-The figures below are those of the sign-off runs on dir_bank_900-r3 and boyle_dir_900-r8 in the
-working build at commit 2f1240c, whose copy of the grade holds the current RTL and bench. Sign-off's
+The figures below are those of the sign-off runs of release 1.7 on dir_bank_900-r3 and
+boyle_dir_900-r8, whose copy of the grade holds the RTL and bench of commit 5b1bdc1. Sign-off's
 lock check of that copy found none of the locked files missing or changed.
 
 .. list-table::
@@ -1371,10 +1371,10 @@ lock check of that copy found none of the locked files missing or changed.
      - pass, 14 of 14 items, 10 runs, no reach inside the design
      - pass, 14 of 14 items, 12 runs, no reach inside the design
    * - bench
-     - pass, all 10 runs, 6.7 s of simulation. ``requests_per_kcycle`` 2000,
+     - pass, all 10 runs, 7.3 s of simulation. ``requests_per_kcycle`` 2000,
        ``random_bank_requests_per_kcycle`` 1836, ``hit_latency_cycles`` 7,
        ``miss_requests_per_kcycle`` 1003, ``owned_writes_per_kcycle`` 408
-     - pass, all 12 runs (16 of 16 items), 11.2 s of simulation, and the same five figures as the
+     - pass, all 12 runs (16 of 16 items), 11.8 s of simulation, and the same five figures as the
        partition
    * - gate-level runs
      - pass, 20 items, every run on the synthesized and final netlists from four start states
@@ -1383,8 +1383,8 @@ lock check of that copy found none of the locked files missing or changed.
      - pass, lines 97.8 % (727 of 743), branches 97.5 % (314 of 322)
      - pass, lines 98.7 % (1,197 of 1,213), branches 98.2 % (494 of 503)
    * - mutants
-     - pass, all 27 of 30 (90%), control 18 of 20 (90%) with two more proved equivalent, 856 s
-     - pass, 29 of 30 (97%), control 19 of 20 (95%), none proved equivalent, 1,642 s
+     - pass, all 27 of 30 (90%), control 18 of 20 (90%) with two more proved equivalent, 963 s
+     - pass, 29 of 30 (97%), control 19 of 20 (95%), none proved equivalent, 2,112 s
 
 The two control mutants that sign-off proved equivalent are the walk request stuck at 1 as the
 condition of the walk's request offset (``bank_walk.sv`` line 121) and the parity report stuck at 1

@@ -1,16 +1,19 @@
 Release 1.7
 ===========
 
-Version 1.7 of Boyle-DIR rests on one ``make signoff`` from a clean clone of commit c4908d8, with
+Version 1.7 of Boyle-DIR rests on one ``make signoff`` from a clean clone of commit 5b1bdc1, with
 ``build/`` empty at the start. It ran both products side by side after copying the kit, each with a
 log of its own: the 800 MHz product (partition and top from ``rtl/`` to GDS, hand-off views,
 sign-off of ``dir_bank`` and ``boyle_dir``, read-back, project checks) and the 900 MHz grade (the
-same for ``dir_bank_900`` and ``boyle_dir_900`` at 1.111 ns). It took 72.8 minutes on 15 cores,
+same for ``dir_bank_900`` and ``boyle_dir_900`` at 1.111 ns). It took 76.0 minutes on 15 cores,
 with the flow at 8 threads for each product and the sign-off command at 7 cores for each. No ECO
 stage is part of this version's build.
 
-The commits after c4908d8 up to the tag change documents only, among them Partition port budgets,
-which the partition's hand-off folder carries as a copy.
+A first run of the same command from a clean clone of commit c4908d8, whose bench ran the refill
+case at one gap of 2 cycles, took 72.8 minutes and gave the same verdicts, layouts and sign-off
+figures, except the simulation times. The bench then took the gaps of 2 to 7 cycles (commit
+d67c35a), and this run was made on the merge. The commits after 5b1bdc1 up to the tag change
+documents only.
 
 Verdicts
 --------
@@ -48,7 +51,8 @@ Rebuild
 The final DEF of every level (``dir_bank``, ``boyle_dir``, ``dir_bank_900``, ``boyle_dir_900``)
 equals that of the working build's runs dir_bank-r8, boyle_dir-r22, dir_bank_900-r3 and
 boyle_dir_900-r8 byte for byte, and every figure of the four sign-off reports equals the working
-build's. The layouts of this release are therefore those runs.
+build's, except the simulation times of the bench. The layouts of this release are therefore those
+runs.
 
 Main figures
 ------------
@@ -69,3 +73,9 @@ Mutants, partition / top           27/30 18/20, 29/30 19/20     27/30 18/20, 29/
 =================================  ===========================  ===========================
 
 Slack figures are in ps. Power is given as partition / block.
+
+CI
+--
+
+``.ci/run`` with an empty home folder, in a fresh clone of commit 177243c (the bench before commit
+d67c35a), passed 16 steps and failed none in 784 s.
