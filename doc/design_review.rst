@@ -956,10 +956,11 @@ level).
        line whose data was written back) is refilled with stale data. The RTL before
        the mends of rows M1 to M6 has the same weakness.
      - serious
-      - The block has no completion input, so the order is a rule of the data array:
-        a FILL loads a line from memory only after every earlier command that
-        evicted that line's data has written it to memory, on either slot
-        (Interface, section "Rules for the cores, crossbar and data array").
-      - ``+test=review_cases``, a refill of a line evicted after a recall and after a
-        flush writeback, with slot-0 commands 60 cycles late, in banks 4 and 0
-      - passes
+     - The block has no completion input, so the order is a rule of the data array:
+       a FILL loads a line from memory only after every earlier command that
+       evicted that line's data has written it to memory, on either slot
+       (Interface, section "Rules for the cores, crossbar and data array").
+     - ``+test=review_cases``, a refill of a line evicted after a recall and after a
+       flush writeback, with slot-0 commands 60 cycles late, at read gaps of 2 to 7
+       cycles, in banks 4 and 0
+     - passes
