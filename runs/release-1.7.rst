@@ -77,5 +77,6 @@ Slack figures are in ps. Power is given as partition / block.
 CI
 --
 
-``.ci/run`` with an empty home folder, in a fresh clone of commit 177243c (the bench before commit
-d67c35a), passed 16 steps and failed none in 784 s.
+``.ci/run`` with an empty home folder, in a fresh clone of commit 4c223fb, passed 16 steps and failed
+none in 730 s. A run on commit 177243c, with the bench before commit d67c35a, passed the same 16
+steps in 784 s.
